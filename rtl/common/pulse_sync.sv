@@ -1,0 +1,61 @@
+module pulse_sync #(
+  parameter int SYNC_STAGES = 2
+) (
+  input  logic       clk_source,
+  input  logic       rst_source,
+  input  logic [2:0] source_pulse,
+  output logic [2:0] source_busy,
+  output logic [2:0] source_upset,
+
+  input  logic       clk_destination,
+  input  logic       rst_destination,
+  output logic [2:0] destination_pulse,
+  output logic [2:0] destination_upset
+);
+
+  logic [2:0] request, seen;
+
+  // copy names are what the netlist check looks for
+  if (1) begin : source_side
+    (* keep_hierarchy *)
+    pulse_sync_source_copy #(.SYNC_STAGES(SYNC_STAGES)) copy_a (
+      .clk(clk_source), .rst(rst_source), .rst_other(rst_destination),
+      .request_all(request), .request(request[0]), .acknowledge_all(seen),
+      .pulse(source_pulse[0]), .busy(source_busy[0]), .upset(source_upset[0])
+    );
+    (* keep_hierarchy *)
+    pulse_sync_source_copy #(.SYNC_STAGES(SYNC_STAGES)) copy_b (
+      .clk(clk_source), .rst(rst_source), .rst_other(rst_destination),
+      .request_all(request), .request(request[1]), .acknowledge_all(seen),
+      .pulse(source_pulse[1]), .busy(source_busy[1]), .upset(source_upset[1])
+    );
+    (* keep_hierarchy *)
+    pulse_sync_source_copy #(.SYNC_STAGES(SYNC_STAGES)) copy_c (
+      .clk(clk_source), .rst(rst_source), .rst_other(rst_destination),
+      .request_all(request), .request(request[2]), .acknowledge_all(seen),
+      .pulse(source_pulse[2]), .busy(source_busy[2]), .upset(source_upset[2])
+    );
+  end
+
+  if (1) begin : destination_side
+    (* keep_hierarchy *)
+    pulse_sync_destination_copy #(.SYNC_STAGES(SYNC_STAGES)) copy_a (
+      .clk(clk_destination), .rst(rst_destination), .rst_other(rst_source),
+      .seen_all(seen), .seen(seen[0]), .request_all(request),
+      .pulse(destination_pulse[0]), .upset(destination_upset[0])
+    );
+    (* keep_hierarchy *)
+    pulse_sync_destination_copy #(.SYNC_STAGES(SYNC_STAGES)) copy_b (
+      .clk(clk_destination), .rst(rst_destination), .rst_other(rst_source),
+      .seen_all(seen), .seen(seen[1]), .request_all(request),
+      .pulse(destination_pulse[1]), .upset(destination_upset[1])
+    );
+    (* keep_hierarchy *)
+    pulse_sync_destination_copy #(.SYNC_STAGES(SYNC_STAGES)) copy_c (
+      .clk(clk_destination), .rst(rst_destination), .rst_other(rst_source),
+      .seen_all(seen), .seen(seen[2]), .request_all(request),
+      .pulse(destination_pulse[2]), .upset(destination_upset[2])
+    );
+  end
+
+endmodule

@@ -1,0 +1,59 @@
+#!/bin/sh
+# Self-test of scripts/tmr_check.py: the properly kept design must pass, and
+# a flattened build, a shared decode, a design without copies and a broken
+# netlist must each be rejected. Exits non-zero if any outcome is not the expected one.
+set -u
+ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
+HERE="$ROOT/tests/cases/tmr_check"
+OUT="${BUILD:-$ROOT/build/common}/tmr_check"
+mkdir -p "$OUT"
+CHECK="python3 ${TMR_CHECK:-$ROOT/scripts/tmr_check.py}"
+VOTE="$ROOT/rtl/common/tmr_vote.sv"
+status=0
+
+synth() {
+  name=$1
+  shift
+  if ! yosys -q -l "$OUT/$name.log" -p "$*" >/dev/null 2>&1; then
+    echo "selftest: yosys failed for $name, see $OUT/$name.log"
+    status=1
+    return 1
+  fi
+}
+
+expect() {
+  want=$1
+  name=$2
+  $CHECK "$3" > "$OUT/$name.txt" 2>&1
+  got=$?
+  sed 's/^/  /' "$OUT/$name.txt" | head -12
+  if [ "$got" -ne "$want" ]; then
+    echo "selftest: $name exited $got, expected $want"
+    status=1
+  else
+    echo "selftest: $name exited $got as expected"
+  fi
+}
+
+# copies kept as modules
+synth kept "read_slang --keep-hierarchy $VOTE $HERE/counter_copy.sv $HERE/counter_tmr.sv --top counter_tmr; synth_ecp5 -top counter_tmr; write_json $OUT/kept.json" &&
+  expect 0 kept "$OUT/kept.json"
+
+# flattened without keep_hierarchy, so that yosys merges the copies
+synth flat "read_slang $VOTE $HERE/counter_copy.sv $HERE/counter_tmr.sv --top counter_tmr; synth_ecp5 -top counter_tmr; write_json $OUT/flat.json" &&
+  expect 1 flat "$OUT/flat.json"
+
+# copies kept, but one decode outside them feeds all three
+synth shared "read_slang --keep-hierarchy $VOTE $HERE/counter_copy.sv $HERE/counter_shared.sv --top counter_shared; synth_ecp5 -top counter_shared; write_json $OUT/shared.json" &&
+  expect 1 shared "$OUT/shared.json"
+
+# no protected flip-flops at all
+synth plain "read_slang $HERE/counter_plain.sv --top counter_plain; synth_ecp5 -top counter_plain; write_json $OUT/plain.json" &&
+  expect 1 plain "$OUT/plain.json"
+
+# a netlist that cannot be parsed, and one that does not exist
+expect 2 broken "$HERE/broken.json"
+expect 2 missing "$OUT/does_not_exist.json"
+
+if [ $status -eq 0 ]; then echo "selftest: PASS"; else echo "selftest: FAIL"; fi
+exit $status

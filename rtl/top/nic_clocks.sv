@@ -1,0 +1,279 @@
+module nic_clocks #(
+  parameter int NUM_PORTS = 4
+) (
+  input  logic                                osc_25m,
+  input  logic                                rst_n,
+  input  logic [NUM_PORTS-1:0]                clk_rx,
+  input  logic [2:0][NUM_PORTS+5:0]           reset_request,
+
+  output logic                                clk_core,
+  output logic                                rst_core,
+  output logic                                clk_tag,
+  output logic                                rst_tag,
+  output logic                                clk_sram,
+  output logic                                rst_sram,
+  output logic                                clk_sram_out,
+  output logic                                eclk_bank7,
+  output logic                                eclk_bank6,
+  output logic                                eclk_right,
+  output logic                                clk_link_l,
+  output logic                                rst_link_l,
+  output logic                                clk_link_r,
+  output logic                                rst_link_r,
+  output logic                                clk_tx,
+  output logic                                clk_tx_90,
+  output logic                                rst_tx,
+  output logic [NUM_PORTS-1:0]                rst_rx,
+  output logic [2:0]                          pll_locked,
+  output logic [NUM_PORTS+7:0]                vote_disagree
+);
+
+  localparam int DOMAIN_CORE   = 0;
+  localparam int DOMAIN_TAG    = 1;
+  localparam int DOMAIN_SRAM   = 2;
+  localparam int DOMAIN_LINK_L = 3;
+  localparam int DOMAIN_LINK_R = 4;
+  localparam int DOMAIN_TX     = 5;
+  localparam int DOMAIN_RX     = 6;
+
+  logic pin_reset;
+  logic lock_a, lock_b, lock_c;
+  logic eclk_pll, eclk_bridge;
+
+  assign pin_reset = !rst_n;
+
+  // unused pll outputs are left open on purpose
+  /* verilator lint_off PINCONNECTEMPTY */
+
+  // pll a: 720 MHz vco, core 80, tag 90, sram 120, sram pin clock 120 at 217.5 degrees
+  EHXPLLL #(
+    .CLKI_DIV      (5),
+    .CLKFB_DIV     (16),
+    .FEEDBK_PATH   ("CLKOP"),
+    .CLKOP_ENABLE  ("ENABLED"),
+    .CLKOP_DIV     (9),
+    .CLKOP_CPHASE  (8),
+    .CLKOP_FPHASE  (0),
+    .CLKOS_ENABLE  ("ENABLED"),
+    .CLKOS_DIV     (8),
+    .CLKOS_CPHASE  (7),
+    .CLKOS_FPHASE  (0),
+    .CLKOS2_ENABLE ("ENABLED"),
+    .CLKOS2_DIV    (6),
+    .CLKOS2_CPHASE (5),
+    .CLKOS2_FPHASE (0),
+    .CLKOS3_ENABLE ("ENABLED"),
+    .CLKOS3_DIV    (6),
+    .CLKOS3_CPHASE (8),
+    .CLKOS3_FPHASE (5)
+  ) pll_a (
+    .CLKI         (osc_25m),
+    .CLKFB        (clk_core),
+    .PHASESEL1    (1'b0),
+    .PHASESEL0    (1'b0),
+    .PHASEDIR     (1'b0),
+    .PHASESTEP    (1'b0),
+    .PHASELOADREG (1'b0),
+    .STDBY        (1'b0),
+    .PLLWAKESYNC  (1'b0),
+    .RST          (1'b0),
+    .ENCLKOP      (1'b0),
+    .ENCLKOS      (1'b0),
+    .ENCLKOS2     (1'b0),
+    .ENCLKOS3     (1'b0),
+    .CLKOP        (clk_core),
+    .CLKOS        (clk_tag),
+    .CLKOS2       (clk_sram),
+    .CLKOS3       (clk_sram_out),
+    .LOCK         (lock_a),
+    .INTLOCK      (),
+    .REFCLK       (),
+    .CLKINTFB     ()
+  );
+
+  // pll b: 600 MHz vco, 300 MHz edge clock for both sides
+  EHXPLLL #(
+    .CLKI_DIV     (1),
+    .CLKFB_DIV    (12),
+    .FEEDBK_PATH  ("CLKOP"),
+    .CLKOP_ENABLE ("ENABLED"),
+    .CLKOP_DIV    (2),
+    .CLKOP_CPHASE (1),
+    .CLKOP_FPHASE (0)
+  ) pll_b (
+    .CLKI         (osc_25m),
+    .CLKFB        (eclk_pll),
+    .PHASESEL1    (1'b0),
+    .PHASESEL0    (1'b0),
+    .PHASEDIR     (1'b0),
+    .PHASESTEP    (1'b0),
+    .PHASELOADREG (1'b0),
+    .STDBY        (1'b0),
+    .PLLWAKESYNC  (1'b0),
+    .RST          (1'b0),
+    .ENCLKOP      (1'b0),
+    .ENCLKOS      (1'b0),
+    .ENCLKOS2     (1'b0),
+    .ENCLKOS3     (1'b0),
+    .CLKOP        (eclk_pll),
+    .CLKOS        (),
+    .CLKOS2       (),
+    .CLKOS3       (),
+    .LOCK         (lock_b),
+    .INTLOCK      (),
+    .REFCLK       (),
+    .CLKINTFB     ()
+  );
+
+  // pll c: 625 MHz vco, rgmii transmit 125 MHz and its 90 degree copy
+  EHXPLLL #(
+    .CLKI_DIV     (1),
+    .CLKFB_DIV    (5),
+    .FEEDBK_PATH  ("CLKOP"),
+    .CLKOP_ENABLE ("ENABLED"),
+    .CLKOP_DIV    (5),
+    .CLKOP_CPHASE (4),
+    .CLKOP_FPHASE (0),
+    .CLKOS_ENABLE ("ENABLED"),
+    .CLKOS_DIV    (5),
+    .CLKOS_CPHASE (5),
+    .CLKOS_FPHASE (2)
+  ) pll_c (
+    .CLKI         (osc_25m),
+    .CLKFB        (clk_tx),
+    .PHASESEL1    (1'b0),
+    .PHASESEL0    (1'b0),
+    .PHASEDIR     (1'b0),
+    .PHASESTEP    (1'b0),
+    .PHASELOADREG (1'b0),
+    .STDBY        (1'b0),
+    .PLLWAKESYNC  (1'b0),
+    .RST          (1'b0),
+    .ENCLKOP      (1'b0),
+    .ENCLKOS      (1'b0),
+    .ENCLKOS2     (1'b0),
+    .ENCLKOS3     (1'b0),
+    .CLKOP        (clk_tx),
+    .CLKOS        (clk_tx_90),
+    .CLKOS2       (),
+    .CLKOS3       (),
+    .LOCK         (lock_c),
+    .INTLOCK      (),
+    .REFCLK       (),
+    .CLKINTFB     ()
+  );
+
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  assign pll_locked = {lock_c, lock_b, lock_a};
+
+  // oscillator domain reset, for the edge clock start-up sequence
+  logic rst_osc, osc_disagree;
+
+  nic_reset_sync osc_reset (
+    .clk          (osc_25m),
+    .assert_reset ({3{pin_reset}}),
+    .rst          (rst_osc),
+    .disagree     (osc_disagree)
+  );
+
+  // edge clocks, left banks 7 and 6 direct, right banks 2 and 3 through the bridge
+  logic stop_l, stop_r, divider_reset_l, divider_reset_r;
+  logic [2:0] done_l, done_r;
+  logic sync_l_disagree, sync_r_disagree;
+
+  nic_ddr_sync ddr_sync_l (
+    .clk           (osc_25m),
+    .rst           (rst_osc),
+    .locked        (lock_b),
+    .divider_reset (divider_reset_l),
+    .stop          (stop_l),
+    .done          (done_l),
+    .disagree      (sync_l_disagree)
+  );
+
+  nic_ddr_sync ddr_sync_r (
+    .clk           (osc_25m),
+    .rst           (rst_osc),
+    .locked        (lock_b),
+    .divider_reset (divider_reset_r),
+    .stop          (stop_r),
+    .done          (done_r),
+    .disagree      (sync_r_disagree)
+  );
+
+  ECLKSYNCB eclk_sync_bank7 (
+    .ECLKI (eclk_pll),
+    .STOP  (stop_l),
+    .ECLKO (eclk_bank7)
+  );
+
+  ECLKSYNCB eclk_sync_bank6 (
+    .ECLKI (eclk_pll),
+    .STOP  (stop_l),
+    .ECLKO (eclk_bank6)
+  );
+
+  CLKDIVF #(.DIV("2.0")) link_divider_l (
+    .CLKI    (eclk_bank6),
+    .RST     (divider_reset_l),
+    .ALIGNWD (1'b0),
+    .CDIVX   (clk_link_l)
+  );
+
+  // both bridge inputs take the pll, because the router needs a dedicated source on each
+  ECLKBRIDGECS eclk_bridge_r (
+    .CLK0   (eclk_pll),
+    .CLK1   (eclk_pll),
+    .SEL    (1'b0),
+    .ECSOUT (eclk_bridge)
+  );
+
+  ECLKSYNCB eclk_sync_right (
+    .ECLKI (eclk_bridge),
+    .STOP  (stop_r),
+    .ECLKO (eclk_right)
+  );
+
+  CLKDIVF #(.DIV("2.0")) link_divider_r (
+    .CLKI    (eclk_right),
+    .RST     (divider_reset_r),
+    .ALIGNWD (1'b0),
+    .CDIVX   (clk_link_r)
+  );
+
+  // domain resets
+  logic [NUM_PORTS+5:0] domain_clock;
+  logic [NUM_PORTS+5:0] domain_reset;
+  logic [2:0][NUM_PORTS+5:0] source_down;
+
+  assign domain_clock = {clk_rx, clk_tx, clk_link_r, clk_link_l, clk_sram, clk_tag, clk_core};
+
+  // the receive domains have no pll, the phy clock monitor requests their reset
+  for (genvar copy = 0; copy < 3; copy++) begin : sources
+    assign source_down[copy] = {{NUM_PORTS{1'b0}}, !lock_c, !done_r[copy], !done_l[copy], !lock_a, !lock_a, !lock_a};
+  end
+
+  for (genvar domain = 0; domain < NUM_PORTS + 6; domain++) begin : domains
+    nic_reset_sync domain_sync (
+      .clk          (domain_clock[domain]),
+      .assert_reset ({pin_reset | source_down[2][domain] | reset_request[2][domain],
+                      pin_reset | source_down[1][domain] | reset_request[1][domain],
+                      pin_reset | source_down[0][domain] | reset_request[0][domain]}),
+      .rst          (domain_reset[domain]),
+      .disagree     (vote_disagree[domain])
+    );
+  end
+
+  assign rst_core = domain_reset[DOMAIN_CORE];
+  assign rst_tag = domain_reset[DOMAIN_TAG];
+  assign rst_sram = domain_reset[DOMAIN_SRAM];
+  assign rst_link_l = domain_reset[DOMAIN_LINK_L];
+  assign rst_link_r = domain_reset[DOMAIN_LINK_R];
+  assign rst_tx = domain_reset[DOMAIN_TX];
+  assign rst_rx = domain_reset[DOMAIN_RX +: NUM_PORTS];
+
+  assign vote_disagree[NUM_PORTS+6] = osc_disagree;
+  assign vote_disagree[NUM_PORTS+7] = sync_l_disagree | sync_r_disagree;
+
+endmodule

@@ -1,0 +1,49 @@
+module nic_reset_sync #(
+  parameter int STAGES = 4
+) (
+  input  logic       clk,
+  input  logic [2:0] assert_reset,
+  output logic       rst,
+  output logic       disagree
+);
+
+  logic [STAGES-1:0] stages_a, stages_b, stages_c;
+
+  (* keep_hierarchy *)
+  nic_reset_sync_copy #(.STAGES(STAGES)) copy_a (
+    .clk          (clk),
+    .assert_reset (assert_reset[0]),
+    .stages_b     (stages_b[STAGES-2:0]),
+    .stages_c     (stages_c[STAGES-2:0]),
+    .stages       (stages_a)
+  );
+
+  (* keep_hierarchy *)
+  nic_reset_sync_copy #(.STAGES(STAGES)) copy_b (
+    .clk          (clk),
+    .assert_reset (assert_reset[1]),
+    .stages_b     (stages_c[STAGES-2:0]),
+    .stages_c     (stages_a[STAGES-2:0]),
+    .stages       (stages_b)
+  );
+
+  (* keep_hierarchy *)
+  nic_reset_sync_copy #(.STAGES(STAGES)) copy_c (
+    .clk          (clk),
+    .assert_reset (assert_reset[2]),
+    .stages_b     (stages_a[STAGES-2:0]),
+    .stages_c     (stages_b[STAGES-2:0]),
+    .stages       (stages_c)
+  );
+
+  // the vote of three monotonic chains cannot glitch, so it drives the domain reset directly
+  tmr_vote #(.WIDTH(1)) vote (
+    .a        (stages_a[STAGES-1]),
+    .b        (stages_b[STAGES-1]),
+    .c        (stages_c[STAGES-1]),
+    .y        (rst)
+  );
+
+  assign disagree = (stages_a[STAGES-1] ^ stages_b[STAGES-1]) | (stages_a[STAGES-1] ^ stages_c[STAGES-1]);
+
+endmodule

@@ -1,0 +1,27 @@
+(* keep_hierarchy *)
+module nic_reset_sync_copy #(
+  parameter int STAGES = 4
+) (
+  input  logic              clk,
+  input  logic              assert_reset,
+  input  logic [STAGES-2:0] stages_b,
+  input  logic [STAGES-2:0] stages_c,
+  output logic [STAGES-1:0] stages
+);
+
+  logic [STAGES-2:0] voted;
+
+  tmr_vote #(.WIDTH(STAGES - 1)) vote (
+    .a        (stages[STAGES-2:0]),
+    .b        (stages_b),
+    .c        (stages_c),
+    .y        (voted)
+  );
+
+  // each stage shifts the voted value of the stage before it, so a flipped copy is repaired on the next edge
+  always_ff @(posedge clk or posedge assert_reset) begin
+    if (assert_reset) stages <= '1;
+    else stages <= {voted, 1'b0};
+  end
+
+endmodule

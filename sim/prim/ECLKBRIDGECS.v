@@ -1,0 +1,14 @@
+// behavioural model of the ECP5 ECLKBRIDGECS, simulation only
+
+`timescale 1ps / 1fs
+
+module ECLKBRIDGECS (
+  input  CLK0,
+  input  CLK1,
+  input  SEL,
+  output ECSOUT
+);
+
+  assign ECSOUT = SEL ? CLK1 : CLK0;
+
+endmodule

@@ -1,0 +1,225 @@
+`timescale 1ps / 1fs
+
+module tb_nic_top;
+
+  localparam real OSC_PS = 40000.0;
+  localparam real BIT_PS = 1000000.0 / 600.0;
+
+  logic        osc_25m = 1'b0;
+  logic        rst_n = 1'b0;
+  logic [7:0]  lvds_data_p = '0;
+  wire  [7:0]  lvds_credit_p, lvds_clk_p;
+  logic [3:0]  rgmii_rxc = '0;
+  logic [3:0]  rgmii_rx_ctl = '0;
+  logic [15:0] rgmii_rxd = '0;
+  wire  [3:0]  rgmii_txc, rgmii_tx_ctl;
+  wire  [15:0] rgmii_txd;
+  wire  [1:0]  mdc;
+  wire  [1:0]  mdio;
+  wire  [3:0]  phy_rst_n;
+  wire  [71:0] sram_dq;
+  wire  [19:0] sram_addr;
+  wire         sram_clk, sram_cen_n, sram_ce_n, sram_we_n, sram_adv_ld, sram_oe_n;
+  logic        spi_sck = 1'b0, spi_cs_n = 1'b1, spi_mosi = 1'b0;
+  wire         spi_miso;
+
+  pullup (mdio[0]);
+  pullup (mdio[1]);
+
+  nic_top dut (.*);
+
+  integer passed = 0;
+  integer failed = 0;
+
+  task automatic check(input bit condition, input string what);
+    if (condition) passed++;
+    else begin
+      failed++;
+      $display("FAIL %s", what);
+    end
+  endtask
+
+  always #(OSC_PS / 2.0) osc_25m = !osc_25m;
+
+  // phy receive clocks, slightly off the transmit frequency
+  for (genvar port = 0; port < 4; port++) begin : phys
+    always #(4000.0 + 0.2 * port) rgmii_rxc[port] = !rgmii_rxc[port];
+  end
+
+  // clock periods in tenths of a picosecond, averaged over 10 cycles
+  integer core_period, tag_period, sram_period, tx_period, link_l_period, link_r_period;
+
+  clock_meter core_meter (.clock(dut.clk_core), .period(core_period));
+  clock_meter tag_meter (.clock(dut.clk_tag), .period(tag_period));
+  clock_meter sram_meter (.clock(dut.clk_sram), .period(sram_period));
+  clock_meter tx_meter (.clock(dut.clk_tx), .period(tx_period));
+  clock_meter link_l_meter (.clock(dut.clk_link_l), .period(link_l_period));
+  clock_meter link_r_meter (.clock(dut.clk_link_r), .period(link_r_period));
+
+  function automatic bit near(real value, real target, real tolerance);
+    return value > target - tolerance && value < target + tolerance;
+  endfunction
+
+  // link 0 data lane, a 7-bit pseudo-random sequence at 600 Mb/s in the middle of each eye
+  logic [6:0] prbs = 7'h5a;
+  logic       sent [$];
+  logic       received [$];
+  bit         link_running = 0;
+
+  initial begin
+    wait (link_running);
+    @(posedge dut.eclk_bank7);
+    #(BIT_PS / 2.0);
+    forever begin
+      lvds_data_p[0] = prbs[6];
+      sent.push_back(prbs[6]);
+      prbs = {prbs[5:0], prbs[6] ^ prbs[5]};
+      #(BIT_PS);
+    end
+  end
+
+  initial begin
+    wait (link_running);
+    forever begin
+      @(dut.eclk_bank7);
+      #(BIT_PS / 2.0);
+      received.push_back(lvds_credit_p[0]);
+    end
+  end
+
+  // rgmii receive, port 2 sends the bytes 8'h10, 8'h21, 8'h32 ... low nibble on the rising edge
+  logic [3:0] rx_count = 4'd0;
+  logic [7:0] rx_byte;
+
+  assign rx_byte = {rx_count + 4'd1, rx_count};
+
+  initial begin
+    forever begin
+      @(negedge rgmii_rxc[2]);
+      #2000;
+      rgmii_rxd[11:8] = rx_byte[3:0];
+      rgmii_rx_ctl[2] = 1'b1;
+      @(posedge rgmii_rxc[2]);
+      #2000;
+      rgmii_rxd[11:8] = rx_byte[7:4];
+      rgmii_rx_ctl[2] = 1'b0;
+      rx_count = rx_count + 4'd1;
+    end
+  end
+
+  real    edge_time;
+  integer lag;
+  integer matched;
+  logic [7:0] seen_byte;
+  logic [19:0] address_before;
+
+  initial begin
+    #(20 * OSC_PS);
+    rst_n = 1'b1;
+
+    // clocks
+    wait (dut.pll_locked == 3'b111);
+    #200000;
+    check(near(core_period / 10.0, 12500.0, 2.0), $sformatf("clk_core period %.1f ps", core_period / 10.0));
+    check(near(tag_period / 10.0, 11111.1, 2.0), $sformatf("clk_tag period %.1f ps", tag_period / 10.0));
+    check(near(sram_period / 10.0, 8333.3, 2.0), $sformatf("clk_sram period %.1f ps", sram_period / 10.0));
+    check(near(tx_period / 10.0, 8000.0, 2.0), $sformatf("clk_tx period %.1f ps", tx_period / 10.0));
+
+    @(posedge dut.clk_tx);
+    edge_time = $realtime;
+    @(posedge dut.clk_tx_90);
+    check(near($realtime - edge_time, 2000.0, 2.0), $sformatf("tx_90 lags tx by %.1f ps", $realtime - edge_time));
+    @(posedge dut.clk_sram);
+    edge_time = $realtime;
+    @(posedge dut.clk_sram_out);
+    check(near($realtime - edge_time, 5034.7, 2.0), $sformatf("sram_out lags sram by %.1f ps", $realtime - edge_time));
+
+    // resets
+    wait (!dut.rst_core && !dut.rst_tag && !dut.rst_sram && !dut.rst_tx);
+    check(dut.clocks.ddr_sync_l.stop === 1'b1 || !dut.rst_link_l, "link_l reset held while its edge clock is stopped");
+    wait (!dut.rst_link_l && !dut.rst_link_r);
+    check(dut.clocks.ddr_sync_l.stop === 1'b0 && dut.clocks.ddr_sync_r.stop === 1'b0, "edge clocks run once the links leave reset");
+    #200000;
+    check(near(link_l_period / 10.0, 6666.7, 2.0), $sformatf("clk_link_l period %.1f ps", link_l_period / 10.0));
+    check(near(link_r_period / 10.0, 6666.7, 2.0), $sformatf("clk_link_r period %.1f ps", link_r_period / 10.0));
+    wait (dut.rst_rx == 4'b0000);
+    check(1'b1, "receive domains leave reset");
+
+    // forwarded clock, 1100 at 600 Mb/s
+    @(posedge lvds_clk_p[0]);
+    edge_time = $realtime;
+    @(negedge lvds_clk_p[0]);
+    check(near($realtime - edge_time, 3333.3, 2.0), $sformatf("forwarded clock high for %.1f ps", $realtime - edge_time));
+    @(posedge lvds_clk_p[0]);
+    check(near($realtime - edge_time, 6666.7, 2.0), $sformatf("forwarded clock period %.1f ps", $realtime - edge_time));
+
+    // link loopback keeps the bit order
+    link_running = 1;
+    #(400 * BIT_PS);
+    lag = -1;
+    for (int shift = 0; shift < 64 && lag < 0; shift++) begin
+      matched = 0;
+      for (int i = 100; i < 300; i++) matched += (received[i] === sent[i - shift]) ? 1 : 0;
+      if (matched == 200) lag = shift;
+    end
+    check(lag >= 0, $sformatf("credit lane repeats the data lane in order, lag %0d bits", lag));
+
+    // rgmii receive byte order
+    repeat (4) @(posedge dut.clk_rx[2]);
+    seen_byte = dut.eth_rx_data[2];
+    check(seen_byte[7:4] == 4'(seen_byte[3:0] + 4'd1) && dut.eth_rx_ctl[2] == 2'b01,
+          $sformatf("rx byte %h control %b", seen_byte, dut.eth_rx_ctl[2]));
+    @(posedge dut.clk_rx[2]);
+    check(dut.eth_rx_data[2] == {4'(seen_byte[7:4] + 4'd1), 4'(seen_byte[3:0] + 4'd1)},
+          $sformatf("rx byte follows as %h", dut.eth_rx_data[2]));
+
+    // rgmii transmit, the placeholder core counts one per cycle
+    @(posedge rgmii_txc[0]);
+    seen_byte[3:0] = rgmii_txd[3:0];
+    @(negedge rgmii_txc[0]);
+    seen_byte[7:4] = rgmii_txd[3:0];
+    @(posedge rgmii_txc[0]);
+    check(rgmii_txd[3:0] == 4'(seen_byte + 8'd1), $sformatf("tx nibbles %h then %h", seen_byte, rgmii_txd[3:0]));
+
+    // one flipped address copy never reaches the pins
+    @(posedge dut.clk_sram);
+    #1000;
+    address_before = sram_addr;
+    force dut.sram.copy_b.pins[19:0] = ~address_before;
+    #100;
+    check(sram_addr == address_before, "a wrong copy b address is outvoted");
+    check(dut.sram_vote_disagree === 1'b1, "the address vote reports the disagreement");
+    release dut.sram.copy_b.pins[19:0];
+    @(posedge dut.clk_sram);
+    #1000;
+    check(dut.sram_vote_disagree === 1'b0, "the copy is repaired on the next edge");
+
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+  initial begin
+    #(2_000_000_000);
+    $display("FAIL time-out");
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $finish;
+  end
+
+endmodule
+
+module clock_meter (
+  input  logic   clock,
+  output integer period
+);
+
+  real edges [$];
+
+  initial period = 0;
+
+  always @(posedge clock) begin
+    edges.push_back($realtime);
+    if (edges.size() > 11) void'(edges.pop_front());
+    if (edges.size() == 11) period = $rtoi((edges[10] - edges[0]) + 0.5);
+  end
+
+endmodule

@@ -1,0 +1,182 @@
+module nic_eth_port
+  import nic_eth_pkg::*;
+(
+  input  logic                   clk_core,
+  input  logic                   rst_core,
+  input  logic                   clk_tag,
+  input  logic                   rst_tag,
+  input  logic                   clk_tx,
+  input  logic                   rst_tx,
+  input  logic                   clk_rx,
+  input  logic                   rst_rx,
+
+  // transmit records from the buffer manager, core clock
+  input  logic [2:0]             record_valid,
+  output logic [2:0]             record_ready,
+  input  logic [71:0]            record_data,
+  input  logic [2:0]             record_commit,
+  input  logic [2:0]             record_abort,
+  output logic [2:0][FILL_W-1:0] record_level,
+
+  // ack records to the tag engine, tag clock
+  output logic [2:0]             ack_valid,
+  input  logic [2:0]             ack_ready,
+  output logic [71:0]            ack_data,
+
+  // request records to the duplicate filter, core clock
+  output logic [2:0]             request_valid,
+  input  logic [2:0]             request_ready,
+  output logic [71:0]            request_data,
+
+  // rgmii i/o layer
+  input  logic [7:0]             rx_data,
+  input  logic [1:0]             rx_ctl,
+  output logic [7:0]             tx_data,
+  output logic [1:0]             tx_ctl,
+  input  logic                   phy_link,
+
+  // configuration, core clock, three copies
+  input  logic [2:0][31:0]       mac_prefix,
+  input  logic [2:0][47:0]       mac_address,
+  input  logic [2:0][9:0]        node_id,
+
+  // status and counter increments, core clock, three copies
+  output logic [2:0]             link_up,
+  output logic [2:0]             rx_clock_ok,
+  output logic [2:0]             tx_stats_valid,
+  output tx_stats_t [2:0]        tx_stats,
+  output logic [2:0]             rx_stats_valid,
+  output rx_stats_t [2:0]        rx_stats,
+  output logic [2:0]             upset_valid,
+  output logic [2:0]             upset_double,
+  output logic [2:0][7:0]        upset_syndrome,
+  output logic [2:0]             fifo_upset
+);
+
+  // transmit record fifo
+  /* verilator lint_off PINCONNECTEMPTY */
+  logic [2:0]             tx_fifo_valid, tx_fifo_pop;
+  logic [71:0]            tx_fifo_data;
+  logic [2:0][FILL_W-1:0] tx_fifo_level;
+  logic [2:0]             record_upset;
+
+  dc_fifo #(.WIDTH(72), .DEPTH(TX_FIFO_WORDS), .EBR(1'b1), .COMMIT(1'b1)) tx_fifo (
+    .clk_write(clk_core), .rst_write(rst_core),
+    .write_valid(record_valid), .write_ready(record_ready), .write_data(record_data),
+    .write_commit(record_commit), .write_abort(record_abort),
+    .write_level(record_level), .write_upset(record_upset),
+    .clk_read(clk_tx), .rst_read(rst_tx),
+    .read_valid(tx_fifo_valid), .read_ready(tx_fifo_pop), .read_data(tx_fifo_data),
+    .read_level(tx_fifo_level), .read_upset()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // transmit mac
+  tx_state_t [2:0] tx_state;
+  core_state_t     core_a, core_b, core_c;
+
+  nic_eth_tx tx (
+    .clk_tx, .rst_tx,
+    .fifo_valid(tx_fifo_valid), .fifo_pop(tx_fifo_pop), .fifo_data(tx_fifo_data),
+    .fifo_level(tx_fifo_level),
+    .mac_prefix, .mac_source(mac_address),
+    .tx_data, .tx_ctl,
+    .copy_state(tx_state), .stats_ack({core_c.tx_ack, core_b.tx_ack, core_a.tx_ack})
+  );
+
+  // receive mac
+  logic [71:0]     record_word;
+  logic [2:0]      rx_ack_valid, rx_ack_ready, rx_ack_commit, rx_ack_abort;
+  logic [2:0]      rx_request_valid, rx_request_ready, rx_request_commit, rx_request_abort;
+  logic [2:0]      heartbeat;
+  rx_state_t [2:0] rx_state;
+
+  nic_eth_rx rx (
+    .clk_rx, .rst_rx,
+    .rx_data, .rx_ctl,
+    .mac_address, .node_id,
+    .record_word,
+    .ack_valid(rx_ack_valid), .ack_ready(rx_ack_ready), .ack_commit(rx_ack_commit), .ack_abort(rx_ack_abort),
+    .request_valid(rx_request_valid), .request_ready(rx_request_ready),
+    .request_commit(rx_request_commit), .request_abort(rx_request_abort),
+    .heartbeat, .copy_state(rx_state), .stats_ack({core_c.rx_ack, core_b.rx_ack, core_a.rx_ack})
+  );
+
+  // receive record fifos
+  logic [2:0] request_upset;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  dc_fifo #(.WIDTH(72), .DEPTH(ACK_FIFO_WORDS), .EBR(1'b1), .COMMIT(1'b1)) ack_fifo (
+    .clk_write(clk_rx), .rst_write(rst_rx),
+    .write_valid(rx_ack_valid), .write_ready(rx_ack_ready), .write_data(record_word),
+    .write_commit(rx_ack_commit), .write_abort(rx_ack_abort),
+    .write_level(), .write_upset(),
+    .clk_read(clk_tag), .rst_read(rst_tag),
+    .read_valid(ack_valid), .read_ready(ack_ready), .read_data(ack_data),
+    .read_level(), .read_upset()
+  );
+
+  dc_fifo #(.WIDTH(72), .DEPTH(REQ_FIFO_WORDS), .EBR(1'b1), .COMMIT(1'b1)) request_fifo (
+    .clk_write(clk_rx), .rst_write(rst_rx),
+    .write_valid(rx_request_valid), .write_ready(rx_request_ready), .write_data(record_word),
+    .write_commit(rx_request_commit), .write_abort(rx_request_abort),
+    .write_level(), .write_upset(),
+    .clk_read(clk_core), .rst_read(rst_core),
+    .read_valid(request_valid), .read_ready(request_ready), .read_data(request_data),
+    .read_level(), .read_upset(request_upset)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  assign fifo_upset = record_upset | request_upset;
+
+  // counter increments and status in the core clock
+  logic [2:0] tx_req, rx_req;
+  tx_stats_t [2:0] tx_xfer;
+  rx_stats_t [2:0] rx_xfer;
+
+  for (genvar i = 0; i < 3; i++) begin : handshake
+    assign tx_req[i] = tx_state[i].req;
+    assign tx_xfer[i] = tx_state[i].xfer;
+    assign rx_req[i] = rx_state[i].req;
+    assign rx_xfer[i] = rx_state[i].xfer;
+  end
+
+  (* keep_hierarchy *)
+  nic_eth_core_copy copy_a (
+    .clk_core, .rst_core,
+    .state(core_a), .peer_1(core_b), .peer_2(core_c),
+    .tx_req, .tx_xfer, .rx_req, .rx_xfer, .rx_heartbeat(heartbeat), .phy_link,
+    .link_up(link_up[0]),
+    .tx_stats_valid(tx_stats_valid[0]), .tx_stats(tx_stats[0]),
+    .rx_stats_valid(rx_stats_valid[0]), .rx_stats(rx_stats[0]),
+    .upset_valid(upset_valid[0]), .upset_double(upset_double[0]),
+    .upset_syndrome(upset_syndrome[0])
+  );
+
+  (* keep_hierarchy *)
+  nic_eth_core_copy copy_b (
+    .clk_core, .rst_core,
+    .state(core_b), .peer_1(core_c), .peer_2(core_a),
+    .tx_req, .tx_xfer, .rx_req, .rx_xfer, .rx_heartbeat(heartbeat), .phy_link,
+    .link_up(link_up[1]),
+    .tx_stats_valid(tx_stats_valid[1]), .tx_stats(tx_stats[1]),
+    .rx_stats_valid(rx_stats_valid[1]), .rx_stats(rx_stats[1]),
+    .upset_valid(upset_valid[1]), .upset_double(upset_double[1]),
+    .upset_syndrome(upset_syndrome[1])
+  );
+
+  (* keep_hierarchy *)
+  nic_eth_core_copy copy_c (
+    .clk_core, .rst_core,
+    .state(core_c), .peer_1(core_a), .peer_2(core_b),
+    .tx_req, .tx_xfer, .rx_req, .rx_xfer, .rx_heartbeat(heartbeat), .phy_link,
+    .link_up(link_up[2]),
+    .tx_stats_valid(tx_stats_valid[2]), .tx_stats(tx_stats[2]),
+    .rx_stats_valid(rx_stats_valid[2]), .rx_stats(rx_stats[2]),
+    .upset_valid(upset_valid[2]), .upset_double(upset_double[2]),
+    .upset_syndrome(upset_syndrome[2])
+  );
+
+  assign rx_clock_ok = {core_c.rx_clock_ok, core_b.rx_clock_ok, core_a.rx_clock_ok};
+
+endmodule

@@ -161,7 +161,7 @@ Frames are Ethernet II. The destination MAC address is the configured 32-bit pre
      - DATA: tag of the previous transmission to the same destination, zero until fast retry
    * - 16 and 17
      - age
-     - DATA: microseconds since the oldest byte of the payload arrived, saturating at 65,535
+     - DATA: microseconds since the oldest byte of the payload arrived, modulo 4,096 (bits [15:12] zero), because the tag engine keeps a 12-bit first-send time. The farm applies its 50 us age limit to first transmissions only
    * - 18 and 19
      - length
      - body bytes
@@ -280,7 +280,7 @@ The scheduler sends ALLOC requests as a descriptor codeword with ``outstanding``
      - tag of this transmission
    * - [27:12]
      - age
-     - microseconds since the oldest byte, saturating
+     - microseconds since the oldest byte, modulo 4,096 (bits [27:24] zero)
    * - [28]
      - retry
      - set on a resend
@@ -288,4 +288,4 @@ The scheduler sends ALLOC requests as a descriptor codeword with ``outstanding``
      - reserved
      - zero
 
-FREE commands carry a slot number. Destination events to the scheduler carry a destination and an event type (1 acknowledged, 2 resent, 3 dropped while down, 4 retired by a pair restart).
+SEND and FREE commands travel as one word, the send word codeword followed by the descriptor codeword. A FREE is the descriptor with ``outstanding`` clear and a zero send word. A RETIRE travels on the alloc stream as a descriptor codeword with ``outstanding`` clear, naming the destination, the incarnation and SYN of the pair that restarts. Destination events to the scheduler carry a destination and an event type (1 acknowledged, 2 resent, 3 dropped while down or at the resend limit, 4 retired by a pair restart).

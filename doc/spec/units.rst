@@ -31,31 +31,21 @@ The units meet in ``nic_core`` through valid/ready streams and dual-clock FIFOs.
      - buffer manager, core
      - none
      - SRAM word address (20 bits with SECDED) and the 72-bit word
-   * - alloc
+   * - alloc and retire
      - packetizer, core
      - tag engine, tag
      - tag engine
-     - descriptor codeword and first-send time with SECDED
-   * - retire
-     - packetizer, core
-     - tag engine, tag
-     - tag engine
-     - destination (10 bits with SECDED)
-   * - send
+     - ALLOC: descriptor codeword with outstanding set and first-send time with SECDED; RETIRE: descriptor codeword with outstanding clear naming destination, incarnation and SYN. One FIFO, so a RETIRE never overtakes an ALLOC of the old session
+   * - send and free
      - tag engine, tag
      - buffer manager, core
      - tag engine
-     - descriptor codeword and send word with SECDED
-   * - free
-     - tag engine, tag
-     - buffer manager, core
-     - tag engine
-     - slot number with SECDED
+     - one 109-bit word: the send word codeword (30 data and 7 check bits) and the descriptor codeword. SEND has outstanding set; FREE is the descriptor with outstanding clear and a zero send word. One FIFO, so the order is kept
    * - destination event
      - tag engine, tag
      - packetizer, core
      - tag engine
-     - event type (3 bits) and destination with SECDED
+     - 16-bit SECDED word (22 bits): event type in bits [12:10], destination in bits [9:0]
    * - time base
      - tag engine, tag
      - packetizer and filter, core
@@ -118,3 +108,5 @@ The units meet in ``nic_core`` through valid/ready streams and dual-clock FIFOs.
      - unit, memory, address, syndrome, double-error flag
 
 Each unit with a memory also has a scrub port: a request with a memory number and an address, answered by a read, a correction and a write-back that is cancelled when a functional write to that word came after the scrub read. Until the central scrub scheduler is built, each unit's own scrub walker drives its scrub port.
+
+SEND and FREE commands share one FIFO and the buffer manager executes them in order. A SEND that was queued before its tag was retired is therefore sent before the slot is freed, and a freed slot is never read for a later SEND. The farm drops such a late frame as a duplicate or as a frame of an old session.

@@ -29,6 +29,16 @@ package nic_pkg;
   localparam int DATA_W         = 64;
   localparam int CODE_W         = 72;
 
+  // reset domains, in the order of the reset request and status bits
+  localparam int NUM_RESET_DOMAINS = 10;
+  localparam int RESET_CORE   = 0;
+  localparam int RESET_TAG    = 1;
+  localparam int RESET_SRAM   = 2;
+  localparam int RESET_LINK_L = 3;
+  localparam int RESET_LINK_R = 4;
+  localparam int RESET_TX     = 5;
+  localparam int RESET_RX0    = 6;
+
   // 8b/10b control characters on the link lanes
   localparam logic [7:0] K28_5_COMMA   = 8'hBC;
   localparam logic [7:0] K27_7_SOF     = 8'hFB;
@@ -53,6 +63,7 @@ package nic_pkg;
   localparam int FLAG_SYN   = 7;
   localparam int FLAG_RETRY = 6;
   localparam int FLAG_KNOWN = 5;
+  localparam int FLAG_PROBE = 4;
 
   // fragment FIFO header word (link to packetizer), data bits
   typedef struct packed {

@@ -134,7 +134,7 @@ Frames are Ethernet II. The destination MAC address is the configured 32-bit pre
      - version 1 in bits [7:4], message type in bits [3:0]
    * - 1
      - flags
-     - bit 7 SYN, bit 6 RETRY, bit 5 KNOWN (HELLO only), other bits zero
+     - bit 7 SYN, bit 6 RETRY, bit 5 KNOWN (HELLO only), bit 4 PROBE (HELLO only), other bits zero
    * - 2 and 3
      - source
      - node id of the sender
@@ -146,7 +146,7 @@ Frames are Ethernet II. The destination MAC address is the configured 32-bit pre
      - sender's incarnation for this pair
    * - 7
      - peer_incarnation
-     - HELLO only: the incarnation that the sender holds for the receiver, valid when KNOWN is set; zero otherwise
+     - the incarnation that the sender holds for the receiver: CREDIT, the NIC session that the limit belongs to; ACK, the incarnation of the acknowledged message; HELLO, valid when KNOWN is set; zero in DATA and ASSIGN
    * - 8 to 10
      - sequence
      - DATA, CREDIT, ASSIGN: the message's sequence number; ACK: the sequence number acknowledged

@@ -1,0 +1,186 @@
+Protection
+==========
+
+Every single upset in a flip-flop or a memory word must be masked. Control state is triplicated, stored words carry SECDED check bits and are scrubbed, and the payload is covered end to end by CRC and retry. Upsets in the configuration memory of the device are outside what these measures mask.
+
+Triplication
+------------
+
+Every control register and state machine is built as three copies of one module, named ``copy_a``, ``copy_b`` and ``copy_c``, each with ``keep_hierarchy`` on the module and on the instance so that synthesis keeps all three. Each copy receives the register values of the other two and votes all three in its own feedback path, so a flipped copy is corrected on the next clock. A register that holds its value reloads the voted value every clock.
+
+.. list-table:: Triplication rules
+   :header-rows: 1
+
+   * - Case
+     - Rule
+   * - logic feeding a copy's registers
+     - belongs to that copy, and where control decides on a data value (a decoded table entry), each copy decodes for itself
+   * - triplicated unit to triplicated unit
+     - three copies of the signal are passed, and the consumer votes them in each copy
+   * - control driving the single data path
+     - one final voter, placed at the point of use
+   * - address and control of an EBR write port
+     - the registers are triplicated and voted directly at the port, with no single register after the voter
+   * - address and control at the SRAM pins
+     - the registers are triplicated in the fabric, and their majority LUT drives the pad with the I/O register bypassed
+   * - a signal from another clock
+     - synchronized separately in each copy, then voted, so the copies never act on different samples
+   * - counters and configuration registers
+     - triplicated registers, like every other control state
+
+The voters at the EBR write ports of the tag engine and at the SRAM pins lie on the slowest paths of their clocks, so their delay is part of the tag clock's budget (sizing section) and of the SRAM clock budget (pins and clocks section).
+
+Two checks show the triplication. From the synthesized netlist, every protected bit must have three flip-flops, one in each copy, whose input cones share no cell. A cone stops at flip-flops, EBR and I/O cells. From the placed netlist, the three copies of a unit must lie in three separate regions of the unit's rectangle with a gap of at least two tiles. A voter that sees one copy differ reports a voter disagreement to the upset log.
+
+SECDED codes
+------------
+
+Data words, table entries and FIFO words are not triplicated. They carry SECDED check bits. 64-bit words use the Hsiao (72,64) code with the check bits in bits 71:64. Narrower words use the project's narrower codes, generated for the data widths 12, 15, 16, 24, 30, 32, 36, 46, 48 and 64.
+
+.. list-table:: SECDED codes and their use
+   :header-rows: 1
+
+   * - Code (data, check bits)
+     - Used for
+   * - (64, 8) Hsiao
+     - payload words, fragment header and chunk header words, SRAM words, record words in every FIFO, descriptor codewords, the destination table, the descriptor pool, the window table, the acknowledgment queue, the slot bitmap, the write and read buffers, the upset log
+   * - (36, 7)
+     - the assignment table (33 data bits), the credit update stream (node and limit, 34 bits)
+   * - (30, 7)
+     - the timer table, the send word of SEND and FREE commands
+   * - (24, 6)
+     - SRAM word addresses on the slot write stream (20 bits), the pair event stream
+   * - (16, 6)
+     - the destination event stream (event type and destination)
+   * - (15, 6)
+     - slot numbers on the free slot stream
+   * - (12, 6)
+     - the free list, first-send times
+   * - (46, 7)
+     - the upset report holding registers (unit, memory, address, syndrome, double-error flag)
+
+Every read of a protected word corrects a single error and flags a double error, and reports the unit, memory, address and syndrome. A codeword is never encoded again from its decoded value. When a field changes, the new check bits are the old ones XOR the encoding of (old data XOR new data). A word that is corrected on its way through a unit is passed on as the corrected codeword.
+
+CRC hand-over
+-------------
+
+The payload is not triplicated and is never encoded again between the front-end board and the farm. Each place where one protection ends and the next begins is a single register that feeds both the checker of one and the generator of the other, so an upset before that register is caught by the first and an upset after it by the second.
+
+.. list-table:: Hand-over points
+   :header-rows: 1
+
+   * - Words
+     - Check bits made
+     - Checked
+   * - payload on the link
+     - the board's CRC-32
+     - the link's CRC checker, fed by the word register
+   * - payload words
+     - the link's ECC encoder, fed by the same word register
+     - every FIFO and SRAM read, and finally the port's ECC checker
+   * - chunk header word
+     - updated from the fragment header codeword by the change of its fields
+     - as payload words
+   * - descriptor codeword
+     - the scheduler, updated from the change of each field it sets
+     - the tag engine on every table read, the buffer manager
+   * - transport header words and record head
+     - the buffer manager, encoded in the cycle in which the descriptor codeword and send word are decoded and corrected
+     - every FIFO read, and finally the port's ECC checker
+   * - frame on the wire
+     - the port's transport CRC-32, fed by the register that its ECC checker reads, then the FCS
+     - the farm
+   * - received frame
+     - the farm's FCS and transport CRC-32
+     - the port's checkers
+   * - received record words
+     - the port's ECC encoder, fed by the register that the CRC checker reads
+     - every FIFO read, the tag engine and the filter
+
+No register holds a decoded value without check bits. A decoded value exists only on the combinational path from a checker to an encoder or into the triplicated decision logic, where each copy decodes for itself. The tag engine, the scheduler, the buffer manager and the filter carry the stored codeword through their read-modify-write paths and update its check bits from the change they make, so an upset in the carried word stays a correctable error in the table.
+
+Scrubbing
+---------
+
+Every memory that can hold a word for longer than a FIFO does is walked by the scrubber. A scrub access reads a word, corrects it and writes it back only when it had a single error. The write-back is cancelled when a functional write to the same word came after the scrub read, so a scrub never restores an old value. In the tag engine, SCRUB is an operation of the pipeline and is serialized with the other operations.
+
+.. list-table:: Scrub schedule
+   :header-rows: 1
+
+   * - Memory
+     - Words
+     - Interval
+     - Pass
+   * - tag timer table
+     - 4,096
+     - scanner read every 2 tag clocks
+     - 91 us
+   * - tag descriptor table
+     - 4,096
+     - one SCRUB operation every 128 tag clocks
+     - 5.83 ms
+   * - tag free list
+     - 4,096
+     - the same SCRUB operations
+     - 5.83 ms
+   * - destination table
+     - 1,024 x 2
+     - both words of one destination every 8 core clocks (the destination walk)
+     - 102 us
+   * - descriptor pool
+     - 2,048
+     - one word every 256 core clocks
+     - 6.55 ms
+   * - assignment table
+     - 1,024
+     - one word every 512 core clocks
+     - 6.55 ms
+   * - slot bitmap
+     - 512
+     - one word every 1,024 core clocks
+     - 6.55 ms
+   * - window table
+     - 1,024
+     - one word every 512 core clocks
+     - 6.55 ms
+   * - upset log
+     - 512 (entries in use)
+     - one word every 1,024 core clocks
+     - 6.55 ms
+   * - SRAM
+     - 1,048,576
+     - one 32-word burst every 32 us
+     - 1.05 s
+
+Every EBR table is walked in under 10 ms and the SRAM in under 2 s.
+
+FIFOs are not walked. A FIFO's two ports belong to its producer and its consumer, often in two clock domains, so a scrub would need a third access and a write-back into the other domain's port, a hazard that buys nothing. Every FIFO word is read, checked and corrected once, and the time it can wait is bounded below the 10 ms of a table pass. The longest waits are in the fragment FIFO, where a fragment waits at the head of its FIFO for at most the credit wait time (at most 2 ms) when its event is unassigned or its destination has used its share of the pool. Every other FIFO is drained by a consumer that runs while the FIFO's domains are out of reset, within microseconds. A reset of either side flushes a FIFO, except for the kept contents of the fragment FIFO and the write buffer, whose consumers resume within microseconds of the release.
+
+Upset log
+---------
+
+Every corrected error, uncorrectable error and voter disagreement is counted in its unit's three upset counters and reported to the upset log. The log keeps 512 entries (unit, memory, address, syndrome, kind and a microsecond time stamp) in a ring that the control network reads over SPI. A report that finds the unit's holding register still full, or the ring full, is counted as lost. An error seen by the tag scanner is logged only after the pipeline's own read of that entry confirms it, because a scanner read of an address written in the same clock returns undefined data.
+
+.. list-table:: Memory numbers in the upset log
+   :header-rows: 1
+
+   * - Unit
+     - Memory numbers
+   * - LVDS link
+     - 0 fragment FIFO
+   * - packetizer and scheduler
+     - 0 destination table (first word), 1 destination table (second word), 2 descriptor pool, 3 assignment table, 4 streams received
+   * - buffer manager
+     - 0 slot bitmap, 1 write buffer, 2 read buffer, 4 streams received
+   * - SRAM controller
+     - 0 SRAM
+   * - tag engine
+     - 0 descriptor table, 1 timer table, 2 free list, 3 tag engine FIFOs, 4 ACK records
+   * - duplicate filter
+     - 0 window table, 1 acknowledgment queue, 4 request records
+   * - Ethernet port
+     - 0 transmit FIFO, 1 ACK FIFO, 2 request FIFO
+   * - scrubber and upset log
+     - 0 upset log
+
+Upsets in the configuration memory of the device are not masked by triplication or ECC. The device's soft error detection reports them to the log (unit 18, memory 7) where the flow supports it. Whether it does is recorded with the flow's results.

@@ -1,0 +1,401 @@
+=========
+Test plan
+=========
+
+The design is checked by a self-checking top-level testbench, unit testbenches, the C++ transport model, two Murphi models, full-length rate runs in Verilator, netlist and place-and-route checks, and an upset campaign. The top-level testbench drives the pins through project-written models of the front-end boards, the PHYs, the SRAM and the SPI master, and uses the transport model as its reference and scoreboard. The scoreboard checks that every committed fragment is delivered exactly once, to the node assigned to its event, with its bytes intact, and that every loss is one of the counted losses of the interface document.
+
+Status is one of: not built yet, written (exists, not yet run to a recorded result), passing, failing. A failing case stays in the plan as a listed miss.
+
+Top-level testbench
+-------------------
+
+Each case runs short frames with stalls, errors and drifting clocks unless it says otherwise. Every reset case resets one domain alone in mid-traffic and offers a transfer in the first clock after the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 14 14
+
+   * - Case
+     - What it shows
+     - Covers
+     - Status
+   * - ``top_smoke``
+     - all links and ports carry traffic, every fragment is delivered once, counters match the scoreboard
+     - CI
+     - not built yet
+   * - ``top_late_ack``
+     - an ACK held past the resend of its packet is counted as stale and frees nothing
+     - DR-01
+     - not built yet
+   * - ``top_credit_and_send``
+     - a credit update and a send to one destination on adjacent clocks both take effect
+     - DR-02
+     - not built yet
+   * - ``top_age_field``
+     - the age field of first sends and resends counts from the arrival of the slot's oldest fragment
+     - DR-05
+     - not built yet
+   * - ``top_reset_core``
+     - a core reset is a transport restart: the incarnation rises, peers resynchronise, losses are counted, no port takes a transfer during the walks
+     - DR-07
+     - not built yet
+   * - ``top_reset_tag``
+     - a tag reset has the same effect as a core reset
+     - DR-07
+     - not built yet
+   * - ``top_reset_sram``
+     - an sram reset loses nothing: unconfirmed bursts are written again, reads are issued again, payload matches sequence on every port
+     - DR-06, DR-17
+     - not built yet
+   * - ``top_reset_tx``
+     - a tx reset loses only frames that are resent, and no frame carries another packet's payload
+     - DR-06
+     - not built yet
+   * - ``top_reset_rx``
+     - a reset of each rx domain alone loses only ACKs and requests that are resent
+     - reset plan
+     - not built yet
+   * - ``top_reset_link``
+     - a reset of link_l, of link_r and of one link through LINK_ENABLE keeps committed fragments, and the replay adds no duplicate
+     - DR-17
+     - not built yet
+   * - ``top_farm_restart``
+     - a farm node restarts with a new incarnation and reordered first packets, and its traffic resumes from sequence 0 without loss
+     - DR-07, DR-20
+     - not built yet
+   * - ``top_silent_node``
+     - one farm node stops answering, is declared down after 16 resends, and the others keep their rate and latency
+     - DR-08
+     - not built yet
+   * - ``top_silent_credit``
+     - one farm node stops granting credit, the links keep flowing, and the node is declared down after the credit wait time
+     - DR-15
+     - not built yet
+   * - ``top_credit_burst``
+     - a node that regains credit with a full wait list does not delay the ready slots of other nodes beyond 50 us
+     - DR-22
+     - not built yet
+   * - ``top_hello_resync``
+     - a restarted peer with nothing to send is resynchronised by HELLO
+     - DR-16
+     - not built yet
+   * - ``top_link_recovery``
+     - a lane dropped in mid-fragment and a corrupted start delimiter are recovered by replay within 100 ms without a reset
+     - DR-10
+     - not built yet
+   * - ``top_link_crc_busy``
+     - one CRC error on a link at full rate costs exactly one replay
+     - DR-19
+     - not built yet
+   * - ``top_lost_phy_clock``
+     - a stopped PHY receive clock stalls only its port, which resumes within 100 ms without a reset
+     - requirements
+     - not built yet
+   * - ``top_spi_registers``
+     - reset values of the register map, SPI timing at 10 MHz, reads and writes to a domain in reset refused and counted
+     - interface
+     - not built yet
+   * - ``top_four_state``
+     - a short Icarus run in four-state logic shows no unknown control output after reset
+     - release
+     - not built yet
+   * - ``top_netlist_smoke``
+     - ``top_smoke`` passes on the synthesized netlist
+     - release
+     - not built yet
+   * - ``top_coverage``
+     - the testbench covers at least 90 % of the RTL's lines
+     - release
+     - not built yet
+
+Unit testbenches
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 14 14
+
+   * - Case
+     - What it shows
+     - Covers
+     - Status
+   * - ``link_unit`` (``tb/unit/link``)
+     - 8b/10b, training, word lock, fragment checks, credit words
+     - LVDS link
+     - written
+   * - ``link_lane_drop``
+     - a lane lost in mid-fragment raises the replay count and the board's replay is accepted
+     - DR-10
+     - not built yet
+   * - ``link_bad_start``
+     - a corrupted K27.7 leads to a replay of the fragment
+     - DR-10
+     - not built yet
+   * - ``link_replay_marker``
+     - after a discard, later fragments are dropped without raising the count until the matching marker
+     - DR-19
+     - not built yet
+   * - ``link_marker_timeout``
+     - a lost marker raises the count again after 100 us
+     - DR-19
+     - not built yet
+   * - ``pkt_credit_send_adjacent``
+     - credit update and send on one destination in adjacent clocks, every order
+     - DR-02
+     - not built yet
+   * - ``pkt_wait_list_cap``
+     - a destination at its cap, the 512 and 64 descriptor reserves, and the link that waits at its FIFO head
+     - DR-15
+     - not built yet
+   * - ``pkt_packing``
+     - chunk headers, slot closing rules, flush timer
+     - packetizer
+     - not built yet
+   * - ``buf_send_free_order``
+     - a FREE queued behind a SEND of the same slot frees the slot only after the SEND has read it
+     - DR-23
+     - not built yet
+   * - ``buf_scrub_cancel``
+     - a scrub write-back after a functional write to the same word is cancelled, in the bitmap and the SRAM
+     - interface
+     - not built yet
+   * - ``tag_ack_after_resend``
+     - ACK and EXPIRE on one tag in both orders, and a late ACK after a resend
+     - DR-01
+     - not built yet
+   * - ``tag_scan_collision``
+     - a forced scanner read of the address being written leaves the upset log empty
+     - DR-04
+     - not built yet
+   * - ``filter_window``
+     - fresh, duplicate, beyond and unknown-incarnation requests, and a full acknowledgment queue
+     - filter
+     - not built yet
+   * - ``eth_port`` (``tb/unit/eth``)
+     - transmit records, receive checks and record commits
+     - Ethernet port
+     - written
+   * - ``common_secded``, ``common_dc_fifo``, ``common_ebr``, ``common_crc32``, ``common_pulse_sync`` (``tb/unit/common``)
+     - the shared library
+     - common
+     - written
+
+Model runs
+----------
+
+The transport model (``model/``) runs both ends over a fabric that drops, reorders and duplicates packets, and its runs are the scenarios of ``nic_model_run`` (``model_farm_restart`` is the scenario ``farm-restart``). The Murphi models (``murphi/``) are run by ``make model``. The model's worst latency of 47.3 us in ``model_full`` was measured while the slot count did not yet include the transmissions on their way to a port, so that run must be repeated against the 46.3 us bound of the sizing section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 14 14
+
+   * - Run
+     - What it shows
+     - Covers
+     - Status
+   * - ``model_unit_tests``
+     - codecs, windows and table formats of the model
+     - model
+     - passing (``runs/model/unit-tests.md``)
+   * - ``model_full``
+     - exactly-once delivery at 2.4 Gb/s with loss, reorder and duplication, and the worst latency
+     - DR-21
+     - passing (``runs/model/rate-runs.md``)
+   * - ``model_single``
+     - full rate to a single node with 1 % loss keeps the rate with a window of 512
+     - DR-11
+     - passing (``runs/model/rate-runs.md``)
+   * - ``model_small``
+     - 2.4 Gb/s at the smallest mean fragment size (120 bytes) and block size 2
+     - DR-12
+     - passing (``runs/model/rate-runs.md``)
+   * - ``model_farm_restart``
+     - a farm node restart, traffic resumes without loss
+     - DR-07
+     - passing (``runs/model/recovery-runs.md``)
+   * - ``model_nic_restart``
+     - a transport restart of the NIC, every node delivers again
+     - DR-07
+     - passing (``runs/model/recovery-runs.md``)
+   * - ``model_credit_stop``
+     - a node that grants no credit does not slow the others
+     - DR-08, DR-15
+     - passing (``runs/model/recovery-runs.md``)
+   * - ``model_path_loss``
+     - loss of one path through the fabric
+     - transport
+     - passing (``runs/model/recovery-runs.md``)
+   * - ``murphi_transport``
+     - message protocol with delayed ACKs, peer restarts and HELLO: ownership of tags and slots, data, order, deadlock
+     - DR-01, DR-07, DR-16, DR-20
+     - written
+   * - ``murphi_tag_pipeline``
+     - the tag pipeline and scanner cycle by cycle with all tables
+     - DR-01, DR-04
+     - passing (``runs/murphi/tag_pipeline-checks.md``)
+
+Each counterexample that a Murphi run finds, or that a planted fault of a model shows, becomes a testbench case of its own. The counterexamples are those of the Murphi README (``murphi/README.rst``). The transport model's counterexamples CE-ACK-STALE and CE-RESERVE are covered by ``tag_ack_stale``, ``top_late_ack`` and ``tag_reserve``, and the others have cases of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 14 14
+
+   * - Case
+     - What it shows
+     - Counterexample
+     - Status
+   * - ``tag_ack_stale``
+     - an ACK repeated for a free tag does not push the tag twice
+     - CE-ACK-STALE
+     - not built yet
+   * - ``tag_ack_other``
+     - an ACK whose destination or sequence differs from the entry frees nothing
+     - CE-ACK-OTHER
+     - not built yet
+   * - ``tag_expire_stale``
+     - an EXPIRE proposed for an entry that an ACK has since freed does nothing
+     - CE-EXPIRE-STALE
+     - not built yet
+   * - ``tag_scan_collide``
+     - a SCRUB write-back in the clock of a scanner read of the same address does not let a retire sweep miss the entry
+     - CE-SCAN-COLLIDE
+     - not built yet
+   * - ``tag_sweep_skip``
+     - a discarded scanner read is repeated, so a sweep sees every entry
+     - CE-SWEEP-SKIP
+     - not built yet
+   * - ``tag_sweep_stale``
+     - a sweep does not count reads issued before its RETIRE was granted
+     - CE-SWEEP-STALE
+     - not built yet
+   * - ``tag_retire_resend``
+     - an entry of a session being retired is freed, not resent
+     - CE-RETIRE-RESEND
+     - not built yet
+   * - ``tag_retire_overtake``
+     - a RETIRE behind ALLOCs of its session in the alloc and retire FIFO retires them all
+     - CE-RETIRE-OVERTAKE
+     - not built yet
+   * - ``tag_reserve``
+     - ALLOC stops at the reserve, and a resend always finds a fresh tag
+     - CE-RESERVE
+     - not built yet
+   * - ``transport_ack_old_session``
+     - an ACK from before a pair restart does not free a reused tag with the same destination and sequence
+     - CE-ACK-OLD-SESSION
+     - not built yet
+   * - ``transport_syn_at_seq``
+     - after a restart with reordered first packets, the window starts at sequence 0 and every packet is delivered
+     - CE-SYN-AT-SEQ
+     - not built yet
+   * - ``transport_syn_rollback``
+     - a stale SYN of an earlier incarnation never moves a window back
+     - CE-SYN-ROLLBACK
+     - not built yet
+   * - ``transport_credit_old_session``
+     - a CREDIT naming the old NIC session is ignored
+     - CE-CREDIT-OLD-SESSION
+     - not built yet
+   * - ``transport_session_reuse``
+     - a restarted direction raises its incarnation, so the peer never takes new packets for the old session
+     - CE-SESSION-REUSE
+     - not built yet
+   * - ``transport_restart_credit``
+     - a restarted direction starts with one window of credit and sends its SYN
+     - CE-RESTART-CREDIT
+     - not built yet
+   * - ``transport_inc_collide``
+     - INCARNATION follows every raise, so a restart never reuses an incarnation that a peer holds
+     - CE-INC-COLLIDE
+     - not built yet
+   * - ``transport_hello_storm``
+     - a HELLO answer is never answered
+     - CE-HELLO-STORM
+     - not built yet
+   * - ``transport_restart_quiet``
+     - a restarted NIC stays silent for QUIET_TIME
+     - CE-RESTART-QUIET
+     - not built yet
+
+
+Rate runs
+---------
+
+Full-length runs in Verilator, outside CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 14 14
+
+   * - Run
+     - What it shows
+     - Covers
+     - Status
+   * - ``rate_full``
+     - 2.4 Gb/s delivered with full slots
+     - requirements
+     - not built yet
+   * - ``rate_min_fragment``
+     - 2.4 Gb/s at 120-byte mean fragments and block size 2
+     - DR-12
+     - not built yet
+   * - ``rate_min_frames``
+     - minimum frames on four ports, tag operations a second with scan and scrub running
+     - DR-03
+     - not built yet
+   * - ``rate_peak_latency``
+     - all eight links at peak rate, worst latency from last word to wire below 50 us
+     - DR-13, DR-21, DR-22
+     - not built yet
+
+Netlist and place-and-route checks
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 14 14
+
+   * - Check
+     - What it shows
+     - Covers
+     - Status
+   * - ``synth_resources``
+     - LUT, flip-flop and EBR counts of the synthesized design (105 EBR expected)
+     - DR-02, DR-14
+     - not built yet
+   * - ``netlist_tmr``
+     - three flip-flops for every protected bit with disjoint input cones (``scripts/tmr_check.py``)
+     - requirements
+     - written
+   * - ``netlist_final_voter``
+     - no single register between a final voter and an EBR write port or an SRAM pin
+     - DR-18
+     - not built yet
+   * - ``netlist_handover``
+     - the hand-over registers of the protection section feed both checker and generator
+     - DR-09
+     - not built yet
+   * - ``place_regions``
+     - the three copies of each unit lie in three regions at least two tiles apart
+     - requirements
+     - not built yet
+   * - ``pnr_timing``
+     - every clock meets setup and hold on the committed seed and on at least one of three others
+     - DR-18, release
+     - not built yet
+   * - ``pnr_crossings``
+     - every crossing of the clocks section is synchronized and within its routed skew bound
+     - release
+     - not built yet
+   * - ``pnr_pins``
+     - every port has its pin and I/O standard
+     - release
+     - not built yet
+   * - ``upset_campaign``
+     - every protected flip-flop and RAM word flipped under traffic, with no output changed and every word corrected within one scrub pass (misses are listed)
+     - DR-09, DR-18
+     - not built yet
+   * - ``planted_bugs``
+     - CI plants at least three bugs (one in constraints or flow settings) in copies of the design and fails unless each is caught
+     - requirements
+     - not built yet

@@ -1,0 +1,132 @@
+module nic_buf
+  import buf_pkg::*;
+(
+  input  logic                                clk_core,
+  input  logic                                rst_core,
+  input  logic                                clk_sram,
+  input  logic                                rst_sram,
+  input  logic                                rst_por,
+
+  // configuration and port state, three copies in core clock
+  input  logic [2:0][nic_pkg::NODE_W-1:0]     node_id,
+  input  logic [2:0][PORTS-1:0]               port_enable,
+  input  logic [2:0][PORTS-1:0]               port_up,
+
+  // packetizer
+  output logic [2:0]                          free_slot_valid,
+  input  logic [2:0]                          free_slot_ready,
+  output logic [SLOT_CODE_W-1:0]              free_slot_data,
+  input  logic [2:0]                          write_valid,
+  output logic [2:0]                          write_ready,
+  input  logic [ADDRESS_CODE_W-1:0]           write_address,
+  input  logic [CODE_W-1:0]                   write_data,
+  input  logic [2:0]                          release_valid,
+  output logic [2:0]                          release_ready,
+  input  logic [SLOT_CODE_W-1:0]              release_data,
+
+  // send and free FIFO of the tag engine, core side
+  input  logic [2:0]                          command_valid,
+  output logic [2:0]                          command_ready,
+  input  logic [COMMAND_W-1:0]                command_data,
+
+  // duplicate filter
+  input  logic [2:0]                          control_valid,
+  output logic [2:0]                          control_ready,
+  input  logic [2:0][1:0]                     control_port,
+  input  logic [2:0][CODE_W-1:0]              control_words,
+
+  // transmit FIFOs of the ports, core side
+  output logic [PORTS-1:0][2:0]               record_valid,
+  input  logic [PORTS-1:0][2:0]               record_ready,
+  output logic [CODE_W-1:0]                   record_data,
+  output logic [PORTS-1:0][2:0]               record_commit,
+  output logic [PORTS-1:0][2:0]               record_abort,
+  input  logic [PORTS-1:0][2:0][LEVEL_W-1:0]  record_level,
+
+  // SRAM at the io layer
+  output logic [2:0][ADDR_W-1:0]              sram_addr,
+  output logic [2:0]                          sram_cen_n,
+  output logic [2:0]                          sram_ce_n,
+  output logic [2:0]                          sram_we_n,
+  output logic [2:0]                          sram_adv_ld,
+  output logic [2:0]                          sram_oe_n,
+  output logic [2:0]                          sram_dq_oe,
+  output logic [CODE_W-1:0]                   sram_dq_out,
+  input  logic [CODE_W-1:0]                   sram_dq_in,
+
+  // status, core clock
+  output logic [2:0][15:0]                    slots_in_use,
+  output logic [2:0]                          ready,
+  output logic [2:0]                          voter_upset,
+  output upset_report_t                       upset,
+
+  // status, sram clock
+  output logic [2:0]                          initialised,
+  output logic [2:0]                          sram_voter_upset,
+  output upset_report_t                       sram_upset,
+  output logic                                sram_upset_controller
+);
+
+  logic                           ring_write, ring_read, entry_write;
+  logic [8:0]                     ring_write_address, ring_read_address;
+  logic [CODE_W-1:0]              ring_write_data, ring_read_data, read_data;
+  logic [4:0]                     entry_write_address;
+  logic [2:0][4:0]                entry_read_address;
+  logic [ENTRY_CODE_W-1:0]        entry_write_data;
+  logic [2:0][ENTRY_CODE_W-1:0]   entry_read_data;
+  logic [2:0][ENTRY_PTR_W-1:0]    entry_head_gray, entry_done_gray;
+  logic [2:0][RING_PTR_W-1:0]     data_done_gray;
+  logic [2:0]                     read_valid, read_ready;
+
+  nic_buffer_manager manager (
+    .clk_core, .rst_core,
+    .node_id, .port_enable, .port_up,
+    .free_slot_valid, .free_slot_ready, .free_slot_data,
+    .write_valid, .write_ready, .write_address, .write_data,
+    .release_valid, .release_ready, .release_data,
+    .command_valid, .command_ready, .command_data,
+    .control_valid, .control_ready, .control_port, .control_words,
+    .record_valid, .record_ready, .record_data, .record_commit, .record_abort, .record_level,
+    .ring_write, .ring_write_address, .ring_write_data,
+    .entry_write, .entry_write_address, .entry_write_data,
+    .entry_head_gray, .entry_done_gray, .data_done_gray, .initialised,
+    .read_valid, .read_ready, .read_data,
+    .slots_in_use, .ready, .voter_upset, .upset
+  );
+
+  // write ring, 512 words in two EBR written in core clock and read in sram clock
+  ebr_512x36 #(.WIDTH(CODE_W), .OUTPUT_REG(1'b1)) write_ring (
+    .clk_write(clk_core),
+    .write(ring_write),
+    .write_address(ring_write_address),
+    .write_data(ring_write_data),
+    .clk_read(clk_sram),
+    .read(ring_read),
+    .read_address(ring_read_address),
+    .read_data(ring_read_data)
+  );
+
+  // command ring in distributed RAM, read without a clock once its entry is published
+  // each sram copy reads its own replica, so the copies share no read multiplexer
+  for (genvar i = 0; i < 3; i++) begin : command_ring
+    logic [ENTRY_CODE_W-1:0] entries [ENTRIES];
+
+    always_ff @(posedge clk_core) begin
+      if (entry_write) entries[entry_write_address] <= entry_write_data;
+    end
+
+    assign entry_read_data[i] = entries[entry_read_address[i]];
+  end
+
+  nic_sram_ctrl controller (
+    .clk_sram, .rst_sram, .rst_por, .clk_core, .rst_core,
+    .entry_head_gray, .entry_read_address, .entry_read_data,
+    .ring_read, .ring_read_address, .ring_read_data,
+    .entry_done_gray, .data_done_gray, .initialised,
+    .read_valid, .read_ready, .read_data,
+    .sram_addr, .sram_cen_n, .sram_ce_n, .sram_we_n, .sram_adv_ld, .sram_oe_n, .sram_dq_oe,
+    .sram_dq_out, .sram_dq_in,
+    .voter_upset(sram_voter_upset), .upset(sram_upset), .upset_controller(sram_upset_controller)
+  );
+
+endmodule

@@ -1,0 +1,557 @@
+`timescale 1ps / 1ps
+
+module tb_nic_buf;
+  import buf_pkg::*;
+
+  localparam logic [9:0] NODE = 10'h2A5;
+  localparam int SLOTS_TO_SEND = 160;
+
+  // clocks, core 80 MHz, sram 120 MHz and its output phase
+  logic clk_core = 1'b0, clk_sram = 1'b0, clk_sram_out = 1'b0;
+  always #6250 clk_core = !clk_core;
+  always begin
+    #4167 clk_sram = 1'b1;
+    #4166 clk_sram = 1'b0;
+  end
+  initial begin
+    #5030;
+    forever begin
+      #4167 clk_sram_out = 1'b1;
+      #4166 clk_sram_out = 1'b0;
+    end
+  end
+
+  logic rst_core = 1'b1, rst_sram = 1'b1, rst_por = 1'b1;
+
+  int errors = 0;
+  int core_cycle = 0;
+  always @(posedge clk_core) core_cycle <= core_cycle + 1;
+
+  function automatic logic majority(logic [2:0] value);
+    return (value[0] & value[1]) | (value[0] & value[2]) | (value[1] & value[2]);
+  endfunction
+
+  // codewords
+  function automatic logic [71:0] code64(logic [63:0] data);
+    return {secded_pkg::secded64_encode(data), data};
+  endfunction
+  function automatic logic [36:0] code30(logic [29:0] data);
+    return {secded_pkg::secded30_encode(data), data};
+  endfunction
+  function automatic logic [29:0] code24(logic [23:0] data);
+    return {secded_pkg::secded24_encode(data), data};
+  endfunction
+  function automatic logic [20:0] code15(logic [14:0] data);
+    return {secded_pkg::secded15_encode(data), data};
+  endfunction
+
+  // dut
+  logic [2:0][PORTS-1:0]              port_up;
+  logic [2:0]                         free_slot_valid, free_slot_ready;
+  logic [20:0]                        free_slot_data;
+  logic [2:0]                         write_valid, write_ready;
+  logic [29:0]                        write_address;
+  logic [71:0]                        write_data;
+  logic [2:0]                         release_valid, release_ready;
+  logic [20:0]                        release_data;
+  logic [2:0]                         command_valid, command_ready;
+  logic [108:0]                       command_data;
+  logic [2:0]                         control_valid, control_ready;
+  logic [2:0][1:0]                    control_port;
+  logic [2:0][71:0]                   control_words;
+  logic [PORTS-1:0][2:0]              record_valid, record_ready, record_commit, record_abort;
+  logic [71:0]                        record_data;
+  logic [PORTS-1:0][2:0][LEVEL_W-1:0] record_level;
+  logic [2:0][19:0]                   sram_addr;
+  logic [2:0]                         sram_cen_n, sram_ce_n, sram_we_n, sram_adv_ld, sram_oe_n, sram_dq_oe;
+  logic [71:0]                        sram_dq_out, sram_dq_in;
+  logic [2:0][15:0]                   slots_in_use;
+  logic [2:0]                         ready, voter_upset, initialised, sram_voter_upset;
+  upset_report_t                      upset, sram_upset;
+  logic                               sram_upset_controller;
+
+  nic_buf dut (
+    .clk_core, .rst_core, .clk_sram, .rst_sram, .rst_por,
+    .node_id({3{NODE}}), .port_enable({3{4'b1111}}), .port_up,
+    .free_slot_valid, .free_slot_ready, .free_slot_data,
+    .write_valid, .write_ready, .write_address, .write_data,
+    .release_valid, .release_ready, .release_data,
+    .command_valid, .command_ready, .command_data,
+    .control_valid, .control_ready, .control_port, .control_words,
+    .record_valid, .record_ready, .record_data, .record_commit, .record_abort, .record_level,
+    .sram_addr, .sram_cen_n, .sram_ce_n, .sram_we_n, .sram_adv_ld, .sram_oe_n, .sram_dq_oe,
+    .sram_dq_out, .sram_dq_in,
+    .slots_in_use, .ready, .voter_upset, .upset,
+    .initialised, .sram_voter_upset, .sram_upset, .sram_upset_controller
+  );
+
+  // io layer and SRAM at the pins
+  wire  [71:0] pin_dq;
+  logic [19:0] pin_addr;
+  logic        pin_clk, pin_cen_n, pin_ce_n, pin_we_n, pin_adv_ld, pin_oe_n, pin_vote_disagree;
+  logic        fpga_drives = 1'b0;
+
+  nic_io_sram io (
+    .clk_sram, .rst_sram, .clk_sram_out,
+    .sram_dq(pin_dq), .sram_addr(pin_addr), .sram_clk(pin_clk), .sram_cen_n(pin_cen_n),
+    .sram_ce_n(pin_ce_n), .sram_we_n(pin_we_n), .sram_adv_ld(pin_adv_ld), .sram_oe_n(pin_oe_n),
+    .addr(sram_addr), .cen_n(sram_cen_n), .ce_n(sram_ce_n), .we_n(sram_we_n), .adv_ld(sram_adv_ld),
+    .oe_n(sram_oe_n), .dq_oe(sram_dq_oe), .dq_out(sram_dq_out), .dq_in(sram_dq_in),
+    .vote_disagree(pin_vote_disagree)
+  );
+
+  always @(posedge clk_sram or posedge rst_sram) begin
+    if (rst_sram) fpga_drives <= 1'b0;
+    else fpga_drives <= majority(sram_dq_oe);
+  end
+
+  // the cycle model samples the pins at clk_sram, one period after the io registers launch them
+  zbt_sram sram (
+    .clk(clk_sram), .addr(pin_addr), .cen_n(pin_cen_n), .ce_n(pin_ce_n), .we_n(pin_we_n),
+    .adv_ld(pin_adv_ld), .oe_n(pin_oe_n), .dq(pin_dq), .fpga_drives
+  );
+
+  // ports: a record becomes visible when committed, and each port drains one word every other clock
+  logic [71:0] port_open [PORTS][$];
+  logic [71:0] port_fifo [PORTS][$];
+  logic        port_drain_phase = 1'b0;
+  int          records_received = 0, control_received = 0, aborted_records = 0, sram_resets = 0;
+
+  for (genvar p = 0; p < PORTS; p++) begin : port_model
+    assign record_ready[p] = 3'b111;
+    assign record_level[p] = {3{LEVEL_W'(port_open[p].size() + port_fifo[p].size())}};
+  end
+
+  // expected records
+  typedef struct {
+    logic [71:0] words [$];
+  } record_t;
+
+  record_t data_expected [int];
+  logic [14:0] slot_of_tag [int];
+  record_t control_expected [$];
+
+  function automatic logic same_words(input logic [71:0] a [$], input logic [71:0] b [$]);
+    if (a.size() != b.size()) return 1'b0;
+    foreach (a[i]) if (a[i] !== b[i]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic check_record(input int port, input logic [71:0] words [$]);
+    logic [71:0] head;
+    int tag;
+    logic found;
+    head = words[0];
+    if (head[63:56] != 8'hA5 || head[71:64] != secded_pkg::secded64_encode(head[63:0])) begin
+      $display("ERROR record head on port %0d is not a good head: %018x", port, head);
+      errors++;
+      return;
+    end
+    if (head[19:18] == 2'd1) begin
+      found = 1'b0;
+      foreach (control_expected[i]) begin
+        if (!found && same_words(control_expected[i].words, words)) begin
+          control_expected.delete(i);
+          found = 1'b1;
+        end
+      end
+      if (!found) begin
+        $display("ERROR unexpected control record on port %0d: %018x %018x %018x %018x", port, words[0], words[1],
+                 words[2], words[3]);
+        foreach (control_expected[i]) $display("  expected %018x %018x %018x %018x", control_expected[i].words[0],
+                 control_expected[i].words[1], control_expected[i].words[2], control_expected[i].words[3]);
+        errors++;
+      end
+      control_received++;
+      return;
+    end
+    tag = int'(head[11:0]);
+    if (!data_expected.exists(tag)) begin
+      $display("ERROR unexpected DATA record with tag %0d on port %0d", tag, port);
+      errors++;
+      return;
+    end
+    if (data_expected[tag].words.size() != words.size()) begin
+      $display("ERROR record of tag %0d has %0d words, expected %0d", tag, words.size(),
+               data_expected[tag].words.size());
+      errors++;
+    end else begin
+      foreach (words[i]) begin
+        if (words[i] !== data_expected[tag].words[i]) begin
+          $display("ERROR record of tag %0d word %0d is %018x, expected %018x (SRAM holds %018x)", tag, i,
+                   words[i], data_expected[tag].words[i],
+                   i >= 4 && slot_of_tag.exists(tag) ? sram.memory[{slot_of_tag[tag], 5'(i - 4)}] : 72'd0);
+          errors++;
+        end
+      end
+    end
+    data_expected.delete(tag);
+    records_received++;
+  endtask
+
+  always @(posedge clk_core) begin
+    port_drain_phase <= !port_drain_phase;
+    for (int p = 0; p < PORTS; p++) begin
+      if (record_valid[p] != 3'b000 && record_valid[p] != 3'b111) begin
+        $display("ERROR record valid copies differ on port %0d", p);
+        errors++;
+      end
+      if (majority(record_valid[p])) port_open[p].push_back(record_data);
+      if (majority(record_abort[p])) begin
+        port_open[p].delete();
+        aborted_records++;
+      end else if (majority(record_commit[p])) begin
+        foreach (port_open[p][i]) port_fifo[p].push_back(port_open[p][i]);
+        port_open[p].delete();
+      end
+      // a whole record is taken at once when it has drained
+      if (port_drain_phase && port_fifo[p].size() != 0) begin
+        logic [71:0] words [$];
+        int length;
+        length = 4 + int'(port_fifo[p][0][17:12]);
+        if (port_fifo[p].size() >= length) begin
+          words.delete();
+          for (int i = 0; i < length; i++) words.push_back(port_fifo[p].pop_front());
+          check_record(p, words);
+        end
+      end
+    end
+  end
+
+  // stream drivers
+  logic [29:0] write_address_queue [$];
+  logic [71:0] write_data_queue [$];
+  logic [108:0] command_queue [$];
+  logic [20:0] release_queue [$];
+  record_t     control_queue [$];
+  logic [1:0]  control_port_queue [$];
+
+  // inputs are registered after each edge, so the dut never sees a queue change in the same edge
+  always @(posedge clk_core) begin
+    if (majority(write_valid) && majority(write_ready)) begin
+      void'(write_address_queue.pop_front());
+      void'(write_data_queue.pop_front());
+    end
+    if (majority(command_valid) && majority(command_ready)) void'(command_queue.pop_front());
+    if (majority(release_valid) && majority(release_ready)) void'(release_queue.pop_front());
+    if (majority(control_valid) && majority(control_ready)) begin
+      void'(control_queue.pop_front());
+      void'(control_port_queue.pop_front());
+    end
+
+    write_valid <= {3{write_address_queue.size() != 0}};
+    write_address <= write_address_queue.size() != 0 ? write_address_queue[0] : '0;
+    write_data <= write_data_queue.size() != 0 ? write_data_queue[0] : '0;
+    command_valid <= {3{command_queue.size() != 0}};
+    command_data <= command_queue.size() != 0 ? command_queue[0] : '0;
+    release_valid <= {3{release_queue.size() != 0}};
+    release_data <= release_queue.size() != 0 ? release_queue[0] : '0;
+    control_valid <= {3{control_queue.size() != 0}};
+    control_port <= {3{control_port_queue.size() != 0 ? control_port_queue[0] : 2'd0}};
+    for (int i = 0; i < 3; i++) control_words[i] <= control_queue.size() != 0 ? control_queue[0].words[i] : '0;
+  end
+
+  // header words as the transport header table gives them, byte 0 in bits 7:0
+  function automatic logic [63:0] bytes8(logic [7:0] b0, logic [7:0] b1, logic [7:0] b2, logic [7:0] b3,
+                                         logic [7:0] b4, logic [7:0] b5, logic [7:0] b6, logic [7:0] b7);
+    return {b7, b6, b5, b4, b3, b2, b1, b0};
+  endfunction
+
+  task automatic expect_data(input int tag, input logic [14:0] slot, input int words, input logic [9:0] dest,
+                             input logic [23:0] seq, input logic [7:0] incarnation, input logic syn,
+                             input logic retry, input logic [15:0] age, input logic [71:0] payload [$]);
+    record_t record;
+    logic [15:0] length;
+    length = 16'(words * 8);
+    record.words.push_back(code64({8'hA5, 36'd0, 2'd0, 6'(words), 12'(tag)}));
+    record.words.push_back(code64(bytes8(8'h11, {syn, retry, 6'd0}, {6'd0, NODE[9:8]}, NODE[7:0],
+                                          {6'd0, dest[9:8]}, dest[7:0], incarnation, 8'd0)));
+    record.words.push_back(code64(bytes8(seq[23:16], seq[15:8], seq[7:0], 8'd0, {4'd0, 4'(tag >> 8)},
+                                          8'(tag), 8'd0, 8'd0)));
+    record.words.push_back(code64(bytes8(age[15:8], age[7:0], length[15:8], length[7:0], 8'd0, 8'd0, 8'd0, 8'd0)));
+    for (int i = 0; i < words; i++) record.words.push_back(payload[i]);
+    data_expected[tag] = record;
+  endtask
+
+  // send and free commands: the send word codeword above the descriptor codeword, zero for a FREE
+  task automatic push_send(input int tag, input logic [14:0] slot, input int words, input logic [9:0] dest,
+                           input logic [23:0] seq, input logic [7:0] incarnation, input logic syn,
+                           input logic retry, input logic [15:0] age);
+    nic_pkg::tag_desc_t descriptor;
+    nic_pkg::send_word_t send;
+    descriptor = '0;
+    descriptor.outstanding = 1'b1;
+    descriptor.dest = dest;
+    descriptor.seq = seq;
+    descriptor.slot = slot;
+    descriptor.words_minus_one = 5'(words - 1);
+    descriptor.syn = syn;
+    descriptor.incarnation = incarnation;
+    send = '0;
+    send.tag = 12'(tag);
+    send.age = age;
+    send.retry = retry;
+    command_queue.push_back({code30(send), code64(descriptor)});
+  endtask
+
+  task automatic push_free(input logic [14:0] slot);
+    nic_pkg::tag_desc_t descriptor;
+    descriptor = '0;
+    descriptor.slot = slot;
+    descriptor.dest = 10'h155;
+    descriptor.seq = 24'h123456;
+    command_queue.push_back({37'd0, code64(descriptor)});
+  endtask
+
+  // free slots taken from the offer
+  logic [14:0] taken_slot;
+  logic        slot_in_use [32768];
+  int          slots_held = 0;
+
+  task automatic take_slot();
+    @(negedge clk_core);
+    while (!majority(free_slot_valid)) @(negedge clk_core);
+    if (free_slot_data[20:15] != secded_pkg::secded15_encode(free_slot_data[14:0])) begin
+      $display("ERROR free slot codeword %06x has bad check bits", free_slot_data);
+      errors++;
+    end
+    taken_slot = free_slot_data[14:0];
+    if (slot_in_use[taken_slot]) begin
+      $display("ERROR slot %0d offered while in use", taken_slot);
+      errors++;
+    end
+    slot_in_use[taken_slot] = 1'b1;
+    slots_held++;
+    free_slot_ready = 3'b111;
+    @(negedge clk_core);
+    free_slot_ready = 3'b000;
+  endtask
+
+  // upset reports seen
+  int sram_reports = 0, scrub_reports = 0, double_free_reports = 0, other_reports = 0, voter_reports = 0;
+  logic [19:0] flipped_read_address, flipped_scrub_address;
+
+  always @(posedge clk_sram) begin
+    if (sram_upset.valid) begin
+      if (sram_upset_controller && sram_upset.memory == MEMORY_SRAM && !sram_upset.double_error &&
+          sram_upset.address == flipped_read_address) sram_reports++;
+      else if (sram_upset_controller && sram_upset.memory == MEMORY_SRAM && !sram_upset.double_error &&
+               sram_upset.address == flipped_scrub_address) scrub_reports++;
+      else begin
+        $display("ERROR unexpected sram upset report: memory %0d address %05x double %0d", sram_upset.memory,
+                 sram_upset.address, sram_upset.double_error);
+        other_reports++;
+      end
+    end
+    if (!rst_sram && !rst_core && sram_voter_upset != 3'b000) voter_reports++;
+  end
+
+  always @(posedge clk_core) begin
+    if (upset.valid) begin
+      if (upset.memory == MEMORY_SLOT_STATE && upset.double_error) double_free_reports++;
+      else begin
+        $display("ERROR unexpected upset report: memory %0d address %05x double %0d", upset.memory,
+                 upset.address, upset.double_error);
+        other_reports++;
+      end
+    end
+    if (!rst_core && voter_upset != 3'b000) voter_reports++;
+  end
+
+  // slots whose records went out are freed in their time
+
+  initial begin
+    int tag;
+    int words;
+    logic [71:0] payload [$];
+    logic [14:0] slot;
+    int first_word;
+    logic [14:0] resend_slot [$];
+    int resend_words [$];
+    logic [71:0] resend_payload [$][$];
+    logic [14:0] released_slot;
+    logic [14:0] double_freed;
+    int done_tags [$];
+    logic [14:0] scrub_slot;
+    logic [71:0] scrub_word;
+
+    port_up = {3{4'b1111}};
+    write_valid = '0;
+    command_valid = '0;
+    release_valid = '0;
+    control_valid = '0;
+    free_slot_ready = 3'b000;
+    flipped_read_address = 20'hFFFFF;
+    flipped_scrub_address = 20'hFFFFF;
+    foreach (slot_in_use[i]) slot_in_use[i] = 1'b0;
+
+    #100000;
+    @(posedge clk_sram) rst_por <= 1'b0;
+    @(posedge clk_sram) rst_sram <= 1'b0;
+    @(posedge clk_core) rst_core <= 1'b0;
+
+    // power-on walk of the whole SRAM, then the bitmap is ready
+    while (!majority(ready)) @(posedge clk_core);
+    $display("ready after %0t ps (%0d core clocks)", $time, core_cycle);
+    if (sram.writes < 64'd1048576) begin
+      $display("ERROR only %0d words written before ready", sram.writes);
+      errors++;
+    end
+
+    tag = 1;
+    for (int n = 0; n < SLOTS_TO_SEND; n++) begin
+      take_slot();
+      slot = taken_slot;
+      words = 1 + $urandom_range(31);
+      payload.delete();
+      for (int i = 0; i < words; i++) payload.push_back(code64({$urandom, $urandom}));
+
+      // one, two or three chunks, with gaps between them
+      first_word = 0;
+      while (first_word < words) begin
+        int chunk;
+        chunk = 1 + $urandom_range(words - first_word - 1);
+        if (n % 3 == 0) chunk = words - first_word;
+        for (int i = first_word; i < first_word + chunk; i++) begin
+          write_address_queue.push_back(code24({4'd0, slot, 5'(i)}));
+          write_data_queue.push_back(payload[i]);
+        end
+        first_word += chunk;
+        repeat ($urandom_range(6)) @(posedge clk_core);
+      end
+      while (write_address_queue.size() != 0) @(posedge clk_core);
+      repeat ($urandom_range(20)) @(posedge clk_core);
+
+      // one payload word gets a single error in the SRAM before its first send
+      if (n == 40) begin
+        repeat (200) @(posedge clk_core);
+        flipped_read_address = {slot, 5'(words - 1)};
+        sram.flip(flipped_read_address, 63);
+      end
+
+      expect_data(tag, slot, words, 10'(n * 7), 24'(n * 1000 + 5), 8'(n), n[0], 1'b0, 16'(n * 3), payload);
+      push_send(tag, slot, words, 10'(n * 7), 24'(n * 1000 + 5), 8'(n), n[0], 1'b0, 16'(n * 3));
+      slot_of_tag[tag] = slot;
+      tag++;
+
+      // every fourth slot is sent again under a new tag before it is freed
+      if (n % 4 == 1) begin
+        expect_data(tag, slot, words, 10'(n * 7), 24'(n * 1000 + 5), 8'(n), n[0], 1'b1, 16'(n * 3 + 200), payload);
+        push_send(tag, slot, words, 10'(n * 7), 24'(n * 1000 + 5), 8'(n), n[0], 1'b1, 16'(n * 3 + 200));
+        tag++;
+      end
+
+      // control frames now and then
+      if (n % 5 == 2) begin
+        record_t control;
+        logic [1:0] port;
+        port = 2'($urandom_range(3));
+        control.words.delete();
+        control.words.push_back(code64({8'hA5, 36'd0, 2'd1, 6'd0, 12'd0}));
+        for (int i = 0; i < 3; i++) control.words.push_back(code64({$urandom, $urandom}));
+        control_expected.push_back(control);
+        control_queue.push_back('{words: control.words[1:3]});
+        control_port_queue.push_back(port);
+      end
+
+      // a slot released before any send
+      if (n % 10 == 3) begin
+        take_slot();
+        released_slot = taken_slot;
+        release_queue.push_back(code15(released_slot));
+        slot_in_use[released_slot] = 1'b0;
+        slots_held--;
+      end
+
+      // sram resets in the middle of the traffic, at different points of the bursts
+      if (n == 60 || n == 90 || n == 120) begin
+        repeat (n / 30) @(posedge clk_sram);
+        rst_sram <= 1'b1;
+        $display("sram reset at %0t ps with %0d commands and %0d words not confirmed, state %0d", $time,
+                 6'(dut.manager.copy_a.state.entry_head - dut.controller.copy_a.state.entry_done),
+                 10'(dut.manager.copy_a.state.data_head - dut.controller.copy_a.state.data_done),
+                 dut.controller.copy_a.state.fsm);
+        repeat (4 + n / 10) @(posedge clk_sram);
+        rst_sram <= 1'b0;
+        sram_resets++;
+      end
+
+      // free the slots whose records have all left
+      done_tags.delete();
+      foreach (slot_of_tag[t]) if (!data_expected.exists(t) && !data_expected.exists(t + 1)) done_tags.push_back(t);
+      foreach (done_tags[i]) begin
+        push_free(slot_of_tag[done_tags[i]]);
+        slot_in_use[slot_of_tag[done_tags[i]]] = 1'b0;
+        slots_held--;
+        slot_of_tag.delete(done_tags[i]);
+      end
+    end
+
+    // drain everything
+    for (int wait_cycles = 0; wait_cycles < 20000 && (data_expected.size() != 0 || control_expected.size() != 0);
+         wait_cycles++) begin
+      @(posedge clk_core);
+    end
+    foreach (slot_of_tag[t]) begin
+      push_free(slot_of_tag[t]);
+      slot_in_use[slot_of_tag[t]] = 1'b0;
+      slots_held--;
+    end
+    double_freed = slot;
+    push_free(double_freed);
+
+    // with the traffic over, a word two scrub bursts ahead gets a single error and the scrub corrects it
+    scrub_slot = dut.controller.copy_a.state.scrub_burst + 15'd2;
+    flipped_scrub_address = {scrub_slot, 5'd9};
+    scrub_word = sram.memory[flipped_scrub_address];
+    sram.flip(flipped_scrub_address, 17);
+    repeat (9600) @(posedge clk_core);
+
+    if (data_expected.size() != 0) begin
+      $display("ERROR %0d DATA records never arrived", data_expected.size());
+      errors++;
+    end
+    if (control_expected.size() != 0) begin
+      $display("ERROR %0d control records never arrived", control_expected.size());
+      errors++;
+    end
+    if (32'(slots_in_use[0]) != 32'(slots_held) + 32'(majority(free_slot_valid))) begin
+      $display("ERROR slots in use %0d, expected %0d", slots_in_use[0], slots_held + 32'(majority(free_slot_valid)));
+      errors++;
+    end
+    if (sram_reports == 0) begin
+      $display("ERROR the corrected SRAM read was not reported");
+      errors++;
+    end
+    if (scrub_reports == 0 || sram.memory[flipped_scrub_address] != scrub_word) begin
+      $display("ERROR the scrub did not correct %05x (reports %0d, word %018x)", flipped_scrub_address,
+               scrub_reports, sram.memory[flipped_scrub_address]);
+      errors++;
+    end
+    if (double_free_reports != 1) begin
+      $display("ERROR double free reported %0d times", double_free_reports);
+      errors++;
+    end
+    if (voter_reports != 0) begin
+      $display("ERROR voter disagreement in %0d clocks", voter_reports);
+      errors++;
+    end
+    errors += other_reports + sram.errors;
+
+    $display("records %0d DATA, %0d control, %0d aborted; sram words written %0d, read %0d", records_received,
+             control_received, aborted_records, sram.writes, sram.reads);
+    $display("upset reports: sram read %0d, scrub %0d, double free %0d", sram_reports, scrub_reports,
+             double_free_reports);
+    if (errors == 0) $display("PASS tb_nic_buf");
+    else $display("FAIL tb_nic_buf with %0d errors", errors);
+    $finish;
+  end
+
+  // watchdog
+  initial begin
+    #(64'd12000000000);
+    $display("FAIL tb_nic_buf: time-out");
+    $finish;
+  end
+
+endmodule

@@ -5,6 +5,7 @@ module dc_fifo #(
   parameter bit COMMIT = 1'b0,
   parameter bit OUTPUT_REG = 1'b0,
   parameter int SYNC_STAGES = 2,
+  parameter bit LEVEL = 1'b1,
   localparam int ADDR_W = $clog2(DEPTH),
   localparam int PTR_W = ADDR_W + 1
 ) (
@@ -27,8 +28,8 @@ module dc_fifo #(
   output logic [2:0]            read_upset
 );
 
-  localparam int WRITE_STATE_W = COMMIT ? 3 * PTR_W : PTR_W;
-  localparam int READ_STATE_W = PTR_W + 2;
+  localparam int WRITE_STATE_W = (COMMIT ? 3 * PTR_W : PTR_W) + 1;
+  localparam int READ_STATE_W = PTR_W + 3;
 
   if (DEPTH < 4 || DEPTH != 2 ** ADDR_W) begin : depth_check
     $error("dc_fifo: DEPTH must be a power of two and at least 4");
@@ -39,29 +40,32 @@ module dc_fifo #(
 
   // write side copies
   logic [2:0][WRITE_STATE_W-1:0] write_state;
-  logic [2:0][PTR_W-1:0]         write_gray, read_gray;
+  logic [2:0][PTR_W-1:0]         write_gray, read_gray, write_gray_sync, read_gray_sync;
   logic [2:0]                    push;
 
   // copy names are what the netlist check looks for
   if (1) begin : write_side
     (* keep_hierarchy *)
-    dc_fifo_write_copy #(.ADDR_W(ADDR_W), .COMMIT(COMMIT), .SYNC_STAGES(SYNC_STAGES)) copy_a (
+    dc_fifo_write_copy #(.ADDR_W(ADDR_W), .COMMIT(COMMIT), .LEVEL(LEVEL), .SYNC_STAGES(SYNC_STAGES)) copy_a (
       .clk(clk_write), .rst(rst_write), .rst_other(rst_read),
-      .state_all(write_state), .state(write_state[0]), .gray(write_gray[0]), .read_gray(read_gray),
+      .state_all(write_state), .state(write_state[0]), .gray(write_gray[0]),
+      .read_gray(read_gray[0]), .read_gray_sync(read_gray_sync[0]), .read_gray_sync_all(read_gray_sync),
       .valid(write_valid[0]), .commit(write_commit[0]), .abort(write_abort[0]),
       .ready(write_ready[0]), .push(push[0]), .level(write_level[0]), .upset(write_upset[0])
     );
     (* keep_hierarchy *)
-    dc_fifo_write_copy #(.ADDR_W(ADDR_W), .COMMIT(COMMIT), .SYNC_STAGES(SYNC_STAGES)) copy_b (
+    dc_fifo_write_copy #(.ADDR_W(ADDR_W), .COMMIT(COMMIT), .LEVEL(LEVEL), .SYNC_STAGES(SYNC_STAGES)) copy_b (
       .clk(clk_write), .rst(rst_write), .rst_other(rst_read),
-      .state_all(write_state), .state(write_state[1]), .gray(write_gray[1]), .read_gray(read_gray),
+      .state_all(write_state), .state(write_state[1]), .gray(write_gray[1]),
+      .read_gray(read_gray[1]), .read_gray_sync(read_gray_sync[1]), .read_gray_sync_all(read_gray_sync),
       .valid(write_valid[1]), .commit(write_commit[1]), .abort(write_abort[1]),
       .ready(write_ready[1]), .push(push[1]), .level(write_level[1]), .upset(write_upset[1])
     );
     (* keep_hierarchy *)
-    dc_fifo_write_copy #(.ADDR_W(ADDR_W), .COMMIT(COMMIT), .SYNC_STAGES(SYNC_STAGES)) copy_c (
+    dc_fifo_write_copy #(.ADDR_W(ADDR_W), .COMMIT(COMMIT), .LEVEL(LEVEL), .SYNC_STAGES(SYNC_STAGES)) copy_c (
       .clk(clk_write), .rst(rst_write), .rst_other(rst_read),
-      .state_all(write_state), .state(write_state[2]), .gray(write_gray[2]), .read_gray(read_gray),
+      .state_all(write_state), .state(write_state[2]), .gray(write_gray[2]),
+      .read_gray(read_gray[2]), .read_gray_sync(read_gray_sync[2]), .read_gray_sync_all(read_gray_sync),
       .valid(write_valid[2]), .commit(write_commit[2]), .abort(write_abort[2]),
       .ready(write_ready[2]), .push(push[2]), .level(write_level[2]), .upset(write_upset[2])
     );
@@ -73,21 +77,24 @@ module dc_fifo #(
 
   if (1) begin : read_side
     (* keep_hierarchy *)
-    dc_fifo_read_copy #(.ADDR_W(ADDR_W), .OUTPUT_REG(OUTPUT_REG), .SYNC_STAGES(SYNC_STAGES)) copy_a (
+    dc_fifo_read_copy #(.ADDR_W(ADDR_W), .OUTPUT_REG(OUTPUT_REG), .LEVEL(LEVEL), .SYNC_STAGES(SYNC_STAGES)) copy_a (
       .clk(clk_read), .rst(rst_read), .rst_other(rst_write),
-      .state_all(read_state), .state(read_state[0]), .gray(read_gray[0]), .write_gray(write_gray),
+      .state_all(read_state), .state(read_state[0]), .gray(read_gray[0]),
+      .write_gray(write_gray[0]), .write_gray_sync(write_gray_sync[0]), .write_gray_sync_all(write_gray_sync),
       .valid(read_valid[0]), .ready(read_ready[0]), .fetch(fetch[0]), .load(load[0]), .level(read_level[0]), .upset(read_upset[0])
     );
     (* keep_hierarchy *)
-    dc_fifo_read_copy #(.ADDR_W(ADDR_W), .OUTPUT_REG(OUTPUT_REG), .SYNC_STAGES(SYNC_STAGES)) copy_b (
+    dc_fifo_read_copy #(.ADDR_W(ADDR_W), .OUTPUT_REG(OUTPUT_REG), .LEVEL(LEVEL), .SYNC_STAGES(SYNC_STAGES)) copy_b (
       .clk(clk_read), .rst(rst_read), .rst_other(rst_write),
-      .state_all(read_state), .state(read_state[1]), .gray(read_gray[1]), .write_gray(write_gray),
+      .state_all(read_state), .state(read_state[1]), .gray(read_gray[1]),
+      .write_gray(write_gray[1]), .write_gray_sync(write_gray_sync[1]), .write_gray_sync_all(write_gray_sync),
       .valid(read_valid[1]), .ready(read_ready[1]), .fetch(fetch[1]), .load(load[1]), .level(read_level[1]), .upset(read_upset[1])
     );
     (* keep_hierarchy *)
-    dc_fifo_read_copy #(.ADDR_W(ADDR_W), .OUTPUT_REG(OUTPUT_REG), .SYNC_STAGES(SYNC_STAGES)) copy_c (
+    dc_fifo_read_copy #(.ADDR_W(ADDR_W), .OUTPUT_REG(OUTPUT_REG), .LEVEL(LEVEL), .SYNC_STAGES(SYNC_STAGES)) copy_c (
       .clk(clk_read), .rst(rst_read), .rst_other(rst_write),
-      .state_all(read_state), .state(read_state[2]), .gray(read_gray[2]), .write_gray(write_gray),
+      .state_all(read_state), .state(read_state[2]), .gray(read_gray[2]),
+      .write_gray(write_gray[2]), .write_gray_sync(write_gray_sync[2]), .write_gray_sync_all(write_gray_sync),
       .valid(read_valid[2]), .ready(read_ready[2]), .fetch(fetch[2]), .load(load[2]), .level(read_level[2]), .upset(read_upset[2])
     );
   end
@@ -114,7 +121,8 @@ module dc_fifo #(
   logic [WIDTH-1:0] memory_data;
 
   if (!EBR) begin : distributed
-    logic [WIDTH-1:0] storage [DEPTH];
+    // without the attribute yosys puts a 64 x 72 array into EBR
+    (* ram_style = "distributed" *) logic [WIDTH-1:0] storage [DEPTH];
     always_ff @(posedge clk_write) begin
       if (write_enable) storage[write_address] <= write_data;
     end

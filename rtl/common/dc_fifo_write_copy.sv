@@ -2,9 +2,10 @@
 module dc_fifo_write_copy #(
   parameter int ADDR_W = 9,
   parameter bit COMMIT = 1'b0,
+  parameter bit LEVEL = 1'b1,
   parameter int SYNC_STAGES = 2,
   localparam int PTR_W = ADDR_W + 1,
-  localparam int STATE_W = COMMIT ? 3 * PTR_W : PTR_W
+  localparam int STATE_W = (COMMIT ? 3 * PTR_W : PTR_W) + 1
 ) (
   input  logic                    clk,
   input  logic                    rst,
@@ -13,7 +14,9 @@ module dc_fifo_write_copy #(
   input  logic [2:0][STATE_W-1:0] state_all,
   output logic [STATE_W-1:0]      state,
   output logic [PTR_W-1:0]        gray,
-  input  logic [2:0][PTR_W-1:0]   read_gray,
+  input  logic [PTR_W-1:0]        read_gray,
+  output logic [PTR_W-1:0]        read_gray_sync,
+  input  logic [2:0][PTR_W-1:0]   read_gray_sync_all,
 
   input  logic                    valid,
   input  logic                    commit,
@@ -43,29 +46,35 @@ module dc_fifo_write_copy #(
     else {in_reset, hold} <= {hold, 1'b0};
   end
 
-  // read pointer copies, synchronized and voted
-  logic [2:0][PTR_W-1:0] read_gray_sync;
-  for (genvar i = 0; i < 3; i++) begin : sync
-    sync_bits #(.WIDTH(PTR_W), .STAGES(SYNC_STAGES)) pointer (
-      .clk(clk),
-      .rst(in_reset),
-      .in(read_gray[i]),
-      .out(read_gray_sync[i])
-    );
-  end
+  // read pointer, one synchronizer per copy, the three voted in every copy
+  sync_bits #(.WIDTH(PTR_W), .STAGES(SYNC_STAGES)) read_sync (
+    .clk(clk),
+    .rst(in_reset),
+    .in(read_gray),
+    .out(read_gray_sync)
+  );
 
   logic [PTR_W-1:0] read_gray_voted;
   tmr_vote #(.WIDTH(PTR_W)) read_vote (
-    .a(read_gray_sync[0]),
-    .b(read_gray_sync[1]),
-    .c(read_gray_sync[2]),
+    .a(read_gray_sync_all[0]),
+    .b(read_gray_sync_all[1]),
+    .c(read_gray_sync_all[2]),
     .y(read_gray_voted)
   );
 
-  (* keep *) logic [PTR_W-1:0] read_pointer;
+  // limit_before is the last pointer that leaves room for one word, taken a clock later than the read pointer
+  (* keep *) logic [PTR_W-1:0] read_pointer, limit_before;
+  logic [PTR_W-1:0]            limit;
+  assign limit = {!read_pointer[PTR_W-1], read_pointer[PTR_W-2:0]};
+
   always_ff @(posedge clk or posedge in_reset) begin
-    if (in_reset) read_pointer <= '0;
-    else read_pointer <= from_gray(read_gray_voted);
+    if (in_reset) begin
+      read_pointer <= '0;
+      limit_before <= PTR_W'(2 ** ADDR_W - 1);
+    end else begin
+      read_pointer <= from_gray(read_gray_voted);
+      limit_before <= limit - 1'b1;
+    end
   end
 
   // own state, voted over the three copies
@@ -79,15 +88,26 @@ module dc_fifo_write_copy #(
 
   assign upset = |(state_all[0] ^ state_all[1]) || |(state_all[0] ^ state_all[2]);
 
-  logic [PTR_W-1:0] pointer, pointer_next, published;
+  logic [PTR_W-1:0] pointer, pointer_next, pointer_step, published;
+  logic             full, full_next;
 
+  assign full = voted[STATE_W-1];
   assign pointer = voted[PTR_W-1:0];
-  assign level = pointer - read_pointer;
-
-  logic full;
-  assign full = pointer[ADDR_W] != read_pointer[ADDR_W] && pointer[ADDR_W-1:0] == read_pointer[ADDR_W-1:0];
   assign ready = !full && !in_reset;
   assign push = valid && ready;
+  assign pointer_step = pointer + 1'b1;
+
+  // the full flag is prepared a clock ahead from read pointers that are never ahead of the true one, so it can only be late to fall
+  logic full_hold, full_push;
+  assign full_hold = pointer == limit;
+  assign full_push = pointer == limit_before;
+
+  if (LEVEL) begin : with_level
+    // the level is taken from this copy's own pointer, so that synthesis cannot share the full compare with its carry chain
+    assign level = state[PTR_W-1:0] - read_pointer;
+  end else begin : without_level
+    assign level = '0;
+  end
 
   if (COMMIT) begin : with_commit
     logic [PTR_W-1:0] committed, committed_next, published_next;
@@ -99,21 +119,21 @@ module dc_fifo_write_copy #(
       if (abort) begin
         pointer_next = committed;
         committed_next = committed;
+        full_next = committed == limit;
       end else begin
-        pointer_next = pointer + PTR_W'(push);
+        pointer_next = push ? pointer_step : pointer;
         committed_next = commit ? pointer_next : committed;
+        full_next = push ? full_push : full_hold;
       end
     end
 
     // the published pointer steps by one so that its Gray code changes one bit at a time
-    assign published_next = published + PTR_W'(published != committed);
+    assign published_next = published != committed ? published + 1'b1 : published;
 
-    logic [STATE_W-1:0] state_q;
     always_ff @(posedge clk or posedge in_reset) begin
-      if (in_reset) state_q <= '0;
-      else state_q <= {published_next, committed_next, pointer_next};
+      if (in_reset) state <= '0;
+      else state <= {full_next, published_next, committed_next, pointer_next};
     end
-    assign state = state_q;
   end else begin : without_commit
     // commit and abort have no meaning without the commit option
     /* verilator lint_off UNUSEDSIGNAL */
@@ -121,15 +141,14 @@ module dc_fifo_write_copy #(
     assign unused = commit | abort;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    assign pointer_next = pointer + PTR_W'(push);
+    assign pointer_next = push ? pointer_step : pointer;
+    assign full_next = push ? full_push : full_hold;
     assign published = pointer;
 
-    logic [STATE_W-1:0] state_q;
     always_ff @(posedge clk or posedge in_reset) begin
-      if (in_reset) state_q <= '0;
-      else state_q <= pointer_next;
+      if (in_reset) state <= '0;
+      else state <= {full_next, pointer_next};
     end
-    assign state = state_q;
   end
 
   // the Gray copy is taken from the voted state and trails it by one clock, which keeps the adder out of its path

@@ -7,6 +7,7 @@ module dc_fifo_tb;
   parameter bit EBR = 1'b1;
   parameter bit COMMIT = 1'b0;
   parameter bit OUTPUT_REG = 1'b0;
+  parameter bit LEVEL = 1'b1;
   parameter int WRITE_PERIOD_PS = 6667;
   parameter int READ_PERIOD_PS = 12500;
   parameter int WORDS = 6000;
@@ -28,7 +29,7 @@ module dc_fifo_tb;
   logic [2:0][PTR_W-1:0] write_level, read_level;
 
   dc_fifo #(
-    .WIDTH(WIDTH), .DEPTH(DEPTH), .EBR(EBR), .COMMIT(COMMIT), .OUTPUT_REG(OUTPUT_REG)
+    .WIDTH(WIDTH), .DEPTH(DEPTH), .EBR(EBR), .COMMIT(COMMIT), .OUTPUT_REG(OUTPUT_REG), .LEVEL(LEVEL)
   ) dut (
     .clk_write(clk_write), .rst_write(rst_write),
     .write_valid({3{write_valid}}), .write_ready(write_ready), .write_data(write_data),
@@ -85,6 +86,7 @@ module dc_fifo_tb;
 
     if (write_ready[0] != write_ready[1] || write_ready[0] != write_ready[2]) fail("write_ready copies differ");
     if (write_level[0] > PTR_W'(DEPTH)) fail("write level above depth");
+    if (!LEVEL && write_level !== '0) fail("write level without the level option");
 
     write_commit <= 1'b0;
     write_abort <= 1'b0;
@@ -120,6 +122,7 @@ module dc_fifo_tb;
     end
     if (read_valid[0] != read_valid[1] || read_valid[0] != read_valid[2]) fail("read_valid copies differ");
     if (read_level[0] > PTR_W'(DEPTH + 2)) fail("read level above depth");
+    if (!LEVEL && read_level !== '0) fail("read level without the level option");
     read_ready <= reading_enabled && next_random(3) != 0;
   end
 

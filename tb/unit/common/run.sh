@@ -72,7 +72,7 @@ lint() {
   verilator --lint-only -Wall $PULSE --top-module pulse_sync || return 1
   verilator --lint-only -Wall "$RTL/sync_bits.sv" --top-module sync_bits -GSTAGES=3 || return 1
   for params in "-GDEPTH=512" "-GDEPTH=1024 -GCOMMIT=1" "-GDEPTH=2048 -GOUTPUT_REG=1" \
-                "-GDEPTH=4096 -GCOMMIT=1 -GOUTPUT_REG=1" "-GEBR=0 -GDEPTH=16 -GWIDTH=20 -GCOMMIT=1"; do
+                "-GDEPTH=4096 -GCOMMIT=1 -GOUTPUT_REG=1" "-GEBR=0 -GDEPTH=16 -GWIDTH=20 -GCOMMIT=1" "-GDEPTH=64 -GEBR=0 -GLEVEL=0"; do
     verilator --lint-only -Wall "$PRIM/DP16KD.v" $FIFO --top-module dc_fifo $params || return 1
   done
   iverilog -g2012 -o "$OUT/lint.vvp" "$PRIM/DP16KD.v" $SECDED $CRC $FIFO $PULSE_ONLY || return 1
@@ -129,6 +129,7 @@ if [ "${QUICK:-0}" != 1 ]; then
   step fifo_2k fifo_verilator fifo_2k -GDEPTH=2048 -GWRITE_PERIOD_PS=8000 -GREAD_PERIOD_PS=7999 -GSEED=3
   step fifo_4k_commit_outreg fifo_verilator fifo_4k -GDEPTH=4096 -GCOMMIT=1 -GOUTPUT_REG=1 -GWORDS=12000 -GSEED=5
   step fifo_lutram fifo_verilator fifo_lutram -GEBR=0 -GDEPTH=16 -GWIDTH=20 -GCOMMIT=1 -GOUTPUT_REG=1 -GSEED=11
+  step fifo_lutram_no_level fifo_verilator fifo_lutram_no_level -GEBR=0 -GDEPTH=64 -GCOMMIT=1 -GLEVEL=0 -GSEED=13
   fifo_icarus() {
     iverilog -g2012 -Pdc_fifo_tb.COMMIT=1 -Pdc_fifo_tb.WORDS=2000 -o "$OUT/fifo.vvp" -s dc_fifo_tb "$PRIM/DP16KD.v" $FIFO "$TB/dc_fifo_tb.sv" &&
     simulation vvp -n "$OUT/fifo.vvp"

@@ -79,7 +79,17 @@ A command whose descriptor has ``outstanding`` set is a SEND, and one with ``out
 Slot allocation
 ---------------
 
-A set bit in the bitmap marks an allocated slot, so the zero codeword marks 64 free slots and the walk after a core reset writes zero codewords. The summary holds one bit for each bitmap word that has a free slot. The allocator keeps one slot offered. When it is taken, the allocator looks at 16 summary bits at a time from a rotating group pointer, reads the first word with a free slot, sets its lowest clear bit and offers that slot. FREE, release, allocation and the bitmap scrub are operations of one path: read, wait, decide and write, five core clocks each, one at a time. Every change of a word updates its check bits from the changed bit, and a word read with a single error is written back corrected. A FREE of a clear bit and an allocation from a word that the summary called free but that is full are slot accounting errors. They change nothing and are reported with memory number 3. Slots are offered only once the SRAM is initialised.
+A set bit in the bitmap marks an allocated slot, so the zero codeword marks 64 free slots and the walk after a core reset writes zero codewords. The allocator keeps a queue of four free slots offered to the packetizer. Whenever the queue has room, it reads the bitmap word at a scan pointer, sets the lowest clear bit and appends that slot. The pointer stays on a word until the word is read full, and then moves to the next word, wrapping after word 511. Slots are offered only once the SRAM is initialised. SLOTS_IN_USE counts every allocated slot, including the slots waiting in the queue.
+
+FREE, release, allocation and the bitmap scrub are operations of one path, in that order of priority. An operation takes six core clocks, each step in its own clock: issue of the read address, the read, the EBR output register, the check, the decision and the write. In the check clock each copy computes the syndrome of the word and, on the word as read, the lowest clear bit, the full flag and the bit of the slot to be freed. These results are used only for a word without error. The data path corrects the word in the same clock and holds it for the write. Every change of a word updates its check bits from the changed bit.
+
+The path holds one operation at a time, and the next operation is issued in the clock after the write. Its read therefore sees the written word, which resolves the read-modify-write hazard on a bitmap word by a stall and without a bypass. The path has 13.3 M operations a second, against about 2.5 M at full rate (an allocation and a FREE for each of 1.18 M packets a second, and the scrub).
+
+A word read with a single error is written back corrected, and its operation is repeated on the corrected word. A word with a double error is left alone: a FREE or release of one of its slots is dropped, and the allocator moves past it. A FREE or release of a clear bit is a slot accounting error. It changes nothing and is reported with memory number 3.
+
+The 512-bit summary of free words that the architecture names (Data path, buffer manager and SRAM) is not kept. Held in flip-flops as three voted copies with a search, it took about 5,000 LUT4 a copy and the longest core path of the unit (``runs/buf``), while the scan almost always finds a free slot in the first word it reads. The pointer moves forward through the bitmap, so a word is read again by the allocator only after 32,768 further allocations (28 ms at 1.18 M slots a second), while a slot is held for one round trip and its resends (100 us, a few milliseconds after a loss). The word ahead of the pointer is therefore nearly empty, and one read finds a slot except once in 64 allocations, when the pointer moves on.
+
+The worst case is bounded by the number of full words. With U slots allocated, at most U/64 words are full, so an allocation reads at most U/64 + 1 words, at six clocks a word when no FREE or release comes between. At the full-rate figure of about 6,200 slots in use this is 97 reads (7.3 us), and with the bitmap full but for one word it is 512 reads (38 us). The queue of four slots covers 3.4 us of full-rate demand (one slot every 68 core clocks). During a longer scan the free slot stream is not valid, and the packetizer keeps its open slots and waits. Fragments then wait in the link FIFOs, and link credit holds the front-end boards, so nothing is lost.
 
 Slot writes
 -----------
@@ -89,18 +99,22 @@ Consecutive words of one slot are gathered into one write command. A command is 
 Records
 -------
 
-A SEND places a read command of the slot's words in the command ring and its two codewords in a queue of four sends. The record of the queue head goes to the port that is up, enabled, ready and holds the fewest words, among ports holding at most 36 words. It is written as the record head, the three header words and the payload words in the order in which the read buffer delivers them, and is committed after its last word, or aborted if the port FIFO refused a word. The record head and header words are each encoded in the clock in which the descriptor and send word are decoded, into the record register. A descriptor or send word with a double error in the queue gives header words with a double error, so the port drops the frame. Payload words are corrected and keep their corrected check bits. DATA records and control frames take turns. A control frame goes to its own port when that port is eligible, otherwise to the least filled eligible port.
+A SEND places a read command of the slot's words in the command ring and its two codewords in a queue of four sends. The record of the queue head goes to the port that is up, enabled, ready and holds the fewest words, among ports holding at most 36 words. It is written as the record head, the three header words and the payload words in the order in which the read buffer delivers them, and is committed after its last word, or aborted if the port FIFO refused a word. The descriptor and send word of the queue head are decoded into registers in the clock after the head moves or is loaded, and a record starts no earlier than the clock after. The header word that follows the voted record state is encoded ahead of the decision and loaded into the record register. A descriptor or send word with a double error in the queue gives header words with a double error, so the port drops the frame. Payload words are corrected and keep their corrected check bits. DATA records and control frames take turns. A control frame goes to its own port when that port is eligible, otherwise to the least filled eligible port.
 
 A command with a double error in its descriptor or send word is dropped and reported, because neither its slot nor its kind can be trusted.
 
 SRAM controller
 ---------------
 
-The controller issues one command a clock at full rate, using explicit addresses (``sram_adv_ld`` low) with the clock enable always asserted and ``sram_oe_n`` low while out of reset. After every burst it leaves two clocks deselected, so a read never meets the write data of an earlier command and the bus has a turnaround margin. Its choice in the idle clock is, in order: the restart after an sram reset, the power-on walk, a pending scrub write-back, a due scrub burst, and the next command of the ring. A read command waits while the read buffer holds more than 448 words.
+The controller issues one command a clock at full rate, using explicit addresses (``sram_adv_ld`` low) with the clock enable always asserted and ``sram_oe_n`` low while out of reset. After every burst it leaves two clocks deselected, so a read never meets the write data of an earlier command and the bus has a turnaround margin. Its choice in the idle clock is, in order: the restart after an sram reset, the power-on walk, a pending scrub write-back, the move of the scrub position, a due scrub burst, and the next command of the ring. A read command waits while the read buffer holds more than 448 words.
+
+The command ring is read at the issue pointer in every sram clock, and each copy decodes the entry into its own registers, three clocks after the issue pointer moves. A command is taken only when three clocks have passed since the pointer last moved, and when the synchronized head has shown the entry for two clocks. The second condition discards the ring read in the clock of the entry's write, which the EBR leaves undefined. A read burst of n words therefore occupies n + 2 sram clocks, and a single-word burst waits one more clock for the next entry.
+
+A write burst starts with one lead clock. The write ring words are fetched two clocks ahead of their commands, and each word is corrected and registered before the choice of the DQ word, so a write burst of n words occupies n + 3 sram clocks. A burst of a full slot (32 words) uses 35 clocks, against 5.38 Gb/s of SRAM capacity at 70 % in the architecture's budget.
 
 Every word read from the SRAM is decoded. A single error is corrected on its way to the read buffer and reported with its address. A double error is passed on with its check bits. Write ring words are corrected on their way to the pins.
 
-The scrub reads one burst of 32 words every 3,840 sram clocks (32 us), so the whole SRAM is read in 1.05 s. A word with a single error is written back corrected from a queue of two write-backs. The scrub burst, its returns and its write-backs are never interleaved with functional accesses, so no functional write can come between a scrub read and its write-back. Further corrected words of the same burst are reported and left to the next pass.
+The scrub reads one burst of 32 words every 3,840 sram clocks (32 us), so the whole SRAM is read in 1.05 s. A word with a single error is written back corrected from a queue of two write-backs, which hold the word's index in the burst. The scrub position moves to the next burst after the write-backs. The scrub burst, its returns and its write-backs are never interleaved with functional accesses, so no functional write can come between a scrub read and its write-back. Further corrected words of the same burst are reported and left to the next pass.
 
 .. list-table:: SRAM timing seen from the controller registers (assumed figures of the SRAM clock budget in the pins and clocks section)
    :header-rows: 1
@@ -114,7 +128,7 @@ The scrub reads one burst of 32 words every 3,840 sram clocks (32 us), so the wh
    * - write word in the DQ output register
      - 2 edges after its command register, with its output enable (assumed)
    * - write confirmed
-     - 7 edges after the last command of the burst, after the SRAM has taken the word
+     - 7 edges after the command of the last word of the burst, after the SRAM has taken the word
    * - read command after a write of the same word
      - at least 3 clocks later (2 deselected clocks)
 
@@ -146,20 +160,22 @@ Memories
      - 2, 512 x 36 (``dc_fifo`` with commit)
      - write sram, read core
    * - command ring
-     - 32 x 37 ((30,7) code), three replicas
-     - none, distributed RAM read without a clock, one replica for each sram copy
+     - 32 x 37 ((30,7) code), 33 bits stored
+     - 1, 512 x 36, output register
      - write core, read sram
    * - total
      -
-     - 6
+     - 7
      -
+
+The four reserved data bits of a command entry are zero in every entry. They are covered by the check bits but not stored, and are put back as zeros on reading.
 
 Protected state
 ---------------
 
-Triplicated with voted feedback (``copy_a``, ``copy_b``, ``copy_c`` of ``nic_buffer_manager_copy`` and of ``nic_sram_ctrl_copy``): the bitmap summary, the bitmap walk, the operation path and its pending FREE and release, the offered-slot flag, the rotating search group, the scrub timer and position of the bitmap, SLOTS_IN_USE, the open write command, the ring heads, the queue of sends, the record state and port choice, the SRAM burst state machine, the issue and confirmation pointers, the scrub timer and position of the SRAM, the write-back queue addresses, the delay lines of reads and writes in flight, the pin values and the initialised flag. Each copy synchronizes the other side's Gray pointers itself and votes them. Each copy takes the valid, ready, level and port signals of its own copy of the neighbouring units, because those are combinational in the neighbours' copies. Each copy decodes the words on which it decides (bitmap words, stream codewords, its own replica of the command entry, its own register of the read word for the scrub check) and takes its own chain of the ring reset. The memory ports and the data path take the vote of the three copies, and the pin registers of ``nic_io_sram`` vote at the pad.
+Triplicated with voted feedback (``copy_a``, ``copy_b``, ``copy_c`` of ``nic_buffer_manager_copy`` and of ``nic_sram_ctrl_copy``): the bitmap walk, the scan pointer, the pointers of the offer queue, the operation path with its check results and its pending FREE and release, the scrub timer and position of the bitmap, SLOTS_IN_USE, the open write command, the ring heads and their room flags, the queue of sends, the record state and port choice, the SRAM burst state machine, the issue and confirmation pointers, the scrub timer, position and write-back indexes of the SRAM, the delay lines of reads and writes in flight, the pin values and the initialised flag. Each copy synchronizes the other side's Gray pointers itself and votes them. Each copy takes the valid, ready, level and port signals of its own copy of the neighbouring units, because those are combinational in the neighbours' copies. Each copy decodes the words on which it decides (bitmap words, stream codewords, the command entry, its own register of the read word for the scrub check) into its own registers or logic, and takes its own chain of the ring reset. The memory ports and the data path take the vote of the three copies, and the pin registers of ``nic_io_sram`` vote at the pad.
 
-Data words are codewords: slot words, ring and buffer words, the offered slot, the queued descriptor and send word, the record register and the write-back words.
+Data words are codewords and are stored once: slot words, ring and buffer words, command entries, the offered slots, the queued descriptor and send word, the record register, the held bitmap word and the write-back words. The decoded header fields and the registered ring word are data path registers, not triplicated, and an upset in one of them reaches only the word on its way.
 
 Upset reports
 -------------
@@ -173,16 +189,16 @@ Upset reports
      - Address
    * - ``upset``
      - buffer manager
-     - 0 slot bitmap, 2 read buffer, 3 slot accounting error, 4 streams received
+     - 0 slot bitmap, 2 read buffer, 3 slot accounting error (FREE or release of a free slot), 4 streams received
      - bitmap word, or slot for memory 3
    * - ``sram_upset``
      - SRAM controller when ``sram_upset_controller`` is set, otherwise buffer manager
      - 0 SRAM, 1 write ring, 5 command ring
      - SRAM word address, ring position or command entry
 
-The report registers are single, not triplicated. An upset in one of them can lose or forge one report, and never changes data.
+The report registers are single, not triplicated. An upset in one of them can lose or forge one report, and never changes data. A command ring error is reported one clock after the decision that found it.
 
 Verification
 ------------
 
-``tb/unit/buf/run.sh`` lints the unit in Verilator (``-Wall``), Icarus and slang and runs the smoke test ``tb_nic_buf`` in Verilator, which drives ``nic_buf`` through ``nic_io_sram`` and a cycle model of the SRAM (``tb/unit/buf/zbt_sram.sv``). The test waits for the power-on walk, then sends 160 slots of 1 to 32 words written in one to three runs, 40 of them twice, with control frames, releases and FREEs, three sram resets in the middle of write and read bursts, one SRAM word with a single error before its send, one scrub correction and one double FREE. It checks every record word against a reference built from the formats section, the SRAM model's timing and bus rules, the upset reports and SLOTS_IN_USE. ``tb/unit/buf/plant.sh`` plants six faults in copies of the RTL and requires the run to fail on each. The results are in ``runs/buf``.
+``tb/unit/buf/run.sh`` lints the unit in Verilator (``-Wall``), Icarus and slang and runs the smoke test ``tb_nic_buf`` in Verilator, which drives ``nic_buf`` through ``nic_io_sram`` and a cycle model of the SRAM (``tb/unit/buf/zbt_sram.sv``). The test waits for the power-on walk, flips one bit of a free slot in bitmap word 0, holds 70 slots at once so that the allocator moves past a full word, and releases them. It then sends 160 slots of 1 to 32 words written in one to three runs, 40 of them twice, with control frames, releases and FREEs, four sram resets (three at fixed points of the traffic, one in a write burst), one SRAM word with a single error before its send, one scrub correction and one double FREE. It checks every record word against a reference built from the formats section, the SRAM model's timing and bus rules, the upset reports (exactly one for the bitmap word) and SLOTS_IN_USE. ``tb/unit/buf/plant.sh`` plants twelve faults in copies of the RTL and requires the run to fail on each. The results are in ``runs/buf``.

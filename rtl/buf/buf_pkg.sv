@@ -15,11 +15,11 @@ package buf_pkg;
   localparam int ENTRY_CODE_W   = 37;
   localparam int COMMAND_W      = SEND_CODE_W + CODE_W;
 
-  // slot bitmap
+  // slot bitmap and the queue of free slots offered to the packetizer
   localparam int BITMAP_WORDS   = 512;
-  localparam int GROUPS         = 32;
-  localparam int GROUP_BITS     = BITMAP_WORDS / GROUPS;
   localparam int BITMAP_SCRUB_INTERVAL = 1024;
+  localparam int OFFERS         = 4;
+  localparam int OFFER_PTR_W    = 2;
 
   // write ring and command ring between the core and sram sides
   localparam int RING_WORDS     = 512;
@@ -70,7 +70,7 @@ package buf_pkg;
   } entry_t;
 
   typedef enum logic [2:0] {
-    BITMAP_IDLE, BITMAP_READ, BITMAP_WAIT, BITMAP_DECIDE, BITMAP_WRITE
+    BITMAP_IDLE, BITMAP_READ, BITMAP_WAIT, BITMAP_CHECK, BITMAP_DECIDE, BITMAP_WRITE
   } bitmap_state_t;
 
   typedef enum logic [1:0] {
@@ -89,10 +89,10 @@ package buf_pkg;
   typedef struct packed {
     // bitmap walk, allocator and free path
     logic                           init_walk;
-    logic [8:0]                     init_word;
-    logic [BITMAP_WORDS-1:0]        summary;
-    logic [4:0]                     search_group;
-    logic                           offer_valid;
+    logic [8:0]                     scan_word;
+    logic [OFFER_PTR_W-1:0]         offer_head;
+    logic [OFFER_PTR_W-1:0]         offer_tail;
+    logic [OFFER_PTR_W:0]           offer_count;
     bitmap_state_t                  bitmap_state;
     bitmap_op_t                     bitmap_op;
     logic [8:0]                     bitmap_word;
@@ -101,6 +101,11 @@ package buf_pkg;
     logic                           bitmap_write;
     logic                           bitmap_apply;
     logic                           bitmap_clear;
+    logic                           check_clean;
+    logic                           check_double;
+    logic                           check_full;
+    logic                           check_bit_set;
+    logic [5:0]                     check_free_bit;
     logic [9:0]                     scrub_timer;
     logic                           scrub_due;
     logic [8:0]                     scrub_word;
@@ -112,12 +117,15 @@ package buf_pkg;
 
     // slot writes and the two rings
     logic                           burst_open;
-    logic [5:0]                     burst_count;
+    logic [4:0]                     burst_words;
     logic [ADDR_W-1:0]              burst_next;
     logic [1:0]                     burst_idle;
     logic [RING_PTR_W-1:0]          data_head;
     logic [ENTRY_PTR_W-1:0]         entry_head;
     logic [ENTRY_PTR_W-1:0]         entry_gray;
+    logic                           data_room;
+    logic                           entry_room_burst;
+    logic                           entry_room_read;
     logic                           ring_write;
     logic [8:0]                     ring_address;
     logic                           entry_write;
@@ -128,6 +136,7 @@ package buf_pkg;
     logic [PENDING_PTR_W-1:0]       pending_head;
     logic [PENDING_PTR_W-1:0]       pending_tail;
     logic [PENDING-1:0][4:0]        pending_words;
+    logic                           head_moved;
 
     // record assembly
     record_state_t                  record_state;
@@ -145,12 +154,11 @@ package buf_pkg;
   // data path controls of the core side, voted before use
   typedef struct packed {
     logic                           offer_load;
-    logic [SLOT_W-1:0]              offer_slot;
     logic                           start_load;
     logic                           ring_load;
     logic                           entry_load;
     logic                           entry_read;
-    logic [5:0]                     entry_count;
+    logic [4:0]                     entry_words;
     logic                           pending_load;
     logic [PENDING_PTR_W-1:0]       pending_slot;
     logic                           word_load;
@@ -158,7 +166,7 @@ package buf_pkg;
   } core_datapath_t;
 
   typedef enum logic [2:0] {
-    SRAM_IDLE, SRAM_INIT, SRAM_WRITE, SRAM_READ, SRAM_SCRUB, SRAM_SCRUB_WAIT, SRAM_GAP
+    SRAM_IDLE, SRAM_INIT, SRAM_WRITE, SRAM_READ, SRAM_SCRUB, SRAM_SCRUB_WAIT, SRAM_GAP, SRAM_WRITE_LEAD
   } sram_fsm_t;
 
   // dq register sources
@@ -181,7 +189,8 @@ package buf_pkg;
     sram_fsm_t                          fsm;
     logic [ADDR_W-1:0]                  address;
     logic [5:0]                         left;
-    logic [5:0]                         count;
+    logic [RING_PTR_W-1:0]              data_written;
+    logic [1:0]                         entry_settle;
     logic [ENTRY_PTR_W-1:0]             entry_issue;
     logic [RING_PTR_W-1:0]              data_issue;
     logic                               ring_read;
@@ -191,7 +200,8 @@ package buf_pkg;
     logic                               scrub_due;
     logic [14:0]                        scrub_burst;
     logic [1:0]                         writeback_valid;
-    logic [1:0][ADDR_W-1:0]             writeback_address;
+    logic [1:0][4:0]                    writeback_index;
+    logic                               scrub_advance;
     logic [ADDR_W-1:0]                  pin_address;
     logic                               pin_ce_n;
     logic                               pin_we_n;
@@ -199,13 +209,13 @@ package buf_pkg;
     logic [2:0]                         write_valid;
     logic [2:0][1:0]                    write_source;
     logic [1:0]                         ring_fetch;
-    logic [1:0][8:0]                    ring_position;
     logic [RETURN_STAGES-1:0]           return_valid;
     logic [RETURN_STAGES-1:0]           return_scrub;
     logic [RETURN_STAGES-1:0]           return_last;
-    logic [RETURN_STAGES-1:0][4:0]      return_index;
+    logic [4:0]                         scrub_index;
+    logic                               scrub_correctable;
     logic [WRITE_DONE_STAGES-1:0]       done_valid;
-    logic [WRITE_DONE_STAGES-1:0][5:0]  done_count;
+    logic [WRITE_DONE_STAGES-1:0]       done_last;
   } sram_state_t;
 
   // data path controls of the sram side, voted before use

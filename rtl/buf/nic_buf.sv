@@ -71,9 +71,8 @@ module nic_buf
   logic [8:0]                     ring_write_address, ring_read_address;
   logic [CODE_W-1:0]              ring_write_data, ring_read_data, read_data;
   logic [4:0]                     entry_write_address;
-  logic [2:0][4:0]                entry_read_address;
-  logic [ENTRY_CODE_W-1:0]        entry_write_data;
-  logic [2:0][ENTRY_CODE_W-1:0]   entry_read_data;
+  logic [4:0]                     entry_read_address;
+  logic [ENTRY_CODE_W-1:0]        entry_write_data, entry_read_data;
   logic [2:0][ENTRY_PTR_W-1:0]    entry_head_gray, entry_done_gray;
   logic [2:0][RING_PTR_W-1:0]     data_done_gray;
   logic [2:0]                     read_valid, read_ready;
@@ -106,17 +105,26 @@ module nic_buf
     .read_data(ring_read_data)
   );
 
-  // command ring in distributed RAM, read without a clock once its entry is published
-  // each sram copy reads its own replica, so the copies share no read multiplexer
-  for (genvar i = 0; i < 3; i++) begin : command_ring
-    logic [ENTRY_CODE_W-1:0] entries [ENTRIES];
+  // command ring, one EBR written in core clock and read in sram clock at the issue pointer
+  // the four reserved data bits are zero in every entry, so they are left out of the memory and put back on reading
+  localparam int ENTRY_STORED_W = ENTRY_CODE_W - 4;
+  logic [ENTRY_STORED_W-1:0] entry_stored;
 
-    always_ff @(posedge clk_core) begin
-      if (entry_write) entries[entry_write_address] <= entry_write_data;
-    end
+  ebr_512x36 #(.WIDTH(ENTRY_STORED_W), .OUTPUT_REG(1'b1)) command_ring (
+    .clk_write(clk_core),
+    .write(entry_write),
+    .write_address({4'd0, entry_write_address}),
+    .write_data({entry_write_data[ENTRY_CODE_W-1:30], entry_write_data[25:0]}),
+    .clk_read(clk_sram),
+    .read(1'b1),
+    .read_address({4'd0, entry_read_address}),
+    .read_data(entry_stored)
+  );
 
-    assign entry_read_data[i] = entries[entry_read_address[i]];
-  end
+  assign entry_read_data = {entry_stored[ENTRY_STORED_W-1:26], 4'd0, entry_stored[25:0]};
+
+  logic unused_reserved;
+  assign unused_reserved = ^entry_write_data[29:26];
 
   nic_sram_ctrl controller (
     .clk_sram, .rst_sram, .rst_por, .clk_core, .rst_core,

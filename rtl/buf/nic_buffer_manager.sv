@@ -142,7 +142,7 @@ module nic_buffer_manager
   end
 
   // memory ports and data path, driven by the vote of the three copies
-  localparam int PORT_W = 1 + 1 + 9 + 6 + 1 + 1 + 1 + 9 + 1 + 5 + 1 + PENDING_PTR_W + 3;
+  localparam int PORT_W = 1 + 1 + 9 + 6 + 1 + 1 + 1 + 9 + 1 + 5 + 1 + PENDING_PTR_W + 3 + 2 * OFFER_PTR_W + 3;
   logic [2:0][PORT_W-1:0] port_all;
   logic [PORT_W-1:0]      port_voted;
   logic                   bitmap_read, bitmap_write, bitmap_apply, bitmap_clear, record_control;
@@ -150,20 +150,22 @@ module nic_buffer_manager
   logic [5:0]             bitmap_bit;
   logic                   bitmap_check;
   logic [PENDING_PTR_W-1:0] pending_head;
-  logic [2:0]             bitmap_state_bits;
+  logic [OFFER_PTR_W-1:0] offer_head, offer_tail;
+  logic [2:0]             bitmap_state_bits, record_state_bits;
 
   for (genvar i = 0; i < 3; i++) begin : port_fields
     assign port_all[i] = {state[i].bitmap_read, state[i].bitmap_write, state[i].bitmap_word, state[i].bitmap_bit,
                           state[i].bitmap_apply, state[i].bitmap_clear, state[i].ring_write, state[i].ring_address,
                           state[i].entry_write, state[i].entry_address, state[i].record_control,
-                          state[i].pending_head, 3'(state[i].bitmap_state)};
+                          state[i].pending_head, 3'(state[i].bitmap_state), state[i].offer_head, state[i].offer_tail,
+                          3'(state[i].record_state)};
   end
 
   tmr_vote #(.WIDTH(PORT_W)) port_vote (.a(port_all[0]), .b(port_all[1]), .c(port_all[2]), .y(port_voted));
 
   assign {bitmap_read, bitmap_write, bitmap_word, bitmap_bit, bitmap_apply, bitmap_clear, ring_write,
           ring_write_address, entry_write, entry_write_address, record_control, pending_head,
-          bitmap_state_bits} = port_voted;
+          bitmap_state_bits, offer_head, offer_tail, record_state_bits} = port_voted;
   assign bitmap_check = bitmap_state_bits == 3'(BITMAP_DECIDE);
 
   core_datapath_t dp;
@@ -172,9 +174,9 @@ module nic_buffer_manager
   );
 
   // slot bitmap, one word of 64 slots a row, a set bit is an allocated slot
-  logic [CODE_W-1:0] bitmap_corrected, bitmap_write_data;
-  logic              bitmap_single, bitmap_double;
-  logic [7:0]        bitmap_syndrome;
+  logic [CODE_W-1:0] bitmap_corrected, bitmap_kept, bitmap_write_data;
+  logic              bitmap_single, bitmap_double, bitmap_kept_single, bitmap_kept_double;
+  logic [7:0]        bitmap_syndrome, bitmap_kept_syndrome, change_check;
   logic [63:0]       bitmap_change;
 
   /* verilator lint_off PINCONNECTEMPTY */
@@ -184,10 +186,30 @@ module nic_buffer_manager
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
+  // the corrected word waits here for its write, the read port holds its word meanwhile
+  always_ff @(posedge clk_core or posedge rst_core) begin
+    if (rst_core) begin
+      bitmap_kept <= '0;
+      bitmap_kept_single <= 1'b0;
+      bitmap_kept_double <= 1'b0;
+      bitmap_kept_syndrome <= '0;
+    end else begin
+      bitmap_kept <= bitmap_corrected;
+      bitmap_kept_single <= bitmap_single;
+      bitmap_kept_double <= bitmap_double;
+      bitmap_kept_syndrome <= bitmap_syndrome;
+    end
+  end
+
   // the changed bit updates the check bits, the word is never encoded again
-  assign bitmap_change = bitmap_apply ? 64'd1 << bitmap_bit : 64'd0;
+  always @* begin
+    change_check = '0;
+    for (int i = 0; i < 64; i++) if (bitmap_bit == 6'(i)) change_check = secded_pkg::secded64_encode(64'd1 << i);
+  end
+
+  assign bitmap_change = 64'd1 << bitmap_bit;
   assign bitmap_write_data = bitmap_clear ? '0
-                           : bitmap_corrected ^ {secded_pkg::secded64_encode(bitmap_change), bitmap_change};
+                           : bitmap_apply ? bitmap_kept ^ {change_check, bitmap_change} : bitmap_kept;
 
   ebr_512x36 #(.WIDTH(CODE_W), .OUTPUT_REG(1'b1)) bitmap (
     .clk_write(clk_core),
@@ -200,11 +222,18 @@ module nic_buffer_manager
     .read_data(bitmap_data)
   );
 
-  // offered slot
+  // offered slots, encoded from the voted word and bit of the allocation
+  logic [OFFERS-1:0][SLOT_CODE_W-1:0] offers;
+  logic [SLOT_W-1:0]                  offer_slot;
+
+  assign offer_slot = {bitmap_word, bitmap_bit};
+
   always_ff @(posedge clk_core or posedge rst_core) begin
-    if (rst_core) free_slot_data <= '0;
-    else if (dp.offer_load) free_slot_data <= {secded_pkg::secded15_encode(dp.offer_slot), dp.offer_slot};
+    if (rst_core) offers <= '0;
+    else if (dp.offer_load) offers[offer_tail] <= {secded_pkg::secded15_encode(offer_slot), offer_slot};
   end
+
+  assign free_slot_data = offers[offer_head];
 
   // write ring words and the first address of the open burst
   logic [ADDRESS_CODE_W-1:0] start_code;
@@ -247,7 +276,7 @@ module nic_buffer_manager
       entry.words_minus_one = command_descriptor.words_minus_one;
       entry.address = {command_descriptor.slot, 5'd0};
     end else begin
-      entry.words_minus_one = 5'(dp.entry_count - 6'd1);
+      entry.words_minus_one = dp.entry_words;
       entry.address = start_data[ADDR_W-1:0];
     end
   end
@@ -284,17 +313,36 @@ module nic_buffer_manager
   logic [15:0]               body_bytes;
   logic [63:0]               header0, header1, header2;
 
+  logic [63:0]               head_descriptor_decoded;
+  logic [29:0]               head_send_decoded;
+  logic                      head_descriptor_error, head_send_error;
+
   /* verilator lint_off PINCONNECTEMPTY */
   secded_dec #(.DATA_W(64)) head_descriptor_decoder (
-    .codeword(pending_descriptor[pending_head]), .data(head_descriptor_data), .corrected(),
-    .single_error(), .double_error(head_descriptor_double), .syndrome()
+    .codeword(pending_descriptor[pending_head]), .data(head_descriptor_decoded), .corrected(),
+    .single_error(), .double_error(head_descriptor_error), .syndrome()
   );
 
   secded_dec #(.DATA_W(30)) head_send_decoder (
-    .codeword(pending_send[pending_head]), .data(head_send_data), .corrected(),
-    .single_error(), .double_error(head_send_double), .syndrome()
+    .codeword(pending_send[pending_head]), .data(head_send_decoded), .corrected(),
+    .single_error(), .double_error(head_send_error), .syndrome()
   );
   /* verilator lint_on PINCONNECTEMPTY */
+
+  // decoded fields of the queue head, registered a clock ahead of the record
+  always_ff @(posedge clk_core or posedge rst_core) begin
+    if (rst_core) begin
+      head_descriptor_data <= '0;
+      head_send_data <= '0;
+      head_descriptor_double <= 1'b0;
+      head_send_double <= 1'b0;
+    end else begin
+      head_descriptor_data <= head_descriptor_decoded;
+      head_send_data <= head_send_decoded;
+      head_descriptor_double <= head_descriptor_error;
+      head_send_double <= head_send_error;
+    end
+  end
 
   tmr_vote #(.WIDTH(10)) node_vote (.a(node_id[0]), .b(node_id[1]), .c(node_id[2]), .y(own_node));
 
@@ -336,21 +384,31 @@ module nic_buffer_manager
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  function automatic logic [CODE_W-1:0] encode(logic [63:0] data, logic poison);
-    // a decoded double error leaves the word with a double error, so the port drops the frame
-    return {secded_pkg::secded64_encode(data) ^ {6'd0, poison, poison}, data};
-  endfunction
+  // the header word that follows the voted record state, so that its encoder does not wait for the decision
+  logic [63:0]       header_word;
+  logic [CODE_W-1:0] header_code, control_code, next_word;
 
-  logic [CODE_W-1:0] next_word;
+  always @* begin
+    case (record_state_t'(record_state_bits))
+      RECORD_IDLE:    header_word = data_head;
+      RECORD_HEAD:    header_word = header0;
+      RECORD_HEADER0: header_word = header1;
+      default:        header_word = header2;
+    endcase
+  end
+
+  // a decoded double error leaves the word with a double error, so the port drops the frame
+  assign header_code = {secded_pkg::secded64_encode(header_word) ^ {6'd0, head_poison, head_poison}, header_word};
+  assign control_code = {secded_pkg::secded64_encode(control_head), control_head};
 
   always @* begin
     case (dp.word_source)
-      WORD_DATA_HEAD:    next_word = encode(data_head, head_poison);
-      WORD_CONTROL_HEAD: next_word = encode(control_head, 1'b0);
-      WORD_HEADER0:      next_word = record_control ? control_words[0] : encode(header0, head_poison);
-      WORD_HEADER1:      next_word = record_control ? control_words[1] : encode(header1, head_poison);
-      WORD_HEADER2:      next_word = record_control ? control_words[2] : encode(header2, head_poison);
-      default:           next_word = read_corrected;
+      WORD_DATA_HEAD:    next_word = header_code;
+      WORD_CONTROL_HEAD: next_word = control_code;
+      WORD_HEADER0:      next_word = record_control ? control_words[0] : header_code;
+      WORD_HEADER1:      next_word = record_control ? control_words[1] : header_code;
+      WORD_HEADER2:      next_word = record_control ? control_words[2] : header_code;
+      default:      next_word = read_corrected;
     endcase
   end
 
@@ -387,12 +445,12 @@ module nic_buffer_manager
         upset.double_error <= slot_error_voted[1];
         upset.memory <= MEMORY_SLOT_STATE;
         upset.address <= ADDR_W'(slot_error_slot_voted);
-      end else if (bitmap_check && (bitmap_single || bitmap_double)) begin
+      end else if (bitmap_check && (bitmap_kept_single || bitmap_kept_double)) begin
         upset.valid <= 1'b1;
-        upset.double_error <= bitmap_double;
+        upset.double_error <= bitmap_kept_double;
         upset.memory <= MEMORY_BITMAP;
         upset.address <= ADDR_W'(bitmap_word);
-        upset.syndrome <= bitmap_syndrome;
+        upset.syndrome <= bitmap_kept_syndrome;
       end else if (dp.word_load && dp.word_source == WORD_PAYLOAD && (read_single || read_double)) begin
         upset.valid <= 1'b1;
         upset.double_error <= read_double;

@@ -65,18 +65,31 @@ module nic_buffer_manager_copy
   output logic [7:0]                          stream_syndrome
 );
 
-  function automatic logic [3:0] first_set16(logic [15:0] value);
-    logic [3:0] index;
-    index = 4'd0;
-    for (int i = 15; i >= 0; i--) if (value[i]) index = 4'(i);
-    return index;
+  // lowest clear bit of a bitmap word, searched in groups of four so that the encoder stays shallow
+  function automatic logic [1:0] first_clear4(logic [2:0] value);
+    if (!value[0]) return 2'd0;
+    if (!value[1]) return 2'd1;
+    if (!value[2]) return 2'd2;
+    return 2'd3;
   endfunction
 
   function automatic logic [5:0] first_clear64(logic [63:0] value);
-    logic [5:0] index;
-    index = 6'd0;
-    for (int i = 63; i >= 0; i--) if (!value[i]) index = 6'(i);
-    return index;
+    logic [15:0]      full4;
+    logic [15:0][1:0] index4;
+    logic [2:0]       full16;
+    logic [3:0][3:0]  index16;
+    logic [1:0]       group16, group4;
+    for (int i = 0; i < 16; i++) begin
+      full4[i] = &value[i*4 +: 4];
+      index4[i] = first_clear4(value[i*4 +: 3]);
+    end
+    for (int i = 0; i < 3; i++) full16[i] = &full4[i*4 +: 4];
+    for (int i = 0; i < 4; i++) begin
+      group4 = first_clear4(full4[i*4 +: 3]);
+      index16[i] = {group4, index4[i*4 + int'(group4)]};
+    end
+    group16 = first_clear4(full16);
+    return {group16, index16[group16]};
   endfunction
 
   // own state, voted over the three copies
@@ -149,9 +162,13 @@ module nic_buffer_manager_copy
     end
   end
 
-  // each copy decodes the words on which it decides
-  logic [63:0] bitmap_word;
-  logic        bitmap_single, bitmap_double;
+  // each copy checks the bitmap word itself and searches it, a clock before it decides
+  // the search runs on the word as read, so its result is used only for a word without error
+  logic [7:0]  bitmap_syndrome;
+
+  assign bitmap_syndrome = secded_pkg::secded64_syndrome(bitmap_data);
+
+  // each copy decodes the stream words on which it decides
   logic [23:0] address_data;
   logic        address_single, address_double;
   logic [5:0]  address_syndrome;
@@ -166,11 +183,6 @@ module nic_buffer_manager_copy
   logic [7:0]  descriptor_syndrome;
 
   /* verilator lint_off PINCONNECTEMPTY */
-  secded_dec #(.DATA_W(64)) bitmap_decoder (
-    .codeword(bitmap_data), .data(bitmap_word), .corrected(),
-    .single_error(bitmap_single), .double_error(bitmap_double), .syndrome()
-  );
-
   secded_dec #(.DATA_W(24)) address_decoder (
     .codeword(write_address), .data(address_data), .corrected(),
     .single_error(address_single), .double_error(address_double), .syndrome(address_syndrome)
@@ -199,80 +211,28 @@ module nic_buffer_manager_copy
   logic unused;
   assign unused = ^{address_data[23:20], send_data, descriptor[63:55], descriptor[34:1]};
 
-  // ring occupancy
+  // ring occupancy, registered with a margin of one word and one entry, the most that a clock adds
   logic [RING_PTR_W-1:0]  data_used;
   logic [ENTRY_PTR_W:0]   entry_used;
-  logic                   data_room, entry_room_burst, entry_room_read;
 
   assign data_used = voted.data_head - data_done;
   assign entry_used = (ENTRY_PTR_W+1)'(voted.entry_head - entry_done) + (ENTRY_PTR_W+1)'(voted.burst_open);
-  assign data_room = !data_used[RING_PTR_W-1];
-  assign entry_room_burst = entry_used <= (ENTRY_PTR_W+1)'(ENTRIES - 2);
-  assign entry_room_read = entry_used <= (ENTRY_PTR_W+1)'(ENTRIES - 1);
 
   logic                   command_send, send_waiting;
-  logic [15:0]            group_bits;
-  logic [8:0]             search_word;
-  logic                   take_write, take_release, take_offer;
+  logic                   take_write, take_release, take_offer, push_offer;
   logic                   close_burst, continue_burst;
   logic [ADDR_W-1:0]      address;
-  logic [8:0]             op_word;
-  logic [5:0]             op_bit;
   logic                   choose_data, choose_control;
   logic [1:0]             control_given;
   logic [1:0]             start_port;
   logic                   record_written;
+  logic [PENDING-1:0][4:0] words_voted, words_next;
 
   assign command_send = descriptor.outstanding;
   assign send_waiting = command_valid[COPY] && command_send && !descriptor_double && !send_double &&
-                        entry_used <= (ENTRY_PTR_W+1)'(ENTRIES - 1) && voted.pending_count != (PENDING_PTR_W+1)'(PENDING);
-  // iverilog takes a variable index only into a plain vector, so the arrays leave the struct here
-  logic [GROUPS-1:0][GROUP_BITS-1:0] summary_groups;
-  logic [PENDING-1:0][4:0]           words_voted, words_next;
-  logic                              summary_update, summary_value;
-  logic [BITMAP_WORDS-1:0]           summary_hit;
-
-  assign summary_groups = voted.summary;
+                        voted.entry_room_read && voted.pending_count != (PENDING_PTR_W+1)'(PENDING);
+  // iverilog takes a variable index only into a plain vector, so the array leaves the struct here
   assign words_voted = voted.pending_words;
-  assign group_bits = summary_groups[voted.search_group];
-
-  // one summary bit changes at a time, through a decoder shared by every bit
-  logic [5:0]              free_bit;
-  logic [BITMAP_WORDS-1:0] summary_next;
-
-  assign free_bit = first_clear64(bitmap_word);
-  logic [7:0] word_high, word_middle, word_low;
-
-  always @* begin
-    word_high = 8'd0;
-    word_middle = 8'd0;
-    word_low = 8'd0;
-    word_high[voted.bitmap_word[8:6]] = 1'b1;
-    word_middle[voted.bitmap_word[5:3]] = 1'b1;
-    word_low[voted.bitmap_word[2:0]] = summary_update;
-  end
-
-  always @* begin
-    summary_update = 1'b0;
-    summary_value = 1'b0;
-    if (voted.bitmap_state == BITMAP_DECIDE) begin
-      if (bitmap_double) begin
-        summary_update = voted.bitmap_op == OP_ALLOC;
-      end else if (voted.bitmap_op == OP_ALLOC) begin
-        summary_update = 1'b1;
-        summary_value = !(&(bitmap_word | (64'd1 << free_bit)));
-      end else if (voted.bitmap_op == OP_FREE || voted.bitmap_op == OP_RELEASE) begin
-        summary_update = bitmap_word[voted.bitmap_bit];
-        summary_value = 1'b1;
-      end
-    end
-  end
-
-  for (genvar w = 0; w < BITMAP_WORDS; w++) begin : summary_bit
-    assign summary_hit[w] = word_high[w / 64] && word_middle[(w / 8) % 8] && word_low[w % 8];
-    assign summary_next[w] = summary_hit[w] ? summary_value : voted.summary[w];
-  end
-  assign search_word = {voted.search_group, first_set16(group_bits)};
   assign address = address_data[ADDR_W-1:0];
   assign control_given = control_port[COPY];
 
@@ -289,29 +249,40 @@ module nic_buffer_manager_copy
     stream_double = 1'b0;
     stream_syndrome = '0;
 
-    op_word = voted.bitmap_word;
-    op_bit = voted.bitmap_bit;
-
     next.sram_ready = sram_initialised;
+    next.data_room = data_used < RING_PTR_W'(RING_WORDS - 1);
+    next.entry_room_burst = entry_used <= (ENTRY_PTR_W+1)'(ENTRIES - 3);
+    next.entry_room_read = entry_used <= (ENTRY_PTR_W+1)'(ENTRIES - 2);
+    next.head_moved = 1'b0;
 
-    // bitmap walk after reset, zero codewords mark every slot free
+    next.check_clean = bitmap_syndrome == 8'd0;
+    next.check_double = bitmap_syndrome != 8'd0 && !(^bitmap_syndrome);
+    next.check_full = &bitmap_data[63:0];
+    next.check_bit_set = bitmap_data[7'(voted.bitmap_bit)];
+    next.check_free_bit = first_clear64(bitmap_data[63:0]);
+
+    // bitmap walk after reset on the scrub position, zero codewords mark every slot free
     next.bitmap_write = 1'b0;
     next.bitmap_clear = 1'b0;
     if (voted.init_walk) begin
       next.bitmap_write = 1'b1;
       next.bitmap_clear = 1'b1;
-      next.bitmap_word = voted.init_word;
-      next.init_word = voted.init_word + 9'd1;
-      if (voted.init_word == 9'(BITMAP_WORDS - 1)) next.init_walk = 1'b0;
+      next.bitmap_word = voted.scrub_word;
+      next.scrub_word = voted.scrub_word + 9'd1;
+      if (voted.scrub_word == 9'(BITMAP_WORDS - 1)) next.init_walk = 1'b0;
     end
 
     // bitmap scrub timer
     next.scrub_timer = voted.scrub_timer + 10'd1;
     if (voted.scrub_timer == 10'(BITMAP_SCRUB_INTERVAL - 1)) next.scrub_due = 1'b1;
 
-    // offered slot taken
-    take_offer = voted.offer_valid && free_slot_ready[COPY];
-    if (take_offer) next.offer_valid = 1'b0;
+    // offered slots, taken from the head and pushed after the write of their bit
+    take_offer = voted.offer_count != '0 && free_slot_ready[COPY];
+    push_offer = voted.bitmap_state == BITMAP_WRITE && voted.bitmap_op == OP_ALLOC && voted.bitmap_apply;
+    if (take_offer) next.offer_head = voted.offer_head + 1'b1;
+    if (push_offer) next.offer_tail = voted.offer_tail + 1'b1;
+    next.offer_count = voted.offer_count + (OFFER_PTR_W+1)'(push_offer) - (OFFER_PTR_W+1)'(take_offer);
+    datapath.offer_load = push_offer;
 
     // slot release from the packetizer
     release_ready = !voted.init_walk && !voted.release_pending;
@@ -331,7 +302,7 @@ module nic_buffer_manager_copy
       end
     end
 
-    // bitmap operations, one at a time through read, wait, decide and write
+    // bitmap operations, one at a time through read, check, decide and write
     next.bitmap_read = 1'b0;
     case (voted.bitmap_state)
       BITMAP_IDLE: begin
@@ -348,9 +319,9 @@ module nic_buffer_manager_copy
             next.bitmap_bit = voted.release_slot[5:0];
             next.bitmap_read = 1'b1;
             next.bitmap_state = BITMAP_READ;
-          end else if (!voted.offer_valid && voted.sram_ready && |group_bits) begin
+          end else if (voted.offer_count != (OFFER_PTR_W+1)'(OFFERS) && voted.sram_ready) begin
             next.bitmap_op = OP_ALLOC;
-            next.bitmap_word = search_word;
+            next.bitmap_word = voted.scan_word;
             next.bitmap_read = 1'b1;
             next.bitmap_state = BITMAP_READ;
           end else if (voted.scrub_due) begin
@@ -361,44 +332,44 @@ module nic_buffer_manager_copy
             next.scrub_due = 1'b0;
             next.scrub_word = voted.scrub_word + 9'd1;
           end
-          if (!voted.offer_valid && !(|group_bits)) next.search_group = voted.search_group + 5'd1;
         end
       end
 
       BITMAP_READ: next.bitmap_state = BITMAP_WAIT;
 
-      BITMAP_WAIT: next.bitmap_state = BITMAP_DECIDE;
+      BITMAP_WAIT: next.bitmap_state = BITMAP_CHECK;
+
+      BITMAP_CHECK: next.bitmap_state = BITMAP_DECIDE;
 
       BITMAP_DECIDE: begin
+        // a word with a single error is written back corrected and its operation is repeated
         next.bitmap_state = BITMAP_WRITE;
         next.bitmap_apply = 1'b0;
-        next.bitmap_write = bitmap_single;
-        if (bitmap_double) begin
-          // an uncorrectable word is left alone, and the allocator stops using it
-          next.bitmap_write = 1'b0;
-          if (voted.bitmap_op == OP_FREE) next.free_pending = 1'b0;
-          if (voted.bitmap_op == OP_RELEASE) next.release_pending = 1'b0;
-        end else begin
+        next.bitmap_write = !voted.check_clean && !voted.check_double;
+        if (voted.check_double) begin
+          // an uncorrectable word is left alone, and the allocator moves past it
+          case (voted.bitmap_op)
+            OP_ALLOC: next.scan_word = voted.scan_word + 9'd1;
+            OP_FREE: next.free_pending = 1'b0;
+            OP_RELEASE: next.release_pending = 1'b0;
+            default: ;
+          endcase
+        end else if (voted.check_clean) begin
           case (voted.bitmap_op)
             OP_ALLOC: begin
-              if (&bitmap_word) begin
-                // the summary said free but the word is full
-                slot_error = 1'b1;
+              if (voted.check_full) begin
+                next.scan_word = voted.scan_word + 9'd1;
               end else begin
-                op_bit = free_bit;
-                next.bitmap_bit = op_bit;
+                next.bitmap_bit = voted.check_free_bit;
                 next.bitmap_apply = 1'b1;
                 next.bitmap_write = 1'b1;
-                next.offer_valid = 1'b1;
                 next.slots_in_use = voted.slots_in_use + 16'd1;
-                datapath.offer_load = 1'b1;
-                datapath.offer_slot = {op_word, op_bit};
               end
             end
             OP_FREE, OP_RELEASE: begin
               if (voted.bitmap_op == OP_FREE) next.free_pending = 1'b0;
               else next.release_pending = 1'b0;
-              if (!bitmap_word[op_bit]) begin
+              if (!voted.check_bit_set) begin
                 slot_error = 1'b1;
                 slot_error_double_free = 1'b1;
               end else begin
@@ -425,7 +396,7 @@ module nic_buffer_manager_copy
         stream_syndrome = descriptor_double ? descriptor_syndrome : {1'b0, send_syndrome};
       end else if (command_send) begin
         // the open burst closes first, so the read follows every write that came before it
-        if (!voted.burst_open && entry_room_read && voted.pending_count != (PENDING_PTR_W+1)'(PENDING)) begin
+        if (!voted.burst_open && voted.entry_room_read && voted.pending_count != (PENDING_PTR_W+1)'(PENDING)) begin
           command_ready = 1'b1;
           next.entry_write = 1'b1;
           next.entry_address = voted.entry_head[4:0];
@@ -433,6 +404,7 @@ module nic_buffer_manager_copy
           datapath.entry_load = 1'b1;
           datapath.entry_read = 1'b1;
           datapath.pending_load = 1'b1;
+          next.head_moved = 1'b1;
           words_next[voted.pending_tail] = descriptor.words_minus_one;
           next.pending_tail = voted.pending_tail + 1'b1;
           next.pending_count = voted.pending_count + 1'b1;
@@ -449,7 +421,7 @@ module nic_buffer_manager_copy
     end
 
     // slot writes gathered into bursts of consecutive words
-    write_ready = !voted.init_walk && !send_waiting && data_room && entry_room_burst;
+    write_ready = !voted.init_walk && !send_waiting && voted.data_room && voted.entry_room_burst;
     take_write = write_ready && write_valid[COPY];
     continue_burst = voted.burst_open && address == voted.burst_next && address[4:0] != 5'd0;
     close_burst = 1'b0;
@@ -475,10 +447,10 @@ module nic_buffer_manager_copy
       next.burst_idle = '0;
       datapath.ring_load = 1'b1;
       if (continue_burst) begin
-        next.burst_count = voted.burst_count + 6'd1;
+        next.burst_words = voted.burst_words + 5'd1;
       end else begin
         next.burst_open = 1'b1;
-        next.burst_count = 6'd1;
+        next.burst_words = 5'd0;
         datapath.start_load = 1'b1;
       end
     end else if (voted.burst_open) begin
@@ -494,7 +466,7 @@ module nic_buffer_manager_copy
       next.entry_address = voted.entry_head[4:0];
       next.entry_head = voted.entry_head + 1'b1;
       datapath.entry_load = 1'b1;
-      datapath.entry_count = voted.burst_count;
+      datapath.entry_words = voted.burst_words;
     end
 
     next.entry_gray = entry_to_gray(voted.entry_head);
@@ -507,7 +479,8 @@ module nic_buffer_manager_copy
     next.record_valid = 1'b0;
     next.record_commit = 1'b0;
     next.record_abort = 1'b0;
-    choose_data = voted.pending_count != '0 && (!voted.prefer_control || !control_valid[COPY]);
+    // the header fields of the queue head are registered in the data path a clock after it moves or is loaded
+    choose_data = voted.pending_count != '0 && !voted.head_moved && (!voted.prefer_control || !control_valid[COPY]);
     choose_control = control_valid[COPY] && !choose_data;
     start_port = choose_control && eligible[control_given] ? control_given : least_port;
 
@@ -574,13 +547,13 @@ module nic_buffer_manager_copy
           control_ready = 1'b1;
         end else begin
           next.pending_head = voted.pending_head + 1'b1;
+          next.head_moved = 1'b1;
           if (!datapath.pending_load) next.pending_count = voted.pending_count - 1'b1;
           else next.pending_count = voted.pending_count;
         end
       end
     endcase
 
-    next.summary = summary_next;
     next.pending_words = words_next;
 
     if (voted.record_state == RECORD_HEADER2 && voted.record_control ||
@@ -595,7 +568,6 @@ module nic_buffer_manager_copy
     core_state_t value;
     value = '0;
     value.init_walk = 1'b1;
-    value.summary = '1;
     return value;
   endfunction
 
@@ -604,7 +576,7 @@ module nic_buffer_manager_copy
     else state <= next;
   end
 
-  assign free_slot_valid = state.offer_valid;
+  assign free_slot_valid = state.offer_count != '0;
 
   for (genvar p = 0; p < PORTS; p++) begin : record_outputs
     assign record_valid[p] = state.record_valid && state.record_port == 2'(p);

@@ -9,8 +9,8 @@ module nic_sram_ctrl
 
   // command ring and write ring, written by the core side
   input  logic [2:0][ENTRY_PTR_W-1:0]   entry_head_gray,
-  output logic [2:0][4:0]               entry_read_address,
-  input  logic [2:0][ENTRY_CODE_W-1:0]  entry_read_data,
+  output logic [4:0]                    entry_read_address,
+  input  logic [ENTRY_CODE_W-1:0]       entry_read_data,
   output logic                          ring_read,
   output logic [8:0]                    ring_read_address,
   input  logic [CODE_W-1:0]             ring_read_data,
@@ -83,7 +83,7 @@ module nic_sram_ctrl
   nic_sram_ctrl_copy #(.COPY(0)) copy_a (
     .clk_sram, .rst_sram, .rst_ring(ring_reset_copy[0]), .rst_por,
     .state_all(state), .state(state[0]), .datapath(datapath[0]), .upset(copy_upset[0]),
-    .entry_head_gray, .entry_data(entry_read_data[0]), .dq_in(sram_dq_in), .buffer_level,
+    .entry_head_gray, .entry_data(entry_read_data), .dq_in(sram_dq_in), .buffer_level,
     .buffer_valid(buffer_valid[0]), .buffer_commit(buffer_commit[0]), .buffer_abort(buffer_abort[0])
   );
 
@@ -91,7 +91,7 @@ module nic_sram_ctrl
   nic_sram_ctrl_copy #(.COPY(1)) copy_b (
     .clk_sram, .rst_sram, .rst_ring(ring_reset_copy[1]), .rst_por,
     .state_all(state), .state(state[1]), .datapath(datapath[1]), .upset(copy_upset[1]),
-    .entry_head_gray, .entry_data(entry_read_data[1]), .dq_in(sram_dq_in), .buffer_level,
+    .entry_head_gray, .entry_data(entry_read_data), .dq_in(sram_dq_in), .buffer_level,
     .buffer_valid(buffer_valid[1]), .buffer_commit(buffer_commit[1]), .buffer_abort(buffer_abort[1])
   );
 
@@ -99,7 +99,7 @@ module nic_sram_ctrl
   nic_sram_ctrl_copy #(.COPY(2)) copy_c (
     .clk_sram, .rst_sram, .rst_ring(ring_reset_copy[2]), .rst_por,
     .state_all(state), .state(state[2]), .datapath(datapath[2]), .upset(copy_upset[2]),
-    .entry_head_gray, .entry_data(entry_read_data[2]), .dq_in(sram_dq_in), .buffer_level,
+    .entry_head_gray, .entry_data(entry_read_data), .dq_in(sram_dq_in), .buffer_level,
     .buffer_valid(buffer_valid[2]), .buffer_commit(buffer_commit[2]), .buffer_abort(buffer_abort[2])
   );
 
@@ -116,35 +116,34 @@ module nic_sram_ctrl
     assign entry_done_gray[i] = state[i].entry_done_gray;
     assign data_done_gray[i] = state[i].data_done_gray;
     assign initialised[i] = state[i].initialised;
-    assign entry_read_address[i] = state[i].entry_issue[4:0];
   end
 
   // memory ports and data path, driven by the vote of the three copies
-  localparam int PORT_W = 1 + 9 + 2 + 2 + 9 + 1 + 1 + 1 + 5 + ADDR_W;
+  localparam int PORT_W = 1 + 9 + 2 + 2 + 1 + 1 + 1 + ADDR_W + 5;
   logic [2:0][PORT_W-1:0] port_all;
   logic [PORT_W-1:0]      port_voted;
   logic [1:0]             dq_source;
   logic                   ring_check, return_check, return_scrub;
   logic [8:0]             ring_position;
-  logic [4:0]             return_index;
   logic [ADDR_W-1:0]      command_address;
   logic                   unused_bits;
 
   for (genvar i = 0; i < 3; i++) begin : port_fields
     assign port_all[i] = {state[i].ring_read, state[i].ring_address,
-                          state[i].write_source[1], state[i].ring_fetch, state[i].ring_position[1],
+                          state[i].write_source[1], state[i].ring_fetch,
                           state[i].return_valid[RETURN_STAGES-2], state[i].return_scrub[RETURN_STAGES-2],
-                          state[i].pin_we_n, state[i].return_index[RETURN_STAGES-2], state[i].pin_address};
+                          state[i].pin_we_n, state[i].pin_address,
+                          state[i].entry_issue[4:0]};
   end
 
   tmr_vote #(.WIDTH(PORT_W)) port_vote (.a(port_all[0]), .b(port_all[1]), .c(port_all[2]), .y(port_voted));
 
   logic [1:0] ring_fetch;
   logic       pin_we_n;
-  assign {ring_read, ring_read_address, dq_source, ring_fetch, ring_position,
-          return_check, return_scrub, pin_we_n, return_index, command_address} = port_voted;
+  assign {ring_read, ring_read_address, dq_source, ring_fetch,
+          return_check, return_scrub, pin_we_n, command_address, entry_read_address} = port_voted;
   assign ring_check = ring_fetch[1];
-  assign unused_bits = ^{ring_fetch[0], return_index, pin_we_n};
+  assign unused_bits = ^{ring_fetch[0], pin_we_n};
 
   sram_datapath_t dp;
   tmr_vote #(.WIDTH($bits(sram_datapath_t))) datapath_vote (
@@ -163,6 +162,40 @@ module nic_sram_ctrl
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
+  // ring positions of the words in flight, for the upset report
+  logic [1:0][8:0] ring_positions;
+
+  always_ff @(posedge clk_sram) begin
+    if (rst_ring) ring_positions <= '0;
+    else ring_positions <= {ring_positions[0], ring_read_address};
+  end
+
+  assign ring_position = ring_positions[1];
+
+  // the corrected ring word is registered before the choice of the DQ word
+  logic [CODE_W-1:0] ring_word;
+  logic              ring_word_check, ring_word_single, ring_word_double;
+  logic [7:0]        ring_word_syndrome;
+  logic [8:0]        ring_word_position;
+
+  always_ff @(posedge clk_sram) begin
+    if (rst_ring) begin
+      ring_word <= '0;
+      ring_word_check <= 1'b0;
+      ring_word_single <= 1'b0;
+      ring_word_double <= 1'b0;
+      ring_word_syndrome <= '0;
+      ring_word_position <= '0;
+    end else begin
+      ring_word <= ring_corrected;
+      ring_word_check <= ring_check;
+      ring_word_single <= ring_single;
+      ring_word_double <= ring_double;
+      ring_word_syndrome <= ring_syndrome;
+      ring_word_position <= ring_position;
+    end
+  end
+
   // write data register and the scrub write-back words
   logic [1:0][CODE_W-1:0] writeback_data;
   logic [CODE_W-1:0]      read_corrected, read_word;
@@ -175,12 +208,12 @@ module nic_sram_ctrl
       writeback_data <= '0;
     end else begin
       case (dq_source_t'(dq_source))
-        DQ_RING:       sram_dq_out <= ring_corrected;
+        DQ_RING:       sram_dq_out <= ring_word;
         DQ_WRITEBACK0: sram_dq_out <= writeback_data[0];
         DQ_WRITEBACK1: sram_dq_out <= writeback_data[1];
         default:       sram_dq_out <= '0;
       endcase
-      if (dp.writeback_load) writeback_data[dp.writeback_slot] <= read_corrected;
+      if (dp.writeback_load) writeback_data[dp.writeback_slot] <= read_word;
     end
   end
 
@@ -237,6 +270,25 @@ module nic_sram_ctrl
     .read_upset(read_upset_unused)
   );
 
+  // a command ring error is reported a clock after the decision that found it
+  logic       entry_report_upset, entry_report_double;
+  logic [6:0] entry_report_syndrome;
+  logic [4:0] entry_report_index;
+
+  always_ff @(posedge clk_sram) begin
+    if (rst_ring) begin
+      entry_report_upset <= 1'b0;
+      entry_report_double <= 1'b0;
+      entry_report_syndrome <= '0;
+      entry_report_index <= '0;
+    end else begin
+      entry_report_upset <= dp.entry_upset;
+      entry_report_double <= dp.entry_double;
+      entry_report_syndrome <= dp.entry_syndrome;
+      entry_report_index <= dp.entry_index;
+    end
+  end
+
   // upset report, SRAM words first
   always_ff @(posedge clk_sram) begin
     if (rst_ring) begin
@@ -252,18 +304,18 @@ module nic_sram_ctrl
         upset.address <= address_pipe[RETURN_STAGES-3];
         upset.syndrome <= read_syndrome;
         upset_controller <= 1'b1;
-      end else if (ring_check && (ring_single || ring_double)) begin
+      end else if (ring_word_check && (ring_word_single || ring_word_double)) begin
         upset.valid <= 1'b1;
-        upset.double_error <= ring_double;
+        upset.double_error <= ring_word_double;
         upset.memory <= MEMORY_WRITE_BUFFER;
-        upset.address <= ADDR_W'(ring_position);
-        upset.syndrome <= ring_syndrome;
-      end else if (dp.entry_upset) begin
+        upset.address <= ADDR_W'(ring_word_position);
+        upset.syndrome <= ring_word_syndrome;
+      end else if (entry_report_upset) begin
         upset.valid <= 1'b1;
-        upset.double_error <= dp.entry_double;
+        upset.double_error <= entry_report_double;
         upset.memory <= MEMORY_COMMAND_RING;
-        upset.address <= ADDR_W'(dp.entry_index);
-        upset.syndrome <= {1'b0, dp.entry_syndrome};
+        upset.address <= ADDR_W'(entry_report_index);
+        upset.syndrome <= {1'b0, entry_report_syndrome};
       end
     end
   end

@@ -73,37 +73,59 @@ module nic_sram_ctrl_copy
 
   // each copy decodes the command entry and checks the scrub words itself
   logic [29:0] entry_decoded;
-  logic        entry_single, entry_double;
-  logic [6:0]  entry_syndrome;
+  logic        entry_single_now, entry_double_now;
+  logic [6:0]  entry_syndrome_now;
   logic [7:0]  read_syndrome;
   logic        read_correctable;
-  entry_t      entry;
 
   /* verilator lint_off PINCONNECTEMPTY */
   secded_dec #(.DATA_W(30)) entry_decoder (
     .codeword(entry_data), .data(entry_decoded), .corrected(),
-    .single_error(entry_single), .double_error(entry_double), .syndrome(entry_syndrome)
+    .single_error(entry_single_now), .double_error(entry_double_now), .syndrome(entry_syndrome_now)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  assign entry = entry_t'(entry_decoded);
-
-  logic unused;
-  assign unused = ^entry.reserved;
   assign read_syndrome = secded_pkg::secded64_syndrome(read_raw);
   assign read_correctable = |read_syndrome && ^read_syndrome;
 
-  localparam int LAST = RETURN_STAGES - 1;
-  localparam int CHECK = RETURN_STAGES - 2;
+  // the decoded entry, its presence and the room in the read buffer are registered ahead of the decision
+  // the entry at a new issue pointer reaches these registers three clocks later, which entry_settle counts
+  // a published entry is taken two clocks after the synchronized head shows it, because the ring read in
+  // the clock of its write is undefined and the decoded entry then comes from the read of the clock after
+  entry_t      entry;
+  logic        entry_single, entry_double, entry_published, entry_available, buffer_room;
+  logic [6:0]  entry_syndrome;
 
-  logic                    entry_available, write_done, read_done, issue, issue_write, fetch;
+  always_ff @(posedge clk_sram) begin
+    if (rst_ring) begin
+      entry <= '0;
+      entry_single <= 1'b0;
+      entry_double <= 1'b0;
+      entry_syndrome <= '0;
+      entry_published <= 1'b0;
+      entry_available <= 1'b0;
+      buffer_room <= 1'b0;
+    end else begin
+      entry <= entry_t'(entry_decoded);
+      entry_single <= entry_single_now;
+      entry_double <= entry_double_now;
+      entry_syndrome <= entry_syndrome_now;
+      entry_published <= voted.entry_issue != entry_head;
+      entry_available <= entry_published && voted.entry_issue != entry_head;
+      buffer_room <= level <= RING_PTR_W'(READ_BUFFER_LIMIT);
+    end
+  end
+
+  logic unused;
+  assign unused = ^entry.reserved;
+
+  localparam int LAST = RETURN_STAGES - 1;
+
+  logic                    write_done, read_done, issue, issue_write, fetch;
   logic [ADDR_W-1:0]       issue_address;
   dq_source_t              issue_source;
   logic                    return_new, return_scrub, return_last;
-  logic [4:0]              return_index;
   logic                    done_new;
-
-  assign entry_available = voted.entry_issue != entry_head;
 
   always @* begin
     next = voted;
@@ -119,14 +141,16 @@ module nic_sram_ctrl_copy
     return_new = 1'b0;
     return_scrub = 1'b0;
     return_last = voted.left == 6'd1;
-    return_index = 5'(6'd32 - voted.left);
     done_new = 1'b0;
 
     // completions in ring order, kept across an sram reset
-    write_done = voted.done_valid[WRITE_DONE_STAGES-1];
+    // a write command is confirmed with its last word, and data_done moves to the end of its words
+    write_done = voted.done_valid[WRITE_DONE_STAGES-1] && voted.done_last[WRITE_DONE_STAGES-1];
     read_done = voted.return_valid[LAST] && !voted.return_scrub[LAST] && voted.return_last[LAST];
     next.entry_done = voted.entry_done + ENTRY_PTR_W'(write_done) + ENTRY_PTR_W'(read_done);
-    if (write_done) next.data_done = voted.data_done + RING_PTR_W'(voted.done_count[WRITE_DONE_STAGES-1]);
+    if (voted.done_valid[WRITE_DONE_STAGES-1]) next.data_written = voted.data_written + 1'b1;
+    if (write_done) next.data_done = voted.data_written + 1'b1;
+    if (voted.entry_settle != 2'd0) next.entry_settle = voted.entry_settle - 2'd1;
 
     // published pointers move one step a clock, so their gray codes change one bit at a time
     if (voted.entry_published != voted.entry_done) next.entry_published = voted.entry_published + 1'b1;
@@ -142,15 +166,17 @@ module nic_sram_ctrl_copy
       next.scrub_timer = voted.scrub_timer + 12'd1;
     end
 
-    // scrub words with a single error wait for their write-back
-    if (voted.return_valid[CHECK] && voted.return_scrub[CHECK] && read_correctable) begin
+    // scrub words with a single error wait for their write-back, checked a clock after they are read
+    next.scrub_correctable = read_correctable;
+    if (voted.return_valid[LAST] && voted.return_scrub[LAST]) next.scrub_index = voted.scrub_index + 5'd1;
+    if (voted.return_valid[LAST] && voted.return_scrub[LAST] && voted.scrub_correctable) begin
       if (!voted.writeback_valid[0]) begin
         next.writeback_valid[0] = 1'b1;
-        next.writeback_address[0] = {voted.scrub_burst, voted.return_index[CHECK]};
+        next.writeback_index[0] = voted.scrub_index;
         datapath.writeback_load = 1'b1;
       end else if (!voted.writeback_valid[1]) begin
         next.writeback_valid[1] = 1'b1;
-        next.writeback_address[1] = {voted.scrub_burst, voted.return_index[CHECK]};
+        next.writeback_index[1] = voted.scrub_index;
         datapath.writeback_load = 1'b1;
         datapath.writeback_slot = 1'b1;
       end
@@ -162,7 +188,9 @@ module nic_sram_ctrl_copy
           // an sram reset restarts at the oldest burst that was not confirmed
           next.restart = 1'b0;
           next.entry_issue = voted.entry_done;
+          next.entry_settle = 2'd3;
           next.data_issue = voted.data_done;
+          next.data_written = voted.data_done;
         end else if (!voted.initialised) begin
           next.fsm = SRAM_INIT;
           next.address = '0;
@@ -172,38 +200,44 @@ module nic_sram_ctrl_copy
           issue = 1'b1;
           issue_write = 1'b1;
           if (voted.writeback_valid[0]) begin
-            issue_address = voted.writeback_address[0];
+            issue_address = {voted.scrub_burst, voted.writeback_index[0]};
             issue_source = DQ_WRITEBACK0;
             next.writeback_valid[0] = 1'b0;
           end else begin
-            issue_address = voted.writeback_address[1];
+            issue_address = {voted.scrub_burst, voted.writeback_index[1]};
             issue_source = DQ_WRITEBACK1;
             next.writeback_valid[1] = 1'b0;
           end
           next.fsm = SRAM_GAP;
+        end else if (voted.scrub_advance) begin
+          // the scrub position moves on once the write-backs of its burst are out
+          next.scrub_advance = 1'b0;
+          next.scrub_burst = voted.scrub_burst + 1'b1;
         end else if (voted.scrub_due) begin
           next.scrub_due = 1'b0;
           next.fsm = SRAM_SCRUB;
+          next.scrub_index = '0;
           next.address = {voted.scrub_burst, 5'd0};
           next.left = 6'd32;
-        end else if (entry_available && !voted.halted) begin
+        end else if (entry_available && voted.entry_settle == 2'd0 && !voted.halted) begin
           datapath.entry_upset = entry_single || entry_double;
           datapath.entry_double = entry_double;
           if (entry_double) begin
             // the burst length is lost, so the ring cannot be followed any further
             next.halted = 1'b1;
           end else if (!entry.read) begin
-            next.fsm = SRAM_WRITE;
+            next.fsm = SRAM_WRITE_LEAD;
             next.address = entry.address;
             next.left = 6'(entry.words_minus_one) + 6'd1;
-            next.count = 6'(entry.words_minus_one) + 6'd1;
             next.entry_issue = voted.entry_issue + 1'b1;
+            next.entry_settle = 2'd3;
             fetch = 1'b1;
-          end else if (level <= RING_PTR_W'(READ_BUFFER_LIMIT)) begin
+          end else if (buffer_room) begin
             next.fsm = SRAM_READ;
             next.address = entry.address;
             next.left = 6'(entry.words_minus_one) + 6'd1;
             next.entry_issue = voted.entry_issue + 1'b1;
+            next.entry_settle = 2'd3;
           end
         end
       end
@@ -219,17 +253,20 @@ module nic_sram_ctrl_copy
         end
       end
 
+      // the ring words are fetched two clocks ahead of their commands
+      SRAM_WRITE_LEAD: begin
+        fetch = voted.left != 6'd1;
+        next.fsm = SRAM_WRITE;
+      end
+
       SRAM_WRITE: begin
         issue = 1'b1;
         issue_write = 1'b1;
+        done_new = 1'b1;
+        fetch = voted.left > 6'd2;
         next.address = voted.address + 1'b1;
         next.left = voted.left - 6'd1;
-        if (voted.left != 6'd1) begin
-          fetch = 1'b1;
-        end else begin
-          done_new = 1'b1;
-          next.fsm = SRAM_GAP;
-        end
+        if (voted.left == 6'd1) next.fsm = SRAM_GAP;
       end
 
       SRAM_READ, SRAM_SCRUB: begin
@@ -241,16 +278,22 @@ module nic_sram_ctrl_copy
         if (voted.left == 6'd1) begin
           if (voted.fsm == SRAM_SCRUB) next.fsm = SRAM_SCRUB_WAIT;
           else next.fsm = SRAM_GAP;
-          next.wait_count = 3'(RETURN_STAGES - 1);
+          next.wait_count = voted.fsm == SRAM_SCRUB ? 3'(RETURN_STAGES - 1) : 3'd0;
         end
       end
 
       SRAM_SCRUB_WAIT: begin
-        next.wait_count = voted.wait_count - 3'd1;
         if (voted.wait_count == 3'd0) begin
-          next.scrub_burst = voted.scrub_burst + 1'b1;
+          next.scrub_advance = 1'b1;
           next.fsm = SRAM_IDLE;
+        end else begin
+          next.wait_count = voted.wait_count - 3'd1;
         end
+      end
+
+      SRAM_GAP: begin
+        if (voted.wait_count == 3'd0) next.fsm = SRAM_IDLE;
+        else next.wait_count = voted.wait_count - 3'd1;
       end
 
       default: next.fsm = SRAM_IDLE;
@@ -273,15 +316,13 @@ module nic_sram_ctrl_copy
       next.data_issue = voted.data_issue + 1'b1;
     end
     next.ring_fetch = {voted.ring_fetch[0], voted.ring_read};
-    next.ring_position = {voted.ring_position[0], voted.ring_address};
 
     // read returns and write completions
     next.return_valid = {voted.return_valid[RETURN_STAGES-2:0], return_new};
     next.return_scrub = {voted.return_scrub[RETURN_STAGES-2:0], return_scrub};
     next.return_last = {voted.return_last[RETURN_STAGES-2:0], return_last};
-    next.return_index = {voted.return_index[RETURN_STAGES-2:0], return_index};
     next.done_valid = {voted.done_valid[WRITE_DONE_STAGES-2:0], done_new};
-    next.done_count = {voted.done_count[WRITE_DONE_STAGES-2:0], voted.count};
+    next.done_last = {voted.done_last[WRITE_DONE_STAGES-2:0], voted.left == 6'd1};
   end
 
   // the scrub and write-back positions and every burst in flight are lost in an sram reset,

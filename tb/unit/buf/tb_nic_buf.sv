@@ -309,8 +309,17 @@ module tb_nic_buf;
   int          slots_held = 0;
 
   task automatic take_slot();
+    int waited = 0;
     @(negedge clk_core);
-    while (!majority(free_slot_valid)) @(negedge clk_core);
+    while (!majority(free_slot_valid)) begin
+      @(negedge clk_core);
+      waited++;
+      if (waited == 100000) begin
+        $display("ERROR no free slot offered for %0d core clocks", waited);
+        $display("FAIL tb_nic_buf");
+        $finish;
+      end
+    end
     if (free_slot_data[20:15] != secded_pkg::secded15_encode(free_slot_data[14:0])) begin
       $display("ERROR free slot codeword %06x has bad check bits", free_slot_data);
       errors++;
@@ -329,6 +338,7 @@ module tb_nic_buf;
 
   // upset reports seen
   int sram_reports = 0, scrub_reports = 0, double_free_reports = 0, other_reports = 0, voter_reports = 0;
+  int bitmap_reports = 0;
   logic [19:0] flipped_read_address, flipped_scrub_address;
 
   always @(posedge clk_sram) begin
@@ -349,6 +359,7 @@ module tb_nic_buf;
   always @(posedge clk_core) begin
     if (upset.valid) begin
       if (upset.memory == MEMORY_SLOT_STATE && upset.double_error) double_free_reports++;
+      else if (upset.memory == MEMORY_BITMAP && !upset.double_error && upset.address == 20'd0) bitmap_reports++;
       else begin
         $display("ERROR unexpected upset report: memory %0d address %05x double %0d", upset.memory,
                  upset.address, upset.double_error);
@@ -393,6 +404,32 @@ module tb_nic_buf;
     // power-on walk of the whole SRAM, then the bitmap is ready
     while (!majority(ready)) @(posedge clk_core);
     $display("ready after %0t ps (%0d core clocks)", $time, core_cycle);
+
+    // a single error that shows the offered slot 0 free in bitmap word 0, which the allocator reads next
+    // bit k of a 36-bit row r of the EBR model sits at array index 36 r + k
+    while (dut.manager.copy_a.state.offer_count != 3'(buf_pkg::OFFERS) ||
+           dut.manager.copy_a.state.bitmap_state != buf_pkg::BITMAP_IDLE) @(posedge clk_core);
+    dut.manager.bitmap.column[0].tile.tile.array[0] = !dut.manager.bitmap.column[0].tile.tile.array[0];
+
+    // more slots held at once than one bitmap word has, so the allocator moves past a full word, then all released
+    begin
+      logic [14:0] held [$];
+      for (int i = 0; i < 70; i++) begin
+        take_slot();
+        held.push_back(taken_slot);
+      end
+      if (held[69][14:6] == 9'd0) begin
+        $display("ERROR 70 slots taken from bitmap word 0");
+        errors++;
+      end
+      foreach (held[i]) begin
+        release_queue.push_back(code15(held[i]));
+        slot_in_use[held[i]] = 1'b0;
+        slots_held--;
+      end
+      while (release_queue.size() != 0) @(posedge clk_core);
+    end
+
     if (sram.writes < 64'd1048576) begin
       $display("ERROR only %0d words written before ready", sram.writes);
       errors++;
@@ -464,8 +501,17 @@ module tb_nic_buf;
       end
 
       // sram resets in the middle of the traffic, at different points of the bursts
-      if (n == 60 || n == 90 || n == 120) begin
+      // the last one waits for a write burst, so that both kinds of burst are cut whatever the timing
+      if (n == 60 || n == 90 || n == 120 || n == 140) begin
         repeat (n / 30) @(posedge clk_sram);
+        if (n == 140) begin
+          for (int i = 0; i < 20000 && dut.controller.copy_a.state.fsm != buf_pkg::SRAM_WRITE; i++) @(posedge clk_sram);
+          if (dut.controller.copy_a.state.fsm != buf_pkg::SRAM_WRITE) begin
+            $display("ERROR no write burst seen for the sram reset");
+            errors++;
+          end
+          @(posedge clk_sram);
+        end
         rst_sram <= 1'b1;
         $display("sram reset at %0t ps with %0d commands and %0d words not confirmed, state %0d", $time,
                  6'(dut.manager.copy_a.state.entry_head - dut.controller.copy_a.state.entry_done),
@@ -515,8 +561,10 @@ module tb_nic_buf;
       $display("ERROR %0d control records never arrived", control_expected.size());
       errors++;
     end
-    if (32'(slots_in_use[0]) != 32'(slots_held) + 32'(majority(free_slot_valid))) begin
-      $display("ERROR slots in use %0d, expected %0d", slots_in_use[0], slots_held + 32'(majority(free_slot_valid)));
+    // an idle allocator holds its queue of offered slots full
+    if (32'(slots_in_use[0]) != 32'(slots_held) + 32'(majority(free_slot_valid)) * 32'(buf_pkg::OFFERS)) begin
+      $display("ERROR slots in use %0d, expected %0d", slots_in_use[0],
+               slots_held + 32'(majority(free_slot_valid)) * 32'(buf_pkg::OFFERS));
       errors++;
     end
     if (sram_reports == 0) begin
@@ -526,6 +574,10 @@ module tb_nic_buf;
     if (scrub_reports == 0 || sram.memory[flipped_scrub_address] != scrub_word) begin
       $display("ERROR the scrub did not correct %05x (reports %0d, word %018x)", flipped_scrub_address,
                scrub_reports, sram.memory[flipped_scrub_address]);
+      errors++;
+    end
+    if (bitmap_reports != 1) begin
+      $display("ERROR the bitmap upset was reported %0d times", bitmap_reports);
       errors++;
     end
     if (double_free_reports != 1) begin
@@ -540,8 +592,8 @@ module tb_nic_buf;
 
     $display("records %0d DATA, %0d control, %0d aborted; sram words written %0d, read %0d", records_received,
              control_received, aborted_records, sram.writes, sram.reads);
-    $display("upset reports: sram read %0d, scrub %0d, double free %0d", sram_reports, scrub_reports,
-             double_free_reports);
+    $display("upset reports: sram read %0d, scrub %0d, bitmap %0d, double free %0d", sram_reports, scrub_reports,
+             bitmap_reports, double_free_reports);
     if (errors == 0) $display("PASS tb_nic_buf");
     else $display("FAIL tb_nic_buf with %0d errors", errors);
     $finish;

@@ -216,7 +216,10 @@ def check(flat, verbose):
             key = min(copy_key(label)[0] for label in own)
             bits[key][home[1]].append(index)
             continue
-        keyed = [copy_key(label) for label, _, _ in entries]
+        # a single register that feeds the copies carries names from inside them; only the names of its
+        # own scope say whether it is a merged copy (a flattened netlist keeps every name in one scope)
+        scope = flat.scopes[index]
+        keyed = [copy_key(label) for label, label_scope, is_input in entries if label_scope == scope and not is_input]
         keyed = [item for item in keyed if item]
         if not keyed:
             continue

@@ -15,9 +15,11 @@ module nic_eth_core_copy
   input  logic [2:0]        rx_req,
   input  rx_stats_t [2:0]   rx_xfer,
   input  logic [2:0]        rx_heartbeat,
+  input  logic [2:0]        tx_flushing,
   input  logic              phy_link,
 
   output logic              link_up,
+  output logic              level_hold,
   output logic              tx_stats_valid,
   output tx_stats_t         tx_stats,
   output logic              rx_stats_valid,
@@ -34,13 +36,13 @@ module nic_eth_core_copy
   );
 
   // synchronize every copy, then vote
-  logic [2:0] tx_req_sync, rx_req_sync, heartbeat_sync;
+  logic [2:0] tx_req_sync, rx_req_sync, heartbeat_sync, flushing_sync;
   logic       link_sync;
 
-  sync_bits #(.WIDTH(10)) synchronizer (
+  sync_bits #(.WIDTH(13)) synchronizer (
     .clk(clk_core), .rst(rst_core),
-    .in({phy_link, rx_heartbeat, rx_req, tx_req}),
-    .out({link_sync, heartbeat_sync, rx_req_sync, tx_req_sync})
+    .in({tx_flushing, phy_link, rx_heartbeat, rx_req, tx_req}),
+    .out({flushing_sync, link_sync, heartbeat_sync, rx_req_sync, tx_req_sync})
   );
 
   function automatic logic majority(logic [2:0] bits);
@@ -86,6 +88,9 @@ module nic_eth_core_copy
   assign rx_stats_valid = rx_new;
   assign rx_stats = rx_voted;
   assign link_up = v.rx_clock_ok && link_sync;
+
+  // while the transmitter flushes, the port reports a full fifo so that no new record is started on it
+  assign level_hold = majority(flushing_sync);
   assign upset_valid = tx_new && (tx_voted.ecc_corrected != 2'd0 || tx_voted.ecc_uncorrectable != 2'd0);
   assign upset_double = tx_voted.ecc_uncorrectable != 2'd0;
   assign upset_syndrome = tx_voted.syndrome;

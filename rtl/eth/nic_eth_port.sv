@@ -57,14 +57,14 @@ module nic_eth_port
   /* verilator lint_off PINCONNECTEMPTY */
   logic [2:0]             tx_fifo_valid, tx_fifo_pop;
   logic [71:0]            tx_fifo_data;
-  logic [2:0][FILL_W-1:0] tx_fifo_level;
-  logic [2:0]             record_upset;
+  logic [2:0][FILL_W-1:0] tx_fifo_level, write_level;
+  logic [2:0]             record_upset, level_hold;
 
   dc_fifo #(.WIDTH(72), .DEPTH(TX_FIFO_WORDS), .EBR(1'b1), .COMMIT(1'b1)) tx_fifo (
     .clk_write(clk_core), .rst_write(rst_core),
     .write_valid(record_valid), .write_ready(record_ready), .write_data(record_data),
     .write_commit(record_commit), .write_abort(record_abort),
-    .write_level(record_level), .write_upset(record_upset),
+    .write_level(write_level), .write_upset(record_upset),
     .clk_read(clk_tx), .rst_read(rst_tx),
     .read_valid(tx_fifo_valid), .read_ready(tx_fifo_pop), .read_data(tx_fifo_data),
     .read_level(tx_fifo_level), .read_upset()
@@ -106,7 +106,7 @@ module nic_eth_port
   logic [2:0] request_upset;
 
   /* verilator lint_off PINCONNECTEMPTY */
-  dc_fifo #(.WIDTH(72), .DEPTH(ACK_FIFO_WORDS), .EBR(1'b1), .COMMIT(1'b1)) ack_fifo (
+  dc_fifo #(.WIDTH(72), .DEPTH(ACK_FIFO_WORDS), .EBR(1'b1), .COMMIT(1'b1), .LEVEL(1'b0)) ack_fifo (
     .clk_write(clk_rx), .rst_write(rst_rx),
     .write_valid(rx_ack_valid), .write_ready(rx_ack_ready), .write_data(record_word),
     .write_commit(rx_ack_commit), .write_abort(rx_ack_abort),
@@ -116,7 +116,7 @@ module nic_eth_port
     .read_level(), .read_upset()
   );
 
-  dc_fifo #(.WIDTH(72), .DEPTH(REQ_FIFO_WORDS), .EBR(1'b1), .COMMIT(1'b1)) request_fifo (
+  dc_fifo #(.WIDTH(72), .DEPTH(REQ_FIFO_WORDS), .EBR(1'b1), .COMMIT(1'b1), .LEVEL(1'b0)) request_fifo (
     .clk_write(clk_rx), .rst_write(rst_rx),
     .write_valid(rx_request_valid), .write_ready(rx_request_ready), .write_data(record_word),
     .write_commit(rx_request_commit), .write_abort(rx_request_abort),
@@ -130,12 +130,14 @@ module nic_eth_port
   assign fifo_upset = record_upset | request_upset;
 
   // counter increments and status in the core clock
-  logic [2:0] tx_req, rx_req;
+  logic [2:0] tx_req, rx_req, tx_flushing;
   tx_stats_t [2:0] tx_xfer;
   rx_stats_t [2:0] rx_xfer;
 
   for (genvar i = 0; i < 3; i++) begin : handshake
     assign tx_req[i] = tx_state[i].req;
+    assign tx_flushing[i] = tx_state[i].flushing;
+    assign record_level[i] = level_hold[i] ? '1 : write_level[i];
     assign tx_xfer[i] = tx_state[i].xfer;
     assign rx_req[i] = rx_state[i].req;
     assign rx_xfer[i] = rx_state[i].xfer;
@@ -145,8 +147,8 @@ module nic_eth_port
   nic_eth_core_copy copy_a (
     .clk_core, .rst_core,
     .state(core_a), .peer_1(core_b), .peer_2(core_c),
-    .tx_req, .tx_xfer, .rx_req, .rx_xfer, .rx_heartbeat(heartbeat), .phy_link,
-    .link_up(link_up[0]),
+    .tx_req, .tx_xfer, .rx_req, .rx_xfer, .rx_heartbeat(heartbeat), .tx_flushing, .phy_link,
+    .link_up(link_up[0]), .level_hold(level_hold[0]),
     .tx_stats_valid(tx_stats_valid[0]), .tx_stats(tx_stats[0]),
     .rx_stats_valid(rx_stats_valid[0]), .rx_stats(rx_stats[0]),
     .upset_valid(upset_valid[0]), .upset_double(upset_double[0]),
@@ -157,8 +159,8 @@ module nic_eth_port
   nic_eth_core_copy copy_b (
     .clk_core, .rst_core,
     .state(core_b), .peer_1(core_c), .peer_2(core_a),
-    .tx_req, .tx_xfer, .rx_req, .rx_xfer, .rx_heartbeat(heartbeat), .phy_link,
-    .link_up(link_up[1]),
+    .tx_req, .tx_xfer, .rx_req, .rx_xfer, .rx_heartbeat(heartbeat), .tx_flushing, .phy_link,
+    .link_up(link_up[1]), .level_hold(level_hold[1]),
     .tx_stats_valid(tx_stats_valid[1]), .tx_stats(tx_stats[1]),
     .rx_stats_valid(rx_stats_valid[1]), .rx_stats(rx_stats[1]),
     .upset_valid(upset_valid[1]), .upset_double(upset_double[1]),
@@ -169,8 +171,8 @@ module nic_eth_port
   nic_eth_core_copy copy_c (
     .clk_core, .rst_core,
     .state(core_c), .peer_1(core_a), .peer_2(core_b),
-    .tx_req, .tx_xfer, .rx_req, .rx_xfer, .rx_heartbeat(heartbeat), .phy_link,
-    .link_up(link_up[2]),
+    .tx_req, .tx_xfer, .rx_req, .rx_xfer, .rx_heartbeat(heartbeat), .tx_flushing, .phy_link,
+    .link_up(link_up[2]), .level_hold(level_hold[2]),
     .tx_stats_valid(tx_stats_valid[2]), .tx_stats(tx_stats[2]),
     .rx_stats_valid(rx_stats_valid[2]), .rx_stats(rx_stats[2]),
     .upset_valid(upset_valid[2]), .upset_double(upset_double[2]),

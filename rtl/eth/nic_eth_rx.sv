@@ -27,31 +27,35 @@ module nic_eth_rx
   input  logic [2:0]       stats_ack
 );
 
-  // input register
+  // input register of the data path; each copy samples the control pins itself
   logic [7:0] in_data;
-  logic       in_valid, in_error;
 
   always_ff @(posedge clk_rx or posedge rst_rx) begin
-    if (rst_rx) begin
-      in_data <= '0;
-      in_valid <= 1'b0;
-      in_error <= 1'b0;
-    end else begin
-      in_data <= rx_data;
-      in_valid <= rx_ctl[0];
-      in_error <= rx_ctl[0] ^ rx_ctl[1];
-    end
+    if (rst_rx) in_data <= '0;
+    else in_data <= rx_data;
   end
 
   rx_state_t state_a, state_b, state_c;
   rx_ctrl_t  ctrl_a, ctrl_b, ctrl_c, ctrl;
   logic [31:0] fcs, crc;
+  logic [2:0]  fcs_match, crc_match;
+
+  // residue compares, one per copy so that the copies share no cell
+  (* keep_hierarchy *)
+  nic_eth_residue residue_a (.fcs, .crc, .fcs_match(fcs_match[0]), .crc_match(crc_match[0]));
+
+  (* keep_hierarchy *)
+  nic_eth_residue residue_b (.fcs, .crc, .fcs_match(fcs_match[1]), .crc_match(crc_match[1]));
+
+  (* keep_hierarchy *)
+  nic_eth_residue residue_c (.fcs, .crc, .fcs_match(fcs_match[2]), .crc_match(crc_match[2]));
 
   (* keep_hierarchy *)
   nic_eth_rx_copy copy_a (
     .clk_rx, .rst_rx,
     .state(state_a), .peer_1(state_b), .peer_2(state_c),
-    .mac_address, .node_id, .raw_data(rx_data), .in_valid, .in_error, .fcs, .crc,
+    .mac_address, .node_id, .raw_data(rx_data), .raw_ctl(rx_ctl),
+    .fcs_match(fcs_match[0]), .crc_match(crc_match[0]),
     .ack_valid(ack_valid[0]), .ack_ready(ack_ready[0]), .ack_commit(ack_commit[0]), .ack_abort(ack_abort[0]),
     .request_valid(request_valid[0]), .request_ready(request_ready[0]),
     .request_commit(request_commit[0]), .request_abort(request_abort[0]),
@@ -62,7 +66,8 @@ module nic_eth_rx
   nic_eth_rx_copy copy_b (
     .clk_rx, .rst_rx,
     .state(state_b), .peer_1(state_c), .peer_2(state_a),
-    .mac_address, .node_id, .raw_data(rx_data), .in_valid, .in_error, .fcs, .crc,
+    .mac_address, .node_id, .raw_data(rx_data), .raw_ctl(rx_ctl),
+    .fcs_match(fcs_match[1]), .crc_match(crc_match[1]),
     .ack_valid(ack_valid[1]), .ack_ready(ack_ready[1]), .ack_commit(ack_commit[1]), .ack_abort(ack_abort[1]),
     .request_valid(request_valid[1]), .request_ready(request_ready[1]),
     .request_commit(request_commit[1]), .request_abort(request_abort[1]),
@@ -73,7 +78,8 @@ module nic_eth_rx
   nic_eth_rx_copy copy_c (
     .clk_rx, .rst_rx,
     .state(state_c), .peer_1(state_a), .peer_2(state_b),
-    .mac_address, .node_id, .raw_data(rx_data), .in_valid, .in_error, .fcs, .crc,
+    .mac_address, .node_id, .raw_data(rx_data), .raw_ctl(rx_ctl),
+    .fcs_match(fcs_match[2]), .crc_match(crc_match[2]),
     .ack_valid(ack_valid[2]), .ack_ready(ack_ready[2]), .ack_commit(ack_commit[2]), .ack_abort(ack_abort[2]),
     .request_valid(request_valid[2]), .request_ready(request_ready[2]),
     .request_commit(request_commit[2]), .request_abort(request_abort[2]),
@@ -86,7 +92,8 @@ module nic_eth_rx
     .a(ctrl_a), .b(ctrl_b), .c(ctrl_c), .y(ctrl)
   );
 
-  // word register, read by the transport crc and the encoder in the same cycle
+  // word register, read by the encoder when a word is complete and by the transport crc a byte a clock
+  // as the bytes leave it, so every byte reaches the crc from the register the encoder read, and no earlier
   logic [63:0] word;
   logic [7:0]  check_low, check_high;
 
@@ -99,8 +106,7 @@ module nic_eth_rx
       if (ctrl.word_shift) word <= {in_data, word[63:8]};
       if (ctrl.fcs_update) fcs <= crc32_pkg::crc32_update8(ctrl.fcs_first ? crc32_pkg::CRC32_INIT : fcs, in_data);
       if (ctrl.crc_init) crc <= crc32_pkg::CRC32_INIT;
-      else if (ctrl.crc_update && ctrl.crc_half) crc <= crc32_pkg::crc32_update32(crc, word[31:0]);
-      else if (ctrl.crc_update) crc <= crc32_pkg::crc32_update64(crc, word);
+      else if (ctrl.crc_update) crc <= crc32_pkg::crc32_update8(crc, word[7:0]);
     end
   end
 

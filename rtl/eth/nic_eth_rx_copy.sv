@@ -14,14 +14,13 @@ module nic_eth_rx_copy
   input  logic [2:0][47:0] mac_address,
   input  logic [2:0][9:0]  node_id,
 
-  // byte ahead of the input register for this copy's own decode, and the input register's flags
+  // pins, registered by this copy for its own decode
   input  logic [7:0]       raw_data,
-  input  logic             in_valid,
-  input  logic             in_error,
+  input  logic [1:0]       raw_ctl,
 
-  // checkers of the data path
-  input  logic [31:0]      fcs,
-  input  logic [31:0]      crc,
+  // residue compares of the data path checkers, one set per copy
+  input  logic             fcs_match,
+  input  logic             crc_match,
 
   // record fifos, this copy's side
   output logic             ack_valid,
@@ -80,6 +79,19 @@ module nic_eth_rx_copy
 
   assign ack = (ack_sync[0] & ack_sync[1]) | (ack_sync[0] & ack_sync[2]) | (ack_sync[1] & ack_sync[2]);
 
+  // control pins, in step with the data path's input register
+  logic in_valid, in_error;
+
+  always_ff @(posedge clk_rx or posedge rst_rx) begin
+    if (rst_rx) begin
+      in_valid <= 1'b0;
+      in_error <= 1'b0;
+    end else begin
+      in_valid <= raw_ctl[0];
+      in_error <= raw_ctl[0] ^ raw_ctl[1];
+    end
+  end
+
   // compares of the next byte, registered so that they line up with the input register
   logic [2:0] next_index;
   logic [7:0] mac_next;
@@ -136,8 +148,8 @@ module nic_eth_rx_copy
       crc_good <= 1'b0;
       size_good <= 1'b0;
     end else begin
-      fcs_good <= fcs == crc32_pkg::CRC32_RESIDUE;
-      crc_good <= crc == crc32_pkg::CRC32_RESIDUE;
+      fcs_good <= fcs_match;
+      crc_good <= crc_match;
       size_good <= v.pos >= 11'(MIN_FRAME) && v.pos <= 11'(MAX_FRAME);
     end
   end
@@ -155,6 +167,10 @@ module nic_eth_rx_copy
     at.length_high = pos == 11'd31;
     at.length_low = pos == 11'd32;
     at.word_end = pos == 11'd20 || pos == 11'd28 || pos == 11'd36 || pos == 11'd44;
+    at.crc_start = pos == 11'd20;
+    at.crc_end_0 = pos == 11'd44;
+    at.crc_end_4 = pos == 11'd48;
+    at.crc_end_8 = pos == 11'd52;
     return at;
   endfunction
 
@@ -166,9 +182,8 @@ module nic_eth_rx_copy
     m = '0;
     m.fcs_first = s.first;
     m.crc_init = s.first;
+    m.crc_update = s.crc_on;
     if (s.word_done) begin
-      m.crc_update = s.word_index != 2'd3 || s.length_code != 2'd0;
-      m.crc_half = s.word_index == 2'd3 && s.length_code == 2'd1;
       m.record_load = 1'b1;
       m.keep_low = s.keep_low;
       m.keep_high = s.keep_high;
@@ -210,6 +225,7 @@ module nic_eth_rx_copy
     start = 1'b0;
     n.heartbeat = v.heartbeat + 4'd1;
     n.word_done = 1'b0;
+    n.crc_on = 1'b0;
 
     // preamble and start of frame
     case (v.mode)
@@ -277,6 +293,11 @@ module nic_eth_rx_copy
         endcase
       end
       n.word_done = v.at.word_end;
+
+      // the crc takes transport bytes 0 to 23, 27 or 31 as they leave the word register, eight bytes behind the input
+      n.crc_on = (v.crc_on || v.at.crc_start)
+                 && !(v.crc_on && (v.length_code == 2'd2 ? v.at.crc_end_8 :
+                                   v.length_code == 2'd1 ? v.at.crc_end_4 : v.at.crc_end_0));
       if (v.at.word_end) begin
         n.keep_low = v.word_index != 2'd3 || v.length_code == 2'd2;
         n.keep_high = !v.word_index[1] || (v.word_index == 2'd2 && v.length_code != 2'd0);
@@ -294,7 +315,6 @@ module nic_eth_rx_copy
     ctrl.fcs_first = moves_q.fcs_first;
     ctrl.crc_init = moves_q.crc_init;
     ctrl.crc_update = moves_q.crc_update;
-    ctrl.crc_half = moves_q.crc_half;
     ctrl.record_load = moves_q.record_load;
     ctrl.keep_low = moves_q.keep_low;
     ctrl.keep_high = moves_q.keep_high;
@@ -326,20 +346,27 @@ module nic_eth_rx_copy
     events.dropped = {1'b0, ev_dropped};
     events.bytes = ev_frame ? 13'(v.pos) : 13'd0;
     n.events = events;
+    n.events_any = ev_frame || ev_fcs || ev_crc || ev_dropped;
     bytes_sum = {1'b0, v.pending.bytes} + {1'b0, v.events.bytes};
     sum.frames = add_event(v.pending.frames, v.events.frames[0]);
     sum.fcs_errors = add_event(v.pending.fcs_errors, v.events.fcs_errors[0]);
     sum.crc_errors = add_event(v.pending.crc_errors, v.events.crc_errors[0]);
     sum.dropped = add_event(v.pending.dropped, v.events.dropped[0]);
     sum.bytes = bytes_sum[13] ? '1 : bytes_sum[12:0];
-    if (v.req == ack && v.pending != '0) begin
+    // a flag kept beside the counts stands for a nonzero pending word, to keep the wide compare off the handshake
+    if (v.req == ack && v.pending_any) begin
       n.xfer = v.pending;
       n.pending = v.events;
+      n.pending_any = v.events_any;
       n.req = !v.req;
-    end else n.pending = sum;
+    end else begin
+      n.pending = sum;
+      n.pending_any = v.pending_any || v.events_any;
+    end
   end
 
-  assign heartbeat = v.heartbeat[3];
+  // taken from this copy's own register, so that the core copies' synchronizers share no vote
+  assign heartbeat = state.heartbeat[3];
 
   always_ff @(posedge clk_rx or posedge rst_rx) begin
     if (rst_rx) state <= '0;

@@ -32,7 +32,7 @@ module nic_eth_tx
     .clk_tx, .rst_tx,
     .state(state_a), .peer_1(state_b), .peer_2(state_c),
     .fifo_valid(fifo_valid[0]), .fifo_pop(fifo_pop[0]), .fifo_level(fifo_level[0]),
-    .word(check_word), .ctrl(ctrl_a), .stats_ack
+    .fifo_data, .ctrl(ctrl_a), .stats_ack
   );
 
   (* keep_hierarchy *)
@@ -40,7 +40,7 @@ module nic_eth_tx
     .clk_tx, .rst_tx,
     .state(state_b), .peer_1(state_c), .peer_2(state_a),
     .fifo_valid(fifo_valid[1]), .fifo_pop(fifo_pop[1]), .fifo_level(fifo_level[1]),
-    .word(check_word), .ctrl(ctrl_b), .stats_ack
+    .fifo_data, .ctrl(ctrl_b), .stats_ack
   );
 
   (* keep_hierarchy *)
@@ -48,7 +48,7 @@ module nic_eth_tx
     .clk_tx, .rst_tx,
     .state(state_c), .peer_1(state_a), .peer_2(state_b),
     .fifo_valid(fifo_valid[2]), .fifo_pop(fifo_pop[2]), .fifo_level(fifo_level[2]),
-    .word(check_word), .ctrl(ctrl_c), .stats_ack
+    .fifo_data, .ctrl(ctrl_c), .stats_ack
   );
 
   assign copy_state = {state_c, state_b, state_a};
@@ -113,7 +113,7 @@ module nic_eth_tx
   assign crc_fixed = crc_stage_data ^ crc_stage_error;
   assign serial_fixed = serial_stage_data ^ serial_stage_error;
 
-  // transport crc
+  // transport crc, a byte a clock from its own shift register, in step with the serializer
   logic [63:0] crc_word;
   logic [31:0] crc;
 
@@ -123,9 +123,9 @@ module nic_eth_tx
       crc <= '0;
     end else begin
       if (ctrl.c_load) crc_word <= crc_fixed;
+      else if (ctrl.c_shift) crc_word <= {8'h00, crc_word[63:8]};
       if (ctrl.crc_init) crc <= crc32_pkg::CRC32_INIT;
-      else if (ctrl.crc_update && ctrl.crc_half) crc <= crc32_pkg::crc32_update32(crc, crc_word[31:0]);
-      else if (ctrl.crc_update) crc <= crc32_pkg::crc32_update64(crc, crc_word);
+      else if (ctrl.crc_update) crc <= crc32_pkg::crc32_update8(crc, crc_word[7:0]);
       else if (ctrl.crc_shift) crc <= {8'hff, crc[31:8]};
     end
   end

@@ -15,8 +15,8 @@ module nic_eth_tx_copy
   output logic            fifo_pop,
   input  logic [FILL_W-1:0] fifo_level,
 
-  // checker register of the data path
-  input  logic [71:0]     word,
+  // fifo output, captured by this copy on its own pops
+  input  logic [71:0]     fifo_data,
 
   // data path control, voted in the wrapper
   output tx_ctrl_t        ctrl,
@@ -41,22 +41,28 @@ module nic_eth_tx_copy
 
   assign ack = (ack_sync[0] & ack_sync[1]) | (ack_sync[0] & ack_sync[2]) | (ack_sync[1] & ack_sync[2]);
 
-  // head check, own decode of the checker register in two stages
+  // own copy of the word that enters the checker register, so that no data path register feeds the three copies
+  logic [71:0] word;
+
+  always_ff @(posedge clk_tx or posedge rst_tx) begin
+    if (rst_tx) word <= '0;
+    else if (ctrl.r_load) word <= fifo_data;
+  end
+
+  // head check, own decode of the word in two stages
   logic [7:0]  cap_syndrome;
-  logic [51:0] cap_head;
   logic [7:0]  fix_mark, fix_low;
   logic        head_double, head_single, head_mark_ok, head_reserved_ok;
   logic [1:0]  head_kind;
   logic [5:0]  head_words;
 
   // only mark, kind and word count are corrected; a head with an upset reserved bit is refused and its record resent
-  assign fix_mark = cap_head[51:44] ^ 8'(secded_pkg::secded64_error(cap_syndrome) >> 56);
-  assign fix_low = cap_head[7:0] ^ 8'(secded_pkg::secded64_error(cap_syndrome) >> 12);
+  assign fix_mark = word[63:56] ^ 8'(secded_pkg::secded64_error(cap_syndrome) >> 56);
+  assign fix_low = word[19:12] ^ 8'(secded_pkg::secded64_error(cap_syndrome) >> 12);
 
   always_ff @(posedge clk_tx or posedge rst_tx) begin
     if (rst_tx) begin
       cap_syndrome <= '0;
-      cap_head <= '0;
       head_double <= 1'b0;
       head_single <= 1'b0;
       head_mark_ok <= 1'b0;
@@ -65,11 +71,10 @@ module nic_eth_tx_copy
       head_words <= '0;
     end else begin
       cap_syndrome <= secded_pkg::secded64_syndrome(word);
-      cap_head <= word[63:12];
       head_double <= syndrome_double(cap_syndrome);
       head_single <= syndrome_single(cap_syndrome);
       head_mark_ok <= fix_mark == nic_pkg::RECORD_MARK;
-      head_reserved_ok <= cap_head[43:8] == '0;
+      head_reserved_ok <= word[55:20] == '0;
       head_kind <= fix_low[7:6];
       head_words <= fix_low[5:0];
     end
@@ -107,6 +112,7 @@ module nic_eth_tx_copy
       end
       PH_DATA: begin
         m.byte_sel = BYTE_DATA;
+        m.crc_update = 1'b1;
         m.c_shift = s.c_left != 4'd1;
         m.c_load = s.c_left == 4'd1 && s.c_remaining != 6'd0;
       end
@@ -119,8 +125,6 @@ module nic_eth_tx_copy
     m.d_load = (s.mode == TX_LOAD || s.mode == TX_SEND) && s.r_full && (!s.d_full || m.c_load);
 
     // out stage, one byte behind the serializer
-    m.crc_update = s.crc_pending;
-    m.crc_half = s.crc_half;
     m.fcs_init = s.phase2 == PH_PRE;
     m.fcs_update = s.phase2 == PH_MAC || s.phase2 == PH_DATA || s.phase2 == PH_CRC || s.phase2 == PH_PAD;
     m.fcs_out = s.phase2 == PH_FCS;
@@ -156,7 +160,6 @@ module nic_eth_tx_copy
     ev_single = 1'b0;
     ev_double = 1'b0;
     n.moved = 1'b0;
-    n.crc_pending = 1'b0;
     n.phase2 = v.phase;
     n.hdr_index = v.hdr_index + 5'd1;
     moves = serial_moves(v);
@@ -174,11 +177,9 @@ module nic_eth_tx_copy
         n.count = v.count - 5'd1;
         if (v.count == 5'd0) begin
           n.aborting = v.aborting || !v.d_full;
-          n.c_index = 6'd1;
+          n.c_index = 2'd1;
           n.c_remaining = v.c_remaining - 6'd1;
           n.c_left = 4'd8;
-          n.crc_pending = 1'b1;
-          n.crc_half = 1'b0;
           n.phase = PH_DATA;
         end
       end
@@ -187,11 +188,9 @@ module nic_eth_tx_copy
           n.c_left = v.c_left - 4'd1;
         end else if (v.c_remaining != 6'd0) begin
           n.aborting = v.aborting || !v.d_full;
-          n.c_index = v.c_index + 6'd1;
+          n.c_index = v.c_index + {1'b0, v.c_index != 2'd3};
           n.c_remaining = v.c_remaining - 6'd1;
-          n.c_left = v.c_index == 6'd2 ? 4'd4 : 4'd8;
-          n.crc_pending = 1'b1;
-          n.crc_half = v.c_index == 6'd2;
+          n.c_left = v.c_index == 2'd2 ? 4'd4 : 4'd8;
         end else begin
           n.phase = PH_CRC;
           n.count = 5'd3;
@@ -233,6 +232,10 @@ module nic_eth_tx_copy
       n.r_full = ctrl.r_load || (v.r_full && !moves.d_load);
       n.d_full = moves.d_load || (v.d_full && !moves.c_load);
       n.fetch_left = v.fetch_left - {5'd0, ctrl.r_load};
+      if (ctrl.r_load) begin
+        n.fetch_more = !v.fetch_last;
+        n.fetch_last = v.fetch_left == 6'd2;
+      end
       n.moved = moves.d_load;
       if (v.moved) begin
         ev_single = syndrome_single(cap_syndrome);
@@ -242,7 +245,7 @@ module nic_eth_tx_copy
     end
 
     case (v.mode)
-      TX_IDLE, TX_FLUSH: begin
+      TX_IDLE: begin
         ctrl.r_load = v.pop_ok && fifo_valid;
         if (ctrl.r_load) begin
           n.mode = TX_HEAD;
@@ -256,27 +259,39 @@ module nic_eth_tx_copy
           n.r_full = 1'b0;
           ev_single = head_single;
           ev_double = head_double;
-          ev_bad_head = !head_good && !v.flushing;
+          ev_bad_head = !head_good;
           n.fetch_left = head_words + 6'd3;
+          n.fetch_more = 1'b1;
+          n.fetch_last = 1'b0;
           n.c_remaining = head_words + 6'd3;
           n.frame_bytes = head_words <= 6'd2 ? 9'(MIN_FRAME) : 9'd42 + {head_words, 3'd0};
+          n.quiet = '0;
           if (head_good) begin
             n.mode = TX_LOAD;
-            n.flushing = 1'b0;
             n.aborting = 1'b0;
             n.pad = head_words == 6'd0 ? 5'd22 : head_words == 6'd1 ? 5'd14 :
                     head_words == 6'd2 ? 5'd6 : 5'd0;
           end else if (head_skip) begin
             n.mode = TX_SKIP;
-            n.flushing = 1'b0;
           end else begin
             n.mode = TX_FLUSH;
-            n.flushing = 1'b1;
           end
         end
       end
+      TX_FLUSH: begin
+        // a head that cannot be trusted gives no length, so every visible word is dropped until the fifo has
+        // stayed empty long enough that its published pointer must have reached the writer's committed one
+        n.r_full = 1'b0;
+        n.d_full = 1'b0;
+        n.quiet = fifo_valid ? 5'd0 : v.quiet + 5'd1;
+        if (v.quiet == 5'd31) n.mode = TX_IDLE;
+      end
       TX_SKIP: begin
         n.fetch_left = v.fetch_left - {5'd0, v.pop_ok && fifo_valid};
+        if (v.pop_ok && fifo_valid) begin
+          n.fetch_more = !v.fetch_last;
+          n.fetch_last = v.fetch_left == 6'd2;
+        end
         n.r_full = 1'b0;
         n.d_full = 1'b0;
         if (v.fetch_left == 6'd0) n.mode = TX_IDLE;
@@ -303,10 +318,13 @@ module nic_eth_tx_copy
     fifo_pop = v.pop_ok && fifo_valid;
 
     // the pop decision is prepared a clock ahead to keep it off the fifo pointer path
+    n.flushing = n.mode == TX_FLUSH;
+    // the last quiet clock pops nothing, because a word that shows up then is the next record's head
     case (n.mode)
-      TX_IDLE, TX_FLUSH: n.pop_ok = 1'b1;
-      TX_LOAD, TX_SEND: n.pop_ok = n.fetch_left != 6'd0 && !n.r_full;
-      TX_SKIP: n.pop_ok = n.fetch_left != 6'd0;
+      TX_IDLE: n.pop_ok = 1'b1;
+      TX_FLUSH: n.pop_ok = v.mode != TX_FLUSH || fifo_valid || v.quiet != 5'd30;
+      TX_LOAD, TX_SEND: n.pop_ok = n.fetch_more && !n.r_full;
+      TX_SKIP: n.pop_ok = n.fetch_more;
       default: n.pop_ok = 1'b0;
     endcase
 
@@ -320,7 +338,6 @@ module nic_eth_tx_copy
     ctrl.d_load = moves_q.d_load;
 
     ctrl.crc_update = moves_q.crc_update;
-    ctrl.crc_half = moves_q.crc_half;
     ctrl.fcs_init = moves_q.fcs_init;
     ctrl.fcs_update = moves_q.fcs_update;
     ctrl.fcs_out = moves_q.fcs_out;
@@ -337,6 +354,7 @@ module nic_eth_tx_copy
     events.bytes = ev_frame ? 13'(v.frame_bytes) : 13'd0;
     events.syndrome = (ev_single || ev_double) ? cap_syndrome : 8'd0;
     n.events = events;
+    n.events_any = ev_frame || ev_aborted || ev_bad_head || ev_single || ev_double;
     bytes_sum = {1'b0, v.pending.bytes} + {1'b0, v.events.bytes};
     sum.frames = add_event(v.pending.frames, v.events.frames[0]);
     sum.aborted = add_event(v.pending.aborted, v.events.aborted[0]);
@@ -345,11 +363,16 @@ module nic_eth_tx_copy
     sum.ecc_uncorrectable = add_event(v.pending.ecc_uncorrectable, v.events.ecc_uncorrectable[0]);
     sum.bytes = bytes_sum[13] ? '1 : bytes_sum[12:0];
     sum.syndrome = v.events.syndrome != 8'd0 ? v.events.syndrome : v.pending.syndrome;
-    if (v.req == ack && v.pending != '0) begin
+    // a flag kept beside the counts stands for a nonzero pending word, to keep the wide compare off the handshake
+    if (v.req == ack && v.pending_any) begin
       n.xfer = v.pending;
       n.pending = v.events;
+      n.pending_any = v.events_any;
       n.req = !v.req;
-    end else n.pending = sum;
+    end else begin
+      n.pending = sum;
+      n.pending_any = v.pending_any || v.events_any;
+    end
   end
 
   always_ff @(posedge clk_tx or posedge rst_tx) begin

@@ -20,3 +20,20 @@ module nic_eth_word_stage (
   end
 
 endmodule
+
+// the residue compares of the receive checkers, instantiated once per copy
+// kept beside the word stage, the other per-path module of the data path, so that the port's file list stays as it is
+/* verilator lint_off DECLFILENAME */
+(* keep_hierarchy *)
+module nic_eth_residue (
+  input  logic [31:0] fcs,
+  input  logic [31:0] crc,
+  output logic        fcs_match,
+  output logic        crc_match
+);
+
+  assign fcs_match = fcs == crc32_pkg::CRC32_RESIDUE;
+  assign crc_match = crc == crc32_pkg::CRC32_RESIDUE;
+
+endmodule
+/* verilator lint_on DECLFILENAME */

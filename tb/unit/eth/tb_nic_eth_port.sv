@@ -306,10 +306,19 @@ module tb_nic_eth_port;
     expect_tx(header, payload, 0);
     write_record(2'd0, header, payload, 9, 72'd1 << 37);
 
-    // a record with a broken head is skipped
-    transport_header(header, nic_pkg::MSG_DATA, 16'd42, 16'd5, 24'h1, 12'h1, 16'd8);
-    payload = {64'h1111111111111111};
+    // a broken head drops every record in the fifo, also the next one and a payload word that looks like a head
+    transport_header(header, nic_pkg::MSG_DATA, 16'd42, 16'd5, 24'h1, 12'h1, 16'd16);
+    payload = {{8'ha5, 36'd0, 2'd1, 6'd0, 12'h000}, 64'h1111111111111111};
     write_record(2'd0, header, payload, 0, 72'h3 << 60);
+    transport_header(header, nic_pkg::MSG_HELLO, 16'd42, 16'd8, 24'h0, 12'h0, 16'd0);
+    payload = {};
+    write_record(2'd1, header, payload, -1, '0);
+
+    // the level reads full in every copy while the port flushes, and new records wait for the end of it
+    wait (record_level == {3{10'h3ff}});
+    $display("ok   tx: level held at full during the flush");
+    wait (record_level[0] != 10'h3ff && record_level[1] != 10'h3ff && record_level[2] != 10'h3ff);
+    @(posedge clk_core);
 
     // a double upset in a payload word aborts the frame
     transport_header(header, nic_pkg::MSG_DATA, 16'd42, 16'd6, 24'h2, 12'h2, 16'd24);

@@ -62,6 +62,61 @@ Three planted bugs were each seen to fail the test, on copies of `rtl/eth` given
 
 The HELLO receive case was added because the second bug passed the first version of the testbench, whose request messages all had a body of four bytes or more.
 
+## Area, timing and the flush rule
+
+Runs 10 to 12 use `runs/eth/ooc.sh`, which synthesizes the port with `flow/synth.tcl` (`read_slang --keep-hierarchy`), runs `scripts/tmr_check.py` on the netlist and places and routes it with `--placer static` for seeds 1 and 2 side by side, with the clock file above. Run 10 is the state before these changes with the present `dc_fifo`, which is larger than the one of run 9. The script stops when `tmr_check` fails, so run 10 was placed with the script's nextpnr command by hand. LUT, FF and EBR are nextpnr's TRELLIS_COMB, TRELLIS_FF and DP16KD counts, and Fmax is in MHz for seed 1 / seed 2.
+
+| Run | Change | LUT | FF | EBR | clk_tx | clk_rx | clk_core | clk_tag | tmr_check |
+|---|---|---|---|---|---|---|---|---|---|
+| 10 | as run 9, present `dc_fifo` | 11,333 | 3,743 | 6 | 133.9 / 128.7 | 149.2 / 137.8 | 191.1 / 191.5 | 198.7 / 219.1 | 141 failures |
+| 11 | byte-serial transport CRC, safe flush, level hold, `LEVEL(0)`, own words and residue compares in the copies | 10,302 | 3,837 | 6 | 127.9 / 139.3 | 149.4 / 156.7 | 184.7 / 190.0 | 227.9 / 228.2 | pass, 1,009 bits |
+| 12 | nonzero-pending and fetch-count flags kept as state bits | 9,976 | 3,855 | 6 | 137.7 / 135.9 | 151.8 / 154.2 | 187.6 / 185.5 | 222.1 / 217.8 | pass, 1,015 bits |
+
+Per module, from the yosys `stat` of each run (LUT4 plus two for each CCU2C, and flip-flops, summed over the three copies):
+
+| Part | Run 10 | Run 12 |
+|---|---|---|
+| transmit FIFO pointer copies (write and read) | 1,278 LUT, 441 FF | 1,278 LUT, 441 FF |
+| ACK and request FIFO pointer copies | 2,556 LUT, 882 FF | 2,280 LUT, 882 FF |
+| transmit copies | 2,328 LUT, 732 FF | 2,370 LUT, 807 FF |
+| receive copies | 1,656 LUT, 783 FF | 1,722 LUT, 804 FF |
+| core copies | 252 LUT, 93 FF | 264 LUT, 111 FF |
+| single data path (with the two word stages and the residue compares) | 2,805 LUT, 812 FF | 1,652 LUT, 810 FF |
+| total | 10,875 LUT, 3,743 FF | 9,566 LUT, 3,855 FF |
+
+**Cause of the area.** The three FIFOs take 3,558 of the 9,566 LUT4 of run 12, 37 %. Each FIFO has six pointer copies of 130 to 260 LUT4, most of it the vote of the state, the disagreement compare, the Gray conversions, the full and stored compares and, for the commit option, the committed and published pointers. `LEVEL(0)` on the ACK and request FIFOs removed 276. The transmit copies spend about a third of their logic on the counter increments (31-bit event, pending and transfer words, voted and summed in every copy) and the rest on the state vote, the head decode (a full 72-bit syndrome in every copy) and the serializer's next state. The 64-bit transport CRCs were the largest part of the data path (about 750 LUT4 a side), and run 11 replaced them with one byte a clock.
+
+**Run 11.** The transmit CRC now takes a byte a clock from its own shift register, loaded from its own correcting stage and shifted with the serializer. The receive CRC takes the word register's bytes as they leave it, eight bytes behind the input, so each byte reaches the CRC from the register that the encoder read, at the same time or later. The data path fell by about 1,130 LUT4 and both sides kept their protection (an upset before the encoding, or in one of the two transmit stages, fails the CRC). `scripts/tmr_check.py` had reported 141 failures on run 10: the checker register, the FCS and CRC registers and the input flags of the data path each fed all three copies (72, 64 and 2 bits), and the receive heartbeat went to the core copies through a vote of one receive copy (3 bits, a real shared cone). Each transmit copy now keeps its own register of the word it pops, each receive copy samples RX_DV and RX_ER itself and reads the residues through its own compare instance, and the heartbeat leaves from a copy's own flip-flop. The transmit copies grew by 180 LUT4 and 63 FF with the own word, and the flush rule below.
+
+**Run 12.** The critical paths of run 11 ran through the 21 and 31-bit "pending is nonzero" compares of the counter handshakes and through the fetch counter's decrement into the pop decision. Both are now flags kept as state bits. clk_tx gained 10 MHz on seed 1 and lost 3 on seed 2, and clk_rx moved by 2 to 3 MHz, so the spread between seeds is as large as the change.
+
+Critical paths of run 12, seed 1:
+
+```
+clk_tx 7.26 ns, 10 cells, 2.03 ns logic, 5.24 ns routing
+  tx.copy_a.state -> vote -> ev_double (payload syndrome of the moved word) -> next-state carry chain
+  -> serial_moves(n) -> tx.copy_a.ctrl (the registered data path moves)
+clk_rx 6.59 ns, 7 cells, 1.49 ns logic, 5.10 ns routing
+  rx.copy_c.state -> vote in rx.copy_b -> end-of-frame events -> rx.copy_b.state
+```
+
+**Result.** Both tx and rx miss 167 MHz, by 1.3 to 1.4 ns (tx) and 0.5 to 0.6 ns (rx). The cause is the structure that the first version chose to keep the data path on registered moves: every move is decoded from the copy's next state (`serial_moves(n)`, `word_moves(n)`), so the vote, the full next-state logic and the move decode sit between two registers, 7 to 10 cells of which routing is 70 %. Meeting 167 MHz needs the moves decoded from the present state one clock ahead of their use (a lookahead phase register in each copy) instead of from the next state, which was not done. The area of about 10,000 LUT a port is twice the share the device leaves for a port (16,000 to 20,000 for four), and 37 % of it is in `dc_fifo`, which this unit does not own.
+
+## Flush after a bad head
+
+A head with a double error, a wrong mark or more than 32 payload words used to start a search for the next good head, which could take a payload word for a head and send a frame of garbage under a good CRC. The transmitter now drops every word until the FIFO has shown no word for 32 tx clocks, and reads the next word as a head. The FIFO publishes committed words one a core clock and a published word shows at the reader within about 60 ns, so 256 ns without a word means that the published pointer has reached the committed one, which is a record boundary. While the transmitter flushes, every copy of `record_level` reads all ones, so the buffer manager starts no new record on the port. The rule is written down in the Ethernet port section of the specification (`doc/spec/eth.rst`).
+
+The testbench now writes a record with a broken head whose payload holds a word with mark 0xA5, kind 1, no payload words and good check bits, followed by a HELLO record. Both must be dropped without a frame, every copy of `record_level` must read all ones during the flush, and the records written after it must be sent.
+
+| Planted bug (run 12 RTL, through `ETH_RTL`) | Result |
+|---|---|
+| flush reads the next word as a head, as before | garbage frame of 74 bytes sent, 10 bad heads, FAIL |
+| receive CRC window of an 8-byte body ends after 4 body bytes | ASSIGN record missing, FAIL |
+| level hold never raised | time-out waiting for the held level, FAIL |
+| transport CRC no longer checked on receive (`crc_good` forced) | frame with a bad transport CRC leaves 2 record words, FAIL |
+
+`tb/unit/eth/run.sh` passes on run 12's RTL. Lint is clean in Verilator (`--lint-only -Wall` with `flow/lint.vlt`), Icarus (`-g2012`) and `read_slang`. One inline waiver (DECLFILENAME) keeps the residue compare module in `rtl/eth/nic_eth_word_stage.sv`.
+
 ## Not covered
 
-No reset of a single domain, no lost receive clock and no back-pressure from a full FIFO is exercised by the smoke test. The counter increments of the upset report and its syndrome are checked only through the counts. The tx and rx clocks do not meet 167 MHz. The clock crossings (Gray pointers of the FIFOs, the counter handshakes, the receive heartbeat) are reported by nextpnr as cross-domain paths and were not bounded in this run.
+No reset of a single domain, no lost receive clock and no back-pressure from a full FIFO is exercised by the smoke test. The flush rule's bound (a published word visible within about 60 ns) is derived from the FIFO's synchronizer depth, and the test exercises it only at the testbench's clock ratio. A FIFO reset on the core side while the transmitter is in the middle of a record is not handled by the flush rule and is not tested. The counter increments of the upset report and its syndrome are checked only through the counts. The tx and rx clocks do not meet 167 MHz. The clock crossings (Gray pointers of the FIFOs, the counter handshakes, the receive heartbeat) are reported by nextpnr as cross-domain paths and were not bounded in this run.

@@ -9,7 +9,7 @@ Delivery
 
 Every fragment that a link commits is delivered exactly once, as the chunks of one or more DATA messages, to the farm node that the assignment table named for its event when the packetizer read it. Four cases lose a committed fragment, and each is counted. Its destination is declared down (resend limit or credit wait time), its destination restarts (a pair restart drops the packets of the old session), its event stays unassigned for the credit wait time, or a transport restart (core and tag reset) discards it. A fragment counted as lost because its destination was declared down can still arrive once at that node, when a resend of it was already queued for a port.
 
-A DATA message carries the slot's chunks in the order they were written. The chunks of one fragment appear in offset order, in one or more messages to the same destination. Fragments of one link to one destination appear in link order within a slot. The order of slots on the wire is the order in which they closed, except that slots of a destination that has just waited for credit follow the ready slots, and resends follow their timeout.
+A DATA message carries the slot's chunks in the order they were written. The chunks of one fragment appear in offset order, in one or more messages to the same destination. Fragments of one link to one destination appear in link order within a slot. The slots of one destination leave in the order in which they closed, and resends follow their timeout. Destinations that can send are served round-robin, one slot a round, so the order between destinations is free.
 
 .. list-table:: Fields of a DATA message as sent
    :header-rows: 1
@@ -35,7 +35,7 @@ A DATA message carries the slot's chunks in the order they were written. The chu
    * - length
      - 8 x the slot's words
 
-Every DATA frame leaves within 50 us after the last word of each of its fragments arrived, except resends and the slots of a destination that has slots waiting for credit or on the late list, while FLUSH_TIME is at most 10 and SLOT_THRESHOLD at most 29. The NIC never sends a sequence number at or above the credit limit of its destination. After a transport restart the NIC sends nothing for QUIET_TIME and then resynchronises every pair with HELLO probes, as the transport section states.
+Every DATA frame leaves within 50 us after the last word of each of its fragments arrived, except resends and the slots of a destination that ran out of credit while they were queued, while FLUSH_TIME is at most 10 and SLOT_THRESHOLD at most 29. The NIC never sends a sequence number at or above the credit limit of its destination. After a transport restart the NIC sends nothing for QUIET_TIME and then resynchronises every pair with HELLO probes, as the transport section states.
 
 External ports
 --------------
@@ -100,7 +100,7 @@ The table gives the outcome wherever two requests can meet on one address or res
    * - tag scanner read and pipeline write on one address in the same clock
      - The scanner discards its read, proposes nothing and logs no upset, and reads the same address again two clocks later.
    * - credit update and send on one destination
-     - The scheduler's table path serializes them. Order free. The limit never decreases (the larger in serial order is kept), and a send uses the limit in force when it is served. If the send is first and finds no credit, its slot waits on the wait list and the credit update moves it to the late list.
+     - The scheduler's table path serializes them. Order free. The limit never decreases (the larger in serial order is kept), and a send uses the limit in force when it is served. If the send is first and finds no credit, the destination leaves the ready ring with its slots queued, and the credit update puts it back at the tail of the ring.
    * - two credit updates for one destination, in any order or repeated
      - The larger limit in serial order is kept. A CREDIT that names an earlier NIC session is ignored.
    * - credit update and the credit wait expiry of one destination
@@ -108,13 +108,13 @@ The table gives the outcome wherever two requests can meet on one address or res
    * - ASSIGN and a fragment lookup on one block
      - Order free. The lookup sees the old or the new entry. The farm must assign a block before its events arrive.
    * - FREE and allocation on one bitmap word
-     - Serialized by the bitmap path. Order free. A freed slot can be allocated again at once.
+     - Serialized by the bitmap path, in which a FREE goes before an allocation. A freed slot is offered again only when the allocator's scan pointer reaches its word.
    * - SPI access to a register whose domain is in reset
      - A write is dropped, ACCESS_STATUS bit 1 is set and the dropped-write count rises. A read returns 0xBAD000nn (nn the domain number) and sets ACCESS_STATUS bit 0. Supervisor registers are always served.
    * - SPI write and a reset request in one transfer sequence
      - A write that completes before the reset is asserted takes effect. Configuration registers keep their values through every domain reset.
    * - farm SYN with packets outstanding to that node
-     - The restarted node's probe (SYN set, KNOWN clear, a later incarnation) makes the NIC restart its direction of the pair. Its outstanding packets to the node are retired and its queued slots dropped, both counted (PACKETS_RETIRED, SLOTS_DROPPED_DOWN). The NIC raises its incarnation for the pair if the old session was used, and its next DATA to the node starts at sequence 0 with SYN and a credit limit of 512. A request of the node's new session with SYN restarts the NIC's window for the node at 0. Frames of the old session still in flight carry the old incarnation, and the node drops them.
+     - The restarted node's probe (SYN set, KNOWN clear, a later incarnation) makes the NIC restart its direction of the pair. Its outstanding packets to the node are retired and its queued slots dropped, both counted (PACKETS_RETIRED, SLOTS_DROPPED_RESTART). The NIC raises its incarnation for the pair if the old session was used, and its next DATA to the node starts at sequence 0 with SYN and a credit limit of 512. A request of the node's new session with SYN restarts the NIC's window for the node at 0. Frames of the old session still in flight carry the old incarnation, and the node drops them.
    * - link replay and its credit
      - Discarded fragments were never committed, so their FIFO words are reused and freed_blocks is not raised for them. The board's account, derived from expected_seq and freed_blocks, counts only committed fragments, so the replayed fragments need exactly the credit they would have needed the first time.
    * - replay marker with an old count

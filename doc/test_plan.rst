@@ -4,7 +4,7 @@ Test plan
 
 The design is checked by a self-checking top-level testbench, unit testbenches, the C++ transport model, two Murphi models, full-length rate runs in Verilator, netlist and place-and-route checks, and an upset campaign. The top-level testbench drives the pins through project-written models of the front-end boards, the PHYs, the SRAM and the SPI master, and uses the transport model as its reference and scoreboard. The scoreboard checks that every committed fragment is delivered exactly once, to the node assigned to its event, with its bytes intact, and that every loss is one of the counted losses of the interface document.
 
-Status is one of: not built yet, written (exists, not yet run to a recorded result), passing, failing. A failing case stays in the plan as a listed miss.
+Status is one of: not built yet, written (exists, not yet run to a recorded result), passing, failing. A status other than not built yet or written names the run record in ``runs/`` that shows it. A failing case stays in the plan as a listed miss.
 
 Top-level testbench
 -------------------
@@ -13,7 +13,7 @@ Each case runs short frames with stalls, errors and drifting clocks unless it sa
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 50 14 14
+   :widths: 20 40 12 28
 
    * - Case
      - What it shows
@@ -22,11 +22,35 @@ Each case runs short frames with stalls, errors and drifting clocks unless it sa
    * - ``top_smoke``
      - all links and ports carry traffic, every fragment is delivered once, counters match the scoreboard
      - CI
-     - not built yet
+     - written (``tb/top``, no run record)
+   * - ``top_io`` (``tb/unit/top``)
+     - with the placeholder core: PLL periods and phases, reset release order, edge clock start-up, forwarded clock, link bit order through the gearing, RGMII nibble order and the SRAM pin vote
+     - pins and clocks
+     - passing, 20 checks in Icarus and Verilator (``runs/top/README.md``)
+   * - ``top_power_on_walk``
+     - ``top_smoke`` after the whole power-on walk of the SRAM
+     - reset plan
+     - written (``tb/top``, no run record)
+   * - ``top_short_frames``
+     - ``top_smoke`` with fragments of 1 to 24 bytes
+     - CI
+     - written (``tb/top``, no run record)
+   * - ``top_stalls``
+     - ``top_smoke`` with long stalls, drifting receive clocks and wandering lane phases
+     - CI
+     - written (``tb/top``, no run record)
+   * - ``top_link_crc``
+     - character errors on every lane, each lost fragment replayed and delivered once
+     - DR-10
+     - written (``tb/top``, no run record)
+   * - ``top_network_faults``
+     - loss, duplication, reordering and corrupted frames in the fabric, every fragment delivered once
+     - transport
+     - written (``tb/top``, no run record)
    * - ``top_late_ack``
      - an ACK held past the resend of its packet is counted as stale and frees nothing
      - DR-01
-     - not built yet
+     - written (``tb/top``, no run record)
    * - ``top_credit_and_send``
      - a credit update and a send to one destination on adjacent clocks both take effect
      - DR-02
@@ -34,43 +58,43 @@ Each case runs short frames with stalls, errors and drifting clocks unless it sa
    * - ``top_age_field``
      - the age field of first sends and resends counts from the arrival of the slot's oldest fragment
      - DR-05
-     - not built yet
+     - written (``tb/top``, no run record)
    * - ``top_reset_core``
      - a core reset is a transport restart: the incarnation rises, peers resynchronise, losses are counted, no port takes a transfer during the walks
      - DR-07
-     - not built yet
+     - written (``tb/top``, no run record)
    * - ``top_reset_tag``
      - a tag reset has the same effect as a core reset
      - DR-07
-     - not built yet
+     - written (``tb/top``, no run record)
    * - ``top_reset_sram``
      - an sram reset loses nothing: unconfirmed bursts are written again, reads are issued again, payload matches sequence on every port
      - DR-06, DR-17
-     - not built yet
+     - written (``tb/top``, no run record)
    * - ``top_reset_tx``
      - a tx reset loses only frames that are resent, and no frame carries another packet's payload
      - DR-06
-     - not built yet
+     - written (``tb/top``, no run record)
    * - ``top_reset_rx``
      - a reset of each rx domain alone loses only ACKs and requests that are resent
      - reset plan
-     - not built yet
+     - written for rx0 to rx3 (``tb/top``, no run record)
    * - ``top_reset_link``
      - a reset of link_l, of link_r and of one link through LINK_ENABLE keeps committed fragments, and the replay adds no duplicate
      - DR-17
-     - not built yet
+     - written for link_l and link_r (``tb/top``, no run record), not built yet for LINK_ENABLE
    * - ``top_farm_restart``
      - a farm node restarts with a new incarnation and reordered first packets, and its traffic resumes from sequence 0 without loss
      - DR-07, DR-20
-     - not built yet
+     - written (``tb/top``, no run record)
    * - ``top_silent_node``
      - one farm node stops answering, is declared down after 16 resends, and the others keep their rate and latency
      - DR-08
-     - not built yet
+     - written (``tb/top``, no run record)
    * - ``top_silent_credit``
      - one farm node stops granting credit, the links keep flowing, and the node is declared down after the credit wait time
      - DR-15
-     - not built yet
+     - written (``tb/top``, no run record)
    * - ``top_credit_burst``
      - a node that regains credit with a full wait list does not delay the ready slots of other nodes beyond 50 us
      - DR-22
@@ -82,23 +106,31 @@ Each case runs short frames with stalls, errors and drifting clocks unless it sa
    * - ``top_link_recovery``
      - a lane dropped in mid-fragment and a corrupted start delimiter are recovered by replay within 100 ms without a reset
      - DR-10
-     - not built yet
+     - written (``tb/top``, no run record)
    * - ``top_link_crc_busy``
      - one CRC error on a link at full rate costs exactly one replay
      - DR-19
-     - not built yet
+     - written (``tb/top``, no run record)
    * - ``top_lost_phy_clock``
      - a stopped PHY receive clock stalls only its port, which resumes within 100 ms without a reset
      - requirements
-     - not built yet
+     - written (``tb/top``, no run record)
    * - ``top_spi_registers``
      - reset values of the register map, SPI timing at 10 MHz, reads and writes to a domain in reset refused and counted
      - interface
+     - written (``tb/top``, no run record)
+   * - ``top_scan_collision``
+     - the scanner collision of ``tag_scan_collision`` at the top level, with the upset log read over SPI
+     - DR-04
+     - not built yet
+   * - ``top_sram_upsets``
+     - single and double errors in SRAM words under traffic
+     - protection
      - not built yet
    * - ``top_four_state``
      - a short Icarus run in four-state logic shows no unknown control output after reset
      - release
-     - not built yet
+     - written (``tb/icarus``, no run record)
    * - ``top_netlist_smoke``
      - ``top_smoke`` passes on the synthesized netlist
      - release
@@ -113,7 +145,7 @@ Unit testbenches
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 50 14 14
+   :widths: 20 40 12 28
 
    * - Case
      - What it shows
@@ -122,11 +154,11 @@ Unit testbenches
    * - ``link_unit`` (``tb/unit/link``)
      - 8b/10b, training, word lock, fragment checks, credit words
      - LVDS link
-     - written
+     - passing (``runs/link/README.md``)
    * - ``link_lane_drop``
      - a lane lost in mid-fragment raises the replay count and the board's replay is accepted
      - DR-10
-     - not built yet
+     - passing, a step of ``link_unit`` (``runs/link/README.md``)
    * - ``link_bad_start``
      - a corrupted K27.7 leads to a replay of the fragment
      - DR-10
@@ -134,11 +166,15 @@ Unit testbenches
    * - ``link_replay_marker``
      - after a discard, later fragments are dropped without raising the count until the matching marker
      - DR-19
-     - not built yet
+     - passing, a step of ``link_unit``: one CRC error costs one replay (``runs/link/README.md``)
    * - ``link_marker_timeout``
      - a lost marker raises the count again after 100 us
      - DR-19
      - not built yet
+   * - ``pkt_unit`` (``tb/unit/pkt``)
+     - the smoke test of the packetizer section (Verification)
+     - packetizer
+     - written (no run record)
    * - ``pkt_credit_send_adjacent``
      - credit update and send on one destination in adjacent clocks, every order
      - DR-02
@@ -150,7 +186,11 @@ Unit testbenches
    * - ``pkt_packing``
      - chunk headers, slot closing rules, flush timer
      - packetizer
-     - not built yet
+     - written, a step of ``pkt_unit`` (no run record)
+   * - ``buf_unit`` (``tb/unit/buf``)
+     - the smoke test of the buffer manager section (Verification): 160 slots, four sram resets, SRAM and bitmap upsets, a double FREE
+     - buffer manager
+     - passing (``runs/buf/README.md``, run 3)
    * - ``buf_send_free_order``
      - a FREE queued behind a SEND of the same slot frees the slot only after the SEND has read it
      - DR-23
@@ -159,35 +199,47 @@ Unit testbenches
      - a scrub write-back after a functional write to the same word is cancelled, in the bitmap and the SRAM
      - interface
      - not built yet
+   * - ``tag_unit`` (``tb/unit/tag``)
+     - ``tb_tag_engine`` and ``tb_tag_unit``: ACKs, stale ACKs, a resend, a retire sweep with an upset, the FIFOs to the core clock
+     - tag engine
+     - written (no run record)
    * - ``tag_ack_after_resend``
      - ACK and EXPIRE on one tag in both orders, and a late ACK after a resend
      - DR-01
-     - not built yet
+     - written, a step of ``tag_unit`` (no run record)
    * - ``tag_scan_collision``
      - a forced scanner read of the address being written leaves the upset log empty
      - DR-04
      - not built yet
+   * - ``filter_unit`` (``tb/unit/filter``)
+     - the testbench of the duplicate filter section (Verification)
+     - filter
+     - written (no run record)
    * - ``filter_window``
      - fresh, duplicate, beyond and unknown-incarnation requests, and a full acknowledgment queue
      - filter
-     - not built yet
+     - written, a step of ``filter_unit`` (no run record)
    * - ``eth_port`` (``tb/unit/eth``)
      - transmit records, receive checks and record commits
      - Ethernet port
-     - written
+     - passing (``runs/eth/README.md``, run 12)
+   * - ``regs_unit`` (``tb/unit/regs``)
+     - the smoke test of the register port and supervision section
+     - register port
+     - written (``runs/regs/README.md`` records only the planted bugs that it catches)
    * - ``common_secded``, ``common_dc_fifo``, ``common_ebr``, ``common_crc32``, ``common_pulse_sync`` (``tb/unit/common``)
      - the shared library
      - common
-     - written
+     - passing, 19 steps (``runs/fifo/README.md``, ``runs/tmr_check/README.md``)
 
 Model runs
 ----------
 
-The transport model (``model/``) runs both ends over a fabric that drops, reorders and duplicates packets, and its runs are the scenarios of ``nic_model_run`` (``model_farm_restart`` is the scenario ``farm-restart``). The Murphi models (``murphi/``) are run by ``make model``. The model's worst latency of 47.3 us in ``model_full`` was measured while the slot count did not yet include the transmissions on their way to a port, so that run must be repeated against the 46.3 us bound of the sizing section.
+The transport model (``model/``) runs both ends over a fabric that drops, reorders and duplicates packets, and its runs are the scenarios of ``nic_model_run`` (``model_farm_restart`` is the scenario ``farm-restart``). The Murphi models (``murphi/``) are run by ``make model``. The model's slot count, like the packetizer's, leaves out the transmissions on their way to a port, so its worst latency of 47.3 us in ``model_full`` checks the 50 us requirement and not the 46.3 us bound of the sizing section. The model also sends ready slots in the order they closed, while the packetizer section serves destinations round-robin, so the model's latency figures do not carry over to the RTL.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 50 14 14
+   :widths: 20 40 12 28
 
    * - Run
      - What it shows
@@ -228,7 +280,7 @@ The transport model (``model/``) runs both ends over a fabric that drops, reorde
    * - ``murphi_transport``
      - message protocol with delayed ACKs, peer restarts and HELLO: ownership of tags and slots, data, order, deadlock
      - DR-01, DR-07, DR-16, DR-20
-     - written
+     - passing (``runs/murphi/transport-checks.md``)
    * - ``murphi_tag_pipeline``
      - the tag pipeline and scanner cycle by cycle with all tables
      - DR-01, DR-04
@@ -238,7 +290,7 @@ Each counterexample that a Murphi run finds, or that a planted fault of a model 
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 50 14 14
+   :widths: 20 40 12 28
 
    * - Case
      - What it shows
@@ -247,11 +299,11 @@ Each counterexample that a Murphi run finds, or that a planted fault of a model 
    * - ``tag_ack_stale``
      - an ACK repeated for a free tag does not push the tag twice
      - CE-ACK-STALE
-     - not built yet
+     - written, a step of ``tag_unit`` (no run record)
    * - ``tag_ack_other``
      - an ACK whose destination or sequence differs from the entry frees nothing
      - CE-ACK-OTHER
-     - not built yet
+     - written, a step of ``tag_unit`` (no run record)
    * - ``tag_expire_stale``
      - an EXPIRE proposed for an entry that an ACK has since freed does nothing
      - CE-EXPIRE-STALE
@@ -276,6 +328,14 @@ Each counterexample that a Murphi run finds, or that a planted fault of a model 
      - a RETIRE behind ALLOCs of its session in the alloc and retire FIFO retires them all
      - CE-RETIRE-OVERTAKE
      - not built yet
+   * - ``tag_sweep_upset``
+     - an upset found by an EXPIRE during a sweep restarts the sweep's count, so the entry is still retired
+     - CE-SWEEP-UPSET
+     - written, a step of ``tag_unit`` (no run record)
+   * - ``tag_pick_pop``
+     - the pick in cycle 5 of a resend needs two tags in the prefetch queue
+     - CE-PICK-POP
+     - not built yet
    * - ``tag_reserve``
      - ALLOC stops at the reserve, and a resend always finds a fresh tag
      - CE-RESERVE
@@ -283,7 +343,7 @@ Each counterexample that a Murphi run finds, or that a planted fault of a model 
    * - ``transport_ack_old_session``
      - an ACK from before a pair restart does not free a reused tag with the same destination and sequence
      - CE-ACK-OLD-SESSION
-     - not built yet
+     - written, a step of ``tag_unit`` (no run record)
    * - ``transport_syn_at_seq``
      - after a restart with reordered first packets, the window starts at sequence 0 and every packet is delivered
      - CE-SYN-AT-SEQ
@@ -291,7 +351,7 @@ Each counterexample that a Murphi run finds, or that a planted fault of a model 
    * - ``transport_syn_rollback``
      - a stale SYN of an earlier incarnation never moves a window back
      - CE-SYN-ROLLBACK
-     - not built yet
+     - written, a step of ``filter_unit`` (no run record)
    * - ``transport_credit_old_session``
      - a CREDIT naming the old NIC session is ignored
      - CE-CREDIT-OLD-SESSION
@@ -325,7 +385,7 @@ Full-length runs in Verilator, outside CI.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 50 14 14
+   :widths: 20 40 12 28
 
    * - Run
      - What it shows
@@ -353,20 +413,20 @@ Netlist and place-and-route checks
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 50 14 14
+   :widths: 20 40 12 28
 
    * - Check
      - What it shows
      - Covers
      - Status
    * - ``synth_resources``
-     - LUT, flip-flop and EBR counts of the synthesized design (105 EBR expected)
+     - LUT, flip-flop and EBR counts of the synthesized design (110 EBR expected)
      - DR-02, DR-14
-     - not built yet
+     - written (``make synth``, no run record of the whole design)
    * - ``netlist_tmr``
      - three flip-flops for every protected bit with disjoint input cones (``scripts/tmr_check.py``)
      - requirements
-     - written
+     - failing on ``nic_filter``, 72 bits of its single record word register (``runs/filter/README.md``). Passing on ``nic_buf`` (``runs/buf``), ``nic_regs`` (``runs/regs``), ``nic_eth_port`` (``runs/eth``), ``dc_fifo`` and ``pulse_sync`` (``runs/tmr_check``). Not run on the whole design
    * - ``netlist_final_voter``
      - no single register between a final voter and an EBR write port or an SRAM pin
      - DR-18
@@ -382,7 +442,7 @@ Netlist and place-and-route checks
    * - ``pnr_timing``
      - every clock meets setup and hold on the committed seed and on at least one of three others
      - DR-18, release
-     - not built yet
+     - failing out of context: ``nic_buf``, ``nic_eth_port`` (tx and rx), ``nic_link``, ``nic_packetizer`` and ``tag_engine`` miss their targets, ``nic_regs`` misses on seed 3 (their ``runs/`` records). Passing for ``nic_filter`` (``runs/filter``) and for ``nic_top`` with the placeholder core (``runs/top``). The whole design is not placed
    * - ``pnr_crossings``
      - every crossing of the clocks section is synchronized and within its routed skew bound
      - release
@@ -390,7 +450,7 @@ Netlist and place-and-route checks
    * - ``pnr_pins``
      - every port has its pin and I/O standard
      - release
-     - not built yet
+     - passing for ``nic_top`` with the placeholder core, 170 of 184 pins checked for their I/O cells (``runs/top/README.md``)
    * - ``upset_campaign``
      - every protected flip-flop and RAM word flipped under traffic, with no output changed and every word corrected within one scrub pass (misses are listed)
      - DR-09, DR-18

@@ -16,7 +16,7 @@ One 25 MHz oscillator feeds the PLLs. The PLL settings, the edge clocks and the 
    * - core
      - 80 MHz
      - PLL A
-     - packetizer, scheduler, buffer manager, duplicate filter, scrubber, register port, far sides of the FIFOs named below
+     - packetizer, scheduler, buffer manager, duplicate filter, register port and upset log, far sides of the FIFOs named below
    * - tag
      - 90 MHz
      - PLL A
@@ -104,13 +104,13 @@ Every signal that crosses between domains is in the table below. A FIFO crossing
      - 1 core clock + 3 tx clocks (37 ns), fill level back in 1 tx clock + 3 core clocks (46 ns)
    * - core
      - sram
-     - write buffer and read requests
-     - dual-clock buffer, Gray pointers, not flushed by an sram reset
-     - 1 core clock + 3 sram clocks (38 ns)
+     - write ring and command ring heads, ring reset (``rst_ring``)
+     - Gray pointers synchronized in each copy, the entry taken only after the head has shown it for two clocks. The rings are not flushed by an sram reset
+     - 1 core clock + 3 sram clocks (38 ns), and 3 more sram clocks before the entry is taken
    * - sram
      - core
-     - read buffer, burst confirmation pointer
-     - dual-clock FIFO and Gray pointer
+     - read buffer, confirmation pointers of both rings
+     - dual-clock FIFO with commit, Gray pointers
      - 1 sram clock + 3 core clocks (46 ns)
    * - core
      - every other domain
@@ -125,18 +125,18 @@ Every signal that crosses between domains is in the table below. A FIFO crossing
    * - every other domain
      - core
      - upset reports
-     - holding register, request and acknowledge toggles
-     - 8 core clocks
+     - each unit's upset channel to the log, valid and ready in the core clock, as the register port and supervision section states
+     - the log serves the channels in turn
    * - every other domain
      - core
      - word lock, port up, receive clock present
      - level, two-stage synchronizer, voted
      - 3 core clocks
-   * - rx0 to rx3
+   * - link_l, link_r, rx0 to rx3
      - core
-     - receive clock monitor
-     - rx toggles a bit every 64 clocks, core checks it changes within 2 us
-     - receive clock absent reported within 2 us
+     - clock monitors
+     - clock beacon (the top bit of a triplicated 7-bit counter), synchronized in each copy and counted in windows of 76 core clocks
+     - stopped clock reported absent within 1.9 us plus 3 core clocks
    * - pins
      - core
      - ``spi_sck``, ``spi_cs_n``, ``spi_mosi``, ``rst_n``, PLL lock
@@ -153,12 +153,14 @@ The FIFO latencies bound when a word becomes visible. They do not bound the FIFO
 Power-on reset
 --------------
 
-The supervisor holds every domain in reset while ``rst_n`` is low and until its PLL has locked. Each domain is released on the fourth edge of its clock once its source is ready: core, tag and sram when PLL A has locked, tx when PLL C has locked, link_l and link_r when their edge clock start-up has ended, and each rx domain as soon as its receive clock runs. Only power-on clears the state that every other reset keeps: the configuration registers, the fragment FIFO's committed write pointer, the expected link sequence numbers and freed-block reports, and the transport restart counter. After power-on the SRAM is written with zero codewords (8.8 ms), and no slot is offered to the packetizer until this walk ends.
+The supervisor holds every domain in reset while ``rst_n`` is low and until its PLL has locked. Each domain is released on the fourth edge of its clock once its source is ready: core, tag and sram when PLL A has locked, tx when PLL C has locked, link_l and link_r when their edge clock start-up has ended, and each rx domain as soon as its receive clock runs. Only power-on clears the state that every other reset keeps: the configuration registers, the fragment FIFO's committed write pointer, the expected link sequence numbers and freed-block reports, and the transport restart counter. After power-on the SRAM is written with zero codewords (8.74 ms), and no slot is offered to the packetizer until this walk ends.
 
 Domain resets
 -------------
 
 A domain reset comes from a reset request bit in CONTROL or from the loss of its clock source (a PLL lock, or for the links the edge clock start-up). LINK_ENABLE holds the logic of one link in reset, with the same effect as a reset of its side for that link alone. PORT_ENABLE only stops new records to a port. Its effect on traffic in flight is given below. A request for the core or the tag domain resets both, because the tag tables refer to slots and sequence numbers held in the core domain.
+
+The register port, the supervisor and the upset log (``nic_regs``) run on the core clock but are reset only by ``rst_supervisor``, which is asserted while ``rst_n`` is low or PLL A is unlocked. A reset of any domain, the core domain included, therefore leaves them running, and they release the resets they apply. A domain reset clears the upset counters of the units in that domain.
 
 .. list-table:: Effect of a reset of one domain
    :header-rows: 1
@@ -172,9 +174,9 @@ A domain reset comes from a reset request bit in CONTROL or from the loss of its
      - configuration, link state and committed write pointers, SRAM contents (no longer referenced)
      - transport restart: fragments held in the NIC are lost and counted as a restart, the NIC stays silent for QUIET_TIME, then every pair starts at INCARNATION + 1 and resynchronises as the transport section states
    * - sram
-     - bursts being written, reads in flight, the scrub position
-     - SRAM contents, unconfirmed bursts in the write buffer, every core-side state
-     - exactly once: unconfirmed bursts are written again, lost reads are issued again and their records are aborted whole
+     - the read burst being committed, the commands not yet confirmed as issued
+     - SRAM contents, the write and command rings, the confirmation pointers, the committed words of the read buffer, every core-side state
+     - exactly once: the sram side restarts at the oldest command not confirmed, so unconfirmed writes are written again and lost reads are read again. No record is aborted, because a record takes only committed read bursts
    * - link_l or link_r (or one link through LINK_ENABLE)
      - the fragment being received, word lock, replay state, credit lane state
      - committed FIFO contents, committed write pointer, expected sequence number, freed-block report
@@ -188,7 +190,7 @@ A domain reset comes from a reset request bit in CONTROL or from the loss of its
      - every other state
      - exactly once: lost ACKs make the DATA time out and be resent, and the farm acknowledges the duplicate. Lost requests are resent by the farm.
 
-A FIFO between two domains is flushed when either side is reset. Each side holds the other in reset through a synchronized copy of its reset, and a record being written is dropped. Two buffers differ. The fragment FIFO keeps its committed contents across a link reset. The write buffer of the buffer manager keeps every burst that the sram side has not confirmed across an sram reset, and the sram side restarts reading at the oldest unconfirmed burst. After a core reset the fragment FIFO's read side takes the committed write pointer as its read pointer, so the unread fragments are discarded and their blocks are returned to the board as freed credit.
+A FIFO between two domains is flushed when either side is reset. Each side holds the other in reset through a synchronized copy of its reset, and a record being written is dropped. Two buffers differ. The fragment FIFO keeps its committed contents across a link reset. The write and command rings of the buffer manager keep every command that the sram side has not confirmed across an sram reset, and the sram side restarts at the oldest unconfirmed command. A core reset resets both halves of the buffer manager, because the sram side takes a synchronized copy of it for its ring pointers. After a core reset the fragment FIFO's read side takes the committed write pointer as its read pointer, so the unread fragments are discarded and their blocks are returned to the board as freed credit.
 
 While a link's credit lane is in reset it sends commas and no credit word. The credit hold output of the packetizer resets to 1, so every link holds credit while the core domain is in reset. The board stops sending fragments when it has seen no valid credit word for 1 us and replays from the expected sequence number of the first credit word that reports word lock.
 
@@ -212,14 +214,14 @@ No port accepts a transfer while the logic behind it is in reset. Every stream i
      - destination table (1,024), descriptor pool with its free chain (2,048) and assignment table (1,024), in parallel, one entry a core clock
      - 25.6 us
    * - buffer manager
-     - slot bitmap and summary, 512 words
+     - slot bitmap, 512 words
      - 6.4 us
    * - duplicate filter
      - window table, 1,024 entries
      - 12.8 us
    * - SRAM controller
      - whole SRAM, after power-on only
-     - 8.8 ms
+     - 8.74 ms
 
 A link in reset sends no credit, so no fragment can be sent to it. A receive side in reset commits no record. A register owned by a domain in reset refuses the access as the registers section states. A transfer that is offered in the first clock after a release stays valid and is taken when ready rises.
 

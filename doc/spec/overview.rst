@@ -22,17 +22,17 @@ Units
      - link_l (links 0 to 3), link_r (links 4 to 7), core
      - 2 each, 16
    * - Packetizer and destination scheduler
-     - ``nic_pkt``
+     - ``nic_packetizer``
      - 1
      - core
-     - 19
+     - 20
    * - Buffer manager and SRAM controller
      - ``nic_buf``
      - 1
      - core, sram
-     - 6
+     - 7
    * - Tag engine
-     - ``nic_tag``
+     - ``tag_unit``
      - 1
      - tag, core
      - 32
@@ -40,36 +40,31 @@ Units
      - ``nic_filter``
      - 1
      - core
-     - 6
+     - 7
    * - Ethernet port
      - ``nic_eth_port``
      - 4
      - tx, rx0 to rx3, core, tag
      - 6 each, 24
-   * - Scrubber and upset log
-     - ``nic_scrub``
-     - 1
-     - core
-     - 2
-   * - Register port, clock and reset supervision
+   * - Register port, clock and reset supervision, upset log
      - ``nic_regs``, ``nic_clocks``
      - 1
      - core
-     - 0
+     - 4
    * - Total
      -
      -
      -
-     - 105 of 208
+     - 110 of 208
 
-The requirements estimated 116 EBR. The packetizer needs more than its estimate (19 against 8) because its destination table, descriptor pool and assignment table are all per-destination or per-event state. The tag engine needs fewer (32 against 48). The memories and their modes are listed per unit in the unit details section.
+The requirements estimated 116 EBR. The packetizer needs more than its estimate (20 against 8) because its destination table, descriptor pool, descriptor links, assignment table and ready ring are all per-destination, per-slot or per-event state. The tag engine needs fewer (32 against 48). The requirements list the scrubber and upset log as a unit of their own. The upset log is built into the register port unit, and the scrubbing is done by each unit's own walker. The memories and their modes are listed in each unit's section.
 
 Data path
 ---------
 
 A front-end board sends a fragment on its data lane as an 8-byte header, the payload and a CRC-32. The link aligns the lane, decodes 8b/10b, assembles 64-bit words and writes them into its fragment FIFO. The fragment becomes visible to the packetizer only when its CRC, delimiter, length and link sequence checks pass. Otherwise its words are dropped and the board is asked to replay. The link returns credit in 64-byte blocks on its credit lane as the packetizer empties the FIFO.
 
-The packetizer takes committed fragments from the eight FIFOs in the order they were committed. It looks up the destination of each fragment's event in the assignment table, cuts the fragment into chunks and writes the chunks into the open slot of that link. A slot is closed when it is full, when the next fragment goes to another destination, or when its oldest byte has waited for the flush time. A closed slot becomes a descriptor. The scheduler sends descriptors in the order their slots closed, skipping destinations that have no credit or are down, and hands each one to the tag engine with its sequence number.
+The packetizer serves the eight fragment FIFOs round-robin, one fragment at a time. It looks up the destination of each fragment's event in the assignment table, cuts the fragment into chunks and writes the chunks into the open slot of that link. A slot is closed when it is full, when the next fragment goes to another destination, or when its oldest byte has waited for the flush time. A closed slot becomes a descriptor. The scheduler serves the destinations that have credit and are up in round-robin order, one slot a round, and hands each slot to the tag engine with its sequence number.
 
 The tag engine allocates a tag for each transmission and keeps the descriptor and timer tables. It sends a SEND command to the buffer manager, which builds the transport header from the descriptor, reads the slot from SRAM and writes header and payload into the transmit FIFO of the least loaded port as one record. The port adds the MAC header, the transport CRC and the FCS.
 

@@ -40,24 +40,28 @@ Data words, table entries and FIFO words are not triplicated. They carry SECDED 
 .. list-table:: SECDED codes and their use
    :header-rows: 1
 
-   * - Code (data, check bits)
+   * - Data bits, check bits (codeword)
      - Used for
-   * - (64, 8) Hsiao
-     - payload words, fragment header and chunk header words, SRAM words, record words in every FIFO, descriptor codewords, the destination table, the descriptor pool, the window table, the acknowledgment queue, the slot bitmap, the write and read buffers, the upset log
-   * - (36, 7)
-     - the assignment table (33 data bits), the credit update stream (node and limit, 34 bits)
-   * - (30, 7)
-     - the timer table, the send word of SEND and FREE commands
-   * - (24, 6)
-     - SRAM word addresses on the slot write stream (20 bits), the pair event stream
-   * - (16, 6)
-     - the destination event stream (event type and destination)
-   * - (15, 6)
-     - slot numbers on the free slot stream
-   * - (12, 6)
-     - the free list, first-send times
-   * - (46, 7)
-     - the upset report holding registers (unit, memory, address, syndrome, double-error flag)
+   * - 64, 8 (72), Hsiao
+     - payload words, fragment header and chunk header words, SRAM words, record words in every FIFO, descriptor codewords, the destination table, the window table entry, the acknowledgment queue, the slot bitmap, the write ring and read buffer, the upset log entries, the ASSIGN range stream
+   * - 46, 7 (53)
+     - the descriptor pool, the credit update stream, the upset report channel
+   * - 36, 7 (43)
+     - the assignment table, the pair event stream
+   * - 32, 7 (39)
+     - the upset counters
+   * - 30, 7 (37)
+     - the timer table, the send word of SEND and FREE commands, the command ring
+   * - 24, 6 (30)
+     - SRAM word addresses on the slot write stream, the HELLO request stream
+   * - 16, 6 (22)
+     - the destination event stream
+   * - 15, 6 (21)
+     - slot numbers on the free slot and release streams
+   * - 12, 6 (18)
+     - the free list, first-send times, the descriptor links, the ready ring, the window state word, the node of the ASSIGN stream
+
+The unit sections name a code by its codeword and data widths, as in (53,46), or by its data and check widths, as in (46,7). Both name the same code.
 
 Every read of a protected word corrects a single error and flags a double error, and reports the unit, memory, address and syndrome. A codeword is never encoded again from its decoded value. When a field changes, the new check bits are the old ones XOR the encoding of (old data XOR new data). A word that is corrected on its way through a unit is passed on as the corrected codeword.
 
@@ -102,7 +106,7 @@ No register holds a decoded value without check bits. A decoded value exists onl
 Scrubbing
 ---------
 
-Every memory that can hold a word for longer than a FIFO does is walked by the scrubber. A scrub access reads a word, corrects it and writes it back only when it had a single error. The write-back is cancelled when a functional write to the same word came after the scrub read, so a scrub never restores an old value. In the tag engine, SCRUB is an operation of the pipeline and is serialized with the other operations.
+Every memory that can hold a word for longer than a FIFO does is walked by a scrub walker of its unit. A scrub access reads a word, corrects it and writes it back only when it had a single error. The write-back is cancelled when a functional write to the same word came after the scrub read, so a scrub never restores an old value. In the tag engine, SCRUB is an operation of the pipeline and is serialized with the other operations.
 
 .. list-table:: Scrub schedule
    :header-rows: 1
@@ -127,9 +131,9 @@ Every memory that can hold a word for longer than a FIFO does is walked by the s
      - 1,024 x 2
      - both words of one destination every 8 core clocks (the destination walk)
      - 102 us
-   * - descriptor pool
-     - 2,048
-     - one word every 256 core clocks
+   * - descriptor pool, descriptor links and ready ring
+     - 2,048, 2,048 and 1,024
+     - one address of each every 256 core clocks (SCRUB of the table path)
      - 6.55 ms
    * - assignment table
      - 1,024
@@ -141,12 +145,16 @@ Every memory that can hold a word for longer than a FIFO does is walked by the s
      - 6.55 ms
    * - window table
      - 1,024
-     - one word every 512 core clocks
+     - one row every 512 core clocks
      - 6.55 ms
    * - upset log
      - 512 (entries in use)
-     - one word every 1,024 core clocks
+     - one entry every 1,024 core clocks
      - 6.55 ms
+   * - upset counters
+     - 76
+     - one counter every 1,024 core clocks
+     - 0.97 ms
    * - SRAM
      - 1,048,576
      - one 32-word burst every 32 us
@@ -154,12 +162,12 @@ Every memory that can hold a word for longer than a FIFO does is walked by the s
 
 Every EBR table is walked in under 10 ms and the SRAM in under 2 s.
 
-FIFOs are not walked. A FIFO's two ports belong to its producer and its consumer, often in two clock domains, so a scrub would need a third access and a write-back into the other domain's port, a hazard that buys nothing. Every FIFO word is read, checked and corrected once, and the time it can wait is bounded below the 10 ms of a table pass. The longest waits are in the fragment FIFO, where a fragment waits at the head of its FIFO for at most the credit wait time (at most 2 ms) when its event is unassigned or its destination has used its share of the pool. Every other FIFO is drained by a consumer that runs while the FIFO's domains are out of reset, within microseconds. A reset of either side flushes a FIFO, except for the kept contents of the fragment FIFO and the write buffer, whose consumers resume within microseconds of the release.
+FIFOs are not walked. A FIFO's two ports belong to its producer and its consumer, often in two clock domains, so a scrub would need a third access and a write-back into the other domain's port, a hazard that buys nothing. Every FIFO word is read, checked and corrected once, and the time it can wait is bounded below the 10 ms of a table pass. The longest waits are in the fragment FIFO, where a fragment waits at the head of its FIFO for at most the credit wait time (at most 2 ms) when its event is unassigned or its destination has used its share of the pool. Every other FIFO is drained by a consumer that runs while the FIFO's domains are out of reset, within microseconds. A reset of either side flushes a FIFO, except for the kept contents of the fragment FIFO and of the buffer manager's write and command rings, whose consumers resume within microseconds of the release.
 
 Upset log
 ---------
 
-Every corrected error, uncorrectable error and voter disagreement is counted in its unit's three upset counters and reported to the upset log. The log keeps 512 entries (unit, memory, address, syndrome, kind and a microsecond time stamp) in a ring that the control network reads over SPI. A report that finds the unit's holding register still full, or the ring full, is counted as lost. An error seen by the tag scanner is logged only after the pipeline's own read of that entry confirms it, because a scanner read of an address written in the same clock returns undefined data.
+Every corrected error, uncorrectable error and voter disagreement is reported to the upset log, which counts it in the upset counter of its unit and kind. The log keeps 512 entries (unit, memory, address, syndrome, kind and a microsecond time stamp) in a ring that the control network reads over SPI. A report with a double error is counted as lost. When the ring is full, the new entry is counted as lost, and the counter of its unit and kind is still raised. An error seen by the tag scanner is logged only after the pipeline's own read of that entry confirms it, because a scanner read of an address written in the same clock returns undefined data.
 
 .. list-table:: Memory numbers in the upset log
    :header-rows: 1
@@ -169,18 +177,20 @@ Every corrected error, uncorrectable error and voter disagreement is counted in 
    * - LVDS link
      - 0 fragment FIFO
    * - packetizer and scheduler
-     - 0 destination table (first word), 1 destination table (second word), 2 descriptor pool, 3 assignment table, 4 streams received
+     - 0 destination table (first word), 1 destination table (second word), 2 descriptor pool, 3 assignment table, 4 streams received, 5 descriptor links, 6 ready ring
    * - buffer manager
-     - 0 slot bitmap, 1 write buffer, 2 read buffer, 4 streams received
+     - 0 slot bitmap, 1 write ring, 2 read buffer, 3 slot accounting error (FREE or release of a free slot), 4 streams received, 5 command ring
    * - SRAM controller
      - 0 SRAM
    * - tag engine
-     - 0 descriptor table, 1 timer table, 2 free list, 3 tag engine FIFOs, 4 ACK records
+     - 0 descriptor table, 1 timer table, 2 free list
    * - duplicate filter
-     - 0 window table, 1 acknowledgment queue, 4 request records
+     - 0 window table, 1 acknowledgment queue, 4 received words (request records and the HELLO request stream)
    * - Ethernet port
-     - 0 transmit FIFO, 1 ACK FIFO, 2 request FIFO
-   * - scrubber and upset log
-     - 0 upset log
+     - 0 transmit FIFO words, at the transmit checker. ACK and request FIFO words are checked by their readers, the tag engine and the filter
+   * - upset log (unit 17)
+     - 0 upset log memory, 1 upset counter memory, and 0 with the voter flag for a disagreement of the log copies
+   * - register port and supervision (unit 18)
+     - 0 with the voter flag for the register port copies, 1 with the voter flag for the reset synchronizers, 7 configuration memory
 
-Upsets in the configuration memory of the device are not masked by triplication or ECC. The device's soft error detection reports them to the log (unit 18, memory 7) where the flow supports it. Whether it does is recorded with the flow's results.
+Upsets in the configuration memory of the device are not masked by triplication or ECC. The device's soft error detection is to report them to the log (unit 18, memory 7) where the flow supports it. No unit section specifies it yet. Whether it does is recorded with the flow's results.

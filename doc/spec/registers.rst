@@ -1,7 +1,7 @@
 Registers
 =========
 
-The control network reaches the registers through an SPI port. Every register is 32 bits wide and has its own 16-bit word address. Configuration registers are triplicated registers in the register port, take their reset values at power-on only and are copied to the units that use them. Counters are kept by the unit that counts them, in that unit's clock, and are cleared when that unit's domain is reset. Counters are 32 bits and wrap.
+The control network reaches the registers through an SPI port. Every register is 32 bits wide and has its own 16-bit word address. Configuration registers are triplicated registers in the register port, take their reset values at power-on only and are copied to the units that use them. A counter belongs to an owner domain. It is kept in that domain or counted from the increments that its unit hands over, and it is cleared when the owner domain is reset. Counters are 32 bits and wrap.
 
 SPI protocol
 ------------
@@ -47,7 +47,7 @@ SCK, CS_N and MOSI are sampled by the core clock (80 MHz) through two-stage sync
 
 With a 10 MHz SCK at 50 % duty the master receives MISO at least 50 - 37.5 - 7 = 5.5 ns before its sampling edge, where 7 ns is the assumed clock-to-pin delay of the MISO output. A master with a longer setup time must lower SCK.
 
-A read is served during the dummy byte. The register port captures the address after the 24th rising edge of SCK and asks the owning unit for the value through a request and acknowledge handshake. The dummy byte lasts at least 64 core clocks, and the handshake must answer within 48. If the owning domain is in reset, or no answer comes in time (for example because a PHY receive clock has stopped), the read returns 0xBAD000nn, where nn is the domain number of the register, and sets bit 0 of ACCESS_STATUS. A write to a register whose owning domain is in reset is dropped and counted in ACCESS_STATUS. The supervisor registers (CONTROL, STATUS, RESET_STATUS, ACCESS_STATUS) are always served.
+A read is served during the dummy byte. The register port captures the address after the 24th rising edge of SCK and asks the owning unit for the value through a request and acknowledge handshake. The dummy byte lasts at least 64 core clocks, and the handshake must answer within 48. If the owning domain is in reset, or no answer comes in time (for example because a PHY receive clock has stopped), the read returns 0xBAD000nn, where nn is the domain number of the register, and sets bit 0 of ACCESS_STATUS. After a refused answer every later read of that domain is refused at once until the answer comes. A write to a register whose owning domain is in reset is dropped and counted in ACCESS_STATUS. The supervisor registers (CONTROL, STATUS, RESET_STATUS, ACCESS_STATUS) are always served.
 
 .. list-table:: Domain numbers
    :header-rows: 1
@@ -74,7 +74,7 @@ The same numbering is used for the reset request and reset state bits.
 Register map
 ------------
 
-Access types are RO (read only), RW (read and write), W1P (write 1 to pulse, reads zero) and W1C (write 1 to clear). Unused bits read zero and ignore writes. The owner is the domain whose reset makes an access fail.
+Access types are RO (read only), RW (read and write), W1P (write 1 to pulse, reads zero) and W1C (write 1 to clear). Unused bits read zero and ignore writes. Addresses that the map does not name read zero and ignore writes, without a refusal. The owner is the domain whose reset makes an access fail.
 
 .. list-table:: Identity and control
    :header-rows: 1
@@ -116,6 +116,7 @@ Access types are RO (read only), RW (read and write), W1P (write 1 to pulse, rea
        | [15:8] word lock of links 0 to 7
        | [19:16] port up 0 to 3
        | [23:20] receive clock present 0 to 3
+       | [25:24] link clock present, link_l and link_r
    * - 0x0004
      - RESET_STATUS
      - RO
@@ -132,7 +133,7 @@ Access types are RO (read only), RW (read and write), W1P (write 1 to pulse, rea
        | [11:8] domain of the last refused access
        | [31:16] dropped writes, saturating, cleared with bit 1
 
-Writing 1 to a reset request bit resets that domain once. The register port holds the request for 16 core clocks. The supervisor asserts the domain's reset at once and releases it on the fourth edge of the domain's clock after the request ends. A request for an rx domain whose receive clock is absent keeps that domain in reset until the clock returns. A request for the core or the tag domain resets both domains, because they share the transport state. Traffic enable gates the credit lane of every link (credit is held while it is 0) and the transmission of DATA. It does not affect the receive side.
+Writing 1 to a reset request bit resets that domain once. The register port holds the request for 16 core clocks. The supervisor asserts the domain's reset at once and releases it on the fourth edge of the domain's clock after the request ends. A request for an rx domain whose receive clock is absent keeps that domain in reset until the clock returns. A request for the core or the tag domain resets both domains, because they share the transport state, and it also raises INCARNATION by one and adds one to TRANSPORT_RESTARTS. Traffic enable gates the credit lane of every link (credit is held while it is 0) and the transmission of DATA. It does not affect the receive side.
 
 .. list-table:: Configuration
    :header-rows: 1
@@ -202,7 +203,7 @@ Writing 1 to a reset request bit resets that domain once. The register port hold
      - RW
      - 0x00000018
      - core
-     - [7:0] link credit is withheld while the count of ready slots, first transmissions on their way to a port, open slots and committed fragment FIFO words (in units of 32) exceeds this value, 1 to 29 (default 24)
+     - [7:0] link credit is withheld while READY_SLOTS plus the open slots and the committed fragment FIFO words (in units of 32) exceeds this value, 1 to 29 (default 24)
    * - 0x0025
      - ASSIGN_BLOCK
      - RW
@@ -439,12 +440,24 @@ Each counter address reads one 32-bit counter. Counter addresses ignore writes, 
    * - 0x0319
      - READY_SLOTS
      - core
-     - the count compared with SLOT_THRESHOLD (level)
+     - queued slots of destinations that can send (level), the first term of the count compared with SLOT_THRESHOLD
+   * - 0x031A
+     - SLOTS_DROPPED_RESTART
+     - core
+     - queued slots dropped by a pair restart
+   * - 0x031B
+     - REQUESTS_STALE
+     - core
+     - requests of an earlier incarnation, dropped
+   * - 0x031C
+     - REQUESTS_RESYNC_DROPPED
+     - core
+     - sequenced requests dropped while the pair resynchronises
 
 Upset counters and log
 ----------------------
 
-Each unit has three upset counters at 0x0400 + 4 u: corrected errors (offset 0), uncorrectable errors (offset 1) and voter disagreements (offset 2). The owner is the unit's domain.
+Each unit has three upset counters at 0x0400 + 4 u: corrected errors (offset 0), uncorrectable errors (offset 1) and voter disagreements (offset 2). They are kept in the counter memory of the upset log, and a reset of the unit's domain clears them. The owner is the unit's domain.
 
 .. list-table:: Unit numbers
    :header-rows: 1
@@ -466,7 +479,7 @@ Each unit has three upset counters at 0x0400 + 4 u: corrected errors (offset 0),
    * - 13 to 16
      - Ethernet port 0 to 3
    * - 17
-     - scrubber and upset log
+     - upset log (part of the register port unit)
    * - 18
      - register port and supervision
 

@@ -112,9 +112,9 @@ The links carry the fragment header, the CRC and three delimiters, 15 characters
 SRAM bandwidth
 --------------
 
-With full slots, 2.4 Gb/s is 1.210 M slots a second of 32 words. Writes take 38.7 M words/s, reads 39.1 M words/s and the scrub 1.0 M words/s, which is 78.8 M words/s against the 84 M words/s line (94 % of it, 66 % of the raw bus). The controller sends one burst for each chunk write and one for each slot read, each costing its words plus 2 idle cycles, so full slots take (1.210 + 1.222) M x 34 + 1.1 M = 83.8 M of the 120 M cycles a second. At the smallest fragment size (120 bytes, B = 2) the slots average 21.6 words, the write bursts 16.4 words, and the schedule takes 92.5 M cycles a second, 77 % of the bus.
+With full slots, 2.4 Gb/s is 1.210 M slots a second of 32 words. Writes take 38.7 M words/s, reads 39.1 M words/s and the scrub 1.0 M words/s, which is 78.8 M words/s against the 84 M words/s line (94 % of it, 66 % of the raw bus). The controller sends one burst for each chunk write and one for each slot read. A read burst of n words occupies n + 2 sram clocks and a write burst n + 3, as the buffer manager section states, so full slots take 1.210 M x 35 + 1.222 M x 34 + 1.1 M = 85.0 M of the 120 M cycles a second (71 %). At the smallest fragment size (120 bytes, B = 2) the slots average 21.6 words and the write bursts 16.4 words, which gives 2.51 M write bursts and 1.92 M read bursts a second, and the schedule takes 83.6 M + 2.51 M x 3 + 1.92 M x 2 = 95.0 M cycles a second, 79 % of the bus.
 
-The SRAM holds 32,768 slots. Slots in use are bounded by the tags (4,096 outstanding), the descriptor pool (2,048 queued) and the eight open slots, so at most 6,152 slots are ever in use. At full rate the SRAM holds 32,768 x 248 bytes / 300 MB/s = 27.1 ms of data.
+The SRAM holds 32,768 slots. Slots in use are bounded by the tags (4,096 outstanding), the descriptor pool (2,048 queued), the eight open slots and the four slots that the allocator offers, so at most 6,156 slots are ever in use. At full rate the SRAM holds 32,768 x 248 bytes / 300 MB/s = 27.1 ms of data.
 
 Tag engine
 ----------
@@ -134,8 +134,8 @@ Minimum frames (84 bytes) give 1 Gb/s / 672 bits = 1.488 M frames a second on ea
      - 29.8
    * - ALLOC
      - 5.95 M/s
-     - 2
-     - 11.9
+     - 3
+     - 17.9
    * - EXPIRE (1 % of sends)
      - 0.06 M/s
      - 6
@@ -147,9 +147,9 @@ Minimum frames (84 bytes) give 1 Gb/s / 672 bits = 1.488 M frames a second on ea
    * - total
      -
      -
-     - 45.6 of 90 (51 %)
+     - 51.6 of 90 (57 %)
 
-At 2.4 Gb/s with full slots the load is 1.22 M/s x 7 + 3.6 = 12.1 M cycles a second (13 %).
+An ALLOC writes in two cycles, but the request stage is refilled only at the end of its cycle 1, so ALLOCs follow each other every three cycles, and the table counts three. ACKs follow each other every five cycles. At 2.4 Gb/s with full slots the load is 1.22 M/s x 8 + 0.07 + 3.5 = 13.4 M cycles a second (15 %).
 
 The table ports of the tag engine are driven by address and write-enable registers in each copy, voted at the port, so the voter and the route from the three copy regions lie in the path to every EBR input. The budget below gives the three longest paths of the tag clock (11.1 ns). Every figure is an assumed value for speed grade 8 until the routed report replaces it, and ``pnr_timing`` is the check.
 
@@ -188,7 +188,7 @@ The NIC's window for farm requests is 32. At one request for every 16 DATA frame
 Latency
 -------
 
-Each fragment must leave within 50 us after its last word arrives, resends excepted. The scheduler sends slots of destinations with credit in the order they closed, and link credit is withheld while the count N exceeds the slot threshold T. N counts the ready slots, the first transmissions between the ready list and the port FIFOs, the open slots holding data and the committed fragment FIFO words (in units of 32 words), so every slot that can be sent ahead of a new one is counted.
+Each fragment must leave within 50 us after its last word arrives, resends excepted. The derivation below assumes that the scheduler sends the slots of destinations with credit in the order they closed, and that link credit is withheld while the count N exceeds the slot threshold T. N counts the ready slots, the first transmissions between the ready list and the port FIFOs, the open slots holding data and the committed fragment FIFO words (in units of 32 words), so every slot that can be sent ahead of a new one is counted.
 
 When the hold rises, the boards may still send what their credit allows, which is at most the whole FIFO of each link (8 x 512 words). Packed into slots that is 132 full slots, and it arrives at the links' rate of 7.5 M words/s each, so over at least 68.3 us. In that time the four ports send 68.3 / 0.636 = 107 slots, so N can exceed T by at most 132 - 107 = 25 slots. The resends (1 %) and the acknowledgment frames that the ports send between first transmissions stretch the time of each slot by (3.18 + 5.25) / 318, to 0.653 us.
 
@@ -226,6 +226,8 @@ The resend term holds for resends at their rated 1 %. A burst of resends, such a
 
 The bound does not cover the slots of a destination that has slots on its wait list or on the late list, because that destination has run out of credit. Such slots wait for the farm's own flow control and are sent when no ready slot waits.
 
+The packetizer as its own section specifies it differs from these assumptions in two ways. It serves the destinations that can send round-robin, one slot a round, so a slot of a destination that holds many of the queued slots waits for a round of every other ready destination for each of its own slots ahead of it. Its count N leaves out the first transmissions between the scheduler and the port FIFOs (up to 16 in the tag engine's FIFOs and four in the buffer manager's queue of sends), which matter to the bound. In the transport model, whose count also leaves them out, the worst latency was 57 us with 32 SENDs on that path and 48.8 us with 16 (``runs/model/rate-runs.md``, earlier attempts). The 46.3 us bound is therefore not shown for the packetizer as specified, and ``rate_peak_latency`` is the check.
+
 Other sizes
 -----------
 
@@ -245,7 +247,7 @@ Other sizes
      - 2.42 Gb/s each way
      - 64 bits x 80 MHz = 5.12 Gb/s each way
    * - EBR
-     - 105
+     - 110
      - 208
    * - transmit FIFO
      - one frame in progress and one waiting record (72 words)

@@ -20,6 +20,8 @@ const
   --   7 ALLOC ignores the reserve           CE-RESERVE
   --   8 RETIRE overtakes queued ALLOCs      CE-RETIRE-OVERTAKE
   --   9 scanner advances past a discard     CE-SWEEP-SKIP
+  --  10 sweep keeps its count after a fix    CE-SWEEP-UPSET
+  --  11 pick ignores the pop of a resend     CE-PICK-POP
   PLANT: 0;
 
 type
@@ -113,6 +115,9 @@ var
   network: array [0..WIRE-1] of transmission_t;
   upsets_left: 0..UPSETS;
   retires_left: 0..RETIRES;
+
+  -- requesters found ready in the cycle before, which alone may be granted
+  picked: array [grant_t] of boolean;
 
 function destination(p: packet_t): destination_t;
 begin
@@ -337,10 +342,44 @@ begin
   end;
 end;
 
-function any_ready(): boolean;
+-- readiness as the arbiter registers it a cycle ahead of the grant: a resend
+-- pops the prefetch queue at the end of its cycle 5, so a tag is needed beyond it
+function ready_ahead(g: grant_t): boolean;
+begin
+  if g = 0 then
+    return false;
+  end;
+  -- the ACK holder keeps its record, which the network set of the model does not
+  -- index, so any ACK on the wire stands for it
+  if g <= WIRE then
+    for i := 0 to WIRE - 1 do
+      if network[i].valid then return true; end;
+    end;
+    return false;
+  end;
+  if !grant_ready(g) then
+    return false;
+  end;
+  if stage = 5 & PLANT != 11 then
+    if action = RESEND & prefetch_count < 2 then
+      if g = WIRE + 1 then return false; end;
+      if g = WIRE + 2 then
+        if requests[0].kind = REQUEST_ALLOC then return false; end;
+      end;
+    end;
+  end;
+  return true;
+end;
+
+function grantable(g: grant_t): boolean;
+begin
+  return picked[g] & (g > WIRE | grant_ready(g));
+end;
+
+function any_picked(): boolean;
 begin
   for g := 1 to WIRE + 3 do
-    if grant_ready(g) then return true; end;
+    if grantable(g) then return true; end;
   end;
   return false;
 end;
@@ -426,6 +465,13 @@ var p: packet_field;
 begin
   p := read_descriptor.packet;
   action := KEEP;
+  -- a word with an error gets the correction write-back only
+  if read_timer.upset then
+    if op = EXPIRE & sweep.active & PLANT != 10 then
+      sweep.left := TAGS;
+    end;
+    return;
+  end;
   switch op
   case ACK:
     if (read_descriptor.outstanding | PLANT = 1)
@@ -598,12 +644,24 @@ begin
   end;
 end;
 
--- An environment event can only be seen by a read or a grant. Events are
--- therefore offered only in the states just before one, which removes
--- interleavings that no check could tell apart.
+-- An environment event can only be seen by a read or by the arbiter's pick in
+-- the cycle before a grant. Events are therefore offered only in the states just
+-- before one, which removes interleavings that no check could tell apart.
 function grant_point(): boolean;
 begin
-  return last_stage();
+  if last_stage() then
+    return true;
+  end;
+  switch op
+  case ALLOC:
+    return stage = 1;
+  case ACK, EXPIRE, SCRUB:
+    if stage = 4 then return true; end;
+    if stage = 5 then return action = RESEND; end;
+    return false;
+  else
+    return false;
+  end;
 end;
 
 function read_point(): boolean;
@@ -618,15 +676,24 @@ end;
 ruleset g: grant_t; garbage: boolean do
   rule "clock"
     (garbage -> (PLANT = 3 & scan_collides()))
-    & (g != 0 -> (last_stage() & grant_ready(g)))
-    & (g = 0 -> !(last_stage() & any_ready()))
+    & (g != 0 -> (last_stage() & grantable(g)))
+    & (g = 0 -> !(last_stage() & any_picked()))
   ==>
+  var ahead: array [grant_t] of boolean;
   begin
+    assert (g = 0 | grant_ready(g)) "picked requester no longer ready";
+    for h: grant_t do
+      ahead[h] := ready_ahead(h);
+    end;
     step_scanner(garbage);
     step_prefetch();
     step_pipeline();
     if g != 0 then
       issue(g);
+    end;
+    -- a grant clears the pick, the next one is taken in the granted operation's cycle 1
+    for h: grant_t do
+      picked[h] := g = 0 & ahead[h];
     end;
     finish_sweep();
     forget_free_fields();
@@ -667,6 +734,9 @@ ruleset d: destination_t do
       position := 0;
     else
       position := request_count;
+    end;
+    if position = 0 then
+      picked[WIRE + 2] := false;
     end;
     requests[position].kind := REQUEST_RETIRE;
     undefine requests[position].packet;
@@ -768,6 +838,9 @@ begin
   end;
   upsets_left := UPSETS;
   retires_left := RETIRES;
+  for h: grant_t do
+    picked[h] := false;
+  end;
 end;
 
 -- ownership of tags: each is free, held by the pipeline, or outstanding, exactly once

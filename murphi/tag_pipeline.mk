@@ -10,7 +10,8 @@ TAG_MODEL_CONFIGS = \
 
 # fault:configuration:word of the property that must fail
 TAG_MODEL_PLANTS = 1:live:owner 2:live:delivery 3:scrub:retired 4:retire:retired 5:retire:retired \
-	6:live:owner 7:live:reserve 8:retire:retired 9:scrub:retired
+	6:live:owner 7:live:reserve 8:retire:retired 9:scrub:retired 10:scrub:retired \
+	11:ops:ready
 
 .PHONY: tag-pipeline-configs tag-pipeline-planted
 

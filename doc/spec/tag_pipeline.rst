@@ -76,7 +76,7 @@ Operations
    * - ACK
      - ACK record from a port
      - 5
-     - frees the entry if it is outstanding and holds the ACK's source as ``dest`` and its sequence as ``seq``, sends FREE and event 1
+     - frees the entry if it is outstanding and holds the ACK's source as ``dest``, its sequence as ``seq`` and its acknowledged incarnation (transport header byte 7) as ``incarnation``, sends FREE and event 1
    * - EXPIRE
      - scanner proposal
      - 5, or 6 with a resend
@@ -90,9 +90,9 @@ Operations
      - 1
      - starts a retire sweep of one session
 
-ACK, EXPIRE and SCRUB read the entry on port A, correct it, decide and write it back. Each of them also writes back a word whose read showed a single error, even when it changes nothing else. A word with a double error is reported and not written.
+ACK, EXPIRE and SCRUB read the entry on port A, decide and write it back. The decision is made on the stored bits, so the copies compare the fields in parallel with the syndromes instead of after the correction. An operation whose descriptor or timer word shows any error therefore changes nothing but the correction. It writes back every word that had a single error and reports the upset. A word with a double error is reported and not written. An ACK that meets an error is dropped and counted as stale, and the packet is resent when its entry times out. An EXPIRE that meets an error is proposed again by the scanner on its next pass. During a retire sweep it also restarts the sweep's count at 4,096, because the sweep may already have counted the entry.
 
-EXPIRE decides, in this order, on the corrected entry:
+EXPIRE decides, in this order, on an entry without errors:
 
 1. If the entry is free, nothing is done.
 2. If a retire sweep is active and the entry's ``dest`` and ``incarnation`` equal the sweep's, the entry is freed, its slot is sent on FREE and event 3 (down) or 4 (pair restart) is reported.
@@ -107,7 +107,7 @@ A resend moves the slot to the fresh tag in the same operation that frees the ol
 Pipeline
 --------
 
-The arbiter grants at a clock edge where the pipeline is idle or ends the last cycle of its operation. The granted operation's cycle 1 is the next cycle. The address and write-enable registers of every table port are held in each copy and voted at the port.
+The arbiter grants at a clock edge where the pipeline is idle or ends the last cycle of its operation. The granted operation's cycle 1 is the next cycle. The requester granted is the one that the arbiter picked in the cycle before the grant edge. A pick is made in every cycle from the requesters that are ready in that cycle, and it is void in the cycle that follows a grant. A requester that becomes ready while the pipeline is idle is therefore granted at the second edge after, and a RETIRE is followed by one cycle without a grant. The address and write-enable registers of every table port are held in each copy and voted at the port.
 
 .. list-table:: ACK, EXPIRE and SCRUB, cycle by cycle
    :header-rows: 1
@@ -127,11 +127,11 @@ The arbiter grants at a clock edge where the pipeline is idle or ends the last c
    * - 3
      - CHECK
      - none
-     - syndromes and correction masks for the stored codewords. Each copy decodes the fields that it decides on. Upsets are reported
+     - each copy registers the syndromes of the stored codewords and the compares of their stored fields (state, ACK and sweep matches, elapsed time, resend limit). The data path registers the corrected codewords. Upsets are reported
    * - 4
      - DECIDE
      - none
-     - the copies decide the action. The data path forms each new codeword as stored XOR correction XOR change, with the check bits updated from the change
+     - the copies decide the action from the registered compares, or a correction write-back when a syndrome is nonzero. The data path forms each new codeword as stored XOR correction XOR change, with the check bits updated from the change
    * - 5
      - WRITE
      - descriptor A and timer A write at the tag, when the action changes the entry or a word had a single error. Free list A writes the freed tag at the tail, or the corrected word of a SCRUB
@@ -176,7 +176,7 @@ Arbitration
 
 Four requesters are served round-robin: the ACK holder, the scanner proposal, the request stage and the scrub port. A requester is granted only when it is ready.
 
-The ACK holder takes the two words of one ACK record at a time from the four ports in turn. It is refilled once the ACK operation that it fed has passed its CHECK cycle. The request stage takes one word from the head of the request stream, and each copy decodes the word's kind, destination, incarnation and ``syn`` into its own registers, so the arbiter decides on registered values. The stage is not refilled during cycle 1 of an ALLOC, which encodes from it. Both keep the order of their streams.
+The ACK holder takes the two words of one ACK record at a time from the four ports in turn into the data path. Once it holds both words, each copy decodes the record's tag, source, sequence and acknowledged incarnation into its own registers, and the holder is refilled at once. The decode waits while an ACK operation is in its cycles 1 and 2, because CHECK compares against the decoded fields in cycle 3. A decode at the end of cycle 3 lets ACKs follow each other every five cycles. A record with a double error in either word or a source outside 0 to 1,023 is dropped at the decode and counted as stale. The request stage takes one word from the head of the request stream, and each copy decodes the word's kind, destination, incarnation and ``syn`` into its own registers, so the arbiter decides on registered values. An ALLOC encodes from the stage in its cycle 1, and the stage is refilled at the end of that cycle at the earliest, so ALLOCs can follow each other every three cycles. Both keep the order of their streams.
 
 .. list-table:: Grant conditions
    :header-rows: 1
@@ -184,17 +184,19 @@ The ACK holder takes the two words of one ACK record at a time from the four por
    * - Requester
      - Ready when
    * - ACK
-     - the ACK holder is full, and the send-and-free and event FIFOs each have room
+     - a decoded ACK waits, and the send-and-free and event FIFOs each have room
    * - scanner
-     - the proposal register is full, the prefetch queue holds a tag, and both output FIFOs have room
+     - the proposal register is full, the prefetch queue holds a tag (two tags in cycle 5 of a resend, which pops one at its end), and both output FIFOs have room
    * - request stage, ALLOC
-     - the prefetch queue holds a tag, more than 16 tags are free, and the send-and-free FIFO has room
+     - the prefetch queue holds a tag (two in cycle 5 of a resend), more than 16 tags are free, and the send-and-free FIFO has room
    * - request stage, RETIRE
      - no sweep is active
    * - scrub port
      - a request waits
 
-Free tags are counted on the free list, in the prefetch queue and in the prefetch read in flight. An EXPIRE is granted only with a tag in the prefetch queue, whether it will resend or not, and no other operation takes that tag before the EXPIRE's cycle 5. A RETIRE at the head of the request stream holds the ALLOCs behind it until the running sweep ends, at most one scan pass with its proposals.
+A FIFO has room when it can take three more words. The copies register the room signal, and the pick is a cycle older than the grant, so the level that a grant rests on can miss two writes of earlier operations, which are at least two cycles apart, besides the word of the granted operation. Readiness is otherwise lost only through a grant, which voids the pick, so a picked requester is still ready at its grant.
+
+Free tags are counted on the free list, in the prefetch queue and in the prefetch read in flight. An EXPIRE is granted only with a tag in the prefetch queue, whether it will resend or not, and no other operation takes that tag before the EXPIRE's cycle 5. A RETIRE at the head of the request stream holds the ALLOCs behind it until the running sweep ends, which takes one scan pass with its proposals and one more pass for each upset that an EXPIRE of the sweep corrects.
 
 Every stall of the engine is listed in this section and in the scanner, free list and retire sections. There is no bypass.
 
@@ -233,7 +235,7 @@ ALLOCs of other sessions, including the next session of the same pair, go on dur
 Upsets
 ------
 
-The pipeline reports every nonzero syndrome of a word it reads in cycle 3 on the upset report (unit 11, memory 0 descriptor, 1 timer or 2 free list, the address, the syndrome and the double-error flag). The free-list word in the prefetch queue is checked when it is popped, and an error there is reported with memory 2 and the word's ring address.
+The pipeline reports every nonzero syndrome of a word it reads in cycle 3 on the upset report: one flag for each memory (0 descriptor, 1 timer, 2 free list) in each copy, and the address and the three syndromes from the data path, held until the next operation's CHECK. A double error is a nonzero syndrome that names no bit. The free-list word in the prefetch queue is corrected when it is popped, and an error there is not reported.
 
 The engine's scrub walker requests one SCRUB every 128 tag clocks, walking the addresses in order, so each table is scrubbed every 4,096 x 128 / 90 MHz = 5.83 ms, once every 64 scanner passes. The scanner also scrubs the timer table every pass through its proposals. A SCRUB write-back needs no cancel check, because no other operation runs between its read and its write.
 
@@ -245,53 +247,59 @@ While ``rst_tag`` is asserted and during the initialization walk after it, no in
 Interfaces
 ----------
 
-.. list-table:: Tag engine ports
+The engine's top, ``tag_unit``, holds the engine (``tag_engine``) and the three dual-clock FIFOs that connect it to the core clock. Each FIFO is 16 words deep, built in logic, with Gray pointers synchronized and voted in every copy of the far side. The ACK records arrive in the tag clock from the Ethernet ports' own ACK FIFOs. Every valid, ready and room signal comes in three copies, one for each copy of the control.
+
+.. list-table:: Tag unit ports
    :header-rows: 1
 
    * - Port
      - Direction
      - Clock
      - Contents
-   * - ``clk_tag``, ``rst_tag``
+   * - ``clk_core``, ``rst_core``, ``clk_tag``, ``rst_tag``
+     - in
+     -
+     - clocks and resets
+   * - ``request_valid``, ``request_ready``, ``request_word``
+     - in
+     - core
+     - ALLOC (descriptor codeword with ``outstanding`` set and first-send time with check bits, 90 bits) and RETIRE (descriptor codeword with ``outstanding`` clear)
+   * - ``ack_valid``, ``ack_ready``, ``ack_data`` (4)
      - in
      - tag
-     - tag clock and reset
-   * - request stream
-     - in
-     - tag, from the engine's FIFO
-     - ALLOC (descriptor codeword with ``outstanding`` set and first-send time with check bits) and RETIRE (descriptor codeword with ``outstanding`` clear)
-   * - ACK records (4)
-     - in
-     - tag, from each port's FIFO
-     - first two words of each ACK record
-   * - send and free
+     - first two words of each ACK record, as read from each port's ACK FIFO
+   * - ``command_valid``, ``command_ready``, ``command_word``
      - out
-     - tag, into the engine's FIFO
-     - SEND (descriptor codeword and send word) or FREE (slot)
-   * - destination event
+     - core
+     - SEND (send word codeword and descriptor codeword, 109 bits) or FREE (descriptor with ``outstanding`` clear and a zero send word)
+   * - ``event_valid``, ``event_ready``, ``event_word``
      - out
-     - tag, into the engine's FIFO
-     - event type and destination
-   * - time base
+     - core
+     - event type and destination, 22-bit codeword
+   * - ``time_gray``
      - out
-     - tag, three copies
-     - 12-bit microsecond count, Gray code
-   * - scrub port
+     - tag registers, three copies
+     - 12-bit microsecond count, Gray code, synchronized by each consumer
+   * - ``scrub_valid``, ``scrub_ready``, ``scrub_word``, ``scrub_done``
      - in
      - tag
-     - request (address), answered after the SCRUB
-   * - configuration
+     - external scrub request (address codeword), answered after the SCRUB
+   * - ``timeout_us``, ``resend_limit``
      - in
      - core, three copies, synchronized and voted in each copy
-     - TIMEOUT, RESEND_LIMIT
-   * - counters
+     - TIMEOUT (11 bits), RESEND_LIMIT (5 bits)
+   * - ``counter_increment``, ``tags_in_use``
      - out
-     - tag
+     - tag, three copies
      - increments of the transport counters owned by the tag domain, TAGS_IN_USE
-   * - upset report
+   * - ``upset_valid``, ``upset_address``, ``upset_*_syndrome``, ``voter_upset``
      - out
      - tag
-     - unit, memory, address, syndrome, double-error flag, voter disagreements
+     - table upsets and voter disagreements
+   * - ``fifo_upset_tag``, ``fifo_upset_core``
+     - out
+     - tag and core
+     - voter disagreements in the FIFOs' copies
 
 Model check
 -----------

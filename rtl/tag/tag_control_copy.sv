@@ -72,37 +72,15 @@ module tag_control_copy
     .y({resend_limit, timeout})
   );
 
-  // own decoders of every word that the decisions read
-  logic [63:0] descriptor, request, ack0, ack1;
-  logic [29:0] timer, scan;
+  // own decoders of the words that the decisions read
+  logic [63:0] request, ack0, ack1;
   logic [11:0] prefetch_tag, scrub_tag;
-  logic        descriptor_single, descriptor_double, timer_single, timer_double;
-  logic        free_single, free_double, scan_single, scan_double;
+  logic        ack0_double, ack1_double;
 
   /* verilator lint_off PINCONNECTEMPTY */
-  secded_dec #(.DATA_W(64)) descriptor_check (
-    .codeword(descriptor_out), .data(descriptor), .corrected(),
-    .single_error(descriptor_single), .double_error(descriptor_double), .syndrome()
-  );
-
-  secded_dec #(.DATA_W(30)) timer_check (
-    .codeword(timer_out), .data(timer), .corrected(),
-    .single_error(timer_single), .double_error(timer_double), .syndrome()
-  );
-
-  secded_dec #(.DATA_W(30)) scan_check (
-    .codeword(scan_out), .data(scan), .corrected(),
-    .single_error(scan_single), .double_error(scan_double), .syndrome()
-  );
-
   secded_dec #(.DATA_W(12)) prefetch_check (
     .codeword(prefetch[voted.queue_read]), .data(prefetch_tag), .corrected(),
     .single_error(), .double_error(), .syndrome()
-  );
-
-  secded_dec #(.DATA_W(12)) free_check (
-    .codeword(free_word), .data(), .corrected(),
-    .single_error(free_single), .double_error(free_double), .syndrome()
   );
 
   secded_dec #(.DATA_W(12)) scrub_check (
@@ -117,35 +95,62 @@ module tag_control_copy
 
   secded_dec #(.DATA_W(64)) ack0_check (
     .codeword(ack_words[0]), .data(ack0), .corrected(),
-    .single_error(), .double_error(), .syndrome()
+    .single_error(), .double_error(ack0_double), .syndrome()
   );
 
   secded_dec #(.DATA_W(64)) ack1_check (
     .codeword(ack_words[1]), .data(ack1), .corrected(),
-    .single_error(), .double_error(), .syndrome()
+    .single_error(), .double_error(ack1_double), .syndrome()
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  // fields, header bytes in network order
-  nic_pkg::tag_desc_t entry, requested;
+  // stored bits of the pipeline's read, compared without correction
+  nic_pkg::tag_desc_t stored, requested;
+  logic [7:0] descriptor_syndrome;
+  logic [6:0] timer_syndrome, scan_syndrome;
+  logic [5:0] free_syndrome;
+
+  assign stored = descriptor_out[63:0];
+  assign requested = request;
+  assign descriptor_syndrome = secded_pkg::secded64_syndrome(descriptor_out);
+  assign timer_syndrome = secded_pkg::secded30_syndrome(timer_out);
+  assign free_syndrome = secded_pkg::secded12_syndrome(free_word);
+  assign scan_syndrome = secded_pkg::secded30_syndrome(scan_out);
+
+  // ack fields, header bytes in network order
   logic [15:0] ack_source;
   logic [23:0] ack_sequence;
   logic [11:0] ack_tag;
+  logic [7:0]  ack_incarnation;
+  logic        ack_usable;
 
-  assign entry = descriptor;
-  assign requested = request;
   assign ack_source = {ack0[23:16], ack0[31:24]};
+  assign ack_incarnation = ack0[63:56];
   assign ack_sequence = {ack1[7:0], ack1[15:8], ack1[23:16]};
   assign ack_tag = {ack1[35:32], ack1[47:40]};
+  assign ack_usable = !ack0_double && !ack1_double && ack_source[15:10] == '0;
 
   // each copy ignores the fields of the words it does not decide on
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused;
-  assign unused = ^{ack0[63:32], ack0[15:0], ack1[63:48], ack1[31:24], ack1[39:36],
+  assign unused = ^{ack0[55:32], ack0[15:0], ack1[63:48], ack1[31:24], ack1[39:36],
                     requested.seq, requested.slot, requested.words_minus_one,
-                    entry.slot, entry.words_minus_one, entry.syn,
-                    timer[24:13], timer[0], scan, scan_double};
+                    stored.slot, stored.words_minus_one, stored.syn,
+                    timer_out[24:13], timer_out[0]};
   /* verilator lint_on UNUSEDSIGNAL */
+
+  // decide stage, from the registered syndromes
+  logic descriptor_error, timer_error;
+  logic descriptor_single, timer_single, free_single;
+  logic error_any, double_any, sweep_restart;
+
+  assign descriptor_error = voted.descriptor_syndrome != '0;
+  assign timer_error = voted.timer_syndrome != '0;
+  assign descriptor_single = secded_pkg::secded64_error(voted.descriptor_syndrome) != '0;
+  assign timer_single = secded_pkg::secded30_error(voted.timer_syndrome) != '0;
+  assign free_single = secded_pkg::secded12_error(voted.free_syndrome) != '0;
+  assign error_any = descriptor_error || timer_error;
+  assign double_any = (descriptor_error && !descriptor_single) || (timer_error && !timer_single);
 
   logic [11:0] scan_elapsed;
   logic timed_out;
@@ -158,9 +163,8 @@ module tag_control_copy
   logic [1:0] pick;
   logic picked;
   logic [1:0] queue_after;
-  logic pushed, popped, fetch;
+  logic pushed, popped, fetch, scrub_read, scrub_write, pop_pending, queue_ready;
   logic scan_proposes, proposal_after, use_next;
-  logic double_any;
   action_t decision;
   logic [2:0] decided_event;
 
@@ -188,6 +192,18 @@ module tag_control_copy
     next.counters = '0;
     next.queue_load = 1'b0;
 
+    // stored-bit compares of the word on the table outputs, used after CHECK
+    next.outstanding = stored.outstanding;
+    next.ack_match = stored.dest == voted.ack_destination && stored.seq == voted.ack_sequence
+                  && stored.incarnation == voted.ack_incarnation;
+    next.sweep_match = voted.sweep_active && stored.dest == voted.sweep_destination
+                    && stored.incarnation == voted.sweep_incarnation;
+    next.elapsed = voted.now - timer_out[12:1];
+    next.at_limit = timer_out[29:25] >= resend_limit;
+    next.descriptor_syndrome = descriptor_syndrome;
+    next.timer_syndrome = timer_syndrome;
+    next.free_syndrome = free_syndrome;
+
     // time base
     if (voted.prescale == 7'(PRESCALE - 1)) begin
       next.prescale = '0;
@@ -207,7 +223,7 @@ module tag_control_copy
 
     decision = ACTION_KEEP;
     decided_event = '0;
-    double_any = voted.double_error[0] || voted.double_error[1];
+    sweep_restart = 1'b0;
     scan_proposes = 1'b0;
     use_next = 1'b0;
     grant_point = 1'b0;
@@ -215,6 +231,11 @@ module tag_control_copy
     pick = voted.turn;
     picked = 1'b0;
     proposal_after = voted.proposal_valid;
+    scrub_read = 1'b0;
+    scrub_write = 1'b0;
+    fetch = 1'b0;
+    pop_pending = 1'b0;
+    queue_ready = 1'b0;
 
     if (voted.walking) begin
       // initialization walk, ending with the cycle that writes the last word
@@ -224,6 +245,7 @@ module tag_control_copy
         next.tail = '0;
         next.count = COUNT_W'(TAGS);
         next.free_tags = COUNT_W'(TAGS);
+        next.above_reserve = 1'b1;
       end else begin
         next.descriptor_write = 1'b1;
         next.timer_write = 1'b1;
@@ -254,20 +276,12 @@ module tag_control_copy
             3'd2: next.stage = 3'd3;
             3'd3: begin
               next.stage = 3'd4;
-              next.outstanding = entry.outstanding;
-              next.ack_match = {6'd0, entry.dest} == ack_source && entry.seq == ack_sequence;
-              next.sweep_match = voted.sweep_active && entry.dest == voted.sweep_destination
-                              && entry.incarnation == voted.sweep_incarnation;
-              next.elapsed = voted.now - timer[12:1];
-              next.at_limit = timer[29:25] >= resend_limit;
-              next.single_error = {free_single && voted.op == OP_SCRUB, timer_single, descriptor_single};
-              next.double_error = {free_double && voted.op == OP_SCRUB, timer_double, descriptor_double};
-              next.upset_report = {(free_single || free_double) && voted.op == OP_SCRUB,
-                                   timer_single || timer_double, descriptor_single || descriptor_double};
+              next.upset_report = {free_syndrome != '0 && voted.op == OP_SCRUB,
+                                   timer_syndrome != '0, descriptor_syndrome != '0};
             end
             3'd4: begin
-              // decide on the pipeline's own read
-              if (!double_any) begin
+              // an entry with any error gets the correction write-back only
+              if (!error_any) begin
                 case (voted.op)
                   OP_ACK: begin
                     if (voted.outstanding && voted.ack_match) begin
@@ -293,19 +307,21 @@ module tag_control_copy
                   default: ;
                 endcase
               end
+
+              // the sweep may have counted this entry already, so it starts its count again
+              sweep_restart = voted.op == OP_EXPIRE && voted.sweep_active && error_any && !double_any;
+
               next.stage = 3'd5;
               next.action = decision;
               next.event_type = decision == ACTION_RESEND ? 3'd2 : decided_event;
-              next.descriptor_write = decision != ACTION_KEEP
-                                   || (voted.single_error[0] && !voted.double_error[0]);
-              next.timer_write = decision != ACTION_KEEP
-                              || (voted.single_error[1] && !voted.double_error[1]);
+              next.descriptor_write = decision != ACTION_KEEP || descriptor_single;
+              next.timer_write = decision != ACTION_KEEP || timer_single;
               if (decision != ACTION_KEEP) begin
                 next.free_write = 1'b1;
                 next.free_write_address = voted.tail;
                 next.free_write_tag = voted.tag;
                 next.tail = voted.tail + TAG_W'(1);
-              end else if (voted.single_error[2] && !voted.double_error[2]) begin
+              end else if (voted.op == OP_SCRUB && free_single) begin
                 next.free_write = 1'b1;
                 next.free_write_scrub = 1'b1;
                 next.free_write_address = voted.tag;
@@ -315,13 +331,13 @@ module tag_control_copy
               next.counters[COUNT_ACCEPTED] = voted.op == OP_ACK && decision == ACTION_FREE;
               next.counters[COUNT_STALE] = voted.op == OP_ACK && decision == ACTION_KEEP;
               next.counters[COUNT_EXPIRED] = voted.op == OP_EXPIRE && voted.outstanding
-                                          && timed_out && !voted.sweep_match && !double_any;
+                                          && timed_out && !voted.sweep_match && !error_any;
               next.counters[COUNT_RETIRED] = voted.op == OP_EXPIRE && decision == ACTION_FREE
                                           && voted.sweep_match;
             end
             3'd5: begin
               if (voted.action == ACTION_RESEND) begin
-                // the fresh tag, popped from the prefetch prefetch
+                // the fresh tag, popped from the prefetch queue
                 next.stage = 3'd6;
                 next.tag = prefetch_tag;
                 next.queue_read = !voted.queue_read;
@@ -351,8 +367,8 @@ module tag_control_copy
       next.phase = !voted.phase;
       if (!voted.phase) begin
         if (voted.scan_pending && voted.scan_use) begin
-          // raw bits are enough, because a word with an error is proposed anyway
-          scan_proposes = scan_single || scan_double
+          // stored bits are enough, because a word with an error is proposed anyway
+          scan_proposes = scan_syndrome != '0
                        || (scan_out[0] && (scan_elapsed >= {1'b0, timeout} || voted.scan_in_sweep));
           if (scan_proposes) begin
             next.proposal_valid = 1'b1;
@@ -366,6 +382,8 @@ module tag_control_copy
         next.scan_discard = voted.timer_write && voted.tag == voted.scan_address;
         next.scan_in_sweep = voted.sweep_active;
       end
+      if (sweep_restart)
+        next.sweep_left = COUNT_W'(TAGS);
 
       // retire sweep ends after its last proposal has been decided
       if (voted.sweep_active && voted.sweep_left == '0 && !voted.proposal_valid
@@ -389,7 +407,7 @@ module tag_control_copy
       end
 
       // ack holder, two record words from one port at a time
-      if (ack_fetch_enabled(voted) && voted.ack_words != 2'd2) begin
+      if (voted.ack_words != 2'd2) begin
         if (ack_valid[voted.ack_port]) begin
           ack_ready[voted.ack_port] = 1'b1;
           next.ack_words = voted.ack_words + 2'd1;
@@ -398,14 +416,34 @@ module tag_control_copy
         end
       end
 
-      // arbitration
-      grant_point = last_stage(voted);
-      ready[TURN_ACK] = voted.ack_words == 2'd2 && command_room && event_room;
-      ready[TURN_SCAN] = voted.proposal_valid && voted.queue_count != '0 && command_room && event_room;
+      // decoded fields free the holder, and an unusable record is dropped as stale
+      if (ack_decode_enabled(voted)) begin
+        next.ack_words = '0;
+        next.ack_port = voted.ack_port + 2'd1;
+        next.ack_decoded = ack_usable;
+        next.ack_tag = ack_tag;
+        next.ack_destination = ack_source[9:0];
+        next.ack_sequence = ack_sequence;
+        next.ack_incarnation = ack_incarnation;
+        next.counters[COUNT_STALE] = !ack_usable;
+      end
+
+      // Room is registered to keep the FIFO level logic off the grant path. Two words
+      // of room are enough, because writes are at least two cycles apart.
+      next.command_room = command_room;
+      next.event_room = event_room;
+
+      // The pick is registered a cycle ahead of the grant, so the grant reads no
+      // arbiter. Readiness can only be lost by a grant, which clears the pick, or by the
+      // pop of a resend in its cycle 5, which the queue test allows for.
+      grant_point = last_stage(voted) && voted.pick_valid;
+      pop_pending = voted.stage == 3'd5 && voted.action == ACTION_RESEND;
+      queue_ready = pop_pending ? voted.queue_count[1] : voted.queue_count != '0;
+      ready[TURN_ACK] = voted.ack_decoded && voted.command_room && voted.event_room;
+      ready[TURN_SCAN] = voted.proposal_valid && queue_ready && voted.command_room && voted.event_room;
       ready[TURN_REQUEST] = voted.request_staged
-        && (voted.request_alloc
-            ? voted.queue_count != '0 && voted.free_tags > COUNT_W'(RESERVE) && command_room
-            : !voted.sweep_active);
+        && (voted.request_alloc ? queue_ready && voted.above_reserve && voted.command_room
+                                : !voted.sweep_active);
       ready[TURN_SCRUB] = voted.scrub_pending;
       for (int offset = 0; offset < 4; offset++) begin
         if (!picked && ready[2'(voted.turn + 2'(offset))]) begin
@@ -413,25 +451,19 @@ module tag_control_copy
           pick = 2'(voted.turn + 2'(offset));
         end
       end
+      next.pick = turn_t'(pick);
+      next.pick_valid = picked && !grant_point;
 
-      if (grant_point && picked) begin
-        next.turn = turn_t'(pick + 2'd1);
+      if (grant_point) begin
+        next.turn = turn_t'(voted.pick + 2'd1);
         next.stage = 3'd1;
-        next.outstanding = 1'b0;
-        next.ack_match = 1'b0;
-        next.sweep_match = 1'b0;
-        next.elapsed = '0;
-        next.at_limit = 1'b0;
-        next.single_error = '0;
-        next.double_error = '0;
         next.action = ACTION_KEEP;
-        case (turn_t'(pick))
+        case (voted.pick)
           TURN_ACK: begin
             next.op = OP_ACK;
-            next.tag = ack_tag;
+            next.tag = voted.ack_tag;
             next.table_read = 1'b1;
-            next.ack_words = '0;
-            next.ack_port = voted.ack_port + 2'd1;
+            next.ack_decoded = 1'b0;
           end
           TURN_SCAN: begin
             next.op = OP_EXPIRE;
@@ -465,6 +497,7 @@ module tag_control_copy
             next.free_read_scrub = 1'b1;
             next.free_read_address = voted.scrub_address;
             next.scrub_pending = 1'b0;
+            scrub_read = 1'b1;
           end
         endcase
       end
@@ -480,8 +513,15 @@ module tag_control_copy
         next.request_restart = requested.syn;
       end
       // one adder each, with the change of this cycle
-      if (pushed && !popped) next.free_tags = voted.free_tags + COUNT_W'(1);
-      if (popped && !pushed) next.free_tags = voted.free_tags - COUNT_W'(1);
+      // the reserve test is kept as a flag, so the arbiter reads no comparator
+      if (pushed && !popped) begin
+        next.free_tags = voted.free_tags + COUNT_W'(1);
+        next.above_reserve = voted.free_tags >= COUNT_W'(RESERVE);
+      end
+      if (popped && !pushed) begin
+        next.free_tags = voted.free_tags - COUNT_W'(1);
+        next.above_reserve = voted.free_tags > COUNT_W'(RESERVE + 1);
+      end
 
       // scanner address for the next even cycle
       if (voted.phase) begin
@@ -494,10 +534,11 @@ module tag_control_copy
         end
       end
 
-      // prefetch, never in the cycles where a SCRUB uses the free list
+      // prefetch, never in the cycles where a SCRUB reads or writes the free list
       if (voted.free_read && !voted.free_read_scrub)
         next.queue_load = 1'b1;
-      fetch = !next.free_read && !(next.op == OP_SCRUB && next.stage == 3'd5)
+      scrub_write = voted.op == OP_SCRUB && voted.stage == 3'd4;
+      fetch = !scrub_read && !scrub_write
            && 2'(next.queue_count) + 2'(next.queue_load) < 2'd2
            && (voted.count != '0 || pushed);
       if (fetch) begin

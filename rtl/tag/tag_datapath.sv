@@ -49,12 +49,10 @@ module tag_datapath
 
   localparam logic [63:0] OUTSTANDING = 64'd1;
 
-  // ack holder
+  // ack holder, emptied when the copies have decoded it
   always_ff @(posedge clk_tag) begin
-    if (ack_fetch_enabled(control)) begin
-      if (control.ack_words == 2'd0) ack_words[0] <= ack_word[control.ack_port];
-      if (control.ack_words == 2'd1) ack_words[1] <= ack_word[control.ack_port];
-    end
+    if (control.ack_words == 2'd0) ack_words[0] <= ack_word[control.ack_port];
+    if (control.ack_words == 2'd1) ack_words[1] <= ack_word[control.ack_port];
   end
 
   // request hold, taken on the grant edge
@@ -123,7 +121,7 @@ module tag_datapath
     end
   end
 
-  // prefetch prefetch, written at the slot after the last valid entry
+  // prefetch queue, written at the slot after the last valid entry
   always_ff @(posedge clk_tag or posedge rst_tag) begin
     if (rst_tag) begin
       prefetch <= '0;

@@ -67,14 +67,15 @@ package tag_pkg;
     action_t              action;
     logic [2:0]           event_type;
 
-    // decision inputs from the pipeline's own read
+    // stored bits of the pipeline's own read, loaded every cycle and used in DECIDE
     logic                 outstanding;
     logic                 ack_match;
     logic                 sweep_match;
     logic [11:0]          elapsed;
     logic                 at_limit;
-    logic [2:0]           single_error;
-    logic [2:0]           double_error;
+    logic [7:0]           descriptor_syndrome;
+    logic [6:0]           timer_syndrome;
+    logic [5:0]           free_syndrome;
 
     // port registers for the current cycle
     logic                 table_read;
@@ -104,6 +105,7 @@ package tag_pkg;
     logic [TAG_W-1:0]     tail;
     logic [COUNT_W-1:0]   count;
     logic [COUNT_W-1:0]   free_tags;
+    logic                 above_reserve;
     logic [1:0]           queue_count;
     logic                 queue_read;
     logic                 queue_load;
@@ -133,9 +135,20 @@ package tag_pkg;
     logic                 request_restart;
 
     // arbitration and inputs
+    logic                 command_room;
+    logic                 event_room;
     turn_t                turn;
+    logic                 pick_valid;
+    turn_t                pick;
     logic [1:0]           ack_port;
     logic [1:0]           ack_words;
+
+    // ack fields decoded by each copy when the holder fills
+    logic                 ack_decoded;
+    logic [TAG_W-1:0]     ack_tag;
+    logic [9:0]           ack_destination;
+    logic [23:0]          ack_sequence;
+    logic [7:0]           ack_incarnation;
     logic [6:0]           scrub_timer;
     logic [TAG_W-1:0]     scrub_walk;
     logic                 scrub_pending;
@@ -152,9 +165,10 @@ package tag_pkg;
   // these functions read a few fields of the whole control word
   /* verilator lint_off UNUSEDSIGNAL */
 
-  // the ACK holder is refilled only after the ACK operation has compared its words
-  function automatic logic ack_fetch_enabled(control_t state);
-    return !(state.op == OP_ACK && state.stage >= 3'd1 && state.stage <= 3'd3);
+  // the decoded ack fields are compared in CHECK, so they are replaced at its end at the earliest
+  function automatic logic ack_decode_enabled(control_t state);
+    return state.ack_words == 2'd2 && !state.ack_decoded
+        && !(state.op == OP_ACK && (state.stage == 3'd1 || state.stage == 3'd2));
   endfunction
 
   function automatic logic last_stage(control_t state);
@@ -167,9 +181,9 @@ package tag_pkg;
     endcase
   endfunction
 
-  // the request stage is refilled except while an ALLOC encodes from it
+  // an ALLOC encodes from the request stage in its cycle 1, which is also the cycle of the refill
   function automatic logic request_stage_open(control_t state);
-    return !state.request_staged && !(state.op == OP_ALLOC && state.stage == 3'd1);
+    return !state.request_staged;
   endfunction
 
   /* verilator lint_on UNUSEDSIGNAL */

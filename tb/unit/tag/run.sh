@@ -1,29 +1,58 @@
 #!/bin/sh
 set -u
 cd "$(dirname "$0")/../../.."
-out=build/tag/tb
+out=${TAG_BUILD:-build/tag}/tb
 mkdir -p $out
 
 sources="rtl/nic_pkg.sv rtl/common/secded_pkg.sv rtl/common/secded_enc.sv rtl/common/secded_dec.sv
   rtl/common/tmr_vote.sv rtl/common/sync_bits.sv rtl/common/ebr_tile.sv rtl/common/ebr_4kx4.sv
-  rtl/common/ebr_1kx18.sv rtl/tag/tag_pkg.sv rtl/tag/tag_datapath.sv rtl/tag/tag_engine.sv"
+  rtl/common/ebr_2kx9.sv rtl/common/ebr_1kx18.sv rtl/common/ebr_512x36.sv
+  rtl/common/dc_fifo_write_copy.sv rtl/common/dc_fifo_read_copy.sv rtl/common/dc_fifo.sv
+  rtl/tag/tag_pkg.sv rtl/tag/tag_control_copy.sv rtl/tag/tag_datapath.sv rtl/tag/tag_engine.sv
+  rtl/tag/tag_unit.sv"
 
+# run <name> <testbench> [file replaced by its planted copy]
 run() {
-  iverilog -g2012 -o $out/$1.vvp -s tb_tag_engine $sources $2 sim/prim/DP16KD.v tb/unit/tag/tb_tag_engine.sv \
-    2> $out/$1.build.log || { cat $out/$1.build.log; return 2; }
-  timeout 600 vvp -n $out/$1.vvp > $out/$1.log 2>&1
+  list=$sources
+  [ $# -eq 3 ] && list=$(echo "$sources" | sed "s#$3#$out/$1.sv#")
+  rm -f $out/$1.log
+  iverilog -g2012 -o $out/$1.vvp -s $2 $list sim/prim/DP16KD.v tb/unit/tag/$2.sv \
+    > $out/$1.build.log 2>&1 || { grep -v sorry $out/$1.build.log; return 2; }
+  timeout 900 vvp -n $out/$1.vvp > $out/$1.log 2>&1
   grep -q "^[0-9]* passed, 0 failed" $out/$1.log
 }
 
-run smoke rtl/tag/tag_control_copy.sv
-status=$?
-grep "passed," $out/smoke.log
-[ $status -eq 0 ] || { echo "tag smoke test failed"; exit 1; }
+status=0
+for test in tb_tag_engine tb_tag_unit; do
+  run $test $test
+  code=$?
+  echo "$test: $(grep "passed," $out/$test.log 2>/dev/null || echo "no result")"
+  [ $code -eq 0 ] || { grep FAIL $out/$test.log; status=1; }
+done
+[ $status -eq 0 ] || { echo "tag unit tests failed"; exit 1; }
 
-# an ACK that skips the sequence match must be caught
-sed 's/entry.seq == ack_sequence/1'"'"'b1/' rtl/tag/tag_control_copy.sv > $out/planted_copy.sv
-cmp -s $out/planted_copy.sv rtl/tag/tag_control_copy.sv && { echo "planted fault changed nothing"; exit 1; }
-run planted $out/planted_copy.sv
-status=$?
-[ $status -eq 1 ] || { echo "tag smoke test missed the planted fault"; exit 1; }
-echo "planted fault caught: $(grep -c FAIL $out/planted.log) failed checks"
+# planted faults: name, testbench, file, change
+plant() {
+  sed "$4" $3 > $out/$1.sv
+  cmp -s $out/$1.sv $3 && { echo "planted fault $1 changed nothing"; return 1; }
+  run $1 $2 $3
+  code=$?
+  if [ $code -eq 1 ]; then
+    echo "planted fault $1 caught: $(grep -c FAIL $out/$1.log) failed checks"
+  else
+    echo "planted fault $1 NOT caught (exit $code)"
+    return 1
+  fi
+}
+
+plant ack_sequence tb_tag_engine rtl/tag/tag_control_copy.sv \
+  's/stored.seq == voted.ack_sequence/1'"'"'b1/' || status=1
+plant ack_incarnation tb_tag_engine rtl/tag/tag_control_copy.sv \
+  's/stored.incarnation == voted.ack_incarnation/1'"'"'b1/' || status=1
+plant error_decides tb_tag_engine rtl/tag/tag_control_copy.sv \
+  's/if (!error_any) begin/if (1'"'"'b1) begin/' || status=1
+plant sweep_restart tb_tag_engine rtl/tag/tag_control_copy.sv \
+  's/sweep_restart = voted.op == OP_EXPIRE/sweep_restart = 1'"'"'b0 \&\& voted.op == OP_EXPIRE/' || status=1
+plant fifo_room tb_tag_unit rtl/tag/tag_unit.sv \
+  's/command_level\[i\] <= LEVEL_W.(FIFO_DEPTH - 3)/command_level[i] <= LEVEL_W'"'"'(FIFO_DEPTH - 1)/' || status=1
+exit $status

@@ -25,6 +25,8 @@ module tb_tag_engine;
   logic [6:0] upset_timer_syndrome;
   logic [5:0] upset_free_syndrome;
 
+  logic [10:0] timeout = 11'd20;
+
   tag_engine dut (
     .clk_tag(clk_tag), .rst_tag(rst_tag),
     .request_valid(request_valid), .request_ready(request_ready), .request_word(request_word),
@@ -33,7 +35,7 @@ module tb_tag_engine;
     .event_valid(event_valid), .event_ready(3'b111), .event_word(event_word),
     .time_gray(time_gray),
     .scrub_valid(3'b000), .scrub_ready(scrub_ready), .scrub_word('0), .scrub_done(scrub_done),
-    .timeout_us({3{11'd20}}), .resend_limit({3{5'd2}}),
+    .timeout_us({3{timeout}}), .resend_limit({3{5'd2}}),
     .counter_increment(counter_increment), .tags_in_use(tags_in_use),
     .upset_valid(upset_valid), .voter_upset(voter_upset), .upset_address(upset_address),
     .upset_descriptor_syndrome(upset_descriptor_syndrome),
@@ -74,6 +76,8 @@ module tb_tag_engine;
   logic [COMMAND_W-1:0] commands[$];
   logic [EVENT_W-1:0] events[$];
   int stale = 0;
+  int descriptor_upsets = 0;
+  int timer_upsets = 0;
 
   always @(posedge clk_tag) begin
     if (!rst_tag) begin
@@ -83,9 +87,32 @@ module tb_tag_engine;
       end
       if (command_valid[0]) commands.push_back(command_word);
       if (event_valid[0]) events.push_back(event_word);
+      if (!dut.control.walking && dut.control.above_reserve != (dut.control.free_tags > COUNT_W'(RESERVE))) begin
+        failed++;
+        $display("FAIL %0t: reserve flag differs from the free tag count", $time);
+      end
       if (counter_increment[0][COUNT_STALE]) stale++;
+      if (upset_valid[0][0]) descriptor_upsets++;
+      if (upset_valid[0][1]) timer_upsets++;
     end
   end
+
+  // one stored bit flipped in the EBR model, 4K x 4 tiles hold bits 4c to 4c+3 in column c
+  function automatic int tile_index(logic [11:0] address, int k);
+    int position;
+    position = 4 * address + k;
+    return 9 * (position / 8) + position % 8;
+  endfunction
+
+  task automatic flip_descriptor_outstanding(input logic [11:0] tag);
+    dut.descriptor_table.column[0].tile.tile.array[tile_index(tag, 0)] =
+      !dut.descriptor_table.column[0].tile.tile.array[tile_index(tag, 0)];
+  endtask
+
+  task automatic flip_timer_stamp(input logic [11:0] tag);
+    dut.timer_table.column[0].tile.tile.array[tile_index(tag, 1)] =
+      !dut.timer_table.column[0].tile.tile.array[tile_index(tag, 1)];
+  endtask
 
   task automatic request(input logic [71:0] word);
     request_word = {secded_pkg::secded12_encode(12'd0), 12'd0, word};
@@ -94,12 +121,14 @@ module tb_tag_engine;
     #1 request_valid = 3'b000;
   endtask
 
-  task automatic acknowledge(input logic [9:0] source, input logic [23:0] seq, input logic [11:0] tag);
+  task automatic acknowledge(input logic [9:0] source, input logic [23:0] seq, input logic [11:0] tag,
+                             input logic [7:0] incarnation);
     logic [63:0] word0, word1;
     word0 = '0;
     word0[7:0] = 8'h12;
     word0[23:16] = {6'd0, source[9:8]};
     word0[31:24] = source[7:0];
+    word0[63:56] = incarnation;
     word1 = '0;
     word1[7:0] = seq[23:16];
     word1[15:8] = seq[15:8];
@@ -151,7 +180,7 @@ module tb_tag_engine;
     check(tags_in_use[0] == 2, "two tags in use");
 
     // ACK of the first, then the same ACK again
-    acknowledge(10'd37, 24'd1000, first_tag);
+    acknowledge(10'd37, 24'd1000, first_tag, 8'd3);
     wait_commands(1, 100);
     check(commands.size() == 1, "ACK gives one FREE");
     command = commands.pop_front();
@@ -160,7 +189,7 @@ module tb_tag_engine;
     event_seen = events.size() == 1 ? events[0] : '0;
     check(event_seen[12:10] == 3'd1 && event_seen[9:0] == 10'd37, "event acknowledged");
     events.delete();
-    acknowledge(10'd37, 24'd1000, first_tag);
+    acknowledge(10'd37, 24'd1000, first_tag, 8'd3);
     repeat (40) @(posedge clk_tag);
     check(commands.size() == 0, "repeated ACK frees nothing");
     check(stale == 1, "repeated ACK counted stale");
@@ -178,14 +207,31 @@ module tb_tag_engine;
     events.delete();
 
     // a late ACK of the old tag is stale
-    acknowledge(10'd37, 24'd1001, second_tag);
+    acknowledge(10'd37, 24'd1001, second_tag, 8'd3);
     repeat (40) @(posedge clk_tag);
     check(commands.size() == 0, "late ACK of the retired tag frees nothing");
 
     // an ACK naming the outstanding tag with another sequence is stale
-    acknowledge(10'd37, 24'd999, resent_tag);
+    acknowledge(10'd37, 24'd999, resent_tag, 8'd3);
     repeat (40) @(posedge clk_tag);
     check(commands.size() == 0, "ACK with another sequence frees nothing");
+
+    // an ACK of the same destination and sequence from an older session is stale
+    acknowledge(10'd37, 24'd1001, resent_tag, 8'd2);
+    repeat (40) @(posedge clk_tag);
+    check(commands.size() == 0, "ACK of another incarnation frees nothing");
+
+    // a stale ACK that meets an upset making the free entry look outstanding only corrects it
+    stale = 0;
+    flip_descriptor_outstanding(first_tag);
+    acknowledge(10'd37, 24'd1000, first_tag, 8'd3);
+    repeat (40) @(posedge clk_tag);
+    check(commands.size() == 0, "ACK of an entry with an upset frees nothing");
+    check(stale == 1, "ACK of an entry with an upset counted stale");
+    check(descriptor_upsets == 1, "descriptor upset reported");
+    check(upset_address == first_tag, "upset address is the tag");
+    check(dut.descriptor_table.column[0].tile.tile.array[tile_index(first_tag, 0)] == 1'b0,
+          "descriptor word corrected in the table");
 
     // a pair restart retires the outstanding tag
     request(descriptor(1'b0, 10'd37, 24'd0, 15'd0, 8'd3, 1'b1));
@@ -198,6 +244,30 @@ module tb_tag_engine;
     repeat (10) @(posedge clk_tag);
     check(tags_in_use[0] == 0, "every tag back on the free list");
     check(voter_upset == 3'b000, "copies agree");
+
+    // an upset found during a sweep restarts its count, so the entry is still retired
+    timeout = 11'd2000;
+    repeat (10) @(posedge clk_tag);
+    request(descriptor(1'b1, 10'd50, 24'd3000, 15'd7000, 8'd6, 1'b0));
+    wait_commands(1, 100);
+    command = commands.pop_front();
+    first_tag = command[83:72];
+    events.delete();
+    request(descriptor(1'b0, 10'd50, 24'd0, 15'd0, 8'd6, 1'b0));
+    while (!dut.control.sweep_active) @(posedge clk_tag);
+    while (dut.control.scan_address - first_tag < 12'd4 || first_tag - dut.control.scan_address < 12'd4)
+      @(posedge clk_tag);
+    flip_timer_stamp(first_tag);
+    timer_upsets = 0;
+    wait_commands(1, 40000);
+    check(commands.size() == 1, "sweep frees the entry that had an upset");
+    command = commands.size() == 1 ? commands.pop_front() : '0;
+    check(command[0] == 1'b0 && command[49:35] == 15'd7000, "sweep FREE carries the slot");
+    event_seen = events.size() == 1 ? events[0] : '0;
+    check(event_seen[12:10] == 3'd3 && event_seen[9:0] == 10'd50, "event dropped while down");
+    check(timer_upsets == 1, "timer upset reported once");
+    while (dut.control.sweep_active) @(posedge clk_tag);
+    check(tags_in_use[0] == 0, "no tag left after the sweep");
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

@@ -1,0 +1,219 @@
+`timescale 1ns / 1ps
+
+module tb_tag_unit;
+  import tag_pkg::*;
+
+  logic clk_core = 1'b0;
+  logic clk_tag = 1'b0;
+  logic rst_core = 1'b1;
+  logic rst_tag = 1'b1;
+
+  always #6.25 clk_core = !clk_core;
+  always #5.555 clk_tag = !clk_tag;
+
+  logic [2:0] request_valid, request_ready;
+  logic [REQUEST_W-1:0] request_word;
+  logic [PORTS-1:0][2:0] ack_valid, ack_ready;
+  logic [PORTS-1:0][DESCRIPTOR_W-1:0] ack_data;
+  logic [2:0] command_valid, command_ready, event_valid, event_ready;
+  logic [COMMAND_W-1:0] command_word;
+  logic [EVENT_W-1:0] event_word;
+  logic [2:0][11:0] time_gray;
+  logic [2:0] scrub_ready, scrub_done, voter_upset, fifo_upset_tag, fifo_upset_core;
+  logic [2:0][COUNTERS-1:0] counter_increment;
+  logic [2:0][COUNT_W-1:0] tags_in_use;
+  logic [2:0][2:0] upset_valid;
+  logic [11:0] upset_address;
+  logic [7:0] upset_descriptor_syndrome;
+  logic [6:0] upset_timer_syndrome;
+  logic [5:0] upset_free_syndrome;
+
+  tag_unit dut (
+    .clk_core(clk_core), .rst_core(rst_core), .clk_tag(clk_tag), .rst_tag(rst_tag),
+    .request_valid(request_valid), .request_ready(request_ready), .request_word(request_word),
+    .ack_valid(ack_valid), .ack_ready(ack_ready), .ack_data(ack_data),
+    .command_valid(command_valid), .command_ready(command_ready), .command_word(command_word),
+    .event_valid(event_valid), .event_ready(event_ready), .event_word(event_word),
+    .time_gray(time_gray),
+    .scrub_valid(3'b000), .scrub_ready(scrub_ready), .scrub_word('0), .scrub_done(scrub_done),
+    .timeout_us({3{11'd2000}}), .resend_limit({3{5'd2}}),
+    .counter_increment(counter_increment), .tags_in_use(tags_in_use),
+    .upset_valid(upset_valid), .voter_upset(voter_upset), .upset_address(upset_address),
+    .upset_descriptor_syndrome(upset_descriptor_syndrome),
+    .upset_timer_syndrome(upset_timer_syndrome), .upset_free_syndrome(upset_free_syndrome),
+    .fifo_upset_tag(fifo_upset_tag), .fifo_upset_core(fifo_upset_core)
+  );
+
+  int passed = 0;
+  int failed = 0;
+
+  task automatic check(input bit condition, input string what);
+    if (condition) begin
+      passed++;
+    end else begin
+      failed++;
+      $display("FAIL %0t: %s", $time, what);
+    end
+  endtask
+
+  function automatic logic [71:0] code64(logic [63:0] data);
+    return {secded_pkg::secded64_encode(data), data};
+  endfunction
+
+  function automatic logic [71:0] descriptor(logic outstanding, logic [9:0] dest, logic [23:0] seq,
+                                             logic [14:0] slot, logic [7:0] incarnation);
+    nic_pkg::tag_desc_t entry;
+    entry = '0;
+    entry.outstanding = outstanding;
+    entry.dest = dest;
+    entry.seq = seq;
+    entry.slot = slot;
+    entry.words_minus_one = 5'd31;
+    entry.incarnation = incarnation;
+    return code64(entry);
+  endfunction
+
+  // ack records as the ports' FIFOs present them, first word first
+  logic [DESCRIPTOR_W-1:0] ack_store[PORTS*64];
+  int ack_head[PORTS];
+  int ack_tail[PORTS];
+
+  for (genvar p = 0; p < PORTS; p++) begin : port
+    always @* begin
+      ack_valid[p] = ack_head[p] != ack_tail[p] ? 3'b111 : 3'b000;
+      ack_data[p] = ack_store[p * 64 + ack_head[p] % 64];
+    end
+    always @(posedge clk_tag) begin
+      if (ack_valid[p][0] && ack_ready[p][0]) ack_head[p] <= ack_head[p] + 1;
+    end
+  end
+
+  task automatic acknowledge(input int port, input logic [9:0] source, input logic [23:0] seq,
+                             input logic [11:0] tag, input logic [7:0] incarnation);
+    logic [63:0] word0, word1;
+    word0 = '0;
+    word0[7:0] = 8'h12;
+    word0[23:16] = {6'd0, source[9:8]};
+    word0[31:24] = source[7:0];
+    word0[63:56] = incarnation;
+    word1 = '0;
+    word1[7:0] = seq[23:16];
+    word1[15:8] = seq[15:8];
+    word1[23:16] = seq[7:0];
+    word1[39:32] = {4'd0, tag[11:8]};
+    word1[47:40] = tag[7:0];
+    ack_store[port * 64 + ack_tail[port] % 64] = code64(word0);
+    ack_store[port * 64 + (ack_tail[port] + 1) % 64] = code64(word1);
+    ack_tail[port] = ack_tail[port] + 2;
+  endtask
+
+  // outputs in the core clock
+  logic [COMMAND_W-1:0] commands[$];
+  logic [EVENT_W-1:0] events[$];
+  int gray_steps = 0;
+  int gray_errors = 0;
+  logic [11:0] gray_last;
+
+  always @(posedge clk_core) begin
+    if (!rst_core) begin
+      if (command_valid[0] && command_ready[0]) commands.push_back(command_word);
+      if (event_valid[0] && event_ready[0]) events.push_back(event_word);
+      if (command_valid != 3'b000 && command_valid != 3'b111) begin
+        failed++;
+        $display("FAIL %0t: command valid copies differ", $time);
+      end
+    end
+  end
+
+  // the time base seen through a synchronizer in the core clock changes one bit at a time
+  logic [11:0] gray_sync1, gray_sync2, gray_change;
+  assign gray_change = gray_sync2 ^ gray_last;
+
+  always @(posedge clk_core) begin
+    gray_sync1 <= time_gray[0];
+    gray_sync2 <= gray_sync1;
+    gray_last <= gray_sync2;
+    if (!rst_core && gray_sync2 != gray_last) begin
+      gray_steps++;
+      if ((gray_change & (gray_change - 12'd1)) != 12'd0) gray_errors++;
+    end
+  end
+
+  task automatic request(input logic [71:0] word);
+    request_word = {secded_pkg::secded12_encode(12'd0), 12'd0, word};
+    request_valid = 3'b111;
+    do @(posedge clk_core); while (!request_ready[0]);
+    #1 request_valid = 3'b000;
+  endtask
+
+  localparam int PACKETS = 24;
+
+  logic [11:0] tags[PACKETS];
+  logic [COMMAND_W-1:0] command;
+  logic [EVENT_W-1:0] event_seen;
+  int in_order, distinct, frees, acknowledged;
+
+  initial begin
+    request_valid = '0;
+    request_word = '0;
+    command_ready = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      ack_head[p] = 0;
+      ack_tail[p] = 0;
+    end
+    event_ready = 3'b111;
+    repeat (4) @(posedge clk_core);
+    #1 rst_core = 1'b0;
+    repeat (3) @(posedge clk_tag);
+    #1 rst_tag = 1'b0;
+    repeat (4200) @(posedge clk_tag);
+
+    // more ALLOCs than the send-and-free FIFO holds while the buffer manager is stalled
+    for (int i = 0; i < PACKETS; i++)
+      request(descriptor(1'b1, 10'(i % 5), 24'(100 + i), 15'(200 + i), 8'd9));
+    repeat (200) @(posedge clk_core);
+    check(commands.size() == 0, "nothing read while stalled");
+    #1 command_ready = 3'b111;
+    for (int i = 0; i < 400 && commands.size() < PACKETS; i++) @(posedge clk_core);
+    check(commands.size() == PACKETS, "every SEND arrives after the stall");
+
+    in_order = 0;
+    distinct = 1;
+    for (int i = 0; i < PACKETS && commands.size() != 0; i++) begin
+      command = commands.pop_front();
+      tags[i] = command[83:72];
+      if (command[34:11] == 24'(100 + i) && command[49:35] == 15'(200 + i) && command[0]) in_order++;
+      for (int j = 0; j < i; j++) if (tags[j] == tags[i]) distinct = 0;
+    end
+    check(in_order == PACKETS, "SENDs keep the request order and carry their descriptors");
+    check(distinct == 1, "every SEND has its own tag");
+    check(tags_in_use[0] == PACKETS, "tags in use");
+
+    // ACKs spread over the four ports
+    for (int i = 0; i < PACKETS; i++)
+      acknowledge(i % PORTS, 10'(i % 5), 24'(100 + i), tags[i], 8'd9);
+    for (int i = 0; i < 2000 && commands.size() < PACKETS; i++) @(posedge clk_core);
+    check(commands.size() == PACKETS, "every ACK gives a FREE");
+    frees = 0;
+    while (commands.size() != 0) begin
+      command = commands.pop_front();
+      if (!command[0] && command[108:72] == '0) frees++;
+    end
+    check(frees == PACKETS, "FREE words");
+    repeat (20) @(posedge clk_core);
+    acknowledged = 0;
+    while (events.size() != 0) begin
+      event_seen = events.pop_front();
+      if (event_seen[12:10] == 3'd1) acknowledged++;
+    end
+    check(acknowledged == PACKETS, "one acknowledged event for each ACK");
+    check(tags_in_use[0] == 0, "every tag back on the free list");
+
+    check(gray_steps > 40 && gray_errors == 0, $sformatf("time base steps in Gray code (%0d steps, %0d errors)", gray_steps, gray_errors));
+    check(voter_upset == 3'b000 && fifo_upset_tag == 3'b000 && fifo_upset_core == 3'b000, "copies agree");
+
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+endmodule

@@ -77,7 +77,11 @@ ooc:
 
 # top-level testbench of the clock, reset and i/o layers with the primitive models
 PRIM_MODELS = $(wildcard sim/prim/*.v)
-TOP_TB_SOURCES = rtl/common/tmr_vote.sv rtl/common/sync_bits.sv $(wildcard rtl/top/*.sv) tb/unit/top/tb_nic_top.sv
+# the clock, reset and i/o layers are checked around a loopback core, so the test stays short
+TOP_TB_RTL = nic_clocks nic_ddr_sync nic_ddr_sync_copy nic_io_link nic_io_rgmii nic_io_sram nic_reset_sync \
+	nic_reset_sync_copy nic_sram_pin_copy nic_top
+TOP_TB_SOURCES = rtl/common/tmr_vote.sv rtl/common/sync_bits.sv $(TOP_TB_RTL:%=rtl/top/%.sv) \
+	tb/unit/top/nic_core_loopback.sv tb/unit/top/tb_nic_top.sv
 
 top-tb:
 	mkdir -p $(FLOW_BUILD)/top_tb

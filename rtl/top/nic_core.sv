@@ -1,5 +1,10 @@
-// placeholder body that keeps every pin and clock in use until the units are integrated
-module nic_core #(
+module nic_core
+  import regs_pkg::upset_report_t;
+  import regs_pkg::regs_config_t;
+  import regs_pkg::regs_status_t;
+  import regs_pkg::REPORT_CODE_W;
+  import regs_state_pkg::NUM_REPORTS;
+#(
   parameter int NUM_LINKS = 8,
   parameter int NUM_PORTS = 4
 ) (
@@ -61,151 +66,667 @@ module nic_core #(
   input  logic                           sram_vote_disagree
 );
 
-  // links loop back in their own clock
-  logic [NUM_LINKS-1:0][3:0] link_loop;
-  logic [NUM_LINKS-1:0]      link_parity;
+  localparam int SIDE_LINKS = NUM_LINKS / 2;
+  localparam int DOMAIN_CORE = 0;
+  localparam int DOMAIN_TAG = 1;
+  localparam int DOMAIN_SRAM = 2;
+  localparam int DOMAIN_LINK_L = 3;
+  localparam int DOMAIN_TX = 5;
+  localparam int DOMAIN_RX0 = 6;
+  localparam logic [4:0] UNIT_PACKETIZER = 5'd8;
+  localparam logic [4:0] UNIT_BUFFER = 5'd9;
+  localparam logic [4:0] UNIT_SRAM = 5'd10;
+  localparam logic [4:0] UNIT_TAG = 5'd11;
+  localparam logic [4:0] UNIT_FILTER = 5'd12;
+  localparam logic [4:0] UNIT_PORT0 = 5'd13;
+
+  function automatic upset_report_t make_report(logic [4:0] unit, logic [2:0] memory, logic [19:0] address,
+                                                logic [7:0] syndrome, logic uncorrectable, logic voter);
+    upset_report_t report;
+    report = '0;
+    report.unit = unit;
+    report.memory = memory;
+    report.address = address;
+    report.syndrome = syndrome;
+    report.uncorrectable = uncorrectable;
+    report.voter = voter;
+    return report;
+  endfunction
+
+  // supervisor and power-on resets
+  // nic_top passes neither rst_n nor a power-on reset, so the lock of pll a stands in for both
+  logic rst_supervisor, rst_por_sram, rst_por_link_l, rst_por_link_r;
+  logic [4:0] supervisor_disagree;
+
+  nic_reset_sync supervisor_reset (
+    .clk(clk_core), .assert_reset({3{!pll_locked[0]}}), .rst(rst_supervisor), .disagree(supervisor_disagree[0])
+  );
+
+  nic_reset_sync por_sram (
+    .clk(clk_sram), .assert_reset({3{rst_supervisor}}), .rst(rst_por_sram), .disagree(supervisor_disagree[1])
+  );
+
+  nic_reset_sync por_link_l (
+    .clk(clk_link_l), .assert_reset({3{rst_supervisor}}), .rst(rst_por_link_l), .disagree(supervisor_disagree[2])
+  );
+
+  nic_reset_sync por_link_r (
+    .clk(clk_link_r), .assert_reset({3{rst_supervisor}}), .rst(rst_por_link_r), .disagree(supervisor_disagree[3])
+  );
+
+  // the sram controller takes its reset synchronously and every other user asynchronously,
+  // so the controller gets its own chain, released four sram clocks after rst_sram
+  logic rst_sram_controller;
+
+  nic_reset_sync sram_controller_reset (
+    .clk(clk_sram), .assert_reset({3{rst_sram}}), .rst(rst_sram_controller), .disagree(supervisor_disagree[4])
+  );
+
+  // configuration, three copies from the register port
+  regs_config_t [2:0]        settings;
+  regs_status_t [2:0]        status;
+  logic [2:0]                traffic_enable;
+  logic [2:0][7:0]           incarnation, flush_time, slot_threshold, link_enable;
+  logic [2:0][10:0]          credit_wait, timeout;
+  logic [2:0][3:0]           assign_block, port_enable;
+  logic [2:0][4:0]           resend_limit;
+  logic [2:0][9:0]           node_id;
+  logic [2:0][15:0]          hello_period, quiet_time;
+  logic [2:0][31:0]          mac_prefix;
+  logic [2:0][47:0]          source_mac;
+
+  for (genvar copy = 0; copy < 3; copy++) begin : fields
+    assign traffic_enable[copy] = settings[copy].traffic_enable;
+    assign incarnation[copy] = settings[copy].incarnation;
+    assign flush_time[copy] = settings[copy].flush_time;
+    assign slot_threshold[copy] = settings[copy].slot_threshold;
+    assign link_enable[copy] = settings[copy].link_enable;
+    assign credit_wait[copy] = settings[copy].credit_wait;
+    assign timeout[copy] = settings[copy].timeout;
+    assign assign_block[copy] = settings[copy].assign_block;
+    assign port_enable[copy] = settings[copy].port_enable;
+    assign resend_limit[copy] = settings[copy].resend_limit;
+    assign node_id[copy] = settings[copy].node_id;
+    assign hello_period[copy] = settings[copy].hello_period;
+    assign mac_prefix[copy] = settings[copy].mac_prefix;
+    assign source_mac[copy] = settings[copy].source_mac;
+
+    // the register port has no QUIET_TIME register yet, so the filter gets its reset value
+    assign quiet_time[copy] = 16'd1000;
+  end
+
+  // register bus, three copies of each signal
+  logic [2:0][15:0]             bus_address;
+  logic [2:0][9:0]              bus_request, bus_ack;
+  logic [2:0][9:0][31:0]        bus_data;
+  logic [9:0][2:0]              request_by_domain, ack_by_domain;
+  logic [9:0][2:0][31:0]        data_by_domain;
+
+  for (genvar domain = 0; domain < 10; domain++) begin : bus_domains
+    for (genvar copy = 0; copy < 3; copy++) begin : copies
+      assign request_by_domain[domain][copy] = bus_request[copy][domain];
+      assign bus_ack[copy][domain] = ack_by_domain[domain][copy];
+      assign bus_data[copy][domain] = data_by_domain[domain][copy];
+    end
+  end
+
+  // links
+  logic [NUM_LINKS-1:0][2:0]       fragment_valid, fragment_ready, fragment_upset;
+  logic [NUM_LINKS-1:0][71:0]      fragment_data;
+  logic [NUM_LINKS-1:0][2:0][9:0]  fragment_level;
+  logic [NUM_LINKS-1:0][2:0]       link_locked, link_counter_ack, link_upset_core;
+  logic [NUM_LINKS-1:0][2:0][31:0] link_counter_value;
+  logic [2:0]                      credit_hold;
 
   for (genvar link = 0; link < NUM_LINKS; link++) begin : links
-    logic clk_link, rst_link;
-    logic [3:0] loop;
+    localparam int SIDE = link / SIDE_LINKS;
 
-    assign clk_link = link < NUM_LINKS / 2 ? clk_link_l : clk_link_r;
-    assign rst_link = link < NUM_LINKS / 2 ? rst_link_l : rst_link_r;
+    logic clk_link, rst_side, rst_por, rst_link;
+    logic [2:0] counter_request, link_upset;
+    logic [2:0][2:0] counter_select;
 
-    always_ff @(posedge clk_link or posedge rst_link) begin
-      if (rst_link) loop <= '0;
-      else loop <= link_rx_bits[link];
+    assign clk_link = SIDE == 0 ? clk_link_l : clk_link_r;
+    assign rst_side = SIDE == 0 ? rst_link_l : rst_link_r;
+    assign rst_por = SIDE == 0 ? rst_por_link_l : rst_por_link_r;
+
+    // LINK_ENABLE holds one link in reset, released on the fourth link clock like its side
+    /* verilator lint_off PINCONNECTEMPTY */
+    nic_reset_sync link_reset (
+      .clk(clk_link),
+      .assert_reset({rst_side | !link_enable[2][link], rst_side | !link_enable[1][link],
+                     rst_side | !link_enable[0][link]}),
+      .rst(rst_link),
+      .disagree()
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    for (genvar copy = 0; copy < 3; copy++) begin : bus
+      assign counter_request[copy] = bus_request[copy][DOMAIN_LINK_L + SIDE];
+      assign counter_select[copy] = bus_address[copy][2:0];
     end
 
-    assign link_loop[link] = loop;
-
-    sync_bits #(.WIDTH(1), .STAGES(2)) parity_sync (
-      .clk (clk_core),
-      .rst (rst_core),
-      .in  (^{link_loop[link], link_delay_cflag[link]}),
-      .out (link_parity[link])
+    nic_link link_unit (
+      .clk_link(clk_link), .rst_link(rst_link), .rst_por(rst_por),
+      .rx_bits(link_rx_bits[link]), .credit_bits(link_tx_bits[link]),
+      .delay_move(link_delay_move[link]), .delay_direction(link_delay_direction[link]),
+      .delay_loadn(link_delay_loadn[link]),
+      .credit_hold(credit_hold), .counter_request(counter_request), .counter_select(counter_select),
+      .counter_ack(link_counter_ack[link]), .counter_value(link_counter_value[link]),
+      .locked(link_locked[link]), .upset(link_upset),
+      .clk_core(clk_core), .rst_core(rst_core),
+      .fragment_valid(fragment_valid[link]), .fragment_ready(fragment_ready[link]),
+      .fragment_data(fragment_data[link]), .fragment_level(fragment_level[link]),
+      .fragment_upset(fragment_upset[link])
     );
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    pulse_sync upset_sync (
+      .clk_source(clk_link), .rst_source(rst_link), .source_pulse(link_upset), .source_busy(), .source_upset(),
+      .clk_destination(clk_core), .rst_destination(rst_core), .destination_pulse(link_upset_core[link]),
+      .destination_upset()
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
   end
 
-  assign link_tx_bits = link_loop;
-  assign link_delay_move = '0;
-  assign link_delay_direction = '0;
-  assign link_delay_loadn = '1;
+  // every link of a side follows the request toggle, and the address picks the one that answers
+  for (genvar side = 0; side < 2; side++) begin : link_bus
+    for (genvar copy = 0; copy < 3; copy++) begin : copies
+      logic [SIDE_LINKS-1:0]       acks;
+      logic [SIDE_LINKS-1:0][31:0] values;
 
-  // ports send an idle pattern and fold what they receive
-  logic [NUM_PORTS-1:0] port_parity;
+      for (genvar link = 0; link < SIDE_LINKS; link++) begin : side_links
+        assign acks[link] = link_counter_ack[side * SIDE_LINKS + link][copy];
+        assign values[link] = link_counter_value[side * SIDE_LINKS + link][copy];
+      end
+
+      assign ack_by_domain[DOMAIN_LINK_L + side][copy] = acks[bus_address[copy][5:4]];
+      assign data_by_domain[DOMAIN_LINK_L + side][copy] = values[bus_address[copy][5:4]];
+    end
+  end
+
+  // link clock pins are driven by the links, the delay flag is not read by them
+  logic unused_cflag;
+  assign unused_cflag = ^link_delay_cflag;
+
+  // packetizer and scheduler
+  logic [2:0]                           free_slot_valid, free_slot_ready;
+  logic [pkt_pkg::SLOT_CODE_W-1:0]      free_slot_data;
+  logic [2:0]                           write_valid, write_ready;
+  logic [pkt_pkg::ADDRESS_CODE_W-1:0]   write_address;
+  logic [71:0]                          write_data;
+  logic [2:0]                           release_valid, release_ready;
+  logic [pkt_pkg::SLOT_CODE_W-1:0]      release_data;
+  logic [2:0]                           request_valid, request_ready;
+  logic [71:0]                          request_descriptor;
+  logic [pkt_pkg::TIME_CODE_W-1:0]      request_time;
+  logic [2:0]                           event_valid, event_ready;
+  logic [tag_pkg::EVENT_W-1:0]          event_word;
+  logic [2:0]                           credit_valid, credit_ready;
+  logic [pkt_pkg::CREDIT_CODE_W-1:0]    credit_data;
+  logic [2:0]                           pair_valid, pair_ready;
+  logic [pkt_pkg::PAIR_CODE_W-1:0]      pair_data;
+  logic [2:0]                           assign_valid, assign_ready;
+  logic [71:0]                          assign_range;
+  logic [pkt_pkg::NODE_CODE_W-1:0]      assign_node;
+  logic [2:0]                           hello_valid, hello_ready;
+  logic [pkt_pkg::HELLO_CODE_W-1:0]     hello_data;
+  logic [2:0][11:0]                     time_gray;
+  logic [2:0]                           packetizer_busy;
+  logic [2:0][7:0]                      incarnation_used;
+  logic [2:0][pkt_pkg::COUNTERS-1:0][5:0] packetizer_count;
+  logic [2:0][pkt_pkg::COUNT_W-1:0]     ready_slots;
+  pkt_pkg::upset_report_t [2:0]         packetizer_upset;
+
+  nic_packetizer packetizer (
+    .clk_core(clk_core), .rst_core(rst_core),
+    .traffic_enable(traffic_enable), .incarnation(incarnation), .flush_time(flush_time),
+    .slot_threshold(slot_threshold), .credit_wait(credit_wait), .assign_block(assign_block),
+    .resend_limit(resend_limit), .node_id(node_id), .hello_period(hello_period), .time_gray(time_gray),
+    .fragment_valid(fragment_valid), .fragment_ready(fragment_ready), .fragment_data(fragment_data),
+    .fragment_level(fragment_level), .credit_hold(credit_hold),
+    .free_slot_valid(free_slot_valid), .free_slot_ready(free_slot_ready), .free_slot_data(free_slot_data),
+    .write_valid(write_valid), .write_ready(write_ready), .write_address(write_address), .write_data(write_data),
+    .release_valid(release_valid), .release_ready(release_ready), .release_data(release_data),
+    .request_valid(request_valid), .request_ready(request_ready), .request_descriptor(request_descriptor),
+    .request_time(request_time), .event_valid(event_valid), .event_ready(event_ready), .event_data(event_word),
+    .credit_valid(credit_valid), .credit_ready(credit_ready), .credit_data(credit_data),
+    .pair_valid(pair_valid), .pair_ready(pair_ready), .pair_data(pair_data),
+    .assign_valid(assign_valid), .assign_ready(assign_ready), .assign_range(assign_range),
+    .assign_node(assign_node), .hello_valid(hello_valid), .hello_ready(hello_ready), .hello_data(hello_data),
+    .busy(packetizer_busy), .incarnation_used(incarnation_used), .count_increment(packetizer_count),
+    .ready_slots(ready_slots), .upset(packetizer_upset)
+  );
+
+  // tag engine with its fifos
+  logic [2:0]                           command_valid, command_ready;
+  logic [tag_pkg::COMMAND_W-1:0]        command_word;
+  logic [NUM_PORTS-1:0][2:0]            ack_valid, ack_ready;
+  logic [NUM_PORTS-1:0][71:0]           ack_data;
+  logic [2:0][tag_pkg::COUNTERS-1:0]    tag_count;
+  logic [2:0][tag_pkg::COUNT_W-1:0]     tags_in_use;
+  logic [2:0][2:0]                      tag_upset_valid;
+  logic [2:0]                           tag_voter_upset, tag_fifo_upset_tag, tag_fifo_upset_core;
+  logic [11:0]                          tag_upset_address;
+  logic [7:0]                           tag_descriptor_syndrome;
+  logic [6:0]                           tag_timer_syndrome;
+  logic [5:0]                           tag_free_syndrome;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  tag_unit tags (
+    .clk_core(clk_core), .rst_core(rst_core), .clk_tag(clk_tag), .rst_tag(rst_tag),
+    .request_valid(request_valid), .request_ready(request_ready),
+    .request_word({request_time, request_descriptor}),
+    .ack_valid(ack_valid), .ack_ready(ack_ready), .ack_data(ack_data),
+    .command_valid(command_valid), .command_ready(command_ready), .command_word(command_word),
+    .event_valid(event_valid), .event_ready(event_ready), .event_word(event_word),
+    .time_gray(time_gray),
+    .scrub_valid(3'b000), .scrub_ready(), .scrub_word('0), .scrub_done(),
+    .timeout_us(timeout), .resend_limit(resend_limit),
+    .counter_increment(tag_count), .tags_in_use(tags_in_use),
+    .upset_valid(tag_upset_valid), .voter_upset(tag_voter_upset), .upset_address(tag_upset_address),
+    .upset_descriptor_syndrome(tag_descriptor_syndrome), .upset_timer_syndrome(tag_timer_syndrome),
+    .upset_free_syndrome(tag_free_syndrome),
+    .fifo_upset_tag(tag_fifo_upset_tag), .fifo_upset_core(tag_fifo_upset_core)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // duplicate filter
+  logic [NUM_PORTS-1:0][2:0]              port_request_valid, port_request_ready;
+  logic [NUM_PORTS-1:0][71:0]             port_request_data;
+  logic [2:0]                             frame_valid, frame_ready;
+  logic [2:0][1:0]                        frame_port;
+  logic [2:0][71:0]                       frame_words;
+  logic [2:0]                             filter_busy;
+  logic [2:0][filter_pkg::COUNTERS-1:0][1:0] filter_count;
+  filter_pkg::upset_report_t [2:0]        filter_upset;
+
+  nic_filter filter (
+    .clk_core(clk_core), .rst_core(rst_core),
+    .node_id(node_id), .incarnation(incarnation), .quiet_time(quiet_time), .time_gray(time_gray),
+    .request_valid(port_request_valid), .request_ready(port_request_ready), .request_data(port_request_data),
+    .credit_valid(credit_valid), .credit_ready(credit_ready), .credit_data(credit_data),
+    .pair_valid(pair_valid), .pair_ready(pair_ready), .pair_data(pair_data),
+    .hello_valid(hello_valid), .hello_ready(hello_ready), .hello_data(hello_data),
+    .assign_valid(assign_valid), .assign_ready(assign_ready), .assign_range(assign_range),
+    .assign_node(assign_node),
+    .frame_valid(frame_valid), .frame_ready(frame_ready), .frame_port(frame_port), .frame_words(frame_words),
+    .busy(filter_busy), .count_increment(filter_count), .upset(filter_upset)
+  );
+
+  // buffer manager and sram controller
+  logic [NUM_PORTS-1:0][2:0]              record_valid, record_ready, record_commit, record_abort;
+  logic [71:0]                            record_data;
+  logic [NUM_PORTS-1:0][2:0][9:0]         record_level;
+  logic [NUM_PORTS-1:0][2:0]              port_link_up;
+  logic [2:0][NUM_PORTS-1:0]              port_up;
+  logic [2:0][15:0]                       slots_in_use;
+  logic [2:0]                             buffer_ready, buffer_voter_upset;
+  logic [2:0]                             sram_initialised, sram_voter_upset;
+  buf_pkg::upset_report_t                 buffer_upset, sram_upset;
+  logic                                   sram_upset_controller;
+
+  for (genvar copy = 0; copy < 3; copy++) begin : port_state
+    for (genvar port = 0; port < NUM_PORTS; port++) begin : ports
+      assign port_up[copy][port] = port_link_up[port][copy];
+    end
+  end
+
+  nic_buf buffer (
+    .clk_core(clk_core), .rst_core(rst_core), .clk_sram(clk_sram), .rst_sram(rst_sram_controller), .rst_por(rst_por_sram),
+    .node_id(node_id), .port_enable(port_enable), .port_up(port_up),
+    .free_slot_valid(free_slot_valid), .free_slot_ready(free_slot_ready), .free_slot_data(free_slot_data),
+    .write_valid(write_valid), .write_ready(write_ready), .write_address(write_address), .write_data(write_data),
+    .release_valid(release_valid), .release_ready(release_ready), .release_data(release_data),
+    .command_valid(command_valid), .command_ready(command_ready), .command_data(command_word),
+    .control_valid(frame_valid), .control_ready(frame_ready), .control_port(frame_port),
+    .control_words(frame_words),
+    .record_valid(record_valid), .record_ready(record_ready), .record_data(record_data),
+    .record_commit(record_commit), .record_abort(record_abort), .record_level(record_level),
+    .sram_addr(sram_addr), .sram_cen_n(sram_cen_n), .sram_ce_n(sram_ce_n), .sram_we_n(sram_we_n),
+    .sram_adv_ld(sram_adv_ld), .sram_oe_n(sram_oe_n), .sram_dq_oe(sram_dq_oe), .sram_dq_out(sram_dq_out),
+    .sram_dq_in(sram_dq_in),
+    .slots_in_use(slots_in_use), .ready(buffer_ready), .voter_upset(buffer_voter_upset), .upset(buffer_upset),
+    .initialised(sram_initialised), .sram_voter_upset(sram_voter_upset), .sram_upset(sram_upset),
+    .sram_upset_controller(sram_upset_controller)
+  );
+
+  // ethernet ports
+  logic [NUM_PORTS-1:0][2:0]                   tx_stats_valid, rx_stats_valid, rx_clock_ok;
+  nic_eth_pkg::tx_stats_t [NUM_PORTS-1:0][2:0] tx_stats;
+  nic_eth_pkg::rx_stats_t [NUM_PORTS-1:0][2:0] rx_stats;
+  logic [NUM_PORTS-1:0][2:0]                   port_upset_valid, port_upset_double, port_fifo_upset;
+  logic [NUM_PORTS-1:0][2:0][7:0]              port_upset_syndrome;
 
   for (genvar port = 0; port < NUM_PORTS; port++) begin : ports
-    logic       rx_fold;
-    logic [7:0] tx_count;
-
-    always_ff @(posedge clk_rx[port] or posedge rst_rx[port]) begin
-      if (rst_rx[port]) rx_fold <= 1'b0;
-      else rx_fold <= ^{eth_rx_data[port], eth_rx_ctl[port]};
-    end
-
-    sync_bits #(.WIDTH(1), .STAGES(2)) parity_sync (
-      .clk (clk_core),
-      .rst (rst_core),
-      .in  (rx_fold),
-      .out (port_parity[port])
+    // the port has no in-band status decoder, so the phy link is taken as up
+    nic_eth_port port_unit (
+      .clk_core(clk_core), .rst_core(rst_core), .clk_tag(clk_tag), .rst_tag(rst_tag),
+      .clk_tx(clk_tx), .rst_tx(rst_tx), .clk_rx(clk_rx[port]), .rst_rx(rst_rx[port]),
+      .record_valid(record_valid[port]), .record_ready(record_ready[port]), .record_data(record_data),
+      .record_commit(record_commit[port]), .record_abort(record_abort[port]), .record_level(record_level[port]),
+      .ack_valid(ack_valid[port]), .ack_ready(ack_ready[port]), .ack_data(ack_data[port]),
+      .request_valid(port_request_valid[port]), .request_ready(port_request_ready[port]),
+      .request_data(port_request_data[port]),
+      .rx_data(eth_rx_data[port]), .rx_ctl(eth_rx_ctl[port]), .tx_data(eth_tx_data[port]),
+      .tx_ctl(eth_tx_ctl[port]), .phy_link(1'b1),
+      .mac_prefix(mac_prefix), .mac_address(source_mac), .node_id(node_id),
+      .link_up(port_link_up[port]), .rx_clock_ok(rx_clock_ok[port]),
+      .tx_stats_valid(tx_stats_valid[port]), .tx_stats(tx_stats[port]),
+      .rx_stats_valid(rx_stats_valid[port]), .rx_stats(rx_stats[port]),
+      .upset_valid(port_upset_valid[port]), .upset_double(port_upset_double[port]),
+      .upset_syndrome(port_upset_syndrome[port]), .fifo_upset(port_fifo_upset[port])
     );
-
-    always_ff @(posedge clk_tx or posedge rst_tx) begin
-      if (rst_tx) tx_count <= '0;
-      else tx_count <= tx_count + 8'd1;
-    end
-
-    assign eth_tx_data[port] = tx_count;
-    assign eth_tx_ctl[port] = '0;
   end
 
-  // sram walks its address and writes it back
-  logic [19:0] sram_count;
-  logic        sram_fold, sram_parity;
+  // register port, supervision and upset log
+  logic [NUM_REPORTS-1:0][2:0]               report_valid, report_ready;
+  logic [NUM_REPORTS-1:0][REPORT_CODE_W-1:0] report_data;
+
+  nic_regs registers (
+    .clk_core(clk_core), .rst_supervisor(rst_supervisor), .pll_locked(pll_locked),
+    .domain_reset({rst_rx, rst_tx, rst_link_r, rst_link_l, rst_sram, rst_tag, rst_core}),
+    .clk_link_l(clk_link_l), .rst_link_l(rst_link_l), .clk_link_r(clk_link_r), .rst_link_r(rst_link_r),
+    .clk_rx(clk_rx), .rst_rx(rst_rx), .clock_vote_disagree(clock_vote_disagree),
+    .reset_request(reset_request),
+    .spi_sck(spi_sck), .spi_cs_n(spi_cs_n), .spi_mosi(spi_mosi), .spi_miso(spi_miso), .phy_rst_n(phy_rst_n),
+    .settings(settings), .status(status),
+    .bus_address(bus_address), .bus_request(bus_request), .bus_ack(bus_ack), .bus_data(bus_data),
+    .report_valid(report_valid), .report_ready(report_ready), .report_data(report_data)
+  );
+
+  // status, each register port copy takes the copy of its own letter
+  for (genvar copy = 0; copy < 3; copy++) begin : status_copies
+    logic core_walk_done;
+    assign core_walk_done = !packetizer_busy[copy] && !filter_busy[copy] && buffer_ready[copy];
+
+    // the tag engine has no walk output, its walk shows only as stalled requests
+    assign status[copy].walk_done = {{NUM_PORTS{1'b1}}, 3'b111, sram_initialised[copy], 1'b1, core_walk_done};
+    assign status[copy].sram_ready = sram_initialised[copy];
+    for (genvar port = 0; port < NUM_PORTS; port++) begin : ports
+      assign status[copy].port_up[port] = port_link_up[port][copy];
+    end
+    for (genvar link = 0; link < NUM_LINKS; link++) begin : links
+      assign status[copy].word_lock[link] = link_locked[link][copy];
+    end
+  end
+
+  // transport counters of the core domain
+  localparam int CORE_COUNTERS = 16;
+  localparam logic [16*(CORE_COUNTERS+2)-1:0] CORE_ADDRESSES = {
+    16'h0319, 16'h0318,
+    16'h0315, 16'h0314, 16'h0313, 16'h0312, 16'h0311, 16'h0310, 16'h030F, 16'h030E, 16'h030D,
+    16'h030C, 16'h030B, 16'h030A, 16'h0309, 16'h0307, 16'h0306, 16'h0305
+  };
+
+  logic [2:0][CORE_COUNTERS-1:0][5:0] core_increment;
+  logic [2:0][1:0][15:0]              core_level;
+
+  for (genvar copy = 0; copy < 3; copy++) begin : core_counts
+    for (genvar index = 0; index < 7; index++) begin : packetizer_counts
+      assign core_increment[copy][index] = packetizer_count[copy][index];
+    end
+    for (genvar index = 0; index < 9; index++) begin : filter_counts
+      assign core_increment[copy][7 + index] = 6'(filter_count[copy][index]);
+    end
+    assign core_level[copy][0] = slots_in_use[copy];
+    assign core_level[copy][1] = 16'(ready_slots[copy]);
+  end
+
+  nic_counter_bank #(
+    .COUNTERS(CORE_COUNTERS), .INCREMENT_W(6), .LEVELS(2), .LEVEL_W(16), .ADDRESSES(CORE_ADDRESSES)
+  ) core_counters (
+    .clk(clk_core), .rst(rst_core), .clear(1'b0),
+    .increment(core_increment), .level(core_level),
+    .bus_address(bus_address), .bus_request(request_by_domain[DOMAIN_CORE]),
+    .bus_ack(ack_by_domain[DOMAIN_CORE]), .bus_data(data_by_domain[DOMAIN_CORE])
+  );
+
+  // transport counters of the tag domain
+  localparam logic [16*7-1:0] TAG_ADDRESSES = {
+    16'h0317, 16'h0308, 16'h0304, 16'h0303, 16'h0302, 16'h0301, 16'h0300
+  };
+
+  logic [2:0][0:0][tag_pkg::COUNT_W-1:0] tag_level;
+
+  for (genvar copy = 0; copy < 3; copy++) begin : tag_counts
+    assign tag_level[copy][0] = tags_in_use[copy];
+  end
+
+  nic_counter_bank #(
+    .COUNTERS(tag_pkg::COUNTERS), .INCREMENT_W(1), .LEVELS(1), .LEVEL_W(tag_pkg::COUNT_W),
+    .ADDRESSES(TAG_ADDRESSES)
+  ) tag_counters (
+    .clk(clk_tag), .rst(rst_tag), .clear(1'b0),
+    .increment(tag_count), .level(tag_level),
+    .bus_address(bus_address), .bus_request(request_by_domain[DOMAIN_TAG]),
+    .bus_ack(ack_by_domain[DOMAIN_TAG]), .bus_data(data_by_domain[DOMAIN_TAG])
+  );
+
+  // port counters, counted in the core clock from the ports' increments and cleared by the
+  // reset of the domain that owns them
+  localparam int TX_COUNTERS = 3 * NUM_PORTS;
+  localparam int RX_COUNTERS = 4;
+
+  function automatic logic [16*TX_COUNTERS-1:0] tx_address_list();
+    logic [16*TX_COUNTERS-1:0] list;
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      list[48 * port +: 16] = 16'h0200 + 16'(16 * port);
+      list[48 * port + 16 +: 16] = 16'h0202 + 16'(16 * port);
+      list[48 * port + 32 +: 16] = 16'h0203 + 16'(16 * port);
+    end
+    return list;
+  endfunction
+
+  localparam logic [16*TX_COUNTERS-1:0] TX_ADDRESSES = tx_address_list();
+
+  logic [2:0][TX_COUNTERS-1:0][1:0]  tx_increment;
+  logic [2:0][0:0][15:0]             no_level;
+
+  assign no_level = '0;
+
+  for (genvar port = 0; port < NUM_PORTS; port++) begin : tx_counts
+    for (genvar copy = 0; copy < 3; copy++) begin : copies
+      assign tx_increment[copy][3 * port] = tx_stats_valid[port][copy] ? tx_stats[port][copy].frames : 2'd0;
+      assign tx_increment[copy][3 * port + 1] = tx_stats_valid[port][copy] ? tx_stats[port][copy].aborted : 2'd0;
+      assign tx_increment[copy][3 * port + 2] = tx_stats_valid[port][copy] ? tx_stats[port][copy].bad_heads : 2'd0;
+    end
+  end
+
+  nic_counter_bank #(
+    .COUNTERS(TX_COUNTERS), .INCREMENT_W(2), .LEVELS(0), .ADDRESSES(TX_ADDRESSES)
+  ) tx_counters (
+    .clk(clk_core), .rst(rst_core), .clear(rst_tx),
+    .increment(tx_increment), .level(no_level),
+    .bus_address(bus_address), .bus_request(request_by_domain[DOMAIN_TX]),
+    .bus_ack(ack_by_domain[DOMAIN_TX]), .bus_data(data_by_domain[DOMAIN_TX])
+  );
+
+  for (genvar port = 0; port < NUM_PORTS; port++) begin : rx_counts
+    localparam logic [15:0] BASE = 16'h0200 + 16'(16 * port);
+    localparam logic [16*RX_COUNTERS-1:0] RX_ADDRESSES = {BASE + 16'd8, BASE + 16'd6, BASE + 16'd5, BASE + 16'd4};
+
+    logic [2:0][RX_COUNTERS-1:0][1:0] rx_increment;
+
+    for (genvar copy = 0; copy < 3; copy++) begin : copies
+      nic_eth_pkg::rx_stats_t stats;
+      assign stats = rx_stats_valid[port][copy] ? rx_stats[port][copy] : '0;
+      assign rx_increment[copy] = {stats.dropped, stats.crc_errors, stats.fcs_errors, stats.frames};
+
+      // no register counts received bytes
+      logic unused_bytes;
+      assign unused_bytes = ^stats.bytes;
+    end
+
+    nic_counter_bank #(
+      .COUNTERS(RX_COUNTERS), .INCREMENT_W(2), .LEVELS(0), .ADDRESSES(RX_ADDRESSES)
+    ) rx_counters (
+      .clk(clk_core), .rst(rst_core), .clear(rst_rx[port]),
+      .increment(rx_increment), .level(no_level),
+      .bus_address(bus_address), .bus_request(request_by_domain[DOMAIN_RX0 + port]),
+      .bus_ack(ack_by_domain[DOMAIN_RX0 + port]), .bus_data(data_by_domain[DOMAIN_RX0 + port])
+    );
+  end
+
+  // the sram domain owns no register of the bus, a request is answered at once with zero
+  assign ack_by_domain[DOMAIN_SRAM] = request_by_domain[DOMAIN_SRAM];
+  assign data_by_domain[DOMAIN_SRAM] = '0;
+
+  // upset reports, one channel a unit
+  for (genvar link = 0; link < NUM_LINKS; link++) begin : link_reports
+    upset_report_t report;
+    assign report = make_report(5'(link), 3'd0, 20'd0, 8'd0, 1'b0, 1'b1);
+
+    nic_upset_channel #(.EVENTS(1)) channel (
+      .clk_source(clk_core), .rst_source(rst_core),
+      .event_valid(link_upset_core[link] | fragment_upset[link]), .event_report(report),
+      .clk_core(clk_core), .rst_core(rst_core),
+      .report_valid(report_valid[link]), .report_ready(report_ready[link]), .report_data(report_data[link])
+    );
+  end
+
+  // packetizer and filter hand three copies of a report, voted once into the holding word
+  pkt_pkg::upset_report_t    packetizer_voted;
+  filter_pkg::upset_report_t filter_voted;
+
+  tmr_vote #(.WIDTH($bits(pkt_pkg::upset_report_t))) packetizer_report_vote (
+    .a(packetizer_upset[0]), .b(packetizer_upset[1]), .c(packetizer_upset[2]), .y(packetizer_voted)
+  );
+
+  tmr_vote #(.WIDTH($bits(filter_pkg::upset_report_t))) filter_report_vote (
+    .a(filter_upset[0]), .b(filter_upset[1]), .c(filter_upset[2]), .y(filter_voted)
+  );
+
+  nic_upset_channel #(.EVENTS(1)) packetizer_reports (
+    .clk_source(clk_core), .rst_source(rst_core),
+    .event_valid({packetizer_upset[2].valid, packetizer_upset[1].valid, packetizer_upset[0].valid}),
+    .event_report(make_report(UNIT_PACKETIZER, packetizer_voted.memory, 20'(packetizer_voted.address),
+                              packetizer_voted.syndrome, packetizer_voted.double_error, packetizer_voted.voter)),
+    .clk_core(clk_core), .rst_core(rst_core),
+    .report_valid(report_valid[UNIT_PACKETIZER]), .report_ready(report_ready[UNIT_PACKETIZER]),
+    .report_data(report_data[UNIT_PACKETIZER])
+  );
+
+  nic_upset_channel #(.EVENTS(1)) filter_reports (
+    .clk_source(clk_core), .rst_source(rst_core),
+    .event_valid({filter_upset[2].valid, filter_upset[1].valid, filter_upset[0].valid}),
+    .event_report(make_report(UNIT_FILTER, filter_voted.memory, 20'(filter_voted.address),
+                              filter_voted.syndrome, filter_voted.double_error, filter_voted.voter)),
+    .clk_core(clk_core), .rst_core(rst_core),
+    .report_valid(report_valid[UNIT_FILTER]), .report_ready(report_ready[UNIT_FILTER]),
+    .report_data(report_data[UNIT_FILTER])
+  );
+
+  // buffer manager, core side
+  nic_upset_channel #(.EVENTS(2)) buffer_reports (
+    .clk_source(clk_core), .rst_source(rst_core),
+    .event_valid({buffer_voter_upset, {3{buffer_upset.valid}}}),
+    .event_report({make_report(UNIT_BUFFER, 3'd0, 20'd0, 8'd0, 1'b0, 1'b1),
+                   make_report(UNIT_BUFFER, buffer_upset.memory, buffer_upset.address, buffer_upset.syndrome,
+                               buffer_upset.double_error, 1'b0)}),
+    .clk_core(clk_core), .rst_core(rst_core),
+    .report_valid(report_valid[UNIT_BUFFER]), .report_ready(report_ready[UNIT_BUFFER]),
+    .report_data(report_data[UNIT_BUFFER])
+  );
+
+  // the pin vote disagreement is combinational, so it is registered before it reaches the channel
+  logic pin_disagree;
 
   always_ff @(posedge clk_sram or posedge rst_sram) begin
-    if (rst_sram) begin
-      sram_count <= '0;
-      sram_fold <= 1'b0;
-    end else begin
-      sram_count <= sram_count + 20'd1;
-      sram_fold <= ^sram_dq_in;
-    end
+    if (rst_sram) pin_disagree <= 1'b0;
+    else pin_disagree <= sram_vote_disagree;
   end
 
-  assign sram_addr = {3{sram_count}};
-  assign sram_cen_n = '0;
-  assign sram_ce_n = '0;
-  assign sram_we_n = {3{sram_count[0]}};
-  assign sram_adv_ld = '0;
-  assign sram_oe_n = {3{!sram_count[0]}};
-  assign sram_dq_oe = {3{!sram_count[0]}};
-  assign sram_dq_out = {52'd0, sram_count};
-
-  sync_bits #(.WIDTH(1), .STAGES(2)) sram_sync (
-    .clk (clk_core),
-    .rst (rst_core),
-    .in  (sram_fold),
-    .out (sram_parity)
+  // sram side, which also reports the write buffer and command ring of the buffer manager
+  nic_upset_channel #(.EVENTS(3)) sram_reports (
+    .clk_source(clk_sram), .rst_source(rst_sram),
+    .event_valid({{3{pin_disagree}}, sram_voter_upset, {3{sram_upset.valid}}}),
+    .event_report({make_report(UNIT_SRAM, 3'd1, 20'd0, 8'd0, 1'b0, 1'b1),
+                   make_report(UNIT_SRAM, 3'd0, 20'd0, 8'd0, 1'b0, 1'b1),
+                   make_report(sram_upset_controller ? UNIT_SRAM : UNIT_BUFFER, sram_upset.memory,
+                               sram_upset.address, sram_upset.syndrome, sram_upset.double_error, 1'b0)}),
+    .clk_core(clk_core), .rst_core(rst_core),
+    .report_valid(report_valid[UNIT_SRAM]), .report_ready(report_ready[UNIT_SRAM]),
+    .report_data(report_data[UNIT_SRAM])
   );
 
-  // tag clock
-  logic tag_toggle, tag_parity;
+  // tag engine, in the tag clock; its core side fifo voters cross as pulses
+  logic [2:0] tag_fifo_upset_crossed;
 
-  always_ff @(posedge clk_tag or posedge rst_tag) begin
-    if (rst_tag) tag_toggle <= 1'b0;
-    else tag_toggle <= !tag_toggle;
+  /* verilator lint_off PINCONNECTEMPTY */
+  pulse_sync tag_fifo_upset_sync (
+    .clk_source(clk_core), .rst_source(rst_core), .source_pulse(tag_fifo_upset_core), .source_busy(),
+    .source_upset(), .clk_destination(clk_tag), .rst_destination(rst_tag),
+    .destination_pulse(tag_fifo_upset_crossed), .destination_upset()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  logic [2:0][2:0] tag_memory_valid;
+  for (genvar memory = 0; memory < 3; memory++) begin : tag_memories
+    assign tag_memory_valid[memory] = {tag_upset_valid[2][memory], tag_upset_valid[1][memory],
+                                       tag_upset_valid[0][memory]};
   end
 
-  sync_bits #(.WIDTH(1), .STAGES(2)) tag_sync (
-    .clk (clk_core),
-    .rst (rst_core),
-    .in  (tag_toggle),
-    .out (tag_parity)
+  // a hsiao syndrome of even weight is a double error
+  nic_upset_channel #(.EVENTS(5)) tag_reports (
+    .clk_source(clk_tag), .rst_source(rst_tag),
+    .event_valid({tag_fifo_upset_tag | tag_fifo_upset_crossed, tag_voter_upset, tag_memory_valid}),
+    .event_report({make_report(UNIT_TAG, 3'd3, 20'd0, 8'd0, 1'b0, 1'b1),
+                   make_report(UNIT_TAG, 3'd0, 20'd0, 8'd0, 1'b0, 1'b1),
+                   make_report(UNIT_TAG, 3'd2, 20'(tag_upset_address), 8'(tag_free_syndrome),
+                               !(^tag_free_syndrome), 1'b0),
+                   make_report(UNIT_TAG, 3'd1, 20'(tag_upset_address), 8'(tag_timer_syndrome),
+                               !(^tag_timer_syndrome), 1'b0),
+                   make_report(UNIT_TAG, 3'd0, 20'(tag_upset_address), tag_descriptor_syndrome,
+                               !(^tag_descriptor_syndrome), 1'b0)}),
+    .clk_core(clk_core), .rst_core(rst_core),
+    .report_valid(report_valid[UNIT_TAG]), .report_ready(report_ready[UNIT_TAG]),
+    .report_data(report_data[UNIT_TAG])
   );
 
-  // core
-  logic [2:0] spi_sync;
-  logic [1:0] mdio_sync;
-  logic [7:0] mdc_count;
-  logic [NUM_PORTS+11:0] status_sync;
+  // ethernet ports, transmit fifo errors found by the serializer and fifo voters
+  for (genvar port = 0; port < NUM_PORTS; port++) begin : port_reports
+    localparam logic [4:0] UNIT = UNIT_PORT0 + 5'(port);
 
-  sync_bits #(.WIDTH(NUM_PORTS + 12), .STAGES(2)) status_in_sync (
-    .clk (clk_core),
-    .rst (rst_core),
-    .in  ({pll_locked, clock_vote_disagree, sram_vote_disagree}),
-    .out (status_sync)
-  );
+    logic       double_voted;
+    logic [7:0] syndrome_voted;
 
-  sync_bits #(.WIDTH(3), .STAGES(2)) spi_in_sync (
-    .clk (clk_core),
-    .rst (rst_core),
-    .in  ({spi_sck, spi_cs_n, spi_mosi}),
-    .out (spi_sync)
-  );
+    tmr_vote #(.WIDTH(9)) report_vote (
+      .a({port_upset_double[port][0], port_upset_syndrome[port][0]}),
+      .b({port_upset_double[port][1], port_upset_syndrome[port][1]}),
+      .c({port_upset_double[port][2], port_upset_syndrome[port][2]}),
+      .y({double_voted, syndrome_voted})
+    );
 
-  sync_bits #(.WIDTH(2), .STAGES(2)) mdio_in_sync (
-    .clk (clk_core),
-    .rst (rst_core),
-    .in  (mdio_in),
-    .out (mdio_sync)
-  );
-
-  always_ff @(posedge clk_core or posedge rst_core) begin
-    if (rst_core) begin
-      spi_miso <= 1'b0;
-      mdc_count <= '0;
-    end else begin
-      spi_miso <= ^{spi_sync, mdio_sync, link_parity, port_parity, sram_parity, tag_parity, status_sync};
-      mdc_count <= mdc_count + 8'd1;
-    end
+    nic_upset_channel #(.EVENTS(2)) channel (
+      .clk_source(clk_core), .rst_source(rst_core),
+      .event_valid({port_fifo_upset[port], port_upset_valid[port]}),
+      .event_report({make_report(UNIT, 3'd0, 20'd0, 8'd0, 1'b0, 1'b1),
+                     make_report(UNIT, 3'd0, 20'd0, syndrome_voted, double_voted, 1'b0)}),
+      .clk_core(clk_core), .rst_core(rst_core),
+      .report_valid(report_valid[UNIT]), .report_ready(report_ready[UNIT]), .report_data(report_data[UNIT])
+    );
   end
 
-  assign mdc = {2{mdc_count[7]}};
+  // the log and the register port report their own upsets inside nic_regs
+  for (genvar unit = int'(UNIT_PORT0) + NUM_PORTS; unit < NUM_REPORTS; unit++) begin : own_reports
+    assign report_valid[unit] = 3'b000;
+    assign report_data[unit] = '0;
+  end
+
+  // the mdio controller is not built yet, so both buses stay idle
+  assign mdc = '0;
   assign mdio_out = '0;
   assign mdio_oe = '0;
-  assign phy_rst_n = {NUM_PORTS{!rst_core}};
-  assign reset_request = '0;
+
+  // outputs that no register reads yet
+  logic unused;
+  assign unused = ^{mdio_in, supervisor_disagree, incarnation_used, rx_clock_ok, report_ready[NUM_REPORTS-1 -: 2],
+                    settings[0].toggle, settings[1].toggle, settings[2].toggle,
+                    settings[0].phy_reset, settings[1].phy_reset, settings[2].phy_reset,
+                    packetizer_count[0][pkt_pkg::COUNTERS-1:7], packetizer_count[1][pkt_pkg::COUNTERS-1:7],
+                    packetizer_count[2][pkt_pkg::COUNTERS-1:7],
+                    filter_count[0][filter_pkg::COUNTERS-1:9], filter_count[1][filter_pkg::COUNTERS-1:9],
+                    filter_count[2][filter_pkg::COUNTERS-1:9], tx_stats, rx_stats, packetizer_voted.valid,
+                    filter_voted.valid};
 
 endmodule

@@ -42,3 +42,7 @@ Counters leave the copies: each unit hands three copies of an increment to one c
 ## Not run
 
 Routing, timing, hold, the placement picture and the other seeds: none of them exists without a legal placement. The per-unit out-of-context figures are in the units' own run records.
+
+## Second synthesis
+
+The integration was synthesized again after its final changes (commit 2e90edb), in 39 min: 216,046 LUT4, 13,893 CCU2C and 65,089 flip-flops, 303 % of the logic cells, 110 of 208 DP16KD. Packing finished and the I/O cell check passed again. Place and route was not run on it, because the utilisation is still three times the device.

@@ -1,0 +1,969 @@
+#include <svdpi.h>
+
+#include <algorithm>
+#include <array>
+#include <cmath>
+#include <cstdarg>
+#include <cstdio>
+#include <cstring>
+#include <deque>
+#include <map>
+#include <random>
+#include <string>
+#include <vector>
+
+#include "code8b10b.h"
+#include "nic_model_api.h"
+
+namespace {
+
+constexpr int num_links = 8;
+constexpr int num_ports = 4;
+constexpr uint16_t k28_5 = line_code::symbol_k | 0xBC;
+constexpr uint16_t k28_0 = line_code::symbol_k | 0x1C;
+constexpr uint16_t k28_2 = line_code::symbol_k | 0x5C;
+constexpr uint16_t k27_7 = line_code::symbol_k | 0xFB;
+constexpr double bit_ps = 1e6 / 600.0;
+
+std::string format(const char *pattern, ...) {
+  char text[512];
+  va_list arguments;
+  va_start(arguments, pattern);
+  vsnprintf(text, sizeof text, pattern, arguments);
+  va_end(arguments);
+  return text;
+}
+
+bool seq_before(uint16_t a, uint16_t b) {
+  uint16_t difference = uint16_t(b - a);
+  return difference != 0 && difference < 0x8000;
+}
+
+struct Fragment {
+  uint32_t event = 0;
+  uint16_t seq = 0;
+  uint16_t length = 0;
+  uint32_t words = 0;
+  uint32_t words_before = 0;
+  std::vector<uint16_t> symbols;
+  bool reported = false;
+  bool corrupted = false;
+};
+
+struct CreditWord {
+  uint16_t expected_seq = 0;
+  uint8_t replay_count = 0;
+  uint16_t freed_blocks = 0;
+  uint8_t status = 0;
+};
+
+struct Board {
+  int link = 0;
+
+  // fragments from the oldest not yet committed, with link_seq from history.front().seq
+  std::deque<Fragment> history;
+  uint16_t next_seq = 0;
+  uint32_t words_total = 0;
+  uint32_t next_event = 0;
+  uint64_t generated = 0;
+  uint64_t committed = 0;
+
+  // data lane
+  uint16_t send_seq = 0;
+  int sending = -1;
+  size_t position = 0;
+  std::deque<uint16_t> queued;
+  uint16_t code = 0;
+  int code_bits = 0;
+  bool disparity = false;
+  int idle_left = 0;
+  bool replay_pending = false;
+  uint64_t replays = 0;
+  uint64_t markers = 0;
+  double drop_until_ps = -1;
+  double drop_at_ps = -1;
+  double drop_length_ps = 0;
+
+  // planted lane errors, applied to the next fragment that is started
+  int corrupt_next_payload = 0;
+  int corrupt_next_start = 0;
+  double code_error_rate = 0;
+
+  // credit lane
+  uint16_t window = 0;
+  int bit_phase = -1;
+  int bits_seen = 0;
+  bool rx_disparity = false;
+  int code_errors = 0;
+  std::vector<int> word_bytes;
+  bool in_word = false;
+  int chars_since_word = 100;
+  bool have_credit = false;
+  bool lock_reported = false;
+  double last_credit_ps = -1e18;
+  CreditWord latest;
+  uint64_t credit_words = 0;
+  uint64_t credit_crc_errors = 0;
+  uint64_t credit_protocol_errors = 0;
+  uint64_t alignments = 0;
+  uint64_t loopback_fragments = 0;
+  std::vector<uint16_t> loopback;
+};
+
+struct Phy {
+  int port = 0;
+
+  // receive side, frames into the nic
+  std::deque<std::vector<uint8_t>> frames;
+  std::vector<uint8_t> current;
+  size_t position = 0;
+  int gap = 12;
+  bool clock_running = true;
+  bool link_up = true;
+  uint64_t injected = 0;
+  uint64_t corrupted = 0;
+  std::deque<std::pair<std::vector<uint8_t>, bool>> looped;
+  uint64_t loopback_good = 0;
+
+  // transmit side, frames from the nic
+  bool in_frame = false;
+  std::vector<uint8_t> bytes;
+  double start_ps = 0;
+  uint64_t idle_cycles = 1000;
+  uint64_t data_frames = 0;
+  uint64_t control_frames = 0;
+  uint64_t bad_frames = 0;
+  uint64_t short_gaps = 0;
+  uint64_t tx_errors = 0;
+};
+
+struct Accepted {
+  int link;
+  uint32_t event;
+  double time_ps;
+};
+
+struct Arrival {
+  double time_ps = -1;
+  int transmissions = 0;
+};
+
+struct Delayed {
+  double release_ps;
+  int port;
+  std::vector<uint8_t> frame;
+};
+
+struct Harness {
+  std::string case_name;
+  nic_model *model = nullptr;
+  nic_model_config config{};
+  std::mt19937_64 random{1};
+  double now_ps = 0;
+  int passed = 0;
+  int failed = 0;
+  std::map<std::string, int> failures;
+  std::map<std::string, double> settings;
+  std::array<Board, num_links> boards;
+  std::array<Phy, num_ports> phys;
+  std::vector<uint64_t> sram_data;
+  std::vector<uint8_t> sram_check;
+  uint64_t sram_writes = 0, sram_reads = 0;
+  uint32_t highest_event = 0;
+  std::vector<Accepted> accepted;
+  std::map<uint64_t, Arrival> arrivals;
+  std::vector<Delayed> delayed;
+  uint64_t data_first = 0, data_resent = 0, acks_held = 0;
+  uint64_t age_checked = 0, age_skipped = 0;
+  double worst_age_gap_us = 0;
+
+  double setting(const std::string &key, double fallback = 0) const {
+    auto found = settings.find(key);
+    return found == settings.end() ? fallback : found->second;
+  }
+  double uniform() { return std::uniform_real_distribution<double>(0, 1)(random); }
+  int range(int low, int high) { return std::uniform_int_distribution<int>(low, high)(random); }
+};
+
+Harness *harness = nullptr;
+
+void check(bool ok, const std::string &what) {
+  if (ok) {
+    ++harness->passed;
+    return;
+  }
+  ++harness->failed;
+  if (harness->failures[what]++ < 3) printf("FAIL %.3f us: %s\n", harness->now_ps / 1e6, what.c_str());
+  fflush(stdout);
+}
+
+void note(const std::string &what) { printf("note %.3f us: %s\n", harness->now_ps / 1e6, what.c_str()); }
+
+void advance(double time_ps) {
+  if (time_ps > harness->now_ps) harness->now_ps = time_ps;
+  if (harness->model) nic_model_advance(harness->model, uint64_t(harness->now_ps));
+}
+
+// boards
+
+uint32_t fragment_words(uint16_t length) { return 1 + (length + 7) / 8; }
+
+bool link_active(const Board &board) {
+  if (harness->setting("loopback") != 0) return true;
+  return board.have_credit && harness->now_ps - board.last_credit_ps < 1e6 && (board.latest.status & 1);
+}
+
+// events advance together on every link, within a horizon of the slowest active link
+bool may_generate(Board &board) {
+  if (harness->setting("traffic") == 0) return false;
+  if (harness->setting(format("link_traffic %d", board.link), 1) == 0) return false;
+  uint32_t slowest = UINT32_MAX;
+  for (auto &other : harness->boards)
+    if (link_active(other) && harness->setting(format("link_traffic %d", other.link), 1) != 0)
+      slowest = std::min(slowest, other.next_event);
+  if (slowest == UINT32_MAX) slowest = board.next_event;
+  if (board.next_event < slowest) board.next_event = slowest;
+  return board.next_event <= slowest + uint32_t(harness->setting("event_horizon", 64));
+}
+
+void generate(Board &board) {
+  Fragment fragment;
+  int low = int(harness->setting("fragment_min", 1)), high = int(harness->setting("fragment_max", 256));
+  double long_share = harness->setting("fragment_long_share", 0);
+  fragment.length = uint16_t(harness->uniform() < long_share ? harness->range(high, 2040) : harness->range(low, high));
+  fragment.event = board.next_event++;
+  fragment.seq = board.next_seq++;
+  fragment.words = fragment_words(fragment.length);
+  fragment.words_before = board.words_total;
+  board.words_total += fragment.words;
+  std::vector<uint8_t> payload(fragment.length);
+  nic_model_fragment_payload(board.link, fragment.event, payload.data(), payload.size());
+  fragment.symbols.resize(fragment.length + 16);
+  size_t count = nic_model_fragment_symbols(fragment.event, fragment.seq, payload.data(), payload.size(),
+                                            fragment.symbols.data(), fragment.symbols.size());
+  fragment.symbols.resize(count);
+  board.history.push_back(std::move(fragment));
+  ++board.generated;
+  harness->highest_event = std::max(harness->highest_event, board.next_event);
+}
+
+Fragment *find_fragment(Board &board, uint16_t seq) {
+  if (board.history.empty()) return nullptr;
+  uint16_t offset = uint16_t(seq - board.history.front().seq);
+  if (offset >= board.history.size()) return nullptr;
+  return &board.history[offset];
+}
+
+// the board may start w words only within 8 x freed_blocks + 512 words of everything before
+bool credit_allows(const Board &board, const Fragment &fragment) {
+  if (harness->setting("loopback") != 0) return true;
+  uint32_t limit = (8u * board.latest.freed_blocks + 512u) & 0x7FFFF;
+  uint32_t need = (fragment.words_before + fragment.words) & 0x7FFFF;
+  uint32_t margin = (limit - need) & 0x7FFFF;
+  return margin < 0x40000;
+}
+
+void report_committed(Board &board, Fragment &fragment, double end_ps) {
+  if (fragment.reported) return;
+  if (harness->setting("plant_fragment") == 1 && harness->model) {
+    harness->settings["plant_fragment"] = 2;
+    std::vector<uint8_t> extra(40);
+    nic_model_fragment_payload(board.link, 0x7FFFFFF0u, extra.data(), extra.size());
+    nic_model_fragment(harness->model, board.link, 0x7FFFFFF0u, extra.data(), extra.size(), uint64_t(end_ps));
+  }
+  fragment.reported = true;
+  harness->accepted.push_back({board.link, fragment.event, end_ps});
+  harness->arrivals[uint64_t(board.link) << 32 | fragment.event].time_ps = end_ps;
+  std::vector<uint8_t> payload(fragment.length);
+  nic_model_fragment_payload(board.link, fragment.event, payload.data(), payload.size());
+  if (harness->model)
+    nic_model_fragment(harness->model, board.link, fragment.event, payload.data(), payload.size(), uint64_t(end_ps));
+}
+
+uint16_t next_symbol(Board &board) {
+  if (!board.queued.empty()) {
+    uint16_t symbol = board.queued.front();
+    board.queued.pop_front();
+    return symbol;
+  }
+
+  // inside a fragment
+  if (board.sending >= 0) {
+    Fragment *fragment = find_fragment(board, uint16_t(board.sending));
+    if (!fragment) {
+      board.sending = -1;
+      return k28_5;
+    }
+    uint16_t symbol = fragment->symbols[board.position++];
+    if (board.position == fragment->symbols.size()) {
+      board.sending = -1;
+      if (!fragment->corrupted) report_committed(board, *fragment, harness->now_ps + 10 * bit_ps);
+      board.idle_left = 1;
+      double stall = harness->setting("stall_share");
+      if (stall > 0 && harness->uniform() < stall) board.idle_left += harness->range(1, int(harness->setting("stall_max", 64)));
+    }
+    return symbol;
+  }
+
+  if (board.idle_left > 0) {
+    --board.idle_left;
+    return k28_5;
+  }
+
+  // a replay starts with its marker
+  if (board.replay_pending && board.have_credit) {
+    board.replay_pending = false;
+    board.send_seq = board.latest.expected_seq;
+    board.queued.push_back(board.latest.replay_count);
+    board.queued.push_back(k28_5);
+    ++board.markers;
+    return k28_0;
+  }
+
+  // the board stops when it has seen no credit word for 1 us
+  if (!link_active(board)) return k28_5;
+
+  Fragment *fragment = find_fragment(board, board.send_seq);
+  if (!fragment && board.send_seq == board.next_seq && may_generate(board)) {
+    generate(board);
+    fragment = find_fragment(board, board.send_seq);
+  }
+  if (!fragment || !credit_allows(board, *fragment)) return k28_5;
+
+  // planted errors for the next fragment
+  fragment->corrupted = false;
+  if (board.corrupt_next_payload > 0) {
+    --board.corrupt_next_payload;
+    fragment->corrupted = true;
+  }
+  ++harness->arrivals[uint64_t(board.link) << 32 | fragment->event].transmissions;
+  board.sending = board.send_seq;
+  board.position = 0;
+  board.send_seq = uint16_t(board.send_seq + 1);
+  uint16_t symbol = fragment->symbols[board.position++];
+  if (board.corrupt_next_start > 0) {
+    --board.corrupt_next_start;
+    fragment->corrupted = true;
+    return 0x1FE & 0xFF;
+  }
+  if (fragment->corrupted) {
+    // one payload bit, so only the crc fails
+    size_t index = 1 + 8 + size_t(harness->range(0, fragment->length - 1));
+    board.queued.clear();
+    for (size_t i = 1; i < fragment->symbols.size(); ++i)
+      board.queued.push_back(i == index ? uint16_t(fragment->symbols[i] ^ 0x10) : fragment->symbols[i]);
+    board.sending = -1;
+    board.idle_left = 1;
+  }
+  return symbol;
+}
+
+int board_next_bit(Board &board) {
+  if (board.code_bits == 0) {
+    uint16_t symbol = next_symbol(board);
+    board.code = line_code::encode(symbol, board.disparity);
+    if (board.code_error_rate > 0 && harness->uniform() < board.code_error_rate)
+      board.code ^= uint16_t(1u << harness->range(0, 9));
+    board.code_bits = 10;
+  }
+  int value = board.code & 1;
+  board.code >>= 1;
+  --board.code_bits;
+
+  // a dropped lane loses its characters, the serializer itself keeps running
+  if (board.drop_at_ps >= 0 && harness->now_ps >= board.drop_at_ps && board.sending >= 0) {
+    board.drop_until_ps = harness->now_ps + board.drop_length_ps;
+    board.drop_at_ps = -1;
+    Fragment *fragment = find_fragment(board, uint16_t(board.sending));
+    if (fragment) fragment->corrupted = true;
+  }
+  if (harness->now_ps < board.drop_until_ps) return 0;
+  return value;
+}
+
+void request_replay(Board &board) {
+  board.replay_pending = true;
+  ++board.replays;
+}
+
+void credit_word(Board &board, const CreditWord &word) {
+  ++board.credit_words;
+  bool lock = word.status & 1;
+  bool held = word.status & 2;
+  bool was_active = link_active(board);
+  if ((word.status & 0xFC) != 0) check(false, format("link %d credit word status %02x", board.link, word.status));
+  if (board.have_credit && held && (board.latest.status & 2) && word.freed_blocks != board.latest.freed_blocks)
+    check(false, format("link %d freed_blocks changed while credit is held", board.link));
+
+  // committed fragments leave the replay history
+  if (seq_before(board.next_seq, word.expected_seq))
+    check(false, format("link %d expects link_seq %u beyond the fragments sent (%u)", board.link, word.expected_seq,
+                        board.next_seq));
+  while (!board.history.empty() && seq_before(board.history.front().seq, word.expected_seq) &&
+         !seq_before(board.next_seq, word.expected_seq)) {
+    Fragment &front = board.history.front();
+    if (!front.reported) report_committed(board, front, harness->now_ps);
+    board.history.pop_front();
+    ++board.committed;
+  }
+
+  // replay on a changed count and after regaining lock
+  if (board.have_credit && word.replay_count != board.latest.replay_count) request_replay(board);
+  else if (board.have_credit && lock && !was_active) request_replay(board);
+
+  board.latest = word;
+  board.have_credit = true;
+  board.last_credit_ps = harness->now_ps;
+}
+
+// loopback of the data lane onto the credit lane, used to check the board against itself
+void loopback_symbol(Board &board, int symbol) {
+  if (symbol == k27_7) {
+    board.loopback.clear();
+    board.loopback.push_back(uint16_t(symbol));
+    return;
+  }
+  if (board.loopback.empty()) return;
+  board.loopback.push_back(uint16_t(symbol));
+  if (symbol != (line_code::symbol_k | 0xFD)) return;
+  std::vector<uint8_t> bytes;
+  for (size_t i = 1; i + 1 < board.loopback.size(); ++i) bytes.push_back(uint8_t(board.loopback[i]));
+  bool good = bytes.size() >= 13;
+  if (good) {
+    uint32_t crc = nic_model_crc32(bytes.data(), bytes.size() - 4);
+    uint32_t sent = 0;
+    for (int i = 0; i < 4; ++i) sent |= uint32_t(bytes[bytes.size() - 4 + i]) << (8 * i);
+    good = crc == sent;
+  }
+  if (good) ++board.loopback_fragments;
+  else check(false, format("link %d loopback fragment damaged", board.link));
+  board.loopback.clear();
+}
+
+void credit_symbol(Board &board, int symbol) {
+  ++board.chars_since_word;
+  if (harness->setting("loopback") != 0) {
+    loopback_symbol(board, symbol);
+    return;
+  }
+  if (board.in_word) {
+    if (board.word_bytes.size() < 8) {
+      if (symbol & line_code::symbol_k) {
+        ++board.credit_protocol_errors;
+        board.in_word = false;
+        return;
+      }
+      board.word_bytes.push_back(symbol & 0xFF);
+      return;
+    }
+    board.in_word = false;
+    if (symbol != k28_5) {
+      ++board.credit_protocol_errors;
+      return;
+    }
+    uint8_t bytes[8];
+    for (int i = 0; i < 8; ++i) bytes[i] = uint8_t(board.word_bytes[i]);
+    uint16_t crc = nic_model_crc16(bytes, 6);
+    if (crc != uint16_t(bytes[6] | bytes[7] << 8)) {
+      ++board.credit_crc_errors;
+      return;
+    }
+    CreditWord word;
+    word.expected_seq = uint16_t(bytes[0] | bytes[1] << 8);
+    word.replay_count = bytes[2];
+    word.freed_blocks = uint16_t(bytes[3] | bytes[4] << 8);
+    word.status = bytes[5];
+    credit_word(board, word);
+    return;
+  }
+  if (symbol == k28_2) {
+    if (board.chars_since_word < 10) ++board.credit_protocol_errors;
+    board.chars_since_word = 0;
+    board.in_word = true;
+    board.word_bytes.clear();
+  } else if (symbol != k28_5) {
+    ++board.credit_protocol_errors;
+  }
+}
+
+void credit_bit(Board &board, int value) {
+  board.window = uint16_t((board.window >> 1) | (value & 1) << 9);
+  bool negative_comma = board.window == line_code::comma_word(false);
+  bool comma = negative_comma || board.window == line_code::comma_word(true);
+  ++board.bits_seen;
+  bool boundary = board.bit_phase >= 0 && board.bits_seen >= 10;
+  if (comma && !boundary) {
+    // a comma off the current character boundary realigns the receiver
+    board.bit_phase = 0;
+    ++board.alignments;
+    board.chars_since_word = 100;
+    board.in_word = false;
+    board.code_errors = 0;
+    board.rx_disparity = !negative_comma;
+    boundary = true;
+  }
+  if (!boundary) return;
+  board.bits_seen = 0;
+  bool disparity_error = false;
+  int symbol = line_code::decode(board.window, board.rx_disparity, disparity_error);
+  if (symbol < 0 || disparity_error) {
+    if (++board.code_errors >= 4) {
+      board.bit_phase = -1;
+      board.in_word = false;
+    }
+    return;
+  }
+  credit_symbol(board, symbol);
+}
+
+// phys
+
+// the age of a DATA frame counts from the arrival of its oldest fragment to the building of its header
+void data_frame_checks(Phy &phy, const uint8_t *frame, size_t length) {
+  nic_model_header header{};
+  std::vector<uint8_t> body(2048);
+  int body_length = nic_model_parse_frame(frame, length, uint32_t(harness->setting("mac_prefix")), &header,
+                                          body.data(), body.size());
+  if (body_length < 0) return;
+  if (header.flags & 0x40) ++harness->data_resent;
+  else ++harness->data_first;
+  double oldest = 1e30;
+  bool usable = true;
+  for (int word = 0; word + 8 <= body_length;) {
+    uint64_t value = 0;
+    for (int i = 0; i < 8; ++i) value |= uint64_t(body[word + i]) << (8 * i);
+    uint32_t event = uint32_t(value);
+    int chunk_length = int(value >> 48) & 0xFF;
+    int link = int(value >> 56) & 7;
+    auto found = harness->arrivals.find(uint64_t(link) << 32 | event);
+    if (found == harness->arrivals.end() || found->second.time_ps < 0 || found->second.transmissions != 1) usable = false;
+    else oldest = std::min(oldest, found->second.time_ps);
+    if (chunk_length == 0) break;
+    word += 8 * (1 + (chunk_length + 7) / 8);
+  }
+  if (!usable || oldest > 1e29) {
+    ++harness->age_skipped;
+    return;
+  }
+  ++harness->age_checked;
+  int since = int(std::floor((phy.start_ps - oldest) / 1e6)) + int(harness->setting("plant_age_us"));
+  int gap = (since - int(header.age)) & 0xFFF;
+  harness->worst_age_gap_us = std::max(harness->worst_age_gap_us, double(gap > 2048 ? gap - 4096 : gap));
+  double slack = harness->setting("age_slack_us", 12);
+  check(gap <= slack + 1 || gap >= 4096 - 1,
+        format("port %d DATA tag %u age %u us, %d us after the oldest fragment arrived", phy.port, header.tag,
+               header.age, since));
+}
+
+void phy_frame_done(Phy &phy) {
+  auto &bytes = phy.bytes;
+  size_t preamble = 0;
+  while (preamble < bytes.size() && bytes[preamble] == 0x55) ++preamble;
+  if (preamble != 7 || bytes.size() < 8 || bytes[7] != 0xD5) {
+    ++phy.bad_frames;
+    check(false, format("port %d frame without a preamble and SFD", phy.port));
+    return;
+  }
+  const uint8_t *frame = bytes.data() + 8;
+  size_t length = bytes.size() - 8;
+  if (harness->setting("phy_loopback") != 0) {
+    bool match = !phy.looped.empty() && phy.looped.front().first == std::vector<uint8_t>(bytes.begin(), bytes.end());
+    check(match, format("port %d frame returned through the phy loopback unchanged", phy.port));
+    if (match && !phy.looped.front().second) ++phy.loopback_good;
+    if (!phy.looped.empty()) phy.looped.pop_front();
+    return;
+  }
+  int type = length > 14 ? frame[14] & 0xF : 0;
+  if (type == 1) ++phy.data_frames;
+  else ++phy.control_frames;
+  if (type == 1) data_frame_checks(phy, frame, length);
+  std::vector<uint8_t> planted;
+  if (type == 1 && harness->setting("plant_payload") == 1 && length > 64) {
+    // planted fault: one payload byte changed under good crcs, which the scoreboard must see
+    harness->settings["plant_payload"] = 2;
+    planted.assign(frame, frame + length);
+    size_t body = size_t(planted[14 + 18]) << 8 | planted[14 + 19];
+    planted[14 + 20 + 8] ^= 0x01;
+    uint32_t transport = nic_model_crc32(planted.data() + 14, 20 + body);
+    for (int i = 0; i < 4; ++i) planted[14 + 20 + body + i] = uint8_t(transport >> (8 * i));
+    uint32_t fcs = nic_model_crc32(planted.data(), length - 4);
+    for (int i = 0; i < 4; ++i) planted[length - 4 + i] = uint8_t(fcs >> (8 * i));
+    frame = planted.data();
+  }
+  if (harness->model && nic_model_tx_frame(harness->model, phy.port, frame, length, uint64_t(phy.start_ps)) < 0)
+    ++phy.bad_frames;
+}
+
+std::vector<uint8_t> corrupt(std::vector<uint8_t> frame) {
+  size_t index = 8 + size_t(harness->range(0, int(frame.size()) - 9));
+  frame[index] ^= uint8_t(1u << harness->range(0, 7));
+  return frame;
+}
+
+}  // namespace
+
+extern "C" {
+
+void tb_begin(const char *case_name, int seed) {
+  harness->case_name = case_name;
+  harness->random.seed(uint64_t(seed));
+  nic_model_default_config(&harness->config);
+  nic_model_config &config = harness->config;
+  config.seed = uint64_t(seed);
+  config.farm_nodes = int(harness->setting("farm_nodes", 4));
+  config.assign_block = int(harness->setting("assign_events", 4));
+  config.nic_node = uint16_t(harness->setting("nic_node", 1023));
+  config.loss = harness->setting("fabric_loss");
+  config.duplicate = harness->setting("fabric_duplicate");
+  config.reorder = harness->setting("fabric_reorder");
+  harness->model = nic_model_create(&config);
+  harness->settings["mac_prefix"] = config.mac_prefix;
+  printf("case %s, seed %d, %d farm nodes, loss %.3f, duplicate %.3f, reorder %.3f\n", case_name, seed,
+         config.farm_nodes, config.loss, config.duplicate, config.reorder);
+}
+
+void tb_tick(double now_ps) {
+  advance(now_ps);
+  static double next_progress = 0;
+  if (now_ps >= next_progress) {
+    uint64_t committed = 0;
+    for (auto &board : harness->boards) committed += board.committed;
+    printf("progress %.0f us: %llu fragments committed, %llu DATA frames sent\n", now_ps / 1e6,
+           (unsigned long long)committed, (unsigned long long)(harness->data_first + harness->data_resent));
+    fflush(stdout);
+    next_progress = now_ps + harness->setting("progress_us", 500) * 1e6;
+  }
+  if (!harness->model) return;
+  std::vector<uint8_t> buffer(2048);
+  int port = 0;
+  while (size_t length = nic_model_rx_frame(harness->model, &port, buffer.data(), buffer.size())) {
+    if (port < 0 || port >= num_ports) continue;
+    std::vector<uint8_t> frame(buffer.begin(), buffer.begin() + length);
+
+    // acks of one node held back past the resend of their packets
+    int source = length > 17 ? frame[16] << 8 | frame[17] : -1;
+    if (length > 14 && (frame[14] & 0xF) == 2 && harness->now_ps < harness->setting("hold_acks_until_ps") &&
+        source == int(harness->setting("hold_acks_node"))) {
+      harness->delayed.push_back({harness->now_ps + harness->setting("hold_acks_ps"), port, frame});
+      ++harness->acks_held;
+      continue;
+    }
+    harness->phys[port].frames.push_back(std::move(frame));
+  }
+  for (size_t i = 0; i < harness->delayed.size();) {
+    if (harness->delayed[i].release_ps <= harness->now_ps) {
+      harness->phys[harness->delayed[i].port].frames.push_back(harness->delayed[i].frame);
+      harness->delayed.erase(harness->delayed.begin() + long(i));
+    } else {
+      ++i;
+    }
+  }
+}
+
+void tb_check(int ok, const char *what) { check(ok != 0, what); }
+
+// planted faults of the testbench's own checks, given as +plant=NAME
+void tb_plant(const char *name) {
+  std::string plant = name;
+  note("planted fault " + plant);
+  if (plant == "payload") harness->settings["plant_payload"] = 1;
+  else if (plant == "age") harness->settings["plant_age_us"] = 20;
+  else if (plant == "latency") harness->settings["latency_bound_us"] = 0.5;
+  else if (plant == "counter") harness->phys[0].data_frames += 1;
+  else if (plant == "fragment") harness->settings["plant_fragment"] = 1;
+  else check(false, "unknown planted fault " + plant);
+}
+void tb_note(const char *what) { note(what); }
+
+}
+
+extern "C" {
+
+void tb_set(const char *key_text, double value) {
+  std::string key = key_text;
+  int index = 0;
+  auto indexed = [&](const char *prefix) {
+    size_t length = strlen(prefix);
+    if (key.compare(0, length, prefix) != 0 || key.size() < length + 2 || key[length] != ' ') return false;
+    index = atoi(key.c_str() + length + 1);
+    return true;
+  };
+  if (indexed("lane_corrupt_payload")) {
+    harness->boards[index & 7].corrupt_next_payload += int(value);
+  } else if (indexed("lane_corrupt_start")) {
+    harness->boards[index & 7].corrupt_next_start += int(value);
+  } else if (indexed("lane_drop")) {
+    harness->boards[index & 7].drop_at_ps = harness->now_ps;
+    harness->boards[index & 7].drop_length_ps = value;
+  } else if (indexed("lane_code_error_rate")) {
+    harness->boards[index & 7].code_error_rate = value;
+  } else if (indexed("rx_clock")) {
+    harness->phys[index & 3].clock_running = value != 0;
+  } else if (indexed("phy_link")) {
+    harness->phys[index & 3].link_up = value != 0;
+  } else if (indexed("farm_restart")) {
+    nic_model_farm_restart(harness->model, index);
+  } else if (indexed("farm_grant")) {
+    nic_model_farm_grant(harness->model, index, value != 0);
+  } else if (indexed("farm_path")) {
+    nic_model_path(harness->model, index, value != 0);
+  } else if (indexed("phy_inject")) {
+    std::vector<uint8_t> frame(size_t(std::max(1.0, value)));
+    for (auto &byte : frame) byte = uint8_t(harness->range(0, 255));
+    harness->phys[index & 3].frames.push_back(frame);
+  } else if (key == "sram_flip") {
+    uint32_t address = uint32_t(value / 128) & 0xFFFFF;
+    int bit = int(value) % 128;
+    if (bit < 64) harness->sram_data[address] ^= uint64_t(1) << bit;
+    else harness->sram_check[address] ^= uint8_t(1u << (bit - 64));
+  } else if (key == "sram_zero_fill") {
+    std::fill(harness->sram_data.begin(), harness->sram_data.end(), 0);
+    std::fill(harness->sram_check.begin(), harness->sram_check.end(), 0);
+  } else if (key == "mark_lost") {
+    // fragments that arrived in [lost_from, now] may be lost by a counted cause
+    double from = harness->setting("lost_from");
+    int node = int(harness->setting("lost_node", -1));
+    int marked = 0;
+    for (auto &entry : harness->accepted)
+      if (entry.time_ps >= from && entry.time_ps <= harness->now_ps &&
+          (node < 0 || int(entry.event / uint32_t(harness->config.assign_block)) % harness->config.farm_nodes == node)) {
+        nic_model_fragment_lost(harness->model, entry.link, entry.event);
+        ++marked;
+      }
+    note(format("%d fragments may be lost by a counted cause", marked));
+  } else {
+    harness->settings[key] = value;
+  }
+}
+
+double tb_get(const char *key_text) {
+  std::string key = key_text;
+  int index = 0;
+  auto indexed = [&](const char *prefix) {
+    size_t length = strlen(prefix);
+    if (key.compare(0, length, prefix) != 0 || key.size() < length + 2 || key[length] != ' ') return false;
+    index = atoi(key.c_str() + length + 1);
+    return true;
+  };
+  if (indexed("committed")) return double(harness->boards[index & 7].committed);
+  if (indexed("generated")) return double(harness->boards[index & 7].generated);
+  if (indexed("credit_words")) return double(harness->boards[index & 7].credit_words);
+  if (indexed("replays")) return double(harness->boards[index & 7].replays);
+  if (indexed("markers")) return double(harness->boards[index & 7].markers);
+  if (indexed("replay_count")) return double(harness->boards[index & 7].latest.replay_count);
+  if (indexed("link_locked")) return link_active(harness->boards[index & 7]) ? 1 : 0;
+  if (indexed("loopback_fragments")) return double(harness->boards[index & 7].loopback_fragments);
+  if (indexed("credit_crc_errors")) return double(harness->boards[index & 7].credit_crc_errors);
+  if (indexed("credit_protocol_errors")) return double(harness->boards[index & 7].credit_protocol_errors);
+  if (indexed("data_frames")) return double(harness->phys[index & 3].data_frames);
+  if (indexed("control_frames")) return double(harness->phys[index & 3].control_frames);
+  if (indexed("injected")) return double(harness->phys[index & 3].injected);
+  if (indexed("corrupted")) return double(harness->phys[index & 3].corrupted);
+  if (indexed("good_frames")) return double(harness->phys[index & 3].injected - harness->phys[index & 3].corrupted);
+  if (indexed("loopback_good")) return double(harness->phys[index & 3].loopback_good);
+  if (indexed("short_gaps")) return double(harness->phys[index & 3].short_gaps);
+  if (key == "data_first") return double(harness->data_first);
+  if (key == "data_resent") return double(harness->data_resent);
+  if (key == "acks_held") return double(harness->acks_held);
+  if (key == "age_checked") return double(harness->age_checked);
+  if (key == "sram_writes") return double(harness->sram_writes);
+  if (key == "sram_reads") return double(harness->sram_reads);
+  if (key == "now_us") return harness->now_ps / 1e6;
+  if (harness->model && (key == "accepted" || key == "delivered" || key == "missing" || key == "lost_counted" ||
+                         key == "duplicates" || key == "payload_errors" || key == "model_errors")) {
+    nic_model_summary summary;
+    nic_model_summary_get(harness->model, 50000000, &summary);
+    if (key == "accepted") return double(summary.accepted);
+    if (key == "delivered") return double(summary.delivered);
+    if (key == "missing") return double(summary.missing);
+    if (key == "lost_counted") return double(summary.lost_counted);
+    if (key == "duplicates") return double(summary.duplicates);
+    if (key == "payload_errors") return double(summary.payload_errors);
+    return double(summary.errors);
+  }
+  return harness->setting(key);
+}
+
+int tb_finish() {
+  nic_model_summary summary{};
+  if (harness->model) {
+    double bound = harness->setting("latency_bound_us", 50) * 1e6;
+    nic_model_summary_get(harness->model, uint64_t(bound), &summary);
+    printf("fragments accepted %llu, delivered once %llu, lost and counted %llu, missing %llu, duplicates %llu, "
+           "payload errors %llu, model errors %llu\n",
+           (unsigned long long)summary.accepted, (unsigned long long)summary.delivered,
+           (unsigned long long)summary.lost_counted, (unsigned long long)summary.missing,
+           (unsigned long long)summary.duplicates, (unsigned long long)summary.payload_errors,
+           (unsigned long long)summary.errors);
+    printf("worst first-send latency %.2f us, %llu over the bound\n", summary.worst_latency_ps / 1e6,
+           (unsigned long long)summary.over_latency);
+    if (harness->setting("check_delivery", 1) != 0) {
+      check(summary.accepted > 0 || harness->setting("allow_no_traffic") != 0, "fragments were accepted");
+      check(summary.missing == 0, format("%llu fragments neither delivered nor counted lost",
+                                         (unsigned long long)summary.missing));
+      check(summary.duplicates == 0, format("%llu fragments delivered twice", (unsigned long long)summary.duplicates));
+      check(summary.payload_errors == 0,
+            format("%llu fragments with a payload error", (unsigned long long)summary.payload_errors));
+      for (size_t index = 0; index < summary.errors && index < 10; ++index) {
+        char text[256];
+        nic_model_error(harness->model, index, text, sizeof text);
+        printf("scoreboard: %s\n", text);
+      }
+      check(summary.errors == 0, format("%llu scoreboard errors", (unsigned long long)summary.errors));
+    }
+    if (harness->setting("check_latency") != 0)
+      check(summary.over_latency == 0, format("%llu fragments over the latency bound",
+                                              (unsigned long long)summary.over_latency));
+  }
+  printf("DATA frames: %llu first sends, %llu resends; age checked on %llu, skipped on %llu, worst gap %.0f us\n",
+         (unsigned long long)harness->data_first, (unsigned long long)harness->data_resent,
+         (unsigned long long)harness->age_checked, (unsigned long long)harness->age_skipped, harness->worst_age_gap_us);
+  if (harness->setting("check_credit_lanes", 1) != 0)
+    for (auto &board : harness->boards) {
+      check(board.credit_crc_errors == 0, format("link %d credit words with a bad crc-16", board.link));
+      check(board.credit_protocol_errors == 0, format("link %d credit lane characters out of place", board.link));
+    }
+  for (auto &board : harness->boards)
+    if (board.credit_words || board.generated)
+      printf("link %d: %llu fragments generated, %llu committed, %llu credit words, %llu replays, %llu markers, "
+             "%llu credit crc errors, %llu credit protocol errors, %llu alignments\n",
+             board.link, (unsigned long long)board.generated, (unsigned long long)board.committed,
+             (unsigned long long)board.credit_words, (unsigned long long)board.replays,
+             (unsigned long long)board.markers, (unsigned long long)board.credit_crc_errors,
+             (unsigned long long)board.credit_protocol_errors, (unsigned long long)board.alignments);
+  for (auto &phy : harness->phys)
+    printf("port %d: %llu frames injected (%llu corrupted), %llu DATA and %llu control frames sent, %llu bad\n",
+           phy.port, (unsigned long long)phy.injected, (unsigned long long)phy.corrupted,
+           (unsigned long long)phy.data_frames, (unsigned long long)phy.control_frames,
+           (unsigned long long)phy.bad_frames);
+  for (auto &failure : harness->failures)
+    if (failure.second > 1) printf("FAIL x%d: %s\n", failure.second, failure.first.c_str());
+  printf("CASE %s: %s (%d checks passed, %d failed)\n", harness->case_name.c_str(),
+         harness->failed ? "FAIL" : "PASS", harness->passed, harness->failed);
+  fflush(stdout);
+  return harness->failed;
+}
+
+int board_bit(int link, double now_ps) {
+  advance(now_ps);
+  return board_next_bit(harness->boards[link & 7]);
+}
+
+void board_credit_bit(int link, int value, double now_ps) {
+  advance(now_ps);
+  credit_bit(harness->boards[link & 7], value);
+}
+
+void phy_rx_cycle(int port, double now_ps, char *data, svBit *valid, svBit *error) {
+  advance(now_ps);
+  Phy &phy = harness->phys[port & 3];
+  *error = 0;
+  bool held = harness->setting(format("rx_hold %d", port & 3)) != 0;
+  if (phy.position >= phy.current.size() && phy.gap == 0 && !phy.frames.empty() && !held) {
+    std::vector<uint8_t> frame = std::move(phy.frames.front());
+    phy.frames.pop_front();
+    phy.current.assign(7, 0x55);
+    phy.current.push_back(0xD5);
+    phy.current.insert(phy.current.end(), frame.begin(), frame.end());
+    phy.position = 0;
+    ++phy.injected;
+    double share = harness->setting("rx_corrupt_share");
+    bool damaged = share > 0 && harness->uniform() < share;
+    if (damaged) {
+      phy.current = corrupt(phy.current);
+      ++phy.corrupted;
+    }
+    if (harness->setting("phy_loopback") != 0) phy.looped.emplace_back(phy.current, damaged);
+  }
+  if (phy.position < phy.current.size()) {
+    *data = char(phy.current[phy.position++]);
+    *valid = 1;
+    if (phy.position == phy.current.size()) phy.gap = 12;
+    return;
+  }
+  if (phy.gap > 0) --phy.gap;
+
+  // in-band status between frames: link, 1000 Mb/s, full duplex
+  *data = char(phy.link_up ? 0xDD : 0xDC);
+  *valid = 0;
+}
+
+void phy_tx_cycle(int port, double now_ps, char data, svBit enable, svBit error) {
+  advance(now_ps);
+  Phy &phy = harness->phys[port & 3];
+  if (error && enable) {
+    ++phy.tx_errors;
+    check(false, format("port %d TX_ER asserted", port));
+  }
+  if (enable) {
+    if (!phy.in_frame) {
+      phy.in_frame = true;
+      phy.bytes.clear();
+      phy.start_ps = now_ps - 6000;
+      if (phy.idle_cycles < 12) {
+        ++phy.short_gaps;
+        check(false, format("port %d inter-frame gap of %llu bytes", port, (unsigned long long)phy.idle_cycles));
+      }
+    }
+    phy.bytes.push_back(uint8_t(data));
+    return;
+  }
+  if (phy.in_frame) {
+    phy.in_frame = false;
+    phy.idle_cycles = 0;
+    phy_frame_done(phy);
+  }
+  ++phy.idle_cycles;
+}
+
+int phy_rx_running(int port) { return harness->phys[port & 3].clock_running ? 1 : 0; }
+
+void sram_write(int address, const svBitVecVal *data) {
+  uint32_t index = uint32_t(address) & 0xFFFFF;
+  harness->sram_data[index] = uint64_t(data[0]) | uint64_t(data[1]) << 32;
+  harness->sram_check[index] = uint8_t(data[2]);
+  ++harness->sram_writes;
+}
+
+void sram_read(int address, svBitVecVal *data) {
+  uint32_t index = uint32_t(address) & 0xFFFFF;
+  data[0] = uint32_t(harness->sram_data[index]);
+  data[1] = uint32_t(harness->sram_data[index] >> 32);
+  data[2] = harness->sram_check[index];
+  ++harness->sram_reads;
+}
+
+}  // extern "C"
+
+namespace {
+
+// power-up state: random sram contents and the default settings of every model
+struct Startup {
+  Startup() {
+    harness = new Harness;
+    std::mt19937_64 noise(12345);
+    harness->sram_data.resize(1 << 20);
+    harness->sram_check.resize(1 << 20);
+    for (size_t i = 0; i < harness->sram_data.size(); ++i) {
+      harness->sram_data[i] = noise();
+      harness->sram_check[i] = uint8_t(noise());
+    }
+    // The lane phase puts the sampling point of tap 0 on an eye edge, so delay training finds the eye
+    // between 4 and 35 taps. A delay longer than the shortest time between two edges (34 taps here) is
+    // not reproduced by the DELAYF model under Verilator, whose delayed assignment drops shorter pulses.
+    for (int link = 0; link < num_links; ++link) {
+      harness->boards[link].link = link;
+      harness->settings[format("lane_phase_ps %d", link)] = 360.0;
+    }
+    for (int port = 0; port < num_ports; ++port) harness->phys[port].port = port;
+    harness->settings["lane_wander_ps"] = 100;
+    harness->settings["lane_wander_period_ps"] = 5e8;
+    harness->settings["lane_jitter_ps"] = 400;
+    harness->settings["lane_wander_spread"] = 0;
+    harness->settings["rx_ppm"] = 100;
+    harness->settings["rx_drift_period_ps"] = 2e9;
+    harness->settings["rx_drift_spread"] = 0;
+  }
+} startup;
+
+}  // namespace

@@ -1,0 +1,677 @@
+`timescale 1ps / 1fs
+
+module tb_top;
+  import tb_dpi::*;
+
+  localparam real OSC_PS = 40000.0;
+  localparam real US = 1000000.0;
+
+  // pins
+  logic        osc_25m = 1'b0;
+  logic        rst_n = 1'b0;
+  logic [7:0]  lvds_data_p;
+  wire  [7:0]  lvds_credit_p, lvds_clk_p;
+  logic [3:0]  rgmii_rxc, rgmii_rx_ctl;
+  logic [15:0] rgmii_rxd;
+  wire  [3:0]  rgmii_txc, rgmii_tx_ctl;
+  wire  [15:0] rgmii_txd;
+  wire  [1:0]  mdc;
+  wire  [1:0]  mdio;
+  wire  [3:0]  phy_rst_n;
+  wire  [71:0] sram_dq;
+  wire  [19:0] sram_addr;
+  wire         sram_clk, sram_cen_n, sram_ce_n, sram_we_n, sram_adv_ld, sram_oe_n;
+  logic        spi_sck = 1'b0, spi_cs_n = 1'b1, spi_mosi = 1'b0;
+  wire         spi_miso;
+
+  pullup (mdio[0]);
+  pullup (mdio[1]);
+
+  nic_top dut (.*);
+
+  always #(OSC_PS / 2.0) osc_25m = !osc_25m;
+
+  // front-end boards
+  for (genvar link = 0; link < 8; link++) begin : boards
+    tb_board_lane #(.LINK(link)) lane (
+      .forwarded_clock (lvds_clk_p[link]),
+      .edge_clock      (link < 2 ? dut.eclk_bank7 : link < 4 ? dut.eclk_bank6 : dut.eclk_right),
+      .credit_lane     (lvds_credit_p[link]),
+      .data_lane       (lvds_data_p[link])
+    );
+  end
+
+  // phys
+  for (genvar port = 0; port < 4; port++) begin : phys
+    tb_phy #(.PORT(port)) phy (
+      .rxc    (rgmii_rxc[port]),
+      .rx_ctl (rgmii_rx_ctl[port]),
+      .rxd    (rgmii_rxd[4*port +: 4]),
+      .txc    (rgmii_txc[port]),
+      .tx_ctl (rgmii_tx_ctl[port]),
+      .txd    (rgmii_txd[4*port +: 4])
+    );
+  end
+
+  // sram, the output enable is taken where the pad buffer is driven
+  tb_sram sram (
+    .sram_clk    (sram_clk),
+    .address     (sram_addr),
+    .cen_n       (sram_cen_n),
+    .ce_n        (sram_ce_n),
+    .we_n        (sram_we_n),
+    .adv_ld      (sram_adv_ld),
+    .oe_n        (sram_oe_n),
+    .dq          (sram_dq),
+    .fpga_drives (dut.sram.voted[25]),
+    .in_reset    (dut.rst_sram)
+  );
+
+  // The power-on walk of the sram takes 8.8 ms, too long for most cases. Unless +full_walk is given, the
+  // walk is cut short: every word is filled with the zero codeword that the walk writes, and the walk
+  // address of the three controller copies is set to its last value for one clock. This reaches into the
+  // controller, so the case top_power_on_walk runs the whole walk.
+`ifndef PLACEHOLDER_CORE
+  buf_pkg::sram_state_t walk_a, walk_b, walk_c;
+
+  initial begin
+    if (!$test$plusargs("full_walk")) begin
+      wait (dut.core.buffer.controller.copy_a.voted.fsm == buf_pkg::SRAM_INIT);
+      @(negedge dut.clk_sram);
+      tb_set("sram_zero_fill", 1);
+      tb_set("sram_quiet_until_ps", $realtime + 100000.0);
+      walk_a = dut.core.buffer.controller.copy_a.voted;
+      walk_b = dut.core.buffer.controller.copy_b.voted;
+      walk_c = dut.core.buffer.controller.copy_c.voted;
+      walk_a.address = '1;
+      walk_b.address = '1;
+      walk_c.address = '1;
+      force dut.core.buffer.controller.copy_a.voted = walk_a;
+      force dut.core.buffer.controller.copy_b.voted = walk_b;
+      force dut.core.buffer.controller.copy_c.voted = walk_c;
+      @(negedge dut.clk_sram);
+      release dut.core.buffer.controller.copy_a.voted;
+      release dut.core.buffer.controller.copy_b.voted;
+      release dut.core.buffer.controller.copy_c.voted;
+      tb_note("sram walk cut short");
+    end
+  end
+`endif
+
+`ifndef PLACEHOLDER_CORE
+  // +monitor prints the link state of links 0 and 4 every 100 us
+  initial begin
+    if ($test$plusargs("monitor"))
+      forever begin
+        wait_us(100);
+        tb_note($sformatf("monitor: enable %02x, link 0 reset %b lock %0d tap %0d phase %0d trained %b, link 4 reset %b lock %0d tap %0d, credit words %0.0f %0.0f",
+                          dut.core.link_enable[0], dut.core.links[0].rst_link, dut.core.links[0].link_unit.state[0].lock,
+                          dut.core.links[0].link_unit.state[0].tap, dut.core.links[0].link_unit.state[0].train_phase,
+                          dut.core.links[0].link_unit.state[0].trained, dut.core.links[4].rst_link,
+                          dut.core.links[4].link_unit.state[0].lock, dut.core.links[4].link_unit.state[0].tap,
+                          tb_get("credit_words 0"), tb_get("credit_words 4")));
+      end
+  end
+`endif
+
+  // the model keeps pace with the simulation
+  always #(US / 4.0) tb_tick($realtime);
+
+  // nothing on the rgmii transmit pins while the tx domain is in reset
+  always @(posedge dut.clk_tx) begin
+    if (dut.rst_tx && rgmii_tx_ctl !== 4'b0000) tb_check(0, "rgmii transmit active while the tx domain is in reset");
+  end
+
+  // spi master, mode 0, MISO seen through the assumed 7 ns pin delay
+  real  spi_half_ps = 50000.0;
+  logic spi_miso_seen;
+  assign #(7000) spi_miso_seen = spi_miso;
+
+  task automatic spi_transfer(input logic [63:0] out_bits, output logic [63:0] in_bits);
+    spi_cs_n = 1'b0;
+    #(60000);
+    for (int i = 63; i >= 0; i--) begin
+      spi_mosi = out_bits[i];
+      #(spi_half_ps);
+      spi_sck = 1'b1;
+      in_bits[i] = spi_miso_seen;
+      #(spi_half_ps);
+      spi_sck = 1'b0;
+    end
+    #(60000);
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    #(110000);
+  endtask
+
+  task automatic spi_write(input logic [15:0] address, input logic [31:0] data);
+    logic [63:0] in_bits;
+    spi_transfer({8'h02, address, data, 8'h00}, in_bits);
+  endtask
+
+  task automatic spi_read(input logic [15:0] address, output logic [31:0] data);
+    logic [63:0] in_bits;
+    spi_transfer({8'h03, address, 8'h00, 32'h0}, in_bits);
+    if (in_bits[63:32] !== 32'h0) tb_check(0, $sformatf("MISO not zero before the read data of %04x", address));
+    data = in_bits[31:0];
+  endtask
+
+  task automatic wait_us(input real time_us);
+    #(time_us * US);
+  endtask
+
+  // registers
+  localparam logic [15:0] ID = 16'h0000, VERSION = 16'h0001, CONTROL = 16'h0002, STATUS = 16'h0003;
+  localparam logic [15:0] RESET_STATUS = 16'h0004, ACCESS_STATUS = 16'h0005;
+  localparam logic [15:0] NODE_ID = 16'h0010, MAC_PREFIX = 16'h0012, SOURCE_MAC_HIGH = 16'h0013;
+  localparam logic [15:0] SOURCE_MAC_LOW = 16'h0014;
+
+  logic [31:0] control_value = 32'h0;
+
+  // the configuration that the control network writes before it enables traffic, every field at its
+  // specified reset value except the node id and the mac addresses
+  task automatic configure(input int node);
+    logic [31:0] prefix;
+    prefix = 32'(longint'(tb_get("mac_prefix")));
+    spi_write(NODE_ID, 32'(node));
+    spi_write(MAC_PREFIX, prefix);
+    spi_write(SOURCE_MAC_HIGH, {16'h0, prefix[31:16]});
+    spi_write(SOURCE_MAC_LOW, {prefix[15:0], 16'(node)});
+    spi_write(16'h0020, 32'd10);
+    spi_write(16'h0021, 32'd150);
+    spi_write(16'h0022, 32'd16);
+    spi_write(16'h0023, 32'd1000);
+    spi_write(16'h0024, 32'd24);
+    spi_write(16'h0025, 32'd2);
+    spi_write(16'h0026, 32'd1000);
+    spi_write(16'h0027, 32'h0000_000F);
+    spi_write(16'h0028, 32'h0000_00FF);
+    spi_write(16'h0029, 32'd40);
+  endtask
+
+  task automatic traffic_enable(input bit enable);
+    control_value[0] = enable;
+    spi_write(CONTROL, control_value);
+  endtask
+
+  task automatic reset_domains(input logic [9:0] domains);
+    spi_write(CONTROL, control_value | {6'h0, domains, 16'h0});
+  endtask
+
+  // waits for the plls, the table walks, the sram walk, word lock and the ports
+  task automatic wait_ready(input real limit_us, input logic [31:0] mask, output bit ready);
+    logic [31:0] status, last;
+    real start;
+    start = $realtime;
+    ready = 0;
+    last = 32'hFFFF_FFFF;
+    while (!ready && $realtime - start < limit_us * US) begin
+      spi_read(STATUS, status);
+      ready = (status & mask) == mask;
+      if (status != last) tb_note($sformatf("STATUS %08x", status));
+      last = status;
+      if (!ready) wait_us(50);
+    end
+  endtask
+
+  // cases
+  string case_name;
+  string plant_name;
+  real   setting;
+  int    seed;
+  int    failures;
+  bit    ready;
+  logic [31:0] value;
+
+  task automatic drain(input real limit_us);
+    real start;
+    tb_set("traffic", 0);
+    start = $realtime;
+    while ($realtime - start < limit_us * US && tb_get("missing") > 0) wait_us(20);
+  endtask
+
+  task automatic case_placeholder_loopback();
+    // the placeholder core returns each data lane on its credit lane with no delay training,
+    // so every lane is put in the middle of the eye of the fixed sampling point
+    for (int link = 0; link < 8; link++) tb_set($sformatf("lane_phase_ps %0d", link), 833.0);
+    tb_set("loopback", 1);
+    tb_set("traffic", 1);
+    tb_set("check_delivery", 0);
+    wait (rst_n && !dut.rst_link_l && !dut.rst_link_r);
+    wait_us(40);
+    for (int link = 0; link < 8; link++)
+      tb_check(tb_get($sformatf("loopback_fragments %0d", link)) > 0,
+               $sformatf("link %0d characters return through the loopback", link));
+  endtask
+
+  // counters against what the models saw, after the traffic has drained
+  localparam logic [15:0] LINK_COUNTERS = 16'h0100, PORT_COUNTERS = 16'h0200;
+  localparam logic [15:0] DATA_ALLOCATED = 16'h0300, DATA_RESENT = 16'h0301, ACKS_ACCEPTED = 16'h0302;
+  localparam logic [15:0] ACKS_STALE = 16'h0303, TAGS_IN_USE = 16'h0317, SLOTS_IN_USE = 16'h0318;
+
+  task automatic expect_register(input logic [15:0] address, input longint expected, input string name);
+    spi_read(address, value);
+    tb_check(value == 32'(expected), $sformatf("%s (%04x) reads %0d, the models saw %0d", name, address, value,
+                                               expected));
+  endtask
+
+  // counters are compared as differences from the start of traffic, so power-on is left out
+  localparam int SNAPSHOTS = 8 * 2 + 4 * 4 + 3;
+  logic [31:0] snapshot [SNAPSHOTS];
+  real         seen_at_start [SNAPSHOTS];
+  logic [15:0] snapshot_address [SNAPSHOTS];
+  string       snapshot_name [SNAPSHOTS];
+  string       snapshot_key [SNAPSHOTS];
+
+  initial begin
+    int index;
+    index = 0;
+    for (int link = 0; link < 8; link++) begin
+      snapshot_address[index] = LINK_COUNTERS + 16'(16 * link);
+      snapshot_name[index] = $sformatf("link %0d FRAGMENTS", link);
+      snapshot_key[index++] = $sformatf("committed %0d", link);
+      snapshot_address[index] = LINK_COUNTERS + 16'(16 * link + 3);
+      snapshot_name[index] = $sformatf("link %0d REPLAYS", link);
+      snapshot_key[index++] = $sformatf("replay_count %0d", link);
+    end
+    for (int port = 0; port < 4; port++) begin
+      snapshot_address[index] = PORT_COUNTERS + 16'(16 * port);
+      snapshot_name[index] = $sformatf("port %0d DATA_FRAMES_SENT", port);
+      snapshot_key[index++] = $sformatf("data_frames %0d", port);
+      snapshot_address[index] = PORT_COUNTERS + 16'(16 * port + 1);
+      snapshot_name[index] = $sformatf("port %0d CONTROL_FRAMES_SENT", port);
+      snapshot_key[index++] = $sformatf("control_frames %0d", port);
+      snapshot_address[index] = PORT_COUNTERS + 16'(16 * port + 4);
+      snapshot_name[index] = $sformatf("port %0d FRAMES_RECEIVED", port);
+      snapshot_key[index++] = $sformatf("good_frames %0d", port);
+      snapshot_address[index] = PORT_COUNTERS + 16'(16 * port + 5);
+      snapshot_name[index] = $sformatf("port %0d FCS_ERRORS", port);
+      snapshot_key[index++] = $sformatf("corrupted %0d", port);
+    end
+    snapshot_address[index] = DATA_ALLOCATED;
+    snapshot_name[index] = "DATA_ALLOCATED";
+    snapshot_key[index++] = "data_first";
+    snapshot_address[index] = DATA_RESENT;
+    snapshot_name[index] = "DATA_RESENT";
+    snapshot_key[index++] = "data_resent";
+    snapshot_address[index] = ACKS_ACCEPTED;
+    snapshot_name[index] = "ACKS_ACCEPTED";
+    snapshot_key[index++] = "data_first";
+  end
+
+  // the phys hold their received frames while counters are read, so both sides count the same frames
+  task automatic hold_network(input bit hold);
+    for (int port = 0; port < 4; port++) tb_set($sformatf("rx_hold %0d", port), hold);
+    if (hold) wait_us(30);
+  endtask
+
+  task automatic take_snapshot();
+    hold_network(1);
+    for (int i = 0; i < SNAPSHOTS; i++) begin
+      seen_at_start[i] = tb_get(snapshot_key[i]);
+      spi_read(snapshot_address[i], snapshot[i]);
+    end
+    hold_network(0);
+  endtask
+
+  task automatic check_counters(input bit links, input bit ports, input bit transport);
+    longint counted, seen;
+    hold_network(1);
+    for (int i = 0; i < SNAPSHOTS; i++) begin
+      if (i < 16 && !links || i >= 16 && i < 32 && !ports || i >= 32 && !transport) continue;
+      spi_read(snapshot_address[i], value);
+      counted = longint'(value - snapshot[i]);
+      seen = longint'(tb_get(snapshot_key[i]) - seen_at_start[i]);
+      if (i < 16 && i % 2 == 1) begin
+        seen = (seen % 256 + 256) % 256;
+        counted = counted % 256;
+      end
+      tb_check(counted == seen, $sformatf("%s (%04x) rose by %0d during the case, the models saw %0d",
+                                          snapshot_name[i], snapshot_address[i], counted, seen));
+    end
+    if (transport) begin
+      expect_register(TAGS_IN_USE, 0, "TAGS_IN_USE after the drain");
+      expect_register(SLOTS_IN_USE, 0, "SLOTS_IN_USE after the drain");
+    end
+    hold_network(0);
+  endtask
+
+  // power-on, configuration and traffic on every link and port
+  task automatic start_traffic();
+    configure(1023);
+    wait_ready(12000, 32'h000F_FF1F, ready);
+    tb_check(ready, "plls locked, walks done, sram initialised, word lock on every link, every port up");
+    spi_read(ID, value);
+    tb_check(value == 32'h524E_4943, $sformatf("ID reads %08x", value));
+    take_snapshot();
+    traffic_enable(1);
+    tb_set("traffic", 1);
+  endtask
+
+  task automatic finish_traffic(input bit links, input bit ports, input bit transport);
+    drain(3000);
+    wait_us(200);
+    check_counters(links, ports, transport);
+  endtask
+
+  // a domain reset in mid-traffic; the pin-level access of the domain is offered in its first clock after
+  // the release (a received frame for rx, an SPI access for core and tag)
+  task automatic reset_in_traffic(input int domain);
+    int port;
+    wait_us(tb_get("traffic_us") / 2.0);
+    if (domain >= 6) begin
+      port = domain - 6;
+      tb_set($sformatf("rx_hold %0d", port), 1);
+    end
+    reset_domains(10'(1 << domain));
+    case (domain)
+      0: @(negedge dut.rst_core);
+      1: @(negedge dut.rst_tag);
+      2: @(negedge dut.rst_sram);
+      3: @(negedge dut.rst_link_l);
+      4: @(negedge dut.rst_link_r);
+      5: @(negedge dut.rst_tx);
+      default: @(negedge dut.rst_rx[port]);
+    endcase
+    if (domain >= 6) tb_set($sformatf("rx_hold %0d", port), 0);
+    if (domain <= 1) begin
+      spi_read(STATUS, value);
+      tb_check(value[2:0] == 3'b111, "STATUS served in the first clock after a transport restart");
+    end
+    wait_us(tb_get("traffic_us") / 2.0);
+  endtask
+
+  task automatic case_smoke();
+    start_traffic();
+    wait_us(tb_get("traffic_us"));
+    finish_traffic(1, 1, 1);
+  endtask
+
+  task automatic case_link_crc();
+    start_traffic();
+    for (int link = 0; link < 8; link++) tb_set($sformatf("lane_code_error_rate %0d", link), 2.0e-4);
+    wait_us(tb_get("traffic_us"));
+    for (int link = 0; link < 8; link++) tb_set($sformatf("lane_code_error_rate %0d", link), 0.0);
+    finish_traffic(0, 1, 1);
+  endtask
+
+  task automatic case_link_crc_busy();
+    real replays;
+    start_traffic();
+    wait_us(60);
+    replays = tb_get("replay_count 2");
+    tb_set("lane_corrupt_payload 2", 1);
+    wait_us(tb_get("traffic_us"));
+    tb_check(tb_get("replay_count 2") == replays + 1, $sformatf("one crc error raised the replay count %0.0f times",
+                                                              tb_get("replay_count 2") - replays));
+    finish_traffic(1, 1, 1);
+  endtask
+
+  task automatic case_link_recovery();
+    start_traffic();
+    wait_us(50);
+    tb_set("lane_drop 1", 3.0 * US);
+    wait_us(30);
+    tb_set("lane_corrupt_start 5", 1);
+    wait_us(tb_get("traffic_us"));
+    for (int link = 0; link < 8; link++)
+      tb_check(tb_get($sformatf("link_locked %0d", link)) != 0, $sformatf("link %0d carries credit again", link));
+    finish_traffic(0, 1, 1);
+  endtask
+
+  task automatic case_network_faults();
+    start_traffic();
+    wait_us(tb_get("traffic_us"));
+    finish_traffic(1, 1, 0);
+  endtask
+
+  task automatic case_late_ack();
+    start_traffic();
+    wait_us(40);
+    tb_set("hold_acks_node", 2);
+    tb_set("hold_acks_ps", 250.0 * US);
+    tb_set("hold_acks_until_ps", $realtime + 60.0 * US);
+    wait_us(tb_get("traffic_us"));
+    finish_traffic(1, 1, 0);
+    tb_check(tb_get("acks_held") > 0, "ACKs were held past the resend of their packets");
+    spi_read(ACKS_STALE, value);
+    tb_check(value > 0, $sformatf("ACKS_STALE reads %0d after the late ACKs", value));
+    spi_read(ACKS_ACCEPTED, value);
+    tb_check(value == 32'(longint'(tb_get("data_first"))), $sformatf("ACKS_ACCEPTED reads %0d for %0.0f packets",
+                                                                     value, tb_get("data_first")));
+  endtask
+
+  task automatic case_reset(input int domain);
+    real from;
+    start_traffic();
+    from = $realtime;
+    reset_in_traffic(domain);
+
+    // a transport restart may lose what the nic held, and counts it
+    if (domain <= 1) begin
+      tb_set("lost_from", from);
+      tb_set("mark_lost", 1);
+    end
+    finish_traffic(0, domain < 5, domain > 1);
+  endtask
+
+  task automatic case_lost_phy_clock();
+    start_traffic();
+    wait_us(60);
+    tb_set("rx_clock 1", 0);
+    wait_us(80);
+    spi_read(STATUS, value);
+    tb_check(value[21] == 1'b0, "receive clock 1 reported absent");
+    tb_set("rx_clock 1", 1);
+    wait_us(tb_get("traffic_us"));
+    spi_read(STATUS, value);
+    tb_check(value[21] == 1'b1 && value[17] == 1'b1, "port 1 up again without a reset");
+    finish_traffic(1, 1, 0);
+  endtask
+
+  // a farm node that restarts, goes silent or stops granting credit loses only its own counted packets
+  task automatic case_farm_node(input string what, input int node);
+    real from;
+    start_traffic();
+    wait_us(60);
+    from = $realtime;
+    case (what)
+      "restart": tb_set($sformatf("farm_restart %0d", node), 1);
+      "silent": tb_set($sformatf("farm_path %0d", node), 0);
+      default: tb_set($sformatf("farm_grant %0d", node), 0);
+    endcase
+    wait_us(tb_get("traffic_us"));
+    tb_set("traffic", 0);
+    wait_us(1000);
+    tb_set("lost_from", from - 100.0 * US);
+    tb_set("lost_node", node);
+    tb_set("mark_lost", 1);
+    finish_traffic(1, 0, 0);
+    case (what)
+      "silent": begin
+        spi_read(16'h0305, value);
+        tb_check(value >= 1, $sformatf("DOWN_BY_RESENDS reads %0d", value));
+      end
+      "credit": begin
+        spi_read(16'h0306, value);
+        tb_check(value >= 1, $sformatf("DOWN_BY_CREDIT_WAIT reads %0d", value));
+      end
+      default: ;
+    endcase
+  endtask
+
+  // a phy that reports no link in the rgmii in-band status takes its port out of service
+  task automatic case_phy_link_down();
+    real frames_before;
+    start_traffic();
+    wait_us(40);
+    tb_set("phy_link 2", 0);
+    wait_us(20);
+    spi_read(STATUS, value);
+    tb_check(value[18] == 1'b0, $sformatf("port 2 not up while its phy reports no link, STATUS %08x", value));
+    frames_before = tb_get("data_frames 2");
+    wait_us(tb_get("traffic_us"));
+
+    // records already in the port fifo may still leave
+    tb_check(tb_get("data_frames 2") <= frames_before + 2.0, $sformatf("%0.0f DATA frames sent on port 2 without link",
+                                                                tb_get("data_frames 2") - frames_before));
+    tb_set("phy_link 2", 1);
+    wait_us(20);
+    spi_read(STATUS, value);
+    tb_check(value[18] == 1'b1, $sformatf("port 2 up again once its phy reports link, STATUS %08x", value));
+    finish_traffic(1, 1, 0);
+  endtask
+
+  task automatic case_spi_registers();
+    logic [31:0] expected [logic [15:0]];
+    expected[ID] = 32'h524E_4943;
+    expected[VERSION] = 32'h0001_0001;
+    expected[CONTROL] = 32'h0;
+    expected[ACCESS_STATUS] = 32'h0;
+    expected[NODE_ID] = 32'h0;
+    expected[16'h0011] = 32'h1;
+    expected[MAC_PREFIX] = 32'h0200_0000;
+    expected[SOURCE_MAC_HIGH] = 32'h0000_0200;
+    expected[SOURCE_MAC_LOW] = 32'h0;
+    expected[16'h0020] = 32'h0000_000A;
+    expected[16'h0021] = 32'h0000_0096;
+    expected[16'h0022] = 32'h0000_0010;
+    expected[16'h0023] = 32'h0000_03E8;
+    expected[16'h0024] = 32'h0000_0018;
+    expected[16'h0025] = 32'h0000_0002;
+    expected[16'h0026] = 32'h0000_03E8;
+    expected[16'h0027] = 32'h0000_000F;
+    expected[16'h0028] = 32'h0000_00FF;
+    expected[16'h0029] = 32'h0000_03E8;
+    expected[16'h0030] = 32'h0;
+    expected[16'h0031] = 32'h0;
+    wait_ready(12000, 32'h0000_0007, ready);
+    foreach (expected[address]) begin
+      spi_read(address, value);
+      tb_check(value == expected[address], $sformatf("register %04x reads %08x after power-on, %08x expected", address,
+                                                     value, expected[address]));
+    end
+
+    // writes and read-back at 10 MHz
+    spi_write(16'h0020, 32'h0000_0007);
+    spi_read(16'h0020, value);
+    tb_check(value == 32'h7, $sformatf("FLUSH_TIME reads %08x after writing 7", value));
+    spi_write(16'h0020, 32'h0000_000A);
+
+    // a register of an rx domain held in reset by its missing clock is refused and reported
+    tb_set("rx_clock 3", 0);
+    wait_us(5);
+    reset_domains(10'(1 << 9));
+    wait_us(5);
+    spi_read(PORT_COUNTERS + 16'h34, value);
+    tb_check(value == 32'hBAD0_0009, $sformatf("FRAMES_RECEIVED of port 3 reads %08x while rx3 is in reset", value));
+    spi_read(ACCESS_STATUS, value);
+    tb_check(value[0] == 1'b1 && value[11:8] == 4'd9, $sformatf("ACCESS_STATUS reads %08x after the refused read", value));
+    spi_write(ACCESS_STATUS, 32'h1);
+    spi_read(ACCESS_STATUS, value);
+    tb_check(value[0] == 1'b0, $sformatf("ACCESS_STATUS bit 0 cleared, reads %08x", value));
+    tb_set("rx_clock 3", 1);
+    wait_us(20);
+    spi_read(PORT_COUNTERS + 16'h34, value);
+    tb_check(value == 32'h0, $sformatf("FRAMES_RECEIVED of port 3 reads %08x once rx3 has its clock again", value));
+    tb_set("check_delivery", 0);
+  endtask
+
+  initial begin
+    if (!$value$plusargs("case=%s", case_name)) case_name = "top_smoke";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    tb_set("fragment_min", 1);
+    tb_set("fragment_max", 200);
+    tb_set("stall_share", 0.3);
+    tb_set("stall_max", 40);
+    tb_set("traffic_us", 300);
+    if ($value$plusargs("traffic_us=%f", setting)) tb_set("traffic_us", setting);
+    if ($value$plusargs("progress_us=%f", setting)) tb_set("progress_us", setting);
+
+    // case settings that the models need before they start
+    case (case_name)
+      "top_short_frames": begin
+        tb_set("fragment_min", 1);
+        tb_set("fragment_max", 24);
+        tb_set("stall_share", 0.05);
+      end
+      "top_lane_jitter": begin
+        // every lane on its own phase and wander, with random jitter of up to 300 ps on every edge
+        for (int link = 0; link < 8; link++) tb_set($sformatf("lane_phase_ps %0d", link), 400.0 + 190.0 * link);
+        tb_set("lane_jitter_ps", 300);
+        tb_set("lane_random_jitter", 1);
+        tb_set("lane_wander_spread", 1);
+        tb_set("rx_drift_spread", 1);
+      end
+      "top_stalls": begin
+        tb_set("stall_share", 0.8);
+        tb_set("stall_max", 600);
+        tb_set("rx_ppm", 100);
+        tb_set("rx_drift_spread", 1);
+        tb_set("rx_drift_period_ps", 100.0 * US);
+        tb_set("lane_wander_period_ps", 100.0 * US);
+      end
+      "top_network_faults": begin
+        tb_set("fabric_loss", 0.02);
+        tb_set("fabric_duplicate", 0.02);
+        tb_set("fabric_reorder", 0.05);
+        tb_set("rx_corrupt_share", 0.02);
+        tb_set("traffic_us", 600);
+      end
+      "top_smoke", "top_age_field": tb_set("check_latency", 1);
+      "top_silent_node", "top_silent_credit": tb_set("traffic_us", 3000);
+      default: ;
+    endcase
+    tb_begin(case_name, seed);
+    if ($value$plusargs("plant=%s", plant_name)) tb_plant(plant_name);
+
+    #(20 * OSC_PS);
+    rst_n = 1'b1;
+
+    case (case_name)
+      "placeholder_loopback": case_placeholder_loopback();
+      "top_smoke": case_smoke();
+      "top_power_on_walk": case_smoke();
+      "top_lane_jitter": case_smoke();
+      "top_short_frames": case_smoke();
+      "top_stalls": case_smoke();
+      "top_link_crc": case_link_crc();
+      "top_link_crc_busy": case_link_crc_busy();
+      "top_link_recovery": case_link_recovery();
+      "top_network_faults": case_network_faults();
+      "top_late_ack": case_late_ack();
+      "top_age_field": case_smoke();
+      "top_reset_core": case_reset(0);
+      "top_reset_tag": case_reset(1);
+      "top_reset_sram": case_reset(2);
+      "top_reset_link_l": case_reset(3);
+      "top_reset_link_r": case_reset(4);
+      "top_reset_tx": case_reset(5);
+      "top_reset_rx0": case_reset(6);
+      "top_reset_rx1": case_reset(7);
+      "top_reset_rx2": case_reset(8);
+      "top_reset_rx3": case_reset(9);
+      "top_lost_phy_clock": case_lost_phy_clock();
+      "top_phy_link_down": case_phy_link_down();
+      "top_farm_restart": case_farm_node("restart", 2);
+      "top_silent_node": case_farm_node("silent", 3);
+      "top_silent_credit": case_farm_node("credit", 1);
+      "top_spi_registers": case_spi_registers();
+      default: tb_check(0, $sformatf("case %s is not built", case_name));
+    endcase
+
+    failures = tb_finish();
+    $finish;
+  end
+
+  // a case that hangs is a failure
+  initial begin
+    real limit_us;
+    if (!$value$plusargs("limit_us=%f", limit_us)) limit_us = 30000.0;
+    #(limit_us * US);
+    tb_check(0, "case time-out");
+    failures = tb_finish();
+    $finish;
+  end
+
+endmodule

@@ -63,7 +63,7 @@ Each is a listed miss, a failing or missing check, or a weakness found by a run 
 6. **Not built yet:** MDIO, the central scrub scheduler (each unit scrubs its own memories), the upset campaign, the placed-netlist check that the three copies lie in three regions, the floorplan for the whole chip, line coverage, the netlist smoke test, full-length rate runs in Verilator.
 7. **The scheduler serves destinations round-robin,** one slot a round, so the 46.3 us latency bound of the sizing section is not shown for a destination that holds many queued slots, and the slot threshold does not count first transmissions on their way to a port (`doc/spec/sizing.rst`).
 8. **Model findings:** slots that waited for credit were delayed up to 2.95 ms at full rate to one node; at 5 % loss a healthy node was declared down after 16 resends; a node that withholds credit still receives traffic after each probe revival (`doc/model.rst`).
-9. **CI time:** synthesis of the whole design takes about 30 to 45 minutes, so CI takes about an hour against an aim of twenty minutes.
+9. **CI time:** synthesis of the whole design takes about 30 to 45 minutes, so CI takes about an hour against an aim of twenty minutes. A run of `.ci/run` from a fresh clone with an empty HOME took 68 minutes on this machine while other jobs ran, and ended with `17 passed, 0 failed` and the two listed misses.
 10. **Resets:** a core-side reset of a dual-clock FIFO also clears its write side, so a core reset loses committed link fragments and an rx reset loses committed receive records (both are covered by the transport, a core reset being a transport restart). A double error in a buffer-manager command-ring entry stops the sram side until a core reset. An sram reset within two cycles of a scrub write-back can corrupt that word.
 11. **Integration mismatches** between units are listed in `rtl/top/INTEGRATION.md` (counter and status fields without a register, the supervisor reset taken from the PLL lock only, a link bus acknowledge that can stay out of step).
 12. **DATA age** is carried modulo 4,096 us, because the tag engine keeps a 12-bit first-send time.

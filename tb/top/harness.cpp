@@ -135,6 +135,8 @@ struct Phy {
   uint64_t bad_frames = 0;
   uint64_t short_gaps = 0;
   uint64_t tx_errors = 0;
+  uint64_t frames_cut = 0;
+  bool frame_errors = false;
 };
 
 struct Accepted {
@@ -154,6 +156,9 @@ struct Delayed {
   std::vector<uint8_t> frame;
 };
 
+// a short trace of transport headers in both directions, for +frame_trace=N
+void trace_frame(const char *direction, int port, const uint8_t *frame, size_t length);
+
 struct Harness {
   std::string case_name;
   nic_model *model = nullptr;
@@ -164,6 +169,11 @@ struct Harness {
   int failed = 0;
   std::map<std::string, int> failures;
   std::map<std::string, double> settings;
+
+  // configuration writes after power-on: every field at its reset value, and a short quiet time
+  std::vector<std::pair<int, double>> configuration{{0x20, 10},   {0x21, 150},  {0x22, 16},  {0x23, 1000},
+                                                    {0x24, 24},   {0x25, 2},    {0x26, 1000}, {0x27, 0xF},
+                                                    {0x28, 0xFF}, {0x29, 40}};
   std::array<Board, num_links> boards;
   std::array<Phy, num_ports> phys;
   std::vector<uint64_t> sram_data;
@@ -175,6 +185,9 @@ struct Harness {
   std::vector<Delayed> delayed;
   uint64_t data_first = 0, data_resent = 0, acks_held = 0;
   uint64_t age_checked = 0, age_skipped = 0;
+  uint64_t frames_by_type[2][8] = {};
+  std::map<int, int> synced_nodes;
+  int traced = 0;
   double worst_age_gap_us = 0;
 
   double setting(const std::string &key, double fallback = 0) const {
@@ -268,8 +281,9 @@ void report_committed(Board &board, Fragment &fragment, double end_ps) {
   if (harness->setting("plant_fragment") == 1 && harness->model) {
     harness->settings["plant_fragment"] = 2;
     std::vector<uint8_t> extra(40);
-    nic_model_fragment_payload(board.link, 0x7FFFFFF0u, extra.data(), extra.size());
-    nic_model_fragment(harness->model, board.link, 0x7FFFFFF0u, extra.data(), extra.size(), uint64_t(end_ps));
+    uint32_t event = harness->highest_event + 100000;
+    nic_model_fragment_payload(board.link, event, extra.data(), extra.size());
+    nic_model_fragment(harness->model, board.link, event, extra.data(), extra.size(), uint64_t(end_ps));
   }
   fragment.reported = true;
   harness->accepted.push_back({board.link, fragment.event, end_ps});
@@ -518,6 +532,23 @@ void credit_bit(Board &board, int value) {
 
 // phys
 
+void trace_frame(const char *direction, int port, const uint8_t *frame, size_t length) {
+  if (length < 34) return;
+  const uint8_t *h = frame + 14;
+  int type = h[0] & 7;
+  ++harness->frames_by_type[direction[0] == 't'][type];
+
+  // a HELLO answer that holds an incarnation of the nic ends the resynchronisation of its pair
+  if (direction[0] == 't' && type == 6 && !(h[1] & 0x10) && (h[1] & 0x20)) harness->synced_nodes[h[2] << 8 | h[3]] = h[7];
+  if (harness->traced >= int(harness->setting("frame_trace"))) return;
+  if (harness->setting("frame_trace_to_nic") == 0 && direction[0] == 't') return;
+  ++harness->traced;
+  printf("frame %.3f us %s port %d: type %d flags %02x source %d destination %d incarnation %d peer %d sequence %d "
+         "tag %d length %d\n",
+         harness->now_ps / 1e6, direction, port, type, h[1], h[2] << 8 | h[3], h[4] << 8 | h[5], h[6], h[7],
+         h[8] << 16 | h[9] << 8 | h[10], h[12] << 8 | h[13], h[18] << 8 | h[19]);
+}
+
 // the age of a DATA frame counts from the arrival of its oldest fragment to the building of its header
 void data_frame_checks(Phy &phy, const uint8_t *frame, size_t length) {
   nic_model_header header{};
@@ -566,6 +597,16 @@ void phy_frame_done(Phy &phy) {
   }
   const uint8_t *frame = bytes.data() + 8;
   size_t length = bytes.size() - 8;
+  trace_frame("from nic", phy.port, frame, length);
+  bool cut_allowed =
+      harness->now_ps >= harness->setting("cut_from_ps", 1e30) && harness->now_ps <= harness->setting("cut_until_ps");
+  if (cut_allowed && (phy.frame_errors || length < 64 ||
+                      nic_model_crc32(frame, length - 4) != (uint32_t(frame[length - 4]) | uint32_t(frame[length - 3]) << 8 |
+                                                             uint32_t(frame[length - 2]) << 16 | uint32_t(frame[length - 1]) << 24))) {
+    ++phy.frames_cut;
+    note(format("port %d frame cut short by a reset", phy.port));
+    return;
+  }
   if (harness->setting("phy_loopback") != 0) {
     bool match = !phy.looped.empty() && phy.looped.front().first == std::vector<uint8_t>(bytes.begin(), bytes.end());
     check(match, format("port %d frame returned through the phy loopback unchanged", phy.port));
@@ -661,6 +702,28 @@ void tb_tick(double now_ps) {
 }
 
 void tb_check(int ok, const char *what) { check(ok != 0, what); }
+
+// changes to the configuration writes, given as +config=ADDRESS:VALUE,... in hex; a value of - drops the write
+void tb_configure(const char *changes) {
+  std::string text = changes;
+  size_t start = 0;
+  while (start < text.size()) {
+    size_t end = text.find(',', start);
+    if (end == std::string::npos) end = text.size();
+    std::string item = text.substr(start, end - start);
+    size_t colon = item.find(':');
+    if (colon != std::string::npos) {
+      int address = int(strtol(item.substr(0, colon).c_str(), nullptr, 16));
+      std::string value = item.substr(colon + 1);
+      auto &list = harness->configuration;
+      list.erase(std::remove_if(list.begin(), list.end(), [&](auto &entry) { return entry.first == address; }),
+                 list.end());
+      if (value != "-") list.push_back({address, double(strtoul(value.c_str(), nullptr, 16))});
+      note(format("configuration write %04x: %s", address, value.c_str()));
+    }
+    start = end + 1;
+  }
+}
 
 // planted faults of the testbench's own checks, given as +plant=NAME
 void tb_plant(const char *name) {
@@ -762,6 +825,11 @@ double tb_get(const char *key_text) {
   if (indexed("good_frames")) return double(harness->phys[index & 3].injected - harness->phys[index & 3].corrupted);
   if (indexed("loopback_good")) return double(harness->phys[index & 3].loopback_good);
   if (indexed("short_gaps")) return double(harness->phys[index & 3].short_gaps);
+  if (key == "farm_synced") return double(harness->synced_nodes.size());
+  if (key == "farm_nodes") return double(harness->config.farm_nodes);
+  if (key == "config_count") return double(harness->configuration.size());
+  if (indexed("config_address")) return double(harness->configuration.at(size_t(index)).first);
+  if (indexed("config_value")) return harness->configuration.at(size_t(index)).second;
   if (key == "data_first") return double(harness->data_first);
   if (key == "data_resent") return double(harness->data_resent);
   if (key == "acks_held") return double(harness->acks_held);
@@ -815,6 +883,11 @@ int tb_finish() {
       check(summary.over_latency == 0, format("%llu fragments over the latency bound",
                                               (unsigned long long)summary.over_latency));
   }
+  for (int direction = 0; direction < 2; ++direction) {
+    printf("frames %s by type:", direction ? "to the nic" : "from the nic");
+    for (int type = 1; type <= 6; ++type) printf(" %d: %llu", type, (unsigned long long)harness->frames_by_type[direction][type]);
+    printf("\n");
+  }
   printf("DATA frames: %llu first sends, %llu resends; age checked on %llu, skipped on %llu, worst gap %.0f us\n",
          (unsigned long long)harness->data_first, (unsigned long long)harness->data_resent,
          (unsigned long long)harness->age_checked, (unsigned long long)harness->age_skipped, harness->worst_age_gap_us);
@@ -867,6 +940,7 @@ void phy_rx_cycle(int port, double now_ps, char *data, svBit *valid, svBit *erro
     phy.current.insert(phy.current.end(), frame.begin(), frame.end());
     phy.position = 0;
     ++phy.injected;
+    trace_frame("to nic", port & 3, frame.data(), frame.size());
     double share = harness->setting("rx_corrupt_share");
     bool damaged = share > 0 && harness->uniform() < share;
     if (damaged) {
@@ -891,13 +965,17 @@ void phy_rx_cycle(int port, double now_ps, char *data, svBit *valid, svBit *erro
 void phy_tx_cycle(int port, double now_ps, char data, svBit enable, svBit error) {
   advance(now_ps);
   Phy &phy = harness->phys[port & 3];
+  // a reset may cut a frame short, which the farm drops by its FCS
+  bool cut_allowed = now_ps >= harness->setting("cut_from_ps", 1e30) && now_ps <= harness->setting("cut_until_ps");
   if (error && enable) {
     ++phy.tx_errors;
-    check(false, format("port %d TX_ER asserted", port));
+    phy.frame_errors = true;
+    if (!cut_allowed) check(false, format("port %d TX_ER asserted", port));
   }
   if (enable) {
     if (!phy.in_frame) {
       phy.in_frame = true;
+      phy.frame_errors = false;
       phy.bytes.clear();
       phy.start_ps = now_ps - 6000;
       if (phy.idle_cycles < 12) {
@@ -949,11 +1027,11 @@ struct Startup {
       harness->sram_check[i] = uint8_t(noise());
     }
     // The lane phase puts the sampling point of tap 0 on an eye edge, so delay training finds the eye
-    // between 4 and 35 taps. A delay longer than the shortest time between two edges (34 taps here) is
+    // between 18 and 34 taps. A delay longer than the shortest time between two edges (34 taps here) is
     // not reproduced by the DELAYF model under Verilator, whose delayed assignment drops shorter pulses.
     for (int link = 0; link < num_links; ++link) {
       harness->boards[link].link = link;
-      harness->settings[format("lane_phase_ps %d", link)] = 360.0;
+      harness->settings[format("lane_phase_ps %d", link)] = 1600.0;
     }
     for (int port = 0; port < num_ports; ++port) harness->phys[port].port = port;
     harness->settings["lane_wander_ps"] = 100;

@@ -9,6 +9,7 @@ package tb_dpi;
   import "DPI-C" function real tb_get(input string key);
   import "DPI-C" function int tb_finish();
   import "DPI-C" function void tb_plant(input string name);
+  import "DPI-C" function void tb_configure(input string changes);
 
   // front-end boards
   import "DPI-C" function int board_bit(input int link, input real now_ps);

@@ -177,16 +177,9 @@ module tb_top;
     spi_write(MAC_PREFIX, prefix);
     spi_write(SOURCE_MAC_HIGH, {16'h0, prefix[31:16]});
     spi_write(SOURCE_MAC_LOW, {prefix[15:0], 16'(node)});
-    spi_write(16'h0020, 32'd10);
-    spi_write(16'h0021, 32'd150);
-    spi_write(16'h0022, 32'd16);
-    spi_write(16'h0023, 32'd1000);
-    spi_write(16'h0024, 32'd24);
-    spi_write(16'h0025, 32'd2);
-    spi_write(16'h0026, 32'd1000);
-    spi_write(16'h0027, 32'h0000_000F);
-    spi_write(16'h0028, 32'h0000_00FF);
-    spi_write(16'h0029, 32'd40);
+    for (int i = 0; i < int'(tb_get("config_count")); i++)
+      spi_write(16'(int'(tb_get($sformatf("config_address %0d", i)))),
+                32'(longint'(tb_get($sformatf("config_value %0d", i)))));
   endtask
 
   task automatic traffic_enable(input bit enable);
@@ -343,40 +336,66 @@ module tb_top;
     tb_check(ready, "plls locked, walks done, sram initialised, word lock on every link, every port up");
     spi_read(ID, value);
     tb_check(value == 32'h524E_4943, $sformatf("ID reads %08x", value));
+
+    // traffic starts once every farm node has answered the nic's probe, because slots of a pair in
+    // resynchronisation wait on its wait list and are not covered by the latency bound
+    while (tb_get("farm_synced") < tb_get("farm_nodes") && $realtime < tb_get("sync_limit_us") * US) wait_us(20);
+    tb_check(tb_get("farm_synced") == tb_get("farm_nodes"), $sformatf("%0.0f of %0.0f farm nodes resynchronised",
+                                                                      tb_get("farm_synced"), tb_get("farm_nodes")));
+    tb_note("farm resynchronised");
     take_snapshot();
     traffic_enable(1);
     tb_set("traffic", 1);
   endtask
 
   task automatic finish_traffic(input bit links, input bit ports, input bit transport);
-    drain(3000);
+    drain(tb_get("drain_us"));
     wait_us(200);
     check_counters(links, ports, transport);
   endtask
 
+  // release time of each domain reset; a held phy starts its frame in the first receive clock after it
+  real reset_released [10] = '{default: 0.0};
+
+  always @(negedge dut.rst_core) reset_released[0] = $realtime;
+  always @(negedge dut.rst_tag) reset_released[1] = $realtime;
+  always @(negedge dut.rst_sram) reset_released[2] = $realtime;
+  always @(negedge dut.rst_link_l) reset_released[3] = $realtime;
+  always @(negedge dut.rst_link_r) reset_released[4] = $realtime;
+  always @(negedge dut.rst_tx) reset_released[5] = $realtime;
+
+  for (genvar port = 0; port < 4; port++) begin : rx_releases
+    always @(negedge dut.rst_rx[port]) begin
+      reset_released[6 + port] = $realtime;
+      if (tb_get($sformatf("rx_release_on_reset %0d", port)) != 0.0) begin
+        tb_set($sformatf("rx_release_on_reset %0d", port), 0);
+        tb_set($sformatf("rx_hold %0d", port), 0);
+      end
+    end
+  end
+
   // a domain reset in mid-traffic; the pin-level access of the domain is offered in its first clock after
   // the release (a received frame for rx, an SPI access for core and tag)
   task automatic reset_in_traffic(input int domain);
-    int port;
+    int  port;
+    real started;
     wait_us(tb_get("traffic_us") / 2.0);
     if (domain >= 6) begin
       port = domain - 6;
       tb_set($sformatf("rx_hold %0d", port), 1);
+      tb_set($sformatf("rx_release_on_reset %0d", port), 1);
     end
+
+    // the request pulse can end before the SPI transfer does, so the release is recorded by its own process
+    started = $realtime;
+    tb_set("cut_from_ps", started);
+    tb_set("cut_until_ps", started + 100.0 * US);
     reset_domains(10'(1 << domain));
-    case (domain)
-      0: @(negedge dut.rst_core);
-      1: @(negedge dut.rst_tag);
-      2: @(negedge dut.rst_sram);
-      3: @(negedge dut.rst_link_l);
-      4: @(negedge dut.rst_link_r);
-      5: @(negedge dut.rst_tx);
-      default: @(negedge dut.rst_rx[port]);
-    endcase
-    if (domain >= 6) tb_set($sformatf("rx_hold %0d", port), 0);
+    while (reset_released[domain] < started) wait_us(0.05);
+    tb_set("cut_until_ps", $realtime + 20.0 * US);
     if (domain <= 1) begin
       spi_read(STATUS, value);
-      tb_check(value[2:0] == 3'b111, "STATUS served in the first clock after a transport restart");
+      tb_check(value[2:0] == 3'b111, "STATUS served right after a transport restart");
     end
     wait_us(tb_get("traffic_us") / 2.0);
   endtask
@@ -452,7 +471,8 @@ module tb_top;
       tb_set("lost_from", from);
       tb_set("mark_lost", 1);
     end
-    finish_traffic(0, domain < 5, domain > 1);
+    // lost records are resent, so first sends seen on the wire can be fewer than DATA_ALLOCATED
+    finish_traffic(0, domain < 5, domain > 1 && domain != 5);
   endtask
 
   task automatic case_lost_phy_clock();
@@ -585,8 +605,12 @@ module tb_top;
     tb_set("stall_share", 0.3);
     tb_set("stall_max", 40);
     tb_set("traffic_us", 300);
+    tb_set("drain_us", 1000);
+    tb_set("sync_limit_us", 7000);
+    if ($value$plusargs("drain_us=%f", setting)) tb_set("drain_us", setting);
     if ($value$plusargs("traffic_us=%f", setting)) tb_set("traffic_us", setting);
     if ($value$plusargs("progress_us=%f", setting)) tb_set("progress_us", setting);
+    if ($value$plusargs("frame_trace=%f", setting)) tb_set("frame_trace", setting);
 
     // case settings that the models need before they start
     case (case_name)
@@ -624,6 +648,7 @@ module tb_top;
     endcase
     tb_begin(case_name, seed);
     if ($value$plusargs("plant=%s", plant_name)) tb_plant(plant_name);
+    if ($value$plusargs("config=%s", plant_name)) tb_configure(plant_name);
 
     #(20 * OSC_PS);
     rst_n = 1'b1;

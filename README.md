@@ -58,7 +58,7 @@ Each is a listed miss, a failing or missing check, or a weakness found by a run 
 1. **The design does not fit the device.** Synthesis of the integrated design gives 216,046 LUT4 and 13,893 CCU2C, 303 % of the device's 83,640 logic cells (65,089 flip-flops, 110 of 208 DP16KD). The first full-size place and route, on a slightly larger first netlist (308 %), was stopped without a legal placement, so no full-size Fmax, hold or placement picture exists (`runs/fullsize-1/README.md`). The cause is triplicated wide counters (the counter banks alone are about 21k LUT4), 41 triplicated dual-clock FIFOs (about 30k LUT4 of pointer copies), and data-path decoders and checks built inside the copies of the links (72k LUT4 for eight) and the packetizer (27k). The fix that follows is in that record.
 2. **Out-of-context timing misses** (target a third above the working clock): tag engine 102.54 of 120 MHz after three attempts (`runs/tag/ooc-timing.md`), link 114.3 of 200 MHz, Ethernet tx 137.7 and rx 154.2 of 167 MHz, buffer manager core 86.8 of 107 MHz and sram 104.9 of 160 MHz after three attempts, packetizer 55.85 of 107 MHz, register port 105.86 of 107 MHz on seed 1 (met on seeds 2 to 4). The dual-clock FIFO reaches 187 MHz on its write clock with commit (`runs/fifo/README.md`).
 3. **Area of the units against the requirements' estimates:** link 12,065 LUT4 each, packetizer 31,034, buffer manager 14,158, Ethernet port 9,976 each, filter 9,927, register port and upset log 15,849, tag engine 10,460, 512 x 72 commit FIFO 1,384.
-4. **Top-level testbench:** the harness with its board, PHY, SRAM and SPI models is not in the repository yet, so the top-level smoke test is a listed miss in `tests/known_misses.txt`, and the integrated `nic_core` has not been simulated. The four-state Icarus run of the whole top is not built either.
+4. **Top-level testbench fails on the integrated core** (`runs/tb/README.md`). Exactly-once delivery held in every traffic case run except `top_late_ack` (DR-01, 90 fragments missing), but `top_smoke` and `top_spi_registers` fail on register reset values, QUIET_TIME being ignored, the DATA age, 153 fragments over 50 us (worst 73 us), a slot leak and port counters. The harness is not wired into `make test` yet, so the top-level smoke test stays a listed miss. The DELAYF model misbehaves under Verilator.
 5. **Netlist triplication check of the whole design fails:** 14,218 of 18,430 protected bits share a cell, almost all of them the LUT that votes a domain reset before it reaches all three copies of a unit. This is a real weakness (one transient on that net resets all copies), fixed by handing each copy the reset synchronizer of its own letter (`runs/tmr_check/full-design.md`). Every unit passes on its own.
 6. **Not built yet:** MDIO, the central scrub scheduler (each unit scrubs its own memories), the upset campaign, the placed-netlist check that the three copies lie in three regions, the floorplan for the whole chip, line coverage, the netlist smoke test, full-length rate runs in Verilator.
 7. **The scheduler serves destinations round-robin,** one slot a round, so the 46.3 us latency bound of the sizing section is not shown for a destination that holds many queued slots, and the slot threshold does not count first transmissions on their way to a port (`doc/spec/sizing.rst`).

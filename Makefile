@@ -7,11 +7,12 @@ export TMPDIR ?= /tmp
 
 include flow/flow.mk
 -include murphi/model.mk
+-include flow/plant.mk
 
 PRIM_MODELS = $(wildcard sim/prim/*.v)
 LINT_TOPS ?= $(shell grep -v '^\#' flow/lint_tops.txt)
 
-.PHONY: test lint lint-verilator lint-iverilog model-test unit-tests tmr-check docs fullsize release-runs
+.PHONY: test lint lint-verilator lint-iverilog model-test unit-tests tmr-check docs fullsize release-runs top-smoke
 
 # ci entry: every check by name, judged against tests/known_misses.txt
 test:
@@ -39,6 +40,10 @@ unit-tests:
 	@status=0; for runner in $$(ls tb/unit/*/run.sh 2>/dev/null); do \
 		echo "== $$runner"; bash $$runner || { echo "unit tests failed: $$runner"; status=1; }; \
 	done; exit $$status
+
+# top-level testbench, short cases against the transport model
+top-smoke:
+	$(MAKE) --no-print-directory -f tb/top/Makefile smoke
 
 # netlist check of the triplication, on the synthesized top
 tmr-check: synth

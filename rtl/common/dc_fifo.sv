@@ -10,7 +10,7 @@ module dc_fifo #(
   localparam int PTR_W = ADDR_W + 1
 ) (
   input  logic                  clk_write,
-  input  logic                  rst_write,
+  input  logic [2:0]            rst_write,
   input  logic [2:0]            write_valid,
   output logic [2:0]            write_ready,
   input  logic [WIDTH-1:0]      write_data,
@@ -20,7 +20,7 @@ module dc_fifo #(
   output logic [2:0]            write_upset,
 
   input  logic                  clk_read,
-  input  logic                  rst_read,
+  input  logic [2:0]            rst_read,
   output logic [2:0]            read_valid,
   input  logic [2:0]            read_ready,
   output logic [WIDTH-1:0]      read_data,
@@ -47,7 +47,7 @@ module dc_fifo #(
   if (1) begin : write_side
     (* keep_hierarchy *)
     dc_fifo_write_copy #(.ADDR_W(ADDR_W), .COMMIT(COMMIT), .LEVEL(LEVEL), .SYNC_STAGES(SYNC_STAGES)) copy_a (
-      .clk(clk_write), .rst(rst_write), .rst_other(rst_read),
+      .clk(clk_write), .rst(rst_write[0]), .rst_other(rst_read[0]),
       .state_all(write_state), .state(write_state[0]), .gray(write_gray[0]),
       .read_gray(read_gray[0]), .read_gray_sync(read_gray_sync[0]), .read_gray_sync_all(read_gray_sync),
       .valid(write_valid[0]), .commit(write_commit[0]), .abort(write_abort[0]),
@@ -55,7 +55,7 @@ module dc_fifo #(
     );
     (* keep_hierarchy *)
     dc_fifo_write_copy #(.ADDR_W(ADDR_W), .COMMIT(COMMIT), .LEVEL(LEVEL), .SYNC_STAGES(SYNC_STAGES)) copy_b (
-      .clk(clk_write), .rst(rst_write), .rst_other(rst_read),
+      .clk(clk_write), .rst(rst_write[1]), .rst_other(rst_read[1]),
       .state_all(write_state), .state(write_state[1]), .gray(write_gray[1]),
       .read_gray(read_gray[1]), .read_gray_sync(read_gray_sync[1]), .read_gray_sync_all(read_gray_sync),
       .valid(write_valid[1]), .commit(write_commit[1]), .abort(write_abort[1]),
@@ -63,7 +63,7 @@ module dc_fifo #(
     );
     (* keep_hierarchy *)
     dc_fifo_write_copy #(.ADDR_W(ADDR_W), .COMMIT(COMMIT), .LEVEL(LEVEL), .SYNC_STAGES(SYNC_STAGES)) copy_c (
-      .clk(clk_write), .rst(rst_write), .rst_other(rst_read),
+      .clk(clk_write), .rst(rst_write[2]), .rst_other(rst_read[2]),
       .state_all(write_state), .state(write_state[2]), .gray(write_gray[2]),
       .read_gray(read_gray[2]), .read_gray_sync(read_gray_sync[2]), .read_gray_sync_all(read_gray_sync),
       .valid(write_valid[2]), .commit(write_commit[2]), .abort(write_abort[2]),
@@ -78,21 +78,21 @@ module dc_fifo #(
   if (1) begin : read_side
     (* keep_hierarchy *)
     dc_fifo_read_copy #(.ADDR_W(ADDR_W), .OUTPUT_REG(OUTPUT_REG), .LEVEL(LEVEL), .SYNC_STAGES(SYNC_STAGES)) copy_a (
-      .clk(clk_read), .rst(rst_read), .rst_other(rst_write),
+      .clk(clk_read), .rst(rst_read[0]), .rst_other(rst_write[0]),
       .state_all(read_state), .state(read_state[0]), .gray(read_gray[0]),
       .write_gray(write_gray[0]), .write_gray_sync(write_gray_sync[0]), .write_gray_sync_all(write_gray_sync),
       .valid(read_valid[0]), .ready(read_ready[0]), .fetch(fetch[0]), .load(load[0]), .level(read_level[0]), .upset(read_upset[0])
     );
     (* keep_hierarchy *)
     dc_fifo_read_copy #(.ADDR_W(ADDR_W), .OUTPUT_REG(OUTPUT_REG), .LEVEL(LEVEL), .SYNC_STAGES(SYNC_STAGES)) copy_b (
-      .clk(clk_read), .rst(rst_read), .rst_other(rst_write),
+      .clk(clk_read), .rst(rst_read[1]), .rst_other(rst_write[1]),
       .state_all(read_state), .state(read_state[1]), .gray(read_gray[1]),
       .write_gray(write_gray[1]), .write_gray_sync(write_gray_sync[1]), .write_gray_sync_all(write_gray_sync),
       .valid(read_valid[1]), .ready(read_ready[1]), .fetch(fetch[1]), .load(load[1]), .level(read_level[1]), .upset(read_upset[1])
     );
     (* keep_hierarchy *)
     dc_fifo_read_copy #(.ADDR_W(ADDR_W), .OUTPUT_REG(OUTPUT_REG), .LEVEL(LEVEL), .SYNC_STAGES(SYNC_STAGES)) copy_c (
-      .clk(clk_read), .rst(rst_read), .rst_other(rst_write),
+      .clk(clk_read), .rst(rst_read[2]), .rst_other(rst_write[2]),
       .state_all(read_state), .state(read_state[2]), .gray(read_gray[2]),
       .write_gray(write_gray[2]), .write_gray_sync(write_gray_sync[2]), .write_gray_sync_all(write_gray_sync),
       .valid(read_valid[2]), .ready(read_ready[2]), .fetch(fetch[2]), .load(load[2]), .level(read_level[2]), .upset(read_upset[2])

@@ -7,23 +7,23 @@ module nic_clocks #(
   input  logic [2:0][NUM_PORTS+5:0]           reset_request,
 
   output logic                                clk_core,
-  output logic                                rst_core,
+  output logic [2:0]                          rst_core,
   output logic                                clk_tag,
-  output logic                                rst_tag,
+  output logic [2:0]                          rst_tag,
   output logic                                clk_sram,
-  output logic                                rst_sram,
+  output logic [2:0]                          rst_sram,
   output logic                                clk_sram_out,
   output logic                                eclk_bank7,
   output logic                                eclk_bank6,
   output logic                                eclk_right,
   output logic                                clk_link_l,
-  output logic                                rst_link_l,
+  output logic [2:0]                          rst_link_l,
   output logic                                clk_link_r,
-  output logic                                rst_link_r,
+  output logic [2:0]                          rst_link_r,
   output logic                                clk_tx,
   output logic                                clk_tx_90,
-  output logic                                rst_tx,
-  output logic [NUM_PORTS-1:0]                rst_rx,
+  output logic [2:0]                          rst_tx,
+  output logic [NUM_PORTS-1:0][2:0]           rst_rx,
   output logic [2:0]                          pll_locked,
   output logic [NUM_PORTS+7:0]                vote_disagree
 );
@@ -168,7 +168,8 @@ module nic_clocks #(
   assign pll_locked = {lock_c, lock_b, lock_a};
 
   // oscillator domain reset, for the edge clock start-up sequence
-  logic rst_osc, osc_disagree;
+  logic [2:0] rst_osc;
+  logic       osc_disagree;
 
   nic_reset_sync osc_reset (
     .clk          (osc_25m),
@@ -244,7 +245,7 @@ module nic_clocks #(
 
   // domain resets
   logic [NUM_PORTS+5:0] domain_clock;
-  logic [NUM_PORTS+5:0] domain_reset;
+  logic [NUM_PORTS+5:0][2:0] domain_reset;
   logic [2:0][NUM_PORTS+5:0] source_down;
 
   assign domain_clock = {clk_rx, clk_tx, clk_link_r, clk_link_l, clk_sram, clk_tag, clk_core};

@@ -1,6 +1,6 @@
 module nic_ddr_sync (
   input  logic       clk,
-  input  logic       rst,
+  input  logic [2:0] rst,
   input  logic       locked,
   output logic       divider_reset,
   output logic       stop,
@@ -16,7 +16,7 @@ module nic_ddr_sync (
   (* keep_hierarchy *)
   nic_ddr_sync_copy copy_a (
     .clk           (clk),
-    .rst           (rst),
+    .rst           (rst[0]),
     .locked        (locked),
     .locked_b      (locked_sync[1]),
     .locked_c      (locked_sync[2]),
@@ -32,7 +32,7 @@ module nic_ddr_sync (
   (* keep_hierarchy *)
   nic_ddr_sync_copy copy_b (
     .clk           (clk),
-    .rst           (rst),
+    .rst           (rst[1]),
     .locked        (locked),
     .locked_b      (locked_sync[2]),
     .locked_c      (locked_sync[0]),
@@ -48,7 +48,7 @@ module nic_ddr_sync (
   (* keep_hierarchy *)
   nic_ddr_sync_copy copy_c (
     .clk           (clk),
-    .rst           (rst),
+    .rst           (rst[2]),
     .locked        (locked),
     .locked_b      (locked_sync[0]),
     .locked_c      (locked_sync[1]),

@@ -1,6 +1,6 @@
 module nic_io_sram (
   input  logic             clk_sram,
-  input  logic             rst_sram,
+  input  logic [2:0]       rst_sram,
   input  logic             clk_sram_out,
 
   inout  wire  [71:0]      sram_dq,
@@ -31,7 +31,7 @@ module nic_io_sram (
   (* keep_hierarchy *)
   nic_sram_pin_copy copy_a (
     .clk_sram (clk_sram),
-    .rst_sram (rst_sram),
+    .rst_sram (rst_sram[0]),
     .addr     (addr[0]),
     .cen_n    (cen_n[0]),
     .ce_n     (ce_n[0]),
@@ -45,7 +45,7 @@ module nic_io_sram (
   (* keep_hierarchy *)
   nic_sram_pin_copy copy_b (
     .clk_sram (clk_sram),
-    .rst_sram (rst_sram),
+    .rst_sram (rst_sram[1]),
     .addr     (addr[1]),
     .cen_n    (cen_n[1]),
     .ce_n     (ce_n[1]),
@@ -59,7 +59,7 @@ module nic_io_sram (
   (* keep_hierarchy *)
   nic_sram_pin_copy copy_c (
     .clk_sram (clk_sram),
-    .rst_sram (rst_sram),
+    .rst_sram (rst_sram[2]),
     .addr     (addr[2]),
     .cen_n    (cen_n[2]),
     .ce_n     (ce_n[2]),
@@ -82,17 +82,26 @@ module nic_io_sram (
 
   assign {sram_oe_n, sram_adv_ld, sram_we_n, sram_ce_n, sram_cen_n, sram_addr} = voted[24:0];
 
-  // data, one i/o register each way
+  // data, one i/o register each way, reset by the vote of the three domain resets
+  logic rst_data;
+
+  tmr_vote #(.WIDTH(1)) reset_vote (
+    .a        (rst_sram[0]),
+    .b        (rst_sram[1]),
+    .c        (rst_sram[2]),
+    .y        (rst_data)
+  );
+
   (* syn_useioff *) logic [71:0] dq_out_reg;
   (* syn_useioff *) logic [71:0] dq_in_reg;
 
-  always_ff @(posedge clk_sram or posedge rst_sram) begin
-    if (rst_sram) dq_out_reg <= '0;
+  always_ff @(posedge clk_sram or posedge rst_data) begin
+    if (rst_data) dq_out_reg <= '0;
     else dq_out_reg <= dq_out;
   end
 
-  always_ff @(posedge clk_sram or posedge rst_sram) begin
-    if (rst_sram) dq_in_reg <= '0;
+  always_ff @(posedge clk_sram or posedge rst_data) begin
+    if (rst_data) dq_in_reg <= '0;
     else dq_in_reg <= sram_dq;
   end
 

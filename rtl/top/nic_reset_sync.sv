@@ -3,7 +3,7 @@ module nic_reset_sync #(
 ) (
   input  logic       clk,
   input  logic [2:0] assert_reset,
-  output logic       rst,
+  output logic [2:0] rst,
   output logic       disagree
 );
 
@@ -36,13 +36,8 @@ module nic_reset_sync #(
     .stages       (stages_c)
   );
 
-  // the vote of three monotonic chains cannot glitch, so it drives the domain reset directly
-  tmr_vote #(.WIDTH(1)) vote (
-    .a        (stages_a[STAGES-1]),
-    .b        (stages_b[STAGES-1]),
-    .c        (stages_c[STAGES-1]),
-    .y        (rst)
-  );
+  // every copy of a unit takes the chain of its own letter, so no single net resets all three
+  assign rst = {stages_c[STAGES-1], stages_b[STAGES-1], stages_a[STAGES-1]};
 
   assign disagree = (stages_a[STAGES-1] ^ stages_b[STAGES-1]) | (stages_a[STAGES-1] ^ stages_c[STAGES-1]);
 

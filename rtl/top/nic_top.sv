@@ -34,11 +34,12 @@ module nic_top #(
   output logic                   spi_miso
 );
 
-  logic clk_core, rst_core, clk_tag, rst_tag, clk_sram, rst_sram, clk_sram_out;
+  logic clk_core, clk_tag, clk_sram, clk_sram_out;
   logic eclk_bank7, eclk_bank6, eclk_right;
-  logic clk_link_l, rst_link_l, clk_link_r, rst_link_r;
-  logic clk_tx, clk_tx_90, rst_tx;
-  logic [NUM_PORTS-1:0] clk_rx, rst_rx;
+  logic clk_link_l, clk_link_r, clk_tx, clk_tx_90;
+  logic [NUM_PORTS-1:0] clk_rx;
+  logic [2:0] rst_core, rst_tag, rst_sram, rst_link_l, rst_link_r, rst_tx;
+  logic [NUM_PORTS-1:0][2:0] rst_rx;
   logic [2:0][NUM_PORTS+5:0] reset_request;
   logic [2:0] pll_locked;
   logic [NUM_PORTS+7:0] clock_vote_disagree;
@@ -70,6 +71,21 @@ module nic_top #(
     .vote_disagree (clock_vote_disagree)
   );
 
+  // the i/o cells are single, so each takes the vote of its domain's three resets
+  logic rst_io_link_l, rst_io_link_r, rst_io_tx;
+  logic [NUM_PORTS-1:0] rst_io_rx;
+
+  tmr_vote #(.WIDTH(3)) io_reset_vote (
+    .a ({rst_tx[0], rst_link_r[0], rst_link_l[0]}),
+    .b ({rst_tx[1], rst_link_r[1], rst_link_l[1]}),
+    .c ({rst_tx[2], rst_link_r[2], rst_link_l[2]}),
+    .y ({rst_io_tx, rst_io_link_r, rst_io_link_l})
+  );
+
+  for (genvar port = 0; port < NUM_PORTS; port++) begin : rx_io_resets
+    tmr_vote #(.WIDTH(1)) vote (.a(rst_rx[port][0]), .b(rst_rx[port][1]), .c(rst_rx[port][2]), .y(rst_io_rx[port]));
+  end
+
   // links 0 and 1 sit in bank 7, 2 and 3 in bank 6, 4 to 7 on the right edge clock
   logic [NUM_LINKS-1:0][3:0] link_rx_bits, link_tx_bits;
   logic [NUM_LINKS-1:0] link_delay_move, link_delay_direction, link_delay_loadn, link_delay_cflag;
@@ -79,7 +95,7 @@ module nic_top #(
 
     assign eclk = index < 2 ? eclk_bank7 : index < NUM_LINKS / 2 ? eclk_bank6 : eclk_right;
     assign clk_link = index < NUM_LINKS / 2 ? clk_link_l : clk_link_r;
-    assign rst_link = index < NUM_LINKS / 2 ? rst_link_l : rst_link_r;
+    assign rst_link = index < NUM_LINKS / 2 ? rst_io_link_l : rst_io_link_r;
 
     nic_io_link io (
       .eclk            (eclk),
@@ -110,10 +126,10 @@ module nic_top #(
       .rgmii_tx_ctl (rgmii_tx_ctl[port]),
       .rgmii_txd    (rgmii_txd[4*port +: 4]),
       .clk_rx       (clk_rx[port]),
-      .rst_rx       (rst_rx[port]),
+      .rst_rx       (rst_io_rx[port]),
       .clk_tx       (clk_tx),
       .clk_tx_90    (clk_tx_90),
-      .rst_tx       (rst_tx),
+      .rst_tx       (rst_io_tx),
       .rx_data      (eth_rx_data[port]),
       .rx_ctl       (eth_rx_ctl[port]),
       .tx_data      (eth_tx_data[port]),

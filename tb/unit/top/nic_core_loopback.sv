@@ -4,19 +4,19 @@ module nic_core #(
   parameter int NUM_PORTS = 4
 ) (
   input  logic                           clk_core,
-  input  logic                           rst_core,
+  input  logic [2:0]                     rst_core,
   input  logic                           clk_tag,
-  input  logic                           rst_tag,
+  input  logic [2:0]                     rst_tag,
   input  logic                           clk_sram,
-  input  logic                           rst_sram,
+  input  logic [2:0]                     rst_sram,
   input  logic                           clk_link_l,
-  input  logic                           rst_link_l,
+  input  logic [2:0]                     rst_link_l,
   input  logic                           clk_link_r,
-  input  logic                           rst_link_r,
+  input  logic [2:0]                     rst_link_r,
   input  logic                           clk_tx,
-  input  logic                           rst_tx,
+  input  logic [2:0]                     rst_tx,
   input  logic [NUM_PORTS-1:0]           clk_rx,
-  input  logic [NUM_PORTS-1:0]           rst_rx,
+  input  logic [NUM_PORTS-1:0][2:0]      rst_rx,
 
   // link lanes, bit 0 first on the wire
   input  logic [NUM_LINKS-1:0][3:0]      link_rx_bits,
@@ -70,7 +70,7 @@ module nic_core #(
     logic [3:0] loop;
 
     assign clk_link = link < NUM_LINKS / 2 ? clk_link_l : clk_link_r;
-    assign rst_link = link < NUM_LINKS / 2 ? rst_link_l : rst_link_r;
+    assign rst_link = link < NUM_LINKS / 2 ? rst_link_l[0] : rst_link_r[0];
 
     always_ff @(posedge clk_link or posedge rst_link) begin
       if (rst_link) loop <= '0;
@@ -81,7 +81,7 @@ module nic_core #(
 
     sync_bits #(.WIDTH(1), .STAGES(2)) parity_sync (
       .clk (clk_core),
-      .rst (rst_core),
+      .rst (rst_core[0]),
       .in  (^{link_loop[link], link_delay_cflag[link]}),
       .out (link_parity[link])
     );
@@ -99,20 +99,20 @@ module nic_core #(
     logic       rx_fold;
     logic [7:0] tx_count;
 
-    always_ff @(posedge clk_rx[port] or posedge rst_rx[port]) begin
-      if (rst_rx[port]) rx_fold <= 1'b0;
+    always_ff @(posedge clk_rx[port] or posedge rst_rx[port][0]) begin
+      if (rst_rx[port][0]) rx_fold <= 1'b0;
       else rx_fold <= ^{eth_rx_data[port], eth_rx_ctl[port]};
     end
 
     sync_bits #(.WIDTH(1), .STAGES(2)) parity_sync (
       .clk (clk_core),
-      .rst (rst_core),
+      .rst (rst_core[0]),
       .in  (rx_fold),
       .out (port_parity[port])
     );
 
-    always_ff @(posedge clk_tx or posedge rst_tx) begin
-      if (rst_tx) tx_count <= '0;
+    always_ff @(posedge clk_tx or posedge rst_tx[0]) begin
+      if (rst_tx[0]) tx_count <= '0;
       else tx_count <= tx_count + 8'd1;
     end
 
@@ -124,8 +124,8 @@ module nic_core #(
   logic [19:0] sram_count;
   logic        sram_fold, sram_parity;
 
-  always_ff @(posedge clk_sram or posedge rst_sram) begin
-    if (rst_sram) begin
+  always_ff @(posedge clk_sram or posedge rst_sram[0]) begin
+    if (rst_sram[0]) begin
       sram_count <= '0;
       sram_fold <= 1'b0;
     end else begin
@@ -145,7 +145,7 @@ module nic_core #(
 
   sync_bits #(.WIDTH(1), .STAGES(2)) sram_sync (
     .clk (clk_core),
-    .rst (rst_core),
+    .rst (rst_core[0]),
     .in  (sram_fold),
     .out (sram_parity)
   );
@@ -153,14 +153,14 @@ module nic_core #(
   // tag clock
   logic tag_toggle, tag_parity;
 
-  always_ff @(posedge clk_tag or posedge rst_tag) begin
-    if (rst_tag) tag_toggle <= 1'b0;
+  always_ff @(posedge clk_tag or posedge rst_tag[0]) begin
+    if (rst_tag[0]) tag_toggle <= 1'b0;
     else tag_toggle <= !tag_toggle;
   end
 
   sync_bits #(.WIDTH(1), .STAGES(2)) tag_sync (
     .clk (clk_core),
-    .rst (rst_core),
+    .rst (rst_core[0]),
     .in  (tag_toggle),
     .out (tag_parity)
   );
@@ -173,27 +173,27 @@ module nic_core #(
 
   sync_bits #(.WIDTH(NUM_PORTS + 12), .STAGES(2)) status_in_sync (
     .clk (clk_core),
-    .rst (rst_core),
+    .rst (rst_core[0]),
     .in  ({pll_locked, clock_vote_disagree, sram_vote_disagree}),
     .out (status_sync)
   );
 
   sync_bits #(.WIDTH(3), .STAGES(2)) spi_in_sync (
     .clk (clk_core),
-    .rst (rst_core),
+    .rst (rst_core[0]),
     .in  ({spi_sck, spi_cs_n, spi_mosi}),
     .out (spi_sync)
   );
 
   sync_bits #(.WIDTH(2), .STAGES(2)) mdio_in_sync (
     .clk (clk_core),
-    .rst (rst_core),
+    .rst (rst_core[0]),
     .in  (mdio_in),
     .out (mdio_sync)
   );
 
-  always_ff @(posedge clk_core or posedge rst_core) begin
-    if (rst_core) begin
+  always_ff @(posedge clk_core or posedge rst_core[0]) begin
+    if (rst_core[0]) begin
       spi_miso <= 1'b0;
       mdc_count <= '0;
     end else begin
@@ -205,7 +205,7 @@ module nic_core #(
   assign mdc = {2{mdc_count[7]}};
   assign mdio_out = '0;
   assign mdio_oe = '0;
-  assign phy_rst_n = {NUM_PORTS{!rst_core}};
+  assign phy_rst_n = {NUM_PORTS{!rst_core[0]}};
   assign reset_request = '0;
 
 endmodule

@@ -135,14 +135,14 @@ module tb_nic_top;
     check(near($realtime - edge_time, 5034.7, 2.0), $sformatf("sram_out lags sram by %.1f ps", $realtime - edge_time));
 
     // resets
-    wait (!dut.rst_core && !dut.rst_tag && !dut.rst_sram && !dut.rst_tx);
-    check(dut.clocks.ddr_sync_l.stop === 1'b1 || !dut.rst_link_l, "link_l reset held while its edge clock is stopped");
-    wait (!dut.rst_link_l && !dut.rst_link_r);
+    wait (dut.rst_core == 3'b000 && dut.rst_tag == 3'b000 && dut.rst_sram == 3'b000 && dut.rst_tx == 3'b000);
+    check(dut.clocks.ddr_sync_l.stop === 1'b1 || dut.rst_link_l == 3'b000, "link_l reset held while its edge clock is stopped");
+    wait (dut.rst_link_l == 3'b000 && dut.rst_link_r == 3'b000);
     check(dut.clocks.ddr_sync_l.stop === 1'b0 && dut.clocks.ddr_sync_r.stop === 1'b0, "edge clocks run once the links leave reset");
     #200000;
     check(near(link_l_period / 10.0, 6666.7, 2.0), $sformatf("clk_link_l period %.1f ps", link_l_period / 10.0));
     check(near(link_r_period / 10.0, 6666.7, 2.0), $sformatf("clk_link_r period %.1f ps", link_r_period / 10.0));
-    wait (dut.rst_rx == 4'b0000);
+    wait (dut.rst_rx == '0);
     check(1'b1, "receive domains leave reset");
 
     // forwarded clock, 1100 at 600 Mb/s

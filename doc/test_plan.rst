@@ -459,3 +459,100 @@ Netlist and place-and-route checks
      - CI plants at least three bugs (one in constraints or flow settings) in copies of the design and fails unless each is caught
      - requirements
      - not built yet
+
+Planted bugs
+------------
+
+``make plant-check`` plants bugs in copies of the design and its flow and fails unless the project's own checks catch each of them. The bugs are the rows of ``tests/cases/plants.tsv``, which ``scripts/plant.py draw`` writes. A draw takes a seed and a list of candidate files. It picks a file, a line in it and one of the operators that apply to that line, all with the seeded generator, and appends the row. A row holds the file, the text of the line with its nearest non-blank lines before and after, the operator, the changed line and the check that should catch it. The line is found again by its text, and by its neighbours where the text occurs more than once, so a row survives edits elsewhere in the file.
+
+Rows are only ever appended. A row that is shown to be equivalent stays in the table, marked ``equivalent`` with its reason by ``plant.py mark``, and ``plant.py draw --replaces`` draws its replacement from the same candidate files. A row whose line is gone, or whose change does not build, is reported by every run and no longer counts.
+
+.. list-table:: Operators
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - Operator
+     - Applies to
+     - Change
+   * - ``invert_condition``
+     - RTL
+     - the condition of an ``if`` or of a ``?:`` is negated
+   * - ``swap_equality``
+     - RTL
+     - ``==`` becomes ``!=`` or the reverse
+   * - ``off_by_one``
+     - RTL
+     - a constant outside a bit range is raised by one (lowered by one where the raise overflows its width)
+   * - ``and_to_or``
+     - RTL
+     - a binary ``&`` becomes ``|``, or ``&&`` becomes ``||``
+   * - ``drop_slice_bit``
+     - RTL
+     - the upper bound of a part select drops by one
+   * - ``swap_ports``
+     - RTL
+     - two adjacent named port connections on one line exchange their signals
+   * - ``lpf_frequency``
+     - ``constraints/nic.lpf``
+     - a ``FREQUENCY`` falls by 10 %
+   * - ``lpf_site``
+     - ``constraints/nic.lpf``
+     - a ``SITE`` takes the ball of the next ``LOCATE`` line
+   * - ``lpf_io_type``
+     - ``constraints/nic.lpf``
+     - an ``IO_TYPE`` changes between LVCMOS25 and LVCMOS33, or from LVDS to LVCMOS25
+   * - ``flow_setting``
+     - ``flow/synth.tcl``, the pin tables of ``scripts/gen_pins.py``
+     - an option of a synthesis command is dropped, or a number in a pin table is raised by one
+
+Each row runs in its own copy of the repository (``build/plant/row<N>``), and every check that a row names also runs once on an unchanged copy. A changed SystemVerilog file is first elaborated by read_slang with the packages and modules that it uses, and a change that fails there while the original passes does not build. Rows run in parallel on up to 15 workers, and a check is stopped after 360 s.
+
+.. list-table:: Checks that a row can name
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Check
+     - Command in the copy
+     - Time on an unchanged copy
+   * - ``unit-<unit>``
+     - ``tb/unit/<unit>/run.sh`` with ``QUICK=1``
+     - tag 120 to 290 s, glue 35 to 50 s
+   * - ``pins-check``
+     - ``make pins-check``
+     - 1 s
+   * - ``tmr-<top>``
+     - ``make tmr-check`` on a synthesis of the unit ``<top>``
+     - ``tag_engine`` 75 to 90 s
+   * - ``lint-<top>``
+     - ``make lint-verilator`` on the unit ``<top>``
+     - ``tag_engine`` 2 s
+   * - ``io-cells``
+     - ``make pack`` of ``nic_top`` with the placeholder core, which runs ``scripts/check_io_cells.py``
+     - 28 s
+
+The tag runner plants faults of its own once both of its testbenches pass, and those take several minutes, so a ``unit-tag`` run is stopped at the first of them and counts as a pass. A bug that hangs a testbench is stopped by the time limit. It counts as caught only if the unchanged copy passed within 288 s (80 % of the limit), and as unjudged otherwise.
+
+.. list-table:: Outcomes
+   :header-rows: 1
+   :widths: 20 55 25
+
+   * - Outcome
+     - Meaning
+     - Effect on ``plant-check``
+   * - caught
+     - the check fails on the changed copy and passes on the unchanged one
+     - counts
+   * - missed
+     - the check passes on the changed copy
+     - fails
+   * - unjudged
+     - the check fails on the unchanged copy too, or a time-out cannot be told from a slow run
+     - fails
+   * - line gone
+     - the line is not found exactly once
+     - reported, not counted
+   * - does not build
+     - the changed file does not elaborate
+     - reported, not counted
+
+``plant-check`` also fails if the run used a table that differs from its committed version, if an equivalent row has no replacement, or if fewer than three rows are caught or none of them is in the constraints or flow settings. The first rows and their outcomes are in ``runs/plant/README.md``.

@@ -37,19 +37,31 @@ pack: $(SYNTH_DIR)/$(FLOW_TOP).json
 		-l $(PACK_DIR)/pack.log -q
 	python3 scripts/check_io_cells.py $(PACK_DIR)/packed.json
 
-# place and route, one seed
+# place and route, one seed; FLOORPLAN names a pre-place script that puts the copies in their regions
+FLOORPLAN ?= flow/floorplan/chip.py
+FLOORPLAN_FLAGS = $(if $(FLOORPLAN),--pre-place $(FLOORPLAN))
+
 pnr: $(SYNTH_DIR)/$(FLOW_TOP).json
 	mkdir -p $(PNR_DIR)/seed$(SEED)
-	nextpnr-ecp5 $(DEVICE_FLAGS) --json $< --lpf $(LPF) --placer static --seed $(SEED) \
+	status=0; nextpnr-ecp5 $(DEVICE_FLAGS) --json $< --lpf $(LPF) --placer static --seed $(SEED) $(FLOORPLAN_FLAGS) \
 		--report $(PNR_DIR)/seed$(SEED)/report.json --sdf $(PNR_DIR)/seed$(SEED)/$(FLOW_TOP).sdf \
 		--write $(PNR_DIR)/seed$(SEED)/routed.json --textcfg $(PNR_DIR)/seed$(SEED)/$(FLOW_TOP).config \
-		-l $(PNR_DIR)/seed$(SEED)/pnr.log -q
-	python3 scripts/place_png.py $(PNR_DIR)/seed$(SEED)/routed.json $(PNR_DIR)/seed$(SEED)/placed.png
-	python3 scripts/pnr_summary.py --top $(FLOW_TOP) $(PNR_DIR)/seed$(SEED) | tee $(PNR_DIR)/seed$(SEED)/summary.txt
+		-l $(PNR_DIR)/seed$(SEED)/pnr.log -q || status=1; \
+	test -f $(PNR_DIR)/seed$(SEED)/routed.json || exit 1; \
+	python3 scripts/place_png.py $(PNR_DIR)/seed$(SEED)/routed.json $(PNR_DIR)/seed$(SEED)/placed.png || status=1; \
+	python3 scripts/pnr_summary.py --top $(FLOW_TOP) $(PNR_DIR)/seed$(SEED) | tee $(PNR_DIR)/seed$(SEED)/summary.txt; \
+	test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	python3 scripts/region_check.py $(PNR_DIR)/seed$(SEED)/routed.json --report $(PNR_DIR)/seed$(SEED)/regions.txt \
+		|| status=1; \
+	exit $$status
 
-# every seed in SEEDS, then one table; a seed that fails is kept in the table
+# every seed in SEEDS side by side (nextpnr uses one core), then one table; a failed seed stays in the table
+pnr-seed-%: $(SYNTH_DIR)/$(FLOW_TOP).json
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) pnr SEED=$*
+
 pnr-seeds: $(SYNTH_DIR)/$(FLOW_TOP).json
-	status=0; for seed in $(SEEDS); do $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) pnr SEED=$$seed || status=1; done; \
+	status=0; $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k -j $(words $(SEEDS)) \
+		$(SEEDS:%=pnr-seed-%) || status=1; \
 	python3 scripts/pnr_summary.py --top $(FLOW_TOP) $(foreach seed,$(SEEDS),$(PNR_DIR)/seed$(seed)) \
 		| tee $(PNR_DIR)/seeds.txt || status=1; exit $$status
 

@@ -185,3 +185,46 @@ The derivations of the specification found three more faults in the plan. Their 
      - SEND and FREE share one FIFO, and the buffer manager executes them in the order the tag engine issued them.
      - ``buf_send_free_order``
      - not built yet
+
+The first integration did not fit the device, and the rework that followed changed the plan in the places below. The rows were found by synthesis of the whole design, by the netlist check and by working cases through the reworked units. They have not had an independent review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 24 14 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-24
+     - Every 32-bit counter kept in triplicated flip-flops inside the copies of its unit, with its voter, adder and read multiplexer, costs about 120 LUT4 a copy. With about 140 counters, 41 triplicated dual-clock FIFOs and the decoders of the links and the packetizer inside the copies, the first integration needs 216,046 LUT4 and 13,893 CCU2C, 303 % of the device.
+     - high
+     - Counters leave the units as three copies of an increment and live in SECDED EBR banks, two to a (72,64) word, updated by a read-modify-write sweep that is also their scrub. Decoders, CRC registers and entry working words leave the copies for the single data path. The FIFO pointer logic is rebuilt.
+     - ``synth_resources``
+     - failing: the rework gives 134 % of the device (run record ``runs/fullsize-2``)
+   * - DR-25
+     - Each domain reset is the vote of three synchronizer chains, and that one LUT drives all three copies of every unit in the domain. A single transient on its output resets all three copies at once, and the netlist check finds 14,218 of 18,430 protected bits sharing that cell.
+     - high
+     - The three chains are never voted. Copy k of every unit takes chain k, the single data paths take the vote of the three, and every testbench releases the three copies on different clocks.
+     - ``tmr_check``, every unit testbench
+     - see the test plan
+   * - DR-26
+     - The packetizer stamps a fragment's arrival when the fragment reaches the head of its link FIFO. A fragment that waits behind others in the 512-word FIFO (up to about 68 us at the link rate) carries a DATA age short by its wait, which the farm uses to discard fragments older than 50 us.
+     - medium
+     - Stamp the arrival when the link commits the fragment, carried with the fragment to the packetizer.
+     - ``top_smoke`` (age check)
+     - not fixed
+   * - DR-27
+     - The published pointer of a commit FIFO must stay still for a whole handshake turn, so it does not reload its voted value every clock. Two upsets in different copies of it within one turn (a few clocks) are not masked.
+     - low
+     - Accepted: one upset is outvoted and removed at the next turn. Voting it every clock costs 85 logic cells a FIFO.
+     - ``unit-common`` (upset injection)
+     - accepted, listed as a weakness
+   * - DR-28
+     - Port counters are made in the tx and rx clocks and counted in the core-clock bank. Two events of one counter within one handshake turn of the crossing would be merged into one.
+     - low
+     - A frame raises a port counter at most once, frames are at least 84 rx clocks apart, and a turn takes a few clocks of each side, so no two events of one counter fall into one turn.
+     - ``top_smoke`` (port counters)
+     - argued, not checked by a test

@@ -27,8 +27,11 @@ rtl/common/pulse_sync_destination_copy.sv
 rtl/common/pulse_sync.sv
 rtl/link/nic_link_copy.sv
 rtl/link/nic_link.sv
+rtl/pkt/pkt_corrector.sv
 rtl/pkt/nic_packetizer_copy.sv
 rtl/pkt/nic_packetizer.sv
+rtl/buf/buf_syndrome_lines.sv
+rtl/buf/buf_correct.sv
 rtl/buf/nic_buffer_manager_copy.sv
 rtl/buf/nic_buffer_manager.sv
 rtl/buf/nic_sram_ctrl_copy.sv
@@ -40,7 +43,7 @@ rtl/tag/tag_engine.sv
 rtl/tag/tag_unit.sv
 rtl/filter/nic_filter_copy.sv
 rtl/filter/nic_filter.sv
-rtl/eth/nic_eth_word_stage.sv
+rtl/eth/nic_eth_residue.sv
 rtl/eth/nic_eth_tx_copy.sv
 rtl/eth/nic_eth_tx.sv
 rtl/eth/nic_eth_rx_copy.sv
@@ -65,5 +68,8 @@ rtl/top/nic_io_sram.sv
 rtl/top/nic_counter_bank_copy.sv
 rtl/top/nic_counter_bank.sv
 rtl/top/nic_upset_channel.sv
+rtl/top/nic_event_sync_source_copy.sv
+rtl/top/nic_event_sync_destination_copy.sv
+rtl/top/nic_event_sync.sv
 rtl/top/nic_core.sv
 rtl/top/nic_top.sv

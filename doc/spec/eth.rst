@@ -1,12 +1,12 @@
 Ethernet port
 =============
 
-The unit ``nic_eth_port`` is one of the four network ports. Its transmit side runs on the tx clock and sends the records that the buffer manager writes into its transmit FIFO. Its receive side runs on the port's own rx clock, checks every frame and writes the messages addressed to the NIC into the ACK FIFO (read in the tag clock) and the request FIFO (read in the core clock). A small core-clock part collects the counter increments of both sides, watches the receive clock and reports the port state. The RGMII I/O cells are outside the unit, which sees one byte and two control bits a clock in each direction.
+The unit ``nic_eth_port`` is one of the four network ports. Its transmit side runs on the tx clock and sends the records that the buffer manager writes into its transmit FIFO. Its receive side runs on the port's own rx clock, checks every frame and writes the messages addressed to the NIC into the ACK FIFO (read in the tag clock) and the request FIFO (read in the core clock). A small core-clock part watches the receive clock, reports the port state and holds the transmit level while the transmitter flushes. Counter events leave the unit as one-bit increments in the clock of the side that sees them, and the counts are kept in the counter banks of those domains. The RGMII I/O cells are outside the unit, which sees one byte and two control bits a clock in each direction.
 
 Ports
 -----
 
-Every stream carries three copies of valid and ready (or commit and abort), one per copy on either side, and a single 72-bit codeword.
+Every stream carries three copies of valid and ready (or commit and abort), one per copy on either side, and a single 72-bit codeword. Every reset is three wires, one per copy.
 
 .. list-table:: ``nic_eth_port`` ports
    :header-rows: 1
@@ -15,10 +15,14 @@ Every stream carries three copies of valid and ready (or commit and abort), one 
      - Direction
      - Clock
      - Content
-   * - ``clk_core``, ``rst_core``, ``clk_tag``, ``rst_tag``, ``clk_tx``, ``rst_tx``, ``clk_rx``, ``rst_rx``
+   * - ``clk_core``, ``clk_tag``, ``clk_tx``, ``clk_rx``
      - in
      - own
-     - clocks and resets of the four domains
+     - clocks of the four domains
+   * - ``rst_core``, ``rst_tag``, ``rst_tx``, ``rst_rx``
+     - in
+     - own, three wires each
+     - domain resets, bit 0 for copy a, bit 1 for copy b, bit 2 for copy c
    * - ``record_valid``, ``record_ready``, ``record_data``, ``record_commit``, ``record_abort``
      - in, out
      - core
@@ -26,7 +30,7 @@ Every stream carries three copies of valid and ready (or commit and abort), one 
    * - ``record_level``
      - out
      - core, three copies
-     - words in the transmit FIFO; all ones while the transmitter flushes
+     - words in the transmit FIFO, all ones while the transmitter flushes
    * - ``ack_valid``, ``ack_ready``, ``ack_data``
      - out, in
      - tag
@@ -55,14 +59,70 @@ Every stream carries three copies of valid and ready (or commit and abort), one 
      - out
      - core, three copies
      - port up and receive clock present
-   * - ``tx_stats_valid``, ``tx_stats``, ``rx_stats_valid``, ``rx_stats``
+   * - ``tx_increment``
+     - out
+     - tx, three copies
+     - transmit counter increments, one bit each
+   * - ``upset_valid``, ``upset_double``
+     - out
+     - tx, three copies
+     - a word of the transmit FIFO was corrected, or had a double error
+   * - ``upset_syndrome``
+     - out
+     - tx
+     - syndrome of that word, in the same clock as ``upset_valid``
+   * - ``rx_increment``
+     - out
+     - rx, three copies
+     - receive counter increments, one bit each
+   * - ``fifo_upset``
      - out
      - core, three copies
-     - counter increments of the transmit and receive sides
-   * - ``upset_valid``, ``upset_double``, ``upset_syndrome``, ``fifo_upset``
-     - out
-     - core, three copies
-     - ECC events of the transmit checker and voter disagreements of the FIFO pointers
+     - voter disagreements of the transmit FIFO's write side and the request FIFO's read side
+
+Each increment is asserted for exactly one clock for each event, so a counter bank adds the bit on every clock.
+
+.. list-table:: Counter increments
+   :header-rows: 1
+
+   * - Bit
+     - Port counter
+     - Event
+   * - ``tx_increment[0]``
+     - DATA_FRAMES_SENT
+     - a frame of a record of kind 0 ended with a good FCS
+   * - ``tx_increment[1]``
+     - CONTROL_FRAMES_SENT
+     - a frame of a record of kind 1 ended with a good FCS
+   * - ``tx_increment[2]``
+     - FRAMES_ABORTED
+     - a frame ended with TX_ER and an inverted FCS
+   * - ``tx_increment[3]``
+     - RECORD_FLUSHES
+     - a record head was refused, whether its record was skipped or the FIFO flushed
+   * - ``rx_increment[0]``
+     - FRAMES_RECEIVED
+     - a record was committed to the ACK or request FIFO
+   * - ``rx_increment[1]``
+     - FCS_ERRORS
+     - a frame ended with a bad FCS or with RX_ER asserted in it
+   * - ``rx_increment[2]``
+     - TRANSPORT_CRC_ERRORS
+     - a frame with a good FCS, its own address, a known message and a good length had a bad transport CRC
+   * - ``rx_increment[3]``
+     - FRAMES_IGNORED
+     - a frame was for another MAC address or EtherType
+   * - ``rx_increment[4]``
+     - FRAMES_REJECTED
+     - a frame had a bad version, message type, length, frame size or node id
+   * - ``rx_increment[5]``
+     - RECEIVE_OVERFLOWS
+     - a good frame was dropped because its FIFO was full
+   * - ``rx_increment[6]``
+     - ACK_RECORDS
+     - an ACK record was committed
+
+A frame raises exactly one of bits 1 to 5 of ``rx_increment`` or bit 0, and they are tested in the order of the table after the FCS, so a frame for another address with a bad FCS counts as an FCS error. The node ids are tested after the transport CRC because the CRC covers them.
 
 Memories
 --------
@@ -87,21 +147,25 @@ Memories
      - 2, 512 x 36 pseudo dual-port
      - rx, core
 
-The port uses 6 EBR, 24 for the four ports. Every FIFO is a ``dc_fifo`` with the commit option, so a record becomes visible to the reader only when its writer commits it. The ACK and request FIFOs are built without the level output, because no reader uses it.
+The port uses 6 EBR, 24 for the four ports. Every FIFO is a ``dc_fifo`` with the commit option, so a record becomes visible to the reader only when its writer commits it. The transmit FIFO is built with the level output because the buffer manager reads the write-side level. The transmitter does not read the read-side level. The ACK and request FIFOs are built without the level output. The three FIFOs cross three different pairs of clocks, so none of them can be shared.
 
 Transmit
 --------
 
-The transmitter reads a record head and checks it in its three copies. Each copy keeps its own register of the word that enters the checker register, computes the syndrome itself and corrects only the mark, the kind and the payload word count. A head whose check bits are good or corrected, whose mark is 0xA5, whose kind is 0 or 1, whose reserved bits are zero and whose payload word count is at most 32 starts a frame. The frame is sent as the preamble, the MAC header, the header and payload words, the transport CRC, padding to the 60-byte minimum and the FCS, followed by a 12-byte gap.
+The transmitter reads a record head and checks it in its three copies. A head whose check bits are good or corrected, whose mark is 0xA5, whose kind is 0 or 1, whose reserved bits are zero and whose payload word count is at most 32 starts a frame. The frame is sent as the preamble, the MAC header, the header and payload words, the transport CRC, padding to the 60-byte minimum and the FCS, followed by a 12-byte gap. The destination MAC address is the configured prefix followed by transport header bytes 4 and 5 (the destination node id).
 
-Every word passes the checker register and then two separate correcting stages. One feeds the byte serializer and the other feeds the transport CRC, which takes one byte a clock from its own shift register in step with the serializer. An upset in either stage after the checker therefore makes the CRC disagree with the bytes sent, and the farm drops the frame. A payload word with a double error is sent as it is, and the frame ends with TX_ER and an inverted FCS.
+Every word is popped into the checker register. The syndrome of the checker register, its parity and its two decoded nibbles are registered on every clock. A word is corrected from these registers on its way into two word registers: the CRC word register takes it first and the serializer word register one clock later. Each of the two is read a byte a clock by index. The transport CRC and the serializer handle the same byte in the same clock, the CRC through a byte register of its own. An upset of the checker register in the clock before the registered syndrome has seen it therefore reaches only one of the two word registers, and an upset in either word register reaches only one of the two paths. In every case the transport CRC disagrees with the bytes sent and the farm drops the frame. A payload word with a double error is sent as it is, and the frame ends with TX_ER and an inverted FCS.
 
-A head whose mark, check bits and word count are good but whose kind or reserved bits are not is skipped with its record, by its word count, and counted as a bad head.
+The next record head is read and checked while the current frame sends its last words, its CRC and its FCS, and its first header word waits in the checker register. The frame starts as soon as the previous gap is over. The transmitter does not wait for the whole record to be visible. The writer commits a record before any of it is published, and the FIFO then publishes one word every core clock (12.5 ns), while the serializer takes one word every eight tx clocks (64 ns), so the words of a record reach the reader well ahead of their turn once its head is visible. A word that is still missing two tx clocks before its turn ends the frame with TX_ER and an inverted FCS, and the rest of the record is skipped by its word count.
+
+A head whose mark, check bits and word count are good but whose kind or reserved bits are not is skipped with its record, by its word count.
+
+The copies correct only the mark, the kind and the payload word count of a head. A field bit is flipped only when the registered parity is odd and both decoded nibbles select the bit, and a single upset cannot set both, so an upset in the syndrome registers never changes a clean head.
 
 Recovery after a bad head
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A head with a double error, a wrong mark or a word count above 32 gives no trustworthy record length. The transmitter then counts a bad head and flushes: it drops every word the FIFO shows until it has seen no word for 32 consecutive tx clocks. The next word after that is read as a record head.
+A head with a double error, a wrong mark or a word count above 32 gives no trustworthy record length. The transmitter then counts a refused head and flushes: it drops every word the FIFO shows until it has seen no word for 32 consecutive tx clocks. The next word after that is read as a record head.
 
 The rule holds because the FIFO publishes committed words one a core clock, and a published word is visible to the reader within about 60 ns. A quiet time of 32 tx clocks (256 ns, about 20 core clocks) can only pass once the published pointer has reached the committed one, which is the end of a whole record. A payload word that looks like a good head is never read as one, because no word is taken as a head during the flush. While the transmitter flushes, each core copy reports ``record_level`` as all ones, so the buffer manager starts no new record on the port and the quiet time comes as soon as the records already written have been dropped.
 
@@ -110,14 +174,19 @@ Receive
 
 The receiver checks the preamble, the destination MAC, the EtherType, the version, the source node id range, the destination node id, the message length for its type, the FCS, the transport CRC, the frame size (64 to 1,518 bytes) and RX_ER. It writes the frame data of an ACK into the ACK FIFO (two record words) and of a CREDIT, ASSIGN or HELLO into the request FIFO (four record words) as the frame arrives, and commits the record only when every check passes. Every other frame is aborted in its FIFO and counted.
 
-Each record word is encoded from the receive word register when the word is complete. The transport CRC takes the same register's bytes one a clock as they leave it, eight bytes behind the input, so every byte reaches the CRC from the register that the encoder read, at the same time or later. An upset before the encoding fails the CRC, and an upset after it only fails the CRC. The CRC covers transport bytes 0 to 23, 27 or 31 for a body of 0, 4 or 8 bytes and ends at least 10 bytes before the shortest accepted frame does. The FCS and transport CRC residues are compared once for each copy.
+Each record word is encoded from the receive word register when the word is complete. The transport CRC takes the same register's bytes one a clock as they leave it, eight bytes behind the input, so every byte reaches the CRC from the register that the encoder read, at the same time or later. An upset before the encoding fails the CRC, and an upset after it only fails the CRC. The CRC covers transport bytes 0 to 23, 27 or 31 for a message type with a body of 0, 4 or 8 bytes, and ends at least 10 bytes before the shortest accepted frame does. The FCS register runs on every clock from its seed at the start of frame delimiter, and each copy compares both residues through its own compare one clock after the last byte.
+
+Resets
+------
+
+Each copy of a triplicated part takes its own reset wire, and the FIFOs take the three wires of both their sides. The single data paths of the transmit and receive sides take the majority of their domain's three wires and reset synchronously, so they need a running clock. A receive domain whose clock has stopped is held in reset by the supervisor until the clock returns. The record FIFO words that the receive data path writes are pushed only by the copies, which reset asynchronously.
 
 Protected state
 ---------------
 
-The transmit and receive state machines, the byte positions and the CRC windows, the flush quiet counter, the counter increments and their handshakes, the receive clock monitor and the FIFO pointers are triplicated with voted feedback. Each copy registers its own word for the head check and its own RGMII control bits, and decodes its own header fields from the receive pins one byte ahead. The data path (checker register, correcting stages, serializer, CRC and FCS generators and checkers, receive word and record registers) is single, and its words carry check bits or are covered by the transport CRC.
+The transmit and receive state machines, the byte counts, the word and fetch counts, the CRC windows, the flush quiet count, the receive clock monitor and the FIFO pointers are triplicated with voted feedback. The copies' head decode registers, receive header compares, position decodes, FIFO write strobes and counter increments are registers of each copy that are recomputed every clock from the voted state, so they need no vote of their own. The data path (checker register and syndrome registers, word registers, serializer, CRC and FCS generators and checkers, receive word and record registers) is single, and its words carry check bits or are covered by the transport CRC.
 
 Resources and timing
 --------------------
 
-Out-of-context figures of one port are kept in the run record of the port (``runs/eth/README.md``), which names the run of every figure. The port does not yet meet its area share or the 167 MHz target of the tx and rx clocks.
+Out-of-context figures of one port are kept in the run record of the port (``runs/eth/README.md``), which names the run of every figure. The port does not meet its area share. The tx and rx clocks meet the 167 MHz target on the two seeds that were run.

@@ -3,10 +3,12 @@ Duplicate filter
 
 The duplicate filter (``nic_filter``, ``rtl/filter``) applies the receive rules of the transport section to the requests of the farm. It runs on the core clock. It takes request records from the four port FIFOs, holds one window per farm node in the window table, hands delivered requests to the scheduler and the packetizer, and queues the ACK and HELLO frames that the buffer manager sends. Every change to the window table is made by one read-modify-write path, one operation at a time. The path serves, in this order of priority, HELLO requests of the scheduler, the scrub walk and request records.
 
+The unit is split into a single data path and three copies of its control. The data path holds every data word once, as a codeword: the record word, the HELLO request word, the working window entry, the stream words and the ACK header words. The copies hold the state machines, pointers, timers and the few record fields that decide (kind, SYN, node, incarnation and sequence number). A copy takes a decision from a data word only in a clock in which its own syndrome of that word is zero, so every copy decodes for itself and no decoded value is held without check bits.
+
 Request records
 ---------------
 
-The filter takes a whole record (four words) from one port before it looks at the next port, and serves the ports round-robin, starting after the port it served last. The ready of each port is a register, so the FIFO's clock enable sees one vote. A word is taken every second clock into a single register that keeps its check bits. Each copy registers the word's syndrome in the next clock and corrects the word and keeps the fields it needs in the clock after that. The window table, the acknowledgment queue and the HELLO request stream are read the same way, with the syndrome registered before the correction, and the data path corrects with the syndrome that the copies registered and voted. A record is dropped when a word has a double error, when its version is not 1, when its source id is above 1,023, or when its type is not CREDIT, ASSIGN, HELLO or NAK. A NAK is counted and dropped.
+The filter takes a whole record (four words) from one port before it looks at the next port, and serves the ports round-robin, starting after the port it served last. The ready of each port is a register, so the FIFO's clock enable sees one vote. A word is taken into the record word register at most every second clock and checked in the next clock. A copy takes the fields of a word in every check but goes on to the next word only after a check in which its own syndrome of the word is zero, so the fields it keeps are those of a clean word. The data path adds the word to the stream words and the ACK header words in that clock, on its own check of the word. A word with a single error is corrected in place with the voted syndromes of the copies and checked again. The HELLO request stream is taken the same way. A record is dropped when a word has a double error, when its version is not 1, when its source id is above 1,023, or when its type is not CREDIT, ASSIGN, HELLO or NAK. A NAK is counted and dropped.
 
 A CREDIT or ASSIGN starts its window operation only when the acknowledgment queue has a free entry, its consumer (the scheduler for CREDIT, the packetizer for ASSIGN) shows ready and the pair event stream shows ready. With the queue full the request is counted and dropped before the window is read, so it is neither delivered nor acknowledged and the farm sends it again. While a consumer is not ready the record waits, and HELLO requests of the scheduler are served in the meantime.
 
@@ -28,7 +30,7 @@ The window operation reads the entry of the source, takes the steps of the trans
    * - 32 and above
      - beyond the window: dropped without an acknowledgment
 
-The base moves by one a clock, so a delivery that closes a gap of n marked sequences takes n more clocks. A delivered request is handed to its consumer first. The window entry is written and the ACK queued in the clock after the consumer takes the word, so a CREDIT is in force and an ASSIGN written before its ACK leaves. The ACK goes out on the port that the request arrived on.
+The base moves by one every second clock, so a delivery that closes a gap of n marked sequences takes 2n more clocks. A delivered request is handed to its consumer first. The window entry is written and the ACK queued in the clock after the consumer takes the word, so a CREDIT is in force and an ASSIGN written before its ACK leaves. The ACK goes out on the port that the request arrived on.
 
 Window table
 ------------
@@ -70,7 +72,34 @@ Window table
 
 The window covers the base and the 31 sequence numbers above it, which is the receive window of 32. The state word sits beside the entry in the same row, so both are read and written together. After a reset the initialisation walk writes every row with no incarnation held and sync set (1,024 core clocks, 12.8 us), and no input is ready before it ends.
 
-Every write is the word as read, corrected, with data and check bits changed by the difference: the copies vote the change, and the data path adds the encoding of the change to the corrected check bits. An entry read with a single error is written back even when nothing else changes. An entry with a double error is left as it is, reported, and the work that read it is dropped.
+The entry being changed is held once, in the working entry register of the data path, and stays a codeword through the operation. The copies take the window test from it in one clock, together with their syndromes of it, and go on in the next clock with the result (restart, offset class, mark, probe due) only if the entry checked clean. The changes are then applied in later clocks, in which no copy reads the entry:
+
+.. list-table:: Changes of the working entry
+   :header-rows: 1
+
+   * - Change
+     - Data
+     - Check bits
+   * - correction of a single error
+     - the error is removed
+     - the error is removed
+   * - restart of the window
+     - known, incarnation, base 0 and bitmap 0 replace the entry
+     - encoded from the new entry
+   * - mark of a sequence number
+     - one bitmap bit set
+     - XOR the encoding of the change
+   * - one step of the base advance
+     - base + 1, bitmap shifted by one
+     - XOR the encoding of the change
+   * - probe time
+     - probe_time and probed replace the state word, sync is clear
+     - encoded from the new state word
+   * - pair left SYNC
+     - sync cleared
+     - XOR the encoding of the change
+
+A mark or a sync clear does not depend on the bits of the working entry, so an upset in the entry stays a correctable error through it. A step of the base advance does, so the copies check the entry in every step and decide in the next clock whether to take another, and a step taken on an entry that did not check clean is thrown away by loading the entry again from the memory output, which still holds the word as read, and the operation runs again from its window test. An entry read with a single error is corrected before the window test and written back even when nothing else changes. An entry with a double error is left as it is, reported, and the work that read it is dropped.
 
 The scrub walk reads one row every 512 core clocks through the same path (a pass takes 6.55 ms) and writes back a row that had a single error. Because the walk is an operation of the path, no functional write can fall between its read and its write-back.
 
@@ -151,31 +180,21 @@ The assignment stream carries the range as a (72,64) word (first event in [31:0]
 Control frames
 --------------
 
-The acknowledgment queue holds the ACKs and HELLOs in the order they were decided. A frame builder reads one entry at a time, corrects it and encodes the three header words of the frame in the same clock into the output register, from the entry and the voted NODE_ID and INCARNATION. The words go to the buffer manager's control frame input with the port. An entry with a double error is reported and skipped.
+The acknowledgment queue holds the ACKs and HELLOs in the order they were decided. An entry holds the first two header codewords of its frame and the port as an (18,12) word. The header words of an ACK are encoded in the data path from the record words as they arrive, and those of a HELLO when it is queued, from the voted request fields and the incarnation held for the peer. Both take NODE_ID and INCARNATION as they are when the words are encoded. A frame builder reads one entry at a time and hands its header words to the buffer manager's control frame input as they were stored, with the third header word (age and length) zero. The header words are therefore checked and corrected once, by the port's ECC checker, which also aborts a frame on a double error. The copies check the port word. A single error in it is corrected by each copy, and an entry whose port word has a double error is reported and skipped.
 
-.. list-table:: Acknowledgment queue entry, 64 data bits of a (72,64) word
+.. list-table:: Acknowledgment queue entry, 162 bits
    :header-rows: 1
 
    * - Bits
-     - Field
-   * - [9:0]
-     - node the frame goes to
-   * - [11:10]
-     - port
-   * - [12]
-     - HELLO (clear for an ACK)
-   * - [13], [14], [15]
-     - SYN, PROBE and KNOWN of a HELLO
-   * - [23:16]
-     - ``peer_incarnation``: the incarnation of the acknowledged message, or the incarnation held (HELLO)
-   * - [47:24]
-     - ACK: sequence acknowledged. HELLO: [31:24] the NIC's incarnation for the pair
-   * - [59:48]
-     - ACK: tag of the request
-   * - [63:60]
-     - zero
+     - Content
+   * - [71:0]
+     - first header word (transport header bytes 0 to 7), a (72,64) codeword
+   * - [143:72]
+     - second header word (bytes 8 to 15), a (72,64) codeword, zero for a HELLO
+   * - [161:144]
+     - port, bits [1:0] of an (18,12) word
 
-An ACK carries type 2, no flags, the request's source as destination, INCARNATION as ``incarnation``, the request's incarnation as ``peer_incarnation``, and the request's sequence number and tag. A HELLO carries type 6, its flags, the incarnation of the HELLO request and the held incarnation when KNOWN is set. The third header word (age and length) is zero for both.
+An ACK carries type 2, no flags, the request's source as destination, INCARNATION as ``incarnation``, the request's incarnation as ``peer_incarnation``, and the request's sequence number and tag. A HELLO carries type 6, its flags, the incarnation of the HELLO request and the held incarnation when KNOWN is set.
 
 Quiet time
 ----------
@@ -191,9 +210,12 @@ Ports
    * - Port
      - Direction
      - Content
-   * - ``clk_core``, ``rst_core``
+   * - ``clk_core``
      - in
-     - core clock and reset
+     - core clock
+   * - ``rst_core``
+     - in, [2:0]
+     - core reset, one for each copy. The data path takes the majority of the three
    * - ``node_id``, ``incarnation``, ``quiet_time``
      - in, [2:0]
      - NODE_ID, INCARNATION and QUIET_TIME
@@ -271,7 +293,7 @@ Ports
      - upset counters of unit 12
      - corrected errors, uncorrectable errors, voter disagreements
 
-Upset reports use memory 0 for the window table (address is the node), 1 for the acknowledgment queue (address is the entry) and 4 for received words (address 0 to 3 is the port of a record, 4 the HELLO request stream).
+Upset reports use memory 0 for the window table and its working entry (address is the node), 1 for the port word of the acknowledgment queue (address is the entry) and 4 for received words (address 0 to 3 is the port of a record, 4 the HELLO request stream). Errors in the header words of the queue are reported by the Ethernet port that corrects them.
 
 Memories
 --------
@@ -286,18 +308,18 @@ Memories
      - 1,024 x 90 (a (72,64) entry and an (18,12) state word)
      - 5, 1K x 18, port A only, output register
    * - acknowledgment queue
-     - 512 x 72
-     - 2, 512 x 36, output register
+     - 512 x 162 (two (72,64) header words and an (18,12) port word)
+     - 5, 512 x 36, output register
    * - total
      -
-     - 7
+     - 10
 
 Protected state
 ---------------
 
-Triplicated in ``copy_a`` to ``copy_c``: the record intake (port, word count, registered readies, the decoded fields of the record), the HELLO request holding register, the window operation state machine with the entry under change and its decision, the initialisation walk, the scrub timer and pointer, the quiet time counter, the acknowledgment queue pointers, the frame builder state and port, the stream valid bits, the counter increments and the upset report. The memory addresses, enables and the change words at the window table and the queue are registers of each copy, voted at the ports. The record word register, the frame words and the stream words are single registers that hold codewords.
+Triplicated in ``copy_a`` to ``copy_c``, each with its own core reset: the record intake (port, word count, the kind, SYN, node, incarnation and sequence number of the record), the HELLO request intake and its fields, the window operation state machine with the window test result and the incarnation held for a HELLO, the initialisation and scrub walk pointer, the scrub timer, the quiet time counter, the acknowledgment queue pointers, the frame builder state and port, and the stream valid bits. The memory addresses, enables and write selects are registers of each copy, voted at the ports. The data path controls are registers of each copy, voted once where they enter the data path, except the loads of the record and HELLO words, which follow the FIFO transfer of the same clock. The syndromes for a correction in place are registers of each copy, zero except in the clock of the correction, and voted in the data path. The counter increments and the upset report are registers of each copy computed every clock from the voted state. The record word, the HELLO request word, the working entry, the ACK header words, the stream words and the frame words are single registers that hold codewords, and take the majority of the three resets.
 
 Verification
 ------------
 
-``tb/unit/filter/run.sh`` lints the unit in Verilator, Icarus and yosys read_slang and runs the testbench ``tb_nic_filter`` in Verilator. The testbench checks every credit, assignment, pair event and frame against a reference model of the windows, in the order in which the filter takes the records, and checks the counters. It covers the initialisation walk, the quiet time, the drop while a pair resynchronises, fresh, duplicate, reordered and beyond-window requests, stale and unknown incarnations with the 5 us probe spacing, a SYN of a later incarnation and a stale SYN, a HELLO and its answer, a NAK, single and double errors in record words, a flipped window table bit found on use and by the scrub walk, a flipped register of one copy, a full acknowledgment queue, and 3,000 random requests with stalls on every output. ``tb/unit/filter/planted.sh`` plants bugs one at a time and requires the run to fail on each. Timing runs are recorded in ``runs/filter``.
+``tb/unit/filter/run.sh`` lints the unit in Verilator, Icarus and yosys read_slang and runs the testbench ``tb_nic_filter`` in Verilator. The testbench checks every credit, assignment, pair event and frame against a reference model of the windows, in the order in which the filter takes the records, and checks the counters. It releases the three copies from reset one clock apart, and covers the initialisation walk, the quiet time, the drop while a pair resynchronises, fresh, duplicate, reordered and beyond-window requests, stale and unknown incarnations with the 5 us probe spacing, a SYN of a later incarnation and a stale SYN, a HELLO and its answer, a NAK, single and double errors in record words, a flipped window table bit found on use and by the scrub walk, a flipped bit of the working entry during the base advance, a flipped header bit and single and double errors in the port word of queued entries, a flipped register of one copy, a full acknowledgment queue, and 3,000 random requests with stalls on every output. ``tb/unit/filter/planted.sh`` plants bugs one at a time and requires the run to fail on each. Area and timing runs are recorded in ``runs/filter``.

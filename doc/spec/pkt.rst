@@ -3,28 +3,70 @@ Packetizer and destination scheduler
 
 The unit ``nic_packetizer`` runs on the core clock. It packs the committed fragments of the eight links into SRAM slots, queues each closed slot on the list of its destination, and hands the slots to the tag engine as ALLOC requests, serving the destinations that can send in round-robin order. It keeps the sending half of every pair (session, sequence number, credit limit, link state and probe timing) in the destination table.
 
+The unit is built from three copies of ``nic_packetizer_copy``, which hold the state machines, pointers, counters and per-link flags, and one data path, which holds every data word as a codeword. Every column of the project's codes has odd weight, so a single error makes the parity of the whole codeword odd. Each copy computes that parity for itself and decides on the stored bits of a word only when it is even. A data path register that holds a word reloads it through a corrector every clock, so a single error in it lasts one clock, and a decision that reads the word waits for that clock. A double error leaves the parity even, so it is named by the syndrome, which the data path registers and the copies take a clock later to report it and, for the stream and assignment words, to drop the word. A codeword that the data path builds takes its fields from corrector outputs or from voted copy registers, so an upset on the way is corrected before the word is encoded.
+
 Packing
 -------
 
-The packer serves the links that show a fragment in round-robin order and handles one fragment at a time. It loads the fragment header word into the head register, and each copy checks its syndrome and takes the fields from the stored bits. A header with a single error is corrected in the head register by the data path's corrector and checked again in the next clock. The event's block (event number >> ASSIGN_BLOCK) selects the assignment entry, and the entry names the destination when it is valid and its block tag (block >> 10) matches. A fragment without a matching entry stays at the head of its FIFO and the packer moves on to the next link. Once it has waited for CREDIT_WAIT it is read and dropped (FRAGMENTS_UNASSIGNED).
+The packer serves the links that show a fragment in round-robin order and handles one fragment at a time. A fragment can be picked once its arrival time is in the link table (below). The packer loads the fragment header word into the head register, and the data path reduces the corrected header to a (53,46) word that holds its length, its event's block (event number >> ASSIGN_BLOCK) and the error flags of the header. The block selects the assignment entry, and the entry names the destination when it is valid and its block tag (block >> 10) matches. A fragment without a matching entry stays at the head of its FIFO and the packer moves on to the next link. Once it has waited for CREDIT_WAIT it is read and dropped (FRAGMENTS_UNASSIGNED).
 
-Each link has one open slot (slot, words written, destination, arrival time of its first fragment, fragments ended in it). The open slot is closed before the fragment is written when the fragment goes to another destination, or when it has at most 31 payload words and they do not fit with a chunk header in the words left. A chunk is a chunk header word and up to 31 payload words. The chunk header is encoded once from the voted copy of its fields, and payload words are passed from the fragment FIFO to the slot write stream with the check bits that the link made. A fragment longer than the room left fills the slot and continues in new slots. A slot with fewer than two words left is closed at once. A slot is also closed when its first fragment became visible FLUSH_TIME or more microseconds ago, where the time base is the tag engine's 12-bit microsecond count, synchronized and voted in each copy. One link is checked for the flush time every clock.
+Each link has one open slot. Its open flag is triplicated, and its fields are kept in the link table, one (21,15) codeword per field and link:
 
-A new slot is taken from the buffer manager's free slot stream. The slot write stream carries the SRAM word address {slot, word} with (24,6) check bits and the word. Its output holds two words, so the packer moves one word a clock while the buffer manager takes them.
+.. list-table:: Fields of the link table
+   :header-rows: 1
+
+   * - Field
+     - Number
+     - Content
+   * - SLOT
+     - 0
+     - slot number of the open slot
+   * - TIME
+     - 1
+     - arrival time of the first fragment in the slot
+   * - DEST
+     - 2
+     - destination of the open slot
+   * - COUNT
+     - 3
+     - fragments ended in the slot and words written
+   * - HEAD
+     - 4
+     - arrival time of the fragment at the head of the link FIFO
+   * - WAIT
+     - 5
+     - time of the first failed lookup of the head fragment
+   * - RESTRICT
+     - 6
+     - destination for which the link is restricted
+
+The word address is the field number times 8 plus the link. While the header is decoded, the packer reads DEST, COUNT, RESTRICT and SLOT of its link on port A, and the current slot register of the data path takes the SLOT codeword. A field read with a single error is written back corrected and the fragment is picked again later.
+
+The open slot is closed before the fragment is written when the fragment goes to another destination, or when it has at most 31 payload words and they do not fit with a chunk header in the words left. A chunk is a chunk header word and up to 31 payload words. The data path builds the chunk header from the corrected head register and the chunk length and offset that follow from the header length and the payload words still to be packed. Payload words are passed from the fragment FIFO to the slot write stream with the check bits that the link made. A fragment longer than the room left fills the slot and continues in new slots. A slot with fewer than two words left is closed at once. The packer writes COUNT back when a fragment ends and before it asks for a close.
+
+A new slot is taken from the buffer manager's free slot stream. Opening it copies HEAD to TIME and writes SLOT and DEST. The slot write stream carries the SRAM word address {slot, word} with (24,6) check bits, encoded from the corrected current slot register, and the word. Its output holds two words, so the packer moves one word a clock while the buffer manager takes them.
+
+Port B of the link table belongs to the scan and to slot closes. The scan reads one field a clock over fields 0 to 6 of all links, a pass in 56 clocks (0.7 us). It writes back a field with a single error and decides from the clean ones:
+
+* TIME of an open slot whose first fragment became visible FLUSH_TIME or more microseconds ago asks for a close of that slot (flush);
+* WAIT of a link whose head fragment is unassigned marks it late once CREDIT_WAIT has passed;
+* RESTRICT releases the restriction of the link during a release pass (below).
+
+A scan read becomes stale, and its decision and write-back are dropped, when port A writes the same word before the data is seen. When a link shows a fragment whose arrival time is not yet stamped, port B writes HEAD with the current time instead of a scan read, so the stamp is at most a few clocks late. The time base is the tag engine's 12-bit microsecond count, synchronized and voted in each copy.
 
 Descriptors and lists
 ---------------------
 
-A closed slot becomes a descriptor (slot, words minus one, first-send time, destination) in the pool of 2,048. The pool's link words chain the free descriptors and the list of each destination, and the destination entry holds the head, tail and length of its list. A fragment is started only while at least 24 descriptors are free, which covers the open slots and the slots of one fragment. The closing of a slot to a destination that cannot send, or whose list holds 256 or more descriptors, marks the link as restricted for that destination. The link's next fragment for it is started only while more than 64 descriptors are free, or more than 512 when the list is at its cap, and otherwise waits at the head of the link FIFO (CAP_WAITS counts each wait once). The mark is cleared when the destination can send again with fewer than 256 queued.
+A closed slot becomes a descriptor in the pool of 2,048. A descriptor holds three (21,15) codewords: the slot number and the first-send time, moved as they are from SLOT and TIME of the link table, and the words minus one with the destination, encoded from the voted copy registers. The pool's link words chain the free descriptors and the list of each destination, and the destination entry holds the head, tail and length of its list. A fragment is started only while at least 24 descriptors are free, which covers the open slots and the slots of one fragment. The closing of a slot to a destination that cannot send, or whose list holds 256 or more descriptors, marks the link as restricted for that destination (RESTRICT) and sets the restricting bit of the destination entry. The link's next fragment for it is started only while more than 64 descriptors are free, or more than 512 when the list is at its cap, and otherwise waits at the head of the link FIFO (CAP_WAITS counts each wait once). When a destination with the restricting bit can send again with fewer than 256 queued, the bit is cleared and the path waits for one pass of the scan, which releases every link restricted for that destination.
 
 A destination is ready when its link state is UP and its next sequence number is below its credit limit in serial order (24 bits). The ready ring is a FIFO of destinations that have queued slots and were ready when they were put in. A destination is in the ring at most once, which the ``in_ring`` bit of its entry records, so the ring never holds more than 1,024 entries. SEND takes the destination at the head of the ring. If it is still ready with a queued slot, its first descriptor becomes an ALLOC with the next sequence number, the entry's SYN and incarnation, and the descriptor goes back to the free chain. The destination is then put back at the tail if it can still send. A destination without credit leaves the ring and is put back at the tail when a credit update makes it ready, so every destination that can send gets one slot a round, including one that has just waited for credit.
 
-The ALLOC request is the tag descriptor codeword (``outstanding`` set) and the first-send time with (12,6) check bits, both encoded once from the voted fields. ALLOC and RETIRE share the request stream, so a RETIRE always follows every ALLOC of its session. A RETIRE has ``outstanding`` clear, the destination and incarnation of the session that ends, and ``syn`` set for a pair restart and clear for a destination that is down.
+The ALLOC request is the tag descriptor codeword (``outstanding`` set), encoded from the corrected working word and descriptor, and the first-send time with (18,12) check bits. ALLOC and RETIRE share the request stream, so a RETIRE always follows every ALLOC of its session. A RETIRE has ``outstanding`` clear, the destination and incarnation of the session that ends, and ``syn`` set for a pair restart and clear for a destination that is down.
 
 Destination table path
 ----------------------
 
-Every change to the destination table goes through one read-modify-write path, one operation at a time: read both words on port A, wait for the output register, check both syndromes in each copy, decide on the stored bits, and write both words encoded from the voted result. When either word has a single error, the operation writes both words back from the data path's corrector instead and starts again, and a destination taken from the ring for a SEND goes back to the tail of the ring. A double error is reported and the operation goes on with the stored bits. The operations are:
+Every change to the destination table goes through one read-modify-write path, one operation at a time: read both words on port A into the working registers of the data path, decide on their stored bits in each copy, and write both words back from the working registers. Each copy registers the changes that it decides (a field set, cleared, incremented or taken from the credit word), and the data path applies the voted changes in the next clock to the corrected words, with the check bits updated from the change. The words are therefore never encoded again from decoded data. A decision waits a clock while a working word shows a single error, and a reader of the words waits a clock while a change is still to be applied. A double error is reported and the operation goes on with the stored bits. The operations are:
 
 .. list-table:: Operations of the destination table path
    :header-rows: 1
@@ -37,7 +79,7 @@ Every change to the destination table goes through one read-modify-write path, o
      - ALLOC of the first queued slot, next sequence number + 1
    * - ENQUEUE
      - packer or flush
-     - links the closed slot to its destination's list. A slot for a destination that is down is released to the buffer manager (SLOTS_DROPPED_DOWN, FRAGMENTS_DROPPED_DOWN)
+     - reads DEST, COUNT, SLOT and TIME of the link on port B of the link table, then links the closed slot to its destination's list. A slot for a destination that is down is released to the buffer manager (SLOTS_DROPPED_DOWN, FRAGMENTS_DROPPED_DOWN)
    * - EVENT
      - tag engine
      - acknowledged: SYN and the resend count cleared. Resent: resend count + 1, down at RESEND_LIMIT. Dropped: counted, and the destination is declared down if it is UP
@@ -54,16 +96,21 @@ Every change to the destination table goes through one read-modify-write path, o
      - every 256 clocks
      - corrects one pool word, link word and ring word
 
-The path alternates SEND with the other operations when both wait. Pair events, destination events, credit updates, walk checks, slot closes and scrubs are served in that order. A SEND takes 13 core clocks and a table operation 6 to 8.
+The path alternates SEND with the other operations when both wait. Pair events, destination events, credit updates, walk checks, slot closes and scrubs are served in that order. A SEND takes 16 core clocks, a table operation 7 to 9 without its HELLO or RETIRE, and a slot close 12.
 
 Declaring a destination down sets its link state to DOWN, walks its list and releases every queued slot to the buffer manager (SLOTS_DROPPED_DOWN), and sends RETIRE. A pair restart (HELLO step 1) drops the queued slots in the same way (SLOTS_DROPPED_RESTART), retires the old session if the pair was UP, raises the incarnation if the session was used, and restarts at sequence number 0 with SYN and a credit limit of 512. A HELLO answer to a pair in DOWN restarts it in the same way and brings it UP (step 5). An answer in SYNC that holds the current incarnation brings the pair UP and tells the filter with command 1 (step 4). A probe is answered with the incarnation and SYN as they are after the operation (step 3). Every raise of an incarnation is passed on as ``incarnation_used``, which the INCARNATION register follows.
 
-The destination walk reads one entry on port B every 8 clocks, a pass in 102 us. A read of the entry that port A writes in the same clock is discarded and read again. The walk needs no correction. It asks the path for CHECK when either word has a nonzero syndrome, when the entry has waited for credit for CREDIT_WAIT with slots queued, or when a pair in DOWN or SYNC is due for a probe. Probes run on a 64 us clock (the time base bit 5), every HELLO_PERIOD, doubling after every probe up to 64 x HELLO_PERIOD, and at most one every 320 clocks (4 us). After a core reset every pair is in SYNC with the incarnation INCARNATION + 1 and is probed at once, except the NIC's own node id.
+The destination walk reads one entry on port B every 8 clocks, a pass in 102 us. A read of the entry that port A writes in the same clock is discarded and read again. The data path registers whether either word of the read has a nonzero syndrome, and the walk takes that flag a clock after the word. An upset of the flag can only ask for a needless CHECK or leave an error for the next pass. The walk asks the path for CHECK when a word is not clean, when the entry has waited for credit for CREDIT_WAIT with slots queued, or when a pair in DOWN or SYNC is due for a probe. Probes run on a 64 us clock (the time base bit 5), every HELLO_PERIOD, doubling after every probe up to 64 x HELLO_PERIOD, and at most one every 320 clocks (4 us). After a core reset every pair is in SYNC with the incarnation INCARNATION + 1 and is probed at once, except the NIC's own node id.
+
+Stream inputs
+-------------
+
+A word of the free slot, event, credit, pair or assignment stream is taken into a holding register of the data path. The event, credit and pair registers correct themselves every clock, and each copy checks the syndrome of the word before it starts an operation with it. A word with a double error is reported and dropped. An ASSIGN range and its node are reduced in the data path, from the corrected words, to a (39,32) word that holds the first block, the number of blocks (at most 1,024), the partly covered blocks at either end and the error flags. ASSIGN then writes every block that the range covers entirely, one a clock, with the block tag taken from the corrected range, and counts the partly covered blocks (ASSIGN_PARTIAL).
 
 Link credit
 -----------
 
-Link credit is held (three copies to every link) while traffic is disabled, during the initialisation walk, and while the count N exceeds SLOT_THRESHOLD. N is the number of queued slots of ready destinations, plus the open slots, plus the committed words of the eight fragment FIFOs divided by 32. Slots of destinations that cannot send are not counted, so a destination without credit never stops the links. READY_SLOTS is the first term.
+Link credit is held (three copies to every link) while traffic is disabled, during the initialisation walk, and while the count N exceeds SLOT_THRESHOLD. N is the number of queued slots of ready destinations, plus the open slots, plus the committed words of the eight fragment FIFOs divided by 32. The FIFO levels are added one link a clock, so the last term is at most 8 clocks old. Slots of destinations that cannot send are not counted, so a destination without credit never stops the links. READY_SLOTS is the first term.
 
 Ports
 -----
@@ -74,9 +121,12 @@ Ports
    * - Port
      - Direction
      - Content
-   * - ``clk_core``, ``rst_core``
+   * - ``clk_core``
      - in
-     - core clock and reset
+     - core clock
+   * - ``rst_core[2:0]``
+     - in
+     - core reset, one wire per copy (``copy_a`` takes bit 0), the data path takes the majority
    * - ``traffic_enable``, ``incarnation``, ``flush_time``, ``slot_threshold``, ``credit_wait``, ``assign_block``, ``resend_limit``, ``node_id``, ``hello_period``
      - in, three copies
      - configuration registers
@@ -124,12 +174,12 @@ Ports
      - highest incarnation used for any pair
    * - ``count_increment``, ``ready_slots``
      - out, three copies
-     - counter increments (6 bits each) and READY_SLOTS
+     - counter increments (5 bits each) and READY_SLOTS
    * - ``upset``
      - out, three copies
      - upset report: valid, double error, voter, memory, address, syndrome
 
-Every stream has three valid and three ready bits, one for each copy, and one codeword. Each copy votes the other side's three bits. A ready is a register, and a stream input is taken into a holding register of the copies, so a ready stays high until a word is taken.
+Every stream has three valid and three ready bits, one for each copy, and one codeword. Each copy votes the other side's three bits. A ready is a register, and a stream input is taken into a holding register of the data path, so a ready stays high until a word is taken.
 
 .. list-table:: Counter increments
    :header-rows: 1
@@ -155,6 +205,8 @@ Every stream has three valid and three ready bits, one for each copy, and one co
    * - 8, 9, 10
      - corrected errors, uncorrectable errors, voter disagreements
 
+An increment is at most 16 (the fragments of one dropped slot, or the corrected errors of one clock), so 5 bits carry every increment.
+
 Memories
 --------
 
@@ -168,13 +220,13 @@ Memories
      - Upset memory number
    * - destination table
      - 1,024 x 144
-     - word 0: next sequence, credit limit, incarnation, SYN, link state, resend count. Word 1: list head, tail and length, in ring, waiting, wait start, probe time, back-off
+     - word 0: next sequence, credit limit, incarnation, SYN, link state, resend count. Word 1: list head, tail and length, in ring, waiting, wait start, probe time, back-off, restricting
      - 8, 1K x 18
      - 0 and 1
    * - descriptor pool
-     - 2,048 x 53
-     - slot, words minus one, first-send time, destination, (53,46) code
-     - 6, 2K x 9
+     - 2,048 x 63
+     - slot, first-send time, words minus one with destination, three (21,15) codewords
+     - 7, 2K x 9
      - 2
    * - descriptor links
      - 2,048 x 18
@@ -191,20 +243,27 @@ Memories
      - destination, (18,12) code
      - 1, 1K x 18
      - 6
+   * - link table
+     - 56 x 21
+     - seven fields of each link, (21,15) code
+     - 2, 1K x 18
+     - 7
    * - total
      -
      -
-     - 20
+     - 23
      -
 
-Every memory has its output register on (two-clock reads). The copies decide on the stored bits of a word whose syndrome is zero. A pool, link, ring or assignment word with a single error is written back from the data path's corrector and read again, so no copy carries a decoder of a table word. The stream inputs are decoded in each copy and report as memory 4. The assignment table is scrubbed by its own walker, one word every 512 clocks (6.55 ms a pass), and a write-back is cancelled when an ASSIGN wrote the word after the scrub read. The pool, link and ring words are scrubbed by SCRUB, one address every 256 clocks (6.55 ms). The destination table is scrubbed through the walk and CHECK (102 us). ASSIGN writes every block that its range covers entirely, at most 1,024 blocks from the start of the range, one a clock, and counts the partly covered blocks at either end.
+Every memory has its output register on (two-clock reads). The copies decide on the stored bits of a word whose parity is even. A pool, link, ring or assignment word with a single error is written back from the data path's corrector and read again, so no copy carries a decoder of a table word. The pool word is checked once in the data path, a clock after the read, and the copies take the registered flags. Each copy chooses the upset to report and counts the errors, and the data path adds the memory, the address of the word as it was read, and the registered syndrome, two clocks after the word was checked. The stream inputs and the head register report as memory 4, the link table and the current slot register as memory 7. The assignment table is scrubbed by its own walker, one word every 512 clocks (6.55 ms a pass), and a write-back is cancelled when an ASSIGN wrote the word after the scrub read. The pool, link and ring words are scrubbed by SCRUB, one address every 256 clocks (6.55 ms). The destination table is scrubbed through the walk and CHECK (102 us), and the link table by its scan (0.7 us).
 
 Protected state
 ---------------
 
-Triplicated with voted feedback in ``copy_a``, ``copy_b`` and ``copy_c`` of ``nic_packetizer_copy``: the open slot of each link, the arrival time and unassigned wait of each head fragment, the restriction marks, the link service order and packer state, the chunk in progress, the slot write buffer pointers, the stream holding registers, the assignment port and ASSIGN writer, the path state and its working copy of the destination entry and descriptor, the free descriptor head and count, the ring head and tail, READY_SLOTS, the pending slot closes, the destination walk, the scrub pointers, the probe clock and spacing, the highest incarnation, the output valid flags and the credit hold. The head register, the slot write buffer, the request, release and HELLO output registers hold codewords and are not triplicated. The correctors of the head word and of the table words sit in the data path, and their output is only written back, never decided on. The memory ports and the data path registers take the vote of the three copies. Voter disagreements are reported for the packer and path states, the free descriptor head and count, the ring pointers, READY_SLOTS and the open slot flags.
+Triplicated with voted feedback in ``copy_a``, ``copy_b`` and ``copy_c`` of ``nic_packetizer_copy``: the open, arrival, unassigned, late, restriction and cap-wait flags of each link and its fragment ready, the packer state with the fill, fragment count, destination and restriction of the current link, the chunk in progress, the slot write buffer pointers, the link table scan and its stale flags, the stream holding flags and readies, the assignment port and ASSIGN writer, the path state, the free descriptor head and count, the ring head and tail, READY_SLOTS, the pending slot closes, the destination walk, the scrub pointers, the probe clock and spacing, the highest incarnation and the output valid flags. The memory port controls, the changes of the working words, the credit hold, the counter increments and the upset report are registers of each copy that are recomputed every clock from the voted state, so they have no voter of their own. The sum of the FIFO levels is voted state.
+
+The data path holds, once: the head register, the reduced header, the working destination words, the current slot, the stream holding registers, the reduced ASSIGN range, the slot write buffer and the request, release and HELLO output registers. Every one of them holds codewords. The data path also registers the syndromes of the words that the copies check by parity and the memory, address and syndrome fields of the upset report, which are diagnostic data and not triplicated. The memory ports, the data path controls and the changes of the working words take the vote of the three copies. Voter disagreements are reported for the packer and path states, the free descriptor head and count, the ring pointers, READY_SLOTS and the open slot flags.
 
 Verification
 ------------
 
-``tb/unit/pkt/run.sh`` lints the unit in Verilator (``-Wall``), Icarus and yosys read_slang and runs the smoke test ``tb_nic_packetizer`` in Verilator. The test checks the initialisation walk, the probes of SYNC pairs and their spacing, answers that bring pairs up, packing of 320 fragments with one corrected header and a stalled write stream, the round-robin order over four destinations, a destination that runs out of credit and its credit updates, the resend limit with queued slots, a fragment for a down destination, the revival of a down pair, an unassigned fragment, the credit wait time, a peer restart, a probe event, and single errors planted in the destination and assignment tables. Every slot is parsed at its ALLOC against the fragments sent, and sequence numbers, credit limits, incarnations and SYN are checked. ``tb/unit/pkt/planted.sh`` plants bugs one at a time and requires the run to fail on each. Timing runs are recorded in ``runs/pkt``.
+``tb/unit/pkt/run.sh`` lints the unit in Verilator (``-Wall``), Icarus and yosys read_slang and runs the smoke test ``tb_nic_packetizer`` in Verilator. The three copies leave reset one clock apart. The test checks the initialisation walk, the probes of SYNC pairs and their spacing, answers that bring pairs up, packing of 320 fragments with one corrected header and a stalled write stream, the round-robin order over four destinations, a destination that runs out of credit and its credit updates, the resend limit with queued slots, a fragment for a down destination, the revival of a down pair, an unassigned fragment, the credit wait time, a peer restart, a probe event, single errors planted in the destination and assignment tables, a single error planted in the link table, which must be reported and written back corrected by the scan, and at the end that every slot taken from the free slot stream was allocated or released, except the one held for the next slot. Every slot is parsed at its ALLOC against the fragments sent, and sequence numbers, credit limits, incarnations and SYN are checked. ``tb/unit/pkt/planted.sh`` plants bugs one at a time and requires the run to fail on each. Synthesis and timing runs are recorded in ``runs/pkt``.

@@ -496,7 +496,7 @@ Each unit has three upset counters at 0x0400 + 4 u: corrected errors (offset 0),
      - RO
      - core
      - | [9:0] entries waiting
-       | [31:16] entries lost, saturating, cleared when read
+       | [31:16] entries lost, saturating, cleared when read: reports that found the ring full or arrived with a double error, and at least one for every report that its channel had no room for
    * - 0x0501
      - LOG_ENTRY_HIGH
      - RO

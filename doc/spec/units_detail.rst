@@ -39,20 +39,79 @@ Eight links, each with one data lane in, one credit lane out and a forwarded clo
      - in
      - core, three copies
      - link enable bit
-   * - status and counters
+   * - status and counter increments
      - out
-     - link
-     - word lock, link counters
+     - link, three copies
+     - word lock, one increment bit a counter (``count_increment``)
    * - upset report
      - out
      - link and core
      - FIFO and voter upsets
 
-The link trains the DELAYF to the middle of the eye, slips the gearbox until K28.5 decodes and then declares word lock. Word lock is lost after four character errors, where each run of 64 good characters cancels one, or when 4,096 characters pass without a comma. The link checks each fragment in this order: K27.7, 8 header bytes, a length of 1 to 2,040 bytes, a link sequence number equal to the expected one, the payload, the CRC-32 and K29.7. A fragment is sent without idle characters. Any character other than a data character inside a fragment discards it. The fragment is committed to the FIFO only when every check passes, and the expected sequence number is then raised by one.
+The link trains the DELAYF to the middle of the eye, slips the gearbox until K28.5 decodes and then declares word lock. Training measures the character errors over a window at each tap, first downwards from the tap where commas were found until a window has errors or tap 0 is reached, then upwards from the lowest clean tap until a window has errors or tap 127 is reached. The link then moves to the middle of the clean taps. An eye that ends at one end of the delay line while its other edge lies more than one bit (67 taps) from the far end has a whole neighbour one bit away, so the link moves there once and trains again. Word lock is lost after four character errors, where each run of 64 good characters cancels one, or when about 4,096 characters pass without a comma. The link checks each fragment in this order: K27.7, 8 header bytes, a length of 1 to 2,040 bytes, a link sequence number equal to the expected one, the payload, the CRC-32 and K29.7. A fragment is sent without idle characters. Any character other than a data character inside a fragment discards it. The fragment is committed to the FIFO only when every check passes, and the expected sequence number is then raised by one.
 
 The credit lane repeats a credit word (K28.2 and 8 bytes, then one comma) every 10 characters, so the board sees a new credit state every 167 ns. ``freed_blocks`` counts the FIFO words that the packetizer has read, divided by 8. While credit hold is high the link keeps sending the value it last sent, and when hold falls it sends the current count. The board may start a fragment of w words (header word and payload words) only if the words of all fragments before it, counted from power-on, plus w do not exceed 8 x ``freed_blocks`` + 512. The board derives this account from the credit word alone, so after a replay or a lost credit word its account is correct again with the next credit word. The window is the whole FIFO, so two maximal fragments can be in flight.
 
-A discard (CRC error, bad delimiter, bad length, sequence out of order, a character error inside a fragment) raises the replay count by one. After a discard the link drops every fragment without raising the count again, until a replay marker (K28.0 followed by the current replay count) arrives. The board sends the marker ahead of the replay that answers a count change and then replays from the expected sequence number. If no matching marker arrives within 15,000 link clocks (100 us) the count is raised again. The timeout covers a 2,040-byte fragment that is already in flight when the count changes (2,055 characters, 34.3 us), one credit word period (0.17 us), a board reaction time of up to 10 us (assumed figure for the board) and the cable, 45 us in all, with a margin of more than two. One CRC error therefore costs one replay. The board also replays from the expected sequence number whenever it regains lock.
+A discard (CRC error, bad delimiter, bad length, sequence out of order, a character error inside a fragment, a word that finds the FIFO full) raises the replay count by one. After a discard the link drops every fragment without raising the count again, until a replay marker (K28.0 followed by the current replay count) arrives. The board sends the marker ahead of the replay that answers a count change and then replays from the expected sequence number. If no matching marker arrives within 59 ticks of 256 link clocks (15,104 link clocks, 101 us) the count is raised again. The timeout covers a 2,040-byte fragment that is already in flight when the count changes (2,055 characters, 34.3 us), one credit word period (0.17 us), a board reaction time of up to 10 us (assumed figure for the board) and the cable, 45 us in all, with a margin of more than two. One CRC error therefore costs one replay. The board also replays from the expected sequence number whenever it regains lock.
+
+The long timers count ticks of one time base in the data path, so each copy holds only a short tick count. A tick reaches the copies with the next character, within four link clocks.
+
+.. list-table:: LVDS link timers
+   :header-rows: 1
+
+   * - Timer
+     - Tick
+     - Length
+   * - hunt at one tap and alignment
+     - 256 link clocks
+     - 640 ticks (65,536 characters)
+   * - comma gap in word lock
+     - 256 link clocks
+     - 40 ticks (4,096 characters)
+   * - training window at one tap
+     - 256 link clocks
+     - 10 ticks (1,024 characters)
+   * - settling after a tap move
+     - 256 link clocks
+     - 1 to 2 ticks
+   * - replay timeout
+     - 256 link clocks
+     - 59 ticks (15,104 link clocks)
+
+Training passes over each tap at most twice and is repeated at most once after a move of one bit, so it takes at most 512 windows of 3,072 link clocks with their settling (10.5 ms), well within the 100 ms recovery bound of the requirements.
+
+.. list-table:: LVDS link counter increments, in the order of the link counters
+   :header-rows: 1
+
+   * - Bit
+     - Counter
+     - Raised for
+   * - 0
+     - FRAGMENTS
+     - a fragment committed
+   * - 1
+     - DISCARDS
+     - a fragment discarded, or dropped while waiting for a replay marker
+   * - 2
+     - CRC_ERRORS
+     - a fragment whose CRC failed
+   * - 3
+     - REPLAYS
+     - a raise of the replay count
+   * - 4
+     - CHARACTER_ERRORS
+     - a code or disparity error in word lock
+   * - 5
+     - LOCK_LOSSES
+     - a loss of word lock
+   * - 6
+     - WORDS
+     - a committed word, as the committed write pointer is published to the read side one word a clock
+   * - 7
+     - HOLD_CLOCKS
+     - a link clock with credit held
+
+Every increment is one bit wide, and the counts are kept by the link clock counter bank of the side. WORDS trails FRAGMENTS by up to 514 link clocks, because the published pointer steps one word every other clock, so a core reset in that time leaves the words of the last fragment out of WORDS.
 
 .. list-table:: LVDS link memories
    :header-rows: 1
@@ -66,7 +125,11 @@ A discard (CRC error, bad delimiter, bad length, sequence out of order, a charac
      - 2, 512 x 36
      - write link, read core
 
-Protected state (triplicated): delay training and tap, gearbox fill and slip, word-lock state and error counters, framing state, CRC byte position, replay count, replay wait and timer, credit lane sequencer, FIFO write pointers and level, expected sequence number, freed-block report and the link counters. The committed write pointer, the expected sequence number and the freed-block report are reset only at power-on, so a link reset keeps every committed fragment and the board replays exactly the fragments that were lost.
+Protected state (triplicated): the DELAYF tap and its training state, gearbox fill and slip, word-lock state and error counters, the shared hunt, window and comma-gap count, framing state, replay count, replay wait and timer, the FIFO write, committed and published pointers, the read side of the FIFO, the expected sequence number and the count of committed words. The committed word count and the expected sequence number are reset only at power-on, so a link reset keeps every committed fragment and the board replays exactly the fragments that were lost. A core reset empties the FIFO on both sides, and because the committed word count is kept, the freed count then returns every unread word to the board.
+
+The data path is single. It holds the gearbox buffer, the decoder and the registered character classes, the fragment sections with the byte position, the remaining length and the CRC byte count, the word assembly and word register with the registered codeword for the FIFO, the CRC-32 with its received value, the time base, the credit lane sequencer and its snapshot of the credit fields. An upset there corrupts a fragment, which then fails its CRC or its framing and is replayed, or one credit word, which fails its CRC-16. Each copy takes its framing decisions from the registered character classes, compares the received CRC with the computed one, and compares the header's sequence number with its own expected sequence number. The snapshot holds the freed count that is sent while credit is held, and it is reset only at power-on.
+
+Each copy works in two steps. On a character clock it takes its decisions from the voted state, from its own register of the classes of the decoded character and from the events of the data path, and registers them. On the next clock it applies them. Characters come at least two link clocks apart, because the gearbox keeps at most three bits after a character, and the data path hands ticks, loaded words and header checks to the copies only together with a character, so the state that a decision reads holds until the decision is applied. The CRC and sequence number comparisons of each copy are registered in two steps, and the data path reports the CRC as done, and hands over the header, two clocks after their last byte. A fragment is therefore committed on the character that follows K29.7, and a fragment whose CRC is not done by then is discarded.
 
 Units with their own sections
 -----------------------------

@@ -15,11 +15,13 @@ package buf_pkg;
   localparam int ENTRY_CODE_W   = 37;
   localparam int COMMAND_W      = SEND_CODE_W + CODE_W;
 
-  // slot bitmap and the queue of free slots offered to the packetizer
-  localparam int BITMAP_WORDS   = 512;
-  localparam int BITMAP_SCRUB_INTERVAL = 1024;
+  // slot bitmap, 1,024 words of 32 slots with (39,32) check bits
+  localparam int BITMAP_WORDS   = 1024;
+  localparam int WORD_W         = 10;
+  localparam int BIT_W          = 5;
+  localparam int BITMAP_DATA_W  = 32;
+  localparam int BITMAP_CODE_W  = 39;
   localparam int OFFERS         = 4;
-  localparam int OFFER_PTR_W    = 2;
 
   // write ring and command ring between the core and sram sides
   localparam int RING_WORDS     = 512;
@@ -28,9 +30,12 @@ package buf_pkg;
   localparam int ENTRY_PTR_W    = 6;
   localparam int BURST_IDLE_CLOSE = 3;
 
-  // sends waiting for their payload
-  localparam int PENDING        = 4;
-  localparam int PENDING_PTR_W  = 2;
+  // records, each built in its own region of the read buffer: four header words, then the payload
+  localparam int RECORDS        = 4;
+  localparam int RECORD_PTR_W   = 2;
+  localparam int REGION_W       = 6;
+  localparam int HEADER_WORDS   = 4;
+  localparam int READ_COUNT_W   = 3;
 
   // a port takes a record while its FIFO holds at most this many words
   localparam int PORT_LEVEL_LIMIT = 36;
@@ -39,10 +44,10 @@ package buf_pkg;
   // the read word is in dq_in from the fourth edge after the command register is loaded,
   // and the write word must be in the dq register two edges after its command
   localparam int READ_EDGES     = 4;
-  localparam int RETURN_STAGES  = READ_EDGES + 3;
+  localparam int RETURN_STAGES  = READ_EDGES + 4;
   localparam int WRITE_DONE_STAGES = 7;
-  localparam int SRAM_SCRUB_INTERVAL = 3840;
-  localparam int READ_BUFFER_LIMIT = 448;
+  localparam int ENTRY_SETTLE   = 5;
+  localparam int SRAM_SCRUB_INTERVAL = 4096;
 
   // upset log memory numbers
   localparam logic [2:0] MEMORY_BITMAP       = 3'd0;
@@ -61,95 +66,136 @@ package buf_pkg;
     logic [7:0]        syndrome;
   } upset_report_t;
 
-  // command ring entry, data bits
+  // command ring entry, data bits, of which the reserved bit is zero and is not stored
+  // a write burst whose first address has a double error is discarded: its ring words are read and not written
   typedef struct packed {
-    logic [3:0]        reserved;
-    logic              read;
-    logic [4:0]        words_minus_one;
-    logic [ADDR_W-1:0] address;
+    logic                    reserved;
+    logic                    discard;
+    logic [RECORD_PTR_W-1:0] region;
+    logic                    read;
+    logic [4:0]              words_minus_one;
+    logic [ADDR_W-1:0]       address;
   } entry_t;
 
+  // decoded fields that the data path hands to the copies, with even parity over the whole word
+  // each register reloads every clock from a source that holds still, so a copy that finds the parity
+  // wrong waits a clock instead of acting on the word
+  typedef struct packed {
+    logic              parity;
+    logic              double_error;
+    logic              outstanding;
+    logic [4:0]        words_minus_one;
+    logic [SLOT_W-1:0] slot;
+  } command_fields_t;
+
+  typedef struct packed {
+    logic              parity;
+    logic              double_error;
+    logic [SLOT_W-1:0] slot;
+  } release_fields_t;
+
+  typedef struct packed {
+    logic              parity;
+    logic              single_error;
+    logic              double_error;
+    logic              full;
+    logic              bit_set;
+    logic [BIT_W-1:0]  free_bit;
+  } bitmap_fields_t;
+
+  typedef struct packed {
+    logic                    parity;
+    logic                    double_error;
+    logic                    discard;
+    logic [RECORD_PTR_W-1:0] region;
+    logic                    read;
+    logic [4:0]              words_minus_one;
+    logic [ADDR_W-1:0]       address;
+  } entry_fields_t;
+
   typedef enum logic [2:0] {
-    BITMAP_IDLE, BITMAP_READ, BITMAP_WAIT, BITMAP_CHECK, BITMAP_DECIDE, BITMAP_WRITE
-  } bitmap_state_t;
+    OP_IDLE, OP_READ, OP_WAIT, OP_CHECK, OP_DECIDE, OP_WRITE
+  } op_state_t;
 
   typedef enum logic [1:0] {
     OP_ALLOC, OP_FREE, OP_RELEASE, OP_SCRUB
-  } bitmap_op_t;
+  } op_t;
 
-  typedef enum logic [2:0] {
-    RECORD_IDLE, RECORD_HEAD, RECORD_HEADER0, RECORD_HEADER1, RECORD_HEADER2, RECORD_PAYLOAD, RECORD_END
-  } record_state_t;
+  typedef enum logic [1:0] {
+    SEND_IDLE, SEND_READ, SEND_DRAIN
+  } send_state_t;
 
-  // record word sources of the core data path
-  typedef enum logic [2:0] {
-    WORD_DATA_HEAD, WORD_CONTROL_HEAD, WORD_HEADER0, WORD_HEADER1, WORD_HEADER2, WORD_PAYLOAD
-  } word_source_t;
-
+  // voted feedback state of a core copy
   typedef struct packed {
-    // bitmap walk, allocator and free path
+    // bitmap walk, allocator and operation path
     logic                           init_walk;
-    logic [8:0]                     scan_word;
-    logic [OFFER_PTR_W-1:0]         offer_head;
-    logic [OFFER_PTR_W-1:0]         offer_tail;
-    logic [OFFER_PTR_W:0]           offer_count;
-    bitmap_state_t                  bitmap_state;
-    bitmap_op_t                     bitmap_op;
-    logic [8:0]                     bitmap_word;
-    logic [5:0]                     bitmap_bit;
-    logic                           bitmap_read;
-    logic                           bitmap_write;
-    logic                           bitmap_apply;
-    logic                           bitmap_clear;
-    logic                           check_clean;
-    logic                           check_double;
-    logic                           check_full;
-    logic                           check_bit_set;
-    logic [5:0]                     check_free_bit;
-    logic [9:0]                     scrub_timer;
+    logic [WORD_W-1:0]              scrub_word;
+    logic [8:0]                     scrub_timer;
     logic                           scrub_due;
-    logic [8:0]                     scrub_word;
+    logic [WORD_W-1:0]              scan_word;
+    logic [1:0]                     offer_head;
+    logic [1:0]                     offer_tail;
+    logic [2:0]                     offer_count;
+    op_state_t                      op_state;
+    op_t                            op;
+    logic                           op_retried;
+    logic                           op_apply;
+    logic [WORD_W-1:0]              op_word;
+    logic [BIT_W-1:0]               op_bit;
     logic [15:0]                    slots_in_use;
-    logic                           free_pending;
-    logic [SLOT_W-1:0]              free_slot;
-    logic                           release_pending;
-    logic [SLOT_W-1:0]              release_slot;
 
     // slot writes and the two rings
     logic                           burst_open;
     logic [4:0]                     burst_words;
-    logic [ADDR_W-1:0]              burst_next;
     logic [1:0]                     burst_idle;
     logic [RING_PTR_W-1:0]          data_head;
     logic [ENTRY_PTR_W-1:0]         entry_head;
-    logic [ENTRY_PTR_W-1:0]         entry_gray;
-    logic                           data_room;
-    logic                           entry_room_burst;
-    logic                           entry_room_read;
+
+    // records
+    logic                           building;
+    logic                           build_control;
+    logic [1:0]                     build_step;
+    logic                           prefer_control;
+    logic [RECORD_PTR_W-1:0]        record_head;
+    logic [RECORD_PTR_W-1:0]        record_tail;
+    logic [RECORD_PTR_W:0]          record_count;
+    logic [RECORDS-1:0][5:0]        record_words;
+    logic [RECORDS-1:0][1:0]        record_port;
+    logic [READ_COUNT_W-1:0]        reads_started;
+    send_state_t                    send_state;
+    logic [5:0]                     send_index;
+    logic [1:0]                     send_port;
+    logic                           send_broken;
+  } core_state_t;
+
+  // registers of a core copy that are loaded afresh every clock, so they need no vote of their own
+  typedef struct packed {
+    logic                           bitmap_read;
+    logic                           bitmap_write;
+    logic                           bitmap_clear;
     logic                           ring_write;
-    logic [8:0]                     ring_address;
+    logic                           entry_build;
+    logic                           entry_build_read;
+    logic [4:0]                     entry_build_words;
     logic                           entry_write;
-    logic [4:0]                     entry_address;
-
-    // sends waiting for their payload
-    logic [PENDING_PTR_W:0]         pending_count;
-    logic [PENDING_PTR_W-1:0]       pending_head;
-    logic [PENDING_PTR_W-1:0]       pending_tail;
-    logic [PENDING-1:0][4:0]        pending_words;
-    logic                           head_moved;
-
-    // record assembly
-    record_state_t                  record_state;
-    logic [1:0]                     record_port;
-    logic                           record_control;
-    logic [5:0]                     record_left;
-    logic                           record_broken;
+    logic                           buffer_enable;
+    logic                           buffer_write;
+    logic [7:0]                     buffer_address;
+    logic                           buffer_last;
+    logic                           word_valid;
+    logic                           word_last;
     logic                           record_valid;
+    logic                           record_last;
     logic                           record_commit;
     logic                           record_abort;
-    logic                           prefer_control;
     logic                           sram_ready;
-  } core_state_t;
+    logic                           data_room;
+    logic                           entry_room;
+    logic                           command_settled;
+    logic                           release_settled;
+    logic [ENTRY_PTR_W-1:0]         entry_gray;
+    logic                           parity;
+  } core_pipe_t;
 
   // data path controls of the core side, voted before use
   typedef struct packed {
@@ -157,12 +203,8 @@ package buf_pkg;
     logic                           start_load;
     logic                           ring_load;
     logic                           entry_load;
-    logic                           entry_read;
-    logic [4:0]                     entry_words;
-    logic                           pending_load;
-    logic [PENDING_PTR_W-1:0]       pending_slot;
-    logic                           word_load;
-    word_source_t                   word_source;
+    logic                           command_report;
+    logic                           release_report;
   } core_datapath_t;
 
   typedef enum logic [2:0] {
@@ -171,61 +213,72 @@ package buf_pkg;
 
   // dq register sources
   typedef enum logic [1:0] {
-    DQ_RING, DQ_WRITEBACK0, DQ_WRITEBACK1, DQ_ZERO
+    DQ_RING, DQ_WRITEBACK, DQ_ZERO
   } dq_source_t;
 
+  // voted feedback state of an sram copy
   typedef struct packed {
+    // kept across an sram reset
     logic                               initialised;
     logic [ENTRY_PTR_W-1:0]             entry_done;
     logic [RING_PTR_W-1:0]              data_done;
-    logic [ENTRY_PTR_W-1:0]             entry_published;
+    logic [READ_COUNT_W-1:0]            reads_done;
     logic [RING_PTR_W-1:0]              data_published;
-    logic [ENTRY_PTR_W-1:0]             entry_done_gray;
-    logic [RING_PTR_W-1:0]              data_done_gray;
 
     // cleared by an sram reset
     logic                               restart;
     logic                               halted;
     sram_fsm_t                          fsm;
+    logic                               first;
     logic [ADDR_W-1:0]                  address;
     logic [5:0]                         left;
-    logic [RING_PTR_W-1:0]              data_written;
-    logic [1:0]                         entry_settle;
+    logic [2:0]                         entry_settle;
     logic [ENTRY_PTR_W-1:0]             entry_issue;
     logic [RING_PTR_W-1:0]              data_issue;
-    logic                               ring_read;
-    logic [8:0]                         ring_address;
-    logic [2:0]                         wait_count;
+    logic [RING_PTR_W-1:0]              data_written;
     logic [11:0]                        scrub_timer;
     logic                               scrub_due;
     logic [14:0]                        scrub_burst;
-    logic [1:0]                         writeback_valid;
-    logic [1:0][4:0]                    writeback_index;
     logic                               scrub_advance;
-    logic [ADDR_W-1:0]                  pin_address;
+    logic                               writeback_valid;
+    logic [4:0]                         writeback_index;
+    logic [RECORD_PTR_W-1:0]            region;
+    logic                               discard;
+  } sram_state_t;
+
+  // registers of an sram copy that are loaded afresh every clock or shift a delay line
+  typedef struct packed {
     logic                               pin_ce_n;
     logic                               pin_we_n;
     logic                               pin_oe_n;
     logic [2:0]                         write_valid;
     logic [2:0][1:0]                    write_source;
-    logic [1:0]                         ring_fetch;
+    logic                               ring_read;
+    logic [2:0]                         ring_fetch;
     logic [RETURN_STAGES-1:0]           return_valid;
     logic [RETURN_STAGES-1:0]           return_scrub;
     logic [RETURN_STAGES-1:0]           return_last;
-    logic [4:0]                         scrub_index;
-    logic                               scrub_correctable;
+    logic [RETURN_STAGES-1:0][RECORD_PTR_W-1:0] return_region;
+    logic [RETURN_STAGES-1:0][4:0]      return_index;
     logic [WRITE_DONE_STAGES-1:0]       done_valid;
     logic [WRITE_DONE_STAGES-1:0]       done_last;
-  } sram_state_t;
+    logic                               scrub_correctable;
+    logic                               buffer_write;
+    logic [RECORD_PTR_W+REGION_W-1:0]   buffer_address;
+    entry_fields_t                      entry;
+    logic                               entry_ok;
+    logic                               entry_shown;
+    logic                               entry_available;
+    logic [ENTRY_PTR_W-1:0]             entry_done_gray;
+    logic [RING_PTR_W-1:0]              data_done_gray;
+    logic [READ_COUNT_W-1:0]            reads_done_gray;
+    logic                               parity;
+  } sram_pipe_t;
 
   // data path controls of the sram side, voted before use
   typedef struct packed {
     logic                               writeback_load;
-    logic                               writeback_slot;
     logic                               entry_upset;
-    logic                               entry_double;
-    logic [6:0]                         entry_syndrome;
-    logic [4:0]                         entry_index;
   } sram_datapath_t;
 
   function automatic logic [ENTRY_PTR_W-1:0] entry_to_gray(logic [ENTRY_PTR_W-1:0] value);
@@ -248,6 +301,22 @@ package buf_pkg;
     result[RING_PTR_W-1] = value[RING_PTR_W-1];
     for (int i = RING_PTR_W - 2; i >= 0; i--) result[i] = result[i+1] ^ value[i];
     return result;
+  endfunction
+
+  function automatic logic [READ_COUNT_W-1:0] count_to_gray(logic [READ_COUNT_W-1:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [READ_COUNT_W-1:0] count_from_gray(logic [READ_COUNT_W-1:0] value);
+    logic [READ_COUNT_W-1:0] result;
+    result[READ_COUNT_W-1] = value[READ_COUNT_W-1];
+    for (int i = READ_COUNT_W - 2; i >= 0; i--) result[i] = result[i+1] ^ value[i];
+    return result;
+  endfunction
+
+  // a single error gives an odd syndrome in these codes, a double error an even one
+  function automatic logic [1:0] classify8(logic [7:0] syndrome);
+    return {|syndrome && !(^syndrome), ^syndrome};
   endfunction
 
 endpackage

@@ -2,10 +2,10 @@ module nic_buf
   import buf_pkg::*;
 (
   input  logic                                clk_core,
-  input  logic                                rst_core,
+  input  logic [2:0]                          rst_core,
   input  logic                                clk_sram,
-  input  logic                                rst_sram,
-  input  logic                                rst_por,
+  input  logic [2:0]                          rst_sram,
+  input  logic [2:0]                          rst_por,
 
   // configuration and port state, three copies in core clock
   input  logic [2:0][nic_pkg::NODE_W-1:0]     node_id,
@@ -69,13 +69,16 @@ module nic_buf
 
   logic                           ring_write, ring_read, entry_write;
   logic [8:0]                     ring_write_address, ring_read_address;
-  logic [CODE_W-1:0]              ring_write_data, ring_read_data, read_data;
+  logic [CODE_W-1:0]              ring_write_data, ring_read_data;
   logic [4:0]                     entry_write_address;
   logic [4:0]                     entry_read_address;
   logic [ENTRY_CODE_W-1:0]        entry_write_data, entry_read_data;
   logic [2:0][ENTRY_PTR_W-1:0]    entry_head_gray, entry_done_gray;
   logic [2:0][RING_PTR_W-1:0]     data_done_gray;
-  logic [2:0]                     read_valid, read_ready;
+  logic [2:0][READ_COUNT_W-1:0]   reads_done_gray;
+  logic                           buffer_enable, buffer_write, sram_buffer_write;
+  logic [RECORD_PTR_W+REGION_W-1:0] buffer_address, sram_buffer_address;
+  logic [CODE_W-1:0]              buffer_write_data, sram_buffer_data;
 
   nic_buffer_manager manager (
     .clk_core, .rst_core,
@@ -85,11 +88,11 @@ module nic_buf
     .release_valid, .release_ready, .release_data,
     .command_valid, .command_ready, .command_data,
     .control_valid, .control_ready, .control_port, .control_words,
-    .record_valid, .record_ready, .record_data, .record_commit, .record_abort, .record_level,
+    .record_valid, .record_ready, .record_commit, .record_abort, .record_level,
     .ring_write, .ring_write_address, .ring_write_data,
     .entry_write, .entry_write_address, .entry_write_data,
-    .entry_head_gray, .entry_done_gray, .data_done_gray, .initialised,
-    .read_valid, .read_ready, .read_data,
+    .entry_head_gray, .entry_done_gray, .data_done_gray, .reads_done_gray, .initialised,
+    .buffer_enable, .buffer_write, .buffer_address, .buffer_write_data,
     .slots_in_use, .ready, .voter_upset, .upset
   );
 
@@ -106,32 +109,51 @@ module nic_buf
   );
 
   // command ring, one EBR written in core clock and read in sram clock at the issue pointer
-  // the four reserved data bits are zero in every entry, so they are left out of the memory and put back on reading
-  localparam int ENTRY_STORED_W = ENTRY_CODE_W - 4;
+  // the reserved data bit is zero in every entry, so it is left out of the memory and put back on reading
+  localparam int ENTRY_STORED_W = ENTRY_CODE_W - 1;
   logic [ENTRY_STORED_W-1:0] entry_stored;
 
   ebr_512x36 #(.WIDTH(ENTRY_STORED_W), .OUTPUT_REG(1'b1)) command_ring (
     .clk_write(clk_core),
     .write(entry_write),
     .write_address({4'd0, entry_write_address}),
-    .write_data({entry_write_data[ENTRY_CODE_W-1:30], entry_write_data[25:0]}),
+    .write_data({entry_write_data[ENTRY_CODE_W-1:30], entry_write_data[28:0]}),
     .clk_read(clk_sram),
     .read(1'b1),
     .read_address({4'd0, entry_read_address}),
     .read_data(entry_stored)
   );
 
-  assign entry_read_data = {entry_stored[ENTRY_STORED_W-1:26], 4'd0, entry_stored[25:0]};
+  assign entry_read_data = {entry_stored[ENTRY_STORED_W-1:29], 1'b0, entry_stored[28:0]};
 
   logic unused_reserved;
-  assign unused_reserved = ^entry_write_data[29:26];
+  assign unused_reserved = entry_write_data[29];
+
+  // read buffer, one region of 64 words for each record, written by both sides
+  // the sram port writes payload words, the core port writes header words and reads the records
+  /* verilator lint_off PINCONNECTEMPTY */
+  ebr_1kx18 #(.WIDTH(CODE_W), .OUTPUT_REG(1'b1)) read_buffer (
+    .clk_a(clk_sram),
+    .enable_a(sram_buffer_write),
+    .write_a(sram_buffer_write),
+    .address_a({2'd0, sram_buffer_address}),
+    .write_data_a(sram_buffer_data),
+    .read_data_a(),
+    .clk_b(clk_core),
+    .enable_b(buffer_enable),
+    .write_b(buffer_write),
+    .address_b({2'd0, buffer_address}),
+    .write_data_b(buffer_write_data),
+    .read_data_b(record_data)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   nic_sram_ctrl controller (
-    .clk_sram, .rst_sram, .rst_por, .clk_core, .rst_core,
+    .clk_sram, .rst_sram, .rst_por, .rst_core,
     .entry_head_gray, .entry_read_address, .entry_read_data,
     .ring_read, .ring_read_address, .ring_read_data,
-    .entry_done_gray, .data_done_gray, .initialised,
-    .read_valid, .read_ready, .read_data,
+    .entry_done_gray, .data_done_gray, .reads_done_gray, .initialised,
+    .buffer_write(sram_buffer_write), .buffer_address(sram_buffer_address), .buffer_write_data(sram_buffer_data),
     .sram_addr, .sram_cen_n, .sram_ce_n, .sram_we_n, .sram_adv_ld, .sram_oe_n, .sram_dq_oe,
     .sram_dq_out, .sram_dq_in,
     .voter_upset(sram_voter_upset), .upset(sram_upset), .upset_controller(sram_upset_controller)

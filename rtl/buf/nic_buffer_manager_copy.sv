@@ -10,16 +10,19 @@ module nic_buffer_manager_copy
 
   input  core_state_t [2:0]                   state_all,
   output core_state_t                         state,
+  output core_pipe_t                          pipe,
   output core_datapath_t                      datapath,
+  input  logic [2:0]                          parity_all,
   output logic                                upset,
 
   // sram side pointers and status, three copies in sram clock
   input  logic [2:0][ENTRY_PTR_W-1:0]         entry_done_gray,
   input  logic [2:0][RING_PTR_W-1:0]          data_done_gray,
+  input  logic [2:0][READ_COUNT_W-1:0]        reads_done_gray,
   input  logic [2:0]                          initialised,
 
-  // slot bitmap read port
-  input  logic [CODE_W-1:0]                   bitmap_data,
+  // checked and searched bitmap word of the operation
+  input  bitmap_fields_t                      bitmap_fields,
 
   // free slot stream to the packetizer
   output logic                                free_slot_valid,
@@ -29,23 +32,20 @@ module nic_buffer_manager_copy
   input  logic [2:0]                          write_valid,
   output logic                                write_ready,
   input  logic [ADDRESS_CODE_W-1:0]           write_address,
+  input  logic [ADDRESS_CODE_W-1:0]           next_address,
   input  logic [2:0]                          release_valid,
   output logic                                release_ready,
-  input  logic [SLOT_CODE_W-1:0]              release_data,
+  input  release_fields_t                     release_fields,
 
-  // send and free commands from the tag engine
+  // send and free commands from the tag engine, the fields a copy decides on come from the data path
   input  logic [2:0]                          command_valid,
   output logic                                command_ready,
-  input  logic [COMMAND_W-1:0]                command_data,
+  input  command_fields_t                     command_fields,
 
   // control frames from the duplicate filter
   input  logic [2:0]                          control_valid,
   output logic                                control_ready,
   input  logic [2:0][1:0]                     control_port,
-
-  // read buffer
-  input  logic [2:0]                          read_valid,
-  output logic                                read_ready,
 
   // transmit FIFOs of the ports
   input  logic [2:0][PORTS-1:0]               port_up,
@@ -56,44 +56,13 @@ module nic_buffer_manager_copy
   output logic [PORTS-1:0]                    record_commit,
   output logic [PORTS-1:0]                    record_abort,
 
-  // slot accounting errors and stream upsets
-  output logic                                slot_error,
-  output logic                                slot_error_double_free,
-  output logic [SLOT_W-1:0]                   slot_error_slot,
-  output logic                                stream_upset,
-  output logic                                stream_double,
-  output logic [7:0]                          stream_syndrome
+  // slot accounting errors
+  output logic                                slot_error
 );
-
-  // lowest clear bit of a bitmap word, searched in groups of four so that the encoder stays shallow
-  function automatic logic [1:0] first_clear4(logic [2:0] value);
-    if (!value[0]) return 2'd0;
-    if (!value[1]) return 2'd1;
-    if (!value[2]) return 2'd2;
-    return 2'd3;
-  endfunction
-
-  function automatic logic [5:0] first_clear64(logic [63:0] value);
-    logic [15:0]      full4;
-    logic [15:0][1:0] index4;
-    logic [2:0]       full16;
-    logic [3:0][3:0]  index16;
-    logic [1:0]       group16, group4;
-    for (int i = 0; i < 16; i++) begin
-      full4[i] = &value[i*4 +: 4];
-      index4[i] = first_clear4(value[i*4 +: 3]);
-    end
-    for (int i = 0; i < 3; i++) full16[i] = &full4[i*4 +: 4];
-    for (int i = 0; i < 4; i++) begin
-      group4 = first_clear4(full4[i*4 +: 3]);
-      index16[i] = {group4, index4[i*4 + int'(group4)]};
-    end
-    group16 = first_clear4(full16);
-    return {group16, index16[group16]};
-  endfunction
 
   // own state, voted over the three copies
   core_state_t voted, next;
+  core_pipe_t  pipe_next;
 
   tmr_vote #(.WIDTH($bits(core_state_t))) state_vote (
     .a(state_all[0]),
@@ -102,11 +71,12 @@ module nic_buffer_manager_copy
     .y(voted)
   );
 
-  // a single upset flips one bit, so the parity of the difference shows it
-  assign upset = ^state ^ ^voted;
+  // every copy registers the parity of its own state, and the odd one out has taken an upset
+  assign upset = pipe.parity ^ ((parity_all[0] & parity_all[1]) | (parity_all[0] & parity_all[2]) |
+                                (parity_all[1] & parity_all[2]));
 
   // sram side pointers, each copy synchronizes all three and votes
-  localparam int SYNC_W = ENTRY_PTR_W + RING_PTR_W + 1;
+  localparam int SYNC_W = ENTRY_PTR_W + RING_PTR_W + READ_COUNT_W + 1;
   logic [2:0][SYNC_W-1:0] sram_sync;
   logic [SYNC_W-1:0]      sram_voted;
 
@@ -114,7 +84,7 @@ module nic_buffer_manager_copy
     sync_bits #(.WIDTH(SYNC_W), .STAGES(2)) pointers (
       .clk(clk_core),
       .rst(rst_core),
-      .in({entry_done_gray[i], data_done_gray[i], initialised[i]}),
+      .in({entry_done_gray[i], data_done_gray[i], reads_done_gray[i], initialised[i]}),
       .out(sram_sync[i])
     );
   end
@@ -126,256 +96,202 @@ module nic_buffer_manager_copy
     .y(sram_voted)
   );
 
-  logic [ENTRY_PTR_W-1:0] entry_done;
-  logic [RING_PTR_W-1:0]  data_done;
-  logic                   sram_initialised;
+  logic [ENTRY_PTR_W-1:0]  entry_done;
+  logic [RING_PTR_W-1:0]   data_done;
+  logic [READ_COUNT_W-1:0] reads_done;
 
   assign entry_done = entry_from_gray(sram_voted[SYNC_W-1 -: ENTRY_PTR_W]);
-  assign data_done = ring_from_gray(sram_voted[RING_PTR_W:1]);
-  assign sram_initialised = sram_voted[0];
+  assign data_done = ring_from_gray(sram_voted[READ_COUNT_W+RING_PTR_W:READ_COUNT_W+1]);
+  assign reads_done = count_from_gray(sram_voted[READ_COUNT_W:1]);
 
-  // configuration and port state
-  logic [PORTS-1:0] up, enabled, writable, eligible;
-  logic [PORTS-1:0][LEVEL_W-1:0]       level;
-
-  assign up = port_up[COPY];
-  assign enabled = port_enable[COPY];
+  // ports that can take a record, and the least filled of them, lowest number on a tie
+  // an eligible port holds at most 36 words, a limit written out so that it needs no carry chain,
+  // and six bits of its level are compared
+  logic [PORTS-1:0]      eligible, writable;
+  logic [PORTS-1:0][5:0] level;
 
   for (genvar p = 0; p < PORTS; p++) begin : port_inputs
     assign writable[p] = record_ready[p][COPY];
-    assign level[p] = record_level[p][COPY];
-    assign eligible[p] = up[p] && enabled[p] && writable[p] && level[p] <= LEVEL_W'(PORT_LEVEL_LIMIT);
+    assign level[p] = record_level[p][COPY][5:0];
+    assign eligible[p] = port_up[COPY][p] && port_enable[COPY][p] && writable[p] &&
+                         record_level[p][COPY][9:6] == '0 &&
+                         (!level[p][5] || level[p][4:3] == '0 && (!level[p][2] || level[p][1:0] == '0));
   end
 
-  // least filled eligible port, lowest number on a tie
-  logic [1:0] least_port;
-  logic       any_eligible;
+  logic [1:0] pick_low, pick_high, least_port;
+  logic [5:0] level_low, level_high;
+  logic       any_low, any_high, any_eligible;
 
   always @* begin
-    least_port = 2'd0;
-    any_eligible = 1'b0;
-    for (int p = 0; p < PORTS; p++) begin
-      if (eligible[p] && (!any_eligible || level[p] < level[least_port])) begin
-        least_port = 2'(p);
-        any_eligible = 1'b1;
-      end
-    end
+    pick_low = !eligible[1] || eligible[0] && level[0] <= level[1] ? 2'd0 : 2'd1;
+    pick_high = !eligible[3] || eligible[2] && level[2] <= level[3] ? 2'd2 : 2'd3;
+    level_low = level[pick_low];
+    level_high = level[pick_high];
+    any_low = eligible[0] || eligible[1];
+    any_high = eligible[2] || eligible[3];
+    least_port = !any_high || any_low && level_low <= level_high ? pick_low : pick_high;
+    any_eligible = any_low || any_high;
   end
 
-  // each copy checks the bitmap word itself and searches it, a clock before it decides
-  // the search runs on the word as read, so its result is used only for a word without error
-  logic [7:0]  bitmap_syndrome;
+  // the streams arrive decoded, checked by their parity
+  logic command_ok, release_ok, bitmap_ok;
 
-  assign bitmap_syndrome = secded_pkg::secded64_syndrome(bitmap_data);
+  assign command_ok = !(^command_fields);
+  assign release_ok = !(^release_fields);
+  assign bitmap_ok = !(^bitmap_fields);
 
-  // each copy decodes the stream words on which it decides
-  logic [23:0] address_data;
-  logic        address_single, address_double;
-  logic [5:0]  address_syndrome;
-  logic [14:0] release_slot_data;
-  logic        release_single, release_double;
-  logic [5:0]  release_syndrome;
-  logic [29:0] send_data;
-  logic        send_single, send_double;
-  logic [6:0]  send_syndrome;
-  logic [63:0] descriptor_data;
-  logic        descriptor_single, descriptor_double;
-  logic [7:0]  descriptor_syndrome;
-
-  /* verilator lint_off PINCONNECTEMPTY */
-  secded_dec #(.DATA_W(24)) address_decoder (
-    .codeword(write_address), .data(address_data), .corrected(),
-    .single_error(address_single), .double_error(address_double), .syndrome(address_syndrome)
-  );
-
-  secded_dec #(.DATA_W(15)) release_decoder (
-    .codeword(release_data), .data(release_slot_data), .corrected(),
-    .single_error(release_single), .double_error(release_double), .syndrome(release_syndrome)
-  );
-
-  secded_dec #(.DATA_W(30)) send_decoder (
-    .codeword(command_data[COMMAND_W-1 -: SEND_CODE_W]), .data(send_data), .corrected(),
-    .single_error(send_single), .double_error(send_double), .syndrome(send_syndrome)
-  );
-
-  secded_dec #(.DATA_W(64)) descriptor_decoder (
-    .codeword(command_data[CODE_W-1:0]), .data(descriptor_data), .corrected(),
-    .single_error(descriptor_single), .double_error(descriptor_double), .syndrome(descriptor_syndrome)
-  );
-  /* verilator lint_on PINCONNECTEMPTY */
-
-  nic_pkg::tag_desc_t descriptor;
-  assign descriptor = nic_pkg::tag_desc_t'(descriptor_data);
-
-  // unused bits of the decoded words
-  logic unused;
-  assign unused = ^{address_data[23:20], send_data, descriptor[63:55], descriptor[34:1]};
-
-  // ring occupancy, registered with a margin of one word and one entry, the most that a clock adds
+  // ring occupancy below 508 words and 28 entries, registered with a margin for the write in flight
+  // and the write of the next clock
   logic [RING_PTR_W-1:0]  data_used;
-  logic [ENTRY_PTR_W:0]   entry_used;
+  logic [ENTRY_PTR_W-1:0] entry_used;
 
   assign data_used = voted.data_head - data_done;
-  assign entry_used = (ENTRY_PTR_W+1)'(voted.entry_head - entry_done) + (ENTRY_PTR_W+1)'(voted.burst_open);
+  assign entry_used = voted.entry_head - entry_done;
 
-  logic                   command_send, send_waiting;
-  logic                   take_write, take_release, take_offer, push_offer;
-  logic                   close_burst, continue_burst;
-  logic [ADDR_W-1:0]      address;
-  logic                   choose_data, choose_control;
-  logic [1:0]             control_given;
-  logic [1:0]             start_port;
-  logic                   record_written;
-  logic [PENDING-1:0][4:0] words_voted, words_next;
+  logic unused;
+  assign unused = ^{data_used[1:0], entry_used[1:0]};
 
-  assign command_send = descriptor.outstanding;
-  assign send_waiting = command_valid[COPY] && command_send && !descriptor_double && !send_double &&
-                        voted.entry_room_read && voted.pending_count != (PENDING_PTR_W+1)'(PENDING);
-  // iverilog takes a variable index only into a plain vector, so the array leaves the struct here
-  assign words_voted = voted.pending_words;
-  assign address = address_data[ADDR_W-1:0];
-  assign control_given = control_port[COPY];
+  logic               take_write, take_offer, push_offer, close_burst, continue_burst;
+  logic               free_region, can_build, send_waiting, start_send, start_control;
+  logic               take_free, port_claimed, head_ready, head_control, read_issue;
+  logic               command_busy, command_present, release_present, drop_command;
+  logic [1:0]         start_port;
+  logic [5:0]         head_words;
+  logic [1:0]         slots_change;
+  logic               scan_step, scrub_step, record_done, build_done;
+
+  // iverilog takes a variable index only into a plain vector, so the record arrays leave the struct here
+  logic [RECORDS-1:0][5:0] words_voted, words_next;
+  logic [RECORDS-1:0][1:0] ports_voted, ports_next;
+
+  assign words_voted = voted.record_words;
+  assign ports_voted = voted.record_port;
 
   always @* begin
     next = voted;
+    scan_step = 1'b0;
+    scrub_step = 1'b0;
+    record_done = 1'b0;
     words_next = words_voted;
+    ports_next = ports_voted;
+    pipe_next = '0;
     datapath = '0;
-    datapath.pending_slot = voted.pending_tail;
 
     slot_error = 1'b0;
-    slot_error_double_free = 1'b0;
-    slot_error_slot = {voted.bitmap_word, voted.bitmap_bit};
-    stream_upset = 1'b0;
-    stream_double = 1'b0;
-    stream_syndrome = '0;
+    command_ready = 1'b0;
+    control_ready = 1'b0;
+    release_ready = 1'b0;
 
-    next.sram_ready = sram_initialised;
-    next.data_room = data_used < RING_PTR_W'(RING_WORDS - 1);
-    next.entry_room_burst = entry_used <= (ENTRY_PTR_W+1)'(ENTRIES - 3);
-    next.entry_room_read = entry_used <= (ENTRY_PTR_W+1)'(ENTRIES - 2);
-    next.head_moved = 1'b0;
+    pipe_next.sram_ready = sram_voted[0];
+    pipe_next.data_room = !data_used[9] && !(&data_used[8:2]);
+    pipe_next.entry_room = !entry_used[5] && !(&entry_used[4:2]);
+    pipe_next.entry_gray = entry_to_gray(voted.entry_head);
+    pipe_next.parity = ^state;
 
-    next.check_clean = bitmap_syndrome == 8'd0;
-    next.check_double = bitmap_syndrome != 8'd0 && !(^bitmap_syndrome);
-    next.check_full = &bitmap_data[63:0];
-    next.check_bit_set = bitmap_data[7'(voted.bitmap_bit)];
-    next.check_free_bit = first_clear64(bitmap_data[63:0]);
+    // words written in the clock before count now
+    next.data_head = voted.data_head + RING_PTR_W'(pipe.ring_write);
+    next.entry_head = voted.entry_head + ENTRY_PTR_W'(pipe.entry_write);
+
+    // an entry is encoded in the clock after its decision and written in the clock after that
+    pipe_next.entry_write = pipe.entry_build;
 
     // bitmap walk after reset on the scrub position, zero codewords mark every slot free
-    next.bitmap_write = 1'b0;
-    next.bitmap_clear = 1'b0;
     if (voted.init_walk) begin
-      next.bitmap_write = 1'b1;
-      next.bitmap_clear = 1'b1;
-      next.bitmap_word = voted.scrub_word;
-      next.scrub_word = voted.scrub_word + 9'd1;
-      if (voted.scrub_word == 9'(BITMAP_WORDS - 1)) next.init_walk = 1'b0;
+      pipe_next.bitmap_write = 1'b1;
+      pipe_next.bitmap_clear = 1'b1;
+      next.op_word = voted.scrub_word;
+      scrub_step = 1'b1;
+      if (&voted.scrub_word) next.init_walk = 1'b0;
     end
 
-    // bitmap scrub timer
-    next.scrub_timer = voted.scrub_timer + 10'd1;
-    if (voted.scrub_timer == 10'(BITMAP_SCRUB_INTERVAL - 1)) next.scrub_due = 1'b1;
+    // one scrub read every 512 clocks, so a pass over the bitmap takes 6.6 ms
+    next.scrub_timer = voted.scrub_timer + 1'b1;
+    if (&voted.scrub_timer) next.scrub_due = 1'b1;
 
-    // offered slots, taken from the head and pushed after the write of their bit
+    // offered slots, taken at the head and pushed after the write of their bit
     take_offer = voted.offer_count != '0 && free_slot_ready[COPY];
-    push_offer = voted.bitmap_state == BITMAP_WRITE && voted.bitmap_op == OP_ALLOC && voted.bitmap_apply;
-    if (take_offer) next.offer_head = voted.offer_head + 1'b1;
-    if (push_offer) next.offer_tail = voted.offer_tail + 1'b1;
-    next.offer_count = voted.offer_count + (OFFER_PTR_W+1)'(push_offer) - (OFFER_PTR_W+1)'(take_offer);
+    push_offer = voted.op_state == OP_WRITE && voted.op == OP_ALLOC && voted.op_apply;
+    next.offer_head = voted.offer_head + 2'(take_offer);
+    next.offer_tail = voted.offer_tail + 2'(push_offer);
+    next.offer_count = voted.offer_count + 3'(push_offer) - 3'(take_offer);
     datapath.offer_load = push_offer;
 
-    // slot release from the packetizer
-    release_ready = !voted.init_walk && !voted.release_pending;
-    take_release = release_ready && release_valid[COPY];
-    if (take_release) begin
-      if (release_double) begin
-        stream_upset = 1'b1;
-        stream_double = 1'b1;
-        stream_syndrome = {2'b00, release_syndrome};
-      end else begin
-        next.release_pending = 1'b1;
-        next.release_slot = release_slot_data;
-        if (release_single) begin
-          stream_upset = 1'b1;
-          stream_syndrome = {2'b00, release_syndrome};
-        end
-      end
-    end
-
-    // bitmap operations, one at a time through read, check, decide and write
-    next.bitmap_read = 1'b0;
-    case (voted.bitmap_state)
-      BITMAP_IDLE: begin
+    // free, release, allocation and scrub through one path, one operation at a time
+    slots_change = 2'b00;
+    command_busy = voted.building && !voted.build_control;
+    // the decoded fields follow their stream a clock later
+    command_present = command_valid[COPY] && pipe.command_settled && command_ok;
+    release_present = release_valid[COPY] && pipe.release_settled && release_ok;
+    take_free = 1'b0;
+    case (voted.op_state)
+      OP_IDLE: begin
         if (!voted.init_walk) begin
-          if (voted.free_pending) begin
-            next.bitmap_op = OP_FREE;
-            next.bitmap_word = voted.free_slot[SLOT_W-1:6];
-            next.bitmap_bit = voted.free_slot[5:0];
-            next.bitmap_read = 1'b1;
-            next.bitmap_state = BITMAP_READ;
-          end else if (voted.release_pending) begin
-            next.bitmap_op = OP_RELEASE;
-            next.bitmap_word = voted.release_slot[SLOT_W-1:6];
-            next.bitmap_bit = voted.release_slot[5:0];
-            next.bitmap_read = 1'b1;
-            next.bitmap_state = BITMAP_READ;
-          end else if (voted.offer_count != (OFFER_PTR_W+1)'(OFFERS) && voted.sram_ready) begin
-            next.bitmap_op = OP_ALLOC;
-            next.bitmap_word = voted.scan_word;
-            next.bitmap_read = 1'b1;
-            next.bitmap_state = BITMAP_READ;
+          next.op_retried = 1'b0;
+          if (command_present && !command_busy && !command_fields.double_error && !command_fields.outstanding) begin
+            take_free = 1'b1;
+            next.op = OP_FREE;
+            {next.op_word, next.op_bit} = command_fields.slot;
+            next.op_state = OP_READ;
+          end else if (release_present) begin
+            release_ready = 1'b1;
+            if (!release_fields.double_error) begin
+              next.op = OP_RELEASE;
+              {next.op_word, next.op_bit} = release_fields.slot;
+              next.op_state = OP_READ;
+            end
+          end else if (voted.offer_count != 3'(OFFERS) && pipe.sram_ready) begin
+            next.op = OP_ALLOC;
+            next.op_word = voted.scan_word;
+            next.op_state = OP_READ;
           end else if (voted.scrub_due) begin
-            next.bitmap_op = OP_SCRUB;
-            next.bitmap_word = voted.scrub_word;
-            next.bitmap_read = 1'b1;
-            next.bitmap_state = BITMAP_READ;
+            next.op = OP_SCRUB;
+            next.op_word = voted.scrub_word;
+            next.op_state = OP_READ;
             next.scrub_due = 1'b0;
-            next.scrub_word = voted.scrub_word + 9'd1;
+            scrub_step = 1'b1;
           end
+          pipe_next.bitmap_read = next.op_state == OP_READ;
         end
       end
 
-      BITMAP_READ: next.bitmap_state = BITMAP_WAIT;
+      OP_READ: next.op_state = OP_WAIT;
 
-      BITMAP_WAIT: next.bitmap_state = BITMAP_CHECK;
+      OP_WAIT: next.op_state = OP_CHECK;
 
-      BITMAP_CHECK: next.bitmap_state = BITMAP_DECIDE;
+      OP_CHECK: next.op_state = OP_DECIDE;
 
-      BITMAP_DECIDE: begin
-        // a word with a single error is written back corrected and its operation is repeated
-        next.bitmap_state = BITMAP_WRITE;
-        next.bitmap_apply = 1'b0;
-        next.bitmap_write = !voted.check_clean && !voted.check_double;
-        if (voted.check_double) begin
+      OP_DECIDE: begin
+        next.op_state = OP_WRITE;
+        next.op_apply = 1'b0;
+        if (!bitmap_ok) begin
+          next.op_state = OP_DECIDE;
+        end else if ((bitmap_fields.single_error || bitmap_fields.double_error) &&
+                     (bitmap_fields.double_error || voted.op_retried)) begin
           // an uncorrectable word is left alone, and the allocator moves past it
-          case (voted.bitmap_op)
-            OP_ALLOC: next.scan_word = voted.scan_word + 9'd1;
-            OP_FREE: next.free_pending = 1'b0;
-            OP_RELEASE: next.release_pending = 1'b0;
-            default: ;
-          endcase
-        end else if (voted.check_clean) begin
-          case (voted.bitmap_op)
+          scan_step = voted.op == OP_ALLOC;
+        end else if (bitmap_fields.single_error) begin
+          // the corrected word is written back and the operation is repeated on it, once
+          pipe_next.bitmap_write = 1'b1;
+          next.op_retried = 1'b1;
+        end else begin
+          case (voted.op)
             OP_ALLOC: begin
-              if (voted.check_full) begin
-                next.scan_word = voted.scan_word + 9'd1;
+              if (bitmap_fields.full) begin
+                scan_step = 1'b1;
               end else begin
-                next.bitmap_bit = voted.check_free_bit;
-                next.bitmap_apply = 1'b1;
-                next.bitmap_write = 1'b1;
-                next.slots_in_use = voted.slots_in_use + 16'd1;
+                next.op_bit = bitmap_fields.free_bit;
+                next.op_apply = 1'b1;
+                pipe_next.bitmap_write = 1'b1;
+                slots_change = 2'b01;
               end
             end
             OP_FREE, OP_RELEASE: begin
-              if (voted.bitmap_op == OP_FREE) next.free_pending = 1'b0;
-              else next.release_pending = 1'b0;
-              if (!voted.check_bit_set) begin
+              if (!bitmap_fields.bit_set) begin
                 slot_error = 1'b1;
-                slot_error_double_free = 1'b1;
               end else begin
-                next.bitmap_apply = 1'b1;
-                next.bitmap_write = 1'b1;
-                next.slots_in_use = voted.slots_in_use - 16'd1;
+                next.op_apply = 1'b1;
+                pipe_next.bitmap_write = 1'b1;
+                slots_change = 2'b11;
               end
             end
             default: ;
@@ -383,78 +299,78 @@ module nic_buffer_manager_copy
         end
       end
 
-      default: next.bitmap_state = BITMAP_IDLE;
+      default: begin
+        next.op_state = OP_IDLE;
+        if (pipe.bitmap_write && !voted.op_apply && voted.op != OP_SCRUB) begin
+          next.op_state = OP_READ;
+          pipe_next.bitmap_read = 1'b1;
+        end
+      end
     endcase
 
-    // send and free commands in issue order, told apart by the descriptor's outstanding bit
-    command_ready = 1'b0;
-    if (!voted.init_walk && command_valid[COPY]) begin
-      if (descriptor_double || (command_send && send_double)) begin
-        command_ready = 1'b1;
-        stream_upset = 1'b1;
-        stream_double = 1'b1;
-        stream_syndrome = descriptor_double ? descriptor_syndrome : {1'b0, send_syndrome};
-      end else if (command_send) begin
-        // the open burst closes first, so the read follows every write that came before it
-        if (!voted.burst_open && voted.entry_room_read && voted.pending_count != (PENDING_PTR_W+1)'(PENDING)) begin
-          command_ready = 1'b1;
-          next.entry_write = 1'b1;
-          next.entry_address = voted.entry_head[4:0];
-          next.entry_head = voted.entry_head + 1'b1;
-          datapath.entry_load = 1'b1;
-          datapath.entry_read = 1'b1;
-          datapath.pending_load = 1'b1;
-          next.head_moved = 1'b1;
-          words_next[voted.pending_tail] = descriptor.words_minus_one;
-          next.pending_tail = voted.pending_tail + 1'b1;
-          next.pending_count = voted.pending_count + 1'b1;
-        end
-      end else if (!voted.free_pending) begin
-        command_ready = 1'b1;
-        next.free_pending = 1'b1;
-        next.free_slot = descriptor.slot;
+    next.slots_in_use = voted.slots_in_use + {{14{slots_change[1]}}, slots_change};
+
+    // records, built into a free region and sent from the oldest
+    free_region = voted.record_count + RECORD_PTR_W'(voted.building) != (RECORD_PTR_W+1)'(RECORDS);
+    can_build = !voted.init_walk && !voted.building && free_region;
+    send_waiting = command_present && !command_fields.double_error && command_fields.outstanding && can_build &&
+                   pipe.entry_room;
+    start_send = send_waiting && !voted.burst_open && (!voted.prefer_control || !control_valid[COPY]);
+    start_control = can_build && control_valid[COPY] && !start_send;
+
+    // a descriptor with a double error is dropped, because neither its slot nor its kind can be trusted
+    drop_command = !voted.init_walk && command_present && !command_busy && command_fields.double_error;
+    if (drop_command || take_free) command_ready = 1'b1;
+
+    if (start_send || start_control) begin
+      next.building = 1'b1;
+      next.build_control = start_control;
+      next.prefer_control = start_send;
+      words_next[voted.record_tail] = start_control ? 6'd0 : 6'(command_fields.words_minus_one) + 6'd1;
+      ports_next[voted.record_tail] = control_port[COPY];
+    end
+
+    // the data path loads the header word of each step, and the word is written in the clock after
+    if (voted.building) begin
+      pipe_next.buffer_enable = 1'b1;
+      pipe_next.buffer_write = 1'b1;
+      pipe_next.buffer_address = {voted.record_tail, 4'd0, voted.build_step};
+      if (voted.build_step == 2'd3) begin
+        next.building = 1'b0;
+        if (voted.build_control) control_ready = 1'b1;
+        else command_ready = 1'b1;
       end
-      if (command_ready && !stream_upset && (descriptor_single || (command_send && send_single))) begin
-        stream_upset = 1'b1;
-        stream_syndrome = descriptor_single ? descriptor_syndrome : {1'b0, send_syndrome};
-      end
+    end
+
+    // the read command of a send follows every write command placed before it
+    if (start_send) begin
+      pipe_next.entry_build = 1'b1;
+      pipe_next.entry_build_read = 1'b1;
+      datapath.entry_load = 1'b1;
     end
 
     // slot writes gathered into bursts of consecutive words
-    write_ready = !voted.init_walk && !send_waiting && voted.data_room && voted.entry_room_burst;
+    write_ready = !voted.init_walk && !send_waiting && pipe.data_room && pipe.entry_room;
     take_write = write_ready && write_valid[COPY];
-    continue_burst = voted.burst_open && address == voted.burst_next && address[4:0] != 5'd0;
+    // a word continues the burst when its codeword is the one that the data path expects next, which a word
+    // with an error never is
+    continue_burst = voted.burst_open && write_address == next_address;
     close_burst = 1'b0;
-    if (!datapath.entry_load) next.entry_write = 1'b0;
-    next.ring_write = 1'b0;
 
-    if (take_write && address_double) begin
-      stream_upset = 1'b1;
-      stream_double = 1'b1;
-      stream_syndrome = {2'b00, address_syndrome};
-    end
-
-    if (take_write && !address_double) begin
-      if (address_single) begin
-        stream_upset = 1'b1;
-        stream_syndrome = {2'b00, address_syndrome};
-      end
+    if (take_write) begin
       close_burst = voted.burst_open && !continue_burst;
-      next.ring_write = 1'b1;
-      next.ring_address = voted.data_head[8:0];
-      next.data_head = voted.data_head + 1'b1;
-      next.burst_next = address + 1'b1;
-      next.burst_idle = '0;
+      pipe_next.ring_write = 1'b1;
       datapath.ring_load = 1'b1;
+      next.burst_idle = '0;
       if (continue_burst) begin
-        next.burst_words = voted.burst_words + 5'd1;
+        next.burst_words = voted.burst_words + 1'b1;
       end else begin
         next.burst_open = 1'b1;
-        next.burst_words = 5'd0;
+        next.burst_words = '0;
         datapath.start_load = 1'b1;
       end
     end else if (voted.burst_open) begin
-      next.burst_idle = voted.burst_idle + 2'd1;
+      next.burst_idle = voted.burst_idle + 1'b1;
       if (voted.burst_idle == 2'(BURST_IDLE_CLOSE - 1) || send_waiting) begin
         close_burst = 1'b1;
         next.burst_open = 1'b0;
@@ -462,105 +378,74 @@ module nic_buffer_manager_copy
     end
 
     if (close_burst) begin
-      next.entry_write = 1'b1;
-      next.entry_address = voted.entry_head[4:0];
-      next.entry_head = voted.entry_head + 1'b1;
+      pipe_next.entry_build = 1'b1;
+      pipe_next.entry_build_words = voted.burst_words;
       datapath.entry_load = 1'b1;
-      datapath.entry_words = voted.burst_words;
     end
 
-    next.entry_gray = entry_to_gray(voted.entry_head);
+    // the oldest record goes out once its words are in its region, to the least filled port
+    // a control frame goes to its own port when that port can take it
+    head_words = words_voted[voted.record_head];
+    head_control = head_words == 6'd0;
+    head_ready = voted.record_count != '0 && (head_control || reads_done != voted.reads_started);
+    start_port = head_control && eligible[ports_voted[voted.record_head]] ? ports_voted[voted.record_head]
+                                                                          : least_port;
+    port_claimed = voted.building;
+    read_issue = voted.send_state == SEND_READ && !port_claimed;
 
-    // records to the ports, DATA and control frames in turn
-    read_ready = 1'b0;
-    control_ready = 1'b0;
-    record_written = !voted.record_valid || writable[voted.record_port];
-    if (!record_written) next.record_broken = 1'b1;
-    next.record_valid = 1'b0;
-    next.record_commit = 1'b0;
-    next.record_abort = 1'b0;
-    // the header fields of the queue head are registered in the data path a clock after it moves or is loaded
-    choose_data = voted.pending_count != '0 && !voted.head_moved && (!voted.prefer_control || !control_valid[COPY]);
-    choose_control = control_valid[COPY] && !choose_data;
-    start_port = choose_control && eligible[control_given] ? control_given : least_port;
-
-    case (voted.record_state)
-      RECORD_IDLE: begin
-        if ((choose_data || choose_control) && any_eligible) begin
-          next.record_state = RECORD_HEAD;
-          next.record_port = start_port;
-          next.record_control = choose_control;
-          next.record_left = 6'(words_voted[voted.pending_head]) + 6'd1;
-          next.record_broken = 1'b0;
-          next.record_valid = 1'b1;
-          next.prefer_control = choose_data;
-          datapath.word_load = 1'b1;
-          if (choose_control) datapath.word_source = WORD_CONTROL_HEAD;
-          else datapath.word_source = WORD_DATA_HEAD;
+    case (voted.send_state)
+      SEND_IDLE: begin
+        if (head_ready && any_eligible) begin
+          next.send_state = SEND_READ;
+          next.send_index = '0;
+          next.send_port = start_port;
+          next.send_broken = 1'b0;
         end
       end
 
-      RECORD_HEAD: begin
-        next.record_state = RECORD_HEADER0;
-        next.record_valid = 1'b1;
-        datapath.word_load = 1'b1;
-        datapath.word_source = WORD_HEADER0;
-      end
-
-      RECORD_HEADER0: begin
-        next.record_state = RECORD_HEADER1;
-        next.record_valid = 1'b1;
-        datapath.word_load = 1'b1;
-        datapath.word_source = WORD_HEADER1;
-      end
-
-      RECORD_HEADER1: begin
-        next.record_state = RECORD_HEADER2;
-        next.record_valid = 1'b1;
-        datapath.word_load = 1'b1;
-        datapath.word_source = WORD_HEADER2;
-      end
-
-      RECORD_HEADER2: begin
-        if (voted.record_control) next.record_state = RECORD_END;
-        else next.record_state = RECORD_PAYLOAD;
-      end
-
-      RECORD_PAYLOAD: begin
-        if (voted.record_left != 6'd0) begin
-          if (read_valid[COPY]) begin
-            read_ready = 1'b1;
-            next.record_valid = 1'b1;
-            next.record_left = voted.record_left - 6'd1;
-            datapath.word_load = 1'b1;
-            datapath.word_source = WORD_PAYLOAD;
+      SEND_READ: begin
+        if (read_issue) begin
+          pipe_next.buffer_enable = 1'b1;
+          pipe_next.buffer_address = {voted.record_head, voted.send_index};
+          next.send_index = voted.send_index + 1'b1;
+          if (voted.send_index == head_words + 6'd3) begin
+            pipe_next.buffer_last = 1'b1;
+            next.send_state = SEND_DRAIN;
+            record_done = 1'b1;
           end
-        end else begin
-          next.record_state = RECORD_END;
         end
       end
 
       default: begin
-        // commit or abort once every word has been offered
-        next.record_state = RECORD_IDLE;
-        if (voted.record_control) begin
-          control_ready = 1'b1;
-        end else begin
-          next.pending_head = voted.pending_head + 1'b1;
-          next.head_moved = 1'b1;
-          if (!datapath.pending_load) next.pending_count = voted.pending_count - 1'b1;
-          else next.pending_count = voted.pending_count;
-        end
+        if (pipe.record_commit || pipe.record_abort) next.send_state = SEND_IDLE;
       end
     endcase
 
-    next.pending_words = words_next;
+    // the step of the build wraps to zero after the last header word
+    build_done = voted.building && voted.build_step == 2'd3;
+    next.build_step = voted.build_step + 2'(voted.building);
+    next.record_tail = voted.record_tail + RECORD_PTR_W'(build_done);
+    next.record_head = voted.record_head + RECORD_PTR_W'(record_done);
+    next.reads_started = voted.reads_started + READ_COUNT_W'(record_done && !head_control);
+    next.record_count = voted.record_count + (RECORD_PTR_W+1)'(build_done) - (RECORD_PTR_W+1)'(record_done);
+    next.scan_word = voted.scan_word + WORD_W'(scan_step);
+    next.scrub_word = voted.scrub_word + WORD_W'(scrub_step);
 
-    if (voted.record_state == RECORD_HEADER2 && voted.record_control ||
-        voted.record_state == RECORD_PAYLOAD && voted.record_left == 6'd0) begin
-      next.record_commit = !next.record_broken;
-      next.record_abort = next.record_broken;
-    end
+    // record words leave the read buffer two clocks after their read, and a refused word breaks the record
+    pipe_next.word_valid = pipe.buffer_enable && !pipe.buffer_write;
+    pipe_next.word_last = pipe.buffer_last;
+    pipe_next.record_valid = pipe.word_valid;
+    pipe_next.record_last = pipe.word_last;
+    if (pipe.record_valid && !writable[voted.send_port]) next.send_broken = 1'b1;
+    pipe_next.record_commit = pipe.record_valid && pipe.record_last && !next.send_broken;
+    pipe_next.record_abort = pipe.record_valid && pipe.record_last && next.send_broken;
+
+    next.record_words = words_next;
+    next.record_port = ports_next;
+    pipe_next.command_settled = command_valid[COPY] && !command_ready;
+    pipe_next.release_settled = release_valid[COPY] && !release_ready;
+    datapath.command_report = drop_command || take_free || start_send;
+    datapath.release_report = release_ready;
   end
 
   // a reset marks every slot free and starts the bitmap walk
@@ -572,16 +457,21 @@ module nic_buffer_manager_copy
   endfunction
 
   always_ff @(posedge clk_core or posedge rst_core) begin
-    if (rst_core) state <= reset_state();
-    else state <= next;
+    if (rst_core) begin
+      state <= reset_state();
+      pipe <= '0;
+    end else begin
+      state <= next;
+      pipe <= pipe_next;
+    end
   end
 
   assign free_slot_valid = state.offer_count != '0;
 
   for (genvar p = 0; p < PORTS; p++) begin : record_outputs
-    assign record_valid[p] = state.record_valid && state.record_port == 2'(p);
-    assign record_commit[p] = state.record_commit && state.record_port == 2'(p);
-    assign record_abort[p] = state.record_abort && state.record_port == 2'(p);
+    assign record_valid[p] = pipe.record_valid && state.send_port == 2'(p);
+    assign record_commit[p] = pipe.record_commit && state.send_port == 2'(p);
+    assign record_abort[p] = pipe.record_abort && state.send_port == 2'(p);
   end
 
 endmodule

@@ -28,8 +28,8 @@ module dc_fifo #(
   output logic [2:0]            read_upset
 );
 
-  localparam int WRITE_STATE_W = (COMMIT ? 3 * PTR_W : PTR_W) + 1;
-  localparam int READ_STATE_W = PTR_W + 3;
+  localparam int WRITE_STATE_W = (COMMIT ? 2 * PTR_W + 1 : PTR_W) + 1;
+  localparam int READ_STATE_W = (COMMIT ? 2 * PTR_W + 1 : PTR_W) + 3;
 
   if (DEPTH < 4 || DEPTH != 2 ** ADDR_W) begin : depth_check
     $error("dc_fifo: DEPTH must be a power of two and at least 4");
@@ -38,64 +38,76 @@ module dc_fifo #(
     $error("dc_fifo: EBR storage is made for up to 4096 words");
   end
 
-  // write side copies
   logic [2:0][WRITE_STATE_W-1:0] write_state;
-  logic [2:0][PTR_W-1:0]         write_gray, read_gray, write_gray_sync, read_gray_sync;
-  logic [2:0]                    push;
+  logic [2:0][READ_STATE_W-1:0]  read_state;
+  logic [2:0][PTR_W-1:0]         publish_pointer, pointer_sync, read_gray, read_gray_sync;
+  logic [2:0]                    publish_request, request_sync, publish_seen, seen_sync;
+  logic [2:0]                    write_upset_part, read_upset_part, push, fetch, load;
 
   // copy names are what the netlist check looks for
   if (1) begin : write_side
     (* keep_hierarchy *)
-    dc_fifo_write_copy #(.ADDR_W(ADDR_W), .COMMIT(COMMIT), .LEVEL(LEVEL), .SYNC_STAGES(SYNC_STAGES)) copy_a (
+    dc_fifo_write_copy #(.ADDR_W(ADDR_W), .COMMIT(COMMIT), .LEVEL(LEVEL), .SYNC_STAGES(SYNC_STAGES), .COPY(0)) copy_a (
       .clk(clk_write), .rst(rst_write[0]), .rst_other(rst_read[0]),
-      .state_all(write_state), .state(write_state[0]), .gray(write_gray[0]),
+      .state_all(write_state), .state(write_state[0]), .upset_part_all(write_upset_part), .upset_part(write_upset_part[0]),
+      .publish_pointer(publish_pointer[0]), .publish_request(publish_request[0]),
+      .publish_seen(publish_seen[0]), .seen_sync(seen_sync[0]), .seen_sync_all(seen_sync),
       .read_gray(read_gray[0]), .read_gray_sync(read_gray_sync[0]), .read_gray_sync_all(read_gray_sync),
       .valid(write_valid[0]), .commit(write_commit[0]), .abort(write_abort[0]),
       .ready(write_ready[0]), .push(push[0]), .level(write_level[0]), .upset(write_upset[0])
     );
     (* keep_hierarchy *)
-    dc_fifo_write_copy #(.ADDR_W(ADDR_W), .COMMIT(COMMIT), .LEVEL(LEVEL), .SYNC_STAGES(SYNC_STAGES)) copy_b (
+    dc_fifo_write_copy #(.ADDR_W(ADDR_W), .COMMIT(COMMIT), .LEVEL(LEVEL), .SYNC_STAGES(SYNC_STAGES), .COPY(1)) copy_b (
       .clk(clk_write), .rst(rst_write[1]), .rst_other(rst_read[1]),
-      .state_all(write_state), .state(write_state[1]), .gray(write_gray[1]),
+      .state_all(write_state), .state(write_state[1]), .upset_part_all(write_upset_part), .upset_part(write_upset_part[1]),
+      .publish_pointer(publish_pointer[1]), .publish_request(publish_request[1]),
+      .publish_seen(publish_seen[1]), .seen_sync(seen_sync[1]), .seen_sync_all(seen_sync),
       .read_gray(read_gray[1]), .read_gray_sync(read_gray_sync[1]), .read_gray_sync_all(read_gray_sync),
       .valid(write_valid[1]), .commit(write_commit[1]), .abort(write_abort[1]),
       .ready(write_ready[1]), .push(push[1]), .level(write_level[1]), .upset(write_upset[1])
     );
     (* keep_hierarchy *)
-    dc_fifo_write_copy #(.ADDR_W(ADDR_W), .COMMIT(COMMIT), .LEVEL(LEVEL), .SYNC_STAGES(SYNC_STAGES)) copy_c (
+    dc_fifo_write_copy #(.ADDR_W(ADDR_W), .COMMIT(COMMIT), .LEVEL(LEVEL), .SYNC_STAGES(SYNC_STAGES), .COPY(2)) copy_c (
       .clk(clk_write), .rst(rst_write[2]), .rst_other(rst_read[2]),
-      .state_all(write_state), .state(write_state[2]), .gray(write_gray[2]),
+      .state_all(write_state), .state(write_state[2]), .upset_part_all(write_upset_part), .upset_part(write_upset_part[2]),
+      .publish_pointer(publish_pointer[2]), .publish_request(publish_request[2]),
+      .publish_seen(publish_seen[2]), .seen_sync(seen_sync[2]), .seen_sync_all(seen_sync),
       .read_gray(read_gray[2]), .read_gray_sync(read_gray_sync[2]), .read_gray_sync_all(read_gray_sync),
       .valid(write_valid[2]), .commit(write_commit[2]), .abort(write_abort[2]),
       .ready(write_ready[2]), .push(push[2]), .level(write_level[2]), .upset(write_upset[2])
     );
   end
 
-  // read side copies
-  logic [2:0][READ_STATE_W-1:0] read_state;
-  logic [2:0]                   fetch, load;
-
   if (1) begin : read_side
     (* keep_hierarchy *)
-    dc_fifo_read_copy #(.ADDR_W(ADDR_W), .OUTPUT_REG(OUTPUT_REG), .LEVEL(LEVEL), .SYNC_STAGES(SYNC_STAGES)) copy_a (
+    dc_fifo_read_copy #(.ADDR_W(ADDR_W), .COMMIT(COMMIT), .OUTPUT_REG(OUTPUT_REG), .LEVEL(LEVEL), .SYNC_STAGES(SYNC_STAGES), .COPY(0)) copy_a (
       .clk(clk_read), .rst(rst_read[0]), .rst_other(rst_write[0]),
-      .state_all(read_state), .state(read_state[0]), .gray(read_gray[0]),
-      .write_gray(write_gray[0]), .write_gray_sync(write_gray_sync[0]), .write_gray_sync_all(write_gray_sync),
-      .valid(read_valid[0]), .ready(read_ready[0]), .fetch(fetch[0]), .load(load[0]), .level(read_level[0]), .upset(read_upset[0])
+      .state_all(read_state), .state(read_state[0]), .upset_part_all(read_upset_part), .upset_part(read_upset_part[0]),
+      .publish_pointer(publish_pointer[0]), .publish_request(publish_request[0]), .publish_seen(publish_seen[0]),
+      .pointer_sync(pointer_sync[0]), .pointer_sync_all(pointer_sync),
+      .request_sync(request_sync[0]), .request_sync_all(request_sync), .gray(read_gray[0]),
+      .valid(read_valid[0]), .ready(read_ready[0]), .fetch(fetch[0]), .load(load[0]),
+      .level(read_level[0]), .upset(read_upset[0])
     );
     (* keep_hierarchy *)
-    dc_fifo_read_copy #(.ADDR_W(ADDR_W), .OUTPUT_REG(OUTPUT_REG), .LEVEL(LEVEL), .SYNC_STAGES(SYNC_STAGES)) copy_b (
+    dc_fifo_read_copy #(.ADDR_W(ADDR_W), .COMMIT(COMMIT), .OUTPUT_REG(OUTPUT_REG), .LEVEL(LEVEL), .SYNC_STAGES(SYNC_STAGES), .COPY(1)) copy_b (
       .clk(clk_read), .rst(rst_read[1]), .rst_other(rst_write[1]),
-      .state_all(read_state), .state(read_state[1]), .gray(read_gray[1]),
-      .write_gray(write_gray[1]), .write_gray_sync(write_gray_sync[1]), .write_gray_sync_all(write_gray_sync),
-      .valid(read_valid[1]), .ready(read_ready[1]), .fetch(fetch[1]), .load(load[1]), .level(read_level[1]), .upset(read_upset[1])
+      .state_all(read_state), .state(read_state[1]), .upset_part_all(read_upset_part), .upset_part(read_upset_part[1]),
+      .publish_pointer(publish_pointer[1]), .publish_request(publish_request[1]), .publish_seen(publish_seen[1]),
+      .pointer_sync(pointer_sync[1]), .pointer_sync_all(pointer_sync),
+      .request_sync(request_sync[1]), .request_sync_all(request_sync), .gray(read_gray[1]),
+      .valid(read_valid[1]), .ready(read_ready[1]), .fetch(fetch[1]), .load(load[1]),
+      .level(read_level[1]), .upset(read_upset[1])
     );
     (* keep_hierarchy *)
-    dc_fifo_read_copy #(.ADDR_W(ADDR_W), .OUTPUT_REG(OUTPUT_REG), .LEVEL(LEVEL), .SYNC_STAGES(SYNC_STAGES)) copy_c (
+    dc_fifo_read_copy #(.ADDR_W(ADDR_W), .COMMIT(COMMIT), .OUTPUT_REG(OUTPUT_REG), .LEVEL(LEVEL), .SYNC_STAGES(SYNC_STAGES), .COPY(2)) copy_c (
       .clk(clk_read), .rst(rst_read[2]), .rst_other(rst_write[2]),
-      .state_all(read_state), .state(read_state[2]), .gray(read_gray[2]),
-      .write_gray(write_gray[2]), .write_gray_sync(write_gray_sync[2]), .write_gray_sync_all(write_gray_sync),
-      .valid(read_valid[2]), .ready(read_ready[2]), .fetch(fetch[2]), .load(load[2]), .level(read_level[2]), .upset(read_upset[2])
+      .state_all(read_state), .state(read_state[2]), .upset_part_all(read_upset_part), .upset_part(read_upset_part[2]),
+      .publish_pointer(publish_pointer[2]), .publish_request(publish_request[2]), .publish_seen(publish_seen[2]),
+      .pointer_sync(pointer_sync[2]), .pointer_sync_all(pointer_sync),
+      .request_sync(request_sync[2]), .request_sync_all(request_sync), .gray(read_gray[2]),
+      .valid(read_valid[2]), .ready(read_ready[2]), .fetch(fetch[2]), .load(load[2]),
+      .level(read_level[2]), .upset(read_upset[2])
     );
   end
 

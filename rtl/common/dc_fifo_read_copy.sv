@@ -1,11 +1,13 @@
 (* keep_hierarchy *)
 module dc_fifo_read_copy #(
   parameter int ADDR_W = 9,
+  parameter bit COMMIT = 1'b0,
   parameter bit OUTPUT_REG = 1'b0,
   parameter bit LEVEL = 1'b1,
   parameter int SYNC_STAGES = 2,
+  parameter int COPY = 0,
   localparam int PTR_W = ADDR_W + 1,
-  localparam int STATE_W = PTR_W + 3
+  localparam int STATE_W = (COMMIT ? 2 * PTR_W + 1 : PTR_W) + 3
 ) (
   input  logic                    clk,
   input  logic                    rst,
@@ -13,10 +15,19 @@ module dc_fifo_read_copy #(
 
   input  logic [2:0][STATE_W-1:0] state_all,
   output logic [STATE_W-1:0]      state,
+  input  logic [2:0]              upset_part_all,
+  output logic                    upset_part,
+
+  // pointer from the write copy of the same letter, Gray coded or, with COMMIT, published by handshake
+  input  logic [PTR_W-1:0]        publish_pointer,
+  input  logic                    publish_request,
+  output logic                    publish_seen,
+  output logic [PTR_W-1:0]        pointer_sync,
+  input  logic [2:0][PTR_W-1:0]   pointer_sync_all,
+  output logic                    request_sync,
+  input  logic [2:0]              request_sync_all,
+
   output logic [PTR_W-1:0]        gray,
-  input  logic [PTR_W-1:0]        write_gray,
-  output logic [PTR_W-1:0]        write_gray_sync,
-  input  logic [2:0][PTR_W-1:0]   write_gray_sync_all,
 
   output logic                    valid,
   input  logic                    ready,
@@ -26,52 +37,18 @@ module dc_fifo_read_copy #(
   output logic                    upset
 );
 
-  function automatic logic [PTR_W-1:0] to_gray(logic [PTR_W-1:0] value);
-    return value ^ (value >> 1);
-  endfunction
-
-  function automatic logic [PTR_W-1:0] from_gray(logic [PTR_W-1:0] value);
-    logic [PTR_W-1:0] result;
-    result[PTR_W-1] = value[PTR_W-1];
-    for (int i = PTR_W - 2; i >= 0; i--) result[i] = result[i+1] ^ value[i];
-    return result;
-  endfunction
-
-  // a reset of either side holds this copy in reset until two clocks after both are released
-  logic hold_reset, hold, in_reset;
+  // A reset of either side holds this copy in reset until two clocks after both are released.
+  // The upset check waits six clocks more, because the other copies can leave reset up to two
+  // clocks of the other side later when the three reset wires are released on different clocks.
+  logic       hold_reset, in_reset, settling;
+  (* keep *) logic [7:0] hold;
   assign hold_reset = rst | rst_other;
   always_ff @(posedge clk or posedge hold_reset) begin
-    if (hold_reset) {in_reset, hold} <= 2'b11;
-    else {in_reset, hold} <= {hold, 1'b0};
+    if (hold_reset) hold <= '1;
+    else hold <= {hold[6:0], 1'b0};
   end
-
-  // write pointer, one synchronizer per copy, the three voted in every copy
-  sync_bits #(.WIDTH(PTR_W), .STAGES(SYNC_STAGES)) write_sync (
-    .clk(clk),
-    .rst(in_reset),
-    .in(write_gray),
-    .out(write_gray_sync)
-  );
-
-  logic [PTR_W-1:0] write_gray_voted;
-  tmr_vote #(.WIDTH(PTR_W)) write_vote (
-    .a(write_gray_sync_all[0]),
-    .b(write_gray_sync_all[1]),
-    .c(write_gray_sync_all[2]),
-    .y(write_gray_voted)
-  );
-
-  // write_before is the write pointer less one, taken a clock later than the write pointer
-  (* keep *) logic [PTR_W-1:0] write_pointer, write_before;
-  always_ff @(posedge clk or posedge in_reset) begin
-    if (in_reset) begin
-      write_pointer <= '0;
-      write_before <= '1;
-    end else begin
-      write_pointer <= from_gray(write_gray_voted);
-      write_before <= write_pointer - 1'b1;
-    end
-  end
+  assign in_reset = hold[1];
+  assign settling = hold[7];
 
   // own state, voted over the three copies
   logic [STATE_W-1:0] voted;
@@ -82,16 +59,24 @@ module dc_fifo_read_copy #(
     .y(voted)
   );
 
-  assign upset = |(state_all[0] ^ state_all[1]) || |(state_all[0] ^ state_all[2]);
+  // each copy checks every third state bit, as on the write side
+  localparam logic [STATE_W-1:0] CHECKED = STATE_W'({(STATE_W + 2) / 3{3'b001 << COPY}});
 
-  logic [PTR_W-1:0] pointer, pointer_next, pointer_step;
+  always_ff @(posedge clk or posedge in_reset) begin
+    if (in_reset) upset_part <= 1'b0;
+    else upset_part <= !settling && |(((state_all[0] ^ state_all[1]) | (state_all[0] ^ state_all[2])) & CHECKED);
+  end
+  assign upset = |upset_part_all;
+
+  logic [PTR_W-1:0] pointer, pointer_next, write_pointer, stored_words;
   logic             memory_valid, output_valid, memory_valid_next, output_valid_next;
   logic             stored, stored_next;
 
+  localparam int FLAGS = STATE_W - 3;
   assign pointer = voted[PTR_W-1:0];
-  assign memory_valid = voted[PTR_W];
-  assign output_valid = voted[PTR_W+1];
-  assign stored = voted[PTR_W+2];
+  assign memory_valid = voted[FLAGS];
+  assign output_valid = voted[FLAGS+1];
+  assign stored = voted[FLAGS+2];
 
   // stage one is the memory output, stage two the optional output register
   if (OUTPUT_REG) begin : with_register
@@ -99,7 +84,7 @@ module dc_fifo_read_copy #(
     assign valid = output_valid;
     assign pop = output_valid && ready;
     assign load = memory_valid && (!output_valid || pop);
-    assign fetch = stored && (!memory_valid || load) && !in_reset;
+    assign fetch = stored && (!memory_valid || load);
     assign memory_valid_next = fetch || (memory_valid && !load);
     assign output_valid_next = load || (output_valid && !pop);
   end else begin : without_register
@@ -109,32 +94,107 @@ module dc_fifo_read_copy #(
     /* verilator lint_on UNUSEDSIGNAL */
     assign valid = memory_valid;
     assign load = 1'b0;
-    assign fetch = stored && (!memory_valid || ready) && !in_reset;
+    assign fetch = stored && (!memory_valid || ready);
     assign memory_valid_next = fetch || (memory_valid && !ready);
     assign output_valid_next = 1'b0;
   end
 
-  // the stored flag is prepared a clock ahead from write pointers that are never ahead of the true one, so it can only be late to rise
-  assign pointer_step = pointer + 1'b1;
-  assign pointer_next = fetch ? pointer_step : pointer;
-  assign stored_next = fetch ? write_before != pointer : write_pointer != pointer;
+  // The stored words are counted from this copy's own state and a write pointer that is never
+  // ahead of the true one, so the stored flag prepared from them can only be late to rise.
+  assign pointer_next = pointer + PTR_W'(fetch);
+  assign stored_words = write_pointer - state[PTR_W-1:0];
+  assign stored_next = fetch ? |stored_words[PTR_W-1:1] : |stored_words;
 
   if (LEVEL) begin : with_level
-    // the level is taken from this copy's own state, so that synthesis cannot share the stored compare with its carry chain
-    assign level = write_pointer - state[PTR_W-1:0] + PTR_W'(state[PTR_W]) + PTR_W'(state[PTR_W+1]);
+    assign level = stored_words + PTR_W'(state[FLAGS]) + PTR_W'(state[FLAGS+1]);
   end else begin : without_level
     assign level = '0;
   end
 
-  // the Gray copy is taken from the voted pointer and trails it by one clock, which keeps the adder out of its path
-  always_ff @(posedge clk or posedge in_reset) begin
-    if (in_reset) begin
-      state <= '0;
-      gray <= '0;
-    end else begin
-      state <= {stored_next, output_valid_next, memory_valid_next, pointer_next};
-      gray <= to_gray(pointer);
+  if (COMMIT) begin : with_commit
+    logic request, seen, take;
+
+    // the write copy's request toggle, synchronized in each copy and voted
+    sync_bits #(.WIDTH(1), .STAGES(SYNC_STAGES)) request_synchronizer (
+      .clk(clk),
+      .rst(in_reset),
+      .in(publish_request),
+      .out(request_sync)
+    );
+
+    tmr_vote #(.WIDTH(1)) request_vote (
+      .a(request_sync_all[0]),
+      .b(request_sync_all[1]),
+      .c(request_sync_all[2]),
+      .y(request)
+    );
+
+    // The published pointer has held still since the request toggled, at least SYNC_STAGES
+    // clocks before it is taken here, so it is sampled without a synchronizer.
+    assign seen = voted[FLAGS-1];
+    assign take = request != seen;
+    assign write_pointer = state[FLAGS-2:PTR_W];
+    assign publish_seen = state[FLAGS-1];
+    assign pointer_sync = '0;
+
+    always_ff @(posedge clk or posedge in_reset) begin
+      if (in_reset) state <= '0;
+      else state <= {stored_next, output_valid_next, memory_valid_next, request,
+                     take ? publish_pointer : voted[FLAGS-2:PTR_W], pointer_next};
     end
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [2:0][PTR_W-1:0] unused;
+    assign unused = pointer_sync_all;
+    /* verilator lint_on UNUSEDSIGNAL */
+  end else begin : without_commit
+    function automatic logic [PTR_W-1:0] from_gray(logic [PTR_W-1:0] value);
+      logic [PTR_W-1:0] result;
+      result[PTR_W-1] = value[PTR_W-1];
+      for (int i = PTR_W - 2; i >= 0; i--) result[i] = result[i+1] ^ value[i];
+      return result;
+    endfunction
+
+    // write pointer, one synchronizer per copy, the three voted in every copy
+    sync_bits #(.WIDTH(PTR_W), .STAGES(SYNC_STAGES)) write_sync (
+      .clk(clk),
+      .rst(in_reset),
+      .in(publish_pointer),
+      .out(pointer_sync)
+    );
+
+    logic [PTR_W-1:0] write_gray_voted;
+    tmr_vote #(.WIDTH(PTR_W)) write_vote (
+      .a(pointer_sync_all[0]),
+      .b(pointer_sync_all[1]),
+      .c(pointer_sync_all[2]),
+      .y(write_gray_voted)
+    );
+
+    (* keep *) logic [PTR_W-1:0] write_pointer_q;
+    always_ff @(posedge clk or posedge in_reset) begin
+      if (in_reset) write_pointer_q <= '0;
+      else write_pointer_q <= from_gray(write_gray_voted);
+    end
+    assign write_pointer = write_pointer_q;
+    assign publish_seen = 1'b0;
+    assign request_sync = 1'b0;
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic unused;
+    assign unused = publish_request | (|request_sync_all);
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    always_ff @(posedge clk or posedge in_reset) begin
+      if (in_reset) state <= '0;
+      else state <= {stored_next, output_valid_next, memory_valid_next, pointer_next};
+    end
+  end
+
+  // the Gray copy trails the voted pointer by one clock, which keeps the adder out of its path
+  always_ff @(posedge clk or posedge in_reset) begin
+    if (in_reset) gray <= '0;
+    else gray <= pointer ^ (pointer >> 1);
   end
 
 endmodule

@@ -4,8 +4,9 @@ module dc_fifo_write_copy #(
   parameter bit COMMIT = 1'b0,
   parameter bit LEVEL = 1'b1,
   parameter int SYNC_STAGES = 2,
+  parameter int COPY = 0,
   localparam int PTR_W = ADDR_W + 1,
-  localparam int STATE_W = (COMMIT ? 3 * PTR_W : PTR_W) + 1
+  localparam int STATE_W = (COMMIT ? 2 * PTR_W + 1 : PTR_W) + 1
 ) (
   input  logic                    clk,
   input  logic                    rst,
@@ -13,7 +14,16 @@ module dc_fifo_write_copy #(
 
   input  logic [2:0][STATE_W-1:0] state_all,
   output logic [STATE_W-1:0]      state,
-  output logic [PTR_W-1:0]        gray,
+  input  logic [2:0]              upset_part_all,
+  output logic                    upset_part,
+
+  // pointer to the read copy of the same letter, Gray coded or, with COMMIT, published by handshake
+  output logic [PTR_W-1:0]        publish_pointer,
+  output logic                    publish_request,
+  input  logic                    publish_seen,
+  output logic                    seen_sync,
+  input  logic [2:0]              seen_sync_all,
+
   input  logic [PTR_W-1:0]        read_gray,
   output logic [PTR_W-1:0]        read_gray_sync,
   input  logic [2:0][PTR_W-1:0]   read_gray_sync_all,
@@ -27,10 +37,6 @@ module dc_fifo_write_copy #(
   output logic                    upset
 );
 
-  function automatic logic [PTR_W-1:0] to_gray(logic [PTR_W-1:0] value);
-    return value ^ (value >> 1);
-  endfunction
-
   function automatic logic [PTR_W-1:0] from_gray(logic [PTR_W-1:0] value);
     logic [PTR_W-1:0] result;
     result[PTR_W-1] = value[PTR_W-1];
@@ -38,13 +44,18 @@ module dc_fifo_write_copy #(
     return result;
   endfunction
 
-  // a reset of either side holds this copy in reset until two clocks after both are released
-  logic hold_reset, hold, in_reset;
+  // A reset of either side holds this copy in reset until two clocks after both are released.
+  // The upset check waits six clocks more, because the other copies can leave reset up to two
+  // clocks of the other side later when the three reset wires are released on different clocks.
+  logic       hold_reset, in_reset, settling;
+  (* keep *) logic [7:0] hold;
   assign hold_reset = rst | rst_other;
   always_ff @(posedge clk or posedge hold_reset) begin
-    if (hold_reset) {in_reset, hold} <= 2'b11;
-    else {in_reset, hold} <= {hold, 1'b0};
+    if (hold_reset) hold <= '1;
+    else hold <= {hold[6:0], 1'b0};
   end
+  assign in_reset = hold[1];
+  assign settling = hold[7];
 
   // read pointer, one synchronizer per copy, the three voted in every copy
   sync_bits #(.WIDTH(PTR_W), .STAGES(SYNC_STAGES)) read_sync (
@@ -62,22 +73,15 @@ module dc_fifo_write_copy #(
     .y(read_gray_voted)
   );
 
-  // limit_before is the last pointer that leaves room for one word, taken a clock later than the read pointer
-  (* keep *) logic [PTR_W-1:0] read_pointer, limit_before;
-  logic [PTR_W-1:0]            limit;
-  assign limit = {!read_pointer[PTR_W-1], read_pointer[PTR_W-2:0]};
-
+  (* keep *) logic [PTR_W-1:0] read_pointer;
   always_ff @(posedge clk or posedge in_reset) begin
-    if (in_reset) begin
-      read_pointer <= '0;
-      limit_before <= PTR_W'(2 ** ADDR_W - 1);
-    end else begin
-      read_pointer <= from_gray(read_gray_voted);
-      limit_before <= limit - 1'b1;
-    end
+    if (in_reset) read_pointer <= '0;
+    else read_pointer <= from_gray(read_gray_voted);
   end
 
-  // own state, voted over the three copies
+  // own state, voted over the three copies, with the full flag set in reset so that the copies
+  // agree on write_ready while their resets are released on different clocks
+  localparam logic [STATE_W-1:0] RESET_STATE = {1'b1, (STATE_W - 1)'(0)};
   logic [STATE_W-1:0] voted;
   tmr_vote #(.WIDTH(STATE_W)) state_vote (
     .a(state_all[0]),
@@ -86,75 +90,101 @@ module dc_fifo_write_copy #(
     .y(voted)
   );
 
-  assign upset = |(state_all[0] ^ state_all[1]) || |(state_all[0] ^ state_all[2]);
+  // Each copy compares every third state bit and registers the finding, and every copy
+  // reports the three findings, so the copies agree on the flag at a third of the cost.
+  localparam logic [STATE_W-1:0] CHECKED = STATE_W'({(STATE_W + 2) / 3{3'b001 << COPY}});
 
-  logic [PTR_W-1:0] pointer, pointer_next, pointer_step, published;
-  logic             full, full_next;
+  always_ff @(posedge clk or posedge in_reset) begin
+    if (in_reset) upset_part <= 1'b0;
+    else upset_part <= !settling && |(((state_all[0] ^ state_all[1]) | (state_all[0] ^ state_all[2])) & CHECKED);
+  end
+  assign upset = |upset_part_all;
 
-  assign full = voted[STATE_W-1];
+  logic [PTR_W-1:0] pointer, pointer_step, fill;
+  logic             full, full_next, full_hold, full_push;
+
   assign pointer = voted[PTR_W-1:0];
-  assign ready = !full && !in_reset;
+  assign full = voted[STATE_W-1];
+  assign ready = !full;
   assign push = valid && ready;
-  assign pointer_step = pointer + 1'b1;
+  assign pointer_step = pointer + PTR_W'(push);
 
-  // the full flag is prepared a clock ahead from read pointers that are never ahead of the true one, so it can only be late to fall
-  logic full_hold, full_push;
-  assign full_hold = pointer == limit;
-  assign full_push = pointer == limit_before;
+  // The fill is taken from this copy's own pointer and a read pointer that is never ahead of
+  // the true one, so the full flag prepared from it can only be late to fall. It is never
+  // above DEPTH, so its top bit alone marks a full FIFO.
+  assign fill = state[PTR_W-1:0] - read_pointer;
+  assign full_hold = fill[PTR_W-1];
+  assign full_push = &fill[PTR_W-2:0];
 
   if (LEVEL) begin : with_level
-    // the level is taken from this copy's own pointer, so that synthesis cannot share the full compare with its carry chain
-    assign level = state[PTR_W-1:0] - read_pointer;
+    assign level = fill;
   end else begin : without_level
     assign level = '0;
   end
 
   if (COMMIT) begin : with_commit
-    logic [PTR_W-1:0] committed, committed_next, published_next;
+    logic [PTR_W-1:0] committed, published;
+    logic             request, acknowledge, idle;
 
-    assign committed = voted[2*PTR_W-1:PTR_W];
-    assign published = voted[3*PTR_W-1:2*PTR_W];
+    assign committed = voted[PTR_W+:PTR_W];
+    assign request = voted[2*PTR_W];
 
-    always_comb begin
-      if (abort) begin
-        pointer_next = committed;
-        committed_next = committed;
-        full_next = committed == limit;
-      end else begin
-        pointer_next = push ? pointer_step : pointer;
-        committed_next = commit ? pointer_next : committed;
-        full_next = push ? full_push : full_hold;
-      end
-    end
+    // the read copy's acknowledgment, synchronized and voted like the read pointer
+    sync_bits #(.WIDTH(1), .STAGES(SYNC_STAGES)) seen_synchronizer (
+      .clk(clk),
+      .rst(in_reset),
+      .in(publish_seen),
+      .out(seen_sync)
+    );
 
-    // the published pointer steps by one so that its Gray code changes one bit at a time
-    assign published_next = published != committed ? published + 1'b1 : published;
+    tmr_vote #(.WIDTH(1)) seen_vote (
+      .a(seen_sync_all[0]),
+      .b(seen_sync_all[1]),
+      .c(seen_sync_all[2]),
+      .y(acknowledge)
+    );
+
+    // an abort sets the full flag for one clock rather than compare the committed pointer
+    assign full_next = abort || (push ? full_push : full_hold);
+    assign idle = request == acknowledge;
 
     always_ff @(posedge clk or posedge in_reset) begin
-      if (in_reset) state <= '0;
-      else state <= {full_next, published_next, committed_next, pointer_next};
+      if (in_reset) state <= RESET_STATE;
+      else state <= {full_next, request ^ idle, commit && !abort ? pointer_step : committed,
+                     abort ? committed : pointer_step};
     end
+
+    // The published pointer must hold still from the request until the reader has taken it, so it
+    // does not reload a voted value. It is loaded from the voted committed pointer at every turn of
+    // the handshake, and the reader votes the three copies it takes.
+    always_ff @(posedge clk or posedge in_reset) begin
+      if (in_reset) published <= '0;
+      else if (idle) published <= committed;
+    end
+
+    assign publish_pointer = published;
+    assign publish_request = state[2*PTR_W];
   end else begin : without_commit
     // commit and abort have no meaning without the commit option
     /* verilator lint_off UNUSEDSIGNAL */
     logic unused;
-    assign unused = commit | abort;
+    assign unused = commit | abort | publish_seen | (|seen_sync_all);
     /* verilator lint_on UNUSEDSIGNAL */
 
-    assign pointer_next = push ? pointer_step : pointer;
     assign full_next = push ? full_push : full_hold;
-    assign published = pointer;
+    assign publish_request = 1'b0;
+    assign seen_sync = 1'b0;
 
     always_ff @(posedge clk or posedge in_reset) begin
-      if (in_reset) state <= '0;
-      else state <= {full_next, pointer_next};
+      if (in_reset) state <= RESET_STATE;
+      else state <= {full_next, pointer_step};
     end
-  end
 
-  // the Gray copy is taken from the voted state and trails it by one clock, which keeps the adder out of its path
-  always_ff @(posedge clk or posedge in_reset) begin
-    if (in_reset) gray <= '0;
-    else gray <= to_gray(published);
+    // the Gray copy trails the voted pointer by one clock, which keeps the adder out of its path
+    always_ff @(posedge clk or posedge in_reset) begin
+      if (in_reset) publish_pointer <= '0;
+      else publish_pointer <= pointer ^ (pointer >> 1);
+    end
   end
 
 endmodule

@@ -14,28 +14,25 @@ package nic_eth_pkg;
   localparam int GAP_BYTES      = 12;
   localparam int MAX_PAYLOAD_WORDS = 32;
 
-  // counter increments carried from the tx domain to the core domain in one handshake
-  typedef struct packed {
-    logic [1:0]  frames;
-    logic [12:0] bytes;
-    logic [1:0]  aborted;
-    logic [1:0]  bad_heads;
-    logic [1:0]  ecc_corrected;
-    logic [1:0]  ecc_uncorrectable;
-    logic [7:0]  syndrome;
-  } tx_stats_t;
+  // counter increments, one bit a clock each, in the order of the port counters
+  localparam int TX_COUNTERS        = 4;
+  localparam int TX_DATA_SENT       = 0;
+  localparam int TX_CONTROL_SENT    = 1;
+  localparam int TX_ABORTED         = 2;
+  localparam int TX_FLUSHES         = 3;
 
-  typedef struct packed {
-    logic [1:0]  frames;
-    logic [12:0] bytes;
-    logic [1:0]  fcs_errors;
-    logic [1:0]  crc_errors;
-    logic [1:0]  dropped;
-  } rx_stats_t;
+  localparam int RX_COUNTERS        = 7;
+  localparam int RX_RECEIVED        = 0;
+  localparam int RX_FCS_ERRORS      = 1;
+  localparam int RX_CRC_ERRORS      = 2;
+  localparam int RX_IGNORED         = 3;
+  localparam int RX_REJECTED        = 4;
+  localparam int RX_OVERFLOWS       = 5;
+  localparam int RX_ACK_RECORDS     = 6;
 
   // transmit control
   typedef enum logic [2:0] {
-    TX_IDLE, TX_HEAD, TX_FLUSH, TX_SKIP, TX_LOAD, TX_SEND
+    TX_IDLE, TX_HEAD, TX_LOAD, TX_SEND, TX_SKIP, TX_FLUSH
   } tx_mode_t;
 
   typedef enum logic [2:0] {
@@ -44,72 +41,27 @@ package nic_eth_pkg;
 
   typedef struct packed {
     tx_mode_t   mode;
-    logic       pop_ok;
-    logic [1:0] wait_count;
     logic       flushing;
-    logic [4:0] quiet;
-    logic [5:0] fetch_left;
-    logic       fetch_more;
-    logic       fetch_last;
-    logic       r_full;
-    logic       d_full;
-    logic       moved;
+    logic [5:0] counter;
+    logic       pop_ok;
+    logic       word_full;
+    logic       head_kind;
+    logic [1:0] head_short;
     tx_phase_t  phase;
-    tx_phase_t  phase2;
     logic [4:0] count;
-    logic [4:0] hdr_index;
-    logic [3:0] c_left;
-    logic [1:0] c_index;
-    logic [5:0] c_remaining;
-    logic [4:0] pad;
-    logic [8:0] frame_bytes;
+    logic [1:0] header_word;
+    logic       c_load;
     logic       aborting;
-    logic       events_any;
-    logic       pending_any;
-    tx_stats_t  events;
-    tx_stats_t  pending;
-    tx_stats_t  xfer;
-    logic       req;
+    logic       frame_kind;
+    logic [1:0] frame_short;
   } tx_state_t;
 
-  typedef enum logic [1:0] {
-    BYTE_ZERO, BYTE_HDR, BYTE_DATA, BYTE_CRC
-  } byte_sel_t;
-
-  // data path moves of the serializer, decoded from the state alone
+  // what the data path takes from the copies, voted once
   typedef struct packed {
-    byte_sel_t byte_sel;
-    logic [4:0] hdr_index;
-    logic      c_shift;
-    logic      c_load;
-    logic      crc_shift;
-    logic      d_load;
-    logic      hdr_load;
-    logic      crc_init;
-    logic      crc_update;
-    logic      fcs_init;
-    logic      fcs_update;
-    logic      fcs_out;
-    logic      tx_en;
-    logic      tx_er;
-  } tx_moves_t;
-
-  typedef struct packed {
-    logic      r_load;
-    logic      d_load;
-    logic      c_load;
-    logic      c_shift;
-    logic      hdr_load;
-    logic [4:0] hdr_index;
-    logic      crc_init;
-    logic      crc_update;
-    logic      crc_shift;
-    byte_sel_t byte_sel;
-    logic      fcs_init;
-    logic      fcs_update;
-    logic      fcs_out;
-    logic      tx_en;
-    logic      tx_er;
+    tx_phase_t  phase;
+    logic [4:0] count;
+    logic       c_load;
+    logic       aborting;
   } tx_ctrl_t;
 
   // receive control
@@ -119,15 +71,10 @@ package nic_eth_pkg;
 
   // header positions of the next byte, decoded one byte ahead
   typedef struct packed {
-    logic mac;
-    logic type_high;
-    logic type_low;
-    logic version;
-    logic source;
-    logic dest_high;
-    logic dest_low;
-    logic length_high;
-    logic length_low;
+    logic address_end;
+    logic type_end;
+    logic fields_end;
+    logic length_end;
     logic word_end;
     logic crc_start;
     logic crc_end_0;
@@ -138,66 +85,36 @@ package nic_eth_pkg;
   typedef struct packed {
     rx_mode_t     mode;
     logic [10:0]  pos;
-    rx_position_t at;
-    logic         first;
     logic         error_seen;
-    logic         mac_ok;
-    logic         type_ok;
-    logic         version_ok;
-    logic         source_ok;
-    logic         dest_ok;
-    logic         length_ok;
+    logic         ours;
+    logic         format_ok;
+    logic         addressed;
     logic         to_ack;
     logic         to_request;
-    logic [3:0]   message;
-    logic         high_ok;
-    logic [1:0]   length_code;
+    logic [1:0]   body;
     logic         overflow;
-    logic         word_done;
     logic         crc_on;
     logic [1:0]   word_index;
-    logic         keep_low;
-    logic         keep_high;
-    logic         ack_write;
-    logic         request_write;
-    logic         ack_close;
-    logic         request_close;
-    logic         closing;
     logic [3:0]   heartbeat;
-    logic         events_any;
-    logic         pending_any;
-    rx_stats_t    events;
-    rx_stats_t    pending;
-    rx_stats_t    xfer;
-    logic         req;
   } rx_state_t;
 
   typedef struct packed {
-    logic fcs_first;
-    logic fcs_update;
+    logic fcs_init;
     logic crc_init;
     logic crc_update;
-    logic word_shift;
     logic record_load;
     logic keep_low;
     logic keep_high;
   } rx_ctrl_t;
 
-  // core side: handshakes and the receive clock monitor
+  // core side, the receive clock monitor
   localparam int SILENCE_W = 7;
 
   typedef struct packed {
-    logic                 tx_ack;
-    logic                 rx_ack;
     logic                 heartbeat_seen;
     logic [SILENCE_W-1:0] silence;
     logic                 rx_clock_ok;
   } core_state_t;
-
-  // saturating add of a 2-bit event count, so a burst never wraps a pending count
-  function automatic logic [1:0] add_event(logic [1:0] count, logic event_now);
-    return (event_now && count != 2'd3) ? count + 2'd1 : count;
-  endfunction
 
   // (72,64) error classes from a syndrome, odd weight is a single error in the hsiao code
   function automatic logic syndrome_single(logic [7:0] syndrome);

@@ -2,13 +2,13 @@ module nic_eth_port
   import nic_eth_pkg::*;
 (
   input  logic                   clk_core,
-  input  logic                   rst_core,
+  input  logic [2:0]             rst_core,
   input  logic                   clk_tag,
-  input  logic                   rst_tag,
+  input  logic [2:0]             rst_tag,
   input  logic                   clk_tx,
-  input  logic                   rst_tx,
+  input  logic [2:0]             rst_tx,
   input  logic                   clk_rx,
-  input  logic                   rst_rx,
+  input  logic [2:0]             rst_rx,
 
   // transmit records from the buffer manager, core clock
   input  logic [2:0]             record_valid,
@@ -40,16 +40,20 @@ module nic_eth_port
   input  logic [2:0][47:0]       mac_address,
   input  logic [2:0][9:0]        node_id,
 
-  // status and counter increments, core clock, three copies
+  // status, core clock, three copies
   output logic [2:0]             link_up,
   output logic [2:0]             rx_clock_ok,
-  output logic [2:0]             tx_stats_valid,
-  output tx_stats_t [2:0]        tx_stats,
-  output logic [2:0]             rx_stats_valid,
-  output rx_stats_t [2:0]        rx_stats,
+
+  // counter increments and upsets of the transmit checker, tx clock
+  output logic [2:0][TX_COUNTERS-1:0] tx_increment,
   output logic [2:0]             upset_valid,
   output logic [2:0]             upset_double,
-  output logic [2:0][7:0]        upset_syndrome,
+  output logic [7:0]             upset_syndrome,
+
+  // counter increments, rx clock
+  output logic [2:0][RX_COUNTERS-1:0] rx_increment,
+
+  // voter disagreements of the fifo pointers, core clock
   output logic [2:0]             fifo_upset
 );
 
@@ -57,7 +61,7 @@ module nic_eth_port
   /* verilator lint_off PINCONNECTEMPTY */
   logic [2:0]             tx_fifo_valid, tx_fifo_pop;
   logic [71:0]            tx_fifo_data;
-  logic [2:0][FILL_W-1:0] tx_fifo_level, write_level;
+  logic [2:0][FILL_W-1:0] write_level;
   logic [2:0]             record_upset, level_hold;
 
   dc_fifo #(.WIDTH(72), .DEPTH(TX_FIFO_WORDS), .EBR(1'b1), .COMMIT(1'b1)) tx_fifo (
@@ -67,21 +71,20 @@ module nic_eth_port
     .write_level(write_level), .write_upset(record_upset),
     .clk_read(clk_tx), .rst_read(rst_tx),
     .read_valid(tx_fifo_valid), .read_ready(tx_fifo_pop), .read_data(tx_fifo_data),
-    .read_level(tx_fifo_level), .read_upset()
+    .read_level(), .read_upset()
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
   // transmit mac
-  tx_state_t [2:0] tx_state;
-  core_state_t     core_a, core_b, core_c;
+  logic [2:0] tx_flushing;
 
   nic_eth_tx tx (
     .clk_tx, .rst_tx,
     .fifo_valid(tx_fifo_valid), .fifo_pop(tx_fifo_pop), .fifo_data(tx_fifo_data),
-    .fifo_level(tx_fifo_level),
     .mac_prefix, .mac_source(mac_address),
     .tx_data, .tx_ctl,
-    .copy_state(tx_state), .stats_ack({core_c.tx_ack, core_b.tx_ack, core_a.tx_ack})
+    .flushing(tx_flushing), .count_increment(tx_increment),
+    .upset_valid, .upset_double, .upset_syndrome
   );
 
   // receive mac
@@ -89,7 +92,6 @@ module nic_eth_port
   logic [2:0]      rx_ack_valid, rx_ack_ready, rx_ack_commit, rx_ack_abort;
   logic [2:0]      rx_request_valid, rx_request_ready, rx_request_commit, rx_request_abort;
   logic [2:0]      heartbeat;
-  rx_state_t [2:0] rx_state;
 
   nic_eth_rx rx (
     .clk_rx, .rst_rx,
@@ -99,7 +101,7 @@ module nic_eth_port
     .ack_valid(rx_ack_valid), .ack_ready(rx_ack_ready), .ack_commit(rx_ack_commit), .ack_abort(rx_ack_abort),
     .request_valid(rx_request_valid), .request_ready(rx_request_ready),
     .request_commit(rx_request_commit), .request_abort(rx_request_abort),
-    .heartbeat, .copy_state(rx_state), .stats_ack({core_c.rx_ack, core_b.rx_ack, core_a.rx_ack})
+    .heartbeat, .count_increment(rx_increment)
   );
 
   // receive record fifos
@@ -129,56 +131,35 @@ module nic_eth_port
 
   assign fifo_upset = record_upset | request_upset;
 
-  // counter increments and status in the core clock
-  logic [2:0] tx_req, rx_req, tx_flushing;
-  tx_stats_t [2:0] tx_xfer;
-  rx_stats_t [2:0] rx_xfer;
+  // status in the core clock
+  core_state_t core_a, core_b, core_c;
 
-  for (genvar i = 0; i < 3; i++) begin : handshake
-    assign tx_req[i] = tx_state[i].req;
-    assign tx_flushing[i] = tx_state[i].flushing;
+  for (genvar i = 0; i < 3; i++) begin : level
     assign record_level[i] = level_hold[i] ? '1 : write_level[i];
-    assign tx_xfer[i] = tx_state[i].xfer;
-    assign rx_req[i] = rx_state[i].req;
-    assign rx_xfer[i] = rx_state[i].xfer;
   end
 
   (* keep_hierarchy *)
   nic_eth_core_copy copy_a (
-    .clk_core, .rst_core,
+    .clk_core, .rst_core(rst_core[0]),
     .state(core_a), .peer_1(core_b), .peer_2(core_c),
-    .tx_req, .tx_xfer, .rx_req, .rx_xfer, .rx_heartbeat(heartbeat), .tx_flushing, .phy_link,
-    .link_up(link_up[0]), .level_hold(level_hold[0]),
-    .tx_stats_valid(tx_stats_valid[0]), .tx_stats(tx_stats[0]),
-    .rx_stats_valid(rx_stats_valid[0]), .rx_stats(rx_stats[0]),
-    .upset_valid(upset_valid[0]), .upset_double(upset_double[0]),
-    .upset_syndrome(upset_syndrome[0])
+    .rx_heartbeat(heartbeat), .tx_flushing, .phy_link,
+    .link_up(link_up[0]), .level_hold(level_hold[0]), .rx_clock_ok(rx_clock_ok[0])
   );
 
   (* keep_hierarchy *)
   nic_eth_core_copy copy_b (
-    .clk_core, .rst_core,
+    .clk_core, .rst_core(rst_core[1]),
     .state(core_b), .peer_1(core_c), .peer_2(core_a),
-    .tx_req, .tx_xfer, .rx_req, .rx_xfer, .rx_heartbeat(heartbeat), .tx_flushing, .phy_link,
-    .link_up(link_up[1]), .level_hold(level_hold[1]),
-    .tx_stats_valid(tx_stats_valid[1]), .tx_stats(tx_stats[1]),
-    .rx_stats_valid(rx_stats_valid[1]), .rx_stats(rx_stats[1]),
-    .upset_valid(upset_valid[1]), .upset_double(upset_double[1]),
-    .upset_syndrome(upset_syndrome[1])
+    .rx_heartbeat(heartbeat), .tx_flushing, .phy_link,
+    .link_up(link_up[1]), .level_hold(level_hold[1]), .rx_clock_ok(rx_clock_ok[1])
   );
 
   (* keep_hierarchy *)
   nic_eth_core_copy copy_c (
-    .clk_core, .rst_core,
+    .clk_core, .rst_core(rst_core[2]),
     .state(core_c), .peer_1(core_a), .peer_2(core_b),
-    .tx_req, .tx_xfer, .rx_req, .rx_xfer, .rx_heartbeat(heartbeat), .tx_flushing, .phy_link,
-    .link_up(link_up[2]), .level_hold(level_hold[2]),
-    .tx_stats_valid(tx_stats_valid[2]), .tx_stats(tx_stats[2]),
-    .rx_stats_valid(rx_stats_valid[2]), .rx_stats(rx_stats[2]),
-    .upset_valid(upset_valid[2]), .upset_double(upset_double[2]),
-    .upset_syndrome(upset_syndrome[2])
+    .rx_heartbeat(heartbeat), .tx_flushing, .phy_link,
+    .link_up(link_up[2]), .level_hold(level_hold[2]), .rx_clock_ok(rx_clock_ok[2])
   );
-
-  assign rx_clock_ok = {core_c.rx_clock_ok, core_b.rx_clock_ok, core_a.rx_clock_ok};
 
 endmodule

@@ -23,7 +23,7 @@ package filter_pkg;
   localparam int ENTRY_CODE_W  = 72;
   localparam int STATE_CODE_W  = 18;
   localparam int WINDOW_CODE_W = ENTRY_CODE_W + STATE_CODE_W;
-  localparam int QUEUE_CODE_W  = 72;
+  localparam int QUEUE_CODE_W  = 162;
   localparam int RECORD_CODE_W = 72;
   localparam int CREDIT_CODE_W = 53;
   localparam int PAIR_CODE_W   = 43;
@@ -77,19 +77,9 @@ package filter_pkg;
 
   localparam logic [11:0] STATE_AFTER_RESET = 12'h001;
 
-  // acknowledgment queue entry, data bits of the 72-bit word
-  typedef struct packed {
-    logic [3:0]        zero;
-    logic [TAG_W-1:0]  tag;
-    logic [SEQ_W-1:0]  seq;
-    logic [INC_W-1:0]  peer_incarnation;
-    logic              known;
-    logic              probe;
-    logic              syn;
-    logic              hello;
-    logic [1:0]        port;
-    logic [NODE_W-1:0] node;
-  } queue_entry_t;
+  // acknowledgment queue entry: the first two header codewords of the frame and the port as an (18,12) word
+  localparam int HEADER_CODE_W = 72;
+  localparam int PORT_CODE_W   = 18;
 
   // streams to and from the scheduler and the packetizer, data bits
   typedef struct packed {
@@ -121,9 +111,22 @@ package filter_pkg;
     logic [NODE_W-1:0] node;
   } hello_word_t;
 
+  // request kinds the window operation tells apart
+  typedef enum logic [2:0] {
+    KIND_OTHER, KIND_CREDIT, KIND_ASSIGN, KIND_HELLO, KIND_NAK
+  } kind_t;
+
+  typedef enum logic [2:0] {
+    INTAKE_IDLE, INTAKE_TAKE, INTAKE_CHECK, INTAKE_FIX, INTAKE_FULL
+  } intake_t;
+
+  typedef enum logic [1:0] {
+    REQUEST_EMPTY, REQUEST_CHECK, REQUEST_FIX, REQUEST_FULL
+  } request_t;
+
   typedef enum logic [3:0] {
-    OP_INIT, OP_IDLE, OP_WAIT, OP_SYNDROME, OP_CORRECT, OP_CLASSIFY, OP_DECIDE, OP_ADVANCE, OP_COMMIT, OP_HANDOFF,
-    OP_WRITE
+    OP_INIT, OP_IDLE, OP_WAIT, OP_LOAD, OP_CLASSIFY, OP_CHECK, OP_FIX, OP_RESTART, OP_TEST, OP_ADVANCE,
+    OP_ADVANCE_CHECK, OP_COMMIT, OP_HANDOFF, OP_WRITE
   } op_state_t;
 
   typedef enum logic [1:0] {
@@ -135,39 +138,56 @@ package filter_pkg;
   } outcome_t;
 
   typedef enum logic [2:0] {
-    FRAME_EMPTY, FRAME_ADDRESS, FRAME_LATCH, FRAME_SYNDROME, FRAME_BUILD, FRAME_FULL
+    FRAME_EMPTY, FRAME_ADDRESS, FRAME_LATCH, FRAME_BUILD, FRAME_FULL
   } frame_state_t;
 
-  // memory port controls of one copy, voted at the ports
+  // memory port controls of one copy, registered and voted at the ports
   typedef struct packed {
-    logic              window_enable;
-    logic              window_write;
-    logic              window_init;
-    logic [NODE_W-1:0] window_address;
-    window_entry_t     entry_change;
-    window_state_t     state_change;
-    logic [7:0]        entry_syndrome;
-    logic [5:0]        state_syndrome;
-    logic              queue_write;
+    logic               window_enable;
+    logic               window_write;
+    logic               window_init;
+    logic [NODE_W-1:0]  window_address;
+    logic               queue_write;
+    logic               queue_hello;
+    logic [1:0]         queue_port;
     logic [QUEUE_W-1:0] queue_write_address;
-    queue_entry_t      queue_value;
-    logic              queue_read;
+    logic               queue_read;
     logic [QUEUE_W-1:0] queue_read_address;
-    logic [7:0]        queue_syndrome;
   } memory_ports_t;
+
+  // syndromes of one copy for the corrections in the data path, zero except in the clock of a correction
+  typedef struct packed {
+    logic [7:0] record;
+    logic [5:0] hello;
+    logic [7:0] entry;
+    logic [5:0] state;
+  } syndromes_t;
 
   // data path controls of one copy, voted in the wrapper
   typedef struct packed {
     logic              record_load;
-    logic [1:0]        record_port;
+    logic [1:0]        port;
+    logic [3:0]        build;
+    logic              hello_load;
+    logic              window_load;
+    logic              window_restart;
+    logic              window_mark;
+    logic [4:0]        mark_index;
+    logic              window_advance;
+    logic              window_sync_clear;
+    logic              window_probe;
+    logic [9:0]        now;
+    logic [INC_W-1:0]  incarnation;
+    logic              pair_commit;
+    logic [1:0]        pair_kind;
+    logic              pair_fresh;
     logic              frame_load;
-    logic              credit_load;
-    credit_word_t      credit;
-    logic              pair_load;
-    pair_word_t        pair;
-    logic              assign_load;
-    logic [63:0]       assign_range;
-    logic [NODE_W-1:0] assign_node;
+    logic [NODE_W-1:0] hello_node;
+    logic [INC_W-1:0]  hello_incarnation;
+    logic              hello_syn;
+    logic              hello_probe;
+    logic              held_known;
+    logic [INC_W-1:0]  held_incarnation;
   } datapath_t;
 
   // upset report of one copy
@@ -180,77 +200,63 @@ package filter_pkg;
     logic [7:0]        syndrome;
   } upset_report_t;
 
-  // protected state of one copy
+  // protected state of one copy, voted in every copy
   typedef struct packed {
+    // walk, time base, quiet time and scrub
     logic                     initialising;
-    logic [NODE_W-1:0]        init_count;
-
-    // time base and quiet time
-    logic [TIME_W-1:0]        now;
+    logic                     tick_phase;
     logic                     quiet;
     logic [15:0]              quiet_count;
+    logic [8:0]               scrub_timer;
+    logic                     scrub_due;
+    logic [NODE_W-1:0]        walk_pointer;
 
-    // record intake
-    logic                     taking;
+    // record intake and the fields that decide
+    intake_t                  intake;
     logic [1:0]               take_port;
-    logic [2:0]               take_words;
-    logic                     word_loaded;
-    logic                     word_checked;
     logic [1:0]               word_index;
-    logic [7:0]               record_syndrome;
-    logic [PORTS-1:0]         port_ready;
-    logic                     record_full;
     logic                     record_bad;
-    logic [3:0]               message_type;
-    logic                     message_syn;
-    logic                     message_probe;
-    logic                     message_known;
-    logic [NODE_W-1:0]        message_node;
-    logic [INC_W-1:0]         message_incarnation;
-    logic [INC_W-1:0]         message_peer;
-    logic [SEQ_W-1:0]         message_seq;
-    logic [TAG_W-1:0]         message_tag;
-    logic [31:0]              body_first;
-    logic [31:0]              body_last;
+    kind_t                    kind;
+    logic                     syn;
+    logic [NODE_W-1:0]        node;
+    logic [INC_W-1:0]         incarnation;
+    logic [SEQ_W-1:0]         seq;
 
     // hello requests
-    logic                     hello_ready;
-    logic                     hello_loaded;
-    logic [HELLO_CODE_W-1:0]  hello_code;
-    logic [5:0]               hello_syndrome;
-    logic                     hello_full;
-    hello_word_t              hello;
+    request_t                 request;
+    logic [1:0]               hello_command;
+    logic [NODE_W-1:0]        hello_node;
+    logic [INC_W-1:0]         hello_incarnation;
+    logic                     hello_syn;
+    logic                     hello_probe;
+    logic [1:0]               hello_port;
 
-    // window operation
+    // window operation and its decision
     op_state_t                op;
     work_t                    work;
-    logic [1:0]               delay;
+    logic                     delay;
     logic [NODE_W-1:0]        address;
-    window_entry_t            entry;
-    window_state_t            entry_state;
-    logic [7:0]               entry_syndrome;
-    logic [5:0]               state_syndrome;
-    logic                     entry_single;
-    logic                     entry_double;
     logic                     dirty;
     logic                     fresh;
     logic                     same;
     logic                     stale;
     logic                     restart;
-    logic [SEQ_W-1:0]         offset;
+    logic                     sync;
+    logic                     probe_due;
+    logic                     below;
+    logic                     in_window;
+    logic                     zero;
+    logic                     marked;
+    logic [4:0]               index;
+    logic                     held_known;
+    logic [INC_W-1:0]         held_incarnation;
     outcome_t                 outcome;
     logic                     probe_event;
-
-    // scrub walk
-    logic [8:0]               scrub_timer;
-    logic                     scrub_due;
-    logic [NODE_W-1:0]        scrub_pointer;
 
     // acknowledgment queue and frame output
     logic [QUEUE_W:0]         queue_write_pointer;
     logic [QUEUE_W:0]         queue_read_pointer;
     frame_state_t             frame;
-    logic [7:0]               queue_syndrome;
     logic                     frame_valid;
     logic [1:0]               frame_port;
 
@@ -258,10 +264,6 @@ package filter_pkg;
     logic                     credit_valid;
     logic                     pair_valid;
     logic                     assign_valid;
-
-    memory_ports_t            memory;
-    upset_report_t            upset;
-    logic [COUNTERS-1:0][1:0] increment;
   } filter_state_t;
 
   function automatic logic incarnation_later(logic [INC_W-1:0] a, logic [INC_W-1:0] b);

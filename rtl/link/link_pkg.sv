@@ -8,27 +8,31 @@ package link_pkg;
   localparam logic [1:0] LOCK_LOCKED = 2'd2;
 
   // delay training
-  localparam logic [1:0] TRAIN_DOWN = 2'd0;
-  localparam logic [1:0] TRAIN_UP = 2'd1;
-  localparam logic [1:0] TRAIN_CENTRE = 2'd2;
-  localparam logic [1:0] TRAIN_DECIDE = 2'd3;
+  localparam logic [2:0] TRAIN_DOWN = 3'd0;
+  localparam logic [2:0] TRAIN_UP = 3'd1;
+  localparam logic [2:0] TRAIN_DECIDE = 3'd2;
+  localparam logic [2:0] TRAIN_JUMP = 3'd3;
+  localparam logic [2:0] TRAIN_CENTRE = 3'd4;
 
-  // fragment framing
-  localparam logic [2:0] FRAME_IDLE = 3'd0;
-  localparam logic [2:0] FRAME_MARKER = 3'd1;
-  localparam logic [2:0] FRAME_HEADER = 3'd2;
-  localparam logic [2:0] FRAME_PAYLOAD = 3'd3;
-  localparam logic [2:0] FRAME_CRC = 3'd4;
-  localparam logic [2:0] FRAME_EOF = 3'd5;
-  localparam logic [2:0] FRAME_COMMIT = 3'd6;
+  // fragment framing in the copies
+  localparam logic [1:0] FRAME_IDLE = 2'd0;
+  localparam logic [1:0] FRAME_MARKER = 2'd1;
+  localparam logic [1:0] FRAME_BODY = 2'd2;
+  localparam logic [1:0] FRAME_CHECK = 2'd3;
+
+  // fragment sections in the data path
+  localparam logic [1:0] SECTION_HEADER = 2'd0;
+  localparam logic [1:0] SECTION_PAYLOAD = 2'd1;
+  localparam logic [1:0] SECTION_CRC = 2'd2;
+  localparam logic [1:0] SECTION_DONE = 2'd3;
 
   // credit word character positions
   localparam logic [3:0] CREDIT_START = 4'd0;
   localparam logic [3:0] CREDIT_COMMA = 4'd9;
 
-  // link counters, in the order of the register map
-  localparam int COUNT_W = 32;
+  // counter increments, in the order of the register map
   localparam int NUM_COUNTERS = 8;
+  localparam int INCREMENT_W = 1;
   localparam int COUNT_FRAGMENTS = 0;
   localparam int COUNT_DISCARDS = 1;
   localparam int COUNT_CRC_ERRORS = 2;
@@ -38,98 +42,120 @@ package link_pkg;
   localparam int COUNT_WORDS = 6;
   localparam int COUNT_HOLD_CLOCKS = 7;
 
+  // time base, the long timers count ticks of 256 link clocks
+  localparam int SLOW_TICK_W = 8;
+  localparam int LOCK_COUNT_W = 10;
+  localparam int REPLAY_TIMER_W = 6;
+
+  // fragment FIFO pointers, with the wrap bit
+  localparam int POINTER_W = 10;
+
   // state kept across a link reset, cleared only at power-on
   typedef struct packed {
     logic [15:0] expected_seq;
     logic [18:0] committed_words;
-    logic [15:0] freed_report;
   } link_kept_t;
 
+  // FIFO write side, cleared at power-on and by a core reset
   typedef struct packed {
-    logic                                  running;
+    logic [POINTER_W-1:0] pointer;
+    logic [POINTER_W-1:0] committed;
+    logic [POINTER_W-1:0] published;
+    logic                 publish_phase;
+  } link_fifo_t;
 
-    // gearbox and decoder pipeline
-    logic [3:0]                            fill;
-    logic                                  slip_pending;
-    logic                                  char_load;
-    logic [2:0]                            char_offset;
-    logic                                  char_valid;
-    logic                                  decoded_valid;
+  typedef struct packed {
+    logic                      running;
+
+    // gearbox
+    logic [3:0]                fill;
+    logic                      slip_pending;
 
     // word lock, one counter serves hunt length, training window and comma gap
-    logic [1:0]                            lock;
-    logic                                  trained;
-    logic [1:0]                            comma_hits;
-    logic [1:0]                            blank;
-    logic [15:0]                           lock_count;
-    logic [2:0]                            error_count;
-    logic [5:0]                            good_run;
+    logic [1:0]                lock;
+    logic                      trained;
+    logic [1:0]                comma_hits;
+    logic [1:0]                blank;
+    logic [LOCK_COUNT_W-1:0]   lock_count;
+    logic [2:0]                error_count;
+    logic [5:0]                good_run;
 
-    // delay line
-    logic [6:0]                            tap;
-    logic [6:0]                            tap_target;
-    logic                                  move;
-    logic                                  direction;
-    logic                                  loadn;
-    logic [1:0]                            move_wait;
-    logic [5:0]                            settle;
-    logic [1:0]                            train_phase;
-    logic [6:0]                            start_tap;
-    logic [6:0]                            edge_low;
-    logic [6:0]                            edge_high;
-    logic                                  low_open;
-    logic                                  high_open;
-    logic                                  jump_up;
-    logic                                  jump_down;
-    logic                                  jumped;
-    logic                                  window_error;
+    // delay line and training
+    logic [6:0]                tap;
+    logic [6:0]                target;
+    logic [6:0]                edge_low;
+    logic                      move;
+    logic                      direction;
+    logic [1:0]                settle;
+    logic                      target_wait;
+    logic [2:0]                train_phase;
+    logic                      jumped;
+    logic                      window_error;
 
-    // framing and checks
-    logic [2:0]                            frame;
-    logic                                  header_unchecked;
-    logic [1:0]                            header_wait;
-    logic                                  fragment_bad;
-    logic                                  commit_wait;
-    logic [2:0]                            byte_pos;
-    logic [10:0]                           remaining;
-    logic [1:0]                            crc_pos;
-    logic                                  load_pending;
-    logic [3:0]                            crc_remaining;
-    logic [2:0]                            crc_index;
-
-    // data path strobes, one cycle after the decision
-    logic                                  byte_write;
-    logic [2:0]                            byte_lane;
-    logic                                  word_load;
-    logic [3:0]                            word_bytes;
-    logic                                  crc_init;
-    logic                                  crc_write;
-    logic [1:0]                            crc_lane;
-
-    // fragment FIFO write side
-    logic                                  write_valid;
-    logic                                  write_commit;
-    logic                                  write_abort;
-    logic                                  overflow;
-    logic [8:0]                            pending;
-
-    // replay
-    logic [7:0]                            replay_count;
-    logic                                  replay_wait;
-    logic [15:0]                           replay_timer;
-
-    // credit lane
-    logic                                  held;
-    logic                                  tx_load;
-    logic [3:0]                            tx_fill;
-    logic [3:0]                            tx_index;
-
-    // counters and their read handshake
-    logic [NUM_COUNTERS-1:0][COUNT_W-1:0]  counters;
-    logic                                  request_seen;
-    logic                                  ack;
-    logic [COUNT_W-1:0]                    value;
+    // framing and replay
+    logic [1:0]                frame;
+    logic [7:0]                replay_count;
+    logic                      replay_wait;
+    logic [REPLAY_TIMER_W-1:0] replay_timer;
   } link_state_t;
+
+  // decisions taken on a character clock and applied on the clock after it
+  typedef struct packed {
+    logic                 apply;
+    logic                 tick;
+    logic                 count_clear;
+    logic                 lose;
+    logic                 lock_write;
+    logic [1:0]           lock_value;
+    logic                 trained_write;
+    logic                 trained_value;
+    logic                 comma_clear;
+    logic                 comma_step;
+    logic                 blank_clear;
+    logic                 blank_set;
+    logic                 blank_step;
+    logic                 error_clear;
+    logic                 error_up;
+    logic                 error_down;
+    logic                 good_clear;
+    logic                 good_step;
+    logic                 phase_write;
+    logic [2:0]           phase_value;
+    logic                 window_write;
+    logic                 window_value;
+    logic                 jumped_write;
+    logic                 jumped_value;
+    logic                 target_load;
+    logic                 target_halve;
+    logic [7:0]           step;
+    logic                 edge_write;
+    logic                 edge_zero;
+    logic                 frame_clear;
+    logic                 frame_set;
+    logic [1:0]           frame_value;
+    logic                 discard;
+    logic                 crc_fail;
+    logic                 commit;
+    logic                 push;
+    logic                 drop;
+    logic                 wait_clear;
+    logic                 timer_tick;
+    logic                 timer_last;
+    logic [POINTER_W-1:0] pending;
+  } link_decision_t;
+
+  // character classes, registered in the data path with the running disparity
+  typedef struct packed {
+    logic       valid;
+    logic       comma;
+    logic       start;
+    logic       stop;
+    logic       marker;
+    logic       data;
+    logic       bad;
+    logic       code_error;
+    logic [7:0] value;
+  } link_char_t;
 
   typedef struct packed {
     logic [7:0] data;
@@ -137,6 +163,35 @@ package link_pkg;
     logic       code_error;
     logic       disparity_error;
   } decoded_char_t;
+
+  function automatic link_char_t char_classes(decoded_char_t decoded, logic valid);
+    link_char_t c;
+    logic       clean_k;
+    clean_k = decoded.k && !decoded.code_error && !decoded.disparity_error;
+    c.valid = valid;
+    c.value = decoded.data;
+    c.bad = decoded.code_error || decoded.disparity_error;
+    c.code_error = decoded.code_error;
+    c.comma = decoded.k && !decoded.code_error && decoded.data == nic_pkg::K28_5_COMMA;
+    c.start = clean_k && decoded.data == nic_pkg::K27_7_SOF;
+    c.stop = clean_k && decoded.data == nic_pkg::K29_7_EOF;
+    c.marker = clean_k && decoded.data == nic_pkg::K28_0_REPLAY;
+    c.data = !decoded.k && !decoded.code_error && !decoded.disparity_error;
+    return c;
+  endfunction
+
+  // comparison with a constant in plain logic, because synthesis builds a carry chain for a
+  // less-than, which costs twice the cells of the few LUTs that a constant leaves
+  function automatic logic below(logic [15:0] value, logic [15:0] limit);
+    logic less, equal;
+    less = 1'b0;
+    equal = 1'b1;
+    for (int i = 15; i >= 0; i--) begin
+      less = less || (equal && !value[i] && limit[i]);
+      equal = equal && value[i] == limit[i];
+    end
+    return less;
+  endfunction
 
   // 5b/6b and 3b/4b forms for negative running disparity
   function automatic logic [5:0] code6_minus(logic [4:0] x);
@@ -212,27 +267,29 @@ package link_pkg;
     return x == 5'd23 || x == 5'd27 || x == 5'd29 || x == 5'd30;
   endfunction
 
-  // returns {running disparity after, character}; disparity 1 is positive
-  function automatic logic [10:0] encode_8b10b(logic [7:0] value, logic k, logic disparity);
+  // parts of a character's code that do not depend on the running disparity
+  typedef struct packed {
+    logic [5:0] six;
+    logic       unbalanced6;
+    logic       invert6;
+    logic [3:0] four_minus;
+    logic       unbalanced4_minus;
+    logic [3:0] four_plus;
+    logic       unbalanced4_plus;
+  } encode_table_t;
+
+  // 3b/4b code after a 6b block that left the running disparity at disparity6
+  function automatic logic [4:0] encode_four(logic [7:0] value, logic k, logic disparity6);
     logic [4:0] x;
     logic [2:0] y;
-    logic [5:0] six;
     logic [3:0] four;
     logic [3:0] four_plus;
     logic       k28;
-    logic       unbalanced6;
     logic       unbalanced4;
-    logic       disparity6;
     logic       use_alt7;
     x = value[4:0];
     y = value[7:5];
     k28 = k && x == 5'd28;
-
-    six = k28 ? CODE6_K28 : code6_minus(x);
-    unbalanced6 = ones6(six) != 3'd3;
-    if (disparity && (unbalanced6 || (!k && x == 5'd7))) six = ~six;
-    disparity6 = disparity ^ unbalanced6;
-
     use_alt7 = y == 3'd7 && (k || (!disparity6 && alt7_minus(x)) || (disparity6 && alt7_plus(x)));
     four = use_alt7 ? CODE4_ALT7 : code4_minus(y);
     unbalanced4 = ones4(four) != 3'd2;
@@ -240,107 +297,184 @@ package link_pkg;
     // a K28 character after a positive start is the whole complement of its negative form
     if (k28) four = disparity6 ? four_plus : ~four_plus;
     else if (disparity6) four = four_plus;
+    return {unbalanced4, four};
+  endfunction
 
+  function automatic encode_table_t encode_tables(logic [7:0] value, logic k);
+    encode_table_t t;
+    logic          k28;
+    k28 = k && value[4:0] == 5'd28;
+    t.six = k28 ? CODE6_K28 : code6_minus(value[4:0]);
+    t.unbalanced6 = ones6(t.six) != 3'd3;
+    t.invert6 = t.unbalanced6 || (!k && value[4:0] == 5'd7);
+    {t.unbalanced4_minus, t.four_minus} = encode_four(value, k, 1'b0);
+    {t.unbalanced4_plus, t.four_plus} = encode_four(value, k, 1'b1);
+    return t;
+  endfunction
+
+  function automatic logic [10:0] encode_rules(encode_table_t t, logic disparity);
+    logic [5:0] six;
+    logic [3:0] four;
+    logic       disparity6;
+    logic       unbalanced4;
+    six = disparity && t.invert6 ? ~t.six : t.six;
+    disparity6 = disparity ^ t.unbalanced6;
+    four = disparity6 ? t.four_plus : t.four_minus;
+    unbalanced4 = disparity6 ? t.unbalanced4_plus : t.unbalanced4_minus;
     return {disparity6 ^ unbalanced4,
             four[0], four[1], four[2], four[3],
             six[0], six[1], six[2], six[3], six[4], six[5]};
   endfunction
 
-  // returns {running disparity after, decoded character}
-  function automatic logic [11:0] decode_8b10b(logic [9:0] code, logic disparity);
-    logic [5:0] six;
-    logic [3:0] four;
-    logic [3:0] four_k28;
+  // returns {running disparity after, character}; disparity 1 is positive
+  function automatic logic [10:0] encode_8b10b(logic [7:0] value, logic k, logic disparity);
+    return encode_rules(encode_tables(value, k), disparity);
+  endfunction
+
+  // 5b/6b decode of both disparities, returns {found, x}, with K28 handled apart; the codes are
+  // the encoder's and their complements where the encoder flips them, written as comparisons so
+  // that synthesis builds no table that it could move ahead of the character register
+  function automatic logic [5:0] decode6(logic [5:0] six);
+    logic [5:0] minus;
+    logic [5:0] result;
+    result = '0;
+    for (int x = 0; x < 32; x++) begin
+      minus = code6_minus(5'(x));
+      if (six == minus || (six == ~minus && (ones6(minus) != 3'd3 || x == 7))) result = {1'b1, 5'(x)};
+    end
+    return result;
+  endfunction
+
+  // 3b/4b decode of both disparities, returns {found, alternate 7, positive form, y}
+  function automatic logic [5:0] decode4(logic [3:0] four);
+    case (four)
+      4'b1011: return 6'b100_000;
+      4'b0100: return 6'b101_000;
+      4'b1001: return 6'b101_001;
+      4'b0101: return 6'b101_010;
+      4'b1100: return 6'b100_011;
+      4'b0011: return 6'b101_011;
+      4'b1101: return 6'b100_100;
+      4'b0010: return 6'b101_100;
+      4'b1010: return 6'b101_101;
+      4'b0110: return 6'b101_110;
+      4'b1110: return 6'b100_111;
+      4'b0001: return 6'b101_111;
+      4'b0111: return 6'b110_111;
+      4'b1000: return 6'b111_111;
+      default: return '0;
+    endcase
+  endfunction
+
+  // sub-block classes of a character, taken before the running disparity is known
+  typedef struct packed {
     logic [4:0] x;
     logic [2:0] y;
     logic       found6;
-    logic       k28;
     logic       found4;
+    logic       k28;
     logic       alt7;
-    logic       valid;
-    logic       k;
-    logic       disparity6;
-    logic       disparity_out;
-    logic       disparity_bad;
-    logic [2:0] count6;
-    logic [2:0] count4;
-    decoded_char_t result;
+    logic       k28_four_ok;
+    logic       plus6;
+    logic       minus6;
+    logic       six_000111;
+    logic       six_111000;
+    logic       bad6;
+    logic       plus4;
+    logic       minus4;
+    logic       four_1100;
+    logic       four_0011;
+    logic       bad4;
+    logic       four_0111;
+    logic       four_1000;
+    logic       four_1110;
+    logic       four_0001;
+  } decode_table_t;
+
+  function automatic decode_table_t decode_tables(logic [9:0] code);
+    logic [5:0]    six;
+    logic [3:0]    four;
+    logic [2:0]    count6;
+    logic [2:0]    count4;
+    decode_table_t t;
     six = {code[0], code[1], code[2], code[3], code[4], code[5]};
     four = {code[6], code[7], code[8], code[9]};
+    t = '0;
 
-    // 6b part, searched in the encoder's table
-    x = '0;
-    found6 = 1'b0;
-    for (int i = 0; i < 32; i++) begin
-      logic [5:0] minus;
-      logic [5:0] plus;
-      minus = code6_minus(5'(i));
-      plus = (ones6(minus) != 3'd3 || i == 7) ? ~minus : minus;
-      if (six == minus || six == plus) begin
-        x = 5'(i);
-        found6 = 1'b1;
-      end
-    end
-    k28 = six == CODE6_K28 || six == ~CODE6_K28;
-    if (k28) x = 5'd28;
+    // 6b part
+    {t.found6, t.x} = decode6(six);
+    t.k28 = six == CODE6_K28 || six == ~CODE6_K28;
+    if (t.k28) t.x = 5'd28;
 
-    // 4b part, a K28 with a positive start carries the complement
-    four_k28 = six == ~CODE6_K28 ? ~four : four;
-    y = '0;
-    found4 = 1'b0;
-    alt7 = 1'b0;
-    for (int i = 0; i < 8; i++) begin
-      logic [3:0] minus;
-      logic [3:0] plus;
-      minus = code4_minus(3'(i));
-      plus = (ones4(minus) != 3'd2 || i == 3) ? ~minus : minus;
-      if ((k28 ? four_k28 : four) == minus || (k28 ? four_k28 : four) == plus) begin
-        y = 3'(i);
-        found4 = 1'b1;
-      end
-    end
-    if ((k28 ? four_k28 : four) == CODE4_ALT7 || (k28 ? four_k28 : four) == ~CODE4_ALT7) begin
-      y = 3'd7;
-      found4 = 1'b1;
-      alt7 = 1'b1;
-    end
+    // 4b part, a K28 with a positive start carries the complement, and must use the positive form
+    {t.found4, t.alt7, t.k28_four_ok, t.y} = decode4(six == ~CODE6_K28 ? ~four : four);
+
+    // disparity classes of the sub-blocks
+    count6 = ones6(six);
+    count4 = ones4(four);
+    t.plus6 = count6 == 3'd4;
+    t.minus6 = count6 == 3'd2;
+    t.six_000111 = six == 6'b000111;
+    t.six_111000 = six == 6'b111000;
+    t.bad6 = count6 < 3'd2 || count6 > 3'd4;
+    t.plus4 = count4 == 3'd3;
+    t.minus4 = count4 == 3'd1;
+    t.four_1100 = four == 4'b1100;
+    t.four_0011 = four == 4'b0011;
+    t.bad4 = count4 == 3'd0 || count4 == 3'd4;
+    t.four_0111 = four == CODE4_ALT7;
+    t.four_1000 = four == ~CODE4_ALT7;
+    t.four_1110 = four == 4'b1110;
+    t.four_0001 = four == 4'b0001;
+    return t;
+  endfunction
+
+  // returns {running disparity after, decoded character}
+  function automatic logic [11:0] decode_rules(decode_table_t t, logic disparity);
+    logic          valid;
+    logic          k;
+    logic          disparity6;
+    logic          disparity_out;
+    logic          disparity_bad;
+    decoded_char_t result;
 
     // character class and the alternate 7 rule
-    k = k28 || (alt7 && k_x7(x));
-    valid = (found6 || k28) && found4;
-    if (k28 && y == 3'd7 && !alt7) valid = 1'b0;
-    if (k28 && four_k28 != ((alt7 || ones4(code4_minus(y)) != 3'd2 || y == 3'd3) ?
-                            ~(alt7 ? CODE4_ALT7 : code4_minus(y)) : code4_minus(y))) valid = 1'b0;
-    if (!k28 && alt7 && !k_x7(x)) begin
-      if (four == CODE4_ALT7 && !alt7_minus(x)) valid = 1'b0;
-      if (four == ~CODE4_ALT7 && !alt7_plus(x)) valid = 1'b0;
+    k = t.k28 || (t.alt7 && k_x7(t.x));
+    valid = (t.found6 || t.k28) && t.found4;
+    if (t.k28 && t.y == 3'd7 && !t.alt7) valid = 1'b0;
+    if (t.k28 && !t.k28_four_ok) valid = 1'b0;
+    if (!t.k28 && t.alt7 && !k_x7(t.x)) begin
+      if (t.four_0111 && !alt7_minus(t.x)) valid = 1'b0;
+      if (t.four_1000 && !alt7_plus(t.x)) valid = 1'b0;
     end
-    if (!k28 && !alt7 && y == 3'd7) begin
-      if (four == 4'b1110 && alt7_minus(x)) valid = 1'b0;
-      if (four == 4'b0001 && alt7_plus(x)) valid = 1'b0;
+    if (!t.k28 && !t.alt7 && t.y == 3'd7) begin
+      if (t.four_1110 && alt7_minus(t.x)) valid = 1'b0;
+      if (t.four_0001 && alt7_plus(t.x)) valid = 1'b0;
     end
 
     // running disparity, checked per sub-block
-    count6 = ones6(six);
-    count4 = ones4(four);
     disparity_bad = 1'b0;
-    if (count6 == 3'd4 || six == 6'b111000) disparity_bad = disparity;
-    if (count6 == 3'd2 || six == 6'b000111) disparity_bad = !disparity;
-    disparity6 = count6 == 3'd4 ? 1'b1 : count6 == 3'd2 ? 1'b0 : disparity;
-    if ((count4 == 3'd3 || four == 4'b1100) && disparity6) disparity_bad = 1'b1;
-    if ((count4 == 3'd1 || four == 4'b0011) && !disparity6) disparity_bad = 1'b1;
-    disparity_out = count4 == 3'd3 ? 1'b1 : count4 == 3'd1 ? 1'b0 : disparity6;
-    if (count6 < 3'd2 || count6 > 3'd4 || count4 == 3'd0 || count4 == 3'd4) valid = 1'b0;
+    if (t.plus6 || t.six_111000) disparity_bad = disparity;
+    if (t.minus6 || t.six_000111) disparity_bad = !disparity;
+    disparity6 = t.plus6 ? 1'b1 : t.minus6 ? 1'b0 : disparity;
+    if ((t.plus4 || t.four_1100) && disparity6) disparity_bad = 1'b1;
+    if ((t.minus4 || t.four_0011) && !disparity6) disparity_bad = 1'b1;
+    disparity_out = t.plus4 ? 1'b1 : t.minus4 ? 1'b0 : disparity6;
+    if (t.bad6 || t.bad4) valid = 1'b0;
 
     // sub-blocks that are legal alone but never meet under one running disparity
-    if ((count6 == 3'd4 || six == 6'b000111) && (count4 == 3'd3 || four == 4'b1100)) valid = 1'b0;
-    if ((count6 == 3'd2 || six == 6'b111000) && (count4 == 3'd1 || four == 4'b0011)) valid = 1'b0;
+    if ((t.plus6 || t.six_000111) && (t.plus4 || t.four_1100)) valid = 1'b0;
+    if ((t.minus6 || t.six_111000) && (t.minus4 || t.four_0011)) valid = 1'b0;
 
-    result.data = {y, x};
+    result.data = {t.y, t.x};
     result.k = k && valid;
     result.code_error = !valid;
     result.disparity_error = valid && disparity_bad;
     return {disparity_out, result};
+  endfunction
+
+  function automatic logic [11:0] decode_8b10b(logic [9:0] code, logic disparity);
+    return decode_rules(decode_tables(code), disparity);
   endfunction
 
   // CRC-16/CCITT-FALSE step over one byte, most significant bit first

@@ -8,220 +8,512 @@ module nic_link
   parameter int COMMA_LIMIT = 4095,
   parameter int UI_TAPS = 67
 ) (
-  input  logic                          clk_link,
-  input  logic                          rst_link,
-  input  logic                          rst_por,
+  input  logic                                          clk_link,
+  input  logic [2:0]                                    rst_link,
+  input  logic [2:0]                                    rst_por,
 
   // lane bits, bit 0 first on the wire
-  input  logic [3:0]                    rx_bits,
-  output logic [3:0]                    credit_bits,
-  output logic                          delay_move,
-  output logic                          delay_direction,
-  output logic                          delay_loadn,
+  input  logic [3:0]                                    rx_bits,
+  output logic [3:0]                                    credit_bits,
+  output logic                                          delay_move,
+  output logic                                          delay_direction,
+  output logic                                          delay_loadn,
 
   // from the core clock, three copies
-  input  logic [2:0]                    credit_hold,
-  input  logic [2:0]                    counter_request,
-  input  logic [2:0][2:0]               counter_select,
+  input  logic [2:0]                                    credit_hold,
 
-  // to the core clock, three copies
-  output logic [2:0]                    counter_ack,
-  output logic [2:0][COUNT_W-1:0]       counter_value,
-  output logic [2:0]                    locked,
-  output logic [2:0]                    upset,
+  // to the link clock counter bank and the core clock, three copies
+  output logic [2:0][link_pkg::NUM_COUNTERS-1:0][INCREMENT_W-1:0] count_increment,
+  output logic [2:0]                                    locked,
+  output logic [2:0]                                    upset,
 
   // fragment FIFO read side
-  input  logic                          clk_core,
-  input  logic                          rst_core,
-  output logic [2:0]                    fragment_valid,
-  input  logic [2:0]                    fragment_ready,
-  output logic [nic_pkg::CODE_W-1:0]    fragment_data,
-  output logic [2:0][9:0]               fragment_level,
-  output logic [2:0]                    fragment_upset
+  input  logic                                          clk_core,
+  input  logic [2:0]                                    rst_core,
+  output logic [2:0]                                    fragment_valid,
+  input  logic [2:0]                                    fragment_ready,
+  output logic [nic_pkg::CODE_W-1:0]                    fragment_data,
+  output logic [2:0][9:0]                               fragment_level,
+  output logic [2:0]                                    fragment_upset
 );
 
+  // timers in ticks of the shared time base
+  localparam int SLOW_TICK = 2 ** SLOW_TICK_W;
+  localparam int FAST_TICK_W = $clog2(TRAIN_WINDOW * 5 / 32);
+  localparam int FAST_TICK = 2 ** FAST_TICK_W;
+  localparam int TRAIN_TICKS = (TRAIN_WINDOW * 5 / 2 + FAST_TICK - 1) / FAST_TICK;
+  localparam int HUNT_TICKS = (HUNT_LIMIT * 5 / 2 + SLOW_TICK - 1) / SLOW_TICK;
+  localparam int COMMA_TICKS = (COMMA_LIMIT * 5 / 2 + SLOW_TICK - 1) / SLOW_TICK;
+  localparam int REPLAY_TICKS = (REPLAY_TIMEOUT + SLOW_TICK - 1) / SLOW_TICK;
+
+  // a tick waits for the next character clock, at most four clocks, so a fast tick of eight
+  // clocks or more is never lost
+  if (FAST_TICK_W < 3 || FAST_TICK_W > SLOW_TICK_W || FAST_TICK < SETTLE_CYCLES) begin : fast_tick_check
+    $error("nic_link: the training window gives a fast tick outside 8 clocks, SETTLE_CYCLES and 256 clocks");
+  end
+  if (HUNT_TICKS > 2 ** LOCK_COUNT_W || COMMA_TICKS > 2 ** LOCK_COUNT_W || TRAIN_TICKS > 2 ** LOCK_COUNT_W ||
+      REPLAY_TICKS > 2 ** REPLAY_TIMER_W || HUNT_TICKS < 2 || COMMA_TICKS < 2 || TRAIN_TICKS < 2 ||
+      REPLAY_TICKS < 2) begin : timer_check
+    $error("nic_link: a timer does not fit its counter");
+  end
+
+  // resets of the single data path, voted once
+  logic rst_data, rst_kept;
+  assign rst_data = (rst_link[0] & rst_link[1]) | (rst_link[0] & rst_link[2]) | (rst_link[1] & rst_link[2]);
+  assign rst_kept = (rst_por[0] & rst_por[1]) | (rst_por[0] & rst_por[2]) | (rst_por[1] & rst_por[2]);
+
   // data path registers
-  logic [9:0]        gear_buffer;
-  logic [9:0]        char_reg;
-  logic              rx_disparity;
-  decoded_char_t     decoded;
-  logic [7:0]        byte_reg;
-  logic [63:0]       assembly;
-  logic [63:0]       word_reg;
-  logic [31:0]       crc_reg;
-  logic [31:0]       crc_received;
-  logic [12:0]       tx_buffer;
-  logic              tx_disparity;
-  logic [47:0]       snapshot;
-  logic [15:0]       tx_crc;
+  logic [9:1]           gear_buffer;
+  logic [13:1]          gear_window;
+  logic [1:0]           gear_phase;
+  logic                 gear_load;
+  logic [9:0]           char_reg;
+  logic                 char_valid, table_valid;
+  logic                 rx_disparity;
+  decode_table_t        table_reg;
+  link_char_t           classes;
+  // the data path reads only some classes, synthesis drops the others
+  /* verilator lint_off UNUSEDSIGNAL */
+  link_char_t           character;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [7:0]           prescaler;
+  logic                 fast_pending, slow_pending, fast_tick, slow_tick;
+  logic [1:0]           section;
+  logic [2:0]           byte_pos;
+  logic [1:0]           crc_pos;
+  logic [10:0]          remaining;
+  logic                 load_pending, word_load, header_loaded;
+  logic [1:0]           length_check;
+  logic                 word_waiting, word_event, header_waiting, header_event;
+  logic                 length_bad;
+  logic [7:0][7:0]      assembly;
+  logic [63:0]          word_reg;
+  logic [31:0]          crc_reg, crc_received;
+  logic                 crc_idle, crc_done;
 
   // three copies of the control
-  link_kept_t   [2:0] kept;
-  link_state_t  [2:0] state;
-  logic [2:0]         write_ready;
-  logic [2:0][9:0]    write_level;
-  logic [2:0]         copy_upset, fifo_upset;
+  link_state_t [2:0]                  state;
+  link_kept_t  [2:0]                  kept;
+  link_fifo_t  [2:0]                  fifo;
+  logic [2:0]                         push, hold_sync, parity;
+  logic [2:0][POINTER_W-1:0]          write_gray, read_gray, read_gray_sync, read_pointer;
 
-  (* keep_hierarchy *)
-  nic_link_copy #(
-    .REPLAY_TIMEOUT(REPLAY_TIMEOUT), .TRAIN_WINDOW(TRAIN_WINDOW), .SETTLE_CYCLES(SETTLE_CYCLES),
-    .HUNT_LIMIT(HUNT_LIMIT), .COMMA_LIMIT(COMMA_LIMIT), .UI_TAPS(UI_TAPS)
-  ) copy_a (
-    .clk_link(clk_link), .rst_link(rst_link), .rst_por(rst_por),
-    .kept_all(kept), .kept(kept[0]), .state_all(state), .state(state[0]),
-    .decoded(decoded), .header(word_reg[63:32]), .crc(crc_reg), .crc_received(crc_received),
-    .write_ready(write_ready[0]), .write_level(write_level[0]),
-    .credit_hold(credit_hold), .counter_request(counter_request), .counter_select(counter_select),
-    .locked(locked[0]), .upset(copy_upset[0])
-  );
+  logic body_complete;
+  assign body_complete = section == SECTION_DONE;
 
-  (* keep_hierarchy *)
-  nic_link_copy #(
-    .REPLAY_TIMEOUT(REPLAY_TIMEOUT), .TRAIN_WINDOW(TRAIN_WINDOW), .SETTLE_CYCLES(SETTLE_CYCLES),
-    .HUNT_LIMIT(HUNT_LIMIT), .COMMA_LIMIT(COMMA_LIMIT), .UI_TAPS(UI_TAPS)
-  ) copy_b (
-    .clk_link(clk_link), .rst_link(rst_link), .rst_por(rst_por),
-    .kept_all(kept), .kept(kept[1]), .state_all(state), .state(state[1]),
-    .decoded(decoded), .header(word_reg[63:32]), .crc(crc_reg), .crc_received(crc_received),
-    .write_ready(write_ready[1]), .write_level(write_level[1]),
-    .credit_hold(credit_hold), .counter_request(counter_request), .counter_select(counter_select),
-    .locked(locked[1]), .upset(copy_upset[1])
-  );
-
-  (* keep_hierarchy *)
-  nic_link_copy #(
-    .REPLAY_TIMEOUT(REPLAY_TIMEOUT), .TRAIN_WINDOW(TRAIN_WINDOW), .SETTLE_CYCLES(SETTLE_CYCLES),
-    .HUNT_LIMIT(HUNT_LIMIT), .COMMA_LIMIT(COMMA_LIMIT), .UI_TAPS(UI_TAPS)
-  ) copy_c (
-    .clk_link(clk_link), .rst_link(rst_link), .rst_por(rst_por),
-    .kept_all(kept), .kept(kept[2]), .state_all(state), .state(state[2]),
-    .decoded(decoded), .header(word_reg[63:32]), .crc(crc_reg), .crc_received(crc_received),
-    .write_ready(write_ready[2]), .write_level(write_level[2]),
-    .credit_hold(credit_hold), .counter_request(counter_request), .counter_select(counter_select),
-    .locked(locked[2]), .upset(copy_upset[2])
-  );
-
-  assign upset = copy_upset | fifo_upset;
-
-  for (genvar i = 0; i < 3; i++) begin : copy_outputs
-    assign counter_ack[i] = state[i].ack;
-    assign counter_value[i] = state[i].value;
+  // copy names are what the netlist check looks for
+  if (1) begin : copies
+    (* keep_hierarchy *)
+    nic_link_copy #(
+      .REPLAY_TICKS(REPLAY_TICKS), .TRAIN_TICKS(TRAIN_TICKS), .HUNT_TICKS(HUNT_TICKS),
+      .COMMA_TICKS(COMMA_TICKS), .UI_TAPS(UI_TAPS)
+    ) copy_a (
+      .clk_link(clk_link), .rst_link(rst_link[0]), .rst_por(rst_por[0]), .rst_core(rst_core[0]),
+      .state_all(state), .state(state[0]), .kept_all(kept), .kept(kept[0]), .fifo_all(fifo), .fifo(fifo[0]),
+      .classes(classes), .fast_tick(fast_tick), .slow_tick(slow_tick),
+      .header_event(header_event), .length_bad(length_bad), .header_seq(word_reg[63:48]),
+      .body_complete(body_complete), .crc_done(crc_done), .crc(crc_reg), .crc_received(crc_received),
+      .word_event(word_event),
+      .push(push[0]), .gray(write_gray[0]), .read_gray(read_gray[0]), .read_gray_sync(read_gray_sync[0]),
+      .read_gray_sync_all(read_gray_sync), .read_pointer(read_pointer[0]),
+      .credit_hold(credit_hold[0]), .hold_sync(hold_sync[0]), .hold_sync_all(hold_sync),
+      .count_increment(count_increment[0]), .locked(locked[0]), .parity(parity[0]), .parity_all(parity),
+      .upset(upset[0])
+    );
+    (* keep_hierarchy *)
+    nic_link_copy #(
+      .REPLAY_TICKS(REPLAY_TICKS), .TRAIN_TICKS(TRAIN_TICKS), .HUNT_TICKS(HUNT_TICKS),
+      .COMMA_TICKS(COMMA_TICKS), .UI_TAPS(UI_TAPS)
+    ) copy_b (
+      .clk_link(clk_link), .rst_link(rst_link[1]), .rst_por(rst_por[1]), .rst_core(rst_core[1]),
+      .state_all(state), .state(state[1]), .kept_all(kept), .kept(kept[1]), .fifo_all(fifo), .fifo(fifo[1]),
+      .classes(classes), .fast_tick(fast_tick), .slow_tick(slow_tick),
+      .header_event(header_event), .length_bad(length_bad), .header_seq(word_reg[63:48]),
+      .body_complete(body_complete), .crc_done(crc_done), .crc(crc_reg), .crc_received(crc_received),
+      .word_event(word_event),
+      .push(push[1]), .gray(write_gray[1]), .read_gray(read_gray[1]), .read_gray_sync(read_gray_sync[1]),
+      .read_gray_sync_all(read_gray_sync), .read_pointer(read_pointer[1]),
+      .credit_hold(credit_hold[1]), .hold_sync(hold_sync[1]), .hold_sync_all(hold_sync),
+      .count_increment(count_increment[1]), .locked(locked[1]), .parity(parity[1]), .parity_all(parity),
+      .upset(upset[1])
+    );
+    (* keep_hierarchy *)
+    nic_link_copy #(
+      .REPLAY_TICKS(REPLAY_TICKS), .TRAIN_TICKS(TRAIN_TICKS), .HUNT_TICKS(HUNT_TICKS),
+      .COMMA_TICKS(COMMA_TICKS), .UI_TAPS(UI_TAPS)
+    ) copy_c (
+      .clk_link(clk_link), .rst_link(rst_link[2]), .rst_por(rst_por[2]), .rst_core(rst_core[2]),
+      .state_all(state), .state(state[2]), .kept_all(kept), .kept(kept[2]), .fifo_all(fifo), .fifo(fifo[2]),
+      .classes(classes), .fast_tick(fast_tick), .slow_tick(slow_tick),
+      .header_event(header_event), .length_bad(length_bad), .header_seq(word_reg[63:48]),
+      .body_complete(body_complete), .crc_done(crc_done), .crc(crc_reg), .crc_received(crc_received),
+      .word_event(word_event),
+      .push(push[2]), .gray(write_gray[2]), .read_gray(read_gray[2]), .read_gray_sync(read_gray_sync[2]),
+      .read_gray_sync_all(read_gray_sync), .read_pointer(read_pointer[2]),
+      .credit_hold(credit_hold[2]), .hold_sync(hold_sync[2]), .hold_sync_all(hold_sync),
+      .count_increment(count_increment[2]), .locked(locked[2]), .parity(parity[2]), .parity_all(parity),
+      .upset(upset[2])
+    );
   end
 
   // final voters into the single data path
   // the data path reads only some fields, synthesis drops the other voters
   /* verilator lint_off UNUSEDSIGNAL */
-  link_kept_t   kept_voted;
-  link_state_t  voted;
+  link_state_t voted;
+  link_kept_t  kept_voted;
+  link_fifo_t  fifo_voted;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [POINTER_W-1:0] read_pointer_voted;
+  logic                 hold;
 
+  tmr_vote #(.WIDTH($bits(link_state_t))) state_vote (
+    .a(state[0]), .b(state[1]), .c(state[2]), .y(voted)
+  );
   tmr_vote #(.WIDTH($bits(link_kept_t))) kept_vote (
     .a(kept[0]), .b(kept[1]), .c(kept[2]), .y(kept_voted)
   );
-  tmr_vote #(.WIDTH($bits(link_state_t))) state_vote (
-    .a(state[0]), .b(state[1]), .c(state[2]), .y(voted)
+  tmr_vote #(.WIDTH($bits(link_fifo_t))) fifo_vote (
+    .a(fifo[0]), .b(fifo[1]), .c(fifo[2]), .y(fifo_voted)
+  );
+  tmr_vote #(.WIDTH(POINTER_W + 1)) read_pointer_vote (
+    .a({hold_sync[0], read_pointer[0]}), .b({hold_sync[1], read_pointer[1]}), .c({hold_sync[2], read_pointer[2]}),
+    .y({hold, read_pointer_voted})
   );
 
   assign delay_move = voted.move;
   assign delay_direction = voted.direction;
-  assign delay_loadn = voted.loadn;
+  assign delay_loadn = voted.running;
 
-  // gearbox and decoder
-  logic [13:0] gear_next;
-  assign gear_next = {rx_bits, gear_buffer};
+  // every register of the data path resets synchronously from the voted resets
 
-  always_ff @(posedge clk_link or posedge rst_link) begin
-    if (rst_link) begin
-      gear_buffer <= '0;
-      char_reg <= '0;
-      rx_disparity <= 1'b0;
-      decoded <= '0;
-      byte_reg <= '0;
+  // time base, each tick waits for the next character, so the copies see every event of the
+  // data path on a character clock and never on the clock after it
+  logic fast_wrap, slow_wrap;
+  assign fast_wrap = &prescaler[FAST_TICK_W-1:0];
+  assign slow_wrap = &prescaler;
+
+  always_ff @(posedge clk_link) begin
+    if (rst_data) begin
+      prescaler <= '0;
+      fast_pending <= 1'b0;
+      slow_pending <= 1'b0;
+      fast_tick <= 1'b0;
+      slow_tick <= 1'b0;
     end else begin
-      gear_buffer <= gear_next[13:4];
-      if (voted.char_load) char_reg <= gear_next[4'(voted.char_offset) +: 10];
-      if (voted.char_valid) {rx_disparity, decoded} <= decode_8b10b(char_reg, rx_disparity);
-      if (voted.decoded_valid) byte_reg <= decoded.data;
+      prescaler <= prescaler + 8'd1;
+      fast_pending <= (fast_pending || fast_wrap) && !classes.valid;
+      slow_pending <= (slow_pending || slow_wrap) && !classes.valid;
+      fast_tick <= classes.valid && (fast_pending || fast_wrap);
+      slow_tick <= classes.valid && (slow_pending || slow_wrap);
     end
   end
 
-  // word assembly, the word register feeds both the CRC and the FIFO encoder
-  logic [63:0] assembly_next;
+  // gearbox, a character is ready when the fill reaches six; the window and the fill are
+  // registered first, so the decoder tables that synthesis moves ahead of the character
+  // register start from flip-flops
+  logic [9:0] gear_char;
+
   always @* begin
-    assembly_next = assembly;
-    if (voted.byte_write) begin
-      if (voted.byte_lane == '0) assembly_next = '0;
-      assembly_next[8*voted.byte_lane +: 8] = byte_reg;
+    case (gear_phase)
+      2'd2: gear_char = gear_window[13:4];
+      2'd3: gear_char = gear_window[12:3];
+      2'd0: gear_char = gear_window[11:2];
+      default: gear_char = gear_window[10:1];
+    endcase
+  end
+
+  // decoder and character classes, the classes are registered with the running disparity and
+  // hold until the next character
+  decoded_char_t decoded;
+  logic          disparity_next;
+  assign {disparity_next, decoded} = decode_rules(table_reg, rx_disparity);
+
+  always_ff @(posedge clk_link) begin
+    if (rst_data) begin
+      gear_buffer <= '0;
+      gear_window <= '0;
+      gear_phase <= '0;
+      gear_load <= 1'b0;
+      char_reg <= '0;
+      char_valid <= 1'b0;
+      table_valid <= 1'b0;
+      rx_disparity <= 1'b0;
+      table_reg <= '0;
+      classes <= '0;
+      character <= '0;
+    end else begin
+      gear_buffer <= {rx_bits, gear_buffer[9:5]};
+      gear_window <= {rx_bits, gear_buffer};
+      gear_phase <= voted.fill[1:0];
+      gear_load <= !below(16'(voted.fill), 16'd6);
+      if (gear_load) char_reg <= gear_char;
+      char_valid <= gear_load;
+      // the sub-block tables are taken a clock ahead of the running disparity
+      if (char_valid) table_reg <= decode_tables(char_reg);
+      table_valid <= char_valid;
+      if (table_valid) begin
+        rx_disparity <= disparity_next;
+        classes <= char_classes(decoded, 1'b1);
+      end
+      classes.valid <= table_valid;
+
+      character <= classes;
     end
   end
 
-  always_ff @(posedge clk_link or posedge rst_link) begin
-    if (rst_link) begin
-      assembly <= '0;
+  // fragment sections, held at the start while the copies are outside a fragment and kept
+  // through the check after the end delimiter, and restarted by a start delimiter that follows
+  // the check directly; a data character is taken on the clock after its character clock,
+  // when its value still holds because characters come at least two clocks apart
+  logic accept, restart;
+  always_ff @(posedge clk_link) begin
+    if (rst_data) begin
+      accept <= 1'b0;
+      restart <= 1'b1;
+    end else begin
+      accept <= voted.frame == FRAME_BODY && character.valid && character.data && section != SECTION_DONE;
+      restart <= !(voted.frame == FRAME_BODY || voted.frame == FRAME_CHECK) || (character.valid && character.start);
+    end
+  end
+
+  always_ff @(posedge clk_link) begin
+    if (rst_data || restart) begin
+      section <= SECTION_HEADER;
+      byte_pos <= '0;
+      crc_pos <= '0;
+      remaining <= '0;
+      load_pending <= 1'b0;
+      word_load <= 1'b0;
+      header_loaded <= 1'b0;
+      length_check <= '0;
+      length_bad <= 1'b0;
+    end else begin
+      word_load <= 1'b0;
+      header_loaded <= 1'b0;
+      if (accept) begin
+        case (section)
+          SECTION_HEADER: begin
+            byte_pos <= byte_pos + 3'd1;
+            if (byte_pos == 3'd7) begin
+              section <= SECTION_PAYLOAD;
+              word_load <= 1'b1;
+              header_loaded <= 1'b1;
+            end
+          end
+          SECTION_PAYLOAD: begin
+            byte_pos <= byte_pos + 3'd1;
+            remaining <= remaining - 11'd1;
+            if (byte_pos == 3'd7) begin
+              word_load <= 1'b1;
+            end else if (remaining == 11'd1) begin
+              load_pending <= 1'b1;
+            end
+            if (remaining == 11'd1) section <= SECTION_CRC;
+          end
+          default: begin
+            crc_pos <= crc_pos + 2'd1;
+            if (crc_pos == 2'd3) section <= SECTION_DONE;
+          end
+        endcase
+      end
+
+      // a partial last word waits until the word before it has gone to the copies, so the word
+      // register holds until the push of that word
+      if (load_pending && !word_load && !word_waiting && !word_event) begin
+        word_load <= 1'b1;
+        load_pending <= 1'b0;
+      end
+
+      // the length is taken from the assembly a clock after the header is complete, and the
+      // header goes to the copies two clocks after it is in the word register, when their
+      // comparisons, registered in two steps, have caught up
+      if (header_loaded) remaining <= {assembly[5][2:0], assembly[4]};
+      length_check <= {length_check[0], header_loaded};
+      length_bad <= {assembly[5], assembly[4]} == '0 || !below({assembly[5], assembly[4]}, 16'(nic_pkg::FRAG_MAX_BYTES + 1));
+    end
+  end
+
+  // word assembly
+  always_ff @(posedge clk_link) begin
+    for (int lane = 0; lane < 8; lane++) begin
+      if (rst_data || (accept && section != SECTION_CRC && byte_pos == '0 && lane != 0)) begin
+        assembly[lane] <= '0;
+      end else if (accept && section != SECTION_CRC && byte_pos == 3'(lane)) begin
+        assembly[lane] <= character.value;
+      end
+    end
+  end
+
+  // a loaded word and a complete header are handed to the copies with the next character
+  always_ff @(posedge clk_link) begin
+    if (rst_data || restart) begin
+      word_waiting <= 1'b0;
+      word_event <= 1'b0;
+      header_waiting <= 1'b0;
+      header_event <= 1'b0;
+    end else begin
+      word_waiting <= (word_waiting || word_load) && !classes.valid;
+      word_event <= classes.valid && (word_waiting || word_load);
+      header_waiting <= (header_waiting || length_check[1]) && !classes.valid;
+      header_event <= classes.valid && (header_waiting || length_check[1]);
+    end
+  end
+
+  always_ff @(posedge clk_link) begin
+    if (rst_data) begin
       word_reg <= '0;
       crc_reg <= '0;
+      crc_idle <= 1'b0;
+      crc_done <= 1'b0;
       crc_received <= '0;
     end else begin
-      assembly <= assembly_next;
-      if (voted.word_load) word_reg <= assembly_next;
-      if (voted.crc_init) begin
-        crc_reg <= crc32_pkg::CRC32_INIT;
-      end else if (voted.crc_remaining != '0) begin
-        crc_reg <= crc32_pkg::crc32_update8(crc_reg, word_reg[8*voted.crc_index +: 8]);
-      end
-      if (voted.crc_write) crc_received[8*voted.crc_lane +: 8] <= byte_reg;
+      if (word_load) word_reg <= assembly;
+
+      // the CRC takes each header and payload byte as it is accepted; it is done two clocks after
+      // the last received byte is in and the last word has gone to the copies, when the copies'
+      // comparison, registered in two steps, has caught up
+      crc_idle <= !load_pending && !word_load && !word_waiting && !accept;
+      crc_done <= crc_idle && !load_pending && !word_load && !word_waiting && !accept;
+      if (restart) crc_reg <= crc32_pkg::CRC32_INIT;
+      else if (accept && section != SECTION_CRC) crc_reg <= crc32_pkg::crc32_update8(crc_reg, character.value);
+      if (accept && section == SECTION_CRC) crc_received <= {character.value, crc_received[31:8]};
     end
   end
 
-  // fragment FIFO
-  logic [nic_pkg::CODE_W-1:0] write_codeword;
+  // fragment FIFO, the write side lives in the copies; the check bits are registered, because a
+  // push comes at least two clocks after the word register is loaded
+  logic [nic_pkg::CODE_W-65:0] word_check, write_check;
 
   /* verilator lint_off PINCONNECTEMPTY */
   secded_enc #(.DATA_W(64)) word_encoder (
     .data(word_reg),
-    .check(),
-    .codeword(write_codeword)
+    .check(word_check),
+    .codeword()
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  logic [2:0] write_valid, write_commit, write_abort;
-  for (genvar i = 0; i < 3; i++) begin : fifo_control
-    assign write_valid[i] = state[i].write_valid;
-    assign write_commit[i] = state[i].write_commit;
-    assign write_abort[i] = state[i].write_abort;
+  always_ff @(posedge clk_link) begin
+    if (rst_data) write_check <= '0;
+    else write_check <= word_check;
   end
 
-  // the write side resets only at power-on, a link reset aborts the open fragment instead
-  dc_fifo #(
-    .WIDTH(nic_pkg::CODE_W),
-    .DEPTH(nic_pkg::FRAG_FIFO_WORDS),
-    .EBR(1'b1),
-    .COMMIT(1'b1)
-  ) fragment_fifo (
-    .clk_write(clk_link),
-    .rst_write(rst_por),
-    .write_valid(write_valid),
-    .write_ready(write_ready),
-    .write_data(write_codeword),
-    .write_commit(write_commit),
-    .write_abort(write_abort),
-    .write_level(write_level),
-    .write_upset(fifo_upset),
-    .clk_read(clk_core),
-    .rst_read(rst_core),
-    .read_valid(fragment_valid),
-    .read_ready(fragment_ready),
-    .read_data(fragment_data),
-    .read_level(fragment_level),
-    .read_upset(fragment_upset)
+  logic       write_enable;
+  logic [8:0] write_address;
+  tmr_vote #(.WIDTH(10)) write_port_vote (
+    .a({push[0], fifo[0].pointer[8:0]}),
+    .b({push[1], fifo[1].pointer[8:0]}),
+    .c({push[2], fifo[2].pointer[8:0]}),
+    .y({write_enable, write_address})
   );
 
-  // credit lane, a character is chosen two characters ahead of the serializer and encoded one
-  // ahead, and the CRC-16 is taken from the snapshot bytes as they are chosen
-  logic [47:0] credit_fields;
-  assign credit_fields = {6'd0, voted.held, voted.lock == LOCK_LOCKED, kept_voted.freed_report,
-                          voted.replay_count, kept_voted.expected_seq};
+  // read side copies, each held in reset while its write side is at power-on
+  localparam int READ_STATE_W = POINTER_W + 3;
+  logic [2:0][READ_STATE_W-1:0] read_state;
+  logic [2:0]                   fetch, load, read_upset_part, request_sync;
+  logic [2:0][POINTER_W-1:0]    write_gray_sync;
 
+  if (1) begin : read_side
+    /* verilator lint_off PINCONNECTEMPTY */
+    (* keep_hierarchy *)
+    dc_fifo_read_copy #(.ADDR_W(9), .COMMIT(1'b0), .OUTPUT_REG(1'b0), .LEVEL(1'b1), .SYNC_STAGES(2), .COPY(0)) copy_a (
+      .clk(clk_core), .rst(rst_core[0]), .rst_other(rst_por[0]),
+      .state_all(read_state), .state(read_state[0]),
+      .upset_part_all(read_upset_part), .upset_part(read_upset_part[0]),
+      .publish_pointer(write_gray[0]), .publish_request(1'b0), .publish_seen(),
+      .pointer_sync(write_gray_sync[0]), .pointer_sync_all(write_gray_sync),
+      .request_sync(request_sync[0]), .request_sync_all(request_sync),
+      .gray(read_gray[0]),
+      .valid(fragment_valid[0]), .ready(fragment_ready[0]), .fetch(fetch[0]), .load(load[0]),
+      .level(fragment_level[0]), .upset(fragment_upset[0])
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+    /* verilator lint_off PINCONNECTEMPTY */
+    (* keep_hierarchy *)
+    dc_fifo_read_copy #(.ADDR_W(9), .COMMIT(1'b0), .OUTPUT_REG(1'b0), .LEVEL(1'b1), .SYNC_STAGES(2), .COPY(1)) copy_b (
+      .clk(clk_core), .rst(rst_core[1]), .rst_other(rst_por[1]),
+      .state_all(read_state), .state(read_state[1]),
+      .upset_part_all(read_upset_part), .upset_part(read_upset_part[1]),
+      .publish_pointer(write_gray[1]), .publish_request(1'b0), .publish_seen(),
+      .pointer_sync(write_gray_sync[1]), .pointer_sync_all(write_gray_sync),
+      .request_sync(request_sync[1]), .request_sync_all(request_sync),
+      .gray(read_gray[1]),
+      .valid(fragment_valid[1]), .ready(fragment_ready[1]), .fetch(fetch[1]), .load(load[1]),
+      .level(fragment_level[1]), .upset(fragment_upset[1])
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+    /* verilator lint_off PINCONNECTEMPTY */
+    (* keep_hierarchy *)
+    dc_fifo_read_copy #(.ADDR_W(9), .COMMIT(1'b0), .OUTPUT_REG(1'b0), .LEVEL(1'b1), .SYNC_STAGES(2), .COPY(2)) copy_c (
+      .clk(clk_core), .rst(rst_core[2]), .rst_other(rst_por[2]),
+      .state_all(read_state), .state(read_state[2]),
+      .upset_part_all(read_upset_part), .upset_part(read_upset_part[2]),
+      .publish_pointer(write_gray[2]), .publish_request(1'b0), .publish_seen(),
+      .pointer_sync(write_gray_sync[2]), .pointer_sync_all(write_gray_sync),
+      .request_sync(request_sync[2]), .request_sync_all(request_sync),
+      .gray(read_gray[2]),
+      .valid(fragment_valid[2]), .ready(fragment_ready[2]), .fetch(fetch[2]), .load(load[2]),
+      .level(fragment_level[2]), .upset(fragment_upset[2])
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+  end
+
+  logic       read_enable;
+  logic [8:0] read_address;
+  tmr_vote #(.WIDTH(10)) read_port_vote (
+    .a({fetch[0], read_state[0][8:0]}),
+    .b({fetch[1], read_state[1][8:0]}),
+    .c({fetch[2], read_state[2][8:0]}),
+    .y({read_enable, read_address})
+  );
+
+  // the read side has no output register
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic unused_load;
+  assign unused_load = ^{load, request_sync};
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  ebr_512x36 #(.WIDTH(nic_pkg::CODE_W)) fragment_memory (
+    .clk_write(clk_link),
+    .write(write_enable),
+    .write_address(write_address),
+    .write_data({write_check, word_reg}),
+    .clk_read(clk_core),
+    .read(read_enable),
+    .read_address(read_address),
+    .read_data(fragment_data)
+  );
+
+  // freed blocks, the committed words less those still in the FIFO
+  logic [15:0] freed_blocks;
+  // the low bits count words inside a block
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [18:0] freed_words;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [POINTER_W-1:0] unread;
+  assign freed_words = kept_voted.committed_words - 19'(unread);
+
+  always_ff @(posedge clk_link) begin
+    if (rst_data) begin
+      unread <= '0;
+      freed_blocks <= '0;
+    end else begin
+      unread <= fifo_voted.committed - read_pointer_voted;
+      freed_blocks <= freed_words[18:3];
+    end
+  end
+
+  // credit lane, a character every 2.5 clocks, chosen two characters ahead of the serializer and
+  // encoded one ahead; loads are at least two clocks apart, so the choice registered on the clock
+  // before a load and the code table registered after it both hold the right character
+  logic [3:0]    tx_fill, tx_fill_next, tx_index;
+  logic          tx_load;
+  logic [7:0]    tx_chosen;
+  logic          tx_chosen_k;
+  encode_table_t tx_table;
+  logic [12:0] tx_buffer;
+  logic        tx_disparity;
+  logic [47:0] snapshot;
+  logic [15:0] tx_crc;
   logic [7:0]  tx_select, tx_value;
   logic        tx_select_k, tx_k;
   logic [10:0] tx_encoded;
@@ -230,7 +522,7 @@ module nic_link
 
   always @* begin
     tx_select_k = 1'b0;
-    case (voted.tx_index)
+    case (tx_index)
       CREDIT_START: begin
         tx_select_k = 1'b1;
         tx_select = nic_pkg::K28_2_CREDIT;
@@ -248,36 +540,56 @@ module nic_link
         tx_select = nic_pkg::K28_5_COMMA;
       end
     endcase
-    tx_encoded = encode_8b10b(tx_value, tx_k, tx_disparity);
+    tx_encoded = encode_rules(tx_table, tx_disparity);
     tx_combined = 23'(tx_buffer);
-    if (voted.tx_load) tx_combined = tx_combined | (23'(tx_char) << voted.tx_fill);
+    // a load comes only at a fill below four
+    if (tx_load) tx_combined = tx_combined | (23'(tx_char) << tx_fill[1:0]);
+    tx_fill_next = (tx_load ? tx_fill + 4'd10 : tx_fill) - 4'd4;
   end
 
-  always_ff @(posedge clk_link or posedge rst_link) begin
-    if (rst_link) begin
+  always_ff @(posedge clk_link) begin
+    if (rst_data) begin
+      tx_fill <= '0;
+      tx_load <= 1'b1;
+      tx_index <= '0;
       tx_buffer <= '0;
       tx_char <= '0;
       tx_value <= '0;
       tx_k <= 1'b0;
       tx_disparity <= 1'b0;
-      snapshot <= '0;
+      tx_chosen <= '0;
+      tx_chosen_k <= 1'b0;
+      tx_table <= '0;
       tx_crc <= '0;
       credit_bits <= '0;
     end else begin
-      if (voted.tx_load) begin
+      tx_chosen <= tx_select;
+      tx_chosen_k <= tx_select_k;
+      tx_table <= encode_tables(tx_value, tx_k);
+
+      tx_fill <= tx_fill_next;
+      tx_load <= below(16'(tx_fill_next), 16'd4);
+      if (tx_load) begin
+        tx_index <= tx_index == CREDIT_COMMA ? CREDIT_START : tx_index + 4'd1;
         tx_char <= tx_encoded[9:0];
         tx_disparity <= tx_encoded[10];
-        tx_value <= tx_select;
-        tx_k <= tx_select_k;
-        if (voted.tx_index == CREDIT_START) begin
-          snapshot <= credit_fields;
-          tx_crc <= 16'hFFFF;
-        end else if (voted.tx_index <= 4'd6) begin
-          tx_crc <= crc16_update8(tx_crc, tx_select);
-        end
+        tx_value <= tx_chosen;
+        tx_k <= tx_chosen_k;
+        if (tx_index == CREDIT_START) tx_crc <= 16'hFFFF;
+        else if (below(16'(tx_index), 16'd7)) tx_crc <= crc16_update8(tx_crc, tx_chosen);
       end
       tx_buffer <= tx_combined[16:4];
       credit_bits <= tx_combined[3:0];
+    end
+  end
+
+  // the snapshot survives a link reset, so held credit stays at the value last sent
+  always_ff @(posedge clk_link) begin
+    if (rst_kept) begin
+      snapshot <= '0;
+    end else if (tx_load && tx_index == CREDIT_START) begin
+      snapshot[47:24] <= {6'd0, hold, voted.lock == LOCK_LOCKED, hold ? snapshot[39:24] : freed_blocks};
+      snapshot[23:0] <= {voted.replay_count, kept_voted.expected_seq};
     end
   end
 

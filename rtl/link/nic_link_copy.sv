@@ -2,563 +2,526 @@
 module nic_link_copy
   import link_pkg::*;
 #(
-  parameter int REPLAY_TIMEOUT = 15000,
-  parameter int TRAIN_WINDOW = 1024,
-  parameter int SETTLE_CYCLES = 32,
-  parameter int HUNT_LIMIT = 65535,
-  parameter int COMMA_LIMIT = 4095,
+  parameter int REPLAY_TICKS = 59,
+  parameter int TRAIN_TICKS = 10,
+  parameter int HUNT_TICKS = 640,
+  parameter int COMMA_TICKS = 40,
   parameter int UI_TAPS = 67,
   parameter int LOCK_COMMAS = 3,
   parameter int LOSS_ERRORS = 4
 ) (
-  input  logic                     clk_link,
-  input  logic                     rst_link,
-  input  logic                     rst_por,
+  input  logic                                    clk_link,
+  input  logic                                    rst_link,
+  input  logic                                    rst_por,
+  input  logic                                    rst_core,
 
-  input  link_kept_t [2:0]         kept_all,
-  output link_kept_t               kept,
-  input  link_state_t [2:0]        state_all,
-  output link_state_t              state,
+  input  link_state_t [2:0]                       state_all,
+  output link_state_t                             state,
+  input  link_kept_t [2:0]                        kept_all,
+  output link_kept_t                              kept,
+  input  link_fifo_t [2:0]                        fifo_all,
+  output link_fifo_t                              fifo,
 
-  input  decoded_char_t            decoded,
-  input  logic [31:0]              header,
-  input  logic [31:0]              crc,
-  input  logic [31:0]              crc_received,
+  // registered data path values, events only on character clocks
+  input  link_char_t                              classes,
+  input  logic                                    fast_tick,
+  input  logic                                    slow_tick,
+  input  logic                                    header_event,
+  input  logic                                    length_bad,
+  input  logic [15:0]                             header_seq,
+  input  logic                                    body_complete,
+  input  logic                                    crc_done,
+  input  logic [31:0]                             crc,
+  input  logic [31:0]                             crc_received,
+  input  logic                                    word_event,
 
-  input  logic                     write_ready,
-  input  logic [9:0]               write_level,
+  // fragment FIFO write side
+  output logic                                    push,
+  output logic [POINTER_W-1:0]                    gray,
+  input  logic [POINTER_W-1:0]                    read_gray,
+  output logic [POINTER_W-1:0]                    read_gray_sync,
+  input  logic [2:0][POINTER_W-1:0]               read_gray_sync_all,
+  output logic [POINTER_W-1:0]                    read_pointer,
 
-  input  logic [2:0]               credit_hold,
-  input  logic [2:0]               counter_request,
-  input  logic [2:0][2:0]          counter_select,
+  // credit hold from the core clock
+  input  logic                                    credit_hold,
+  output logic                                    hold_sync,
+  input  logic [2:0]                              hold_sync_all,
 
-  output logic                     locked,
-  output logic                     upset
+  output logic [NUM_COUNTERS-1:0][INCREMENT_W-1:0] count_increment,
+  output logic                                    locked,
+  output logic                                    parity,
+  input  logic [2:0]                              parity_all,
+  output logic                                    upset
 );
 
-  // votes of all three copies
-  link_kept_t  kept_voted;
-  link_state_t voted;
+  function automatic logic [POINTER_W-1:0] to_gray(logic [POINTER_W-1:0] value);
+    return value ^ (value >> 1);
+  endfunction
 
-  tmr_vote #(.WIDTH($bits(link_kept_t))) kept_vote (
-    .a(kept_all[0]),
-    .b(kept_all[1]),
-    .c(kept_all[2]),
-    .y(kept_voted)
-  );
+  function automatic logic [POINTER_W-1:0] from_gray(logic [POINTER_W-1:0] value);
+    logic [POINTER_W-1:0] result;
+    for (int i = 0; i < POINTER_W; i++) result[i] = ^(value >> i);
+    return result;
+  endfunction
+
+  // votes of all three copies
+  link_state_t voted;
+  link_kept_t  kept_voted;
+  link_fifo_t  fifo_voted;
 
   tmr_vote #(.WIDTH($bits(link_state_t))) state_vote (
-    .a(state_all[0]),
-    .b(state_all[1]),
-    .c(state_all[2]),
-    .y(voted)
+    .a(state_all[0]), .b(state_all[1]), .c(state_all[2]), .y(voted)
+  );
+  tmr_vote #(.WIDTH($bits(link_kept_t))) kept_vote (
+    .a(kept_all[0]), .b(kept_all[1]), .c(kept_all[2]), .y(kept_voted)
+  );
+  tmr_vote #(.WIDTH($bits(link_fifo_t))) fifo_vote (
+    .a(fifo_all[0]), .b(fifo_all[1]), .c(fifo_all[2]), .y(fifo_voted)
   );
 
-  // core clock inputs, every copy synchronizes all three and votes
-  logic [2:0][4:0] core_sync;
-  for (genvar i = 0; i < 3; i++) begin : core_synchronizer
-    sync_bits #(.WIDTH(5), .STAGES(2)) core_inputs (
-      .clk(clk_link),
-      .rst(rst_link),
-      .in({counter_select[i], counter_request[i], credit_hold[i]}),
-      .out(core_sync[i])
-    );
+  // credit hold, each copy synchronizes its own input and votes all three
+  sync_bits #(.WIDTH(1), .STAGES(2)) hold_synchronizer (
+    .clk(clk_link),
+    .rst(rst_link),
+    .in(credit_hold),
+    .out(hold_sync)
+  );
+
+  logic hold;
+  tmr_vote #(.WIDTH(1)) hold_vote (
+    .a(hold_sync_all[0]), .b(hold_sync_all[1]), .c(hold_sync_all[2]), .y(hold)
+  );
+
+  // the FIFO write side leaves reset three clocks after power-on and core resets end, so
+  // at least one character clock sees a core reset however short it was
+  logic       fifo_reset, in_reset;
+  logic [2:0] reset_hold;
+  assign fifo_reset = rst_por | rst_core;
+  always_ff @(posedge clk_link or posedge fifo_reset) begin
+    if (fifo_reset) reset_hold <= '1;
+    else reset_hold <= {reset_hold[1:0], 1'b0};
   end
+  assign in_reset = reset_hold[2];
 
-  logic [4:0] core_voted;
-  tmr_vote #(.WIDTH(5)) core_vote (
-    .a(core_sync[0]),
-    .b(core_sync[1]),
-    .c(core_sync[2]),
-    .y(core_voted)
+  // read pointer
+  sync_bits #(.WIDTH(POINTER_W), .STAGES(2)) read_synchronizer (
+    .clk(clk_link),
+    .rst(in_reset),
+    .in(read_gray),
+    .out(read_gray_sync)
   );
 
-  logic       hold, request;
-  logic [2:0] select;
-  assign {select, request, hold} = core_voted;
+  logic [POINTER_W-1:0] read_gray_voted;
+  tmr_vote #(.WIDTH(POINTER_W)) read_vote (
+    .a(read_gray_sync_all[0]), .b(read_gray_sync_all[1]), .c(read_gray_sync_all[2]), .y(read_gray_voted)
+  );
 
-  // pipeline registers, recomputed every cycle from voted state and data registers, so an
-  // upset in one of them lasts a cycle and the next vote corrects what it caused
-  logic        event_valid, comma, start_of_fragment, end_of_fragment, replay_marker;
-  logic        bad_char, code_error, data_char, marker_match, header_bad, crc_good;
-  logic [NUM_COUNTERS-1:0] count_q;
-  logic [8:0]  commit_words_q;
-  /* verilator lint_off UNUSEDSIGNAL */
-  // the low bits count words inside a block
-  logic [18:0] freed_words;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  logic [15:0] header_length, header_seq;
-  assign header_length = header[15:0];
-  assign header_seq = header[31:16];
-
-  logic [NUM_COUNTERS-1:0] count;
-  logic [8:0]              commit_words;
-
-  always_ff @(posedge clk_link or posedge rst_link) begin
-    if (rst_link) begin
-      event_valid <= 1'b0;
-      comma <= 1'b0;
-      start_of_fragment <= 1'b0;
-      end_of_fragment <= 1'b0;
-      replay_marker <= 1'b0;
-      bad_char <= 1'b0;
-      code_error <= 1'b0;
-      data_char <= 1'b0;
-      marker_match <= 1'b0;
-      header_bad <= 1'b0;
-      crc_good <= 1'b0;
-      count_q <= '0;
-      commit_words_q <= '0;
-      freed_words <= '0;
+  // the voted read pointer is registered before its conversion, which only delays a free slot
+  logic [POINTER_W-1:0] read_gray_held;
+  always_ff @(posedge clk_link or posedge in_reset) begin
+    if (in_reset) begin
+      read_gray_held <= '0;
+      read_pointer <= '0;
+      gray <= '0;
     end else begin
-      event_valid <= voted.decoded_valid;
-      bad_char <= decoded.code_error || decoded.disparity_error;
-      code_error <= decoded.code_error;
-      comma <= decoded.k && !decoded.code_error && decoded.data == nic_pkg::K28_5_COMMA;
-      start_of_fragment <= decoded.k && !decoded.code_error && !decoded.disparity_error &&
-                           decoded.data == nic_pkg::K27_7_SOF;
-      end_of_fragment <= decoded.k && !decoded.code_error && !decoded.disparity_error &&
-                         decoded.data == nic_pkg::K29_7_EOF;
-      replay_marker <= decoded.k && !decoded.code_error && !decoded.disparity_error &&
-                       decoded.data == nic_pkg::K28_0_REPLAY;
-      data_char <= !decoded.k && !decoded.code_error && !decoded.disparity_error;
-      marker_match <= decoded.data == voted.replay_count;
-      header_bad <= header_length == '0 || header_length > 16'(nic_pkg::FRAG_MAX_BYTES) ||
-                    header_seq != kept_voted.expected_seq;
-      crc_good <= crc_received == ~crc;
-      count_q <= count;
-      commit_words_q <= commit_words;
-      freed_words <= kept_voted.committed_words - 19'(write_level) + 19'(voted.pending);
+      read_gray_held <= read_gray_voted;
+      read_pointer <= from_gray(read_gray_held);
+      gray <= to_gray(fifo_voted.published);
     end
   end
 
-  link_kept_t  kept_next;
-  link_state_t next;
-  logic [10:0] remaining;
-  logic        push, discard, lose_lock, fragment_open, measuring, window_bad, last_byte;
-  logic [3:0]  fill_add, next_fill_add;
-  logic        emit;
-  logic [6:0]  centre;
-  logic [NUM_COUNTERS-1:0][COUNT_W-1:0] counters, current;
-  assign current = voted.counters;
+  // decisions of a character clock, taken and registered below, and the next state
+  link_decision_t decide, decision;
+  link_state_t    next;
+  link_kept_t     kept_next;
+  link_fifo_t     fifo_next;
+
+  // one-hot forms of the next lock, training and frame states and the limits of the small
+  // counters, registered every clock, so a character clock reads them without a vote; each limit
+  // is compared with the value that its counter will have
+  logic hunting, training, word_locked, phase_down, phase_up, phase_decide, phase_jump, phase_centre;
+  logic frame_idle, frame_marker, frame_body, frame_check;
+  logic blank_zero, comma_last, error_last, error_any, good_full;
+  always_ff @(posedge clk_link or posedge rst_link) begin
+    if (rst_link) begin
+      {blank_zero, comma_last, error_last, error_any, good_full} <= 5'b10000;
+      {hunting, training, word_locked} <= 3'b100;
+      {phase_down, phase_up, phase_decide, phase_jump, phase_centre} <= 5'b10000;
+      {frame_idle, frame_marker, frame_body, frame_check} <= 4'b1000;
+    end else begin
+      blank_zero <= decision.blank_clear || (!decision.blank_set &&
+                    (decision.blank_step ? voted.blank == 2'd1 : voted.blank == '0));
+      comma_last <= !decision.comma_clear &&
+                    (decision.comma_step ? voted.comma_hits == 2'(LOCK_COMMAS - 2) :
+                                           voted.comma_hits == 2'(LOCK_COMMAS - 1));
+      error_last <= !decision.error_clear &&
+                    (decision.error_up ? voted.error_count == 3'(LOSS_ERRORS - 2) :
+                     decision.error_down ? voted.error_count == 3'(LOSS_ERRORS) :
+                                           voted.error_count == 3'(LOSS_ERRORS - 1));
+      error_any <= !decision.error_clear && (decision.error_up ||
+                   (decision.error_down ? voted.error_count != 3'd1 : voted.error_count != '0));
+      good_full <= !decision.good_clear &&
+                   (decision.good_step ? voted.good_run == 6'h3E : voted.good_run == '1);
+      hunting <= next.lock == LOCK_HUNT;
+      training <= next.lock == LOCK_TRAIN;
+      word_locked <= next.lock == LOCK_LOCKED;
+      phase_down <= next.train_phase == TRAIN_DOWN;
+      phase_up <= next.train_phase == TRAIN_UP;
+      phase_decide <= next.train_phase == TRAIN_DECIDE;
+      phase_jump <= next.train_phase == TRAIN_JUMP;
+      phase_centre <= next.train_phase == TRAIN_CENTRE;
+      frame_idle <= next.frame == FRAME_IDLE;
+      frame_marker <= next.frame == FRAME_MARKER;
+      frame_body <= next.frame == FRAME_BODY;
+      frame_check <= next.frame == FRAME_CHECK;
+    end
+  end
+
+  // comparisons registered every clock from voted state, so they need no vote of their own; the
+  // CRC and sequence number comparisons take two steps, which the data path waits for
+  logic       full, crc_good, header_bad, limit_ready, limit_ready_next, unpublished;
+  logic [3:0] crc_match;
+  logic [1:0] seq_match;
+  logic tap_differs, tap_above, tap_zero, tap_top, below_edge, room_up, room_down, settled;
+  logic low_open, high_open;
+  always_ff @(posedge clk_link or posedge rst_link) begin
+    if (rst_link) begin
+      full <= 1'b1;
+      unpublished <= 1'b0;
+      crc_match <= '0;
+      crc_good <= 1'b0;
+      seq_match <= '0;
+      header_bad <= 1'b1;
+      limit_ready <= 1'b0;
+      tap_differs <= 1'b1;
+      tap_above <= 1'b0;
+      tap_zero <= 1'b0;
+      tap_top <= 1'b0;
+      below_edge <= 1'b0;
+      room_up <= 1'b0;
+      room_down <= 1'b0;
+      settled <= 1'b0;
+      low_open <= 1'b0;
+      high_open <= 1'b0;
+    end else begin
+      full <= fifo_voted.pointer == {!read_pointer[POINTER_W-1], read_pointer[POINTER_W-2:0]};
+      unpublished <= fifo_voted.published != fifo_voted.committed;
+      for (int i = 0; i < 4; i++) crc_match[i] <= crc_received[8*i +: 8] == ~crc[8*i +: 8];
+      crc_good <= &crc_match;
+      seq_match <= {header_seq[15:8] == kept_voted.expected_seq[15:8],
+                    header_seq[7:0] == kept_voted.expected_seq[7:0]};
+      header_bad <= length_bad || !(&seq_match);
+      limit_ready <= limit_ready_next;
+      tap_differs <= voted.tap != voted.target;
+      tap_above <= voted.target < voted.tap;
+      tap_zero <= voted.tap == '0;
+      tap_top <= voted.tap == '1;
+      below_edge <= voted.target < voted.edge_low;
+      room_up <= below(16'(voted.target), 16'(127 - UI_TAPS));
+      room_down <= !below(16'(voted.edge_low), 16'(UI_TAPS + 1));
+      settled <= !tap_differs && voted.settle == '0 && !voted.target_wait && !decision.target_load;
+      // the eye reaches an end of the delay line when its low edge is tap 0 or its high edge,
+      // held in the target at the decision, is tap 127
+      low_open <= voted.edge_low == '0;
+      high_open <= voted.target == '1;
+    end
+  end
+
+  // each copy takes the character classes into its own register, on the same clock as the data
+  // path and its events
+  link_char_t character;
+  always_ff @(posedge clk_link or posedge rst_link) begin
+    if (rst_link) character <= '0;
+    else character <= classes;
+  end
+
+  // character classes as plain signals
+  logic       char_valid, char_comma, char_start, char_stop, char_marker, char_data, char_bad, char_code_error;
+  logic [7:0] char_value;
+  assign {char_valid, char_comma, char_start, char_stop, char_marker, char_data, char_bad, char_code_error,
+          char_value} = character;
+
+  // decisions are taken on a character clock from the voted state and applied on the next clock;
+  // characters come at least two clocks apart and the data path issues ticks, words and header
+  // checks only with a character, so the state that a decision reads holds until it is applied.
+  // values are worked out without the event conditions, which only enable the writes
+  logic           event_clock, measuring, count_tick, at_limit, gap_limit;
+  logic           comma_hit, locking, window_bad, train_end, take_decision, take_jump;
+  logic           edge_found, top_found, jump_up, jump_down, in_body, end_char, unframe, passing, fail;
 
   always @* begin
-    kept_next = kept_voted;
-    next = voted;
-    next.byte_write = 1'b0;
-    next.word_load = 1'b0;
-    next.crc_init = 1'b0;
-    next.crc_write = 1'b0;
-    count = '0;
-    commit_words = '0;
-    discard = 1'b0;
-    lose_lock = 1'b0;
-    window_bad = 1'b0;
-    last_byte = 1'b0;
-    remaining = '0;
-    centre = '0;
-    next.running = 1'b1;
-    next.loadn = 1'b1;
-    next.write_commit = 1'b0;
-    next.write_abort = 1'b0;
+    decide = '0;
+    event_clock = char_valid && !decision.apply;
+    measuring = settled;
+    decide.apply = event_clock;
 
-    // gearbox, a slip drops the oldest bit on a cycle without a character
+    // one counter times the hunt, the training window and the comma gap
+    count_tick = event_clock && (training ? fast_tick && measuring : slow_tick);
+    at_limit = count_tick && limit_ready;
+    gap_limit = slow_tick && limit_ready;
+    decide.tick = count_tick;
+
+    // word lock
+    comma_hit = event_clock && hunting && blank_zero && !char_code_error && char_comma && measuring;
+    locking = comma_hit && comma_last;
+    decide.lose = event_clock && ((word_locked && (gap_limit || (char_bad && error_last))) ||
+                                  !(hunting || training || word_locked));
+    unframe = event_clock && (!word_locked || gap_limit || (char_bad && error_last));
+
+    decide.blank_clear = event_clock && !hunting;
+    decide.blank_set = event_clock && hunting && blank_zero && char_code_error;
+    decide.blank_step = event_clock && hunting && !blank_zero;
+    decide.comma_clear = (event_clock && !hunting) || locking || decide.blank_set;
+    decide.comma_step = comma_hit;
+    decide.error_clear = event_clock && !word_locked;
+    decide.error_up = event_clock && word_locked && char_bad;
+    decide.error_down = event_clock && word_locked && !char_bad && good_full && error_any;
+    decide.good_clear = event_clock && (!word_locked || char_bad);
+    decide.good_step = event_clock && word_locked && !char_bad;
+
+    // training, the target equals the tap whenever a window ends
+    window_bad = voted.window_error || char_bad;
+    train_end = training && at_limit;
+    take_decision = event_clock && training && phase_decide && !voted.target_wait;
+    take_jump = event_clock && training && phase_jump && !voted.target_wait;
+    edge_found = window_bad || tap_zero;
+    top_found = window_bad || tap_top;
+    // an eye cut off by the end of the delay line has a whole neighbour one bit away, so the
+    // link moves there once and trains again at the new bit alignment
+    jump_up = !voted.jumped && low_open && room_up;
+    jump_down = !voted.jumped && high_open && room_down;
+
+    decide.lock_value = hunting ? (voted.trained ? LOCK_LOCKED : LOCK_TRAIN) : LOCK_HUNT;
+    decide.trained_value = training;
+    decide.edge_zero = !window_bad;
+    decide.jumped_value = phase_jump;
+    decide.window_value = training && measuring && window_bad && !at_limit && !phase_decide;
+    decide.target_halve = training && phase_decide && !below_edge;
+    decide.phase_value = TRAIN_DOWN;
+    decide.step = 8'd32;
+    // the eye is measured downwards to its low edge and then upwards through it, the high edge
+    // waits in the target for the decision, and no tap without errors means a new start half a
+    // bit away
+    if (training && phase_down) begin
+      decide.phase_value = TRAIN_UP;
+      decide.step = window_bad ? 8'd1 : tap_zero ? 8'd0 : 8'hFF;
+    end else if (training && phase_up) begin
+      decide.phase_value = TRAIN_DECIDE;
+      decide.step = window_bad ? 8'hFF : 8'd1;
+    end else if (training && phase_decide) begin
+      decide.phase_value = !below_edge && (jump_up || jump_down) ? TRAIN_JUMP : TRAIN_CENTRE;
+      decide.step = below_edge ? 8'd32 : 8'(voted.edge_low);
+    end else if (training && phase_jump) begin
+      // a jump is taken up only from an eye open at tap 0, and down only from one open at tap 127
+      decide.step = low_open ? 8'(UI_TAPS) : 8'(-UI_TAPS);
+    end
+
+    decide.lock_write = locking || decide.lose ||
+                        (train_end && phase_centre) || (take_decision && below_edge) || take_jump;
+    decide.trained_write = (hunting && at_limit && !locking) || (train_end && phase_centre) ||
+                           decide.lose;
+    decide.phase_write = (locking && !voted.trained) || take_decision ||
+                         (train_end && phase_down && edge_found) ||
+                         (train_end && phase_up && top_found);
+    decide.window_write = (event_clock && training) || locking;
+    decide.edge_write = train_end && phase_down && edge_found;
+    decide.jumped_write = (train_end && phase_centre) || (take_decision && below_edge) || take_jump;
+    decide.target_load = (hunting && at_limit && !locking) || take_decision || take_jump ||
+                         (train_end && phase_down) ||
+                         (train_end && phase_up && (window_bad || !tap_top));
+
+    // the window restarts on every character clock of training until the tap has settled
+    decide.count_clear = locking || (hunting && at_limit) || train_end || take_decision || take_jump || decide.lose ||
+                         (event_clock && word_locked && char_comma) || (event_clock && training && !measuring);
+
+    // framing, a fragment whose check passes is committed even when the character that follows
+    // its late check loses the lock
+    in_body = frame_body || frame_check;
+    end_char = char_stop && body_complete;
+    passing = event_clock && word_locked && crc_done && crc_good &&
+              ((frame_body && end_char && !gap_limit) || frame_check) &&
+              !in_reset && !(header_event && header_bad) && !(word_event && full);
+    decide.crc_fail = event_clock && word_locked && crc_done && !crc_good &&
+                      ((frame_body && end_char) || frame_check);
+    fail = decide.crc_fail ||
+           (event_clock && frame_body && !end_char && (!char_data || body_complete)) ||
+           (event_clock && frame_check && !crc_done) ||
+           (event_clock && in_body && ((header_event && header_bad) || (word_event && full) || in_reset));
+    decide.discard = fail || (unframe && in_body && !passing);
+    decide.commit = passing;
+    decide.push = event_clock && in_body && word_event && !full && !in_reset;
+    decide.pending = passing ? fifo_voted.pointer - fifo_voted.committed : '0;
+
+    // the frame after a character, a start delimiter directly after a passed late check opens
+    // the next fragment
+    decide.frame_clear = unframe || decide.discard;
+    decide.frame_set = event_clock && word_locked;
+    if (frame_body) decide.frame_value = !end_char ? FRAME_BODY : crc_done ? FRAME_IDLE : FRAME_CHECK;
+    else if (frame_marker) decide.frame_value = FRAME_IDLE;
+    else if (frame_check && !crc_done) decide.frame_value = FRAME_CHECK;
+    else if (char_start && !voted.replay_wait) decide.frame_value = FRAME_BODY;
+    else if (char_marker) decide.frame_value = FRAME_MARKER;
+    else decide.frame_value = FRAME_IDLE;
+    decide.drop = event_clock && word_locked && frame_idle && char_start && voted.replay_wait;
+
+    // replay marker and timer
+    decide.wait_clear = event_clock && word_locked && frame_marker && char_data &&
+                        char_value == voted.replay_count;
+    decide.timer_tick = event_clock && slow_tick && voted.replay_wait;
+    decide.timer_last = voted.replay_timer == REPLAY_TIMER_W'(REPLAY_TICKS - 1);
+  end
+
+  always_ff @(posedge clk_link or posedge rst_link) begin
+    if (rst_link) decision <= '0;
+    else decision <= decide;
+  end
+
+  // state updates, each field from its voted value and the registered decision
+  logic [NUM_COUNTERS-1:0] count;
+  logic                    emit, step_tap, publish, raise;
+  logic [LOCK_COUNT_W-1:0] limit;
+  logic [3:0]              fill_add;
+  logic [7:0]              target_sum;
+
+  assign target_sum = 8'(voted.target) + decision.step;
+
+  always @* begin
+    next = voted;
+    kept_next = kept_voted;
+    fifo_next = fifo_voted;
+    count = '0;
+    next.running = 1'b1;
+
+    // gearbox, a slip drops the oldest bit on a clock without a character
+    emit = !below(16'(voted.fill), 16'd6);
     fill_add = voted.fill + 4'd4;
-    emit = voted.char_load;
     next.fill = emit ? fill_add - 4'd10 : fill_add;
     if (voted.slip_pending && !emit) begin
       next.fill = fill_add - 4'd1;
       next.slip_pending = 1'b0;
     end
-    next_fill_add = next.fill + 4'd4;
-    next.char_load = next_fill_add >= 4'd10;
-    next.char_offset = 3'(4'd14 - next_fill_add);
-    next.char_valid = emit;
-    next.decoded_valid = voted.char_valid;
+    if (decision.blank_set) next.slip_pending = 1'b1;
 
-    // delay line steps, one move pulse then a pause
-    next.move = 1'b0;
-    if (voted.move) begin
-      next.move_wait = 2'd3;
-    end else if (voted.move_wait != '0) begin
-      next.move_wait = voted.move_wait - 2'd1;
-    end else if (voted.tap != voted.tap_target) begin
-      // direction settles a cycle ahead of the move pulse, because the delay cell samples it there
-      next.direction = voted.tap_target < voted.tap;
-      if (voted.direction == next.direction) begin
-        next.move = 1'b1;
-        next.tap = voted.direction ? voted.tap - 7'd1 : voted.tap + 7'd1;
-        next.settle = 6'(SETTLE_CYCLES);
-        next.lock_count = '0;
-        next.window_error = 1'b0;
-      end
-    end else if (voted.settle != '0) begin
-      next.settle = voted.settle - 6'd1;
-    end
-    measuring = !voted.move && voted.move_wait == '0 && voted.tap == voted.tap_target &&
-                voted.settle == '0;
-
-    // word lock
-    case (voted.lock)
-      LOCK_HUNT: begin
-        if (event_valid) begin
-          next.lock_count = voted.lock_count + 16'd1;
-          if (voted.blank != '0) begin
-            next.blank = voted.blank - 2'd1;
-          end else if (code_error) begin
-            next.slip_pending = 1'b1;
-            next.blank = 2'd3;
-            next.comma_hits = '0;
-          end else if (comma && measuring) begin
-            next.comma_hits = voted.comma_hits + 2'd1;
-            if (voted.comma_hits == 2'(LOCK_COMMAS - 1)) begin
-              next.comma_hits = '0;
-              next.error_count = '0;
-              next.good_run = '0;
-              next.lock_count = '0;
-              if (voted.trained) begin
-                next.lock = LOCK_LOCKED;
-              end else begin
-                next.lock = LOCK_TRAIN;
-                next.train_phase = TRAIN_DOWN;
-                next.start_tap = voted.tap;
-                next.tap_target = voted.tap;
-                next.window_error = 1'b0;
-              end
-            end
-          end
-          // no lock at this alignment or any slip of it, so try half a bit later
-          if (voted.lock_count == 16'(HUNT_LIMIT)) begin
-            next.lock_count = '0;
-            next.trained = 1'b0;
-            next.tap_target = voted.tap + 7'd32;
-          end
-        end
-      end
-
-      LOCK_TRAIN: begin
-        if (event_valid && measuring) begin
-          window_bad = voted.window_error || bad_char;
-          next.lock_count = voted.lock_count + 16'd1;
-          next.window_error = window_bad;
-          if (voted.lock_count == 16'(TRAIN_WINDOW - 1)) begin
-            next.lock_count = '0;
-            next.window_error = 1'b0;
-            case (voted.train_phase)
-              TRAIN_DOWN: begin
-                if (window_bad || voted.tap == '0) begin
-                  next.edge_low = window_bad ? voted.tap + 7'd1 : '0;
-                  next.low_open = !window_bad;
-                  next.train_phase = TRAIN_UP;
-                  if (voted.start_tap == 7'd127) begin
-                    next.edge_high = 7'd127;
-                    next.high_open = 1'b1;
-                    next.train_phase = TRAIN_DECIDE;
-                  end else begin
-                    next.tap_target = voted.start_tap + 7'd1;
-                  end
-                end else begin
-                  next.tap_target = voted.tap - 7'd1;
-                end
-              end
-              TRAIN_UP: begin
-                if (window_bad || voted.tap == 7'd127) begin
-                  next.edge_high = window_bad ? voted.tap - 7'd1 : 7'd127;
-                  next.high_open = !window_bad;
-                  next.train_phase = TRAIN_DECIDE;
-                end else begin
-                  next.tap_target = voted.tap + 7'd1;
-                end
-              end
-              TRAIN_CENTRE: begin
-                next.trained = 1'b1;
-                next.jumped = 1'b0;
-                next.lock = LOCK_HUNT;
-                next.comma_hits = '0;
-                next.blank = '0;
-              end
-              default: ;
-            endcase
-          end
-        end
-      end
-
-      LOCK_LOCKED: begin
-        if (event_valid) begin
-          if (bad_char) begin
-            count[COUNT_CHARACTER_ERRORS] = 1'b1;
-            next.error_count = voted.error_count + 3'd1;
-            next.good_run = '0;
-            if (voted.error_count == 3'(LOSS_ERRORS - 1)) lose_lock = 1'b1;
-          end else begin
-            next.good_run = voted.good_run + 6'd1;
-            if (voted.good_run == '1 && voted.error_count != '0) begin
-              next.error_count = voted.error_count - 3'd1;
-            end
-          end
-          next.lock_count = comma ? '0 : voted.lock_count + 16'd1;
-          if (voted.lock_count == 16'(COMMA_LIMIT)) lose_lock = 1'b1;
-        end
-      end
-
-      default: lose_lock = 1'b1;
-    endcase
-
-    // eye decision, spread over two cycles to keep the adders apart
-    if (voted.lock == LOCK_TRAIN && voted.train_phase == TRAIN_DECIDE) begin
-      centre = 7'((8'(voted.edge_low) + 8'(voted.edge_high)) >> 1);
-      next.tap_target = centre;
-      next.train_phase = TRAIN_CENTRE;
-      next.lock_count = '0;
-      next.window_error = 1'b0;
-      if (voted.edge_high < voted.edge_low) begin
-        // no tap without errors, so start again half a bit away
-        next.tap_target = voted.tap + 7'd32;
-        next.jumped = 1'b0;
-        next.lock = LOCK_HUNT;
-        next.comma_hits = '0;
-        next.blank = '0;
-      end else if (!voted.jumped && voted.low_open && voted.edge_high < 7'(127 - UI_TAPS)) begin
-        // an eye cut off by the end of the delay line has a whole neighbour one bit away,
-        // so move there once and train again at the new bit alignment
-        next.jump_up = 1'b1;
-      end else if (!voted.jumped && voted.high_open && voted.edge_low > 7'(UI_TAPS)) begin
-        next.jump_down = 1'b1;
-      end
-    end
-    if (voted.jump_up || voted.jump_down) begin
-      next.tap_target = voted.jump_up ? voted.tap_target + 7'(UI_TAPS) : voted.tap_target - 7'(UI_TAPS);
-      next.jump_up = 1'b0;
-      next.jump_down = 1'b0;
-      next.jumped = 1'b1;
-      next.lock = LOCK_HUNT;
-      next.comma_hits = '0;
-      next.blank = '0;
+    // the delay line steps one tap on a fast tick, at least five clocks apart, and waits a clock
+    // after a new target; the direction settles a clock ahead of the move pulse, because the
+    // delay cell samples it there
+    step_tap = fast_tick && !voted.target_wait && tap_differs && voted.direction == tap_above;
+    next.move = step_tap;
+    if (!voted.move && !voted.target_wait && tap_differs) next.direction = tap_above;
+    next.tap = voted.tap + {{6{step_tap && voted.direction}}, step_tap};
+    if (step_tap) begin
+      next.settle = 2'd2;
+    end else if (!tap_differs && voted.settle != '0 && fast_tick) begin
+      next.settle = voted.settle - 2'd1;
     end
 
-    if (lose_lock) begin
-      count[COUNT_LOCK_LOSSES] = 1'b1;
-      next.lock = LOCK_HUNT;
-      next.trained = 1'b0;
-      next.comma_hits = '0;
-      next.blank = '0;
-      next.lock_count = '0;
-    end
+    // lock counter, the limit is compared with the next count
+    if (decision.count_clear) next.lock_count = '0;
+    else next.lock_count = voted.lock_count + LOCK_COUNT_W'(decision.tick);
+    limit = hunting ? LOCK_COUNT_W'(HUNT_TICKS - 1) : training ? LOCK_COUNT_W'(TRAIN_TICKS - 1) :
+                                                    LOCK_COUNT_W'(COMMA_TICKS - 1);
+    limit_ready_next = !decision.count_clear &&
+                       (decision.tick ? voted.lock_count == limit - 1'b1 : voted.lock_count == limit);
 
-    // framing
-    fragment_open = voted.frame != FRAME_IDLE && voted.frame != FRAME_MARKER;
-    if (voted.lock != LOCK_LOCKED || lose_lock) begin
-      if (fragment_open) discard = 1'b1;
-      next.frame = FRAME_IDLE;
-    end else if (event_valid) begin
-      case (voted.frame)
-        FRAME_IDLE: begin
-          if (start_of_fragment) begin
-            if (voted.replay_wait) begin
-              count[COUNT_DISCARDS] = 1'b1;
-            end else begin
-              next.frame = FRAME_HEADER;
-              next.header_unchecked = 1'b0;
-              next.fragment_bad = 1'b0;
-              next.byte_pos = '0;
-              next.overflow = 1'b0;
-              next.crc_init = 1'b1;
-            end
-          end else if (replay_marker) begin
-            next.frame = FRAME_MARKER;
-          end
-        end
+    // word lock and training
+    if (decision.lock_write) next.lock = decision.lock_value;
+    if (decision.trained_write) next.trained = decision.trained_value;
+    if (decision.comma_clear) next.comma_hits = '0;
+    else next.comma_hits = voted.comma_hits + 2'(decision.comma_step);
+    if (decision.blank_clear) next.blank = '0;
+    else if (decision.blank_set) next.blank = 2'd3;
+    else if (decision.blank_step) next.blank = voted.blank - 2'd1;
+    if (decision.error_clear) next.error_count = '0;
+    else if (decision.error_up) next.error_count = voted.error_count + 3'd1;
+    else if (decision.error_down) next.error_count = voted.error_count - 3'd1;
+    if (decision.good_clear) next.good_run = '0;
+    else next.good_run = voted.good_run + 6'(decision.good_step);
+    if (decision.phase_write) next.train_phase = decision.phase_value;
+    if (decision.window_write) next.window_error = decision.window_value;
+    if (decision.jumped_write) next.jumped = decision.jumped_value;
 
-        FRAME_MARKER: begin
-          if (data_char && marker_match) next.replay_wait = 1'b0;
-          next.frame = FRAME_IDLE;
-        end
+    // one adder moves the target: a step of the sweep, a jump, or the centre of the eye
+    if (decision.target_load) next.target = decision.target_halve ? target_sum[7:1] : target_sum[6:0];
+    if (decision.edge_write) next.edge_low = decision.edge_zero ? '0 : target_sum[6:0];
+    next.target_wait = decision.target_load;
 
-        // the length is taken from the word register with the first payload byte, and the
-        // header check result joins the fragment a few cycles later
-        FRAME_HEADER, FRAME_PAYLOAD: begin
-          if (!data_char) begin
-            discard = 1'b1;
-          end else begin
-            next.byte_write = 1'b1;
-            next.byte_lane = voted.byte_pos;
-            next.byte_pos = voted.byte_pos + 3'd1;
-            if (voted.frame == FRAME_HEADER) begin
-              if (voted.byte_pos == 3'd7) begin
-                next.word_load = 1'b1;
-                next.word_bytes = 4'd8;
-                next.frame = FRAME_PAYLOAD;
-                next.header_unchecked = 1'b1;
-                next.header_wait = 2'd3;
-              end
-            end else begin
-              next.header_unchecked = 1'b0;
-              remaining = voted.header_unchecked ? 11'(header_length) : voted.remaining;
-              next.remaining = remaining - 11'd1;
-              last_byte = remaining == 11'd1;
-              if (voted.byte_pos == 3'd7) begin
-                next.word_load = 1'b1;
-                next.word_bytes = 4'd8;
-              end else if (last_byte) begin
-                next.load_pending = 1'b1;
-              end
-              if (last_byte) begin
-                next.frame = FRAME_CRC;
-                next.crc_pos = '0;
-              end
-            end
-          end
-        end
+    // framing and replay, a discard raises the replay count once and later fragments wait for
+    // the matching marker; the timeout covers a 2,040-byte fragment already in flight (34 us) and
+    // the board's turnaround with a margin of two, and stays far below the 100 ms recovery bound
+    if (decision.frame_clear) next.frame = FRAME_IDLE;
+    else if (decision.frame_set) next.frame = decision.frame_value;
+    raise = (decision.discard && !voted.replay_wait) ||
+            (decision.timer_tick && decision.timer_last && !decision.discard);
+    if (decision.discard) next.replay_wait = 1'b1;
+    else if (decision.wait_clear) next.replay_wait = 1'b0;
+    if (raise) next.replay_timer = '0;
+    else next.replay_timer = voted.replay_timer + REPLAY_TIMER_W'(decision.timer_tick && !decision.discard);
+    next.replay_count = voted.replay_count + 8'(raise);
 
-        FRAME_CRC: begin
-          if (!data_char) begin
-            discard = 1'b1;
-          end else begin
-            next.crc_write = 1'b1;
-            next.crc_lane = voted.crc_pos;
-            next.crc_pos = voted.crc_pos + 2'd1;
-            if (voted.crc_pos == 2'd3) next.frame = FRAME_EOF;
-          end
-        end
+    // FIFO write side, outside a fragment the write pointer stays on the committed one
+    push = decision.push;
+    fifo_next.pointer = fifo_voted.pointer + POINTER_W'(push);
+    if (decision.discard || !(frame_body || frame_check)) fifo_next.pointer = fifo_voted.committed;
+    if (decision.commit) fifo_next.committed = fifo_voted.pointer;
+    kept_next.committed_words = kept_voted.committed_words + 19'(decision.pending);
+    kept_next.expected_seq = kept_voted.expected_seq + 16'(decision.commit);
 
-        FRAME_EOF: begin
-          if (end_of_fragment) begin
-            next.frame = FRAME_COMMIT;
-            next.commit_wait = 1'b1;
-          end else begin
-            discard = 1'b1;
-          end
-        end
+    // the published pointer steps one word every other clock, so its Gray code changes one bit at
+    // a time, and the comparison registered on the clock between steps sees the last step
+    fifo_next.publish_phase = !fifo_voted.publish_phase;
+    publish = fifo_voted.publish_phase && unpublished;
+    fifo_next.published = fifo_voted.published + POINTER_W'(publish);
 
-        FRAME_COMMIT: ;
-
-        default: discard = 1'b1;
-      endcase
-    end
-
-    // header check result and the commit decision, two cycles after K29.7 so that the
-    // registered CRC comparison covers the last CRC byte
-    if (voted.header_wait != '0) begin
-      next.header_wait = voted.header_wait - 2'd1;
-      if (voted.header_wait == 2'd1 && header_bad) next.fragment_bad = 1'b1;
-    end
-    if (voted.frame == FRAME_COMMIT && voted.lock == LOCK_LOCKED && !lose_lock) begin
-      next.commit_wait = 1'b0;
-      if (!voted.commit_wait) begin
-        next.frame = FRAME_IDLE;
-        if (crc_good && !voted.fragment_bad && !voted.overflow) begin
-          next.write_commit = 1'b1;
-        end else begin
-          discard = 1'b1;
-          if (!crc_good) count[COUNT_CRC_ERRORS] = 1'b1;
-        end
-      end
-    end
-
-    // a discard raises the replay count once, later fragments wait for the matching marker
-    if (discard) begin
-      next.frame = FRAME_IDLE;
-      next.header_unchecked = 1'b0;
-      next.header_wait = '0;
-      next.load_pending = 1'b0;
-      next.write_abort = 1'b1;
-      count[COUNT_DISCARDS] = 1'b1;
-      if (!voted.replay_wait) begin
-        next.replay_wait = 1'b1;
-        next.replay_timer = '0;
-        next.replay_count = voted.replay_count + 8'd1;
-        count[COUNT_REPLAYS] = 1'b1;
-      end
-    end
-
-    // the timeout covers a 2,040-byte fragment already in flight (34 us) and the board's
-    // turnaround with a margin of two, and stays far below the 100 ms recovery bound
-    if (voted.replay_wait && !discard) begin
-      next.replay_timer = voted.replay_timer + 16'd1;
-      if (voted.replay_timer == 16'(REPLAY_TIMEOUT - 1)) begin
-        next.replay_timer = '0;
-        next.replay_count = voted.replay_count + 8'd1;
-        count[COUNT_REPLAYS] = 1'b1;
-      end
-    end
-
-    // a partial last word waits until the CRC has taken the word before it
-    if (voted.load_pending && voted.crc_remaining == '0 && !voted.word_load && !discard) begin
-      next.word_load = 1'b1;
-      next.word_bytes = 4'(voted.byte_pos);
-      next.load_pending = 1'b0;
-    end
-
-    // CRC of the word register, one byte a cycle from the cycle after its load
-    if (voted.word_load) begin
-      next.crc_remaining = voted.word_bytes;
-      next.crc_index = '0;
-    end else if (voted.crc_remaining != '0) begin
-      next.crc_remaining = voted.crc_remaining - 4'd1;
-      next.crc_index = voted.crc_index + 3'd1;
-    end
-
-    // FIFO write side, the bookkeeping moves in step with the FIFO's own pointers
-    next.write_valid = voted.word_load && !discard;
-    push = voted.write_valid && write_ready;
-    if (voted.write_valid && !write_ready) next.overflow = 1'b1;
-    if (voted.write_abort) begin
-      next.pending = '0;
-    end else if (voted.write_commit) begin
-      next.pending = '0;
-      commit_words = voted.pending + 9'(push);
-      count[COUNT_FRAGMENTS] = 1'b1;
-      kept_next.committed_words = kept_voted.committed_words + 19'(commit_words);
-      kept_next.expected_seq = kept_voted.expected_seq + 16'd1;
-    end else begin
-      next.pending = voted.pending + 9'(push);
-    end
-    next.held = hold;
-    if (!hold) kept_next.freed_report = freed_words[18:3];
-
-    // credit lane, a character every 2.5 cycles
-    next.tx_fill = (voted.tx_load ? voted.tx_fill + 4'd10 : voted.tx_fill) - 4'd4;
-    next.tx_load = next.tx_fill < 4'd4;
-    if (voted.tx_load) next.tx_index = voted.tx_index == CREDIT_COMMA ? CREDIT_START : voted.tx_index + 4'd1;
-
-    // counters
+    count[COUNT_FRAGMENTS] = decision.commit;
+    count[COUNT_DISCARDS] = decision.discard || decision.drop;
+    count[COUNT_CRC_ERRORS] = decision.crc_fail;
+    count[COUNT_REPLAYS] = raise;
+    count[COUNT_CHARACTER_ERRORS] = decision.error_up;
+    count[COUNT_LOCK_LOSSES] = decision.lose;
+    count[COUNT_WORDS] = publish;
     count[COUNT_HOLD_CLOCKS] = hold;
-    // the increment is an adder operand rather than a multiplexer, to keep the counters small
-    for (int i = 0; i < NUM_COUNTERS; i++) begin
-      if (i == COUNT_WORDS) counters[i] = current[i] + COUNT_W'(commit_words_q);
-      else counters[i] = current[i] + COUNT_W'(count_q[i]);
-    end
-    next.counters = counters;
-
-    // a counter read latches the value, then answers by toggling the acknowledge
-    next.request_seen = request;
-    if (request != voted.request_seen) begin
-      next.value = current[select];
-      next.ack = !voted.ack;
-    end
   end
 
   // registers
   always_ff @(posedge clk_link or posedge rst_link) begin
+    if (rst_link) state <= '0;
+    else state <= next;
+  end
+
+  always_ff @(posedge clk_link or posedge rst_por) begin
+    if (rst_por) kept <= '0;
+    else kept <= kept_next;
+  end
+
+  always_ff @(posedge clk_link or posedge in_reset) begin
+    if (in_reset) fifo <= '0;
+    else fifo <= fifo_next;
+  end
+
+  always_ff @(posedge clk_link or posedge rst_por) begin
+    if (rst_por) count_increment <= '0;
+    else count_increment <= count;
+  end
+
+  // a flipped register shows in this copy's parity for one clock, before the vote repairs it;
+  // the parity is taken in two registered steps to keep its tree short
+  logic [3:0] parity_part;
+  always_ff @(posedge clk_link or posedge rst_link) begin
     if (rst_link) begin
-      state <= '0;
-      state.write_abort <= 1'b1;
-      state.tx_load <= 1'b1;
+      parity_part <= '0;
+      parity <= 1'b0;
     end else begin
-      state <= next;
+      parity_part <= {^state[$bits(state)-1:$bits(state)/2], ^state[$bits(state)/2-1:0], ^kept, ^fifo};
+      parity <= ^parity_part;
     end
   end
 
-  // kept state moves only while the link logic runs, so a link reset never half-updates it
-  always_ff @(posedge clk_link or posedge rst_por) begin
-    if (rst_por) kept <= '0;
-    else if (voted.running) kept <= kept_next;
-    else kept <= kept_voted;
+  always_ff @(posedge clk_link or posedge rst_link) begin
+    if (rst_link) locked <= 1'b0;
+    else locked <= next.lock == LOCK_LOCKED;
   end
 
-  assign locked = voted.lock == LOCK_LOCKED;
-  assign upset = state_all[0] != state_all[1] || state_all[0] != state_all[2] ||
-                 kept_all[0] != kept_all[1] || kept_all[0] != kept_all[2];
+  assign upset = parity_all[0] != parity_all[1] || parity_all[0] != parity_all[2];
 
 endmodule

@@ -23,10 +23,13 @@ package pkt_pkg;
 
   // codeword widths
   localparam int HEADER_CODE_W = 72;
-  localparam int POOL_CODE_W   = 53;
+  localparam int LINK_CODE_W   = 21;
+  localparam int POOL_CODE_W   = 3 * LINK_CODE_W;
   localparam int NEXT_CODE_W   = 18;
   localparam int RING_CODE_W   = 18;
   localparam int ASSIGN_CODE_W = 43;
+  localparam int BLOCK_CODE_W  = 53;
+  localparam int BLOCKS_CODE_W = 39;
   localparam int SLOT_CODE_W   = 21;
   localparam int ADDRESS_CODE_W = 30;
   localparam int TIME_CODE_W   = 18;
@@ -44,9 +47,11 @@ package pkt_pkg;
   localparam logic [2:0] MEMORY_STREAM  = 3'd4;
   localparam logic [2:0] MEMORY_NEXT    = 3'd5;
   localparam logic [2:0] MEMORY_RING    = 3'd6;
+  localparam logic [2:0] MEMORY_LINK    = 3'd7;
 
-  // counter increments to the register port
-  localparam int COUNTERS = 11;
+  // counter increments to the counter bank
+  localparam int COUNTERS    = 11;
+  localparam int INCREMENT_W = 5;
   localparam int CNT_DOWN_BY_RESENDS        = 0;
   localparam int CNT_DOWN_BY_CREDIT_WAIT    = 1;
   localparam int CNT_SLOTS_DROPPED_DOWN     = 2;
@@ -72,6 +77,15 @@ package pkt_pkg;
   localparam int PROBE_SPACING = 320;
   localparam int BACKOFF_MAX   = 6;
 
+  // fields of the link table, one (21,15) codeword per field and link
+  localparam logic [2:0] FIELD_SLOT  = 3'd0;
+  localparam logic [2:0] FIELD_TIME  = 3'd1;
+  localparam logic [2:0] FIELD_DEST  = 3'd2;
+  localparam logic [2:0] FIELD_COUNT = 3'd3;
+  localparam logic [2:0] FIELD_HEAD  = 3'd4;
+  localparam logic [2:0] FIELD_WAIT  = 3'd5;
+  localparam logic [2:0] FIELD_RESTRICT = 3'd6;
+
   // destination table, first word
   typedef struct packed {
     logic [4:0]        resends;
@@ -84,7 +98,7 @@ package pkt_pkg;
 
   // destination table, second word
   typedef struct packed {
-    logic              spare;
+    logic              restricting;
     logic [2:0]        backoff;
     logic [TIME_W-1:0] probe_time;
     logic [TIME_W-1:0] wait_start;
@@ -95,15 +109,6 @@ package pkt_pkg;
     logic [DESC_W-1:0] head;
   } dest_word1_t;
 
-  // descriptor pool entry, 46 data bits
-  typedef struct packed {
-    logic [3:0]        spare;
-    logic [NODE_W-1:0] dest;
-    logic [TIME_W-1:0] first_time;
-    logic [4:0]        words_minus_one;
-    logic [SLOT_W-1:0] slot;
-  } pool_entry_t;
-
   // assignment table entry, 36 data bits
   typedef struct packed {
     logic [2:0]        spare;
@@ -112,50 +117,92 @@ package pkt_pkg;
     logic              valid;
   } assign_entry_t;
 
-  // chunk header fields, encoded once from the voted copy
+  // a fragment header reduced to its length and assignment block, 46 data bits
   typedef struct packed {
-    logic [31:0]       event_number;
-    logic [15:0]       offset;
-    logic [7:0]        length;
-    logic [2:0]        link;
-    logic              last;
-  } chunk_fields_t;
+    logic              spare;
+    logic              double_error;
+    logic              single_error;
+    logic [10:0]       length;
+    logic [31:0]       block;
+  } fragment_block_t;
 
-  // request fields (ALLOC, or RETIRE with outstanding clear), encoded once from the voted copy
+  // an ASSIGN range reduced to the blocks it covers, 32 data bits
   typedef struct packed {
-    logic              outstanding;
+    logic [5:0]        spare;
+    logic              valid;
+    logic              double_error;
+    logic              single_error;
+    logic [1:0]        partial;
+    logic [10:0]       count;
+    logic [NODE_W-1:0] first;
+  } range_blocks_t;
+
+  // changes of the working destination words, applied in the data path with check bits from the change
+  typedef struct packed {
+    logic              clear;
+    logic              seq_increment;
+    logic              seq_zero;
+    logic              credit_take;
+    logic              credit_window;
+    logic              incarnation_set;
     logic [7:0]        incarnation;
+    logic              syn_set;
     logic              syn;
-    logic [4:0]        words_minus_one;
-    logic [SLOT_W-1:0] slot;
-    logic [SEQ_W-1:0]  seq;
-    logic [NODE_W-1:0] dest;
-    logic [TIME_W-1:0] first_time;
-  } request_fields_t;
+    logic              link_set;
+    logic [1:0]        link;
+    logic              resends_zero;
+    logic              resends_increment;
+  } word0_update_t;
 
-  // HELLO request fields
+  typedef struct packed {
+    logic              clear;
+    logic              head_set;
+    logic [DESC_W-1:0] head;
+    logic              tail_set;
+    logic [DESC_W-1:0] tail;
+    logic              length_increment;
+    logic              length_decrement;
+    logic              length_zero;
+    logic              in_ring_set;
+    logic              in_ring;
+    logic              waiting_set;
+    logic              waiting;
+    logic              probe_set;
+    logic              backoff_zero;
+    logic              backoff_increment;
+    logic              restricting_set;
+    logic              restricting;
+  } word1_update_t;
+
+  // changes of both words, registered in each copy and applied in the next clock
+  typedef struct packed {
+    word0_update_t     word0;
+    word1_update_t     word1;
+    logic [TIME_W-1:0] now;
+    logic [TIME_W-1:0] probe_tick;
+  } word_changes_t;
+
+  // HELLO request fields that the copies choose, node and session come from the entry
   typedef struct packed {
     logic [1:0]        command;
     logic [1:0]        port;
     logic              probe;
-    logic              syn;
-    logic [7:0]        incarnation;
-    logic [NODE_W-1:0] node;
-  } hello_fields_t;
+  } hello_choice_t;
 
-  // memory port controls of one copy, voted at the ports
+  // memory port controls of one copy, registered and voted at the ports
   typedef struct packed {
     logic              dest_enable;
     logic              dest_write;
-    logic              dest_correct;
     logic [NODE_W-1:0] dest_address;
     logic              walk_enable;
     logic [NODE_W-1:0] walk_address;
     logic              pool_enable;
     logic              pool_write;
     logic              pool_correct;
+    logic              pool_clear;
     logic [DESC_W-1:0] pool_address;
-    pool_entry_t       pool_value;
+    logic [4:0]        pool_words;
+    logic [NODE_W-1:0] pool_dest;
     logic              next_enable;
     logic              next_write;
     logic              next_correct;
@@ -169,27 +216,62 @@ package pkt_pkg;
     logic              assign_enable;
     logic              assign_write;
     logic              assign_correct;
+    logic              assign_clear;
+    logic              assign_wrapped;
     logic [NODE_W-1:0] assign_address;
-    logic [35:0]       assign_value;
+    logic              link_a_enable;
+    logic              link_a_write;
+    logic [1:0]        link_a_source;
+    logic [5:0]        link_a_address;
+    logic [14:0]       link_a_value;
+    logic              link_b_enable;
+    logic              link_b_write;
+    logic              link_b_correct;
+    logic [5:0]        link_b_address;
+    logic [14:0]       link_b_value;
   } memory_ports_t;
 
-  // data path controls of one copy, voted in the wrapper
+  // port A write sources of the link table
+  localparam logic [1:0] LINK_A_VALUE   = 2'd0;
+  localparam logic [1:0] LINK_A_SLOT    = 2'd1;
+  localparam logic [1:0] LINK_A_READ    = 2'd2;
+  localparam logic [1:0] LINK_A_CORRECT = 2'd3;
+
+  // data path controls of one copy, voted in the unit
   typedef struct packed {
     logic              head_load;
-    logic              head_correct;
+    logic              block_load;
+    logic              slot_take;
+    logic              slot_open;
+    logic              slot_fetch;
     logic              buffer_load;
     logic              buffer_index;
     logic              buffer_header;
     logic              buffer_read;
     logic [2:0]        link;
-    logic [19:0]       address;
-    chunk_fields_t     chunk;
+    logic [5:0]        word;
+    logic              chunk_last;
+    logic [4:0]        chunk_words;
+    logic [8:0]        words_left;
+    logic              event_take;
+    logic              credit_take;
+    logic              pair_take;
+    logic              range_take;
+    logic              range_reduce;
+    logic              enqueue_slot;
+    logic              word_load;
     logic              request_load;
-    request_fields_t   request;
+    logic              request_retire;
+    logic              request_syn;
+    logic [7:0]        request_incarnation;
+    logic [NODE_W-1:0] dest;
     logic              hello_load;
-    hello_fields_t     hello;
+    hello_choice_t     hello;
     logic              release_load;
-    logic [SLOT_W-1:0] release_slot;
+    logic              release_from_pool;
+    logic              link_a_capture;
+    logic              link_b_capture;
+    logic [3:0]        report_source;
   } datapath_t;
 
   // upset report of one copy
@@ -204,39 +286,29 @@ package pkt_pkg;
 
   typedef enum logic [3:0] {
     PACK_IDLE, PACK_LOAD, PACK_DECODE, PACK_LOOKUP, PACK_MATCH, PACK_CLOSE,
-    PACK_CLOSE_WAIT, PACK_CHUNK, PACK_PAYLOAD, PACK_END, PACK_DISCARD
+    PACK_CLOSE_WAIT, PACK_CHUNK, PACK_OPEN, PACK_PAYLOAD, PACK_END, PACK_DISCARD
   } pack_state_t;
 
   typedef enum logic [4:0] {
-    PATH_IDLE, PATH_INIT, PATH_RING_DATA, PATH_DEST_DATA, PATH_DECIDE, PATH_POOL_DATA,
-    PATH_ALLOC, PATH_DROP, PATH_DROP_DATA, PATH_DROP_RELEASE, PATH_RETIRE, PATH_HELLO, PATH_FINISH,
-    PATH_SCRUB_DATA, PATH_CORRECT, PATH_REREAD
+    PATH_IDLE, PATH_LINK_DATA, PATH_RING_DATA, PATH_DEST_DATA, PATH_LOAD, PATH_DECIDE, PATH_POOL_DATA,
+    PATH_ALLOC, PATH_DROP, PATH_DROP_DATA, PATH_DROP_RELEASE, PATH_RETIRE, PATH_HELLO, PATH_FINISH, PATH_WRITE,
+    PATH_UNRESTRICT, PATH_SCRUB_DATA, PATH_REREAD
   } path_state_t;
 
   typedef enum logic [2:0] {
     OP_EVENT, OP_CREDIT, OP_PAIR, OP_CHECK, OP_ENQUEUE, OP_SCRUB, OP_SEND
   } op_t;
 
-  // protected state of one copy
+  // protected state of one copy, voted in its feedback path
   typedef struct packed {
     logic                               initialising;
-    logic [DESC_W:0]                    init_count;
-    logic [TIME_W-1:0]                  now;
 
     // links
     logic [LINKS-1:0]                   open_valid;
-    logic [LINKS-1:0][SLOT_W-1:0]       open_slot;
-    logic [LINKS-1:0][5:0]              open_fill;
-    logic [LINKS-1:0][NODE_W-1:0]       open_dest;
-    logic [LINKS-1:0][TIME_W-1:0]       open_time;
-    logic [LINKS-1:0][4:0]              open_fragments;
     logic [LINKS-1:0]                   seen;
-    logic [LINKS-1:0][TIME_W-1:0]       head_time;
     logic [LINKS-1:0]                   unassigned;
     logic [LINKS-1:0]                   unassigned_late;
-    logic [LINKS-1:0][TIME_W-1:0]       unassigned_since;
     logic [LINKS-1:0]                   restricted;
-    logic [LINKS-1:0][NODE_W-1:0]       restricted_dest;
     logic [LINKS-1:0]                   restricted_cap;
     logic [LINKS-1:0]                   cap_waiting;
     logic [LINKS-1:0]                   fragment_ready;
@@ -244,86 +316,72 @@ package pkt_pkg;
     // packer
     pack_state_t                        pack;
     logic [2:0]                         link;
-    logic [31:0]                        event_number;
-    logic [21:0]                        block_tag;
-    logic [NODE_W-1:0]                  block_index;
-    logic [10:0]                        bytes_left;
+    logic [2:0]                         fetch;
+    logic [1:0]                         step;
     logic [8:0]                         words_left;
-    logic [10:0]                        offset;
     logic [NODE_W-1:0]                  dest;
+    logic [NODE_W-1:0]                  open_dest;
+    logic [NODE_W-1:0]                  restricted_dest;
+    logic [5:0]                         fill;
+    logic [4:0]                         fragments;
     logic [4:0]                         chunk_left;
-    logic [7:0]                         chunk_bytes;
     logic                               chunk_last;
     logic                               header_pending;
-    logic [2:0]                         flush_link;
 
     // slot write buffer
     logic [1:0]                         buffer_count;
     logic                               buffer_read;
     logic                               buffer_write;
 
-    // free slot stream
-    logic                               slot_full;
-    logic [SLOT_W-1:0]                  slot_value;
-    logic                               slot_ready;
+    // link table scan on the second port
+    logic [5:0]                         scan_pointer;
+    logic [2:0]                         scan_valid;
+    logic [2:0][5:0]                    scan_address;
+    logic [2:0]                         scan_stale;
+    logic                               clear_active;
+    logic [LINKS-1:0]                   clear_seen;
 
-    // assignment table port
+    // stream holding registers and the readies that follow them
+    logic                               slot_ready;
+    logic                               event_ready;
+    logic                               credit_ready;
+    logic                               pair_ready;
+    logic                               range_ready;
+    logic                               slot_full;
+    logic                               event_full;
+    logic                               credit_full;
+    logic                               pair_full;
+    logic                               event_settled;
+    logic                               credit_settled;
+    logic                               pair_settled;
+
+    // assignment table port and writer
+    logic [1:0]                         range_stage;
+    logic [NODE_W-1:0]                  range_index;
+    logic [10:0]                        range_left;
+    logic                               range_wrapped;
     logic                               assign_reading;
     logic [1:0]                         assign_delay;
     logic                               assign_scrubbing;
     logic [NODE_W-1:0]                  assign_read_address;
     logic                               assign_cancel;
     logic                               assign_writeback;
-    logic [NODE_W-1:0]                  assign_writeback_address;
     logic [8:0]                         assign_scrub_timer;
     logic [NODE_W-1:0]                  assign_scrub_pointer;
     logic                               lookup_done;
     logic                               lookup_match;
-    logic [NODE_W-1:0]                  lookup_node;
-
-    // assignment stream
-    logic                               range_full;
-    logic                               range_ready;
-    logic [32:0]                        range_block;
-    logic [32:0]                        range_end;
-    logic [NODE_W-1:0]                  range_node;
-    logic [10:0]                        range_written;
-
-    // destination event, credit and pair streams
-    logic                               event_full;
-    logic                               event_ready;
-    logic [1:0]                         event_kind;
-    logic [NODE_W-1:0]                  event_dest;
-    logic                               credit_full;
-    logic                               credit_ready;
-    logic [NODE_W-1:0]                  credit_dest;
-    logic [SEQ_W-1:0]                   credit_limit;
-    logic                               credit_session_match;
-    logic [7:0]                         credit_session;
-    logic                               pair_full;
-    logic                               pair_ready;
-    logic [NODE_W-1:0]                  pair_dest;
-    logic [7:0]                         pair_incarnation;
-    logic [7:0]                         pair_peer;
-    logic                               pair_syn;
-    logic                               pair_probe;
-    logic                               pair_known;
-    logic                               pair_fresh;
-    logic [1:0]                         pair_port;
-    logic                               pair_event_probe;
 
     // destination table path
     path_state_t                        path;
     op_t                                op;
-    logic [1:0]                         delay;
+    logic [2:0]                         delay;
     logic                               last_send;
     logic [NODE_W-1:0]                  op_dest;
     logic [2:0]                         op_link;
-    dest_word0_t                        word0;
-    dest_word1_t                        word1;
+    logic [4:0]                         op_words;
+    logic [4:0]                         op_fragments;
     logic                               old_ready;
     logic [COUNT_W-1:0]                 old_length;
-    pool_entry_t                        entry;
     logic [DESC_W-1:0]                  entry_next;
     logic [DESC_W-1:0]                  free_head;
     logic [COUNT_W-1:0]                 free_count;
@@ -336,7 +394,7 @@ package pkt_pkg;
     logic                               op_retire_syn;
     logic [7:0]                         op_retire_incarnation;
     logic                               op_hello;
-    hello_fields_t                      op_hello_fields;
+    hello_choice_t                      op_hello_choice;
     logic [7:0]                         highest_incarnation;
     logic                               time_bit;
     logic [TIME_W-1:0]                  probe_tick;
@@ -353,7 +411,6 @@ package pkt_pkg;
     // destination walk on the second port
     logic [2:0]                         walk_timer;
     logic [NODE_W-1:0]                  walk_pointer;
-    logic [NODE_W-1:0]                  walk_address;
     logic [1:0]                         walk_delay;
     logic                               walk_busy;
     logic                               walk_collide;
@@ -365,14 +422,15 @@ package pkt_pkg;
     logic                               scrub_due;
     logic [DESC_W-1:0]                  scrub_pointer;
 
+    // sum of the fragment FIFO levels for the credit hold
+    logic [2:0]                         level_link;
+    logic [12:0]                        level_sum;
+    logic [7:0]                         level_total;
+
     // outputs
     logic                               request_valid;
     logic                               hello_valid;
     logic                               release_valid;
-    logic                               hold;
-    memory_ports_t                      memory;
-    upset_report_t                      upset;
-    logic [COUNTERS-1:0][5:0]           increment;
   } pkt_state_t;
 
   function automatic logic seq_before(logic [SEQ_W-1:0] a, logic [SEQ_W-1:0] b);

@@ -2,21 +2,16 @@
 module nic_clock_beacon_copy #(
   parameter int WIDTH = 7
 ) (
-  input  logic                  clk,
-  input  logic                  rst,
-  input  logic [2:0][WIDTH-1:0] count_all,
-  output logic [WIDTH-1:0]      count
+  input  logic             clk,
+  input  logic             rst,
+  output logic [WIDTH-1:0] count
 );
 
-  logic [WIDTH-1:0] voted;
-
-  tmr_vote #(.WIDTH(WIDTH)) vote (
-    .a(count_all[0]), .b(count_all[1]), .c(count_all[2]), .y(voted)
-  );
-
+  // A beacon only has to change while its clock runs, and an upset copy still does, so the copies
+  // are not voted. The register port votes the three synchronized top bits.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) count <= '0;
-    else count <= voted + WIDTH'(1);
+    else count <= count + WIDTH'(1);
   end
 
 endmodule

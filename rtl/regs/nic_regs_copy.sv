@@ -5,10 +5,10 @@ module nic_regs_copy
 #(
   parameter int REQUEST_CLOCKS = 16,
   parameter int ANSWER_CLOCKS = 48,
-  parameter int WINDOW_CLOCKS = 76
+  parameter int WINDOW_CLOCKS = 80
 ) (
   input  logic                            clk_core,
-  input  logic                            rst_supervisor,
+  input  logic                            rst,
 
   input  regs_state_t [2:0]               state_all,
   output regs_state_t                     state,
@@ -26,43 +26,45 @@ module nic_regs_copy
   input  regs_status_t                    status,
   input  logic [NUM_MONITORS-1:0]         monitor,
   input  logic [NUM_DOMAINS-1:0]          bus_ack,
-  input  logic [NUM_DOMAINS-1:0][31:0]    bus_data,
+  input  logic [BUS_SOURCES-1:0][31:0]    bus_data,
   input  logic [11:0]                     clock_disagree,
 
-  // upset log copies
+  // upset log
+  output log_command_t                    command,
   input  logic [2:0]                      log_done,
-  input  logic [2:0][31:0]                log_value
+  input  logic [31:0]                     log_value
 );
 
   // synchronizers
   sync_bits #(.WIDTH(3), .STAGES(2), .RESET_VALUE(3'b010)) spi_sync (
-    .clk(clk_core), .rst(rst_supervisor),
+    .clk(clk_core), .rst(rst),
     .in({spi_sck, spi_cs_n, spi_mosi}),
     .out({synced.sck, synced.cs_n, synced.mosi})
   );
 
   sync_bits #(.WIDTH(3), .STAGES(2)) lock_sync (
-    .clk(clk_core), .rst(rst_supervisor), .in(pll_locked), .out(synced.pll_locked)
+    .clk(clk_core), .rst(rst), .in(pll_locked), .out(synced.pll_locked)
   );
 
   sync_bits #(.WIDTH(NUM_DOMAINS), .STAGES(2), .RESET_VALUE('1)) reset_sync (
-    .clk(clk_core), .rst(rst_supervisor), .in(domain_reset), .out(synced.domain_reset)
+    .clk(clk_core), .rst(rst), .in(domain_reset), .out(synced.domain_reset)
   );
 
   sync_bits #(.WIDTH($bits(regs_status_t)), .STAGES(2)) status_sync (
-    .clk(clk_core), .rst(rst_supervisor), .in(status), .out(synced.status)
+    .clk(clk_core), .rst(rst), .in(status), .out(synced.status)
   );
 
   sync_bits #(.WIDTH(NUM_MONITORS), .STAGES(2)) monitor_sync (
-    .clk(clk_core), .rst(rst_supervisor), .in(monitor), .out(synced.monitor)
+    .clk(clk_core), .rst(rst), .in(monitor), .out(synced.monitor)
   );
 
   sync_bits #(.WIDTH(NUM_DOMAINS), .STAGES(2)) ack_sync (
-    .clk(clk_core), .rst(rst_supervisor), .in(bus_ack), .out(synced.bus_ack)
+    .clk(clk_core), .rst(rst), .in(bus_ack), .out(synced.bus_ack)
   );
 
-  sync_bits #(.WIDTH(12), .STAGES(2)) disagree_sync (
-    .clk(clk_core), .rst(rst_supervisor), .in(clock_disagree), .out(synced.clock_disagree)
+  // any disagreement is enough to report, so the twelve are taken as one
+  sync_bits #(.WIDTH(1), .STAGES(2)) disagree_sync (
+    .clk(clk_core), .rst(rst), .in(|clock_disagree), .out(synced.clock_disagree)
   );
 
   // votes
@@ -77,13 +79,9 @@ module nic_regs_copy
     .a(synced_all[0]), .b(synced_all[1]), .c(synced_all[2]), .y(inputs)
   );
 
-  logic        answer_done;
-  logic [31:0] answer_value;
+  logic answer_done;
 
-  tmr_vote #(.WIDTH(33)) log_vote (
-    .a({log_done[0], log_value[0]}), .b({log_done[1], log_value[1]}), .c({log_done[2], log_value[2]}),
-    .y({answer_done, answer_value})
-  );
+  tmr_vote #(.WIDTH(1)) log_vote (.a(log_done[0]), .b(log_done[1]), .c(log_done[2]), .y(answer_done));
 
   // local register values, the toggle and the fields of other registers are left out
   /* verilator lint_off UNUSEDSIGNAL */
@@ -113,9 +111,7 @@ module nic_regs_copy
       ADDR_HELLO_PERIOD:       return {16'd0, c.hello_period};
       ADDR_PORT_ENABLE:        return {28'd0, c.port_enable};
       ADDR_LINK_ENABLE:        return {24'd0, c.link_enable};
-      ADDR_MDIO_COMMAND:       return s.mdio_command;
-      ADDR_MDIO_DATA:          return {16'd0, s.mdio_data};
-      ADDR_TRANSPORT_RESTARTS: return s.transport_restarts;
+      ADDR_QUIET_TIME:         return {16'd0, c.quiet_time};
       default:                 return 32'd0;
     endcase
   endfunction
@@ -129,20 +125,18 @@ module nic_regs_copy
   // the owner's answer is sampled every clock, it is stable before its acknowledge leaves the synchronizer
   (* keep *) logic [31:0] bus_value;
 
-  always_ff @(posedge clk_core or posedge rst_supervisor) begin
-    if (rst_supervisor) bus_value <= '0;
+  always_ff @(posedge clk_core or posedge rst) begin
+    if (rst) bus_value <= '0;
     else begin
-      bus_value <= '0;
-      for (int d = 0; d < NUM_DOMAINS; d++)
-        if (voted.owner == 4'(d)) bus_value <= bus_data[d];
+      bus_value <= bus_data[bus_source(voted.owner)];
     end
   end
 
   // local register value, registered in the clock of the decode, ahead of the read start
   (* keep *) logic [31:0] local_word;
 
-  always_ff @(posedge clk_core or posedge rst_supervisor) begin
-    if (rst_supervisor) local_word <= '0;
+  always_ff @(posedge clk_core or posedge rst) begin
+    if (rst) local_word <= '0;
     else local_word <= local_value(voted, inputs, voted.address);
   end
 
@@ -155,25 +149,29 @@ module nic_regs_copy
   logic [NUM_MONITORS-1:0] change;
   logic        window_end;
 
+  logic [NUM_DOMAINS-1:0] owner_mask;
+  assign owner_mask = one_hot(voted.owner);
+
   assign sck_rise = inputs.sck && !voted.sck;
   assign sck_fall = !inputs.sck && voted.sck;
   assign transfer = !inputs.cs_n;
   assign count_next = voted.bit_count + 7'(voted.bit_count != 7'h7F);
   assign shift_next = {voted.shift[30:0], inputs.mosi};
-  assign shifting = voted.bit_count < 7'd24 || (voted.is_write && voted.bit_count < 7'd56);
+  // the bit count saturates at 127, so these ranges need no comparator
+  logic below_24, below_56, from_32;
+  assign below_24 = voted.bit_count[6:3] < 4'd3;
+  assign below_56 = voted.bit_count[6:3] < 4'd7;
+  assign from_32 = voted.bit_count[6:5] != 2'd0;
+  assign shifting = below_24 || (voted.is_write && below_56);
   assign decoded = decode_address(voted.address);
   assign change = inputs.monitor ^ voted.monitor_last;
   assign window_end = voted.window == 7'(WINDOW_CLOCKS - 1);
 
-  // clock monitors, edges of each divided clock counted in a window
-  logic [NUM_MONITORS-1:0]      present_next;
-  logic [NUM_MONITORS-1:0][1:0] monitor_count_next;
+  // clock monitors, a change of each divided clock seen in a window
+  logic [NUM_MONITORS-1:0] present_next, seen_next;
 
-  for (genvar m = 0; m < NUM_MONITORS; m++) begin : monitors
-    assign present_next[m] = window_end ? voted.monitor_count[m] != 2'd0 || change[m] : voted.clock_present[m];
-    assign monitor_count_next[m] = window_end ? 2'd0 :
-                                   voted.monitor_count[m] + 2'(change[m] && voted.monitor_count[m] != 2'd3);
-  end
+  assign present_next = window_end ? voted.monitor_seen | change : voted.clock_present;
+  assign seen_next = window_end ? '0 : voted.monitor_seen | change;
 
   always @* begin
     logic [NUM_DOMAINS-1:0] requests;
@@ -184,6 +182,8 @@ module nic_regs_copy
     next.sck = inputs.sck;
     next.cs_n = inputs.cs_n;
     next.log_request = 1'b0;
+    next.log_write = 1'b0;
+    next.restart_request = 1'b0;
     next.counter_clear = inputs.domain_reset & ~voted.domain_reset;
     next.domain_reset = inputs.domain_reset;
 
@@ -217,9 +217,7 @@ module nic_regs_copy
       next.read_start = voted.is_read;
       next.target = decoded[5:4];
       next.owner = decoded[3:0];
-      next.owner_mask = one_hot(decoded[3:0]);
-      next.settings_write = voted.address == ADDR_CONTROL ||
-                            (voted.address >= ADDR_NODE_ID && voted.address <= ADDR_LINK_ENABLE);
+      next.settings_write = settings_register(voted.address);
     end
 
     // read start
@@ -227,7 +225,7 @@ module nic_regs_copy
       next.read_start = 1'b0;
       next.read_timer = '0;
       next.shift = '0;
-      if (voted.target != TARGET_NONE && |(voted.owner_mask & inputs.domain_reset)) begin
+      if (voted.target != TARGET_NONE && |(owner_mask & inputs.domain_reset)) begin
         next.shift = REFUSED_VALUE | 32'(voted.owner);
         next.unserved = 1'b1;
         next.refused_domain = voted.owner;
@@ -236,17 +234,18 @@ module nic_regs_copy
       end else if (voted.target == TARGET_LOG) begin
         next.read_pending = 1'b1;
         next.log_request = 1'b1;
-        next.log_select = voted.address[8] ? voted.address[1:0] : 2'(LOG_READ_COUNTER);
-        next.log_index = voted.address[6:0];
+        next.log_select = voted.address[15:8] == 8'h05 ? voted.address[1:0] : 2'(LOG_READ_WORD);
+        next.log_index = voted.address == ADDR_TRANSPORT_RESTARTS ? WORD_RESTARTS :
+                         voted.address == ADDR_MDIO_COMMAND ? WORD_MDIO : voted.address[6:0];
       end else if (voted.target == TARGET_BUS) begin
         // a request that a domain never answered stays open, and the domain is refused until it answers
-        if (|(voted.owner_mask & (voted.bus_request ^ inputs.bus_ack))) begin
+        if (|(owner_mask & (voted.bus_request ^ inputs.bus_ack))) begin
           next.shift = REFUSED_VALUE | 32'(voted.owner);
           next.unserved = 1'b1;
           next.refused_domain = voted.owner;
         end else begin
           next.read_pending = 1'b1;
-          next.bus_request = voted.bus_request ^ voted.owner_mask;
+          next.bus_request = voted.bus_request ^ owner_mask;
         end
       end
     end
@@ -256,9 +255,9 @@ module nic_regs_copy
       next.read_timer = voted.read_timer + 6'd1;
       if (voted.target == TARGET_LOG && answer_done) begin
         next.read_pending = 1'b0;
-        next.shift = answer_value;
+        next.shift = log_value;
       end else if (voted.target == TARGET_BUS &&
-                   !(|(voted.owner_mask & (inputs.bus_ack ^ voted.bus_request)))) begin
+                   !(|(owner_mask & (inputs.bus_ack ^ voted.bus_request)))) begin
         next.read_pending = 1'b0;
         next.shift = bus_value;
       end else if (voted.read_timer == 6'(ANSWER_CLOCKS - 1)) begin
@@ -270,7 +269,7 @@ module nic_regs_copy
     end
 
     // spi transmit, data leaves after the falling edge that ends the dummy byte
-    if (transfer && sck_fall && voted.is_read && voted.bit_count >= 7'd32) begin
+    if (transfer && sck_fall && voted.is_read && from_32) begin
       if (voted.bit_count == 7'd32 && voted.read_pending) begin
         next.read_pending = 1'b0;
         next.miso = REFUSED_VALUE[31];
@@ -288,9 +287,10 @@ module nic_regs_copy
     else next.reset_request = '0;
 
     // write, in the clock after the 56th rising edge
-    if (voted.write_pending && voted.target == TARGET_LOCAL) begin
+    if (voted.write_pending && voted.target != TARGET_LOCAL) next.write_pending = 1'b0;
+    if (voted.write_pending && (voted.target == TARGET_LOCAL || voted.address == ADDR_MDIO_COMMAND)) begin
       next.write_pending = 1'b0;
-      if (|(voted.owner_mask & inputs.domain_reset)) begin
+      if (|(owner_mask & inputs.domain_reset)) begin
         next.dropped = 1'b1;
         next.refused_domain = voted.owner;
         next.dropped_count = voted.dropped_count + 16'(voted.dropped_count != 16'hFFFF);
@@ -305,7 +305,7 @@ module nic_regs_copy
             if (requests[0] || requests[1]) begin
               requests[1:0] = 2'b11;
               next.settings.incarnation = voted.settings.incarnation + 8'd1;
-              next.transport_restarts = voted.transport_restarts + 32'd1;
+              next.restart_request = 1'b1;
             end
             if (requests != '0) begin
               next.reset_request = requests;
@@ -333,8 +333,9 @@ module nic_regs_copy
           ADDR_HELLO_PERIOD:    next.settings.hello_period = data[15:0];
           ADDR_PORT_ENABLE:     next.settings.port_enable = data[3:0];
           ADDR_LINK_ENABLE:     next.settings.link_enable = data[7:0];
-          // there is no mdio engine yet, so start is not kept and the command never reads busy
-          ADDR_MDIO_COMMAND:    next.mdio_command = {1'b0, data[30:0]};
+          ADDR_QUIET_TIME:      next.settings.quiet_time = data[15:0];
+          // the command is kept in the counter memory of the log
+          ADDR_MDIO_COMMAND:    next.log_write = 1'b1;
           default: ;
         endcase
       end
@@ -347,18 +348,19 @@ module nic_regs_copy
     next.monitor_last = inputs.monitor;
     next.window = window_end ? '0 : voted.window + 7'd1;
     next.clock_present = present_next;
-    next.monitor_count = monitor_count_next;
+    next.monitor_seen = seen_next;
+    next.tick = window_end;
 
     // voter disagreements of the reset synchronizers
     next.clock_disagree = inputs.clock_disagree;
-    next.clocks_upset = |(inputs.clock_disagree & ~voted.clock_disagree);
+    next.clocks_upset = inputs.clock_disagree && !voted.clock_disagree;
 
     // a copy that was upset shows a parity that differs from the others
     next.registers_upset = parity_all[0] != parity_all[1] || parity_all[1] != parity_all[2];
   end
 
-  always_ff @(posedge clk_core or posedge rst_supervisor) begin
-    if (rst_supervisor) begin
+  always_ff @(posedge clk_core or posedge rst) begin
+    if (rst) begin
       state <= '0;
       state.cs_n <= 1'b1;
       state.settings <= CONFIG_RESET;
@@ -369,5 +371,15 @@ module nic_regs_copy
       parity <= ^state;
     end
   end
+
+  assign command.tick = state.tick;
+  assign command.log_request = state.log_request;
+  assign command.log_write = state.log_write;
+  assign command.restart_request = state.restart_request;
+  assign command.log_select = state.log_select;
+  assign command.log_index = state.log_index;
+  assign command.counter_clear = state.counter_clear;
+  assign command.clocks_upset = state.clocks_upset;
+  assign command.registers_upset = state.registers_upset;
 
 endmodule

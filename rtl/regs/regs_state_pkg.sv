@@ -2,7 +2,8 @@ package regs_state_pkg;
 
   import regs_pkg::*;
 
-  localparam int NUM_REPORTS = NUM_UNITS;
+  // report channels of the log: the units' channels and the log's own
+  localparam int MAX_CHANNELS = 8;
 
   // values synchronized by each copy, exchanged and voted
   typedef struct packed {
@@ -14,7 +15,7 @@ package regs_state_pkg;
     regs_status_t             status;
     logic [NUM_MONITORS-1:0]  monitor;
     logic [NUM_DOMAINS-1:0]   bus_ack;
-    logic [11:0]              clock_disagree;
+    logic                     clock_disagree;
   } regs_synced_t;
 
   typedef struct packed {
@@ -32,15 +33,12 @@ package regs_state_pkg;
     logic                          write_pending;
     logic [1:0]                    target;
     logic [3:0]                    owner;
-    logic [NUM_DOMAINS-1:0]        owner_mask;
     logic                          settings_write;
     logic                          read_pending;
     logic [5:0]                    read_timer;
 
     // registers
     regs_config_t                  settings;
-    logic [31:0]                   mdio_command;
-    logic [15:0]                   mdio_data;
     logic                          unserved;
     logic                          dropped;
     logic [3:0]                    refused_domain;
@@ -49,97 +47,111 @@ package regs_state_pkg;
     // reset supervision
     logic [NUM_DOMAINS-1:0]        reset_request;
     logic [4:0]                    request_timer;
-    logic [31:0]                   transport_restarts;
     logic [NUM_DOMAINS-1:0]        domain_reset;
     logic [NUM_DOMAINS-1:0]        counter_clear;
 
-    // clock monitors
+    // clock monitors, the window is also the microsecond tick of the log
     logic [6:0]                    window;
+    logic                          tick;
     logic [NUM_MONITORS-1:0]       monitor_last;
-    logic [NUM_MONITORS-1:0][1:0]  monitor_count;
+    logic [NUM_MONITORS-1:0]       monitor_seen;
     logic [NUM_MONITORS-1:0]       clock_present;
 
     // register bus and log
     logic [NUM_DOMAINS-1:0]        bus_request;
     logic                          log_request;
+    logic                          log_write;
+    logic                          restart_request;
     logic [1:0]                    log_select;
     logic [6:0]                    log_index;
 
     // voter disagreements of the reset synchronizers
-    logic [11:0]                   clock_disagree;
+    logic                          clock_disagree;
     logic                          clocks_upset;
     logic                          registers_upset;
   } regs_state_t;
 
+  // what the log copies take from the register port copies
+  typedef struct packed {
+    logic                          tick;
+    logic                          log_request;
+    logic                          log_write;
+    logic                          restart_request;
+    logic [1:0]                    log_select;
+    logic [6:0]                    log_index;
+    logic [NUM_DOMAINS-1:0]        counter_clear;
+    logic                          clocks_upset;
+    logic                          registers_upset;
+  } log_command_t;
+
   typedef enum logic [2:0] {
-    OP_IDLE, OP_READ_LOG, OP_READ_COUNTER, OP_REPORT, OP_INCREMENT, OP_SCRUB_LOG, OP_SCRUB_COUNTER, OP_CLEAR
+    OP_IDLE, OP_READ, OP_ANSWER, OP_REPORT, OP_COUNT, OP_SCRUB, OP_CLEAR, OP_WRITE
   } log_operation_t;
 
+  // what the answer register of the log takes
+  typedef enum logic [2:0] {
+    VALUE_STATUS, VALUE_ZERO, VALUE_HIGH, VALUE_LOW, VALUE_WORD
+  } value_source_t;
+
+  // what the data path writes into the counter memory
   typedef enum logic [1:0] {
-    MODE_INCREMENT, MODE_KEEP, MODE_ZERO
+    MODE_INCREMENT, MODE_KEEP, MODE_ZERO, MODE_WRITE
   } counter_mode_t;
 
   typedef struct packed {
     // one operation at a time on the two memories
-    log_operation_t           operation;
-    logic [2:0]               step;
+    log_operation_t              operation;
+    logic [2:0]                  step;
 
     // memory ports, voted at the ports
-    logic                     log_read;
-    logic                     log_write;
-    logic                     log_write_fixed;
-    logic [8:0]               log_address;
-    logic                     counter_read;
-    logic                     counter_write;
-    counter_mode_t            counter_mode;
-    logic [6:0]               counter_address;
+    logic                        log_read;
+    logic                        log_write;
+    logic                        log_scrub;
+    logic [8:0]                  log_address;
+    logic                        counter_read;
+    logic                        counter_write;
+    counter_mode_t               counter_mode;
+    logic [6:0]                  counter_address;
 
-    // report intake, voted at the report register
-    logic [NUM_REPORTS-1:0]   ready;
-    logic [4:0]               source;
-    logic                     report_load;
-    logic                     report_own;
-    logic [3:0]               slot;
-    logic                     report_waiting;
-    logic [4:0]               next_source;
-    logic                     scrub_hit;
-    logic                     clear_waiting;
-    logic [4:0]               report_unit;
-    logic [1:0]               report_kind;
-    logic                     report_bad;
+    // checks of the words read, voted into the data path
+    logic                        check_log;
+    logic                        check_counter;
+
+    // report intake
+    logic [2:0]                  channel;
+    logic [MAX_CHANNELS-1:0]     ready;
+    logic                        report_load;
+    logic [4:0]                  report_unit;
+    logic [1:0]                  report_kind;
+    logic                        report_bad;
+    logic                        report_lost;
 
     // log ring
-    logic [8:0]               head;
-    logic [8:0]               tail;
-    logic [9:0]               count;
-    logic [15:0]              lost;
-    logic [1:0]               lose_count;
+    logic [8:0]                  head;
+    logic [8:0]                  tail;
+    logic [9:0]                  count;
+    logic [15:0]                 lost;
+    logic [1:0]                  lose_count;
 
     // register port access
-    logic                     read_pending;
-    logic [1:0]               read_select;
-    logic [6:0]               read_index;
-    logic                     read_done;
-    logic [31:0]              read_value;
+    logic                        read_pending;
+    logic [1:0]                  read_select;
+    logic [6:0]                  read_index;
+    logic                        read_done;
+    logic                        value_load;
+    value_source_t               value_source;
+    logic                        write_pending;
+    logic                        restart_pending;
 
     // counter clearing and scrubbing
-    logic                     clear_all;
-    logic [NUM_DOMAINS-1:0]   clear_pending;
-    logic [NUM_DOMAINS-1:0]   clear_active;
-    logic [6:0]               clear_pointer;
-    logic [9:0]               scrub_timer;
-    logic                     scrub_due;
-    logic [8:0]               scrub_log;
-    logic [6:0]               scrub_counter;
-
-    // own upsets waiting to be logged
-    logic                     own_pending;
-    upset_report_t            own_report;
-    logic                     copies_upset;
+    logic [NUM_DOMAINS-1:0]      clear_pending;
+    logic                        clear_all;
+    logic [6:0]                  clear_pointer;
+    logic                        scrub_due;
+    logic [8:0]                  scrub_pointer;
 
     // microsecond time stamp
-    logic [6:0]               prescale;
-    logic [15:0]              time_stamp;
+    logic [15:0]                 time_stamp;
   } log_state_t;
 
 endpackage

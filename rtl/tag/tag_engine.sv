@@ -2,7 +2,7 @@ module tag_engine
   import tag_pkg::*;
 (
   input  logic                               clk_tag,
-  input  logic                               rst_tag,
+  input  logic [2:0]                         rst_tag,
 
   // ALLOC and RETIRE requests
   input  logic [2:0]                         request_valid,
@@ -72,7 +72,7 @@ module tag_engine
   // three copies of the control
   (* keep_hierarchy *)
   tag_control_copy copy_a (
-    .clk_tag(clk_tag), .rst_tag(rst_tag),
+    .clk_tag(clk_tag), .rst_tag(rst_tag[0]),
     .state_all(state_bits), .state(state[0]), .disagree(voter_upset[0]),
     .descriptor_out(descriptor_out), .timer_out(timer_out), .scan_out(scan_out),
     .prefetch(prefetch), .free_word(free_word), .ack_words(ack_words),
@@ -86,7 +86,7 @@ module tag_engine
 
   (* keep_hierarchy *)
   tag_control_copy copy_b (
-    .clk_tag(clk_tag), .rst_tag(rst_tag),
+    .clk_tag(clk_tag), .rst_tag(rst_tag[1]),
     .state_all(state_bits), .state(state[1]), .disagree(voter_upset[1]),
     .descriptor_out(descriptor_out), .timer_out(timer_out), .scan_out(scan_out),
     .prefetch(prefetch), .free_word(free_word), .ack_words(ack_words),
@@ -100,7 +100,7 @@ module tag_engine
 
   (* keep_hierarchy *)
   tag_control_copy copy_c (
-    .clk_tag(clk_tag), .rst_tag(rst_tag),
+    .clk_tag(clk_tag), .rst_tag(rst_tag[2]),
     .state_all(state_bits), .state(state[2]), .disagree(voter_upset[2]),
     .descriptor_out(descriptor_out), .timer_out(timer_out), .scan_out(scan_out),
     .prefetch(prefetch), .free_word(free_word), .ack_words(ack_words),
@@ -131,8 +131,17 @@ module tag_engine
     assign upset_valid[i] = state[i].upset_report;
   end
 
+  // the single data path resets from the vote of the three reset wires
+  logic rst_datapath;
+  tmr_vote #(.WIDTH(1)) reset_vote (
+    .a(rst_tag[0]),
+    .b(rst_tag[1]),
+    .c(rst_tag[2]),
+    .y(rst_datapath)
+  );
+
   tag_datapath datapath (
-    .clk_tag(clk_tag), .rst_tag(rst_tag), .control(control),
+    .clk_tag(clk_tag), .rst_tag(rst_datapath), .control(control),
     .descriptor_out(descriptor_out), .timer_out(timer_out), .free_out_all(free_out_all),
     .request_word(request_word), .ack_word(ack_word),
     .ack_words(ack_words), .prefetch(prefetch), .free_word(free_word),

@@ -2,9 +2,9 @@ module tag_unit
   import tag_pkg::*;
 (
   input  logic                               clk_core,
-  input  logic                               rst_core,
+  input  logic [2:0]                         rst_core,
   input  logic                               clk_tag,
-  input  logic                               rst_tag,
+  input  logic [2:0]                         rst_tag,
 
   // ALLOC and RETIRE from the scheduler, core clock
   input  logic [2:0]                         request_valid,

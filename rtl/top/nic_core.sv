@@ -3,25 +3,25 @@ module nic_core
   import regs_pkg::regs_config_t;
   import regs_pkg::regs_status_t;
   import regs_pkg::REPORT_CODE_W;
-  import regs_state_pkg::NUM_REPORTS;
 #(
   parameter int NUM_LINKS = 8,
   parameter int NUM_PORTS = 4
 ) (
+  input  logic                           rst_n,
   input  logic                           clk_core,
-  input  logic                           rst_core,
+  input  logic [2:0]                     rst_core,
   input  logic                           clk_tag,
-  input  logic                           rst_tag,
+  input  logic [2:0]                     rst_tag,
   input  logic                           clk_sram,
-  input  logic                           rst_sram,
+  input  logic [2:0]                     rst_sram,
   input  logic                           clk_link_l,
-  input  logic                           rst_link_l,
+  input  logic [2:0]                     rst_link_l,
   input  logic                           clk_link_r,
-  input  logic                           rst_link_r,
+  input  logic [2:0]                     rst_link_r,
   input  logic                           clk_tx,
-  input  logic                           rst_tx,
+  input  logic [2:0]                     rst_tx,
   input  logic [NUM_PORTS-1:0]           clk_rx,
-  input  logic [NUM_PORTS-1:0]           rst_rx,
+  input  logic [NUM_PORTS-1:0][2:0]      rst_rx,
 
   // link lanes, bit 0 first on the wire
   input  logic [NUM_LINKS-1:0][3:0]      link_rx_bits,
@@ -79,6 +79,12 @@ module nic_core
   localparam logic [4:0] UNIT_TAG = 5'd11;
   localparam logic [4:0] UNIT_FILTER = 5'd12;
   localparam logic [4:0] UNIT_PORT0 = 5'd13;
+  localparam int CHANNEL_CORE = 0;
+  localparam int CHANNEL_TAG = 1;
+  localparam int CHANNEL_SRAM = 2;
+  localparam int CHANNEL_LINK_L = 3;
+  localparam int CHANNEL_TX = 5;
+  localparam int CHANNELS = 6;
 
   function automatic upset_report_t make_report(logic [4:0] unit, logic [2:0] memory, logic [19:0] address,
                                                 logic [7:0] syndrome, logic uncorrectable, logic voter);
@@ -93,33 +99,33 @@ module nic_core
     return report;
   endfunction
 
-  // supervisor and power-on resets
-  // nic_top passes neither rst_n nor a power-on reset, so the lock of pll a stands in for both
-  logic rst_supervisor, rst_por_sram, rst_por_link_l, rst_por_link_r;
+  // supervisor and power-on resets, from the reset pin and the lock of pll a
+  logic [2:0] rst_supervisor, rst_por_sram, rst_por_link_l, rst_por_link_r;
   logic [4:0] supervisor_disagree;
 
   nic_reset_sync supervisor_reset (
-    .clk(clk_core), .assert_reset({3{!pll_locked[0]}}), .rst(rst_supervisor), .disagree(supervisor_disagree[0])
+    .clk(clk_core), .assert_reset({3{!rst_n || !pll_locked[0]}}), .rst(rst_supervisor),
+    .disagree(supervisor_disagree[0])
   );
 
   nic_reset_sync por_sram (
-    .clk(clk_sram), .assert_reset({3{rst_supervisor}}), .rst(rst_por_sram), .disagree(supervisor_disagree[1])
+    .clk(clk_sram), .assert_reset(rst_supervisor), .rst(rst_por_sram), .disagree(supervisor_disagree[1])
   );
 
   nic_reset_sync por_link_l (
-    .clk(clk_link_l), .assert_reset({3{rst_supervisor}}), .rst(rst_por_link_l), .disagree(supervisor_disagree[2])
+    .clk(clk_link_l), .assert_reset(rst_supervisor), .rst(rst_por_link_l), .disagree(supervisor_disagree[2])
   );
 
   nic_reset_sync por_link_r (
-    .clk(clk_link_r), .assert_reset({3{rst_supervisor}}), .rst(rst_por_link_r), .disagree(supervisor_disagree[3])
+    .clk(clk_link_r), .assert_reset(rst_supervisor), .rst(rst_por_link_r), .disagree(supervisor_disagree[3])
   );
 
   // the sram controller takes its reset synchronously and every other user asynchronously,
-  // so the controller gets its own chain, released four sram clocks after rst_sram
-  logic rst_sram_controller;
+  // so the controller gets its own chains, released four sram clocks after rst_sram
+  logic [2:0] rst_sram_controller;
 
   nic_reset_sync sram_controller_reset (
-    .clk(clk_sram), .assert_reset({3{rst_sram}}), .rst(rst_sram_controller), .disagree(supervisor_disagree[4])
+    .clk(clk_sram), .assert_reset(rst_sram), .rst(rst_sram_controller), .disagree(supervisor_disagree[4])
   );
 
   // configuration, three copies from the register port
@@ -150,40 +156,27 @@ module nic_core
     assign hello_period[copy] = settings[copy].hello_period;
     assign mac_prefix[copy] = settings[copy].mac_prefix;
     assign source_mac[copy] = settings[copy].source_mac;
-
-    // the register port has no QUIET_TIME register yet, so the filter gets its reset value
-    assign quiet_time[copy] = 16'd1000;
+    assign quiet_time[copy] = settings[copy].quiet_time;
   end
 
   // register bus, three copies of each signal
-  logic [2:0][15:0]             bus_address;
-  logic [2:0][9:0]              bus_request, bus_ack;
-  logic [2:0][9:0][31:0]        bus_data;
-  logic [9:0][2:0]              request_by_domain, ack_by_domain;
-  logic [9:0][2:0][31:0]        data_by_domain;
-
-  for (genvar domain = 0; domain < 10; domain++) begin : bus_domains
-    for (genvar copy = 0; copy < 3; copy++) begin : copies
-      assign request_by_domain[domain][copy] = bus_request[copy][domain];
-      assign bus_ack[copy][domain] = ack_by_domain[domain][copy];
-      assign bus_data[copy][domain] = data_by_domain[domain][copy];
-    end
-  end
+  logic [2:0][15:0]     bus_address;
+  logic [2:0][9:0]      bus_request, bus_ack;
+  logic [2:0][3:0][31:0] bank_data;
 
   // links
   logic [NUM_LINKS-1:0][2:0]       fragment_valid, fragment_ready, fragment_upset;
   logic [NUM_LINKS-1:0][71:0]      fragment_data;
   logic [NUM_LINKS-1:0][2:0][9:0]  fragment_level;
-  logic [NUM_LINKS-1:0][2:0]       link_locked, link_counter_ack, link_upset_core;
-  logic [NUM_LINKS-1:0][2:0][31:0] link_counter_value;
+  logic [NUM_LINKS-1:0][2:0]       link_locked, link_upset;
+  logic [NUM_LINKS-1:0][2:0][link_pkg::NUM_COUNTERS-1:0] link_count;
   logic [2:0]                      credit_hold;
 
   for (genvar link = 0; link < NUM_LINKS; link++) begin : links
     localparam int SIDE = link / SIDE_LINKS;
 
-    logic clk_link, rst_side, rst_por, rst_link;
-    logic [2:0] counter_request, link_upset;
-    logic [2:0][2:0] counter_select;
+    logic       clk_link;
+    logic [2:0] rst_side, rst_por, rst_link;
 
     assign clk_link = SIDE == 0 ? clk_link_l : clk_link_r;
     assign rst_side = SIDE == 0 ? rst_link_l : rst_link_r;
@@ -193,55 +186,25 @@ module nic_core
     /* verilator lint_off PINCONNECTEMPTY */
     nic_reset_sync link_reset (
       .clk(clk_link),
-      .assert_reset({rst_side | !link_enable[2][link], rst_side | !link_enable[1][link],
-                     rst_side | !link_enable[0][link]}),
+      .assert_reset({rst_side[2] | !link_enable[2][link], rst_side[1] | !link_enable[1][link],
+                     rst_side[0] | !link_enable[0][link]}),
       .rst(rst_link),
       .disagree()
     );
     /* verilator lint_on PINCONNECTEMPTY */
-
-    for (genvar copy = 0; copy < 3; copy++) begin : bus
-      assign counter_request[copy] = bus_request[copy][DOMAIN_LINK_L + SIDE];
-      assign counter_select[copy] = bus_address[copy][2:0];
-    end
 
     nic_link link_unit (
       .clk_link(clk_link), .rst_link(rst_link), .rst_por(rst_por),
       .rx_bits(link_rx_bits[link]), .credit_bits(link_tx_bits[link]),
       .delay_move(link_delay_move[link]), .delay_direction(link_delay_direction[link]),
       .delay_loadn(link_delay_loadn[link]),
-      .credit_hold(credit_hold), .counter_request(counter_request), .counter_select(counter_select),
-      .counter_ack(link_counter_ack[link]), .counter_value(link_counter_value[link]),
-      .locked(link_locked[link]), .upset(link_upset),
+      .credit_hold(credit_hold), .count_increment(link_count[link]),
+      .locked(link_locked[link]), .upset(link_upset[link]),
       .clk_core(clk_core), .rst_core(rst_core),
       .fragment_valid(fragment_valid[link]), .fragment_ready(fragment_ready[link]),
       .fragment_data(fragment_data[link]), .fragment_level(fragment_level[link]),
       .fragment_upset(fragment_upset[link])
     );
-
-    /* verilator lint_off PINCONNECTEMPTY */
-    pulse_sync upset_sync (
-      .clk_source(clk_link), .rst_source(rst_link), .source_pulse(link_upset), .source_busy(), .source_upset(),
-      .clk_destination(clk_core), .rst_destination(rst_core), .destination_pulse(link_upset_core[link]),
-      .destination_upset()
-    );
-    /* verilator lint_on PINCONNECTEMPTY */
-  end
-
-  // every link of a side follows the request toggle, and the address picks the one that answers
-  for (genvar side = 0; side < 2; side++) begin : link_bus
-    for (genvar copy = 0; copy < 3; copy++) begin : copies
-      logic [SIDE_LINKS-1:0]       acks;
-      logic [SIDE_LINKS-1:0][31:0] values;
-
-      for (genvar link = 0; link < SIDE_LINKS; link++) begin : side_links
-        assign acks[link] = link_counter_ack[side * SIDE_LINKS + link][copy];
-        assign values[link] = link_counter_value[side * SIDE_LINKS + link][copy];
-      end
-
-      assign ack_by_domain[DOMAIN_LINK_L + side][copy] = acks[bus_address[copy][5:4]];
-      assign data_by_domain[DOMAIN_LINK_L + side][copy] = values[bus_address[copy][5:4]];
-    end
   end
 
   // link clock pins are driven by the links, the delay flag is not read by them
@@ -273,7 +236,7 @@ module nic_core
   logic [2:0][11:0]                     time_gray;
   logic [2:0]                           packetizer_busy;
   logic [2:0][7:0]                      incarnation_used;
-  logic [2:0][pkt_pkg::COUNTERS-1:0][5:0] packetizer_count;
+  logic [2:0][pkt_pkg::COUNTERS-1:0][pkt_pkg::INCREMENT_W-1:0] packetizer_count;
   logic [2:0][pkt_pkg::COUNT_W-1:0]     ready_slots;
   pkt_pkg::upset_report_t [2:0]         packetizer_upset;
 
@@ -372,7 +335,8 @@ module nic_core
   end
 
   nic_buf buffer (
-    .clk_core(clk_core), .rst_core(rst_core), .clk_sram(clk_sram), .rst_sram(rst_sram_controller), .rst_por(rst_por_sram),
+    .clk_core(clk_core), .rst_core(rst_core), .clk_sram(clk_sram), .rst_sram(rst_sram_controller),
+    .rst_por(rst_por_sram),
     .node_id(node_id), .port_enable(port_enable), .port_up(port_up),
     .free_slot_valid(free_slot_valid), .free_slot_ready(free_slot_ready), .free_slot_data(free_slot_data),
     .write_valid(write_valid), .write_ready(write_ready), .write_address(write_address), .write_data(write_data),
@@ -391,11 +355,12 @@ module nic_core
   );
 
   // ethernet ports
-  logic [NUM_PORTS-1:0][2:0]                   tx_stats_valid, rx_stats_valid, rx_clock_ok;
-  nic_eth_pkg::tx_stats_t [NUM_PORTS-1:0][2:0] tx_stats;
-  nic_eth_pkg::rx_stats_t [NUM_PORTS-1:0][2:0] rx_stats;
-  logic [NUM_PORTS-1:0][2:0]                   port_upset_valid, port_upset_double, port_fifo_upset;
-  logic [NUM_PORTS-1:0][2:0][7:0]              port_upset_syndrome;
+  logic [NUM_PORTS-1:0][2:0]                             rx_clock_ok;
+  logic [NUM_PORTS-1:0][2:0][nic_eth_pkg::TX_COUNTERS-1:0] tx_count;
+  logic [NUM_PORTS-1:0][2:0][nic_eth_pkg::RX_COUNTERS-1:0] rx_count, rx_count_core;
+  logic [NUM_PORTS-1:0][2:0]                             port_upset_valid, port_upset_double, port_fifo_upset;
+  logic [NUM_PORTS-1:0][2:0]                             rx_crossing_upset;
+  logic [NUM_PORTS-1:0][7:0]                             port_upset_syndrome;
 
   for (genvar port = 0; port < NUM_PORTS; port++) begin : ports
     // the port has no in-band status decoder, so the phy link is taken as up
@@ -411,26 +376,56 @@ module nic_core
       .tx_ctl(eth_tx_ctl[port]), .phy_link(1'b1),
       .mac_prefix(mac_prefix), .mac_address(source_mac), .node_id(node_id),
       .link_up(port_link_up[port]), .rx_clock_ok(rx_clock_ok[port]),
-      .tx_stats_valid(tx_stats_valid[port]), .tx_stats(tx_stats[port]),
-      .rx_stats_valid(rx_stats_valid[port]), .rx_stats(rx_stats[port]),
-      .upset_valid(port_upset_valid[port]), .upset_double(port_upset_double[port]),
-      .upset_syndrome(port_upset_syndrome[port]), .fifo_upset(port_fifo_upset[port])
+      .tx_increment(tx_count[port]), .upset_valid(port_upset_valid[port]),
+      .upset_double(port_upset_double[port]), .upset_syndrome(port_upset_syndrome[port]),
+      .rx_increment(rx_count[port]), .fifo_upset(port_fifo_upset[port])
+    );
+
+    // receive counts cross to the core clock bank; a frame raises them at most once in 80 rx clocks
+    nic_event_sync #(.EVENTS(nic_eth_pkg::RX_COUNTERS)) rx_counts (
+      .clk_source(clk_rx[port]), .rst_source(rst_rx[port]), .source_events(rx_count[port]),
+      .clk_destination(clk_core), .rst_destination(rst_supervisor), .destination_events(rx_count_core[port]),
+      .upset(rx_crossing_upset[port])
     );
   end
 
-  // register port, supervision and upset log
-  logic [NUM_REPORTS-1:0][2:0]               report_valid, report_ready;
-  logic [NUM_REPORTS-1:0][REPORT_CODE_W-1:0] report_data;
+  // transmit counts of all four ports cross together
+  localparam int TX_EVENTS = NUM_PORTS * nic_eth_pkg::TX_COUNTERS;
+  logic [2:0][TX_EVENTS-1:0] tx_events, tx_events_core;
+  logic [2:0]                tx_crossing_upset;
 
-  nic_regs registers (
+  for (genvar copy = 0; copy < 3; copy++) begin : tx_event_copies
+    for (genvar port = 0; port < NUM_PORTS; port++) begin : ports
+      assign tx_events[copy][port * nic_eth_pkg::TX_COUNTERS +: nic_eth_pkg::TX_COUNTERS] = tx_count[port][copy];
+    end
+  end
+
+  nic_event_sync #(.EVENTS(TX_EVENTS)) tx_counts (
+    .clk_source(clk_tx), .rst_source(rst_tx), .source_events(tx_events),
+    .clk_destination(clk_core), .rst_destination(rst_supervisor), .destination_events(tx_events_core),
+    .upset(tx_crossing_upset)
+  );
+
+  // register port, supervision and upset log
+  logic [CHANNELS-1:0][2:0]               report_valid, report_ready;
+  logic [CHANNELS-1:0][REPORT_CODE_W-1:0] report_data;
+  logic [2:0][9:0]                        domain_reset_copies;
+
+  for (genvar copy = 0; copy < 3; copy++) begin : reset_copies
+    assign domain_reset_copies[copy] = {rst_rx[3][copy], rst_rx[2][copy], rst_rx[1][copy], rst_rx[0][copy],
+                                        rst_tx[copy], rst_link_r[copy], rst_link_l[copy], rst_sram[copy],
+                                        rst_tag[copy], rst_core[copy]};
+  end
+
+  nic_regs #(.CHANNELS(CHANNELS)) registers (
     .clk_core(clk_core), .rst_supervisor(rst_supervisor), .pll_locked(pll_locked),
-    .domain_reset({rst_rx, rst_tx, rst_link_r, rst_link_l, rst_sram, rst_tag, rst_core}),
+    .domain_reset(domain_reset_copies),
     .clk_link_l(clk_link_l), .rst_link_l(rst_link_l), .clk_link_r(clk_link_r), .rst_link_r(rst_link_r),
     .clk_rx(clk_rx), .rst_rx(rst_rx), .clock_vote_disagree(clock_vote_disagree),
     .reset_request(reset_request),
     .spi_sck(spi_sck), .spi_cs_n(spi_cs_n), .spi_mosi(spi_mosi), .spi_miso(spi_miso), .phy_rst_n(phy_rst_n),
     .settings(settings), .status(status),
-    .bus_address(bus_address), .bus_request(bus_request), .bus_ack(bus_ack), .bus_data(bus_data),
+    .bus_address(bus_address), .bus_request(bus_request), .bus_ack(bus_ack), .bus_data(bank_data),
     .report_valid(report_valid), .report_ready(report_ready), .report_data(report_data)
   );
 
@@ -450,143 +445,198 @@ module nic_core
     end
   end
 
-  // transport counters of the core domain
-  localparam int CORE_COUNTERS = 16;
-  localparam logic [16*(CORE_COUNTERS+2)-1:0] CORE_ADDRESSES = {
-    16'h0319, 16'h0318,
-    16'h0315, 16'h0314, 16'h0313, 16'h0312, 16'h0311, 16'h0310, 16'h030F, 16'h030E, 16'h030D,
-    16'h030C, 16'h030B, 16'h030A, 16'h0309, 16'h0307, 16'h0306, 16'h0305
-  };
+  // counters of the core clock: packetizer and filter (owner core), then every port's transmit (owner tx)
+  // and receive counts (owner rx n), then the two levels
+  localparam int CORE_WIDE = 7;
+  localparam int CORE_FILTER = 9;
+  localparam int CORE_COUNTERS = CORE_WIDE + CORE_FILTER + TX_EVENTS + NUM_PORTS * nic_eth_pkg::RX_COUNTERS;
+  localparam int CORE_ENTRIES = CORE_COUNTERS + 2;
 
-  logic [2:0][CORE_COUNTERS-1:0][5:0] core_increment;
-  logic [2:0][1:0][15:0]              core_level;
+  function automatic logic [16*CORE_ENTRIES-1:0] core_address_list();
+    logic [16*CORE_ENTRIES-1:0] list;
+    logic [16*(CORE_WIDE+CORE_FILTER)-1:0] transport;
+    int entry;
+    transport = {16'h0315, 16'h0314, 16'h0313, 16'h0312, 16'h0311, 16'h0310, 16'h030F, 16'h030E, 16'h030D,
+                 16'h030C, 16'h030B, 16'h030A, 16'h0309, 16'h0307, 16'h0306, 16'h0305};
+    list = '0;
+    list[16*(CORE_WIDE+CORE_FILTER)-1:0] = transport;
+    entry = CORE_WIDE + CORE_FILTER;
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      for (int index = 0; index < nic_eth_pkg::TX_COUNTERS; index++) begin
+        list[16*entry +: 16] = 16'h0200 + 16'(16 * port + index);
+        entry++;
+      end
+    end
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      for (int index = 0; index < nic_eth_pkg::RX_COUNTERS; index++) begin
+        list[16*entry +: 16] = 16'h0200 + 16'(16 * port + nic_eth_pkg::TX_COUNTERS + index);
+        entry++;
+      end
+    end
+    list[16*entry +: 16] = 16'h0318;
+    list[16*(entry+1) +: 16] = 16'h0319;
+    return list;
+  endfunction
+
+  function automatic logic [4*CORE_ENTRIES-1:0] core_owner_list();
+    logic [4*CORE_ENTRIES-1:0] list;
+    int entry;
+    list = '0;
+    entry = CORE_WIDE + CORE_FILTER;
+    for (int index = 0; index < TX_EVENTS; index++) begin
+      list[4*entry +: 4] = 4'd1;
+      entry++;
+    end
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      for (int index = 0; index < nic_eth_pkg::RX_COUNTERS; index++) begin
+        list[4*entry +: 4] = 4'(2 + port);
+        entry++;
+      end
+    end
+    return list;
+  endfunction
+
+  localparam logic [16*CORE_ENTRIES-1:0] CORE_ADDRESSES = core_address_list();
+  localparam logic [4*CORE_ENTRIES-1:0]  CORE_OWNERS = core_owner_list();
+
+  logic [2:0][CORE_COUNTERS-1:0][pkt_pkg::INCREMENT_W-1:0] core_increment;
+  logic [2:0][1:0][15:0]                                   core_level;
+  logic [2:0][NUM_PORTS+1:0]                               core_clear, core_request, core_ack;
+  logic [2:0]                                              core_bank_upset;
+  upset_report_t                                           core_bank_report;
 
   for (genvar copy = 0; copy < 3; copy++) begin : core_counts
-    for (genvar index = 0; index < 7; index++) begin : packetizer_counts
+    for (genvar index = 0; index < CORE_WIDE; index++) begin : packetizer_counts
       assign core_increment[copy][index] = packetizer_count[copy][index];
     end
-    for (genvar index = 0; index < 9; index++) begin : filter_counts
-      assign core_increment[copy][7 + index] = 6'(filter_count[copy][index]);
+    for (genvar index = 0; index < CORE_FILTER; index++) begin : filter_counts
+      assign core_increment[copy][CORE_WIDE + index] = pkt_pkg::INCREMENT_W'(filter_count[copy][index]);
+    end
+    for (genvar index = 0; index < TX_EVENTS; index++) begin : tx_counts
+      assign core_increment[copy][CORE_WIDE + CORE_FILTER + index] =
+        pkt_pkg::INCREMENT_W'(tx_events_core[copy][index]);
+    end
+    for (genvar port = 0; port < NUM_PORTS; port++) begin : rx_ports
+      for (genvar index = 0; index < nic_eth_pkg::RX_COUNTERS; index++) begin : rx_counts
+        assign core_increment[copy][CORE_WIDE + CORE_FILTER + TX_EVENTS + port * nic_eth_pkg::RX_COUNTERS + index] =
+          pkt_pkg::INCREMENT_W'(rx_count_core[port][copy][index]);
+      end
     end
     assign core_level[copy][0] = slots_in_use[copy];
     assign core_level[copy][1] = 16'(ready_slots[copy]);
+
+    assign core_clear[copy] = {rst_rx[3][copy], rst_rx[2][copy], rst_rx[1][copy], rst_rx[0][copy], rst_tx[copy],
+                               rst_core[copy]};
+    assign core_request[copy] = {bus_request[copy][DOMAIN_RX0 +: NUM_PORTS], bus_request[copy][DOMAIN_TX],
+                                 bus_request[copy][DOMAIN_CORE]};
+    assign bus_ack[copy][DOMAIN_CORE] = core_ack[copy][0];
+    assign bus_ack[copy][DOMAIN_TX] = core_ack[copy][1];
+    assign bus_ack[copy][DOMAIN_RX0 +: NUM_PORTS] = core_ack[copy][NUM_PORTS+1:2];
+
+    // the sram domain owns no register of the bus, a request is answered at once
+    assign bus_ack[copy][DOMAIN_SRAM] = bus_request[copy][DOMAIN_SRAM];
   end
 
   nic_counter_bank #(
-    .COUNTERS(CORE_COUNTERS), .INCREMENT_W(6), .LEVELS(2), .LEVEL_W(16), .ADDRESSES(CORE_ADDRESSES)
+    .COUNTERS(CORE_COUNTERS), .INCREMENT_W(pkt_pkg::INCREMENT_W), .LEVELS(2), .LEVEL_W(16),
+    .ADDRESSES(CORE_ADDRESSES), .OWNERS(NUM_PORTS + 2), .OWNER(CORE_OWNERS),
+    .WIDE_COUNTERS(CORE_WIDE), .NARROW_W(2), .MEMORY(regs_pkg::MEMORY_BANK_CORE)
   ) core_counters (
-    .clk(clk_core), .rst(rst_core), .clear(1'b0),
+    .clk(clk_core), .rst(rst_supervisor), .clear(core_clear),
     .increment(core_increment), .level(core_level),
-    .bus_address(bus_address), .bus_request(request_by_domain[DOMAIN_CORE]),
-    .bus_ack(ack_by_domain[DOMAIN_CORE]), .bus_data(data_by_domain[DOMAIN_CORE])
+    .bus_address(bus_address), .bus_request(core_request), .bus_ack(core_ack),
+    .bus_data({bank_data[2][0], bank_data[1][0], bank_data[0][0]}),
+    .upset_valid(core_bank_upset), .upset_report(core_bank_report)
   );
 
-  // transport counters of the tag domain
+  // counters of the tag clock
   localparam logic [16*7-1:0] TAG_ADDRESSES = {
     16'h0317, 16'h0308, 16'h0304, 16'h0303, 16'h0302, 16'h0301, 16'h0300
   };
 
   logic [2:0][0:0][tag_pkg::COUNT_W-1:0] tag_level;
+  logic [2:0]                            tag_bank_upset, tag_request, tag_ack;
+  upset_report_t                         tag_bank_report;
 
   for (genvar copy = 0; copy < 3; copy++) begin : tag_counts
     assign tag_level[copy][0] = tags_in_use[copy];
+    assign tag_request[copy] = bus_request[copy][DOMAIN_TAG];
+    assign bus_ack[copy][DOMAIN_TAG] = tag_ack[copy];
   end
 
   nic_counter_bank #(
     .COUNTERS(tag_pkg::COUNTERS), .INCREMENT_W(1), .LEVELS(1), .LEVEL_W(tag_pkg::COUNT_W),
-    .ADDRESSES(TAG_ADDRESSES)
+    .ADDRESSES(TAG_ADDRESSES), .MEMORY(regs_pkg::MEMORY_BANK_TAG)
   ) tag_counters (
-    .clk(clk_tag), .rst(rst_tag), .clear(1'b0),
+    .clk(clk_tag), .rst(rst_tag), .clear('0),
     .increment(tag_count), .level(tag_level),
-    .bus_address(bus_address), .bus_request(request_by_domain[DOMAIN_TAG]),
-    .bus_ack(ack_by_domain[DOMAIN_TAG]), .bus_data(data_by_domain[DOMAIN_TAG])
+    .bus_address(bus_address),
+    .bus_request(tag_request), .bus_ack(tag_ack),
+    .bus_data({bank_data[2][1], bank_data[1][1], bank_data[0][1]}),
+    .upset_valid(tag_bank_upset), .upset_report(tag_bank_report)
   );
 
-  // port counters, counted in the core clock from the ports' increments and cleared by the
-  // reset of the domain that owns them
-  localparam int TX_COUNTERS = 3 * NUM_PORTS;
-  localparam int RX_COUNTERS = 4;
+  // link counters, one bank a side in the link clock
+  localparam int LINK_SIDE_COUNTERS = SIDE_LINKS * link_pkg::NUM_COUNTERS;
 
-  function automatic logic [16*TX_COUNTERS-1:0] tx_address_list();
-    logic [16*TX_COUNTERS-1:0] list;
-    for (int port = 0; port < NUM_PORTS; port++) begin
-      list[48 * port +: 16] = 16'h0200 + 16'(16 * port);
-      list[48 * port + 16 +: 16] = 16'h0202 + 16'(16 * port);
-      list[48 * port + 32 +: 16] = 16'h0203 + 16'(16 * port);
+  function automatic logic [16*LINK_SIDE_COUNTERS-1:0] link_address_list(int side_index);
+    logic [16*LINK_SIDE_COUNTERS-1:0] list;
+    for (int link = 0; link < SIDE_LINKS; link++) begin
+      for (int index = 0; index < link_pkg::NUM_COUNTERS; index++) begin
+        list[16*(link * link_pkg::NUM_COUNTERS + index) +: 16] =
+          16'h0100 + 16'(16 * (side_index * SIDE_LINKS + link) + index);
+      end
     end
     return list;
   endfunction
 
-  localparam logic [16*TX_COUNTERS-1:0] TX_ADDRESSES = tx_address_list();
+  logic [1:0][2:0] link_bank_upset;
+  upset_report_t [1:0] link_bank_report;
 
-  logic [2:0][TX_COUNTERS-1:0][1:0]  tx_increment;
-  logic [2:0][0:0][15:0]             no_level;
+  for (genvar side = 0; side < 2; side++) begin : link_banks
+    localparam int COUNTERS = LINK_SIDE_COUNTERS;
+    logic [2:0][COUNTERS-1:0][0:0] increment;
+    logic [2:0][0:0][15:0]         no_level;
+    logic [2:0]                    request, ack;
+    logic [2:0][31:0]              data;
+    logic [2:0]                    upset_valid;
+    upset_report_t                 upset_report;
 
-  assign no_level = '0;
-
-  for (genvar port = 0; port < NUM_PORTS; port++) begin : tx_counts
-    for (genvar copy = 0; copy < 3; copy++) begin : copies
-      assign tx_increment[copy][3 * port] = tx_stats_valid[port][copy] ? tx_stats[port][copy].frames : 2'd0;
-      assign tx_increment[copy][3 * port + 1] = tx_stats_valid[port][copy] ? tx_stats[port][copy].aborted : 2'd0;
-      assign tx_increment[copy][3 * port + 2] = tx_stats_valid[port][copy] ? tx_stats[port][copy].bad_heads : 2'd0;
-    end
-  end
-
-  nic_counter_bank #(
-    .COUNTERS(TX_COUNTERS), .INCREMENT_W(2), .LEVELS(0), .ADDRESSES(TX_ADDRESSES)
-  ) tx_counters (
-    .clk(clk_core), .rst(rst_core), .clear(rst_tx),
-    .increment(tx_increment), .level(no_level),
-    .bus_address(bus_address), .bus_request(request_by_domain[DOMAIN_TX]),
-    .bus_ack(ack_by_domain[DOMAIN_TX]), .bus_data(data_by_domain[DOMAIN_TX])
-  );
-
-  for (genvar port = 0; port < NUM_PORTS; port++) begin : rx_counts
-    localparam logic [15:0] BASE = 16'h0200 + 16'(16 * port);
-    localparam logic [16*RX_COUNTERS-1:0] RX_ADDRESSES = {BASE + 16'd8, BASE + 16'd6, BASE + 16'd5, BASE + 16'd4};
-
-    logic [2:0][RX_COUNTERS-1:0][1:0] rx_increment;
+    assign link_bank_upset[side] = upset_valid;
+    assign link_bank_report[side] = upset_report;
 
     for (genvar copy = 0; copy < 3; copy++) begin : copies
-      nic_eth_pkg::rx_stats_t stats;
-      assign stats = rx_stats_valid[port][copy] ? rx_stats[port][copy] : '0;
-      assign rx_increment[copy] = {stats.dropped, stats.crc_errors, stats.fcs_errors, stats.frames};
-
-      // no register counts received bytes
-      logic unused_bytes;
-      assign unused_bytes = ^stats.bytes;
+      assign request[copy] = bus_request[copy][DOMAIN_LINK_L + side];
+      assign bus_ack[copy][DOMAIN_LINK_L + side] = ack[copy];
+      assign bank_data[copy][2 + side] = data[copy];
+      for (genvar link = 0; link < SIDE_LINKS; link++) begin : side_links
+        assign increment[copy][link * link_pkg::NUM_COUNTERS +: link_pkg::NUM_COUNTERS] =
+          link_count[side * SIDE_LINKS + link][copy];
+      end
     end
+    assign no_level = '0;
 
     nic_counter_bank #(
-      .COUNTERS(RX_COUNTERS), .INCREMENT_W(2), .LEVELS(0), .ADDRESSES(RX_ADDRESSES)
-    ) rx_counters (
-      .clk(clk_core), .rst(rst_core), .clear(rst_rx[port]),
-      .increment(rx_increment), .level(no_level),
-      .bus_address(bus_address), .bus_request(request_by_domain[DOMAIN_RX0 + port]),
-      .bus_ack(ack_by_domain[DOMAIN_RX0 + port]), .bus_data(data_by_domain[DOMAIN_RX0 + port])
+      .COUNTERS(COUNTERS), .INCREMENT_W(1), .LEVELS(0), .ADDRESSES(link_address_list(side)),
+      .MEMORY(side == 0 ? regs_pkg::MEMORY_BANK_LINK_L : regs_pkg::MEMORY_BANK_LINK_R)
+    ) bank (
+      .clk(side == 0 ? clk_link_l : clk_link_r), .rst(side == 0 ? rst_link_l : rst_link_r), .clear('0),
+      .increment(increment), .level(no_level),
+      .bus_address(bus_address),
+      .bus_request(request), .bus_ack(ack),
+      .bus_data(data),
+      .upset_valid(upset_valid), .upset_report(upset_report)
     );
   end
 
-  // the sram domain owns no register of the bus, a request is answered at once with zero
-  assign ack_by_domain[DOMAIN_SRAM] = request_by_domain[DOMAIN_SRAM];
-  assign data_by_domain[DOMAIN_SRAM] = '0;
+  // upset reports, one channel a clock domain
+  // core clock: link fifo read sides, packetizer, filter, buffer manager, port fifos and crossings, core bank
+  localparam int CORE_EVENTS = NUM_LINKS + 6 + 2 * NUM_PORTS;
 
-  // upset reports, one channel a unit
-  for (genvar link = 0; link < NUM_LINKS; link++) begin : link_reports
-    upset_report_t report;
-    assign report = make_report(5'(link), 3'd0, 20'd0, 8'd0, 1'b0, 1'b1);
-
-    nic_upset_channel #(.EVENTS(1)) channel (
-      .clk_source(clk_core), .rst_source(rst_core),
-      .event_valid(link_upset_core[link] | fragment_upset[link]), .event_report(report),
-      .clk_core(clk_core), .rst_core(rst_core),
-      .report_valid(report_valid[link]), .report_ready(report_ready[link]), .report_data(report_data[link])
-    );
-  end
-
-  // packetizer and filter hand three copies of a report, voted once into the holding word
   pkt_pkg::upset_report_t    packetizer_voted;
   filter_pkg::upset_report_t filter_voted;
+  logic [CORE_EVENTS-1:0][2:0] core_event_valid;
+  upset_report_t [CORE_EVENTS-1:0] core_event_report;
 
   tmr_vote #(.WIDTH($bits(pkt_pkg::upset_report_t))) packetizer_report_vote (
     .a(packetizer_upset[0]), .b(packetizer_upset[1]), .c(packetizer_upset[2]), .y(packetizer_voted)
@@ -596,60 +646,48 @@ module nic_core
     .a(filter_upset[0]), .b(filter_upset[1]), .c(filter_upset[2]), .y(filter_voted)
   );
 
-  nic_upset_channel #(.EVENTS(1)) packetizer_reports (
-    .clk_source(clk_core), .rst_source(rst_core),
-    .event_valid({packetizer_upset[2].valid, packetizer_upset[1].valid, packetizer_upset[0].valid}),
-    .event_report(make_report(UNIT_PACKETIZER, packetizer_voted.memory, 20'(packetizer_voted.address),
-                              packetizer_voted.syndrome, packetizer_voted.double_error, packetizer_voted.voter)),
-    .clk_core(clk_core), .rst_core(rst_core),
-    .report_valid(report_valid[UNIT_PACKETIZER]), .report_ready(report_ready[UNIT_PACKETIZER]),
-    .report_data(report_data[UNIT_PACKETIZER])
-  );
-
-  nic_upset_channel #(.EVENTS(1)) filter_reports (
-    .clk_source(clk_core), .rst_source(rst_core),
-    .event_valid({filter_upset[2].valid, filter_upset[1].valid, filter_upset[0].valid}),
-    .event_report(make_report(UNIT_FILTER, filter_voted.memory, 20'(filter_voted.address),
-                              filter_voted.syndrome, filter_voted.double_error, filter_voted.voter)),
-    .clk_core(clk_core), .rst_core(rst_core),
-    .report_valid(report_valid[UNIT_FILTER]), .report_ready(report_ready[UNIT_FILTER]),
-    .report_data(report_data[UNIT_FILTER])
-  );
-
-  // buffer manager, core side
-  nic_upset_channel #(.EVENTS(2)) buffer_reports (
-    .clk_source(clk_core), .rst_source(rst_core),
-    .event_valid({buffer_voter_upset, {3{buffer_upset.valid}}}),
-    .event_report({make_report(UNIT_BUFFER, 3'd0, 20'd0, 8'd0, 1'b0, 1'b1),
-                   make_report(UNIT_BUFFER, buffer_upset.memory, buffer_upset.address, buffer_upset.syndrome,
-                               buffer_upset.double_error, 1'b0)}),
-    .clk_core(clk_core), .rst_core(rst_core),
-    .report_valid(report_valid[UNIT_BUFFER]), .report_ready(report_ready[UNIT_BUFFER]),
-    .report_data(report_data[UNIT_BUFFER])
-  );
-
-  // the pin vote disagreement is combinational, so it is registered before it reaches the channel
-  logic pin_disagree;
-
-  always_ff @(posedge clk_sram or posedge rst_sram) begin
-    if (rst_sram) pin_disagree <= 1'b0;
-    else pin_disagree <= sram_vote_disagree;
+  for (genvar link = 0; link < NUM_LINKS; link++) begin : link_fifo_events
+    assign core_event_valid[link] = fragment_upset[link];
+    assign core_event_report[link] = make_report(5'(link), 3'd1, 20'd0, 8'd0, 1'b0, 1'b1);
   end
 
-  // sram side, which also reports the write buffer and command ring of the buffer manager
-  nic_upset_channel #(.EVENTS(3)) sram_reports (
-    .clk_source(clk_sram), .rst_source(rst_sram),
-    .event_valid({{3{pin_disagree}}, sram_voter_upset, {3{sram_upset.valid}}}),
-    .event_report({make_report(UNIT_SRAM, 3'd1, 20'd0, 8'd0, 1'b0, 1'b1),
-                   make_report(UNIT_SRAM, 3'd0, 20'd0, 8'd0, 1'b0, 1'b1),
-                   make_report(sram_upset_controller ? UNIT_SRAM : UNIT_BUFFER, sram_upset.memory,
-                               sram_upset.address, sram_upset.syndrome, sram_upset.double_error, 1'b0)}),
+  assign core_event_valid[NUM_LINKS] = {packetizer_upset[2].valid, packetizer_upset[1].valid,
+                                        packetizer_upset[0].valid};
+  assign core_event_report[NUM_LINKS] = make_report(UNIT_PACKETIZER, packetizer_voted.memory,
+                                                    20'(packetizer_voted.address), packetizer_voted.syndrome,
+                                                    packetizer_voted.double_error, packetizer_voted.voter);
+  assign core_event_valid[NUM_LINKS + 1] = {filter_upset[2].valid, filter_upset[1].valid, filter_upset[0].valid};
+  assign core_event_report[NUM_LINKS + 1] = make_report(UNIT_FILTER, filter_voted.memory,
+                                                        20'(filter_voted.address), filter_voted.syndrome,
+                                                        filter_voted.double_error, filter_voted.voter);
+  assign core_event_valid[NUM_LINKS + 2] = buffer_voter_upset;
+  assign core_event_report[NUM_LINKS + 2] = make_report(UNIT_BUFFER, 3'd0, 20'd0, 8'd0, 1'b0, 1'b1);
+  assign core_event_valid[NUM_LINKS + 3] = {3{buffer_upset.valid}};
+  assign core_event_report[NUM_LINKS + 3] = make_report(UNIT_BUFFER, buffer_upset.memory, buffer_upset.address,
+                                                        buffer_upset.syndrome, buffer_upset.double_error, 1'b0);
+  assign core_event_valid[NUM_LINKS + 4] = core_bank_upset;
+  assign core_event_report[NUM_LINKS + 4] = core_bank_report;
+  assign core_event_valid[NUM_LINKS + 5] = tx_crossing_upset;
+  assign core_event_report[NUM_LINKS + 5] = make_report(UNIT_PORT0, 3'd2, 20'd0, 8'd0, 1'b0, 1'b1);
+
+  for (genvar port = 0; port < NUM_PORTS; port++) begin : port_core_events
+    assign core_event_valid[NUM_LINKS + 6 + 2 * port] = port_fifo_upset[port];
+    assign core_event_report[NUM_LINKS + 6 + 2 * port] = make_report(UNIT_PORT0 + 5'(port), 3'd0, 20'd0, 8'd0,
+                                                                     1'b0, 1'b1);
+    assign core_event_valid[NUM_LINKS + 7 + 2 * port] = rx_crossing_upset[port];
+    assign core_event_report[NUM_LINKS + 7 + 2 * port] = make_report(UNIT_PORT0 + 5'(port), 3'd3, 20'd0, 8'd0,
+                                                                     1'b0, 1'b1);
+  end
+
+  nic_upset_channel #(.EVENTS(CORE_EVENTS), .CROSSING(1'b0)) core_reports (
+    .clk_source(clk_core), .rst_source(rst_core),
+    .event_valid(core_event_valid), .event_report(core_event_report),
     .clk_core(clk_core), .rst_core(rst_core),
-    .report_valid(report_valid[UNIT_SRAM]), .report_ready(report_ready[UNIT_SRAM]),
-    .report_data(report_data[UNIT_SRAM])
+    .report_valid(report_valid[CHANNEL_CORE]), .report_ready(report_ready[CHANNEL_CORE]),
+    .report_data(report_data[CHANNEL_CORE])
   );
 
-  // tag engine, in the tag clock; its core side fifo voters cross as pulses
+  // tag clock; the core side fifo voters of the tag unit cross as pulses
   logic [2:0] tag_fifo_upset_crossed;
 
   /* verilator lint_off PINCONNECTEMPTY */
@@ -667,10 +705,11 @@ module nic_core
   end
 
   // a hsiao syndrome of even weight is a double error
-  nic_upset_channel #(.EVENTS(5)) tag_reports (
+  nic_upset_channel #(.EVENTS(6)) tag_reports (
     .clk_source(clk_tag), .rst_source(rst_tag),
-    .event_valid({tag_fifo_upset_tag | tag_fifo_upset_crossed, tag_voter_upset, tag_memory_valid}),
-    .event_report({make_report(UNIT_TAG, 3'd3, 20'd0, 8'd0, 1'b0, 1'b1),
+    .event_valid({tag_bank_upset, tag_fifo_upset_tag | tag_fifo_upset_crossed, tag_voter_upset, tag_memory_valid}),
+    .event_report({tag_bank_report,
+                   make_report(UNIT_TAG, 3'd3, 20'd0, 8'd0, 1'b0, 1'b1),
                    make_report(UNIT_TAG, 3'd0, 20'd0, 8'd0, 1'b0, 1'b1),
                    make_report(UNIT_TAG, 3'd2, 20'(tag_upset_address), 8'(tag_free_syndrome),
                                !(^tag_free_syndrome), 1'b0),
@@ -679,39 +718,87 @@ module nic_core
                    make_report(UNIT_TAG, 3'd0, 20'(tag_upset_address), tag_descriptor_syndrome,
                                !(^tag_descriptor_syndrome), 1'b0)}),
     .clk_core(clk_core), .rst_core(rst_core),
-    .report_valid(report_valid[UNIT_TAG]), .report_ready(report_ready[UNIT_TAG]),
-    .report_data(report_data[UNIT_TAG])
+    .report_valid(report_valid[CHANNEL_TAG]), .report_ready(report_ready[CHANNEL_TAG]),
+    .report_data(report_data[CHANNEL_TAG])
   );
 
-  // ethernet ports, transmit fifo errors found by the serializer and fifo voters
-  for (genvar port = 0; port < NUM_PORTS; port++) begin : port_reports
-    localparam logic [4:0] UNIT = UNIT_PORT0 + 5'(port);
+  // sram clock, which also reports the write buffer and command ring of the buffer manager;
+  // the pin vote disagreement is combinational, so each copy registers it before the channel
+  logic [2:0] pin_disagree;
 
-    logic       double_voted;
-    logic [7:0] syndrome_voted;
+  for (genvar copy = 0; copy < 3; copy++) begin : pin_disagree_copies
+    logic registered;
 
-    tmr_vote #(.WIDTH(9)) report_vote (
-      .a({port_upset_double[port][0], port_upset_syndrome[port][0]}),
-      .b({port_upset_double[port][1], port_upset_syndrome[port][1]}),
-      .c({port_upset_double[port][2], port_upset_syndrome[port][2]}),
-      .y({double_voted, syndrome_voted})
-    );
+    always_ff @(posedge clk_sram or posedge rst_sram[copy]) begin
+      if (rst_sram[copy]) registered <= 1'b0;
+      else registered <= sram_vote_disagree;
+    end
 
-    nic_upset_channel #(.EVENTS(2)) channel (
-      .clk_source(clk_core), .rst_source(rst_core),
-      .event_valid({port_fifo_upset[port], port_upset_valid[port]}),
-      .event_report({make_report(UNIT, 3'd0, 20'd0, 8'd0, 1'b0, 1'b1),
-                     make_report(UNIT, 3'd0, 20'd0, syndrome_voted, double_voted, 1'b0)}),
+    assign pin_disagree[copy] = registered;
+  end
+
+  nic_upset_channel #(.EVENTS(3)) sram_reports (
+    .clk_source(clk_sram), .rst_source(rst_sram),
+    .event_valid({pin_disagree, sram_voter_upset, {3{sram_upset.valid}}}),
+    .event_report({make_report(UNIT_SRAM, 3'd1, 20'd0, 8'd0, 1'b0, 1'b1),
+                   make_report(UNIT_SRAM, 3'd0, 20'd0, 8'd0, 1'b0, 1'b1),
+                   make_report(sram_upset_controller ? UNIT_SRAM : UNIT_BUFFER, sram_upset.memory,
+                               sram_upset.address, sram_upset.syndrome, sram_upset.double_error, 1'b0)}),
+    .clk_core(clk_core), .rst_core(rst_core),
+    .report_valid(report_valid[CHANNEL_SRAM]), .report_ready(report_ready[CHANNEL_SRAM]),
+    .report_data(report_data[CHANNEL_SRAM])
+  );
+
+  // link clocks, the copies' voters of each link and the side's bank
+  for (genvar side = 0; side < 2; side++) begin : link_reports
+    logic [SIDE_LINKS:0][2:0]      valid;
+    upset_report_t [SIDE_LINKS:0]  report;
+    logic [2:0]                    channel_valid, channel_ready;
+    logic [REPORT_CODE_W-1:0]      channel_data;
+
+    assign report_valid[CHANNEL_LINK_L + side] = channel_valid;
+    assign channel_ready = report_ready[CHANNEL_LINK_L + side];
+    assign report_data[CHANNEL_LINK_L + side] = channel_data;
+
+    for (genvar link = 0; link < SIDE_LINKS; link++) begin : side_links
+      assign valid[link] = link_upset[side * SIDE_LINKS + link];
+      assign report[link] = make_report(5'(side * SIDE_LINKS + link), 3'd0, 20'd0, 8'd0, 1'b0, 1'b1);
+    end
+    assign valid[SIDE_LINKS] = link_bank_upset[side];
+    assign report[SIDE_LINKS] = link_bank_report[side];
+
+    nic_upset_channel #(.EVENTS(SIDE_LINKS + 1)) channel (
+      .clk_source(side == 0 ? clk_link_l : clk_link_r), .rst_source(side == 0 ? rst_link_l : rst_link_r),
+      .event_valid(valid), .event_report(report),
       .clk_core(clk_core), .rst_core(rst_core),
-      .report_valid(report_valid[UNIT]), .report_ready(report_ready[UNIT]), .report_data(report_data[UNIT])
+      .report_valid(channel_valid), .report_ready(channel_ready), .report_data(channel_data)
     );
   end
 
-  // the log and the register port report their own upsets inside nic_regs
-  for (genvar unit = int'(UNIT_PORT0) + NUM_PORTS; unit < NUM_REPORTS; unit++) begin : own_reports
-    assign report_valid[unit] = 3'b000;
-    assign report_data[unit] = '0;
+  // transmit clock, the checkers of the four ports' record words
+  logic [NUM_PORTS-1:0][2:0]      tx_event_valid;
+  upset_report_t [NUM_PORTS-1:0]  tx_event_report;
+
+  for (genvar port = 0; port < NUM_PORTS; port++) begin : port_tx_events
+    logic double_voted;
+
+    tmr_vote #(.WIDTH(1)) double_vote (
+      .a(port_upset_double[port][0]), .b(port_upset_double[port][1]), .c(port_upset_double[port][2]),
+      .y(double_voted)
+    );
+
+    assign tx_event_valid[port] = port_upset_valid[port];
+    assign tx_event_report[port] = make_report(UNIT_PORT0 + 5'(port), 3'd1, 20'd0, port_upset_syndrome[port],
+                                               double_voted, 1'b0);
   end
+
+  nic_upset_channel #(.EVENTS(NUM_PORTS)) tx_reports (
+    .clk_source(clk_tx), .rst_source(rst_tx),
+    .event_valid(tx_event_valid), .event_report(tx_event_report),
+    .clk_core(clk_core), .rst_core(rst_core),
+    .report_valid(report_valid[CHANNEL_TX]), .report_ready(report_ready[CHANNEL_TX]),
+    .report_data(report_data[CHANNEL_TX])
+  );
 
   // the mdio controller is not built yet, so both buses stay idle
   assign mdc = '0;
@@ -720,13 +807,15 @@ module nic_core
 
   // outputs that no register reads yet
   logic unused;
-  assign unused = ^{mdio_in, supervisor_disagree, incarnation_used, rx_clock_ok, report_ready[NUM_REPORTS-1 -: 2],
+  assign unused = ^{mdio_in, supervisor_disagree, incarnation_used, rx_clock_ok,
                     settings[0].toggle, settings[1].toggle, settings[2].toggle,
                     settings[0].phy_reset, settings[1].phy_reset, settings[2].phy_reset,
-                    packetizer_count[0][pkt_pkg::COUNTERS-1:7], packetizer_count[1][pkt_pkg::COUNTERS-1:7],
-                    packetizer_count[2][pkt_pkg::COUNTERS-1:7],
-                    filter_count[0][filter_pkg::COUNTERS-1:9], filter_count[1][filter_pkg::COUNTERS-1:9],
-                    filter_count[2][filter_pkg::COUNTERS-1:9], tx_stats, rx_stats, packetizer_voted.valid,
-                    filter_voted.valid};
+                    packetizer_count[0][pkt_pkg::COUNTERS-1:CORE_WIDE],
+                    packetizer_count[1][pkt_pkg::COUNTERS-1:CORE_WIDE],
+                    packetizer_count[2][pkt_pkg::COUNTERS-1:CORE_WIDE],
+                    filter_count[0][filter_pkg::COUNTERS-1:CORE_FILTER],
+                    filter_count[1][filter_pkg::COUNTERS-1:CORE_FILTER],
+                    filter_count[2][filter_pkg::COUNTERS-1:CORE_FILTER],
+                    packetizer_voted.valid, filter_voted.valid};
 
 endmodule

@@ -177,6 +177,7 @@ module nic_top #(
   assign mdio_in = mdio;
 
   nic_core #(.NUM_LINKS(NUM_LINKS), .NUM_PORTS(NUM_PORTS)) core (
+    .rst_n                (rst_n),
     .clk_core             (clk_core),
     .rst_core             (rst_core),
     .clk_tag              (clk_tag),

@@ -25,7 +25,7 @@ rtl/common/ebr_4kx4.sv
 rtl/common/dc_fifo_write_copy.sv
 rtl/common/dc_fifo_read_copy.sv
 rtl/common/dc_fifo.sv
-rtl/eth/nic_eth_word_stage.sv
+rtl/eth/nic_eth_residue.sv
 rtl/eth/nic_eth_tx_copy.sv
 rtl/eth/nic_eth_tx.sv
 rtl/eth/nic_eth_rx_copy.sv
@@ -36,6 +36,7 @@ FILES
 
 TOP=nic_eth_port RTL_LIST="$out/files.f" OUT_DIR="$out" yosys -q -l "$out/synth.log" -c flow/synth.tcl
 python3 scripts/tmr_check.py "$out/nic_eth_port.json" > "$out/tmr_check.txt"
+python3 runs/eth/area.py "$out/stat.txt" > "$out/area.txt"
 
 # working clocks with a third of margin
 cat > "$out/clocks.py" <<'CLOCKS'

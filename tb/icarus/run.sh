@@ -2,7 +2,7 @@
 # four-state run of nic_top in icarus; PLANT=1 forces an unknown MISO and must fail
 set -euo pipefail
 root="$(cd "$(dirname "$0")/../.." && pwd)"
-build="$root/build/tbtop/icarus"
+build="${ICARUS_BUILD:-$root/build/tbtop/icarus}"
 mkdir -p "$build"
 cd "$root"
 iverilog -g2012 -o "$build/tb_four_state.vvp" -s tb_four_state sim/prim/*.v $(cat flow/rtl_files.f) \

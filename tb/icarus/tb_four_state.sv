@@ -6,7 +6,7 @@ module tb_four_state;
   localparam real OSC_PS = 40000.0;
 
   logic        osc_25m = 1'b0;
-  logic        rst_n = 1'b0;
+  logic        rst_n = 1'b1;
   logic [7:0]  lvds_data_p = '0;
   wire  [7:0]  lvds_credit_p, lvds_clk_p;
   logic [3:0]  rgmii_rxc = '0;
@@ -69,11 +69,13 @@ module tb_four_state;
 
   initial begin
     void'($value$plusargs("watch_ps=%f", watch_ps));
+    #(OSC_PS);
+    rst_n = 1'b0;
     #(20 * OSC_PS);
     rst_n = 1'b1;
     wait (dut.pll_locked === 3'b111);
-    wait (dut.rst_core === 1'b0 && dut.rst_tag === 1'b0 && dut.rst_sram === 1'b0 && dut.rst_tx === 1'b0);
-    wait (dut.rst_link_l === 1'b0 && dut.rst_link_r === 1'b0 && dut.rst_rx === 4'b0000);
+    wait (dut.rst_core === 3'b000 && dut.rst_tag === 3'b000 && dut.rst_sram === 3'b000 && dut.rst_tx === 3'b000);
+    wait (dut.rst_link_l === 3'b000 && dut.rst_link_r === 3'b000 && dut.rst_rx === 12'h000);
     #(settle_ps);
     watching = 1;
     #(watch_ps);

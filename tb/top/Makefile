@@ -2,7 +2,8 @@
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 BUILD := $(ROOT)/build/tbtop
 RTL_LIST ?= $(ROOT)/flow/rtl_files.f
-PRIM_MODELS := $(wildcard $(ROOT)/sim/prim/*.v)
+# verilator drops pulses shorter than the delay of the DELAYF model, so the testbench has its own
+PRIM_MODELS := $(filter-out %/DELAYF.v,$(wildcard $(ROOT)/sim/prim/*.v)) $(ROOT)/tb/top/tb_delayf.sv
 TB_SOURCES := $(addprefix $(ROOT)/tb/top/,tb_dpi.sv tb_board_lane.sv tb_phy.sv tb_sram.sv tb_top.sv)
 MODEL_SOURCES := $(addprefix $(ROOT)/model/,codec.cpp world.cpp nic.cpp farm.cpp nic_model_api.cpp)
 HARNESS_SOURCES := $(ROOT)/tb/top/harness.cpp
@@ -29,9 +30,8 @@ endif
 
 build: $(TOP_DIR)/Vtb_top
 
-$(BUILD)/placeholder/nic_core.sv:
-	mkdir -p $(dir $@)
-	cd $(ROOT) && git show a5495e6:rtl/top/nic_core.sv > $@
+$(BUILD)/placeholder/nic_core.sv: $(ROOT)/tb/top/placeholder.sh
+	bash $(ROOT)/tb/top/placeholder.sh $@
 
 $(TOP_DIR)/Vtb_top: $(RTL_SOURCES) $(RTL_LIST) $(PRIM_MODELS) $(TB_SOURCES) $(HARNESS_SOURCES) \
   $(ROOT)/tb/top/code8b10b.h $(MODEL_SOURCES)

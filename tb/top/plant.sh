@@ -1,9 +1,10 @@
 #!/usr/bin/env bash
-# planted faults in copies of the testbench models; every copy must fail the case named with it
+# planted faults in copies of the testbench models and the design; every copy must fail the case named with it.
+# Names given as arguments run only those plants.
 set -uo pipefail
 root="$(cd "$(dirname "$0")/../.." && pwd)"
-work="$root/build/tbtop/plant"
-flags=(--binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -j 12
+work="${PLANT_BUILD:-$root/build/tbtop/plant}"
+flags=(--binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -j "${JOBS:-6}"
        -CFLAGS "-std=c++17 -O1 -I$root/model -I$work/src")
 model_cpp=("$root"/model/{codec,world,nic,farm,nic_model_api}.cpp)
 
@@ -16,18 +17,27 @@ plants=(
   "sram_flip_lost|harness.cpp|s/if (bit < 64) harness->sram_data\[address\] ^= uint64_t(1) << bit;/if (bit < 0) harness->sram_data[address] ^= 1;/|tb_models|model_sram_flip"
   "code_table|code8b10b.h|s/\"100111\", \"011101\", \"101101\", \"110001\"/\"100111\", \"011101\", \"101101\", \"110010\"/|tb_top|placeholder_loopback"
   "board_bit_order|tb_board_lane.sv|s/delay = offset + k \* unit;/delay = offset + (3 - k) * unit;/|tb_top|placeholder_loopback"
+  "reset_copy_late|rtl/top/nic_clocks.sv|s/!lock_a, !lock_a, !lock_a}/!lock_a, !lock_a, !lock_a || copy == 2 \&\& !done_l[copy]}/|tb_top|placeholder_loopback"
 )
 
 passed=0
 failed=0
 for plant in "${plants[@]}"; do
   IFS='|' read -r name file edit top case_name <<< "$plant"
+  if [ $# -gt 0 ] && [[ " $* " != *" $name "* ]]; then continue; fi
   src="$work/$name/src"
   rm -rf "$work/$name"
   mkdir -p "$src"
   cp "$root"/tb/top/*.sv "$root"/tb/top/*.cpp "$root"/tb/top/*.h "$src/"
-  sed -i "$edit" "$src/$file"
-  if cmp -s "$src/$file" "$root/tb/top/$file"; then
+
+  # a fault in the design goes into a copy of its file, which replaces the original in the source list
+  planted="$src/$(basename "$file")"
+  original="$root/tb/top/$file"
+  case "$file" in
+    rtl/*) original="$root/$file"; cp "$original" "$planted" ;;
+  esac
+  sed -i "$edit" "$planted"
+  if cmp -s "$planted" "$original"; then
     echo "FAIL $name: the edit does not apply to $file"
     failed=$((failed + 1))
     continue
@@ -36,11 +46,15 @@ for plant in "${plants[@]}"; do
   if [ "$top" = tb_models ]; then
     sources+=("$src/tb_phy.sv" "$src/tb_sram.sv" "$src/tb_models.sv")
   else
-    git -C "$root" show a5495e6:rtl/top/nic_core.sv > "$work/$name/nic_core.sv"
-    sources=("$root"/sim/prim/*.v)
+    bash "$root/tb/top/placeholder.sh" "$work/$name/nic_core.sv"
+    sources=("$src/tb_delayf.sv")
+    for model in "$root"/sim/prim/*.v; do
+      [ "$(basename "$model")" = DELAYF.v ] || sources+=("$model")
+    done
     for rtl in $(cat "$root/flow/rtl_files.f"); do
       case "$rtl" in
         rtl/top/nic_core.sv) sources+=("$work/$name/nic_core.sv") ;;
+        "$file") sources+=("$planted") ;;
         *) sources+=("$root/$rtl") ;;
       esac
     done
@@ -49,7 +63,7 @@ for plant in "${plants[@]}"; do
   flags[-1]="-std=c++17 -O1 -I$root/model -I$src"
   if ! (cd "$work/$name" && verilator "${flags[@]}" +define+PLACEHOLDER_CORE --top-module "$top" -Mdir obj -o ../sim \
         "${sources[@]}" "$src/harness.cpp" "${model_cpp[@]}" > build.log 2>&1); then
-    echo "FAIL $name: does not build (build/tbtop/plant/$name/build.log)"
+    echo "FAIL $name: does not build ($work/$name/build.log)"
     failed=$((failed + 1))
     continue
   fi

@@ -8,7 +8,7 @@ module tb_top;
 
   // pins
   logic        osc_25m = 1'b0;
-  logic        rst_n = 1'b0;
+  logic        rst_n = 1'b1;
   logic [7:0]  lvds_data_p;
   wire  [7:0]  lvds_credit_p, lvds_clk_p;
   logic [3:0]  rgmii_rxc, rgmii_rx_ctl;
@@ -30,6 +30,47 @@ module tb_top;
   nic_top dut (.*);
 
   always #(OSC_PS / 2.0) osc_25m = !osc_25m;
+
+  // every domain reset is three copies, and the testbench follows their majority
+  function automatic logic majority(input logic [2:0] copies);
+    return copies[0] & copies[1] | copies[0] & copies[2] | copies[1] & copies[2];
+  endfunction
+
+  logic rst_core, rst_tag, rst_sram, rst_link_l, rst_link_r, rst_tx;
+  logic [3:0] rst_rx;
+
+  assign rst_core = majority(dut.rst_core);
+  assign rst_tag = majority(dut.rst_tag);
+  assign rst_sram = majority(dut.rst_sram);
+  assign rst_link_l = majority(dut.rst_link_l);
+  assign rst_link_r = majority(dut.rst_link_r);
+  assign rst_tx = majority(dut.rst_tx);
+  for (genvar port = 0; port < 4; port++) begin : rx_resets
+    assign rst_rx[port] = majority(dut.rst_rx[port]);
+  end
+
+  // the copies of a domain reset may part for a few clocks while a request crosses, never longer than 100 ns
+  logic [9:0][2:0] reset_copies;
+  string           reset_names [10] = '{"rst_core", "rst_tag", "rst_sram", "rst_link_l", "rst_link_r", "rst_tx",
+                                        "rst_rx[0]", "rst_rx[1]", "rst_rx[2]", "rst_rx[3]"};
+
+  assign reset_copies = {dut.rst_rx[3], dut.rst_rx[2], dut.rst_rx[1], dut.rst_rx[0], dut.rst_tx, dut.rst_link_r,
+                         dut.rst_link_l, dut.rst_sram, dut.rst_tag, dut.rst_core};
+
+  for (genvar domain = 0; domain < 10; domain++) begin : reset_agreement
+    real parted_at = -1.0;
+
+    always @(reset_copies[domain]) begin
+      if (reset_copies[domain] == 3'b000 || reset_copies[domain] == 3'b111) begin
+        if (parted_at >= 0.0 && $realtime - parted_at > 100000.0)
+          tb_check(0, $sformatf("copies of %s parted for %0.1f ns", reset_names[domain],
+                                ($realtime - parted_at) / 1000.0));
+        parted_at = -1.0;
+      end else if (parted_at < 0.0) begin
+        parted_at = $realtime;
+      end
+    end
+  end
 
   // front-end boards
   for (genvar link = 0; link < 8; link++) begin : boards
@@ -64,7 +105,7 @@ module tb_top;
     .oe_n        (sram_oe_n),
     .dq          (sram_dq),
     .fpga_drives (dut.sram.voted[25]),
-    .in_reset    (dut.rst_sram)
+    .in_reset    (rst_sram)
   );
 
   // The power-on walk of the sram takes 8.8 ms, too long for most cases. Unless +full_walk is given, the
@@ -105,9 +146,9 @@ module tb_top;
       forever begin
         wait_us(100);
         tb_note($sformatf("monitor: enable %02x, link 0 reset %b lock %0d tap %0d phase %0d trained %b, link 4 reset %b lock %0d tap %0d, credit words %0.0f %0.0f",
-                          dut.core.link_enable[0], dut.core.links[0].rst_link, dut.core.links[0].link_unit.state[0].lock,
+                          dut.core.link_enable[0], dut.core.links[0].rst_link[0], dut.core.links[0].link_unit.state[0].lock,
                           dut.core.links[0].link_unit.state[0].tap, dut.core.links[0].link_unit.state[0].train_phase,
-                          dut.core.links[0].link_unit.state[0].trained, dut.core.links[4].rst_link,
+                          dut.core.links[0].link_unit.state[0].trained, dut.core.links[4].rst_link[0],
                           dut.core.links[4].link_unit.state[0].lock, dut.core.links[4].link_unit.state[0].tap,
                           tb_get("credit_words 0"), tb_get("credit_words 4")));
       end
@@ -119,7 +160,7 @@ module tb_top;
 
   // nothing on the rgmii transmit pins while the tx domain is in reset
   always @(posedge dut.clk_tx) begin
-    if (dut.rst_tx && rgmii_tx_ctl !== 4'b0000) tb_check(0, "rgmii transmit active while the tx domain is in reset");
+    if (rst_tx && rgmii_tx_ctl !== 4'b0000) tb_check(0, "rgmii transmit active while the tx domain is in reset");
   end
 
   // spi master, mode 0, MISO seen through the assumed 7 ns pin delay
@@ -230,7 +271,7 @@ module tb_top;
     tb_set("loopback", 1);
     tb_set("traffic", 1);
     tb_set("check_delivery", 0);
-    wait (rst_n && !dut.rst_link_l && !dut.rst_link_r);
+    wait (rst_n && !rst_link_l && !rst_link_r);
     wait_us(40);
     for (int link = 0; link < 8; link++)
       tb_check(tb_get($sformatf("loopback_fragments %0d", link)) > 0,
@@ -357,15 +398,15 @@ module tb_top;
   // release time of each domain reset; a held phy starts its frame in the first receive clock after it
   real reset_released [10] = '{default: 0.0};
 
-  always @(negedge dut.rst_core) reset_released[0] = $realtime;
-  always @(negedge dut.rst_tag) reset_released[1] = $realtime;
-  always @(negedge dut.rst_sram) reset_released[2] = $realtime;
-  always @(negedge dut.rst_link_l) reset_released[3] = $realtime;
-  always @(negedge dut.rst_link_r) reset_released[4] = $realtime;
-  always @(negedge dut.rst_tx) reset_released[5] = $realtime;
+  always @(negedge rst_core) reset_released[0] = $realtime;
+  always @(negedge rst_tag) reset_released[1] = $realtime;
+  always @(negedge rst_sram) reset_released[2] = $realtime;
+  always @(negedge rst_link_l) reset_released[3] = $realtime;
+  always @(negedge rst_link_r) reset_released[4] = $realtime;
+  always @(negedge rst_tx) reset_released[5] = $realtime;
 
   for (genvar port = 0; port < 4; port++) begin : rx_releases
-    always @(negedge dut.rst_rx[port]) begin
+    always @(negedge rst_rx[port]) begin
       reset_released[6 + port] = $realtime;
       if (tb_get($sformatf("rx_release_on_reset %0d", port)) != 0.0) begin
         tb_set($sformatf("rx_release_on_reset %0d", port), 0);
@@ -650,6 +691,9 @@ module tb_top;
     if ($value$plusargs("plant=%s", plant_name)) tb_plant(plant_name);
     if ($value$plusargs("config=%s", plant_name)) tb_configure(plant_name);
 
+    // the pin starts high and falls, so that every reset chain sees an edge under verilator
+    #(OSC_PS);
+    rst_n = 1'b0;
     #(20 * OSC_PS);
     rst_n = 1'b1;
 

@@ -15,6 +15,8 @@ rtl/common/dc_fifo.sv
 rtl/top/nic_reset_sync_copy.sv
 rtl/top/nic_reset_sync.sv
 rtl/buf/buf_pkg.sv
+rtl/buf/buf_syndrome_lines.sv
+rtl/buf/buf_correct.sv
 rtl/buf/nic_buffer_manager_copy.sv
 rtl/buf/nic_buffer_manager.sv
 rtl/buf/nic_sram_ctrl_copy.sv

@@ -37,41 +37,56 @@ plant() {
   ) &
 }
 
-# an sram reset restarts at its own position instead of the oldest unconfirmed burst
+# an sram reset restarts at its own position instead of the oldest unconfirmed command
 plant restart_position nic_sram_ctrl_copy.sv 's/next.entry_issue = voted.entry_done;/next.entry_issue = voted.entry_issue;/'
 
 # SRAM words reach the read buffer without correction
-plant no_correction nic_sram_ctrl.sv 's/read_word <= read_corrected;/read_word <= read_raw;/'
+plant no_correction nic_sram_ctrl.sv 's/buffer_write_data <= read_corrected;/buffer_write_data <= read_held;/'
 
 # the sequence bytes of the second header word are swapped
-plant header_order nic_buffer_manager.sv 's/head_descriptor.seq\[7:0\], head_descriptor.seq\[15:8\], head_descriptor.seq\[23:16\]/head_descriptor.seq[15:8], head_descriptor.seq[7:0], head_descriptor.seq[23:16]/'
+plant header_order nic_buffer_manager.sv 's/descriptor.seq\[7:0\], descriptor.seq\[15:8\], descriptor.seq\[23:16\]/descriptor.seq[15:8], descriptor.seq[7:0], descriptor.seq[23:16]/'
 
 # a free of a free slot goes unreported
-plant silent_double_free nic_buffer_manager_copy.sv 's/if (!voted.check_bit_set) begin/if (1'"'"'b0) begin/'
+plant silent_double_free nic_buffer_manager_copy.sv 's/if (!bitmap_fields.bit_set) begin/if (1'"'"'b0) begin/'
 
 # the read burst is one word short
-plant short_read nic_sram_ctrl_copy.sv '/SRAM_READ;$/,/entry_issue + 1/ s/next.left = 6'"'"'(entry.words_minus_one) + 6'"'"'d1;/next.left = 6'"'"'(entry.words_minus_one);/'
+plant short_read nic_sram_ctrl_copy.sv 's/^            next.fsm = SRAM_READ;/            next.fsm = SRAM_READ;\n            next.left = 6'"'"'(pipe.entry.words_minus_one);/'
 
 # the allocator stays on a full bitmap word
-plant scan_stuck nic_buffer_manager_copy.sv 's/^                next.scan_word = voted.scan_word + 9.d1;/                next.scan_word = voted.scan_word;/'
+plant scan_stuck nic_buffer_manager_copy.sv 's/^                scan_step = 1.b1;/                scan_step = 1'"'"'b0;/'
 
 # a bitmap word with a single error is used as read instead of being corrected first
-plant bitmap_uncorrected nic_buffer_manager_copy.sv 's/end else if (voted.check_clean) begin/end else begin/'
+plant bitmap_uncorrected nic_buffer_manager_copy.sv 's/end else if (bitmap_fields.single_error) begin/end else if (1'"'"'b0) begin/'
 
 # an allocated slot is written over the head of the offer queue
 plant offer_index nic_buffer_manager.sv 's/offers\[offer_tail\] <=/offers[offer_head] <=/'
 
 # a command is taken from the ring read in the clock of its write
-plant ring_read_early nic_sram_ctrl_copy.sv 's/entry_available <= entry_published \&\& voted.entry_issue != entry_head;/entry_available <= voted.entry_issue != entry_head;/'
+plant ring_read_early nic_sram_ctrl_copy.sv 's/pipe_next.entry_available = pipe.entry_shown \&\& voted.entry_issue != entry_head;/pipe_next.entry_available = voted.entry_issue != entry_head;/'
 
-# a command is taken before its entry has reached the decoded registers
-plant entry_stale nic_sram_ctrl_copy.sv 's/ \&\& voted.entry_settle == 2.d0//'
+# a command is taken before its entry reaches the registers of the copies
+plant entry_stale nic_sram_ctrl_copy.sv 's/ \&\& voted.entry_settle == .0//'
 
 # the write ring words are fetched one clock late
 plant fetch_late nic_sram_ctrl_copy.sv 's/fetch = voted.left > 6.d2;/fetch = voted.left > 6'"'"'d1;/'
 
+# a core reset drops the write data of commands already at the pins
+plant dq_undriven nic_sram_ctrl_copy.sv 's/reset_pipe.write_valid = {pipe.write_valid\[1:0\], 1.b0};/reset_pipe.write_valid = '"'"'0;/'
+
+# payload words land on the header words of their region
+plant region_offset nic_sram_ctrl_copy.sv 's/6.(pipe.return_index\[LAST-1\]) + 6.(HEADER_WORDS)/6'"'"'(pipe.return_index[LAST-1]) + 6'"'"'(HEADER_WORDS - 1)/'
+
+# the copies act on the decoded command fields without their parity check
+plant fields_unchecked nic_buffer_manager_copy.sv 's/assign command_ok = !(^command_fields);/assign command_ok = 1'"'"'b1;/'
+
+# copies b and c vote their own state twice, so an upset in them is never repaired
+plant vote_missing nic_buffer_manager_copy.sv 's/    .a(state_all\[0\]),/    .a(state),/'
+
+# writes are confirmed later, so that a read and a write can be confirmed in the same clock
+plant done_late buf_pkg.sv 's/localparam int WRITE_DONE_STAGES = 7;/localparam int WRITE_DONE_STAGES = 11;/'
+
 # a lint fault: a signal is left unused
-plant lint_unused nic_buf.sv 's/^  logic \[2:0\]                     read_valid, read_ready;/  logic [2:0]                     read_valid, read_ready, spare;/'
+plant lint_unused nic_buf.sv 's/^  logic \[2:0\]\[ENTRY_PTR_W-1:0\]    entry_head_gray, entry_done_gray;/  logic [2:0][ENTRY_PTR_W-1:0]    entry_head_gray, entry_done_gray, spare;/'
 
 wait
 caught=0

@@ -21,7 +21,7 @@ module tb_nic_buf;
     end
   end
 
-  logic rst_core = 1'b1, rst_sram = 1'b1, rst_por = 1'b1;
+  logic [2:0] rst_core = 3'b111, rst_sram = 3'b111, rst_por = 3'b111;
 
   int errors = 0;
   int core_cycle = 0;
@@ -100,15 +100,23 @@ module tb_nic_buf;
     .vote_disagree(pin_vote_disagree)
   );
 
-  always @(posedge clk_sram or posedge rst_sram) begin
-    if (rst_sram) fpga_drives <= 1'b0;
+  logic rst_sram_voted;
+  assign rst_sram_voted = majority(rst_sram);
+
+  always @(posedge clk_sram or posedge rst_sram_voted) begin
+    if (rst_sram_voted) fpga_drives <= 1'b0;
     else fpga_drives <= majority(sram_dq_oe);
   end
+
+  // the io layer releases the bus as soon as an sram reset is asserted, so a write cut by it is not a fault
+  logic [2:0] sram_reset_seen = '0;
+  always @(posedge clk_sram) sram_reset_seen <= {sram_reset_seen[1:0], rst_sram != 3'b000};
 
   // the cycle model samples the pins at clk_sram, one period after the io registers launch them
   zbt_sram sram (
     .clk(clk_sram), .addr(pin_addr), .cen_n(pin_cen_n), .ce_n(pin_ce_n), .we_n(pin_we_n),
-    .adv_ld(pin_adv_ld), .oe_n(pin_oe_n), .dq(pin_dq), .fpga_drives
+    .adv_ld(pin_adv_ld), .oe_n(pin_oe_n), .dq(pin_dq), .fpga_drives,
+    .quiet(rst_sram != 3'b000 || sram_reset_seen != 3'b000)
   );
 
   // ports: a record becomes visible when committed, and each port drains one word every other clock
@@ -191,6 +199,11 @@ module tb_nic_buf;
 
   always @(posedge clk_core) begin
     port_drain_phase <= !port_drain_phase;
+    // a core reset also resets the core side of the port FIFOs
+    if (rst_core != 3'b000) for (int p = 0; p < PORTS; p++) begin
+      port_open[p].delete();
+      port_fifo[p].delete();
+    end
     for (int p = 0; p < PORTS; p++) begin
       if (record_valid[p] != 3'b000 && record_valid[p] != 3'b111) begin
         $display("ERROR record valid copies differ on port %0d", p);
@@ -336,9 +349,50 @@ module tb_nic_buf;
     free_slot_ready = 3'b000;
   endtask
 
+  // the sram side must take exactly the entries that the core side wrote into the command ring
+  logic [36:0] ring_written [32];
+  int          entries_checked = 0;
+  always @(posedge clk_core) begin
+    if (dut.entry_write) ring_written[dut.entry_write_address] <= dut.entry_write_data;
+  end
+  always @(posedge clk_sram) begin
+    if (dut.controller.copy_a.state.entry_issue != dut.controller.copy_a.next.entry_issue &&
+        dut.controller.copy_a.state.fsm == buf_pkg::SRAM_IDLE && !dut.controller.copy_a.state.restart) begin
+      if (dut.controller.copy_a.pipe.entry[28:0] != ring_written[dut.controller.copy_a.state.entry_issue[4:0]][28:0])
+      begin
+        $display("ERROR command entry %0d taken as %08x, written as %08x at %0t",
+                 dut.controller.copy_a.state.entry_issue, dut.controller.copy_a.pipe.entry[28:0],
+                 ring_written[dut.controller.copy_a.state.entry_issue[4:0]][28:0], $time);
+        errors++;
+      end
+      entries_checked++;
+    end
+  end
+
+  // the count of confirmed commands is published as a Gray code, so it may move only one step a clock
+  always @(posedge clk_sram) begin
+    if (dut.controller.copy_a.write_done && dut.controller.copy_a.read_done) begin
+      $display("ERROR a read and a write confirmed in the same clock at %0t", $time);
+      errors++;
+    end
+  end
+
+  // voter disagreements count from eight clocks after the last copy of every reset is released,
+  // because copies released a clock apart disagree until the last one runs
+  int core_quiet = 0, sram_quiet = 0;
+  logic core_settled, sram_settled;
+  always @(posedge clk_core) core_quiet <= rst_core != 3'b000 ? 0 : core_quiet + 1;
+  always @(posedge clk_sram) sram_quiet <= rst_sram != 3'b000 || rst_core != 3'b000 ? 0 : sram_quiet + 1;
+  assign core_settled = core_quiet > 8;
+  assign sram_settled = sram_quiet > 16;
+
+  // a flip-flop upset in one copy is repaired by the vote and shows as one disagreement of that copy
+  logic copy_b_flipped = 1'b0, copy_b_seen = 1'b0;
+
   // upset reports seen
   int sram_reports = 0, scrub_reports = 0, double_free_reports = 0, other_reports = 0, voter_reports = 0;
   int bitmap_reports = 0;
+  int address_reports [2] = '{0, 0};
   logic [19:0] flipped_read_address, flipped_scrub_address;
 
   always @(posedge clk_sram) begin
@@ -353,12 +407,19 @@ module tb_nic_buf;
         other_reports++;
       end
     end
-    if (!rst_sram && !rst_core && sram_voter_upset != 3'b000) voter_reports++;
+    if (sram_settled && sram_voter_upset != 3'b000) begin
+      $display("ERROR sram voter disagreement %b at %0t", sram_voter_upset, $time);
+      voter_reports++;
+    end
   end
 
   always @(posedge clk_core) begin
     if (upset.valid) begin
       if (upset.memory == MEMORY_SLOT_STATE && upset.double_error) double_free_reports++;
+      else if (upset.memory == MEMORY_STREAM && upset.double_error &&
+               upset.syndrome == 8'(secded_pkg::secded24_encode(24'h3))) address_reports[1]++;
+      else if (upset.memory == MEMORY_STREAM && !upset.double_error &&
+               upset.syndrome == 8'(secded_pkg::secded24_encode(24'h80))) address_reports[0]++;
       else if (upset.memory == MEMORY_BITMAP && !upset.double_error && upset.address == 20'd0) bitmap_reports++;
       else begin
         $display("ERROR unexpected upset report: memory %0d address %05x double %0d", upset.memory,
@@ -366,7 +427,14 @@ module tb_nic_buf;
         other_reports++;
       end
     end
-    if (!rst_core && voter_upset != 3'b000) voter_reports++;
+    if (core_settled && voter_upset != 3'b000) begin
+      if (voter_upset == 3'b010 && copy_b_flipped && !copy_b_seen) begin
+        copy_b_seen = 1'b1;
+      end else begin
+        $display("ERROR core voter disagreement %b at %0t", voter_upset, $time);
+        voter_reports++;
+      end
+    end
   end
 
   // slots whose records went out are freed in their time
@@ -397,9 +465,13 @@ module tb_nic_buf;
     foreach (slot_in_use[i]) slot_in_use[i] = 1'b0;
 
     #100000;
-    @(posedge clk_sram) rst_por <= 1'b0;
-    @(posedge clk_sram) rst_sram <= 1'b0;
-    @(posedge clk_core) rst_core <= 1'b0;
+    @(posedge clk_sram) rst_por <= 3'b000;
+    @(posedge clk_sram) rst_sram <= 3'b000;
+
+    // the three copies of the core reset are released a clock apart
+    @(posedge clk_core) rst_core <= 3'b110;
+    @(posedge clk_core) rst_core <= 3'b100;
+    @(posedge clk_core) rst_core <= 3'b000;
 
     // power-on walk of the whole SRAM, then the bitmap is ready
     while (!majority(ready)) @(posedge clk_core);
@@ -408,10 +480,10 @@ module tb_nic_buf;
     // a single error that shows the offered slot 0 free in bitmap word 0, which the allocator reads next
     // bit k of a 36-bit row r of the EBR model sits at array index 36 r + k
     while (dut.manager.copy_a.state.offer_count != 3'(buf_pkg::OFFERS) ||
-           dut.manager.copy_a.state.bitmap_state != buf_pkg::BITMAP_IDLE) @(posedge clk_core);
+           dut.manager.copy_a.state.op_state != buf_pkg::OP_IDLE) @(posedge clk_core);
     dut.manager.bitmap.column[0].tile.tile.array[0] = !dut.manager.bitmap.column[0].tile.tile.array[0];
 
-    // more slots held at once than one bitmap word has, so the allocator moves past a full word, then all released
+    // more slots held at once than two bitmap words have, so the allocator moves past full words, then all released
     begin
       logic [14:0] held [$];
       for (int i = 0; i < 70; i++) begin
@@ -430,6 +502,16 @@ module tb_nic_buf;
       while (release_queue.size() != 0) @(posedge clk_core);
     end
 
+    // one bit of the slot count of copy b flips, and the vote repairs it on the next clock
+    @(negedge clk_core);
+    dut.manager.copy_b.state.slots_in_use[3] = !dut.manager.copy_b.state.slots_in_use[3];
+    copy_b_flipped = 1'b1;
+    repeat (4) @(posedge clk_core);
+    if (!copy_b_seen) begin
+      $display("ERROR the flip in copy b was not reported as a voter disagreement");
+      errors++;
+    end
+
     if (sram.writes < 64'd1048576) begin
       $display("ERROR only %0d words written before ready", sram.writes);
       errors++;
@@ -443,6 +525,12 @@ module tb_nic_buf;
       payload.delete();
       for (int i = 0; i < words; i++) payload.push_back(code64({$urandom, $urandom}));
 
+      // a word whose address has a double error is discarded, and its slot is then written as usual
+      if (n == 20) begin
+        write_address_queue.push_back(code24({4'd0, slot, 5'd0}) ^ 30'h3);
+        write_data_queue.push_back(code64({$urandom, $urandom}));
+      end
+
       // one, two or three chunks, with gaps between them
       first_word = 0;
       while (first_word < words) begin
@@ -450,7 +538,9 @@ module tb_nic_buf;
         chunk = 1 + $urandom_range(words - first_word - 1);
         if (n % 3 == 0) chunk = words - first_word;
         for (int i = first_word; i < first_word + chunk; i++) begin
-          write_address_queue.push_back(code24({4'd0, slot, 5'(i)}));
+          // one address with a single error, which is corrected
+          if (n == 25 && i == words - 1) write_address_queue.push_back(code24({4'd0, slot, 5'(i)}) ^ 30'h80);
+          else write_address_queue.push_back(code24({4'd0, slot, 5'(i)}));
           write_data_queue.push_back(payload[i]);
         end
         first_word += chunk;
@@ -510,15 +600,20 @@ module tb_nic_buf;
             $display("ERROR no write burst seen for the sram reset");
             errors++;
           end
-          @(posedge clk_sram);
         end
-        rst_sram <= 1'b1;
+        rst_sram <= 3'b111;
         $display("sram reset at %0t ps with %0d commands and %0d words not confirmed, state %0d", $time,
                  6'(dut.manager.copy_a.state.entry_head - dut.controller.copy_a.state.entry_done),
                  10'(dut.manager.copy_a.state.data_head - dut.controller.copy_a.state.data_done),
                  dut.controller.copy_a.state.fsm);
         repeat (4 + n / 10) @(posedge clk_sram);
-        rst_sram <= 1'b0;
+        // the copies of one reset are released a clock apart
+        if (n == 90) begin
+          rst_sram <= 3'b011;
+          @(posedge clk_sram) rst_sram <= 3'b001;
+          @(posedge clk_sram);
+        end
+        rst_sram <= 3'b000;
         sram_resets++;
       end
 
@@ -538,6 +633,32 @@ module tb_nic_buf;
          wait_cycles++) begin
       @(posedge clk_core);
     end
+    // the decoded slot of a FREE flips in the data path register while the copies could take it, so the copies
+    // must wait for the register to reload instead of freeing another slot
+    begin
+      int first_tag;
+      logic flipped;
+      first_tag = -1;
+      foreach (slot_of_tag[t]) if (first_tag < 0) first_tag = t;
+      push_free(slot_of_tag[first_tag]);
+      slot_in_use[slot_of_tag[first_tag]] = 1'b0;
+      slots_held--;
+      slot_of_tag.delete(first_tag);
+      flipped = 1'b0;
+      for (int i = 0; i < 2000 && !flipped; i++) begin
+        @(negedge clk_core);
+        if (majority(command_valid) && !command_data[0] && dut.manager.copy_a.pipe.command_settled &&
+            dut.manager.copy_a.state.op_state == buf_pkg::OP_IDLE && !dut.manager.copy_a.state.init_walk) begin
+          dut.manager.command_fields.slot[2] = !dut.manager.command_fields.slot[2];
+          flipped = 1'b1;
+        end
+      end
+      if (!flipped) begin
+        $display("ERROR the FREE never reached the copies");
+        errors++;
+      end
+      while (command_queue.size() != 0) @(posedge clk_core);
+    end
     foreach (slot_of_tag[t]) begin
       push_free(slot_of_tag[t]);
       slot_in_use[slot_of_tag[t]] = 1'b0;
@@ -552,6 +673,64 @@ module tb_nic_buf;
     scrub_word = sram.memory[flipped_scrub_address];
     sram.flip(flipped_scrub_address, 17);
     repeat (9600) @(posedge clk_core);
+
+    // a core reset in the middle of a write burst, which must complete the writes already at the pins,
+    // then one slot through the restarted unit
+    begin
+      logic [71:0] last_payload [$];
+      int waited;
+      take_slot();
+      slot = taken_slot;
+      for (int i = 0; i < 32; i++) begin
+        last_payload.push_back(code64({$urandom, $urandom}));
+        write_address_queue.push_back(code24({4'd0, slot, 5'(i)}));
+        write_data_queue.push_back(last_payload[i]);
+      end
+      for (int i = 0; i < 20000 && dut.controller.copy_a.state.fsm != buf_pkg::SRAM_WRITE; i++) @(posedge clk_sram);
+      if (dut.controller.copy_a.state.fsm != buf_pkg::SRAM_WRITE) begin
+        $display("ERROR no write burst seen for the core reset");
+        errors++;
+      end
+      repeat (3) @(posedge clk_sram);
+      $display("core reset at %0t ps in sram state %0d with %0d words not confirmed", $time,
+               dut.controller.copy_a.state.fsm,
+               10'(dut.manager.copy_a.state.data_head - dut.controller.copy_a.state.data_done));
+      rst_core <= 3'b111;
+      write_address_queue.delete();
+      write_data_queue.delete();
+      repeat (20) @(posedge clk_core);
+      rst_core <= 3'b000;
+      foreach (slot_in_use[i]) slot_in_use[i] = 1'b0;
+      slots_held = 0;
+      waited = 0;
+      while (!majority(ready) && waited < 100000) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      if (!majority(ready)) begin
+        $display("ERROR not ready after the core reset");
+        errors++;
+      end
+      $display("ready %0d core clocks after the core reset", waited);
+
+      take_slot();
+      slot = taken_slot;
+      payload.delete();
+      for (int i = 0; i < 7; i++) begin
+        payload.push_back(code64({$urandom, $urandom}));
+        write_address_queue.push_back(code24({4'd0, slot, 5'(i)}));
+        write_data_queue.push_back(payload[i]);
+      end
+      while (write_address_queue.size() != 0) @(posedge clk_core);
+      expect_data(4000, slot, 7, 10'h3F0, 24'hABCDEF, 8'h5C, 1'b1, 1'b0, 16'h1234, payload);
+      push_send(4000, slot, 7, 10'h3F0, 24'hABCDEF, 8'h5C, 1'b1, 1'b0, 16'h1234);
+      for (int i = 0; i < 5000 && data_expected.exists(4000); i++) @(posedge clk_core);
+      push_free(slot);
+      slot_in_use[slot] = 1'b0;
+      slots_held--;
+      while (command_queue.size() != 0) @(posedge clk_core);
+      repeat (100) @(posedge clk_core);
+    end
 
     if (data_expected.size() != 0) begin
       $display("ERROR %0d DATA records never arrived", data_expected.size());
@@ -580,6 +759,11 @@ module tb_nic_buf;
       $display("ERROR the bitmap upset was reported %0d times", bitmap_reports);
       errors++;
     end
+    if (address_reports[0] != 1 || address_reports[1] != 1) begin
+      $display("ERROR write address upsets reported %0d single and %0d double times, expected once each",
+               address_reports[0], address_reports[1]);
+      errors++;
+    end
     if (double_free_reports != 1) begin
       $display("ERROR double free reported %0d times", double_free_reports);
       errors++;
@@ -594,6 +778,7 @@ module tb_nic_buf;
              control_received, aborted_records, sram.writes, sram.reads);
     $display("upset reports: sram read %0d, scrub %0d, bitmap %0d, double free %0d", sram_reports, scrub_reports,
              bitmap_reports, double_free_reports);
+    $display("command entries checked %0d", entries_checked);
     if (errors == 0) $display("PASS tb_nic_buf");
     else $display("FAIL tb_nic_buf with %0d errors", errors);
     $finish;

@@ -13,7 +13,8 @@ module zbt_sram #(
   input  logic              adv_ld,
   input  logic              oe_n,
   inout  wire  [WIDTH-1:0]  dq,
-  input  logic              fpga_drives
+  input  logic              fpga_drives,
+  input  logic              quiet
 );
 
   logic [WIDTH-1:0] memory [0:(1 << ADDR_W)-1];
@@ -45,7 +46,12 @@ module zbt_sram #(
       errors++;
     end
 
-    // write data of the command two edges back
+    // write data of the command two edges back, which the controller must drive
+    // (verilator resolves an undriven bus to zero, so the check follows the output enable)
+    if (write2 && !quiet && !fpga_drives) begin
+      $display("ERROR zbt_sram: write data for %05x not driven at %0t", address2, $time);
+      errors++;
+    end
     if (write2) begin
       memory[address2] <= dq;
       writes++;

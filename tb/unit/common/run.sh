@@ -124,29 +124,43 @@ fifo_verilator() {
 }
 step fifo_512_commit fifo_verilator fifo_512_commit -GCOMMIT=1
 step fifo_1k_outreg_fast_reader fifo_verilator fifo_1k -GDEPTH=1024 -GCOMMIT=1 -GOUTPUT_REG=1 -GWRITE_PERIOD_PS=12500 -GREAD_PERIOD_PS=8000
+step fifo_512_commit_upsets fifo_verilator fifo_512_commit_upsets -GCOMMIT=1 -GUPSETS=1
 if [ "${QUICK:-0}" != 1 ]; then
   step fifo_512_plain fifo_verilator fifo_512 -GSEED=7
   step fifo_2k fifo_verilator fifo_2k -GDEPTH=2048 -GWRITE_PERIOD_PS=8000 -GREAD_PERIOD_PS=7999 -GSEED=3
   step fifo_4k_commit_outreg fifo_verilator fifo_4k -GDEPTH=4096 -GCOMMIT=1 -GOUTPUT_REG=1 -GWORDS=12000 -GSEED=5
   step fifo_lutram fifo_verilator fifo_lutram -GEBR=0 -GDEPTH=16 -GWIDTH=20 -GCOMMIT=1 -GOUTPUT_REG=1 -GSEED=11
   step fifo_lutram_no_level fifo_verilator fifo_lutram_no_level -GEBR=0 -GDEPTH=64 -GCOMMIT=1 -GLEVEL=0 -GSEED=13
+  step fifo_512_plain_upsets fifo_verilator fifo_512_plain_upsets -GUPSETS=1 -GSEED=17
+  step fifo_1k_outreg_upsets fifo_verilator fifo_1k_upsets -GDEPTH=1024 -GCOMMIT=1 -GOUTPUT_REG=1 -GWRITE_PERIOD_PS=12500 -GREAD_PERIOD_PS=8000 -GUPSETS=1
+  step fifo_lutram_upsets fifo_verilator fifo_lutram_upsets -GEBR=0 -GDEPTH=16 -GWIDTH=20 -GCOMMIT=1 -GOUTPUT_REG=1 -GUPSETS=1 -GSEED=19
   fifo_icarus() {
     iverilog -g2012 -Pdc_fifo_tb.COMMIT=1 -Pdc_fifo_tb.WORDS=2000 -o "$OUT/fifo.vvp" -s dc_fifo_tb "$PRIM/DP16KD.v" $FIFO "$TB/dc_fifo_tb.sv" &&
     simulation vvp -n "$OUT/fifo.vvp"
   }
   step fifo_icarus fifo_icarus
+  fifo_icarus_upsets() {
+    iverilog -g2012 -Pdc_fifo_tb.COMMIT=1 -Pdc_fifo_tb.UPSETS=1 -o "$OUT/fifo_upsets.vvp" -s dc_fifo_tb "$PRIM/DP16KD.v" $FIFO "$TB/dc_fifo_tb.sv" &&
+    simulation vvp -n "$OUT/fifo_upsets.vvp"
+  }
+  step fifo_icarus_upsets fifo_icarus_upsets
 fi
 
-# netlist check of the library's own triplicated modules
+# netlist check of the library's own triplicated modules, NETLIST_PARAMETERS given to read_slang
 netlist() {
-  top=$1
-  shift
-  yosys -q -l "$OUT/$top.synth.log" -p "read_slang --keep-hierarchy --blackboxed-module DP16KD $PRIM/DP16KD.v $* --top $top; \
-    synth_ecp5 -top $top; write_json $OUT/$top.json" >/dev/null &&
-  python3 "$ROOT/scripts/tmr_check.py" "$OUT/$top.json"
+  name=$1
+  top=$2
+  shift 2
+  yosys -q -l "$OUT/$name.synth.log" -p "read_slang --keep-hierarchy --blackboxed-module DP16KD $PRIM/DP16KD.v $* --top $top \
+    ${NETLIST_PARAMETERS:-}; synth_ecp5 -top $top; write_json $OUT/$name.json" >/dev/null &&
+  python3 "$ROOT/scripts/tmr_check.py" "$OUT/$name.json"
 }
-step tmr_check_dc_fifo netlist dc_fifo $FIFO
-step tmr_check_pulse_sync netlist pulse_sync $PULSE
+step tmr_check_dc_fifo netlist dc_fifo dc_fifo $FIFO
+netlist_commit() {
+  NETLIST_PARAMETERS="-G COMMIT=1" netlist "$@"
+}
+step tmr_check_dc_fifo_commit netlist_commit dc_fifo_commit dc_fifo $FIFO
+step tmr_check_pulse_sync netlist pulse_sync pulse_sync $PULSE
 step tmr_check_selftest env BUILD="$OUT" "$ROOT/tests/cases/tmr_check/selftest.sh"
 
 echo "run.sh: $passed passed, $(echo $failed | wc -w) failed"

@@ -25,7 +25,7 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 --Mdir "$build/o
   rtl/common/dc_fifo_read_copy.sv \
   rtl/common/dc_fifo.sv \
   $eth/nic_eth_pkg.sv \
-  $eth/nic_eth_word_stage.sv \
+  $eth/nic_eth_residue.sv \
   $eth/nic_eth_tx_copy.sv \
   $eth/nic_eth_tx.sv \
   $eth/nic_eth_rx_copy.sv \

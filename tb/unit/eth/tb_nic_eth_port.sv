@@ -6,7 +6,7 @@ module tb_nic_eth_port;
 
   // clocks, the receive clock drifts against the transmit clock
   logic clk_core = 0, clk_tag = 0, clk_tx = 0, clk_rx = 0;
-  logic rst_core = 1, rst_tag = 1, rst_tx = 1, rst_rx = 1;
+  logic [2:0] rst_core = '1, rst_tag = '1, rst_tx = '1, rst_rx = '1;
 
   always #6.25 clk_core = !clk_core;
   always #5.55 clk_tag = !clk_tag;
@@ -28,10 +28,9 @@ module tb_nic_eth_port;
   logic [7:0]             rx_data = '0, tx_data;
   logic [1:0]             rx_ctl = '0, tx_ctl;
   logic [2:0]             link_up, rx_clock_ok, upset_valid, upset_double, fifo_upset;
-  logic [2:0][7:0]        upset_syndrome;
-  logic [2:0]             tx_stats_valid, rx_stats_valid;
-  tx_stats_t [2:0]        tx_stats;
-  rx_stats_t [2:0]        rx_stats;
+  logic [7:0]             upset_syndrome;
+  logic [2:0][TX_COUNTERS-1:0] tx_increment;
+  logic [2:0][RX_COUNTERS-1:0] rx_increment;
 
   nic_eth_port dut (
     .clk_core, .rst_core, .clk_tag, .rst_tag, .clk_tx, .rst_tx, .clk_rx, .rst_rx,
@@ -40,42 +39,40 @@ module tb_nic_eth_port;
     .request_valid, .request_ready, .request_data,
     .rx_data, .rx_ctl, .tx_data, .tx_ctl, .phy_link(1'b1),
     .mac_prefix({3{PREFIX}}), .mac_address({3{OWN_MAC}}), .node_id({3{OWN_NODE}}),
-    .link_up, .rx_clock_ok, .tx_stats_valid, .tx_stats, .rx_stats_valid, .rx_stats, .upset_valid, .upset_double, .upset_syndrome, .fifo_upset
+    .link_up, .rx_clock_ok, .tx_increment, .upset_valid, .upset_double, .upset_syndrome, .rx_increment, .fifo_upset
   );
 
   int errors = 0;
 
   // counters kept by the testbench from the increments of copy a, the other copies must agree
-  typedef struct {
-    int tx_frames, tx_bytes, tx_aborted, tx_bad_heads, tx_ecc_corrected, tx_ecc_uncorrectable;
-    int rx_frames, rx_bytes, rx_fcs_errors, rx_crc_errors, rx_dropped;
-  } counters_t;
-  counters_t counters = '{default: 0};
+  int tx_counts[TX_COUNTERS] = '{default: 0};
+  int rx_counts[RX_COUNTERS] = '{default: 0};
+  int ecc_corrected = 0, ecc_uncorrectable = 0;
+  logic [7:0] corrected_syndrome = '0;
 
-  always @(posedge clk_core) begin
-    if (tx_stats_valid != 3'b000 && (tx_stats_valid != 3'b111 || tx_stats[0] != tx_stats[1] || tx_stats[0] != tx_stats[2])) begin
+  always @(posedge clk_tx) begin
+    if (tx_increment[0] != tx_increment[1] || tx_increment[0] != tx_increment[2]
+        || upset_valid[0] != upset_valid[1] || upset_valid[0] != upset_valid[2]
+        || upset_double[0] != upset_double[1] || upset_double[0] != upset_double[2]) begin
       $display("FAIL stats: tx increment copies differ");
       errors++;
     end
-    if (rx_stats_valid != 3'b000 && (rx_stats_valid != 3'b111 || rx_stats[0] != rx_stats[1] || rx_stats[0] != rx_stats[2])) begin
+    for (int i = 0; i < TX_COUNTERS; i++) tx_counts[i] += int'(tx_increment[0][i]);
+    if (upset_valid[0]) begin
+      if (upset_double[0]) ecc_uncorrectable++;
+      else begin
+        ecc_corrected++;
+        corrected_syndrome = upset_syndrome;
+      end
+    end
+  end
+
+  always @(posedge clk_rx) begin
+    if (rx_increment[0] != rx_increment[1] || rx_increment[0] != rx_increment[2]) begin
       $display("FAIL stats: rx increment copies differ");
       errors++;
     end
-    if (tx_stats_valid[0]) begin
-      counters.tx_frames += int'(tx_stats[0].frames);
-      counters.tx_bytes += int'(tx_stats[0].bytes);
-      counters.tx_aborted += int'(tx_stats[0].aborted);
-      counters.tx_bad_heads += int'(tx_stats[0].bad_heads);
-      counters.tx_ecc_corrected += int'(tx_stats[0].ecc_corrected);
-      counters.tx_ecc_uncorrectable += int'(tx_stats[0].ecc_uncorrectable);
-    end
-    if (rx_stats_valid[0]) begin
-      counters.rx_frames += int'(rx_stats[0].frames);
-      counters.rx_bytes += int'(rx_stats[0].bytes);
-      counters.rx_fcs_errors += int'(rx_stats[0].fcs_errors);
-      counters.rx_crc_errors += int'(rx_stats[0].crc_errors);
-      counters.rx_dropped += int'(rx_stats[0].dropped);
-    end
+    for (int i = 0; i < RX_COUNTERS; i++) rx_counts[i] += int'(rx_increment[0][i]);
   end
 
   // reference crc, bit by bit
@@ -283,8 +280,16 @@ module tb_nic_eth_port;
   logic [63:0]  body_word;
 
   initial begin
+    // the three reset wires of every domain are released one clock apart
     repeat (5) @(posedge clk_core);
-    {rst_core, rst_tag, rst_tx, rst_rx} = '0;
+    for (int i = 0; i < 3; i++) begin
+      fork
+        @(posedge clk_core) rst_core[i] <= 1'b0;
+        @(posedge clk_tag) rst_tag[i] <= 1'b0;
+        @(posedge clk_tx) rst_tx[i] <= 1'b0;
+        @(posedge clk_rx) rst_rx[i] <= 1'b0;
+      join
+    end
     repeat (20) @(posedge clk_core);
 
     // control record, no payload, padded to the minimum
@@ -376,6 +381,8 @@ module tb_nic_eth_port;
     transport_header(transport, nic_pkg::MSG_ACK, 16'd7, 16'd42, 24'h000105, 12'h459, 16'd0);
     build_frame(f, OWN_MAC, FARM_MAC, transport, 0, 0);
     send_rx(f, 30);
+    build_frame(f, OWN_MAC ^ 48'h01_00_00_00_00_00, FARM_MAC, transport, 0, 0);
+    send_rx(f, -1);
     repeat (40) @(posedge clk_core);
     want = {};
     check_words("dropped ack", ack_words, want);
@@ -386,17 +393,20 @@ module tb_nic_eth_port;
       $display("FAIL tx: %0d frames never sent", expected_tx.size());
       errors++;
     end
-    check_count("tx_frames", counters.tx_frames, 4);
-    check_count("tx_aborted", counters.tx_aborted, 1);
-    check_count("tx_bad_heads", counters.tx_bad_heads, 1);
-    check_count("tx_ecc_corrected", counters.tx_ecc_corrected, 1);
-    check_count("tx_ecc_uncorrectable", counters.tx_ecc_uncorrectable, 2);
-    check_count("tx_bytes", counters.tx_bytes, 64 + 64 + 298 + 64);
-    check_count("rx_frames", counters.rx_frames, 4);
-    check_count("rx_bytes", counters.rx_bytes, 4 * 64);
-    check_count("rx_fcs_errors", counters.rx_fcs_errors, 1);
-    check_count("rx_crc_errors", counters.rx_crc_errors, 1);
-    check_count("rx_dropped", counters.rx_dropped, 2);
+    check_count("data frames sent", tx_counts[TX_DATA_SENT], 2);
+    check_count("control frames sent", tx_counts[TX_CONTROL_SENT], 2);
+    check_count("frames aborted", tx_counts[TX_ABORTED], 1);
+    check_count("record flushes", tx_counts[TX_FLUSHES], 1);
+    check_count("ecc corrected", ecc_corrected, 1);
+    check_count("ecc uncorrectable", ecc_uncorrectable, 2);
+    check_count("corrected syndrome", int'(corrected_syndrome), int'(secded_pkg::secded64_encode(64'd1 << 37)));
+    check_count("frames received", rx_counts[RX_RECEIVED], 4);
+    check_count("ack records", rx_counts[RX_ACK_RECORDS], 1);
+    check_count("fcs errors", rx_counts[RX_FCS_ERRORS], 2);
+    check_count("transport crc errors", rx_counts[RX_CRC_ERRORS], 1);
+    check_count("frames ignored", rx_counts[RX_IGNORED], 1);
+    check_count("frames rejected", rx_counts[RX_REJECTED], 1);
+    check_count("receive overflows", rx_counts[RX_OVERFLOWS], 0);
     if (link_up !== 3'b111 || rx_clock_ok !== 3'b111) begin
       $display("FAIL status: link_up %b rx_clock_ok %b", link_up, rx_clock_ok);
       errors++;

@@ -31,30 +31,50 @@ PY
 }
 
 # a marked sequence is delivered again
-plant duplicate nic_filter_copy.sv "end else if (marks[bit_index]) begin" "end else if (1'b0) begin"
+plant duplicate nic_filter_copy.sv "if (decided.below || (decided.in_window && !decided.zero && decided.marked)) begin" "if (decided.below) begin"
 
 # the window is touched although the acknowledgment queue is full
 plant queue_full nic_filter_copy.sv "if (!queue_room) begin" "if (1'b0) begin"
 
 # a resynchronising pair takes sequenced messages
-plant resync nic_filter_copy.sv "end else if (voted.entry_state.sync) begin" "end else if (1'b0) begin"
+plant resync nic_filter_copy.sv "end else if (decided.sync) begin" "end else if (1'b0) begin"
 
 # the base stops after one step
-plant advance nic_filter_copy.sv "if (!voted.entry.bitmap[0]) next.op = OP_COMMIT;" "next.op = OP_COMMIT;"
+plant advance nic_filter_copy.sv "end else if (seen_first) begin" "end else if (1'b0) begin"
 
 # check bits are not updated from the change
-plant check_bits nic_filter.sv "entry_fixed ^ entry_change_code" "entry_fixed ^ {8'd0, memory.entry_change}"
+plant check_bits nic_filter.sv "entry_word ^ change_code ^ entry_error" "entry_word ^ {8'd0, change_code[63:0]} ^ entry_error"
 
-# a corrected word is not written back
-plant scrub nic_filter_copy.sv "if (voted.dirty || voted.entry_single) begin" "if (voted.dirty) begin"
+# a corrected entry is not written back
+plant scrub nic_filter_copy.sv "          next.dirty = 1'b1;
+          next.op = OP_CLASSIFY;" "          next.op = OP_CLASSIFY;"
 
 # a SYN of the held incarnation restarts the window
-plant restart nic_filter_copy.sv "next.fresh = !voted.entry.known || incarnation_later(voted.message_incarnation, voted.entry.incarnation);" "next.fresh = 1'b1;"
+plant restart nic_filter_copy.sv "next.fresh = !entry.known || (difference != '0 && !difference[INC_W-1]);" "next.fresh = 1'b1;"
 
 # a HELLO answer reports no held incarnation
-plant known nic_filter_copy.sv "next.memory.queue_value.known = voted.entry.known;" "next.memory.queue_value.known = 1'b0;"
+plant known nic_filter.sv "{control.hello_syn, 1'b0, control.held_known, control.hello_probe, 4'd0}" "{control.hello_syn, 1'b0, 1'b0, control.hello_probe, 4'd0}"
 
 # the probe spacing is not kept
 plant spacing nic_filter_copy.sv "probe_age >= 10'(PROBE_SPACING)" "1'b1"
+
+# a record word with a single error is never corrected
+plant record_fix nic_filter.sv "record_word ^ record_error" "record_word"
+
+# a step of the base advance on an entry that did not check clean is kept
+plant replay nic_filter_copy.sv "            next.op = OP_LOAD;
+" ""
+
+# the frame port is taken from the port word without its correction
+plant port_word nic_filter_copy.sv "next.frame_port = port_word[1:0] ^ port_error[1:0];" "next.frame_port = port_word[1:0];"
+
+# the frame builder encodes the first header word again, so a stored error leaves with good check bits
+plant frame_pass nic_filter.sv "frame_words <= {72'd0, queue_read[2*HEADER_CODE_W-1:0]};" "frame_words <= {72'd0, queue_read[2*HEADER_CODE_W-1:HEADER_CODE_W], secded_pkg::secded64_encode(queue_read[63:0]), queue_read[63:0]};"
+
+# an entry whose port word has a double error is sent
+plant port_double nic_filter_copy.sv "if (!port_clean && !port_single) begin" "if (1'b0) begin"
+
+# a copy that differs from the others is not reported
+plant voter nic_filter_copy.sv "found_disagree <= disagree;" "found_disagree <= 1'b0;"
 
 [ $missed -eq 0 ] && echo "PASS planted bugs" || { echo "FAIL planted bugs"; exit 1; }

@@ -8,7 +8,7 @@ module tb_nic_filter;
   localparam int QUIET_US = 20;
 
   logic clk_core = 1'b0;
-  logic rst_core = 1'b1;
+  logic [2:0] rst_core = 3'b111;
   always #6.25 clk_core = !clk_core;
 
   int cycle = 0;
@@ -267,13 +267,24 @@ module tb_nic_filter;
   // ---------------------------------------------------------------- output checkers
   int credits_seen = 0, assigns_seen = 0, pairs_seen = 0, frames_seen = 0, probes_seen = 0;
 
+  // header words leave the filter as they were stored, so a stored single error reaches the port and is corrected
+  // there. Every corrected word is counted and the count is checked against the errors the test planted
+  int frame_words_corrected = 0;
+
   function automatic logic [63:0] checked64(logic [71:0] word, string what);
-    if (secded_pkg::secded64_syndrome(word) != 0) $display("ERROR %0t %s has check bits that fail", $time, what);
-    return word[63:0];
+    logic [7:0]  syndrome;
+    logic [71:0] fixed;
+    syndrome = secded_pkg::secded64_syndrome(word);
+    fixed = word ^ secded_pkg::secded64_error(syndrome);
+    if (syndrome != 0 && secded_pkg::secded64_error(syndrome) == 0)
+      $display("ERROR %0t %s has an uncorrectable error", $time, what);
+    else if (syndrome != 0)
+      frame_words_corrected++;
+    return fixed[63:0];
   endfunction
 
   always @(posedge clk_core) begin
-    if (!rst_core) begin
+    if (rst_core == 3'b000) begin
       for (int i = 0; i < COUNTERS; i++) seen_counts[i] += int'(count_increment[0][i]);
     end
 
@@ -341,7 +352,7 @@ module tb_nic_filter;
   int upsets_single = 0, upsets_double = 0, upsets_voter = 0;
   logic [2:0] last_upset_memory;
   always @(posedge clk_core) begin
-    if (!rst_core && upset[0].valid) begin
+    if (rst_core == 3'b000 && upset[0].valid) begin
       if (upset[0].voter) upsets_voter++;
       else if (upset[0].double_error) upsets_double++;
       else upsets_single++;
@@ -421,7 +432,7 @@ module tb_nic_filter;
 
   // ---------------------------------------------------------------- test sequence
   initial begin
-    int previous, node, seq_base;
+    int previous, previous_double, node, seq_base;
     for (int p = 0; p < PORTS; p++) begin
       request_valid[p] = '0;
       request_data[p] = '0;
@@ -433,8 +444,13 @@ module tb_nic_filter;
     assign_ready = '0;
     frame_ready = '0;
 
-    repeat (5) @(posedge clk_core);
-    rst_core = 1'b0;
+    // the three copies leave reset one clock apart
+    repeat (3) @(posedge clk_core);
+    rst_core = 3'b110;
+    @(posedge clk_core);
+    rst_core = 3'b100;
+    @(posedge clk_core);
+    rst_core = 3'b000;
 
     // a record offered during the walk waits and is dropped in the quiet time
     send_credit(0, 40, 8'd1, 1, 24'd0, 24'd100);
@@ -546,13 +562,66 @@ module tb_nic_filter;
 
     // a flipped register of one copy is outvoted
     previous = upsets_voter;
-    force dut.copy_b.state.entry.base = 24'h55AA55;
+    force dut.copy_b.state.queue_read_pointer = 10'h155;
     @(posedge clk_core);
-    release dut.copy_b.state.entry.base;
+    release dut.copy_b.state.queue_read_pointer;
     send_credit(2, 5, 8'd9, 0, 24'd8, 24'd114, 8'd33);
     settle();
     expect_counts("voter");
     if (upsets_voter == previous) fail("voter disagreement not reported");
+
+    // a flipped bit of the working entry in the base advance is thrown away by loading the entry again
+    previous = upsets_single;
+    seq_base = int'(windows[5].base);
+    for (int step = 1; step <= 3; step++) send_credit(0, 5, 8'd9, 0, 24'(seq_base + step), 24'(120 + step), 8'd33);
+    settle();
+    fork
+      begin
+        wait (dut.copy_a.state.op == OP_ADVANCE);
+        @(negedge clk_core);
+        dut.window_word[40] = !dut.window_word[40];
+      end
+    join_none
+    send_credit(0, 5, 8'd9, 0, 24'(seq_base), 24'd124, 8'd33);
+    settle();
+    if (upsets_single != previous + 1) fail($sformatf("working entry upset reported %0d times, expected once", upsets_single - previous));
+    send_credit(1, 5, 8'd9, 0, 24'(seq_base + 3), 24'd125, 8'd33);
+    send_credit(1, 5, 8'd9, 0, 24'(seq_base + 4), 24'd126, 8'd33);
+    settle();
+    expect_counts("working entry upset");
+
+    // a queued header word keeps a flipped bit for the port to correct, the copies correct the port word, and an
+    // entry whose port word has a double error is skipped
+    // the first entry is read into the frame output at once and waits there, so the later ones stay in the queue
+    frame_hold = 1'b1;
+    previous = upsets_single;
+    seq_base = int'(windows[5].base);
+    send_credit(2, 5, 8'd9, 0, 24'(seq_base), 24'd127, 8'd33);
+    settle();
+    node = int'(dut.copy_a.state.queue_write_pointer);
+    send_credit(2, 5, 8'd9, 0, 24'(seq_base + 1), 24'd128, 8'd33);
+    wait (int'(dut.copy_a.state.queue_write_pointer) != node);
+    repeat (3) @(posedge clk_core);
+    dut.acknowledgment_queue.column[0].tile.tile.array[36 * (node % 512) + 5] =
+      !dut.acknowledgment_queue.column[0].tile.tile.array[36 * (node % 512) + 5];
+    dut.acknowledgment_queue.column[4].tile.tile.array[36 * (node % 512)] =
+      !dut.acknowledgment_queue.column[4].tile.tile.array[36 * (node % 512)];
+    node = int'(dut.copy_a.state.queue_write_pointer);
+    send_credit(3, 5, 8'd9, 0, 24'(seq_base + 2), 24'd129, 8'd33);
+    wait (int'(dut.copy_a.state.queue_write_pointer) != node);
+    repeat (3) @(posedge clk_core);
+    for (int bit_index = 0; bit_index < 2; bit_index++)
+      dut.acknowledgment_queue.column[4].tile.tile.array[36 * (node % 512) + bit_index] =
+        !dut.acknowledgment_queue.column[4].tile.tile.array[36 * (node % 512) + bit_index];
+    void'(expected_frames.pop_back());
+    void'(expected_frame_ports.pop_back());
+    previous_double = upsets_double;
+    frame_hold = 1'b0;
+    settle();
+    expect_counts("queue upsets");
+    if (frame_words_corrected != 1) fail($sformatf("%0d frame words arrived with a corrected error, expected 1", frame_words_corrected));
+    if (upsets_single != previous + 1) fail($sformatf("port word upset reported %0d times, expected once", upsets_single - previous));
+    if (upsets_double != previous_double + 1) fail("double error in a port word not reported");
 
     // a full acknowledgment queue drops requests previous the window is touched
     model_on = 1'b0;
@@ -602,6 +671,7 @@ module tb_nic_filter;
              credits_seen, assigns_seen);
     $display("- upsets reported: %0d corrected, %0d uncorrectable, %0d voter", upsets_single, upsets_double, upsets_voter);
 
+    if (frame_words_corrected != 1) fail($sformatf("%0d frame words arrived with a corrected error in all", frame_words_corrected));
     if (errors == 0) $display("PASS tb_nic_filter");
     else $display("FAIL tb_nic_filter with %0d errors", errors);
     $finish;

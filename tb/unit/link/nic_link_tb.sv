@@ -23,6 +23,7 @@ module nic_link_tb;
   localparam int HOLD_LIMIT = 30;
   localparam int RESET_SEQ = 33;
   localparam int LANE_LOSS_SEQ = 40;
+  localparam int CORE_RESET_SEQ = 44;
   localparam int TIMEOUT_CYCLES = 40000;
 
   // board phase and edge jitter of the data lane
@@ -32,7 +33,7 @@ module nic_link_tb;
   // clocks and resets
   logic eclk = 1'b0;
   logic clk_core = 1'b0;
-  logic rst_link, rst_por, rst_core;
+  logic [2:0] rst_link, rst_por, rst_core;
   logic clk_link;
 
   always #(BIT_TIME) eclk = ~eclk;
@@ -46,7 +47,7 @@ module nic_link_tb;
   logic       delay_move, delay_direction, delay_loadn, delay_cflag;
 
   nic_io_link io (
-    .eclk(eclk), .clk_link(clk_link), .rst_link(rst_link),
+    .eclk(eclk), .clk_link(clk_link), .rst_link(rst_link[0]),
     .lvds_data_p(lane_data), .lvds_credit_p(lane_credit), .lvds_clk_p(lane_clock),
     .rx_bits(rx_bits), .tx_bits(tx_bits),
     .delay_move(delay_move), .delay_direction(delay_direction), .delay_loadn(delay_loadn),
@@ -54,10 +55,7 @@ module nic_link_tb;
   );
 
   logic [2:0]                       credit_hold = '0;
-  logic [2:0]                       counter_request = '0;
-  logic [2:0][2:0]                  counter_select = '0;
-  logic [2:0]                       counter_ack;
-  logic [2:0][COUNT_W-1:0]          counter_value;
+  logic [2:0][NUM_COUNTERS-1:0][INCREMENT_W-1:0] count_increment;
   logic [2:0]                       locked, upset;
   logic [2:0]                       fragment_valid, fragment_upset;
   logic [2:0]                       fragment_ready;
@@ -68,8 +66,7 @@ module nic_link_tb;
     .clk_link(clk_link), .rst_link(rst_link), .rst_por(rst_por),
     .rx_bits(rx_bits), .credit_bits(tx_bits),
     .delay_move(delay_move), .delay_direction(delay_direction), .delay_loadn(delay_loadn),
-    .credit_hold(credit_hold), .counter_request(counter_request), .counter_select(counter_select),
-    .counter_ack(counter_ack), .counter_value(counter_value), .locked(locked), .upset(upset),
+    .credit_hold(credit_hold), .count_increment(count_increment), .locked(locked), .upset(upset),
     .clk_core(clk_core), .rst_core(rst_core),
     .fragment_valid(fragment_valid), .fragment_ready(fragment_ready),
     .fragment_data(fragment_data), .fragment_level(fragment_level), .fragment_upset(fragment_upset)
@@ -273,17 +270,20 @@ module nic_link_tb;
     end
   end
 
-  // fragment FIFO reader with stalls
+  // fragment FIFO reader with stalls; after a core reset the FIFO has lost its unread words, so the
+  // next word must head a fragment at or after the one being read
   int received = 0;
   int word_index = 0;
   int words_read = 0;
-  logic [63:0] header_word;
+  int words_lost = 0;
+  logic reader_stall = 1'b0;
+  logic resync = 1'b0;
 
   always @(posedge clk_core) begin
-    if (rst_core) begin
+    if (rst_core != '0) begin
       fragment_ready <= '0;
     end else begin
-      fragment_ready <= {3{$urandom_range(99) < 70}};
+      fragment_ready <= {3{!reader_stall && $urandom_range(99) < 70}};
       if (fragment_valid[0] != fragment_valid[1] || fragment_valid[0] != fragment_valid[2]) begin
         fail("fragment_valid copies differ");
       end
@@ -292,6 +292,16 @@ module nic_link_tb;
         data = fragment_data[63:0];
         words_read++;
         if (fragment_data[71:64] != secded_pkg::secded64_encode(data)) fail("FIFO word check bits");
+        if (resync) begin
+          resync = 1'b0;
+          if (int'(data[63:48]) < received || int'(data[63:48]) >= NUM_FRAGMENTS) begin
+            fail($sformatf("first word after the core reset: %h", data));
+          end else begin
+            words_lost = words_before(int'(data[63:48])) - words_before(received) - word_index;
+            received = int'(data[63:48]);
+            word_index = 0;
+          end
+        end
         if (received >= NUM_FRAGMENTS) begin
           fail("word after the last fragment");
         end else if (word_index == 0) begin
@@ -320,50 +330,98 @@ module nic_link_tb;
     end
   end
 
-  // counter read through the request and acknowledge handshake, as the register port does it
-  task automatic read_counter(int index, output logic [COUNT_W-1:0] value);
-    logic ack;
-    int   wait_cycles;
-    ack = counter_ack[0];
-    @(posedge clk_core);
-    counter_select <= {3{3'(index)}};
-    @(posedge clk_core);
-    counter_request <= ~counter_request;
-    wait_cycles = 0;
-    while (counter_ack[0] == ack && wait_cycles < 48) begin
-      @(posedge clk_core);
-      wait_cycles++;
+  // The copies take a decision on a character clock and apply it on the next one, which holds only
+  // if characters come at least two clocks apart, every other event of the data path comes with a
+  // character, and the state that a decision reads does not change before it is applied. The
+  // credit lane encodes a character between two loads, which must be two clocks apart as well.
+  function automatic link_state_t held_part(link_state_t value);
+    value.running = 1'b0;
+    value.fill = '0;
+    value.slip_pending = 1'b0;
+    value.tap = '0;
+    value.move = 1'b0;
+    value.direction = 1'b0;
+    value.settle = '0;
+    value.target_wait = 1'b0;
+    return value;
+  endfunction
+
+  logic        character_before = 1'b0;
+  logic        credit_load_before = 1'b0;
+  logic        state_before = 1'b0;
+  link_state_t event_state;
+  link_kept_t  event_kept;
+
+  always @(posedge clk_link) begin
+    if (rst_link != '0) begin
+      character_before = 1'b0;
+      credit_load_before = 1'b0;
+      state_before = 1'b0;
+    end else begin
+      if (dut.character.valid && character_before) fail("characters on two clocks in a row");
+      if ((dut.fast_tick || dut.slow_tick || dut.word_event || dut.header_event) && !dut.character.valid) begin
+        fail("data path event without a character");
+      end
+      if (dut.tx_load && credit_load_before) fail("credit lane loads on two clocks in a row");
+      if (state_before && dut.copies.copy_a.decision.apply &&
+          (held_part(dut.copies.copy_a.voted) != held_part(event_state) || dut.copies.copy_a.kept_voted != event_kept)) begin
+        fail("state changed between a decision and its application");
+      end
+      character_before = dut.character.valid;
+      credit_load_before = dut.tx_load;
+      event_state = dut.copies.copy_a.voted;
+      event_kept = dut.copies.copy_a.kept_voted;
+      state_before = 1'b1;
     end
-    repeat (2) @(posedge clk_core);
-    if (wait_cycles >= 48) fail($sformatf("counter %0d read timed out", index));
-    if (counter_ack != {3{counter_ack[0]}} || counter_value[0] != counter_value[1] ||
-        counter_value[0] != counter_value[2]) fail("counter copies differ");
-    value = counter_value[0];
+  end
+
+  // counters of the register map, summed from the increments and restarted by a link reset
+  longint counter_sum [NUM_COUNTERS];
+
+  initial for (int i = 0; i < NUM_COUNTERS; i++) counter_sum[i] = 0;
+
+  always @(posedge clk_link) begin
+    if (rst_link != '0) begin
+      for (int i = 0; i < NUM_COUNTERS; i++) counter_sum[i] = 0;
+    end else begin
+      if (count_increment[0] != count_increment[1] || count_increment[0] != count_increment[2]) begin
+        fail("count increment copies differ");
+      end
+      for (int i = 0; i < NUM_COUNTERS; i++) counter_sum[i] += longint'(count_increment[0][i]);
+    end
+  end
+
+  task automatic read_counter(int index, output longint value);
+    @(posedge clk_link);
+    value = counter_sum[index];
   endtask
 
   initial begin
     int cycles;
     int total_words;
-    logic [COUNT_W-1:0] counter [NUM_COUNTERS];
+    int unread;
+    int credit_count_before;
+    logic [18:0] committed_words;
+    longint             counter [NUM_COUNTERS];
     logic [15:0]        held_freed;
     int                 committed_before;
     for (int s = 0; s < NUM_FRAGMENTS; s++) begin
       fragment_length[s] = s == LONG_SEQ ? nic_pkg::FRAG_MAX_BYTES : s == 3 ? 1 : s == 4 ? 8 :
-                           1 + $urandom_range(119);
+                           s == CORE_RESET_SEQ ? 96 : 1 + $urandom_range(119);
       fragment_event[s] = 32'h1000 + 32'(s);
       for (int i = 0; i < fragment_length[s]; i++) fragment_byte[s][i] = 8'($urandom);
       fragment_words[s] = 1 + (fragment_length[s] + 7) / 8;
       sent_count[s] = 0;
     end
 
-    rst_link = 1'b1;
-    rst_por = 1'b1;
-    rst_core = 1'b1;
+    rst_link = '1;
+    rst_por = '1;
+    rst_core = '1;
     repeat (10) @(posedge clk_core);
-    @(posedge clk_core) rst_core <= 1'b0;
+    @(posedge clk_core) rst_core <= '0;
     @(posedge clk_link);
-    rst_por <= 1'b0;
-    rst_link <= 1'b0;
+    rst_por <= '0;
+    rst_link <= '0;
 
     // one CRC error and its replay
     cycles = 0;
@@ -376,11 +434,11 @@ module nic_link_tb;
     repeat (200) @(posedge clk_link);
     for (int i = 0; i < NUM_COUNTERS; i++) read_counter(i, counter[i]);
     if (received < FIRST_PHASE) fail("first phase incomplete");
-    if (counter[COUNT_FRAGMENTS] < COUNT_W'(FIRST_PHASE)) fail("fragment counter");
-    if (counter[COUNT_CRC_ERRORS] != COUNT_W'(1)) fail("CRC error counter");
-    if (counter[COUNT_REPLAYS] != COUNT_W'(1)) fail("replay counter, one CRC error must cost one replay");
-    if (counter[COUNT_DISCARDS] < COUNT_W'(1)) fail("discard counter");
-    if (counter[COUNT_WORDS] != COUNT_W'(words_before(int'(counter[COUNT_FRAGMENTS])))) fail("word counter");
+    if (counter[COUNT_FRAGMENTS] < longint'(FIRST_PHASE)) fail("fragment counter");
+    if (counter[COUNT_CRC_ERRORS] != longint'(1)) fail("CRC error counter");
+    if (counter[COUNT_REPLAYS] != longint'(1)) fail("replay counter, one CRC error must cost one replay");
+    if (counter[COUNT_DISCARDS] < longint'(1)) fail("discard counter");
+    if (counter[COUNT_WORDS] != longint'(words_before(int'(counter[COUNT_FRAGMENTS])))) fail("word counter");
     if (counter[COUNT_HOLD_CLOCKS] != '0) fail("hold counter");
     if (credit_count != 8'd1 || replay_requests != 1) fail("replay count after one CRC error");
     if (sent_count[CRC_ERROR_SEQ] != 2) fail($sformatf("fragment %0d sent %0d times", CRC_ERROR_SEQ, sent_count[CRC_ERROR_SEQ]));
@@ -399,7 +457,7 @@ module nic_link_tb;
     end
     if (!credit_status[1]) fail("credit held bit");
     read_counter(COUNT_HOLD_CLOCKS, counter[COUNT_HOLD_CLOCKS]);
-    if (counter[COUNT_HOLD_CLOCKS] < COUNT_W'(3000)) fail("hold clock counter");
+    if (counter[COUNT_HOLD_CLOCKS] < longint'(3000)) fail("hold clock counter");
     @(posedge clk_core) credit_hold <= 3'b000;
     `wait_for(!credit_status[1], "credit released");
     board_limit = NUM_FRAGMENTS;
@@ -408,9 +466,12 @@ module nic_link_tb;
     `wait_for(next_seq == RESET_SEQ + 1 && item.size() > 4 && item.size() < fragment_length[RESET_SEQ] + 8,
               "middle of the fragment before the link reset");
     committed_before = int'(dut.kept_voted.expected_seq);
-    @(posedge clk_link) rst_link <= 1'b1;
+    @(posedge clk_link) rst_link <= '1;
     repeat (20) @(posedge clk_link);
-    rst_link <= 1'b0;
+    // the copies leave reset one clock apart
+    rst_link <= 3'b110;
+    @(posedge clk_link) rst_link <= 3'b100;
+    @(posedge clk_link) rst_link <= 3'b000;
     @(posedge clk_link);
     if (int'(dut.kept_voted.expected_seq) != committed_before) fail("expected sequence lost in a link reset");
     cycles = 0;
@@ -434,6 +495,35 @@ module nic_link_tb;
     end
     $display("lane loss: locked again after %0d link cycles at tap %0d", cycles, dut.voted.tap);
 
+    // core reset in the middle of a fragment while the reader stalls, so the FIFO holds unread
+    // words, with the copies released one core clock apart; the FIFO empties, the open fragment
+    // is replayed and the freed count returns every unread word to the board
+    `wait_for(next_seq == CORE_RESET_SEQ - 1, "fragments before the core reset");
+    reader_stall = 1'b1;
+    // the fragment has 13 words, and the reset comes after its first four are in the FIFO
+    `wait_for(next_seq == CORE_RESET_SEQ + 1 && item.size() > 4 && item.size() < fragment_length[CORE_RESET_SEQ] - 30,
+              "middle of the fragment before the core reset");
+    unread = int'(dut.fifo_voted.committed - dut.read_pointer_voted);
+    committed_words = dut.kept_voted.committed_words;
+    @(posedge clk_core) rst_core <= '1;
+    resync = 1'b1;
+    repeat (4) @(posedge clk_core);
+    rst_core <= 3'b110;
+    @(posedge clk_core) rst_core <= 3'b100;
+    @(posedge clk_core) rst_core <= 3'b000;
+    repeat (3) @(posedge clk_core);
+    reader_stall = 1'b0;
+    repeat (12) begin
+      @(posedge clk_core);
+      if (fragment_valid != '0 || fragment_level != '0) fail("FIFO not empty after the core reset");
+    end
+    credit_count_before = credit_words;
+    `wait_for(credit_words > credit_count_before + 1, "credit words after the core reset");
+    $display("core reset: %0d unread words, freed blocks %0d for %0d committed words", unread, credit_freed,
+             committed_words);
+    if (unread == 0) fail("no unread words at the core reset");
+    if (credit_freed < 16'(committed_words >> 3)) fail("unread words not freed by the core reset");
+
     cycles = 0;
     while (received < NUM_FRAGMENTS && cycles < TIMEOUT_CYCLES) begin
       @(posedge clk_link);
@@ -443,8 +533,13 @@ module nic_link_tb;
 
     total_words = words_before(NUM_FRAGMENTS);
     $display("%0d credit words, %0d markers, %0d replay requests", credit_words, markers_sent, replay_requests);
+    $display("%0d FIFO words read, %0d lost in the core reset", words_read, words_lost);
     if (received != NUM_FRAGMENTS) fail($sformatf("%0d of %0d fragments received", received, NUM_FRAGMENTS));
-    if (words_read != total_words) fail($sformatf("%0d words read, %0d sent", words_read, total_words));
+    if (words_read != total_words - words_lost) begin
+      fail($sformatf("%0d words read, %0d sent, %0d lost in the core reset", words_read, total_words, words_lost));
+    end
+    if (words_lost == 0) fail("no words lost in the core reset");
+    if (sent_count[CORE_RESET_SEQ] < 2) fail("fragment cut by the core reset was not replayed");
     if (locked != 3'b111) fail("link not locked");
     if (upset != '0 || fragment_upset != '0) fail("voter disagreement");
     if (credit_crc_errors != 0) fail($sformatf("%0d credit words failed CRC-16", credit_crc_errors));
@@ -452,8 +547,8 @@ module nic_link_tb;
     if (credit_freed != 16'(total_words / 8)) fail($sformatf("freed blocks %0d expected %0d", credit_freed, total_words / 8));
     if (credit_status != 8'h01) fail($sformatf("credit status %h", credit_status));
     for (int i = 0; i < NUM_COUNTERS; i++) read_counter(i, counter[i]);
-    if (counter[COUNT_LOCK_LOSSES] < COUNT_W'(1)) fail("lock loss counter");
-    if (counter[COUNT_DISCARDS] < COUNT_W'(1) || counter[COUNT_REPLAYS] < COUNT_W'(1)) fail("no discard for the fragment cut by the lane loss");
+    if (counter[COUNT_LOCK_LOSSES] < longint'(1)) fail("lock loss counter");
+    if (counter[COUNT_DISCARDS] < longint'(1) || counter[COUNT_REPLAYS] < longint'(1)) fail("no discard for the fragment cut by the lane loss");
     if (sent_count[LANE_LOSS_SEQ] < 2) fail("fragment cut by the lane loss was not replayed");
     $display("counters since the link reset: fragments %0d, discards %0d, crc errors %0d, replays %0d, character errors %0d, lock losses %0d, words %0d, hold clocks %0d",
              counter[0], counter[1], counter[2], counter[3], counter[4], counter[5], counter[6], counter[7]);

@@ -30,7 +30,7 @@ fi
 
 echo "== 8b/10b and CRC-16 tables"
 python3 -c "import encdec8b10b" || { echo "FAIL: python package encdec8b10b is missing"; exit 1; }
-iverilog -g2012 -o "$build/code_table.vvp" rtl/link/link_pkg.sv tb/unit/link/code_table_dump.sv
+iverilog -g2012 -o "$build/code_table.vvp" rtl/nic_pkg.sv rtl/link/link_pkg.sv tb/unit/link/code_table_dump.sv
 (cd "$build" && vvp -n code_table.vvp > /dev/null)
 python3 tb/unit/link/check_code_table.py "$build/code_table.txt"
 

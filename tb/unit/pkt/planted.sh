@@ -6,22 +6,22 @@ build=${BUILD:-$root/build/pkt}/planted
 mkdir -p "$build"
 build=$(cd "$build" && pwd)
 cd "$root"
-copy=rtl/pkt/nic_packetizer_copy.sv
 missed=0
 
 plant() {
   name=$1
-  from=$2
-  to=$3
+  file=$2
+  from=$3
+  to=$4
   rm -rf "$build/$name" && mkdir -p "$build/$name" && cp rtl/pkt/*.sv "$build/$name/"
-  python3 - "$build/$name/$(basename $copy)" "$from" "$to" <<'EOF' || { echo "FAIL $name: pattern not found"; missed=1; return; }
+  python3 - "$build/$name/$file" "$from" "$to" <<'PY' || { echo "FAIL $name: pattern not found"; missed=1; return; }
 import sys
 path, old, new = sys.argv[1:4]
 text = open(path).read()
 if text.count(old) != 1:
     sys.exit(1)
 open(path, 'w').write(text.replace(old, new))
-EOF
+PY
   # only a failing simulation counts, a planted bug that breaks the build is not caught
   if PKT_RTL="$build/$name" BUILD="$build/$name/run" tb/unit/pkt/run.sh > "$build/$name.log" 2>&1; then
     echo "FAIL $name: the planted bug passed"
@@ -34,28 +34,43 @@ EOF
   fi
 }
 
+copy=nic_packetizer_copy.sv
+unit=nic_packetizer.sv
+
 # sends ignore the credit limit
-plant credit "ready_now = voted.word0.link == LINK_UP && seq_before(voted.word0.next_seq, voted.word0.credit_limit);" \
-             "ready_now = voted.word0.link == LINK_UP;"
+plant credit $copy "ready_now = word0.link == LINK_UP && seq_before(word0.next_seq, word0.credit_limit);" \
+                   "ready_now = word0.link == LINK_UP;"
 
 # a served destination is put back even when it is already in the ring
-plant ring "if (ready_after && length_now != '0 && !voted.word1.in_ring) begin" \
-           "if (ready_after && length_now != '0) begin"
+plant ring $copy "if (ready_after && length_now != '0 && !word1.in_ring) begin" \
+                 "if (ready_after && length_now != '0) begin"
 
 # a fragment that just fits is split
-plant chunk "chunk_last = voted.words_left <= 9'(room);" \
-            "chunk_last = voted.words_left < 9'(room);"
+plant chunk $copy "chunk_last = voted.words_left <= 9'(room);" \
+                  "chunk_last = voted.words_left < 9'(room);"
 
 # the credit wait time never expires
-plant wait "expired = TIME_W'(voted.now - voted.word1.wait_start) >= TIME_W'(wait_limit);" \
-           "expired = 1'b0;"
+plant wait $copy "expired = TIME_W'(now - word1.wait_start) >= TIME_W'(wait_limit);" \
+                 "expired = 1'b0;"
 
 # a peer restart keeps the old session's packets outstanding
-plant restart "next.op_retire = voted.word0.link == LINK_UP;" \
-              "next.op_retire = 1'b0;"
+plant restart $copy "next.op_retire = word0.link == LINK_UP;" \
+                    "next.op_retire = 1'b0;"
 
-# a destination entry with a single error is written back from the copies' stored bits instead of the corrector
-plant correct "next.memory.dest_correct = 1'b1;" \
-              "next.memory.dest_correct = 1'b0;"
+# the working destination word is updated from its stored bits instead of the corrector
+plant correct $unit "old0 = changes.word0.clear ? '0 : dest_word0_t'(word0_fixed[63:0]);" \
+                    "old0 = changes.word0.clear ? '0 : dest_word0_t'(word0_code[63:0]);"
+
+# a new slot's field in the link table takes the wrong word
+plant slot $unit "LINK_A_SLOT: link_a_write = slot_hold;" \
+                 "LINK_A_SLOT: link_a_write = link_a_read;"
+
+# the scan reports a corrected link table word but does not write it back
+plant scrub $unit ".write_data_b(memory.link_b_correct ? link_b_fixed : link_b_value)," \
+                  ".write_data_b(link_b_value),"
+
+# a fresh slot is taken while the held one waits to be opened, so the held one is lost
+plant leak $copy "next.slot_ready = !voted.initialising && !next.slot_full;" \
+                 "next.slot_ready = !voted.initialising && (!next.slot_full || (next.pack == PACK_OPEN && next.step == 2'd0));"
 
 [ $missed -eq 0 ] && echo "PASS planted bugs" || { echo "FAIL planted bugs"; exit 1; }

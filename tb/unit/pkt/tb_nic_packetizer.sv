@@ -6,7 +6,7 @@ module tb_nic_packetizer;
   localparam int CREDIT_START = nic_pkg::FARM_WINDOW;
 
   logic clk_core = 1'b0;
-  logic rst_core = 1'b1;
+  logic [2:0] rst_core = 3'b111;
   always #6.25 clk_core = !clk_core;
 
   int cycle = 0;
@@ -48,7 +48,7 @@ module tb_nic_packetizer;
   logic [71:0]                         assign_range;
   logic [17:0]                         assign_node;
   logic [2:0]                          busy;
-  logic [2:0][COUNTERS-1:0][5:0]       count_increment;
+  logic [2:0][COUNTERS-1:0][INCREMENT_W-1:0] count_increment;
   logic [2:0][11:0]                    ready_slots;
   upset_report_t [2:0]                 upset;
 
@@ -422,8 +422,13 @@ module tb_nic_packetizer;
 
   initial begin
     for (int slot = 0; slot < nic_pkg::NUM_SLOTS; slot++) free_queue.push_back(code15(15'(slot)));
+    // the three copies leave reset one clock apart
     settle(10);
-    rst_core = 1'b0;
+    rst_core = 3'b110;
+    settle(1);
+    rst_core = 3'b100;
+    settle(1);
+    rst_core = 3'b000;
     wait (busy == 3'b000);
     if (cycle > 2100 + 20) fail($sformatf("initialisation took %0d clocks", cycle));
     if (incarnation_used[0] != 8'd6) fail($sformatf("incarnation after restart %0d, expected 6", incarnation_used[0]));
@@ -636,12 +641,35 @@ module tb_nic_packetizer;
         fail($sformatf("table upsets not reported: %0d reports", upsets_single - reports_before));
       send_fragment(6, 6001, 100);
       wait_delivered(100, "after table upsets");
+
+      // a single error in the link table (arrival time of link 6) is found by the scan and written back
+      upset_memory.delete();
+      begin
+        logic [20:0] link_word, original;
+        for (int index = 0; index < 18; index++) original[index] = dut.link_table.column[0].tile.tile.array[18 * 38 + index];
+        for (int index = 0; index < 3; index++) original[18 + index] = dut.link_table.column[1].tile.tile.array[18 * 38 + index];
+        if (original[14:0] == '0) fail("link 6 has no arrival time to plant an error in");
+        dut.link_table.column[0].tile.tile.array[18 * 38 + 2] = !dut.link_table.column[0].tile.tile.array[18 * 38 + 2];
+        settle(200);
+        for (int index = 0; index < 18; index++) link_word[index] = dut.link_table.column[0].tile.tile.array[18 * 38 + index];
+        for (int index = 0; index < 3; index++) link_word[18 + index] = dut.link_table.column[1].tile.tile.array[18 * 38 + index];
+        if (!upset_memory.exists(7)) fail("link table upset not reported");
+        if (link_word != original) fail($sformatf("link table word %h not written back corrected to %h", link_word, original));
+      end
     end
 
     // every fragment was delivered or dropped, never both
     foreach (fragment_length[key]) begin
       if (fragment_delivered.exists(key) && fragment_dropped.exists(key)) fail($sformatf("fragment %0h delivered and dropped", key));
       if (!fragment_delivered.exists(key) && !fragment_dropped.exists(key)) fail($sformatf("fragment %0h lost", key));
+    end
+    // every slot taken from the free stream was sent or released, except the one held for the next open
+    begin
+      int taken;
+      settle(80 * 20);
+      taken = nic_pkg::NUM_SLOTS - free_queue.size();
+      if (taken != alloc_dest.size() + released + 1)
+        fail($sformatf("%0d slots taken, %0d allocated and %0d released", taken, alloc_dest.size(), released));
     end
     $display("summary: %0d fragments sent, %0d delivered, %0d dropped, %0d allocations, %0d clocks",
              fragments_sent, fragment_delivered.num(), fragment_dropped.num(), alloc_dest.size(), cycle);

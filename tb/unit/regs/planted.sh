@@ -38,9 +38,10 @@ PY
 plant spi_write_command nic_regs_copy.sv "shift_next[7:0] == 8'h02" "shift_next[7:0] == 8'h12" smoke
 plant core_tag_coupling nic_regs_copy.sv "requests[1:0] = 2'b11;" "requests[1:0] = requests[1:0];" smoke
 plant counter_increment nic_upset_log.sv "counter_fixed[31:0] + 32'd1;" "counter_fixed[31:0] + 32'd0;" smoke
-plant monitor_present nic_regs_copy.sv "voted.monitor_count[m] != 2'd0 || change[m]" "1'b1" smoke
+plant monitor_present nic_regs_copy.sv "window_end ? voted.monitor_seen | change : voted.clock_present" "'1" smoke
 plant unknown_output nic_regs.sv "assign spi_miso = miso_voted;" "assign spi_miso = 1'bx;" smoke
-plant shared_report_cone nic_upset_log.sv "assign report_word = handover[control.slot];" "assign report_word = channel_word;" netlist
+plant count_step nic_upset_log_copy.sv "next.step = 3'd0;" "next.step = voted.step;" smoke
+plant shared_monitor_cone nic_regs.sv "assign monitor[k][m] = beacon[m][k];" "assign monitor[k][m] = beacon[m][0] ^ beacon[m][1];" netlist
 
 if [ -n "$missed" ]; then
   echo "FAIL planted bugs not caught:$missed"

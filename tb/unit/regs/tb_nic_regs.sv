@@ -20,19 +20,25 @@ module tb_nic_regs;
   logic [2:0] pll_locked = 3'b000;
   logic [NUM_DOMAINS-1:0] hold = '0;
 
-  // domain resets made as in the clock block
+  // domain resets made as in the clock block, three copies each
   logic [2:0][NUM_DOMAINS-1:0] reset_request;
+  logic [2:0][NUM_DOMAINS-1:0] domain_copies;
+  logic [NUM_DOMAINS-1:0][2:0] domain_sync;
   logic [NUM_DOMAINS-1:0]      domain_reset;
 
   for (genvar d = 0; d < NUM_DOMAINS; d++) begin : resets
     logic cause;
     assign cause = !rst_n || hold[d];
-    nic_reset_sync domain_sync (
+    nic_reset_sync domain_sync_chain (
       .clk(clock[d]),
       .assert_reset({cause | reset_request[2][d], cause | reset_request[1][d], cause | reset_request[0][d]}),
-      .rst(domain_reset[d]),
+      .rst(domain_sync[d]),
       .disagree()
     );
+    for (genvar k = 0; k < 3; k++) begin : copies
+      assign domain_copies[k][d] = domain_sync[d][k];
+    end
+    assign domain_reset[d] = domain_sync[d][0];
   end
 
   // register bus responders, one a domain, answering {0xD, domain, address}
@@ -58,34 +64,51 @@ module tb_nic_regs;
     end
   end
 
+  // one answer for each counter bank: the source of the addressed domain carries that domain's answer
+  logic [BUS_SOURCES-1:0][31:0] source_data;
+  logic [3:0]                   addressed;
+
+  assign addressed = 4'(decode_address(bus_address[0]));
+
+  always @* begin
+    source_data = '0;
+    if (addressed < 4'(NUM_DOMAINS)) source_data[bus_source(addressed)] = bus_data[addressed];
+  end
+
   // upset report channels
-  logic [NUM_REPORTS-1:0][2:0]               report_valid = '0;
-  logic [NUM_REPORTS-1:0][2:0]               report_ready;
-  logic [NUM_REPORTS-1:0][REPORT_CODE_W-1:0] report_data = '0;
+  localparam int CHANNELS = 5;
+  logic [CHANNELS-1:0][2:0]               report_valid = '0;
+  logic [CHANNELS-1:0][2:0]               report_ready;
+  logic [CHANNELS-1:0][REPORT_CODE_W-1:0] report_data = '0;
 
   regs_config_t [2:0] settings;
   regs_status_t       status_value;
   logic spi_sck = 1'b0, spi_cs_n = 1'b1, spi_mosi = 1'b0, spi_miso;
   logic [3:0] phy_rst_n;
-  logic rst_supervisor;
+  logic [2:0] rst_supervisor;
 
   // every walk done, ports 0 and 2 up, links 0, 1, 5 and 7 locked, sram ready
   assign status_value = {10'h3FF, 4'h5, 8'hA3, 1'b1};
 
-  // power-on reset of the supervisor, from the reset pin and the lock of pll a
-  nic_reset_sync power_on (
-    .clk(clk_core), .assert_reset({3{!rst_n || !pll_locked[0]}}), .rst(rst_supervisor), .disagree()
-  );
+  // power-on reset of the supervisor, from the reset pin and the lock of pll a; the three copies leave
+  // reset one clock apart, copy c first
+  logic power_on;
+  assign power_on = !rst_n || !pll_locked[0];
 
-  nic_regs dut (
+  always @(posedge clk_core or posedge power_on) begin
+    if (power_on) rst_supervisor <= '1;
+    else rst_supervisor <= {1'b0, rst_supervisor[2:1]};
+  end
+
+  nic_regs #(.CHANNELS(CHANNELS)) dut (
     .clk_core(clk_core), .rst_supervisor(rst_supervisor), .pll_locked(pll_locked),
-    .domain_reset(domain_reset),
-    .clk_link_l(clock[3]), .rst_link_l(domain_reset[3]), .clk_link_r(clock[4]), .rst_link_r(domain_reset[4]),
-    .clk_rx(clock[9:6]), .rst_rx(domain_reset[9:6]), .clock_vote_disagree('0),
+    .domain_reset(domain_copies),
+    .clk_link_l(clock[3]), .rst_link_l(domain_sync[3]), .clk_link_r(clock[4]), .rst_link_r(domain_sync[4]),
+    .clk_rx(clock[9:6]), .rst_rx(domain_sync[9:6]), .clock_vote_disagree('0),
     .reset_request(reset_request),
     .spi_sck(spi_sck), .spi_cs_n(spi_cs_n), .spi_mosi(spi_mosi), .spi_miso(spi_miso), .phy_rst_n(phy_rst_n),
     .settings(settings), .status({3{status_value}}),
-    .bus_address(bus_address), .bus_request(bus_request), .bus_ack({3{bus_ack}}), .bus_data({3{bus_data}}),
+    .bus_address(bus_address), .bus_request(bus_request), .bus_ack({3{bus_ack}}), .bus_data({3{source_data}}),
     .report_valid(report_valid), .report_ready(report_ready), .report_data(report_data)
   );
 
@@ -143,12 +166,12 @@ module tb_nic_regs;
     data = in[31:0];
   endtask
 
-  // reports come in on the channel of the duplicate filter
-  localparam int CHANNEL = 12;
+  // reports come in on the channel of the core clock
+  localparam int CHANNEL = 0;
 
   task automatic send_report(input upset_report_t report, input logic [REPORT_CODE_W-1:0] flip);
     @(posedge clk_core);
-    report_data[CHANNEL] <= {secded_pkg::secded46_encode(report), report} ^ flip;
+    report_data[CHANNEL] <= encode_report(report, 1'b0) ^ flip;
     report_valid[CHANNEL] <= 3'b111;
     do @(posedge clk_core); while (!report_ready[CHANNEL][0]);
     report_valid[CHANNEL] <= 3'b000;
@@ -209,7 +232,7 @@ module tb_nic_regs;
     report.memory = 3'd1;
     report.address = 20'h00123;
     report.syndrome = 8'h5A;
-    send_report(report, 53'(1) << 17);
+    send_report(report, REPORT_CODE_W'(1) << 17);
     #(500);
     spi_read(ADDR_LOG_STATUS, value);
     check("LOG_STATUS", value, 32'd1);

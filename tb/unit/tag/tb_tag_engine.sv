@@ -4,7 +4,7 @@ module tb_tag_engine;
   import tag_pkg::*;
 
   logic clk_tag = 1'b0;
-  logic rst_tag = 1'b1;
+  logic [2:0] rst_tag = 3'b111;
 
   always #5.555 clk_tag = !clk_tag;
 
@@ -80,7 +80,7 @@ module tb_tag_engine;
   int timer_upsets = 0;
 
   always @(posedge clk_tag) begin
-    if (!rst_tag) begin
+    if (rst_tag == 3'b000) begin
       if (command_valid != 3'b000 && command_valid != 3'b111) begin
         failed++;
         $display("FAIL %0t: command valid copies differ", $time);
@@ -157,8 +157,12 @@ module tb_tag_engine;
     request_word = '0;
     ack_valid = '0;
     ack_word = '0;
+    // the three copies leave reset on three successive clocks
     repeat (4) @(posedge clk_tag);
-    #1 rst_tag = 1'b0;
+    for (int i = 0; i < 3; i++) begin
+      #1 rst_tag[i] = 1'b0;
+      @(posedge clk_tag);
+    end
 
     // initialization walk
     repeat (4200) @(posedge clk_tag);

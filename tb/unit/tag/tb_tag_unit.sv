@@ -5,8 +5,8 @@ module tb_tag_unit;
 
   logic clk_core = 1'b0;
   logic clk_tag = 1'b0;
-  logic rst_core = 1'b1;
-  logic rst_tag = 1'b1;
+  logic [2:0] rst_core = 3'b111;
+  logic [2:0] rst_tag = 3'b111;
 
   always #6.25 clk_core = !clk_core;
   always #5.555 clk_tag = !clk_tag;
@@ -115,7 +115,7 @@ module tb_tag_unit;
   logic [11:0] gray_last;
 
   always @(posedge clk_core) begin
-    if (!rst_core) begin
+    if (rst_core == 3'b000) begin
       if (command_valid[0] && command_ready[0]) commands.push_back(command_word);
       if (event_valid[0] && event_ready[0]) events.push_back(event_word);
       if (command_valid != 3'b000 && command_valid != 3'b111) begin
@@ -133,7 +133,7 @@ module tb_tag_unit;
     gray_sync1 <= time_gray[0];
     gray_sync2 <= gray_sync1;
     gray_last <= gray_sync2;
-    if (!rst_core && gray_sync2 != gray_last) begin
+    if (rst_core == 3'b000 && gray_sync2 != gray_last) begin
       gray_steps++;
       if ((gray_change & (gray_change - 12'd1)) != 12'd0) gray_errors++;
     end
@@ -162,10 +162,14 @@ module tb_tag_unit;
       ack_tail[p] = 0;
     end
     event_ready = 3'b111;
+    // the core resets leave together, the three tag resets on three successive clocks
     repeat (4) @(posedge clk_core);
-    #1 rst_core = 1'b0;
+    #1 rst_core = 3'b000;
     repeat (3) @(posedge clk_tag);
-    #1 rst_tag = 1'b0;
+    for (int i = 2; i >= 0; i--) begin
+      #1 rst_tag[i] = 1'b0;
+      @(posedge clk_tag);
+    end
     repeat (4200) @(posedge clk_tag);
 
     // more ALLOCs than the send-and-free FIFO holds while the buffer manager is stalled

@@ -3,6 +3,7 @@ module nic_core #(
   parameter int NUM_LINKS = 8,
   parameter int NUM_PORTS = 4
 ) (
+  input  logic                           rst_n,
   input  logic                           clk_core,
   input  logic [2:0]                     rst_core,
   input  logic                           clk_tag,

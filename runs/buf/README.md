@@ -1,86 +1,107 @@
 # Buffer manager and SRAM controller: runs
 
-Tools: yosys 0.69 with read_slang, nextpnr-ecp5 0.11.1, Verilator 5.046, Icarus 13. The unit is `nic_buf` (`nic_buffer_manager`, `nic_sram_ctrl`, the two rings and the read buffer).
+Tools: yosys 0.69 with read_slang, nextpnr-ecp5 0.11.1, Verilator 5.046, Icarus 13. The unit is `nic_buf` (`nic_buffer_manager`, `nic_sram_ctrl`, the two rings and the read buffer). Logic cells are LUT4 + 2 x CCU2C of the unit top from `flow/synth.tcl`.
 
-## Unit test
+## Area round
 
-`sh tb/unit/buf/run.sh` lints in Verilator `-Wall`, Icarus `-g2012` and slang (all clean) and runs `tb_nic_buf` in Verilator. Result on the RTL of run 3 below:
+Run 3 below took 15,352 logic cells against a share of about 6,000. Each copy of `nic_buffer_manager_copy` held about 1,960 LUT4 and each copy of `nic_sram_ctrl_copy` about 1,090. Every copy decoded and corrected the stream codewords it decided on (a full (72,64) corrector for the descriptor alone), searched the 64-bit bitmap word, and voted a wide state that included delay lines and the words of the send queue. The data path held six (72,64) correctors, the read buffer was a `dc_fifo` with commit in six triplicated copies (1,296 LUT4), and the records were assembled by a 72-bit multiplexer from the send queue, the control words and the read buffer.
 
-    ready after 8737993750000 ps (699039 core clocks)
-    sram reset at 8775744790000 ps with 3 commands and 2 words not confirmed, state 3
-    sram reset at 8787760976000 ps with 4 commands and 32 words not confirmed, state 3
-    sram reset at 8801410430000 ps with 3 commands and 4 words not confirmed, state 3
-    sram reset at 8809843426000 ps with 4 commands and 36 words not confirmed, state 2
-    records 200 DATA, 32 control, 0 aborted; sram words written 1051291, read 3616
-    upset reports: sram read 1, scrub 1, bitmap 1, double free 1
-    PASS tb_nic_buf
+The unit was rebuilt as follows (run 4):
 
-State 2 is a write burst and state 3 a read burst. The three resets at fixed points of the traffic all fell in read bursts once the write bursts had changed length, so a fourth reset now waits for a write burst. The test also flips a bit of bitmap word 0 that shows an offered slot free, and holds 70 slots at once so that the allocator must move past a full word.
+- Records are built in one of four 64-word regions of the read buffer, which is now a true dual-port EBR written by both clocks. The header words are encoded into the region when the SEND is taken, the payload lands behind them, and `record_data` is the EBR output register. The read buffer FIFO, its level crossing and the send queue are gone. The sram side confirms read commands by a 3-bit Gray count.
+- The data path corrects the descriptor, the released slot and the bitmap word once and registers the fields that the copies act on with a parity bit. The register reloads from a source that holds still, so a copy that sees a parity error waits a clock. The command ring entry reaches the copies in the same way.
+- A slot write continues a burst when its address codeword equals a codeword registered by the data path for the following address, so the copies need neither a syndrome nor the 20-bit expected address. A burst whose first address has a double error is discarded by the sram side.
+- Delay lines, port controls and room flags are registered in each copy without a vote. Each copy registers the parity of its voted state, and the copy that differs from the majority reports the disagreement.
+- The bitmap has 1,024 words of 32 slots, so the search is 32 bits wide.
+- Syndromes are decoded once into two one-hot groups (`buf_syndrome_lines`, kept as a hierarchy so that synthesis does not fold them back), so a corrected bit costs one LUT4. A 64-bit corrector from its syndrome fell from 302 LUT4 to 104.
+- Counters are written as additions of their enables, which saves the hold multiplexer in front of the vote, and the SRAM scrub and published pointers step one way.
 
-The first version of the test expected SLOTS_IN_USE to count one offered slot. With the queue of four offered slots it counts four, and the test now expects that.
+Resets are three wires per domain. `rst_ring` of the sram side is now a `nic_reset_sync` of `rst_core[2:0]`.
 
-## Planted bugs
+| Run | Change | LUT4 | CCU2C | logic cells | FF | DP16KD | clk_core (107) | clk_sram (160) |
+|---|---|---|---|---|---|---|---|---|
+| 3 | before this round | 14,158 | 597 | 15,352 | 4,215 | 7 | 86.83 / 79.40 | 104.88 / 98.65 |
+| 4 | rebuilt as above | 6,073 | 339 | 6,751 | 3,204 | 10 | 102.25 / 101.63 / 113.73 | 143.45 / 141.32 / 147.15 |
 
-`sh tb/unit/buf/plant.sh` copies `rtl/buf`, plants one fault in each copy, runs `run.sh` on every copy in parallel and requires each run to fail. All twelve were caught:
+Frequencies are in MHz after routing, seeds 1 / 2 / 3. nextpnr packs run 4 into 7,061 TRELLIS_COMB. By part: the data path 2,160 logic cells (1,656 LUT4 at the top, 492 in the correctors, 6 CCU2C), each `nic_buffer_manager_copy` 861 to 892 (741 to 772 LUT4, 60 CCU2C), each `nic_sram_ctrl_copy` 650 (548 LUT4, 51 CCU2C).
 
-| Fault | Caught by |
-|---|---|
-| an sram reset restarts at its own position instead of the oldest unconfirmed command | record of tag 75, payload word wrong |
-| SRAM words reach the read buffer uncorrected | read buffer upset report |
-| sequence bytes of header word 1 swapped | record of tag 1, word 2 |
-| FREE of a free slot not reported | slots in use 3, expected 4 |
-| read burst one word short | record of tag 1, word 30 |
-| the allocator stays on a full bitmap word | no free slot offered for 100,000 core clocks |
-| a bitmap word with a single error searched as read | slot 0 offered while in use |
-| an allocated slot written over the head of the offer queue | slot 0 offered while in use |
-| a command taken from the ring read in the clock of its write | record of tag 101, payload word wrong |
-| a command taken before its entry reaches the decoded registers | record of tag 75, payload word wrong |
-| write ring words fetched one clock late | record of tag 2, word 4 |
-| a signal left unused | Verilator lint |
+The 6,000 target is missed by 751 cells. What remains is mostly the voting of about 180 state bits in each core copy and 130 in each sram copy (about 1.5 LUT4 a bit with the multiplexer in front, plus a third for the parity), and the syndrome trees of the data path: ten syndromes of 15 to 64 bits for the streams, the bitmap, the rings and the SRAM, which this synthesis maps to about 118 LUT4 for a 64-bit word against 80 for an ideal tree of 4-input gates. Area measurements of single blocks were made with `synth_ecp5` on small test modules.
 
-The first version of the bitmap upset flipped a free slot's bit to one. The planted use of the uncorrected word then passed, because the search still found a truly free slot and the data path wrote the corrected word. The flip now shows an allocated slot free, which the faulty allocator offers twice.
+Earlier steps of the round, each with the unit test passing (frequencies of seed 1, core then sram): the first rebuild, 8,670 cells; the one-hot syndrome groups, 8,152; the parity-checked field registers, 7,448; the counters as additions and fewer sram state bits, 6,942 (85.0 and 123.2 MHz); the header build from registered state and a pipelined command entry, 6,951 (87.7 and 125.2 MHz); the expected address codeword and the discard, 6,728 (90.1 and 131.3 MHz); the report events registered, 6,758 (90.7 and 145.5 MHz); the write entry encoded a clock after its decision, 6,823 (106.7 and 140.1 MHz, 105.1 and 141.8 on seed 2). Run 4 takes the send word report from registered controls as well. Its seed 1 core figure is lower than the step before, and its limiting path (below) was already present there without being the longest.
 
-## Netlist check of the triplication
-
-`python3 scripts/tmr_check.py <dir>/nic_buf.json` on run 3: 867 protected bits, 0 failures, PASS.
-
-A command ring word registered once in the data path and read by the three copies failed the check in run 1's first synthesis (57 failures). The check names a flip-flop outside the copies by its output net, which carried the port names of all three copies. The ring was moved into an EBR, whose output ends the cones. The check registers of the bitmap path lost their names in synthesis (7 failures) until they became part of the voted state.
-
-## Resources and timing, out of context
-
-Commands, with `runs/buf/clocks.py` holding `ctx.addClock("clk_core", 107)` and `ctx.addClock("clk_sram", 160)` (80 and 120 MHz with a third of margin):
+## Timing, out of context
 
     TOP=nic_buf RTL_LIST=tb/unit/buf/files.f OUT_DIR=<dir> yosys -q -l <dir>/synth.log -c flow/synth.tcl
     python3 scripts/tmr_check.py <dir>/nic_buf.json
     nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --json <dir>/nic_buf.json \
-      --pre-pack runs/buf/clocks.py --placer static --seed <1 or 2> --report <dir>/seed<n>/report.json -l <dir>/seed<n>/pnr.log
+      --pre-pack runs/buf/clocks.py --placer static --seed <n> --report <dir>/seed<n>/report.json -l <dir>/seed<n>/pnr.log
 
-LUT4 and FF are the yosys counts. nextpnr packs run 3 into 15,850 TRELLIS_COMB (LUT4 with the carry and wide-function cells). Frequencies in MHz after routing, seed 1 / seed 2.
+`runs/buf/clocks.py` holds `ctx.addClock("clk_core", 107)` and `ctx.addClock("clk_sram", 160)`, the working clocks with a third of margin. Both working clocks are met on every seed. clk_core meets 107 MHz on seed 3 only, and clk_sram reaches 92 % of 160 MHz.
 
-| Run | Change | LUT4 | FF | EBR | DPR16X4 | clk_core (107) | clk_sram (160) |
-|---|---|---|---|---|---|---|---|
-| 0 | first version (command ring replicas) | 31,978 | 5,565 | 6 | 54 | 41.16 / not run | 79.96 / not run |
-| 1 | summary dropped, scan pointer and queue of four offered slots, bitmap path with check, decide and write each in its own clock, one command ring in an EBR decoded into each copy's registers | 15,002 | 4,427 | 7 | 0 | 66.40 / 66.39 | 91.69 / 91.12 |
-| 2 | command ring output register and a settle count, ring words fetched two clocks ahead and registered after correction, scrub check a clock later, ring room flags registered, search in groups of four, smaller delay lines | 14,380 | 4,351 | 7 | 0 | 81.45 / 75.49 | 98.24 / 94.76 |
-| 3 | header word chosen by the voted record state, command ring report registered, write-back index, ring positions in the data path, bitmap walk on the scrub position | 14,158 | 4,215 | 7 | 0 | 86.83 / 79.40 | 104.88 / 98.65 |
+    Info: Max frequency for clock 'clk_core': 113.73 MHz (PASS at 107.01 MHz)
+    ERROR: Max frequency for clock 'clk_sram': 147.15 MHz (FAIL at 160.00 MHz)
 
-Run 3 is the best and the last, after three attempts that missed both clocks. Neither clock is met. clk_core reaches 81 % of its 107 MHz target on seed 1 and passes its working 80 MHz on seed 1 only. clk_sram reaches 66 % of 160 MHz and does not reach its working 120 MHz.
+The critical paths of seed 1:
 
-Causes, from the critical paths:
+- clk_core, 9.78 ns: the first address of a closing burst through its syndrome and corrector into the entry encoder and the entry register, 14 levels (2.86 ns logic, 6.92 ns routing). Earlier runs ended in the report registers and in the header encoder, which were moved behind registers. Building the write entry at the start of the burst and updating its word count with check bits from the change would take this path apart.
+- clk_sram, 6.97 ns: a copy's voted state through the address increment and the issue decision into the address register, about 9 levels with 5.5 ns of routing. The copies are not held in their floorplan regions out of context, so the votes run across the unit.
 
-- Run 1, clk_sram: the command ring EBR without output register (4.26 ns clock to output) into each copy's entry decoder, 10.9 ns. clk_core: the synchronized confirmation pointers through the ring room arithmetic, the write acceptance, the burst close and the entry length subtraction into the entry encoder, 15.1 ns.
-- Run 2, clk_sram: a copy's idle decision through the command ring upset flag, its vote and the upset report priority, 10.2 ns. clk_core: the read buffer valid through the record decision, the voted word source and the header encoder into the record register, 12.3 ns.
-- Run 3, clk_sram (9.53 ns, 2.92 ns logic and 6.62 ns routing): the write ring EBR output through the (72,64) decoder (syndrome in five levels, correction and the double-error flag) into the registered ring word, 13 levels. clk_core (11.52 ns, 2.93 ns logic and 8.59 ns routing): a copy's record state through the read buffer valid, the record decision and the word-load vote into the record word multiplexer, into which synthesis merged the payload decoder, 15 levels.
+## Unit test
 
-Routing takes two thirds of every critical path. The copies are not held in their floorplan regions out of context, so the votes between copies run across the unit.
+`sh tb/unit/buf/run.sh` lints in Verilator `-Wall`, Icarus `-g2012` and slang (all clean) and runs `tb_nic_buf` in Verilator in about 90 s. Result on run 4:
 
-Not tried: the ring word and the SRAM read word decoded in two clocks (syndrome registered, then correction), which takes the run 3 clk_sram path apart; the record word multiplexer selected by the voted record state, with only the load enable from the decision; the floorplan regions.
+    ready after 8738006250000 ps (699040 core clocks)
+    sram reset at 8774178186000 ps with 4 commands and 14 words not confirmed, state 7
+    sram reset at 8785427736000 ps with 2 commands and 12 words not confirmed, state 2
+    sram reset at 8796660620000 ps with 4 commands and 23 words not confirmed, state 3
+    sram reset at 8803335353000 ps with 4 commands and 1 words not confirmed, state 2
+    core reset at 8936463361000 ps in sram state 2 with 32 words not confirmed
+    ready 1024 core clocks after the core reset
+    records 201 DATA, 32 control, 0 aborted; sram words written 1050905, read 3053
+    upset reports: sram read 1, scrub 1, bitmap 1, double free 1
+    command entries checked 472
+    PASS tb_nic_buf
 
-Run 1 halved the LUT count, but the unit stays near 14,000 LUT4 against the 5,000 to 6,000 that the device leaves it. Each copy of `nic_buffer_manager_copy` takes about 1,960 LUT4 and each copy of `nic_sram_ctrl_copy` about 1,090. The copies vote their whole state in their feedback and compute a disagreement parity over it (about 1.7 LUT4 a state bit, for about 235 bits in each kind of copy), and each decodes its stream codewords. The data path takes 3,606 LUT4 (six (72,64) decoders, three narrower ones, the encoders, the queue of sends and the record and DQ multiplexers), and the read buffer's six FIFO copies 1,296.
+New in this round: the copies of the core reset are released a clock apart at the start and those of one sram reset later; a flip of one bit in `copy_b`'s slot count must be repaired and reported once as a voter disagreement of copy b; a flip of the decoded slot of a FREE while the copies could take it; one write address with a single error and one with a double error; a core reset in a write burst followed by one slot through the restarted unit; every command entry taken by the sram side is compared with the entry written; a read and a write confirmation in the same clock are an error; the SRAM model requires a driven bus under every write outside an sram reset. The model first checked the bus for unknown values, which Verilator never shows on an undriven net, and missed the planted fault below, so it now follows the output enable.
+
+## Planted bugs
+
+`sh tb/unit/buf/plant.sh` copies `rtl/buf`, plants one fault in each copy, runs `run.sh` on every copy in parallel and requires each run to fail. All seventeen were caught on the RTL of run 4:
+
+| Fault | Caught by |
+|---|---|
+| an sram reset restarts at its own position instead of the oldest unconfirmed command | record of tag 71, payload word wrong |
+| SRAM words reach the read buffer uncorrected | record of tag 51, word 9 |
+| sequence bytes of header word 1 swapped | record of tag 1, word 2 |
+| FREE of a free slot not reported | double free reported 0 times |
+| read burst one word short | record of tag 1, word 30 |
+| the allocator stays on a full bitmap word | no free slot offered for 100,000 core clocks |
+| a bitmap word with a single error searched as read | slot 0 offered while in use |
+| an allocated slot written over the head of the offer queue | slot 0 offered while in use |
+| a command taken from the ring read in the clock of its write | command entry 0 taken as 0, written as 1a008c0 |
+| a command taken before its entry reaches the copies | command entry 11 taken as the one before |
+| write ring words fetched one clock late | record of tag 2, word 4 |
+| a core reset drops the write data of commands at the pins | write data for 00822 not driven |
+| payload words written one word early in their region | record of tag 1, word 3 |
+| the copies act on the decoded command fields without their parity | double free reported 2 times |
+| copies b and c vote their own state twice | voter disagreement of copy c |
+| writes confirmed four clocks later | a read and a write confirmed in the same clock |
+| a signal left unused | Verilator lint |
+
+With one register stage less in front of the copies, the fault "taken from the ring read in the clock of its write" made no difference, because the read that reached the copies always came after the write. The extra stage of run 4 made the two-clock rule necessary, and the test catches its removal.
+
+## Netlist check of the triplication
+
+`python3 scripts/tmr_check.py <dir>/nic_buf.json` on run 4: 651 protected bits, 0 failures, PASS.
+
+## Findings for the top-level testbench
+
+- SRAM write with DQ not driven after a core reset: the controller reset its write delay line with the rest of its state, so a write whose command was already in the pin registers reached the SRAM with the output enable off. The delay line now runs on through a core or sram reset and the data path drives the zero codeword (planted fault above). An sram reset still clears the DQ output enable register of `nic_io_sram` at once, so a write that the SRAM took before the reset is written from a floating bus. The test exempts the clocks around an sram reset for this reason. That register belongs to the io layer.
+- SLOTS_IN_USE reads 5 after the drain: the count includes the four slots of the offer queue and the one slot that the packetizer takes into its input register ahead of need (`slot_full`), so 5 is the idle value of the present design and not a leak. `top_smoke` reading 0 does not fit this and was not explained here, because the top-level testbench was not run.
 
 ## Not run or not met
 
-- Timing is met on neither clock. Seeds 3 and 4 were not run.
-- The LUT count is more than twice the unit's share.
-- No core reset in the middle of traffic, no control-frame fallback to another port, no port going down, no upset in a flip-flop, no double error in the SRAM or the bitmap, no nearly full bitmap and no full read buffer were simulated.
+- The 6,000-cell target and both timing targets at 160 and 107 MHz on seed 1 are not met (figures above). Seed 4 was not run.
+- The top-level testbench and the full-design synthesis were not run with the new unit. `nic_core` still connects one-bit resets to the unit.
+- No SRAM or bitmap double error, no nearly full bitmap, no send word with an error, no control-frame fallback to another port and no port going down were simulated. Only the flip-flop upsets above were simulated.
 - The SRAM model is a cycle model at `clk_sram`, not a timed model at `sram_clk`, so the clock phase and the bus turnaround are checked only in cycles.

@@ -1,6 +1,70 @@
-# Ethernet port: out-of-context timing and smoke test
+# Ethernet port: area, timing and smoke test
 
-## Timing runs
+## Area and reset round (run 13)
+
+One `nic_eth_port` was synthesized with `flow/synth.tcl` and placed and routed out of context with `runs/eth/ooc.sh build/<folder> 1 2` (seeds 1 and 2, `--placer static`, tx and rx at 167 MHz, core at 107 MHz, tag at 120 MHz). Logic cells are LUT4 plus two for each CCU2C, summed over every instance by `runs/eth/area.py` from the yosys `stat` report.
+
+| Part | Run 12 RTL, start of round | Run 13 |
+|---|---|---|
+| transmit copies (three) | 2,370 | 813 |
+| receive copies with their residue compares (three) | 1,788 | 960 |
+| core copies (three) | 264 | 81 |
+| single data paths, FIFO port voters, level hold | 1,586 | 1,111 |
+| port logic outside `dc_fifo` | 6,008 | 2,965 |
+| transmit FIFO | 1,278 | 625 |
+| ACK FIFO | 1,140 | 594 |
+| request FIFO | 1,140 | 594 |
+| whole port, logic cells | 9,566 | 4,778 |
+| LUT4 / CCU2C / FF / DP16KD | 8,654 / 456 / 3,855 / 6 | 4,184 / 297 / 2,170 / 6 |
+
+The FIFO columns are not a result of this unit. `dc_fifo` was being reworked in the same checkout during the round, and its figure fell between the runs (write copy 741, then 404, then 324 cells for three copies), so only the port logic outside `dc_fifo` compares like with like.
+
+| clock | target MHz | run 12, seed 1 / 2 | run 13, seed 1 / 2 |
+|---|---|---|---|
+| clk_tx | 167 | 137.7 / 135.9 | 167.9 / 174.8 |
+| clk_rx | 167 | 151.8 / 154.2 | 179.9 / 177.9 |
+| clk_core | 107 | 187.6 / 185.5 | 201.8 / 210.2 |
+| clk_tag | 120 | 222.1 / 217.8 | 229.6 / 215.2 |
+
+```
+run build/eth_area/ooc4/seed1
+  LUT 5044/83640  FF 2170/83640  EBR 6/208  PLL 0/4  IO 0/365  global 0/56
+  clk_tx                       167.00    167.90     0.032     0.359     2178
+  result: every clock meets setup and hold
+tmr_check: PASS (509 protected bits, 0 failures)
+```
+
+**Cause of the area.** The copies carried what need not be triplicated: the counter handshakes (three 31-bit and three 21-bit transfer words per side, voted and summed in every copy), a 72-bit word register and a full syndrome in every transmit copy, and a vote and resample of the 58-bit own address in every receive copy. In the data path, two correcting word stages each had their own syndrome and 64 correctors, and synthesis maps a 64-bit corrector from a registered syndrome to about 270 LUT4 (a nine-input function per bit).
+
+**Fix.** Counter events leave every copy as registered one-bit increments in the clock of the side that sees them (tx or rx), and the upset report of the transmit checker leaves in the tx clock, so no handshake and no core-side vote is left. The transmit data path has one checker register, and its syndrome, parity and two decoded syndrome nibbles are registered every clock, which makes each corrected bit one LUT. The parity is registered on its own: taken from the syndrome register, synthesis rebuilds the nine-input function (546 LUT4 in a test module). The corrected word goes to a CRC word register and, a clock later, to the serializer word register, and both are read by byte. The copies decode the record head from the checker register and the syndrome registers, and correct a field bit only when the parity register and both nibble registers agree, so no single upset flips a bit of a clean head. The receive copies compare the bytes with their own copy of the address, which is quasi-static. The CRC and FCS seeds use the flip-flops' set input (both data paths reset synchronously), and the CRC and FCS are read out by byte instead of shifted. The transmitter no longer waits for the whole record to be visible, because the FIFO publishes a committed record at one word a core clock, and a late word ends the frame with TX_ER.
+
+**Timing.** Three paths held the tx and rx clocks below 167 MHz after the area changes: the FIFO valid through the copy's word counter (`counter - pop` as one carry chain), the pop decision taken from the full next mode, and on rx the mode vote in front of every header field. The decrement is now formed before the pop selects it, the pop decision is written from the present mode, the FIFO's ready is the prepared decision alone (`dc_fifo` accepts ready without valid), and the receive copies register the frame byte decision a clock ahead from the pin.
+
+**Still open.** The port is at 4,778 logic cells against the target of 2,500. Of that, 1,813 are the three `dc_fifo` instances, and the three FIFOs are all needed because they cross three different clock pairs (core to tx, rx to tag, rx to core). The rest is about 1,100 of single data path (two CRC-32 and two FCS byte engines, the (72,64) checker, corrector and encoder, the 80-bit address vote) and about 1,850 in the triplicated state machines. clk_tx meets 167 MHz on seed 1 by 0.032 ns only.
+
+### Tests of run 13
+
+`tb/unit/eth/run.sh` passes (Verilator), and the port lints clean in Verilator (`-Wall` with `flow/lint.vlt`), Icarus (`-g2012`, which prints only its usual notes on constant selects in `always_comb`) and `read_slang`. The testbench drives three reset wires per domain and releases them one clock apart, and it now checks the increments instead of the handshaken counts: data and control frames sent, aborted frames, refused heads, corrected and uncorrectable words with the syndrome of the corrected one, and every receive counter. A frame for another MAC address (first byte changed) was added for FRAMES_IGNORED. That case found a bug of the first run 13 version, in which the receive copies did not check the first MAC byte.
+
+| Planted bug (run 13 RTL, through `ETH_RTL`) | Result |
+|---|---|
+| every frame counted as DATA, as before | data frames sent 4, want 2, FAIL |
+| RX_ER no longer counted as an FCS error | frames received 5, fcs errors 1, FAIL |
+| upset syndrome not reported | corrected syndrome 0, want 44, FAIL |
+| first MAC byte not checked | frame for another address committed, frames ignored 0, FAIL |
+| FCS bytes sent in the wrong order | 4 transmit frames differ, FAIL |
+| flush reads the next word as a head | unexpected frame of 72 bytes, time-out, FAIL |
+| transport CRC no longer checked on receive | frame with a bad transport CRC leaves 2 record words, FAIL |
+| receive CRC window of an 8-byte body ends after 4 body bytes | ASSIGN record missing, FAIL |
+| serializer word register loaded with the CRC word register | 2 transmit frames differ, FAIL |
+
+Not checked: the late-word path (a frame cut by a missing word) cannot be reached through the testbench, because the FIFO always publishes faster than the serializer reads. The protection claims of the transmit data path (an upset of the checker register before the syndrome registers see it reaches only one word register, and a syndrome register upset never flips a clean head bit) are argued in the specification and not shown by fault injection. No single domain reset in mid-traffic, no lost receive clock and no full receive FIFO is exercised. The counter banks and the upset channel that take the new outputs are in `nic_core`, which still connects the previous ports.
+
+## Earlier runs
+
+Runs 1 to 12 are kept as they were recorded, on the RTL of their time.
+
+### Timing runs
 
 One `nic_eth_port` is placed and routed alone, out of context, on the LFE5U-85F (speed 8, CABGA756). The clocks carry a third of margin over their working frequencies: tx and rx at 167 MHz (125 MHz), core at 107 MHz (80 MHz) and tag at 120 MHz (90 MHz). The commands were:
 
@@ -48,7 +112,7 @@ from rx.copy_a.state through the vote of rx.copy_c to its next state
 
 The area is about 9,800 LUT cells per port against the requirement's estimate of 3,600 (14,400 for four ports). In run 3, which has the same blocks as run 9 plus the counters, the three record FIFOs take about 2,700 in their triplicated pointer copies, the transmit and receive copies about 2,000 and 1,600, and the single data path (two CRC-32 over 64 bits, two correctors, the FCS generators and checkers) about 2,500.
 
-## Smoke test
+### Smoke test
 
 `tb/unit/eth/run.sh` builds `tb/unit/eth/tb_nic_eth_port.sv` with Verilator (`--binary --timing`) and exits non-zero unless the testbench prints its pass line. The testbench writes six transmit records into the record FIFO and compares every frame byte, from the preamble to the FCS, with a frame it builds itself (its own bit-serial CRC-32 for the transport CRC and the FCS). It covers an ACK control record and a short DATA record (both padded to the minimum frame), a 32-word DATA record with a single upset in a payload word (frame unchanged, one corrected error counted), a record whose head has a double upset (skipped and counted), a record with a double upset in a payload word (sent with TX_ER), and a HELLO record after it. On the receive side it sends an ACK, a CREDIT, an ASSIGN and a HELLO addressed to the port and checks the record words and their check bits in the ACK FIFO (tag clock) and the request FIFO (core clock), then a frame with a bad FCS, one with a bad transport CRC, one for another node id and one with RX_ER, none of which may leave a record. All counter increments are summed and compared, and the three copies of every increment must agree.
 
@@ -62,7 +126,7 @@ Three planted bugs were each seen to fail the test, on copies of `rtl/eth` given
 
 The HELLO receive case was added because the second bug passed the first version of the testbench, whose request messages all had a body of four bytes or more.
 
-## Area, timing and the flush rule
+### Area, timing and the flush rule
 
 Runs 10 to 12 use `runs/eth/ooc.sh`, which synthesizes the port with `flow/synth.tcl` (`read_slang --keep-hierarchy`), runs `scripts/tmr_check.py` on the netlist and places and routes it with `--placer static` for seeds 1 and 2 side by side, with the clock file above. Run 10 is the state before these changes with the present `dc_fifo`, which is larger than the one of run 9. The script stops when `tmr_check` fails, so run 10 was placed with the script's nextpnr command by hand. LUT, FF and EBR are nextpnr's TRELLIS_COMB, TRELLIS_FF and DP16KD counts, and Fmax is in MHz for seed 1 / seed 2.
 
@@ -102,7 +166,7 @@ clk_rx 6.59 ns, 7 cells, 1.49 ns logic, 5.10 ns routing
 
 **Result.** Both tx and rx miss 167 MHz, by 1.3 to 1.4 ns (tx) and 0.5 to 0.6 ns (rx). The cause is the structure that the first version chose to keep the data path on registered moves: every move is decoded from the copy's next state (`serial_moves(n)`, `word_moves(n)`), so the vote, the full next-state logic and the move decode sit between two registers, 7 to 10 cells of which routing is 70 %. Meeting 167 MHz needs the moves decoded from the present state one clock ahead of their use (a lookahead phase register in each copy) instead of from the next state, which was not done. The area of about 10,000 LUT a port is twice the share the device leaves for a port (16,000 to 20,000 for four), and 37 % of it is in `dc_fifo`, which this unit does not own.
 
-## Flush after a bad head
+### Flush after a bad head
 
 A head with a double error, a wrong mark or more than 32 payload words used to start a search for the next good head, which could take a payload word for a head and send a frame of garbage under a good CRC. The transmitter now drops every word until the FIFO has shown no word for 32 tx clocks, and reads the next word as a head. The FIFO publishes committed words one a core clock and a published word shows at the reader within about 60 ns, so 256 ns without a word means that the published pointer has reached the committed one, which is a record boundary. While the transmitter flushes, every copy of `record_level` reads all ones, so the buffer manager starts no new record on the port. The rule is written down in the Ethernet port section of the specification (`doc/spec/eth.rst`).
 
@@ -117,6 +181,6 @@ The testbench now writes a record with a broken head whose payload holds a word 
 
 `tb/unit/eth/run.sh` passes on run 12's RTL. Lint is clean in Verilator (`--lint-only -Wall` with `flow/lint.vlt`), Icarus (`-g2012`) and `read_slang`. One inline waiver (DECLFILENAME) keeps the residue compare module in `rtl/eth/nic_eth_word_stage.sv`.
 
-## Not covered
+### Not covered
 
 No reset of a single domain, no lost receive clock and no back-pressure from a full FIFO is exercised by the smoke test. The flush rule's bound (a published word visible within about 60 ns) is derived from the FIFO's synchronizer depth, and the test exercises it only at the testbench's clock ratio. A FIFO reset on the core side while the transmitter is in the middle of a record is not handled by the flush rule and is not tested. The counter increments of the upset report and its syndrome are checked only through the counts. The tx and rx clocks do not meet 167 MHz. The clock crossings (Gray pointers of the FIFOs, the counter handshakes, the receive heartbeat) are reported by nextpnr as cross-domain paths and were not bounded in this run.

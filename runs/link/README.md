@@ -39,9 +39,104 @@ The block is also far larger than the estimate of the requirements (1,100 LUTs a
 
 Not checked: placement with the floorplan regions, more than one seed, hold times (nextpnr reports none for this run), and the netlist TMR check.
 
+## Area, one nic_link
+
+The link was rebuilt so that only deciding state is triplicated. Each copy now holds the word-lock, training and framing state, the replay state, the FIFO write, committed and published pointers, the expected sequence number and the count of committed words (206 flip-flops against 602). The eight 32-bit counters left the copies for the counter bank of the link clock, which takes one increment bit a counter. The character decoder, the character classes, the byte, word and CRC sequencing, the remaining length, both CRC registers, the credit lane sequencer and a time base of 256-clock ticks for the long timers live once in the data path. The fragment FIFO's write side is part of the copies, and its read side is the three read copies and the EBR wrapper of `rtl/common`. Upsets of the copies are reported from a registered parity of each copy's state, which costs a third of a full comparison.
+
+Figures are from `flow/synth.tcl` with `TOP=nic_link` (logic cells are LUT4 + 2 x CCU2C, all instances).
+
+| Run | LUT4 | CCU2C | Logic cells | TRELLIS_FF | DP16KD |
+|---|---|---|---|---|---|
+| before (counters and FIFO write side in triplicated flip-flops) | 10,025 | 805 | 11,635 | 2,574 | 2 |
+| after | 2,933 | 268 | 3,469 | 1,230 | 2 |
+
+| Instance (after) | Logic cells | TRELLIS_FF |
+|---|---|---|
+| each link copy (3) | 808 | 206 |
+| each FIFO read copy (3) | 89 to 92 | 61 |
+| data path | 775 | 429 |
+
+The target of 2,500 logic cells is not met. Each copy spends about 160 LUT4 on the votes of its 149 state bits and 50 on the parity tree, and its adders take 64 CCU2C (committed words, expected sequence, pointers, training target). The data path holds the decoder (141 LUT4 measured alone), the SECDED encoder (102), the CRC-32 step (73 and its byte multiplexer), the credit lane with its 8b/10b encoder, CRC-16 and snapshot, and the freed-block arithmetic with its voters.
+
+## Out-of-context timing after the area change
+
+The same yosys and nextpnr commands and constraints as above, seed 1.
+
+| Run | clk_link (target 200 MHz) | clk_core (target 107 MHz) |
+|---|---|---|
+| before | 114.31 MHz | 222.37 MHz |
+| after, commit and CRC check in the same clock as the end delimiter | 100.17 MHz | 231.54 MHz |
+| after, registered CRC and header comparisons in each copy, commit a clock after the decision | 103.05 MHz | 231.11 MHz |
+| after, a core reset also discards an open fragment (committed RTL) | 102.81 MHz | 214.73 MHz |
+
+```
+Info: Max frequency for clock 'clk_core': 214.73 MHz (PASS at 107.00 MHz)
+ERROR: Max frequency for clock 'clk_link': 102.81 MHz (FAIL at 200.00 MHz)
+```
+
+The link clock is slower than before and misses both 200 MHz and the 150 MHz it runs at. The critical path still starts at a state flip-flop of one copy that is voted in another copy several tiles away, and runs through the word-lock counter limit, the loss of lock and the framing decision to the next state. Routing is 73 % of it (2.67 ns logic, 7.06 ns routing), because the copies are not held in floorplan regions in this run. Not checked: placement with the floorplan regions, other seeds, hold times.
+
+## Link clock at 200 MHz
+
+The link clock was brought from 102.81 MHz to over 200 MHz out of context without growing the unit. The cause of the slow clock was the depth of each copy's next-state logic, from the vote of a state field through the word-lock limit, the loss of lock and the framing decision to the next state, about ten levels with routing between the copies on every level.
+
+Each copy now works in two steps. On a character clock it takes its decisions from the voted state, its own register of the character classes and the events of the data path, and registers them. On the next clock it applies them with one or two levels of logic after the vote, and the adders take registered operands. This is exact because characters come at least two clocks apart (the gearbox leaves at most three bits after a character) and the data path now hands its ticks, loaded words and header checks to the copies only together with a character, so the state that a decision reads holds until it is applied. The limits that a decision needs (lock count, error count, good run, comma hits, blank count) and the one-hot forms of the lock, training and frame states are registered every clock from the value that the field will have. The data path registers the gearbox window before the decoder, splits the decoder and the credit lane encoder at the running disparity, registers the FIFO codeword, the credit byte chosen for the next load and the unread count, and waits two clocks for the copies' CRC and sequence number comparisons, which are registered in two steps. The published pointer steps every other clock behind a registered comparison, and the upset parity of each copy is registered in two steps.
+
+Yosys turns the case tables of `link_pkg` into ROMs and moves the register ahead of a ROM whose address is a flip-flop. The 5b/6b decoder is therefore written as comparisons with the encoder table, and the registers ahead of the remaining tables are fed from flip-flops.
+
+Figures are from the commands of the first section (seed as given, SDC constraints, `--out-of-context`), on a netlist synthesized as there. Logic cells are from `flow/synth.tcl` with `TOP=nic_link`.
+
+| Run, clk_link (target 200 MHz) | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| before (area change, committed RTL) | 102.81 | 105.92 | 95.60 | 105.81 |
+| decisions taken on a character clock, applied on the next | 193.39 | 203.87 | 198.57 | 198.26 |
+| one-hot next states registered in each copy | 206.83 | 201.09 | 205.89 | 193.09 |
+| codeword register, CRC comparison in two steps | 202.92 | 200.52 | 205.80 | 200.52 |
+| character classes registered in each copy, limits from candidates | 205.38 | 203.54 | 205.34 | 209.07 |
+| after, sequence comparison in two steps | 208.68 | 212.27 | 207.43 | 212.59 |
+| after, copies in three regions (strips below) | 203.13 | 217.63 | 214.41 | 208.46 |
+
+| Figure | before | after |
+|---|---|---|
+| LUT4 | 2,933 | 2,776 |
+| CCU2C | 268 | 268 |
+| logic cells | 3,469 | 3,312 |
+| TRELLIS_FF | 1,230 | 1,762 |
+| DP16KD | 2 | 2 |
+| clk_core, seeds 1 to 4 (target 107 MHz) | 214.73, 231.27, 233.10, 226.04 | 224.32, 229.89, 226.55, 212.40 |
+
+Each link copy now takes 745 logic cells and 336 flip-flops, each FIFO read copy 89 to 92 cells, and the data path 807 cells and 571 flip-flops. The flip-flops added are the decision, limit and comparison registers of the copies, the character register of each copy and the codeword register of the data path.
+
+```
+Info: Max frequency for clock 'clk_link': 208.68 MHz (PASS at 200.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source copies[2].copy.decoded_valid_TRELLIS_FF_DI.Q
+Info:      setup  0.00  4.79 Source copies[2].copy.next_LUT4_Z_9_B_TRELLIS_FF_Q.M
+Info: 1.32 ns logic, 3.47 ns routing
+```
+
+On every seed the critical path now ends at a decision register of a copy, starting at the copy's character register, a voted state or pointer field, or the section register of the data path, with four to six levels and about 70 % routing.
+
+### Copies in regions
+
+A nextpnr pre-place script (kept in the build folder, not in the repository) puts each copy with its FIFO read copy in one rectangle and the data path with the EBR in a fourth, in the manner of the tag engine floorplan, and leaves the packer's constant cells free. The regions were tried in five layouts around EBR row 70 to see how much of the routing is distance between the copies.
+
+| Layout (x0, y0, x1, y1) | seed 1 | seed 2 |
+|---|---|---|
+| triangle, a (2, 56, 19, 65), c (22, 56, 39, 65), data path (2, 67, 39, 73), b (12, 74, 29, 81) | 182.32 | 178.38 |
+| row, a, b, c of 16 by 9 tiles side by side, data path below | 172.12 | 178.41 |
+| columns, a, b, c of 11 by 14 tiles side by side, data path below | 192.12 | 186.92 |
+| square, a and b above, c and the data path below, 16 by 10 each | 183.39 | 182.05 |
+| strips, a (2, 51, 41, 54), b (2, 57, 41, 60), c (2, 63, 41, 66), data path (2, 67, 41, 73) | 200.88 | 205.34 |
+
+These five runs used the netlist of the codeword register step, and strips gave 197.43 and 208.38 MHz on seeds 3 and 4. Compact blocks put the three copies of a field up to twenty tiles apart, and a vote across that distance costs 1.7 to 1.9 ns of routing, a third of the period. Strips of four rows with two free rows between them keep every vote within nine to fifteen rows, and the final netlist in strips meets 200 MHz on all four seeds (table above).
+
+Not checked: hold times (nextpnr reports none for these runs), the strips layout inside the full chip, and a link in any other place than the lower left. The netlist TMR check (`scripts/tmr_check.py`) passes on the final netlist, 397 protected bits, but only after the instances `copies[i].copy` and `read_side[i].copy` are renamed to `copy_a` to `copy_c`, because the link names its copies in a generate loop.
+
 ## Smoke test
 
-`tb/unit/link/run.sh` lints the unit with Verilator (`-Wall`), Icarus and `read_slang`, compares the 8b/10b and CRC-16 functions of `rtl/link/link_pkg.sv` with the `encdec8b10b` package and `binascii.crc_hqx`, and runs `nic_link_tb` in Icarus behind the project's I/O layer and primitive models. The testbench board serializes fragments through DELAYF and IDDRX2F with a 700 ps phase and a 250 ps edge jitter, reads credit words from the credit lane pin, replays on a count change and after regaining lock, and checks every FIFO word and its check bits against the fragments it sent. The run covers delay training (the eye is found at taps 49 to 96 and the link trains to tap 72, the centre the jitter model gives), one CRC error with exactly one replay, credit hold, a link reset in the middle of a fragment, and a lane lost in the middle of a fragment.
+`tb/unit/link/run.sh` lints the unit with Verilator (`-Wall`), Icarus and `read_slang`, compares the 8b/10b and CRC-16 functions of `rtl/link/link_pkg.sv` with the `encdec8b10b` package and `binascii.crc_hqx`, and runs `nic_link_tb` in Icarus behind the project's I/O layer and primitive models. The testbench board serializes fragments through DELAYF and IDDRX2F with a 700 ps phase and a 250 ps edge jitter, reads credit words from the credit lane pin, replays on a count change and after regaining lock, and checks every FIFO word and its check bits against the fragments it sent. The link counters are summed from the three copies of `count_increment`, which must agree on every clock, and the sums restart with a link reset as the counters of the earlier design did. The run covers delay training, one CRC error with exactly one replay, credit hold, a link reset in the middle of a fragment whose three copies are released one clock apart, a lane lost in the middle of a fragment, and a core reset in the middle of a fragment while the reader stalls, so the FIFO holds unread words, with its three copies released one core clock apart. After the core reset the testbench checks that the FIFO is empty, that the next credit word returns every unread word, that the next word read heads a fragment committed after the reset, and that the cut fragment is replayed.
+
+On every link clock the testbench also checks the rules that the two-step copies rely on: characters never come on two clocks in a row, ticks, loaded words and header checks come only with a character, the credit lane never loads on two clocks in a row, and the voted state of a copy (less the gearbox and delay line fields) does not change between a decision and its application.
 
 ## Planted faults
 
@@ -51,5 +146,18 @@ Not checked: placement with the floorplan regions, more than one seed, hold time
 | replay marker accepted only when it does not match the count | `nic_link_tb` | 3 replays for one CRC error, fragment 5 sent 4 times, 9 failures |
 | commit decision placed after the discard handling (an ordering error made while writing the unit) | `nic_link_tb` | CRC error counted with no replay, 11 failures, exit 1 |
 | a dead lane generating no simulation time (testbench error) | `nic_link_tb` | the run never finished; wait loops now fail after a timeout |
+| WORDS increment raised only on even published pointers | `nic_link_tb`, counters from increments | `word counter`, 1 failure |
+| CRC_ERRORS increment raised only while a replay is awaited | `nic_link_tb`, counters from increments | `CRC error counter`, 1 failure |
+| LOCK_LOSSES increment never raised | `nic_link_tb`, counters from increments | `lock loss counter`, 1 failure |
+| port expression `section == SECTION_DONE` on a copy inside the generate loop (met while writing the unit, Icarus passes 0) | `nic_link_tb` | every fragment discarded, 13 failures; the comparison is now a named signal |
+| fast tick registered on the prescaler wrap instead of with the next character | `nic_link_tb`, event rule | `data path event without a character`, 6,097 failures |
+| lock counter stepped by the decision being taken instead of the registered one | `nic_link_tb`, hold rule | `state changed between a decision and its application`, 3,099 failures |
+| gearbox emitting again on the clock after a character at a fill of two | `nic_link_tb`, character rule | `characters on two clocks in a row`, 3,696 failures |
+| credit lane loading again on the clock after a load at a fill of six | `nic_link_tb`, credit rule | `credit lane loads on two clocks in a row` from 148 ns on, run stopped by hand |
+| core reset left out of the discard conditions | `nic_link_tb`, core reset | `first word after the core reset`, 38 failures |
+| count of committed words cleared by a core reset | `nic_link_tb`, core reset | `unread words not freed by the core reset` and 150 more failures |
+| FIFO write side cleared only at power-on | `nic_link_tb`, core reset | `FIFO not empty after the core reset`, 168 failures |
 
-The smoke test passes on the committed RTL (`PASS link unit checks`, 48 fragments, 653 FIFO words, one replay for the CRC error, relock after 8,161 link clocks following the link reset and 4,955 following the lane loss, with the reduced training window of the testbench). It runs in about 9 minutes in Icarus. The Python package `encdec8b10b` must be installed for the table check.
+The smoke test passes on the RTL of the 200 MHz change (`PASS link unit checks`, 48 fragments, 629 FIFO words read and 31 lost in the core reset, one replay for the CRC error, training to tap 72, relock after 11,969 link clocks following the link reset and 7,606 following the lane loss, 30 unread words and 623 committed words at the core reset, with the reduced training window of the testbench). Its counters match those of the run before the change. It runs in about a minute and a half in Icarus, and `QUICK=1` runs the same test. The Python package `encdec8b10b` must be installed for the table check.
+
+Not covered by the testbench: a bad header length, a full FIFO, a late CRC check, and voter upsets. The hunt limit is not checked on its own. No check makes the three copies of `count_increment` disagree, so the comparison of the copies has not been seen to fail.

@@ -1,18 +1,130 @@
 # Packetizer out-of-context runs
 
 `nic_packetizer` (eight links, 2,048 descriptors, 1,024 destinations, all
-memories at full size) was synthesized alone with yosys 0.69 (`read_slang
---keep-hierarchy`, `synth_ecp5`) and placed and routed with nextpnr-ecp5
-0.11.1 out of context on the LFE5U-85F, speed 8, CABGA756. The core clock is
-constrained to 107 MHz, the 80 MHz working clock with a third of margin:
+memories at full size) is synthesized alone with the project flow (yosys 0.69,
+`read_slang --keep-hierarchy`, `synth_ecp5`) and placed and routed with
+nextpnr-ecp5 0.11.1 out of context on the LFE5U-85F, speed 8, CABGA756, with
+the core clock constrained to 107 MHz, the 80 MHz working clock with a third
+of margin:
 
-    TOP=nic_packetizer RTL_LIST=tb/unit/pkt/files.f OUT_DIR=build/pkt yosys -c flow/synth.tcl
-    nextpnr-ecp5 --json build/pkt/nic_packetizer.json --out-of-context --85k --package CABGA756 --speed 8 \
-        --sdc runs/pkt/nic_packetizer_ooc.sdc --seed 1 --threads 4 --report build/pkt/pnr_report.json
+    TOP=nic_packetizer RTL_LIST=tb/unit/pkt/files.f OUT_DIR=build/pkt_area/synth yosys -q -c flow/synth.tcl
+    make ooc OOC_TOP=nic_packetizer OOC_CLOCK=clk_core OOC_MHZ=107 FLOW_BUILD=build/pkt_area/flow RTL_LIST=tb/unit/pkt/files.f
 
-Every run fails the target by about a factor of two and uses about nine times the
-requirements' estimate of 3,500 LUTs for the unit. They are first versions,
-recorded as the baseline for the work that follows.
+Logic cells are LUT4 + 2 x CCU2C of the whole unit from the synthesis
+statistics. The budget for the unit is about 6,000 logic cells.
+
+## Area rebuild
+
+| Run | LUT4 | CCU2C | Logic cells | TRELLIS_FF | DP16KD | Per copy (LUT4 + 2 x CCU2C) | Data path | TRELLIS_COMB (routed) | Fmax (routed) |
+|---|---|---|---|---|---|---|---|---|---|
+| before (run 3 below) | 31,034 | 1,257 | 33,548 | 6,028 | 20 | 9,915 | 3,613 | 34,342 | 55.85 MHz |
+| 4, data out of the copies | 19,061 | 1,085 | 21,231 | 3,552 | 23 | 5,206 | 5,613 | 22,007 | 51.50 MHz |
+| 5, word changes registered | 18,034 | 1,053 | 20,140 | 3,541 | 23 | 4,903 | 5,431 | 20,904 | 56.93 MHz |
+| 6, parity checks in the copies, report fields in the data path, level sum in time | 16,450 | 1,057 | 18,564 | 3,929 | 23 | 4,329 | 5,547 | 19,332 | 57.17 MHz |
+
+The target of about 6,000 logic cells is not met. Run 6 is the best figure,
+45 % below the first version and three times the budget.
+
+The first version triplicated 2,125 state bits per copy, most of them data:
+eight per-link records of about 100 bits (open slot, fill, destination,
+times, restriction), the working destination words, the pool entry and the
+stream words. Run 4 keeps only control in the copies (about 450 voted bits)
+and moves the data out. The per-link fields live in a new link table (EBR, one
+(21,15) codeword per field and link) with the packer on port A and a scan on
+port B that also decides the flush, the unassigned wait and the release of
+restrictions. The working destination words, the stream words and the header
+are self-correcting codeword registers of the data path, changed with check
+bits from the change. The ASSIGN range and the header are reduced once in the
+data path to small codewords. Descriptors hold three codewords that are moved
+from the link table as they are, which takes a seventh pool EBR.
+
+Run 4 closed the loop from the working words through the copies' syndromes,
+their decisions and the voter back into the check-bit update in one clock
+(51.50 MHz). Run 5 registers the changes in each copy and applies them a clock
+later. Run 6 replaces the copies' syndromes by the parity of the whole word
+(every column of the codes has odd weight, so a single error always makes it
+odd), takes the double-error flags and the report fields from registers of the
+data path, and sums the FIFO levels for the credit hold one link a clock.
+
+Where run 6 still spends its logic (deltas from removing one part at a time
+in a copy alone, or in the data path, so they overlap and are approximate):
+
+| Part | Logic cells |
+|---|---|
+| path state machine of one copy | 1,500 |
+| packer of one copy | 600 |
+| voter of one copy's 450 state bits | 500 |
+| assignment port and writer of one copy | 300 |
+| link table scan of one copy | 230 |
+| correctors of the data path (16, the four 64-bit ones 260 LUT4 each) | 1,800 |
+| ASSIGN range reduction in the data path (two 32-bit shifters, 33-bit adders) | 800 |
+| fragment word multiplexer (72 bits from eight links) | 320 |
+| chunk header and address encoding | 300 |
+
+The three copies take 13,000 cells, of which the voters and the parity
+checks are under 2,000. The rest is the next-state logic of a controller with
+about 30 states, four pointers, three walkers and the probe timing, so the
+budget can only be reached with a different controller, for example one
+sequencer over the path operations with its operands in EBR, and not by
+moving more data out of the copies.
+
+Run 6 log lines:
+
+    Info: 	              DP16KD:      23/    208    11%
+    Info: 	          TRELLIS_FF:    3929/  83640     4%
+    Info: 	        TRELLIS_COMB:   19332/  83640    23%
+    ERROR: Max frequency for clock 'clk_core': 57.17 MHz (FAIL at 107.01 MHz)
+    Info: 3.87 ns logic, 13.63 ns routing
+
+The critical path of run 6 (17.5 ns) runs from a working destination word
+through the parity and the report choice of a copy, the voter and the report
+field multiplexer to the report register of the data path. Run 5's (17.6 ns)
+ran from the ASSIGN range register through the range corrector, the shifter,
+the adders and the encoder to the reduced range register. Both can be cut by a
+register (the report source from the copies' report register, the range
+reduced in two clocks), and neither was done, so the unit stays at about
+57 MHz against 107 MHz.
+
+Not yet checked: timing with the floorplan regions, hold, other seeds, and the
+netlist triplication check (`scripts/tmr_check.py`) on this unit.
+
+## Smoke test and planted bugs
+
+`tb/unit/pkt/run.sh` passes on run 6's RTL: lint clean in Verilator
+(`-Wall`), Icarus and slang, and `tb_nic_packetizer` prints
+`PASS tb_nic_packetizer` after 936 fragments (917 delivered, 19 dropped with
+their destinations) and 2,325 allocations in 174,494 core clocks (146,965
+before, because a SEND now takes 16 clocks instead of 13). The three copies
+leave reset one clock apart. Two checks are new: a single error planted in the
+arrival time of link 6 in the link table must be reported and written back
+with its old value, and after the drain every slot taken from the free slot
+stream must have been allocated or released, except the one held for the next
+slot (2,434 taken, 2,325 allocated and 108 released in this run). No slot
+leaks in the unit, so the slots that the top-level
+testbench finds in use after its drain are not explained by the packetizer
+alone.
+
+`tb/unit/pkt/planted.sh` plants nine bugs, one at a time, and requires a test
+error from each. The first eight were run in one pass of the script on run 6's
+RTL, the ninth alone with the same patch (`PKT_RTL` pointing at a patched copy):
+
+| Bug | First error |
+|---|---|
+| sends ignore the credit limit | link credit held for 2000 clocks while one destination waited for credit |
+| a served destination is put back even when it is in the ring | round-robin: destination 2 served 2 times while 0 waited at 0 |
+| a fragment that just fits is split | link 6 event 14 byte 489 differs |
+| the credit wait time never expires | DOWN_BY_CREDIT_WAIT reads 0 |
+| a peer restart keeps the old session | peer restart did not retire the old session |
+| the working destination word is changed from its stored bits instead of the corrector | table upsets: 1 fragments not delivered after 100 us |
+| a new slot's SLOT field takes the port A read data instead of the held slot | chunk length 0 |
+| the scan reports a corrected link table word but writes back the value field | link table word 000000 not written back corrected to 010878 |
+| a fresh slot is taken while the held one waits to be opened | 9733 slots taken, 2325 allocated and 108 released |
+
+The smoke test does not run at the rated fragment rate, and no reset of the
+core domain in traffic, no double error and no upset of a copy's register or
+of a data path register other than the table words is exercised.
+
+## First versions
 
 | Run | Change | Fmax (routed) | TRELLIS_COMB | LUT4 | TRELLIS_FF | DP16KD |
 |---|---|---|---|---|---|---|
@@ -20,76 +132,9 @@ recorded as the baseline for the work that follows.
 | 2 | counter increments instead of counters, walk reads without correction, request stream, HELLO steps and probing, flush request register | 51.64 MHz | 35,315 | 32,003 | 6,112 | 20 |
 | 3 | table words and the head word checked by syndrome in the copies and corrected by write-back from single correctors, unassigned wait timed into a flag | 55.85 MHz | 34,342 | 31,034 | 6,028 | 20 |
 
-Run 1 log lines:
-
-    Info: 	              DP16KD:      20/    208     9%
-    Info: 	          TRELLIS_FF:    6986/  83640     8%
-    Info: 	        TRELLIS_COMB:   35794/  83640    42%
-    ERROR: Max frequency for clock 'clk_core': 51.63 MHz (FAIL at 107.00 MHz)
-    Info: 3.96 ns logic, 15.41 ns routing
-
-The critical path of run 1 ran from a state register of one copy through the
-vote, the link mux of the packer, the flush test of the open slots (a carry
-chain) and the packer's next-state logic to a fragment ready register of
-another copy, 19.4 ns, of which 15.4 ns was routing. The flush test depended
-on the packer's choice in the same clock. Run 2 gives the flush its own
-request register and computes the ready of the next payload word from
-registered flags. Its critical path (19.4 ns, 15.4 ns routing) then ran
-through the unassigned-wait test of the packer (a link mux and a 12-bit
-subtraction) into the same ready register. One copy was spread from column 8
-to column 81 of the die, with single routes of 4 ns, because nothing keeps a
-copy together out of context. Run 3 times the unassigned wait one link a
-clock into a registered flag, like the flush. Its critical path (17.9 ns,
-14.4 ns routing) runs from the voted link through the open slot's fill, the
-chunk size test (a carry chain) and the chunk header fields to the final
-voter, the (72,64) encoder and the slot write buffer. The chunk's size and
-header fields have to be registered a clock before the header is written.
-
-    Info: 	        TRELLIS_COMB:   34342/  83640    41%
-    ERROR: Max frequency for clock 'clk_core': 55.85 MHz (FAIL at 107.00 MHz)
-    Info: 3.47 ns logic, 14.43 ns routing
-
-Where the LUTs go (yosys, one copy, hierarchy kept, run 1): the vote of the
-2,125 state bits takes 2,125 LUT4, fifteen SECDED decoders take about 4,900
-(534 for each (72,64) decoder with every output used, 100 to 300 for the
-narrow codes), and the copy's own next-state logic 6,013 LUT4 with 512 carry
-cells. Every copy decodes every word it decides on, as the triplication rules
-require, so the decoders are paid three times. Removing the counters and the
-correction of the walk reads (run 2) was balanced by the HELLO steps and the
-probing that the filter's interface gives to this unit. Run 3 decides on the
-stored bits and the syndromes, as the tag engine does, and corrects a table
-word by a write-back from one corrector in the data path followed by a retry.
-That took 1,020 LUT4 out of each copy (10,099 to 9,077) and put 1,950 into
-the single data path (1,667 to 3,613), 970 fewer in all. The (72,64)
-decoders cost less after synthesis than in isolation, because unused outputs
-are trimmed. The copy's own next-state logic, its 1,870 voted state bits and
-the per-copy decoders of the stream inputs (slot, event, credit, pair, range,
-node) are what is left, and meeting the estimate needs a smaller protected
-state, not only smaller decoders.
-
-Not yet checked: timing with the floorplan regions, hold, other seeds, and the
-netlist triplication check (`scripts/tmr_check.py`) on this unit.
-
-## Smoke test and planted bugs
-
-`tb/unit/pkt/run.sh` passes on run 3's RTL: lint clean in Verilator
-(`-Wall`), Icarus and slang, and `tb_nic_packetizer` prints
-`PASS tb_nic_packetizer` after 936 fragments (917 delivered, 19 dropped with
-their destinations) and 2,290 allocations in 146,965 core clocks.
-`tb/unit/pkt/planted.sh` planted six bugs, one at a time, and the smoke test
-failed on each with a test error:
-
-| Bug | First error |
-|---|---|
-| sends ignore the credit limit | link credit held for 2,000 clocks while one destination waited for credit |
-| a served destination is put back even when it is in the ring | round-robin: destination 2 served 2 times while 0 waited at 0 |
-| a fragment that just fits is split | link 0 event 15 byte 489 differs |
-| the credit wait time never expires | DOWN_BY_CREDIT_WAIT reads 0 |
-| a peer restart keeps the old session | peer restart did not retire the old session |
-| a corrected table word is written back from the stored bits | destination 0 sequence 326, expected 334 |
-
-The credit bug is caught through the credit hold, because the ready ring
-still follows the true credit and no sequence number above the limit is sent.
-The smoke test does not run at the rated fragment rate, and no reset of the
-core domain in traffic, no double error and no upset of a copy's register is
-exercised.
+In run 3 the vote of the 2,125 state bits took 2,125 LUT4 a copy, the SECDED
+decoders of the stream inputs about 1,500, and the copy's own next-state logic
+6,013 LUT4 with 512 carry cells. The critical path (17.9 ns, 14.4 ns routing)
+ran from the voted link through the open slot's fill, the chunk size test and
+the chunk header fields to the final voter, the (72,64) encoder and the slot
+write buffer.

@@ -1,104 +1,164 @@
-# Register port and supervision unit, out-of-context runs
+# Register port, counter banks and upset channels, area round
 
-These runs close `nic_regs` (register port, clock and reset supervision and upset
-log) on its own at 107 MHz, with the netlist check of the triplication on every
-synthesized netlist. They are made by `tb/unit/regs/ooc.sh`, which runs
-`flow/synth.tcl` (yosys 0.69, `read_slang --keep-hierarchy`), `scripts/tmr_check.py`
-and nextpnr-ecp5 0.11.1 with `--out-of-context`, and reports through
-`scripts/pnr_summary.py`. The core clock is constrained to 107 MHz. The beacon
-clocks are constrained to 160 MHz (link) and 134 MHz (receive), the same margin
-over their nominal frequencies.
+The first full-size synthesis put the register port, the upset log, the seven counter banks and the
+seventeen report channels of `nic_core` at about 49,000 logic cells, and the link counters inside the link
+copies at about 17,000 more (runs/fullsize-1). This round rebuilds all of them. Logic cells are LUT4 plus
+twice CCU2C, from a standalone `flow/synth.tcl` run (yosys 0.69) of each top. The "before" figures are the
+same flow on the commit before this round, with small tops in `build/` that instantiate the banks and
+channels as `nic_core` did.
 
-## Final figures
+## Before and after
 
-```
-  LUT 15849/83640  FF 4103/83640  EBR 4/208  PLL 0/4  IO 0/365  global 0/56
-  clock                           MHz      Fmax  setup ns   hold ns     ends
-  clk_core                     107.01    105.86    -0.102     0.359     8576   (seed 1)
-  clk_core                     107.01    111.54     0.380     0.359     8576   (seed 2)
-  clk_core                     107.01    111.10     0.344     0.359     8576   (seed 3)
-  clk_core                     107.01    111.14     0.347     0.359     8576   (seed 4)
-  protected bits checked: 1279
-  protected bits passing: 1279
-  tmr_check: PASS
-```
+| Top | LUT4 | CCU2C | Logic cells | FF | DP16KD | DPR16X4 |
+|---|---|---|---|---|---|---|
+| before: 7 counter banks (core, tag, tx, rx0..rx3), flip-flop counters | 23,082 | 2,448 | 27,978 | 5,694 | 0 | 0 |
+| before: `nic_regs` | 13,927 | 652 | 15,231 | 4,103 | 4 | 14 |
+| before: 17 report channels, free report fields | 6,113 | 0 | 6,113 | 3,094 | 0 | 238 |
+| after: link_l or link_r bank, 32 counters | 1,304 | 347 | 1,998 | 1,449 | 2 | 0 |
+| after: tag bank, 7 counters and a level | 928 | 32 | 992 | 970 | 2 | 0 |
+| after: core clock bank, 44 counters and two levels, six owners | 2,792 | 701 | 4,194 | 2,300 | 2 | 0 |
+| after: four banks together | 6,328 | 1,427 | 9,182 | 6,168 | 8 | 0 |
+| after: `nic_regs` | 8,814 | 301 | 9,416 | 2,639 | 5 | 0 |
+| after: 5 report channels, report fields as `nic_core` sets them | 1,665 | 56 | 1,777 | 889 | 0 | 52 |
+| after: 5 report channels, free report fields | 3,606 | 56 | 3,718 | 890 | 0 | 52 |
 
-| Seed | clk_core Fmax (MHz) | Setup slack (ns) | Hold slack (ns) | Result |
+The four banks now also hold the 64 link counters that the links kept before. Everything together went from
+about 49,300 logic cells (66,000 with the link counters) to about 20,400, or 22,300 counting the channels
+with free report fields as the "before" row does. The targets of the round, about 3,000 for the banks and
+about 3,000 for the register port, log and channels, are not met. The causes are below.
+
+## Counter banks
+
+The counts moved into SECDED EBR, two per (72,64) word in a 512 x 72 pair of DP16KD, updated by a sweep
+that reads, corrects, adds and writes back one word a clock. Every copy keeps a small pending count for each
+counter, and the sweep takes the three pending counts of a word and adds their vote. What is left is
+dominated by those pending counts: each needs an adder and a flip-flop per bit in every copy, and a copy
+needs a multiplexer from every pending count to the word being taken. For a link bank that is about 450
+logic cells a copy, and the data path (syndrome, correction, two 32-bit adders, check bits from the change,
+three answer registers) about 430. The core clock bank holds 44 counters with a 22-clock sweep, so its
+pending counts are 7 and 11 bits wide. The pending counts are not voted in their feedback, which saves one
+LUT per bit and copy. The sweep clears them at every visit and votes the three sums, so a flipped copy never
+reaches the stored count (see the specification, counter banks).
+
+Out of context (nextpnr-ecp5 0.11.1, `--out-of-context`, one clock, `--placer static`), Fmax in MHz:
+
+| Bank | Target | Seed 1 | Seed 2 | Seed 3 |
 |---|---|---|---|---|
-| 1 | 105.86 | -0.102 | 0.359 | misses 107 MHz by 0.10 ns |
-| 2 | 111.54 | 0.380 | 0.359 | meets 107 MHz |
-| 3 | 111.10 | 0.344 | 0.359 | meets 107 MHz |
-| 4 | 111.14 | 0.347 | 0.359 | meets 107 MHz |
+| link_l, link_r (150 MHz clock) | 200 | 194.36 | 207.73 | 199.40 |
+| tag (90 MHz) | 120 | 203.38 | 214.64 | 214.59 |
+| core clock (80 MHz) | 107 | 177.21 | 162.81 | 179.08 |
 
-The beacon clocks pass with more than 2.4 ns of slack on every seed. The build
-before the last change (MDIO_COMMAND start bit no longer kept) gave 109.30, 109.35
-and 106.68 MHz on seeds 1 to 3, so the seed-to-seed spread is about 5 MHz.
+    ERROR: Max frequency for clock 'clk': 194.36 MHz (FAIL at 200.00 MHz)
+    Info: Max frequency for clock 'clk': 207.73 MHz (PASS at 200.00 MHz)
 
-## Timing, cause and fix
+The link bank misses 200 MHz on seeds 1 and 3 by 0.15 and 0.02 ns. Its longest path is the vote of the
+pending counts into the 32-bit adder and the change register. Earlier builds reached 161, 157 and 173 MHz:
+the pending adder sat in front of the take multiplexer, then the voted count and its step were added inside
+the 32-bit adder's clock, and then the double error flag and the answer load strobe drove large register
+enables. Each copy now takes the count held and the increment apart and adds them a clock later, the
+correction has a stage of its own (the sweep writes seven clocks after its read), and every answer register
+is loaded by the registered strobe of its own copy.
 
-The first build reached 42.5 MHz. Its worst path ran from the SPI bit count through
-the address decode (several 16-bit comparisons), the owner domain select and the
-read start into the output shift register, all in one clock. The address is now
-decoded in the clock after it is taken, and the read starts one clock later. The
-SPI gives at least eight core clocks a bit, so the two clocks cost nothing.
+The netlist check (`scripts/tmr_check.py`) passes on all three banks, 260, 102 and 542 protected bits. The
+first check of the core clock bank failed on 22 take strobes and later on the pending count registers,
+whose names synthesis had replaced by generated ones in one copy; those registers are now marked `keep`.
+One build showed that synthesis merged the three answer registers into one, because they had the same
+input and enable; each now has the enable of its own copy.
 
-The later paths were each the longest chain left, and each was cut with one more
-register:
+## Register port and upset log
 
-| Step | Change | clk_core Fmax (MHz) |
-|---|---|---|
-| 1 | first build | 42.5 |
-| 2 | decode after the address clock, read start a clock later | 80.9 |
-| 3 | report checks moved out of the same clock as the lost-entry counter | 81.9 |
-| 4 | each log copy registers the memory words before it decodes them | 87.4 |
-| 5 | memory addresses set in the operation's first step, not in the idle choice | 96.1 |
-| 6 | local register value registered in the decode clock | 99.9 |
-| 7 | decoder results registered in each copy, lost count added a clock later | 94.0 |
-| 8 | report word registered ahead of the log word encoder | 102.2 |
-| 9 | register bus answer sampled into a register in each copy | 106.0 |
-| 10 | owner domain kept one-hot from the decode on | 109.3 (seed 1), 105.9 to 111.5 on seeds 1 to 4 in the final build |
+The log entries and counters were already in EBR. The log copies voted the whole register port state (470
+bits each) and decoded three codewords each; they now vote a 25-bit command, and only the key of a report,
+an (18,12) codeword, is checked in every copy. The ring stores the report as it came, corrected, with the
+time stamp in its own codeword, so nothing is encoded again. TRANSPORT_RESTARTS and MDIO_COMMAND moved into
+the counter memory, MDIO_DATA no longer has a register, the clock monitors keep one bit a clock instead of
+two, and the log takes its microsecond tick from the monitor window, now 80 core clocks. The register bus
+answer comes from four banks instead of ten domains.
 
-Step 7 moved the worst path to the log word encoder, which step 8 then cut. Most of
-the remaining delay is routing inside copies that nextpnr spreads over up to 30
-columns, because an out-of-context run has no regions.
+Address decoding with exact matches instead of range comparisons took about 240 logic cells out of each
+register port copy. What is left is the register port copy, about 1,650 LUT4 each: the 196 configuration
+bits cost two LUTs a bit and copy (vote and write), the parity that finds a disagreeing copy about 155, the
+dropped-write count about 150, and the SPI state machine, register bus and supervision the rest. The log
+copies are about 750 LUT4 each and the single data path of the log about 1,700.
 
-## Netlist check, cause and fix
+    run /work/main/build/regs_area/final/regs/ooc
+      LUT 9662/83640  FF 2639/83640  EBR 5/208  PLL 0/4  IO 0/365  global 0/56
+      clk_core                     107.01    113.39     0.526     0.359     5558
+      protected bits checked: 759
+      tmr_check: PASS
 
-The first netlist check failed 870 of 912 bits. The supervisor reset was made
-inside the unit by one `nic_reset_sync`, whose voting LUT then sat in the input
-cone of every copy. `rst_supervisor` is now a port, made by the core from the reset
-pin and the lock of PLL A. The next check flagged every data path register that
-fed all three copies (the report register, the raw memory words and the register
-bus answer), because a single flip-flop whose output reaches three copies is
-reported as merged. The memory words now come from the EBR output registers, the
-report reaches the copies through a 16-word distributed memory, and the bus answer
-comes as three copies. One build also lost the names of the registered decoder
-results, which were then reported as missing copies. Those registers are marked
-`keep`.
+| Seed | clk_core Fmax (MHz), target 107 |
+|---|---|
+| 1 | 113.39 |
+| 2 | 117.04 |
+| 3 | 110.96 |
 
-## Planted bugs
+The first placement reached 99.6 MHz: the log's decoders took their input through a multiplexer selected
+by the voted operation, and the double error flag came from the OR of every correction bit. The
+multiplexer select is now a register, and a double error is a syndrome of even weight (every column of the
+codes has odd weight, checked for the five widths used). One intermediate build reached 105.7 MHz on seed 1,
+so the spread between builds and seeds is about 6 MHz.
 
-`tb/unit/regs/planted.sh` copies `rtl/regs`, changes one line and requires the unit
-checks to fail. Every plant was caught:
+## Upset channels
+
+One channel for each clock domain (core, tag, sram, link_l, link_r) replaces one for each unit. A channel
+from another clock keeps the 4-word dual-clock FIFO, the core clock channel a holding register. An event
+that finds no room, or that comes in the clock of another event, sets the lost flag of the next report,
+which LOG_STATUS counts. The figures above are for five channels; with the report fields that `nic_core`
+sets (unit, memory and voter constants) the collectors fold to about 1,800 logic cells.
+
+## Tests
+
+| Check | Result |
+|---|---|
+| `tb/unit/regs/run.sh`: Verilator, Icarus and slang lint, `tb_nic_regs` in Icarus and Verilator | pass, 41 checks |
+| `tb/unit/glue/run.sh`: `tb_glue` (both channel kinds), `tb_counter_bank` (link bank and a three-owner core clock bank) | pass, 12 and 541 checks |
+| `tb/unit/regs/ooc.sh` netlist check and placement | pass, 759 bits, 113.4 MHz |
+| `tb/unit/regs/planted.sh` | every plant caught, see below |
+| `tb/unit/glue/planted.sh` | every plant caught, see below |
+
+`tb_nic_regs` now releases the three copies of the supervisor reset one clock apart. The first run of that
+case logged a voter disagreement of the register port and one of the log copies at power-on, so the log
+reports no disagreement in the first four clocks after a reset. `tb_counter_bank` releases the copies of
+both banks one clock apart, runs every counter at its largest increment for 3,000 clocks (600 with
+`QUICK=1`), reads every counter exactly, flips one and two stored bits, a pending count of one copy and the
+sweep pointer of another, resets one owner for 20 clocks and another for two, and resets the whole bank.
 
 | Plant | Change | Caught by |
 |---|---|---|
-| spi_write_command | write command compared with 0x12 | smoke test, NODE_ID read 0x00000000 |
-| core_tag_coupling | a core request no longer resets the tag domain | smoke test, domains reset 0x001 instead of 0x003 |
-| counter_increment | counter raised by zero | smoke test, corrected count read 0 |
+| spi_write_command | write command compared with 0x12 | smoke test, NODE_ID read 0 |
+| core_tag_coupling | a core request no longer resets the tag domain | smoke test, domains reset 0x001 |
+| counter_increment | upset counter raised by zero | smoke test, corrected count read 0 |
 | monitor_present | clock always present | smoke test, STATUS rx1 clock shown present |
-| unknown_output | MISO driven with X | smoke test in Icarus, unknown control output |
-| shared_report_cone | copies read the report from the shared channel multiplexer | netlist check, 53 bits share cells |
+| unknown_output | MISO driven with X | smoke test in Icarus |
+| count_step | the count after a report does not start at step 0 | smoke test |
+| shared_monitor_cone | the three copies take one XOR of the beacons | netlist check |
+| pending_not_added | the low counter of a word ignores its pending count | link counter 6 reads 0 |
+| take_late | pending counts taken a clock late | link counter 1 out of range |
+| no_correction | stored words not corrected | the single error is reported 7 times |
+| pending_kept_in_reset | pending counts kept while the owner is in reset | short reset of owner 2 |
+| zeroing_too_short | zeroing window two clocks short | short reset of owner 2 |
+| no_upset_report | sweep errors not reported | no report of the single error |
+| lost_flag_dropped | the channel never sets the lost flag | core clock channel, next report |
+
+A plant that only removed the owner reset from the zeroing condition was not caught, because the window
+counter is reloaded while the reset is seen, so the two are equivalent. It was replaced. The first version of
+the count_step plant removed the step reset of the idle state, which only delays an operation by three
+clocks and is not seen by the smoke test. It now removes the reset on the way from a report to its count.
 
 ## Not met or not checked
 
-- LUT use is 15,849 against the requirement's estimates of 2,500 for the register
-  port and supervision and 2,800 for the scrubber and upset log. Each copy votes
-  its whole state in its feedback (about 470 bits in the register port, 320 in the
-  log), decodes the log, counter and report words for itself, and the report
-  channel multiplexer takes 19 words of 53 bits.
-- Seed 1 misses 107 MHz by 0.10 ns, seeds 2 to 4 meet it. No region constraints
-  were applied.
-- The scrubber's central schedule is not part of these runs. Only the log's own
-  two memories are scrubbed here.
-- MDIO is not built. MDIO_COMMAND is a plain register and MDIO_DATA reads zero.
+- Area targets: 9,182 logic cells for the banks against about 3,000, and 9,416 plus 1,777 for the register
+  port, log and channels against about 3,000, for the causes above.
+- The configuration registers read 0 in the top-level run (runs/tb) because the supervisor reset is most
+  likely never asserted there: its synchronizer is set asynchronously by !pll_locked[0], which is already
+  high at time 0, and the core clock only starts at PLL lock. A reduced case (a flip-flop set by a level
+  that is high from time 0, clock started later) keeps its reset value 0 in Verilator 5.046 and is set in
+  Icarus. This was not rerun on the top level. The fix belongs to the reset path of `nic_core` or to the
+  top-level testbench. STATUS bits 25:24 follow the register map (link clock present) and were not changed.
+- The link bank misses 200 MHz on two of three seeds, by at most 0.15 ns.
+- The top-level testbench was not run: `nic_core` is being rewired for the new ports in the same round.
+- Counter banks are checked only in their own testbench. Their upset reports were not run through a channel
+  into the log.
+- Increments that arrive while a bank still sees an owner's reset are dropped, which can lose events of the
+  first two clocks after that domain's release.

@@ -1,12 +1,12 @@
 # Tag engine out-of-context timing
 
-The tag engine alone (`tag_engine`, 4,096 tags, all three tables at full size) was synthesized with yosys and placed and routed with nextpnr-ecp5 0.11.1 out of context, with the tag clock constrained to 120 MHz (the 90 MHz tag clock with a third of margin). The target is not met after five attempts beyond the first engineer's four. The best result is 102.54 MHz (run 6, seed 1), and the current RTL reaches 102.09 MHz and 100.24 MHz on seeds 1 and 2 (run 9). That clears the 90 MHz functional clock by 13 %, not the third of margin that the target asks for.
+The tag engine alone (`tag_engine`, 4,096 tags, all three tables at full size) was synthesized with yosys and placed and routed with nextpnr-ecp5 0.11.1 out of context, with the tag clock constrained to 120 MHz (the 90 MHz tag clock with a third of margin). The target is not met after five attempts beyond the first engineer's four. The current RTL reaches 102.62 MHz and 102.41 MHz on seeds 1 and 2 (run 10), the best result so far. Run 6 reached 102.54 MHz on seed 1. That clears the 90 MHz functional clock by 14 %, not the third of margin that the target asks for.
 
 Runs 1 to 4 used the `ooc` target of the flow, seed 1, static placer, no region constraints:
 
     make ooc OOC_TOP=tag_engine OOC_CLOCK=clk_tag OOC_MHZ=120 RTL_LIST=<list> FLOW_BUILD=build/tag
 
-Runs 5 to 9 synthesize the same way (`flow/synth.tcl`, file list of `rtl/nic_pkg.sv`, the SECDED, voter, synchronizer and EBR sources of `rtl/common` and `rtl/tag/tag_pkg.sv`, `tag_control_copy.sv`, `tag_datapath.sv`, `tag_engine.sv`) and run two seeds side by side, with the floorplan script as a pre-place step:
+Runs 5 to 10 synthesize the same way (`flow/synth.tcl`, file list of `rtl/nic_pkg.sv`, the SECDED, voter, synchronizer and EBR sources of `rtl/common` and `rtl/tag/tag_pkg.sv`, `tag_control_copy.sv`, `tag_datapath.sv`, `tag_engine.sv`) and run two seeds side by side, with the floorplan script as a pre-place step:
 
     nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --json tag_engine.json \
         --pre-pack clock.py --pre-place flow/floorplan/tag_engine.py --placer static --seed N
@@ -28,6 +28,7 @@ where `clock.py` holds `ctx.addClock("clk_tag", 120)`. Runs marked "none" leave 
 | 7 | as run 6 | blocks | not placed | | 10,892 | 2,114 | 32 |
 | 8 | pick registered a cycle ahead of the grant, EBR tiles placed by the script | blocks | not routed | not routed | 10,460 | 2,123 | 32 |
 | 9 | as run 8 | strips | 102.09 MHz | 100.24 MHz | 10,460 | 2,123 | 32 |
+| 10 | three reset wires, the data path resets from their vote | strips | 102.62 MHz | 102.41 MHz | 10,511 | 2,123 | 32 |
 
 "Strips" are the rectangles now in `flow/floorplan/tag_engine.py`, all spanning columns 22 to 111: copy C on rows 29 to 35, copy A on rows 38 to 44, the EBR tiles on row 46, the data path on rows 47 to 50 and copy B on rows 51 to 57. From run 8 on the script places the 32 EBR tiles itself, the descriptor table nearest the centre spine, then the timer table and the free list. "Blocks" were compact rectangles of 36 by 20 tiles: copy A at columns 28 to 63 and rows 25 to 44, copy B at columns 66 to 101 on the same rows, copy C at columns 47 to 82 and rows 48 to 67, and the data path at columns 22 to 44 and rows 47 to 62.
 
@@ -71,6 +72,12 @@ Neither block run gave a figure (see below), so run 9 put run 8's RTL back on th
     2.05 ns logic, 7.92 ns routing
 
 The remaining cause is routing inside and between the 90-column strips (7 to 8 ns of every critical path) on top of 8 to 10 logic levels behind the voters. The next fixes, not yet made, are these. The scanner reads every other cycle, so its time-out and error tests can be registered in the odd cycle before the proposal is written, which changes the scanner's timing in the specification and the model. The sweep restart can be applied from a registered flag in cycle 5, because the sweep cannot end while the EXPIRE is in the pipeline. The strips can be shortened toward the 72 columns of the EBR tiles, with copy C moved next to the row.
+
+## Three reset wires
+
+Run 10 gives `rst_tag` one wire per copy (copy A bit 0, B bit 1, C bit 2), and the data path's only reset (the prefetch queue) takes the vote of the three in one LUT. The copies are unchanged at 3,045 LUT4 each. The single part of the engine went from 1,325 to 1,376 LUT4 and from 169 to 219 PFUMX, which is abc's mapping and not new logic: with the datapath reset tied to `rst_tag[0]` instead (no vote) it was 1,341, and eight equivalent ways of writing the one vote gave totals from 10,478 to 10,560 LUT4. The placement of the vote with the smallest total (inside `tag_datapath`, 10,478) ran at 102.22 and 100.01 MHz, so the vote stays in `tag_engine`. In `tag_unit` the engine's single part and the FIFO tops came to 1,412 LUT4 against 1,469 before, and the whole unit to 11,231 LUT4 and 507 CCU2C against 11,693 and 525, mostly from the smaller FIFOs.
+
+The critical path of seed 1 now runs from `copy_b.state` through the vote and the carry chain of the time-out compare in copy C (`timed_out`) to `copy_c.state`, 2.59 ns logic and 7.16 ns routing.
 
 ## Failed and unchecked
 

@@ -7,6 +7,9 @@ whose output net is named inside an instance called copy_a, copy_b or copy_c.
 Each protected bit must have exactly one flip-flop in each of the three
 copies, and the combinational input cones of the three must share no cell.
 Cones stop at flip-flops, memories, I/O and clock cells, ports and constants.
+A shared cell that lies inside one copy of another triplicated instance is
+accepted when every one of the three cones also reaches the other two copies
+of that instance, because each copy then votes the three legs.
 
 Exit status: 0 when every bit passes, 1 on any failure or an empty result,
 2 when the netlist cannot be read.
@@ -265,6 +268,32 @@ def check(flat, verbose):
         cone_cache[index] = seen
         return seen
 
+    # a cell inside one copy of another triplicated instance may reach all three copies of a bit when each of
+    # them also reads the other two copies of that instance, which is the vote of three legs: one upset there
+    # is outvoted in every copy
+    leg_cache = {}
+    legs_cache = {}
+
+    def leg_of(index):
+        if index not in leg_cache:
+            scope = flat.scopes[index]
+            leg_cache[index] = copy_key(scope.rstrip(".")) if scope else None
+        return leg_cache[index]
+
+    def legs(cone_cells):
+        key = id(cone_cells)
+        if key not in legs_cache:
+            legs_cache[key] = {leg_of(cell) for cell in cone_cells} - {None}
+        return legs_cache[key]
+
+    def voted_leg(cell, cones):
+        home = leg_of(cell)
+        if home is None:
+            return False
+        instance, letter = home
+        others = [(instance, other) for other in "abc" if other != letter]
+        return all(all(leg in legs(cone_cells) for leg in others) for cone_cells in cones)
+
     passing = 0
     for key in sorted(bits):
         copies = bits[key]
@@ -282,7 +311,7 @@ def check(flat, verbose):
             else:
                 cones = [cone(index) for index in flip_flops]
                 for (first, second) in ((0, 1), (0, 2), (1, 2)):
-                    shared = cones[first] & cones[second]
+                    shared = {cell for cell in cones[first] & cones[second] if not voted_leg(cell, cones)}
                     if shared:
                         example = sorted(flat.cells[index][0] for index in shared)[0]
                         problems.append(f"copies {'abc'[first]} and {'abc'[second]} share {len(shared)} cells, such as {example}")

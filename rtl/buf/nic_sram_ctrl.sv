@@ -46,7 +46,7 @@ module nic_sram_ctrl
   logic       ring_reset_disagree, rst;
 
   nic_reset_sync #(.STAGES(4)) ring_reset (
-    .clk(clk_sram), .assert_reset(rst_core), .rst(rst_ring), .disagree(ring_reset_disagree)
+    .clk(clk_sram), .assert_low(1'b1), .assert_reset(rst_core), .rst(rst_ring), .disagree(ring_reset_disagree)
   );
 
   assign rst = (rst_ring[0] & rst_ring[1]) | (rst_ring[0] & rst_ring[2]) | (rst_ring[1] & rst_ring[2]);

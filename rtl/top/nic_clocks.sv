@@ -36,11 +36,8 @@ module nic_clocks #(
   localparam int DOMAIN_TX     = 5;
   localparam int DOMAIN_RX     = 6;
 
-  logic pin_reset;
   logic lock_a, lock_b, lock_c;
   logic eclk_pll, eclk_bridge;
-
-  assign pin_reset = !rst_n;
 
   // unused pll outputs are left open on purpose
   /* verilator lint_off PINCONNECTEMPTY */
@@ -173,7 +170,8 @@ module nic_clocks #(
 
   nic_reset_sync osc_reset (
     .clk          (osc_25m),
-    .assert_reset ({3{pin_reset}}),
+    .assert_low   (rst_n),
+    .assert_reset (3'b000),
     .rst          (rst_osc),
     .disagree     (osc_disagree)
   );
@@ -250,17 +248,23 @@ module nic_clocks #(
 
   assign domain_clock = {clk_rx, clk_tx, clk_link_r, clk_link_l, clk_sram, clk_tag, clk_core};
 
-  // the receive domains have no pll, the phy clock monitor requests their reset
+  // the reset pin and the pll locks are shared nets, so they enter every chain copy as active-low sources and
+  // each copy makes its own assert; the receive domains have no pll, the phy clock monitor requests their reset
+  logic [NUM_PORTS+5:0] domain_lock;
+
+  assign domain_lock = {{NUM_PORTS{1'b1}}, lock_c, 1'b1, 1'b1, lock_a, lock_a, lock_a};
+
   for (genvar copy = 0; copy < 3; copy++) begin : sources
-    assign source_down[copy] = {{NUM_PORTS{1'b0}}, !lock_c, !done_r[copy], !done_l[copy], !lock_a, !lock_a, !lock_a};
+    assign source_down[copy] = {{NUM_PORTS{1'b0}}, 1'b0, !done_r[copy], !done_l[copy], 3'b000};
   end
 
   for (genvar domain = 0; domain < NUM_PORTS + 6; domain++) begin : domains
-    nic_reset_sync domain_sync (
+    nic_reset_sync #(.LOW(2)) domain_sync (
       .clk          (domain_clock[domain]),
-      .assert_reset ({pin_reset | source_down[2][domain] | reset_request[2][domain],
-                      pin_reset | source_down[1][domain] | reset_request[1][domain],
-                      pin_reset | source_down[0][domain] | reset_request[0][domain]}),
+      .assert_low   ({rst_n, domain_lock[domain]}),
+      .assert_reset ({source_down[2][domain] | reset_request[2][domain],
+                      source_down[1][domain] | reset_request[1][domain],
+                      source_down[0][domain] | reset_request[0][domain]}),
       .rst          (domain_reset[domain]),
       .disagree     (vote_disagree[domain])
     );

@@ -103,21 +103,24 @@ module nic_core
   logic [2:0] rst_supervisor, rst_por_sram, rst_por_link_l, rst_por_link_r;
   logic [4:0] supervisor_disagree;
 
-  nic_reset_sync supervisor_reset (
-    .clk(clk_core), .assert_reset({3{!rst_n || !pll_locked[0]}}), .rst(rst_supervisor),
+  nic_reset_sync #(.LOW(2)) supervisor_reset (
+    .clk(clk_core), .assert_low({rst_n, pll_locked[0]}), .assert_reset(3'b000), .rst(rst_supervisor),
     .disagree(supervisor_disagree[0])
   );
 
   nic_reset_sync por_sram (
-    .clk(clk_sram), .assert_reset(rst_supervisor), .rst(rst_por_sram), .disagree(supervisor_disagree[1])
+    .clk(clk_sram), .assert_low(1'b1), .assert_reset(rst_supervisor), .rst(rst_por_sram),
+    .disagree(supervisor_disagree[1])
   );
 
   nic_reset_sync por_link_l (
-    .clk(clk_link_l), .assert_reset(rst_supervisor), .rst(rst_por_link_l), .disagree(supervisor_disagree[2])
+    .clk(clk_link_l), .assert_low(1'b1), .assert_reset(rst_supervisor), .rst(rst_por_link_l),
+    .disagree(supervisor_disagree[2])
   );
 
   nic_reset_sync por_link_r (
-    .clk(clk_link_r), .assert_reset(rst_supervisor), .rst(rst_por_link_r), .disagree(supervisor_disagree[3])
+    .clk(clk_link_r), .assert_low(1'b1), .assert_reset(rst_supervisor), .rst(rst_por_link_r),
+    .disagree(supervisor_disagree[3])
   );
 
   // the sram controller takes its reset synchronously and every other user asynchronously,
@@ -125,7 +128,8 @@ module nic_core
   logic [2:0] rst_sram_controller;
 
   nic_reset_sync sram_controller_reset (
-    .clk(clk_sram), .assert_reset(rst_sram), .rst(rst_sram_controller), .disagree(supervisor_disagree[4])
+    .clk(clk_sram), .assert_low(1'b1), .assert_reset(rst_sram), .rst(rst_sram_controller),
+    .disagree(supervisor_disagree[4])
   );
 
   // configuration, three copies from the register port
@@ -185,7 +189,7 @@ module nic_core
     // LINK_ENABLE holds one link in reset, released on the fourth link clock like its side
     /* verilator lint_off PINCONNECTEMPTY */
     nic_reset_sync link_reset (
-      .clk(clk_link),
+      .clk(clk_link), .assert_low(1'b1),
       .assert_reset({rst_side[2] | !link_enable[2][link], rst_side[1] | !link_enable[1][link],
                      rst_side[0] | !link_enable[0][link]}),
       .rst(rst_link),

@@ -75,7 +75,10 @@ module nic_ddr_sync (
     .y        (stop)
   );
 
-  assign disagree = |{divider_reset_copy ^ {divider_reset_copy[1:0], divider_reset_copy[2]},
-                      stop_copy ^ {stop_copy[1:0], stop_copy[2]}};
+  // registered, so the copies that read the flag start their cones at one flip-flop
+  always_ff @(posedge clk) begin
+    disagree <= |{divider_reset_copy ^ {divider_reset_copy[1:0], divider_reset_copy[2]},
+                  stop_copy ^ {stop_copy[1:0], stop_copy[2]}};
+  end
 
 endmodule

@@ -1,8 +1,10 @@
 (* keep_hierarchy *)
 module nic_reset_sync_copy #(
-  parameter int STAGES = 4
+  parameter int STAGES = 4,
+  parameter int LOW = 1
 ) (
   input  logic              clk,
+  input  logic [LOW-1:0]    assert_low,
   input  logic              assert_reset,
   input  logic [STAGES-2:0] stages_b,
   input  logic [STAGES-2:0] stages_c,
@@ -18,9 +20,13 @@ module nic_reset_sync_copy #(
     .y        (voted)
   );
 
+  // the active-low sources are shared nets, so each copy makes its own assert from them
+  logic assert_any;
+  assign assert_any = assert_reset || !(&assert_low);
+
   // each stage shifts the voted value of the stage before it, so a flipped copy is repaired on the next edge
-  always_ff @(posedge clk or posedge assert_reset) begin
-    if (assert_reset) stages <= '1;
+  always_ff @(posedge clk or posedge assert_any) begin
+    if (assert_any) stages <= '1;
     else stages <= {voted, 1'b0};
   end
 

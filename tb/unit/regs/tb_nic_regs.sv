@@ -31,6 +31,7 @@ module tb_nic_regs;
     assign cause = !rst_n || hold[d];
     nic_reset_sync domain_sync_chain (
       .clk(clock[d]),
+      .assert_low(1'b1),
       .assert_reset({cause | reset_request[2][d], cause | reset_request[1][d], cause | reset_request[0][d]}),
       .rst(domain_sync[d]),
       .disagree()

@@ -31,6 +31,9 @@ for test in tb_tag_engine tb_tag_unit; do
 done
 [ $status -eq 0 ] || { echo "tag unit tests failed"; exit 1; }
 
+# the quick run of ci leaves the planted faults to make plant-check
+[ "${QUICK:-0}" = 1 ] && exit 0
+
 # planted faults: name, testbench, file, change
 plant() {
   sed "$4" $3 > $out/$1.sv

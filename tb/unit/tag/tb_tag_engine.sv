@@ -277,4 +277,12 @@ module tb_tag_engine;
     $finish;
   end
 
+  // a wait that never ends fails the run instead of hanging it
+  initial begin
+    #1000000;
+    $display("FAIL watchdog: the test did not finish within 1 ms");
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $finish;
+  end
+
 endmodule

@@ -1,7 +1,8 @@
 #!/bin/sh
-# Self-test of scripts/tmr_check.py: the properly kept design must pass, and
-# a flattened build, a shared decode, a design without copies and a broken
-# netlist must each be rejected. Exits non-zero if any outcome is not the expected one.
+# Self-test of scripts/tmr_check.py: the properly kept design and consumer copies
+# that vote a producer's three legs must pass, and a flattened build, a shared
+# decode, copies reading one leg, a design without copies and a broken netlist
+# must each be rejected. Exits non-zero if any outcome is not the expected one.
 set -u
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
 HERE="$ROOT/tests/cases/tmr_check"
@@ -46,6 +47,13 @@ synth flat "read_slang $VOTE $HERE/counter_copy.sv $HERE/counter_tmr.sv --top co
 # copies kept, but one decode outside them feeds all three
 synth shared "read_slang --keep-hierarchy $VOTE $HERE/counter_copy.sv $HERE/counter_shared.sv --top counter_shared; synth_ecp5 -top counter_shared; write_json $OUT/shared.json" &&
   expect 1 shared "$OUT/shared.json"
+
+# consumer copies that vote the three combinational legs of a producer pass, copies that read one leg fail
+LEGS="$VOTE $HERE/legs_producer_copy.sv $HERE/legs_consumer_copy.sv $HERE/legs_tmr.sv"
+synth legs_voted "read_slang --keep-hierarchy $LEGS --top legs_tmr; synth_ecp5 -top legs_tmr; write_json $OUT/legs_voted.json" &&
+  expect 0 legs_voted "$OUT/legs_voted.json"
+synth legs_single "read_slang --keep-hierarchy $LEGS --top legs_tmr -G VOTE=0; synth_ecp5 -top legs_tmr; write_json $OUT/legs_single.json" &&
+  expect 1 legs_single "$OUT/legs_single.json"
 
 # no protected flip-flops at all
 synth plain "read_slang $HERE/counter_plain.sv --top counter_plain; synth_ecp5 -top counter_plain; write_json $OUT/plain.json" &&

@@ -22,7 +22,7 @@ Each case runs short frames with stalls, errors and drifting clocks unless it sa
    * - ``top_smoke``
      - all links and ports carry traffic, every fragment is delivered once, counters match the scoreboard
      - CI
-     - written (``tb/top``, no run record)
+     - failing: DATA age, latency over 50 us, CONTROL_FRAMES_SENT, SLOTS_IN_USE (``runs/tb/README.md``, reworked core)
    * - ``top_io`` (``tb/unit/top``)
      - with the placeholder core: PLL periods and phases, reset release order, edge clock start-up, forwarded clock, link bit order through the gearing, RGMII nibble order and the SRAM pin vote
      - pins and clocks
@@ -50,7 +50,7 @@ Each case runs short frames with stalls, errors and drifting clocks unless it sa
    * - ``top_late_ack``
      - an ACK held past the resend of its packet is counted as stale and frees nothing
      - DR-01
-     - written (``tb/top``, no run record)
+     - failing: 108 fragments neither delivered nor counted, ACKS_ACCEPTED short, DATA age (``runs/tb/README.md``, reworked core)
    * - ``top_credit_and_send``
      - a credit update and a send to one destination on adjacent clocks both take effect
      - DR-02
@@ -62,7 +62,7 @@ Each case runs short frames with stalls, errors and drifting clocks unless it sa
    * - ``top_reset_core``
      - a core reset is a transport restart: the incarnation rises, peers resynchronise, losses are counted, no port takes a transfer during the walks
      - DR-07
-     - written (``tb/top``, no run record)
+     - failing: DATA age, CONTROL_FRAMES_SENT (``runs/tb/README.md``, reworked core)
    * - ``top_reset_tag``
      - a tag reset has the same effect as a core reset
      - DR-07
@@ -70,11 +70,11 @@ Each case runs short frames with stalls, errors and drifting clocks unless it sa
    * - ``top_reset_sram``
      - an sram reset loses nothing: unconfirmed bursts are written again, reads are issued again, payload matches sequence on every port
      - DR-06, DR-17
-     - written (``tb/top``, no run record)
+     - failing: DATA age, CONTROL_FRAMES_SENT, SLOTS_IN_USE, nothing lost (``runs/tb/README.md``, reworked core)
    * - ``top_reset_tx``
      - a tx reset loses only frames that are resent, and no frame carries another packet's payload
      - DR-06
-     - written (``tb/top``, no run record)
+     - failing: DATA age, and the scoreboard rejects first sends flushed by the reset (``runs/tb/README.md``, reworked core)
    * - ``top_reset_rx``
      - a reset of each rx domain alone loses only ACKs and requests that are resent
      - reset plan
@@ -110,7 +110,7 @@ Each case runs short frames with stalls, errors and drifting clocks unless it sa
    * - ``top_link_crc_busy``
      - one CRC error on a link at full rate costs exactly one replay
      - DR-19
-     - written (``tb/top``, no run record)
+     - failing: DATA age, CONTROL_FRAMES_SENT, SLOTS_IN_USE, the replay count check passes (``runs/tb/README.md``, reworked core)
    * - ``top_lost_phy_clock``
      - a stopped PHY receive clock stalls only its port, which resumes within 100 ms without a reset
      - requirements
@@ -118,7 +118,7 @@ Each case runs short frames with stalls, errors and drifting clocks unless it sa
    * - ``top_spi_registers``
      - reset values of the register map, SPI timing at 10 MHz, reads and writes to a domain in reset refused and counted
      - interface
-     - written (``tb/top``, no run record)
+     - passing, 42 checks (``runs/tb/README.md``, reworked core)
    * - ``top_scan_collision``
      - the scanner collision of ``tag_scan_collision`` at the top level, with the upset log read over SPI
      - DR-04
@@ -130,7 +130,7 @@ Each case runs short frames with stalls, errors and drifting clocks unless it sa
    * - ``top_four_state``
      - a short Icarus run in four-state logic shows no unknown control output after reset
      - release
-     - written (``tb/icarus``, no run record)
+     - passing, 1,000 samples of 98 outputs (``runs/tb/README.md``, reworked core)
    * - ``top_netlist_smoke``
      - ``top_smoke`` passes on the synthesized netlist
      - release
@@ -420,13 +420,17 @@ Netlist and place-and-route checks
      - Covers
      - Status
    * - ``synth_resources``
-     - LUT, flip-flop and EBR counts of the synthesized design (110 EBR expected)
-     - DR-02, DR-14
-     - written (``make synth``, no run record of the whole design)
-   * - ``netlist_tmr``
-     - three flip-flops for every protected bit with disjoint input cones (``scripts/tmr_check.py``)
-     - requirements
-     - failing on ``nic_filter``, 72 bits of its single record word register (``runs/filter/README.md``). Passing on ``nic_buf`` (``runs/buf``), ``nic_regs`` (``runs/regs``), ``nic_eth_port`` (``runs/eth``), ``dc_fifo`` and ``pulse_sync`` (``runs/tmr_check``). Not run on the whole design
+     - LUT, flip-flop and EBR counts of the synthesized design within the device, and the EBR count of the overview (128 DP16KD)
+     - DR-02, DR-14, DR-24
+     - failing: the integrated design needs more logic cells than the device holds (``runs/fullsize-2``)
+   * - ``tmr_check``
+     - three flip-flops for every protected bit with disjoint input cones, voted legs of another triplicated instance accepted (``scripts/tmr_check.py``)
+     - requirements, DR-25
+     - failing on the whole design (``runs/fullsize-2``). Passing on the units alone: ``nic_filter`` (``runs/filter``), ``nic_buf`` (``runs/buf``), ``nic_regs`` and its counter banks (``runs/regs``), ``nic_eth_port`` (``runs/eth``), ``nic_link`` (``runs/link``), ``tag_engine`` (the unchanged copy of ``plant-check``, ``runs/plant``), ``dc_fifo`` and ``pulse_sync`` (``runs/tmr_check``). Not run on ``nic_packetizer`` (``runs/pkt``)
+   * - ``tmr_check_selftest``
+     - the netlist check passes the kept counter design and consumer copies that vote a producer's three legs, and rejects a flattened build, a shared decode, consumer copies that read one leg, a design without copies and a broken or missing netlist (``tests/cases/tmr_check/selftest.sh``)
+     - DR-25
+     - passing, a step of ``unit-common``. ``runs/tmr_check/README.md`` records the first six cases, not yet the two cases of voted and single legs
    * - ``netlist_final_voter``
      - no single register between a final voter and an EBR write port or an SRAM pin
      - DR-18
@@ -435,10 +439,10 @@ Netlist and place-and-route checks
      - the hand-over registers of the protection section feed both checker and generator
      - DR-09
      - not built yet
-   * - ``place_regions``
-     - the three copies of each unit lie in three regions at least two tiles apart
+   * - ``region_check``
+     - ``scripts/region_check.py`` on a routed netlist: the bounding boxes of the three copies of every triplicated instance are disjoint, at least two tiles apart with ``--gap 2``
      - requirements
-     - not built yet
+     - passing on the floorplanned tag engine (runs 5, 6 and 9 of ``runs/tag/ooc-timing.md``, strips, seeds 1 and 2), failing on its unconstrained runs 5 and 6, where the three boxes overlap. The check was run on the routed netlists of those runs, and the record does not list it yet. ``make pnr`` runs it without ``--gap``. Not run on the whole design, which is not placed
    * - ``pnr_timing``
      - every clock meets setup and hold on the committed seed and on at least one of three others
      - DR-18, release
@@ -455,10 +459,10 @@ Netlist and place-and-route checks
      - every protected flip-flop and RAM word flipped under traffic, with no output changed and every word corrected within one scrub pass (misses are listed)
      - DR-09, DR-18
      - not built yet
-   * - ``planted_bugs``
-     - CI plants at least three bugs (one in constraints or flow settings) in copies of the design and fails unless each is caught
+   * - ``plant-check``
+     - ``make plant-check`` plants the rows of ``tests/cases/plants.tsv`` in copies of the design and its flow and fails unless every counted row is caught, at least three in all and one of them in constraints or flow settings (Planted bugs, below)
      - requirements
-     - not built yet
+     - passing in run 4 of ``runs/plant/README.md``: 5 rows caught, 3 of them in constraints or flow settings, with the table not yet committed (``--allow-uncommitted``). Not run since the table was committed
 
 Planted bugs
 ------------
@@ -530,7 +534,7 @@ Each row runs in its own copy of the repository (``build/plant/row<N>``), and ev
      - ``make pack`` of ``nic_top`` with the placeholder core, which runs ``scripts/check_io_cells.py``
      - 28 s
 
-The tag runner plants faults of its own once both of its testbenches pass, and those take several minutes, so a ``unit-tag`` run is stopped at the first of them and counts as a pass. A bug that hangs a testbench is stopped by the time limit. It counts as caught only if the unchanged copy passed within 288 s (80 % of the limit), and as unjudged otherwise.
+With ``QUICK=1`` the tag runner skips the faults it plants itself, and the tag engine testbench fails after 1 ms of simulated time instead of waiting, so a planted bug that stalls the engine ends in a failure rather than at the time limit. Any other run that hangs is stopped by the time limit. It counts as caught only if the unchanged copy passed within 288 s (80 % of the limit), and as unjudged otherwise.
 
 .. list-table:: Outcomes
    :header-rows: 1

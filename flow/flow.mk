@@ -51,7 +51,7 @@ pnr: $(SYNTH_DIR)/$(FLOW_TOP).json
 	python3 scripts/place_png.py $(PNR_DIR)/seed$(SEED)/routed.json $(PNR_DIR)/seed$(SEED)/placed.png || status=1; \
 	python3 scripts/pnr_summary.py --top $(FLOW_TOP) $(PNR_DIR)/seed$(SEED) | tee $(PNR_DIR)/seed$(SEED)/summary.txt; \
 	test $${PIPESTATUS[0]} -eq 0 || status=1; \
-	python3 scripts/region_check.py $(PNR_DIR)/seed$(SEED)/routed.json --report $(PNR_DIR)/seed$(SEED)/regions.txt \
+	python3 scripts/region_check.py $(PNR_DIR)/seed$(SEED)/routed.json --gap 2 --report $(PNR_DIR)/seed$(SEED)/regions.txt \
 		|| status=1; \
 	exit $$status
 

@@ -147,7 +147,7 @@ Memories
      - 2, 512 x 36 pseudo dual-port
      - rx, core
 
-The port uses 6 EBR, 24 for the four ports. Every FIFO is a ``dc_fifo`` with the commit option, so a record becomes visible to the reader only when its writer commits it. The transmit FIFO is built with the level output because the buffer manager reads the write-side level. The transmitter does not read the read-side level. The ACK and request FIFOs are built without the level output. The three FIFOs cross three different pairs of clocks, so none of them can be shared.
+The port uses 6 EBR, 24 for the four ports. Every FIFO is a ``dc_fifo`` with the commit option, so a record becomes visible to the reader only when its writer commits it. The transmit FIFO is built with the level output because the buffer manager reads the write-side level. The transmitter does not read the read-side level. The ACK and request FIFOs are built without the level output. The voter disagreement outputs of the transmit FIFO's read side, of both sides of the ACK FIFO and of the request FIFO's write side are left open, because the port reports disagreements only in the core clock, so a disagreement there is corrected but not reported. The three FIFOs cross three different pairs of clocks, so none of them can be shared.
 
 Transmit
 --------
@@ -174,7 +174,14 @@ Receive
 
 The receiver checks the preamble, the destination MAC, the EtherType, the version, the source node id range, the destination node id, the message length for its type, the FCS, the transport CRC, the frame size (64 to 1,518 bytes) and RX_ER. It writes the frame data of an ACK into the ACK FIFO (two record words) and of a CREDIT, ASSIGN or HELLO into the request FIFO (four record words) as the frame arrives, and commits the record only when every check passes. Every other frame is aborted in its FIFO and counted.
 
+Each receive copy registers the pins itself and keeps the last six bytes in a history register of its own. A header field is compared whole, from the history, in the clock after its last byte arrived: the destination MAC at frame byte 5, the EtherType at frame byte 13, the version, message type, source node id range and destination node id at transport byte 5, and the body length at transport byte 19. The compares are registered in each copy and recomputed on every clock, so only their results at the field's position are kept in the voted state. The byte count of a frame stops at 1,519, one above the longest frame, so a frame that reaches that count is too long.
+
 Each record word is encoded from the receive word register when the word is complete. The transport CRC takes the same register's bytes one a clock as they leave it, eight bytes behind the input, so every byte reaches the CRC from the register that the encoder read, at the same time or later. An upset before the encoding fails the CRC, and an upset after it only fails the CRC. The CRC covers transport bytes 0 to 23, 27 or 31 for a message type with a body of 0, 4 or 8 bytes, and ends at least 10 bytes before the shortest accepted frame does. The FCS register runs on every clock from its seed at the start of frame delimiter, and each copy compares both residues through its own compare one clock after the last byte.
+
+Receive clock monitor
+~~~~~~~~~~~~~~~~~~~~~
+
+Each receive copy toggles its heartbeat bit on a tick of the receive data path, one rx clock in eight. Each core copy synchronizes the three heartbeats, votes them and counts ticks of 16 core clocks since the last change of the voted heartbeat. When the count reaches 7, that copy reports the receive clock lost (``rx_clock_ok`` low), which happens 98 to 113 core clocks (1.2 to 1.4 us) after the last change it saw. ``link_up`` is the receive clock state and the synchronized ``phy_link``. The next heartbeat change reports the clock present again.
 
 Resets
 ------
@@ -184,7 +191,7 @@ Each copy of a triplicated part takes its own reset wire, and the FIFOs take the
 Protected state
 ---------------
 
-The transmit and receive state machines, the byte counts, the word and fetch counts, the CRC windows, the flush quiet count, the receive clock monitor and the FIFO pointers are triplicated with voted feedback. The copies' head decode registers, receive header compares, position decodes, FIFO write strobes and counter increments are registers of each copy that are recomputed every clock from the voted state, so they need no vote of their own. The data path (checker register and syndrome registers, word registers, serializer, CRC and FCS generators and checkers, receive word and record registers) is single, and its words carry check bits or are covered by the transport CRC.
+The transmit and receive state machines, the byte counts, the word and fetch counts, the CRC windows, the flush quiet count, the receive clock monitor and the FIFO pointers are triplicated with voted feedback. The copies' head decode registers, receive header compares, position decodes, FIFO write strobes and counter increments are registers of each copy that are recomputed every clock from the voted state, so they need no vote of their own. The heartbeat tick of the receive side and the silence tick of the core side are single free-running counters, because an upset in one of them only moves one heartbeat toggle or one step of the silence count. The data path (checker register and syndrome registers, word registers, serializer, CRC and FCS generators and checkers, receive word and record registers) is single, and its words carry check bits or are covered by the transport CRC.
 
 Resources and timing
 --------------------

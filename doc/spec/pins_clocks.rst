@@ -399,7 +399,9 @@ The 1:4 gearing needs its CLKDIVF to start on a known edge clock edge. ``nic_ddr
 Resets
 ------
 
-Every domain has its own reset supervisor ``nic_reset_sync``. It is triplicated: three copies of a 4-stage chain (``copy_a``, ``copy_b``, ``copy_c``, kept through synthesis), each stage loading the vote of the previous stage of all three copies, so a flipped stage is repaired on the next edge. The domain reset is the vote of the three last stages. The chains are set asynchronously and clear on the clock, so the vote changes monotonically and cannot glitch, and it drives ``rst_<domain>`` directly. A copy's chain is set when the reset pin is low, when the clock source of the domain is not ready, or when the core's request bit of that copy is high. The reset is released on the fourth edge of the domain clock after every cause has gone.
+Every domain has its own reset synchronizer ``nic_reset_sync``. It is three copies of a 4-stage chain (``copy_a``, ``copy_b``, ``copy_c``, kept through synthesis), and each stage loads the vote of the previous stage of all three copies, so a flipped stage is repaired on the next edge. The chains are never voted at their output. The domain reset is three wires, the last stage of each chain, and copy k of every unit in the domain takes wire k. A single data path takes the majority of the three wires, and so does every single I/O cell: the link gearing, the RGMII DDR registers and the SRAM DQ registers take one vote per domain in ``nic_top`` and ``nic_io_sram``, while the three SRAM pin registers take one wire each.
+
+Each chain copy is set asynchronously and cleared on the clock. The reset pin and the lock of the domain's PLL enter every copy as active-low sources, so each copy makes its own set and no single cell resets all three copies. A copy's chain is also set by the request bit of its own copy and, for link_l and link_r, by the done flag of its own copy of the edge clock start-up sequencer. The reset is released on the fourth edge of the domain clock after every cause has gone, and because every stage is voted the three wires are released on the same edge. A transient on the set of one copy asserts only that copy's wire, until the next edge, and the voted feedback of every unit restores the state of the copies that it reset.
 
 .. list-table:: Domain resets
    :header-rows: 1
@@ -437,7 +439,41 @@ Every domain has its own reset supervisor ``nic_reset_sync``. It is triplicated:
      - ``clk_rx[0]`` to ``clk_rx[3]``
      - nothing else, a missing PHY clock holds the reset because it cannot be released
 
-``reset_request`` carries three copies of the 10 request bits from the core, one per supervisor copy. The oscillator domain has its own supervisor, set by the reset pin only. ``vote_disagree`` reports, per supervisor, that one copy differs from the other two (bits 0 to 9 in the clock of their domain, bit 10 the oscillator supervisor, bit 11 the two start-up sequencers), so the upset log can count repaired upsets.
+``reset_request`` carries three copies of the 10 request bits from the core, one for each chain copy. The oscillator domain has its own synchronizer, set by the reset pin only. ``vote_disagree`` reports, for each synchronizer, that one chain differs from the other two (bits 0 to 9 in the clock of their domain, bit 10 the oscillator synchronizer, bit 11 the two start-up sequencers), registered in its own clock, so the upset log can count repaired upsets.
+
+``nic_core`` and the SRAM controller make further resets with the same module, each released on the fourth edge of its clock:
+
+.. list-table:: Further resets
+   :header-rows: 1
+
+   * - Reset
+     - Clock
+     - Set by
+     - Used by
+   * - ``rst_supervisor``
+     - ``clk_core``
+     - ``rst_n`` low or PLL A unlocked (active-low sources)
+     - register port, upset log, core clock counter bank, destination side of the port count crossings
+   * - ``rst_por`` of the sram side
+     - ``clk_sram``
+     - ``rst_supervisor``
+     - initialised flag and power-on walk of the SRAM controller
+   * - ``rst_por`` of each link side
+     - ``clk_link_l``, ``clk_link_r``
+     - ``rst_supervisor``
+     - each link's count of committed words, expected sequence number and credit snapshot
+   * - controller reset
+     - ``clk_sram``
+     - ``rst_sram``
+     - the SRAM controller, which takes its reset synchronously
+   * - link reset
+     - link clock of the side
+     - the side's reset or LINK_ENABLE of that link cleared
+     - one link
+   * - ``rst_ring``
+     - ``clk_sram``
+     - ``rst_core``
+     - ring pointers and data path of the SRAM controller
 
 I/O layers
 ----------

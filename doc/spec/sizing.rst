@@ -49,7 +49,7 @@ A slot closes early when the next fragment on its link goes to another destinati
 Three limits apply at 2.4 Gb/s:
 
 * the network: frames, resends and acknowledgments within 4 Gb/s;
-* the SRAM: every slot word written once and read 1.01 times, plus the scrub (1.0 M words/s), within 70 % of 120 M words/s (84 M words/s), the efficiency stated by the requirements;
+* the SRAM: every slot word written once and read 1.01 times, plus the scrub, within 70 % of 120 M words/s (84 M words/s), the efficiency stated by the requirements. The scrub reads one burst of 32 words every 4,096 sram clocks, 0.94 M words/s, which the figures below round up to 1.0 M words/s;
 * the core bus: fragment words and chunk headers through the packetizer within 80 M words/s.
 
 The table gives the network load (Gb/s) and the SRAM load (M words/s) for fragments whose size is uniform between half and one and a half times the mean. A case marked fails exceeds one of the limits. The core bus is below 45 M words/s in every case shown. The figures were computed by ``scripts/sizing.py``.
@@ -112,9 +112,9 @@ The links carry the fragment header, the CRC and three delimiters, 15 characters
 SRAM bandwidth
 --------------
 
-With full slots, 2.4 Gb/s is 1.210 M slots a second of 32 words. Writes take 38.7 M words/s, reads 39.1 M words/s and the scrub 1.0 M words/s, which is 78.8 M words/s against the 84 M words/s line (94 % of it, 66 % of the raw bus). The controller sends one burst for each chunk write and one for each slot read. A read burst of n words occupies n + 2 sram clocks and a write burst n + 3, as the buffer manager section states, so full slots take 1.210 M x 35 + 1.222 M x 34 + 1.1 M = 85.0 M of the 120 M cycles a second (71 %). At the smallest fragment size (120 bytes, B = 2) the slots average 21.6 words and the write bursts 16.4 words, which gives 2.51 M write bursts and 1.92 M read bursts a second, and the schedule takes 83.6 M + 2.51 M x 3 + 1.92 M x 2 = 95.0 M cycles a second, 79 % of the bus.
+With full slots, 2.4 Gb/s is 1.210 M slots a second of 32 words. Writes take 38.7 M words/s, reads 39.1 M words/s and the scrub 1.0 M words/s, which is 78.8 M words/s against the 84 M words/s line (94 % of it, 66 % of the raw bus). The controller sends one burst for each chunk write and one for each slot read. A read burst of n words occupies n + 2 sram clocks and a write burst n + 3, as the buffer manager section states, so full slots take 1.210 M x 35 + 1.222 M x 34 + 29.3 k x 34 = 84.9 M of the 120 M cycles a second (71 %), the last term being the scrub bursts. At the smallest fragment size (120 bytes, B = 2) the slots average 21.6 words and the write bursts 16.4 words, which gives 2.51 M write bursts and 1.92 M read bursts a second, and the schedule takes 83.6 M + 2.51 M x 3 + 1.92 M x 2 = 95.0 M cycles a second, 79 % of the bus.
 
-The SRAM holds 32,768 slots. Slots in use are bounded by the tags (4,096 outstanding), the descriptor pool (2,048 queued), the eight open slots and the four slots that the allocator offers, so at most 6,156 slots are ever in use. At full rate the SRAM holds 32,768 x 248 bytes / 300 MB/s = 27.1 ms of data.
+The SRAM holds 32,768 slots. Slots in use are bounded by the tags (4,096 outstanding), the descriptor pool (2,048 queued), the eight open slots, the four slots that the allocator offers and the one that the packetizer holds in its input register, so at most 6,157 slots are ever in use. At full rate the SRAM holds 32,768 x 248 bytes / 300 MB/s = 27.1 ms of data.
 
 Tag engine
 ----------
@@ -204,14 +204,14 @@ When the hold rises, the boards may still send what their credit allows, which i
    * - fragment FIFO pointer to core
      - 1 link clock + 3 core clocks
      - 0.05 us
-   * - flush wait (the packing of a 2,040-byte fragment, 3.3 us, and its FIFO pointer publishing one word a link clock overlap it)
+   * - flush wait (the packing of a 2,040-byte fragment, 3.3 us, and its FIFO pointer publishing one word every other link clock, 3.4 us, overlap it)
      - flush time
      - 10.0 us
    * - slots sent ahead of it
      - (T + 25) x 0.653 us, T = 24
      - 32.0 us
    * - ALLOC, SEND, SRAM read and record write of its own slot
-     - 4 crossings, 1 tag operation, 2 bursts, 36 core clocks
+     - 5 crossings (0.28 us), 1 tag operation, 2 bursts, 36 core clocks
      - 1.5 us
    * - frame ahead on its port
      - a port takes a record only while it holds at most 36 words
@@ -226,7 +226,7 @@ The resend term holds for resends at their rated 1 %. A burst of resends, such a
 
 The bound does not cover the slots of a destination that has slots on its wait list or on the late list, because that destination has run out of credit. Such slots wait for the farm's own flow control and are sent when no ready slot waits.
 
-The packetizer as its own section specifies it differs from these assumptions in two ways. It serves the destinations that can send round-robin, one slot a round, so a slot of a destination that holds many of the queued slots waits for a round of every other ready destination for each of its own slots ahead of it. Its count N leaves out the first transmissions between the scheduler and the port FIFOs (up to 16 in the tag engine's FIFOs and four in the buffer manager's queue of sends), which matter to the bound. In the transport model, whose count also leaves them out, the worst latency was 57 us with 32 SENDs on that path and 48.8 us with 16 (``runs/model/rate-runs.md``, earlier attempts). The 46.3 us bound is therefore not shown for the packetizer as specified, and ``rate_peak_latency`` is the check.
+The packetizer as its own section specifies it differs from these assumptions in two ways. It serves the destinations that can send round-robin, one slot a round, so a slot of a destination that holds many of the queued slots waits for a round of every other ready destination for each of its own slots ahead of it. Its count N leaves out the first transmissions between the scheduler and the port FIFOs (up to 16 in the tag engine's FIFOs and four in the regions of the buffer manager's read buffer), which matter to the bound. In the transport model, whose count also leaves them out, the worst latency was 57 us with 32 SENDs on that path and 48.8 us with 16 (``runs/model/rate-runs.md``, earlier attempts). The 46.3 us bound is therefore not shown for the packetizer as specified, and ``rate_peak_latency`` is the check.
 
 Other sizes
 -----------
@@ -247,7 +247,7 @@ Other sizes
      - 2.42 Gb/s each way
      - 64 bits x 80 MHz = 5.12 Gb/s each way
    * - EBR
-     - 110
+     - 128 DP16KD, synthesis of the integrated design (``runs/fullsize-2``)
      - 208
    * - transmit FIFO
      - one frame in progress and one waiting record (72 words)

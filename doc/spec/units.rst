@@ -1,7 +1,7 @@
 Unit interfaces
 ===============
 
-The units meet in ``nic_core`` through valid/ready streams and dual-clock FIFOs. A transfer happens on a clock edge where both valid and ready are high. Every word that crosses a unit boundary is a codeword (72-bit Hsiao for 64 data bits, or the project's narrower SECDED code for a narrow word), so no boundary register holds an unprotected value. A unit that owns a dual-clock FIFO presents the far side of it in the other unit's clock, so the table gives each stream in the clock of the side named. A reset on either side of a crossing never makes part of a record visible.
+The units meet in ``nic_core`` through valid/ready streams and dual-clock FIFOs. A transfer happens on a clock edge where both valid and ready are high. Between triplicated units, valid, ready and every other control signal are three copies, one for each copy on either side, and every data word is shared. Every domain reset arrives as three wires, and copy k of every unit takes wire k. Every word that crosses a unit boundary is a codeword (72-bit Hsiao for 64 data bits, or the project's narrower SECDED code for a narrow word), so no boundary register holds an unprotected value. A unit that owns a dual-clock FIFO presents the far side of it in the other unit's clock, so the table gives each stream in the clock of the side named. A reset on either side of a crossing never makes part of a record visible.
 
 .. list-table:: Streams between units
    :header-rows: 1
@@ -30,7 +30,7 @@ The units meet in ``nic_core`` through valid/ready streams and dual-clock FIFOs.
      - packetizer, core
      - buffer manager, core
      - none
-     - SRAM word address (20 bits with SECDED) and the 72-bit word
+     - SRAM word address as a (30,24) codeword and the 72-bit word
    * - alloc and retire
      - packetizer, core
      - tag engine, tag
@@ -94,19 +94,34 @@ The units meet in ``nic_core`` through valid/ready streams and dual-clock FIFOs.
    * - configuration
      - register port, core
      - every unit
-     - none (quasi-static, three copies; a consumer in another clock synchronizes and votes)
+     - none (quasi-static, three copies, as the clocks and resets section states for the users in other clocks)
      - fields of the register map
-   * - status and counters
+   * - counter increments
+     - every unit with counters, own clock
+     - counter bank of that clock
+     - none (the port counts cross from tx and rx to the core clock bank through ``nic_event_sync``)
+     - three copies of one increment a counter every clock
+   * - register bus
+     - register port, core
+     - counter banks
+     - none (request and acknowledge toggles)
+     - register address, and the 32-bit answer of the bank
+   * - status
      - every unit
      - register port, core
+     - none (level, synchronized and voted in each copy)
+     - word lock, port up, SRAM initialised, walk done
+   * - upset event
+     - every unit with a memory or a voter, own clock
+     - upset report channel of that clock
      - none
-     - counter increments and status bits
+     - three copies of valid, and the unit, memory, address, syndrome, uncorrectable and voter fields
    * - upset report
-     - every unit with a memory or a voter
+     - upset report channel
      - upset log, core
-     - none
-     - unit, memory, address, syndrome, double-error flag
+     - the channel (a 4-word FIFO from another clock)
+     - key (18,12) and detail (37,30) codewords, 55 bits
 
-Each unit with a memory also has a scrub port: a request with a memory number and an address, answered by a read, a correction and a write-back that is cancelled when a functional write to that word came after the scrub read. Until the central scrub scheduler is built, each unit's own scrub walker drives its scrub port.
+Each unit scrubs its own memories with its own walker, at the intervals of the protection section. A scrub access is a read, a correction and a write-back that is cancelled when a functional write to that word came after the scrub read. The tag engine also has an external scrub port, which ``nic_core`` ties idle.
 
 SEND and FREE commands share one FIFO and the buffer manager executes them in order. A SEND that was queued before its tag was retired is therefore sent before the slot is freed, and a freed slot is never read for a later SEND. The farm drops such a late frame as a duplicate or as a frame of an old session.

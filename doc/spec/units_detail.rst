@@ -71,14 +71,17 @@ The long timers count ticks of one time base in the data path, so each copy hold
    * - training window at one tap
      - 256 link clocks
      - 10 ticks (1,024 characters)
+   * - delay line step
+     - fast tick (256 link clocks)
+     - one tap a tick
    * - settling after a tap move
-     - 256 link clocks
-     - 1 to 2 ticks
+     - fast tick (256 link clocks)
+     - 2 ticks
    * - replay timeout
      - 256 link clocks
      - 59 ticks (15,104 link clocks)
 
-Training passes over each tap at most twice and is repeated at most once after a move of one bit, so it takes at most 512 windows of 3,072 link clocks with their settling (10.5 ms), well within the 100 ms recovery bound of the requirements.
+The delay line moves one tap on each fast tick, which is the slow tick unless the training window is shortened, so move pulses are at least five link clocks apart. Training passes over each tap at most twice and is repeated at most once after a move of one bit, so it takes at most 512 windows of 3,328 link clocks with the wait for a step and the settling (11.4 ms), and moves to the centre and across one bit of at most 195 taps (0.3 ms), well within the 100 ms recovery bound of the requirements.
 
 .. list-table:: LVDS link counter increments, in the order of the link counters
    :header-rows: 1
@@ -125,11 +128,11 @@ Every increment is one bit wide, and the counts are kept by the link clock count
      - 2, 512 x 36
      - write link, read core
 
-Protected state (triplicated): the DELAYF tap and its training state, gearbox fill and slip, word-lock state and error counters, the shared hunt, window and comma-gap count, framing state, replay count, replay wait and timer, the FIFO write, committed and published pointers, the read side of the FIFO, the expected sequence number and the count of committed words. The committed word count and the expected sequence number are reset only at power-on, so a link reset keeps every committed fragment and the board replays exactly the fragments that were lost. A core reset empties the FIFO on both sides, and because the committed word count is kept, the freed count then returns every unread word to the board.
+Protected state (triplicated): the DELAYF tap and its training state, gearbox fill and slip, word-lock state and error counters, the shared hunt, window and comma-gap count, framing state, replay count, replay wait and timer, the FIFO write, committed and published pointers, the read side of the FIFO, the expected sequence number and the count of committed words. The training state is 30 bits a copy: the tap, the target, the low edge of the eye, the move pulse and direction, the settling count, the training phase, and flags for a jump taken and a window error. Whether the eye reaches an end of the delay line is read from the low edge (tap 0) and from the target at the decision (tap 127), and a jump goes up exactly when the eye reaches tap 0. The committed word count and the expected sequence number are reset only at power-on, so a link reset keeps every committed fragment and the board replays exactly the fragments that were lost. A core reset empties the FIFO on both sides, and because the committed word count is kept, the freed count then returns every unread word to the board.
 
-The data path is single. It holds the gearbox buffer, the decoder and the registered character classes, the fragment sections with the byte position, the remaining length and the CRC byte count, the word assembly and word register with the registered codeword for the FIFO, the CRC-32 with its received value, the time base, the credit lane sequencer and its snapshot of the credit fields. An upset there corrupts a fragment, which then fails its CRC or its framing and is replayed, or one credit word, which fails its CRC-16. Each copy takes its framing decisions from the registered character classes, compares the received CRC with the computed one, and compares the header's sequence number with its own expected sequence number. The snapshot holds the freed count that is sent while credit is held, and it is reset only at power-on.
+The data path is single. It holds the gearbox window, the decoder, the character classes registered with the running disparity, the fragment sections with the byte position and the remaining length, the word assembly and word register with the registered check bits for the FIFO, the CRC-32 with its received value, the time base, the credit lane sequencer and its snapshot of the credit fields. The CRC-32 takes each header and payload byte as it is accepted, and a partial last word is loaded once the word before it has gone to the copies. An upset there corrupts a fragment, which then fails its CRC or its framing and is replayed, or one credit word, which fails its CRC-16. Each copy takes its framing decisions from the registered character classes, compares the received CRC with the computed one, and compares the header's sequence number with its own expected sequence number. The snapshot holds the freed count that is sent while credit is held, and it is reset only at power-on.
 
-Each copy works in two steps. On a character clock it takes its decisions from the voted state, from its own register of the classes of the decoded character and from the events of the data path, and registers them. On the next clock it applies them. Characters come at least two link clocks apart, because the gearbox keeps at most three bits after a character, and the data path hands ticks, loaded words and header checks to the copies only together with a character, so the state that a decision reads holds until the decision is applied. The CRC and sequence number comparisons of each copy are registered in two steps, and the data path reports the CRC as done, and hands over the header, two clocks after their last byte. A fragment is therefore committed on the character that follows K29.7, and a fragment whose CRC is not done by then is discarded.
+Each copy works in two steps. On a character clock it takes its decisions from the voted state, from its own register of the character classes and from the events of the data path, and registers them. The copy's class register is loaded straight from the class register of the data path, so the input cones of the three copies share no cell. On the next clock it applies them. Characters come at least two link clocks apart, because the gearbox keeps at most three bits after a character, and the data path hands ticks, loaded words and header checks to the copies only together with a character, so the state that a decision reads holds until the decision is applied. The CRC and sequence number comparisons of each copy are registered in two steps, and the data path reports the CRC as done, and hands over the header, two clocks after their last byte. A fragment is therefore committed on the character that follows K29.7, and a fragment whose CRC is not done by then is discarded.
 
 Units with their own sections
 -----------------------------

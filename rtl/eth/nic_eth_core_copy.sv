@@ -13,6 +13,7 @@ module nic_eth_core_copy
   input  logic [2:0]        rx_heartbeat,
   input  logic [2:0]        tx_flushing,
   input  logic              phy_link,
+  input  logic              silence_tick,
 
   output logic              link_up,
   output logic              level_hold,
@@ -47,7 +48,7 @@ module nic_eth_core_copy
     n = v;
     n.heartbeat_seen = heartbeat_voted;
     if (heartbeat_voted != v.heartbeat_seen) n.silence = '0;
-    else if (v.silence != '1) n.silence = v.silence + 1'b1;
+    else if (v.silence != '1 && silence_tick) n.silence = v.silence + 1'b1;
     n.rx_clock_ok = v.silence != '1;
   end
 

@@ -95,7 +95,7 @@ package nic_eth_pkg;
     logic         overflow;
     logic         crc_on;
     logic [1:0]   word_index;
-    logic [3:0]   heartbeat;
+    logic         heartbeat;
   } rx_state_t;
 
   typedef struct packed {
@@ -107,8 +107,9 @@ package nic_eth_pkg;
     logic keep_high;
   } rx_ctrl_t;
 
-  // core side, the receive clock monitor
-  localparam int SILENCE_W = 7;
+  // core side, the receive clock monitor counts ticks of 16 core clocks
+  localparam int SILENCE_W = 3;
+  localparam int TICK_W = 4;
 
   typedef struct packed {
     logic                 heartbeat_seen;

@@ -131,8 +131,24 @@ module nic_eth_port
 
   assign fifo_upset = record_upset | request_upset;
 
-  // status in the core clock
+  // status in the core clock; the silence count of the copies runs on one tick, whose upset only moves a step
   core_state_t core_a, core_b, core_c;
+  logic              core_reset, silence_tick;
+  logic [TICK_W-1:0] tick_count;
+
+  tmr_vote #(.WIDTH(1)) core_reset_vote (
+    .a(rst_core[0]), .b(rst_core[1]), .c(rst_core[2]), .y(core_reset)
+  );
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      tick_count <= '0;
+      silence_tick <= 1'b0;
+    end else begin
+      tick_count <= tick_count + 1'b1;
+      silence_tick <= tick_count == '1;
+    end
+  end
 
   for (genvar i = 0; i < 3; i++) begin : level
     assign record_level[i] = level_hold[i] ? '1 : write_level[i];
@@ -142,7 +158,7 @@ module nic_eth_port
   nic_eth_core_copy copy_a (
     .clk_core, .rst_core(rst_core[0]),
     .state(core_a), .peer_1(core_b), .peer_2(core_c),
-    .rx_heartbeat(heartbeat), .tx_flushing, .phy_link,
+    .rx_heartbeat(heartbeat), .tx_flushing, .phy_link, .silence_tick,
     .link_up(link_up[0]), .level_hold(level_hold[0]), .rx_clock_ok(rx_clock_ok[0])
   );
 
@@ -150,7 +166,7 @@ module nic_eth_port
   nic_eth_core_copy copy_b (
     .clk_core, .rst_core(rst_core[1]),
     .state(core_b), .peer_1(core_c), .peer_2(core_a),
-    .rx_heartbeat(heartbeat), .tx_flushing, .phy_link,
+    .rx_heartbeat(heartbeat), .tx_flushing, .phy_link, .silence_tick,
     .link_up(link_up[1]), .level_hold(level_hold[1]), .rx_clock_ok(rx_clock_ok[1])
   );
 
@@ -158,7 +174,7 @@ module nic_eth_port
   nic_eth_core_copy copy_c (
     .clk_core, .rst_core(rst_core[2]),
     .state(core_c), .peer_1(core_a), .peer_2(core_b),
-    .rx_heartbeat(heartbeat), .tx_flushing, .phy_link,
+    .rx_heartbeat(heartbeat), .tx_flushing, .phy_link, .silence_tick,
     .link_up(link_up[2]), .level_hold(level_hold[2]), .rx_clock_ok(rx_clock_ok[2])
   );
 

@@ -40,6 +40,20 @@ module nic_eth_rx
     else in_data <= rx_data;
   end
 
+  // heartbeat tick for the copies; an upset of the single counter only moves one toggle of the heartbeat
+  logic [2:0] tick_count;
+  logic       heartbeat_tick;
+
+  always_ff @(posedge clk_rx) begin
+    if (reset) begin
+      tick_count <= '0;
+      heartbeat_tick <= 1'b0;
+    end else begin
+      tick_count <= tick_count + 3'd1;
+      heartbeat_tick <= tick_count == '1;
+    end
+  end
+
   rx_state_t state_a, state_b, state_c;
   rx_ctrl_t  ctrl_a, ctrl_b, ctrl_c, ctrl;
   logic [31:0] fcs, crc;
@@ -60,7 +74,7 @@ module nic_eth_rx
     .clk_rx, .rst_rx(rst_rx[0]),
     .state(state_a), .peer_1(state_b), .peer_2(state_c),
     .mac_address(mac_address[0]), .node_id(node_id[0]), .raw_data(rx_data), .raw_ctl(rx_ctl),
-    .fcs_match(fcs_match[0]), .crc_match(crc_match[0]),
+    .heartbeat_tick, .fcs_match(fcs_match[0]), .crc_match(crc_match[0]),
     .ack_valid(ack_valid[0]), .ack_ready(ack_ready[0]), .ack_commit(ack_commit[0]), .ack_abort(ack_abort[0]),
     .request_valid(request_valid[0]), .request_ready(request_ready[0]),
     .request_commit(request_commit[0]), .request_abort(request_abort[0]),
@@ -72,7 +86,7 @@ module nic_eth_rx
     .clk_rx, .rst_rx(rst_rx[1]),
     .state(state_b), .peer_1(state_c), .peer_2(state_a),
     .mac_address(mac_address[1]), .node_id(node_id[1]), .raw_data(rx_data), .raw_ctl(rx_ctl),
-    .fcs_match(fcs_match[1]), .crc_match(crc_match[1]),
+    .heartbeat_tick, .fcs_match(fcs_match[1]), .crc_match(crc_match[1]),
     .ack_valid(ack_valid[1]), .ack_ready(ack_ready[1]), .ack_commit(ack_commit[1]), .ack_abort(ack_abort[1]),
     .request_valid(request_valid[1]), .request_ready(request_ready[1]),
     .request_commit(request_commit[1]), .request_abort(request_abort[1]),
@@ -84,7 +98,7 @@ module nic_eth_rx
     .clk_rx, .rst_rx(rst_rx[2]),
     .state(state_c), .peer_1(state_a), .peer_2(state_b),
     .mac_address(mac_address[2]), .node_id(node_id[2]), .raw_data(rx_data), .raw_ctl(rx_ctl),
-    .fcs_match(fcs_match[2]), .crc_match(crc_match[2]),
+    .heartbeat_tick, .fcs_match(fcs_match[2]), .crc_match(crc_match[2]),
     .ack_valid(ack_valid[2]), .ack_ready(ack_ready[2]), .ack_commit(ack_commit[2]), .ack_abort(ack_abort[2]),
     .request_valid(request_valid[2]), .request_ready(request_ready[2]),
     .request_commit(request_commit[2]), .request_abort(request_abort[2]),

@@ -18,6 +18,9 @@ module nic_eth_rx_copy
   input  logic [7:0]             raw_data,
   input  logic [1:0]             raw_ctl,
 
+  // the data path's heartbeat tick, one clock in eight
+  input  logic                   heartbeat_tick,
+
   // residue compares of the data path checkers, one set per copy
   input  logic                   fcs_match,
   input  logic                   crc_match,
@@ -106,7 +109,8 @@ module nic_eth_rx_copy
   end
 
   // checks of the data path registers, one clock behind so that the end of frame reads them registered.
-  // the byte count stops one above the longest frame, which marks a frame too long
+  // the byte count stops one above the longest frame, which marks a frame too long. the short frame check
+  // reads only the bits above the shortest frame, which is a power of two
   logic fcs_good, crc_good, size_good, frame_long;
 
   assign frame_long = v.pos == 11'(MAX_FRAME + 1);
@@ -119,7 +123,7 @@ module nic_eth_rx_copy
     end else begin
       fcs_good <= fcs_match;
       crc_good <= crc_match;
-      size_good <= v.pos[10:6] != '0 && !frame_long;
+      size_good <= v.pos[10:$clog2(MIN_FRAME)] != '0 && !frame_long;
     end
   end
 
@@ -165,7 +169,7 @@ module nic_eth_rx_copy
   always_comb begin
     n = v;
     start = 1'b0;
-    n.heartbeat = v.heartbeat + 4'd1;
+    n.heartbeat = v.heartbeat ^ heartbeat_tick;
     n.crc_on = crc_next;
 
     // preamble and start of frame
@@ -278,6 +282,6 @@ module nic_eth_rx_copy
   end
 
   // taken from this copy's own register, so that the core copies' synchronizers share no vote
-  assign heartbeat = state.heartbeat[3];
+  assign heartbeat = state.heartbeat;
 
 endmodule

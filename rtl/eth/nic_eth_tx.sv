@@ -97,10 +97,9 @@ module nic_eth_tx
     end
   end
 
-  // checker register, its syndrome and the syndrome's two nibbles decoded
+  // checker register, its syndrome, the syndrome's weight and its two nibbles decoded
   logic [7:0]  next_syndrome;
   logic        single;
-
   logic [15:0] low_next, high_next;
 
   assign next_syndrome = secded_pkg::secded64_syndrome(word);
@@ -193,7 +192,8 @@ module nic_eth_tx
 
   // pad and idle bytes are zero, cleared through the reset input
   logic byte_clear;
-  assign byte_clear = reset || !(serial_ctrl.phase inside {PH_PRE, PH_MAC, PH_DATA, PH_CRC});
+  assign byte_clear = reset || serial_ctrl.phase == PH_IDLE || serial_ctrl.phase == PH_PAD
+                      || serial_ctrl.phase == PH_FCS || serial_ctrl.phase == PH_GAP;
 
   always_ff @(posedge clk_tx) begin
     if (byte_clear) byte_q <= '0;

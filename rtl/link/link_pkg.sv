@@ -87,7 +87,6 @@ package link_pkg;
     logic                      move;
     logic                      direction;
     logic [1:0]                settle;
-    logic                      target_wait;
     logic [2:0]                train_phase;
     logic                      jumped;
     logic                      window_error;

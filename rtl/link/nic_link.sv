@@ -63,7 +63,6 @@ module nic_link
   assign rst_kept = (rst_por[0] & rst_por[1]) | (rst_por[0] & rst_por[2]) | (rst_por[1] & rst_por[2]);
 
   // data path registers
-  logic [9:1]           gear_buffer;
   logic [13:1]          gear_window;
   logic [1:0]           gear_phase;
   logic                 gear_load;
@@ -230,7 +229,6 @@ module nic_link
 
   always_ff @(posedge clk_link) begin
     if (rst_data) begin
-      gear_buffer <= '0;
       gear_window <= '0;
       gear_phase <= '0;
       gear_load <= 1'b0;
@@ -242,8 +240,7 @@ module nic_link
       classes <= '0;
       character <= '0;
     end else begin
-      gear_buffer <= {rx_bits, gear_buffer[9:5]};
-      gear_window <= {rx_bits, gear_buffer};
+      gear_window <= {rx_bits, gear_window[13:5]};
       gear_phase <= voted.fill[1:0];
       gear_load <= !below(16'(voted.fill), 16'd6);
       if (gear_load) char_reg <= gear_char;

@@ -184,7 +184,7 @@ module nic_link_copy
   logic [3:0] crc_match;
   logic [1:0] seq_match;
   logic tap_differs, tap_above, tap_zero, tap_top, below_edge, room_up, room_down, settled;
-  logic low_open, high_open;
+  logic low_open, high_open, target_wait;
   always_ff @(posedge clk_link or posedge rst_link) begin
     if (rst_link) begin
       full <= 1'b1;
@@ -204,6 +204,7 @@ module nic_link_copy
       settled <= 1'b0;
       low_open <= 1'b0;
       high_open <= 1'b0;
+      target_wait <= 1'b0;
     end else begin
       full <= fifo_voted.pointer == {!read_pointer[POINTER_W-1], read_pointer[POINTER_W-2:0]};
       unpublished <= fifo_voted.published != fifo_voted.committed;
@@ -220,11 +221,13 @@ module nic_link_copy
       below_edge <= voted.target < voted.edge_low;
       room_up <= below(16'(voted.target), 16'(127 - UI_TAPS));
       room_down <= !below(16'(voted.edge_low), 16'(UI_TAPS + 1));
-      settled <= !tap_differs && voted.settle == '0 && !voted.target_wait && !decision.target_load;
+      settled <= !tap_differs && voted.settle == '0 && !target_wait && !decision.target_load;
       // the eye reaches an end of the delay line when its low edge is tap 0 or its high edge,
       // held in the target at the decision, is tap 127
       low_open <= voted.edge_low == '0;
       high_open <= voted.target == '1;
+      // the delay line waits a clock after a new target, until the comparisons above have it
+      target_wait <= decision.target_load;
     end
   end
 
@@ -283,8 +286,8 @@ module nic_link_copy
     // training, the target equals the tap whenever a window ends
     window_bad = voted.window_error || char_bad;
     train_end = training && at_limit;
-    take_decision = event_clock && training && phase_decide && !voted.target_wait;
-    take_jump = event_clock && training && phase_jump && !voted.target_wait;
+    take_decision = event_clock && training && phase_decide && !target_wait;
+    take_jump = event_clock && training && phase_jump && !target_wait;
     edge_found = window_bad || tap_zero;
     top_found = window_bad || tap_top;
     // an eye cut off by the end of the delay line has a whole neighbour one bit away, so the
@@ -406,9 +409,9 @@ module nic_link_copy
     // the delay line steps one tap on a fast tick, at least five clocks apart, and waits a clock
     // after a new target; the direction settles a clock ahead of the move pulse, because the
     // delay cell samples it there
-    step_tap = fast_tick && !voted.target_wait && tap_differs && voted.direction == tap_above;
+    step_tap = fast_tick && !target_wait && tap_differs && voted.direction == tap_above;
     next.move = step_tap;
-    if (!voted.move && !voted.target_wait && tap_differs) next.direction = tap_above;
+    if (!voted.move && !target_wait && tap_differs) next.direction = tap_above;
     next.tap = voted.tap + {{6{step_tap && voted.direction}}, step_tap};
     if (step_tap) begin
       next.settle = 2'd2;
@@ -444,7 +447,6 @@ module nic_link_copy
     // one adder moves the target: a step of the sweep, a jump, or the centre of the eye
     if (decision.target_load) next.target = decision.target_halve ? target_sum[7:1] : target_sum[6:0];
     if (decision.edge_write) next.edge_low = decision.edge_zero ? '0 : target_sum[6:0];
-    next.target_wait = decision.target_load;
 
     // framing and replay, a discard raises the replay count once and later fragments wait for
     // the matching marker; the timeout covers a 2,040-byte fragment already in flight (34 us) and

@@ -197,6 +197,8 @@ module nic_core
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
+    // kept as a module, so that synthesis reports each unit with its single data path
+    (* keep_hierarchy *)
     nic_link link_unit (
       .clk_link(clk_link), .rst_link(rst_link), .rst_por(rst_por),
       .rx_bits(link_rx_bits[link]), .credit_bits(link_tx_bits[link]),
@@ -244,6 +246,7 @@ module nic_core
   logic [2:0][pkt_pkg::COUNT_W-1:0]     ready_slots;
   pkt_pkg::upset_report_t [2:0]         packetizer_upset;
 
+  (* keep_hierarchy *)
   nic_packetizer packetizer (
     .clk_core(clk_core), .rst_core(rst_core),
     .traffic_enable(traffic_enable), .incarnation(incarnation), .flush_time(flush_time),
@@ -279,6 +282,7 @@ module nic_core
   logic [5:0]                           tag_free_syndrome;
 
   /* verilator lint_off PINCONNECTEMPTY */
+  (* keep_hierarchy *)
   tag_unit tags (
     .clk_core(clk_core), .rst_core(rst_core), .clk_tag(clk_tag), .rst_tag(rst_tag),
     .request_valid(request_valid), .request_ready(request_ready),
@@ -307,6 +311,7 @@ module nic_core
   logic [2:0][filter_pkg::COUNTERS-1:0][1:0] filter_count;
   filter_pkg::upset_report_t [2:0]        filter_upset;
 
+  (* keep_hierarchy *)
   nic_filter filter (
     .clk_core(clk_core), .rst_core(rst_core),
     .node_id(node_id), .incarnation(incarnation), .quiet_time(quiet_time), .time_gray(time_gray),
@@ -338,6 +343,7 @@ module nic_core
     end
   end
 
+  (* keep_hierarchy *)
   nic_buf buffer (
     .clk_core(clk_core), .rst_core(rst_core), .clk_sram(clk_sram), .rst_sram(rst_sram_controller),
     .rst_por(rst_por_sram),
@@ -368,6 +374,7 @@ module nic_core
 
   for (genvar port = 0; port < NUM_PORTS; port++) begin : ports
     // the port has no in-band status decoder, so the phy link is taken as up
+    (* keep_hierarchy *)
     nic_eth_port port_unit (
       .clk_core(clk_core), .rst_core(rst_core), .clk_tag(clk_tag), .rst_tag(rst_tag),
       .clk_tx(clk_tx), .rst_tx(rst_tx), .clk_rx(clk_rx[port]), .rst_rx(rst_rx[port]),
@@ -421,6 +428,7 @@ module nic_core
                                         rst_tag[copy], rst_core[copy]};
   end
 
+  (* keep_hierarchy *)
   nic_regs #(.CHANNELS(CHANNELS)) registers (
     .clk_core(clk_core), .rst_supervisor(rst_supervisor), .pll_locked(pll_locked),
     .domain_reset(domain_reset_copies),

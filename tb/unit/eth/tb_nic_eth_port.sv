@@ -11,7 +11,8 @@ module tb_nic_eth_port;
   always #6.25 clk_core = !clk_core;
   always #5.55 clk_tag = !clk_tag;
   always #4.0 clk_tx = !clk_tx;
-  always #4.003 clk_rx = !clk_rx;
+  logic rx_running = 1;
+  always #4.003 clk_rx = rx_running ? !clk_rx : clk_rx;
 
   localparam logic [31:0] PREFIX = 32'h02_4e_49_43;
   localparam logic [47:0] OWN_MAC = 48'h02_4e_49_43_00_2a;
@@ -150,6 +151,13 @@ module tb_nic_eth_port;
     @(posedge clk_core);
     record_commit <= '0;
   endtask
+
+  // a frame changed after build_frame gets a new fcs, and can be padded to a given length first
+  function automatic void new_fcs(ref byte unsigned f[$], input int length);
+    repeat (4) void'(f.pop_back());
+    while (f.size() < length - 4) f.push_back(8'h00);
+    push_le32(f, crc_bytes(f));
+  endfunction
 
   // transmit capture
   byte unsigned expected_tx[$][$];
@@ -387,6 +395,43 @@ module tb_nic_eth_port;
     want = {};
     check_words("dropped ack", ack_words, want);
 
+    // every header field is compared whole at its last byte: the last address byte, the ethertype, the version,
+    // the source, the high byte of the destination node and the body length each drop the frame
+    transport_header(transport, nic_pkg::MSG_ACK, 16'd7, 16'd42, 24'h000106, 12'h45a, 16'd0);
+    build_frame(f, OWN_MAC ^ 48'h1, FARM_MAC, transport, 0, 0);
+    send_rx(f, -1);
+    build_frame(f, OWN_MAC, FARM_MAC, transport, 0, 0);
+    f[13] = 8'hb6;
+    new_fcs(f, 0);
+    send_rx(f, -1);
+    transport[0] = {4'd2, nic_pkg::MSG_ACK};
+    build_frame(f, OWN_MAC, FARM_MAC, transport, 0, 0);
+    send_rx(f, -1);
+    transport_header(transport, nic_pkg::MSG_ACK, 16'h0407, 16'd42, 24'h000107, 12'h45b, 16'd0);
+    build_frame(f, OWN_MAC, FARM_MAC, transport, 0, 0);
+    send_rx(f, -1);
+    transport_header(transport, nic_pkg::MSG_ACK, 16'd7, 16'h012a, 24'h000108, 12'h45c, 16'd0);
+    build_frame(f, OWN_MAC, FARM_MAC, transport, 0, 0);
+    send_rx(f, -1);
+    transport_header(transport, nic_pkg::MSG_ACK, 16'd7, 16'd42, 24'h000109, 12'h45d, 16'd4);
+    build_frame(f, OWN_MAC, FARM_MAC, transport, 0, 0);
+    send_rx(f, -1);
+
+    // a frame one byte above the longest is dropped, and one of the longest is taken
+    transport_header(transport, nic_pkg::MSG_ACK, 16'd7, 16'd42, 24'h00010a, 12'h45e, 16'd0);
+    build_frame(f, OWN_MAC, FARM_MAC, transport, 0, 0);
+    new_fcs(f, MAX_FRAME + 1);
+    send_rx(f, -1);
+    repeat (40) @(posedge clk_core);
+    check_words("dropped header", ack_words, want);
+
+    build_frame(f, OWN_MAC, FARM_MAC, transport, 0, 0);
+    new_fcs(f, MAX_FRAME);
+    send_rx(f, -1);
+    want = {word_of(transport, 0), word_of(transport, 8)};
+    repeat (40) @(posedge clk_core);
+    check_words("longest ack", ack_words, want);
+
     // let the transmit side finish and the counters settle
     repeat (3000) @(posedge clk_tx);
     if (expected_tx.size() != 0) begin
@@ -400,13 +445,32 @@ module tb_nic_eth_port;
     check_count("ecc corrected", ecc_corrected, 1);
     check_count("ecc uncorrectable", ecc_uncorrectable, 2);
     check_count("corrected syndrome", int'(corrected_syndrome), int'(secded_pkg::secded64_encode(64'd1 << 37)));
-    check_count("frames received", rx_counts[RX_RECEIVED], 4);
-    check_count("ack records", rx_counts[RX_ACK_RECORDS], 1);
+    check_count("frames received", rx_counts[RX_RECEIVED], 5);
+    check_count("ack records", rx_counts[RX_ACK_RECORDS], 2);
     check_count("fcs errors", rx_counts[RX_FCS_ERRORS], 2);
     check_count("transport crc errors", rx_counts[RX_CRC_ERRORS], 1);
-    check_count("frames ignored", rx_counts[RX_IGNORED], 1);
-    check_count("frames rejected", rx_counts[RX_REJECTED], 1);
+    check_count("frames ignored", rx_counts[RX_IGNORED], 3);
+    check_count("frames rejected", rx_counts[RX_REJECTED], 6);
     check_count("receive overflows", rx_counts[RX_OVERFLOWS], 0);
+    // a stopped receive clock is reported lost by every copy after 7 to 8 ticks of 16 core clocks, and found
+    // again when it runs
+    if (rx_clock_ok !== 3'b111) begin
+      $display("FAIL status: rx_clock_ok %b before the receive clock stops", rx_clock_ok);
+      errors++;
+    end
+    rx_running = 0;
+    #1000;
+    if (rx_clock_ok !== 3'b111) begin
+      $display("FAIL status: receive clock reported lost after 1 us, rx_clock_ok %b", rx_clock_ok);
+      errors++;
+    end
+    #1000;
+    if (rx_clock_ok !== 3'b000 || link_up !== 3'b000) begin
+      $display("FAIL status: receive clock stopped 2 us ago, link_up %b rx_clock_ok %b", link_up, rx_clock_ok);
+      errors++;
+    end else $display("ok   status: stopped receive clock reported");
+    rx_running = 1;
+    #1000;
     if (link_up !== 3'b111 || rx_clock_ok !== 3'b111) begin
       $display("FAIL status: link_up %b rx_clock_ok %b", link_up, rx_clock_ok);
       errors++;

@@ -342,7 +342,6 @@ module nic_link_tb;
     value.move = 1'b0;
     value.direction = 1'b0;
     value.settle = '0;
-    value.target_wait = 1'b0;
     return value;
   endfunction
 
@@ -372,6 +371,20 @@ module nic_link_tb;
       event_state = dut.copies.copy_a.voted;
       event_kept = dut.copies.copy_a.kept_voted;
       state_before = 1'b1;
+    end
+  end
+
+  // The first eye of the board phase ends at tap 0, so training moves the delay line one bit up.
+  // A jump must land inside the delay line, because a target that wraps can still find an eye.
+  int jumps = 0;
+  always @(posedge clk_link) begin
+    if (dut.copies.copy_a.decision.apply && dut.copies.copy_a.decision.jumped_write &&
+        dut.copies.copy_a.decision.jumped_value) begin
+      jumps++;
+      if (int'(dut.copies.copy_a.voted.target) + int'($signed(dut.copies.copy_a.decision.step)) < 0 ||
+          int'(dut.copies.copy_a.voted.target) + int'($signed(dut.copies.copy_a.decision.step)) > 127) begin
+        fail("jump leaves the delay line");
+      end
     end
   end
 
@@ -429,8 +442,9 @@ module nic_link_tb;
       @(posedge clk_link);
       cycles++;
     end
-    $display("first phase: trained to tap %0d, %0d fragments after %0d link cycles", dut.voted.tap,
-             received, cycles);
+    $display("first phase: trained to tap %0d with %0d jumps, %0d fragments after %0d link cycles",
+             dut.voted.tap, jumps, received, cycles);
+    if (jumps == 0) fail("no jump of the delay line");
     repeat (200) @(posedge clk_link);
     for (int i = 0; i < NUM_COUNTERS; i++) read_counter(i, counter[i]);
     if (received < FIRST_PHASE) fail("first phase incomplete");

@@ -1,5 +1,66 @@
 # Ethernet port: area, timing and smoke test
 
+## Second area pass (run 14)
+
+One `nic_eth_port` was synthesized and placed out of context with `runs/eth/ooc.sh build/eth3/run3 1 2`, as in run 13. Run 13's RTL was synthesized again in the same checkout first (`build/eth3/base`) and gave exactly its recorded 4,778 cells, so the two columns use the same `dc_fifo`.
+
+| Part | Run 13 | Run 14 |
+|---|---|---|
+| transmit copies (three) | 813 | 813 |
+| receive copies with their residue compares (three) | 960 | 714 |
+| core copies (three) | 81 | 75 |
+| single data paths, FIFO port voters, level hold | 1,111 | 1,063 |
+| port logic outside `dc_fifo` | 2,965 | 2,665 |
+| transmit, ACK and request FIFOs | 625 + 594 + 594 | 625 + 594 + 594 |
+| whole port, logic cells | 4,778 | 4,478 |
+| LUT4 / CCU2C / FF / DP16KD | 4,184 / 297 / 2,170 / 6 | 3,980 / 249 / 2,248 / 6 |
+
+| clock | target MHz | run 13, seed 1 / 2 | run 14, seed 1 / 2 |
+|---|---|---|---|
+| clk_tx | 167 | 167.9 / 174.8 | 176.7 / 177.1 |
+| clk_rx | 167 | 179.9 / 177.9 | 175.4 / 168.5 |
+| clk_core | 107 | 201.8 / 210.2 | 212.9 / 208.8 |
+| clk_tag | 120 | 229.6 / 215.2 | 234.4 / 227.3 |
+
+```
+run build/eth3/run3/seed2
+  LUT 4696/83640  FF 2248/83640  EBR 6/208  PLL 0/4  IO 0/365  global 0/56
+  clk_rx                       167.00    168.46     0.052     0.359     3466
+  result: every clock meets setup and hold
+tmr_check: PASS (532 protected bits, 0 failures)
+```
+
+**Cause.** Each receive copy chose the expected MAC byte with a six-way byte multiplexer indexed by its byte count (48 LUT4 a copy) and compared nine header bytes one at a time, with a flag per field and a two-byte carry flag between the bytes of a field. The frame size took two 11-bit magnitude compares a copy. In the receive data path, zeroing the unused half of a record word cost a gate on each of 64 bits, and in the transmit data path the serializer byte register had a zero case in its multiplexer. The receive copies kept a 4-bit heartbeat counter and the core copies a 7-bit silence counter, both voted.
+
+**Fix.** Each receive copy keeps a history of the last six pin bytes (40 flip-flops of its own, no logic) and compares each field whole at its last byte, so the MAC compare is one 48-bit equality and the voted state keeps three flags (own address and EtherType, format, node ids) instead of seven. The byte count stops at 1,519, and the size check is that count and the bits above 63. Cleared record halves and zero serializer bytes use the flip-flops' synchronous reset input. The heartbeat and the silence count run on single free-running ticks (one rx clock in eight, one core clock in sixteen), so the copies keep one heartbeat bit and a 3-bit silence count.
+
+**Noise.** Equivalent codings of one expression moved the total between 4,489 and 4,529 cells, because ABC maps the flattened data paths differently. Differences below about 40 cells between runs are not results.
+
+**Still open.** The port is at 4,478 cells against the target of 3,300. The three `dc_fifo` instances take 1,813 (40 %) and leave 1,487 for the rest, which now takes 2,665. The transmit data path alone takes about 740 in a standalone synthesis: the address vote (80), the header byte multiplexer (about 87), the syndrome (about 104) with its decoded nibbles and the corrector (64), the two byte selects of the CRC and serializer word registers (46 and 48), and the CRC and FCS engines (80 each). The two word registers are what makes an upset after the correction fail the transport CRC, so they were kept. Tried and dropped: taking the syndrome weight from the data path's parity register in the transmit copies (no change in the port total), and reading the destination node id through the data byte select (11 cells more).
+
+The following would save cells but lie outside the files of this unit, so they were measured on a copy of `dc_fifo` in the build folder only. The voter disagreement outputs that nobody reads cost 102 cells a port (transmit read side 39, ACK write and read sides 12 and 39, request write side 12), and the transmit FIFO's read-side level costs 31. A parameter per side for each would save 133 cells a port. The level hold costs 30 cells because it forces all ten bits of every copy of `record_level`; the buffer manager tests only bits 9 to 6, so forcing bit 9 alone would cost 3, but it changes the documented value of the port.
+
+### Tests of run 14
+
+`tb/unit/eth/run.sh` passes, and the port lints clean in Verilator (`-Wall` with `flow/lint.vlt`), Icarus (`-g2012`, only its usual notes on constant selects in `always_comb`) and `read_slang`. The testbench gained receive frames for every whole-field compare: the last MAC byte changed, the EtherType changed, version 2, source node id 0x0407, destination node id 0x012A and an ACK with a 4-byte length, and a frame of 1,519 bytes. None may leave a record word. A frame of 1,518 bytes must leave its ACK record. It also stops the receive clock: every copy of `rx_clock_ok` must still be high after 1 us, every copy of `rx_clock_ok` and `link_up` low after 2 us, and both high again 1 us after the clock runs.
+
+| Planted bug (run 14 RTL, through `ETH_RTL`) | Result |
+|---|---|
+| last MAC byte not compared | dropped header records 2 words, FAIL |
+| EtherType not checked | dropped header records 2 words, FAIL |
+| high byte of the destination node id not compared | dropped header records 2 words, FAIL |
+| source range not checked | dropped header records 2 words, FAIL |
+| byte count stops at 1,520 | dropped header records 2 words, FAIL |
+| version not checked | dropped header records 2 words, FAIL |
+| length of a body-less message not checked | dropped header records 2 words, FAIL |
+| upper half of a record word cleared by the lower half's rule | bad check bits and assign records differ, FAIL |
+| pad bytes not cleared | 3 transmit frames differ, FAIL |
+| silence count ignores the tick | clock reported lost after 1 us, FAIL |
+| heartbeat tick never asserted | rx_clock_ok low before the clock stops, FAIL |
+| silence count never cleared by a heartbeat change | rx_clock_ok low before the clock stops, FAIL |
+
+Not checked: what run 13 lists as not checked still holds. The heartbeat and silence ticks are single registers, and an upset in them is argued in the specification, not injected. The bound of 1.2 to 1.4 us is checked only between 1 and 2 us.
+
 ## Area and reset round (run 13)
 
 One `nic_eth_port` was synthesized with `flow/synth.tcl` and placed and routed out of context with `runs/eth/ooc.sh build/<folder> 1 2` (seeds 1 and 2, `--placer static`, tx and rx at 167 MHz, core at 107 MHz, tag at 120 MHz). Logic cells are LUT4 plus two for each CCU2C, summed over every instance by `runs/eth/area.py` from the yosys `stat` report.

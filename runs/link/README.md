@@ -132,11 +132,53 @@ These five runs used the netlist of the codeword register step, and strips gave 
 
 Not checked: hold times (nextpnr reports none for these runs), the strips layout inside the full chip, and a link in any other place than the lower left. The netlist TMR check (`scripts/tmr_check.py`) passes on the final netlist, 397 protected bits, but only after the instances `copies[i].copy` and `read_side[i].copy` are renamed to `copy_a` to `copy_c`, because the link names its copies in a generate loop.
 
+## Area, second pass
+
+The link was cut from 3,312 to 3,037 logic cells with the same function, ports and 200 MHz link clock. The target of 2,300 logic cells is not met.
+
+Each copy registered the classes of the decoded character from its own comparison logic. The data path now registers the classes together with the running disparity, and each copy loads its class register straight from that register, so the copies keep their own register without logic of their own in front of it. Counters and pointers add their enable as the operand of the carry chain instead of choosing between the sum and the old value, and the committed word count adds a pending count that the decision register already holds at zero when nothing is committed. Comparisons with a constant are written as plain logic, because synthesis builds a carry chain for every less-than.
+
+The training state lost six triplicated bits. The delay line now steps one tap on a fast tick, which is at least five clocks after the last move, so the pause counter and its flag are gone. The flags for an eye open at either end of the delay line are registered comparisons of the low edge with tap 0 and of the target with tap 127, and the direction of a jump follows from the low edge, so the three voted flags are gone. The wait of a clock after a new target is a register of the decision in each copy rather than a voted bit, which also takes a vote between copies off the decision path that failed seed 4 at 197.67 MHz.
+
+In the data path the CRC-32 takes each byte as it is accepted, instead of stepping through the word register behind a byte multiplexer and its counters. The FIFO write data are the word register and the registered check bits, where the whole codeword was registered before. The credit lane shifts a new character by the two low bits of its fill, the only values it has at a load, and the gearbox buffer that duplicated the upper gearbox window is gone.
+
+Figures are from `flow/synth.tcl` with `TOP=nic_link` (logic cells are LUT4 + 2 x CCU2C, all instances).
+
+| Step | LUT4 | CCU2C | Logic cells | TRELLIS_FF | DP16KD |
+|---|---|---|---|---|---|
+| before (200 MHz change) | 2,776 | 268 | 3,312 | 1,762 | 2 |
+| classes from the data path, constant comparisons in LUTs, check bits registered | 2,731 | 256 | 3,243 | 1,702 | 2 |
+| enables as adder operands, lean training, CRC a byte at a time, credit shift | 2,569 | 256 | 3,081 | 1,656 | 2 |
+| after, target wait and gearbox buffer | 2,525 | 256 | 3,037 | 1,656 | 2 |
+
+| Instance (after) | Logic cells | TRELLIS_FF |
+|---|---|---|
+| each link copy (3) | 685 | 329 |
+| each FIFO read copy (3) | 92 | 61 |
+| data path | 712 | 486 |
+
+Out of context, with the commands, constraints and strips of the sections above:
+
+| Run, clk_link (target 200 MHz) | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| before, strips | 203.13 | 217.63 | 214.41 | 208.46 |
+| enables as adder operands, lean training, CRC a byte at a time | 208.99 | 204.67 | 216.87 | 197.67 |
+| after, strips | 214.55 | 209.86 | 211.10 | 202.59 |
+| after, clk_core (target 107 MHz) | 222.47 | 215.98 | 225.28 | 222.42 |
+
+The strips script now finds the copies under the names `copies.copy_a` to `copies.copy_c` and `read_side.copy_a` to `read_side.copy_c`, and `scripts/tmr_check.py` passes on the final netlist without renaming (390 protected bits, 0 failures).
+
+What is left in a copy is mostly the vote of its 145 state bits, their next-state logic, the parity of the state (43 logic cells, measured by removing it) and 62 CCU2C of adders. The count of committed words and the expected sequence number alone take 94 logic cells a copy. The training logic, from the tap to the window flag, takes 144 logic cells a copy (688 against 544 with the training state held at zero), or about 430 a link. A trainer shared by the four links of a side would leave each link its tap, its move pulse and its direction, and would save about 360 logic cells for each link that gives up its trainer, about 2,100 for the chip, less the trainer's selection of one link out of four. It needs ports of `nic_link` for the window errors and the tap commands, so it was not built.
+
+Not checked: hold times, other floorplans than the strips, a run without regions, and the strips inside the full chip.
+
 ## Smoke test
 
 `tb/unit/link/run.sh` lints the unit with Verilator (`-Wall`), Icarus and `read_slang`, compares the 8b/10b and CRC-16 functions of `rtl/link/link_pkg.sv` with the `encdec8b10b` package and `binascii.crc_hqx`, and runs `nic_link_tb` in Icarus behind the project's I/O layer and primitive models. The testbench board serializes fragments through DELAYF and IDDRX2F with a 700 ps phase and a 250 ps edge jitter, reads credit words from the credit lane pin, replays on a count change and after regaining lock, and checks every FIFO word and its check bits against the fragments it sent. The link counters are summed from the three copies of `count_increment`, which must agree on every clock, and the sums restart with a link reset as the counters of the earlier design did. The run covers delay training, one CRC error with exactly one replay, credit hold, a link reset in the middle of a fragment whose three copies are released one clock apart, a lane lost in the middle of a fragment, and a core reset in the middle of a fragment while the reader stalls, so the FIFO holds unread words, with its three copies released one core clock apart. After the core reset the testbench checks that the FIFO is empty, that the next credit word returns every unread word, that the next word read heads a fragment committed after the reset, and that the cut fragment is replayed.
 
 On every link clock the testbench also checks the rules that the two-step copies rely on: characters never come on two clocks in a row, ticks, loaded words and header checks come only with a character, the credit lane never loads on two clocks in a row, and the voted state of a copy (less the gearbox and delay line fields) does not change between a decision and its application.
+
+The first eye that the board phase gives ends at tap 0, so training moves the delay line one bit up before it centres. The testbench requires at least one such jump in the first phase and checks that every jump lands inside the delay line, because a jump in the wrong direction wraps the 7-bit target into another eye and training still succeeds.
 
 ## Planted faults
 
@@ -157,7 +199,12 @@ On every link clock the testbench also checks the rules that the two-step copies
 | core reset left out of the discard conditions | `nic_link_tb`, core reset | `first word after the core reset`, 38 failures |
 | count of committed words cleared by a core reset | `nic_link_tb`, core reset | `unread words not freed by the core reset` and 150 more failures |
 | FIFO write side cleared only at power-on | `nic_link_tb`, core reset | `FIFO not empty after the core reset`, 168 failures |
+| partial last word loaded without waiting for the word before it to reach the copies | `nic_link_tb` | `FIFO word check bits`, 11 failures |
+| CRC-32 also taking the received CRC bytes | `nic_link_tb` | `first phase incomplete`, 18 failures |
+| credit character shifted by the low bit of the fill only | `nic_link_tb` | `first phase incomplete`, 15 failures, run stopped at its 20-minute limit |
+| jump direction inverted (down from an eye open at tap 0) | `nic_link_tb`, jump rule | `jump leaves the delay line`, 3 failures; before the rule was added the same fault passed, because the wrapped target found the next eye |
+| no jump ever taken | `nic_link_tb`, jump rule | `no jump of the delay line`, 2 failures |
 
-The smoke test passes on the RTL of the 200 MHz change (`PASS link unit checks`, 48 fragments, 629 FIFO words read and 31 lost in the core reset, one replay for the CRC error, training to tap 72, relock after 11,969 link clocks following the link reset and 7,606 following the lane loss, 30 unread words and 623 committed words at the core reset, with the reduced training window of the testbench). Its counters match those of the run before the change. It runs in about a minute and a half in Icarus, and `QUICK=1` runs the same test. The Python package `encdec8b10b` must be installed for the table check.
+The smoke test passes on the RTL of the second area pass (`PASS link unit checks`, 48 fragments, 629 FIFO words read and 31 lost in the core reset, one replay for the CRC error, training to tap 72 with one jump, relock after 12,744 link clocks following the link reset and 7,966 following the lane loss, 30 unread words and 623 committed words at the core reset, with the reduced training window of the testbench). Its counters match those of the run before the change, and the relock takes about 800 link clocks longer, because the delay line now steps once a fast tick. It runs in about a minute and a half in Icarus on an idle machine (3.5 minutes on a loaded one), and `QUICK=1` runs the same test. The Python package `encdec8b10b` must be installed for the table check.
 
-Not covered by the testbench: a bad header length, a full FIFO, a late CRC check, and voter upsets. The hunt limit is not checked on its own. No check makes the three copies of `count_increment` disagree, so the comparison of the copies has not been seen to fail.
+Not covered by the testbench: a bad header length, a full FIFO, a late CRC check, a jump down from an eye open at tap 127 (only the jump up is exercised), and voter upsets. The hunt limit is not checked on its own. No check makes the three copies of `count_increment` disagree, so the comparison of the copies has not been seen to fail.

@@ -34,7 +34,7 @@ Each case runs short frames with stalls, errors and drifting clocks unless it sa
    * - ``top_short_frames``
      - ``top_smoke`` with fragments of 1 to 24 bytes
      - CI
-     - written (``tb/top``, no run record)
+     - failing: DATA age, CONTROL_FRAMES_SENT, SLOTS_IN_USE, worst latency 325.7 us (``runs/tb/README.md``, reworked core)
    * - ``top_stalls``
      - ``top_smoke`` with long stalls, drifting receive clocks and wandering lane phases
      - CI
@@ -42,11 +42,11 @@ Each case runs short frames with stalls, errors and drifting clocks unless it sa
    * - ``top_link_crc``
      - character errors on every lane, each lost fragment replayed and delivered once
      - DR-10
-     - written (``tb/top``, no run record)
+     - failing: DATA age, CONTROL_FRAMES_SENT, SLOTS_IN_USE, every fragment delivered once (``runs/tb/README.md``, reworked core)
    * - ``top_network_faults``
      - loss, duplication, reordering and corrupted frames in the fabric, every fragment delivered once
      - transport
-     - written (``tb/top``, no run record)
+     - failing: DATA age, CONTROL_FRAMES_SENT, every fragment delivered once (``runs/tb/README.md``, reworked core)
    * - ``top_late_ack``
      - an ACK held past the resend of its packet is counted as stale and frees nothing
      - DR-01
@@ -58,7 +58,7 @@ Each case runs short frames with stalls, errors and drifting clocks unless it sa
    * - ``top_age_field``
      - the age field of first sends and resends counts from the arrival of the slot's oldest fragment
      - DR-05
-     - written (``tb/top``, no run record)
+     - failing: DATA age short by up to 97 us, latency over 50 us, CONTROL_FRAMES_SENT, SLOTS_IN_USE (``runs/tb/README.md``, reworked core)
    * - ``top_reset_core``
      - a core reset is a transport restart: the incarnation rises, peers resynchronise, losses are counted, no port takes a transfer during the walks
      - DR-07
@@ -66,7 +66,7 @@ Each case runs short frames with stalls, errors and drifting clocks unless it sa
    * - ``top_reset_tag``
      - a tag reset has the same effect as a core reset
      - DR-07
-     - written (``tb/top``, no run record)
+     - failing: DATA age, CONTROL_FRAMES_SENT, losses counted (``runs/tb/README.md``, reworked core)
    * - ``top_reset_sram``
      - an sram reset loses nothing: unconfirmed bursts are written again, reads are issued again, payload matches sequence on every port
      - DR-06, DR-17
@@ -78,15 +78,15 @@ Each case runs short frames with stalls, errors and drifting clocks unless it sa
    * - ``top_reset_rx``
      - a reset of each rx domain alone loses only ACKs and requests that are resent
      - reset plan
-     - written for rx0 to rx3 (``tb/top``, no run record)
+     - failing for rx1: DATA age, SLOTS_IN_USE; rx0, rx2 and rx3 not run on the reworked core (``runs/tb/README.md``)
    * - ``top_reset_link``
      - a reset of link_l, of link_r and of one link through LINK_ENABLE keeps committed fragments, and the replay adds no duplicate
      - DR-17
-     - written for link_l and link_r (``tb/top``, no run record), not built yet for LINK_ENABLE
+     - failing for link_l: 5 committed fragments missing, freed_blocks changed while held (``runs/tb/README.md``, reworked core); link_r not run, not built yet for LINK_ENABLE
    * - ``top_farm_restart``
      - a farm node restarts with a new incarnation and reordered first packets, and its traffic resumes from sequence 0 without loss
      - DR-07, DR-20
-     - written (``tb/top``, no run record)
+     - failing: DATA age only, losses counted (``runs/tb/README.md``, reworked core)
    * - ``top_silent_node``
      - one farm node stops answering, is declared down after 16 resends, and the others keep their rate and latency
      - DR-08
@@ -114,7 +114,7 @@ Each case runs short frames with stalls, errors and drifting clocks unless it sa
    * - ``top_lost_phy_clock``
      - a stopped PHY receive clock stalls only its port, which resumes within 100 ms without a reset
      - requirements
-     - written (``tb/top``, no run record)
+     - failing: DATA age, CONTROL_FRAMES_SENT, the port resumes without a reset (``runs/tb/README.md``, reworked core)
    * - ``top_spi_registers``
      - reset values of the register map, SPI timing at 10 MHz, reads and writes to a domain in reset refused and counted
      - interface

@@ -13,7 +13,7 @@ PACK_DIR = $(FLOW_BUILD)/pack
 PNR_DIR = $(FLOW_BUILD)/pnr
 RTL_SOURCES = $(shell cat $(RTL_LIST))
 
-.PHONY: pins pins-check synth pack pnr pnr-seeds bitstream ooc top-tb
+.PHONY: pins pins-check synth fit-check pack pnr pnr-seeds bitstream ooc top-tb
 
 # pin plan
 pins:
@@ -30,6 +30,10 @@ $(SYNTH_DIR)/$(FLOW_TOP).json: $(RTL_SOURCES) $(RTL_LIST) flow/ecp5_blackbox.sv 
 	mkdir -p $(SYNTH_DIR)
 	TOP=$(FLOW_TOP) RTL_LIST=$(RTL_LIST) OUT_DIR=$(SYNTH_DIR) yosys -q -l $(SYNTH_DIR)/synth.log -c flow/synth.tcl
 
+# resources against the device, from the synthesis report
+fit-check: $(SYNTH_DIR)/$(FLOW_TOP).json
+	python3 scripts/fit_check.py $(SYNTH_DIR)/stat.txt
+
 # packing, the ci check of pins and i/o cells
 pack: $(SYNTH_DIR)/$(FLOW_TOP).json
 	mkdir -p $(PACK_DIR)
@@ -37,8 +41,8 @@ pack: $(SYNTH_DIR)/$(FLOW_TOP).json
 		-l $(PACK_DIR)/pack.log -q
 	python3 scripts/check_io_cells.py $(PACK_DIR)/packed.json
 
-# place and route, one seed; FLOORPLAN names a pre-place script that puts the copies in their regions
-FLOORPLAN ?= flow/floorplan/chip.py
+# place and route, one seed; FLOORPLAN may name a pre-place script that puts the copies in their regions
+FLOORPLAN ?=
 FLOORPLAN_FLAGS = $(if $(FLOORPLAN),--pre-place $(FLOORPLAN))
 
 pnr: $(SYNTH_DIR)/$(FLOW_TOP).json
@@ -60,6 +64,7 @@ pnr-seed-%: $(SYNTH_DIR)/$(FLOW_TOP).json
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) pnr SEED=$*
 
 pnr-seeds: $(SYNTH_DIR)/$(FLOW_TOP).json
+	python3 scripts/fit_check.py $(SYNTH_DIR)/stat.txt | tee $(SYNTH_DIR)/fit.txt; test $${PIPESTATUS[0]} -eq 0
 	status=0; $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k -j $(words $(SEEDS)) \
 		$(SEEDS:%=pnr-seed-%) || status=1; \
 	python3 scripts/pnr_summary.py --top $(FLOW_TOP) $(foreach seed,$(SEEDS),$(PNR_DIR)/seed$(seed)) \

@@ -21,13 +21,13 @@ start() {
 netlist_chain() {
   bash scripts/run_check.sh synth make --no-print-directory synth > "$CHECK_LOG_DIR/results/synth.out" 2>&1
   echo $? > "$CHECK_LOG_DIR/results/synth.status"
-  for name in tmr-check pack; do
+  for name in fit-check tmr-check pack; do
     bash scripts/run_check.sh "$name" make --no-print-directory "$name" > "$CHECK_LOG_DIR/results/$name.out" 2>&1
     echo $? > "$CHECK_LOG_DIR/results/$name.status"
   done
 }
 
-names+=(synth tmr-check pack)
+names+=(synth fit-check tmr-check pack)
 netlist_chain &
 
 start top-smoke make --no-print-directory top-smoke

@@ -590,6 +590,15 @@ void phy_frame_done(Phy &phy) {
   auto &bytes = phy.bytes;
   size_t preamble = 0;
   while (preamble < bytes.size() && bytes[preamble] == 0x55) ++preamble;
+  bool cut_allowed =
+      harness->now_ps >= harness->setting("cut_from_ps", 1e30) && harness->now_ps <= harness->setting("cut_until_ps");
+
+  // a reset can also end a frame inside its preamble
+  if (cut_allowed && bytes.size() < 8 && preamble == bytes.size()) {
+    ++phy.frames_cut;
+    note(format("port %d frame cut short by a reset in its preamble", phy.port));
+    return;
+  }
   if (preamble != 7 || bytes.size() < 8 || bytes[7] != 0xD5) {
     ++phy.bad_frames;
     check(false, format("port %d frame without a preamble and SFD", phy.port));
@@ -598,8 +607,6 @@ void phy_frame_done(Phy &phy) {
   const uint8_t *frame = bytes.data() + 8;
   size_t length = bytes.size() - 8;
   trace_frame("from nic", phy.port, frame, length);
-  bool cut_allowed =
-      harness->now_ps >= harness->setting("cut_from_ps", 1e30) && harness->now_ps <= harness->setting("cut_until_ps");
   if (cut_allowed && (phy.frame_errors || length < 64 ||
                       nic_model_crc32(frame, length - 4) != (uint32_t(frame[length - 4]) | uint32_t(frame[length - 3]) << 8 |
                                                              uint32_t(frame[length - 2]) << 16 | uint32_t(frame[length - 1]) << 24))) {

@@ -17,7 +17,7 @@ plants=(
   "sram_flip_lost|harness.cpp|s/if (bit < 64) harness->sram_data\[address\] ^= uint64_t(1) << bit;/if (bit < 0) harness->sram_data[address] ^= 1;/|tb_models|model_sram_flip"
   "code_table|code8b10b.h|s/\"100111\", \"011101\", \"101101\", \"110001\"/\"100111\", \"011101\", \"101101\", \"110010\"/|tb_top|placeholder_loopback"
   "board_bit_order|tb_board_lane.sv|s/delay = offset + k \* unit;/delay = offset + (3 - k) * unit;/|tb_top|placeholder_loopback"
-  "reset_copy_late|rtl/top/nic_clocks.sv|s/!lock_a, !lock_a, !lock_a}/!lock_a, !lock_a, !lock_a || copy == 2 \&\& !done_l[copy]}/|tb_top|placeholder_loopback"
+  "reset_copy_late|rtl/top/nic_clocks.sv|s/!done_l\[copy\], 3'b000}/!done_l[copy], 2'b00, copy == 2 \&\& !done_l[copy]}/|tb_top|placeholder_loopback"
 )
 
 passed=0

@@ -652,6 +652,8 @@ module tb_top;
     if ($value$plusargs("traffic_us=%f", setting)) tb_set("traffic_us", setting);
     if ($value$plusargs("progress_us=%f", setting)) tb_set("progress_us", setting);
     if ($value$plusargs("frame_trace=%f", setting)) tb_set("frame_trace", setting);
+    if ($value$plusargs("lane_phase_ps=%f", setting))
+      for (int link = 0; link < 8; link++) tb_set($sformatf("lane_phase_ps %0d", link), setting);
 
     // case settings that the models need before they start
     case (case_name)

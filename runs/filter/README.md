@@ -85,7 +85,7 @@ Run 7 met 107 MHz on seeds 1 and 3 only (102.31 MHz on seed 2, 103.10 MHz on see
 | an entry whose port word has a double error is sent | unexpected frame 09210500bc020012 |
 | a copy that differs from the others is not reported | voter disagreement not reported |
 
-The last row first passed, because the planted expression left the other terms of the comparison in force. The bug was planted again at the register of the comparison and that run fails as shown.
+The last row first passed, because the planted expression left the other terms of the comparison in force. The bug was planted again at the register of the comparison, and the full run of `planted.sh` then caught all 16.
 
 ## Not checked or not met
 

@@ -84,3 +84,64 @@ The first run of the reset cases waited for the release edge after the SPI write
 Checks of the integrated runs seen to fail: the age, latency, credit word, counter and SLOTS_IN_USE checks fail on the RTL itself (above), and "neither delivered nor counted lost" in `top_late_ack`. `+plant=payload` (one payload byte changed under good CRCs before the farm) gives "payload mismatch: link 3 event 0" in `top_smoke`. `+plant=fragment` crashed the transport model (a fragment numbered near 2^31 makes its scoreboard allocate every record below it); the planted event is now just above the generated ones, and the case has not been run again.
 
 An earlier `top_smoke` with the configuration registers left at 0 delivered 904 fragments exactly once, with the same age, latency and credit word failures.
+
+# Reworked core with three reset copies
+
+The units were rebuilt for area, every domain reset became three wires (copy k in bit k), the counters moved into `nic_counter_bank` instances of `nic_core`, and `nic_core` takes the reset pin for the supervisor reset. The testbench follows the new hierarchy. It tracks each domain reset as the majority of its three copies (release times, the tx pin check, the SRAM model's reset input), and the monitor shows copy 0 of a link's reset. The reset pin is driven high at time 0, low 40 ns later and high again after 800 ns, because Verilator runs no `always` block for a level that is already high at time 0, so a chain that only sees the level would never be reset. The placeholder core of the first top-level commit is adapted to the new ports by `tb/top/placeholder.sh` (copy 0 of every reset), for the model plants of `tb/top/plant.sh`.
+
+One check is new. The three copies of every domain reset may differ only while a request crosses, and a difference that lasts more than 100 ns fails ("copies of rst_core parted for ... ns"). It held in every case below.
+
+The runs used the working tree of the area rework before the reset pin and the PLL locks entered every reset chain copy. Its link, packetizer, Ethernet and counter bank files also differ from the commit of the area rework. Cases ran five at a time on a shared machine, at 7.5 to 8.2 us of simulated time a second.
+
+## DELAYF under Verilator
+
+With the DELAYF model of `sim/prim` the reworked link training never reached word lock. It hunted at tap 0 for 1.1 ms, moved down from tap 32 and up through the eye to tap 85, where the inertial delay of the model drops every pulse shorter than 2.1 ns, and stayed there unlocked (`+monitor`: "link 0 reset 0 lock 0 tap 85 phase 4 trained 0" from 1,500 us to 2,000 us). The testbench now compiles `tb/top/tb_delayf.sv` in its place, a DELAYF that queues every edge with its due time, so a pulse shorter than the delay passes as in the delay line. A 300 ps pulse through 1,000 ps now comes out whole.
+
+With that model every link reaches word lock at 3,045 us, against 1,516 us before the rework. The training walks down one tap every 20 us from tap 32 to tap 22, starts again at tap 52 and walks down again, twice, before it locks. This is within the 100 ms of the requirements, but it doubles the length of every case, and the cause is not known.
+
+## Results
+
+| Case | Accepted | Delivered once | Lost and counted | Missing | Worst latency | Over 50 us | Wall time |
+|---|---|---|---|---|---|---|---|
+| top_spi_registers | | | | | | | 26 s, PASS (42 checks) |
+| top_smoke | 678 | 678 | 0 | 0 | 108.7 us | 325 | 772 s |
+| top_link_crc_busy | 838 | 838 | 0 | 0 | 110.6 us | 467 | 804 s |
+| top_late_ack | 838 | 730 | 0 | 108 | 116.1 us | 402 | 916 s |
+| top_reset_sram | 711 | 711 | 0 | 0 | 109.6 us | 362 | 773 s |
+| top_reset_tx | 705 | 705 | 0 | 0 | 108.5 us | 346 | 745 s |
+| top_reset_core | 587 | 294 | 293 (transport restart) | 0 | not measured | | 752 s |
+| top_reset_tag | 587 | 294 | 293 (transport restart) | 0 | not measured | | 669 s |
+| top_reset_rx1 | 708 | 708 | 0 | 0 | 108.5 us | 355 | 661 s |
+| top_reset_link_l | 653 | 648 | 0 | 5 | 101.7 us | 168 | 824 s |
+| top_link_crc | 676 | 676 | 0 | 0 | 114.8 us | 329 | 681 s |
+| top_age_field | 678 | 678 | 0 | 0 | 108.7 us | 325 | 723 s |
+| top_farm_restart (node 2) | 841 | 665 | 176 | 0 | 115.0 us | 354 | 863 s |
+| top_lost_phy_clock (rx1 stopped 80 us) | 990 | 990 | 0 | 0 | 112.6 us | 535 | 737 s |
+| top_phy_link_down (port 2) | 845 | 845 | 0 | 0 | 108.7 us | 478 | 707 s |
+| top_short_frames (1 to 24 bytes) | 1,399 | 1,399 | 0 | 0 | 325.7 us | 1,211 | 708 s |
+| top_network_faults (2 % loss, 2 % duplicates, 5 % reorder, 2 % FCS errors) | 1,322 | 1,322 | 0 | 0 | 113.2 us | 809 | 740 s |
+
+Every traffic case reached word lock at 3,045 us and farm resynchronisation at 4,292 us, the transport restarts of `top_reset_core` and `top_reset_tag` and the farm node restart lost only counted fragments, and port 1 came back without a reset after its receive clock stopped. No payload error, duplicate or unknown frame occurred, the credit words kept freed_blocks while credit was held except at the release of a link reset (the 15 failures of the first runs are gone), FRAMES_RECEIVED survived the core reset, and one planted CRC error raised the replay count exactly once. The failures against the specification, each with its first occurrence:
+
+* DATA age field short (interface document, Delivery), in every traffic case from the first DATA frames on (4,590 to 4,601 us). In `top_smoke` the first is port 0, tag 41 at 4,600.546 us, with age 9 us, 24 us after its oldest fragment arrived. The gap reaches 97 to 108 us, and 315 us in `top_short_frames`. This is the failure of the first runs, larger now.
+* Latency over 50 us (interface document, Delivery), checked in `top_smoke` and `top_age_field` only (the same traffic): 325 fragments, worst 108.7 us, against 73.2 us before the rework. The other cases report 101.7 to 116.1 us without checking it, and `top_short_frames` 325.7 us. The scoreboard reports only the count and the worst case, so the first late fragment has no time here.
+* CONTROL_FRAMES_SENT rises by one or two less than the frames seen on the wire, on port 2 in every case and on ports 0 or 3 in some (`top_smoke`: 133 counted, 135 sent). The count now crosses from the tx clock through `nic_event_sync`, so an event appears to be lost in the crossing or the bank. DATA_FRAMES_SENT, FRAMES_RECEIVED and FCS_ERRORS match.
+* SLOTS_IN_USE reads 5 after the drain in `top_smoke`, `top_short_frames`, `top_link_crc_busy`, `top_link_crc`, `top_reset_sram`, `top_reset_rx1` and `top_reset_link_l` (0 in `top_smoke` before the rework).
+* `top_reset_link_l`: 5 fragments of links 0 to 3 that the credit words reported as committed are neither delivered nor counted after the drain (checked at 6,236.220 us), against the rule that a link reset keeps committed fragments. At the release of the reset (4,716.649 us) freed_blocks changed on links 0 to 3 in a credit word that reported credit held. The links of the left side trained again and carried traffic afterwards.
+* `top_late_ack`: 108 fragments are neither delivered nor counted after the 1 ms drain, and ACKS_ACCEPTED reads 472 for 489 first sends (checked at 6,355.780 us). The farm acknowledged all 510 DATA frames (489 first sends and 21 resends), so the missing fragments never left the NIC.
+* `top_phy_link_down`: 95 DATA frames leave port 2 while its PHY reports no link (2 allowed for records already in the FIFO). `nic_core` ties the port's link input high because the in-band status decoder is not built.
+* `top_reset_tx`: 5 scoreboard errors "resent without a first send" for first sends that the reset flushed from the transmit FIFOs, which the specification allows and the transport model's scoreboard does not (as before). A frame cut by the reset inside its preamble failed as "frame without a preamble and SFD" at 4,716.026 us; the harness now notes such a frame as cut, which takes effect at the next build.
+
+`make -f tb/top/Makefile smoke` takes about 4 to 5 minutes to build (`JOBS=6`) and 13 minutes for `top_smoke`, so about 18 minutes against the 12 minutes of CI. Link training (3.0 ms) and farm resynchronisation (1.25 ms after word lock) take 4.3 ms of the 5.4 ms simulated. A lane phase that puts tap 0 inside the eye would let the hunt lock at once; `+lane_phase_ps=` sets it for every lane, and the phase for the smoke case has not been chosen yet.
+
+## Four-state run
+
+`bash tb/icarus/run.sh` passes: 1,000 samples of 98 control outputs over 20 us after the last reset release, none unknown (148 s). With `PLANT=1` (MISO forced to x) it fails with 950 unknown samples.
+
+## Planted faults and the placeholder core
+
+`placeholder_loopback` passes on the adapted placeholder core (24 checks). `tb/top/plant.sh` now also plants faults in copies of design files. The new plant `reset_copy_late` makes copy c of the core reset wait for the left edge-clock start-up, and `placeholder_loopback` then fails with "copies of rst_core parted for 462.5 ns" at 1.342 us, its only failure. The model plants of the first runs fail as before (`phy_nibbles`, `phy_gap`, `sram_late_data`, `sram_write_lost`, `sram_flip_lost`, `code_table`, `board_bit_order`).
+
+## Not run
+
+`top_stalls`, `top_link_recovery`, `top_reset_link_r`, `top_reset_rx0`, `top_reset_rx2`, `top_reset_rx3`, `top_silent_node`, `top_silent_credit`, `top_power_on_walk` and `top_lane_jitter` were not run to an end on the reworked core, and the six cases that are not built yet still fail as such. Apart from the plants, nothing was run on the reset chains that take the reset pin in every copy, or on later unit changes.

@@ -35,20 +35,21 @@ module nic_counter_bank
   localparam int WORDS = (COUNTERS + 1) / 2;
   localparam int SPAN = WORDS < 8 ? 8 : WORDS;
   localparam int INDEX_W = $clog2(SPAN);
-  localparam int SUM_W = $clog2(SPAN * (2 ** INCREMENT_W - 1) + 1);
-  localparam int HOLD_W = $clog2(SPAN + 1);
+  localparam int WIDE_SUM_W = $clog2((SPAN + 2) * (2 ** INCREMENT_W - 1) + 1);
+  localparam int HOLD_W = $clog2(SPAN + 4);
   localparam int OWNER_W = OWNERS > 1 ? $clog2(OWNERS) : 1;
-  localparam int STATE_W = 1 + INDEX_W + OWNERS * (2 + HOLD_W) + 2 + OWNER_W + HOLD_W;
-  localparam int SLOT_W = LEVELS > 1 ? $clog2(LEVELS) : 1;
+  localparam int STATE_W = 1 + INDEX_W + OWNERS * (2 + HOLD_W) + 2 + OWNER_W;
+  localparam int ENTRIES = COUNTERS + LEVELS;
+  localparam int ENTRY_W = ENTRIES > 1 ? $clog2(ENTRIES) : 1;
 
   logic [2:0][STATE_W-1:0]            state;
   logic [2:0][2*OWNERS-1:0]           synced;
   logic [2:0]                         parity, write_enable;
   logic [2:0][INDEX_W-1:0]            read_word, write_word;
-  logic [2:0][1:0][SUM_W-1:0]         taken;
+  logic [2:0][1:0][WIDE_SUM_W-1:0]    taken;
   logic [2:0][1:0]                    taken_zero;
   logic [2:0]                         answer_load;
-  logic [2:0][SLOT_W+1:0]             answer_select;
+  logic [2:0][ENTRY_W:0]              answer_select;
 
   (* keep_hierarchy *)
   nic_counter_bank_copy #(
@@ -152,11 +153,11 @@ module nic_counter_bank
 
   // the pending counts are added to the corrected word, a zeroed counter starts from its pending count and
   // a word with a double error restarts from the zero codeword
-  logic [1:0][SUM_W-1:0]      pending;
+  logic [1:0][WIDE_SUM_W-1:0] pending;
   logic [1:0]                 zero;
 
   tmr_vote #(.WIDTH(2)) zero_vote (.a(taken_zero[0]), .b(taken_zero[1]), .c(taken_zero[2]), .y(zero));
-  tmr_vote #(.WIDTH(2 * SUM_W)) taken_vote (.a(taken[0]), .b(taken[1]), .c(taken[2]), .y(pending));
+  tmr_vote #(.WIDTH(2 * WIDE_SUM_W)) taken_vote (.a(taken[0]), .b(taken[1]), .c(taken[2]), .y(pending));
 
   logic [71:0] reference;
   logic [31:0] base_low, base_high;
@@ -191,33 +192,27 @@ module nic_counter_bank
   end
 
   // register bus answer, one register for each register port copy
-  logic [SLOT_W+1:0]                    select;
-  logic [LEVEL_SLOTS-1:0][LEVEL_W-1:0]  level_voted;
-  logic [31:0]                          answer_next;
-  (* keep *) logic [2:0][31:0]          answer;
+  logic [ENTRY_W:0]          select;
+  logic [LEVEL_SLOTS-1:0][LEVEL_W-1:0] level_voted;
+  logic [31:0]               answer_next;
+  (* keep *) logic [2:0][31:0] answer;
 
-  tmr_vote #(.WIDTH(SLOT_W + 2)) answer_vote (.a(answer_select[0]), .b(answer_select[1]), .c(answer_select[2]), .y(select));
+  tmr_vote #(.WIDTH(ENTRY_W + 1)) answer_vote (.a(answer_select[0]), .b(answer_select[1]), .c(answer_select[2]), .y(select));
 
   tmr_vote #(.WIDTH(LEVEL_SLOTS * LEVEL_W)) level_vote (.a(level[0]), .b(level[1]), .c(level[2]), .y(level_voted));
 
-  logic [LEVEL_W-1:0] level_chosen;
+  logic [ENTRY_W-1:0] entry;
+  logic               found;
+  logic [31:0]        counter_value;
 
-  if (LEVELS > 1) begin : several_levels
-    assign level_chosen = level_voted[select[SLOT_W-1:0]];
-  end else begin : one_level
-    logic unused_slot;
-    assign level_chosen = level_voted[0];
-    assign unused_slot = select[0];
-  end
+  assign {found, entry} = select;
+  assign counter_value = entry[0] ? new_word[63:32] : new_word[31:0];
 
-  // select: 0 no register, 1 a level, 2 the low and 3 the high counter of the word in stage 6
   always @* begin
-    case (select[SLOT_W +: 2])
-      2'd1:    answer_next = 32'(level_chosen);
-      2'd2:    answer_next = new_word[31:0];
-      2'd3:    answer_next = new_word[63:32];
-      default: answer_next = '0;
-    endcase
+    answer_next = '0;
+    if (found && 32'(entry) < COUNTERS) answer_next = counter_value;
+    for (int slot = 0; slot < LEVELS; slot++)
+      if (found && 32'(entry) == COUNTERS + slot) answer_next = 32'(level_voted[slot]);
   end
 
   // each answer register is loaded by the strobe of its own copy, which also keeps synthesis from merging them

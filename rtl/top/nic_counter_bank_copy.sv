@@ -11,11 +11,12 @@ module nic_counter_bank_copy #(
   localparam int                                WORDS = (COUNTERS + 1) / 2,
   localparam int                                SPAN = WORDS < 8 ? 8 : WORDS,
   localparam int                                INDEX_W = $clog2(SPAN),
-  localparam int                                SUM_W = $clog2(SPAN * (2 ** INCREMENT_W - 1) + 1),
-  localparam int                                HOLD_W = $clog2(SPAN + 1),
+  localparam int                                WIDE_SUM_W = $clog2((SPAN + 2) * (2 ** INCREMENT_W - 1) + 1),
+  localparam int                                HOLD_W = $clog2(SPAN + 4),
   localparam int                                OWNER_W = OWNERS > 1 ? $clog2(OWNERS) : 1,
-  localparam int                                STATE_W = 1 + INDEX_W + OWNERS * (2 + HOLD_W) + 2 + OWNER_W + HOLD_W,
-  localparam int                                SLOT_W = LEVELS > 1 ? $clog2(LEVELS) : 1
+  localparam int                                STATE_W = 1 + INDEX_W + OWNERS * (2 + HOLD_W) + 2 + OWNER_W,
+  localparam int                                ENTRIES = COUNTERS + LEVELS,
+  localparam int                                ENTRY_W = ENTRIES > 1 ? $clog2(ENTRIES) : 1
 ) (
   input  logic                                  clk,
   input  logic                                  rst,
@@ -32,13 +33,13 @@ module nic_counter_bank_copy #(
   input  logic [OWNERS-1:0]                     bus_request,
   output logic [OWNERS-1:0]                     bus_ack,
   output logic                                  answer_load,
-  output logic [SLOT_W+1:0]                     answer_select,
+  output logic [ENTRY_W:0]                      answer_select,
 
   // sweep and data path
   output logic [INDEX_W-1:0]                    read_word,
   output logic [INDEX_W-1:0]                    write_word,
   output logic                                  write_enable,
-  output logic [1:0][SUM_W-1:0]                 taken,
+  output logic [1:0][WIDE_SUM_W-1:0]            taken,
   output logic [1:0]                            taken_zero
 );
 
@@ -68,11 +69,11 @@ module nic_counter_bank_copy #(
   logic [OWNERS-1:0][HOLD_W-1:0]  hold;
   logic                           serving, loading;
   logic [OWNER_W-1:0]             serving_owner;
-  logic [HOLD_W-1:0]              search;
 
-  assign {running, sweep, seen, ack, hold, serving, loading, serving_owner, search} = voted;
+  assign {running, sweep, seen, ack, hold, serving, loading, serving_owner} = voted;
 
-  // sweep pipeline: read and take in stage 0, new word in stage 6, written in stage 7.
+  // sweep pipeline: read in stage 0, pending counts taken in stage 3, new word in stage 6, written in stage 7.
+  // It starts from the voted running bit, so copies that leave reset a clock apart still take together.
   // Registers without a vote are kept by name, so that the netlist check can pair the copies.
   (* keep *) logic [7:1][INDEX_W-1:0] stage_word;
   (* keep *) logic [7:1]              stage_valid;
@@ -91,18 +92,14 @@ module nic_counter_bank_copy #(
   assign write_word = stage_word[7];
   assign write_enable = stage_valid[7];
 
-  logic [INDEX_W-1:0] sweep_next;
-
-  assign sweep_next = !running || sweep == INDEX_W'(SPAN - 1) ? '0 : sweep + 1'b1;
-
-  // take strobes, all set in reset so that the pending counts stay at zero; a word is taken in the clock of
-  // its read, so a pending count holds at most SPAN - 1 increments besides the one of the take
+  // take strobes, all set in reset so that the pending counts stay at zero
   (* keep *) logic [WORDS-1:0] take;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) take <= '1;
     else begin
-      for (int word = 0; word < WORDS; word++) take[word] <= sweep_next == INDEX_W'(word);
+      for (int word = 0; word < WORDS; word++)
+        take[word] <= !running || (stage_valid[2] && stage_word[2] == INDEX_W'(word));
     end
   end
 
@@ -112,23 +109,22 @@ module nic_counter_bank_copy #(
 
   // pending counts, cleared by the take and never voted: the take votes the three sums, so a flipped
   // copy lasts until the next visit of its word and never reaches the stored count
-  logic [2*SPAN-1:0][SUM_W-1:0] sum;
+  logic [2*SPAN-1:0][WIDE_SUM_W-1:0]  kept;
+  logic [2*SPAN-1:0][INCREMENT_W-1:0] step;
 
   for (genvar index = 0; index < 2 * SPAN; index++) begin : pending
     if (index < COUNTERS) begin : counter
       localparam int STEP_W = index < WIDE_COUNTERS ? INCREMENT_W : NARROW_W;
-      localparam int HELD_W = $clog2((SPAN - 1) * (2 ** STEP_W - 1) + 1);
-      localparam int OWN_SUM_W = $clog2(SPAN * (2 ** STEP_W - 1) + 1);
+      localparam int HELD_W = $clog2((SPAN + 1) * (2 ** STEP_W - 1) + 1);
 
-      logic [HELD_W-1:0]    held;
-      logic [OWN_SUM_W-1:0] next;
+      logic [HELD_W-1:0] held;
 
-      assign next = OWN_SUM_W'(held) + OWN_SUM_W'(increment[index][STEP_W-1:0]);
-      assign sum[index] = SUM_W'(next);
+      assign kept[index] = WIDE_SUM_W'(held);
+      assign step[index] = INCREMENT_W'(increment[index][STEP_W-1:0]);
 
       always_ff @(posedge clk) begin
         if (take[index / 2] || owner_clear[OWNER[4*index +: 4]]) held <= '0;
-        else held <= HELD_W'(next);
+        else held <= held + HELD_W'(increment[index][STEP_W-1:0]);
       end
 
       if (STEP_W < INCREMENT_W) begin : narrow
@@ -136,7 +132,8 @@ module nic_counter_bank_copy #(
         assign unused = ^increment[index][INCREMENT_W-1:STEP_W];
       end
     end else begin : spare
-      assign sum[index] = '0;
+      assign kept[index] = '0;
+      assign step[index] = '0;
     end
   end
 
@@ -158,69 +155,62 @@ module nic_counter_bank_copy #(
     return padded[OWNER[4*index +: 4]];
   endfunction
 
-  logic [SPAN-1:0][1:0] word_zero;
+  // pending counts of the word in stage 3: the count held and the increment of that clock are taken apart
+  // and added in stage 4, so that no adder sits ahead of the multiplexer
+  logic [SPAN-1:0][1:0]                     word_zero;
+  (* keep *) logic [1:0][WIDE_SUM_W-1:0]    taken_held;
+  (* keep *) logic [1:0][INCREMENT_W-1:0]   taken_step;
 
   for (genvar word = 0; word < SPAN; word++) begin : words
     assign word_zero[word] = {zero_for(zeroing, 2 * word + 1), zero_for(zeroing, 2 * word)};
   end
 
-  // the sums taken wait five clocks for the corrected word, the zero flags four
-  (* keep *) logic [5:1][1:0][SUM_W-1:0] taken_delay;
-  (* keep *) logic [4:1][1:0]            zero_delay;
-
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      taken_delay <= '0;
-      zero_delay <= '0;
+      taken_held <= '0;
+      taken_step <= '0;
+      taken_zero <= '0;
+      taken <= '0;
     end else begin
-      taken_delay <= {taken_delay[4:1], sum[2 * sweep + 1], sum[2 * sweep]};
-      zero_delay <= {zero_delay[3:1], word_zero[sweep]};
+      taken_held <= {kept[2 * stage_word[3] + 1], kept[2 * stage_word[3]]};
+      taken_step <= {step[2 * stage_word[3] + 1], step[2 * stage_word[3]]};
+      taken_zero <= word_zero[stage_word[3]];
+      taken[0] <= taken_held[0] + WIDE_SUM_W'(taken_step[0]);
+      taken[1] <= taken_held[1] + WIDE_SUM_W'(taken_step[1]);
     end
   end
 
-  assign taken = taken_delay[5];
-  assign taken_zero = zero_delay[4];
-
-  // register bus: the address is held from one request to the next, so it is compared without a
-  // synchronizer with the two addresses of the word in stage 4, and with every level
-  function automatic logic [31:0] word_addresses(logic [INDEX_W-1:0] word);
-    logic [31:0] pair;
-    pair = '0;
-    for (int index = 0; index < 2 * SPAN; index++) begin
-      if (index < COUNTERS && INDEX_W'(index / 2) == word) pair[16 * (index % 2) +: 16] = ADDRESSES[16*index +: 16];
-    end
-    return pair;
-  endfunction
-
-  logic [31:0]           pair;
-  (* keep *) logic [1:0] word_hit;
-  (* keep *) logic       level_hit;
-  (* keep *) logic [SLOT_W-1:0] level_slot;
-
-  assign pair = word_addresses(stage_word[4]);
+  // register bus: the address is held from one request to the next, so its lookup is registered
+  // without a synchronizer and is settled before the request toggle passes the synchronizer
+  (* keep *) logic               target_hit;
+  (* keep *) logic [ENTRY_W-1:0] target;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      word_hit <= '0;
-      level_hit <= 1'b0;
-      level_slot <= '0;
+      target_hit <= 1'b0;
+      target <= '0;
     end else begin
-      word_hit[0] <= stage_valid[4] && 32'(stage_word[4]) * 2 < COUNTERS && bus_address == pair[15:0];
-      word_hit[1] <= stage_valid[4] && 32'(stage_word[4]) * 2 + 1 < COUNTERS && bus_address == pair[31:16];
-      level_hit <= 1'b0;
-      level_slot <= '0;
-      for (int slot = 0; slot < LEVELS; slot++) begin
-        if (bus_address == ADDRESSES[16*(COUNTERS+slot) +: 16]) begin
-          level_hit <= 1'b1;
-          level_slot <= SLOT_W'(slot);
+      target_hit <= 1'b0;
+      target <= '0;
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        if (bus_address == ADDRESSES[16*entry +: 16]) begin
+          target_hit <= 1'b1;
+          target <= ENTRY_W'(entry);
         end
       end
     end
   end
 
-  // a request is served when its word passes stage 6, a level at once, and an address of no counter
-  // after a whole sweep without a hit
-  logic               start;
+  logic                target_level;
+  logic [INDEX_W-1:0]  target_word;
+
+  assign target_level = target_hit && 32'(target) >= COUNTERS;
+  assign target_word = INDEX_W'(target >> 1);
+  assign answer_select = {target_hit, target};
+
+  // a request is served when the new value of its word passes stage 6, decided a stage earlier so that the
+  // answer registers are loaded from a registered strobe
+  logic               start, counter_ready;
   logic [OWNER_W-1:0] start_owner;
 
   always_comb begin
@@ -234,50 +224,34 @@ module nic_counter_bank_copy #(
     end
   end
 
+  assign counter_ready = stage_valid[5] && stage_word[5] == target_word;
   assign bus_ack = ack;
 
-  logic hit_low, hit_high, searching;
-
-  assign {hit_high, hit_low} = word_hit;
-  assign searching = stage_valid[5];
-
   // next state
+  logic [INDEX_W-1:0]             sweep_next;
   logic [OWNERS-1:0]              seen_next, ack_next;
   logic                           serving_next, loading_next;
   logic [OWNER_W-1:0]             serving_owner_next;
-  logic [HOLD_W-1:0]              search_next;
-  logic [SLOT_W+1:0]              select_next;
-  (* keep *) logic [SLOT_W+1:0]   select;
 
   always_comb begin
+    sweep_next = !running || sweep == INDEX_W'(SPAN - 1) ? '0 : sweep + 1'b1;
     seen_next = seen;
     ack_next = ack;
     serving_next = serving;
     loading_next = 1'b0;
     serving_owner_next = serving_owner;
-    search_next = search;
-    select_next = '0;
 
     if (!serving) begin
       if (start) begin
         serving_next = 1'b1;
         serving_owner_next = start_owner;
         seen_next[start_owner] = request_voted[start_owner];
-        search_next = HOLD_W'(SPAN);
       end
     end else if (loading) begin
       serving_next = 1'b0;
       ack_next[serving_owner] = seen[serving_owner];
-    end else if (level_hit) begin
+    end else if (!target_hit || target_level || counter_ready) begin
       loading_next = 1'b1;
-      select_next = {2'b01, level_slot};
-    end else if (hit_low || hit_high) begin
-      loading_next = 1'b1;
-      select_next = {1'b1, hit_high, SLOT_W'(0)};
-    end else if (search == '0) begin
-      loading_next = 1'b1;
-    end else if (searching) begin
-      search_next = search - 1'b1;
     end
 
     // an owner in reset has no request and holds its acknowledge at zero
@@ -293,27 +267,18 @@ module nic_counter_bank_copy #(
     end
   end
 
-  // the select is loaded with the loading bit and feeds only the answer multiplexer
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) select <= '0;
-    else select <= select_next;
-  end
-
-  assign answer_select = select;
-
   // the answer registers load while the copy's own loading bit is set, and the acknowledge follows
-  assign answer_load = state[OWNER_W + HOLD_W];
+  assign answer_load = state[OWNER_W];
 
-  // a reset zeroes every word in the first sweep after it
+  // a reset zeroes every word in the first sweep after it, whose last take comes SPAN + 2 clocks after running
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       state <= '0;
       for (int owner = 0; owner < OWNERS; owner++)
-        state[owner * HOLD_W + 2 + OWNER_W + HOLD_W +: HOLD_W] <= HOLD_W'(SPAN);
+        state[owner * HOLD_W + 2 + OWNER_W +: HOLD_W] <= HOLD_W'(SPAN + 3);
       parity <= 1'b0;
     end else begin
-      state <= {1'b1, sweep_next, seen_next, ack_next, hold_next, serving_next, loading_next, serving_owner_next,
-                search_next};
+      state <= {1'b1, sweep_next, seen_next, ack_next, hold_next, serving_next, loading_next, serving_owner_next};
       parity <= ^state;
     end
   end

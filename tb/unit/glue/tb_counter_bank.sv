@@ -71,7 +71,7 @@ module tb_counter_bank;
   longint link_count [LINK];
   longint core_count [CORE];
 
-  // a bank counts from the second clock after two of its copies have left reset
+  // a bank counts from the third clock after two of its copies have left reset
   function automatic bit out_of_reset(logic [2:0] rst);
     return (!rst[0] && !rst[1]) || (!rst[0] && !rst[2]) || (!rst[1] && !rst[2]);
   endfunction
@@ -79,8 +79,8 @@ module tb_counter_bank;
   bit [1:0] link_active = 0, core_active = 0;
 
   always @(posedge clk) begin
-    for (int i = 0; i < LINK; i++) if (link_active[0]) link_count[i] += link_increment[0][i];
-    for (int i = 0; i < CORE; i++) if (core_active[0]) core_count[i] += core_increment[0][i];
+    for (int i = 0; i < LINK; i++) if (link_active[1]) link_count[i] += link_increment[0][i];
+    for (int i = 0; i < CORE; i++) if (core_active[1]) core_count[i] += core_increment[0][i];
     link_active <= {link_active[0], out_of_reset(link_rst)};
     core_active <= {core_active[0], out_of_reset(core_rst)};
   end

@@ -162,3 +162,46 @@ clocks and is not seen by the smoke test. It now removes the reset on the way fr
   into the log.
 - Increments that arrive while a bank still sees an owner's reset are dropped, which can lose events of the
   first two clocks after that domain's release.
+
+## Second area pass
+
+The register port, log, banks and channels were measured again with `flow/synth.tcl`, the banks and
+channels through small tops that set the parameters and report fields as `nic_core` now does (core clock
+bank with 60 counters and six owners, 7 of them with 5-bit and 53 with 2-bit increments).
+
+| Top | LUT4 | CCU2C | Logic cells | FF | DP16KD | DPR16X4 |
+|---|---|---|---|---|---|---|
+| `nic_regs` | 8,814 | 301 | 9,416 | 2,639 | 5 | 0 |
+| core clock bank | 3,415 | 902 | 5,219 | 2,642 | 2 | 0 |
+| link_l or link_r bank | 1,299 | 347 | 1,993 | 1,449 | 2 | 0 |
+| tag bank | 812 | 32 | 876 | 952 | 2 | 0 |
+| six report channels, fields as `nic_core` sets them | 2,200 | 54 | 2,308 | 1,098 | 0 | 65 |
+| all of the above | | | 21,805 | | 11 | 65 |
+
+One change to the banks was built and tested but not kept. The sweep took a word's pending counts in
+the clock of its read instead of three clocks later, so a pending count holds at most one sweep less one
+increment (link banks 4 bits instead of 5, tag bank 3 instead of 4), and the held count and the increment
+were taken as one sum. A register bus read was answered as the sweep passed the word whose stored
+addresses matched, instead of from a lookup over every address in each copy. It passed `tb_counter_bank`
+(541 checks) once the first running clock took nothing and the take strobes were recomputed from the vote,
+but it did not save area.
+
+| Variant of the bank copy | link bank copy LUT4 + CCU2C | core clock bank copy LUT4 + CCU2C |
+|---|---|---|
+| as kept | 302 + 105 | 938 + 290 |
+| take at the read, answer on the sweep's address match | 346 + 102 | 1,098 + 273 |
+| take at the read, lookup over every address | 289 to 436 + 99 | 860 to 978 + 268 |
+
+The sweep's address match costs about 150 LUT4 in a core clock bank copy, more than the lookup it
+replaces, because the addresses of the core clock bank follow no pattern. The narrower pending counts
+saved three CCU2C a copy at most, and the LUT4 count of the same logic moved by up to 150 with the reset
+style of the take strobes. The 2-bit pending counts of the core clock bank stay 7 bits wide with any
+sweep from 23 to 43 words, so its 30-word sweep gains nothing from the change either. Two checks of
+`tb/unit/glue/planted.sh` (pending_kept_in_reset, zeroing_too_short) no longer caught their plants with
+the take moved, because the short owner reset of the test then falls at another sweep position.
+
+The area target of this pass, at most 8,000 logic cells for all of the above, is not met (21,805 in
+this measure), and no file of the unit changed in this pass. The largest items are the
+register port copies (1,826 logic cells each, of which the parity of the copy's state is about 200 and
+the write of the 196 configuration bits about 290), the pending counts of the core clock bank (441 bits
+in each copy, about 270 CCU2C) and the dual-clock FIFOs of five channels (about 150 LUT4 each).

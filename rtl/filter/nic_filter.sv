@@ -113,7 +113,11 @@ module nic_filter
   syndromes_t        syndrome;
   logic [NODE_W-1:0] own_node;
   logic [INC_W-1:0]  own_incarnation;
+  // in the whole design Verilator merges this vote with the Ethernet ports' vote of the same three resets,
+  // which those ports use synchronously
+  /* verilator lint_off SYNCASYNCNET */
   logic              rst_datapath;
+  /* verilator lint_on SYNCASYNCNET */
 
   tmr_vote #(.WIDTH($bits(datapath_t))) datapath_vote (
     .a(datapath[0]),

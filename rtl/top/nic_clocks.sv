@@ -279,6 +279,13 @@ module nic_clocks #(
   assign rst_rx = domain_reset[DOMAIN_RX +: NUM_PORTS];
 
   assign vote_disagree[NUM_PORTS+6] = osc_disagree;
-  assign vote_disagree[NUM_PORTS+7] = sync_l_disagree | sync_r_disagree;
+  // both edge clock synchronizers run on the oscillator, their flags are merged in one register
+  logic edge_disagree;
+
+  always_ff @(posedge osc_25m) begin
+    edge_disagree <= sync_l_disagree | sync_r_disagree;
+  end
+
+  assign vote_disagree[NUM_PORTS+7] = edge_disagree;
 
 endmodule

@@ -105,7 +105,7 @@ The destination walk reads one entry on port B every 8 clocks, a pass in 102 us.
 Stream inputs
 -------------
 
-A word of the free slot, event, credit, pair or assignment stream is taken into a holding register of the data path. The event, credit and pair registers correct themselves every clock, and each copy checks the syndrome of the word before it starts an operation with it. A word with a double error is reported and dropped. An ASSIGN range and its node are reduced in the data path, from the corrected words, to a (39,32) word that holds the first block, the number of blocks (at most 1,024), the partly covered blocks at either end and the error flags. ASSIGN then writes every block that the range covers entirely, one a clock, with the block tag taken from the corrected range, and counts the partly covered blocks (ASSIGN_PARTIAL).
+A word of the free slot, event, credit, pair or assignment stream is taken into a holding register of the data path. The event, credit, pair, range and node registers correct themselves every clock, and each copy checks the parity of the word before it starts an operation with it, two clocks after the word was taken, when its syndrome is registered. A word with a double error is reported and dropped. The data path reduces a checked ASSIGN range to a (72,64) word that holds the first block, the number of blocks (at most 1,024), the partly covered blocks at either end and the block tag of the first block. ASSIGN then writes every block that the range covers entirely, one a clock, and counts the partly covered blocks (ASSIGN_PARTIAL). The entry of each block is encoded into a register of the data path from the reduced word and the corrected node a clock before it is written, and a reduced word with a single error is reduced again before the next block.
 
 Link credit
 -----------
@@ -261,7 +261,7 @@ Protected state
 
 Triplicated with voted feedback in ``copy_a``, ``copy_b`` and ``copy_c`` of ``nic_packetizer_copy``: the open, arrival, unassigned, late, restriction and cap-wait flags of each link and its fragment ready, the packer state with the fill, fragment count, destination and restriction of the current link, the chunk in progress, the slot write buffer pointers, the link table scan and its stale flags, the stream holding flags and readies, the assignment port and ASSIGN writer, the path state, the free descriptor head and count, the ring head and tail, READY_SLOTS, the pending slot closes, the destination walk, the scrub pointers, the probe clock and spacing, the highest incarnation and the output valid flags. The memory port controls, the changes of the working words, the credit hold, the counter increments and the upset report are registers of each copy that are recomputed every clock from the voted state, so they have no voter of their own. The sum of the FIFO levels is voted state.
 
-The data path holds, once: the head register, the reduced header, the working destination words, the current slot, the stream holding registers, the reduced ASSIGN range, the slot write buffer and the request, release and HELLO output registers. Every one of them holds codewords. The data path also registers the syndromes of the words that the copies check by parity and the memory, address and syndrome fields of the upset report, which are diagnostic data and not triplicated. The memory ports, the data path controls and the changes of the working words take the vote of the three copies. Voter disagreements are reported for the packer and path states, the free descriptor head and count, the ring pointers, READY_SLOTS and the open slot flags.
+The data path holds, once: the head register, the reduced header, the working destination words, the current slot, the stream holding registers, the reduced ASSIGN range and the next assignment entry, the slot write buffer and the request, release and HELLO output registers. Every one of them holds codewords. The data path also registers the syndromes of the words that the copies check by parity and the memory, address and syndrome fields of the upset report, which are diagnostic data and not triplicated. The memory ports, the data path controls and the changes of the working words take the vote of the three copies. Voter disagreements are reported for the packer and path states, the free descriptor head and count, the ring pointers, READY_SLOTS and the open slot flags.
 
 Verification
 ------------

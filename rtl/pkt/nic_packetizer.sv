@@ -77,6 +77,7 @@ module nic_packetizer
   logic [HEADER_CODE_W-1:0]     head_word;
   logic [BLOCK_CODE_W-1:0]      block_word;
   logic [BLOCKS_CODE_W-1:0]     range_blocks;
+  logic [ASSIGN_CODE_W-1:0]     assign_entry;
   logic [4:0]                   pool_errors;
   logic                         slot_error;
   logic [71:0]                  word0_code, word1_code;
@@ -113,7 +114,7 @@ module nic_packetizer
     .release_ready(release_ready),
     .block_word(block_word), .word0_code(word0_code), .word1_code(word1_code),
     .event_word(event_word), .credit_word(credit_word), .pair_word(pair_word),
-    .range_word(range_blocks), .pool_errors(pool_errors[4:3]), .slot_error(slot_error), .next_read(next_read), .ring_read(ring_read),
+    .range_word(range_blocks), .assign_range_word(range_word), .assign_node_word(node_word), .pool_errors(pool_errors[4:3]), .slot_error(slot_error), .next_read(next_read), .ring_read(ring_read),
     .assign_read(assign_read), .link_a_read(link_a_read), .link_b_read(link_b_read),
     .walk_read(walk_read), .walk_dirty(walk_dirty), .syndrome_nonzero(syndrome_nonzero),
     .syndrome_odd(syndrome_odd),
@@ -140,7 +141,7 @@ module nic_packetizer
     .release_ready(release_ready),
     .block_word(block_word), .word0_code(word0_code), .word1_code(word1_code),
     .event_word(event_word), .credit_word(credit_word), .pair_word(pair_word),
-    .range_word(range_blocks), .pool_errors(pool_errors[4:3]), .slot_error(slot_error), .next_read(next_read), .ring_read(ring_read),
+    .range_word(range_blocks), .assign_range_word(range_word), .assign_node_word(node_word), .pool_errors(pool_errors[4:3]), .slot_error(slot_error), .next_read(next_read), .ring_read(ring_read),
     .assign_read(assign_read), .link_a_read(link_a_read), .link_b_read(link_b_read),
     .walk_read(walk_read), .walk_dirty(walk_dirty), .syndrome_nonzero(syndrome_nonzero),
     .syndrome_odd(syndrome_odd),
@@ -167,7 +168,7 @@ module nic_packetizer
     .release_ready(release_ready),
     .block_word(block_word), .word0_code(word0_code), .word1_code(word1_code),
     .event_word(event_word), .credit_word(credit_word), .pair_word(pair_word),
-    .range_word(range_blocks), .pool_errors(pool_errors[4:3]), .slot_error(slot_error), .next_read(next_read), .ring_read(ring_read),
+    .range_word(range_blocks), .assign_range_word(range_word), .assign_node_word(node_word), .pool_errors(pool_errors[4:3]), .slot_error(slot_error), .next_read(next_read), .ring_read(ring_read),
     .assign_read(assign_read), .link_a_read(link_a_read), .link_b_read(link_b_read),
     .walk_read(walk_read), .walk_dirty(walk_dirty), .syndrome_nonzero(syndrome_nonzero),
     .syndrome_odd(syndrome_odd),
@@ -273,6 +274,8 @@ module nic_packetizer
     syndrome_of[0] = 8'(event_syndrome);
     syndrome_of[1] = 8'(credit_syndrome);
     syndrome_of[2] = 8'(pair_syndrome);
+    syndrome_of[3] = range_syndrome;
+    syndrome_of[11] = 8'(node_syndrome);
     syndrome_of[5] = 8'(ring_syndrome);
     syndrome_of[6] = word0_syndrome;
     syndrome_of[7] = word1_syndrome;
@@ -319,7 +322,7 @@ module nic_packetizer
   assign check0 = (changes.word0.clear ? 8'd0 : word0_fixed[71:64]) ^ secded_pkg::secded64_encode(old0 ^ new0);
   assign check1 = (changes.word1.clear ? 8'd0 : word1_fixed[71:64]) ^ secded_pkg::secded64_encode(old1 ^ new1);
 
-  // an ASSIGN range reduced to the blocks it covers entirely, from the corrected range
+  // an ASSIGN range reduced to the blocks it covers entirely, from the range word that the copies checked
   logic [31:0]   range_first, range_last, block_mask;
   logic          first_partial, last_partial;
   logic [32:0]   range_begin, range_end, range_count;
@@ -327,16 +330,15 @@ module nic_packetizer
 
   always @* begin
     block_mask = ~(32'hFFFF_FFFF << block_shift);
-    range_first = range_fixed[31:0];
-    range_last = range_fixed[63:32];
+    range_first = range_word[31:0];
+    range_last = range_word[63:32];
     first_partial = (range_first & block_mask) != '0;
     last_partial = (range_last & block_mask) != block_mask;
     range_begin = {1'b0, range_first >> block_shift} + 33'(first_partial);
     range_end = {1'b0, range_last >> block_shift} + 33'(!last_partial);
     range_count = range_end - range_begin;
     reduced = '0;
-    reduced.double_error = (range_syndrome != '0 && !(^range_syndrome)) || (node_syndrome != '0 && !(^node_syndrome));
-    reduced.single_error = ^range_syndrome || ^node_syndrome;
+    reduced.tag = range_begin[31:10];
     reduced.partial = 2'(first_partial) + 2'(last_partial);
     reduced.valid = range_end > range_begin && range_last >= range_first;
     reduced.count = range_count > 33'd1024 ? 11'd1024 : range_count[10:0];
@@ -347,6 +349,7 @@ module nic_packetizer
   logic [63:0]           chunk, descriptor;
   fragment_block_t       fragment;
   logic [21:0]           block_tag;
+  range_blocks_t         blocks_held;
   logic [35:0]           assign_value;
   logic [23:0]           hello_value;
   dest_word0_t           session;
@@ -358,7 +361,8 @@ module nic_packetizer
   // fields that the encoders here do not take
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused_bits;
-  assign unused_bits = ^{range_fixed[71:64], node_fixed[17:10], session.resends, session.link, session.credit_limit};
+  assign unused_bits = ^{range_blocks[71:64], blocks_held.spare, blocks_held.valid, blocks_held.partial,
+                         blocks_held.count, blocks_held.first, node_fixed[17:10], session.resends, session.link, session.credit_limit};
   /* verilator lint_on UNUSEDSIGNAL */
   // chunk offset and length follow from the header length and the words still to be packed
   logic [10:0] fragment_length;
@@ -375,7 +379,8 @@ module nic_packetizer
        control.dest, 1'b1};
   assign fragment = {1'b0, head_syndrome != '0 && !(^head_syndrome), ^head_syndrome, head_fixed[42:32],
                      head_fixed[31:0] >> block_shift};
-  assign block_tag = range_begin[31:10] + 22'(memory.assign_wrapped);
+  assign blocks_held = range_blocks_t'(range_blocks[63:0]);
+  assign block_tag = blocks_held.tag + 22'(control.entry_wrapped);
   assign assign_value = {3'd0, block_tag, node_fixed[NODE_W-1:0], 1'b1};
   assign hello_value = {control.hello.command, control.hello.port, control.hello.probe, session.next_seq == '0,
                         session.incarnation, control.dest};
@@ -404,6 +409,7 @@ module nic_packetizer
       range_word <= '0;
       node_word <= '0;
       range_blocks <= '0;
+      assign_entry <= '0;
       pool_errors <= '0;
       slot_error <= 1'b0;
       syndromes <= '0;
@@ -429,11 +435,10 @@ module nic_packetizer
       event_word <= control.event_take ? event_data : event_fixed;
       credit_word <= control.credit_take ? credit_data : credit_fixed;
       pair_word <= control.pair_take ? pair_data : pair_fixed;
-      if (control.range_take) begin
-        range_word <= assign_range;
-        node_word <= assign_node;
-      end
-      if (control.range_reduce) range_blocks <= {secded_pkg::secded32_encode(reduced), reduced};
+      range_word <= control.range_take ? assign_range : range_fixed;
+      node_word <= control.range_take ? assign_node : node_fixed;
+      if (control.range_reduce) range_blocks <= {secded_pkg::secded64_encode(reduced), reduced};
+      if (control.entry_load) assign_entry <= {secded_pkg::secded36_encode(assign_value), assign_value};
       pool_errors <= {pool_syndrome[0] != '0 && !(^pool_syndrome[0]) || pool_syndrome[1] != '0 && !(^pool_syndrome[1]) ||
                         pool_syndrome[2] != '0 && !(^pool_syndrome[2]),
                       ^pool_syndrome[0] || ^pool_syndrome[1] || ^pool_syndrome[2],
@@ -467,6 +472,7 @@ module nic_packetizer
   logic [NODE_W-1:0] assign_read_address, assign_shown;
   logic [DESC_W-1:0] next_read_address, next_shown, pool_read_address, pool_shown;
   logic [5:0]        link_a_read_address, link_a_shown, link_b_read_address, link_b_shown;
+  logic [5:0]        link_a_prior, link_b_prior;
 
   always_ff @(posedge clk_core or posedge rst) begin
     if (rst) begin
@@ -485,6 +491,8 @@ module nic_packetizer
       link_a_shown <= '0;
       link_b_read_address <= '0;
       link_b_shown <= '0;
+      link_a_prior <= '0;
+      link_b_prior <= '0;
     end else begin
       if (memory.dest_enable && !memory.dest_write) dest_read_address <= memory.dest_address;
       if (memory.ring_enable && !memory.ring_write) ring_read_address <= memory.ring_address;
@@ -500,6 +508,8 @@ module nic_packetizer
       pool_shown <= pool_read_address;
       link_a_shown <= link_a_read_address;
       link_b_shown <= link_b_read_address;
+      link_a_prior <= link_a_shown;
+      link_b_prior <= link_b_shown;
       if (control.word_load) word_address <= dest_shown;
     end
   end
@@ -517,9 +527,9 @@ module nic_packetizer
   always @* begin
     report_fields = '0;
     case (control.report_source)
-      4'd0, 4'd1, 4'd2, 4'd3: begin
+      4'd0, 4'd1, 4'd2, 4'd3, 4'd11: begin
         report_fields.memory = MEMORY_STREAM;
-        report_fields.address = DESC_W'(control.report_source) + 1'b1;
+        report_fields.address = control.report_source == 4'd11 ? DESC_W'(4) : DESC_W'(control.report_source) + 1'b1;
       end
       4'd4: begin
         report_fields.memory = MEMORY_STREAM;
@@ -548,11 +558,11 @@ module nic_packetizer
       end
       4'd13: begin
         report_fields.memory = MEMORY_LINK;
-        report_fields.address = DESC_W'(link_a_shown);
+        report_fields.address = DESC_W'(link_a_prior);
       end
       4'd14: begin
         report_fields.memory = MEMORY_LINK;
-        report_fields.address = DESC_W'(link_b_shown);
+        report_fields.address = DESC_W'(link_b_prior);
       end
       default: begin
         report_fields.memory = MEMORY_LINK;
@@ -561,19 +571,13 @@ module nic_packetizer
     endcase
   end
 
-  logic [3:0]    report_source;
-  report_fields_t report_held;
-
+  // the copies name the source a clock after they saw the word, so the link addresses are held a clock longer
   always_ff @(posedge clk_core or posedge rst) begin
     if (rst) begin
-      report_source <= '0;
-      report_held <= '0;
       report_out <= '0;
     end else begin
-      report_source <= control.report_source;
-      report_held <= report_fields;
-      report_out <= report_held;
-      if (syndromes[report_source] != '0) report_out.syndrome <= syndromes[report_source];
+      report_out <= report_fields;
+      if (syndromes[control.report_source] != '0) report_out.syndrome <= syndromes[control.report_source];
     end
   end
 
@@ -669,7 +673,7 @@ module nic_packetizer
     .write_a(memory.assign_write),
     .address_a(memory.assign_address),
     .write_data_a(memory.assign_clear ? '0 : memory.assign_correct ? assign_fixed :
-                  {secded_pkg::secded36_encode(assign_value), assign_value}),
+                  assign_entry),
     .read_data_a(assign_read),
     .clk_b(clk_core),
     .enable_b(1'b0),

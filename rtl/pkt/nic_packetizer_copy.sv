@@ -40,6 +40,8 @@ module nic_packetizer_copy
   input  logic [CREDIT_CODE_W-1:0]      credit_word,
   input  logic [PAIR_CODE_W-1:0]        pair_word,
   input  logic [BLOCKS_CODE_W-1:0]      range_word,
+  input  logic [71:0]                   assign_range_word,
+  input  logic [NODE_CODE_W-1:0]        assign_node_word,
   input  logic [1:0]                    pool_errors,
   input  logic                          slot_error,
   input  logic [NEXT_CODE_W-1:0]        next_read,
@@ -154,6 +156,7 @@ module nic_packetizer_copy
 
 
   logic word0_single, word1_single, block_dirty, range_single, credit_single, credit_double;
+  logic request_single, request_double;
   logic pair_single, pair_double, event_single, event_double, assign_single, assign_double;
   logic next_single, ring_single, link_a_single, link_b_single;
   logic pool_single, pool_double, word_single;
@@ -162,6 +165,8 @@ module nic_packetizer_copy
   assign word1_single = ^word1_code;
   assign block_dirty = ^block_word;
   assign range_single = ^range_word;
+  assign request_single = ^assign_range_word || ^assign_node_word;
+  assign request_double = (syndrome_nonzero[3] && !syndrome_odd[3]) || (syndrome_nonzero[11] && !syndrome_odd[11]);
   assign credit_single = ^credit_word;
   assign pair_single = ^pair_word;
   assign event_single = ^event_word;
@@ -209,7 +214,7 @@ module nic_packetizer_copy
   assign unused_fields = ^{walk0.resends, walk0.syn, walk0.incarnation, walk0.credit_limit, walk0.next_seq,
                            walk1.restricting, walk1.head, walk1.tail, walk1.in_ring, fragment.spare, word0.syn,
                            next_read[17:11], ring_read[17:10], event_fields[15:13], credit_fields[45:42],
-                           pair_fields[35:34], pair_fields[17:10], assign_entry.spare, blocks.spare,
+                           pair_fields[35:34], pair_fields[17:10], assign_entry.spare, blocks.spare, blocks.tag,
                            walk_read[143:136], walk_read[71:64],
                            link_a_data[14:11], link_b_data[14:12], probe_period[5:0], block_word[52:46],
                            word0_code[71:64], word1_code[71:64], assign_read[42:36], range_word[38:32],
@@ -369,6 +374,10 @@ module nic_packetizer_copy
     source_use[1] = credit_single;
     source_single[2] = pair_single;
     source_use[2] = pair_single;
+    source_single[3] = ^assign_range_word;
+    source_use[3] = ^assign_range_word;
+    source_single[11] = ^assign_node_word;
+    source_use[11] = ^assign_node_word;
     source_single[15] = slot_error;
 
     // table initialisation walk
@@ -446,27 +455,31 @@ module nic_packetizer_copy
       next.pair_settled = voted.pair_full && !voted.pair_ready;
       if (voted.range_ready && majority(assign_valid)) begin
         datapath.range_take = 1'b1;
-        next.range_stage = 2'd1;
+        next.range_stage = 3'd1;
       end
 
-      // an ASSIGN range is reduced to its whole blocks in the data path, then written one block a clock
-      if (voted.range_stage == 2'd1) begin
-        datapath.range_reduce = 1'b1;
-        next.range_stage = 2'd2;
+      // An ASSIGN range settles for a clock so that its syndrome is registered, is reduced to its whole
+      // blocks in the data path from the checked words, and is then written one block a clock.
+      if (voted.range_stage == 3'd1) next.range_stage = 3'd2;
+      if (voted.range_stage == 3'd2) begin
+        source_use[3] = request_double;
+        source_use[11] = request_double;
+        if (request_double) begin
+          next.range_stage = 3'd0;
+        end else if (!request_single) begin
+          datapath.range_reduce = 1'b1;
+          next.range_stage = 3'd3;
+        end
       end
-      if (voted.range_stage == 2'd2) begin
-        source_single[3] = !range_single && blocks.single_error;
-        source_double[3] = !range_single && blocks.double_error;
+      if (voted.range_stage == 3'd3) begin
         if (range_single) begin
-          next.range_stage = 2'd1;
-        end else if (blocks.double_error) begin
-          next.range_stage = 2'd0;
+          next.range_stage = 3'd2;
         end else begin
           add[CNT_ASSIGN_PARTIAL] = INCREMENT_W'(blocks.partial);
           next.range_index = blocks.first;
           next.range_left = blocks.count;
           next.range_wrapped = 1'b0;
-          next.range_stage = blocks.valid ? 2'd3 : 2'd0;
+          next.range_stage = blocks.valid ? 3'd4 : 3'd0;
         end
       end
 
@@ -498,15 +511,19 @@ module nic_packetizer_copy
         memory_next.assign_address = voted.assign_read_address;
         memory_next.assign_correct = 1'b1;
         next.assign_writeback = 1'b0;
-      end else if (voted.range_stage == 2'd3) begin
+      end else if (voted.range_stage == 3'd4 && range_single) begin
+        // a reduced range with an error is reduced again before the next block is written
+        datapath.range_reduce = 1'b1;
+      end else if (voted.range_stage == 3'd4) begin
+        datapath.entry_load = 1'b1;
+        datapath.entry_wrapped = voted.range_wrapped;
         memory_next.assign_enable = 1'b1;
         memory_next.assign_write = 1'b1;
         memory_next.assign_address = voted.range_index;
-        memory_next.assign_wrapped = voted.range_wrapped;
         next.range_index = voted.range_index + 1'b1;
         if (voted.range_index == '1) next.range_wrapped = 1'b1;
         next.range_left = voted.range_left - 1'b1;
-        if (voted.range_left == 11'd1) next.range_stage = 2'd0;
+        if (voted.range_left == 11'd1) next.range_stage = 3'd0;
         if (voted.assign_reading && voted.assign_scrubbing && voted.assign_read_address == voted.range_index)
           next.assign_cancel = 1'b1;
       end else if (voted.pack == PACK_LOOKUP && voted.fetch == 3'd7 && !block_dirty && !voted.assign_reading &&
@@ -1546,7 +1563,7 @@ module nic_packetizer_copy
     next.event_ready = !voted.initialising && !next.event_full;
     next.credit_ready = !voted.initialising && !next.credit_full;
     next.pair_ready = !voted.initialising && !next.pair_full;
-    next.range_ready = !voted.initialising && next.range_stage == 2'd0;
+    next.range_ready = !voted.initialising && next.range_stage == 3'd0;
 
     // link credit hold
     // the fragment FIFO levels are summed one link a clock, a new total every 8 clocks
@@ -1586,7 +1603,7 @@ module nic_packetizer_copy
       end
     end
     report_next.disagree = disagree;
-    datapath.report_source = report_next.source;
+    datapath.report_source = report.source;
     report_next.used = source_use;
     report_next.singles = source_single & ~source_use & ~source_double;
     report_next.doubles = source_double & ~source_use;

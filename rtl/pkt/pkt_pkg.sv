@@ -29,7 +29,7 @@ package pkt_pkg;
   localparam int RING_CODE_W   = 18;
   localparam int ASSIGN_CODE_W = 43;
   localparam int BLOCK_CODE_W  = 53;
-  localparam int BLOCKS_CODE_W = 39;
+  localparam int BLOCKS_CODE_W = 72;
   localparam int SLOT_CODE_W   = 21;
   localparam int ADDRESS_CODE_W = 30;
   localparam int TIME_CODE_W   = 18;
@@ -126,12 +126,11 @@ package pkt_pkg;
     logic [31:0]       block;
   } fragment_block_t;
 
-  // an ASSIGN range reduced to the blocks it covers, 32 data bits
+  // an ASSIGN range reduced to the blocks it covers, 64 data bits
   typedef struct packed {
-    logic [5:0]        spare;
+    logic [17:0]       spare;
+    logic [21:0]       tag;
     logic              valid;
-    logic              double_error;
-    logic              single_error;
     logic [1:0]        partial;
     logic [10:0]       count;
     logic [NODE_W-1:0] first;
@@ -217,7 +216,6 @@ package pkt_pkg;
     logic              assign_write;
     logic              assign_correct;
     logic              assign_clear;
-    logic              assign_wrapped;
     logic [NODE_W-1:0] assign_address;
     logic              link_a_enable;
     logic              link_a_write;
@@ -258,6 +256,8 @@ package pkt_pkg;
     logic              pair_take;
     logic              range_take;
     logic              range_reduce;
+    logic              entry_load;
+    logic              entry_wrapped;
     logic              enqueue_slot;
     logic              word_load;
     logic              request_load;
@@ -356,7 +356,7 @@ package pkt_pkg;
     logic                               pair_settled;
 
     // assignment table port and writer
-    logic [1:0]                         range_stage;
+    logic [2:0]                         range_stage;
     logic [NODE_W-1:0]                  range_index;
     logic [10:0]                        range_left;
     logic                               range_wrapped;

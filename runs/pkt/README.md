@@ -21,11 +21,13 @@ statistics. The budget for the unit is about 6,000 logic cells.
 | 4, data out of the copies | 19,061 | 1,085 | 21,231 | 3,552 | 23 | 5,206 | 5,613 | 22,007 | 51.50 MHz |
 | 5, word changes registered | 18,034 | 1,053 | 20,140 | 3,541 | 23 | 4,903 | 5,431 | 20,904 | 56.93 MHz |
 | 6, parity checks in the copies, report fields in the data path, level sum in time | 16,450 | 1,057 | 18,564 | 3,929 | 23 | 4,329 | 5,547 | 19,332 | 57.17 MHz |
+| 7, ASSIGN range reduced from a checked word, report source registered | 16,877 | 1,053 | 18,983 | 3,998 | 23 | 4,430 | 5,741 | 19,747 | 65.85 MHz |
 
-The target of about 6,000 logic cells is not met. Run 6 is the best figure,
-45 % below the first version and three times the budget.
+The target of about 6,000 logic cells is not met. Run 6 is the smallest, 45 %
+below the first version and three times the budget. Run 7, the committed
+version, spends 419 cells (2 %) of it on 8.7 MHz.
 
-The first version triplicated 2,125 state bits per copy, most of them data:
+Run 3 voted 1,870 state bits in each copy, most of them data:
 eight per-link records of about 100 bits (open slot, fill, destination,
 times, restriction), the working destination words, the pool entry and the
 stream words. Run 4 keeps only control in the copies (about 450 voted bits)
@@ -46,8 +48,9 @@ later. Run 6 replaces the copies' syndromes by the parity of the whole word
 odd), takes the double-error flags and the report fields from registers of the
 data path, and sums the FIFO levels for the credit hold one link a clock.
 
-Where run 6 still spends its logic (deltas from removing one part at a time
-in a copy alone, or in the data path, so they overlap and are approximate):
+Where the logic goes (deltas measured on runs 5 and 6 by removing one part at
+a time from a copy alone or from the data path, so they overlap and are
+approximate):
 
 | Part | Logic cells |
 |---|---|
@@ -68,32 +71,35 @@ budget can only be reached with a different controller, for example one
 sequencer over the path operations with its operands in EBR, and not by
 moving more data out of the copies.
 
-Run 6 log lines:
+Run 7 log lines:
 
     Info: 	              DP16KD:      23/    208    11%
-    Info: 	          TRELLIS_FF:    3929/  83640     4%
-    Info: 	        TRELLIS_COMB:   19332/  83640    23%
-    ERROR: Max frequency for clock 'clk_core': 57.17 MHz (FAIL at 107.01 MHz)
-    Info: 3.87 ns logic, 13.63 ns routing
+    Info: 	          TRELLIS_FF:    3998/  83640     4%
+    Info: 	        TRELLIS_COMB:   19747/  83640    23%
+    ERROR: Max frequency for clock 'clk_core': 65.85 MHz (FAIL at 107.01 MHz)
+    Info: 3.58 ns logic, 11.61 ns routing
 
-The critical path of run 6 (17.5 ns) runs from a working destination word
+The critical path of run 6 (17.5 ns) ran from a working destination word
 through the parity and the report choice of a copy, the voter and the report
-field multiplexer to the report register of the data path. Run 5's (17.6 ns)
-ran from the ASSIGN range register through the range corrector, the shifter,
-the adders and the encoder to the reduced range register. Both can be cut by a
-register (the report source from the copies' report register, the range
-reduced in two clocks), and neither was done, so the unit stays at about
-57 MHz against 107 MHz.
+field multiplexer to the report register of the data path, and run 5's
+(17.6 ns) from the ASSIGN range register through the range corrector, the
+shifter, the adders and the encoder to the reduced range register. Run 7 takes
+the report source from the copies' report register, lets the range and node
+registers correct themselves so that the reduction starts from a word that the
+copies checked, and encodes each assignment entry into a register a clock
+before its write. Its critical path (15.2 ns, 11.6 ns routing) runs from the
+first working word through a copy's path state logic and the voter into the
+request descriptor encoder. The unit stays at 65.85 MHz against 107 MHz.
 
 Not yet checked: timing with the floorplan regions, hold, other seeds, and the
 netlist triplication check (`scripts/tmr_check.py`) on this unit.
 
 ## Smoke test and planted bugs
 
-`tb/unit/pkt/run.sh` passes on run 6's RTL: lint clean in Verilator
+`tb/unit/pkt/run.sh` passes on run 7's RTL: lint clean in Verilator
 (`-Wall`), Icarus and slang, and `tb_nic_packetizer` prints
 `PASS tb_nic_packetizer` after 936 fragments (917 delivered, 19 dropped with
-their destinations) and 2,325 allocations in 174,494 core clocks (146,965
+their destinations) and 2,325 allocations in 176,094 core clocks (146,965
 before, because a SEND now takes 16 clocks instead of 13). The three copies
 leave reset one clock apart. Two checks are new: a single error planted in the
 arrival time of link 6 in the link table must be reported and written back
@@ -105,8 +111,8 @@ testbench finds in use after its drain are not explained by the packetizer
 alone.
 
 `tb/unit/pkt/planted.sh` plants nine bugs, one at a time, and requires a test
-error from each. The first eight were run in one pass of the script on run 6's
-RTL, the ninth alone with the same patch (`PKT_RTL` pointing at a patched copy):
+error from each. One pass of the script on run 7's RTL caught all nine
+(`PASS planted bugs`):
 
 | Bug | First error |
 |---|---|

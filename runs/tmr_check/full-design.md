@@ -13,3 +13,16 @@ The reset finding is real, not an artefact of the script. A single-event transie
 The unit netlists pass on their own, where each unit's reset is a port: filter 761 bits, register port 1,279, buffer manager 867, Ethernet port 1,015, tag unit 702 (the units' run records).
 
 The check stays in CI as a listed miss until the resets are split.
+
+## After the area rework
+
+Each copy now takes the reset chain of its own letter, the reset pin and the PLL locks enter each chain copy as active-low sources, and the disagreement flags of the clock supervisor are registered. The check also accepts a cell inside one copy of another triplicated instance when each of the three cones reaches the other two copies of that instance as well (a vote of three legs), which the consumer copies of every triplicated handshake do. Its self-test shows both sides of that rule: a consumer that votes three combinational legs of a producer passes, and one whose copies read a single leg fails (`tests/cases/tmr_check/selftest.sh`, cases `legs_voted` and `legs_single`). The previous checker rejected the voted design.
+
+On the synthesized netlist of the reworked design, before the last two fixes (30 s for the 167 MB netlist):
+
+    flip-flops in netlist : 46146
+    protected bits checked: 10719
+    protected bits passing: 10707
+    failures              : 12
+
+Eleven failures are bits of the buffer manager copies whose cones share the LUT that drives the packetizer's `write_address` output. That output is combinational in the packetizer's single data path, so a transient on it reaches all three copies at once. The copies check the address codeword themselves, so a single flipped bit is corrected, but the check is right that the cell is shared; the fix is to register the output in the packetizer. The twelfth was the LUT that merged the two edge-clock flags, now a register. The final figure of the committed tree is in the README.

@@ -10,7 +10,7 @@ The test command, run by CI through `.ci/run`:
 
     make test
 
-It runs every check by name (`scripts/ci_test.sh`) and ends with one line `N passed, M failed`. A check listed in `tests/known_misses.txt` still runs, and its failure is reported as a listed miss; a listed check that passes fails the run. The checks are lint of the whole design (Verilator `-Wall`, Icarus `-g2012`), the render check of the documents, the transport model's unit tests, every unit testbench in `tb/unit/*/run.sh` (quick settings), the I/O and clock testbench of the top level, the top-level smoke test, synthesis of the whole design (yosys `read_slang --keep-hierarchy`, `synth_ecp5`), the netlist triplication check (`scripts/tmr_check.py`) and packing for the device (`nextpnr-ecp5 --pack-only`). `.ci/run` installs the Debian and PyPI packages that these use and fails if yosys, nextpnr-ecp5, Verilator or Icarus is missing.
+It runs every check by name (`scripts/ci_test.sh`), six at a time, and ends with one line `N passed, M failed`. A check listed in `tests/known_misses.txt` still runs, and its failure is reported as a listed miss; a listed check that passes fails the run. The checks are lint of the whole design (Verilator `-Wall`, Icarus `-g2012`), the render check of the documents, the transport model's unit tests, every unit testbench in `tb/unit/*/run.sh` (quick settings), the I/O and clock testbench of the top level, the top-level smoke test (`make top-smoke`, Verilator, with the transport model as scoreboard), the planted-bug check (`make plant-check`), synthesis of the whole design (yosys `read_slang --keep-hierarchy`, `synth_ecp5`), the resource check against the device (`scripts/fit_check.py`), the netlist triplication check (`scripts/tmr_check.py`) and packing for the device (`nextpnr-ecp5 --pack-only`). Synthesis and the three checks on its netlist run as one chain beside the others. `.ci/run` installs the Debian and PyPI packages that these use and fails if yosys, nextpnr-ecp5, Verilator or Icarus is missing.
 
 Outside CI:
 
@@ -19,9 +19,10 @@ Outside CI:
 | `make model` | both Murphi models (rumur, C compiled with `-O2 -mcx16`), five transport and four pipeline configurations |
 | `make -f murphi/model.mk model-planted` | the planted protocol bugs, each of which must be caught |
 | `make -C model runs` | the transport model's one-second rate runs and the recovery runs |
-| `make fullsize` | synthesis and full-size place and route on seeds 1 to 4 (`SEEDS`), with the placement picture and a summary of utilisation, Fmax and hold |
+| `make fullsize` | synthesis, the resource check, then place and route on seeds 1 to 4 side by side (`SEEDS`, `FLOORPLAN` for a pre-place script), with the placement picture, a summary of utilisation, Fmax and hold, and the region check of the copies |
 | `make ooc OOC_TOP=... OOC_CLOCK=... OOC_MHZ=...` | one unit alone with `--out-of-context` |
 | `make pins-check` | the pin plan against the Trellis database, with its self-test |
+| `make -f tb/top/Makefile full` | every top-level testbench case |
 
 `build/` holds every output and is never committed.
 
@@ -41,30 +42,35 @@ Outside CI:
 
 ## Status
 
-The figures below come from the run records named. The unit figures were made on the units as committed, and the whole-design figures on the tree of commit 2e90edb (the integration).
+The figures below come from the run records named. Unit figures were made on each unit alone as committed; the whole-design figures come from the synthesis of commit 0e7c4a2 (the CI run from a fresh clone).
 
 Met:
 
 - Both Murphi models pass within five minutes per configuration, and every planted bug is caught: 16 in the transport model, 9 in the pipeline model (`runs/murphi/`).
-- The transport model delivers every fragment exactly once with no tag, slot or descriptor leaked in all three one-second runs: 2.4 Gb/s over four ports with 1 % loss, reordering and duplication (worst first-send latency 47.31 us, peak 125 tags in flight), all traffic to one node (47.55 us) and 120-byte fragments (34.98 us) (`runs/model/rate-runs.md`). The restart, credit-stop and lost-path runs resume traffic (`runs/model/recovery-runs.md`).
-- Every unit exists at full size (4,096 tags, 1,024 nodes, 32,768 slots, eight links, four ports, 64-bit core) and passes its own testbench with planted bugs caught (`runs/<unit>/`).
-- Pins: 58 left, 52 right and 98 top, every LVDS output on a true-LVDS pair, every RXC on a PCLK pin, and packing with every pin's I/O cell checked (`runs/top/README.md`).
-- The duplicate filter meets 107 MHz out of context on four seeds (`runs/filter/README.md`).
+- The transport model delivers every fragment exactly once with no tag, slot or descriptor leaked in all three one-second runs at 2.4 Gb/s with 1 % loss, reordering and duplication (worst first-send latency 47.31 us), to one node (47.55 us) and with 120-byte fragments (34.98 us) (`runs/model/rate-runs.md`). The restart, credit-stop and lost-path runs resume traffic (`runs/model/recovery-runs.md`).
+- Every unit exists at full size (4,096 tags, 1,024 nodes, 32,768 slots, eight links, four ports, 64-bit core) and passes its own testbench, with the three copies of every reset released on different clocks and planted bugs caught (`runs/<unit>/`).
+- Out of context, at a third above the working clock: link 200 MHz on four seeds in three strip regions (202.59 to 214.55), Ethernet port 167 MHz on tx (176.7, 177.1) and rx (175.4, 168.5), duplicate filter 107 MHz on four seeds (115.77 to 121.80), register port 107 MHz on three seeds (111.0 to 117.0), commit FIFO 200 MHz on both clocks, tag and core-clock counter banks (`runs/link`, `runs/eth`, `runs/filter`, `runs/regs`, `runs/fifo`).
+- Pins: 58 left, 52 right and 98 top, every LVDS output on a true-LVDS pair, every RXC on a PCLK pin, and packing with every pin's I/O cell checked (`runs/top/README.md`, `make pack`).
+- Top-level testbench on the integrated core: every fragment of the 16 cases run is delivered exactly once or counted lost, except in `top_late_ack` and `top_reset_link_l`; `top_spi_registers` passes; the four-state Icarus run shows no unknown on 98 control outputs after reset (`runs/tb/README.md`).
+- The planted-bug check catches every active row of `tests/cases/plants.tsv` (two RTL, two LPF, one flow setting; `runs/plant/README.md`).
+- The netlist triplication check: 10,631 of 10,642 protected bits of the whole design have three flip-flops whose input cones share no cell, against 4,212 of 18,430 in the first integration; its self-test rejects a flattened build, a shared decode and copies that read a single leg of a producer (`runs/tmr_check/full-design.md`).
 
 ## Known issues
 
 Each is a listed miss, a failing or missing check, or a weakness found by a run or by reasoning.
 
-1. **The design does not fit the device.** Synthesis of the integrated design gives 216,046 LUT4 and 13,893 CCU2C, 303 % of the device's 83,640 logic cells (65,089 flip-flops, 110 of 208 DP16KD). The first full-size place and route, on a slightly larger first netlist (308 %), was stopped without a legal placement, so no full-size Fmax, hold or placement picture exists (`runs/fullsize-1/README.md`). The cause is triplicated wide counters (the counter banks alone are about 21k LUT4), 41 triplicated dual-clock FIFOs (about 30k LUT4 of pointer copies), and data-path decoders and checks built inside the copies of the links (72k LUT4 for eight) and the packetizer (27k). The fix that follows is in that record.
-2. **Out-of-context timing misses** (target a third above the working clock): tag engine 102.54 of 120 MHz after three attempts (`runs/tag/ooc-timing.md`), link 114.3 of 200 MHz, Ethernet tx 137.7 and rx 154.2 of 167 MHz, buffer manager core 86.8 of 107 MHz and sram 104.9 of 160 MHz after three attempts, packetizer 55.85 of 107 MHz, register port 105.86 of 107 MHz on seed 1 (met on seeds 2 to 4). The dual-clock FIFO reaches 187 MHz on its write clock with commit (`runs/fifo/README.md`).
-3. **Area of the units against the requirements' estimates:** link 12,065 LUT4 each, packetizer 31,034, buffer manager 14,158, Ethernet port 9,976 each, filter 9,927, register port and upset log 15,849, tag engine 10,460, 512 x 72 commit FIFO 1,384.
-4. **Top-level testbench fails on the integrated core** (`runs/tb/README.md`). Exactly-once delivery held in every traffic case run except `top_late_ack` (DR-01, 90 fragments missing), but `top_smoke` and `top_spi_registers` fail on register reset values, QUIET_TIME being ignored, the DATA age, 153 fragments over 50 us (worst 73 us), a slot leak and port counters. The harness is not wired into `make test` yet, so the top-level smoke test stays a listed miss. The DELAYF model misbehaves under Verilator.
-5. **Netlist triplication check of the whole design fails:** 14,218 of 18,430 protected bits share a cell, almost all of them the LUT that votes a domain reset before it reaches all three copies of a unit. This is a real weakness (one transient on that net resets all copies), fixed by handing each copy the reset synchronizer of its own letter (`runs/tmr_check/full-design.md`). Every unit passes on its own.
-6. **Not built yet:** MDIO, the central scrub scheduler (each unit scrubs its own memories), the upset campaign, the placed-netlist check that the three copies lie in three regions, the floorplan for the whole chip, line coverage, the netlist smoke test, full-length rate runs in Verilator.
-7. **The scheduler serves destinations round-robin,** one slot a round, so the 46.3 us latency bound of the sizing section is not shown for a destination that holds many queued slots, and the slot threshold does not count first transmissions on their way to a port (`doc/spec/sizing.rst`).
+1. **The design does not fit the device.** The integrated design needs 110,523 logic cells (LUT4 plus two per CCU2C), 132.1 % of the device's 83,640, with 45,916 flip-flops and 128 of 208 DP16KD. Three well-founded attempts missed the fit: the first integration (303 %), the rebuild of every unit (131 to 134 % over its integration runs) and a second pass on the link, the Ethernet port and the register port (132.1 %, with every unit kept as a module for the statistics). Every unit is two to six times its estimate, mostly the price of voted feedback on 145 to 450 bits a copy; the packetizer alone needs about 19,000 logic cells against 3,500 (`runs/fullsize-2/README.md`). `fit-check` is a listed miss.
+2. **No full-size place and route exists,** so no Fmax or hold of any clock at full size, no placement picture and no region check of the placed copies. `make fullsize` stops at the resource check. `scripts/region_check.py` is ready (it fails on unconstrained tag engine runs and passes on floorplanned ones), but no floorplan of the whole chip is written.
+3. **Out-of-context timing misses:** packetizer 65.85 MHz against 107, below its 80 MHz working clock (`runs/pkt/README.md`); tag engine 102.62 of 120 MHz after three attempts (`runs/tag/ooc-timing.md`); buffer manager core 107 MHz met on one seed of three (102.3, 101.6, 113.7) and sram 147.2 of 160 MHz (`runs/buf/README.md`); link counter banks miss 200 MHz on two of three seeds by at most 0.15 ns (`runs/regs/README.md`).
+4. **Top-level testbench failures** (`runs/tb/README.md`, on the tree before the last reset fixes): the DATA age is short by up to 108 us, because the packetizer stamps a fragment when it reaches the head of its link FIFO (design review DR-26); 325 fragments of `top_smoke` leave more than 50 us after their last word (worst 108.7 us); CONTROL_FRAMES_SENT counts one or two short; SLOTS_IN_USE reads 5 after the drain; `top_reset_link_l` loses 5 committed fragments; `top_late_ack` leaves 108 fragments neither delivered nor counted; `top_phy_link_down` sends on a port whose PHY link is down, because `phy_link` is tied high (no in-band status decoder). Link training now takes 3.0 ms in the testbench. `top_smoke` takes about 18 minutes with its build, and ten cases were not run. `top-smoke` is a listed miss.
+5. **Netlist triplication check:** 11 bits of the buffer manager copies share the LUT that drives the packetizer's `write_address` output, which is combinational in the packetizer's single data path. The copies correct a single flipped address bit themselves, but a transient there reaches all three at once. The fix is a registered output with the write handshake delayed to match. `tmr-check` is a listed miss.
+6. **Not built yet:** MDIO, the central scrub scheduler (each unit scrubs its own memories), the upset campaign, the floorplan of the whole chip, line coverage, the netlist smoke test, full-length rate runs in Verilator, the RGMII in-band status decoder.
+7. **The scheduler serves destinations round-robin,** one slot a round, so the latency bound of the sizing section is not shown for it, and the slot threshold does not count first transmissions on their way to a port (design review DR-21 and DR-22).
 8. **Model findings:** slots that waited for credit were delayed up to 2.95 ms at full rate to one node; at 5 % loss a healthy node was declared down after 16 resends; a node that withholds credit still receives traffic after each probe revival (`doc/model.rst`).
-9. **CI time:** synthesis of the whole design takes about 30 to 45 minutes, so CI takes about an hour against an aim of twenty minutes. A run of `.ci/run` from a fresh clone with an empty HOME took 68 minutes on this machine while other jobs ran, and ended with `17 passed, 0 failed` and the two listed misses.
-10. **Resets:** a core-side reset of a dual-clock FIFO also clears its write side, so a core reset loses committed link fragments and an rx reset loses committed receive records (both are covered by the transport, a core reset being a transport restart). A double error in a buffer-manager command-ring entry stops the sram side until a core reset. An sram reset within two cycles of a scrub write-back can corrupt that word.
-11. **Integration mismatches** between units are listed in `rtl/top/INTEGRATION.md` (counter and status fields without a register, the supervisor reset taken from the PLL lock only, a link bus acknowledge that can stay out of step).
-12. **DATA age** is carried modulo 4,096 us, because the tag engine keeps a 12-bit first-send time.
+9. **CI time:** a run of `.ci/run` from a fresh clone with an empty HOME took 22 minutes on this machine (synthesis about 19 minutes, the top-level smoke test about 16 minutes beside it) and ended with `19 passed, 0 failed` and three listed misses, against an aim of twenty minutes.
+10. **Resets:** a core-side reset of a dual-clock FIFO also clears its write side; a double error in a buffer-manager command-ring entry stops the sram side until a core reset; an sram reset clears the DQ output enable in the I/O layer while a write the SRAM has taken may still need its data (the write is replayed after the reset).
+11. **Integration mismatches** between units are listed in `rtl/top/INTEGRATION.md`.
+12. **DATA age** is also carried modulo 4,096 us, because the tag engine keeps a 12-bit first-send time.
 13. **nextpnr-ecp5 0.11.1 prints no hold analysis;** `scripts/pnr_summary.py` computes hold from the SDF, where clock nets have zero delay, so clock skew is not in the hold figures.
+14. **Accepted weaknesses of the rework:** the published pointer of a commit FIFO is not revoted during a handshake turn, so two upsets in different copies within one turn are not masked (DR-27); two events of one port counter within one turn of the count crossing would merge, argued not to happen but not tested (DR-28); the counter banks' pending counts are voted at each sweep visit rather than every clock; the configuration change toggle is not used, the units read the three configuration copies directly; several FIFO sides, the supervisor reset synchronizers and the per-link reset synchronizers report no voter disagreement.
+15. **The transport CRC of the Ethernet port is byte-serial,** one byte a clock at the line rate, not word-parallel as the plan states, because the 64-bit form cost about 750 LUT4 a side (`runs/eth/README.md`).

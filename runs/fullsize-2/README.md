@@ -2,13 +2,13 @@
 
 The first integration needed 303 % of the device's logic cells (`runs/fullsize-1`). Every unit was then rebuilt so that its copies hold only the state that decides, counters moved into SECDED EBR banks, the dual-clock FIFO was rebuilt, and each copy took a reset of its own. The units were measured alone, integrated, and synthesized as a whole with the project flow (yosys 0.69, `read_slang --keep-hierarchy`, `synth_ecp5`, `make synth`), with every unit instance of `nic_core` kept as a module so that the statistics show each unit with its single data path. `scripts/fit_check.py` compares the result with the LFE5U-85F:
 
-    logic cells    110856 of  83640   132.5 %  OVER
-    flip-flops      46146 of  83640    55.2 %
+    logic cells    110523 of  83640   132.1 %  OVER
+    flip-flops      45916 of  83640    54.9 %
     DP16KD            128 of    208    61.5 %
     EHXPLLL             3 of      4    75.0 %
     fit_check: the design does not fit the device
 
-Logic cells are LUT4 plus two for every CCU2C, as nextpnr counts TRELLIS_COMB. Synthesis took 20 min of wall time. Packing (`make pack`) passed with every pin's I/O cell checked (`check_io_cells: 170 of 184 pins checked, 0 problems`). Place and route was not run: a device at 132 % has no legal placement, and `make fullsize` now stops at the fit check.
+Logic cells are LUT4 plus two for every CCU2C, as nextpnr counts TRELLIS_COMB. Synthesis took 20 min of wall time alone and about 19 min inside the CI run. Packing (`make pack`) passed with every pin's I/O cell checked (`check_io_cells: 170 of 184 pins checked, 0 problems`). Place and route was not run: a device at 132 % has no legal placement, and `make fullsize` now stops at the fit check.
 
 ## Before and after
 
@@ -19,13 +19,13 @@ Logic cells are LUT4 plus two for every CCU2C, as nextpnr counts TRELLIS_COMB. S
 | packetizer and scheduler | 1 | about 30,000 | 19,433 | | 3,500 |
 | tag engine with its FIFOs | 1 | about 12,000 | 12,105 | | 8,000 |
 | register port, upset log, channels | 1 | about 19,000 | 10,456 | | 2,500 + 2,800 |
-| counter banks and port count crossing | 4 | about 25,000 | 8,817 | | |
+| counter banks and port count crossing | 4 | about 25,000 | 8,613 | | |
 | buffer manager and SRAM controller | 1 | about 15,000 | 6,780 | | 3,000 |
 | duplicate filter | 1 | about 10,000 | 5,810 | | 3,500 |
-| clocks, resets and glue | | | 3,577 | | |
-| whole design | | 243,832 (216,046 LUT4 + 13,893 CCU2C) | 110,856 (96,766 LUT4 + 7,045 CCU2C) | | 46,500 |
+| clocks, resets and glue | | | 3,448 | | |
+| whole design | | 243,832 (216,046 LUT4 + 13,893 CCU2C) | 110,523 (96,251 LUT4 + 7,136 CCU2C) | | 46,500 |
 
-The first-integration column is taken from the per-module statistics of `runs/fullsize-1` and is approximate where single data paths were flattened into `nic_core`. The figures of this table come from the synthesis of the tree of commit 3932f3b with the packetizer of its working state at that time; the README names the commit of the final figures.
+The first-integration column is taken from the per-module statistics of `runs/fullsize-1` and is approximate where single data paths were flattened into `nic_core`. The figures of this table come from the synthesis of commit 0e7c4a2 in the CI run from a fresh clone (`make test`, 22 min, `19 passed, 0 failed` with three listed misses).
 
 ## Cause
 

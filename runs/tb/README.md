@@ -145,3 +145,7 @@ Every traffic case reached word lock at 3,045 us and farm resynchronisation at 4
 ## Not run
 
 `top_stalls`, `top_link_recovery`, `top_reset_link_r`, `top_reset_rx0`, `top_reset_rx2`, `top_reset_rx3`, `top_silent_node`, `top_silent_credit`, `top_power_on_walk` and `top_lane_jitter` were not run to an end on the reworked core, and the six cases that are not built yet still fail as such. Apart from the plants, nothing was run on the reset chains that take the reset pin in every copy, or on later unit changes.
+
+## Smoke test in the CI run of commit 0e7c4a2
+
+The CI run from a fresh clone (`make test`) built the top level from the committed tree, after the reset rework, and ran the smoke list: `top_spi_registers` passes (42 checks), `top_smoke` fails with 117 checks passed and 394 failed in 685 s of wall time (5 ms simulated). All 666 fragments accepted were delivered exactly once, with no payload, duplicate or scoreboard error. The failures are the ones listed above: 390 DATA frames carry a short age, CONTROL_FRAMES_SENT is short on two ports, SLOTS_IN_USE reads 5 after the drain, and 324 fragments leave after more than 50 us (worst first-send latency 118.48 us). `top-smoke` stays a listed miss.

@@ -203,13 +203,13 @@ The first integration did not fit the device, and the rework that followed chang
      - high
      - Counters leave the units as three copies of an increment and live in SECDED EBR banks, two to a (72,64) word, updated by a read-modify-write sweep that is also their scrub. Decoders, CRC registers and entry working words leave the copies for the single data path. The FIFO pointer logic is rebuilt.
      - ``synth_resources``
-     - failing: the rework gives 134 % of the device (run record ``runs/fullsize-2``)
+     - failing: after the rework and a second pass the design needs 132.1 % of the device (run record ``runs/fullsize-2``)
    * - DR-25
      - Each domain reset is the vote of three synchronizer chains, and that one LUT drives all three copies of every unit in the domain. A single transient on its output resets all three copies at once, and the netlist check finds 14,218 of 18,430 protected bits sharing that cell.
      - high
      - The three chains are never voted. Copy k of every unit takes chain k, the single data paths take the vote of the three, and every testbench releases the three copies on different clocks.
      - ``tmr_check``, every unit testbench
-     - see the test plan
+     - passing for the resets: no failing bit of ``tmr_check`` shares a reset cell. ``tmr_check`` itself still fails on 11 bits of another cause (``runs/tmr_check/full-design.md``)
    * - DR-26
      - The packetizer stamps a fragment's arrival when the fragment reaches the head of its link FIFO. A fragment that waits behind others in the 512-word FIFO (up to about 68 us at the link rate) carries a DATA age short by its wait, which the farm uses to discard fragments older than 50 us.
      - medium

@@ -65,7 +65,7 @@ module tb_nic_filter;
     return {secded_pkg::secded64_encode(data), data};
   endfunction
 
-  // ---------------------------------------------------------------- stimulus sources
+  // stimulus sources
   logic [71:0] port_queue [PORTS][$];
   logic [29:0] hello_queue [$];
   int          stall_percent = 0;
@@ -104,7 +104,7 @@ module tb_nic_filter;
     if (hello_valid[0] && majority(hello_ready)) model_hello(hello_queue.pop_front());
   end
 
-  // ---------------------------------------------------------------- reference model
+  // reference model
   typedef struct {
     bit       known;
     bit [7:0] incarnation;
@@ -264,7 +264,7 @@ module tb_nic_filter;
     end
   endfunction
 
-  // ---------------------------------------------------------------- output checkers
+  // output checkers
   int credits_seen = 0, assigns_seen = 0, pairs_seen = 0, frames_seen = 0, probes_seen = 0;
 
   // header words leave the filter as they were stored, so a stored single error reaches the port and is corrected
@@ -360,7 +360,7 @@ module tb_nic_filter;
     end
   end
 
-  // ---------------------------------------------------------------- helpers
+  // helpers
   function automatic logic [71:0] record_word0(int kind, logic [7:0] flags, int source, logic [7:0] incarnation,
                                                logic [7:0] peer);
     return code64({peer, incarnation, OWN_NODE[7:0], 6'd0, OWN_NODE[9:8], 8'(source), 8'(source >> 8), flags,
@@ -430,7 +430,7 @@ module tb_nic_filter;
     end
   endtask
 
-  // ---------------------------------------------------------------- test sequence
+  // test sequence
   initial begin
     int previous, previous_double, node, seq_base;
     for (int p = 0; p < PORTS; p++) begin

@@ -391,6 +391,17 @@ module nic_packetizer
   // data path registers
   logic [1:0][nic_pkg::CODE_W-1:0]  buffer_data;
   logic [1:0][ADDRESS_CODE_W-1:0]   buffer_address;
+  logic [ADDRESS_CODE_W-1:0]        head_address;
+
+  // the buffer manager copies decide on the write address, so it leaves from a register of its own: the entry
+  // that the copies will read on the next clock, taken after the drain that they apply now
+  logic write_valid_voted, write_ready_voted, read_next;
+
+  assign write_valid_voted = (write_valid[0] & write_valid[1]) | (write_valid[0] & write_valid[2]) |
+                             (write_valid[1] & write_valid[2]);
+  assign write_ready_voted = (write_ready[0] & write_ready[1]) | (write_ready[0] & write_ready[2]) |
+                             (write_ready[1] & write_ready[2]);
+  assign read_next = control.buffer_read ^ (write_valid_voted & write_ready_voted);
 
   always_ff @(posedge clk_core or posedge rst) begin
     if (rst) begin
@@ -418,6 +429,7 @@ module nic_packetizer
       walk_dirty <= 1'b0;
       buffer_data <= '0;
       buffer_address <= '0;
+      head_address <= '0;
       request_descriptor <= '0;
       request_time <= '0;
       hello_data <= '0;
@@ -457,6 +469,8 @@ module nic_packetizer
             {secded_pkg::secded64_encode(chunk), chunk} : fragment_data[control.link];
         buffer_address[control.buffer_index] <= address_code;
       end
+      head_address <= control.buffer_load && control.buffer_index == read_next ? address_code :
+                      buffer_address[read_next];
       if (control.request_load) begin
         request_descriptor <= {secded_pkg::secded64_encode(descriptor), descriptor};
         request_time <= control.request_retire ? '0 :
@@ -589,7 +603,7 @@ module nic_packetizer
   end
 
   assign write_data = buffer_data[control.buffer_read];
-  assign write_address = buffer_address[control.buffer_read];
+  assign write_address = head_address;
 
   // destination table, both words of an entry side by side, second port for the walk
   ebr_1kx18 #(.WIDTH(144), .OUTPUT_REG(1'b1)) destination_table (

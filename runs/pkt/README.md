@@ -144,3 +144,7 @@ decoders of the stream inputs about 1,500, and the copy's own next-state logic
 ran from the voted link through the open slot's fill, the chunk size test and
 the chunk header fields to the final voter, the (72,64) encoder and the slot
 write buffer.
+
+## Registered write address
+
+The buffer manager copies decide on the write address, and it left the packetizer through the two-entry multiplexer of its write buffer, so one LUT of the single data path sat in the cones of all three buffer manager copies (`runs/tmr_check/full-design.md`, 11 failing bits). The address now leaves from a register of its own, loaded with the entry that the copies will read on the next clock: the current read index, toggled when the voted valid and ready of the write stream drain an entry, with a load into that entry taking precedence. `tb/unit/pkt/run.sh` passes. With the drain left out of the next read index (a copy of the unit given through `PKT_RTL`), the smoke test fails at 99.4 us with "link 0 event 0 byte 0 differs" and slots holding unknown fragments.

@@ -209,7 +209,7 @@ The first integration did not fit the device, and the rework that followed chang
      - high
      - The three chains are never voted. Copy k of every unit takes chain k, the single data paths take the vote of the three, and every testbench releases the three copies on different clocks.
      - ``tmr_check``, every unit testbench
-     - passing for the resets: no failing bit of ``tmr_check`` shares a reset cell. ``tmr_check`` itself still fails on 11 bits of another cause (``runs/tmr_check/full-design.md``)
+     - passing: ``tmr_check`` passes 10,642 of 10,642 protected bits of the whole design (``runs/tmr_check/full-design.md``)
    * - DR-26
      - The packetizer stamps a fragment's arrival when the fragment reaches the head of its link FIFO. A fragment that waits behind others in the 512-word FIFO (up to about 68 us at the link rate) carries a DATA age short by its wait, which the farm uses to discard fragments older than 50 us.
      - medium

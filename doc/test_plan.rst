@@ -426,11 +426,11 @@ Netlist and place-and-route checks
    * - ``tmr_check``
      - three flip-flops for every protected bit with disjoint input cones, voted legs of another triplicated instance accepted (``scripts/tmr_check.py``)
      - requirements, DR-25
-     - failing on the whole design (``runs/fullsize-2``). Passing on the units alone: ``nic_filter`` (``runs/filter``), ``nic_buf`` (``runs/buf``), ``nic_regs`` and its counter banks (``runs/regs``), ``nic_eth_port`` (``runs/eth``), ``nic_link`` (``runs/link``), ``tag_engine`` (the unchanged copy of ``plant-check``, ``runs/plant``), ``dc_fifo`` and ``pulse_sync`` (``runs/tmr_check``). Not run on ``nic_packetizer`` (``runs/pkt``)
+     - passing on the whole design, 10,642 of 10,642 protected bits (``runs/tmr_check/full-design.md``). Passing on the units alone: ``nic_filter`` (``runs/filter``), ``nic_buf`` (``runs/buf``), ``nic_regs`` and its counter banks (``runs/regs``), ``nic_eth_port`` (``runs/eth``), ``nic_link`` (``runs/link``), ``tag_engine`` (the unchanged copy of ``plant-check``, ``runs/plant``), ``dc_fifo`` and ``pulse_sync`` (``runs/tmr_check``). Not run on ``nic_packetizer`` alone (``runs/pkt``)
    * - ``tmr_check_selftest``
      - the netlist check passes the kept counter design and consumer copies that vote a producer's three legs, and rejects a flattened build, a shared decode, consumer copies that read one leg, a design without copies and a broken or missing netlist (``tests/cases/tmr_check/selftest.sh``)
      - DR-25
-     - passing, a step of ``unit-common``. ``runs/tmr_check/README.md`` records the first six cases, not yet the two cases of voted and single legs
+     - passing, a step of ``unit-common``. ``runs/tmr_check/README.md`` records the first six cases, ``runs/tmr_check/full-design.md`` the two cases of voted and single legs
    * - ``netlist_final_voter``
      - no single register between a final voter and an EBR write port or an SRAM pin
      - DR-18

@@ -42,7 +42,7 @@ Outside CI:
 
 ## Status
 
-The figures below come from the run records named. Unit figures were made on each unit alone as committed; the whole-design figures come from the synthesis of commit 0e7c4a2 (the CI run from a fresh clone).
+The figures below come from the run records named. Unit figures were made on each unit alone as committed; the whole-design figures come from the synthesis of commit c6aec57 (the CI run from a fresh clone).
 
 Met:
 
@@ -53,24 +53,23 @@ Met:
 - Pins: 58 left, 52 right and 98 top, every LVDS output on a true-LVDS pair, every RXC on a PCLK pin, and packing with every pin's I/O cell checked (`runs/top/README.md`, `make pack`).
 - Top-level testbench on the integrated core: every fragment of the 16 cases run is delivered exactly once or counted lost, except in `top_late_ack` and `top_reset_link_l`; `top_spi_registers` passes; the four-state Icarus run shows no unknown on 98 control outputs after reset (`runs/tb/README.md`).
 - The planted-bug check catches every active row of `tests/cases/plants.tsv` (two RTL, two LPF, one flow setting; `runs/plant/README.md`).
-- The netlist triplication check: 10,631 of 10,642 protected bits of the whole design have three flip-flops whose input cones share no cell, against 4,212 of 18,430 in the first integration; its self-test rejects a flattened build, a shared decode and copies that read a single leg of a producer (`runs/tmr_check/full-design.md`).
+- The netlist triplication check passes on the whole design: all 10,642 protected bits have three flip-flops whose input cones share no cell, against 4,212 of 18,430 in the first integration; its self-test rejects a flattened build, a shared decode and copies that read a single leg of a producer (`runs/tmr_check/full-design.md`).
 
 ## Known issues
 
 Each is a listed miss, a failing or missing check, or a weakness found by a run or by reasoning.
 
-1. **The design does not fit the device.** The integrated design needs 110,523 logic cells (LUT4 plus two per CCU2C), 132.1 % of the device's 83,640, with 45,916 flip-flops and 128 of 208 DP16KD. Three well-founded attempts missed the fit: the first integration (303 %), the rebuild of every unit (131 to 134 % over its integration runs) and a second pass on the link, the Ethernet port and the register port (132.1 %, with every unit kept as a module for the statistics). Every unit is two to six times its estimate, mostly the price of voted feedback on 145 to 450 bits a copy; the packetizer alone needs about 19,000 logic cells against 3,500 (`runs/fullsize-2/README.md`). `fit-check` is a listed miss.
+1. **The design does not fit the device.** The integrated design needs 110,580 logic cells (LUT4 plus two per CCU2C), 132.2 % of the device's 83,640, with 45,942 flip-flops and 128 of 208 DP16KD. Three well-founded attempts missed the fit: the first integration (303 %), the rebuild of every unit (131 to 134 % over its integration runs) and a second pass on the link, the Ethernet port and the register port (132.2 %, with every unit kept as a module for the statistics). Every unit is two to six times its estimate, mostly the price of voted feedback on 145 to 450 bits a copy; the packetizer alone needs about 19,000 logic cells against 3,500 (`runs/fullsize-2/README.md`). `fit-check` is a listed miss.
 2. **No full-size place and route exists,** so no Fmax or hold of any clock at full size, no placement picture and no region check of the placed copies. `make fullsize` stops at the resource check. `scripts/region_check.py` is ready (it fails on unconstrained tag engine runs and passes on floorplanned ones), but no floorplan of the whole chip is written.
 3. **Out-of-context timing misses:** packetizer 65.85 MHz against 107, below its 80 MHz working clock (`runs/pkt/README.md`); tag engine 102.62 of 120 MHz after three attempts (`runs/tag/ooc-timing.md`); buffer manager core 107 MHz met on one seed of three (102.3, 101.6, 113.7) and sram 147.2 of 160 MHz (`runs/buf/README.md`); link counter banks miss 200 MHz on two of three seeds by at most 0.15 ns (`runs/regs/README.md`).
-4. **Top-level testbench failures** (`runs/tb/README.md`, on the tree before the last reset fixes): the DATA age is short by up to 108 us, because the packetizer stamps a fragment when it reaches the head of its link FIFO (design review DR-26); 325 fragments of `top_smoke` leave more than 50 us after their last word (worst 108.7 us); CONTROL_FRAMES_SENT counts one or two short; SLOTS_IN_USE reads 5 after the drain; `top_reset_link_l` loses 5 committed fragments; `top_late_ack` leaves 108 fragments neither delivered nor counted; `top_phy_link_down` sends on a port whose PHY link is down, because `phy_link` is tied high (no in-band status decoder). Link training now takes 3.0 ms in the testbench. `top_smoke` takes about 18 minutes with its build, and ten cases were not run. `top-smoke` is a listed miss.
-5. **Netlist triplication check:** 11 bits of the buffer manager copies share the LUT that drives the packetizer's `write_address` output, which is combinational in the packetizer's single data path. The copies correct a single flipped address bit themselves, but a transient there reaches all three at once. The fix is a registered output with the write handshake delayed to match. `tmr-check` is a listed miss.
-6. **Not built yet:** MDIO, the central scrub scheduler (each unit scrubs its own memories), the upset campaign, the floorplan of the whole chip, line coverage, the netlist smoke test, full-length rate runs in Verilator, the RGMII in-band status decoder.
-7. **The scheduler serves destinations round-robin,** one slot a round, so the latency bound of the sizing section is not shown for it, and the slot threshold does not count first transmissions on their way to a port (design review DR-21 and DR-22).
-8. **Model findings:** slots that waited for credit were delayed up to 2.95 ms at full rate to one node; at 5 % loss a healthy node was declared down after 16 resends; a node that withholds credit still receives traffic after each probe revival (`doc/model.rst`).
-9. **CI time:** a run of `.ci/run` from a fresh clone with an empty HOME took 22 minutes on this machine (synthesis about 19 minutes, the top-level smoke test about 16 minutes beside it) and ended with `19 passed, 0 failed` and three listed misses, against an aim of twenty minutes.
-10. **Resets:** a core-side reset of a dual-clock FIFO also clears its write side; a double error in a buffer-manager command-ring entry stops the sram side until a core reset; an sram reset clears the DQ output enable in the I/O layer while a write the SRAM has taken may still need its data (the write is replayed after the reset).
-11. **Integration mismatches** between units are listed in `rtl/top/INTEGRATION.md`.
-12. **DATA age** is also carried modulo 4,096 us, because the tag engine keeps a 12-bit first-send time.
-13. **nextpnr-ecp5 0.11.1 prints no hold analysis;** `scripts/pnr_summary.py` computes hold from the SDF, where clock nets have zero delay, so clock skew is not in the hold figures.
-14. **Accepted weaknesses of the rework:** the published pointer of a commit FIFO is not revoted during a handshake turn, so two upsets in different copies within one turn are not masked (DR-27); two events of one port counter within one turn of the count crossing would merge, argued not to happen but not tested (DR-28); the counter banks' pending counts are voted at each sweep visit rather than every clock; the configuration change toggle is not used, the units read the three configuration copies directly; several FIFO sides, the supervisor reset synchronizers and the per-link reset synchronizers report no voter disagreement.
-15. **The transport CRC of the Ethernet port is byte-serial,** one byte a clock at the line rate, not word-parallel as the plan states, because the 64-bit form cost about 750 LUT4 a side (`runs/eth/README.md`).
+4. **Top-level testbench failures** (`runs/tb/README.md`; the smoke cases also in the CI run of commit c6aec57): the DATA age is short by up to 108 us, because the packetizer stamps a fragment when it reaches the head of its link FIFO (design review DR-26); 324 fragments of `top_smoke` leave more than 50 us after their last word (worst first-send latency 118.48 us); CONTROL_FRAMES_SENT counts one or two short; SLOTS_IN_USE reads 5 after the drain; `top_reset_link_l` loses 5 committed fragments; `top_late_ack` leaves 108 fragments neither delivered nor counted; `top_phy_link_down` sends on a port whose PHY link is down, because `phy_link` is tied high (no in-band status decoder). Link training now takes 3.0 ms in the testbench. Ten cases were not run on the reworked core. `top-smoke` is a listed miss.
+5. **Not built yet:** MDIO, the central scrub scheduler (each unit scrubs its own memories), the upset campaign, the floorplan of the whole chip, line coverage, the netlist smoke test, full-length rate runs in Verilator, the RGMII in-band status decoder.
+6. **The scheduler serves destinations round-robin,** one slot a round, so the latency bound of the sizing section is not shown for it, and the slot threshold does not count first transmissions on their way to a port (design review DR-21 and DR-22).
+7. **Model findings:** slots that waited for credit were delayed up to 2.95 ms at full rate to one node; at 5 % loss a healthy node was declared down after 16 resends; a node that withholds credit still receives traffic after each probe revival (`doc/model.rst`).
+8. **CI time:** a run of `.ci/run` from a fresh clone of commit c6aec57 with an empty HOME took 20 minutes on this machine, with synthesis and its checks beside the top-level smoke test (621 s of simulation after its build). It ended with `18 passed, 1 failed`, the failure being `tmr-check` passing while still listed as a miss, which the list then dropped; the aim of twenty minutes leaves no margin.
+9. **Resets:** a core-side reset of a dual-clock FIFO also clears its write side; a double error in a buffer-manager command-ring entry stops the sram side until a core reset; an sram reset clears the DQ output enable in the I/O layer while a write the SRAM has taken may still need its data (the write is replayed after the reset).
+10. **Integration mismatches** between units are listed in `rtl/top/INTEGRATION.md`.
+11. **DATA age** is also carried modulo 4,096 us, because the tag engine keeps a 12-bit first-send time.
+12. **nextpnr-ecp5 0.11.1 prints no hold analysis;** `scripts/pnr_summary.py` computes hold from the SDF, where clock nets have zero delay, so clock skew is not in the hold figures.
+13. **Accepted weaknesses of the rework:** the published pointer of a commit FIFO is not revoted during a handshake turn, so two upsets in different copies within one turn are not masked (DR-27); two events of one port counter within one turn of the count crossing would merge, argued not to happen but not tested (DR-28); the counter banks' pending counts are voted at each sweep visit rather than every clock; the configuration change toggle is not used, the units read the three configuration copies directly; several FIFO sides, the supervisor reset synchronizers and the per-link reset synchronizers report no voter disagreement.
+14. **The transport CRC of the Ethernet port is byte-serial,** one byte a clock at the line rate, not word-parallel as the plan states, because the 64-bit form cost about 750 LUT4 a side (`runs/eth/README.md`).

@@ -27,6 +27,8 @@ Logic cells are LUT4 plus two for every CCU2C, as nextpnr counts TRELLIS_COMB. S
 
 The first-integration column is taken from the per-module statistics of `runs/fullsize-1` and is approximate where single data paths were flattened into `nic_core`. The figures of this table come from the synthesis of commit 0e7c4a2 in the CI run from a fresh clone (`make test`, 22 min, `19 passed, 0 failed` with three listed misses).
 
+The CI run of commit c6aec57, after the packetizer's write address gained a register, gives 110,580 logic cells (132.2 %) and 45,942 flip-flops.
+
 ## Cause
 
 Every unit is two to six times its estimate. What is left is mostly the price of voted feedback: every triplicated bit costs a flip-flop, a voter LUT and its share of next-state logic in each of three copies, and the units' own records measure 145 to 450 voted bits a copy (runs/link, runs/eth, runs/pkt, runs/regs). The single data paths add SECDED syndrome trees and CRC engines that yosys maps into about 1.5 times the LUTs a hand count gives. Three well-founded attempts have now missed the fit (the first integration, the rebuild of every unit, and a second pass on the link, the Ethernet port and the register port, which saved 2,200, 1,200 and no cells), so the fit stays a listed miss with this figure.

@@ -26,3 +26,15 @@ On the synthesized netlist of the reworked design, before the last two fixes (30
     failures              : 12
 
 Eleven failures are bits of the buffer manager copies whose cones share the LUT that drives the packetizer's `write_address` output. That output is combinational in the packetizer's single data path, so a transient on it reaches all three copies at once. The copies check the address codeword themselves, so a single flipped bit is corrected, but the check is right that the cell is shared; the fix is to register the output in the packetizer. The twelfth was the LUT that merged the two edge-clock flags, now a register. The final figure of the committed tree is in the README.
+
+## Final result
+
+With the packetizer's write address sent from a register of its own (`runs/pkt/README.md`) and the edge-clock flags merged in a register, the check passes on the whole design in the CI run of commit c6aec57 from a fresh clone:
+
+    tmr_check: build/flow/synth/nic_top.json (top nic_top)
+      protected bits checked: 10642
+      protected bits passing: 10642
+      failures              : 0
+    tmr_check: PASS
+
+That run still listed `tmr-check` as a miss, so it reported the check as passing while listed; the list no longer names it.

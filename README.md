@@ -66,7 +66,7 @@ Each is a listed miss, a failing or missing check, or a weakness found by a run 
 5. **Not built yet:** MDIO, the central scrub scheduler (each unit scrubs its own memories), the upset campaign, the floorplan of the whole chip, line coverage, the netlist smoke test, full-length rate runs in Verilator, the RGMII in-band status decoder.
 6. **The scheduler serves destinations round-robin,** one slot a round, so the latency bound of the sizing section is not shown for it, and the slot threshold does not count first transmissions on their way to a port (design review DR-21 and DR-22).
 7. **Model findings:** slots that waited for credit were delayed up to 2.95 ms at full rate to one node; at 5 % loss a healthy node was declared down after 16 resends; a node that withholds credit still receives traffic after each probe revival (`doc/model.rst`).
-8. **CI time:** a run of `.ci/run` from a fresh clone of commit c6aec57 with an empty HOME took 20 minutes on this machine, with synthesis and its checks beside the top-level smoke test (621 s of simulation after its build). It ended with `18 passed, 1 failed`, the failure being `tmr-check` passing while still listed as a miss, which the list then dropped; the aim of twenty minutes leaves no margin.
+8. **CI time:** a run of `.ci/run` from a fresh clone of commit c6aec57 with an empty HOME took 20 minutes on this machine, with synthesis and its checks beside the top-level smoke test (621 s of simulation after its build). It ended with `18 passed, 1 failed`, the failure being `tmr-check` passing while still listed as a miss, which the list then dropped. The run of commit de5141a took 23 minutes and ended with `19 passed, 0 failed` and two listed misses (`fit-check`, `top-smoke`), so CI is about at its aim of twenty minutes, not below it.
 9. **Resets:** a core-side reset of a dual-clock FIFO also clears its write side; a double error in a buffer-manager command-ring entry stops the sram side until a core reset; an sram reset clears the DQ output enable in the I/O layer while a write the SRAM has taken may still need its data (the write is replayed after the reset).
 10. **Integration mismatches** between units are listed in `rtl/top/INTEGRATION.md`.
 11. **DATA age** is also carried modulo 4,096 us, because the tag engine keeps a 12-bit first-send time.

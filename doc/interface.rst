@@ -52,9 +52,9 @@ External ports
    * - ``lvds_clk_p[n]``
      - the link clock (150 MHz) whenever PLL B is locked
    * - ``rgmii_tx*[p]``
-     - DATA, ACK and HELLO frames with a gap of at least 12 bytes, and nothing while the tx domain is in reset or the port is disabled
+     - DATA, ACK and HELLO frames with a gap of at least 12 bytes, and nothing while the tx domain is in reset. A port that is disabled or whose PHY link is down is given no new frame, but the frames already queued for it still leave.
    * - ``rgmii_rx*[p]``
-     - frames to the source MAC with EtherType 0x88B5, good FCS and transport CRC, version 1, destination NODE_ID and a source of at most 1,023 are taken, and all others are counted and dropped
+     - frames to the source MAC with EtherType 0x88B5, good FCS and transport CRC, version 1, destination NODE_ID and a source of at most 1,023 are taken, and all others are counted and dropped. The in-band status between frames raises and lowers the port's PHY link as the Ethernet port section states, and STATUS shows the port up only while its PHY link is up and its receive clock runs.
    * - ``sram_*``
      - pipelined no-turnaround SRAM cycles with address and control in one SRAM clock and write or read data two SRAM clocks later, as the SRAM's protocol requires. Every write is a whole 72-bit word. The SRAM is deselected while idle or in reset.
    * - ``spi_*``

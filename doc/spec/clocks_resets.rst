@@ -260,7 +260,7 @@ The register port, the upset log and the core clock counter bank run on the core
      - every other state
      - exactly once: lost DATA is resent after its timeout, a lost ACK or HELLO is repeated by the farm's resend or the next HELLO probe
    * - rx0 to rx3
-     - the frame being received, committed records in that port's ACK and request FIFOs
+     - the frame being received, committed records in that port's ACK and request FIFOs, and the PHY link, which rises again after 16 idle clocks of in-band status
      - every other state
      - exactly once: lost ACKs make the DATA time out and be resent, and the farm acknowledges the duplicate. Lost requests are resent by the farm
 

@@ -42,15 +42,11 @@ Every stream carries three copies of valid and ready (or commit and abort), one 
    * - ``rx_data``, ``rx_ctl``
      - in
      - rx
-     - receive byte, RX_DV and RX_DV xor RX_ER
+     - receive byte (bits 3:0 from the rising edge of RXC), RX_DV and RX_DV xor RX_ER
    * - ``tx_data``, ``tx_ctl``
      - out
      - tx
      - transmit byte, TX_EN and TX_EN xor TX_ER
-   * - ``phy_link``
-     - in
-     - none
-     - link state from the RGMII in-band status, synchronized in each core copy
    * - ``mac_prefix``, ``mac_address``, ``node_id``
      - in
      - core, three copies
@@ -58,7 +54,7 @@ Every stream carries three copies of valid and ready (or commit and abort), one 
    * - ``link_up``, ``rx_clock_ok``
      - out
      - core, three copies
-     - port up and receive clock present
+     - port up (receive clock present and PHY link up), and receive clock present
    * - ``tx_increment``
      - out
      - tx, three copies
@@ -181,7 +177,18 @@ Each record word is encoded from the receive word register when the word is comp
 Receive clock monitor
 ~~~~~~~~~~~~~~~~~~~~~
 
-Each receive copy toggles its heartbeat bit on a tick of the receive data path, one rx clock in eight. Each core copy synchronizes the three heartbeats, votes them and counts ticks of 16 core clocks since the last change of the voted heartbeat. When the count reaches 7, that copy reports the receive clock lost (``rx_clock_ok`` low), which happens 98 to 113 core clocks (1.2 to 1.4 us) after the last change it saw. ``link_up`` is the receive clock state and the synchronized ``phy_link``. The next heartbeat change reports the clock present again.
+Each receive copy toggles its heartbeat bit on a tick of the receive data path, one rx clock in eight. Each core copy synchronizes the three heartbeats, votes them and counts ticks of 16 core clocks since the last change of the voted heartbeat. When the count reaches 7, that copy reports the receive clock lost (``rx_clock_ok`` low), which happens 98 to 113 core clocks (1.2 to 1.4 us) after the last change it saw. The next heartbeat change reports the clock present again.
+
+PHY link
+~~~~~~~~
+
+The PHY reports its link in the RGMII in-band status, which the receive copies decode from the pins. An idle clock is one in which RX_CTL is low on both edges of RXC, so that neither RX_DV nor RX_ER is asserted. In an idle clock the rising-edge nibble of RXD carries the status: RXD[0] is the link (1 up), RXD[2:1] the speed (10 for 1000 Mb/s) and RXD[3] the duplex (1 full). The port takes only a link that is up at 1000 Mb/s and full duplex (nibble 0xD) as up, and every other nibble as down. The PHY must therefore be set to send the in-band status, because a port that sees none stays down.
+
+The PHY link of the port rises after 16 consecutive idle clocks that show 0xD, and falls after 16 consecutive idle clocks that show any other nibble. A clock with RX_DV or RX_ER asserted, inside a frame or between frames, neither counts nor breaks a run, so a run can span the gaps between frames. The PHY link is low after a reset of the rx domain. It changes at the second rising edge of the rx clock after the 16th idle clock of its run is presented at ``rx_data`` and ``rx_ctl``.
+
+Each receive copy compares the status nibble from the pins itself. Its voted state holds the PHY link and a 4-bit run count, the number of idle clocks since the last one that agreed with the PHY link. Each core copy synchronizes the PHY link bits of the three receive copies in two stages and votes them. ``link_up`` is asserted in a core copy while the voted PHY link is high and that copy reports the receive clock present, so it follows a change of the PHY link within three core clocks. The PHY link is used in the core clock only.
+
+While the PHY link is down, ``link_up`` is low in every core copy and the STATUS register shows the port as not up. The buffer manager writes no new record, DATA or control, into the transmit FIFO of a port that is not up. The port itself carries on as with the link up: its transmitter sends the records already in its transmit FIFO, its receiver checks and takes every frame that arrives, and its counters keep counting. When the PHY link rises again, the buffer manager uses the port for the next record. A stopped receive clock holds the rx domain in reset, so after it the port is up again only once the clock runs and 16 idle clocks have shown the link up.
 
 Resets
 ------
@@ -191,7 +198,7 @@ Each copy of a triplicated part takes its own reset wire, and the FIFOs take the
 Protected state
 ---------------
 
-The transmit and receive state machines, the byte counts, the word and fetch counts, the CRC windows, the flush quiet count, the receive clock monitor and the FIFO pointers are triplicated with voted feedback. The copies' head decode registers, receive header compares, position decodes, FIFO write strobes and counter increments are registers of each copy that are recomputed every clock from the voted state, so they need no vote of their own. The heartbeat tick of the receive side and the silence tick of the core side are single free-running counters, because an upset in one of them only moves one heartbeat toggle or one step of the silence count. The data path (checker register and syndrome registers, word registers, serializer, CRC and FCS generators and checkers, receive word and record registers) is single, and its words carry check bits or are covered by the transport CRC.
+The transmit and receive state machines, the byte counts, the word and fetch counts, the CRC windows, the flush quiet count, the PHY link with its run count, the receive clock monitor and the FIFO pointers are triplicated with voted feedback. The copies' head decode registers, receive header compares, status nibble compares, position decodes, FIFO write strobes and counter increments are registers of each copy that are recomputed every clock from the voted state, so they need no vote of their own. The heartbeat tick of the receive side and the silence tick of the core side are single free-running counters, because an upset in one of them only moves one heartbeat toggle or one step of the silence count. The data path (checker register and syndrome registers, word registers, serializer, CRC and FCS generators and checkers, receive word and record registers) is single, and its words carry check bits or are covered by the transport CRC.
 
 Resources and timing
 --------------------

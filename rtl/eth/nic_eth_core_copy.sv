@@ -12,7 +12,7 @@ module nic_eth_core_copy
   // the three copies of each other domain
   input  logic [2:0]        rx_heartbeat,
   input  logic [2:0]        tx_flushing,
-  input  logic              phy_link,
+  input  logic [2:0]        phy_link,
   input  logic              silence_tick,
 
   output logic              link_up,
@@ -27,10 +27,9 @@ module nic_eth_core_copy
   );
 
   // synchronize every copy, then vote
-  logic [2:0] heartbeat_sync, flushing_sync;
-  logic       link_sync;
+  logic [2:0] heartbeat_sync, flushing_sync, link_sync;
 
-  sync_bits #(.WIDTH(7)) synchronizer (
+  sync_bits #(.WIDTH(9)) synchronizer (
     .clk(clk_core), .rst(rst_core),
     .in({tx_flushing, phy_link, rx_heartbeat}),
     .out({flushing_sync, link_sync, heartbeat_sync})
@@ -52,7 +51,7 @@ module nic_eth_core_copy
     n.rx_clock_ok = v.silence != '1;
   end
 
-  assign link_up = v.rx_clock_ok && link_sync;
+  assign link_up = v.rx_clock_ok && majority(link_sync);
   assign rx_clock_ok = state.rx_clock_ok;
 
   // while the transmitter flushes, the port reports a full fifo so that no new record is started on it

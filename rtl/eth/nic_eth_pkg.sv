@@ -69,6 +69,10 @@ package nic_eth_pkg;
     RX_IDLE, RX_PRE, RX_FRAME, RX_END, RX_DROP
   } rx_mode_t;
 
+  // in-band status of a link up at 1000 Mb/s and full duplex, and the run of idle clocks that changes the link
+  localparam logic [3:0] STATUS_GIGABIT_FULL = 4'b1101;
+  localparam int         STATUS_RUN_W = 4;
+
   // header positions of the next byte, decoded one byte ahead
   typedef struct packed {
     logic address_end;
@@ -96,6 +100,8 @@ package nic_eth_pkg;
     logic         crc_on;
     logic [1:0]   word_index;
     logic         heartbeat;
+    logic [STATUS_RUN_W-1:0] status_run;
+    logic         phy_link;
   } rx_state_t;
 
   typedef struct packed {

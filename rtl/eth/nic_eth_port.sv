@@ -33,7 +33,6 @@ module nic_eth_port
   input  logic [1:0]             rx_ctl,
   output logic [7:0]             tx_data,
   output logic [1:0]             tx_ctl,
-  input  logic                   phy_link,
 
   // configuration, core clock, three copies
   input  logic [2:0][31:0]       mac_prefix,
@@ -91,7 +90,7 @@ module nic_eth_port
   logic [71:0]     record_word;
   logic [2:0]      rx_ack_valid, rx_ack_ready, rx_ack_commit, rx_ack_abort;
   logic [2:0]      rx_request_valid, rx_request_ready, rx_request_commit, rx_request_abort;
-  logic [2:0]      heartbeat;
+  logic [2:0]      heartbeat, phy_link;
 
   nic_eth_rx rx (
     .clk_rx, .rst_rx,
@@ -101,7 +100,7 @@ module nic_eth_port
     .ack_valid(rx_ack_valid), .ack_ready(rx_ack_ready), .ack_commit(rx_ack_commit), .ack_abort(rx_ack_abort),
     .request_valid(rx_request_valid), .request_ready(rx_request_ready),
     .request_commit(rx_request_commit), .request_abort(rx_request_abort),
-    .heartbeat, .count_increment(rx_increment)
+    .heartbeat, .phy_link, .count_increment(rx_increment)
   );
 
   // receive record fifos

@@ -23,6 +23,7 @@ module nic_eth_rx
   output logic [2:0]       request_abort,
 
   output logic [2:0]       heartbeat,
+  output logic [2:0]       phy_link,
   output logic [2:0][RX_COUNTERS-1:0] count_increment
 );
 
@@ -78,7 +79,8 @@ module nic_eth_rx
     .ack_valid(ack_valid[0]), .ack_ready(ack_ready[0]), .ack_commit(ack_commit[0]), .ack_abort(ack_abort[0]),
     .request_valid(request_valid[0]), .request_ready(request_ready[0]),
     .request_commit(request_commit[0]), .request_abort(request_abort[0]),
-    .ctrl(ctrl_a), .heartbeat(heartbeat[0]), .count_increment(count_increment[0])
+    .ctrl(ctrl_a), .heartbeat(heartbeat[0]), .phy_link(phy_link[0]),
+    .count_increment(count_increment[0])
   );
 
   (* keep_hierarchy *)
@@ -90,7 +92,8 @@ module nic_eth_rx
     .ack_valid(ack_valid[1]), .ack_ready(ack_ready[1]), .ack_commit(ack_commit[1]), .ack_abort(ack_abort[1]),
     .request_valid(request_valid[1]), .request_ready(request_ready[1]),
     .request_commit(request_commit[1]), .request_abort(request_abort[1]),
-    .ctrl(ctrl_b), .heartbeat(heartbeat[1]), .count_increment(count_increment[1])
+    .ctrl(ctrl_b), .heartbeat(heartbeat[1]), .phy_link(phy_link[1]),
+    .count_increment(count_increment[1])
   );
 
   (* keep_hierarchy *)
@@ -102,7 +105,8 @@ module nic_eth_rx
     .ack_valid(ack_valid[2]), .ack_ready(ack_ready[2]), .ack_commit(ack_commit[2]), .ack_abort(ack_abort[2]),
     .request_valid(request_valid[2]), .request_ready(request_ready[2]),
     .request_commit(request_commit[2]), .request_abort(request_abort[2]),
-    .ctrl(ctrl_c), .heartbeat(heartbeat[2]), .count_increment(count_increment[2])
+    .ctrl(ctrl_c), .heartbeat(heartbeat[2]), .phy_link(phy_link[2]),
+    .count_increment(count_increment[2])
   );
 
   tmr_vote #(.WIDTH($bits(rx_ctrl_t))) ctrl_vote (

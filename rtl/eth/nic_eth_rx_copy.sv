@@ -37,6 +37,7 @@ module nic_eth_rx_copy
 
   output rx_ctrl_t               ctrl,
   output logic                   heartbeat,
+  output logic                   phy_link,
   output logic [RX_COUNTERS-1:0] count_increment
 );
 
@@ -48,15 +49,17 @@ module nic_eth_rx_copy
 
   // control pins, in step with the data path's input register; every header field waits for the frame byte
   // decision, so it is registered a clock ahead from the pin
-  logic in_valid, in_error, frame_byte, frame_next;
+  logic in_valid, in_error, frame_byte, frame_next, status_good;
 
   always_ff @(posedge clk_rx or posedge rst_rx) begin
     if (rst_rx) begin
       in_valid <= 1'b0;
       in_error <= 1'b0;
+      status_good <= 1'b0;
     end else begin
       in_valid <= raw_ctl[0];
       in_error <= raw_ctl[0] ^ raw_ctl[1];
+      status_good <= raw_data[3:0] == STATUS_GIGABIT_FULL;
     end
   end
 
@@ -172,6 +175,13 @@ module nic_eth_rx_copy
     n.heartbeat = v.heartbeat ^ heartbeat_tick;
     n.crc_on = crc_next;
 
+    // phy link from the in-band status, which only idle clocks carry
+    if (!in_valid && !in_error) begin
+      if (status_good == v.phy_link) n.status_run = '0;
+      else n.status_run = v.status_run + 1'b1;
+      if (status_good != v.phy_link && v.status_run == '1) n.phy_link = status_good;
+    end
+
     // preamble and start of frame
     case (v.mode)
       RX_IDLE, RX_PRE, RX_END: begin
@@ -283,5 +293,6 @@ module nic_eth_rx_copy
 
   // taken from this copy's own register, so that the core copies' synchronizers share no vote
   assign heartbeat = state.heartbeat;
+  assign phy_link = state.phy_link;
 
 endmodule

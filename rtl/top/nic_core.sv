@@ -373,7 +373,6 @@ module nic_core
   logic [NUM_PORTS-1:0][7:0]                             port_upset_syndrome;
 
   for (genvar port = 0; port < NUM_PORTS; port++) begin : ports
-    // the port has no in-band status decoder, so the phy link is taken as up
     (* keep_hierarchy *)
     nic_eth_port port_unit (
       .clk_core(clk_core), .rst_core(rst_core), .clk_tag(clk_tag), .rst_tag(rst_tag),
@@ -384,7 +383,7 @@ module nic_core
       .request_valid(port_request_valid[port]), .request_ready(port_request_ready[port]),
       .request_data(port_request_data[port]),
       .rx_data(eth_rx_data[port]), .rx_ctl(eth_rx_ctl[port]), .tx_data(eth_tx_data[port]),
-      .tx_ctl(eth_tx_ctl[port]), .phy_link(1'b1),
+      .tx_ctl(eth_tx_ctl[port]),
       .mac_prefix(mac_prefix), .mac_address(source_mac), .node_id(node_id),
       .link_up(port_link_up[port]), .rx_clock_ok(rx_clock_ok[port]),
       .tx_increment(tx_count[port]), .upset_valid(port_upset_valid[port]),

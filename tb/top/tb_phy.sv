@@ -32,6 +32,7 @@ module tb_phy #(
         ppm = tb_get("rx_ppm") * $sin(2.0 * PI * $realtime / tb_get("rx_drift_period_ps") +
                                       tb_get("rx_drift_spread") * PORT * PI / 2.0);
         quarter = 2000.0 * (1.0 + ppm * 1.0e-6);
+        // between frames the byte is the in-band status on both edges, link down while phy_link is cleared
         phy_rx_cycle(PORT, $realtime, data, valid, error);
         rxd = data[3:0];
         rx_ctl = valid;

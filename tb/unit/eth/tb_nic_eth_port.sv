@@ -26,7 +26,8 @@ module tb_nic_eth_port;
   logic [2:0]             ack_valid, request_valid;
   logic [2:0]             ack_ready = '1, request_ready = '1;
   logic [71:0]            ack_data, request_data;
-  logic [7:0]             rx_data = '0, tx_data;
+  // idle bytes carry the in-band status of a link up at 1000 Mb/s, full duplex
+  logic [7:0]             rx_data = 8'hdd, tx_data;
   logic [1:0]             rx_ctl = '0, tx_ctl;
   logic [2:0]             link_up, rx_clock_ok, upset_valid, upset_double, fifo_upset;
   logic [7:0]             upset_syndrome;
@@ -38,7 +39,7 @@ module tb_nic_eth_port;
     .record_valid, .record_ready, .record_data, .record_commit, .record_abort, .record_level,
     .ack_valid, .ack_ready, .ack_data,
     .request_valid, .request_ready, .request_data,
-    .rx_data, .rx_ctl, .tx_data, .tx_ctl, .phy_link(1'b1),
+    .rx_data, .rx_ctl, .tx_data, .tx_ctl,
     .mac_prefix({3{PREFIX}}), .mac_address({3{OWN_MAC}}), .node_id({3{OWN_NODE}}),
     .link_up, .rx_clock_ok, .tx_increment, .upset_valid, .upset_double, .upset_syndrome, .rx_increment, .fifo_upset
   );
@@ -237,7 +238,7 @@ module tb_nic_eth_port;
       rx_ctl <= i == error_at ? 2'b01 : 2'b11;
     end
     @(posedge clk_rx);
-    rx_data <= 8'h00;
+    rx_data <= 8'hdd;
     rx_ctl <= 2'b00;
     repeat (12) @(posedge clk_rx);
   endtask

@@ -40,7 +40,6 @@ The core bank is reset by the supervisor reset, so a core reset clears only the 
 
 | What | Files | Resolution |
 |---|---|---|
-| Ethernet port has no RGMII in-band status decoder, only a `phy_link` input | `nic_eth_port.sv` | `phy_link` is tied high, so a port is up while its receive clock runs, and the buffer manager still gates it with PORT_ENABLE |
 | Tag engine has no walk-done output | `tag_unit.sv` | RESET_STATUS bit 1 follows the tag reset only |
 | Packetizer `incarnation_used` has no input in the register port | `nic_packetizer.sv`, `nic_regs.sv` | left open, so INCARNATION does not follow raises |
 | SLOTS_DROPPED_RESTART (packetizer), STALE and RESYNC_DROPPED (filter) are not counted | `pkt_pkg.sv`, `filter_pkg.sv` | the register port answers 0x031A to 0x031C from the core bank with zero |

@@ -1,5 +1,71 @@
 # Ethernet port: area, timing and smoke test
 
+## In-band status decoder (run 15)
+
+`nic_core` tied the `phy_link` input of every port high, because the port had no decoder of the RGMII in-band status. A port whose PHY reported no link therefore stayed up, and `top_phy_link_down` sent 95 DATA frames on port 2 without link (run record of the top-level testbench).
+
+**Fix.** Each receive copy now decodes the in-band status as the Ethernet port section of the specification states (PHY link). It registers the compare of the rising-edge nibble with 0xD from the pins, next to its RX_DV and RX_ER flip-flops, and keeps the PHY link and a 4-bit run count in its voted state. The PHY link leaves each receive copy from its own flip-flop, and each core copy synchronizes the three bits in two stages and votes them, as it does the heartbeats. The port lost its `phy_link` input, and `nic_core` no longer ties it.
+
+One `nic_eth_port` was synthesized and placed out of context with `runs/eth/ooc.sh build/eth/ooc 1 2`. Run 14's RTL was synthesized again in the same checkout (`build/eth/base`) and gave its recorded 4,478 cells.
+
+| Part | Run 14 | Run 15 |
+|---|---|---|
+| transmit copies (three) | 813 | 813 |
+| receive copies with their residue compares (three) | 714 | 759 |
+| core copies (three) | 75 | 78 |
+| single data paths, FIFO port voters, level hold | 1,063 | 1,054 |
+| transmit, ACK and request FIFOs | 1,813 | 1,813 |
+| whole port, logic cells | 4,478 | 4,517 |
+| LUT4 / CCU2C / FF / DP16KD | 3,980 / 249 / 2,248 / 6 | 4,019 / 249 / 2,278 / 6 |
+
+The decoder costs 39 logic cells and 30 flip-flops a port, 156 cells and 120 flip-flops for the four ports. The copies grew by 48 cells. The single data path did not change, and its 9 cells fewer are the mapping noise that run 14 describes.
+
+| clock | target MHz | run 14, seed 1 / 2 | run 15, seed 1 / 2 |
+|---|---|---|---|
+| clk_tx | 167 | 176.7 / 177.1 | 175.7 / 179.7 |
+| clk_rx | 167 | 175.4 / 168.5 | 179.5 / 179.7 |
+| clk_core | 107 | 212.9 / 208.8 | 209.4 / 212.2 |
+| clk_tag | 120 | 234.4 / 227.3 | 213.5 / 222.7 |
+
+```
+run build/eth/ooc/seed1
+  LUT 4735/83640  FF 2278/83640  EBR 6/208  PLL 0/4  IO 0/365  global 0/56
+  clk_rx                       167.00    179.50     0.417     0.359     3496
+  result: every clock meets setup and hold
+tmr_check: PASS (542 protected bits, 0 failures)
+```
+
+The critical path of clk_rx is still the byte count of a receive copy through the vote of another copy into its carry chain. The run count and the PHY link are not on it.
+
+### Tests of run 15
+
+`tb/unit/eth/run.sh` passes. Its only change is the idle byte between frames, which was 0x00 and is now 0xDD (link up, 1000 Mb/s, full duplex), because the testbench checks `link_up` after the receive clock stops and starts again. The port lints clean in Verilator (`-Wall` with `flow/lint.vlt`, top `nic_top`), Icarus (`-g2012`, only its usual notes on constant selects) and `read_slang` (top `nic_top`). The phy and SRAM models pass `make -f tb/top/Makefile models` (4 passed, `model_phy_loopback` 219 checks).
+
+A temporary testbench, not kept in the repository, drove the receive pins of one port and checked the PHY link of the three receive copies and `link_up`: low after an rx reset even with 0xD on the pins, still low after 15 idle clocks of 0xD, up after a run of 16 split by a frame clock, unchanged at the edge that samples the 16th idle clock of a run and changed one edge later, `link_up` 2 core clocks after the PHY link, a run of link-down status broken by one 0xD clock, down for 100 Mb/s (0xB), half duplex (0x5) and 0xF, 40 RX_ER clocks and 200 frame clocks of 0xD counting nothing, low in an rx reset, a forced upset of one copy's PHY link corrected in the next clock, and one receive copy held wrong for 10 core clocks without a change of `link_up`.
+
+| Planted bug (run 15 RTL) | Result |
+|---|---|
+| link changes after 15 idle clocks | up after 15 idle clocks, 4 checks FAIL |
+| a frame clock clears the run | a run split by a frame clock does not raise the link, 2 checks FAIL |
+| duplex bit not compared | half duplex keeps the link up, FAIL |
+| receive copy keeps its own PHY link without the vote | flipped copy not restored, FAIL |
+| core copy takes the PHY link of receive copy a alone | `link_up` 000 with one receive copy wrong, FAIL |
+
+The top-level testbench was built from this checkout (`make -f tb/top/Makefile build`), and each case was run alone with its arguments from `tests/cases/tb/cases.txt`.
+
+| Case | Result | Accepted, delivered once | DATA frames on port 2 | Failures |
+|---|---|---|---|---|
+| top_phy_link_down | FAIL, 118 checks passed, 499 failed | 839, 839 | 23 | 497 DATA age, CONTROL_FRAMES_SENT one short on ports 0 and 3 |
+| top_smoke | FAIL, 117 passed, 394 failed | 666, 666 | 94 | 390 DATA age, 324 fragments over 50 us (worst 118.48 us), CONTROL_FRAMES_SENT one short on ports 1 and 3, SLOTS_IN_USE 5 after the drain |
+| top_lost_phy_clock | FAIL, 128 passed, 610 failed | 1,004, 1,004 | 155 | 608 DATA age, CONTROL_FRAMES_SENT one short on ports 0 and 3 |
+| top_reset_rx1 | FAIL, 89 passed, 406 failed | 693, 693 | 96 | 405 DATA age, SLOTS_IN_USE 5 after the drain |
+
+The three port checks of `top_phy_link_down` pass: STATUS shows port 2 down 20 us after its PHY reports no link, at most two DATA frames leave port 2 in the traffic that follows, and STATUS shows the port up 20 us after the link returns. Port 1 of `top_lost_phy_clock` is up again after its receive clock returned. Every other failure is one that the known issues list for the RTL before this change, and `top_smoke` gives the same 324 late fragments and worst latency as listed there.
+
+The PHY model takes the idle byte of the harness, which is the in-band status (0xDD, or 0xDC while `phy_link` of the port is cleared), and drives it on both edges with RX_CTL low. With a planted bug in a copy of `tb/top/tb_phy.sv` that drives 0xD between frames whatever the harness gives, `top_phy_link_down` fails: "port 2 not up while its phy reports no link, STATUS 03ffff1f" and "97 DATA frames sent on port 2 without link". With the idle byte of the previous unit testbench (0x00), `tb/unit/eth/run.sh` fails with "link_up 000 rx_clock_ok 111" after the receive clock returns.
+
+Not checked: a PHY that runs RXC at 2.5 or 25 MHz while its link is down, or stops it, is not modelled, and the harness keeps sending frames to a PHY without link. The synchronizer of the PHY link is not bounded in the routed delays, like the other crossings of the port.
+
 ## Second area pass (run 14)
 
 One `nic_eth_port` was synthesized and placed out of context with `runs/eth/ooc.sh build/eth3/run3 1 2`, as in run 13. Run 13's RTL was synthesized again in the same checkout first (`build/eth3/base`) and gave exactly its recorded 4,778 cells, so the two columns use the same `dc_fifo`.

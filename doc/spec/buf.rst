@@ -79,7 +79,7 @@ A command whose descriptor has ``outstanding`` set is a SEND, and one with ``out
 Decoded stream fields
 ---------------------
 
-The copies do not decode the descriptor and the released slot themselves. The data path corrects the fields that the copies act on (``outstanding``, ``slot``, ``words_minus_one`` and the double-error flag of the descriptor, the slot and double-error flag of a release) and registers them with even parity over the whole field word. The register is loaded every clock from its stream, which holds its word until it is taken, so the fields follow their stream word a clock later and a copy takes a word only in the second clock it is offered. A copy that finds the parity wrong leaves the word for a clock, after which the register holds the fields again. The checked and searched bitmap word of an operation reaches the copies in the same way.
+The copies do not decode the descriptor and the released slot themselves. The data path corrects the fields that the copies act on (``outstanding``, ``slot``, ``words_minus_one`` and the double-error flag of the descriptor, the slot and double-error flag of a release) and registers them with even parity over the whole field word. The register is loaded every clock from its stream, which holds its word until it is taken, so the fields follow their stream word a clock later and a copy takes a word only in the second clock it is offered. A copy that finds the parity wrong leaves the word for a clock, after which the register holds the fields again. The checked and searched bitmap word of an operation reaches the copies in the same way. A copy holds off the slot writes for a waiting SEND on the kind of the command (its double-error flag and ``outstanding``) without the parity check, which keeps the wide parity off the path to the write ring. A wrong kind only holds off or lets through the slot writes of one clock, and the SEND itself starts only on a word that checks.
 
 Slot allocation
 ---------------
@@ -101,7 +101,7 @@ Slot writes
 
 Consecutive words of one slot are gathered into one write command. For every word taken, the data path corrects its address and registers the codeword of the address that follows it. The next word continues the command when its address codeword equals that register, which a codeword with an error never does. The register holds a codeword with a nonzero reserved field, which no slot address has, after the last word of a slot and after a word whose address has a double error, so no word can continue them. A command is also closed by three idle core clocks, or by a SEND that is ready to be taken, and slot writes are held off while a SEND waits for the open command to close, so that the SEND's read command lands after it.
 
-The first address of a command is corrected again when the command is closed. A command whose first address has a double error is written to the ring with its ``discard`` bit set: the sram side takes its ring words and confirms them without a command at the pins, so the ring stays in step and no word is written to a wrong address.
+The first address of the open command is corrected again in every clock, into a register of its own, and the entry of a command that closes is encoded from that register in the next clock. The register holds the entry check bits of the corrected address and ``discard`` bit as well, so an upset in it is a correctable error of the entry. The ring word register is loaded in every clock, because the ring is written only in the clock after a word is taken. A command whose first address has a double error is written to the ring with its ``discard`` bit set: the sram side takes its ring words and confirms them without a command at the pins, so the ring stays in step and no word is written to a wrong address.
 
 Records
 -------
@@ -117,13 +117,13 @@ A command with a double error in its descriptor is dropped and reported, because
 SRAM controller
 ---------------
 
-The controller issues one command a clock at full rate, using explicit addresses (``sram_adv_ld`` low) with the clock enable always asserted and ``sram_oe_n`` low while out of reset. After every burst it leaves two clocks deselected, so a read never meets the write data of an earlier command and the bus has a turnaround margin. Its choice in the idle clock is, in order: the restart after an sram reset, the power-on walk, a pending scrub write-back, the move of the scrub position, a due scrub burst, and the next command of the ring.
+The controller issues one command a clock at full rate, using explicit addresses (``sram_adv_ld`` low) with the clock enable always asserted and ``sram_oe_n`` low while out of reset. After every burst it leaves two clocks deselected, so a read never meets the write data of an earlier command and the bus has a turnaround margin. Its choice in the idle clock is, in order: the restart after an sram reset, the power-on walk, a pending scrub write-back, the move of the scrub position, a due scrub burst, and the next command of the ring. The address register is loaded in every idle clock with the address that the choice would use, and the SRAM ignores the address in a deselected clock.
 
-The command ring is read at the issue pointer in every sram clock. The data path registers the entry and its syndrome, corrects it and registers the decoded fields with their parity in the next clock, and each copy registers the fields once more. A command is taken only when five clocks have passed since the issue pointer last moved, and when the synchronized head has shown the entry for two clocks. The second condition makes sure that the entry in the copies' registers was read at least 4 ns after the core clock edge that wrote it (one core clock from the write to the published head, less three sram clocks from the read to the copies), because the EBR leaves a read in the clock of the write undefined. A read burst of n words therefore occupies n + 2 sram clocks, or 6 when n is below 4.
+The command ring is read at the issue pointer in every sram clock. The data path registers the entry and its syndrome, corrects it and registers the decoded fields with their parity in the next clock, and each copy registers the fields once more. A command is taken only when five clocks have passed since the issue pointer last moved, and when two registered compares before the clock of the choice have shown the entry behind the synchronized head. The second condition makes sure that the entry in the copies' registers was read at least 12.5 ns after the core clock edge that wrote it (one core clock from the write to the published head, and the read no earlier than the sram edge that first samples the head), because the EBR leaves a read in the clock of the write undefined. The five clocks keep a compare made with an earlier issue pointer from being used. Each copy registers the choice with the entry, a clock ahead of the idle clock that acts on it. The registered choice also requires that no earlier choice of the idle clock can be pending then, so it needs no priority of its own: a scrub write-back and the move of the scrub position are set only while the scrub burst returns, the scrub timer is checked a clock ahead, and a restart or a take reloads the five-clock count. A read burst of n words therefore occupies n + 2 sram clocks, or 6 when n is below 4.
 
 A write burst starts with one lead clock. The write ring words are fetched two clocks ahead of their commands, checked in one clock and corrected on their way into the DQ register, so a write burst of n words occupies n + 3 sram clocks, or 6 when n is below 3. A burst of a full slot (32 words) uses 35 clocks, against 5.38 Gb/s of SRAM capacity at 70 % in the architecture's budget.
 
-Every word read from the SRAM is checked in one clock and corrected in the next. A single error is corrected on its way to the read buffer and reported with its address. A double error is passed on with its check bits. Each returned word carries its word index and read buffer region through the return pipeline and is written to word 4 + index of the region. A read command is confirmed together with the write of its last word. A read is confirmed at least three clocks away from any write confirmation, so the count of confirmed commands moves one step a clock and is published as a Gray code without a stepping register. The count of confirmed write ring words jumps by a burst and is published through a pointer that follows it one step a clock.
+Every word read from the SRAM is checked in one clock and corrected in the next. A single error is corrected on its way to the read buffer and reported with its address. A double error is passed on with its check bits. Each returned word carries its word index and read buffer region through the return pipeline and is written to word 4 + index of the region. A read command is confirmed together with the write of its last word. A read is confirmed at least three clocks away from any write confirmation, so the count of confirmed commands moves one step a clock and is published as a Gray code without a stepping register. The count of confirmed write ring words jumps by a burst and is published through a pointer that follows it one step a clock. Each copy compares its own registers of the pointer and of the count, the count a clock old, so the step needs no vote and never takes the pointer past the count.
 
 The scrub reads one burst of 32 words every 4,096 sram clocks, so the whole SRAM is read in 1.12 s. The first word of a burst with a single error is written back corrected from the write-back register, which holds the word's index in the burst. Further corrected words of the same burst are reported and left to the next pass. The scrub position moves to the next burst after the write-back. The scrub burst, its returns and its write-back are never interleaved with functional accesses, so no functional write can come between a scrub read and its write-back.
 
@@ -186,7 +186,7 @@ The reserved data bit of a command entry is zero in every entry. It is covered b
 Protected state
 ---------------
 
-Triplicated with voted feedback (``copy_a``, ``copy_b``, ``copy_c`` of ``nic_buffer_manager_copy`` and of ``nic_sram_ctrl_copy``): the bitmap walk, the scan and scrub pointers and the scrub timer of the bitmap, the pointers of the offer queue, the operation path, SLOTS_IN_USE, the open write command, the ring heads, the region pointers, the word counts and ports of the regions, the count of started DATA records, the build and send state of the records, the SRAM burst state machine and address, the issue and confirmation pointers, the scrub timer, position and write-back index of the SRAM, and the initialised flag. Registers that are loaded afresh every clock or shift a delay line are triplicated without a vote of their own: the memory port controls, the room flags, the published Gray pointers, the pin values, the delay lines of reads and writes in flight, and each copy's register of the command entry. An upset in one of them reaches only its own copy's decisions for a few clocks and is outvoted where it meets voted state, a memory port or a pin.
+Triplicated with voted feedback (``copy_a``, ``copy_b``, ``copy_c`` of ``nic_buffer_manager_copy`` and of ``nic_sram_ctrl_copy``): the bitmap walk, the scan and scrub pointers and the scrub timer of the bitmap, the pointers of the offer queue, the operation path, SLOTS_IN_USE, the open write command, the ring heads, the region pointers, the word counts and ports of the regions, the count of started DATA records, the build and send state of the records, the SRAM burst state machine and address, the issue and confirmation pointers, the scrub timer, position and write-back index of the SRAM, and the initialised flag. Registers that are loaded afresh every clock or shift a delay line are triplicated without a vote of their own: the memory port controls, the room flags, the published Gray pointers, the pin values, the delay lines of reads and writes in flight, each copy's register of the command entry with its registered choice, its registers of the confirmed write count and the published pointer, and its flag of the last word of a burst. An upset in one of them reaches only its own copy's decisions for a few clocks and is outvoted where it meets voted state, a memory port or a pin.
 
 Each copy synchronizes the other side's Gray pointers itself and votes them, and takes the valid, ready, level and port signals of its own copy of the neighbouring units. Each copy checks the parity of the decoded field registers and compares the write address codeword itself. Each copy registers the parity of its own voted state, and a copy whose parity differs from the majority reports a voter disagreement on its ``voter_upset`` bit. The memory ports and the data path take the vote of the three copies, and the pin registers of ``nic_io_sram`` vote at the pad.
 
@@ -211,9 +211,9 @@ Upset reports
      - 0 SRAM, 1 write ring, 5 command ring
      - SRAM word address, ring position or command entry
 
-Read buffer words are not checked in the unit. They keep the check bits of the SRAM read corrector, and the port's checker corrects and reports them. The report registers are single, not triplicated. The events of the buffer manager and of the command ring are registered with their syndromes a clock before the report, so that the decisions of the copies stay off the report path. An upset in one of them can lose or forge one report, and never changes data.
+Read buffer words are not checked in the unit. They keep the check bits of the SRAM read corrector, and the port's checker corrects and reports them. The report registers are single, not triplicated. The events of both halves are registered with their syndromes a clock before the report, so that the decisions of the copies stay off the report path. An upset in one of them can lose or forge one report, and never changes data.
 
 Verification
 ------------
 
-``tb/unit/buf/run.sh`` lints the unit in Verilator (``-Wall``), Icarus and slang and runs the smoke test ``tb_nic_buf`` in Verilator, which drives ``nic_buf`` through ``nic_io_sram`` and a cycle model of the SRAM (``tb/unit/buf/zbt_sram.sv``). The three copies of the core reset are released a clock apart at the start, and those of one sram reset later on. The test waits for the power-on walk, flips one bit of bitmap word 0 so that an offered slot shows free, holds 70 slots at once so that the allocator moves past full words, releases them, and flips one bit of the slot count in ``copy_b``. It then sends 160 slots of 1 to 32 words written in one to three runs, 40 of them twice, with control frames, releases and FREEs, one write address with a single error and one with a double error, four sram resets (three at fixed points of the traffic, one in a write burst), one SRAM word with a single error before its send, a flip of the decoded slot of a FREE while the copies could take it, one scrub correction and one double FREE. It ends with a core reset in a write burst and one slot sent through the restarted unit. It checks every record word against a reference built from the formats section, every command entry taken by the sram side against the entry written, the SRAM model's timing and bus rules (including a driven bus under every write outside an sram reset), the upset reports, the voter disagreements (exactly one, in ``copy_b``) and SLOTS_IN_USE. ``tb/unit/buf/plant.sh`` plants sixteen faults in copies of the RTL and requires the run to fail on each. The results are in ``runs/buf``.
+``tb/unit/buf/run.sh`` lints the unit in Verilator (``-Wall``), Icarus and slang and runs the smoke test ``tb_nic_buf`` in Verilator, which drives ``nic_buf`` through ``nic_io_sram`` and a cycle model of the SRAM (``tb/unit/buf/zbt_sram.sv``). The three copies of the core reset are released a clock apart at the start, and those of one sram reset later on. The test waits for the power-on walk, flips one bit of bitmap word 0 so that an offered slot shows free, holds 70 slots at once so that the allocator moves past full words, releases them, and flips one bit of the slot count in ``copy_b``. It then sends 160 slots of 1 to 32 words written in one to three runs, 40 of them twice, with control frames, releases and FREEs, one write address with a single error and one with a double error, four sram resets (three at fixed points of the traffic, one in a write burst), one SRAM word with a single error before its send, a flip of the decoded slot of a FREE while the copies could take it, one scrub correction and one double FREE. It ends with a core reset in a write burst and one slot sent through the restarted unit. It checks every record word against a reference built from the formats section, every command entry taken by the sram side against the entry written, the SRAM model's timing and bus rules (including a driven bus under every write outside an sram reset), the upset reports, the voter disagreements (exactly one, in ``copy_b``) and SLOTS_IN_USE. ``tb/unit/buf/plant.sh`` plants seventeen faults in copies of the RTL and requires the run to fail on each. ``runs/buf/take_check.ys`` proves by induction, for one sram copy without upsets and with every input free, that a registered take never meets an earlier choice of the idle clock and that the registered end of a burst matches its length. The results are in ``runs/buf``.

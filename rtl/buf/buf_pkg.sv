@@ -202,7 +202,6 @@ package buf_pkg;
     logic                           offer_load;
     logic                           start_load;
     logic                           ring_load;
-    logic                           entry_load;
     logic                           command_report;
     logic                           release_report;
   } core_datapath_t;
@@ -231,7 +230,7 @@ package buf_pkg;
     sram_fsm_t                          fsm;
     logic                               first;
     logic [ADDR_W-1:0]                  address;
-    logic [5:0]                         left;
+    logic [4:0]                         left;
     logic [2:0]                         entry_settle;
     logic [ENTRY_PTR_W-1:0]             entry_issue;
     logic [RING_PTR_W-1:0]              data_issue;
@@ -249,6 +248,8 @@ package buf_pkg;
   // registers of an sram copy that are loaded afresh every clock or shift a delay line
   typedef struct packed {
     logic                               pin_ce_n;
+    // the burst length of this clock is zero, registered by each copy a clock ahead
+    logic                               left_last;
     logic                               pin_we_n;
     logic                               pin_oe_n;
     logic [2:0]                         write_valid;
@@ -266,12 +267,14 @@ package buf_pkg;
     logic                               buffer_write;
     logic [RECORD_PTR_W+REGION_W-1:0]   buffer_address;
     entry_fields_t                      entry;
-    logic                               entry_ok;
-    logic                               entry_shown;
-    logic                               entry_available;
+    logic [1:0]                         entry_shown;
+    logic                               entry_take;
+    logic                               entry_halt;
     logic [ENTRY_PTR_W-1:0]             entry_done_gray;
     logic [RING_PTR_W-1:0]              data_done_gray;
     logic [READ_COUNT_W-1:0]            reads_done_gray;
+    logic [RING_PTR_W-1:0]              data_done;
+    logic [RING_PTR_W-1:0]              data_published;
     logic                               parity;
   } sram_pipe_t;
 

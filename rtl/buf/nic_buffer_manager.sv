@@ -298,22 +298,44 @@ module nic_buffer_manager
   assign following = write_double || &write_corrected[4:0] ? 24'hF0_0000
                    : {4'd0, write_corrected[ADDR_W-1:5], write_corrected[4:0] + 5'd1};
 
-  // the first address of a burst that closes is kept for the encoding of its entry in the next clock
-  logic [ADDRESS_CODE_W-1:0] closing_code;
+  // the first address of the open burst is corrected in every clock, and a closing entry is encoded from it in the
+  // next clock, which is the only clock in which the register is used
+  // the register keeps the entry check bits of the corrected address and discard bit, so an upset in it is
+  // a correctable error of the entry and never a wrong address under good check bits
+  logic [ADDRESS_CODE_W-1:0] start_corrected;
+  logic [5:0]                start_syndrome;
+  entry_t                    closing_entry;
+  logic [ADDR_W-1:0]         closing_address;
+  logic                      closing_discard;
+  logic [6:0]                closing_check;
 
+  assign start_syndrome = secded_pkg::secded24_syndrome(start_code);
+  buf_correct #(.DATA_W(24), .MASK(30'h000F_FFFF)) start_correct (
+    .codeword(start_code), .syndrome(start_syndrome), .corrected(start_corrected)
+  );
+
+  always @* begin
+    closing_entry = '0;
+    closing_entry.discard = start_syndrome != '0 && !(^start_syndrome);
+    closing_entry.address = start_corrected[ADDR_W-1:0];
+  end
+
+  // the ring word is loaded every clock, because the ring is written only in the clock after a word is taken
   always_ff @(posedge clk_core or posedge rst) begin
     if (rst) begin
       start_code <= '0;
-      closing_code <= '0;
+      closing_address <= '0;
+      closing_discard <= 1'b0;
+      closing_check <= '0;
       next_address <= '0;
       ring_write_data <= '0;
     end else begin
+      ring_write_data <= write_data;
       if (dp.start_load) start_code <= write_address;
-      if (dp.entry_load) closing_code <= start_code;
-      if (dp.ring_load) begin
-        ring_write_data <= write_data;
-        next_address <= {secded_pkg::secded24_encode(following), following};
-      end
+      closing_address <= closing_entry.address;
+      closing_discard <= closing_entry.discard;
+      closing_check <= secded_pkg::secded30_encode(closing_entry);
+      if (dp.ring_load) next_address <= {secded_pkg::secded24_encode(following), following};
     end
   end
 
@@ -321,34 +343,29 @@ module nic_buffer_manager
   // the read takes the descriptor as it came, because any error in it poisons the record's header
   nic_pkg::tag_desc_t  descriptor;
   nic_pkg::send_word_t send;
-  logic [ADDRESS_CODE_W-1:0] start_corrected;
-  logic [5:0]                start_syndrome;
   entry_t              entry;
+  logic [6:0]          entry_check;
 
   assign descriptor = nic_pkg::tag_desc_t'(command_data[63:0]);
-  assign start_syndrome = secded_pkg::secded24_syndrome(closing_code);
   assign send = nic_pkg::send_word_t'(command_data[CODE_W +: 30]);
-  buf_correct #(.DATA_W(24), .MASK(30'h000F_FFFF)) start_correct (
-    .codeword(closing_code), .syndrome(start_syndrome), .corrected(start_corrected)
-  );
 
+  // the address and discard bit of a write entry bring their own check bits
   always @* begin
     entry = '0;
     entry.region = record_tail;
     entry.read = entry_build_read;
-    if (entry_build_read) begin
-      entry.words_minus_one = descriptor.words_minus_one;
-      entry.address = {descriptor.slot, 5'd0};
-    end else begin
-      entry.discard = start_syndrome != '0 && !(^start_syndrome);
-      entry.words_minus_one = entry_build_words;
-      entry.address = start_corrected[ADDR_W-1:0];
+    entry.words_minus_one = entry_build_read ? descriptor.words_minus_one : entry_build_words;
+    if (entry_build_read) entry.address = {descriptor.slot, 5'd0};
+    entry_check = secded_pkg::secded30_encode(entry) ^ (entry_build_read ? 7'd0 : closing_check);
+    if (!entry_build_read) begin
+      entry.discard = closing_discard;
+      entry.address = closing_address;
     end
   end
 
   always_ff @(posedge clk_core or posedge rst) begin
     if (rst) entry_write_data <= '0;
-    else if (entry_build) entry_write_data <= {secded_pkg::secded30_encode(entry), entry};
+    else if (entry_build) entry_write_data <= {entry_check, entry};
   end
 
   // header words, built from the command fields and encoded in one step into the header register

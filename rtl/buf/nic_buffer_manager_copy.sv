@@ -154,7 +154,7 @@ module nic_buffer_manager_copy
   logic               take_write, take_offer, push_offer, close_burst, continue_burst;
   logic               free_region, can_build, send_waiting, start_send, start_control;
   logic               take_free, port_claimed, head_ready, head_control, read_issue;
-  logic               command_busy, command_present, release_present, drop_command;
+  logic               command_busy, command_present, send_present, release_present, drop_command;
   logic [1:0]         start_port;
   logic [5:0]         head_words;
   logic [1:0]         slots_change;
@@ -221,6 +221,9 @@ module nic_buffer_manager_copy
     command_busy = voted.building && !voted.build_control;
     // the decoded fields follow their stream a clock later
     command_present = command_valid[COPY] && pipe.command_settled && command_ok;
+    // a waiting SEND holds off the slot writes on its kind without the parity check, because a wrong kind
+    // only holds off or lets through the writes of one clock, and the SEND itself starts on a checked word
+    send_present = command_valid[COPY] && pipe.command_settled;
     release_present = release_valid[COPY] && pipe.release_settled && release_ok;
     take_free = 1'b0;
     case (voted.op_state)
@@ -313,9 +316,9 @@ module nic_buffer_manager_copy
     // records, built into a free region and sent from the oldest
     free_region = voted.record_count + RECORD_PTR_W'(voted.building) != (RECORD_PTR_W+1)'(RECORDS);
     can_build = !voted.init_walk && !voted.building && free_region;
-    send_waiting = command_present && !command_fields.double_error && command_fields.outstanding && can_build &&
+    send_waiting = send_present && !command_fields.double_error && command_fields.outstanding && can_build &&
                    pipe.entry_room;
-    start_send = send_waiting && !voted.burst_open && (!voted.prefer_control || !control_valid[COPY]);
+    start_send = send_waiting && command_ok && !voted.burst_open && (!voted.prefer_control || !control_valid[COPY]);
     start_control = can_build && control_valid[COPY] && !start_send;
 
     // a descriptor with a double error is dropped, because neither its slot nor its kind can be trusted
@@ -346,7 +349,6 @@ module nic_buffer_manager_copy
     if (start_send) begin
       pipe_next.entry_build = 1'b1;
       pipe_next.entry_build_read = 1'b1;
-      datapath.entry_load = 1'b1;
     end
 
     // slot writes gathered into bursts of consecutive words
@@ -380,7 +382,6 @@ module nic_buffer_manager_copy
     if (close_burst) begin
       pipe_next.entry_build = 1'b1;
       pipe_next.entry_build_words = voted.burst_words;
-      datapath.entry_load = 1'b1;
     end
 
     // the oldest record goes out once its words are in its region, to the least filled port

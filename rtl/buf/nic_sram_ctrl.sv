@@ -219,19 +219,31 @@ module nic_sram_ctrl
   logic unused;
   assign unused = ^entry_corrected[ENTRY_CODE_W-1:29];
 
-  // a command ring error is registered first, so that the decisions of the copies stay off the report path
-  logic       entry_event;
-  logic [6:0] entry_event_syndrome;
-  logic [4:0] entry_event_index;
+  // every error is registered with its syndrome first, so that neither the decisions of the copies nor the
+  // syndrome compares reach the report register
+  logic              read_event, ring_event, entry_event;
+  logic [7:0]        read_event_syndrome, ring_event_syndrome;
+  logic [6:0]        entry_event_syndrome;
+  logic [ADDR_W-1:0] read_event_address;
+  logic [8:0]        ring_event_position;
+  logic [4:0]        entry_event_index;
 
   always_ff @(posedge clk_sram) begin
     if (rst) begin
-      entry_event <= 1'b0;
-      entry_event_syndrome <= '0;
+      {read_event, ring_event, entry_event} <= '0;
+      {read_event_syndrome, ring_event_syndrome, entry_event_syndrome} <= '0;
+      read_event_address <= '0;
+      ring_event_position <= '0;
       entry_event_index <= '0;
     end else begin
+      read_event <= return_check && read_syndrome != '0;
+      ring_event <= ring_check && ring_syndrome != '0;
       entry_event <= dp.entry_upset && entry_report_syndrome != '0;
+      read_event_syndrome <= read_syndrome;
+      ring_event_syndrome <= ring_syndrome;
       entry_event_syndrome <= entry_report_syndrome;
+      read_event_address <= address_pipe[RETURN_STAGES-3];
+      ring_event_position <= ring_positions[2];
       entry_event_index <= entry_read_address;
     end
   end
@@ -244,19 +256,19 @@ module nic_sram_ctrl
     end else begin
       upset <= '0;
       upset_controller <= 1'b0;
-      if (return_check && read_syndrome != '0) begin
+      if (read_event) begin
         upset.valid <= 1'b1;
-        upset.double_error <= !(^read_syndrome);
+        upset.double_error <= !(^read_event_syndrome);
         upset.memory <= MEMORY_SRAM;
-        upset.address <= address_pipe[RETURN_STAGES-3];
-        upset.syndrome <= read_syndrome;
+        upset.address <= read_event_address;
+        upset.syndrome <= read_event_syndrome;
         upset_controller <= 1'b1;
-      end else if (ring_check && ring_syndrome != '0) begin
+      end else if (ring_event) begin
         upset.valid <= 1'b1;
-        upset.double_error <= !(^ring_syndrome);
+        upset.double_error <= !(^ring_event_syndrome);
         upset.memory <= MEMORY_WRITE_BUFFER;
-        upset.address <= ADDR_W'(ring_positions[2]);
-        upset.syndrome <= ring_syndrome;
+        upset.address <= ADDR_W'(ring_event_position);
+        upset.syndrome <= ring_event_syndrome;
       end else if (entry_event) begin
         upset.valid <= 1'b1;
         upset.double_error <= !(^entry_event_syndrome);

@@ -41,7 +41,7 @@ module nic_sram_ctrl_copy
 
   // published command head, each copy synchronizes all three and votes
   logic [2:0][ENTRY_PTR_W-1:0] head_sync;
-  logic [ENTRY_PTR_W-1:0]      head_voted, entry_head;
+  logic [ENTRY_PTR_W-1:0]      head_voted;
 
   for (genvar i = 0; i < 3; i++) begin : head_synchronizer
     sync_bits #(.WIDTH(ENTRY_PTR_W), .STAGES(2)) pointer (
@@ -53,15 +53,14 @@ module nic_sram_ctrl_copy
   end
 
   tmr_vote #(.WIDTH(ENTRY_PTR_W)) head_vote (.a(head_sync[0]), .b(head_sync[1]), .c(head_sync[2]), .y(head_voted));
-  assign entry_head = entry_from_gray(head_voted);
 
   localparam int LAST = RETURN_STAGES - 1;
 
   logic                    write_done, read_done, issue, issue_write, fetch;
-  logic [ADDR_W-1:0]       issue_address, next_address;
+  logic [ADDR_W-1:0]       next_address;
   dq_source_t              issue_source;
   logic                    return_new, return_scrub, return_last;
-  logic                    done_new, scrub_step;
+  logic                    done_new, scrub_step, entry_ready;
 
   always @* begin
     next = voted;
@@ -71,24 +70,29 @@ module nic_sram_ctrl_copy
     issue = 1'b0;
     issue_write = 1'b0;
     next_address = voted.first ? voted.address : voted.address + 1'b1;
-    issue_address = next_address;
     issue_source = DQ_RING;
     fetch = 1'b0;
     return_new = 1'b0;
     return_scrub = 1'b0;
-    return_last = voted.left == 6'd1;
+    return_last = pipe.left_last;
     done_new = 1'b0;
     scrub_step = 1'b0;
 
     pipe_next.parity = ^state;
     pipe_next.entry = entry_fields;
-    pipe_next.entry_ok = !(^entry_fields);
 
-    // an entry is taken two clocks after the synchronized head shows it, so that the ring read that reached
-    // these registers came at least 4 ns after the core edge that wrote the entry, because a read in the
-    // clock of the write is undefined
-    pipe_next.entry_shown = voted.entry_issue != entry_head;
-    pipe_next.entry_available = pipe.entry_shown && voted.entry_issue != entry_head;
+    // an entry is taken after two registered compares have shown it, so that the ring read that reached these
+    // registers came at least 12.5 ns after the core edge that wrote the entry, because a read in the clock of
+    // the write is undefined, and the settle count keeps compares of an old issue pointer from being used
+    // the take is decided a clock ahead and excludes every earlier choice of the idle state, because the
+    // scrub write-back and move are set only in SRAM_SCRUB_WAIT and a take or a restart reloads the settle count
+    pipe_next.entry_shown = {pipe.entry_shown[0], entry_to_gray(voted.entry_issue) != head_voted};
+    entry_ready = &pipe.entry_shown && voted.entry_settle <= 3'd1 &&
+                  (voted.fsm == SRAM_IDLE || voted.fsm == SRAM_GAP) && !voted.restart && voted.initialised &&
+                  !voted.writeback_valid && !voted.scrub_advance && !voted.scrub_due && !(&voted.scrub_timer) &&
+                  !voted.halted && !(^entry_fields);
+    pipe_next.entry_take = entry_ready && !entry_fields.double_error;
+    pipe_next.entry_halt = entry_ready && entry_fields.double_error;
 
     // completions in ring order, kept across an sram reset
     // a write command is confirmed with its last word, and data_done moves to the end of its words
@@ -103,7 +107,11 @@ module nic_sram_ctrl_copy
     next.data_issue = voted.data_issue + RING_PTR_W'(pipe.ring_read);
 
     // data_done jumps by a burst, so the published pointer follows it one step a clock
-    next.data_published = voted.data_published + RING_PTR_W'(voted.data_published != voted.data_done);
+    // the step compares this copy's registers of both, which keeps the votes off the step, and data_done a clock
+    // old can never take the pointer past data_done
+    pipe_next.data_done = voted.data_done;
+    next.data_published = voted.data_published + RING_PTR_W'(pipe.data_published != pipe.data_done);
+    pipe_next.data_published = next.data_published;
     pipe_next.entry_done_gray = entry_to_gray(voted.entry_done);
     pipe_next.data_done_gray = ring_to_gray(voted.data_published);
     pipe_next.reads_done_gray = count_to_gray(voted.reads_done);
@@ -126,7 +134,17 @@ module nic_sram_ctrl_copy
 
     case (voted.fsm)
       SRAM_IDLE: begin
+        // address and length of the chosen burst, loaded whatever the choice because none is used before an issue
         next.first = 1'b1;
+        if (!voted.initialised) next.address = '0;
+        else if (voted.writeback_valid) next.address = {voted.scrub_burst, voted.writeback_index};
+        else if (voted.scrub_due) next.address = {voted.scrub_burst, 5'd0};
+        else next.address = pipe.entry.address;
+        next.left = pipe.entry.words_minus_one;
+        next.region = pipe.entry.region;
+        next.discard = pipe.entry.discard;
+        // a take never meets a due scrub, so the flag of a one-word command is right for every burst that starts here
+        pipe_next.left_last = pipe.entry.words_minus_one == '0 && !voted.scrub_due;
         if (voted.restart) begin
           // an sram reset restarts at the oldest command that was not confirmed
           next.restart = 1'b0;
@@ -136,13 +154,11 @@ module nic_sram_ctrl_copy
           next.data_written = voted.data_done;
         end else if (!voted.initialised) begin
           next.fsm = SRAM_INIT;
-          next.address = '0;
         end else if (voted.writeback_valid) begin
           // the scrub burst and its write-back are not interleaved with functional writes,
           // so no functional write can fall between a scrub read and its write-back
           issue = 1'b1;
           issue_write = 1'b1;
-          issue_address = {voted.scrub_burst, voted.writeback_index};
           issue_source = DQ_WRITEBACK;
           next.writeback_valid = 1'b0;
           next.fsm = SRAM_GAP;
@@ -153,26 +169,23 @@ module nic_sram_ctrl_copy
         end else if (voted.scrub_due) begin
           next.scrub_due = 1'b0;
           next.fsm = SRAM_SCRUB;
-          next.address = {voted.scrub_burst, 5'd0};
-          next.left = 6'd32;
-        end else if (pipe.entry_available && voted.entry_settle == '0 && !voted.halted && pipe.entry_ok &&
-                     pipe.entry.double_error) begin
+          next.left = 5'd31;
+        end else if (pipe.entry_halt && !voted.halted) begin
           // a double error loses the burst length, so the ring cannot be followed any further
           datapath.entry_upset = 1'b1;
           next.halted = 1'b1;
-        end else if (pipe.entry_available && voted.entry_settle == '0 && !voted.halted && pipe.entry_ok) begin
+        end
+
+        // the registered choice excludes every branch above
+        if (pipe.entry_take) begin
           datapath.entry_upset = 1'b1;
-          next.address = pipe.entry.address;
-          next.left = 6'(pipe.entry.words_minus_one) + 6'd1;
           next.entry_issue = voted.entry_issue + 1'b1;
           next.entry_settle = 3'(ENTRY_SETTLE);
-          next.discard = pipe.entry.discard;
           if (!pipe.entry.read) begin
             next.fsm = SRAM_WRITE_LEAD;
             fetch = 1'b1;
           end else begin
             next.fsm = SRAM_READ;
-            next.region = pipe.entry.region;
           end
         end
       end
@@ -181,7 +194,7 @@ module nic_sram_ctrl_copy
         issue = 1'b1;
         issue_write = 1'b1;
         issue_source = DQ_ZERO;
-        if (&next_address) begin
+        if (!voted.first && voted.address == {{(ADDR_W-1){1'b1}}, 1'b0}) begin
           next.initialised = 1'b1;
           next.fsm = SRAM_GAP;
         end
@@ -189,7 +202,8 @@ module nic_sram_ctrl_copy
 
       // the ring words are fetched two clocks ahead of their commands
       SRAM_WRITE_LEAD: begin
-        fetch = voted.left != 6'd1;
+        fetch = !pipe.left_last;
+        pipe_next.left_last = pipe.left_last;
         next.fsm = SRAM_WRITE;
       end
 
@@ -198,9 +212,10 @@ module nic_sram_ctrl_copy
         issue = !voted.discard;
         issue_write = !voted.discard;
         done_new = 1'b1;
-        fetch = voted.left > 6'd2;
+        fetch = voted.left > 5'd1;
         next.left = voted.left - 1'b1;
-        if (voted.left == 6'd1) next.fsm = SRAM_GAP;
+        pipe_next.left_last = voted.left == 5'd1;
+        if (pipe.left_last) next.fsm = SRAM_GAP;
       end
 
       SRAM_READ, SRAM_SCRUB: begin
@@ -208,7 +223,8 @@ module nic_sram_ctrl_copy
         return_new = 1'b1;
         return_scrub = voted.fsm == SRAM_SCRUB;
         next.left = voted.left - 1'b1;
-        if (voted.left == 6'd1) begin
+        pipe_next.left_last = voted.left == 5'd1;
+        if (pipe.left_last) begin
           if (voted.fsm == SRAM_SCRUB) next.fsm = SRAM_SCRUB_WAIT;
           else next.fsm = SRAM_GAP;
         end
@@ -228,8 +244,9 @@ module nic_sram_ctrl_copy
     endcase
 
     // pins, the io layer registers them once more
-    if (issue) begin
-      next.address = issue_address;
+    // a burst steps its address in every clock, also through the words of a discarded write
+    if (voted.fsm == SRAM_INIT || voted.fsm == SRAM_WRITE || voted.fsm == SRAM_READ || voted.fsm == SRAM_SCRUB) begin
+      next.address = next_address;
       next.first = 1'b0;
     end
     pipe_next.pin_ce_n = !issue;
@@ -249,10 +266,10 @@ module nic_sram_ctrl_copy
     pipe_next.return_scrub = {pipe.return_scrub[RETURN_STAGES-2:0], return_scrub};
     pipe_next.return_last = {pipe.return_last[RETURN_STAGES-2:0], return_last};
     pipe_next.return_region = {pipe.return_region[RETURN_STAGES-2:0], voted.region};
-    pipe_next.return_index = {pipe.return_index[RETURN_STAGES-2:0], issue_address[4:0]};
+    pipe_next.return_index = {pipe.return_index[RETURN_STAGES-2:0], next_address[4:0]};
     next.scrub_burst = voted.scrub_burst + 15'(scrub_step);
     pipe_next.done_valid = {pipe.done_valid[WRITE_DONE_STAGES-2:0], done_new};
-    pipe_next.done_last = {pipe.done_last[WRITE_DONE_STAGES-2:0], voted.left == 6'd1};
+    pipe_next.done_last = {pipe.done_last[WRITE_DONE_STAGES-2:0], pipe.left_last};
   end
 
   // the scrub position and every burst in flight are lost in an sram reset,
@@ -289,6 +306,8 @@ module nic_sram_ctrl_copy
     end else if (rst_sram) begin
       state <= kept;
       pipe <= reset_pipe;
+      pipe.data_done <= pipe_next.data_done;
+      pipe.data_published <= pipe_next.data_published;
       pipe.entry_done_gray <= pipe_next.entry_done_gray;
       pipe.data_done_gray <= pipe_next.data_done_gray;
       pipe.reads_done_gray <= pipe_next.reads_done_gray;
@@ -296,7 +315,10 @@ module nic_sram_ctrl_copy
       state <= next;
       pipe <= pipe_next;
     end
-    if (rst_por) state.initialised <= 1'b0;
+    if (rst_por) begin
+      state.initialised <= 1'b0;
+      pipe.entry_take <= 1'b0;
+    end
   end
 
 endmodule

@@ -50,7 +50,7 @@ plant header_order nic_buffer_manager.sv 's/descriptor.seq\[7:0\], descriptor.se
 plant silent_double_free nic_buffer_manager_copy.sv 's/if (!bitmap_fields.bit_set) begin/if (1'"'"'b0) begin/'
 
 # the read burst is one word short
-plant short_read nic_sram_ctrl_copy.sv 's/^            next.fsm = SRAM_READ;/            next.fsm = SRAM_READ;\n            next.left = 6'"'"'(pipe.entry.words_minus_one);/'
+plant short_read nic_sram_ctrl_copy.sv 's/^            next.fsm = SRAM_READ;/            next.fsm = SRAM_READ;\n            next.left = pipe.entry.words_minus_one - 1'"'"'b1;/'
 
 # the allocator stays on a full bitmap word
 plant scan_stuck nic_buffer_manager_copy.sv 's/^                scan_step = 1.b1;/                scan_step = 1'"'"'b0;/'
@@ -62,13 +62,13 @@ plant bitmap_uncorrected nic_buffer_manager_copy.sv 's/end else if (bitmap_field
 plant offer_index nic_buffer_manager.sv 's/offers\[offer_tail\] <=/offers[offer_head] <=/'
 
 # a command is taken from the ring read in the clock of its write
-plant ring_read_early nic_sram_ctrl_copy.sv 's/pipe_next.entry_available = pipe.entry_shown \&\& voted.entry_issue != entry_head;/pipe_next.entry_available = voted.entry_issue != entry_head;/'
+plant ring_read_early nic_sram_ctrl_copy.sv 's/entry_ready = \&pipe.entry_shown \&\& /entry_ready = entry_to_gray(voted.entry_issue) != head_voted \&\& /'
 
 # a command is taken before its entry reaches the registers of the copies
-plant entry_stale nic_sram_ctrl_copy.sv 's/ \&\& voted.entry_settle == .0//'
+plant entry_stale nic_sram_ctrl_copy.sv 's/ \&\& voted.entry_settle <= 3.d1//'
 
 # the write ring words are fetched one clock late
-plant fetch_late nic_sram_ctrl_copy.sv 's/fetch = voted.left > 6.d2;/fetch = voted.left > 6'"'"'d1;/'
+plant fetch_late nic_sram_ctrl_copy.sv 's/fetch = voted.left > 5.d1;/fetch = voted.left > 5'"'"'d0;/'
 
 # a core reset drops the write data of commands already at the pins
 plant dq_undriven nic_sram_ctrl_copy.sv 's/reset_pipe.write_valid = {pipe.write_valid\[1:0\], 1.b0};/reset_pipe.write_valid = '"'"'0;/'

@@ -105,3 +105,74 @@ With one register stage less in front of the copies, the fault "taken from the r
 - The top-level testbench and the full-design synthesis were not run with the new unit. `nic_core` still connects one-bit resets to the unit.
 - No SRAM or bitmap double error, no nearly full bitmap, no send word with an error, no control-frame fallback to another port and no port going down were simulated. Only the flip-flop upsets above were simulated.
 - The SRAM model is a cycle model at `clk_sram`, not a timed model at `sram_clk`, so the clock phase and the bus turnaround are checked only in cycles.
+
+## Timing round
+
+Run 5 is run 4 placed again on the starting commit of this round, because the per-copy resets had changed the unit since run 4. The core clock met 107 MHz on all three seeds with little margin, and the sram clock missed 160 MHz on all three. Runs 6 to 13 changed the RTL as described below. Every run passed `tb/unit/buf/run.sh` (lint clean in Verilator, Icarus and slang, and the smoke test with the same records, upset reports and 472 checked command entries as run 4) and the netlist check of the triplication (651 protected bits in run 5, 662 in run 13).
+
+| Run | Change | LUT4 | CCU2C | logic cells | FF | clk_core (107) | clk_sram (160) |
+|---|---|---|---|---|---|---|---|
+| 5 | run 4 on the starting commit | 6,105 | 339 | 6,783 | 3,205 | 114.30 / 112.56 / 109.47 | 144.72 / 146.46 / 141.44 |
+| 6 | closing address, ring word, kind parity, registered take, idle loads, length less one | 5,998 | 330 | 6,658 | 3,194 | 120.76 / 125.13 / 128.09 | 156.13 / 166.22 / 161.66 |
+| 7 | address steps in bursts only, published pointer against a registered count | 5,879 | 330 | 6,539 | 3,224 | 120.53 / 119.57 / 123.14 | 170.85 / 162.26 / 174.00 |
+| 8 | registered take without priority | 5,870 | 330 | 6,530 | 3,224 | 126.49 / 120.89 / 121.14 | 172.24 / 177.87 / 176.12 |
+| 9 | closing address keeps its entry check bits | 5,997 | 330 | 6,657 | 3,231 | 111.99 / 118.54 / 116.36 | 159.54 / 173.01 / 178.95 |
+| 10 | kind parity dropped, one entry encoder, error flags with the syndromes | 5,856 | 330 | 6,516 | 3,232 | 118.86 / 110.51 / 113.37 | 162.55 / 146.16 / 159.54 |
+| 11 | error flags replaced by registered events, head compares registered twice | 5,983 | 330 | 6,643 | 3,280 | 115.37 / 111.72 / 114.17 | 170.82 / 175.04 / 161.84 |
+| 12 | closing register loaded every clock, head compared in Gray code, published pointer from copy registers | 5,947 | 330 | 6,607 | 3,280 | 117.30 / 117.95 / 118.22 | 176.34 / 165.07 / 166.42 |
+| 13 | end of burst registered by each copy | 5,927 | 330 | 6,587 | 3,283 | 122.41 / 122.85 / 118.76 | 167.79 / 175.41 / 172.65 |
+
+Frequencies are in MHz after routing, seeds 1 / 2 / 3, with the commands of the timing section. All runs have 10 DP16KD. Run 8 was repeated after comment changes with the same figures. nextpnr packs run 5 into 7,093 TRELLIS_COMB and run 13 into 6,891. Run 13 is the present RTL. Both clocks meet their targets on all three seeds, clk_core by at least 11 % and clk_sram by at least 4.9 %, and the unit has 196 logic cells (2.9 %) fewer than run 5.
+
+### Causes and fixes
+
+The sram clock of run 5 ended in the idle choice of a copy (seeds 1 and 3, 6.91 and 7.07 ns, seven LUT levels and 5.3 ns of routing) or in the end check of the power-on walk (seed 2, 6.83 ns):
+
+    Source controller.copy_b.state_TRELLIS_FF_Q_76.Q            (entry_settle)
+    Net controller.state[194] (71,53) -> (72,52)
+    ...
+    Sink controller.copy_c.state_TRELLIS_FF_Q_79.DI             (left)
+    1.65 ns logic, 5.41 ns routing
+
+The take of a command needed the vote of twelve state bits (the settle count, the halt flag and every earlier choice of the idle clock) before the address, length, kind, issue pointer and state could be chosen, and the walk compared the 20-bit incremented address. The take is now decided by each copy a clock ahead and registered with the entry. It also requires that no earlier choice of the idle clock can be pending when it acts, so in the idle clock it needs no priority (run 8, and the proof below). The address, length, region and discard bit of the next command are loaded in every idle clock, whatever the choice, from three voted bits, and the SRAM ignores the address while it is deselected. The address register steps only in a burst, the walk ends on the registered address, and the length is held less one, which removes its adder.
+
+Run 6 then ended in the published pointer of the write ring (seed 1, 6.41 ns), a 10-bit compare of two voted counts in front of the increment. Each copy now compares its own registers of the pointer and of the confirmed count a clock old (runs 7 and 12), which keeps both votes off the step and can never take the pointer past the count. In run 10 the command ring head compare (seed 2, 6.84 ns, the head synchronizer through the vote, the Gray decode and the compare) became the limit. The head is now compared in Gray code, and the two compares are both registered (run 11). This delays a command that has just been written by one sram clock and leaves the rate of back-to-back commands, which the settle count sets, as it was. Flags of nonzero syndromes registered with the syndromes (run 10) lengthened the syndrome paths to 6.27 ns, so run 11 registers the read and ring errors with their syndromes a clock before the report instead, as the core side does. Run 12 ended in the end of a burst (seeds 2 and 3, 6.06 ns, the vote of `left` through its compare to the state), which each copy now registers a clock ahead (run 13).
+
+The core clock of run 5 ended in two paths. Seed 1 (8.75 ns) ran from the first address of a closing burst through its syndrome and corrector into the entry encoder. Seeds 2 and 3 (8.88 and 9.14 ns) ran from the decoded command fields through their 23-bit parity, the waiting SEND, `write_ready` and `take_write` to the vote of the ring load, which enabled 102 flip-flops:
+
+    Source manager.command_fields_TRELLIS_FF_Q_6.Q
+    ...
+    Source manager.dp_LUT4_Z.F
+    Sink manager.next_address_TRELLIS_FF_Q_16
+    1.84 ns logic, 7.30 ns routing
+
+The first address of the open burst is now corrected in every clock into a register that is used only in the clock after a burst closes, where the entry is encoded. Run 6 held the corrected address without check bits. That is a decoded field between two codes, which an upset could send to a wrong SRAM address under good check bits, so from run 9 on the register also holds the entry check bits of the corrected address and discard bit, computed from the corrected word, and the entry takes them with a change of the remaining fields. The ring word register is loaded in every clock, which leaves 30 flip-flops on the ring load. The waiting SEND holds off slot writes on the kind bits without the parity check (run 10). A wrong kind only holds off or lets through the slot writes of one clock, because the register reloads, and the SEND itself starts only on a word whose parity checks. Run 6 had given the kind a parity bit of its own instead, which no fault of the testbench could show to matter. The core paths of run 13 run from the start address through its corrector to the closing check bits (seeds 1 and 3, 8.17 and 8.42 ns) and from the state vote through a copy's record decision into its state (seed 2, 8.14 ns). The sram paths of run 13 run through the syndrome and corrector of the command ring entry (seed 1, 5.96 ns), the syndrome of the write ring word (seed 2, 5.70 ns) and the idle choice into the command ring event (seed 3, 5.79 ns).
+
+Area rose by 127 LUT4 in run 9 for the closing check bits, and fell again with a single entry encoder. Run 11 added 48 flip-flops for the registered upset events.
+
+### Proof of the registered decisions
+
+`runs/buf/take_check.sv` holds one sram copy that votes its own state, with every input free (the three resets, the command head, the entry fields and the read syndrome). It asserts that the take never acts while an earlier choice of the idle clock is pending, and that the registered end of a burst matches `left == 0` in every burst state. `yosys -q -s runs/buf/take_check.ys` proves both by temporal induction from the zero state at length 9 in about 7 s, and exits with status 1 when they are not proven within 16 steps. Planted faults, each in a copy of the RTL of run 13: without `!voted.scrub_due`, without `!voted.restart` in the take condition, without the due scrub in the end flag of an idle clock, and without the hold of the end flag in the lead clock of a write. Each failed the proof (not proven within 16 steps, status 1). The proof checks one copy without upsets, and a counterexample that needs the power-on walk (2^20 clocks) is out of reach of its base case, so a fault shows as an unproven induction rather than as a trace. A copy of the testbench with the take assertion in all three copies counted 1,416 takes on run 8 without an error, and it still passed with `!voted.scrub_due` removed, because its traffic never has a command waiting when a scrub falls due.
+
+### Planted bugs
+
+Four expressions of `tb/unit/buf/plant.sh` no longer fit the RTL of run 13: `ring_read_early`, `entry_stale` and `fetch_late` change nothing, and `short_read` plants a fault that the RTL ignores, because the length is loaded in every idle clock. They must become:
+
+    ring_read_early  's/entry_ready = \&pipe.entry_shown \&\& /entry_ready = entry_to_gray(voted.entry_issue) != head_voted \&\& /'
+    entry_stale      's/ \&\& voted.entry_settle <= 3.d1//'
+    fetch_late       's/fetch = voted.left > 5.d1;/fetch = voted.left > 5'"'"'d0;/'
+    short_read       's/^            next.fsm = SRAM_READ;/            next.fsm = SRAM_READ;\n            next.left = pipe.entry.words_minus_one - 1'"'"'b1;/'
+
+The script in the repository was not changed. A copy of it with these four expressions, run on the RTL of run 13, caught all seventeen faults, each with the same first error as on run 4 (for example `command entry 0 taken as 00000000, written as 01a008c0` for `ring_read_early`). It also caught one fault added for this round:
+
+| Fault | Caught by |
+|---|---|
+| the entry of a closing burst loses the check bits of its address (`s/ ^ (entry_build_read ? 7.d0 : closing_check)//`) | unexpected sram upset report, memory 5 |
+
+A first draft of the `ring_read_early` expression named a signal that run 12 had removed, and it failed in Verilator lint. It was corrected and run again, and the result above is from the corrected run.
+
+### Further seeds and what was not run
+
+Seeds 4, 5 and 6 of run 13 give 126.20, 123.81 and 123.99 MHz for clk_core and 170.59, 167.42 and 162.63 MHz for clk_sram, so both clocks meet their targets on six seeds of six. The smoke test passes both with `QUICK=1` and without, which run the same test. The SRAM word counts of the smoke test vary by one between runs of the same RTL (1,050,904 or 1,050,905 written, 3,052 or 3,053 read), and every other figure is the same as in run 4.
+
+nextpnr reports no hold figures for these out-of-context runs, so hold was not checked. The copies were not held in floorplan regions, the unit was not placed inside the full design, and the full-design synthesis and the top-level testbench were not run. The changed paths were not covered by an upset campaign. The take and end-of-burst proof covers one copy without upsets.

@@ -16,6 +16,7 @@ rtl/common/secded_dec.sv
 rtl/common/crc32_word.sv
 rtl/common/ebr_tile.sv
 rtl/common/ebr_512x36.sv
+rtl/common/ebr_512x36_lanes.sv
 rtl/common/ebr_1kx18.sv
 rtl/common/ebr_2kx9.sv
 rtl/common/ebr_4kx4.sv
@@ -27,6 +28,7 @@ rtl/common/pulse_sync_destination_copy.sv
 rtl/common/pulse_sync.sv
 rtl/link/nic_link_copy.sv
 rtl/link/nic_link.sv
+rtl/link/link_time.sv
 rtl/pkt/pkt_corrector.sv
 rtl/pkt/nic_packetizer_copy.sv
 rtl/pkt/nic_packetizer.sv

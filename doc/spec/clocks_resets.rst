@@ -97,6 +97,11 @@ Every signal that crosses between domains is in the table below. A dual-clock FI
      - time base (12 bits, one step a microsecond)
      - Gray code, two-stage synchronizer in each consumer copy, voted
      - 3 core clocks (38 ns)
+   * - tag
+     - link_l, link_r
+     - time base for the arrival field of the fragment header word, 2
+     - Gray code, two-stage synchronizer for each of the three copies in one ``link_time`` a side, voted once and registered with its check bits
+     - 4 link clocks (27 ns)
    * - core
      - tag
      - voter events of the core side of the tag unit's FIFOs

@@ -57,6 +57,8 @@ A fragment is sent as K27.7, the 8-byte fragment header, the payload bytes, a CR
      - link_seq
      - link sequence number, counts fragments on this link modulo 65,536
 
+The link checks link_seq and does not keep it. The header word that it writes into the fragment FIFO carries the arrival time in those bits (Fragment FIFO word, below).
+
 A credit word is K28.2 followed by eight data bytes.
 
 .. list-table:: Credit word (bytes after K28.2)
@@ -86,7 +88,30 @@ Multi-byte credit fields are little-endian. A credit word whose CRC-16 fails is 
 Fragment FIFO word
 ------------------
 
-The link writes a fragment into its fragment FIFO as one header word followed by ceil(length / 8) payload words. The header word holds the fragment header as received (layout above). The last payload word is padded with zero bytes. Every word is a 72-bit codeword encoded from the link's word register, the same register that feeds the CRC checker. Words of a fragment become visible to the packetizer only when the fragment's CRC, delimiter, length and sequence checks pass.
+The link writes a fragment into its fragment FIFO as one header word followed by ceil(length / 8) payload words. The last payload word is padded with zero bytes. Every word is a 72-bit codeword. Its check bits are built a byte at a time from the bytes that the CRC-32 checker takes, and its data bits come from the word register, so an upset between the two leaves a single correctable error in the stored word. Words of a fragment become visible to the packetizer only when the fragment is committed, that is when its CRC, delimiter, length and sequence checks pass.
+
+.. list-table:: Fragment FIFO header word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [31:0]
+     - event_number
+     - event that the fragment belongs to, as received
+   * - [47:32]
+     - length
+     - payload bytes, 1 to 2,040, as received
+   * - [59:48]
+     - arrival
+     - tag engine microsecond time at the commit, modulo 4,096
+   * - [63:60]
+     - reserved
+     - zero
+
+The header word is written ahead of the payload words with the check bits of its event number and length alone. At the commit the link writes the upper 27 bits of the same FIFO location again (bits 71:45, the three upper byte lanes of the second EBR tile): the arrival time, zeros in bits 63:60 and 47:45, and check bits that are the stored ones XOR the check bits of the arrival time. The check bits are never computed from the header data again. Bits 47:45 are zero in every committed header, because the length is at most 2,040.
+
+The arrival time is the tag engine's 12-bit time base (``time_gray``, converted to binary). Each link clock takes it once a side: the three copies are synchronized on their own two-stage chains, voted, converted, and registered together with their check bits, which all links of the side share. The time is therefore 2 to 3 link clocks late against the tag clock, well below its 1 us resolution. The packetizer takes a slot's time of its oldest byte from the arrival field of the slot's first fragment.
 
 SRAM slot
 ---------

@@ -35,6 +35,10 @@ Eight links, each with one data lane in, one credit lane out and a forwarded clo
      - in
      - core, three copies
      - withhold credit while high
+   * - ``arrival_time``, ``arrival_check``
+     - in
+     - link
+     - tag engine microsecond time of the side and the check bits of a word that holds it in bits 59:48, from ``link_time``
    * - configuration
      - in
      - core, three copies
@@ -48,7 +52,7 @@ Eight links, each with one data lane in, one credit lane out and a forwarded clo
      - link and core
      - FIFO and voter upsets
 
-The link trains the DELAYF to the middle of the eye, slips the gearbox until K28.5 decodes and then declares word lock. Training measures the character errors over a window at each tap, first downwards from the tap where commas were found until a window has errors or tap 0 is reached, then upwards from the lowest clean tap until a window has errors or tap 127 is reached. The link then moves to the middle of the clean taps. An eye that ends at one end of the delay line while its other edge lies more than one bit (67 taps) from the far end has a whole neighbour one bit away, so the link moves there once and trains again. Word lock is lost after four character errors, where each run of 64 good characters cancels one, or when about 4,096 characters pass without a comma. The link checks each fragment in this order: K27.7, 8 header bytes, a length of 1 to 2,040 bytes, a link sequence number equal to the expected one, the payload, the CRC-32 and K29.7. A fragment is sent without idle characters. Any character other than a data character inside a fragment discards it. The fragment is committed to the FIFO only when every check passes, and the expected sequence number is then raised by one.
+The link trains the DELAYF to the middle of the eye, slips the gearbox until K28.5 decodes and then declares word lock. Training measures the character errors over a window at each tap, first downwards from the tap where commas were found until a window has errors or tap 0 is reached, then upwards from the lowest clean tap until a window has errors or tap 127 is reached. The lane phase can wander by about a tap within a window, so errors in the first window upwards, at the lowest clean tap itself, raise the low edge by one tap and the measurement goes on upwards from there. The link then moves to the middle of the clean taps. Only when no tap up to 127 is clean does training start again half a bit away. An eye that ends at one end of the delay line while its other edge lies more than one bit (67 taps) from the far end has a whole neighbour one bit away, so the link moves there once and trains again. Word lock is lost after four character errors, where each run of 64 good characters cancels one, or when about 4,096 characters pass without a comma. The link checks each fragment in this order: K27.7, 8 header bytes, a length of 1 to 2,040 bytes, a link sequence number equal to the expected one, the payload, the CRC-32 and K29.7. A fragment is sent without idle characters. Any character other than a data character inside a fragment discards it. The fragment is committed to the FIFO only when every check passes, and the expected sequence number is then raised by one.
 
 The credit lane repeats a credit word (K28.2 and 8 bytes, then one comma) every 10 characters, so the board sees a new credit state every 167 ns. ``freed_blocks`` counts the FIFO words that the packetizer has read, divided by 8. While credit hold is high the link keeps sending the value it last sent, and when hold falls it sends the current count. The board may start a fragment of w words (header word and payload words) only if the words of all fragments before it, counted from power-on, plus w do not exceed 8 x ``freed_blocks`` + 512. The board derives this account from the credit word alone, so after a replay or a lost credit word its account is correct again with the next credit word. The window is the whole FIFO, so two maximal fragments can be in flight.
 
@@ -125,12 +129,14 @@ Every increment is one bit wide, and the counts are kept by the link clock count
      - Clocks
    * - fragment FIFO
      - 512 x 72
-     - 2, 512 x 36
+     - 2, 512 x 36 with byte lanes (``ebr_512x36_lanes``)
      - write link, read core
 
 Protected state (triplicated): the DELAYF tap and its training state, gearbox fill and slip, word-lock state and error counters, the shared hunt, window and comma-gap count, framing state, replay count, replay wait and timer, the FIFO write, committed and published pointers, the read side of the FIFO, the expected sequence number and the count of committed words. The training state is 30 bits a copy: the tap, the target, the low edge of the eye, the move pulse and direction, the settling count, the training phase, and flags for a jump taken and a window error. Whether the eye reaches an end of the delay line is read from the low edge (tap 0) and from the target at the decision (tap 127), and a jump goes up exactly when the eye reaches tap 0. The committed word count and the expected sequence number are reset only at power-on, so a link reset keeps every committed fragment and the board replays exactly the fragments that were lost. A core reset empties the FIFO on both sides, and because the committed word count is kept, the freed count then returns every unread word to the board.
 
-The data path is single. It holds the gearbox window, the decoder, the character classes registered with the running disparity, the fragment sections with the byte position and the remaining length, the word assembly and word register with the registered check bits for the FIFO, the CRC-32 with its received value, the time base, the credit lane sequencer and its snapshot of the credit fields. The CRC-32 takes each header and payload byte as it is accepted, and a partial last word is loaded once the word before it has gone to the copies. An upset there corrupts a fragment, which then fails its CRC or its framing and is replayed, or one credit word, which fails its CRC-16. Each copy takes its framing decisions from the registered character classes, compares the received CRC with the computed one, and compares the header's sequence number with its own expected sequence number. The snapshot holds the freed count that is sent while credit is held, and it is reset only at power-on.
+The data path is single. It holds the gearbox window, the decoder, the character classes registered with the running disparity, the fragment sections with the byte position and the remaining length, the word assembly and word register, the check bits of the word being assembled and of the fragment's header, the CRC-32 with its received value, the time base, the credit lane sequencer and its snapshot of the credit fields. The CRC-32 and the check bits take each header and payload byte from the same character register as it is accepted, the check bits leaving out the two sequence number bytes, and a partial last word is loaded once the word before it has gone to the copies. An upset of the character register or of the CRC corrupts a fragment, which then fails its CRC or its framing and is replayed. An upset of the assembly, the word register or any check bit register leaves a single correctable error in one stored word. The data path also keeps the parity of the words still due, the header word and ceil(length / 8) payload words, which every word handed to the copies changes, and checks that the last payload byte lands in the byte lane that the length gives. Either mismatch keeps the CRC from being reported done, and so does a header that never reached the copies for its sequence number and length check. An upset of the byte position or of a word or header strobe therefore discards the fragment at the character after K29.7, instead of writing a word too many or too few or committing an unchecked header. An upset of the credit lane corrupts one credit word, which fails its CRC-16. Each copy takes its framing decisions from the registered character classes, compares the received CRC with the computed one, and compares the header's sequence number with its own expected sequence number. The snapshot holds the freed count that is sent while credit is held, and it is reset only at power-on.
+
+At the commit the link writes the header word's arrival field, bits 63:45 and the check bits, at the committed pointer, which still addresses the header (Fragment FIFO word in the formats section). The write port votes the push and commit decisions and the write and committed pointers of the three copies, and takes the committed pointer as the address on a commit. A push and a commit never fall on the same clock, because the data path reports the CRC as done only when no word is waiting for the copies. The time and its check bits come from ``link_time``, one a side in the core, which synchronizes the tag engine's three ``time_gray`` copies on their own chains, votes and converts them, and registers the time and its check bits side by side. An upset of one of those registers leaves a single correctable error in the header words committed on that clock.
 
 Each copy works in two steps. On a character clock it takes its decisions from the voted state, from its own register of the character classes and from the events of the data path, and registers them. The copy's class register is loaded straight from the class register of the data path, so the input cones of the three copies share no cell. On the next clock it applies them. Characters come at least two link clocks apart, because the gearbox keeps at most three bits after a character, and the data path hands ticks, loaded words and header checks to the copies only together with a character, so the state that a decision reads holds until the decision is applied. The CRC and sequence number comparisons of each copy are registered in two steps, and the data path reports the CRC as done, and hands over the header, two clocks after their last byte. A fragment is therefore committed on the character that follows K29.7, and a fragment whose CRC is not done by then is discarded.
 

@@ -13,6 +13,8 @@ package link_pkg;
   localparam logic [2:0] TRAIN_DECIDE = 3'd2;
   localparam logic [2:0] TRAIN_JUMP = 3'd3;
   localparam logic [2:0] TRAIN_CENTRE = 3'd4;
+  // the first window upwards, with the low bits of TRAIN_UP
+  localparam logic [2:0] TRAIN_RISE = 3'd5;
 
   // fragment framing in the copies
   localparam logic [1:0] FRAME_IDLE = 2'd0;

@@ -22,6 +22,10 @@ module nic_link
   // from the core clock, three copies
   input  logic [2:0]                                    credit_hold,
 
+  // tag engine time base of the side, with the check bits of a word that holds it in bits 59:48
+  input  logic [11:0]                                   arrival_time,
+  input  logic [7:0]                                    arrival_check,
+
   // to the link clock counter bank and the core clock, three copies
   output logic [2:0][link_pkg::NUM_COUNTERS-1:0][INCREMENT_W-1:0] count_increment,
   output logic [2:0]                                    locked,
@@ -57,6 +61,11 @@ module nic_link
     $error("nic_link: a timer does not fit its counter");
   end
 
+  // the header rewrite at the commit writes zeros over length bits 15:13
+  if (nic_pkg::FRAG_MAX_BYTES >= 8192) begin : length_check_bits
+    $error("nic_link: a fragment length reaches the bits that the header rewrite clears");
+  end
+
   // resets of the single data path, voted once
   logic rst_data, rst_kept;
   assign rst_data = (rst_link[0] & rst_link[1]) | (rst_link[0] & rst_link[2]) | (rst_link[1] & rst_link[2]);
@@ -84,6 +93,8 @@ module nic_link
   logic                 load_pending, word_load, header_loaded;
   logic [1:0]           length_check;
   logic                 word_waiting, word_event, header_waiting, header_event;
+  logic [2:0]           length_lane;
+  logic                 words_odd, lane_good, header_seen;
   logic                 length_bad;
   logic [7:0][7:0]      assembly;
   logic [63:0]          word_reg;
@@ -94,7 +105,7 @@ module nic_link
   link_state_t [2:0]                  state;
   link_kept_t  [2:0]                  kept;
   link_fifo_t  [2:0]                  fifo;
-  logic [2:0]                         push, hold_sync, parity;
+  logic [2:0]                         push, commit, hold_sync, parity;
   logic [2:0][POINTER_W-1:0]          write_gray, read_gray, read_gray_sync, read_pointer;
 
   logic body_complete;
@@ -113,7 +124,7 @@ module nic_link
       .header_event(header_event), .length_bad(length_bad), .header_seq(word_reg[63:48]),
       .body_complete(body_complete), .crc_done(crc_done), .crc(crc_reg), .crc_received(crc_received),
       .word_event(word_event),
-      .push(push[0]), .gray(write_gray[0]), .read_gray(read_gray[0]), .read_gray_sync(read_gray_sync[0]),
+      .push(push[0]), .commit(commit[0]), .gray(write_gray[0]), .read_gray(read_gray[0]), .read_gray_sync(read_gray_sync[0]),
       .read_gray_sync_all(read_gray_sync), .read_pointer(read_pointer[0]),
       .credit_hold(credit_hold[0]), .hold_sync(hold_sync[0]), .hold_sync_all(hold_sync),
       .count_increment(count_increment[0]), .locked(locked[0]), .parity(parity[0]), .parity_all(parity),
@@ -130,7 +141,7 @@ module nic_link
       .header_event(header_event), .length_bad(length_bad), .header_seq(word_reg[63:48]),
       .body_complete(body_complete), .crc_done(crc_done), .crc(crc_reg), .crc_received(crc_received),
       .word_event(word_event),
-      .push(push[1]), .gray(write_gray[1]), .read_gray(read_gray[1]), .read_gray_sync(read_gray_sync[1]),
+      .push(push[1]), .commit(commit[1]), .gray(write_gray[1]), .read_gray(read_gray[1]), .read_gray_sync(read_gray_sync[1]),
       .read_gray_sync_all(read_gray_sync), .read_pointer(read_pointer[1]),
       .credit_hold(credit_hold[1]), .hold_sync(hold_sync[1]), .hold_sync_all(hold_sync),
       .count_increment(count_increment[1]), .locked(locked[1]), .parity(parity[1]), .parity_all(parity),
@@ -147,7 +158,7 @@ module nic_link
       .header_event(header_event), .length_bad(length_bad), .header_seq(word_reg[63:48]),
       .body_complete(body_complete), .crc_done(crc_done), .crc(crc_reg), .crc_received(crc_received),
       .word_event(word_event),
-      .push(push[2]), .gray(write_gray[2]), .read_gray(read_gray[2]), .read_gray_sync(read_gray_sync[2]),
+      .push(push[2]), .commit(commit[2]), .gray(write_gray[2]), .read_gray(read_gray[2]), .read_gray_sync(read_gray_sync[2]),
       .read_gray_sync_all(read_gray_sync), .read_pointer(read_pointer[2]),
       .credit_hold(credit_hold[2]), .hold_sync(hold_sync[2]), .hold_sync_all(hold_sync),
       .count_increment(count_increment[2]), .locked(locked[2]), .parity(parity[2]), .parity_all(parity),
@@ -284,6 +295,8 @@ module nic_link
       header_loaded <= 1'b0;
       length_check <= '0;
       length_bad <= 1'b0;
+      length_lane <= '0;
+      lane_good <= 1'b0;
     end else begin
       word_load <= 1'b0;
       header_loaded <= 1'b0;
@@ -305,7 +318,12 @@ module nic_link
             end else if (remaining == 11'd1) begin
               load_pending <= 1'b1;
             end
-            if (remaining == 11'd1) section <= SECTION_CRC;
+            // the last byte must land in the lane that the length gives, so an upset of the byte
+            // position keeps the CRC from being done
+            if (remaining == 11'd1) begin
+              section <= SECTION_CRC;
+              lane_good <= byte_pos + 3'd1 == length_lane;
+            end
           end
           default: begin
             crc_pos <= crc_pos + 2'd1;
@@ -324,7 +342,10 @@ module nic_link
       // the length is taken from the assembly a clock after the header is complete, and the
       // header goes to the copies two clocks after it is in the word register, when their
       // comparisons, registered in two steps, have caught up
-      if (header_loaded) remaining <= {assembly[5][2:0], assembly[4]};
+      if (header_loaded) begin
+        remaining <= {assembly[5][2:0], assembly[4]};
+        length_lane <= assembly[4][2:0];
+      end
       length_check <= {length_check[0], header_loaded};
       length_bad <= {assembly[5], assembly[4]} == '0 || !below({assembly[5], assembly[4]}, 16'(nic_pkg::FRAG_MAX_BYTES + 1));
     end
@@ -348,7 +369,16 @@ module nic_link
       word_event <= 1'b0;
       header_waiting <= 1'b0;
       header_event <= 1'b0;
+      words_odd <= 1'b0;
+      header_seen <= 1'b0;
     end else begin
+      // a header that never reached the copies was never checked
+      if (header_event) header_seen <= 1'b1;
+
+      // the parity of the words still due, the header and ceil(length / 8) payload words, so a word
+      // handed to the copies once too often or not at all keeps the CRC from being done
+      if (header_loaded) words_odd <= !(assembly[4][3] ^ (assembly[4][2:0] != '0));
+      else words_odd <= words_odd ^ word_event;
       word_waiting <= (word_waiting || word_load) && !classes.valid;
       word_event <= classes.valid && (word_waiting || word_load);
       header_waiting <= (header_waiting || length_check[1]) && !classes.valid;
@@ -369,39 +399,55 @@ module nic_link
       // the CRC takes each header and payload byte as it is accepted; it is done two clocks after
       // the last received byte is in and the last word has gone to the copies, when the copies'
       // comparison, registered in two steps, has caught up
-      crc_idle <= !load_pending && !word_load && !word_waiting && !accept;
-      crc_done <= crc_idle && !load_pending && !word_load && !word_waiting && !accept;
+      crc_idle <= !load_pending && !word_load && !word_waiting && !accept && header_seen;
+      crc_done <= crc_idle && !load_pending && !word_load && !word_waiting && !accept && !words_odd && lane_good;
       if (restart) crc_reg <= crc32_pkg::CRC32_INIT;
       else if (accept && section != SECTION_CRC) crc_reg <= crc32_pkg::crc32_update8(crc_reg, character.value);
       if (accept && section == SECTION_CRC) crc_received <= {character.value, crc_received[31:8]};
     end
   end
 
-  // fragment FIFO, the write side lives in the copies; the check bits are registered, because a
-  // push comes at least two clocks after the word register is loaded
-  logic [nic_pkg::CODE_W-65:0] word_check, write_check;
-
-  /* verilator lint_off PINCONNECTEMPTY */
-  secded_enc #(.DATA_W(64)) word_encoder (
-    .data(word_reg),
-    .check(word_check),
-    .codeword()
-  );
-  /* verilator lint_on PINCONNECTEMPTY */
+  // check bits of the FIFO word, built a byte at a time from the bytes that the CRC-32 takes, so an
+  // upset of the assembly or the word register leaves a single error in the stored word; the
+  // sequence number bytes of the header are left out, because the arrival time takes their place
+  logic [7:0] byte_check, word_check, write_check, header_check;
+  logic       sequence_byte;
+  assign sequence_byte = section == SECTION_HEADER && byte_pos[2:1] == 2'b11;
+  assign byte_check = secded_pkg::secded64_encode(64'(character.value) << {byte_pos, 3'b000});
 
   always_ff @(posedge clk_link) begin
-    if (rst_data) write_check <= '0;
-    else write_check <= word_check;
+    if (rst_data) begin
+      word_check <= '0;
+      write_check <= '0;
+      header_check <= '0;
+    end else begin
+      // a word's check bits restart once it is loaded, and its next byte comes two clocks later at
+      // the earliest
+      if (restart || word_load) word_check <= '0;
+      else if (accept && section != SECTION_CRC && !sequence_byte) word_check <= word_check ^ byte_check;
+      if (word_load) write_check <= word_check;
+      if (header_loaded) header_check <= word_check;
+    end
   end
 
-  logic       write_enable;
-  logic [8:0] write_address;
-  tmr_vote #(.WIDTH(10)) write_port_vote (
-    .a({push[0], fifo[0].pointer[8:0]}),
-    .b({push[1], fifo[1].pointer[8:0]}),
-    .c({push[2], fifo[2].pointer[8:0]}),
-    .y({write_enable, write_address})
+  // fragment FIFO, the write side lives in the copies; at the commit the header word at the
+  // committed pointer gets the arrival time in place of the sequence number, and its check bits
+  // change by those of the time, written in the three upper lanes of the second tile
+  logic       write_enable, write_commit;
+  logic [8:0] write_address, push_address, commit_address;
+  tmr_vote #(.WIDTH(20)) write_port_vote (
+    .a({push[0], commit[0], fifo[0].pointer[8:0], fifo[0].committed[8:0]}),
+    .b({push[1], commit[1], fifo[1].pointer[8:0], fifo[1].committed[8:0]}),
+    .c({push[2], commit[2], fifo[2].pointer[8:0], fifo[2].committed[8:0]}),
+    .y({write_enable, write_commit, push_address, commit_address})
   );
+  assign write_address = write_commit ? commit_address : push_address;
+
+  logic [7:0]  write_lanes;
+  logic [26:0] write_upper;
+  assign write_lanes = {{3{write_enable || write_commit}}, {5{write_enable && !write_commit}}};
+  assign write_upper = write_commit ? {header_check ^ arrival_check, 4'd0, arrival_time, 3'd0} :
+                                      {write_check, word_reg[63:45]};
 
   // read side copies, each held in reset while its write side is at power-on
   localparam int READ_STATE_W = POINTER_W + 3;
@@ -469,11 +515,11 @@ module nic_link
   assign unused_load = ^{load, request_sync};
   /* verilator lint_on UNUSEDSIGNAL */
 
-  ebr_512x36 #(.WIDTH(nic_pkg::CODE_W)) fragment_memory (
+  ebr_512x36_lanes #(.WIDTH(nic_pkg::CODE_W)) fragment_memory (
     .clk_write(clk_link),
-    .write(write_enable),
+    .write_lanes(write_lanes),
     .write_address(write_address),
-    .write_data({write_check, word_reg}),
+    .write_data({write_upper, word_reg[44:0]}),
     .clk_read(clk_core),
     .read(read_enable),
     .read_address(read_address),

@@ -37,6 +37,7 @@ module nic_link_copy
 
   // fragment FIFO write side
   output logic                                    push,
+  output logic                                    commit,
   output logic [POINTER_W-1:0]                    gray,
   input  logic [POINTER_W-1:0]                    read_gray,
   output logic [POINTER_W-1:0]                    read_gray_sync,
@@ -140,14 +141,14 @@ module nic_link_copy
   // one-hot forms of the next lock, training and frame states and the limits of the small
   // counters, registered every clock, so a character clock reads them without a vote; each limit
   // is compared with the value that its counter will have
-  logic hunting, training, word_locked, phase_down, phase_up, phase_decide, phase_jump, phase_centre;
+  logic hunting, training, word_locked, phase_down, phase_up, phase_decide, phase_jump, phase_centre, phase_rise;
   logic frame_idle, frame_marker, frame_body, frame_check;
   logic blank_zero, comma_last, error_last, error_any, good_full;
   always_ff @(posedge clk_link or posedge rst_link) begin
     if (rst_link) begin
       {blank_zero, comma_last, error_last, error_any, good_full} <= 5'b10000;
       {hunting, training, word_locked} <= 3'b100;
-      {phase_down, phase_up, phase_decide, phase_jump, phase_centre} <= 5'b10000;
+      {phase_down, phase_up, phase_decide, phase_jump, phase_centre, phase_rise} <= 6'b100000;
       {frame_idle, frame_marker, frame_body, frame_check} <= 4'b1000;
     end else begin
       blank_zero <= decision.blank_clear || (!decision.blank_set &&
@@ -167,10 +168,12 @@ module nic_link_copy
       training <= next.lock == LOCK_TRAIN;
       word_locked <= next.lock == LOCK_LOCKED;
       phase_down <= next.train_phase == TRAIN_DOWN;
-      phase_up <= next.train_phase == TRAIN_UP;
+      // the first window upwards is a phase of its own, and phase_up covers it as well
+      phase_up <= next.train_phase[1:0] == TRAIN_UP[1:0];
       phase_decide <= next.train_phase == TRAIN_DECIDE;
       phase_jump <= next.train_phase == TRAIN_JUMP;
       phase_centre <= next.train_phase == TRAIN_CENTRE;
+      phase_rise <= next.train_phase == TRAIN_RISE;
       frame_idle <= next.frame == FRAME_IDLE;
       frame_marker <= next.frame == FRAME_MARKER;
       frame_body <= next.frame == FRAME_BODY;
@@ -251,7 +254,7 @@ module nic_link_copy
   // values are worked out without the event conditions, which only enable the writes
   logic           event_clock, measuring, count_tick, at_limit, gap_limit;
   logic           comma_hit, locking, window_bad, train_end, take_decision, take_jump;
-  logic           edge_found, top_found, jump_up, jump_down, in_body, end_char, unframe, passing, fail;
+  logic           edge_found, top_found, edge_rise, jump_up, jump_down, in_body, end_char, unframe, passing, fail;
 
   always @* begin
     decide = '0;
@@ -290,6 +293,9 @@ module nic_link_copy
     take_jump = event_clock && training && phase_jump && !target_wait;
     edge_found = window_bad || tap_zero;
     top_found = window_bad || tap_top;
+    // the lane phase can wander by a tap in a window, so errors at the low edge on the way up
+    // raise the edge by a tap instead of ending the eye there
+    edge_rise = window_bad && phase_rise && !tap_top;
     // an eye cut off by the end of the delay line has a whole neighbour one bit away, so the
     // link moves there once and trains again at the new bit alignment
     jump_up = !voted.jumped && low_open && room_up;
@@ -304,14 +310,14 @@ module nic_link_copy
     decide.phase_value = TRAIN_DOWN;
     decide.step = 8'd32;
     // the eye is measured downwards to its low edge and then upwards through it, the high edge
-    // waits in the target for the decision, and no tap without errors means a new start half a
-    // bit away
+    // waits in the target for the decision, and no tap without errors up to tap 127 means a new
+    // start half a bit away
     if (training && phase_down) begin
-      decide.phase_value = TRAIN_UP;
+      decide.phase_value = TRAIN_RISE;
       decide.step = window_bad ? 8'd1 : tap_zero ? 8'd0 : 8'hFF;
     end else if (training && phase_up) begin
-      decide.phase_value = TRAIN_DECIDE;
-      decide.step = window_bad ? 8'hFF : 8'd1;
+      decide.phase_value = top_found ? TRAIN_DECIDE : TRAIN_UP;
+      decide.step = window_bad && !edge_rise ? 8'hFF : 8'd1;
     end else if (training && phase_decide) begin
       decide.phase_value = !below_edge && (jump_up || jump_down) ? TRAIN_JUMP : TRAIN_CENTRE;
       decide.step = below_edge ? 8'd32 : 8'(voted.edge_low);
@@ -326,9 +332,9 @@ module nic_link_copy
                            decide.lose;
     decide.phase_write = (locking && !voted.trained) || take_decision ||
                          (train_end && phase_down && edge_found) ||
-                         (train_end && phase_up && top_found);
+                         (train_end && phase_up && (top_found || phase_rise) && !edge_rise);
     decide.window_write = (event_clock && training) || locking;
-    decide.edge_write = train_end && phase_down && edge_found;
+    decide.edge_write = train_end && ((phase_down && edge_found) || edge_rise);
     decide.jumped_write = (train_end && phase_centre) || (take_decision && below_edge) || take_jump;
     decide.target_load = (hunting && at_limit && !locking) || take_decision || take_jump ||
                          (train_end && phase_down) ||
@@ -463,6 +469,7 @@ module nic_link_copy
 
     // FIFO write side, outside a fragment the write pointer stays on the committed one
     push = decision.push;
+    commit = decision.commit;
     fifo_next.pointer = fifo_voted.pointer + POINTER_W'(push);
     if (decision.discard || !(frame_body || frame_check)) fifo_next.pointer = fifo_voted.committed;
     if (decision.commit) fifo_next.committed = fifo_voted.pointer;

@@ -176,6 +176,21 @@ module nic_core
   logic [NUM_LINKS-1:0][2:0][link_pkg::NUM_COUNTERS-1:0] link_count;
   logic [2:0]                      credit_hold;
 
+  // the tag engine time base enters each link clock once, for the arrival field of the fragments
+  logic [2:0][11:0]                time_gray;
+  logic [1:0][11:0]                arrival_time;
+  logic [1:0][7:0]                 arrival_check;
+
+  link_time time_left (
+    .clk_link(clk_link_l), .rst_link(rst_link_l), .time_gray(time_gray),
+    .arrival_time(arrival_time[0]), .arrival_check(arrival_check[0])
+  );
+
+  link_time time_right (
+    .clk_link(clk_link_r), .rst_link(rst_link_r), .time_gray(time_gray),
+    .arrival_time(arrival_time[1]), .arrival_check(arrival_check[1])
+  );
+
   for (genvar link = 0; link < NUM_LINKS; link++) begin : links
     localparam int SIDE = link / SIDE_LINKS;
 
@@ -204,7 +219,8 @@ module nic_core
       .rx_bits(link_rx_bits[link]), .credit_bits(link_tx_bits[link]),
       .delay_move(link_delay_move[link]), .delay_direction(link_delay_direction[link]),
       .delay_loadn(link_delay_loadn[link]),
-      .credit_hold(credit_hold), .count_increment(link_count[link]),
+      .credit_hold(credit_hold), .arrival_time(arrival_time[SIDE]), .arrival_check(arrival_check[SIDE]),
+      .count_increment(link_count[link]),
       .locked(link_locked[link]), .upset(link_upset[link]),
       .clk_core(clk_core), .rst_core(rst_core),
       .fragment_valid(fragment_valid[link]), .fragment_ready(fragment_ready[link]),
@@ -239,7 +255,6 @@ module nic_core
   logic [pkt_pkg::NODE_CODE_W-1:0]      assign_node;
   logic [2:0]                           hello_valid, hello_ready;
   logic [pkt_pkg::HELLO_CODE_W-1:0]     hello_data;
-  logic [2:0][11:0]                     time_gray;
   logic [2:0]                           packetizer_busy;
   logic [2:0][7:0]                      incarnation_used;
   logic [2:0][pkt_pkg::COUNTERS-1:0][pkt_pkg::INCREMENT_W-1:0] packetizer_count;

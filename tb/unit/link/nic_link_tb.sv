@@ -62,11 +62,26 @@ module nic_link_tb;
   logic [71:0]                      fragment_data;
   logic [2:0][9:0]                  fragment_level;
 
+  // microsecond time base of the tag engine, three gray copies, taken into the link clock as in the core
+  logic [11:0]      time_us = '0;
+  logic [2:0][11:0] time_gray;
+  logic [11:0]      arrival_time;
+  logic [7:0]       arrival_check;
+
+  always #1000000 time_us = time_us + 12'd1;
+  assign time_gray = {3{time_us ^ (time_us >> 1)}};
+
+  link_time time_base (
+    .clk_link(clk_link), .rst_link(rst_link), .time_gray(time_gray),
+    .arrival_time(arrival_time), .arrival_check(arrival_check)
+  );
+
   nic_link #(.TRAIN_WINDOW(32), .SETTLE_CYCLES(8), .HUNT_LIMIT(4095)) dut (
     .clk_link(clk_link), .rst_link(rst_link), .rst_por(rst_por),
     .rx_bits(rx_bits), .credit_bits(tx_bits),
     .delay_move(delay_move), .delay_direction(delay_direction), .delay_loadn(delay_loadn),
-    .credit_hold(credit_hold), .count_increment(count_increment), .locked(locked), .upset(upset),
+    .credit_hold(credit_hold), .arrival_time(arrival_time), .arrival_check(arrival_check),
+    .count_increment(count_increment), .locked(locked), .upset(upset),
     .clk_core(clk_core), .rst_core(rst_core),
     .fragment_valid(fragment_valid), .fragment_ready(fragment_ready),
     .fragment_data(fragment_data), .fragment_level(fragment_level), .fragment_upset(fragment_upset)
@@ -289,23 +304,28 @@ module nic_link_tb;
       end
       if (fragment_valid[0] && fragment_ready[0]) begin
         logic [63:0] data;
+        int found;
         data = fragment_data[63:0];
         words_read++;
         if (fragment_data[71:64] != secded_pkg::secded64_encode(data)) fail("FIFO word check bits");
         if (resync) begin
           resync = 1'b0;
-          if (int'(data[63:48]) < received || int'(data[63:48]) >= NUM_FRAGMENTS) begin
+          // the header word keeps no sequence number, so the fragment is found by its event
+          found = -1;
+          for (int i = received; i < NUM_FRAGMENTS; i++) if (found < 0 && fragment_event[i] == data[31:0]) found = i;
+          if (found < 0) begin
             fail($sformatf("first word after the core reset: %h", data));
           end else begin
-            words_lost = words_before(int'(data[63:48])) - words_before(received) - word_index;
-            received = int'(data[63:48]);
+            words_lost = words_before(found) - words_before(received) - word_index;
+            received = found;
             word_index = 0;
           end
         end
         if (received >= NUM_FRAGMENTS) begin
           fail("word after the last fragment");
         end else if (word_index == 0) begin
-          if (data != {16'(received), 16'(fragment_length[received]), fragment_event[received]}) begin
+          // the arrival field is checked by nic_link_arrival_tb
+          if (data[63:60] != 4'd0 || data[47:0] != {16'(fragment_length[received]), fragment_event[received]}) begin
             fail($sformatf("header of fragment %0d: %h", received, data));
           end
           word_index = 1;

@@ -43,4 +43,14 @@ if ! grep -q "^PASS nic_link_tb" "$build/nic_link_tb.log" || grep -q "FAIL" "$bu
   exit 1
 fi
 
+echo "== arrival testbench"
+# LINK_TB_DEFINES=-DLINK_WITHOUT_TIME_BASE builds it against a link without the time base input
+iverilog -g2012 ${LINK_TB_DEFINES:-} -o "$build/nic_link_arrival_tb.vvp" -s nic_link_arrival_tb -c $files $models \
+  rtl/top/nic_io_link.sv tb/unit/link/nic_link_arrival_tb.sv
+(cd "$build" && vvp -n nic_link_arrival_tb.vvp) | tee "$build/nic_link_arrival_tb.log"
+if ! grep -q "^PASS nic_link_arrival_tb" "$build/nic_link_arrival_tb.log" || grep -q "FAIL" "$build/nic_link_arrival_tb.log"; then
+  echo "FAIL: nic_link_arrival_tb"
+  exit 1
+fi
+
 echo "PASS link unit checks"

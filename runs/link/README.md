@@ -208,3 +208,107 @@ The first eye that the board phase gives ends at tap 0, so training moves the de
 The smoke test passes on the RTL of the second area pass (`PASS link unit checks`, 48 fragments, 629 FIFO words read and 31 lost in the core reset, one replay for the CRC error, training to tap 72 with one jump, relock after 12,744 link clocks following the link reset and 7,966 following the lane loss, 30 unread words and 623 committed words at the core reset, with the reduced training window of the testbench). Its counters match those of the run before the change, and the relock takes about 800 link clocks longer, because the delay line now steps once a fast tick. It runs in about a minute and a half in Icarus on an idle machine (3.5 minutes on a loaded one), and `QUICK=1` runs the same test. The Python package `encdec8b10b` must be installed for the table check.
 
 Not covered by the testbench: a bad header length, a full FIFO, a late CRC check, a jump down from an eye open at tap 127 (only the jump up is exercised), and voter upsets. The hunt limit is not checked on its own. No check makes the three copies of `count_increment` disagree, so the comparison of the copies has not been seen to fail.
+
+## Arrival time in the header word
+
+The fragment FIFO header word now carries the tag engine's microsecond time at the commit in bits 59:48, in place of the link sequence number (formats section, Fragment FIFO word). The header word is still written ahead of the payload words, and at the commit the link writes the upper three byte lanes of the second EBR tile at the committed pointer again: the arrival time, zeros in bits 63:60 and 47:45, and the held check bits of the header XOR the check bits of the time. The fragment memory is built by a new wrapper, `rtl/common/ebr_512x36_lanes.sv`, which drives the DP16KD byte enables (ADA3 to ADA0 in the 36-bit mode) instead of holding them high. The write port votes the commit decision and the committed pointer of the copies beside the push and the write pointer. The time enters each link clock once a side in `rtl/link/link_time.sv`, instantiated twice in `nic_core`: three synchronizers, one a copy of `time_gray`, a vote, the Gray to binary conversion, and the time and its check bits registered side by side.
+
+The check bits of every FIFO word are now built a byte at a time from the character register, the same register that the CRC-32 reads, instead of being encoded from the word register. Before this change an upset of the word assembly after its byte had gone into the CRC, or of the word register before the check bits were registered, was written with check bits that matched the wrong data, so a header with a wrong event number or length could reach the packetizer as a good word. Now such an upset leaves one correctable error. The two sequence number bytes are left out of the header's check bits, so the rewrite needs only the check bits of the time.
+
+Two more single upsets of the data path wrote a good-looking word into the wrong place, because the CRC-32 sees the byte stream and not the words. An upset of the byte position put the following bytes into other lanes, and an upset of a word strobe (`word_load`, `load_pending`, `word_waiting`, `word_event`) handed a word to the copies once too often or not at all. Either shifts every later word of the FIFO, so the packetizer would take a payload word with good check bits as the next header. The data path now keeps the parity of the words still due (the header and ceil(length / 8) payload words, loaded with the length and changed by every word handed to the copies) and checks that the last payload byte lands in the lane that the length gives. A mismatch keeps the CRC from being reported done, and the copies discard the fragment at the character after K29.7 as a late check. A parity is enough, because one upset adds or loses one word, and the lane check covers the byte position. In the same way the CRC is reported done only after the header has been handed to the copies, because a lost `header_event` skipped the sequence number check, so a replayed fragment that the link had already committed could be committed again.
+
+A copy of `nic_link_tb` outside the repository, with the header check of the new format (event number and length as sent, bits 63:60 zero, arrival equal to the testbench time at the commit or one microsecond less, check bits equal to the encoding of the word) passed on the final RTL: 45 header words checked (three were lost in the core reset), 629 FIFO words read, the same training, relock and counter figures as before the change. A second copy flipped one bit each in the assembly (event byte and payload byte), the word register (length bit), the held header check bits, the word check bits, and the time and its check bits of `link_time` on the clock of a commit. Each of the 7 upsets showed as exactly one corrected word in its fragment, and every word decoded to the expected data. The same copy also raised `word_event` for one character clock in fragment 26, flipped bit 1 of the byte position in fragment 27 and cleared `header_event` in fragment 28. The three fragments were discarded and replayed (sent 2, 3 and 3 times, because each was also in flight behind the one before), with one replay request each (7 against 4 without these upsets), and every word read was correct.
+
+`tb/unit/link/run.sh` fails on this change as expected: the testbench's header check still compares bits 63:48 with the sequence number, and after the core reset it finds the next fragment from those bits, so every header word and the words after the core reset are reported (82 errors, `FAIL nic_link_tb`). Lint, the code tables and every other check of the run pass. The testbench now drives the new ports through `link_time` from a 1 us Gray counter.
+
+Figures are from `flow/synth.tcl` with `TOP=nic_link` (logic cells are LUT4 + 2 x CCU2C, all instances).
+
+| Step | LUT4 | CCU2C | Logic cells | TRELLIS_FF | DP16KD |
+|---|---|---|---|---|---|
+| before (second area pass) | 2,525 | 256 | 3,037 | 1,656 | 2 |
+| byte-wise check bits and header rewrite | 2,584 | 256 | 3,096 | 1,672 | 2 |
+| sequence bytes left out by the enable, training fix | 2,574 | 256 | 3,086 | 1,675 | 2 |
+| check bits restarted by the word load | 2,570 | 256 | 3,082 | 1,675 | 2 |
+| word parity and last lane checks | 2,585 | 256 | 3,097 | 1,680 | 2 |
+| after, header check required for the CRC | 2,576 | 256 | 3,088 | 1,681 | 2 |
+
+Per link the change costs 51 logic cells and 25 flip-flops, 408 logic cells for the eight links, and the two `link_time` instances add 90 (45 LUT4 and 91 flip-flops a side), so the chip grows by about 500 logic cells. The data path grew from 662 to 716 LUT4, each copy went from 561 to 560, and the FIFO read copies are unchanged. Synthesis of nearly equal RTL varies by about 15 LUT4 (a form of the lane check with the decrement moved to the length gave 2,616 LUT4 in all), so the split below is approximate. With the commit tied off, the data path of the second step took 706 of its 714 LUT4, so the rewrite (vote of the committed pointer, address choice, upper lane data and byte enables) costs about 8 LUT4, the byte-wise check bits about 40 more than the 64-bit encoder they replace, and the word, lane and header checks a few. Two other forms of the byte-wise check bits were tried: an explicit sum of terms per position took 735 LUT4 and 550 flip-flops in the data path, and a table of the eight lanes chosen by the position was larger alone (130 against 92 LUT4 in a small test module).
+
+Out of context, with the commands, constraints and strips layout of the sections above:
+
+| Run | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| before, clk_link (target 200 MHz) | 214.55 | 209.86 | 211.10 | 202.59 |
+| header rewrite, byte-wise check bits, training fix, clk_link | 203.62 | 204.50 | 201.94 | 214.18 |
+| word parity and last lane checks, clk_link | 204.46 | 205.80 | 206.10 | 211.55 |
+| header check required in the last step of the CRC, clk_link | 198.65 | 207.08 | 197.75 | 205.51 |
+| after, header check required in the first step of the CRC, clk_link | 210.26 | 200.32 | 214.64 | 206.87 |
+| after, clk_core (target 107 MHz) | 233.86 | 228.21 | 239.69 | 226.96 |
+
+```
+Info: Max frequency for clock 'clk_link': 200.32 MHz (PASS at 200.00 MHz)
+```
+
+The first form of the header check failed seeds 1 and 3. Seed 1 ended at `crc_done` of the data path, routed 1.83 ns to `copy_a`, and seed 3 at a training decision of `copy_c` that reads a state field of `copy_a`, a path that the change did not touch. The check was then moved into `crc_idle`, the step before, which leaves the logic in front of `crc_done` as it was, and all four seeds pass, seed 2 with 0.01 ns to spare. The margin of the link clock is a few percent and moves by that much with any change of the netlist.
+
+`scripts/tmr_check.py` passes on the final netlist of `flow/synth.tcl` (391 protected bits, one more than before for the register of the new training phase, 0 failures).
+
+The critical paths still start at a voted state or pointer field of another copy and end at a decision register. The before row is the record of the second area pass, not a new run. Not checked: hold times, the strips inside the full chip, `link_time` out of context, and the packetizer's use of the arrival field.
+
+## Training after a wandering lane phase
+
+In the top-level testbench every link reached word lock at 3,045 us. The cause is in the training: the measurement upwards starts at the lowest clean tap, the tap just above the one whose window had errors, and a window with errors there leaves no clean tap. The decision then starts training again half a bit away, and the link walks down through the whole eye once more. The top-level lanes wander by 100 ps with a period of 500 us, up to 1.26 ps/us, which is one 25 ps tap in the 22 us that a window takes with its step and settling. While the eye moves up, the first window upwards lands on its new low edge, so the restart repeats until the wander turns. Before the area rework the measurement upwards started above the tap where commas were found, far from the edge, which is why the reworked link lost the time.
+
+A probe testbench, kept outside the repository, drives `nic_link` with the default training parameters behind the I/O layer, with the top-level lane settings: commas only, a phase of 1,525 ps, the testbench's 16-step jitter pattern of 400 ps and the 100 ps wander, started at the phase that the top level has when its hunt at tap 0 ends. The hunt limit is shortened to 4,095 characters, so training starts at 68 us instead of 1.09 ms. Before the fix:
+
+```
+321.0 us lock 1 phase 0 tap 24 target 24 edge 0 bad 1 step 1
+343.2 us lock 1 phase 1 tap 25 target 25 edge 25 bad 1 step -1
+343.2 us lock 1 phase 2 tap 25 target 24 edge 25 bad 0 step 32
+...
+1215.3 us lock 1 phase 0 tap 20 target 20 edge 25 bad 1 step 1
+1237.5 us lock 1 phase 1 tap 21 target 21 edge 21 bad 1 step -1
+1237.5 us lock 1 phase 2 tap 21 target 21 edge 21 bad 0 step 32
+1310.9 us lock 1 phase 0 tap 52 target 52 edge 21 bad 0 step -1
+LOCK at 2599.5 us, tap 39
+```
+
+The same run without wander went down to tap 21 and went on upwards from tap 22 (stopped at 432 us). The fix gives the first window upwards a training phase of its own (TRAIN_RISE, which shares the low bits of TRAIN_UP). Errors in that window raise the low edge by a tap and the measurement stays in that phase, so the eye is left only at its high edge, and training starts half a bit away only when no tap up to 127 is clean. Each tap is still passed at most twice, so the bound of 512 windows in the specification holds. After the fix:
+
+```
+321.0 us lock 1 phase 0 tap 24 target 24 edge 0 bad 1 step 1
+343.2 us lock 1 phase 5 tap 25 target 25 edge 25 bad 1 step 1
+365.4 us lock 1 phase 5 tap 26 target 26 edge 26 bad 0 step 1
+1008.8 us lock 1 phase 2 tap 55 target 54 edge 26 bad 0 step 26
+LOCK at 1054.9 us, tap 40
+```
+
+| Run | word lock |
+|---|---|
+| probe, before | 2,599.5 us |
+| probe, after | 1,054.9 us |
+| top-level testbench, before (`runs/tb/README.md`) | 3,045 us |
+| top-level testbench, after (`top_smoke`, `+monitor`) | 2,139 us |
+
+In the top-level testbench (`make -f tb/top/Makefile build`, then `top_smoke` with `+monitor`) links 0 and 4 were in the first window upwards at tap 23 at 1,400 us and measured upwards at tap 27 at 1,500 us, and every link showed word lock in STATUS at 2,138.969 us (STATUS is polled every 50 us), at tap 37:
+
+```
+note 1399.999 us: monitor: enable ff, link 0 reset 0 lock 1 tap 23 phase 5 trained 0, link 4 reset 0 lock 1 tap 23, credit words 8390 8390
+note 2138.969 us: STATUS 03ffff1f
+note 2199.999 us: monitor: enable ff, link 0 reset 0 lock 2 tap 37 phase 4 trained 1, link 4 reset 0 lock 2 tap 37, credit words 13190 13190
+```
+
+The fix costs no logic cells within the noise of synthesis (each copy 560 LUT4 against 557 with the rewrite alone). The unit testbench trains as before (tap 72 with one jump, 21,771 link clocks to the first 24 fragments, relock after 12,744 and 7,966 link clocks). Word lock still comes about 0.6 ms later than before the area rework (1,516 us in the top-level testbench), because the measurement upwards passes again over the taps that the measurement downwards found clean, as the specification states, and the hunt at tap 0 still takes its full 1.09 ms when tap 0 lies outside the eye.
+
+Planted faults for the checks of this change:
+
+| Fault planted | Check | Result |
+|---|---|---|
+| rewrite takes the held header check bits without those of the time | header check of the new format | `FIFO word check bits`, 43 failures |
+| check bits encoded from the word register, as before this change | upset probe | `header of fragment 11: 008400640002100b` (event number 0x2100B instead of 0x100B, with good check bits), `fragment 17 word 1`, 3 of 7 upsets corrected |
+| length limit of the rewrite lowered to 2,040 bytes | elaboration check in `nic_link` | Verilator `USERERROR` (exit 1), Icarus elaboration error |
+| header check left out of the CRC steps | upset probe | `6 replay requests` (7 expected), fragment 28 committed without its header check |
+| word parity and last lane checks left out | upset probe | fragment 26 gets a second header word (`fragment 26 word 1: 005a00590000101a`), `header of fragment 27: 00000000000000be` (a payload word taken as a header), 159 failures |
+| training as before the fix | training probe | restarts at taps 56 and 52, lock at 2,599.5 us |
+
+Not covered by a committed test: the header format (the testbench checks are to be replaced), the upsets of this section, and training under a wandering lane phase, which only the probe and the top-level testbench exercise.

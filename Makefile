@@ -12,7 +12,7 @@ include flow/flow.mk
 PRIM_MODELS = $(wildcard sim/prim/*.v)
 LINT_TOPS ?= $(shell grep -v '^\#' flow/lint_tops.txt)
 
-.PHONY: test lint lint-verilator lint-iverilog model-test unit-tests tmr-check docs fullsize release-runs top-smoke
+.PHONY: test lint lint-verilator lint-iverilog model-test unit-tests tmr-check docs fullsize release-runs top-smoke coverage
 
 # ci entry: every check by name, judged against tests/known_misses.txt
 test:
@@ -56,3 +56,9 @@ docs:
 
 # full-size place and route on every seed, outside ci
 fullsize: pnr-seeds
+
+# line coverage of the rtl by the unit testbenches and the top-level smoke cases, outside ci
+COVERAGE_OUT ?= $(BUILD)/coverage
+COVERAGE_JOBS ?= 4
+coverage:
+	python3 scripts/coverage.py --out $(COVERAGE_OUT) --jobs $(COVERAGE_JOBS)

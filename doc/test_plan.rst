@@ -136,9 +136,9 @@ Each case runs short frames with stalls, errors and drifting clocks unless it sa
      - release
      - not built yet
    * - ``top_coverage``
-     - the testbench covers at least 90 % of the RTL's lines
+     - the testbench covers at least 90 % of the RTL's lines (Line coverage, below)
      - release
-     - not built yet
+     - failing: 90.8 % of 4,459 lines by the passing runs and 92.8 % by all runs, with ``top_smoke`` failing and ``tb_tag_engine`` and ``nic_link_tb`` failing under Verilator (``runs/coverage/README.md``)
 
 Unit testbenches
 ----------------
@@ -377,6 +377,15 @@ Each counterexample that a Murphi run finds, or that a planted fault of a model 
      - CE-RESTART-QUIET
      - not built yet
 
+
+Line coverage
+-------------
+
+``make coverage`` (``scripts/coverage.py``) measures which lines of the files of ``flow/rtl_files.f`` the testbenches execute. Every unit testbench is built again in Verilator with ``--coverage-line`` from the source list of its runner and run at its full settings, the top-level testbench is built the same way and runs ``top_smoke`` and ``top_spi_registers``, and ``verilator_coverage`` merges the data of all runs. Testbenches and primitive models are not instrumented. The unit testbenches that their runners simulate in Icarus run in Verilator here. At most four builds or runs go at a time, and the target is run outside CI because the top-level build and ``top_smoke`` alone take more than 30 minutes.
+
+What counts as a line is Verilator's. A line counts if it lies in the statement block of a line or branch coverage point, and it is hit if any of those points counted at least once in any run (the ``DA`` records of ``verilator_coverage --write-info``). Continuous assignments and instances carry no point, so files made only of them have no counted line, and neither have most packages. Verilator 5.046 also places points in functions that are only evaluated during elaboration, which never run, and never counts a ``case`` arm whose body is a ``return``, so such lines show as missed.
+
+Two figures are given: the lines hit by every run that left data, and those hit by the passing runs alone. The script fails if a build or a run fails, if a run leaves no coverage file or an unparsed one, if a file of the list was not elaborated by any run that left data, or if the passing runs hit less than 90 % of the lines.
 
 Rate runs
 ---------

@@ -23,6 +23,7 @@ Outside CI:
 | `make ooc OOC_TOP=... OOC_CLOCK=... OOC_MHZ=...` | one unit alone with `--out-of-context` |
 | `make pins-check` | the pin plan against the Trellis database, with its self-test |
 | `make -f tb/top/Makefile full` | every top-level testbench case |
+| `make coverage` | line coverage of the RTL in Verilator (`scripts/coverage.py`) by every unit testbench at its full settings and by the top-level cases `top_smoke` and `top_spi_registers`, four jobs at a time (`COVERAGE_JOBS`). It takes about 40 minutes, most of them in the top-level build and `top_smoke` (`runs/coverage/README.md`) |
 
 `build/` holds every output and is never committed.
 

@@ -22,6 +22,10 @@ TOP_DIR := $(BUILD)/top_placeholder
 VERILATOR_FLAGS += +define+PLACEHOLDER_CORE
 else ifneq ($(THREADS),)
 TOP_DIR := $(BUILD)/top_threads
+else ifeq ($(TRACE),1)
+# TRACE=1 adds the latency trace (+trace_latency), which reaches into the packetizer and the links
+TOP_DIR := $(BUILD)/top_trace
+VERILATOR_FLAGS += +define+TRACE_LATENCY
 else
 TOP_DIR := $(BUILD)/top
 endif

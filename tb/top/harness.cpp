@@ -24,6 +24,7 @@ constexpr uint16_t k28_0 = line_code::symbol_k | 0x1C;
 constexpr uint16_t k28_2 = line_code::symbol_k | 0x5C;
 constexpr uint16_t k27_7 = line_code::symbol_k | 0xFB;
 constexpr double bit_ps = 1e6 / 600.0;
+enum CharKind { CHAR_FRAGMENT, CHAR_GAP, CHAR_CREDIT_WAIT, CHAR_OTHER };
 
 std::string format(const char *pattern, ...) {
   char text[512];
@@ -108,6 +109,11 @@ struct Board {
   uint64_t alignments = 0;
   uint64_t loopback_fragments = 0;
   std::vector<uint16_t> loopback;
+
+  // characters sent while traffic is on, by what the lane carried
+  int kind = 0;
+  uint64_t fragment_chars = 0, gap_chars = 0, credit_wait_chars = 0, other_chars = 0;
+  uint64_t payload_bytes = 0, fragments_started = 0;
 };
 
 struct Phy {
@@ -150,6 +156,14 @@ struct Arrival {
   int transmissions = 0;
 };
 
+// times of the stages of one fragment, for +trace_latency
+enum Stage { LANE_END, COMMIT, HEAD, HEADER_TAKEN, PACKED, CHUNK_WRITTEN, CLOSED, ALLOCATED, SENT, ON_WIRE, STAGES };
+
+struct Life {
+  std::array<double, STAGES> at;
+  Life() { at.fill(-1); }
+};
+
 struct Delayed {
   double release_ps;
   int port;
@@ -189,6 +203,9 @@ struct Harness {
   std::map<int, int> synced_nodes;
   int traced = 0;
   double worst_age_gap_us = 0;
+  std::map<uint64_t, Life> lives;
+  std::map<int, std::vector<uint64_t>> slot_members;
+  double traffic_from_ps = -1, traffic_until_ps = -1;
 
   double setting(const std::string &key, double fallback = 0) const {
     auto found = settings.find(key);
@@ -267,10 +284,12 @@ Fragment *find_fragment(Board &board, uint16_t seq) {
   return &board.history[offset];
 }
 
-// the board may start w words only within 8 x freed_blocks + 512 words of everything before
+// the board may start w words only within 8 x freed_blocks + 512 words of everything before; a smaller
+// window (+credit_window=) is only for measuring the latency against it
 bool credit_allows(const Board &board, const Fragment &fragment) {
   if (harness->setting("loopback") != 0) return true;
-  uint32_t limit = (8u * board.latest.freed_blocks + 512u) & 0x7FFFF;
+  uint32_t window = uint32_t(harness->setting("credit_window", 512));
+  uint32_t limit = (8u * board.latest.freed_blocks + window) & 0x7FFFF;
   uint32_t need = (fragment.words_before + fragment.words) & 0x7FFFF;
   uint32_t margin = (limit - need) & 0x7FFFF;
   return margin < 0x40000;
@@ -298,10 +317,12 @@ uint16_t next_symbol(Board &board) {
   if (!board.queued.empty()) {
     uint16_t symbol = board.queued.front();
     board.queued.pop_front();
+    board.kind = CHAR_FRAGMENT;
     return symbol;
   }
 
   // inside a fragment
+  board.kind = CHAR_FRAGMENT;
   if (board.sending >= 0) {
     Fragment *fragment = find_fragment(board, uint16_t(board.sending));
     if (!fragment) {
@@ -319,8 +340,10 @@ uint16_t next_symbol(Board &board) {
     return symbol;
   }
 
+  board.kind = CHAR_OTHER;
   if (board.idle_left > 0) {
     --board.idle_left;
+    board.kind = CHAR_GAP;
     return k28_5;
   }
 
@@ -342,7 +365,14 @@ uint16_t next_symbol(Board &board) {
     generate(board);
     fragment = find_fragment(board, board.send_seq);
   }
-  if (!fragment || !credit_allows(board, *fragment)) return k28_5;
+  if (!fragment) return k28_5;
+  if (!credit_allows(board, *fragment)) {
+    board.kind = CHAR_CREDIT_WAIT;
+    return k28_5;
+  }
+  board.kind = CHAR_FRAGMENT;
+  ++board.fragments_started;
+  board.payload_bytes += fragment->length;
 
   // planted errors for the next fragment
   fragment->corrupted = false;
@@ -375,6 +405,12 @@ uint16_t next_symbol(Board &board) {
 int board_next_bit(Board &board) {
   if (board.code_bits == 0) {
     uint16_t symbol = next_symbol(board);
+    if (harness->setting("traffic") != 0) {
+      if (harness->traffic_from_ps < 0) harness->traffic_from_ps = harness->now_ps;
+      harness->traffic_until_ps = harness->now_ps;
+      uint64_t *counts[] = {&board.fragment_chars, &board.gap_chars, &board.credit_wait_chars, &board.other_chars};
+      ++*counts[board.kind];
+    }
     board.code = line_code::encode(symbol, board.disparity);
     if (board.code_error_rate > 0 && harness->uniform() < board.code_error_rate)
       board.code ^= uint16_t(1u << harness->range(0, 9));
@@ -566,6 +602,10 @@ void data_frame_checks(Phy &phy, const uint8_t *frame, size_t length) {
     uint32_t event = uint32_t(value);
     int chunk_length = int(value >> 48) & 0xFF;
     int link = int(value >> 56) & 7;
+    if (!(header.flags & 0x40) && harness->setting("trace_latency") != 0) {
+      Life &life = harness->lives[uint64_t(link) << 32 | event];
+      if (life.at[ON_WIRE] < 0) life.at[ON_WIRE] = phy.start_ps;
+    }
     auto found = harness->arrivals.find(uint64_t(link) << 32 | event);
     if (found == harness->arrivals.end() || found->second.time_ps < 0 || found->second.transmissions != 1) usable = false;
     else oldest = std::min(oldest, found->second.time_ps);
@@ -624,6 +664,14 @@ void phy_frame_done(Phy &phy) {
   int type = length > 14 ? frame[14] & 0xF : 0;
   if (type == 1) ++phy.data_frames;
   else ++phy.control_frames;
+
+  // planted faults: the models count one frame more than the nic, once traffic runs
+  const char *counter_plant = type == 1 ? "plant_data_counter" : "plant_control_counter";
+  if (harness->setting(counter_plant) == 1 && harness->setting("traffic") != 0) {
+    harness->settings[counter_plant] = 2;
+    if (type == 1) ++phy.data_frames;
+    else ++phy.control_frames;
+  }
   if (type == 1) data_frame_checks(phy, frame, length);
   std::vector<uint8_t> planted;
   if (type == 1 && harness->setting("plant_payload") == 1 && length > 64) {
@@ -648,9 +696,128 @@ std::vector<uint8_t> corrupt(std::vector<uint8_t> frame) {
   return frame;
 }
 
+// offered load of the boards and the stages of every fragment's life, for +trace_latency
+void latency_report() {
+  double span_us = (harness->traffic_until_ps - harness->traffic_from_ps) / 1e6;
+  uint64_t bytes = 0, started = 0, chars[4] = {};
+  for (auto &board : harness->boards) {
+    bytes += board.payload_bytes;
+    started += board.fragments_started;
+    chars[0] += board.fragment_chars;
+    chars[1] += board.gap_chars;
+    chars[2] += board.credit_wait_chars;
+    chars[3] += board.other_chars;
+  }
+  uint64_t all = chars[0] + chars[1] + chars[2] + chars[3];
+  if (span_us > 0 && all > 0 && started > 0) {
+    double fragment_share = double(chars[0]) / double(all);
+    double chars_per_fragment = double(chars[0]) / double(started);
+    double gap_per_fragment = double(chars[1]) / double(started);
+    printf("trace: traffic %.1f us, %llu fragments started, mean %.1f bytes, %.1f characters each and %.1f gap "
+           "characters after each\n", span_us, (unsigned long long)started, double(bytes) / double(started),
+           chars_per_fragment, gap_per_fragment);
+    printf("trace: lane characters %.1f %% fragment, %.1f %% gap, %.1f %% waiting for credit, %.1f %% other\n",
+           100.0 * fragment_share, 100.0 * double(chars[1]) / double(all), 100.0 * double(chars[2]) / double(all),
+           100.0 * double(chars[3]) / double(all));
+    double carried = 8.0 * double(bytes) / (span_us * 1e3);
+    double unthrottled = 8 * 0.48 * (double(bytes) / double(started)) / (chars_per_fragment + gap_per_fragment);
+    printf("trace: payload carried %.2f Gb/s, offered without credit waits %.2f Gb/s over eight links\n", carried,
+           unthrottled);
+  }
+
+  // the chunk header is written before the payload words, so it is timed from the header
+  static const char *names[STAGES] = {"lane end", "commit", "fifo head", "header taken", "packed", "chunk header",
+                                      "slot closed", "ALLOC", "SEND", "on the wire"};
+  static const int from[STAGES] = {LANE_END, LANE_END, COMMIT, HEAD, HEADER_TAKEN, HEADER_TAKEN, PACKED, CLOSED,
+                                   ALLOCATED, SENT};
+  struct Sums {
+    double total[STAGES] = {}, worst[STAGES] = {};
+    uint64_t count = 0;
+  } every, late;
+  std::map<int, std::pair<uint64_t, double>> late_by_time;
+  std::map<int, std::array<double, 4>> by_time;
+  uint64_t incomplete = 0;
+  for (auto &entry : harness->lives) {
+    Life life = entry.second;
+    auto arrival = harness->arrivals.find(entry.first);
+    if (arrival == harness->arrivals.end() || arrival->second.transmissions != 1) continue;
+    life.at[LANE_END] = arrival->second.time_ps;
+    bool complete = true;
+    for (int stage = 0; stage < STAGES; ++stage)
+      if (life.at[stage] < 0) complete = false;
+    if (!complete) {
+      ++incomplete;
+      continue;
+    }
+    double latency_us = (life.at[ON_WIRE] - life.at[LANE_END]) / 1e6;
+    int bin = int(life.at[LANE_END] / 1e6 / 50.0) * 50;
+    auto &row = by_time[bin];
+    row[0] += 1;
+    row[1] += latency_us;
+    row[2] = std::max(row[2], latency_us);
+    row[3] += (life.at[HEAD] - life.at[COMMIT]) / 1e6;
+    for (Sums *sums : {&every, &late}) {
+      if (sums == &late && latency_us <= 50) continue;
+      ++sums->count;
+      for (int stage = 1; stage < STAGES; ++stage) {
+        double step = (life.at[stage] - life.at[from[stage]]) / 1e6;
+        sums->total[stage] += step;
+        sums->worst[stage] = std::max(sums->worst[stage], step);
+      }
+    }
+  }
+  printf("trace: %llu fragments with every stage seen, %llu over 50 us, %llu without every stage\n",
+         (unsigned long long)every.count, (unsigned long long)late.count, (unsigned long long)incomplete);
+  for (int stage = 1; stage < STAGES; ++stage)
+    printf("trace: %-13s after %-13s mean %7.2f us, worst %7.2f us, mean of those over 50 us %7.2f us\n",
+           names[stage], names[from[stage]], every.count ? every.total[stage] / double(every.count) : 0,
+           every.worst[stage], late.count ? late.total[stage] / double(late.count) : 0);
+  for (auto &row : by_time)
+    printf("trace: last word at %5d us: %4.0f fragments, latency mean %6.2f us, worst %6.2f us, fifo wait mean %6.2f us\n",
+           row.first, row.second[0], row.second[1] / row.second[0], row.second[2], row.second[3] / row.second[0]);
+}
+
 }  // namespace
 
 extern "C" {
+
+// a stage of a fragment seen in the design: link and event, or a slot for the stages of a slot
+void tb_trace(int stage, int link, int number, int slot, double now_ps) {
+  advance(now_ps);
+  uint64_t key = uint64_t(link & 7) << 32 | uint32_t(number);
+  switch (stage) {
+    case COMMIT:
+    case HEAD:
+    case HEADER_TAKEN:
+    case PACKED: {
+      Life &life = harness->lives[key];
+      if (life.at[stage] < 0) life.at[stage] = now_ps;
+      break;
+    }
+    case CHUNK_WRITTEN: {
+      Life &life = harness->lives[key];
+      if (life.at[stage] < 0) {
+        life.at[stage] = now_ps;
+        harness->slot_members[slot].push_back(key);
+      }
+      break;
+    }
+    case CLOSED:
+    case ALLOCATED:
+    case SENT: {
+      auto found = harness->slot_members.find(slot);
+      if (found == harness->slot_members.end()) break;
+      for (uint64_t member : found->second) {
+        Life &life = harness->lives[member];
+        if (life.at[stage] < 0) life.at[stage] = now_ps;
+      }
+      if (stage == SENT) harness->slot_members.erase(found);
+      break;
+    }
+    default:
+      break;
+  }
+}
 
 void tb_begin(const char *case_name, int seed) {
   harness->case_name = case_name;
@@ -739,7 +906,10 @@ void tb_plant(const char *name) {
   if (plant == "payload") harness->settings["plant_payload"] = 1;
   else if (plant == "age") harness->settings["plant_age_us"] = 20;
   else if (plant == "latency") harness->settings["latency_bound_us"] = 0.5;
-  else if (plant == "counter") harness->phys[0].data_frames += 1;
+  else if (plant == "counter") harness->settings["plant_data_counter"] = 1;
+  else if (plant == "control_counter") harness->settings["plant_control_counter"] = 1;
+  else if (plant == "counter_moving") harness->settings["plant_counter_moving"] = 1;
+  else if (plant == "slot_leak") harness->settings["plant_slot_leak"] = 1;
   else if (plant == "fragment") harness->settings["plant_fragment"] = 1;
   else check(false, "unknown planted fault " + plant);
 }
@@ -826,7 +996,11 @@ double tb_get(const char *key_text) {
   if (indexed("credit_crc_errors")) return double(harness->boards[index & 7].credit_crc_errors);
   if (indexed("credit_protocol_errors")) return double(harness->boards[index & 7].credit_protocol_errors);
   if (indexed("data_frames")) return double(harness->phys[index & 3].data_frames);
-  if (indexed("control_frames")) return double(harness->phys[index & 3].control_frames);
+  if (indexed("control_frames")) {
+    // planted fault: port 0 seems to send a frame during every read
+    if (harness->setting("plant_counter_moving") != 0 && (index & 3) == 0) ++harness->phys[0].control_frames;
+    return double(harness->phys[index & 3].control_frames);
+  }
   if (indexed("injected")) return double(harness->phys[index & 3].injected);
   if (indexed("corrupted")) return double(harness->phys[index & 3].corrupted);
   if (indexed("good_frames")) return double(harness->phys[index & 3].injected - harness->phys[index & 3].corrupted);
@@ -890,6 +1064,7 @@ int tb_finish() {
       check(summary.over_latency == 0, format("%llu fragments over the latency bound",
                                               (unsigned long long)summary.over_latency));
   }
+  if (harness->setting("trace_latency") != 0) latency_report();
   for (int direction = 0; direction < 2; ++direction) {
     printf("frames %s by type:", direction ? "to the nic" : "from the nic");
     for (int type = 1; type <= 6; ++type) printf(" %d: %llu", type, (unsigned long long)harness->frames_by_type[direction][type]);

@@ -10,6 +10,8 @@ package tb_dpi;
   import "DPI-C" function int tb_finish();
   import "DPI-C" function void tb_plant(input string name);
   import "DPI-C" function void tb_configure(input string changes);
+  import "DPI-C" function void tb_trace(input int stage, input int link, input int number, input int slot,
+                                        input real now_ps);
 
   // front-end boards
   import "DPI-C" function int board_bit(input int link, input real now_ps);

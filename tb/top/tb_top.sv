@@ -155,6 +155,180 @@ module tb_top;
   end
 `endif
 
+`ifdef TRACE_LATENCY
+  // +trace_latency follows every fragment through the design: its commit on the link, the head of its
+  // fifo, the packer, its slot, ALLOC, SEND and the wire (in the harness), and samples the fifo levels,
+  // the link credit hold and the packer state
+  bit trace_on, trace_active;
+  initial trace_on = $test$plusargs("trace_latency");
+
+  for (genvar link = 0; link < 8; link++) begin : trace_links
+    logic [31:0] header_event = '0;
+    logic [9:0]  committed_before = '0;
+
+    always @(posedge dut.core.links[link].link_unit.clk_link) begin
+      if (trace_on) begin
+        if (dut.core.links[link].link_unit.write_enable &&
+            dut.core.links[link].link_unit.write_address == dut.core.links[link].link_unit.fifo_voted.committed[8:0])
+          header_event <= dut.core.links[link].link_unit.word_reg[31:0];
+        if (dut.core.links[link].link_unit.fifo_voted.committed != committed_before &&
+            !dut.core.links[link].link_unit.rst_link[0])
+          tb_trace(1, link, int'(header_event), 0, $realtime);
+        committed_before <= dut.core.links[link].link_unit.fifo_voted.committed;
+      end
+    end
+  end
+
+  int          trace_words_left [8];
+  bit          trace_head_seen [8];
+  logic [31:0] trace_event [8];
+  int          trace_chunk_next [int];
+  int          trace_link_slot [8];
+  bit          trace_enqueue_before;
+  longint      trace_pack_clocks [16];
+  longint      trace_path_clocks [8];
+  longint      trace_core_clocks, trace_hold_clocks, trace_fragments, trace_words;
+  real         trace_level_sum, trace_level_peak, trace_ready_peak, trace_samples;
+  real         trace_n_sum, trace_n_peak, trace_hold_in_window, trace_clocks_in_window;
+
+  always @(posedge dut.core.clk_core) begin
+    if (trace_active) begin
+      // fifo head, header taken and last word taken by the packer
+      for (int link = 0; link < 8; link++) begin
+        logic valid, ready;
+        logic [63:0] word;
+        valid = dut.core.fragment_valid[link][0];
+        ready = dut.core.fragment_ready[link][0];
+        word = dut.core.fragment_data[link][63:0];
+        if (valid && trace_words_left[link] == 0 && !trace_head_seen[link]) begin
+          trace_head_seen[link] = 1'b1;
+          tb_trace(2, link, int'(word[31:0]), 0, $realtime);
+        end
+        if (valid && ready) begin
+          if (trace_words_left[link] == 0) begin
+            trace_event[link] = word[31:0];
+            trace_words_left[link] = (int'(word[47:32]) + 7) / 8;
+            trace_head_seen[link] = 1'b0;
+            tb_trace(3, link, int'(word[31:0]), 0, $realtime);
+            trace_fragments++;
+            trace_words += longint'(trace_words_left[link]) + 1;
+            if (trace_words_left[link] == 0) tb_trace(4, link, int'(word[31:0]), 0, $realtime);
+          end else begin
+            trace_words_left[link]--;
+            if (trace_words_left[link] == 0) tb_trace(4, link, int'(trace_event[link]), 0, $realtime);
+          end
+        end
+      end
+
+      // slot writes, the chunk that holds the last word of a fragment
+      if (dut.core.write_valid[0] && dut.core.write_ready[0]) begin
+        int slot, word;
+        logic [63:0] data;
+        slot = int'(dut.core.write_address[19:5]);
+        word = int'(dut.core.write_address[4:0]);
+        data = dut.core.write_data[63:0];
+        if (word == 0 || (trace_chunk_next.exists(slot) && trace_chunk_next[slot] == word)) begin
+          trace_chunk_next[slot] = word + 1 + (int'(data[55:48]) + 7) / 8;
+          trace_link_slot[data[58:56]] = slot;
+          if (data[59]) tb_trace(5, int'(data[58:56]), int'(data[31:0]), slot, $realtime);
+        end
+      end
+
+      // a slot close starts on the path
+      if (dut.core.packetizer.copy_a.voted.op == pkt_pkg::OP_ENQUEUE &&
+          dut.core.packetizer.copy_a.voted.path == pkt_pkg::PATH_LINK_DATA) begin
+        if (!trace_enqueue_before)
+          tb_trace(6, 0, 0, trace_link_slot[dut.core.packetizer.copy_a.voted.op_link], $realtime);
+        trace_enqueue_before = 1'b1;
+      end else begin
+        trace_enqueue_before = 1'b0;
+      end
+
+      // ALLOC and first SEND of a slot
+      if (dut.core.request_valid[0] && dut.core.request_ready[0] && dut.core.request_descriptor[0])
+        tb_trace(7, 0, 0, int'(dut.core.request_descriptor[49:35]), $realtime);
+      if (dut.core.command_valid[0] && dut.core.command_ready[0] && !dut.core.command_word[72 + 28])
+        tb_trace(8, 0, int'(dut.core.command_word[72 +: 12]), int'(dut.core.command_word[49:35]), $realtime);
+
+      // occupancy of the packer and the path
+      trace_core_clocks++;
+      trace_pack_clocks[int'(dut.core.packetizer.copy_a.voted.pack)]++;
+      if (dut.core.packetizer.copy_a.voted.path != pkt_pkg::PATH_IDLE)
+        trace_path_clocks[int'(dut.core.packetizer.copy_a.voted.op)]++;
+      if (dut.core.credit_hold[0]) begin
+        trace_hold_clocks++;
+        trace_hold_in_window += 1.0;
+      end
+      trace_clocks_in_window += 1.0;
+    end
+  end
+
+  // levels every microsecond, a line every 20 us
+  initial begin
+    real level, peak, count;
+    int  window;
+    wait (trace_on);
+    window = 0;
+    forever begin
+      wait_us(1);
+      trace_active = tb_get("traffic") != 0.0;
+      if (!trace_active) continue;
+      level = 0.0;
+      peak = 0.0;
+      for (int link = 0; link < 8; link++) begin
+        level += real'(dut.core.fragment_level[link][0]);
+        if (real'(dut.core.fragment_level[link][0]) > peak) peak = real'(dut.core.fragment_level[link][0]);
+      end
+      count = real'(dut.core.ready_slots[0]) + real'($countones(dut.core.packetizer.copy_a.voted.open_valid)) +
+              level / 32.0;
+      trace_level_sum += level;
+      trace_n_sum += count;
+      trace_samples += 1.0;
+      if (peak > trace_level_peak) trace_level_peak = peak;
+      if (count > trace_n_peak) trace_n_peak = count;
+      if (real'(dut.core.ready_slots[0]) > trace_ready_peak) trace_ready_peak = real'(dut.core.ready_slots[0]);
+      if (++window == 20) begin
+        tb_note($sformatf("trace: fifo words %0.0f (largest link %0.0f), READY_SLOTS %0d, open slots %0d, N %0.1f, credit held %0.1f %% of the last 20 us",
+                          level, peak, dut.core.ready_slots[0], $countones(dut.core.packetizer.copy_a.voted.open_valid),
+                          count, 100.0 * trace_hold_in_window / (trace_clocks_in_window > 0.0 ? trace_clocks_in_window : 1.0)));
+        trace_hold_in_window = 0.0;
+        trace_clocks_in_window = 0.0;
+        window = 0;
+      end
+    end
+  end
+
+  final begin
+    if (trace_on && trace_core_clocks > 0) begin
+      string line;
+      $display("trace: %0d core clocks with traffic, credit held in %0.1f %%", trace_core_clocks,
+               100.0 * real'(trace_hold_clocks) / real'(trace_core_clocks));
+      $display("trace: %0d fragments and %0d fifo words taken by the packer, %0.1f core clocks a fragment, %0.2f words a clock",
+               trace_fragments, trace_words, real'(trace_core_clocks) / real'(trace_fragments),
+               real'(trace_words) / real'(trace_core_clocks));
+      $display("trace: fifo words mean %0.1f over eight links, largest on one link %0.0f; N mean %0.1f, largest %0.1f; READY_SLOTS largest %0.0f",
+               trace_level_sum / trace_samples, trace_level_peak, trace_n_sum / trace_samples, trace_n_peak,
+               trace_ready_peak);
+      line = "trace: packer clocks by state:";
+      for (int state = 0; state < 12; state++) begin
+        pkt_pkg::pack_state_t pack;
+        pack = pkt_pkg::pack_state_t'(state);
+        line = {line, $sformatf(" %s %0.1f %%", pack.name(),
+                                100.0 * real'(trace_pack_clocks[state]) / real'(trace_core_clocks))};
+      end
+      $display("%s", line);
+      line = "trace: path busy clocks by operation:";
+      for (int op = 0; op < 7; op++) begin
+        pkt_pkg::op_t operation;
+        operation = pkt_pkg::op_t'(op);
+        line = {line, $sformatf(" %s %0.1f %%", operation.name(),
+                                100.0 * real'(trace_path_clocks[op]) / real'(trace_core_clocks))};
+      end
+      $display("%s", line);
+    end
+  end
+`endif
+
   // the model keeps pace with the simulation
   always #(US / 4.0) tb_tick($realtime);
 
@@ -282,6 +456,7 @@ module tb_top;
   localparam logic [15:0] LINK_COUNTERS = 16'h0100, PORT_COUNTERS = 16'h0200;
   localparam logic [15:0] DATA_ALLOCATED = 16'h0300, DATA_RESENT = 16'h0301, ACKS_ACCEPTED = 16'h0302;
   localparam logic [15:0] ACKS_STALE = 16'h0303, TAGS_IN_USE = 16'h0317, SLOTS_IN_USE = 16'h0318;
+  localparam int SLOTS_IDLE = 5;
 
   task automatic expect_register(input logic [15:0] address, input longint expected, input string name);
     spi_read(address, value);
@@ -339,23 +514,36 @@ module tb_top;
     if (hold) wait_us(30);
   endtask
 
+  // The nic keeps sending HELLO probes to the node ids that never answer, one every 4 us over the four
+  // ports, also while the network is held. A counter read is therefore repeated until the models saw no
+  // frame end while it was in flight, so that the register and the models count the same frames.
+  task automatic read_counter(input int index, output logic [31:0] counted, output real seen);
+    real earlier;
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      earlier = tb_get(snapshot_key[index]);
+      spi_read(snapshot_address[index], counted);
+      seen = tb_get(snapshot_key[index]);
+      if (seen == earlier) return;
+      tb_note($sformatf("%s read again, %0.0f frames ended during the read", snapshot_name[index], seen - earlier));
+    end
+    tb_check(0, $sformatf("%s changed during 8 reads in a row", snapshot_name[index]));
+  endtask
+
   task automatic take_snapshot();
     hold_network(1);
-    for (int i = 0; i < SNAPSHOTS; i++) begin
-      seen_at_start[i] = tb_get(snapshot_key[i]);
-      spi_read(snapshot_address[i], snapshot[i]);
-    end
+    for (int i = 0; i < SNAPSHOTS; i++) read_counter(i, snapshot[i], seen_at_start[i]);
     hold_network(0);
   endtask
 
   task automatic check_counters(input bit links, input bit ports, input bit transport);
     longint counted, seen;
+    real    seen_now;
     hold_network(1);
     for (int i = 0; i < SNAPSHOTS; i++) begin
       if (i < 16 && !links || i >= 16 && i < 32 && !ports || i >= 32 && !transport) continue;
-      spi_read(snapshot_address[i], value);
+      read_counter(i, value, seen_now);
       counted = longint'(value - snapshot[i]);
-      seen = longint'(tb_get(snapshot_key[i]) - seen_at_start[i]);
+      seen = longint'(seen_now - seen_at_start[i]);
       if (i < 16 && i % 2 == 1) begin
         seen = (seen % 256 + 256) % 256;
         counted = counted % 256;
@@ -363,9 +551,16 @@ module tb_top;
       tb_check(counted == seen, $sformatf("%s (%04x) rose by %0d during the case, the models saw %0d",
                                           snapshot_name[i], snapshot_address[i], counted, seen));
     end
+    // SLOTS_IN_USE includes the four slots that the allocator offers and the one in the packetizer's
+    // input register, so it reads 5 once every slot has been sent and acknowledged
     if (transport) begin
+`ifndef PLACEHOLDER_CORE
+      // planted fault: one slot never freed
+      if (tb_get("plant_slot_leak") != 0.0)
+        force dut.core.slots_in_use = {3{16'(SLOTS_IDLE + 1)}};
+`endif
       expect_register(TAGS_IN_USE, 0, "TAGS_IN_USE after the drain");
-      expect_register(SLOTS_IN_USE, 0, "SLOTS_IN_USE after the drain");
+      expect_register(SLOTS_IN_USE, SLOTS_IDLE, "SLOTS_IN_USE after the drain");
     end
     hold_network(0);
   endtask
@@ -652,6 +847,8 @@ module tb_top;
     if ($value$plusargs("traffic_us=%f", setting)) tb_set("traffic_us", setting);
     if ($value$plusargs("progress_us=%f", setting)) tb_set("progress_us", setting);
     if ($value$plusargs("frame_trace=%f", setting)) tb_set("frame_trace", setting);
+    if ($test$plusargs("trace_latency")) tb_set("trace_latency", 1);
+    if ($value$plusargs("credit_window=%f", setting)) tb_set("credit_window", setting);
     if ($value$plusargs("lane_phase_ps=%f", setting))
       for (int link = 0; link < 8; link++) tb_set($sformatf("lane_phase_ps %0d", link), setting);
 
@@ -686,6 +883,16 @@ module tb_top;
         tb_set("traffic_us", 600);
       end
       "top_smoke", "top_age_field": tb_set("check_latency", 1);
+      "top_rated_load": begin
+        // the rated point: 120-byte fragments on average and 2.4 Gb/s over the eight links, that is
+        // 192 characters a fragment at 600 Mb/s, of which 135 carry it and one is the gap after it,
+        // so stalls add 56 characters on average
+        tb_set("fragment_min", 60);
+        tb_set("fragment_max", 180);
+        tb_set("stall_share", 0.5);
+        tb_set("stall_max", 223);
+        tb_set("check_latency", 1);
+      end
       "top_silent_node", "top_silent_credit": tb_set("traffic_us", 3000);
       default: ;
     endcase
@@ -702,6 +909,7 @@ module tb_top;
     case (case_name)
       "placeholder_loopback": case_placeholder_loopback();
       "top_smoke": case_smoke();
+      "top_rated_load": case_smoke();
       "top_power_on_walk": case_smoke();
       "top_lane_jitter": case_smoke();
       "top_short_frames": case_smoke();

@@ -149,3 +149,113 @@ Every traffic case reached word lock at 3,045 us and farm resynchronisation at 4
 ## Smoke test in the CI run of commit 0e7c4a2
 
 The CI run from a fresh clone (`make test`) built the top level from the committed tree, after the reset rework, and ran the smoke list: `top_spi_registers` passes (42 checks), `top_smoke` fails with 117 checks passed and 394 failed in 685 s of wall time (5 ms simulated). All 666 fragments accepted were delivered exactly once, with no payload, duplicate or scoreboard error. The failures are the ones listed above: 390 DATA frames carry a short age, CONTROL_FRAMES_SENT is short on two ports, SLOTS_IN_USE reads 5 after the drain, and 324 fragments leave after more than 50 us (worst first-send latency 118.48 us). `top-smoke` stays a listed miss.
+
+# Latency, offered load and counters
+
+These runs used the tree of commit 7d9c7c6 with the testbench changes below, three cases at a time on the shared machine (6.9 us of simulated time a second). The RTL is unchanged.
+
+## Latency trace
+
+`make -f tb/top/Makefile build TRACE=1` builds `build/tbtop/top_trace/Vtb_top` with the latency trace, and `+trace_latency` turns it on. The trace reaches into the links and the packetizer by name, so it is left out of the ordinary build. It follows every fragment from the end of its last character on the lane through its commit (the committed pointer of the link's FIFO moves past it), the head of the FIFO (the header word is the valid word at the read side), the packer (header word and last payload word taken), the chunk header written to its slot, the close of the slot (the path starts ENQUEUE for its link), ALLOC, the first SEND and the start of its frame on the wire. It also counts the lane characters of the boards by what they carried, samples the FIFO levels, READY_SLOTS, the open slots and the count N every microsecond, and counts the core clocks with credit held and the clocks of each packer state.
+
+| Stage (mean / worst, us) | top_smoke | top_rated_load |
+|---|---|---|
+| commit after the last character | 0.08 / 0.08 | 0.08 / 0.08 |
+| head of the FIFO after the commit | 41.61 / 98.88 | 27.43 / 61.02 |
+| header taken after reaching the head | 3.87 / 7.74 | 4.20 / 9.43 |
+| last word taken after the header | 0.17 / 0.34 | 0.19 / 0.30 |
+| slot closed after the last word | 3.98 / 10.51 | 3.88 / 9.59 |
+| ALLOC after the close | 0.30 / 0.30 | 0.30 / 0.30 |
+| SEND after ALLOC | 0.28 / 0.74 | 0.27 / 0.82 |
+| frame on the wire after SEND | 1.12 / 4.17 | 1.11 / 3.85 |
+| fragments over 50 us (scoreboard) | 328 of 666, worst 107.75 | 149 of 583, worst 71.19 |
+
+The fragments over 50 us spent 60.6 us (top_smoke) and 46.7 us (top_rated_load) on average between their commit and the head of their FIFO, and no more than the others in every later stage. The excess is the wait in the link FIFOs. It grows while the FIFOs fill: in top_smoke the fragments whose last word came in the first 50 us of traffic waited 9.7 us there on average, and those of the next 50 us waited 47.8 us.
+
+## Offered load against the packer
+
+| Figure | top_smoke | top_rated_load | rated point |
+|---|---|---|---|
+| fragment size | 1 to 200 bytes, mean 101.6 | 60 to 180 bytes, mean 119.3 | mean 120 bytes |
+| lane characters a fragment, with the gap after it | 114.8 + 7.0 | 132.7 + 58.9 | |
+| offered by the boards without credit waits | 3.20 Gb/s | 2.39 Gb/s | 2.4 Gb/s |
+| lane characters spent waiting for credit | 43.7 % | 22.4 % | |
+| core clocks with credit held | 89.5 % | 84.1 % | |
+| FIFO words, mean over eight links / largest on one link | 1,310 / 348 | 955 / 251 | |
+| N mean / largest (SLOT_THRESHOLD 24) | 47.7 / 81.7 | 36.5 / 55.9 | |
+| READY_SLOTS largest | 1 | 1 | |
+| packer: fragments, FIFO words taken while traffic ran | 580, 8,254 | 529, 8,633 | |
+| packer: core clocks a fragment, share of clocks idle | 41.4, 2.4 % | 45.4, 2.4 % | 32 at most |
+| packer throughput | 1.93 M fragments/s, 1.57 Gb/s | 1.76 M fragments/s, 1.68 Gb/s | 2.5 M fragments/s |
+
+The packer clocks of a fragment in top_smoke are 14.4 in PACK_PAYLOAD (14.2 FIFO words), 11.1 in PACK_LOOKUP, 5.6 in PACK_CLOSE_WAIT (the path serves slot closes after every other operation and alternates them with SEND), 3.4 in PACK_OPEN, 1.7 in PACK_CHUNK and about one in each of the other states. The path was busy 56 % of the clocks (SEND 23.8 %, ENQUEUE 17.4 %, EVENT 10.6 %), and the ports never had more than one ready slot waiting.
+
+## Cause
+
+The packer is the bottleneck, at the rated point as well as in top_smoke. At 2.4 Gb/s and a mean fragment of 120 bytes it must take 2.5 M fragments a second, that is at most 80 M / 2.5 M = 32 core clocks a fragment with no idle clock, and it takes 45.4 (1.68 Gb/s). The boards fill the FIFOs faster than the packer empties them, the count N then exceeds SLOT_THRESHOLD through its FIFO term alone (1,310 / 32 = 41 slots in top_smoke), and credit stays held for most of the run.
+
+In top_smoke the hold first rose between 20 and 40 us after traffic started (N 22.0 at 4,594 us, 39.8 at 4,614 us). With the hold set all the time, the FIFOs then still rose from 1,080 to 2,169 words over the next 40 us, and drained over the following 80 us at the packer's rate, in cycles of about 140 us (the trace lines "fifo words ... credit held").
+
+The hold does not bound the FIFO term. While it is set the link keeps sending the same freed_blocks, but the window of the board is still the whole FIFO (unit details, LVDS link), so every board can fill its FIFO to 512 words. The packer serves the links in turn, so a FIFO of w words drains in 8 w / R, where R is the packer's rate in FIFO words. With the measured R of 8,254 words in 300 us (27.5 M words/s), the 348 words of the fullest FIFO take 101 us, which is the worst FIFO wait seen (98.9 us), and a full FIFO would take 149 us. Even at one word a core clock a full set of FIFOs (4,096 words) takes 51 us. The latency derivation (sizing, Latency) assumes that what the boards send after the hold rises is packed into slots at the links' rate, 8 x 7.5 M words/s, so that N counts it as slots that leave at the ports' rate. At the links' peak of 3.53 M fragments a second of 120 bytes, that leaves the packer 80 M / 3.53 M - 16.5 = 6.2 clocks a fragment beyond its 16.5 FIFO words, against about 29 now. So the failure of top_smoke is not only a matter of its offered load (3.2 Gb/s at 102 bytes, beyond the rated point): top_rated_load fails in the same stage. This is a design fault of the packer's throughput together with the credit window, and its fix is not part of these runs.
+
+A run with a smaller window separates the two faults. `+credit_window=128` makes the boards of the harness keep to 8 x freed_blocks + 128 words instead of + 512, which no longer admits fragments above 1,016 bytes and is therefore only a measurement:
+
+| Trace run, window 128 words | top_smoke | top_rated_load |
+|---|---|---|
+| fragments over 50 us, worst latency | 4, 56.64 us | 0, 42.50 us |
+| head of the FIFO after the commit, mean / worst | 18.13 / 45.05 us | 15.28 / 30.96 us |
+| FIFO words, mean / largest on one link | 614 / 123 | 578 / 120 |
+| credit held | 73.1 % | 66.7 % |
+| packer core clocks a fragment | 41.7 | 46.6 |
+| payload carried | 1.77 Gb/s | 1.82 Gb/s |
+
+The window bounds the FIFO wait (8 x 120 words / 27.5 M words/s = 35 us), but the throughput stays at the packer's 1.8 Gb/s. For the FIFO term to stay within the 32 us of the derivation, the window must not exceed 32 us x R / 8, 110 words at the measured R and 320 words at one word a core clock. Only the latter admits a fragment of 2,040 bytes (257 words), so the fix needs a faster packer as well as a window, or a hold, that takes the packer's rate into account.
+
+## Counters
+
+CONTROL_FRAMES_SENT was short by one on one or two ports because the check raced the traffic, not because a count was lost. The NIC probes the node ids that never answer (1,087 HELLO frames in top_smoke), one every 4 us over the four ports, also while the phys hold the frames towards the NIC. The testbench read the models' count and then the register, whose value is taken during the SPI read (6.6 us), so a probe that ended in between was counted by the register at the start of the case and by the models at the end, and the difference came out one short each time. A counter read is now repeated until the models saw no frame end during it. The repeat was needed on three to six reads a case (on every port in turn, "read again, 1 frames ended during the read"), and the counts then agree on every port.
+
+SLOTS_IN_USE reading 5 after the drain is the specified value. The buffer manager section (Slot allocation) says that SLOTS_IN_USE "counts every allocated slot, including the four slots waiting in the queue and the slot that the packetizer holds in its input register, so it reads 5 when no traffic is queued". The check now expects 5.
+
+| Check | Before (top_smoke, top_link_crc_busy) | After |
+|---|---|---|
+| CONTROL_FRAMES_SENT | port 1 rose by 58 and port 3 by 63, one less than seen; port 3 in top_link_crc_busy | equal on every port in both cases |
+| SLOTS_IN_USE after the drain | reads 5, 0 expected | reads 5, 5 expected |
+| latency over 50 us | 324, worst 118.48 us | 328, worst 107.75 us (unchanged RTL, traffic starts later) |
+| DATA age | failing | failing (not part of these runs) |
+
+## The rated-load case
+
+`top_rated_load` (list `full`, `+limit_us=8000`) runs the traffic of `top_smoke` at the rated point: fragments of 60 to 180 bytes (mean 120) and stalls of 1 to 223 characters after half of them, 56 characters on average, so that the boards offer 2.4 Gb/s over the eight links. It checks the latency bound like `top_smoke`, which is left as it was. It fails on the latency as described above, so it is not in the smoke list.
+
+## Planted faults of the new checks
+
+The planted faults `counter` and `control_counter` of the harness used to add their frame at time 0, before the counters were first read, so they could not fail the check. They now add it at the first frame of their kind after traffic starts.
+
+| Plant | Case | First failure |
+|---|---|---|
+| `+plant=counter_moving` (the models' count of port 0 rises during every read) | top_smoke | "port 0 CONTROL_FRAMES_SENT changed during 8 reads in a row" at 4,481.350 us |
+| `+plant=slot_leak` (the SLOTS_IN_USE level forced to 6 before it is read) | top_link_crc_busy | "SLOTS_IN_USE after the drain (0318) reads 6, the models saw 5" |
+| `+plant=control_counter` (the models count one control frame too many) | top_smoke | "port 2 CONTROL_FRAMES_SENT (0221) rose by 149 during the case, the models saw 150" |
+| `+plant=counter` (the models count one DATA frame too many) | top_smoke | "port 0 DATA_FRAMES_SENT (0200) rose by 137 during the case, the models saw 138" |
+
+## Runs
+
+| Case | Build | Accepted, delivered once | Worst latency | Over 50 us | Failures left | Wall time |
+|---|---|---|---|---|---|---|
+| top_smoke | ordinary | 666, 666 | 107.75 us | 328 | latency, DATA age (379 frames) | 1,042 s |
+| top_rated_load | ordinary | 583, 583 | 71.19 us | 149 | latency, DATA age (352 frames) | 1,038 s |
+| top_spi_registers | ordinary | | | | none, PASS (42 checks) | 53 s |
+| top_smoke | trace | 666, 666 | 107.75 us | 328 | as above | 1,021 s |
+| top_rated_load | trace | 583, 583 | 71.19 us | 149 | as above | 1,020 s |
+| top_link_crc_busy | trace | 848, 848 | 117.56 us | 486 | DATA age (latency not checked in this case) | 1,031 s |
+| top_network_faults | ordinary | 1,324, 1,324 | 112.27 us | 801 | DATA age (latency not checked) | 886 s |
+| top_reset_sram | ordinary | 689, 689 | 107.75 us | 345 | DATA age, and "sram write data for 0034f not driven" at 4,729.826 us | 817 s |
+
+The counters agreed in both of the last two cases. The undriven SRAM write of `top_reset_sram` comes at the sram reset in the middle of the traffic, which suggests a write burst cut between its command and its data. The earlier run of this case did not meet it, and it was not looked into further.
+
+The trace does not change the results of a case. Before the counter changes, top_smoke gave 324 fragments over 50 us (worst 118.48 us) and top_link_crc_busy 480 (worst 104.02 us), because the traffic then started a few reads earlier.
+
+## Not run and weaknesses
+
+The other cases of the full list were not run with these changes. The trace saw every stage of 568 of the 666 fragments of top_smoke. The others started before the trace took its first sample, or sat in a slot that a flush closed after its link had opened the next one, because a close is matched to the last slot that its link wrote. The trace names signals inside the links and the packetizer (`fifo_voted`, `word_reg`, `voted.pack`, `voted.op`), so a change of those names breaks only the TRACE=1 build. The DATA age is still checked against the arrival time on the lane, and it fails as before.

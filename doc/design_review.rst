@@ -213,9 +213,9 @@ The first integration did not fit the device, and the rework that followed chang
    * - DR-26
      - The packetizer stamps a fragment's arrival when the fragment reaches the head of its link FIFO. A fragment that waits behind others in the 512-word FIFO (up to about 68 us at the link rate) carries a DATA age short by its wait, which the farm uses to discard fragments older than 50 us.
      - medium
-     - Stamp the arrival when the link commits the fragment, carried with the fragment to the packetizer.
-     - ``top_smoke`` (age check)
-     - not fixed
+     - The link writes its view of the tag engine's microsecond time at the commit into the header word (arrival field), and the packetizer takes a slot's time from the arrival of its first fragment.
+     - ``top_smoke`` (age check), ``nic_link_arrival_tb``, ``tb_pkt_arrival``
+     - passing: ``nic_link_arrival_tb``, ``tb_pkt_arrival``. ``top_smoke`` not run on the change at the time of this table
    * - DR-27
      - The published pointer of a commit FIFO must stay still for a whole handshake turn, so it does not reload its voted value every clock. Two upsets in different copies of it within one turn (a few clocks) are not masked.
      - low
@@ -228,3 +228,9 @@ The first integration did not fit the device, and the rework that followed chang
      - A frame raises a port counter at most once, frames are at least 84 rx clocks apart, and a turn takes a few clocks of each side, so no two events of one counter fall into one turn.
      - ``top_smoke`` (port counters)
      - argued, not checked by a test
+   * - DR-29
+     - The latency bound assumes that the packer empties the link FIFOs faster than the boards fill them, and that the credit hold stops the boards. In the top-level testbench the packer spent 41 to 45 core clocks a fragment, against 32 at the rated point (120 bytes mean, 2.5 M fragments a second), and the hold only freezes ``freed_blocks``, so each board may still fill its whole 512-word FIFO. At the rated point the eight FIFOs then held 955 words on average and a fragment waited up to 61 us in its FIFO before the packer read it (``top_rated_load``: 149 of 583 fragments over 50 us, worst 71.19 us). The packer was then reworked to 27.8 clocks for a 15-word fragment in its unit testbench, which is within the rated point but still far from the links' peak.
+     - high
+     - Not fixed. The FIFO wait stays within 32 us only if the board's window is at most 32 us x packer rate / 8 links: 110 words at the measured rate, 320 words at one word a clock. Only the second admits a 2,040-byte fragment (256 words), so the fix needs a packer that approaches one word a clock with a few clocks of overhead a fragment, and a window that the hold can bound in fragments as well as in words.
+     - ``top_rated_load``, ``top_smoke`` (latency check)
+     - failing

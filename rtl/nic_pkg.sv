@@ -67,7 +67,8 @@ package nic_pkg;
 
   // fragment FIFO header word (link to packetizer), data bits
   typedef struct packed {
-    logic [15:0] link_seq;
+    logic [3:0]  reserved;
+    logic [11:0] arrival;
     logic [15:0] length;
     logic [31:0] event_number;
   } frag_header_t;

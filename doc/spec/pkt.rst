@@ -8,7 +8,7 @@ The unit is built from three copies of ``nic_packetizer_copy``, which hold the s
 Packing
 -------
 
-The packer serves the links that show a fragment in round-robin order and handles one fragment at a time. A fragment can be picked once its arrival time is in the link table (below). The packer loads the fragment header word into the head register, and the data path reduces the corrected header to a (53,46) word that holds its length, its event's block (event number >> ASSIGN_BLOCK) and the error flags of the header. The block selects the assignment entry, and the entry names the destination when it is valid and its block tag (block >> 10) matches. A fragment without a matching entry stays at the head of its FIFO and the packer moves on to the next link. Once it has waited for CREDIT_WAIT it is read and dropped (FRAGMENTS_UNASSIGNED).
+The packer serves the links that show a fragment in round-robin order and handles one fragment at a time. The header word of a fragment holds the event number in bits [31:0], the payload length in bytes in [47:32] and the arrival time in [59:48]. The arrival time is the tag engine's 12-bit microsecond time base as the link saw it when it committed the fragment, so it counts the fragment's wait in the link FIFO. The packer loads the fragment header word into the head register, and the data path reduces the corrected header to a (53,46) word that holds its length, its event's block (event number >> ASSIGN_BLOCK) and the error flags of the header. The block selects the assignment entry, and the entry names the destination when it is valid and its block tag (block >> 10) matches. A fragment without a matching entry stays at the head of its FIFO and the packer moves on to the next link. Once it has waited for CREDIT_WAIT it is read and dropped (FRAGMENTS_UNASSIGNED).
 
 Each link has one open slot. Its open flag is triplicated, and its fields are kept in the link table, one (21,15) codeword per field and link:
 
@@ -23,36 +23,62 @@ Each link has one open slot. Its open flag is triplicated, and its fields are ke
      - slot number of the open slot
    * - TIME
      - 1
-     - arrival time of the first fragment in the slot
+     - arrival time of the first fragment in the slot, from its header
    * - DEST
      - 2
      - destination of the open slot
    * - COUNT
      - 3
      - fragments ended in the slot and words written
-   * - HEAD
-     - 4
-     - arrival time of the fragment at the head of the link FIFO
    * - WAIT
-     - 5
+     - 4
      - time of the first failed lookup of the head fragment
    * - RESTRICT
-     - 6
+     - 5
      - destination for which the link is restricted
 
 The word address is the field number times 8 plus the link. While the header is decoded, the packer reads DEST, COUNT, RESTRICT and SLOT of its link on port A, and the current slot register of the data path takes the SLOT codeword. A field read with a single error is written back corrected and the fragment is picked again later.
 
-The open slot is closed before the fragment is written when the fragment goes to another destination, or when it has at most 31 payload words and they do not fit with a chunk header in the words left. A chunk is a chunk header word and up to 31 payload words. The data path builds the chunk header from the corrected head register and the chunk length and offset that follow from the header length and the payload words still to be packed. Payload words are passed from the fragment FIFO to the slot write stream with the check bits that the link made. A fragment longer than the room left fills the slot and continues in new slots. A slot with fewer than two words left is closed at once. The packer writes COUNT back when a fragment ends and before it asks for a close.
+The open slot is closed before the fragment is written when the fragment goes to another destination, or when it has at most 31 payload words and they do not fit with a chunk header in the words left. A chunk is a chunk header word and up to 31 payload words. The copies plan the length and offset of the next chunk from the header length and the payload words still to be packed. The data path encodes the event number of the corrected head register into a (72,64) codeword every clock and builds the chunk header by adding the codeword of the planned fields, which is possible because the code is linear. Payload words are passed from the fragment FIFO to the slot write stream with the check bits that the link made. A fragment longer than the room left fills the slot and continues in new slots. A slot with fewer than two words left is closed at once. The packer writes COUNT back when a fragment ends and before it asks for a close.
 
-A new slot is taken from the buffer manager's free slot stream. Opening it copies HEAD to TIME and writes SLOT and DEST. The slot write stream carries the SRAM word address {slot, word} with (24,6) check bits, encoded from the corrected current slot register, and the word. Its output holds two words, so the packer moves one word a clock while the buffer manager takes them.
+A new slot is taken from the buffer manager's free slot stream. Opening it writes TIME, SLOT and DEST. The TIME codeword is encoded in the data path from the arrival field of the corrected head register, so an upset of the head register is corrected before the field is encoded, and the time reaches the descriptor and the ALLOC request without being decoded again. The slot write stream carries the SRAM word address {slot, word} with (24,6) check bits, encoded from the corrected current slot register, and the word. Its output holds two words, so the packer moves one word a clock while the buffer manager takes them.
 
-Port B of the link table belongs to the scan and to slot closes. The scan reads one field a clock over fields 0 to 6 of all links, a pass in 56 clocks (0.7 us). It writes back a field with a single error and decides from the clean ones:
+Port B of the link table belongs to the scan and to slot closes. The scan reads one field a clock over fields 0 to 5 of all links, a pass in 48 clocks (0.6 us). It writes back a field with a single error and decides from the clean ones:
 
-* TIME of an open slot whose first fragment became visible FLUSH_TIME or more microseconds ago asks for a close of that slot (flush);
+* TIME of an open slot whose first fragment was committed by its link FLUSH_TIME or more microseconds ago asks for a close of that slot (flush);
 * WAIT of a link whose head fragment is unassigned marks it late once CREDIT_WAIT has passed;
 * RESTRICT releases the restriction of the link during a release pass (below).
 
-A scan read becomes stale, and its decision and write-back are dropped, when port A writes the same word before the data is seen. When a link shows a fragment whose arrival time is not yet stamped, port B writes HEAD with the current time instead of a scan read, so the stamp is at most a few clocks late. The time base is the tag engine's 12-bit microsecond count, synchronized and voted in each copy.
+A scan read becomes stale, and its decision and write-back are dropped, when port A writes the same word in the clock of the read or before the data is seen. A corrected word written back on port B gives way to a port A write of the same word in the same clock. The time base that the scan compares with is the tag engine's 12-bit microsecond count, synchronized and voted in each copy.
+
+Packing rate
+------------
+
+Apart from its payload words, the packer spends 10 clocks on a fragment. The link is picked in the last clock of the previous fragment. The header takes a clock to load and one to reduce. The four link table reads and the assignment lookup then run side by side for six clocks, the lookup starting as soon as the reduced header is clean. The chunk header takes one clock, in which the header word also leaves the FIFO. Payload words move one a clock. A fragment that opens a slot adds three clocks for the TIME, SLOT and DEST writes, and the chunk header is written in the third of them. A close waits for the path to read the fields of the closed slot. A slot costs the path a close and a SEND, 32 clocks together, so slots of a few short fragments are limited by the path and not by the packer.
+
+.. list-table:: Packing cost with all eight links busy and four destinations (rate probe of ``runs/pkt``)
+   :header-rows: 1
+
+   * - Payload words per fragment
+     - Clocks per fragment
+     - Clocks per slot
+   * - 1
+     - 15.4
+     - 61.8
+   * - 8
+     - 23.9
+     - 48.1
+   * - 15
+     - 27.8
+     - 55.5
+   * - 31
+     - 43.0
+     - 43.0
+   * - 255
+     - 399.0
+     - 44.3
+
+The rated point is a mean fragment of 120 bytes (15 payload words) from eight links at 2.4 Gb/s, 2.5 M fragments a second, which leaves 32 core clocks a fragment. The packer takes 27.8, slot closes included.
 
 Descriptors and lists
 ---------------------
@@ -66,7 +92,7 @@ The ALLOC request is the tag descriptor codeword (``outstanding`` set), encoded 
 Destination table path
 ----------------------
 
-Every change to the destination table goes through one read-modify-write path, one operation at a time: read both words on port A into the working registers of the data path, decide on their stored bits in each copy, and write both words back from the working registers. Each copy registers the changes that it decides (a field set, cleared, incremented or taken from the credit word), and the data path applies the voted changes in the next clock to the corrected words, with the check bits updated from the change. The words are therefore never encoded again from decoded data. A decision waits a clock while a working word shows a single error, and a reader of the words waits a clock while a change is still to be applied. A double error is reported and the operation goes on with the stored bits. The operations are:
+Every change to the destination table goes through one read-modify-write path, one operation at a time: read both words on port A into the working registers of the data path, decide on their stored bits in each copy, and write both words back from the working registers. Each copy registers the changes that it decides (a field set, cleared, incremented or taken from the credit word), and the data path applies the voted changes in the next clock to the corrected words, with the check bits updated from the change. The words are therefore never encoded again from decoded data. A decision waits a clock while a working word shows a single error, and a reader of the words waits a clock while a change is still to be applied. A double error is reported and the operation goes on with the stored bits. The comparisons of the words that take a carry chain (sequence number against credit limit, resend count against RESEND_LIMIT, the credit word against the credit limit, the probe and wait times, and the new incarnation of a pair event) are made in each copy in every clock in which the parities of the working words, the credit word and the pair word are even, and registered. They are valid from the next clock until a word is loaded or changed, so a decision waits one clock after the words are loaded and one after a change is applied. Each copy makes a decision as if it did not wait and puts back what the decision changed when a parity is odd, so the parity comes last in the decision logic. The operations are:
 
 .. list-table:: Operations of the destination table path
    :header-rows: 1
@@ -96,11 +122,11 @@ Every change to the destination table goes through one read-modify-write path, o
      - every 256 clocks
      - corrects one pool word, link word and ring word
 
-The path alternates SEND with the other operations when both wait. Pair events, destination events, credit updates, walk checks, slot closes and scrubs are served in that order. A SEND takes 16 core clocks, a table operation 7 to 9 without its HELLO or RETIRE, and a slot close 12.
+The path alternates SEND with the other operations when both wait. Pair events, destination events, credit updates, walk checks, slot closes and scrubs are served in that order. A SEND takes 18 core clocks, a table operation 9 to 11 without its HELLO or RETIRE, and a slot close 14.
 
 Declaring a destination down sets its link state to DOWN, walks its list and releases every queued slot to the buffer manager (SLOTS_DROPPED_DOWN), and sends RETIRE. A pair restart (HELLO step 1) drops the queued slots in the same way (SLOTS_DROPPED_RESTART), retires the old session if the pair was UP, raises the incarnation if the session was used, and restarts at sequence number 0 with SYN and a credit limit of 512. A HELLO answer to a pair in DOWN restarts it in the same way and brings it UP (step 5). An answer in SYNC that holds the current incarnation brings the pair UP and tells the filter with command 1 (step 4). A probe is answered with the incarnation and SYN as they are after the operation (step 3). Every raise of an incarnation is passed on as ``incarnation_used``, which the INCARNATION register follows.
 
-The destination walk reads one entry on port B every 8 clocks, a pass in 102 us. A read of the entry that port A writes in the same clock is discarded and read again. The data path registers whether either word of the read has a nonzero syndrome, and the walk takes that flag a clock after the word. An upset of the flag can only ask for a needless CHECK or leave an error for the next pass. The walk asks the path for CHECK when a word is not clean, when the entry has waited for credit for CREDIT_WAIT with slots queued, or when a pair in DOWN or SYNC is due for a probe. Probes run on a 64 us clock (the time base bit 5), every HELLO_PERIOD, doubling after every probe up to 64 x HELLO_PERIOD, and at most one every 320 clocks (4 us). After a core reset every pair is in SYNC with the incarnation INCARNATION + 1 and is probed at once, except the NIC's own node id.
+The destination walk reads one entry on port B every 8 clocks, a pass in 102 us. A read of the entry that port A writes in the same clock is discarded and read again. The data path registers whether either word of the read has a nonzero syndrome, and the walk takes that flag a clock after the word, together with its own tests of the word, which it registers in the clock that the word arrives. An upset of the flag can only ask for a needless CHECK or leave an error for the next pass. The walk asks the path for CHECK when a word is not clean, when the entry has waited for credit for CREDIT_WAIT with slots queued, or when a pair in DOWN or SYNC is due for a probe. Probes run on a 64 us clock (the time base bit 5), every HELLO_PERIOD, doubling after every probe up to 64 x HELLO_PERIOD, and at most one every 320 clocks (4 us). After a core reset every pair is in SYNC with the incarnation INCARNATION + 1 and is probed at once, except the NIC's own node id.
 
 Stream inputs
 -------------
@@ -254,14 +280,14 @@ Memories
      - 23
      -
 
-Every memory has its output register on (two-clock reads). The copies decide on the stored bits of a word whose parity is even. A pool, link, ring or assignment word with a single error is written back from the data path's corrector and read again, so no copy carries a decoder of a table word. The pool word is checked once in the data path, a clock after the read, and the copies take the registered flags. Each copy chooses the upset to report and counts the errors, and the data path adds the memory, the address of the word as it was read, and the registered syndrome, two clocks after the word was checked. The stream inputs and the head register report as memory 4, the link table and the current slot register as memory 7. The assignment table is scrubbed by its own walker, one word every 512 clocks (6.55 ms a pass), and a write-back is cancelled when an ASSIGN wrote the word after the scrub read. The pool, link and ring words are scrubbed by SCRUB, one address every 256 clocks (6.55 ms). The destination table is scrubbed through the walk and CHECK (102 us), and the link table by its scan (0.7 us).
+Every memory has its output register on (two-clock reads). The copies decide on the stored bits of a word whose parity is even. A pool, link, ring or assignment word with a single error is written back from the data path's corrector and read again, so no copy carries a decoder of a table word. The pool word is checked once in the data path, a clock after the read, and the copies take the registered flags. Each copy chooses the upset to report and counts the errors, and the data path adds the memory, the address of the word as it was read, and the registered syndrome, two clocks after the word was checked. The stream inputs and the head register report as memory 4, the link table and the current slot register as memory 7. The assignment table is scrubbed by its own walker, one word every 512 clocks (6.55 ms a pass), and a write-back of a scrub or lookup read is cancelled when an ASSIGN wrote the word after the read. The pool, link and ring words are scrubbed by SCRUB, one address every 256 clocks (6.55 ms). The destination table is scrubbed through the walk and CHECK (102 us), and the link table by its scan (0.6 us).
 
 Protected state
 ---------------
 
-Triplicated with voted feedback in ``copy_a``, ``copy_b`` and ``copy_c`` of ``nic_packetizer_copy``: the open, arrival, unassigned, late, restriction and cap-wait flags of each link and its fragment ready, the packer state with the fill, fragment count, destination and restriction of the current link, the chunk in progress, the slot write buffer pointers, the link table scan and its stale flags, the stream holding flags and readies, the assignment port and ASSIGN writer, the path state, the free descriptor head and count, the ring head and tail, READY_SLOTS, the pending slot closes, the destination walk, the scrub pointers, the probe clock and spacing, the highest incarnation and the output valid flags. The memory port controls, the changes of the working words, the credit hold, the counter increments and the upset report are registers of each copy that are recomputed every clock from the voted state, so they have no voter of their own. The sum of the FIFO levels is voted state.
+Triplicated with voted feedback in ``copy_a``, ``copy_b`` and ``copy_c`` of ``nic_packetizer_copy``: the open, unassigned, late, restriction and cap-wait flags of each link and its fragment ready, the packer state with the fill, fragment count, destination and restriction of the current link, the chunk in progress and the plan of the next chunk, the slot write buffer pointers, the link table scan and its stale flags, the stream holding flags and readies, the assignment port and ASSIGN writer, the path state with the registered comparisons of the working words, the free descriptor head and count with its threshold flags, the ring head and tail, READY_SLOTS, the pending slot closes, the destination walk, the scrub pointers, the probe clock and spacing, the highest incarnation and the output valid flags. The memory port controls, the changes of the working words, the credit hold, the counter increments and the upset report are registers of each copy that are recomputed every clock from the voted state, so they have no voter of their own. The sum of the FIFO levels is voted state.
 
-The data path holds, once: the head register, the reduced header, the working destination words, the current slot, the stream holding registers, the reduced ASSIGN range and the next assignment entry, the slot write buffer and the request, release and HELLO output registers. Every one of them holds codewords. The data path also registers the syndromes of the words that the copies check by parity and the memory, address and syndrome fields of the upset report, which are diagnostic data and not triplicated. The memory ports, the data path controls and the changes of the working words take the vote of the three copies. Voter disagreements are reported for the packer and path states, the free descriptor head and count, the ring pointers, READY_SLOTS and the open slot flags.
+The data path holds, once: the head register, the codewords of its event number and its arrival field, the reduced header, the working destination words, the current slot, the stream holding registers, the reduced ASSIGN range and the next assignment entry, the slot write buffer and the request, release and HELLO output registers. Every one of them holds codewords. The data path also registers the syndromes of the words that the copies check by parity and the memory, address and syndrome fields of the upset report, which are diagnostic data and not triplicated. The memory ports, the data path controls and the changes of the working words take the vote of the three copies. Voter disagreements are reported for the packer and path states, the free descriptor head and count, the ring pointers, READY_SLOTS and the open slot flags.
 
 Verification
 ------------

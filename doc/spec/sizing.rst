@@ -228,6 +228,8 @@ The bound does not cover the slots of a destination that has slots on its wait l
 
 The packetizer as its own section specifies it differs from these assumptions in two ways. It serves the destinations that can send round-robin, one slot a round, so a slot of a destination that holds many of the queued slots waits for a round of every other ready destination for each of its own slots ahead of it. Its count N leaves out the first transmissions between the scheduler and the port FIFOs (up to 16 in the tag engine's FIFOs and four in the regions of the buffer manager's read buffer), which matter to the bound. In the transport model, whose count also leaves them out, the worst latency was 57 us with 32 SENDs on that path and 48.8 us with 16 (``runs/model/rate-runs.md``, earlier attempts). The 46.3 us bound is therefore not shown for the packetizer as specified, and ``rate_peak_latency`` is the check.
 
+The derivation also assumes that the packer empties the fragment FIFOs faster than the links fill them, so that the overshoot sits in slots. At the rated point the packer needs 27.8 core clocks a 120-byte fragment (``runs/pkt/README.md``), within the 32 clocks of 2.5 M fragments a second but far from the links' peak, and the credit hold only freezes ``freed_blocks``, so each board can still fill its whole FIFO. A FIFO wait within 32 us needs a window of at most 32 us x packer rate / 8 links, which is 320 words at one word a clock and less at the measured rate. The bound is therefore not met while the window is the whole FIFO (design review DR-29).
+
 Other sizes
 -----------
 

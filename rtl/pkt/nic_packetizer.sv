@@ -75,6 +75,8 @@ module nic_packetizer
 
   // data path registers, every word in them is a codeword
   logic [HEADER_CODE_W-1:0]     head_word;
+  logic [39:0]                  event_code;
+  logic [LINK_CODE_W-1:0]       arrival_code;
   logic [BLOCK_CODE_W-1:0]      block_word;
   logic [BLOCKS_CODE_W-1:0]     range_blocks;
   logic [ASSIGN_CODE_W-1:0]     assign_entry;
@@ -325,7 +327,8 @@ module nic_packetizer
   // an ASSIGN range reduced to the blocks it covers entirely, from the range word that the copies checked
   logic [31:0]   range_first, range_last, block_mask;
   logic          first_partial, last_partial;
-  logic [32:0]   range_begin, range_end, range_count;
+  logic [32:0]   range_begin, range_end;
+  logic [33:0]   range_difference;
   range_blocks_t reduced;
 
   always @* begin
@@ -336,18 +339,21 @@ module nic_packetizer
     last_partial = (range_last & block_mask) != block_mask;
     range_begin = {1'b0, range_first >> block_shift} + 33'(first_partial);
     range_end = {1'b0, range_last >> block_shift} + 33'(!last_partial);
-    range_count = range_end - range_begin;
+    range_difference = {1'b0, range_end} - {1'b0, range_begin};
     reduced = '0;
     reduced.tag = range_begin[31:10];
     reduced.partial = 2'(first_partial) + 2'(last_partial);
-    reduced.valid = range_end > range_begin && range_last >= range_first;
-    reduced.count = range_count > 33'd1024 ? 11'd1024 : range_count[10:0];
+    // the count and the test for a covered block come from the one difference, without comparators
+    reduced.valid = !range_difference[33] && range_difference != '0 && range_last >= range_first;
+    reduced.count = range_difference[32:11] != '0 || (range_difference[10] && range_difference[9:0] != '0) ?
+                    11'd1024 : range_difference[10:0];
     reduced.first = range_begin[NODE_W-1:0];
   end
 
   // encoders, each fed by voted fields or by corrected words
   logic [63:0]           chunk, descriptor;
   fragment_block_t       fragment;
+  logic [14:0]           arrival;
   logic [21:0]           block_tag;
   range_blocks_t         blocks_held;
   logic [35:0]           assign_value;
@@ -364,25 +370,22 @@ module nic_packetizer
   assign unused_bits = ^{range_blocks[71:64], blocks_held.spare, blocks_held.valid, blocks_held.partial,
                          blocks_held.count, blocks_held.first, node_fixed[17:10], session.resends, session.link, session.credit_limit};
   /* verilator lint_on UNUSEDSIGNAL */
-  // chunk offset and length follow from the header length and the words still to be packed
-  logic [10:0] fragment_length;
-  logic [8:0]  fragment_words, words_done;
-  logic [7:0]  chunk_length;
-  assign fragment_length = head_fixed[42:32];
-  assign fragment_words = 9'((fragment_length + 11'd7) >> 3);
-  assign words_done = fragment_words - control.words_left;
-  assign chunk_length = control.chunk_last ? 8'(fragment_length - {words_done, 3'b000}) : {control.chunk_words, 3'b000};
-  assign chunk = {4'd0, control.chunk_last, control.link, chunk_length, 16'({words_done, 3'b000}), head_fixed[31:0]};
+  // The chunk header is the event codeword of the head register with the chunk fields of the copies added. The
+  // code is linear, so the check bits of the fields are added to the registered check bits of the event number.
+  assign chunk = {4'd0, control.chunk_last, control.link, control.chunk_length, 5'd0, control.chunk_offset, 3'b000,
+                  32'd0};
   assign descriptor = control.request_retire ?
       {control.request_incarnation, control.request_syn, 5'd0, SLOT_W'(0), SEQ_W'(0), control.dest, 1'b0} :
       {session.incarnation, session.syn, pool_fixed[2*LINK_CODE_W+14 -: 5], pool_fixed[SLOT_W-1:0], session.next_seq,
        control.dest, 1'b1};
+  // arrival time of the fragment at its link, taken from the corrected header for the TIME field of a new slot
+  assign arrival = 15'(head_fixed[48 +: TIME_W]);
   assign fragment = {1'b0, head_syndrome != '0 && !(^head_syndrome), ^head_syndrome, head_fixed[42:32],
                      head_fixed[31:0] >> block_shift};
   assign blocks_held = range_blocks_t'(range_blocks[63:0]);
   assign block_tag = blocks_held.tag + 22'(control.entry_wrapped);
   assign assign_value = {3'd0, block_tag, node_fixed[NODE_W-1:0], 1'b1};
-  assign hello_value = {control.hello.command, control.hello.port, control.hello.probe, session.next_seq == '0,
+  assign hello_value = {control.hello.command, control.hello.port, control.hello.probe, control.hello_unused,
                         session.incarnation, control.dest};
   assign hello_code = {secded_pkg::secded24_encode(hello_value), hello_value};
   assign address_code = {secded_pkg::secded24_encode({4'd0, slot_fixed[SLOT_W-1:0], control.word[4:0]}),
@@ -406,6 +409,8 @@ module nic_packetizer
   always_ff @(posedge clk_core or posedge rst) begin
     if (rst) begin
       head_word <= '0;
+      arrival_code <= '0;
+      event_code <= '0;
       block_word <= '0;
       word0_code <= '0;
       word1_code <= '0;
@@ -436,14 +441,16 @@ module nic_packetizer
       release_data <= '0;
     end else begin
       head_word <= control.head_load ? fragment_data[control.link] : head_fixed;
+      arrival_code <= {secded_pkg::secded15_encode(arrival), arrival};
+      event_code <= {secded_pkg::secded64_encode({32'd0, head_fixed[31:0]}), head_fixed[31:0]};
       if (control.block_load) block_word <= {secded_pkg::secded46_encode(fragment), fragment};
       word0_code <= control.word_load ? dest_read[71:0] : {check0, new0};
       word1_code <= control.word_load ? dest_read[143:72] : {check1, new1};
       current_slot <= control.slot_open ? slot_hold : control.slot_fetch ? link_a_read : slot_fixed;
       if (control.slot_take) slot_hold <= free_slot_data;
       if (control.enqueue_slot) enqueue_slot <= link_b_read;
-      if (control.link_a_capture) link_a_fixed <= link_a_correct;
-      if (control.link_b_capture) link_b_fixed <= link_b_correct;
+      link_a_fixed <= link_a_correct;
+      link_b_fixed <= link_b_correct;
       event_word <= control.event_take ? event_data : event_fixed;
       credit_word <= control.credit_take ? credit_data : credit_fixed;
       pair_word <= control.pair_take ? pair_data : pair_fixed;
@@ -466,7 +473,8 @@ module nic_packetizer
                     secded_pkg::secded64_syndrome(walk_read[143:72]) != '0;
       if (control.buffer_load) begin
         buffer_data[control.buffer_index] <= control.buffer_header ?
-            {secded_pkg::secded64_encode(chunk), chunk} : fragment_data[control.link];
+            {secded_pkg::secded64_encode(chunk) ^ event_code[39:32], chunk[63:32], event_code[31:0]} :
+            fragment_data[control.link];
         buffer_address[control.buffer_index] <= address_code;
       end
       head_address <= control.buffer_load && control.buffer_index == read_next ? address_code :
@@ -705,7 +713,7 @@ module nic_packetizer
   always @* begin
     case (memory.link_a_source)
       LINK_A_SLOT: link_a_write = slot_hold;
-      LINK_A_READ: link_a_write = link_a_read;
+      LINK_A_ARRIVAL: link_a_write = arrival_code;
       LINK_A_CORRECT: link_a_write = link_a_fixed;
       default: link_a_write = link_a_value;
     endcase
@@ -720,7 +728,9 @@ module nic_packetizer
     .read_data_a(link_a_read),
     .clk_b(clk_core),
     .enable_b(memory.link_b_enable),
-    .write_b(memory.link_b_write),
+    // a corrected word written back on port B gives way to a port A write of the same word
+    .write_b(memory.link_b_write && !(memory.link_b_correct && memory.link_a_enable && memory.link_a_write &&
+                                      memory.link_a_address == memory.link_b_address)),
     .address_b({4'd0, memory.link_b_address}),
     .write_data_b(memory.link_b_correct ? link_b_fixed : link_b_value),
     .read_data_b(link_b_read)

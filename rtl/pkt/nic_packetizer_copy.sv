@@ -79,6 +79,16 @@ module nic_packetizer_copy
     return (value[0] & value[1]) | (value[0] & value[2]) | (value[1] & value[2]);
   endfunction
 
+  // free descriptor thresholds, kept as flags so that no decision waits for a comparison of the count
+  function automatic pool_flags_t pool_flags(logic [COUNT_W-1:0] count);
+    pool_flags_t flags;
+    flags.some = count != '0;
+    flags.guard = count >= COUNT_W'(POOL_GUARD);
+    flags.above_reserve = count > COUNT_W'(POOL_RESERVE);
+    flags.above_cap = count > COUNT_W'(POOL_CAP_FREE);
+    return flags;
+  endfunction
+
   // own state, voted over the three copies
   pkt_state_t voted, next;
 
@@ -248,35 +258,45 @@ module nic_packetizer_copy
   memory_ports_t                       memory_next;
   word_changes_t                       changes_next;
   logic                                changes_pending;
-  logic [LINKS-1:0]                    fragment_ready_next;
-  logic [2:0]                          stamp_link;
+  logic                                fragment_ready_next;
   logic                                hold_next;
   upset_report_t                       upset_next;
   logic [COUNTERS-1:0][INCREMENT_W-1:0] add;
 
   // per-link fields, read by index from the vote
-  logic [LINKS-1:0]       open_valid_voted, seen_voted, unassigned_voted, unassigned_late_voted, restricted_voted, restricted_cap_voted, cap_waiting_voted, fragment_ready_voted;
+  logic [LINKS-1:0]       open_valid_voted, unassigned_voted, unassigned_late_voted, restricted_voted, restricted_cap_voted, cap_waiting_voted;
   assign open_valid_voted = voted.open_valid;
-  assign seen_voted = voted.seen;
   assign unassigned_voted = voted.unassigned;
   assign unassigned_late_voted = voted.unassigned_late;
   assign restricted_voted = voted.restricted;
   assign restricted_cap_voted = voted.restricted_cap;
   assign cap_waiting_voted = voted.cap_waiting;
-  assign fragment_ready_voted = voted.fragment_ready;
 
   // per-link fields, written by index and put back into the next state
-  logic [LINKS-1:0]       open_valid_next, seen_next, unassigned_next, unassigned_late_next, restricted_next, restricted_cap_next, cap_waiting_next, clear_seen_next;
+  logic [LINKS-1:0]       open_valid_next, unassigned_next, unassigned_late_next, restricted_next, restricted_cap_next, cap_waiting_next, clear_seen_next;
+
+  // outputs as they are before the path decides, restored when the path stalls
+  pkt_state_t             held_next;
+  memory_ports_t          held_memory;
+  word_changes_t          held_changes;
+  datapath_t              held_datapath;
+  logic [COUNTERS-1:0][INCREMENT_W-1:0] held_add;
+  logic [LINKS-1:0]       held_open_valid, held_restricted, held_restricted_cap, held_clear_seen;
+
+  // thresholds of the count after a descriptor is taken or returned
+  pool_flags_t            pool_less, pool_more;
+  assign pool_less = pool_flags(voted.free_count - 1'b1);
+  assign pool_more = pool_flags(voted.free_count + 1'b1);
 
   // combinational helpers
   logic                   drain, request_taken, hello_taken, release_taken, take, disagree;
   logic [2:0]             pick;
-  logic                   picked, stamped;
+  logic                   picked;
   logic [LINKS-1:0]       eligible;
   logic [5:0]             room;
   logic [4:0]             chunk_words;
   logic                   chunk_last;
-  logic                   loaded, send_ok, table_request, ready_now, ready_after, stall;
+  logic                   chunk_start, loaded, send_ok, table_request, ready_now, ready_after, stall;
   logic [COUNT_W-1:0]     length_now;
   logic [3:0]             open_count;
   logic [12:0]            level_sum;
@@ -284,11 +304,12 @@ module nic_packetizer_copy
   logic [1:0]             needs_after_header;
   logic [9:0]             needs_after;
   logic [TIME_W-1:0]      age;
-  logic                   expired, unused_session, probe_due, walk_probe_due, declare_down, restart;
+  logic                   expired, probe_due, walk_probe_due, declare_down, restart;
   logic [16:0]            probe_interval, walk_interval;
-  logic [7:0]             new_incarnation;
+  logic [7:0]             new_incarnation, pair_incarnation;
+  logic                   pair_restart;
   hello_choice_t          hello_choice;
-  logic                   port_b_path, link_a_hit;
+  logic                   port_b_path, scan_current;
   logic [2:0]             scan_field, scan_link;
   logic [2:0]             fetch_field;
   logic [5:0]             scan_next;
@@ -296,7 +317,6 @@ module nic_packetizer_copy
   always @* begin
     next = voted;
     open_valid_next = voted.open_valid;
-    seen_next = voted.seen;
     unassigned_next = voted.unassigned;
     unassigned_late_next = voted.unassigned_late;
     restricted_next = voted.restricted;
@@ -306,7 +326,7 @@ module nic_packetizer_copy
     datapath = '0;
     memory_next = '0;
     changes_next = '0;
-    fragment_ready_next = '0;
+    fragment_ready_next = 1'b0;
     upset_next = '0;
     add = '0;
     source_single = '0;
@@ -315,6 +335,7 @@ module nic_packetizer_copy
     registered_odd = '0;
     registered_even = '0;
     descriptor_pointer = '0;
+    chunk_start = 1'b0;
     loaded = 1'b0;
     take = 1'b0;
     room = '0;
@@ -322,8 +343,6 @@ module nic_packetizer_copy
     chunk_last = 1'b0;
     pick = '0;
     picked = 1'b0;
-    stamped = 1'b0;
-    stamp_link = '0;
     eligible = '0;
     send_ok = 1'b0;
     table_request = 1'b0;
@@ -335,7 +354,6 @@ module nic_packetizer_copy
     needs_after = '0;
     age = '0;
     expired = 1'b0;
-    unused_session = 1'b0;
     probe_due = 1'b0;
     walk_probe_due = 1'b0;
     declare_down = 1'b0;
@@ -343,9 +361,11 @@ module nic_packetizer_copy
     probe_interval = '0;
     walk_interval = '0;
     new_incarnation = '0;
+    pair_incarnation = '0;
+    pair_restart = 1'b0;
     hello_choice = '0;
     port_b_path = 1'b0;
-    link_a_hit = 1'b0;
+    scan_current = 1'b0;
     scan_field = '0;
     scan_link = '0;
     fetch_field = '0;
@@ -429,6 +449,7 @@ module nic_packetizer_copy
         next.initialising = 1'b0;
         next.free_head = '0;
         next.free_count = COUNT_W'(nic_pkg::DESC_POOL);
+        next.pool = pool_flags(COUNT_W'(nic_pkg::DESC_POOL));
       end
     end else begin
 
@@ -492,7 +513,7 @@ module nic_packetizer_copy
           source_single[12] = assign_single;
           source_use[12] = 1'b1;
           // a corrected word is written back at once, and a lookup that met it is read again
-          if (assign_single && !(voted.assign_scrubbing && voted.assign_cancel)) begin
+          if (assign_single && !voted.assign_cancel) begin
             next.assign_writeback = 1'b1;
           end
           if (!voted.assign_scrubbing && !assign_single && !block_dirty) begin
@@ -516,7 +537,6 @@ module nic_packetizer_copy
         datapath.range_reduce = 1'b1;
       end else if (voted.range_stage == 3'd4) begin
         datapath.entry_load = 1'b1;
-        datapath.entry_wrapped = voted.range_wrapped;
         memory_next.assign_enable = 1'b1;
         memory_next.assign_write = 1'b1;
         memory_next.assign_address = voted.range_index;
@@ -524,15 +544,14 @@ module nic_packetizer_copy
         if (voted.range_index == '1) next.range_wrapped = 1'b1;
         next.range_left = voted.range_left - 1'b1;
         if (voted.range_left == 11'd1) next.range_stage = 3'd0;
-        if (voted.assign_reading && voted.assign_scrubbing && voted.assign_read_address == voted.range_index)
-          next.assign_cancel = 1'b1;
-      end else if (voted.pack == PACK_LOOKUP && voted.fetch == 3'd7 && !block_dirty && !voted.assign_reading &&
-                   !voted.lookup_done) begin
+        if (voted.assign_reading && voted.assign_read_address == voted.range_index) next.assign_cancel = 1'b1;
+      end else if (voted.pack == PACK_LOOKUP && !block_dirty && !voted.assign_reading && !voted.lookup_done) begin
         memory_next.assign_enable = 1'b1;
         memory_next.assign_address = fragment.block[NODE_W-1:0];
         next.assign_reading = 1'b1;
         next.assign_delay = 2'd3;
         next.assign_scrubbing = 1'b0;
+        next.assign_cancel = 1'b0;
         next.assign_read_address = fragment.block[NODE_W-1:0];
       end else if (voted.assign_scrub_timer == 9'h1FF && !voted.assign_reading) begin
         memory_next.assign_enable = 1'b1;
@@ -559,12 +578,11 @@ module nic_packetizer_copy
         memory_next.link_a_enable = 1'b1;
         memory_next.link_a_address = {fetch_field, voted.link};
       end
-      if ((voted.pack == PACK_DECODE || voted.pack == PACK_LOOKUP) && voted.fetch >= 3'd3 && voted.fetch != 3'd7) begin
+      if (voted.pack == PACK_LOOKUP && voted.fetch >= 3'd3 && voted.fetch != 3'd7) begin
         source_single[13] = link_a_single;
         source_use[13] = 1'b1;
         if (link_a_single) begin
           // write the corrected field back and pick again
-          datapath.link_a_capture = 1'b1;
           memory_next.link_a_enable = 1'b1;
           memory_next.link_a_write = 1'b1;
           memory_next.link_a_source = LINK_A_CORRECT;
@@ -576,6 +594,7 @@ module nic_packetizer_copy
           endcase
           next.fetch = 3'd7;
           next.pack = PACK_IDLE;
+          if (voted.assign_reading) next.assign_scrubbing = 1'b1;
         end else begin
           case (voted.fetch)
             3'd3: next.open_dest = link_a_data[NODE_W-1:0];
@@ -587,25 +606,29 @@ module nic_packetizer_copy
       end
 
       // packer
-      room = 6'd31 - voted.fill;
-      chunk_last = voted.words_left <= 9'(room);
-      chunk_words = chunk_last ? voted.words_left[4:0] : room[4:0];
-      take = fragment_ready_voted[voted.link] && link_valid[voted.link];
+      chunk_last = voted.plan_last;
+      chunk_words = voted.plan_words;
+      take = voted.fragment_ready && link_valid[voted.link];
 
-      if (!(voted.fetch >= 3'd3 && voted.fetch != 3'd7 && link_a_single &&
-            (voted.pack == PACK_DECODE || voted.pack == PACK_LOOKUP))) begin
+      // next link in round-robin order, the link that ends its fragment now waits for the next round
+      for (int link = 0; link < LINKS; link++)
+        eligible[link] = link_valid[link] &&
+                         !(voted.enqueue_pending && voted.enqueue_link == 3'(link)) &&
+                         !(voted.flush_pending && voted.flush_target == 3'(link)) &&
+                         !(voted.pack == PACK_END && voted.link == 3'(link));
+      for (int step = 1; step <= LINKS; step++) begin
+        if (!picked && eligible[3'(voted.link + 3'(step))]) begin
+          picked = 1'b1;
+          pick = 3'(voted.link + 3'(step));
+        end
+      end
+
+      // the header word leaves the fragment FIFO while the chunk header is built
+      if (take && voted.header_pending && (voted.pack == PACK_CLOSE || voted.pack == PACK_CHUNK || voted.pack == PACK_OPEN))
+        next.header_pending = 1'b0;
+
       case (voted.pack)
         PACK_IDLE: begin
-          for (int link = 0; link < LINKS; link++)
-            eligible[link] = link_valid[link] && seen_voted[link] &&
-                             !(voted.enqueue_pending && voted.enqueue_link == 3'(link)) &&
-                             !(voted.flush_pending && voted.flush_target == 3'(link));
-          for (int step = 1; step <= LINKS; step++) begin
-            if (!picked && eligible[3'(voted.link + 3'(step))]) begin
-              picked = 1'b1;
-              pick = 3'(voted.link + 3'(step));
-            end
-          end
           if (picked) begin
             next.link = pick;
             next.fetch = '0;
@@ -629,20 +652,40 @@ module nic_packetizer_copy
         end
 
         // a reduced header with an error is reduced again
-        PACK_LOOKUP: begin
+        PACK_LOOKUP: if (!(voted.fetch >= 3'd3 && voted.fetch != 3'd7 && link_a_single)) begin
           if (block_dirty) begin
             datapath.block_load = 1'b1;
           end else if (voted.step == 2'd0) begin
             source_single[4] = fragment.single_error;
             source_double[4] = fragment.double_error;
             next.words_left = 9'((fragment.length + 11'd7) >> 3);
+            next.tail = fragment.length[2:0];
+            next.chunk_offset = '0;
             next.step = 2'd1;
           end
           if (voted.lookup_done && voted.fetch == 3'd7 && voted.step == 2'd1) begin
             next.lookup_done = 1'b0;
             if (voted.lookup_match) begin
               unassigned_next[voted.link] = 1'b0;
-              next.pack = PACK_MATCH;
+              if (!voted.pool.guard ||
+                  (restricted_voted[voted.link] && voted.restricted_dest == voted.dest &&
+                   !(restricted_cap_voted[voted.link] ? voted.pool.above_cap : voted.pool.above_reserve))) begin
+                if (!cap_waiting_voted[voted.link]) add[CNT_CAP_WAITS] = INCREMENT_W'(1);
+                cap_waiting_next[voted.link] = 1'b1;
+                next.pack = PACK_IDLE;
+              end else begin
+                cap_waiting_next[voted.link] = 1'b0;
+                fragment_ready_next = 1'b1;
+                next.step = 2'd0;
+                if (open_valid_voted[voted.link] &&
+                    (voted.open_dest != voted.dest ||
+                     (voted.words_left <= 9'd31 && 9'(voted.fill) + voted.words_left + 9'd1 > 9'd32)))
+                  next.pack = PACK_CLOSE;
+                else if (!open_valid_voted[voted.link] && voted.slot_full)
+                  next.pack = PACK_OPEN;
+                else
+                  next.pack = PACK_CHUNK;
+              end
             end else if (!unassigned_voted[voted.link]) begin
               unassigned_next[voted.link] = 1'b1;
               unassigned_late_next[voted.link] = 1'b0;
@@ -656,29 +699,11 @@ module nic_packetizer_copy
               add[CNT_FRAGMENTS_UNASSIGNED] = INCREMENT_W'(1);
               unassigned_next[voted.link] = 1'b0;
               unassigned_late_next[voted.link] = 1'b0;
-              fragment_ready_next[voted.link] = 1'b1;
+              fragment_ready_next = 1'b1;
               next.pack = PACK_DISCARD;
             end else begin
               next.pack = PACK_IDLE;
             end
-          end
-        end
-
-        PACK_MATCH: begin
-          if (voted.free_count < COUNT_W'(POOL_GUARD) ||
-              (restricted_voted[voted.link] && voted.restricted_dest == voted.dest &&
-               voted.free_count <= (restricted_cap_voted[voted.link] ? COUNT_W'(POOL_CAP_FREE) : COUNT_W'(POOL_RESERVE)))) begin
-            if (!cap_waiting_voted[voted.link]) add[CNT_CAP_WAITS] = INCREMENT_W'(1);
-            cap_waiting_next[voted.link] = 1'b1;
-            next.pack = PACK_IDLE;
-          end else begin
-            cap_waiting_next[voted.link] = 1'b0;
-            if (open_valid_voted[voted.link] &&
-                (voted.open_dest != voted.dest ||
-                 (voted.words_left <= 9'd31 && 9'(voted.fill) + voted.words_left + 9'd1 > 9'd32)))
-              next.pack = PACK_CLOSE;
-            else
-              next.pack = PACK_CHUNK;
           end
         end
 
@@ -697,50 +722,34 @@ module nic_packetizer_copy
         end
 
         PACK_CLOSE_WAIT: begin
-          if (!open_valid_voted[voted.link]) next.pack = PACK_CHUNK;
+          if (!open_valid_voted[voted.link]) begin
+            next.step = 2'd0;
+            if (voted.slot_full) next.pack = PACK_OPEN;
+            else next.pack = PACK_CHUNK;
+          end
         end
 
         PACK_CHUNK: begin
           if (!open_valid_voted[voted.link]) begin
             if (voted.slot_full) begin
-              memory_next.link_a_enable = 1'b1;
-              memory_next.link_a_address = {FIELD_HEAD, voted.link};
-              next.fetch = 3'd4;
               next.step = 2'd0;
               next.pack = PACK_OPEN;
             end
-          end else if (voted.buffer_count - 2'(drain) < 2'd2) begin
-            datapath.buffer_load = 1'b1;
-            datapath.buffer_header = 1'b1;
-            loaded = 1'b1;
-            next.fill = voted.fill + 1'b1;
-            next.chunk_left = chunk_words;
-            next.chunk_last = chunk_last;
-            fragment_ready_next[voted.link] = voted.buffer_count - 2'(drain) == 2'd0;
-            next.pack = PACK_PAYLOAD;
+          end else begin
+            chunk_start = 1'b1;
           end
         end
 
-        // a new slot takes the arrival time of the fragment, the slot number and the destination
+        // a new slot takes the arrival time of the fragment at its link, the slot number and the destination
         PACK_OPEN: begin
           case (voted.step)
             2'd0: begin
-              if (voted.fetch == 3'd6) begin
-                source_single[13] = link_a_single;
-                source_use[13] = 1'b1;
-                memory_next.link_a_enable = 1'b1;
-                memory_next.link_a_write = 1'b1;
-                if (link_a_single) begin
-                  datapath.link_a_capture = 1'b1;
-                  memory_next.link_a_source = LINK_A_CORRECT;
-                  memory_next.link_a_address = {FIELD_HEAD, voted.link};
-                  next.pack = PACK_CHUNK;
-                end else begin
-                  memory_next.link_a_source = LINK_A_READ;
-                  memory_next.link_a_address = {FIELD_TIME, voted.link};
-                  next.step = 2'd1;
-                end
-              end
+              memory_next.link_a_enable = 1'b1;
+              memory_next.link_a_write = 1'b1;
+              memory_next.link_a_source = LINK_A_ARRIVAL;
+              memory_next.link_a_address = {FIELD_TIME, voted.link};
+              next.fill = '0;
+              next.step = 2'd1;
             end
             2'd1: begin
               memory_next.link_a_enable = 1'b1;
@@ -759,9 +768,9 @@ module nic_packetizer_copy
               memory_next.link_a_value = 15'(voted.dest);
               open_valid_next[voted.link] = 1'b1;
               next.open_dest = voted.dest;
-              next.fill = '0;
               next.fragments = '0;
               next.pack = PACK_CHUNK;
+              chunk_start = 1'b1;
             end
           endcase
         end
@@ -784,31 +793,34 @@ module nic_packetizer_copy
             next.pack = PACK_END;
           end else begin
             case (voted.buffer_count)
-              2'd0: fragment_ready_next[voted.link] = 1'b1;
-              2'd1: fragment_ready_next[voted.link] = drain || !loaded;
-              default: fragment_ready_next[voted.link] = drain && !loaded;
+              2'd0: fragment_ready_next = 1'b1;
+              2'd1: fragment_ready_next = drain || !loaded;
+              default: fragment_ready_next = drain && !loaded;
             endcase
           end
         end
 
+        // a full slot is closed, and the next fragment is picked in the same clock
         PACK_END: begin
           memory_next.link_a_enable = 1'b1;
           memory_next.link_a_write = 1'b1;
           memory_next.link_a_source = LINK_A_VALUE;
           memory_next.link_a_address = {FIELD_COUNT, voted.link};
           memory_next.link_a_value = 15'({voted.fragments, voted.fill});
-          if (voted.words_left != 9'd0) begin
-            next.pack = PACK_CLOSE;
-          end else if (voted.fill >= 6'd31) begin
-            if (!voted.enqueue_pending) begin
+          if (!(voted.enqueue_pending && (voted.words_left != 9'd0 || voted.fill >= 6'd31))) begin
+            if (voted.words_left != 9'd0 || voted.fill >= 6'd31) begin
               next.enqueue_pending = 1'b1;
               next.enqueue_link = voted.link;
-              seen_next[voted.link] = 1'b0;
+            end
+            if (voted.words_left != 9'd0) begin
+              next.pack = PACK_CLOSE_WAIT;
+            end else if (picked) begin
+              next.link = pick;
+              next.fetch = '0;
+              next.pack = PACK_LOAD;
+            end else begin
               next.pack = PACK_IDLE;
             end
-          end else begin
-            seen_next[voted.link] = 1'b0;
-            next.pack = PACK_IDLE;
           end
         end
 
@@ -820,24 +832,34 @@ module nic_packetizer_copy
           needs_after_header = 2'(next.header_pending);
           needs_after = 10'(next.words_left) + 10'(needs_after_header);
           if (needs_after == 10'd0) begin
-            seen_next[voted.link] = 1'b0;
             next.pack = PACK_IDLE;
           end else begin
-            fragment_ready_next[voted.link] = 1'b1;
+            fragment_ready_next = 1'b1;
           end
         end
 
         default: next.pack = PACK_IDLE;
       endcase
+
+      // chunk header into the slot write buffer
+      if (chunk_start && voted.buffer_count - 2'(drain) < 2'd2) begin
+        datapath.buffer_load = 1'b1;
+        datapath.buffer_header = 1'b1;
+        loaded = 1'b1;
+        next.fill = voted.fill + 1'b1;
+        next.chunk_left = chunk_words;
+        next.chunk_last = chunk_last;
+        next.chunk_offset = voted.chunk_offset + 8'(chunk_words);
+        fragment_ready_next = voted.buffer_count - 2'(drain) == 2'd0;
+        next.pack = PACK_PAYLOAD;
       end
 
       // destination table path
-      ready_now = word0.link == LINK_UP && seq_before(word0.next_seq, word0.credit_limit);
-      unused_session = word0.next_seq == '0;
-      send_ok = voted.ring_head != voted.ring_tail && !voted.request_valid && enable;
+      ready_now = word0.link == LINK_UP && voted.word_ready;
+      send_ok = voted.ring_some && !voted.request_valid && enable;
       table_request = (voted.pair_full && voted.pair_settled) || (voted.event_full && voted.event_settled) ||
                       (voted.credit_full && voted.credit_settled) || voted.check_pending ||
-                      ((voted.enqueue_pending || voted.flush_pending) && voted.free_count != '0);
+                      ((voted.enqueue_pending || voted.flush_pending) && voted.pool.some);
       if (voted.scrub_timer == 8'hFF) next.scrub_due = 1'b1;
       next.scrub_timer = voted.scrub_timer + 1'b1;
 
@@ -845,20 +867,43 @@ module nic_packetizer_copy
       next.time_bit = now[5];
       if (voted.time_bit && !now[5]) next.probe_tick = voted.probe_tick + 1'b1;
       if (voted.probe_pace != '0) next.probe_pace = voted.probe_pace - 1'b1;
-      probe_interval = (probe_period[15:6] == '0 ? 17'd1 : 17'(probe_period[15:6])) << word1.backoff;
-      probe_due = word0.link != LINK_UP && voted.op_dest != own_node && voted.probe_pace == '0 &&
-                  17'(TIME_W'(voted.probe_tick - word1.probe_time)) >= (probe_interval > 17'd4095 ? 17'd4095 : probe_interval);
+      probe_due = word0.link != LINK_UP && voted.op_dest != own_node && voted.probe_pace == '0 && voted.word_probe;
+
+      // fields of the request and HELLO words come straight from the voted state, only the loads are decided
+      datapath.dest = voted.op_dest;
+      datapath.request_retire = voted.path == PATH_RETIRE;
+      datapath.request_incarnation = voted.op_retire_incarnation;
+      datapath.request_syn = voted.op_retire_syn;
+      datapath.hello = voted.op_hello_choice;
+      datapath.release_from_pool = voted.path == PATH_DROP_RELEASE;
+      // the release register follows its source until the release is taken, so only the valid is decided
+      datapath.release_load = !voted.release_valid;
+      datapath.hello_unused = voted.word_unused;
+      datapath.entry_wrapped = voted.range_wrapped;
 
       // a decision waits one clock while a word it reads is corrected in its register
       case (voted.path)
-        PATH_DECIDE: stall = word_single || (voted.op == OP_EVENT && event_single) ||
+        PATH_DECIDE: stall = word_single || !voted.word_flags || (voted.op == OP_EVENT && event_single) ||
                              (voted.op == OP_CREDIT && credit_single) || (voted.op == OP_PAIR && pair_single);
-        PATH_FINISH: stall = word_single || changes_pending;
-        PATH_HELLO: stall = changes_pending;
+        PATH_FINISH: stall = word_single || changes_pending || !voted.word_flags;
+        PATH_HELLO: stall = changes_pending || !voted.word_flags;
+        // the head of the list is taken from the second word
+        PATH_POOL_DATA, PATH_ALLOC, PATH_REREAD: stall = word_single;
         default: stall = 1'b0;
       endcase
 
-      if (!stall) begin
+      // The path decides as if it did not stall, and a stall puts back what the path changed. This keeps the
+      // parity checks, which come late, out of the decision logic and leaves them only a final choice.
+      held_next = next;
+      held_memory = memory_next;
+      held_changes = changes_next;
+      held_datapath = datapath;
+      held_add = add;
+      held_open_valid = open_valid_next;
+      held_restricted = restricted_next;
+      held_restricted_cap = restricted_cap_next;
+      held_clear_seen = clear_seen_next;
+
       case (voted.path)
         PATH_IDLE: begin
           next.delay = 3'd2;
@@ -970,7 +1015,6 @@ module nic_packetizer_copy
             end
             // the closed slot's field is written back corrected and the close starts again
             if (link_b_single) begin
-              datapath.link_b_capture = 1'b1;
               memory_next.link_b_enable = 1'b1;
               memory_next.link_b_write = 1'b1;
               memory_next.link_b_correct = 1'b1;
@@ -1037,8 +1081,7 @@ module nic_packetizer_copy
           port_b_path = voted.op == OP_ENQUEUE;
           source_use[6] = 1'b1;
           source_use[7] = 1'b1;
-          next.old_ready = ready_now;
-          next.old_length = word1.length;
+          next.ready_base = voted.ready_count - (ready_now ? word1.length : '0);
           next.path = PATH_FINISH;
           case (voted.op)
             OP_EVENT: begin
@@ -1050,7 +1093,7 @@ module nic_packetizer_copy
                 end
                 2'd2: begin
                   if (word0.link == LINK_UP) begin
-                    if (word0.resends + 5'd1 >= resends_limit) declare_down = 1'b1;
+                    if (voted.word_resend_limit) declare_down = 1'b1;
                     else changes_next.word0.resends_increment = 1'b1;
                   end
                 end
@@ -1064,8 +1107,7 @@ module nic_packetizer_copy
             end
 
             OP_CREDIT: begin
-              if (credit_fields[41:34] == word0.incarnation && seq_before(word0.credit_limit, credit_fields[33:10]))
-                changes_next.word0.credit_take = 1'b1;
+              if (voted.word_credit) changes_next.word0.credit_take = 1'b1;
             end
 
             OP_PAIR: begin
@@ -1080,21 +1122,14 @@ module nic_packetizer_copy
                 restart = (pair_fields[27] && pair_fields[26] && !pair_fields[28] && pair_fields[29] &&
                            word0.link != LINK_SYNC) ||
                           (!pair_fields[27] && word0.link == LINK_DOWN);
-                new_incarnation = word0.incarnation;
-                if (restart && !unused_session) new_incarnation = raise_past(word0.incarnation, word0.incarnation);
-                if (!pair_fields[27] && word0.link == LINK_DOWN && pair_fields[28] &&
-                    later(pair_fields[25:18], new_incarnation))
-                  new_incarnation = raise_past(new_incarnation, pair_fields[25:18]);
-                if (!pair_fields[27] && word0.link == LINK_SYNC && pair_fields[28]) begin
-                  if (pair_fields[25:18] == word0.incarnation) begin
-                    changes_next.word0.link_set = 1'b1;
-                    changes_next.word0.link = LINK_UP;
-                    changes_next.word1.backoff_zero = 1'b1;
-                    next.op_hello = 1'b1;
-                    hello_choice.command = 2'd1;
-                  end else if (later(pair_fields[25:18], word0.incarnation)) begin
-                    new_incarnation = raise_past(word0.incarnation, pair_fields[25:18]);
-                  end
+                new_incarnation = voted.word_incarnation;
+                if (!pair_fields[27] && word0.link == LINK_SYNC && pair_fields[28] &&
+                    pair_fields[25:18] == word0.incarnation) begin
+                  changes_next.word0.link_set = 1'b1;
+                  changes_next.word0.link = LINK_UP;
+                  changes_next.word1.backoff_zero = 1'b1;
+                  next.op_hello = 1'b1;
+                  hello_choice.command = 2'd1;
                 end
                 if (!pair_fields[27] && word0.link == LINK_DOWN) begin
                   changes_next.word0.link_set = 1'b1;
@@ -1104,7 +1139,7 @@ module nic_packetizer_copy
                 if (pair_fields[27]) next.op_hello = 1'b1;
                 changes_next.word0.incarnation_set = 1'b1;
                 changes_next.word0.incarnation = new_incarnation;
-                if (later(new_incarnation, voted.highest_incarnation)) next.highest_incarnation = new_incarnation;
+                if (voted.word_incarnation_later) next.highest_incarnation = new_incarnation;
                 if (restart) begin
                   changes_next.word0.seq_zero = 1'b1;
                   changes_next.word0.credit_window = 1'b1;
@@ -1126,8 +1161,7 @@ module nic_packetizer_copy
             end
 
             OP_CHECK: begin
-              expired = TIME_W'(now - word1.wait_start) >= TIME_W'(wait_limit);
-              if (word1.waiting && word1.length != '0 && word0.link == LINK_UP && !ready_now && expired) begin
+              if (word1.waiting && word1.length != '0 && word0.link == LINK_UP && !ready_now && voted.word_expired) begin
                 add[CNT_DOWN_BY_CREDIT_WAIT] = INCREMENT_W'(1);
                 declare_down = 1'b1;
               end else if (probe_due) begin
@@ -1149,7 +1183,6 @@ module nic_packetizer_copy
                 if (voted.release_valid) begin
                   next.path = PATH_DECIDE;
                 end else begin
-                  datapath.release_load = 1'b1;
                   next.release_valid = 1'b1;
                   add[CNT_SLOTS_DROPPED_DOWN] = INCREMENT_W'(1);
                   add[CNT_FRAGMENTS_DROPPED_DOWN] = INCREMENT_W'(voted.op_fragments);
@@ -1177,9 +1210,10 @@ module nic_packetizer_copy
                 changes_next.word1.length_increment = 1'b1;
                 next.free_head = voted.entry_next;
                 next.free_count = voted.free_count - 1'b1;
-                if (!ready_now || word1.length + 1'b1 >= COUNT_W'(LIST_CAP)) begin
+                next.pool = pool_less;
+                if (!ready_now || word1.length >= COUNT_W'(LIST_CAP - 1)) begin
                   restricted_next[voted.op_link] = 1'b1;
-                  restricted_cap_next[voted.op_link] = word1.length + 1'b1 >= COUNT_W'(LIST_CAP);
+                  restricted_cap_next[voted.op_link] = word1.length >= COUNT_W'(LIST_CAP - 1);
                   memory_next.link_b_enable = 1'b1;
                   memory_next.link_b_write = 1'b1;
                   memory_next.link_b_address = {FIELD_RESTRICT, voted.op_link};
@@ -1257,7 +1291,6 @@ module nic_packetizer_copy
 
         PATH_ALLOC: begin
           datapath.request_load = 1'b1;
-          datapath.dest = voted.op_dest;
           next.request_valid = 1'b1;
           changes_next.word0.seq_increment = 1'b1;
           memory_next.next_enable = 1'b1;
@@ -1266,6 +1299,7 @@ module nic_packetizer_copy
           memory_next.next_value = voted.free_head;
           next.free_head = word1.head;
           next.free_count = voted.free_count + 1'b1;
+          next.pool = pool_more;
           changes_next.word1.head_set = 1'b1;
           changes_next.word1.head = voted.entry_next;
           changes_next.word1.length_decrement = 1'b1;
@@ -1292,8 +1326,6 @@ module nic_packetizer_copy
 
         PATH_DROP_RELEASE: begin
           if (!voted.release_valid) begin
-            datapath.release_load = 1'b1;
-            datapath.release_from_pool = 1'b1;
             next.release_valid = 1'b1;
             memory_next.next_enable = 1'b1;
             memory_next.next_write = 1'b1;
@@ -1301,6 +1333,7 @@ module nic_packetizer_copy
             memory_next.next_value = voted.free_head;
             next.free_head = voted.drop_pointer;
             next.free_count = voted.free_count + 1'b1;
+            next.pool = pool_more;
             next.drop_pointer = voted.entry_next;
             next.drop_left = voted.drop_left - 1'b1;
             if (voted.drop_restart) add[CNT_SLOTS_DROPPED_RESTART] = INCREMENT_W'(1);
@@ -1313,10 +1346,6 @@ module nic_packetizer_copy
         PATH_RETIRE: begin
           if (!voted.request_valid) begin
             datapath.request_load = 1'b1;
-            datapath.request_retire = 1'b1;
-            datapath.request_incarnation = voted.op_retire_incarnation;
-            datapath.request_syn = voted.op_retire_syn;
-            datapath.dest = voted.op_dest;
             next.request_valid = 1'b1;
             if (voted.op_hello) next.path = PATH_HELLO;
             else next.path = PATH_FINISH;
@@ -1327,17 +1356,15 @@ module nic_packetizer_copy
         PATH_HELLO: begin
           if (!voted.hello_valid) begin
             datapath.hello_load = 1'b1;
-            datapath.hello = voted.op_hello_choice;
-            datapath.dest = voted.op_dest;
             next.hello_valid = 1'b1;
             next.path = PATH_FINISH;
           end
         end
 
         PATH_FINISH: begin
-          ready_after = word0.link == LINK_UP && seq_before(word0.next_seq, word0.credit_limit);
+          ready_after = word0.link == LINK_UP && voted.word_ready;
           length_now = word1.length;
-          next.ready_count = voted.ready_count - (voted.old_ready ? voted.old_length : '0) + (ready_after ? length_now : '0);
+          next.ready_count = voted.ready_base + (ready_after ? length_now : '0);
           if (length_now != '0 && !ready_after && word0.link == LINK_UP) begin
             if (!word1.waiting) begin
               changes_next.word1.waiting_set = 1'b1;
@@ -1369,7 +1396,7 @@ module nic_packetizer_copy
             changes_next.word1.restricting_set = 1'b1;
             changes_next.word1.restricting = 1'b0;
             next.clear_active = 1'b1;
-            next.clear_seen = '0;
+            clear_seen_next = '0;
           end
         end
 
@@ -1428,6 +1455,17 @@ module nic_packetizer_copy
 
         default: next.path = PATH_IDLE;
       endcase
+
+      if (stall) begin
+        next = held_next;
+        memory_next = held_memory;
+        changes_next = held_changes;
+        datapath = held_datapath;
+        add = held_add;
+        open_valid_next = held_open_valid;
+        restricted_next = held_restricted;
+        restricted_cap_next = held_restricted_cap;
+        clear_seen_next = held_clear_seen;
       end
 
       // destination walk on the second port, the path re-reads what it finds
@@ -1435,14 +1473,16 @@ module nic_packetizer_copy
       if (voted.walk_busy) begin
         if (voted.walk_delay != 2'd0) begin
           next.walk_delay = voted.walk_delay - 1'b1;
+          // the read data is there a clock before the syndrome flag, which is when the walk's own tests are made
+          expired = TIME_W'(now - walk1.wait_start) >= TIME_W'(wait_limit);
+          walk_interval = (probe_period[15:6] == '0 ? 17'd1 : 17'(probe_period[15:6])) << walk1.backoff;
+          walk_probe_due = walk0.link != LINK_UP && voted.walk_pointer != own_node && voted.probe_pace == '0 &&
+                           17'(TIME_W'(voted.probe_tick - walk1.probe_time)) >= (walk_interval > 17'd4095 ? 17'd4095 : walk_interval);
+          next.walk_due = (walk1.waiting && walk1.length != '0 && expired) || walk_probe_due;
         end else begin
           next.walk_busy = 1'b0;
           if (!voted.walk_collide) begin
-            expired = TIME_W'(now - walk1.wait_start) >= TIME_W'(wait_limit);
-            walk_interval = (probe_period[15:6] == '0 ? 17'd1 : 17'(probe_period[15:6])) << walk1.backoff;
-            walk_probe_due = walk0.link != LINK_UP && voted.walk_pointer != own_node && voted.probe_pace == '0 &&
-                             17'(TIME_W'(voted.probe_tick - walk1.probe_time)) >= (walk_interval > 17'd4095 ? 17'd4095 : walk_interval);
-            if ((walk1.waiting && walk1.length != '0 && expired) || walk_probe_due || walk_dirty) begin
+            if (voted.walk_due || walk_dirty) begin
               next.check_pending = 1'b1;
               next.check_dest = voted.walk_pointer;
             end
@@ -1465,13 +1505,13 @@ module nic_packetizer_copy
       // the flush, the unassigned wait and the release of restrictions on the way.
       scan_field = voted.scan_address[2][5:3];
       scan_link = voted.scan_address[2][2:0];
-      link_a_hit = memory_next.link_a_enable && memory_next.link_a_address == voted.scan_address[2];
-      if (voted.scan_valid[2] && !voted.scan_stale[2]) begin
+      scan_current = voted.scan_valid[2] && !voted.scan_stale[2] &&
+                     !(memory.link_a_enable && memory.link_a_write && memory.link_a_address == voted.scan_address[2]);
+      if (scan_current) begin
         if (link_b_single) begin
           source_single[14] = 1'b1;
           source_use[14] = 1'b1;
-          if (!port_b_path && !link_a_hit) begin
-            datapath.link_b_capture = 1'b1;
+          if (!port_b_path) begin
             memory_next.link_b_enable = 1'b1;
             memory_next.link_b_write = 1'b1;
             memory_next.link_b_correct = 1'b1;
@@ -1483,7 +1523,7 @@ module nic_packetizer_copy
           case (scan_field)
             FIELD_TIME: begin
               // a link that the packer picks in the same clock gives way in PACK_LOAD
-              if (open_valid_voted[scan_link] && age >= TIME_W'(flush) && !voted.flush_pending && !next.flush_pending &&
+              if (open_valid_voted[scan_link] && age >= TIME_W'(flush) && !voted.flush_pending &&
                   !(voted.enqueue_pending && voted.enqueue_link == scan_link) &&
                   !(voted.pack != PACK_IDLE && voted.link == scan_link)) begin
                 next.flush_pending = 1'b1;
@@ -1502,32 +1542,17 @@ module nic_packetizer_copy
         end
       end
 
-      // arrival time of each head fragment, written before the packer may pick it
+      // next scan read when port B is free
       if (!port_b_path && !memory_next.link_b_enable) begin
-        for (int link = LINKS - 1; link >= 0; link--) begin
-          if (link_valid[link] && !seen_voted[link]) begin
-            stamped = 1'b1;
-            stamp_link = 3'(link);
-          end
-        end
-        if (stamped) begin
-          seen_next[stamp_link] = 1'b1;
-          memory_next.link_b_enable = 1'b1;
-          memory_next.link_b_write = 1'b1;
-          memory_next.link_b_address = {FIELD_HEAD, stamp_link};
-          memory_next.link_b_value = 15'(now);
-        end else begin
-          memory_next.link_b_enable = 1'b1;
-          memory_next.link_b_address = voted.scan_pointer;
-          scan_next = voted.scan_pointer + 1'b1;
-          next.scan_pointer = scan_next[5:3] == 3'd7 ? 6'd0 : scan_next;
-        end
+        memory_next.link_b_enable = 1'b1;
+        memory_next.link_b_address = voted.scan_pointer;
+        scan_next = voted.scan_pointer + 1'b1;
+        next.scan_pointer = scan_next[5:3] == 3'(FIELDS) ? 6'd0 : scan_next;
       end
     end
 
     // per-link fields back into the state
     next.open_valid = open_valid_next;
-    next.seen = seen_next;
     next.unassigned = unassigned_next;
     next.unassigned_late = unassigned_late_next;
     next.restricted = restricted_next;
@@ -1535,15 +1560,51 @@ module nic_packetizer_copy
     next.cap_waiting = cap_waiting_next;
     next.clear_seen = clear_seen_next;
 
-    // scan pipeline, a read becomes stale when port A writes its word before the data is seen
+    // Scan pipeline. A read becomes stale when port A writes its word in the clock of the read or before the
+    // data is seen. The port A writes are taken from this copy's registered port controls, a clock behind the
+    // scan addresses, to keep the packer's port logic out of the scan.
     next.scan_valid = {voted.scan_valid[1:0], memory_next.link_b_enable && !memory_next.link_b_write && !port_b_path};
     next.scan_address = {voted.scan_address[1:0], memory_next.link_b_address};
-    next.scan_stale[0] = memory_next.link_a_enable && memory_next.link_a_write &&
-                         memory_next.link_a_address == memory_next.link_b_address;
-    next.scan_stale[1] = voted.scan_stale[0] ||
-        (memory_next.link_a_enable && memory_next.link_a_write && memory_next.link_a_address == voted.scan_address[0]);
+    next.scan_stale[1] = memory.link_a_enable && memory.link_a_write && memory.link_a_address == voted.scan_address[0];
     next.scan_stale[2] = voted.scan_stale[1] ||
-        (memory_next.link_a_enable && memory_next.link_a_write && memory_next.link_a_address == voted.scan_address[1]);
+        (memory.link_a_enable && memory.link_a_write && memory.link_a_address == voted.scan_address[1]);
+
+    next.ring_some = next.ring_head != next.ring_tail;
+
+    // The comparisons that the path makes on the working words, the credit word and the pair word are taken
+    // from the stored bits while all four parities are even and registered. They are valid from the clock
+    // after, until a word is loaded or changed, so that no decision waits for a carry chain behind the parity.
+    if (!word_single && !credit_single && !pair_single) begin
+      // a restarted peer or a down peer that answers takes a new incarnation past both sides' own
+      pair_restart = (pair_fields[27] && pair_fields[26] && !pair_fields[28] && pair_fields[29] && word0.link != LINK_SYNC) ||
+                     (!pair_fields[27] && word0.link == LINK_DOWN);
+      pair_incarnation = word0.incarnation;
+      if (pair_restart && word0.next_seq != '0) pair_incarnation = raise_past(word0.incarnation, word0.incarnation);
+      if (!pair_fields[27] && word0.link == LINK_DOWN && pair_fields[28] && later(pair_fields[25:18], pair_incarnation))
+        pair_incarnation = raise_past(pair_incarnation, pair_fields[25:18]);
+      if (!pair_fields[27] && word0.link == LINK_SYNC && pair_fields[28] && pair_fields[25:18] != word0.incarnation &&
+          later(pair_fields[25:18], word0.incarnation))
+        pair_incarnation = raise_past(word0.incarnation, pair_fields[25:18]);
+      next.word_incarnation = pair_incarnation;
+      next.word_incarnation_later = later(pair_incarnation, voted.highest_incarnation);
+      next.word_unused = word0.next_seq == '0;
+      next.word_credit = credit_fields[41:34] == word0.incarnation && seq_before(word0.credit_limit, credit_fields[33:10]);
+      next.word_resend_limit = word0.resends + 5'd1 >= resends_limit;
+      next.word_ready = seq_before(word0.next_seq, word0.credit_limit);
+      probe_interval = (probe_period[15:6] == '0 ? 17'd1 : 17'(probe_period[15:6])) << word1.backoff;
+      next.word_probe = 17'(TIME_W'(voted.probe_tick - word1.probe_time)) >=
+                        (probe_interval > 17'd4095 ? 17'd4095 : probe_interval);
+      next.word_expired = TIME_W'(now - word1.wait_start) >= TIME_W'(wait_limit);
+    end
+    next.word_flags = !(datapath.word_load || datapath.credit_take || datapath.pair_take || changes_pending) &&
+                      (voted.word_flags || (!word_single && !credit_single && !pair_single));
+
+    // The next chunk is planned a clock ahead from the voted fill and words left. A chunk starts only after
+    // both have held still for a clock, which the first open step ensures by clearing the fill.
+    room = 6'd31 - voted.fill;
+    next.plan_last = voted.words_left <= 9'(room);
+    next.plan_words = next.plan_last ? voted.words_left[4:0] : room[4:0];
+    next.plan_length = next.plan_last && voted.tail != '0 ? {next.plan_words - 5'd1, voted.tail} : {next.plan_words, 3'b000};
 
     // slot write buffer
     next.buffer_count = voted.buffer_count - 2'(drain) + 2'(loaded);
@@ -1553,9 +1614,9 @@ module nic_packetizer_copy
     datapath.buffer_read = voted.buffer_read;
     datapath.link = voted.link;
     datapath.word = voted.fill;
-    datapath.chunk_words = chunk_words;
-    datapath.words_left = voted.words_left;
     datapath.chunk_last = chunk_last;
+    datapath.chunk_length = voted.plan_length;
+    datapath.chunk_offset = voted.chunk_offset;
     next.fragment_ready = fragment_ready_next;
 
     // stream readies follow the holding registers
@@ -1656,7 +1717,7 @@ module nic_packetizer_copy
   assign changes_pending = changes.word0 != '0 || changes.word1 != '0;
 
   // own registers out
-  assign fragment_ready = state.fragment_ready;
+  assign fragment_ready = state.fragment_ready ? LINKS'(1) << state.link : '0;
   assign free_slot_ready = state.slot_ready;
   assign event_ready = state.event_ready;
   assign credit_ready = state.credit_ready;

@@ -82,9 +82,9 @@ package pkt_pkg;
   localparam logic [2:0] FIELD_TIME  = 3'd1;
   localparam logic [2:0] FIELD_DEST  = 3'd2;
   localparam logic [2:0] FIELD_COUNT = 3'd3;
-  localparam logic [2:0] FIELD_HEAD  = 3'd4;
-  localparam logic [2:0] FIELD_WAIT  = 3'd5;
-  localparam logic [2:0] FIELD_RESTRICT = 3'd6;
+  localparam logic [2:0] FIELD_WAIT  = 3'd4;
+  localparam logic [2:0] FIELD_RESTRICT = 3'd5;
+  localparam int         FIELDS      = 6;
 
   // destination table, first word
   typedef struct packed {
@@ -232,7 +232,7 @@ package pkt_pkg;
   // port A write sources of the link table
   localparam logic [1:0] LINK_A_VALUE   = 2'd0;
   localparam logic [1:0] LINK_A_SLOT    = 2'd1;
-  localparam logic [1:0] LINK_A_READ    = 2'd2;
+  localparam logic [1:0] LINK_A_ARRIVAL = 2'd2;
   localparam logic [1:0] LINK_A_CORRECT = 2'd3;
 
   // data path controls of one copy, voted in the unit
@@ -249,8 +249,8 @@ package pkt_pkg;
     logic [2:0]        link;
     logic [5:0]        word;
     logic              chunk_last;
-    logic [4:0]        chunk_words;
-    logic [8:0]        words_left;
+    logic [7:0]        chunk_length;
+    logic [7:0]        chunk_offset;
     logic              event_take;
     logic              credit_take;
     logic              pair_take;
@@ -267,10 +267,9 @@ package pkt_pkg;
     logic [NODE_W-1:0] dest;
     logic              hello_load;
     hello_choice_t     hello;
+    logic              hello_unused;
     logic              release_load;
     logic              release_from_pool;
-    logic              link_a_capture;
-    logic              link_b_capture;
     logic [3:0]        report_source;
   } datapath_t;
 
@@ -285,7 +284,7 @@ package pkt_pkg;
   } upset_report_t;
 
   typedef enum logic [3:0] {
-    PACK_IDLE, PACK_LOAD, PACK_DECODE, PACK_LOOKUP, PACK_MATCH, PACK_CLOSE,
+    PACK_IDLE, PACK_LOAD, PACK_DECODE, PACK_LOOKUP, PACK_CLOSE,
     PACK_CLOSE_WAIT, PACK_CHUNK, PACK_OPEN, PACK_PAYLOAD, PACK_END, PACK_DISCARD
   } pack_state_t;
 
@@ -299,19 +298,26 @@ package pkt_pkg;
     OP_EVENT, OP_CREDIT, OP_PAIR, OP_CHECK, OP_ENQUEUE, OP_SCRUB, OP_SEND
   } op_t;
 
+  // thresholds of the free descriptor count
+  typedef struct packed {
+    logic              some;
+    logic              guard;
+    logic              above_reserve;
+    logic              above_cap;
+  } pool_flags_t;
+
   // protected state of one copy, voted in its feedback path
   typedef struct packed {
     logic                               initialising;
 
     // links
     logic [LINKS-1:0]                   open_valid;
-    logic [LINKS-1:0]                   seen;
     logic [LINKS-1:0]                   unassigned;
     logic [LINKS-1:0]                   unassigned_late;
     logic [LINKS-1:0]                   restricted;
     logic [LINKS-1:0]                   restricted_cap;
     logic [LINKS-1:0]                   cap_waiting;
-    logic [LINKS-1:0]                   fragment_ready;
+    logic                               fragment_ready;
 
     // packer
     pack_state_t                        pack;
@@ -326,6 +332,11 @@ package pkt_pkg;
     logic [4:0]                         fragments;
     logic [4:0]                         chunk_left;
     logic                               chunk_last;
+    logic [7:0]                         chunk_offset;
+    logic [2:0]                         tail;
+    logic                               plan_last;
+    logic [4:0]                         plan_words;
+    logic [7:0]                         plan_length;
     logic                               header_pending;
 
     // slot write buffer
@@ -337,7 +348,7 @@ package pkt_pkg;
     logic [5:0]                         scan_pointer;
     logic [2:0]                         scan_valid;
     logic [2:0][5:0]                    scan_address;
-    logic [2:0]                         scan_stale;
+    logic [2:1]                         scan_stale;
     logic                               clear_active;
     logic [LINKS-1:0]                   clear_seen;
 
@@ -380,13 +391,23 @@ package pkt_pkg;
     logic [2:0]                         op_link;
     logic [4:0]                         op_words;
     logic [4:0]                         op_fragments;
-    logic                               old_ready;
-    logic [COUNT_W-1:0]                 old_length;
+    logic [COUNT_W-1:0]                 ready_base;
+    logic                               word_flags;
+    logic                               word_ready;
+    logic                               word_probe;
+    logic                               word_expired;
+    logic                               word_credit;
+    logic                               word_unused;
+    logic                               word_resend_limit;
+    logic [7:0]                         word_incarnation;
+    logic                               word_incarnation_later;
     logic [DESC_W-1:0]                  entry_next;
     logic [DESC_W-1:0]                  free_head;
     logic [COUNT_W-1:0]                 free_count;
+    pool_flags_t                        pool;
     logic [NODE_W:0]                    ring_head;
     logic [NODE_W:0]                    ring_tail;
+    logic                               ring_some;
     logic [COUNT_W-1:0]                 ready_count;
     logic                               drop_restart;
     logic                               reread_drop;
@@ -414,6 +435,7 @@ package pkt_pkg;
     logic [1:0]                         walk_delay;
     logic                               walk_busy;
     logic                               walk_collide;
+    logic                               walk_due;
     logic                               check_pending;
     logic [NODE_W-1:0]                  check_dest;
 

@@ -38,16 +38,16 @@ copy=nic_packetizer_copy.sv
 unit=nic_packetizer.sv
 
 # sends ignore the credit limit
-plant credit $copy "ready_now = word0.link == LINK_UP && seq_before(word0.next_seq, word0.credit_limit);" \
-                   "ready_now = word0.link == LINK_UP;"
+plant credit $copy "next.word_ready = seq_before(word0.next_seq, word0.credit_limit);" \
+                   "next.word_ready = 1'b1;"
 
 # a served destination is put back even when it is already in the ring
 plant ring $copy "if (ready_after && length_now != '0 && !word1.in_ring) begin" \
                  "if (ready_after && length_now != '0) begin"
 
 # a fragment that just fits is split
-plant chunk $copy "chunk_last = voted.words_left <= 9'(room);" \
-                  "chunk_last = voted.words_left < 9'(room);"
+plant chunk $copy "next.plan_last = voted.words_left <= 9'(room);" \
+                  "next.plan_last = voted.words_left < 9'(room);"
 
 # the credit wait time never expires
 plant wait $copy "expired = TIME_W'(now - word1.wait_start) >= TIME_W'(wait_limit);" \

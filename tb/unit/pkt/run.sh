@@ -38,6 +38,18 @@ else
   failed="$failed smoke"
 fi
 
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 --Mdir "$build/obj_arrival" -o tb_pkt_arrival \
+  --top-module tb_pkt_arrival sim/prim/DP16KD.v -f "$build/files.f" tb/unit/pkt/tb_pkt_arrival.sv \
+  > "$build/verilator_arrival.log" 2>&1 || { tail -30 "$build/verilator_arrival.log"; failed="$failed arrival_build"; }
+if [ -x "$build/obj_arrival/tb_pkt_arrival" ]; then
+  "$build/obj_arrival/tb_pkt_arrival" > "$build/tb_pkt_arrival.log" 2>&1
+  grep -v "^- " "$build/tb_pkt_arrival.log" | head -40
+  grep -q "^PASS tb_pkt_arrival" "$build/tb_pkt_arrival.log" && ! grep -q "^ERROR\|^FAIL" "$build/tb_pkt_arrival.log" \
+    || failed="$failed arrival"
+else
+  failed="$failed arrival"
+fi
+
 for log in verilator_lint iverilog_lint slang_lint; do
   case "$failed" in *$log*) echo "FAIL $log"; head -20 "$build/$log.log";; *) echo "pass $log";; esac
 done

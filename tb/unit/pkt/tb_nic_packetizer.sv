@@ -345,7 +345,7 @@ module tb_nic_packetizer;
     logic [71:0] word;
     logic [63:0] data;
     fragment_length[key_of(link, event_number)] = length;
-    data = {16'(event_number), 16'(length), 32'(event_number)};
+    data = {4'd0, micro, 16'(length), 32'(event_number)};
     word = code64(data);
     if (flip >= 0) word[flip] = !word[flip];
     link_fifo[link].push_back(word);
@@ -646,13 +646,13 @@ module tb_nic_packetizer;
       upset_memory.delete();
       begin
         logic [20:0] link_word, original;
-        for (int index = 0; index < 18; index++) original[index] = dut.link_table.column[0].tile.tile.array[18 * 38 + index];
-        for (int index = 0; index < 3; index++) original[18 + index] = dut.link_table.column[1].tile.tile.array[18 * 38 + index];
+        for (int index = 0; index < 18; index++) original[index] = dut.link_table.column[0].tile.tile.array[18 * 14 + index];
+        for (int index = 0; index < 3; index++) original[18 + index] = dut.link_table.column[1].tile.tile.array[18 * 14 + index];
         if (original[14:0] == '0) fail("link 6 has no arrival time to plant an error in");
-        dut.link_table.column[0].tile.tile.array[18 * 38 + 2] = !dut.link_table.column[0].tile.tile.array[18 * 38 + 2];
+        dut.link_table.column[0].tile.tile.array[18 * 14 + 2] = !dut.link_table.column[0].tile.tile.array[18 * 14 + 2];
         settle(200);
-        for (int index = 0; index < 18; index++) link_word[index] = dut.link_table.column[0].tile.tile.array[18 * 38 + index];
-        for (int index = 0; index < 3; index++) link_word[18 + index] = dut.link_table.column[1].tile.tile.array[18 * 38 + index];
+        for (int index = 0; index < 18; index++) link_word[index] = dut.link_table.column[0].tile.tile.array[18 * 14 + index];
+        for (int index = 0; index < 3; index++) link_word[18 + index] = dut.link_table.column[1].tile.tile.array[18 * 14 + index];
         if (!upset_memory.exists(7)) fail("link table upset not reported");
         if (link_word != original) fail($sformatf("link table word %h not written back corrected to %h", link_word, original));
       end

@@ -46,4 +46,3 @@ The core bank is reset by the supervisor reset, so a core reset clears only the 
 | Ethernet port and tag engine take configuration copies without the change toggle | `nic_eth_port.sv`, `tag_unit.sv` | connected directly, the fields are quasi-static |
 | Tag engine scrub port | `tag_unit.sv` | tied idle, the engine's own walker scrubs |
 | MDIO controller does not exist | `nic_core.sv` | MDC, MDIO and its output enable are held low, MDIO_COMMAND has no effect |
-| The packetizer stamps a fragment's arrival when it reaches the head of its link FIFO | `nic_packetizer_copy.sv`, `nic_link.sv` | the DATA age is short by the fragment's wait in the FIFO, up to about 68 us |

@@ -148,3 +148,78 @@ write buffer.
 ## Registered write address
 
 The buffer manager copies decide on the write address, and it left the packetizer through the two-entry multiplexer of its write buffer, so one LUT of the single data path sat in the cones of all three buffer manager copies (`runs/tmr_check/full-design.md`, 11 failing bits). The address now leaves from a register of its own, loaded with the entry that the copies will read on the next clock: the current read index, toggled when the voted valid and ready of the write stream drain an entry, with a load into that entry taking precedence. `tb/unit/pkt/run.sh` passes. With the drain left out of the next read index (a copy of the unit given through `PKT_RTL`), the smoke test fails at 99.4 us with "link 0 event 0 byte 0 differs" and slots holding unknown fragments.
+
+## Arrival from the header, packing rate and timing (runs 8 to 14)
+
+The slot's TIME was the time at which its first fragment reached the head of its link FIFO (the HEAD field, written on port B of the link table when a link showed a new head fragment), so a fragment that waited behind others left with a DATA age short by its wait (design review DR-26). The fragment header word now carries the time at which the link committed the fragment in bits [59:48]. The data path encodes that field into a (21,15) TIME codeword every clock, from the corrected head register, and the first open step writes it to the link table. The HEAD field, its port B stamp and the per-link stamped flags are gone, the link table has six fields, and the scan pass is 48 clocks. The unit testbench's fragment headers carry the time of `send_fragment` as their arrival, and its planted link table error moved from HEAD to TIME of link 6 (word 14).
+
+### Packing rate
+
+A rate probe (the harness of `tb_nic_packetizer` with a new stimulus, built under `build/` and not kept) keeps every link FIFO at its head fragment and one more, with all fragments of one size, ASSIGN blocks of four events spread over four destinations, and the write and request streams always ready. It counts the clocks of 256 fragments (128 of 31 words, 32 of 255 words) after the first 16, and the clocks that `copy_a` spends in each packer state. Clocks per fragment, split by packer state (before is the unit at the start of this work, after is run 13's RTL):
+
+| RTL | Payload words | Per fragment | Per slot | Pick | Header load and reduce | Link table reads and lookup | Close | Open | Chunk header | Payload | End |
+|---|---|---|---|---|---|---|---|---|---|---|---|
+| before | 1 | 22.3 | 85.2 | 1.0 | 2.0 | 12.3 | 1.4 | 1.3 | 1.3 | 2.0 | 1.0 |
+| before | 8 | 32.6 | 63.7 | 1.0 | 2.0 | 12.0 | 3.5 | 2.5 | 1.5 | 9.0 | 1.0 |
+| before | 15 | 36.0 | 72.0 | 1.0 | 2.0 | 12.0 | 0.0 | 2.5 | 1.5 | 16.0 | 1.0 |
+| before | 31 | 55.0 | 55.0 | 1.0 | 2.0 | 12.0 | 0.0 | 5.0 | 2.0 | 32.0 | 1.0 |
+| before | 255 | 438.7 | 48.7 | 1.0 | 2.0 | 12.0 | 95.7 | 45.0 | 18.0 | 256.0 | 9.0 |
+| after | 1 | 15.4 | 61.8 | 0.0 | 2.0 | 6.2 | 3.7 | 0.8 | 0.8 | 1.0 | 1.0 |
+| after | 8 | 23.9 | 48.1 | 0.0 | 2.0 | 6.0 | 4.8 | 1.5 | 0.5 | 8.0 | 1.0 |
+| after | 15 | 27.8 | 55.5 | 0.0 | 2.0 | 6.0 | 0.0 | 1.5 | 0.5 | 15.0 | 2.7 |
+| after | 31 | 43.0 | 43.0 | 0.0 | 2.0 | 6.0 | 0.0 | 3.0 | 0.0 | 31.0 | 1.0 |
+| after | 255 | 399.0 | 44.3 | 0.0 | 2.0 | 6.0 | 100.0 | 27.0 | 0.0 | 255.0 | 9.0 |
+
+The rated point (120-byte mean fragment, 2.5 M fragments a second, 32 core clocks a fragment) needed 36.0 clocks before and takes 27.8 now. Before, the assignment lookup was issued only after the four link table reads (11 clocks of lookup), the match decision had a state of its own, the header word was popped in a payload clock, a slot open read HEAD first (5 clocks) and the packer went through its idle state between fragments. Now the lookup starts as soon as the reduced header is clean and overlaps the reads (6 clocks), the match is decided in the clock that the lookup is seen, the header word leaves the FIFO while the chunk header is written, the next link is picked in the last clock of a fragment, and an open takes three clocks with the chunk header in the third. The path now takes two clocks more for every operation (the registered comparisons below), so a close of a continued slot waits longer (100 clocks for nine slots of a 255-word fragment, 95.7 before) and a 15-word fragment waits 1.7 clocks at its end for the previous close. The probe applies no back-pressure from the buffer manager or the tag engine.
+
+A lookup in flight when the packer gives up the fragment (a link table read with an error) now finishes as a scrub read, and every lookup or scrub read of the assignment table is cancelled by an ASSIGN write of its word, so a corrected write-back never undoes an ASSIGN. The release pass of the restrictions (`clear_seen`) was never cleared when a second pass started, because the next-state vector was written after the path had cleared it, so only the first pass released its links. FINISH now clears it.
+
+### Timing
+
+Runs 8 to 14 use the synthesis and nextpnr commands of the flow above (with `--sdf` added) on three seeds side by side (`--seed 1`, `2` and `3`), with the core clock at 107 MHz. The Fmax column is nextpnr's routed figure per seed. The endpoint counts come from a longest-path pass over the routed SDF (max delays plus setup), which gives the same worst path as nextpnr. "before" is the unit at the start of this work (run 7 with the registered write address), routed the same way.
+
+| Run | Change | LUT4 | CCU2C | Logic cells | TRELLIS_FF | Fmax seeds 1, 2, 3 (MHz) | Endpoints over 12.5 ns, seeds 1, 2, 3 |
+|---|---|---|---|---|---|---|---|
+| before | | 16,903 | 1,056 | 19,015 | 4,031 | 69.48, 68.64, 66.41 | 320 (seed 1) |
+| 8 | arrival from the header, packer overlap, parity stall only in the states that wait, request and HELLO fields from voted registers, scan staleness from the registered port A controls, pool thresholds as flags | 16,801 | 1,050 | 18,901 | 4,028 | 67.48, 67.80, 69.35 | 416, 496, 438 |
+| 9 | chunk header from copy fields added to a registered event codeword, one fragment-ready bit, link table words captured every clock, ring flag, list cap as a constant, registered comparisons of the working words, walk tests a clock early, ASSIGN count without comparators | 16,820 | 1,026 | 18,872 | 4,101 | 70.13, 68.81, 72.33 | 140, 492, 272 |
+| 10 | a waiting decision is made and then put back, so the parity is the last choice, credit and resend comparisons registered | 16,954 | 1,023 | 19,000 | 4,107 | 73.42, 70.66, 72.52 | 72, 180, 168 |
+| 11 | chunk plan and pool flags from the next values, pair incarnation registered | 17,006 | 1,053 | 19,112 | 4,170 | 67.49, 69.02, 67.39 | 390, 240, 98 |
+| 12 | chunk plan from the voted values, pool flags through the choice of the count | 16,790 | 1,071 | 18,932 | 4,170 | 70.14, 68.70, 74.09 | 354, 404, 160 |
+| 13 | parity wait for ALLOC and the reads of the list head, unused-session flag and release register from the copies | 16,934 | 1,062 | 19,058 | 4,173 | 68.74, 74.58, 64.96 | 930, 76, 1,208 |
+| 14 | run 13 with a replica of both working words for each copy, loaded under the copy's own load control (not kept) | 17,281 | 1,062 | 19,405 | 4,605 | 66.73, 65.22, 67.02 | 1,800 on seed 2 |
+
+Run 13 is the committed version. The unit does not meet 80 MHz on any seed, so neither aim is met. Its best seed is 74.58 MHz (13.41 ns) and its worst 64.96 MHz (15.39 ns), against 66.41 to 69.48 MHz before, at 43 logic cells more than before (19,058 against 19,015). Run 11 shows the cost of computing a registered flag from a next-state value: the flag's comparison is added behind the whole decision, and its paths became the worst of the run.
+
+Before, the worst paths of all three seeds ran from a working destination word through the parity of the word in a copy, the wait of the path, the ALLOC decision and the voter into the descriptor encoder (14.39 ns on seed 1), from the current link through the indexed link flags, the packer's port A address and the scan's comparison with it to the port B controls (14.1 ns), and from the free descriptor count through its comparators into the packer's admission. Those are gone: the descriptor and HELLO fields come from voted registers, the scan compares its addresses with the registered port A controls of the clock before, and the admission and the path read registered flags. The fixes that followed took out the carry chains behind the parity (sequence against credit limit, resend limit, credit update, probe and wait times, pair incarnation, READY_SLOTS, the ASSIGN count) by registering them in the clock in which the parities are even, at one clock more for each path operation.
+
+What is left is the parity itself. A copy may decide on a working word only in a clock in which the word's 72-bit parity is even, and the word registers sit in the data path, so every seed's worst paths start at a working word and spend about 4 ns on the route to a copy and the four LUT levels of the parity before the decision starts (run 13, seed 3):
+
+    0.40  word0_code[60] (clock to out)
+    5.90  parity of the word in copy_a
+    9.79  wait of the path, decision
+   15.39  changes register of copy_a (setup)
+
+Routing is 65 % to 82 % of every worst path (`Info: 2.76 ns logic, 12.63 ns routing` on run 13 seed 3). The remaining data path paths are the ASSIGN range reduction (13.41 ns on seed 2 of run 13: shifter, adder, subtractor and encoder from the range word), the reduced header (corrector, shifter and encoder, 13.0 ns in run 10) and the change of a working word (corrector, increment and check bits, up to 13.9 ns in run 11). Run 14 tried to bring the start of the parity to the copies with a replica of the working words for each copy. It cost 347 LUT4 for the replicas' load multiplexers and lost 2 to 9 MHz, because the next value of a working word, already one of the longest data path paths, now had to reach four places, so it was dropped. Closing 80 MHz needs a different structure of the path, for example decisions that read only a few narrow, separately protected fields instead of two 72-bit codewords.
+
+Not run: hold, the floorplan regions, more than three seeds, and the netlist triplication check (`scripts/tmr_check.py`) on the changed unit.
+
+### Smoke test and planted bugs
+
+`tb/unit/pkt/run.sh` passes on run 13's RTL: lint clean in Verilator (`-Wall`), Icarus and slang, and `PASS tb_nic_packetizer` after 936 fragments (916 delivered, 20 dropped with their destinations) and 2,333 allocations in 161,630 core clocks (171,294 with the arrival change alone and 157,534 after the packer changes, before the path took its two clocks more). The two patterns of `tb/unit/pkt/planted.sh` that named replaced lines now name their successors (the credit comparison is the registered `word_ready`, the chunk test is the plan of the next chunk). Each of the nine bugs of the script was run once on run 13's RTL, three at a time, and each was caught:
+
+| Bug | First error |
+|---|---|
+| sends ignore the credit limit | destination 5 sequence 512 at or above its limit 512 |
+| a served destination is put back even when it is in the ring | round-robin: destination 2 served 2 times while 0 waited at 0 |
+| a fragment that just fits is split | link 5 event 1 byte 101 differs |
+| the credit wait time never expires | DOWN_BY_CREDIT_WAIT reads 0 |
+| a peer restart keeps the old session | peer restart did not retire the old session |
+| the working destination word is changed from its stored bits | table upsets: 1 fragments not delivered after 100 us |
+| a new slot's SLOT field takes the port A read data | link 1 event 0 chunk offset 0, expected 248 |
+| the scan reports a corrected link table word but writes back the value field | link table word 000000 not written back corrected to 1507c3 |
+| a fresh slot is taken while the held one waits to be opened | 4887 slots taken, 2333 allocated and 110 released |
+
+Two more bugs in the new logic, run the same way but not added to the script, were caught by the smoke test: registered comparisons that stay valid after a change of the working words (READY_SLOTS reads 4014 when idle), and a chunk header without the check bits of the event codeword (chunk header with check error in slot 1 word 20).
+
+The smoke test does not check the arrival time. The rate probe compares the first-send time of every ALLOC with the arrival of the fragment of the slot's first chunk: 1,090 of 1,090 matched, and with TIME written from the value field instead of the arrival codeword 1,316 of 1,316 differed. The DATA age itself, the flush from the arrival time and a fragment that waited in its FIFO past FLUSH_TIME are not checked in the unit testbench.

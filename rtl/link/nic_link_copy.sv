@@ -181,9 +181,17 @@ module nic_link_copy
     end
   end
 
+  // The unpublished flag resets with the FIFO write side, not with the link. Held by the link reset,
+  // it let the copy whose reset wire was released first publish a word a clock ahead of the others.
+  logic unpublished;
+  always_ff @(posedge clk_link or posedge in_reset) begin
+    if (in_reset) unpublished <= 1'b0;
+    else unpublished <= fifo_voted.published != fifo_voted.committed;
+  end
+
   // comparisons registered every clock from voted state, so they need no vote of their own; the
   // CRC and sequence number comparisons take two steps, which the data path waits for
-  logic       full, crc_good, header_bad, limit_ready, limit_ready_next, unpublished;
+  logic       full, crc_good, header_bad, limit_ready, limit_ready_next;
   logic [3:0] crc_match;
   logic [1:0] seq_match;
   logic tap_differs, tap_above, tap_zero, tap_top, below_edge, room_up, room_down, settled;
@@ -191,7 +199,6 @@ module nic_link_copy
   always_ff @(posedge clk_link or posedge rst_link) begin
     if (rst_link) begin
       full <= 1'b1;
-      unpublished <= 1'b0;
       crc_match <= '0;
       crc_good <= 1'b0;
       seq_match <= '0;
@@ -210,7 +217,6 @@ module nic_link_copy
       target_wait <= 1'b0;
     end else begin
       full <= fifo_voted.pointer == {!read_pointer[POINTER_W-1], read_pointer[POINTER_W-2:0]};
-      unpublished <= fifo_voted.published != fifo_voted.committed;
       for (int i = 0; i < 4; i++) crc_match[i] <= crc_received[8*i +: 8] == ~crc[8*i +: 8];
       crc_good <= &crc_match;
       seq_match <= {header_seq[15:8] == kept_voted.expected_seq[15:8],

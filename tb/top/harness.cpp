@@ -9,6 +9,7 @@
 #include <deque>
 #include <map>
 #include <random>
+#include <set>
 #include <string>
 #include <vector>
 
@@ -49,6 +50,7 @@ struct Fragment {
   std::vector<uint16_t> symbols;
   bool reported = false;
   bool corrupted = false;
+  double end_ps = -1;
 };
 
 struct CreditWord {
@@ -196,6 +198,8 @@ struct Harness {
   uint32_t highest_event = 0;
   std::vector<Accepted> accepted;
   std::map<uint64_t, Arrival> arrivals;
+  std::set<uint64_t> on_wire;
+  uint64_t reported_from_wire = 0;
   std::vector<Delayed> delayed;
   uint64_t data_first = 0, data_resent = 0, acks_held = 0;
   uint64_t age_checked = 0, age_skipped = 0;
@@ -306,7 +310,8 @@ void report_committed(Board &board, Fragment &fragment, double end_ps) {
   }
   fragment.reported = true;
   harness->accepted.push_back({board.link, fragment.event, end_ps});
-  harness->arrivals[uint64_t(board.link) << 32 | fragment.event].time_ps = end_ps;
+  Arrival &arrival = harness->arrivals[uint64_t(board.link) << 32 | fragment.event];
+  if (arrival.time_ps < 0) arrival.time_ps = end_ps;
   std::vector<uint8_t> payload(fragment.length);
   nic_model_fragment_payload(board.link, fragment.event, payload.data(), payload.size());
   if (harness->model)
@@ -332,7 +337,12 @@ uint16_t next_symbol(Board &board) {
     uint16_t symbol = fragment->symbols[board.position++];
     if (board.position == fragment->symbols.size()) {
       board.sending = -1;
-      if (!fragment->corrupted) report_committed(board, *fragment, harness->now_ps + 10 * bit_ps);
+      // the fragment counts as accepted once a credit word shows it committed, with the time of its last
+      // whole transmission
+      if (!fragment->corrupted) {
+        fragment->end_ps = harness->now_ps + 10 * bit_ps;
+        harness->arrivals[uint64_t(board.link) << 32 | fragment->event].time_ps = fragment->end_ps;
+      }
       board.idle_left = 1;
       double stall = harness->setting("stall_share");
       if (stall > 0 && harness->uniform() < stall) board.idle_left += harness->range(1, int(harness->setting("stall_max", 64)));
@@ -445,6 +455,15 @@ void credit_word(Board &board, const CreditWord &word) {
   if (board.have_credit && held && (board.latest.status & 2) && word.freed_blocks != board.latest.freed_blocks)
     check(false, format("link %d freed_blocks changed while credit is held", board.link));
 
+  // +trace_credit=N prints the credit words of links 0 to N-1 that differ from the one before
+  if (board.link < int(harness->setting("trace_credit")) &&
+      (word.expected_seq != board.latest.expected_seq || word.replay_count != board.latest.replay_count ||
+       word.freed_blocks != board.latest.freed_blocks || word.status != board.latest.status))
+    note(format("link %d credit word: expected_seq %u replay_count %u freed_blocks %u status %u, history from %d, "
+                "next_seq %u, send_seq %u", board.link, word.expected_seq, word.replay_count, word.freed_blocks,
+                word.status, board.history.empty() ? -1 : int(board.history.front().seq), board.next_seq,
+                board.send_seq));
+
   // committed fragments leave the replay history
   if (seq_before(board.next_seq, word.expected_seq))
     check(false, format("link %d expects link_seq %u beyond the fragments sent (%u)", board.link, word.expected_seq,
@@ -452,7 +471,7 @@ void credit_word(Board &board, const CreditWord &word) {
   while (!board.history.empty() && seq_before(board.history.front().seq, word.expected_seq) &&
          !seq_before(board.next_seq, word.expected_seq)) {
     Fragment &front = board.history.front();
-    if (!front.reported) report_committed(board, front, harness->now_ps);
+    if (!front.reported) report_committed(board, front, front.end_ps >= 0 ? front.end_ps : harness->now_ps);
     board.history.pop_front();
     ++board.committed;
   }
@@ -606,6 +625,14 @@ void data_frame_checks(Phy &phy, const uint8_t *frame, size_t length) {
       Life &life = harness->lives[uint64_t(link) << 32 | event];
       if (life.at[ON_WIRE] < 0) life.at[ON_WIRE] = phy.start_ps;
     }
+    harness->on_wire.insert(uint64_t(link) << 32 | event);
+
+    // a fragment on the wire was committed, even if no credit word has said so yet
+    for (auto &fragment : harness->boards[link].history)
+      if (fragment.event == event && !fragment.reported) {
+        ++harness->reported_from_wire;
+        report_committed(harness->boards[link], fragment, fragment.end_ps >= 0 ? fragment.end_ps : harness->now_ps);
+      }
     auto found = harness->arrivals.find(uint64_t(link) << 32 | event);
     if (found == harness->arrivals.end() || found->second.time_ps < 0 || found->second.transmissions != 1) usable = false;
     else oldest = std::min(oldest, found->second.time_ps);
@@ -858,7 +885,8 @@ void tb_tick(double now_ps) {
     // acks of one node held back past the resend of their packets
     int source = length > 17 ? frame[16] << 8 | frame[17] : -1;
     if (length > 14 && (frame[14] & 0xF) == 2 && harness->now_ps < harness->setting("hold_acks_until_ps") &&
-        source == int(harness->setting("hold_acks_node"))) {
+        source == int(harness->setting("hold_acks_node")) &&
+        harness->acks_held < uint64_t(harness->setting("hold_acks_max", 1e9))) {
       harness->delayed.push_back({harness->now_ps + harness->setting("hold_acks_ps"), port, frame});
       ++harness->acks_held;
       continue;
@@ -911,6 +939,9 @@ void tb_plant(const char *name) {
   else if (plant == "counter_moving") harness->settings["plant_counter_moving"] = 1;
   else if (plant == "slot_leak") harness->settings["plant_slot_leak"] = 1;
   else if (plant == "fragment") harness->settings["plant_fragment"] = 1;
+  else if (plant == "no_relock_wait") harness->settings["plant_no_relock_wait"] = 1;
+  else if (plant == "hold_all_acks") harness->settings["plant_hold_all_acks"] = 1;
+  else if (plant == "relock_limit") harness->settings["relock_limit_us"] = 500;
   else check(false, "unknown planted fault " + plant);
 }
 void tb_note(const char *what) { note(what); }
@@ -1050,6 +1081,17 @@ int tb_finish() {
       check(summary.accepted > 0 || harness->setting("allow_no_traffic") != 0, "fragments were accepted");
       check(summary.missing == 0, format("%llu fragments neither delivered nor counted lost",
                                          (unsigned long long)summary.missing));
+
+      // the first accepted fragments that no DATA frame carried, to find where the missing ones stopped
+      int listed = 0;
+      for (auto &entry : harness->accepted) {
+        if (summary.missing == 0 || listed >= 12) break;
+        if (harness->on_wire.count(uint64_t(entry.link) << 32 | entry.event)) continue;
+        printf("never on the wire: link %d event %u for node %d, committed at %.3f us\n", entry.link, entry.event,
+               int(entry.event / uint32_t(harness->config.assign_block)) % harness->config.farm_nodes,
+               entry.time_ps / 1e6);
+        ++listed;
+      }
       check(summary.duplicates == 0, format("%llu fragments delivered twice", (unsigned long long)summary.duplicates));
       check(summary.payload_errors == 0,
             format("%llu fragments with a payload error", (unsigned long long)summary.payload_errors));
@@ -1060,6 +1102,17 @@ int tb_finish() {
       }
       check(summary.errors == 0, format("%llu scoreboard errors", (unsigned long long)summary.errors));
     }
+    // every fragment that a board sent whole must be committed by the end, after the replays of its link
+    if (harness->setting("check_delivery", 1) != 0)
+      for (auto &board : harness->boards) {
+        int unconfirmed = 0;
+        for (auto &fragment : board.history)
+          if (fragment.end_ps >= 0 && !fragment.reported) ++unconfirmed;
+        check(unconfirmed == 0, format("link %d: %d fragments sent whole and never committed", board.link, unconfirmed));
+      }
+    if (harness->reported_from_wire)
+      note(format("%llu fragments seen on the wire before a credit word showed them committed",
+                  (unsigned long long)harness->reported_from_wire));
     if (harness->setting("check_latency") != 0)
       check(summary.over_latency == 0, format("%llu fragments over the latency bound",
                                               (unsigned long long)summary.over_latency));

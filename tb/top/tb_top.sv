@@ -153,6 +153,57 @@ module tb_top;
                           tb_get("credit_words 0"), tb_get("credit_words 4")));
       end
   end
+
+  // +trace_tag prints every operation of the tag engine that counts or sends an event
+  initial begin
+    if ($test$plusargs("trace_tag"))
+      forever begin
+        @(posedge dut.core.tags.engine.clk_tag);
+        if (dut.core.tags.engine.state[0].counters != '0 || dut.core.tags.engine.state[0].event_send)
+          tb_note($sformatf("tag engine: op %0d tag %0d counters %06b event %0b type %0d ack node %0d seq %0d sweep %b node %0d",
+                            dut.core.tags.engine.state[0].op, dut.core.tags.engine.state[0].tag,
+                            dut.core.tags.engine.state[0].counters, dut.core.tags.engine.state[0].event_send,
+                            dut.core.tags.engine.state[0].event_type, dut.core.tags.engine.state[0].ack_destination,
+                            dut.core.tags.engine.state[0].ack_sequence, dut.core.tags.engine.state[0].sweep_active,
+                            dut.core.tags.engine.state[0].sweep_destination));
+      end
+  end
+`endif
+
+`ifndef PLACEHOLDER_CORE
+  // +trace_down prints the packetizer's counts of destinations declared down and slots dropped
+  initial begin
+    if ($test$plusargs("trace_down"))
+      forever begin
+        @(posedge dut.clk_core);
+        if (dut.core.packetizer_count[0][pkt_pkg::CNT_DOWN_BY_RESENDS] != '0 ||
+            dut.core.packetizer_count[0][pkt_pkg::CNT_DOWN_BY_CREDIT_WAIT] != '0 ||
+            dut.core.packetizer_count[0][pkt_pkg::CNT_SLOTS_DROPPED_DOWN] != '0 ||
+            dut.core.packetizer_count[0][pkt_pkg::CNT_FRAGMENTS_DROPPED_DOWN] != '0)
+          tb_note($sformatf("packetizer: down by resends %0d, by credit wait %0d, slots dropped %0d, fragments dropped %0d",
+                            dut.core.packetizer_count[0][pkt_pkg::CNT_DOWN_BY_RESENDS],
+                            dut.core.packetizer_count[0][pkt_pkg::CNT_DOWN_BY_CREDIT_WAIT],
+                            dut.core.packetizer_count[0][pkt_pkg::CNT_SLOTS_DROPPED_DOWN],
+                            dut.core.packetizer_count[0][pkt_pkg::CNT_FRAGMENTS_DROPPED_DOWN]));
+      end
+  end
+`endif
+
+`ifndef PLACEHOLDER_CORE
+  // +trace_credit=N also prints the FIFO write side of links 0 and 1 at each edge of the link_l reset
+  task automatic print_fifo_state(input string edge_name);
+    if (tb_get("trace_credit") > 0)
+      tb_note($sformatf("%s: fifo 0 pointer %0d committed %0d published %0d words %0d seq %0d, fifo 1 pointer %0d committed %0d published %0d words %0d seq %0d",
+                        edge_name, dut.core.links[0].link_unit.fifo[0].pointer, dut.core.links[0].link_unit.fifo[0].committed,
+                        dut.core.links[0].link_unit.fifo[0].published, dut.core.links[0].link_unit.kept[0].committed_words,
+                        dut.core.links[0].link_unit.kept[0].expected_seq,
+                        dut.core.links[1].link_unit.fifo[0].pointer, dut.core.links[1].link_unit.fifo[0].committed,
+                        dut.core.links[1].link_unit.fifo[0].published, dut.core.links[1].link_unit.kept[0].committed_words,
+                        dut.core.links[1].link_unit.kept[0].expected_seq));
+  endtask
+
+  always @(posedge rst_link_l) print_fifo_state("rst_link_l rises");
+  always @(negedge rst_link_l) print_fifo_state("rst_link_l falls");
 `endif
 
 `ifdef TRACE_LATENCY
@@ -584,10 +635,31 @@ module tb_top;
     tb_set("traffic", 1);
   endtask
 
+  // the transport counters after the drain, printed for the run record
+  string transport_names [29] = '{"DATA_ALLOCATED", "DATA_RESENT", "ACKS_ACCEPTED", "ACKS_STALE", "EXPIRIES",
+                                 "DOWN_BY_RESENDS", "DOWN_BY_CREDIT_WAIT", "SLOTS_DROPPED_DOWN", "PACKETS_RETIRED",
+                                 "FRAGMENTS_DROPPED_DOWN", "FRAGMENTS_UNASSIGNED", "ASSIGN_PARTIAL", "CAP_WAITS",
+                                 "REQUESTS_DELIVERED", "REQUESTS_DUPLICATE", "REQUESTS_BEYOND",
+                                 "REQUESTS_QUEUE_FULL", "REQUESTS_UNKNOWN", "PAIR_RESTARTS", "HELLO_SENT",
+                                 "HELLO_RECEIVED", "NAK_RECEIVED", "TRANSPORT_RESTARTS", "TAGS_IN_USE",
+                                 "SLOTS_IN_USE", "READY_SLOTS", "SLOTS_DROPPED_RESTART", "REQUESTS_STALE",
+                                 "REQUESTS_RESYNC_DROPPED"};
+
+  task automatic print_transport_counters();
+    string line;
+    line = "transport counters:";
+    for (int i = 0; i < 29; i++) begin
+      spi_read(16'h0300 + 16'(i), value);
+      if (value != 0) line = {line, $sformatf(" %s %0d", transport_names[i], value)};
+    end
+    tb_note(line);
+  endtask
+
   task automatic finish_traffic(input bit links, input bit ports, input bit transport);
     drain(tb_get("drain_us"));
     wait_us(200);
     check_counters(links, ports, transport);
+    print_transport_counters();
   endtask
 
   // release time of each domain reset; a held phy starts its frame in the first receive clock after it
@@ -669,6 +741,11 @@ module tb_top;
     wait_us(30);
     tb_set("lane_corrupt_start 5", 1);
     wait_us(tb_get("traffic_us"));
+
+    // the dropped lane loses word lock, and training may take up to 11.7 ms
+    wait_ready(tb_get("relock_limit_us"), 32'h0000_FF00, ready);
+    tb_check(ready, "word lock on every link again after the dropped lane");
+    wait_us(tb_get("traffic_us") / 2.0);
     for (int link = 0; link < 8; link++)
       tb_check(tb_get($sformatf("link_locked %0d", link)) != 0, $sformatf("link %0d carries credit again", link));
     finish_traffic(0, 1, 1);
@@ -680,15 +757,25 @@ module tb_top;
     finish_traffic(1, 1, 0);
   endtask
 
-  task automatic case_late_ack();
+  // Every held ACK comes after the resend of its packet, and the resends of one scan pass follow each other
+  // with no ACK between them. RESEND_LIMIT resends without an ACK declare the node down, so fewer ACKs than
+  // that are held.
+  // the burst form holds every ACK of node 2 for the same 60 us, which a healthy node must survive
+  task automatic case_late_ack(input bit burst);
     start_traffic();
     wait_us(40);
     tb_set("hold_acks_node", 2);
     tb_set("hold_acks_ps", 250.0 * US);
+    tb_set("hold_acks_max", burst || tb_get("plant_hold_all_acks") != 0 ? 1.0e9 : 12.0);
     tb_set("hold_acks_until_ps", $realtime + 60.0 * US);
     wait_us(tb_get("traffic_us"));
     finish_traffic(1, 1, 0);
     tb_check(tb_get("acks_held") > 0, "ACKs were held past the resend of their packets");
+    tb_check(tb_get("data_resent") >= tb_get("acks_held"),
+             $sformatf("%0.0f resends for %0.0f held ACKs", tb_get("data_resent"), tb_get("acks_held")));
+    spi_read(16'h0305, value);
+    tb_check(value == 0, $sformatf("DOWN_BY_RESENDS reads %0d after %0.0f ACKs of a healthy node held 250 us",
+                                   value, tb_get("acks_held")));
     spi_read(ACKS_STALE, value);
     tb_check(value > 0, $sformatf("ACKS_STALE reads %0d after the late ACKs", value));
     spi_read(ACKS_ACCEPTED, value);
@@ -701,6 +788,14 @@ module tb_top;
     start_traffic();
     from = $realtime;
     reset_in_traffic(domain);
+
+    // a link reset loses word lock, and the fragments cut by it reach the fifo only through the replay
+    // that follows the next word lock
+    if ((domain == 3 || domain == 4) && tb_get("plant_no_relock_wait") == 0) begin
+      wait_ready(tb_get("relock_limit_us"), 32'h0000_FF00, ready);
+      tb_check(ready, "word lock on every link again after the link reset");
+      wait_us(tb_get("traffic_us") / 2.0);
+    end
 
     // a transport restart may lose what the nic held, and counts it
     if (domain <= 1) begin
@@ -843,12 +938,14 @@ module tb_top;
     tb_set("traffic_us", 300);
     tb_set("drain_us", 1000);
     tb_set("sync_limit_us", 7000);
+    tb_set("relock_limit_us", 12000);
     if ($value$plusargs("drain_us=%f", setting)) tb_set("drain_us", setting);
     if ($value$plusargs("traffic_us=%f", setting)) tb_set("traffic_us", setting);
     if ($value$plusargs("progress_us=%f", setting)) tb_set("progress_us", setting);
     if ($value$plusargs("frame_trace=%f", setting)) tb_set("frame_trace", setting);
     if ($test$plusargs("trace_latency")) tb_set("trace_latency", 1);
     if ($value$plusargs("credit_window=%f", setting)) tb_set("credit_window", setting);
+    if ($value$plusargs("trace_credit=%f", setting)) tb_set("trace_credit", setting);
     if ($value$plusargs("lane_phase_ps=%f", setting))
       for (int link = 0; link < 8; link++) tb_set($sformatf("lane_phase_ps %0d", link), setting);
 
@@ -918,7 +1015,8 @@ module tb_top;
       "top_link_crc_busy": case_link_crc_busy();
       "top_link_recovery": case_link_recovery();
       "top_network_faults": case_network_faults();
-      "top_late_ack": case_late_ack();
+      "top_late_ack": case_late_ack(1'b0);
+      "top_late_ack_burst": case_late_ack(1'b1);
       "top_age_field": case_smoke();
       "top_reset_core": case_reset(0);
       "top_reset_tag": case_reset(1);

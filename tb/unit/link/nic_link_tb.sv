@@ -123,6 +123,7 @@ module nic_link_tb;
   logic [15:0] credit_freed = '0;
   logic [7:0]  credit_status = '0;
   int          credit_words = 0;
+  realtime     credit_word_time = 0.0;
   int          credit_crc_errors = 0;
   int          replay_requests = 0;
   logic        replay_request = 1'b0;
@@ -246,6 +247,7 @@ module nic_link_tb;
           credit_crc_errors++;
         end else begin
           credit_words++;
+          credit_word_time = $realtime;
           if (credit_seen && credit_byte[2] != credit_count) begin
             replay_request = 1'b1;
             replay_requests++;
@@ -426,7 +428,7 @@ module nic_link_tb;
 
   task automatic read_counter(int index, output longint value);
     @(posedge clk_link);
-    value = counter_sum[index];
+    #1 value = counter_sum[index];
   endtask
 
   initial begin
@@ -438,23 +440,29 @@ module nic_link_tb;
     longint             counter [NUM_COUNTERS];
     logic [15:0]        held_freed;
     int                 committed_before;
+    logic [POINTER_W-1:0] published_before;
     for (int s = 0; s < NUM_FRAGMENTS; s++) begin
-      fragment_length[s] = s == LONG_SEQ ? nic_pkg::FRAG_MAX_BYTES : s == 3 ? 1 : s == 4 ? 8 :
-                           s == CORE_RESET_SEQ ? 96 : 1 + $urandom_range(119);
+      // the fragment ahead of the link reset is long, so its words are still being published then
+      fragment_length[s] = s == LONG_SEQ || s == RESET_SEQ - 1 ? nic_pkg::FRAG_MAX_BYTES : s == 3 ? 1 : s == 4 ? 8 :
+                           s == CORE_RESET_SEQ || s == RESET_SEQ ? 96 : 1 + $urandom_range(119);
       fragment_event[s] = 32'h1000 + 32'(s);
       for (int i = 0; i < fragment_length[s]; i++) fragment_byte[s][i] = 8'($urandom);
       fragment_words[s] = 1 + (fragment_length[s] + 7) / 8;
       sent_count[s] = 0;
     end
 
+    // Inputs change 1 ps after a clock edge, never in its time step. Verilator with --timing can
+    // show a value assigned there to the monitors at that edge while the logic still sees the old
+    // one, so the monitors would check the copies a clock before they leave reset.
     rst_link = '1;
     rst_por = '1;
     rst_core = '1;
-    repeat (10) @(posedge clk_core);
-    @(posedge clk_core) rst_core <= '0;
+    repeat (11) @(posedge clk_core);
+    #1 rst_core = '0;
     @(posedge clk_link);
-    rst_por <= '0;
-    rst_link <= '0;
+    #1;
+    rst_por = '0;
+    rst_link = '0;
 
     // one CRC error and its replay
     cycles = 0;
@@ -482,7 +490,8 @@ module nic_link_tb;
     board_limit = HOLD_LIMIT;
 
     // credit hold freezes the freed-block count while fragments flow
-    @(posedge clk_core) credit_hold <= 3'b111;
+    @(posedge clk_core);
+    #1 credit_hold = 3'b111;
     `wait_for(credit_status[1], "credit held bit");
     held_freed = credit_freed;
     repeat (3000) begin
@@ -492,21 +501,30 @@ module nic_link_tb;
     if (!credit_status[1]) fail("credit held bit");
     read_counter(COUNT_HOLD_CLOCKS, counter[COUNT_HOLD_CLOCKS]);
     if (counter[COUNT_HOLD_CLOCKS] < longint'(3000)) fail("hold clock counter");
-    @(posedge clk_core) credit_hold <= 3'b000;
+    @(posedge clk_core);
+    #1 credit_hold = 3'b000;
     `wait_for(!credit_status[1], "credit released");
     board_limit = NUM_FRAGMENTS;
 
-    // link reset in the middle of a fragment
-    `wait_for(next_seq == RESET_SEQ + 1 && item.size() > 4 && item.size() < fragment_length[RESET_SEQ] + 8,
-              "middle of the fragment before the link reset");
-    committed_before = int'(dut.kept_voted.expected_seq);
-    @(posedge clk_link) rst_link <= '1;
+    // Link reset in the middle of a fragment, while the comma after a credit word is sent. A credit
+    // character cut by the reset can decode as another valid one and fail the board's CRC-16.
+    `wait_for(next_seq == RESET_SEQ + 1 && item.size() > 4 && item.size() < fragment_length[RESET_SEQ] + 8 &&
+              $realtime - credit_word_time < 6000.0, "middle of the fragment before the link reset");
+    #1 committed_before = int'(dut.kept_voted.expected_seq);
+    @(posedge clk_link);
+    #1 rst_link = '1;
+    published_before = dut.fifo_voted.published;
+    if (published_before == dut.fifo_voted.committed) fail("no committed word left to publish at the link reset");
     repeat (20) @(posedge clk_link);
     // the copies leave reset one clock apart
-    rst_link <= 3'b110;
-    @(posedge clk_link) rst_link <= 3'b100;
-    @(posedge clk_link) rst_link <= 3'b000;
+    #1 rst_link = 3'b110;
+    if (dut.fifo_voted.published == published_before) fail("no word published while the link was in reset");
     @(posedge clk_link);
+    #1 rst_link = 3'b100;
+    @(posedge clk_link);
+    #1 rst_link = 3'b000;
+    @(posedge clk_link);
+    #1;
     if (int'(dut.kept_voted.expected_seq) != committed_before) fail("expected sequence lost in a link reset");
     cycles = 0;
     while (locked != 3'b111 && cycles < TIMEOUT_CYCLES) begin
@@ -537,18 +555,24 @@ module nic_link_tb;
     // the fragment has 13 words, and the reset comes after its first four are in the FIFO
     `wait_for(next_seq == CORE_RESET_SEQ + 1 && item.size() > 4 && item.size() < fragment_length[CORE_RESET_SEQ] - 30,
               "middle of the fragment before the core reset");
+    #1;
     unread = int'(dut.fifo_voted.committed - dut.read_pointer_voted);
     committed_words = dut.kept_voted.committed_words;
-    @(posedge clk_core) rst_core <= '1;
+    @(posedge clk_core);
+    #1;
+    rst_core = '1;
     resync = 1'b1;
     repeat (4) @(posedge clk_core);
-    rst_core <= 3'b110;
-    @(posedge clk_core) rst_core <= 3'b100;
-    @(posedge clk_core) rst_core <= 3'b000;
+    #1 rst_core = 3'b110;
+    @(posedge clk_core);
+    #1 rst_core = 3'b100;
+    @(posedge clk_core);
+    #1 rst_core = 3'b000;
     repeat (3) @(posedge clk_core);
-    reader_stall = 1'b0;
+    #1 reader_stall = 1'b0;
     repeat (12) begin
       @(posedge clk_core);
+      #1;
       if (fragment_valid != '0 || fragment_level != '0) fail("FIFO not empty after the core reset");
     end
     credit_count_before = credit_words;

@@ -114,16 +114,25 @@ module tb_tag_engine;
       !dut.timer_table.column[0].tile.tile.array[tile_index(tag, 1)];
   endtask
 
+  // Stimulus changes on the falling edge, and ready is read there, before the rising edge that
+  // takes the word. Read just after the rising edge it may already show the state after that edge
+  // (Verilator with --timing does), and the word would be taken twice.
   task automatic request(input logic [71:0] word);
+    logic taken;
+    @(negedge clk_tag);
     request_word = {secded_pkg::secded12_encode(12'd0), 12'd0, word};
     request_valid = 3'b111;
-    do @(posedge clk_tag); while (!request_ready[0]);
-    #1 request_valid = 3'b000;
+    do begin
+      #1 taken = request_ready[0];
+      @(negedge clk_tag);
+    end while (!taken);
+    request_valid = 3'b000;
   endtask
 
   task automatic acknowledge(input logic [9:0] source, input logic [23:0] seq, input logic [11:0] tag,
                              input logic [7:0] incarnation);
     logic [63:0] word0, word1;
+    logic taken;
     word0 = '0;
     word0[7:0] = 8'h12;
     word0[23:16] = {6'd0, source[9:8]};
@@ -135,16 +144,23 @@ module tb_tag_engine;
     word1[23:16] = seq[7:0];
     word1[39:32] = {4'd0, tag[11:8]};
     word1[47:40] = tag[7:0];
+    @(negedge clk_tag);
     ack_word[1] = code64(word0);
     ack_valid[1] = 3'b111;
-    do @(posedge clk_tag); while (!ack_ready[1][0]);
-    #1 ack_word[1] = code64(word1);
-    do @(posedge clk_tag); while (!ack_ready[1][0]);
-    #1 ack_valid[1] = 3'b000;
+    do begin
+      #1 taken = ack_ready[1][0];
+      @(negedge clk_tag);
+    end while (!taken);
+    ack_word[1] = code64(word1);
+    do begin
+      #1 taken = ack_ready[1][0];
+      @(negedge clk_tag);
+    end while (!taken);
+    ack_valid[1] = 3'b000;
   endtask
 
   task automatic wait_commands(input int count, input int cycles);
-    for (int i = 0; i < cycles && commands.size() < count; i++) @(posedge clk_tag);
+    for (int i = 0; i < cycles && commands.size() < count; i++) @(negedge clk_tag);
   endtask
 
   logic [COMMAND_W-1:0] command;
@@ -165,7 +181,7 @@ module tb_tag_engine;
     end
 
     // initialization walk
-    repeat (4200) @(posedge clk_tag);
+    repeat (4200) @(negedge clk_tag);
     check(tags_in_use[0] == 0, "no tag in use after the walk");
 
     // two first transmissions
@@ -194,7 +210,7 @@ module tb_tag_engine;
     check(event_seen[12:10] == 3'd1 && event_seen[9:0] == 10'd37, "event acknowledged");
     events.delete();
     acknowledge(10'd37, 24'd1000, first_tag, 8'd3);
-    repeat (40) @(posedge clk_tag);
+    repeat (40) @(negedge clk_tag);
     check(commands.size() == 0, "repeated ACK frees nothing");
     check(stale == 1, "repeated ACK counted stale");
 
@@ -212,24 +228,24 @@ module tb_tag_engine;
 
     // a late ACK of the old tag is stale
     acknowledge(10'd37, 24'd1001, second_tag, 8'd3);
-    repeat (40) @(posedge clk_tag);
+    repeat (40) @(negedge clk_tag);
     check(commands.size() == 0, "late ACK of the retired tag frees nothing");
 
     // an ACK naming the outstanding tag with another sequence is stale
     acknowledge(10'd37, 24'd999, resent_tag, 8'd3);
-    repeat (40) @(posedge clk_tag);
+    repeat (40) @(negedge clk_tag);
     check(commands.size() == 0, "ACK with another sequence frees nothing");
 
     // an ACK of the same destination and sequence from an older session is stale
     acknowledge(10'd37, 24'd1001, resent_tag, 8'd2);
-    repeat (40) @(posedge clk_tag);
+    repeat (40) @(negedge clk_tag);
     check(commands.size() == 0, "ACK of another incarnation frees nothing");
 
     // a stale ACK that meets an upset making the free entry look outstanding only corrects it
     stale = 0;
     flip_descriptor_outstanding(first_tag);
     acknowledge(10'd37, 24'd1000, first_tag, 8'd3);
-    repeat (40) @(posedge clk_tag);
+    repeat (40) @(negedge clk_tag);
     check(commands.size() == 0, "ACK of an entry with an upset frees nothing");
     check(stale == 1, "ACK of an entry with an upset counted stale");
     check(descriptor_upsets == 1, "descriptor upset reported");
@@ -245,32 +261,34 @@ module tb_tag_engine;
     check(command[0] == 1'b0 && command[49:35] == 15'd5001, "retire FREE carries the slot");
     event_seen = events.size() == 1 ? events[0] : '0;
     check(event_seen[12:10] == 3'd4, "event retired by a pair restart");
-    repeat (10) @(posedge clk_tag);
+    repeat (10) @(negedge clk_tag);
     check(tags_in_use[0] == 0, "every tag back on the free list");
     check(voter_upset == 3'b000, "copies agree");
 
     // an upset found during a sweep restarts its count, so the entry is still retired
     timeout = 11'd2000;
-    repeat (10) @(posedge clk_tag);
+    repeat (10) @(negedge clk_tag);
     request(descriptor(1'b1, 10'd50, 24'd3000, 15'd7000, 8'd6, 1'b0));
     wait_commands(1, 100);
     command = commands.pop_front();
     first_tag = command[83:72];
     events.delete();
     request(descriptor(1'b0, 10'd50, 24'd0, 15'd0, 8'd6, 1'b0));
-    while (!dut.control.sweep_active) @(posedge clk_tag);
+    while (!dut.control.sweep_active) @(negedge clk_tag);
     while (dut.control.scan_address - first_tag < 12'd4 || first_tag - dut.control.scan_address < 12'd4)
-      @(posedge clk_tag);
+      @(negedge clk_tag);
     flip_timer_stamp(first_tag);
     timer_upsets = 0;
     wait_commands(1, 40000);
     check(commands.size() == 1, "sweep frees the entry that had an upset");
-    command = commands.size() == 1 ? commands.pop_front() : '0;
+    // read in place, because Verilator 5.046 pops a queue word wider than 64 bits ahead of the
+    // condition that guards the pop
+    command = commands.size() == 1 ? commands[0] : '0;
     check(command[0] == 1'b0 && command[49:35] == 15'd7000, "sweep FREE carries the slot");
     event_seen = events.size() == 1 ? events[0] : '0;
     check(event_seen[12:10] == 3'd3 && event_seen[9:0] == 10'd50, "event dropped while down");
     check(timer_upsets == 1, "timer upset reported once");
-    while (dut.control.sweep_active) @(posedge clk_tag);
+    while (dut.control.sweep_active) @(negedge clk_tag);
     check(tags_in_use[0] == 0, "no tag left after the sweep");
 
     $display("%0d passed, %0d failed", passed, failed);

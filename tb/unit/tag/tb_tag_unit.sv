@@ -139,11 +139,18 @@ module tb_tag_unit;
     end
   end
 
+  // ready is read on the falling edge, because just after the rising edge that takes the word it
+  // may already show the state after that edge
   task automatic request(input logic [71:0] word);
+    logic taken;
+    @(negedge clk_core);
     request_word = {secded_pkg::secded12_encode(12'd0), 12'd0, word};
     request_valid = 3'b111;
-    do @(posedge clk_core); while (!request_ready[0]);
-    #1 request_valid = 3'b000;
+    do begin
+      #1 taken = request_ready[0];
+      @(negedge clk_core);
+    end while (!taken);
+    request_valid = 3'b000;
   endtask
 
   localparam int PACKETS = 24;

@@ -312,3 +312,23 @@ Planted faults for the checks of this change:
 | training as before the fix | training probe | restarts at taps 56 and 52, lock at 2,599.5 us |
 
 Not covered by a committed test: the header format (the testbench checks are to be replaced), the upsets of this section, and training under a wandering lane phase, which only the probe and the top-level testbench exercise.
+
+## Smoke testbench under Verilator
+
+`nic_link_tb` passed in Icarus and failed in the Verilator 5.046 build of `scripts/coverage.py --only link` (`--binary --timing`) with two monitor checks. The two failures had different causes, one in the testbench and one in the RTL.
+
+The testbench released its resets with `@(posedge clk_link); rst_link <= '0`. Under Verilator the monitors on that edge already saw the new value while the flip-flops still saw the reset, so the monitors checked the copies a clock before the logic left reset. At the first release the credit monitor took the reset value of `tx_load` for a second load ("credit lane loads on two clocks in a row" at 141.7 ns, the log prints femtoseconds). Every input of the testbench now changes 1 ps after a clock edge, and the main sequence and `read_counter` read design state there as well.
+
+The second failure ("count increment copies differ" at 288.0 us, the first clock after the staggered release of the link reset) came from the RTL. The unpublished flag of each copy, which lets the published pointer step towards the committed one, was reset by the link reset, although the FIFO write side that it belongs to is reset only by the core and supervisor resets (specification, clocks and resets). A link reset therefore stopped publishing, and when the three reset wires were released on successive clocks, `copy_a` published a word and counted it in WORDS a clock before `copy_b` and `copy_c`. The vote masked the pointer, but the WORDS increments of the copies differed and the state parity of `copy_a` disagreed with the others. Icarus draws another random sequence and trains the delay line differently, and its link reset came when every committed word was already published. With the reset moved to a time with 12 unpublished words, Icarus failed the same way. The flag now resets with the FIFO write side (`in_reset`), so committed words are published through a link reset.
+
+The testbench now makes the fragment ahead of the link reset 2,040 bytes long, so its 256 words are still being published at the reset, and it checks that they are. The fragment cut by the reset is 96 bytes long, and the reset comes while the comma after a credit word is on the lane. A first version without that condition cut the second CRC byte of a credit word. The cut character and the zeros behind it decoded as another valid byte (0x83 received as 0x63), and the board counted one credit word that failed CRC-16.
+
+| Run | Icarus 13 | Verilator 5.046 |
+|---|---|---|
+| testbench and RTL of 51a97eb | PASS, 354.6 us | 2 errors, 737 us |
+| new testbench, RTL of 51a97eb | 2 errors | 2 errors |
+| new testbench and RTL | PASS, 382.5 us | PASS, 774 us |
+
+The two errors of the old RTL under the new testbench are the new check "no word published while the link was in reset" and "count increment copies differ", in both simulators. With the fragment ahead of the reset back at a random length, the new check "no committed word left to publish at the link reset" fails. `tb/unit/link/run.sh` passes, lint included, and `scripts/coverage.py --only tag_engine,tag_unit,link` passes every run with 266 of 267 lines of `nic_link_copy.sv` hit.
+
+Under Verilator the link still trains to tap 14 instead of 72 and needs about twice as many clocks to lock (39,431 link clocks for the first phase against 21,767). `sim/prim/DELAYF.v` delays with an intra-assignment delay, which Verilator treats as inertial, so every one-bit pulse is lost above 66 taps. With `tb/top/tb_delayf.sv` in its place the Verilator run trains to tap 72 in 22,397 link clocks and passes. `nic_link_arrival_tb` fails under Verilator with `sim/prim/DELAYF.v` ("no commits on both sides of the wrap of the time base", with the old RTL as well) and passes with `tb/top/tb_delayf.sv`. It is not part of the coverage set.

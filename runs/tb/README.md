@@ -259,3 +259,97 @@ The trace does not change the results of a case. Before the counter changes, top
 ## Not run and weaknesses
 
 The other cases of the full list were not run with these changes. The trace saw every stage of 568 of the 666 fragments of top_smoke. The others started before the trace took its first sample, or sat in a slot that a flush closed after its link had opened the next one, because a close is matched to the last slot that its link wrote. The trace names signals inside the links and the packetizer (`fifo_voted`, `word_reg`, `voted.pack`, `voted.op`), so a change of those names breaks only the TRACE=1 build. The DATA age is still checked against the arrival time on the lane, and it fails as before.
+
+# Lost and stuck fragments on the current core
+
+The runs below used commit 7d9c7c6 with the testbench changes of this section. Cases ran five at a time on a shared machine at 3.3 to 7.7 us of simulated time a second, so wall times vary by a factor of two. Word lock now comes at 2,139 us (3,045 us before) and the farm is resynchronised at 4,286 us. Three options help to trace a case: `+trace_tag` prints every tag engine operation that counts or sends an event, `+trace_down` prints the packetizer's counts of destinations declared down and of dropped slots and fragments, and `+trace_credit=N` prints every changed credit word of links 0 to N-1 with the FIFO write side of links 0 and 1 at each edge of the link_l reset. Every traffic case now prints the nonzero transport counters after the drain, and a case with missing fragments lists the first ones that no DATA frame carried.
+
+## top_late_ack: node 2 declared down by a burst of resends
+
+The 108 (now 106) missing fragments were dropped by the NIC and counted. The packets of node 2 sent while its ACKs were held timed out together, and the scanner found them in one pass, so 21 resends to node 2 followed each other within 4 us (4,780.5 us to 4,784.2 us) with no ACK of node 2 between them (the last came at 4,750.9 us). The packetizer declared node 2 down when it took the 16th of them from the event FIFO, as the packetizer section (EVENT: "Resent: resend count + 1, down at RESEND_LIMIT") and the transport section (DOWN: "after RESEND_LIMIT resends without an ACK") require, and the transport model does the same (`model/nic.cpp`, `Nic::expire`). The counters after the drain show the loss exactly:
+
+    packetizer: down by resends 1 (4,784.729 us)
+    transport counters: DATA_ALLOCATED 475 DATA_RESENT 24 ACKS_ACCEPTED 454 ACKS_STALE 45 EXPIRIES 24
+      DOWN_BY_RESENDS 1 SLOTS_DROPPED_DOWN 93 PACKETS_RETIRED 21 FRAGMENTS_DROPPED_DOWN 106
+    fragments accepted 819, delivered once 713, lost and counted 0, missing 106
+
+The 21 retired packets are the ACKS_ACCEPTED shortfall (475 - 454). The case expected no loss although it held more ACKs than RESEND_LIMIT (24 packets were resent), so the check was wrong against the specification and not the RTL. The case now holds the ACKs of at most 12 packets (`hold_acks_max`), which still sends every held packet again before its ACK returns, and it checks that DATA_RESENT covers the held ACKs and that DOWN_BY_RESENDS stays 0. It then delivers all 821 fragments once:
+
+    transport counters: DATA_ALLOCATED 556 DATA_RESENT 12 ACKS_ACCEPTED 556 ACKS_STALE 12 EXPIRIES 12
+
+The rule itself is fragile: the resends of one scan pass reach the scheduler within a few microseconds, so 16 lost or late ACKs to one node (13 us of full-rate traffic to it) declare the node down at once, far from the 4.1 ms that the sizing section derives for a silent node. This is a question for the specification and the packetizer, not for the testbench. PACKETS_RETIRED also counts the 21 packets of the down sweep, which SLOTS_DROPPED_DOWN counts as well, while the register map gives PACKETS_RETIRED for pair restarts only (`rtl/tag/tag_control_copy.sv`, `counters[COUNT_RETIRED]` does not test `sweep_restart`).
+
+## top_reset_link_l and top_reset_link_r: fragments the link never committed
+
+The link reset kept every committed word. The FIFO write side of link 0 before and after the reset, and the fragments that the scoreboard missed:
+
+    4709.930 us: rst_link_l rises: fifo 0 pointer 622 committed 620 published 620 words 620 seq 47
+    4710.151 us: rst_link_l falls: fifo 0 pointer 620 committed 620 published 620 words 620 seq 47
+    never on the wire: link 0 event 47 for node 3, committed at 4711.354 us
+    never on the wire: link 1 event 39 for node 1, committed at 4710.454 us
+
+Each missing fragment is the one that its board was sending when the reset came or the one it started right after (link 0 event 47 has link_seq 47, the expected sequence number kept by the reset). The link dropped them as the specification states, and the board would replay them at the next word lock. The harness counted a fragment as accepted when the board had sent its last character, and the case drained for 1 ms while the left links trained again for 2.9 ms (`+monitor`: link 0 "lock 1 tap 22 phase 0 trained 0" at 6,100 us, the case ended at 6,230 us), so the replay never came. The 4 missing fragments of `top_reset_link_r` are the same.
+
+The scoreboard now takes a fragment as accepted when a credit word shows it committed (its expected sequence number has passed it), with the time of its last whole transmission, or when a DATA frame carries it. The interface document (Delivery) promises exactly-once delivery for every fragment that a link commits, not for every fragment a board sends. A new check requires every fragment that a board sent whole to be committed by the end of the case, so a link that never replays still fails. The link reset cases now wait for word lock on every link (STATUS bits 15:8, 12 ms at most) and run traffic for another 150 us before the drain. Both cases then deliver every fragment once (6,240 and 6,189 fragments, word lock again at 7,642 us).
+
+## freed_blocks after a link reset
+
+The check "freed_blocks changed while credit is held" fails in both link reset cases on all four links of the side, in the first credit word after the release:
+
+    4709.443 us: link 0 credit word: expected_seq 47 replay_count 0 freed_blocks 59 status 3
+    4710.563 us: link 0 credit word: expected_seq 47 replay_count 0 freed_blocks 0 status 2
+
+The credit hold synchronizer of each link copy resets to 0 (`rtl/link/nic_link_copy.sv`, `hold_synchronizer`), so the credit word that `rtl/link/nic_link.sv` starts on the first clock after the release takes `freed_blocks`, which the link reset has just cleared to 0, into the snapshot that the specification keeps across the reset. The next words report credit held with that 0 until the hold drops (4,737.7 us, freed_blocks 77). The board only loses credit, so no fragment is lost, but the freed count goes backwards. Resetting the synchronizer to 1 (held, like the packetizer's hold output) keeps the snapshot at the last value sent. rtl/link is outside this change, so the proposal (`.RESET_VALUE(1'b1)` on `hold_synchronizer`) was built only from a copy outside the repository and run in `top_reset_link_l`. The first word after the release then keeps the count, the four credit word failures are gone and every other figure of the case stays as it was (1,253 s):
+
+    4709.443 us: link 0 credit word: expected_seq 47 replay_count 0 freed_blocks 59 status 3
+    4710.563 us: link 0 credit word: expected_seq 47 replay_count 0 freed_blocks 59 status 2
+
+## Results on the current core
+
+`top_power_on_walk` and `top_stalls` first ran with the testbench of commit 7d9c7c6, `top_lane_jitter`, `top_reset_rx0` and `top_reset_rx2` with that testbench and the diagnostic printouts, and the other cases with the changes of this section. All five ran again on the final testbench. `top_stalls`, `top_reset_rx0` and `top_reset_rx2` gave the same figures (845 s, 677 s and 671 s of wall time), and the table gives the second runs of `top_power_on_walk` and `top_lane_jitter` (first runs: 676 and 655 fragments delivered once, with the same failures). Only `top_smoke` and `top_age_field` check the latency, and the other cases report it.
+
+| Case | Accepted | Delivered once | Lost and counted | Missing | Worst latency | Over 50 us | Wall time |
+|---|---|---|---|---|---|---|---|
+| top_power_on_walk (SRAM walk 8.76 ms) | 678 | 678 | 0 | 0 | 112.7 us | 336 | 1,328 s |
+| top_lane_jitter | 652 | 652 | 0 | 0 | 113.0 us | 334 | 1,473 s |
+| top_short_frames (1 to 24 bytes) | 1,410 | 1,410 | 0 | 0 | 327.2 us | 1,219 | 774 s |
+| top_stalls | 408 | 408 | 0 | 0 | 14.5 us | 0 | 1,428 s |
+| top_link_recovery, before the wait for word lock | 800 | 800 | 0 | 0 | 96.7 us | 361 | 821 s |
+| top_link_recovery | 3,069 | 3,069 | 0 | 0 | 110.4 us | 1,561 | 915 s |
+| top_network_faults | 1,331 | 1,331 | 0 | 0 | 108.4 us | 808 | 1,630 s |
+| top_late_ack (12 ACKs held) | 821 | 821 | 0 | 0 | 122.7 us | 462 | 1,290 s |
+| top_reset_link_l | 6,240 | 6,240 | 0 | 0 | 98.9 us | 385 | 2,240 s |
+| top_reset_link_r | 6,189 | 6,189 | 0 | 0 | 100.7 us | 312 | 2,225 s |
+| top_reset_rx0 | 690 | 690 | 0 | 0 | 118.7 us | 346 | 1,240 s |
+| top_reset_rx2 | 687 | 687 | 0 | 0 | 117.2 us | 335 | 1,206 s |
+| top_reset_rx3 | 690 | 690 | 0 | 0 | 118.1 us | 344 | 1,390 s |
+| top_silent_node (node 3) | 6,064 | 4,559 | 1,505 | 0 | 130.0 us | 2,798 | 1,351 s |
+| top_silent_credit (node 1) | 6,082 | 5,314 | 768 | 0 | 136.8 us | 2,740 | 1,291 s |
+
+Every case fails, and no case lost a fragment without counting it, delivered one twice or damaged a payload. The failures, with the first of each case:
+
+* DATA age short, the first failure of every case except `top_stalls`, for example "port 1 DATA tag 39 age 9 us, 23 us after the oldest fragment arrived" at 4,594.058 us (`top_power_on_walk`: port 2 DATA tag 40 at 9,079.754 us, `top_lane_jitter`: port 3 DATA tag 39 at 4,593.362 us). The packetizer takes the arrival of a fragment when it reaches the head of its FIFO (`rtl/top/INTEGRATION.md`), not from the arrival field of the FIFO header word. `top_stalls`, with 80 % of the lane time idle, keeps the age within 2 us.
+* CONTROL_FRAMES_SENT one or two short on one or two ports, in every case that checks the port counters, for example "port 2 CONTROL_FRAMES_SENT (0221) rose by 144 during the case, the models saw 145", the first failure of `top_stalls`. The cause is not known (the count crosses from the tx clock through `nic_event_sync`).
+* SLOTS_IN_USE reads 5 after the drain in every case that checks it. The cause is not known.
+* `top_reset_link_l` and `top_reset_link_r`: "link 0 freed_blocks changed while credit is held" at 4,710.563 us on the four links of the side, see above.
+* `top_link_recovery`: "link 1 carries credit again" at 4,934.279 us. The dropped lane (3 us) costs link 1 its word lock, and the case looked 300 us later, while the unit details allow 11.7 ms of training. The board saw the replay count of link 1 change 10 more times while the link trained, and no fragment was lost. The case now waits for word lock on every link (STATUS bits 15:8, at most 12 ms) before the check. Link 1 then locks again at 6,130 us, 1.5 ms after the drop, carries traffic and commits all its 121 fragments, and the case fails only on the three failures above.
+* `top_silent_node`: node 3 was declared down by resends at 4,785.8 us, about 180 us after it went silent, through the same burst of resends as `top_late_ack`. DOWN_BY_RESENDS 1, SLOTS_DROPPED_DOWN 1,017, FRAGMENTS_DROPPED_DOWN 1,409, PACKETS_RETIRED 64. `top_silent_credit`: node 1 was declared down after the credit wait time at 7,145.4 us (DOWN_BY_CREDIT_WAIT 1, SLOTS_DROPPED_DOWN 508, FRAGMENTS_DROPPED_DOWN 255). Both fail on the DATA age only. Neither checks that the other nodes keep their latency, which the test plan asks for.
+
+## Planted faults of the new checks
+
+Each new check was seen to fail on a planted fault (`+plant=NAME` or a configuration write):
+
+| Fault | Case | First failure of the check |
+|---|---|---|
+| `no_relock_wait`: the link reset case drains without waiting for word lock | top_reset_link_l | "link 0: 1 fragments sent whole and never committed" (links 1 to 3: 2, 1, 1), with no fragment missing in the scoreboard |
+| `hold_all_acks`: every ACK of node 2 in the 60 us window is held (24 packets resent) | top_late_ack | "DOWN_BY_RESENDS reads 1 with fewer held ACKs than RESEND_LIMIT", with 102 fragments missing and ACKS_ACCEPTED 452 for 476 as before |
+| `+config=21:3E8`: TIMEOUT 1,000 us, longer than the hold | top_late_ack | "0 resends for 12 held ACKs" (and "ACKS_STALE reads 0") |
+| `relock_limit`: the wait for word lock gives up after 500 us | top_link_recovery | "word lock on every link again after the dropped lane" at 5,443.949 us, then "link 1 carries credit again" |
+
+The link reset cases share the word lock check with `top_link_recovery` and were not planted on their own.
+
+## Smoke list and not run
+
+`make -f tb/top/Makefile models` passes (4 cases) with the new harness. On the final testbench `top_spi_registers` passes (42 checks, 30 s) and `top_smoke` fails as in the CI record above: 666 fragments delivered once, 324 over the latency bound (worst 118.48 us), DATA age, CONTROL_FRAMES_SENT on ports 1 and 3 and SLOTS_IN_USE (721 s).
+
+The six cases of the test plan that are not built (`top_reset_link_enable`, `top_credit_and_send`, `top_credit_burst`, `top_hello_resync`, `top_scan_collision`, `top_sram_upsets`) were not run. `placeholder_loopback`, the plants of `tb/top/plant.sh` and the four-state run were not run again, because no RTL changed and the placeholder case does not check delivery.

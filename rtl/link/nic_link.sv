@@ -535,13 +535,19 @@ module nic_link
   logic [POINTER_W-1:0] unread;
   assign freed_words = kept_voted.committed_words - 19'(unread);
 
+  // the freed count is rebuilt over two clocks after a link reset, and the snapshot keeps the value
+  // last sent until then, so the board never sees a count that goes back or runs ahead
+  logic [1:0] freed_settle;
+
   always_ff @(posedge clk_link) begin
     if (rst_data) begin
       unread <= '0;
       freed_blocks <= '0;
+      freed_settle <= '0;
     end else begin
       unread <= fifo_voted.committed - read_pointer_voted;
       freed_blocks <= freed_words[18:3];
+      freed_settle <= {freed_settle[0], 1'b1};
     end
   end
 
@@ -631,7 +637,8 @@ module nic_link
     if (rst_kept) begin
       snapshot <= '0;
     end else if (tx_load && tx_index == CREDIT_START) begin
-      snapshot[47:24] <= {6'd0, hold, voted.lock == LOCK_LOCKED, hold ? snapshot[39:24] : freed_blocks};
+      snapshot[47:24] <= {6'd0, hold, voted.lock == LOCK_LOCKED,
+                          hold || !freed_settle[1] ? snapshot[39:24] : freed_blocks};
       snapshot[23:0] <= {voted.replay_count, kept_voted.expected_seq};
     end
   end

@@ -85,9 +85,10 @@ def builds():
              runs=[dict(name="tag_engine", passing=COUNT_PASS, failing=[], limit=900)]),
         dict(name="tag_unit", top="tb_tag_unit", sources=TAG + prim("DP16KD.v") + ["tb/unit/tag/tb_tag_unit.sv"],
              runs=[dict(name="tag_unit", passing=COUNT_PASS, failing=[], limit=900)]),
+        # verilator drops pulses shorter than the delay of sim/prim/DELAYF.v, so the link takes the top level's model
         dict(name="link", top="nic_link_tb",
              sources=file_list("tb/unit/link/files.f") +
-             prim("DP16KD.v", "DELAYF.v", "IDDRX2F.v", "ODDRX2F.v", "CLKDIVF.v") +
+             prim("DP16KD.v", "IDDRX2F.v", "ODDRX2F.v", "CLKDIVF.v") + ["tb/top/tb_delayf.sv"] +
              ["rtl/top/nic_io_link.sv", "tb/unit/link/nic_link_tb.sv"], flags=["--timescale", "1ns/1ps"],
              runs=[dict(name="link", passing=[r"^PASS nic_link_tb"], failing=[r"FAIL"])]),
         dict(name="pkt", top="tb_nic_packetizer",

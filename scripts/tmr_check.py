@@ -88,6 +88,8 @@ class Flat:
         self.modules = data["modules"]
         self.cells = []            # (name, type, {port: [bits]}, {port: direction})
         self.scopes = []           # instance path of each cell, empty in a flat netlist
+        self.sources = []          # source attribute of each cell
+        self.paired_by_source = 0
         self.names = defaultdict(set)   # (label, scope, input port of its scope)
         self.next_bit = 0
         self.ports = set()
@@ -147,6 +149,7 @@ class Flat:
                     directions = {name: port["direction"] for name, port in definition.get("ports", {}).items()}
                 self.cells.append((f"{prefix}{cell_name}", base_type(cell_type), connections, directions))
                 self.scopes.append(prefix)
+                self.sources.append(str(cell.get("attributes", {}).get("src", "")))
 
 
 def load(path):
@@ -294,9 +297,37 @@ def check(flat, verbose):
         others = [(instance, other) for other in "abc" if other != letter]
         return all(all(leg in legs(cone_cells) for leg in others) for cone_cells in cones)
 
+    def shared_cells(cones):
+        problems = []
+        for (first, second) in ((0, 1), (0, 2), (1, 2)):
+            shared = {cell for cell in cones[first] & cones[second] if not voted_leg(cell, cones)}
+            if shared:
+                example = sorted(flat.cells[index][0] for index in shared)[0]
+                problems.append(f"copies {'abc'[first]} and {'abc'[second]} share {len(shared)} cells, such as {example}")
+        return problems
+
+    # Copies that synthesis mapped differently can name a register after different cells, so a bit whose
+    # name is found in only some copies is paired again by its source line within its copy instance:
+    # the line must hold as many such flip-flops in every copy, and their cones are checked as a group.
+    pooled = defaultdict(lambda: defaultdict(list))
+    checked = 0
     passing = 0
     for key in sorted(bits):
         copies = bits[key]
+        counts = [len(copies.get(letter, [])) for letter in "abc"]
+        if max(counts) == 1 and min(counts) == 0:
+            for letter in "abc":
+                for index in copies.get(letter, []):
+                    instance = copy_key(flat.scopes[index].rstrip("."))
+                    if instance is None:
+                        break
+                    pooled[(instance[0], flat.sources[index])][letter].append(index)
+                else:
+                    continue
+                break
+            else:
+                continue
+        checked += 1
         problems = []
         for letter in "abc":
             count = len(copies.get(letter, []))
@@ -309,19 +340,32 @@ def check(flat, verbose):
             if len(set(flip_flops)) < 3:
                 problems.append("copies share a flip-flop")
             else:
-                cones = [cone(index) for index in flip_flops]
-                for (first, second) in ((0, 1), (0, 2), (1, 2)):
-                    shared = {cell for cell in cones[first] & cones[second] if not voted_leg(cell, cones)}
-                    if shared:
-                        example = sorted(flat.cells[index][0] for index in shared)[0]
-                        problems.append(f"copies {'abc'[first]} and {'abc'[second]} share {len(shared)} cells, such as {example}")
+                problems += shared_cells([cone(index) for index in flip_flops])
         if problems:
             failures.append(f"{key}: {'; '.join(problems)}")
         else:
             passing += 1
             if verbose:
                 print(f"pass {key}")
-    return len(bits), passing, failures
+
+    for (instance, source) in sorted(pooled):
+        copies = pooled[(instance, source)]
+        counts = [len(copies.get(letter, [])) for letter in "abc"]
+        checked += max(counts)
+        where = f"{instance} flip-flops of {source.split('|')[0] or 'no source line'}"
+        if len(set(counts)) > 1:
+            failures.append(f"{where}: {counts[0]}, {counts[1]} and {counts[2]} in copies a, b and c")
+            continue
+        cones = [set().union(*(cone(index) for index in copies[letter])) for letter in "abc"]
+        problems = shared_cells(cones)
+        if problems:
+            failures.append(f"{where}: {'; '.join(problems)}")
+        else:
+            passing += counts[0]
+            flat.paired_by_source += counts[0]
+            if verbose:
+                print(f"pass {where} ({counts[0]} paired by source line)")
+    return checked, passing, failures
 
 
 def main():
@@ -349,6 +393,7 @@ def main():
     print(f"  flip-flops in netlist : {flip_flops}")
     print(f"  protected bits checked: {checked}")
     print(f"  protected bits passing: {passing}")
+    print(f"  paired by source line : {flat.paired_by_source}")
     print(f"  failures              : {len(failures)}")
     for failure in failures[:args.max_failures]:
         print(f"  FAIL {failure}")

@@ -1,8 +1,9 @@
 #!/bin/sh
-# Self-test of scripts/tmr_check.py: the properly kept design and consumer copies
-# that vote a producer's three legs must pass, and a flattened build, a shared
-# decode, copies reading one leg, a design without copies and a broken netlist
-# must each be rejected. Exits non-zero if any outcome is not the expected one.
+# Self-test of scripts/tmr_check.py: the properly kept design, the same with one
+# copy's registers named as mapped cells, and consumer copies that vote a
+# producer's three legs must pass, and a flattened build, a renamed copy that
+# lost a flip-flop, a shared decode, copies reading one leg, a design without
+# copies and a broken netlist must each be rejected. Exits non-zero if any outcome is not the expected one.
 set -u
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
 HERE="$ROOT/tests/cases/tmr_check"
@@ -39,6 +40,16 @@ expect() {
 # copies kept as modules
 synth kept "read_slang --keep-hierarchy $VOTE $HERE/counter_copy.sv $HERE/counter_tmr.sv --top counter_tmr; synth_ecp5 -top counter_tmr; write_json $OUT/kept.json" &&
   expect 0 kept "$OUT/kept.json"
+
+# copy_a's registers renamed as mapped cells pair by source line, and fail when copy_b lost a flip-flop
+if [ -f "$OUT/kept.json" ]; then
+  python3 "$HERE/rename_copy.py" "$OUT/kept.json" "$OUT/renamed.json" && expect 0 renamed "$OUT/renamed.json"
+  python3 "$HERE/rename_copy.py" "$OUT/kept.json" "$OUT/renamed_drop.json" --drop &&
+    expect 1 renamed_drop "$OUT/renamed_drop.json"
+else
+  echo "selftest: no kept netlist for the renamed variants"
+  status=1
+fi
 
 # flattened without keep_hierarchy, so that yosys merges the copies
 synth flat "read_slang $VOTE $HERE/counter_copy.sv $HERE/counter_tmr.sv --top counter_tmr; synth_ecp5 -top counter_tmr; write_json $OUT/flat.json" &&

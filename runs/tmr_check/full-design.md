@@ -38,3 +38,24 @@ With the packetizer's write address sent from a register of its own (`runs/pkt/R
     tmr_check: PASS
 
 That run still listed `tmr-check` as a miss, so it reported the check as passing while listed; the list no longer names it.
+
+## Copies mapped differently
+
+The synthesis of the tree with the link arrival time and the PHY link decoder (CI run from a fresh clone of commit 6f42490) failed the check with 102 failures, every one in the duplicate filter, whose RTL had not changed:
+
+    protected bits checked: 10780
+    protected bits passing: 10678
+    failures              : 102
+    FAIL core.filter.copy_*.ahead_LUT4_Z_10_D_LUT4_D_Z[0]: copy a missing
+
+read_slang gives each copy a module of its own, and synth_ecp5 mapped `copy_a` of the filter into 2,072 cells against 1,977 for `copy_b` and `copy_c`, although the three modules are the same RTL with the same connections. Each copy still holds 513 flip-flops, but about 60 of them carry names that synthesis made from the cells around them, and these names differ between the copies, so the check could not pair them by name. The change elsewhere in the design only moved the order in which the mapper met the cells.
+
+The check now pairs a bit that is named in only some copies by its source line inside its copy instance: the line must hold as many such flip-flops in every copy, and the combined cones of each copy's group must share no cell with those of another copy. On the synthesized netlist of commit 51a97eb, which failed in the same way, it passes:
+
+    protected bits checked: 10701
+    protected bits passing: 10701
+    paired by source line : 35
+    failures              : 0
+    tmr_check: PASS
+
+Pairing by group is weaker than pairing by bit: two bits of one line that swapped places between copies would still pass. The self-test (`tests/cases/tmr_check/selftest.sh`) now renames every register of one copy as a mapped cell, which must pass by source line, and removes one flip-flop of another copy as well, which must fail ("10, 9 and 10 in copies a, b and c").

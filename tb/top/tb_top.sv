@@ -110,7 +110,7 @@ module tb_top;
 
   // The power-on walk of the sram takes 8.8 ms, too long for most cases. Unless +full_walk is given, the
   // walk is cut short: every word is filled with the zero codeword that the walk writes, and the walk
-  // address of the three controller copies is set to its last value for one clock. This reaches into the
+  // address of the three controller copies is set to the one before its last for one clock. This reaches into the
   // controller, so the case top_power_on_walk runs the whole walk.
 `ifndef PLACEHOLDER_CORE
   buf_pkg::sram_state_t walk_a, walk_b, walk_c;
@@ -124,9 +124,12 @@ module tb_top;
       walk_a = dut.core.buffer.controller.copy_a.voted;
       walk_b = dut.core.buffer.controller.copy_b.voted;
       walk_c = dut.core.buffer.controller.copy_c.voted;
-      walk_a.address = '1;
-      walk_b.address = '1;
-      walk_c.address = '1;
+      walk_a.address = {{($bits(walk_a.address) - 1){1'b1}}, 1'b0};
+      walk_b.address = walk_a.address;
+      walk_c.address = walk_a.address;
+      walk_a.first = 1'b0;
+      walk_b.first = 1'b0;
+      walk_c.first = 1'b0;
       force dut.core.buffer.controller.copy_a.voted = walk_a;
       force dut.core.buffer.controller.copy_b.voted = walk_b;
       force dut.core.buffer.controller.copy_c.voted = walk_c;

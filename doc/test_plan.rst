@@ -22,7 +22,11 @@ Each case runs short frames with stalls, errors and drifting clocks unless it sa
    * - ``top_smoke``
      - all links and ports carry traffic, every fragment is delivered once, counters match the scoreboard
      - CI
-     - failing: DATA age, latency over 50 us, CONTROL_FRAMES_SENT, SLOTS_IN_USE (``runs/tb/README.md``, reworked core)
+     - failing: 256 fragments over 50 us, worst 96.03 us (design review DR-29), every other check passes (``runs/tb/README.md``, arrival time from the link)
+   * - ``top_rated_load``
+     - ``top_smoke`` at the rated point, fragments of 120 bytes mean at 2.39 Gb/s offered
+     - DR-13, DR-29
+     - failing: 22 of 676 fragments over 50 us, worst 57.39 us (``runs/tb/README.md``, arrival time from the link)
    * - ``top_io`` (``tb/unit/top``)
      - with the placeholder core: PLL periods and phases, reset release order, edge clock start-up, forwarded clock, link bit order through the gearing, RGMII nibble order and the SRAM pin vote
      - pins and clocks
@@ -46,11 +50,15 @@ Each case runs short frames with stalls, errors and drifting clocks unless it sa
    * - ``top_network_faults``
      - loss, duplication, reordering and corrupted frames in the fabric, every fragment delivered once
      - transport
-     - failing: DATA age, CONTROL_FRAMES_SENT, every fragment delivered once (``runs/tb/README.md``, reworked core)
+     - passing, 1,456 fragments delivered once (``runs/tb/README.md``, arrival time from the link)
    * - ``top_late_ack``
-     - an ACK held past the resend of its packet is counted as stale and frees nothing
+     - 12 ACKs of one node held past the resend of their packets are counted as stale and free nothing
      - DR-01
-     - failing: 108 fragments neither delivered nor counted, ACKS_ACCEPTED short, DATA age (``runs/tb/README.md``, reworked core)
+     - passing, 861 fragments delivered once (``runs/tb/README.md``, arrival time from the link)
+   * - ``top_late_ack_burst``
+     - every ACK of one node held 250 us: the node stays up and every fragment is delivered once
+     - DR-01
+     - failing: the resends of one scan pass declare the node down, 117 fragments dropped and counted (``runs/tb/README.md``, arrival time from the link)
    * - ``top_credit_and_send``
      - a credit update and a send to one destination on adjacent clocks both take effect
      - DR-02
@@ -70,7 +78,7 @@ Each case runs short frames with stalls, errors and drifting clocks unless it sa
    * - ``top_reset_sram``
      - an sram reset loses nothing: unconfirmed bursts are written again, reads are issued again, payload matches sequence on every port
      - DR-06, DR-17
-     - failing: DATA age, CONTROL_FRAMES_SENT, SLOTS_IN_USE, nothing lost (``runs/tb/README.md``, reworked core)
+     - passing, nothing lost (``runs/tb/README.md``, arrival time from the link)
    * - ``top_reset_tx``
      - a tx reset loses only frames that are resent, and no frame carries another packet's payload
      - DR-06
@@ -155,6 +163,10 @@ Unit testbenches
      - 8b/10b, training, word lock, fragment checks, credit words
      - LVDS link
      - passing (``runs/link/README.md``)
+   * - ``nic_link_arrival_tb`` (``tb/unit/link``)
+     - the arrival field of every committed header word holds the time base at its commit, discarded fragments leave no word
+     - DR-26
+     - passing, 40 fragments across a wrap of the time base (``runs/link/README.md``)
    * - ``link_lane_drop``
      - a lane lost in mid-fragment raises the replay count and the board's replay is accepted
      - DR-10
@@ -174,7 +186,11 @@ Unit testbenches
    * - ``pkt_unit`` (``tb/unit/pkt``)
      - the smoke test of the packetizer section (Verification)
      - packetizer
-     - written (no run record)
+     - passing (``runs/pkt/README.md``)
+   * - ``tb_pkt_arrival`` (``tb/unit/pkt``)
+     - the first-send time of every ALLOC is the arrival of its slot's first fragment, and a slot is flushed within 124 core clocks after arrival plus FLUSH_TIME, also after its fragment waited in the FIFO
+     - DR-05, DR-26
+     - passing, 179 allocations and 24 flushes (``runs/pkt/README.md``)
    * - ``pkt_credit_send_adjacent``
      - credit update and send on one destination in adjacent clocks, every order
      - DR-02
@@ -223,6 +239,10 @@ Unit testbenches
      - transmit records, receive checks and record commits
      - Ethernet port
      - passing (``runs/eth/README.md``, run 12)
+   * - ``tb_eth_inband_status`` (``tb/unit/eth``)
+     - the PHY link rises after 16 idle clocks of link up at 1000 Mb/s full duplex and not after 15, falls after 16 of any other status, frames neither count nor break a run, it is low after an rx reset, and no new record is sent while it is low
+     - requirements
+     - passing, 6 rises and 5 falls (``runs/eth/README.md``)
    * - ``regs_unit`` (``tb/unit/regs``)
      - the smoke test of the register port and supervision section
      - register port

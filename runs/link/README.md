@@ -332,3 +332,7 @@ The testbench now makes the fragment ahead of the link reset 2,040 bytes long, s
 The two errors of the old RTL under the new testbench are the new check "no word published while the link was in reset" and "count increment copies differ", in both simulators. With the fragment ahead of the reset back at a random length, the new check "no committed word left to publish at the link reset" fails. `tb/unit/link/run.sh` passes, lint included, and `scripts/coverage.py --only tag_engine,tag_unit,link` passes every run with 266 of 267 lines of `nic_link_copy.sv` hit.
 
 Under Verilator the link still trains to tap 14 instead of 72 and needs about twice as many clocks to lock (39,431 link clocks for the first phase against 21,767). `sim/prim/DELAYF.v` delays with an intra-assignment delay, which Verilator treats as inertial, so every one-bit pulse is lost above 66 taps. With `tb/top/tb_delayf.sv` in its place the Verilator run trains to tap 72 in 22,397 link clocks and passes. `nic_link_arrival_tb` fails under Verilator with `sim/prim/DELAYF.v` ("no commits on both sides of the wrap of the time base", with the old RTL as well) and passes with `tb/top/tb_delayf.sv`. It is not part of the coverage set.
+
+## Arrival check
+
+`nic_link_arrival_tb`, written from the specification apart from the RTL, runs in `tb/unit/link/run.sh` after the smoke test. On commit 6dd0d07 it passes: 40 fragments, 21 committed before and 19 after a wrap of the time base, one of 2,040 bytes, with four planted discards (a CRC error, a lost K29.7, length 0 and a fragment out of sequence) that leave no word visible. The arrival field must hold a value that the time base held between 6 link clocks before and 20 after the end of the character that follows K29.7. On the RTL before the change it failed on all 40 headers (the field held `link_seq`), and on stand-ins that stamped at the header, used a time 64 clocks stale or set bits 63:60, it failed on 39 or 40 headers.

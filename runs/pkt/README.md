@@ -223,3 +223,7 @@ Not run: hold, the floorplan regions, more than three seeds, and the netlist tri
 Two more bugs in the new logic, run the same way but not added to the script, were caught by the smoke test: registered comparisons that stay valid after a change of the working words (READY_SLOTS reads 4014 when idle), and a chunk header without the check bits of the event codeword (chunk header with check error in slot 1 word 20).
 
 The smoke test does not check the arrival time. The rate probe compares the first-send time of every ALLOC with the arrival of the fragment of the slot's first chunk: 1,090 of 1,090 matched, and with TIME written from the value field instead of the arrival codeword 1,316 of 1,316 differed. The DATA age itself, the flush from the arrival time and a fragment that waited in its FIFO past FLUSH_TIME are not checked in the unit testbench.
+
+### Arrival check
+
+`tb_pkt_arrival`, written from the specification apart from the RTL, runs in `tb/unit/pkt/run.sh` after the smoke test. On the committed RTL (commit 0ad9081) it passes: 179 allocations with `request_time` equal to the arrival field of the slot's first fragment (139 before and 40 after a wrap of the time base), and 24 flushed slots whose ALLOC came 32 to 79 core clocks after arrival plus FLUSH_TIME, against 124 allowed. On the RTL before the change it failed with 197 errors (175 `request_time` mismatches and 22 flushes up to 557 clocks late), and on stand-ins with the flush a microsecond early or late, or the stamp one off, it failed with 18 to 194 errors.

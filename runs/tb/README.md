@@ -353,3 +353,21 @@ The link reset cases share the word lock check with `top_link_recovery` and were
 `make -f tb/top/Makefile models` passes (4 cases) with the new harness. On the final testbench `top_spi_registers` passes (42 checks, 30 s) and `top_smoke` fails as in the CI record above: 666 fragments delivered once, 324 over the latency bound (worst 118.48 us), DATA age, CONTROL_FRAMES_SENT on ports 1 and 3 and SLOTS_IN_USE (721 s).
 
 The six cases of the test plan that are not built (`top_reset_link_enable`, `top_credit_and_send`, `top_credit_burst`, `top_hello_resync`, `top_scan_collision`, `top_sram_upsets`) were not run. `placeholder_loopback`, the plants of `tb/top/plant.sh` and the four-state run were not run again, because no RTL changed and the placeholder case does not check delivery.
+
+# Arrival time from the link, PHY link, faster packer
+
+The runs below used commit 0398cb6: the link stamps each fragment's arrival at its commit, the packetizer takes a slot's time from it and packs a 120-byte fragment in 27.8 core clocks instead of 36, each port decodes the RGMII in-band status, the buffer manager was retimed, and the testbench accounts fragments from their commit. Eight cases ran side by side on the main build (`build/tbtop/top/Vtb_top`, 8 us of simulated time a second), with the limits of `tests/cases/tb/cases.txt`. The first attempt of this set reached no traffic in any case: the retimed SRAM controller ends its power-on walk on the address one before the last, and the testbench still set the last, so the walk wrapped and ran its full 8.8 ms. The testbench now sets the new end address.
+
+| Case | Result | Accepted | Delivered once | Missing | Worst first-send latency | Over 50 us |
+|---|---|---|---|---|---|---|
+| top_smoke | FAIL (704 passed, 1 failed) | 818 | 818 | 0 | 96.03 us | 256 |
+| top_rated_load | FAIL (645 passed, 1 failed) | 676 | 676 | 0 | 57.39 us | 22 |
+| top_network_faults | PASS (1,255 checks) | 1,456 | 1,456 | 0 | 98.83 us | 510, not checked in this case |
+| top_late_ack | PASS (758 checks) | 861 | 861 | 0 | 88.58 us | 317, not checked |
+| top_late_ack_burst | FAIL (696 passed, 4 failed) | 888 | 771 | 117 | 80.68 us | 192, not checked |
+| top_reset_sram | PASS (704 checks) | 834 | 834 | 0 | 96.03 us | 272, not checked |
+| top_phy_link_down | PASS (832 checks) | 973 | 973 | 0 | 111.74 us | 534, not checked |
+
+The DATA age now matches the time since the oldest fragment's commit on every frame (`top_smoke`: 635 first sends checked, worst gap 7 us, none failing). The only failure of `top_smoke` is the latency bound, and it fails less than before (256 fragments over 50 us and 96.03 us at worst, against 324 and 118.48 us). At the rated point (`top_rated_load`) 22 of 676 fragments leave after 50 us, against 149 of 583 before the packer change. Both follow from design review DR-29: the hold only freezes the credit of boards that may fill their whole FIFO, and the packer is not fast enough at the links' peak for that FIFO to drain within the bound.
+
+`top_late_ack_burst` holds every ACK of node 2 for 250 us. The expiries of one scan pass resend node 2's packets one after another with no ACK between them, and the 16th declares the node down: DOWN_BY_RESENDS 1, SLOTS_DROPPED_DOWN 118, FRAGMENTS_DROPPED_DOWN 117, which is exactly the 117 fragments missing. The NIC counts the loss, but the case expects a healthy node with late ACKs to stay up, so it fails on DOWN_BY_RESENDS, on the 117 fragments and on ACKS_ACCEPTED (591 for 607 packets). The resend limit counts resends, not scan passes without an ACK, so a burst of late ACKs is enough to lose a node. `top_late_ack` holds 12 ACKs and passes.

@@ -90,7 +90,7 @@ Each case runs short frames with stalls, errors and drifting clocks unless it sa
    * - ``top_reset_link``
      - a reset of link_l, of link_r and of one link through LINK_ENABLE keeps committed fragments, and the replay adds no duplicate
      - DR-17
-     - failing for link_l: 5 committed fragments missing, freed_blocks changed while held (``runs/tb/README.md``, reworked core); link_r not run, not built yet for LINK_ENABLE
+     - passing for link_l, 5,302 fragments delivered once (``runs/tb/README.md``, arrival time from the link); link_r delivered every fragment once on the tree before the credit snapshot fix and was not run after it; not built yet for LINK_ENABLE
    * - ``top_farm_restart``
      - a farm node restarts with a new incarnation and reordered first packets, and its traffic resumes from sequence 0 without loss
      - DR-07, DR-20

@@ -356,7 +356,7 @@ The six cases of the test plan that are not built (`top_reset_link_enable`, `top
 
 # Arrival time from the link, PHY link, faster packer
 
-The runs below used commit 0398cb6: the link stamps each fragment's arrival at its commit, the packetizer takes a slot's time from it and packs a 120-byte fragment in 27.8 core clocks instead of 36, each port decodes the RGMII in-band status, the buffer manager was retimed, and the testbench accounts fragments from their commit. Eight cases ran side by side on the main build (`build/tbtop/top/Vtb_top`, 8 us of simulated time a second), with the limits of `tests/cases/tb/cases.txt`. The first attempt of this set reached no traffic in any case: the retimed SRAM controller ends its power-on walk on the address one before the last, and the testbench still set the last, so the walk wrapped and ran its full 8.8 ms. The testbench now sets the new end address.
+The runs below used commit 0398cb6: the link stamps each fragment's arrival at its commit, the packetizer takes a slot's time from it and packs a 120-byte fragment in 27.8 core clocks instead of 36, each port decodes the RGMII in-band status, the buffer manager was retimed, and the testbench accounts fragments from their commit. Eight cases ran side by side on the main build (top_reset_link_l took 1,170 s, the others 818 to 965 s) (`build/tbtop/top/Vtb_top`, 8 us of simulated time a second), with the limits of `tests/cases/tb/cases.txt`. The first attempt of this set reached no traffic in any case: the retimed SRAM controller ends its power-on walk on the address one before the last, and the testbench still set the last, so the walk wrapped and ran its full 8.8 ms. The testbench now sets the new end address.
 
 | Case | Result | Accepted | Delivered once | Missing | Worst first-send latency | Over 50 us |
 |---|---|---|---|---|---|---|
@@ -367,7 +367,10 @@ The runs below used commit 0398cb6: the link stamps each fragment's arrival at i
 | top_late_ack_burst | FAIL (696 passed, 4 failed) | 888 | 771 | 117 | 80.68 us | 192, not checked |
 | top_reset_sram | PASS (704 checks) | 834 | 834 | 0 | 96.03 us | 272, not checked |
 | top_phy_link_down | PASS (832 checks) | 973 | 973 | 0 | 111.74 us | 534, not checked |
+| top_reset_link_l | PASS (3,488 checks) | 5,302 | 5,302 | 0 | 90.92 us | 103, not checked |
 
 The DATA age now matches the time since the oldest fragment's commit on every frame (`top_smoke`: 635 first sends checked, worst gap 7 us, none failing). The only failure of `top_smoke` is the latency bound, and it fails less than before (256 fragments over 50 us and 96.03 us at worst, against 324 and 118.48 us). At the rated point (`top_rated_load`) 22 of 676 fragments leave after 50 us, against 149 of 583 before the packer change. Both follow from design review DR-29: the hold only freezes the credit of boards that may fill their whole FIFO, and the packer is not fast enough at the links' peak for that FIFO to drain within the bound.
 
 `top_late_ack_burst` holds every ACK of node 2 for 250 us. The expiries of one scan pass resend node 2's packets one after another with no ACK between them, and the 16th declares the node down: DOWN_BY_RESENDS 1, SLOTS_DROPPED_DOWN 118, FRAGMENTS_DROPPED_DOWN 117, which is exactly the 117 fragments missing. The NIC counts the loss, but the case expects a healthy node with late ACKs to stay up, so it fails on DOWN_BY_RESENDS, on the 117 fragments and on ACKS_ACCEPTED (591 for 607 packets). The resend limit counts resends, not scan passes without an ACK, so a burst of late ACKs is enough to lose a node. `top_late_ack` holds 12 ACKs and passes.
+
+`top_reset_link_l` passes, including the check that freed_blocks does not change while credit is held, which failed on all four links of the side before the credit word's snapshot kept the freed count last sent for two clocks after a link reset. `top_reset_link_r` was not run on this commit.

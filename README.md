@@ -43,34 +43,41 @@ Outside CI:
 
 ## Status
 
-The figures below come from the run records named. Unit figures were made on each unit alone as committed; the whole-design figures come from the synthesis of commit c6aec57 (the CI run from a fresh clone).
+The figures below come from the run records named. Unit figures were made on each unit alone as committed; the whole-design figures come from the synthesis of commit 0398cb6 in the CI run from a fresh clone, and the top-level figures from the runs of commit 0398cb6 recorded in `runs/tb/README.md`.
 
 Met:
 
 - Both Murphi models pass within five minutes per configuration, and every planted bug is caught: 16 in the transport model, 9 in the pipeline model (`runs/murphi/`).
 - The transport model delivers every fragment exactly once with no tag, slot or descriptor leaked in all three one-second runs at 2.4 Gb/s with 1 % loss, reordering and duplication (worst first-send latency 47.31 us), to one node (47.55 us) and with 120-byte fragments (34.98 us) (`runs/model/rate-runs.md`). The restart, credit-stop and lost-path runs resume traffic (`runs/model/recovery-runs.md`).
-- Every unit exists at full size (4,096 tags, 1,024 nodes, 32,768 slots, eight links, four ports, 64-bit core) and passes its own testbench, with the three copies of every reset released on different clocks and planted bugs caught (`runs/<unit>/`).
-- Out of context, at a third above the working clock: link 200 MHz on four seeds in three strip regions (202.59 to 214.55), Ethernet port 167 MHz on tx (176.7, 177.1) and rx (175.4, 168.5), duplicate filter 107 MHz on four seeds (115.77 to 121.80), register port 107 MHz on three seeds (111.0 to 117.0), commit FIFO 200 MHz on both clocks, tag and core-clock counter banks (`runs/link`, `runs/eth`, `runs/filter`, `runs/regs`, `runs/fifo`).
+- Every unit exists at full size (4,096 tags, 1,024 nodes, 32,768 slots, eight links, four ports, 64-bit core) and passes its own testbench, with the three copies of every reset released on different clocks and planted bugs caught (`runs/<unit>/`). The tag and link testbenches pass under Verilator as under Icarus (`runs/tag/verilator.md`, `runs/link/README.md`).
+- Each link writes the arrival time of a fragment into its header word at the commit, and the packetizer takes a slot's time from it, so the DATA age and the flush count from the link (design review DR-26; `nic_link_arrival_tb`, `tb_pkt_arrival`).
+- Each port decodes the RGMII in-band status into its PHY link, and a port whose PHY reports link down, or a speed or duplex other than 1000 Mb/s full, takes no new frame (`tb_eth_inband_status`, `runs/eth/README.md`).
+- Out of context, at a third above the working clock: link 200 MHz on four seeds (200.32 to 214.64), Ethernet port 167 MHz on tx (175.7, 179.7) and rx (179.5, 179.7), buffer manager 107 MHz on the core clock (118.76 to 126.20) and 160 MHz on the sram clock (162.63 to 175.41) on six seeds, duplicate filter 107 MHz on four seeds (115.77 to 121.80), register port 107 MHz on three seeds (111.0 to 117.0), commit FIFO 200 MHz on both clocks, tag and core-clock counter banks (`runs/link`, `runs/eth`, `runs/buf`, `runs/filter`, `runs/regs`, `runs/fifo`).
 - Pins: 58 left, 52 right and 98 top, every LVDS output on a true-LVDS pair, every RXC on a PCLK pin, and packing with every pin's I/O cell checked (`runs/top/README.md`, `make pack`).
-- Top-level testbench on the integrated core: every fragment of the 16 cases run is delivered exactly once or counted lost, except in `top_late_ack` and `top_reset_link_l`; `top_spi_registers` passes; the four-state Icarus run shows no unknown on 98 control outputs after reset (`runs/tb/README.md`).
+- Top-level testbench: every fragment of the cases run on commit 0398cb6 is delivered exactly once or lost and counted by the NIC; `top_spi_registers`, `top_network_faults`, `top_late_ack` (12 ACKs held past their resends), `top_reset_sram`, `top_reset_link_l` and `top_phy_link_down` pass; the DATA age matches the time since the oldest fragment's commit on every frame; the four-state Icarus run shows no unknown on 98 control outputs after reset (`runs/tb/README.md`).
 - The planted-bug check catches every active row of `tests/cases/plants.tsv` (two RTL, two LPF, one flow setting; `runs/plant/README.md`).
-- The netlist triplication check passes on the whole design: all 10,642 protected bits have three flip-flops whose input cones share no cell, against 4,212 of 18,430 in the first integration; its self-test rejects a flattened build, a shared decode and copies that read a single leg of a producer (`runs/tmr_check/full-design.md`).
+- The netlist triplication check passes on the whole design: all 10,729 protected bits have three flip-flops whose input cones share no cell, 51 of them paired by source line because synthesis mapped the copies of one unit differently; its self-test rejects a flattened build, a shared decode, copies that read a single leg of a producer and a renamed copy that lost a flip-flop (`runs/tmr_check/full-design.md`).
 
 ## Known issues
 
 Each is a listed miss, a failing or missing check, or a weakness found by a run or by reasoning.
 
-1. **The design does not fit the device.** The integrated design needs 110,580 logic cells (LUT4 plus two per CCU2C), 132.2 % of the device's 83,640, with 45,942 flip-flops and 128 of 208 DP16KD. Three well-founded attempts missed the fit: the first integration (303 %), the rebuild of every unit (131 to 134 % over its integration runs) and a second pass on the link, the Ethernet port and the register port (132.2 %, with every unit kept as a module for the statistics). Every unit is two to six times its estimate, mostly the price of voted feedback on 145 to 450 bits a copy; the packetizer alone needs about 19,000 logic cells against 3,500 (`runs/fullsize-2/README.md`). `fit-check` is a listed miss.
+1. **The design does not fit the device.** The integrated design needs 111,022 logic cells (LUT4 plus two per CCU2C), 132.7 % of the device's 83,640, with 46,680 flip-flops and 128 of 208 DP16KD (CI run of commit 0398cb6). Three well-founded attempts missed the fit: the first integration (303 %), the rebuild of every unit (131 to 134 % over its integration runs) and a second pass on the link, the Ethernet port and the register port (132.2 %). Every unit is two to six times its estimate, mostly the price of voted feedback on 145 to 450 bits a copy; the packetizer alone needs about 19,000 logic cells against 3,500 (`runs/fullsize-2/README.md`). The arrival time, the PHY link decoder and the link's word checks added about 600 cells since. `fit-check` is a listed miss.
 2. **No full-size place and route exists,** so no Fmax or hold of any clock at full size, no placement picture and no region check of the placed copies. `make fullsize` stops at the resource check. `scripts/region_check.py` is ready (it fails on unconstrained tag engine runs and passes on floorplanned ones), but no floorplan of the whole chip is written.
-3. **Out-of-context timing misses:** packetizer 65.85 MHz against 107, below its 80 MHz working clock (`runs/pkt/README.md`); tag engine 102.62 of 120 MHz after three attempts (`runs/tag/ooc-timing.md`); buffer manager core 107 MHz met on one seed of three (102.3, 101.6, 113.7) and sram 147.2 of 160 MHz (`runs/buf/README.md`); link counter banks miss 200 MHz on two of three seeds by at most 0.15 ns (`runs/regs/README.md`).
-4. **Top-level testbench failures** (`runs/tb/README.md`; the smoke cases also in the CI run of commit c6aec57): the DATA age is short by up to 108 us, because the packetizer stamps a fragment when it reaches the head of its link FIFO (design review DR-26); 324 fragments of `top_smoke` leave more than 50 us after their last word (worst first-send latency 118.48 us); CONTROL_FRAMES_SENT counts one or two short; SLOTS_IN_USE reads 5 after the drain; `top_reset_link_l` loses 5 committed fragments; `top_late_ack` leaves 108 fragments neither delivered nor counted; `top_phy_link_down` sends on a port whose PHY link is down, because `phy_link` is tied high (no in-band status decoder). Link training now takes 3.0 ms in the testbench. Ten cases were not run on the reworked core. `top-smoke` is a listed miss.
-5. **Not built yet:** MDIO, the central scrub scheduler (each unit scrubs its own memories), the upset campaign, the floorplan of the whole chip, line coverage, the netlist smoke test, full-length rate runs in Verilator, the RGMII in-band status decoder.
-6. **The scheduler serves destinations round-robin,** one slot a round, so the latency bound of the sizing section is not shown for it, and the slot threshold does not count first transmissions on their way to a port (design review DR-21 and DR-22).
-7. **Model findings:** slots that waited for credit were delayed up to 2.95 ms at full rate to one node; at 5 % loss a healthy node was declared down after 16 resends; a node that withholds credit still receives traffic after each probe revival (`doc/model.rst`).
-8. **CI time:** a run of `.ci/run` from a fresh clone of commit c6aec57 with an empty HOME took 20 minutes on this machine, with synthesis and its checks beside the top-level smoke test (621 s of simulation after its build). It ended with `18 passed, 1 failed`, the failure being `tmr-check` passing while still listed as a miss, which the list then dropped. The run of commit de5141a took 23 minutes and ended with `19 passed, 0 failed` and two listed misses (`fit-check`, `top-smoke`), so CI is about at its aim of twenty minutes, not below it.
-9. **Resets:** a core-side reset of a dual-clock FIFO also clears its write side; a double error in a buffer-manager command-ring entry stops the sram side until a core reset; an sram reset clears the DQ output enable in the I/O layer while a write the SRAM has taken may still need its data (the write is replayed after the reset).
-10. **Integration mismatches** between units are listed in `rtl/top/INTEGRATION.md`.
-11. **DATA age** is also carried modulo 4,096 us, because the tag engine keeps a 12-bit first-send time.
-12. **nextpnr-ecp5 0.11.1 prints no hold analysis;** `scripts/pnr_summary.py` computes hold from the SDF, where clock nets have zero delay, so clock skew is not in the hold figures.
-13. **Accepted weaknesses of the rework:** the published pointer of a commit FIFO is not revoted during a handshake turn, so two upsets in different copies within one turn are not masked (DR-27); two events of one port counter within one turn of the count crossing would merge, argued not to happen but not tested (DR-28); the counter banks' pending counts are voted at each sweep visit rather than every clock; the configuration change toggle is not used, the units read the three configuration copies directly; several FIFO sides, the supervisor reset synchronizers and the per-link reset synchronizers report no voter disagreement.
-14. **The transport CRC of the Ethernet port is byte-serial,** one byte a clock at the line rate, not word-parallel as the plan states, because the 64-bit form cost about 750 LUT4 a side (`runs/eth/README.md`).
+3. **Out-of-context timing misses:** packetizer 68.74, 74.58 and 64.96 MHz on three seeds against 107, below its 80 MHz working clock; the worst paths start at the two working destination words, whose parity every copy checks before it decides, and a replica of the words for each copy lost 2 to 9 MHz (`runs/pkt/README.md`); tag engine 102.62 of 120 MHz after three attempts (`runs/tag/ooc-timing.md`); link counter banks miss 200 MHz on two of three seeds by at most 0.15 ns (`runs/regs/README.md`).
+4. **The 50 us latency bound is not met** (design review DR-29): `top_smoke` has 256 of 818 fragments over 50 us (worst first-send latency 96.03 us) and `top_rated_load`, at the rated 120-byte mean, 22 of 676 (57.39 us). The packer is now fast enough for the rated point (27.8 core clocks a 120-byte fragment against 32), but the credit hold only freezes the freed count of boards whose window is the whole 512-word FIFO, so a FIFO can still hold more than the packer drains within the bound. A fix needs a window bounded in fragments as well as words, and a packer near one word a clock. `top-smoke` is a listed miss for this alone; the other failures it had (DATA age, CONTROL_FRAMES_SENT, SLOTS_IN_USE) are fixed or were wrong checks (`runs/tb/README.md`).
+5. **A burst of late ACKs declares a healthy node down** (`top_late_ack_burst`): with every ACK of node 2 held 250 us, the expiries of one scan pass resend 16 of its packets with no ACK between them, the node is declared down and 117 fragments are dropped and counted (FRAGMENTS_DROPPED_DOWN). The resend limit counts resends, not scan passes without an ACK. The model showed the same at 5 % loss.
+6. **Top-level cases not run on the current commit:** `top_reset_link_r` (every fragment delivered once on the tree before the last link fix), the resets of core, tag, tx and rx0 to rx3, `top_link_crc`, `top_link_crc_busy`, `top_short_frames`, `top_stalls`, `top_lane_jitter`, `top_power_on_walk`, `top_link_recovery`, `top_farm_restart`, `top_lost_phy_clock`, `top_silent_node`, `top_silent_credit` and `top_age_field`. Their last results are in `runs/tb/README.md`; before this change every one delivered each fragment once or counted it lost, and failed on the DATA age and, most of them, on latency. Link training takes 2.1 ms in the testbench (3.0 ms before), still above the 1.5 ms before the area rework.
+7. **Line coverage is not shown:** `make coverage` gave 92.8 % of 4,459 lines over all runs and 90.8 % over the passing runs on commit 7d9c7c6, and fails because runs fail. Of its three failing runs, `tb_tag_engine` and `nic_link_tb` under Verilator are fixed (testbench races and a link reset fault), and `top_smoke` still fails on latency. The new unit checks of this change are not in its set, and continuous assignments carry no coverage point (`runs/coverage/README.md`).
+8. **Not built yet:** MDIO, the central scrub scheduler (each unit scrubs its own memories), the upset campaign, the floorplan of the whole chip, the netlist smoke test, full-length rate runs in Verilator.
+9. **The scheduler serves destinations round-robin,** one slot a round, so the latency bound of the sizing section is not shown for it, and the slot threshold does not count first transmissions on their way to a port (design review DR-21 and DR-22).
+10. **Model findings:** slots that waited for credit were delayed up to 2.95 ms at full rate to one node; at 5 % loss a healthy node was declared down after 16 resends; a node that withholds credit still receives traffic after each probe revival (`doc/model.rst`).
+11. **CI time:** a run of `.ci/run` from a fresh clone of commit 0398cb6 with an empty HOME took 22 minutes on this machine and ended with `19 passed, 0 failed` and two listed misses (`fit-check`, `top-smoke`), so CI is about at its aim of twenty minutes, not below it. Synthesis and its checks run beside the top-level smoke test (750 s of simulation after its build).
+12. **Resets:** a core-side reset of a dual-clock FIFO also clears its write side; a double error in a buffer-manager command-ring entry stops the sram side until a core reset; an sram reset clears the DQ output enable in the I/O layer while a write the SRAM has taken may still need its data (the write is replayed after the reset); a link reset resets the side's counter bank, so WORDS can miss the words of a fragment committed just before it; when the three link reset wires are released on different clocks the link raises a voter disagreement for a clock or two.
+13. **Integration mismatches** between units are listed in `rtl/top/INTEGRATION.md`.
+14. **DATA age** is carried modulo 4,096 us, because the tag engine keeps a 12-bit first-send time and the link stamps a 12-bit arrival time.
+15. **nextpnr-ecp5 0.11.1 prints no hold analysis;** `scripts/pnr_summary.py` computes hold from the SDF, where clock nets have zero delay, so clock skew is not in the hold figures.
+16. **Accepted weaknesses of the rework:** the published pointer of a commit FIFO is not revoted during a handshake turn, so two upsets in different copies within one turn are not masked (DR-27); two events of one port counter within one turn of the count crossing would merge, argued not to happen but not tested (DR-28); the counter banks' pending counts are voted at each sweep visit rather than every clock; the configuration change toggle is not used, the units read the three configuration copies directly; several FIFO sides, the supervisor reset synchronizers and the per-link reset synchronizers report no voter disagreement; the netlist check pairs the bits that synthesis named differently in each copy by source line as a group, not bit by bit.
+17. **The transport CRC of the Ethernet port is byte-serial,** one byte a clock at the line rate, not word-parallel as the plan states, because the 64-bit form cost about 750 LUT4 a side (`runs/eth/README.md`).
+18. **PACKETS_RETIRED also counts packets retired because their node went down,** which SLOTS_DROPPED_DOWN already counts, although the register map keeps it for pair restarts (the tag engine does not test the restart flag of the sweep).
+19. **The DELAYF model of `sim/prim` drops pulses shorter than its delay under Verilator** (an intra-assignment delay is inertial there), so Verilator builds of the link use the testbench's model `tb/top/tb_delayf.sv`.

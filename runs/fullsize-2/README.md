@@ -27,7 +27,7 @@ Logic cells are LUT4 plus two for every CCU2C, as nextpnr counts TRELLIS_COMB. S
 
 The first-integration column is taken from the per-module statistics of `runs/fullsize-1` and is approximate where single data paths were flattened into `nic_core`. The figures of this table come from the synthesis of commit 0e7c4a2 in the CI run from a fresh clone (`make test`, 22 min, `19 passed, 0 failed` with three listed misses).
 
-The CI run of commit c6aec57, after the packetizer's write address gained a register, gives 110,580 logic cells (132.2 %) and 45,942 flip-flops.
+The CI run of commit c6aec57, after the packetizer's write address gained a register, gives 110,580 logic cells (132.2 %) and 45,942 flip-flops. The CI run of commit 0398cb6, after the link's arrival time, the PHY link decoder, the retimed buffer manager and the faster packer, gives 111,022 logic cells (132.7 %) and 46,680 flip-flops.
 
 ## Cause
 

@@ -54,7 +54,7 @@ Met:
 - Each port decodes the RGMII in-band status into its PHY link, and a port whose PHY reports link down, or a speed or duplex other than 1000 Mb/s full, takes no new frame (`tb_eth_inband_status`, `runs/eth/README.md`).
 - Out of context, at a third above the working clock: link 200 MHz on four seeds (200.32 to 214.64), Ethernet port 167 MHz on tx (175.7, 179.7) and rx (179.5, 179.7), buffer manager 107 MHz on the core clock (118.76 to 126.20) and 160 MHz on the sram clock (162.63 to 175.41) on six seeds, duplicate filter 107 MHz on four seeds (115.77 to 121.80), register port 107 MHz on three seeds (111.0 to 117.0), commit FIFO 200 MHz on both clocks, tag and core-clock counter banks (`runs/link`, `runs/eth`, `runs/buf`, `runs/filter`, `runs/regs`, `runs/fifo`).
 - Pins: 58 left, 52 right and 98 top, every LVDS output on a true-LVDS pair, every RXC on a PCLK pin, and packing with every pin's I/O cell checked (`runs/top/README.md`, `make pack`).
-- Top-level testbench: every fragment of the cases run on commit 0398cb6 is delivered exactly once or lost and counted by the NIC; `top_spi_registers`, `top_network_faults`, `top_late_ack` (12 ACKs held past their resends), `top_reset_sram`, `top_reset_link_l` and `top_phy_link_down` pass; the DATA age matches the time since the oldest fragment's commit on every frame; the four-state Icarus run shows no unknown on 98 control outputs after reset (`runs/tb/README.md`).
+- Top-level testbench: every fragment of the cases run on commit 0398cb6 is delivered exactly once or lost and counted by the NIC; `top_spi_registers`, `top_network_faults`, `top_late_ack` (12 ACKs held past their resends), `top_reset_sram`, `top_reset_link_l` and `top_phy_link_down` pass; the DATA age matches the time since the oldest fragment's commit on every frame; the four-state Icarus run of commit 7614e30 (`bash tb/icarus/run.sh`) shows no unknown in 1,000 samples of 98 control outputs after reset (`runs/tb/README.md`).
 - The planted-bug check catches every active row of `tests/cases/plants.tsv` (two RTL, two LPF, one flow setting; `runs/plant/README.md`).
 - The netlist triplication check passes on the whole design: all 10,729 protected bits have three flip-flops whose input cones share no cell, 51 of them paired by source line because synthesis mapped the copies of one unit differently; its self-test rejects a flattened build, a shared decode, copies that read a single leg of a producer and a renamed copy that lost a flip-flop (`runs/tmr_check/full-design.md`).
 

@@ -374,3 +374,5 @@ The DATA age now matches the time since the oldest fragment's commit on every fr
 `top_late_ack_burst` holds every ACK of node 2 for 250 us. The expiries of one scan pass resend node 2's packets one after another with no ACK between them, and the 16th declares the node down: DOWN_BY_RESENDS 1, SLOTS_DROPPED_DOWN 118, FRAGMENTS_DROPPED_DOWN 117, which is exactly the 117 fragments missing. The NIC counts the loss, but the case expects a healthy node with late ACKs to stay up, so it fails on DOWN_BY_RESENDS, on the 117 fragments and on ACKS_ACCEPTED (591 for 607 packets). The resend limit counts resends, not scan passes without an ACK, so a burst of late ACKs is enough to lose a node. `top_late_ack` holds 12 ACKs and passes.
 
 `top_reset_link_l` passes, including the check that freed_blocks does not change while credit is held, which failed on all four links of the side before the credit word's snapshot kept the freed count last sent for two clocks after a link reset. `top_reset_link_r` was not run on this commit.
+
+The four-state Icarus run (`bash tb/icarus/run.sh`) was repeated on commit 7614e30, which has the same RTL: 1,000 samples of 98 control outputs, none unknown, `1 passed, 0 failed` in 3 min 50 s.

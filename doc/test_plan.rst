@@ -38,15 +38,15 @@ Each case runs short frames with stalls, errors and drifting clocks unless it sa
    * - ``top_short_frames``
      - ``top_smoke`` with fragments of 1 to 24 bytes
      - CI
-     - failing: DATA age, CONTROL_FRAMES_SENT, SLOTS_IN_USE, worst latency 325.7 us (``runs/tb/README.md``, reworked core)
+     - passing, 1,696 fragments delivered once, latency not checked in this case (worst 295.98 us) (``runs/tb/README.md``, arrival time from the link)
    * - ``top_stalls``
      - ``top_smoke`` with long stalls, drifting receive clocks and wandering lane phases
      - CI
-     - written (``tb/top``, no run record)
+     - passing, 408 fragments delivered once (``runs/tb/README.md``, arrival time from the link)
    * - ``top_link_crc``
      - character errors on every lane, each lost fragment replayed and delivered once
      - DR-10
-     - failing: DATA age, CONTROL_FRAMES_SENT, SLOTS_IN_USE, every fragment delivered once (``runs/tb/README.md``, reworked core)
+     - passing, 803 fragments delivered once (``runs/tb/README.md``, arrival time from the link)
    * - ``top_network_faults``
      - loss, duplication, reordering and corrupted frames in the fabric, every fragment delivered once
      - transport
@@ -70,11 +70,11 @@ Each case runs short frames with stalls, errors and drifting clocks unless it sa
    * - ``top_reset_core``
      - a core reset is a transport restart: the incarnation rises, peers resynchronise, losses are counted, no port takes a transfer during the walks
      - DR-07
-     - failing: DATA age, CONTROL_FRAMES_SENT (``runs/tb/README.md``, reworked core)
+     - failing: FRAMES_RECEIVED of ports 0 and 1 one short, 253 fragments lost and counted as a transport restart (``runs/tb/README.md``, arrival time from the link)
    * - ``top_reset_tag``
      - a tag reset has the same effect as a core reset
      - DR-07
-     - failing: DATA age, CONTROL_FRAMES_SENT, losses counted (``runs/tb/README.md``, reworked core)
+     - failing: as ``top_reset_core`` (``runs/tb/README.md``, arrival time from the link)
    * - ``top_reset_sram``
      - an sram reset loses nothing: unconfirmed bursts are written again, reads are issued again, payload matches sequence on every port
      - DR-06, DR-17
@@ -82,27 +82,27 @@ Each case runs short frames with stalls, errors and drifting clocks unless it sa
    * - ``top_reset_tx``
      - a tx reset loses only frames that are resent, and no frame carries another packet's payload
      - DR-06
-     - failing: DATA age, and the scoreboard rejects first sends flushed by the reset (``runs/tb/README.md``, reworked core)
+     - failing: the scoreboard rejects five first sends flushed by the reset, which the specification allows (``runs/tb/README.md``, arrival time from the link)
    * - ``top_reset_rx``
      - a reset of each rx domain alone loses only ACKs and requests that are resent
      - reset plan
-     - failing for rx1: DATA age, SLOTS_IN_USE; rx0, rx2 and rx3 not run on the reworked core (``runs/tb/README.md``)
+     - passing for rx1, 843 fragments delivered once (``runs/tb/README.md``, arrival time from the link); rx0, rx2 and rx3 not run on this commit
    * - ``top_reset_link``
      - a reset of link_l, of link_r and of one link through LINK_ENABLE keeps committed fragments, and the replay adds no duplicate
      - DR-17
-     - passing for link_l, 5,302 fragments delivered once (``runs/tb/README.md``, arrival time from the link); link_r delivered every fragment once on the tree before the credit snapshot fix and was not run after it; not built yet for LINK_ENABLE
+     - passing for link_l and link_r, 5,302 and 5,313 fragments delivered once (``runs/tb/README.md``, arrival time from the link); not built yet for LINK_ENABLE
    * - ``top_farm_restart``
      - a farm node restarts with a new incarnation and reordered first packets, and its traffic resumes from sequence 0 without loss
      - DR-07, DR-20
-     - failing: DATA age only, losses counted (``runs/tb/README.md``, reworked core)
+     - passing, 184 fragments lost and counted (``runs/tb/README.md``, arrival time from the link)
    * - ``top_silent_node``
      - one farm node stops answering, is declared down after 16 resends, and the others keep their rate and latency
      - DR-08
-     - written (``tb/top``, no run record)
+     - passing, 1,909 fragments lost and counted; the latency of the other nodes is not checked (``runs/tb/README.md``, arrival time from the link)
    * - ``top_silent_credit``
      - one farm node stops granting credit, the links keep flowing, and the node is declared down after the credit wait time
      - DR-15
-     - written (``tb/top``, no run record)
+     - passing, 1,209 fragments lost and counted; the latency of the other nodes is not checked (``runs/tb/README.md``, arrival time from the link)
    * - ``top_credit_burst``
      - a node that regains credit with a full wait list does not delay the ready slots of other nodes beyond 50 us
      - DR-22
@@ -114,15 +114,15 @@ Each case runs short frames with stalls, errors and drifting clocks unless it sa
    * - ``top_link_recovery``
      - a lane dropped in mid-fragment and a corrupted start delimiter are recovered by replay within 100 ms without a reset
      - DR-10
-     - written (``tb/top``, no run record)
+     - passing, 3,500 fragments delivered once (``runs/tb/README.md``, arrival time from the link)
    * - ``top_link_crc_busy``
      - one CRC error on a link at full rate costs exactly one replay
      - DR-19
-     - failing: DATA age, CONTROL_FRAMES_SENT, SLOTS_IN_USE, the replay count check passes (``runs/tb/README.md``, reworked core)
+     - passing, one CRC error costs one replay (``runs/tb/README.md``, arrival time from the link)
    * - ``top_lost_phy_clock``
      - a stopped PHY receive clock stalls only its port, which resumes within 100 ms without a reset
      - requirements
-     - failing: DATA age, CONTROL_FRAMES_SENT, the port resumes without a reset (``runs/tb/README.md``, reworked core)
+     - passing, the port resumes without a reset (``runs/tb/README.md``, arrival time from the link)
    * - ``top_spi_registers``
      - reset values of the register map, SPI timing at 10 MHz, reads and writes to a domain in reset refused and counted
      - interface

@@ -54,7 +54,7 @@ Met:
 - Each port decodes the RGMII in-band status into its PHY link, and a port whose PHY reports link down, or a speed or duplex other than 1000 Mb/s full, takes no new frame (`tb_eth_inband_status`, `runs/eth/README.md`).
 - Out of context, at a third above the working clock: link 200 MHz on four seeds (200.32 to 214.64), Ethernet port 167 MHz on tx (175.7, 179.7) and rx (179.5, 179.7), buffer manager 107 MHz on the core clock (118.76 to 126.20) and 160 MHz on the sram clock (162.63 to 175.41) on six seeds, duplicate filter 107 MHz on four seeds (115.77 to 121.80), register port 107 MHz on three seeds (111.0 to 117.0), commit FIFO 200 MHz on both clocks, tag and core-clock counter banks (`runs/link`, `runs/eth`, `runs/buf`, `runs/filter`, `runs/regs`, `runs/fifo`).
 - Pins: 58 left, 52 right and 98 top, every LVDS output on a true-LVDS pair, every RXC on a PCLK pin, and packing with every pin's I/O cell checked (`runs/top/README.md`, `make pack`).
-- Top-level testbench: every fragment of the cases run on commit 0398cb6 is delivered exactly once or lost and counted by the NIC; `top_spi_registers`, `top_network_faults`, `top_late_ack` (12 ACKs held past their resends), `top_reset_sram`, `top_reset_link_l` and `top_phy_link_down` pass; the DATA age matches the time since the oldest fragment's commit on every frame; the four-state Icarus run of commit 7614e30 (`bash tb/icarus/run.sh`) shows no unknown in 1,000 samples of 98 control outputs after reset (`runs/tb/README.md`).
+- Top-level testbench: every fragment of the cases run on commit 0398cb6 is delivered exactly once or lost and counted by the NIC; `top_spi_registers`, `top_network_faults`, `top_late_ack` (12 ACKs held past their resends), `top_reset_sram`, `top_reset_link_l`, `top_reset_link_r`, `top_reset_rx1`, `top_link_crc`, `top_link_crc_busy`, `top_link_recovery`, `top_short_frames`, `top_stalls`, `top_farm_restart`, `top_lost_phy_clock`, `top_silent_node`, `top_silent_credit` and `top_phy_link_down` pass, none of which checks latency; the DATA age matches the time since the oldest fragment's commit on every frame; the four-state Icarus run of commit 7614e30 (`bash tb/icarus/run.sh`) shows no unknown in 1,000 samples of 98 control outputs after reset (`runs/tb/README.md`).
 - The planted-bug check catches every active row of `tests/cases/plants.tsv` (two RTL, two LPF, one flow setting; `runs/plant/README.md`).
 - The netlist triplication check passes on the whole design: all 10,729 protected bits have three flip-flops whose input cones share no cell, 51 of them paired by source line because synthesis mapped the copies of one unit differently; its self-test rejects a flattened build, a shared decode, copies that read a single leg of a producer and a renamed copy that lost a flip-flop (`runs/tmr_check/full-design.md`).
 
@@ -67,7 +67,7 @@ Each is a listed miss, a failing or missing check, or a weakness found by a run 
 3. **Out-of-context timing misses:** packetizer 68.74, 74.58 and 64.96 MHz on three seeds against 107, below its 80 MHz working clock; the worst paths start at the two working destination words, whose parity every copy checks before it decides, and a replica of the words for each copy lost 2 to 9 MHz (`runs/pkt/README.md`); tag engine 102.62 of 120 MHz after three attempts (`runs/tag/ooc-timing.md`); link counter banks miss 200 MHz on two of three seeds by at most 0.15 ns (`runs/regs/README.md`).
 4. **The 50 us latency bound is not met** (design review DR-29): `top_smoke` has 256 of 818 fragments over 50 us (worst first-send latency 96.03 us) and `top_rated_load`, at the rated 120-byte mean, 22 of 676 (57.39 us). The packer is now fast enough for the rated point (27.8 core clocks a 120-byte fragment against 32), but the credit hold only freezes the freed count of boards whose window is the whole 512-word FIFO, so a FIFO can still hold more than the packer drains within the bound. A fix needs a window bounded in fragments as well as words, and a packer near one word a clock. `top-smoke` is a listed miss for this alone; the other failures it had (DATA age, CONTROL_FRAMES_SENT, SLOTS_IN_USE) are fixed or were wrong checks (`runs/tb/README.md`).
 5. **A burst of late ACKs declares a healthy node down** (`top_late_ack_burst`): with every ACK of node 2 held 250 us, the expiries of one scan pass resend 16 of its packets with no ACK between them, the node is declared down and 117 fragments are dropped and counted (FRAGMENTS_DROPPED_DOWN). The resend limit counts resends, not scan passes without an ACK. The model showed the same at 5 % loss.
-6. **Top-level cases not run on the current commit:** `top_reset_link_r` (every fragment delivered once on the tree before the last link fix), the resets of core, tag, tx and rx0 to rx3, `top_link_crc`, `top_link_crc_busy`, `top_short_frames`, `top_stalls`, `top_lane_jitter`, `top_power_on_walk`, `top_link_recovery`, `top_farm_restart`, `top_lost_phy_clock`, `top_silent_node`, `top_silent_credit` and `top_age_field`. Their last results are in `runs/tb/README.md`; before this change every one delivered each fragment once or counted it lost, and failed on the DATA age and, most of them, on latency. Link training takes 2.1 ms in the testbench (3.0 ms before), still above the 1.5 ms before the area rework.
+6. **Other top-level failures on commit 0398cb6** (`runs/tb/README.md`): `top_reset_core` and `top_reset_tag` count one frame too few in FRAMES_RECEIVED of ports 0 and 1, cause not traced; `top_reset_tx` fails on five first sends flushed by the reset, which the specification allows and the transport model's scoreboard does not. Eleven further cases pass, with every fragment delivered once or lost and counted, but they do not check latency, which is over 50 us for part of their fragments as in `top_smoke`. `top_power_on_walk`, `top_lane_jitter`, `top_age_field` and the resets of rx0, rx2 and rx3 were not run on this commit. Link training takes 2.1 ms in the testbench (3.0 ms before), still above the 1.5 ms before the area rework.
 7. **Line coverage is not shown:** `make coverage` gave 92.8 % of 4,459 lines over all runs and 90.8 % over the passing runs on commit 7d9c7c6, and fails because runs fail. Of its three failing runs, `tb_tag_engine` and `nic_link_tb` under Verilator are fixed (testbench races and a link reset fault), and `top_smoke` still fails on latency. The new unit checks of this change are not in its set, and continuous assignments carry no coverage point (`runs/coverage/README.md`).
 8. **Not built yet:** MDIO, the central scrub scheduler (each unit scrubs its own memories), the upset campaign, the floorplan of the whole chip, the netlist smoke test, full-length rate runs in Verilator.
 9. **The scheduler serves destinations round-robin,** one slot a round, so the latency bound of the sizing section is not shown for it, and the slot threshold does not count first transmissions on their way to a port (design review DR-21 and DR-22).

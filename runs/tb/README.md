@@ -376,3 +376,24 @@ The DATA age now matches the time since the oldest fragment's commit on every fr
 `top_reset_link_l` passes, including the check that freed_blocks does not change while credit is held, which failed on all four links of the side before the credit word's snapshot kept the freed count last sent for two clocks after a link reset. `top_reset_link_r` was not run on this commit.
 
 The four-state Icarus run (`bash tb/icarus/run.sh`) was repeated on commit 7614e30, which has the same RTL: 1,000 samples of 98 control outputs, none unknown, `1 passed, 0 failed` in 3 min 50 s.
+
+Fourteen more cases ran on the same build, fourteen at a time (810 to 1,321 s each):
+
+| Case | Result | Accepted | Delivered once | Lost and counted | Worst first-send latency | Over 50 us (not checked in these cases) |
+|---|---|---|---|---|---|---|
+| top_reset_link_r | PASS (3,496 checks) | 5,313 | 5,313 | 0 | 93.33 us | 112 |
+| top_reset_core | FAIL (310 passed, 2 failed) | 600 | 347 | 253 (transport restart) | not measured | |
+| top_reset_tag | FAIL (310 passed, 2 failed) | 600 | 347 | 253 (transport restart) | not measured | |
+| top_reset_tx | FAIL (685 passed, 1 failed) | 836 | 836 | 0 | 91.94 us | 276 |
+| top_reset_rx1 | PASS (693 checks) | 843 | 843 | 0 | 89.43 us | 284 |
+| top_link_crc | PASS (640 checks) | 803 | 803 | 0 | 84.65 us | 200 |
+| top_link_crc_busy | PASS (749 checks) | 884 | 884 | 0 | 89.66 us | 297 |
+| top_short_frames | PASS (774 checks) | 1,696 | 1,696 | 0 | 295.98 us | 1,348 |
+| top_stalls | PASS (346 checks) | 408 | 408 | 0 | 13.90 us | 0 |
+| top_link_recovery | PASS (2,795 checks) | 3,500 | 3,500 | 0 | 89.04 us | 779 |
+| top_farm_restart | PASS (743 checks) | 888 | 704 | 184 | 90.73 us | 238 |
+| top_lost_phy_clock | PASS (947 checks) | 1,122 | 1,122 | 0 | 97.23 us | 433 |
+| top_silent_node | PASS (4,940 checks) | 7,762 | 5,853 | 1,909 | 98.73 us | 1,536 |
+| top_silent_credit | PASS (5,047 checks) | 7,451 | 6,242 | 1,209 | 120.95 us | 1,797 |
+
+`top_reset_core` and `top_reset_tag` fail on the same two checks: FRAMES_RECEIVED of ports 0 and 1 rose by one less than the PHY models saw (70 for 71, 86 for 87), which suggests a frame counted by the rx side while the core-clock bank was in its reset walk; the cause was not traced. `top_reset_tx` fails on five scoreboard errors "resent without a first send": first sends flushed from the transmit FIFOs by the tx reset, which the specification allows and the transport model's scoreboard does not. The silent-node cases do not check that the other nodes keep their latency, and `top_short_frames` (fragments of 1 to 24 bytes, far below the rated size) shows how far the bound is from holding for short fragments. `top_power_on_walk`, `top_lane_jitter`, `top_age_field` and `top_reset_rx0`, `top_reset_rx2` and `top_reset_rx3` were not run on this commit.

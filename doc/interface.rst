@@ -31,11 +31,11 @@ A DATA message carries the slot's chunks in the order they were written. The chu
    * - previous_tag
      - zero
    * - age
-     - microseconds from the arrival of the slot's oldest fragment to the building of this header, modulo 4,096, resolution 1 us
+     - microseconds from the arrival of the slot's oldest fragment to the moment the record enters its port's transmit FIFO, modulo 4,096, resolution 1 us
    * - length
      - 8 x the slot's words
 
-Every DATA frame leaves within 50 us after the last word of each of its fragments arrived, except resends and the slots of a destination that ran out of credit while they were queued, while FLUSH_TIME is at most 10 and SLOT_THRESHOLD at most 29. The NIC never sends a sequence number at or above the credit limit of its destination. After a transport restart the NIC sends nothing for QUIET_TIME and then resynchronises every pair with HELLO probes, as the transport section states.
+Every DATA frame leaves within 50 us after the last word of each of its fragments arrived, except resends, and the slots of a destination that ran out of credit while they were queued and those queued behind them, while FLUSH_TIME is at most 10 and SLOT_THRESHOLD at most 29. While PORT_ENABLE is 0 or traffic enable is clear, slots are held back, and the bound does not hold until that backlog has left. The NIC never sends a sequence number at or above the credit limit of its destination. After a transport restart the NIC sends nothing for QUIET_TIME and then resynchronises every pair with HELLO probes, as the transport section states.
 
 External ports
 --------------
@@ -50,7 +50,7 @@ External ports
    * - ``lvds_credit_p[n]``
      - a credit word every 10 characters (K28.2, the 8 bytes of the credit word, K28.5), and only K28.5 while the link is in reset or disabled
    * - ``lvds_clk_p[n]``
-     - the link clock (150 MHz) whenever PLL B is locked
+     - the link clock (150 MHz) whenever PLL B is locked. While ``rst_n`` is low the pin is free: it may run, stop or hold either level.
    * - ``rgmii_tx*[p]``
      - DATA, ACK and HELLO frames with a gap of at least 12 bytes, and nothing while the tx domain is in reset. A port that is disabled or whose PHY link is down is given no new frame, but the frames already queued for it still leave.
    * - ``rgmii_rx*[p]``
@@ -73,7 +73,7 @@ An ACK is sent for every request that is delivered and for every duplicate. It i
 Registers
 ---------
 
-Register reads and writes behave as the registers section states. A configuration write takes effect within 4 clocks of the domain that uses it and applies to the next decision that reads it. A counter read returns a value that the counter held at one instant during the dummy byte, never a mix of two values. A counter owned by a domain that is in reset, or whose clock is absent, reads 0xBAD000nn and sets ACCESS_STATUS bit 0. After a domain reset its counters read zero.
+Register reads and writes behave as the registers section states. A configuration write takes effect within 4 clocks of the domain that uses it and applies to the next decision that reads it. A counter read returns a value that the counter held at one instant during the dummy byte, never a mix of two values. A counter owned by a domain that is in reset reads 0xBAD000nn and sets ACCESS_STATUS bit 0, and so does a link counter while its side's clock is absent. The port counters are kept in the core clock bank and keep their values while a receive clock is stopped. After a domain reset its counters read zero.
 
 Where requests meet
 -------------------

@@ -257,7 +257,7 @@ The register port, the upset log and the core clock counter bank run on the core
      - SRAM contents, the write and command rings, the confirmation pointers, the read buffer, every core-side state
      - exactly once: the sram side restarts at the oldest command not confirmed, so unconfirmed writes are written again and lost reads are read again into their region. No record is cut, because a DATA record starts only after its read is confirmed
    * - link_l or link_r (or one link through LINK_ENABLE)
-     - the fragment being received, word lock, replay state, credit lane state
+     - the fragment being received (a fragment is committed 1 to 4 link clocks after its K29.7 is decoded, so one whose K29.7 came just before the reset can be lost and replayed), word lock, replay state, credit lane state
      - committed FIFO contents, count of committed words, expected sequence number, credit snapshot
      - exactly once: the board replays from the expected sequence number when it regains lock
    * - tx

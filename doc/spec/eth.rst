@@ -168,7 +168,7 @@ The rule holds because the FIFO publishes committed words one a core clock, and 
 Receive
 -------
 
-The receiver checks the preamble, the destination MAC, the EtherType, the version, the source node id range, the destination node id, the message length for its type, the FCS, the transport CRC, the frame size (64 to 1,518 bytes) and RX_ER. It writes the frame data of an ACK into the ACK FIFO (two record words) and of a CREDIT, ASSIGN or HELLO into the request FIFO (four record words) as the frame arrives, and commits the record only when every check passes. Every other frame is aborted in its FIFO and counted.
+The receiver takes any number of preamble bytes before the SFD, none included, and checks the destination MAC, the EtherType, the version, the source node id range, the destination node id, the message length for its type, the FCS, the transport CRC, the frame size (64 to 1,518 bytes) and RX_ER. It writes the frame data of an ACK into the ACK FIFO (two record words) and of a CREDIT, ASSIGN or HELLO into the request FIFO (four record words) as the frame arrives, and commits the record only when every check passes. Every other frame is aborted in its FIFO and counted.
 
 Each receive copy registers the pins itself and keeps the last six bytes in a history register of its own. A header field is compared whole, from the history, in the clock after its last byte arrived: the destination MAC at frame byte 5, the EtherType at frame byte 13, the version, message type, source node id range and destination node id at transport byte 5, and the body length at transport byte 19. The compares are registered in each copy and recomputed on every clock, so only their results at the field's position are kept in the voted state. The byte count of a frame stops at 1,519, one above the longest frame, so a frame that reaches that count is too long.
 
@@ -188,12 +188,12 @@ The PHY link of the port rises after 16 consecutive idle clocks that show 0xD, a
 
 Each receive copy compares the status nibble from the pins itself. Its voted state holds the PHY link and a 4-bit run count, the number of idle clocks since the last one that agreed with the PHY link. Each core copy synchronizes the PHY link bits of the three receive copies in two stages and votes them. ``link_up`` is asserted in a core copy while the voted PHY link is high and that copy reports the receive clock present, so it follows a change of the PHY link within three core clocks. The PHY link is used in the core clock only.
 
-While the PHY link is down, ``link_up`` is low in every core copy and the STATUS register shows the port as not up. The buffer manager writes no new record, DATA or control, into the transmit FIFO of a port that is not up. The port itself carries on as with the link up: its transmitter sends the records already in its transmit FIFO, its receiver checks and takes every frame that arrives, and its counters keep counting. When the PHY link rises again, the buffer manager uses the port for the next record. A stopped receive clock holds the rx domain in reset, so after it the port is up again only once the clock runs and 16 idle clocks have shown the link up.
+While the PHY link is down, ``link_up`` is low in every core copy and the STATUS register shows the port as not up. The buffer manager writes no new record, DATA or control, into the transmit FIFO of a port that is not up. The port itself carries on as with the link up: its transmitter sends the records already in its transmit FIFO, its receiver checks and takes every frame that arrives, and its counters keep counting. When the PHY link rises again, the buffer manager uses the port for the next record. A stopped receive clock does not reset the rx domain, so the receive copies keep their PHY link, and the port is up again at the first heartbeat change after the clock returns if that PHY link is up.
 
 Resets
 ------
 
-Each copy of a triplicated part takes its own reset wire, and the FIFOs take the three wires of both their sides. The single data paths of the transmit and receive sides take the majority of their domain's three wires and reset synchronously, so they need a running clock. A receive domain whose clock has stopped is held in reset by the supervisor until the clock returns. The record FIFO words that the receive data path writes are pushed only by the copies, which reset asynchronously.
+Each copy of a triplicated part takes its own reset wire, and the FIFOs take the three wires of both their sides. The single data paths of the transmit and receive sides take the majority of their domain's three wires and reset synchronously, so they need a running clock. A stopped receive clock does not reset the rx domain. A requested reset of a receive domain whose clock is absent holds it in reset until the clock returns. The record FIFO words that the receive data path writes are pushed only by the copies, which reset asynchronously.
 
 Protected state
 ---------------

@@ -30,7 +30,7 @@ The window operation reads the entry of the source, takes the steps of the trans
    * - 32 and above
      - beyond the window: dropped without an acknowledgment
 
-The base moves by one every second clock, so a delivery that closes a gap of n marked sequences takes 2n more clocks. A delivered request is handed to its consumer first. The window entry is written and the ACK queued in the clock after the consumer takes the word, so a CREDIT is in force and an ASSIGN written before its ACK leaves. The ACK goes out on the port that the request arrived on.
+The base moves by one every second clock, so a delivery that closes a gap of n marked sequences takes 2n more clocks. A delivered request is handed to its consumer first. The window entry is written and the ACK queued in the clock after the consumer takes the word, so a CREDIT is in force and an ASSIGN written before its ACK leaves. The ACK goes to the port that the request arrived on when that port is eligible, otherwise to the least filled eligible port.
 
 Window table
 ------------
@@ -112,7 +112,7 @@ A received HELLO is handled by the filter as step 2 of the transport section (HE
 
 A request of an unknown incarnation without SYN (Receiving, step 4) is dropped and, at most once every 5 us for each peer, passed to the scheduler as a probe event. The scheduler answers with a HELLO request that has PROBE set.
 
-For every HELLO request the filter reads the window of the node and queues a HELLO with KNOWN and ``peer_incarnation`` from it. The scheduler's own probes of pairs in DOWN or SYNC, with their period, back-off and pacing, are HELLO requests as well. A HELLO request that finds the acknowledgment queue full is dropped, because a probe is repeated after the probe period and a lost answer is repeated by the next probe. The command UP tells the filter that a pair has left SYNC (step 4), and clears the sync bit of its window.
+For every HELLO request the filter reads the window of the node and queues a HELLO with KNOWN and ``peer_incarnation`` from it. The scheduler's own probes of pairs in DOWN or SYNC, with their period, back-off and pacing, are HELLO requests as well. A HELLO request that finds the acknowledgment queue full is dropped, because a probe is repeated after the probe period and a lost answer is repeated by the next probe. The command UP tells the filter that a pair has left SYNC (step 4), and clears the sync bit of its window. A sequenced request that the filter takes after the answer that ends SYNC and before the command UP is dropped without ACK, as in SYNC, and the farm resends it. The command follows the answer by at most one SEND and one pair event of the scheduler and one window operation of the filter, under 2 us.
 
 Streams to the scheduler and the packetizer
 -------------------------------------------

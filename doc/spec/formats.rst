@@ -186,7 +186,7 @@ Frames are Ethernet II. The destination MAC address is the configured 32-bit pre
      - DATA: tag of the previous transmission to the same destination, zero until fast retry
    * - 16 and 17
      - age
-     - DATA: microseconds since the oldest byte of the payload arrived, modulo 4,096 (bits [15:12] zero), because the tag engine keeps a 12-bit first-send time. The farm applies its 50 us age limit to first transmissions only
+     - DATA: microseconds from the arrival of the oldest byte of the payload to the moment the record enters its port's transmit FIFO, modulo 4,096 (bits [15:12] zero), because the arrival time is a 12-bit microsecond time. The farm applies its 50 us age limit to first transmissions only
    * - 18 and 19
      - length
      - body bytes
@@ -215,11 +215,11 @@ Node ids are 16 bits on the wire. The NIC serves node ids 0 to 1,023 and drops a
    * - 4
      - REQUEST ASSIGN
      - farm to NIC
-     - 8 bytes: first and last event number of the range, big-endian, inclusive
+     - 8 bytes: first and last event number of the range, big-endian, inclusive. The first event must not be above the last, and a range covers at most 1,024 blocks
    * - 5
      - NAK
      - either
-     - reserved for fast retry; received NAKs are counted and dropped
+     - none (the sequence number is in the header). NAK is reserved for fast retry, and a received NAK is counted and dropped
    * - 6
      - HELLO
      - either

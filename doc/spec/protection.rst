@@ -39,7 +39,7 @@ Two checks show the triplication. ``scripts/tmr_check.py`` reads the synthesized
 SECDED codes
 ------------
 
-Data words, table entries and FIFO words are not triplicated. They carry SECDED check bits. 64-bit words use the Hsiao (72,64) code with the check bits in bits 71:64. Narrower words use the project's narrower codes, generated for the data widths 12, 15, 16, 24, 30, 32, 36, 46, 48 and 64.
+Data words, table entries and FIFO words are not triplicated. They carry SECDED check bits. 64-bit words use the Hsiao (72,64) code with the check bits in bits 71:64. Narrower words use the project's narrower codes, generated for the data widths 12, 15, 16, 24, 30, 32, 36, 46, 48 and 64. The zero word is a codeword of every code, and the design relies on every EBR holding zero after configuration, so a word that no walk has written reads as a valid zero codeword.
 
 .. list-table:: SECDED codes and their use
    :header-rows: 1

@@ -47,7 +47,7 @@ SCK, CS_N and MOSI are sampled by the core clock (80 MHz) through two-stage sync
 
 With a 10 MHz SCK at 50 % duty the master receives MISO at least 50 - 37.5 - 7 = 5.5 ns before its sampling edge, where 7 ns is the assumed clock-to-pin delay of the MISO output. A master with a longer setup time must lower SCK.
 
-A read is served during the dummy byte. The register port captures the address after the 24th rising edge of SCK and asks the owning unit for the value through a request and acknowledge handshake. The dummy byte lasts at least 64 core clocks, and the handshake must answer within 48. If the owning domain is in reset, or no answer comes in time (for example because a PHY receive clock has stopped), the read returns 0xBAD000nn, where nn is the domain number of the register, and sets bit 0 of ACCESS_STATUS. After a refused answer every later read of that domain is refused at once until the answer comes. A write to a register whose owning domain is in reset is dropped and counted in ACCESS_STATUS. The supervisor registers (CONTROL, STATUS, RESET_STATUS, ACCESS_STATUS) are always served.
+A read is served during the dummy byte. The register port captures the address after the 24th rising edge of SCK and asks the owning unit for the value through a request and acknowledge handshake. The dummy byte lasts at least 64 core clocks, and the handshake must answer within 48. If the owning domain is in reset, or no answer comes in time (for example because a link clock has stopped), the read returns 0xBAD000nn, where nn is the domain number of the register, and sets bit 0 of ACCESS_STATUS. After a refused answer every later read of that domain is refused at once until the answer comes. A write to a register whose owning domain is in reset is dropped and counted in ACCESS_STATUS. The supervisor registers (CONTROL, STATUS, RESET_STATUS, ACCESS_STATUS) are always served.
 
 .. list-table:: Domain numbers
    :header-rows: 1
@@ -112,7 +112,7 @@ Access types are RO (read only), RW (read and write), W1P (write 1 to pulse, rea
      - supervisor
      - | [2:0] lock of PLL A, B, C
        | [3] SRAM initialised
-       | [4] every table initialisation walk done
+       | [4] every initialisation walk done, the SRAM walk included
        | [15:8] word lock of links 0 to 7
        | [19:16] port up 0 to 3
        | [23:20] receive clock present 0 to 3
@@ -122,7 +122,7 @@ Access types are RO (read only), RW (read and write), W1P (write 1 to pulse, rea
      - RO
      - none
      - supervisor
-     - [9:0] domain 0 to 9 held in reset or in its initialisation walk
+     - [9:0] domain 0 to 9 held in reset or in its initialisation walk. Bit 0 also stays set until the SRAM is initialised.
    * - 0x0005
      - ACCESS_STATUS
      - RO, W1C
@@ -227,13 +227,13 @@ Writing 1 to a reset request bit resets that domain once. The register port hold
      - RW
      - 0x000000FF
      - core
-     - [7:0] link 0 to 7 is in use (a disabled link is held in reset and sends no credit)
+     - [7:0] link 0 to 7 is in use (a disabled link is held in reset and sends no credit). Clearing a bit does not clear the link's counters
    * - 0x0029
      - QUIET_TIME
      - RW
      - 0x000003E8
      - core
-     - [15:0] time in microseconds that the NIC stays silent after a transport restart, longer than any frame can spend in the fabric (default 1,000)
+     - [15:0] time in microseconds that the NIC stays silent after a transport restart, longer than any frame can spend in the fabric (default 1,000). A quiet time reads QUIET_TIME when it starts
    * - 0x0030
      - MDIO_COMMAND
      - RW
@@ -252,7 +252,7 @@ Writing 1 to a reset request bit resets that domain once. The register port hold
      - core
      - [15:0] data of the last clause 22 read
 
-The flush time, the timeout, the credit wait time and the slot threshold may be changed while traffic flows. A changed value applies to the next decision that uses it. The latency bound of the sizing section holds only for a flush time of at most 10 us and a slot threshold of at most 29. The node id, incarnation and MAC registers must be written while traffic is disabled, because frames already built keep the old values. The MDIO clock is 2.5 MHz.
+The flush time, the timeout, the credit wait time and the slot threshold may be changed while traffic flows. A changed value applies to the next decision that uses it. The latency bound of the sizing section holds only for a flush time of at most 10 us and a slot threshold of at most 29. The node id, incarnation and MAC registers must be written while traffic is disabled, because frames already built keep the old values. An ACK or HELLO frame that leaves as a MAC register is written can carry a mix of the old and new value. The MDIO clock is 2.5 MHz.
 
 Counters
 --------

@@ -244,7 +244,7 @@ Other sizes
      - 512 words
    * - descriptor pool
      - ready slots (T + 25 + 8) and the wait lists of destinations without credit for up to the credit wait time
-     - 2,048, wait lists capped at 256 each
+     - 2,048; a list of 256 or more grows only while more than 512 descriptors are free
    * - core bus
      - 2.42 Gb/s each way
      - 64 bits x 80 MHz = 5.12 Gb/s each way

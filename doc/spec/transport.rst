@@ -26,7 +26,7 @@ The sender sets SYN on every sequenced message of a session until the receiver h
      - the NIC session that the credit limit belongs to
      - SYN as for DATA
    * - ACK
-     - sender's session
+     - the NIC sends INCARNATION; the receiver does not check it
      - incarnation of the acknowledged message
      - none
    * - HELLO
@@ -34,7 +34,7 @@ The sender sets SYN on every sequenced message of a session until the receiver h
      - incarnation held for the receiver, valid with KNOWN
      - SYN while the sender's session has carried no sequenced message, PROBE when an answer is asked for, KNOWN
 
-PROBE is bit 4 of the flags byte. A session is used once it has carried a sequenced message. A sender's incarnation for a pair changes only by being raised. Raising it past a value v sets it to one more than the later of the current incarnation and v. The INCARNATION register holds the highest incarnation that the NIC has used for any pair, and every raise updates it. A transport restart therefore starts above every session that a peer may still hold.
+PROBE is bit 4 of the flags byte. A session is used once it has carried a sequenced message. A sender's incarnation for a pair changes only by being raised. Raising it past a value v sets it to one more than the later of the current incarnation and v, skipping 0. The INCARNATION register holds the highest incarnation that the NIC has used for any pair, and every raise updates it. A transport restart therefore starts above every session that a peer may still hold.
 
 Sending
 -------
@@ -99,7 +99,7 @@ HELLO is not sequenced and is never acknowledged. A probe asks for an answer, an
 Transport restart
 -----------------
 
-A reset of the core or tag domain of the NIC, or a reboot of a farm node, is a transport restart and loses every pair's state. The restarted side first stays silent for the quiet time and drops every frame that it receives meanwhile. The quiet time must be longer than the longest time a frame can spend in the fabric, so that no frame of the old sessions is delivered afterwards. The side then takes INCARNATION + 1 as its incarnation for every pair, holds no incarnation for any peer, puts every pair in SYNC and starts probing. The NIC also loses its assignment table, and each farm node repeats its ASSIGNs when it learns of the restart (HELLO step 1). The NIC probes every node id from 0 to 1,023 other than its own. The probe period of a pair doubles after every unanswered probe, up to 64 x HELLO_PERIOD, and the probes of all pairs together are paced to at most one every 4 us.
+A reset of the core or tag domain of the NIC, or a reboot of a farm node, is a transport restart and loses every pair's state. The restarted side first stays silent for the quiet time and drops every frame that it receives meanwhile. The quiet time must be longer than the longest time a frame can spend in the fabric, so that no frame of the old sessions is delivered afterwards. The side then takes INCARNATION + 1 as its incarnation for every pair, holds no incarnation for any peer, puts every pair in SYNC and starts probing. At the NIC, a core or tag reset request raises INCARNATION by one, and the pairs then start at the raised value plus one. The NIC also loses its assignment table, and each farm node repeats its ASSIGNs when it learns of the restart (HELLO step 1). The NIC probes every node id from 0 to 1,023 other than its own. The probe period of a pair doubles after every unanswered probe, up to 64 x HELLO_PERIOD, and the probes of all pairs together are paced to at most one every 4 us. The order of the first probes is free within the pacing.
 
 A resynchronisation after a restart of the NIC runs as follows. The NIC's probe (SYN, KNOWN clear) tells the farm node that the NIC lost its state. The node restarts its direction, takes the NIC's new incarnation with its window at 0, and answers with its own incarnation and the NIC's. The answer ends the NIC's SYNC, and the NIC takes the node's incarnation from it. The node sends its ASSIGNs and the NIC its DATA, each new session with SYN. After a restart of a farm node the roles are exchanged, and the NIC retires the node's outstanding packets.
 

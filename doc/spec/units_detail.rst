@@ -52,7 +52,7 @@ Eight links, each with one data lane in, one credit lane out and a forwarded clo
      - link and core
      - FIFO and voter upsets
 
-The link trains the DELAYF to the middle of the eye, slips the gearbox until K28.5 decodes and then declares word lock. Training measures the character errors over a window at each tap, first downwards from the tap where commas were found until a window has errors or tap 0 is reached, then upwards from the lowest clean tap until a window has errors or tap 127 is reached. The lane phase can wander by about a tap within a window, so errors in the first window upwards, at the lowest clean tap itself, raise the low edge by one tap and the measurement goes on upwards from there. The link then moves to the middle of the clean taps. Only when no tap up to 127 is clean does training start again half a bit away. An eye that ends at one end of the delay line while its other edge lies more than one bit (67 taps) from the far end has a whole neighbour one bit away, so the link moves there once and trains again. Word lock is lost after four character errors, where each run of 64 good characters cancels one, or when about 4,096 characters pass without a comma. The link checks each fragment in this order: K27.7, 8 header bytes, a length of 1 to 2,040 bytes, a link sequence number equal to the expected one, the payload, the CRC-32 and K29.7. A fragment is sent without idle characters. Any character other than a data character inside a fragment discards it. The fragment is committed to the FIFO only when every check passes, and the expected sequence number is then raised by one.
+The link trains the DELAYF to the middle of the eye, slips the gearbox until K28.5 decodes and then declares word lock. Training measures the character errors over a window at each tap, first downwards from the tap where commas were found until a window has errors or tap 0 is reached, then upwards from the lowest clean tap until a window has errors or tap 127 is reached. The lane phase can wander by about a tap within a window, so errors in the first window upwards, at the lowest clean tap itself, raise the low edge by one tap and the measurement goes on upwards from there. The link then moves to the middle of the clean taps. Only when no tap up to 127 is clean does training start again half a bit away. An eye that ends at one end of the delay line while its other edge lies more than one bit (67 taps) from the far end has a whole neighbour one bit away, so the link moves there once and trains again. Word lock is lost after four character errors, where each run of 64 good characters cancels one, or when about 4,096 characters pass without a comma. The link checks each fragment in this order: K27.7, 8 header bytes, a length of 1 to 2,040 bytes, a link sequence number equal to the expected one, the payload, the CRC-32 and K29.7. A fragment whose K29.7 is not where its length puts it is a delimiter discard and counts no CRC error. A fragment is sent without idle characters. Any character other than a data character inside a fragment discards it. The fragment is committed to the FIFO only when every check passes, and the expected sequence number is then raised by one.
 
 The credit lane repeats a credit word (K28.2 and 8 bytes, then one comma) every 10 characters, so the board sees a new credit state every 167 ns. ``freed_blocks`` counts the FIFO words that the packetizer has read, divided by 8. While credit hold is high the link keeps sending the value it last sent, and when hold falls it sends the current count. The board may start a fragment of w words (header word and payload words) only if the words of all fragments before it, counted from power-on, plus w do not exceed 8 x ``freed_blocks`` + 512. The board derives this account from the credit word alone, so after a replay or a lost credit word its account is correct again with the next credit word. The window is the whole FIFO, so two maximal fragments can be in flight.
 

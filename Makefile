@@ -12,7 +12,7 @@ include flow/flow.mk
 PRIM_MODELS = $(wildcard sim/prim/*.v)
 LINT_TOPS ?= $(shell grep -v '^\#' flow/lint_tops.txt)
 
-.PHONY: test lint lint-verilator lint-iverilog model-test unit-tests tmr-check docs fullsize release-runs top-smoke coverage
+.PHONY: test lint lint-verilator lint-iverilog model-test unit-tests tmr-check docs fullsize release-runs top-smoke top-smoke-latency coverage
 
 # ci entry: every check by name, judged against tests/known_misses.txt
 test:
@@ -44,6 +44,10 @@ unit-tests:
 # top-level testbench, short cases against the transport model
 top-smoke:
 	$(MAKE) --no-print-directory -f tb/top/Makefile smoke
+
+# the latency bound of top_smoke, judged apart from its other checks on the log of top-smoke
+top-smoke-latency:
+	python3 scripts/latency_check.py $(BUILD)/tbtop/runs/top_smoke.log top_smoke
 
 # netlist check of the triplication, on the synthesized top
 tmr-check: synth

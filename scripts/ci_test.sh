@@ -21,16 +21,30 @@ start() {
 netlist_chain() {
   bash scripts/run_check.sh synth make --no-print-directory synth > "$CHECK_LOG_DIR/results/synth.out" 2>&1
   echo $? > "$CHECK_LOG_DIR/results/synth.status"
-  for name in fit-check tmr-check pack; do
+  # fit-check runs its script directly, because make turns every failure into exit 2 and the
+  # listed miss is the script's exit 1
+  bash scripts/run_check.sh fit-check python3 scripts/fit_check.py build/flow/synth/stat.txt \
+    > "$CHECK_LOG_DIR/results/fit-check.out" 2>&1
+  echo $? > "$CHECK_LOG_DIR/results/fit-check.status"
+  for name in tmr-check pack; do
     bash scripts/run_check.sh "$name" make --no-print-directory "$name" > "$CHECK_LOG_DIR/results/$name.out" 2>&1
     echo $? > "$CHECK_LOG_DIR/results/$name.status"
   done
 }
 
+# the latency bound of top_smoke is judged from the smoke run's log
+smoke_chain() {
+  bash scripts/run_check.sh top-smoke make --no-print-directory top-smoke > "$CHECK_LOG_DIR/results/top-smoke.out" 2>&1
+  echo $? > "$CHECK_LOG_DIR/results/top-smoke.status"
+  bash scripts/run_check.sh top-smoke-latency python3 scripts/latency_check.py build/tbtop/runs/top_smoke.log top_smoke \
+    > "$CHECK_LOG_DIR/results/top-smoke-latency.out" 2>&1
+  echo $? > "$CHECK_LOG_DIR/results/top-smoke-latency.status"
+}
+
 names+=(synth fit-check tmr-check pack)
 netlist_chain &
-
-start top-smoke make --no-print-directory top-smoke
+names+=(top-smoke top-smoke-latency)
+smoke_chain &
 start lint make --no-print-directory lint
 start docs make --no-print-directory docs
 start model-unit make --no-print-directory model-test

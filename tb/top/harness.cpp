@@ -1113,9 +1113,15 @@ int tb_finish() {
     if (harness->reported_from_wire)
       note(format("%llu fragments seen on the wire before a credit word showed them committed",
                   (unsigned long long)harness->reported_from_wire));
-    if (harness->setting("check_latency") != 0)
-      check(summary.over_latency == 0, format("%llu fragments over the latency bound",
-                                              (unsigned long long)summary.over_latency));
+    // with latency_apart the bound is judged on its own result line and left out of the case's count
+    if (harness->setting("check_latency") != 0) {
+      bool within = summary.over_latency == 0;
+      printf("LATENCY %s: %s (%llu fragments over %.0f us, worst %.2f us)\n", harness->case_name.c_str(),
+             within ? "PASS" : "FAIL", (unsigned long long)summary.over_latency, bound / 1e6,
+             summary.worst_latency_ps / 1e6);
+      if (harness->setting("latency_apart") == 0)
+        check(within, format("%llu fragments over the latency bound", (unsigned long long)summary.over_latency));
+    }
   }
   if (harness->setting("trace_latency") != 0) latency_report();
   for (int direction = 0; direction < 2; ++direction) {

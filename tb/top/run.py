@@ -50,6 +50,9 @@ def run_case(binary, name, arguments, out_dir, wall_limit):
     detail = f"{match.group(3)} checks passed, {match.group(4)} failed"
     if simulated:
         detail += f", {simulated.group(1)} simulated"
+    latency = re.search(r"^LATENCY (\S+): (PASS|FAIL) \((.*)\)$", text, re.M)
+    if latency and latency.group(1) == name:
+        detail += f"; latency {latency.group(2)}: {latency.group(3)}"
     return name, match.group(2) == "PASS", detail, elapsed
 
 

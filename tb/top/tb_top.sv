@@ -947,6 +947,7 @@ module tb_top;
     if ($value$plusargs("progress_us=%f", setting)) tb_set("progress_us", setting);
     if ($value$plusargs("frame_trace=%f", setting)) tb_set("frame_trace", setting);
     if ($test$plusargs("trace_latency")) tb_set("trace_latency", 1);
+    if ($test$plusargs("latency_apart")) tb_set("latency_apart", 1);
     if ($value$plusargs("credit_window=%f", setting)) tb_set("credit_window", setting);
     if ($value$plusargs("trace_credit=%f", setting)) tb_set("trace_credit", setting);
     if ($value$plusargs("lane_phase_ps=%f", setting))

@@ -10,7 +10,7 @@ The test command, run by CI through `.ci/run`:
 
     make test
 
-It runs every check by name (`scripts/ci_test.sh`), six at a time, and ends with one line `N passed, M failed`. A check listed in `tests/known_misses.txt` still runs, and its failure is reported as a listed miss; a listed check that passes fails the run. The checks are lint of the whole design (Verilator `-Wall`, Icarus `-g2012`), the render check of the documents, the transport model's unit tests, every unit testbench in `tb/unit/*/run.sh` (quick settings), the I/O and clock testbench of the top level, the top-level smoke test (`make top-smoke`, Verilator, with the transport model as scoreboard), the planted-bug check (`make plant-check`), synthesis of the whole design (yosys `read_slang --keep-hierarchy`, `synth_ecp5`), the resource check against the device (`scripts/fit_check.py`), the netlist triplication check (`scripts/tmr_check.py`) and packing for the device (`nextpnr-ecp5 --pack-only`). Synthesis and the three checks on its netlist run as one chain beside the others. `.ci/run` installs the Debian and PyPI packages that these use and fails if yosys, nextpnr-ecp5, Verilator or Icarus is missing.
+It runs every check by name (`scripts/ci_test.sh`), six at a time, and ends with one line `N passed, M failed`. A check listed in `tests/known_misses.txt` still runs, and its failure with the exit status that its line names is reported as a listed miss. Any other exit of a listed check fails the run, so a check that cannot run is never taken for its listed miss, and a listed check that passes fails the run too. The checks are lint of the whole design (Verilator `-Wall`, Icarus `-g2012`), the render check of the documents, the transport model's unit tests, every unit testbench in `tb/unit/*/run.sh` (quick settings), the I/O and clock testbench of the top level, the top-level smoke test (`make top-smoke`, Verilator, with the transport model as scoreboard), whose latency bound on `top_smoke` is judged apart from its other checks (`make top-smoke-latency`, on the smoke run's log), the planted-bug check (`make plant-check`), synthesis of the whole design (yosys `read_slang --keep-hierarchy`, `synth_ecp5`), the resource check against the device (`scripts/fit_check.py`), the netlist triplication check (`scripts/tmr_check.py`) and packing for the device (`nextpnr-ecp5 --pack-only`). Synthesis and the three checks on its netlist run as one chain beside the others. `.ci/run` installs the Debian and PyPI packages that these use and fails if yosys, nextpnr-ecp5, Verilator or Icarus is missing.
 
 Outside CI:
 

@@ -33,6 +33,10 @@ Every stream carries three copies of valid and ready, one per copy of the unit o
      - in
      - core, three copies
      - own node id, PORT_ENABLE, port up from each Ethernet port
+   * - ``time_gray``
+     - in
+     - tag, three copies
+     - time base of the tag engine, 12-bit Gray microsecond count, for the DATA age
    * - ``free_slot_*``
      - out
      - core
@@ -108,9 +112,9 @@ Records
 
 A record is built in one of four regions of the read buffer, 64 words each, and sent from there. Word 0 of a region is the record head, words 1 to 3 are the header words and words 4 to 35 the payload words. The regions are used in order, and each copy keeps the payload word count (0 for a control frame) and the receiving port of every region.
 
-A SEND is taken when a region is free, no write command is open and the command ring has room. The read command of the slot's words for that region is encoded in the clock after and written into the command ring in the clock after that, like every command. In the next four clocks the data path builds the record head and the three header words from the descriptor, the send word and the own node id, one word a clock, and writes each word into the region in the clock after. The command is taken from its stream in the last of these clocks. A control frame is built in the same way from its three header words, with a head of kind CONTROL, and DATA records and control frames take turns when both wait. A descriptor or send word with any error gives every header word of its record a double error, so the port drops the frame and the tag engine sends it again. The fields on which the copies act are corrected, so a single error does not change where the slot goes or what the copies count.
+A SEND is taken when a region is free, no write command is open and the command ring has room. The read command of the slot's words for that region is encoded in the clock after and written into the command ring in the clock after that, like every command. In the next four clocks the data path builds the record head and the three header words from the descriptor, the send word and the own node id, one word a clock, and writes each word into the region in the clock after. The third header word is written with a zero age, and the region keeps the arrival time of the send word as an (18,12) codeword. The command is taken from its stream in the last of these clocks. A control frame is built in the same way from its three header words, with a head of kind CONTROL, and DATA records and control frames take turns when both wait. A descriptor or send word with any error gives every header word of its record a double error, so the port drops the frame and the tag engine sends it again. The fields on which the copies act are corrected, so a single error does not change where the slot goes or what the copies count.
 
-The oldest region is sent once its words are in place: at once for a control frame, and for a DATA record once the sram side has confirmed its read command. The sram side counts confirmed read commands (modulo 8) and each copy compares the synchronized count with the number of DATA records it has started. A DATA record goes to the port that is up, enabled, ready and holds the fewest words, among ports holding at most 36 words. A control frame goes to its own port when that port is eligible, otherwise to the least filled eligible port. The copies read the region one word a clock, and the word leaves the EBR output register as ``record_data`` two clocks after its read. The record is committed in the clock after its last word, or aborted if the port FIFO refused a word. A region is free again once its last word has been read, and the next record starts after the commit or abort. Header writes take the read buffer port before record reads.
+The oldest region is sent once its words are in place: at once for a control frame, and for a DATA record once the sram side has confirmed its read command. The sram side counts confirmed read commands (modulo 8) and each copy compares the synchronized count with the number of DATA records it has started. A DATA record goes to the port that is up, enabled, ready and holds the fewest words, among ports holding at most 36 words. A control frame goes to its own port when that port is eligible, otherwise to the least filled eligible port. The copies read the region one word a clock, and the word leaves the EBR output register as ``record_data`` two clocks after its read. When the third header word of a DATA record is read for the port FIFO, the data path adds the age (the time base, synchronized and voted in each copy, minus the arrival time) and the matching change of its check bits, so the age counts the wait for a port. An arrival time with a double error gives that word a double error. The record is committed in the clock after its last word, or aborted if its port was not ready in any clock from the start of its read to the commit, which is the case when a reset of either side empties the port FIFO. A region is free again once its last word has been read, and the next record starts after the commit or abort. Header writes take the read buffer port before record reads.
 
 A command with a double error in its descriptor is dropped and reported, because neither its slot nor its kind can be trusted.
 
@@ -216,4 +220,4 @@ Read buffer words are not checked in the unit. They keep the check bits of the S
 Verification
 ------------
 
-``tb/unit/buf/run.sh`` lints the unit in Verilator (``-Wall``), Icarus and slang and runs the smoke test ``tb_nic_buf`` in Verilator, which drives ``nic_buf`` through ``nic_io_sram`` and a cycle model of the SRAM (``tb/unit/buf/zbt_sram.sv``). The three copies of the core reset are released a clock apart at the start, and those of one sram reset later on. The test waits for the power-on walk, flips one bit of bitmap word 0 so that an offered slot shows free, holds 70 slots at once so that the allocator moves past full words, releases them, and flips one bit of the slot count in ``copy_b``. It then sends 160 slots of 1 to 32 words written in one to three runs, 40 of them twice, with control frames, releases and FREEs, one write address with a single error and one with a double error, four sram resets (three at fixed points of the traffic, one in a write burst), one SRAM word with a single error before its send, a flip of the decoded slot of a FREE while the copies could take it, one scrub correction and one double FREE. It ends with a core reset in a write burst and one slot sent through the restarted unit. It checks every record word against a reference built from the formats section, every command entry taken by the sram side against the entry written, the SRAM model's timing and bus rules (including a driven bus under every write outside an sram reset), the upset reports, the voter disagreements (exactly one, in ``copy_b``) and SLOTS_IN_USE. ``tb/unit/buf/plant.sh`` plants seventeen faults in copies of the RTL and requires the run to fail on each. ``runs/buf/take_check.ys`` proves by induction, for one sram copy without upsets and with every input free, that a registered take never meets an earlier choice of the idle clock and that the registered end of a burst matches its length. The results are in ``runs/buf``.
+``tb/unit/buf/run.sh`` lints the unit in Verilator (``-Wall``), Icarus and slang and runs the smoke test ``tb_nic_buf`` in Verilator, which drives ``nic_buf`` through ``nic_io_sram`` and a cycle model of the SRAM (``tb/unit/buf/zbt_sram.sv``). The three copies of the core reset are released a clock apart at the start, and those of one sram reset later on. The test waits for the power-on walk, flips one bit of bitmap word 0 so that an offered slot shows free, holds 70 slots at once so that the allocator moves past full words, releases them, and flips one bit of the slot count in ``copy_b``. It then sends 160 slots of 1 to 32 words written in one to three runs, 40 of them twice, with control frames, releases and FREEs, one write address with a single error and one with a double error, four sram resets (three at fixed points of the traffic, one in a write burst), one SRAM word with a single error before its send, a flip of the decoded slot of a FREE while the copies could take it, one scrub correction and one double FREE, four two-clock flushes of a port FIFO inside the gaps of header builds, whose records must be aborted, and 40 us with every port down, after which the age of every DATA record must be its time since arrival. It ends with a core reset in a write burst and one slot sent through the restarted unit. It checks every record word against a reference built from the formats section, every command entry taken by the sram side against the entry written, the SRAM model's timing and bus rules (including a driven bus under every write outside an sram reset), the upset reports, the voter disagreements (exactly one, in ``copy_b``) and SLOTS_IN_USE. ``tb/unit/buf/plant.sh`` plants twenty-one faults in copies of the RTL and requires the run to fail on each. ``runs/buf/take_check.ys`` proves by induction, for one sram copy without upsets and with every input free, that a registered take never meets an earlier choice of the idle clock and that the registered end of a burst matches its length. The results are in ``runs/buf``.

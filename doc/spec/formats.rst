@@ -305,7 +305,7 @@ The scheduler sends ALLOC requests as a descriptor codeword with ``outstanding``
      - tag of this transmission
    * - [27:12]
      - age
-     - microseconds since the oldest byte, modulo 4,096 (bits [27:24] zero)
+     - arrival time of the oldest byte, the 12-bit microsecond time base (bits [27:24] zero), from which the buffer manager takes the age
    * - [28]
      - retry
      - set on a resend

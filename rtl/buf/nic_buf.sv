@@ -12,6 +12,9 @@ module nic_buf
   input  logic [2:0][PORTS-1:0]               port_enable,
   input  logic [2:0][PORTS-1:0]               port_up,
 
+  // microsecond time base, three copies in tag clock
+  input  logic [2:0][11:0]                    time_gray,
+
   // packetizer
   output logic [2:0]                          free_slot_valid,
   input  logic [2:0]                          free_slot_ready,
@@ -78,17 +81,17 @@ module nic_buf
   logic [2:0][READ_COUNT_W-1:0]   reads_done_gray;
   logic                           buffer_enable, buffer_write, sram_buffer_write;
   logic [RECORD_PTR_W+REGION_W-1:0] buffer_address, sram_buffer_address;
-  logic [CODE_W-1:0]              buffer_write_data, sram_buffer_data;
+  logic [CODE_W-1:0]              buffer_write_data, sram_buffer_data, buffer_read_data, record_stamp;
 
   nic_buffer_manager manager (
     .clk_core, .rst_core,
-    .node_id, .port_enable, .port_up,
+    .node_id, .port_enable, .port_up, .time_gray,
     .free_slot_valid, .free_slot_ready, .free_slot_data,
     .write_valid, .write_ready, .write_address, .write_data,
     .release_valid, .release_ready, .release_data,
     .command_valid, .command_ready, .command_data,
     .control_valid, .control_ready, .control_port, .control_words,
-    .record_valid, .record_ready, .record_commit, .record_abort, .record_level,
+    .record_valid, .record_ready, .record_commit, .record_abort, .record_level, .record_stamp,
     .ring_write, .ring_write_address, .ring_write_data,
     .entry_write, .entry_write_address, .entry_write_data,
     .entry_head_gray, .entry_done_gray, .data_done_gray, .reads_done_gray, .initialised,
@@ -144,9 +147,12 @@ module nic_buf
     .write_b(buffer_write),
     .address_b({2'd0, buffer_address}),
     .write_data_b(buffer_write_data),
-    .read_data_b(record_data)
+    .read_data_b(buffer_read_data)
   );
   /* verilator lint_on PINCONNECTEMPTY */
+
+  // the age enters the last header word of a DATA record as a change of its data and check bits
+  assign record_data = buffer_read_data ^ record_stamp;
 
   nic_sram_ctrl controller (
     .clk_sram, .rst_sram, .rst_por, .rst_core,

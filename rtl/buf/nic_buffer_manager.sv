@@ -9,6 +9,9 @@ module nic_buffer_manager
   input  logic [2:0][PORTS-1:0]               port_enable,
   input  logic [2:0][PORTS-1:0]               port_up,
 
+  // microsecond time base, three copies in tag clock
+  input  logic [2:0][11:0]                    time_gray,
+
   // free slot stream to the packetizer
   output logic [2:0]                          free_slot_valid,
   input  logic [2:0]                          free_slot_ready,
@@ -34,12 +37,13 @@ module nic_buffer_manager
   input  logic [2:0][1:0]                     control_port,
   input  logic [2:0][CODE_W-1:0]              control_words,
 
-  // transmit FIFOs of the ports, the record words come straight from the read buffer
+  // transmit FIFOs of the ports, the record words come from the read buffer with the age added to them
   output logic [PORTS-1:0][2:0]               record_valid,
   input  logic [PORTS-1:0][2:0]               record_ready,
   output logic [PORTS-1:0][2:0]               record_commit,
   output logic [PORTS-1:0][2:0]               record_abort,
   input  logic [PORTS-1:0][2:0][LEVEL_W-1:0]  record_level,
+  output logic [CODE_W-1:0]                   record_stamp,
 
   // write ring and command ring, written here and read by the sram side
   output logic                                ring_write,
@@ -148,7 +152,7 @@ module nic_buffer_manager
 
   // memory ports and data path, driven by the vote of the three copies
   localparam int PORT_W = 3 + WORD_W + BIT_W + 1 + 3 + 1 + 9 + 1 + 5 + 2 + RECORD_PTR_W + REGION_W + 4 + RECORD_PTR_W +
-                          4 + 7;
+                          4 + 7 + 1;
   logic [2:0][PORT_W-1:0] port_all;
   logic [PORT_W-1:0]      port_voted;
   logic                   bitmap_read, bitmap_write, bitmap_clear, op_apply;
@@ -157,7 +161,7 @@ module nic_buffer_manager
   logic [2:0]             op_state_bits;
   logic [1:0]             offer_head, offer_tail;
   logic [RECORD_PTR_W-1:0] record_tail;
-  logic                   header_load, header_control, entry_build, entry_build_read;
+  logic                   header_load, header_control, entry_build, entry_build_read, word_stamp;
   logic [4:0]             entry_build_words;
   logic [1:0]             header_step;
 
@@ -168,7 +172,8 @@ module nic_buffer_manager
                           pipe[i].buffer_enable, pipe[i].buffer_write, pipe[i].buffer_address,
                           state[i].offer_head, state[i].offer_tail, state[i].record_tail,
                           state[i].building, state[i].build_control, state[i].build_step,
-                          pipe[i].entry_build, pipe[i].entry_build_read, pipe[i].entry_build_words};
+                          pipe[i].entry_build, pipe[i].entry_build_read, pipe[i].entry_build_words,
+                          pipe[i].word_stamp};
   end
 
   tmr_vote #(.WIDTH(PORT_W)) port_vote (.a(port_all[0]), .b(port_all[1]), .c(port_all[2]), .y(port_voted));
@@ -176,7 +181,8 @@ module nic_buffer_manager
   assign {bitmap_read, bitmap_write, bitmap_clear, op_word, op_bit, op_apply, op_state_bits,
           ring_write, ring_write_address, entry_write, entry_write_address,
           buffer_enable, buffer_write, buffer_address, offer_head, offer_tail, record_tail,
-          header_load, header_control, header_step, entry_build, entry_build_read, entry_build_words} = port_voted;
+          header_load, header_control, header_step, entry_build, entry_build_read, entry_build_words,
+          word_stamp} = port_voted;
 
   core_datapath_t dp;
   tmr_vote #(.WIDTH($bits(core_datapath_t))) datapath_vote (
@@ -446,7 +452,7 @@ module nic_buffer_manager
                            nic_pkg::TRANSPORT_VERSION, 4'(nic_pkg::MSG_DATA)};
       2'd2: header_word = {16'd0, send.tag[7:0], 4'd0, send.tag[11:8], 8'd0,
                            descriptor.seq[7:0], descriptor.seq[15:8], descriptor.seq[23:16]};
-      default: header_word = {32'd0, payload_words[4:0], 3'd0, 7'd0, payload_words[5], send.age[7:0], send.age[15:8]};
+      default: header_word = {32'd0, payload_words[4:0], 3'd0, 7'd0, payload_words[5], 16'd0};
     endcase
   end
 
@@ -457,6 +463,62 @@ module nic_buffer_manager
       else buffer_write_data <= {secded_pkg::secded64_encode(header_word) ^ {6'd0, poison, poison}, header_word};
     end
   end
+
+  // age of a DATA record, taken when its last header word is read for the port FIFO
+  // the send word's age field carries the slot's arrival time, which each region keeps as an (18,12) codeword
+  logic [2:0][11:0]         time_sync;
+  logic [11:0]              time_voted, now;
+  logic [RECORDS-1:0][17:0] region_arrival;
+  logic [17:0]              arrival_selected;
+  logic [11:0]              arrival, age;
+  logic                     arrival_double;
+  logic [63:0]              stamp_data;
+  logic [11:0]              stamp_age;
+  logic [7:0]               stamp_check;
+
+  for (genvar i = 0; i < 3; i++) begin : time_synchronizer
+    sync_bits #(.WIDTH(12), .STAGES(2)) gray (
+      .clk(clk_core),
+      .rst(rst_core[i]),
+      .in(time_gray[i]),
+      .out(time_sync[i])
+    );
+  end
+
+  tmr_vote #(.WIDTH(12)) time_vote (.a(time_sync[0]), .b(time_sync[1]), .c(time_sync[2]), .y(time_voted));
+
+  always @* begin
+    for (int i = 0; i < 12; i++) now[i] = ^(time_voted >> i);
+  end
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  secded_dec #(.DATA_W(12)) arrival_check (
+    .codeword(arrival_selected), .data(arrival), .corrected(), .single_error(), .double_error(arrival_double),
+    .syndrome()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  assign age = now - arrival;
+  assign stamp_data = {48'd0, age[7:0], 4'd0, age[11:8]};
+
+  // the age and its check bits are registered side by side, so an upset of either is a single error of the
+  // word, and a double error of the arrival time poisons the word like an error of the send word
+  always_ff @(posedge clk_core or posedge rst) begin
+    if (rst) begin
+      region_arrival <= '0;
+      arrival_selected <= '0;
+      stamp_age <= '0;
+      stamp_check <= '0;
+    end else begin
+      if (header_load && !header_control && header_step == 2'd3)
+        region_arrival[record_tail] <= {secded_pkg::secded12_encode(send.age[11:0]), send.age[11:0]};
+      arrival_selected <= region_arrival[buffer_address[RECORD_PTR_W+REGION_W-1 -: RECORD_PTR_W]];
+      stamp_age <= word_stamp ? age : '0;
+      stamp_check <= word_stamp ? secded_pkg::secded64_encode(stamp_data) ^ {6'd0, {2{arrival_double}}} : '0;
+    end
+  end
+
+  assign record_stamp = {stamp_check, 48'd0, stamp_age[7:0], 4'd0, stamp_age[11:8]};
 
   // upset report, slot accounting first
   logic slot_error_voted;
@@ -528,7 +590,7 @@ module nic_buffer_manager
 
   logic unused;
   assign unused = ^{start_corrected[29:20], write_corrected[29:20], descriptor[63:55], descriptor.outstanding,
-                    send.reserved,
+                    send.reserved, send.age[15:12],
                     descriptor_corrected[71:64], descriptor_fields[63:55],
                     descriptor_fields[34:1], release_corrected[20:15]};
 

@@ -409,6 +409,8 @@ module nic_buffer_manager_copy
           pipe_next.buffer_enable = 1'b1;
           pipe_next.buffer_address = {voted.record_head, voted.send_index};
           next.send_index = voted.send_index + 1'b1;
+          // the age goes into the last header word of a DATA record on its way to the port
+          pipe_next.buffer_stamp = voted.send_index == 6'd3 && !head_control;
           if (voted.send_index == head_words + 6'd3) begin
             pipe_next.buffer_last = 1'b1;
             next.send_state = SEND_DRAIN;
@@ -432,12 +434,17 @@ module nic_buffer_manager_copy
     next.scan_word = voted.scan_word + WORD_W'(scan_step);
     next.scrub_word = voted.scrub_word + WORD_W'(scrub_step);
 
-    // record words leave the read buffer two clocks after their read, and a refused word breaks the record
+    // record words leave the read buffer two clocks after their read
     pipe_next.word_valid = pipe.buffer_enable && !pipe.buffer_write;
     pipe_next.word_last = pipe.buffer_last;
+    pipe_next.word_stamp = pipe.buffer_stamp;
     pipe_next.record_valid = pipe.word_valid;
     pipe_next.record_last = pipe.word_last;
-    if (pipe.record_valid && !writable[voted.send_port]) next.send_broken = 1'b1;
+
+    // a port FIFO is never full while a record goes to it, because a record starts only below 37 words of 512,
+    // so a port that is not ready in any clock of the record was emptied by a reset of either side, perhaps
+    // between two words, and the record is aborted
+    if (voted.send_state != SEND_IDLE && !writable[voted.send_port]) next.send_broken = 1'b1;
     pipe_next.record_commit = pipe.record_valid && pipe.record_last && !next.send_broken;
     pipe_next.record_abort = pipe.record_valid && pipe.record_last && next.send_broken;
 

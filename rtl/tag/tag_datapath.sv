@@ -130,14 +130,14 @@ module tag_datapath
     end
   end
 
-  // new timer words and the send word age
+  // new timer words, and the first-send time that the send word carries for the age
   logic [29:0] alloc_data, moved_delta;
   logic [6:0] alloc_check, moved_check;
   logic [TIMER_W-1:0] alloc_timer, moved_timer;
   logic [DESCRIPTOR_W-1:0] alloc_descriptor;
   logic [4:0] retries, retries_next;
-  logic [11:0] age;
-  logic [15:0] send_age;
+  logic [11:0] arrival;
+  logic [15:0] send_arrival;
 
   assign alloc_data = {5'd0, first_send, control.now, 1'b1};
   assign retries = timer_corrected[29:25];
@@ -154,18 +154,18 @@ module tag_datapath
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  assign age = control.op == OP_ALLOC ? control.now - first_send
-                                      : control.now - timer_corrected[24:13];
+  // the buffer manager takes the age from this time when the record enters the port FIFO
+  assign arrival = control.op == OP_ALLOC ? first_send : timer_corrected[24:13];
 
   always_ff @(posedge clk_tag) begin
     if (control.op == OP_ALLOC && control.stage == 3'd1) begin
       alloc_timer <= {alloc_check, alloc_data};
       alloc_descriptor <= request_corrected;
-      send_age <= {4'd0, age};
+      send_arrival <= {4'd0, arrival};
     end
     if (control.stage == 3'd5 && control.op != OP_ALLOC) begin
       moved_timer <= timer_corrected ^ {moved_check, moved_delta};
-      send_age <= {4'd0, age};
+      send_arrival <= {4'd0, arrival};
     end
   end
 
@@ -206,7 +206,7 @@ module tag_datapath
   logic [29:0] send_data;
   logic [6:0] send_check;
 
-  assign send_data = {1'b0, control.op != OP_ALLOC, send_age, control.tag};
+  assign send_data = {1'b0, control.op != OP_ALLOC, send_arrival, control.tag};
 
   /* verilator lint_off PINCONNECTEMPTY */
   secded_enc #(.DATA_W(30)) send_code (

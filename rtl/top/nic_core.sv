@@ -362,7 +362,7 @@ module nic_core
   nic_buf buffer (
     .clk_core(clk_core), .rst_core(rst_core), .clk_sram(clk_sram), .rst_sram(rst_sram_controller),
     .rst_por(rst_por_sram),
-    .node_id(node_id), .port_enable(port_enable), .port_up(port_up),
+    .node_id(node_id), .port_enable(port_enable), .port_up(port_up), .time_gray(time_gray),
     .free_slot_valid(free_slot_valid), .free_slot_ready(free_slot_ready), .free_slot_data(free_slot_data),
     .write_valid(write_valid), .write_ready(write_ready), .write_address(write_address), .write_data(write_data),
     .release_valid(release_valid), .release_ready(release_ready), .release_data(release_data),

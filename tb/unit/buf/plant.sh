@@ -85,6 +85,18 @@ plant vote_missing nic_buffer_manager_copy.sv 's/    .a(state_all\[0\]),/    .a(
 # writes are confirmed later, so that a read and a write can be confirmed in the same clock
 plant done_late buf_pkg.sv 's/localparam int WRITE_DONE_STAGES = 7;/localparam int WRITE_DONE_STAGES = 11;/'
 
+# a port FIFO emptied between two words of a record is noticed only through a refused word
+plant flush_unseen nic_buffer_manager_copy.sv 's/if (voted.send_state != SEND_IDLE \&\& !writable/if (pipe.record_valid \&\& !writable/'
+
+# the age goes into the header word before the last
+plant age_early nic_buffer_manager_copy.sv 's/pipe_next.buffer_stamp = voted.send_index == 6.d3/pipe_next.buffer_stamp = voted.send_index == 6'"'"'d2/'
+
+# the age goes with its data bits but without the change of its check bits
+plant age_unchecked nic_buffer_manager.sv 's/stamp_check <= word_stamp ? /stamp_check <= 1'"'"'b0 ? /'
+
+# the age is taken from the arrival time of the region being built
+plant age_region nic_buffer_manager.sv 's/arrival_selected <= region_arrival\[buffer_address\[RECORD_PTR_W+REGION_W-1 -: RECORD_PTR_W\]\];/arrival_selected <= region_arrival[record_tail];/'
+
 # a lint fault: a signal is left unused
 plant lint_unused nic_buf.sv 's/^  logic \[2:0\]\[ENTRY_PTR_W-1:0\]    entry_head_gray, entry_done_gray;/  logic [2:0][ENTRY_PTR_W-1:0]    entry_head_gray, entry_done_gray, spare;/'
 

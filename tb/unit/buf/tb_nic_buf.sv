@@ -23,6 +23,10 @@ module tb_nic_buf;
 
   logic [2:0] rst_core = 3'b111, rst_sram = 3'b111, rst_por = 3'b111;
 
+  // microsecond time base of the tag engine, Gray coded
+  logic [11:0] now_us = '0;
+  always #1000000 now_us = now_us + 1'b1;
+
   int errors = 0;
   int core_cycle = 0;
   always @(posedge clk_core) core_cycle <= core_cycle + 1;
@@ -72,7 +76,7 @@ module tb_nic_buf;
 
   nic_buf dut (
     .clk_core, .rst_core, .clk_sram, .rst_sram, .rst_por,
-    .node_id({3{NODE}}), .port_enable({3{4'b1111}}), .port_up,
+    .node_id({3{NODE}}), .port_enable({3{4'b1111}}), .port_up, .time_gray({3{now_us ^ (now_us >> 1)}}),
     .free_slot_valid, .free_slot_ready, .free_slot_data,
     .write_valid, .write_ready, .write_address, .write_data,
     .release_valid, .release_ready, .release_data,
@@ -125,8 +129,12 @@ module tb_nic_buf;
   logic        port_drain_phase = 1'b0;
   int          records_received = 0, control_received = 0, aborted_records = 0, sram_resets = 0;
 
+  // a flushed port holds ready low and loses its words on both sides, like a transmit FIFO in a tx reset
+  logic [PORTS-1:0] port_flush = '0, port_tail_only = '0;
+  int               flushes = 0, flushed_records = 0;
+
   for (genvar p = 0; p < PORTS; p++) begin : port_model
-    assign record_ready[p] = 3'b111;
+    assign record_ready[p] = port_flush[p] ? 3'b000 : 3'b111;
     assign record_level[p] = {3{LEVEL_W'(port_open[p].size() + port_fifo[p].size())}};
   end
 
@@ -197,8 +205,79 @@ module tb_nic_buf;
     records_received++;
   endtask
 
+  // the age of a DATA record counts to the clock in which its last header word enters the port FIFO,
+  // less the synchronizer delay of the time base, so it is the time since its arrival or a microsecond less
+  // the word is compared with its record with the age taken out again by the change of its data and check bits
+  logic [11:0] arrival_of_tag [int];
+  int          tag_offset [int];
+  int          ages_checked = 0, ages_after_wait = 0;
+
+  function automatic logic [71:0] aged(input logic [71:0] head);
+    logic [11:0] age, since;
+    logic [63:0] change;
+    int tag;
+    tag = int'(head[11:0]);
+    age = {record_data[3:0], record_data[15:8]};
+    change = {48'd0, age[7:0], 4'd0, age[11:8]};
+    if (record_data[71:64] != secded_pkg::secded64_encode(record_data[63:0])) begin
+      $display("ERROR age word of tag %0d has bad check bits: %018x", tag, record_data);
+      errors++;
+    end
+    if (!arrival_of_tag.exists(tag)) return record_data;
+    since = now_us - arrival_of_tag[tag];
+    if (age != since && age != since - 12'd1) begin
+      $display("ERROR record of tag %0d has age %0d us, %0d us after its arrival", tag, age, since);
+      errors++;
+    end
+    if (age >= 12'(tag_offset[tag] + 20)) ages_after_wait++;
+    ages_checked++;
+    return record_data ^ {secded_pkg::secded64_encode(change), change};
+  endfunction
+
+  // a record lost to a flush is no longer expected, a control record is matched on the words it had
+  task automatic forget_record(input logic [71:0] words [$]);
+    logic found;
+    if (words[0][19:18] == 2'd1) begin
+      found = 1'b0;
+      foreach (control_expected[i]) begin
+        logic same;
+        same = 1'b1;
+        foreach (words[k]) if (k < 4 && words[k] !== control_expected[i].words[k]) same = 1'b0;
+        if (!found && same) begin
+          control_expected.delete(i);
+          found = 1'b1;
+        end
+      end
+    end else begin
+      found = data_expected.exists(int'(words[0][11:0]));
+      data_expected.delete(int'(words[0][11:0]));
+    end
+    if (!found) begin
+      $display("ERROR record lost to a flush was not expected: %018x", words[0]);
+      errors++;
+    end
+    flushed_records++;
+  endtask
+
   always @(posedge clk_core) begin
     port_drain_phase <= !port_drain_phase;
+    for (int p = 0; p < PORTS; p++) begin
+      if (port_flush[p] && (port_open[p].size() != 0 || port_fifo[p].size() != 0)) begin
+        logic [71:0] words [$];
+        while (port_fifo[p].size() != 0) begin
+          int length;
+          length = 4 + int'(port_fifo[p][0][17:12]);
+          words.delete();
+          for (int i = 0; i < length && port_fifo[p].size() != 0; i++) words.push_back(port_fifo[p].pop_front());
+          forget_record(words);
+        end
+        if (port_open[p].size() != 0) forget_record(port_open[p]);
+        port_open[p].delete();
+      end
+      // the rest of a record cut by a flush has no head
+      if (port_flush[p]) port_tail_only[p] = 1'b1;
+      else if (majority(record_abort[p]) || majority(record_commit[p])) port_tail_only[p] = 1'b0;
+    end
     // a core reset also resets the core side of the port FIFOs
     if (rst_core != 3'b000) for (int p = 0; p < PORTS; p++) begin
       port_open[p].delete();
@@ -209,7 +288,11 @@ module tb_nic_buf;
         $display("ERROR record valid copies differ on port %0d", p);
         errors++;
       end
-      if (majority(record_valid[p])) port_open[p].push_back(record_data);
+      if (majority(record_valid[p]) && !port_flush[p]) begin
+        if (!port_tail_only[p] && port_open[p].size() == 3 && port_open[p][0][19:18] == 2'd0)
+          port_open[p].push_back(aged(port_open[p][0]));
+        else port_open[p].push_back(record_data);
+      end
       if (majority(record_abort[p])) begin
         port_open[p].delete();
         aborted_records++;
@@ -272,7 +355,7 @@ module tb_nic_buf;
 
   task automatic expect_data(input int tag, input logic [14:0] slot, input int words, input logic [9:0] dest,
                              input logic [23:0] seq, input logic [7:0] incarnation, input logic syn,
-                             input logic retry, input logic [15:0] age, input logic [71:0] payload [$]);
+                             input logic retry, input logic [71:0] payload [$]);
     record_t record;
     logic [15:0] length;
     length = 16'(words * 8);
@@ -281,15 +364,16 @@ module tb_nic_buf;
                                           {6'd0, dest[9:8]}, dest[7:0], incarnation, 8'd0)));
     record.words.push_back(code64(bytes8(seq[23:16], seq[15:8], seq[7:0], 8'd0, {4'd0, 4'(tag >> 8)},
                                           8'(tag), 8'd0, 8'd0)));
-    record.words.push_back(code64(bytes8(age[15:8], age[7:0], length[15:8], length[7:0], 8'd0, 8'd0, 8'd0, 8'd0)));
+    record.words.push_back(code64(bytes8(8'd0, 8'd0, length[15:8], length[7:0], 8'd0, 8'd0, 8'd0, 8'd0)));
     for (int i = 0; i < words; i++) record.words.push_back(payload[i]);
     data_expected[tag] = record;
   endtask
 
   // send and free commands: the send word codeword above the descriptor codeword, zero for a FREE
+  // the age field of the send word carries the arrival time, offset microseconds before the push
   task automatic push_send(input int tag, input logic [14:0] slot, input int words, input logic [9:0] dest,
                            input logic [23:0] seq, input logic [7:0] incarnation, input logic syn,
-                           input logic retry, input logic [15:0] age);
+                           input logic retry, input int offset);
     nic_pkg::tag_desc_t descriptor;
     nic_pkg::send_word_t send;
     descriptor = '0;
@@ -302,8 +386,10 @@ module tb_nic_buf;
     descriptor.incarnation = incarnation;
     send = '0;
     send.tag = 12'(tag);
-    send.age = age;
+    send.age = {4'd0, now_us - 12'(offset)};
     send.retry = retry;
+    arrival_of_tag[tag] = send.age[11:0];
+    tag_offset[tag] = offset;
     command_queue.push_back({code30(send), code64(descriptor)});
   endtask
 
@@ -437,6 +523,32 @@ module tb_nic_buf;
     end
   end
 
+  // a flush of two clocks between two words of an open record, while a header build holds the reads,
+  // so that no word of the record is refused
+  task automatic flush_in_gap();
+    int waited;
+    logic [1:0] port;
+    waited = 0;
+    @(negedge clk_core);
+    while (!(dut.manager.copy_a.state.send_state == buf_pkg::SEND_READ && dut.manager.copy_a.state.building &&
+             dut.manager.copy_a.state.build_step == 2'd3 && !dut.manager.copy_a.pipe.word_valid &&
+             !dut.manager.copy_a.pipe.record_valid &&
+             port_open[dut.manager.copy_a.state.send_port].size() != 0) && waited < 20000) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (waited == 20000) begin
+      $display("ERROR no open record met a header build for the flush");
+      errors++;
+      return;
+    end
+    port = dut.manager.copy_a.state.send_port;
+    port_flush[port] = 1'b1;
+    repeat (2) @(negedge clk_core);
+    port_flush[port] = 1'b0;
+    flushes++;
+  endtask
+
   // slots whose records went out are freed in their time
 
   initial begin
@@ -556,15 +668,15 @@ module tb_nic_buf;
         sram.flip(flipped_read_address, 63);
       end
 
-      expect_data(tag, slot, words, 10'(n * 7), 24'(n * 1000 + 5), 8'(n), n[0], 1'b0, 16'(n * 3), payload);
-      push_send(tag, slot, words, 10'(n * 7), 24'(n * 1000 + 5), 8'(n), n[0], 1'b0, 16'(n * 3));
+      expect_data(tag, slot, words, 10'(n * 7), 24'(n * 1000 + 5), 8'(n), n[0], 1'b0, payload);
+      push_send(tag, slot, words, 10'(n * 7), 24'(n * 1000 + 5), 8'(n), n[0], 1'b0, n * 3);
       slot_of_tag[tag] = slot;
       tag++;
 
       // every fourth slot is sent again under a new tag before it is freed
       if (n % 4 == 1) begin
-        expect_data(tag, slot, words, 10'(n * 7), 24'(n * 1000 + 5), 8'(n), n[0], 1'b1, 16'(n * 3 + 200), payload);
-        push_send(tag, slot, words, 10'(n * 7), 24'(n * 1000 + 5), 8'(n), n[0], 1'b1, 16'(n * 3 + 200));
+        expect_data(tag, slot, words, 10'(n * 7), 24'(n * 1000 + 5), 8'(n), n[0], 1'b1, payload);
+        push_send(tag, slot, words, 10'(n * 7), 24'(n * 1000 + 5), 8'(n), n[0], 1'b1, n * 3 + 200);
         tag++;
       end
 
@@ -580,6 +692,18 @@ module tb_nic_buf;
         control_queue.push_back('{words: control.words[1:3]});
         control_port_queue.push_back(port);
       end
+
+      // every port down for 40 us, so that records wait in their regions for a port
+      if (n == 130) fork
+        begin
+          port_up = '0;
+          repeat (40) @(now_us);
+          port_up = {3{4'b1111}};
+        end
+      join_none
+
+      // a port FIFO emptied by a reset of its other side in the middle of a record
+      if (n == 20 || n == 50 || n == 80 || n == 110) fork flush_in_gap(); join_none
 
       // a slot released before any send
       if (n % 10 == 3) begin
@@ -722,8 +846,8 @@ module tb_nic_buf;
         write_data_queue.push_back(payload[i]);
       end
       while (write_address_queue.size() != 0) @(posedge clk_core);
-      expect_data(4000, slot, 7, 10'h3F0, 24'hABCDEF, 8'h5C, 1'b1, 1'b0, 16'h1234, payload);
-      push_send(4000, slot, 7, 10'h3F0, 24'hABCDEF, 8'h5C, 1'b1, 1'b0, 16'h1234);
+      expect_data(4000, slot, 7, 10'h3F0, 24'hABCDEF, 8'h5C, 1'b1, 1'b0, payload);
+      push_send(4000, slot, 7, 10'h3F0, 24'hABCDEF, 8'h5C, 1'b1, 1'b0, 3000);
       for (int i = 0; i < 5000 && data_expected.exists(4000); i++) @(posedge clk_core);
       push_free(slot);
       slot_in_use[slot] = 1'b0;
@@ -768,6 +892,16 @@ module tb_nic_buf;
       $display("ERROR double free reported %0d times", double_free_reports);
       errors++;
     end
+    if (ages_checked == 0 || ages_after_wait == 0) begin
+      $display("ERROR ages checked on %0d records, %0d of them after a wait of 20 us or more", ages_checked,
+               ages_after_wait);
+      errors++;
+    end
+    if (flushes != 4 || flushed_records < flushes || aborted_records < flushes) begin
+      $display("ERROR %0d port flushes, %0d records lost to them, %0d aborted", flushes, flushed_records,
+               aborted_records);
+      errors++;
+    end
     if (voter_reports != 0) begin
       $display("ERROR voter disagreement in %0d clocks", voter_reports);
       errors++;
@@ -776,6 +910,8 @@ module tb_nic_buf;
 
     $display("records %0d DATA, %0d control, %0d aborted; sram words written %0d, read %0d", records_received,
              control_received, aborted_records, sram.writes, sram.reads);
+    $display("port flushes %0d, records lost to them %0d", flushes, flushed_records);
+    $display("ages checked %0d, %0d of them after a wait of 20 us or more", ages_checked, ages_after_wait);
     $display("upset reports: sram read %0d, scrub %0d, bitmap %0d, double free %0d", sram_reports, scrub_reports,
              bitmap_reports, double_free_reports);
     $display("command entries checked %0d", entries_checked);

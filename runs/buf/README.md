@@ -176,3 +176,69 @@ A first draft of the `ring_read_early` expression named a signal that run 12 had
 Seeds 4, 5 and 6 of run 13 give 126.20, 123.81 and 123.99 MHz for clk_core and 170.59, 167.42 and 162.63 MHz for clk_sram, so both clocks meet their targets on six seeds of six. The smoke test passes both with `QUICK=1` and without, which run the same test. The SRAM word counts of the smoke test vary by one between runs of the same RTL (1,050,904 or 1,050,905 written, 3,052 or 3,053 read), and every other figure is the same as in run 4.
 
 nextpnr reports no hold figures for these out-of-context runs, so hold was not checked. The copies were not held in floorplan regions, the unit was not placed inside the full design, and the full-design synthesis and the top-level testbench were not run. The changed paths were not covered by an upset campaign. The take and end-of-burst proof covers one copy without upsets.
+
+## Port FIFO flushes and the DATA age
+
+Run 14 changes the record path in two places and leaves the sram side as it was.
+
+A tx reset empties every transmit FIFO on both sides and holds its write ready low meanwhile. The copies broke a record only on a refused word, so a reset that fell between two words of an open record went unseen. Such gaps occur whenever a header build takes the read buffer port, for four clocks a build. The rest of the record was then written into the emptied FIFO and committed without its head, and the transmitter took a payload word as the next record head. Each copy now marks the open record broken in every clock in which its port is not ready, from the start of the read to the commit, and the record is aborted. A port FIFO never fills while a record goes to it, because a record starts only below 37 words of 512, so ready is low only while a side of the FIFO is held in reset and for the clock after an abort, when no record is open. No port of the FIFO is needed for this.
+
+The age of a DATA frame was computed by the tag engine when it issued the SEND, so the time that the record then waited in its region for a port was left out. The send word now carries the slot's arrival time in its age field. The data path keeps it as an (18,12) codeword for each region, and when the last header word of a DATA record is read for the port FIFO it subtracts it from the time base (`time_gray`, three chains of two stages, voted) and registers the age with its check bits. The header word is stored with a zero age, and the age reaches `record_data` as a change of its data and check bits, so the word is never encoded again. A double error in the kept arrival time poisons the word. The unit has a new input `time_gray`, which `nic_core` connects.
+
+The report path of the SRAM controller was read for a report logged twice, a count lost to a reset in one domain only, and two reports in one clock merged. A read with an error gives one registered event and one report, also across an sram reset, where the report registers run on and the sram channel of the upset log drops what arrives while it is held in reset. The read events have priority in the report register, and the write ring and command ring events of the same clock are dropped without a lost flag, but those are reports of the buffer manager (unit 9). The log writes the ring entry and raises the counter from the same key, so no cause of a corrected count below its entries was found in this unit, and nothing was changed for it. A copy of the testbench that flips bit 5 of every word of a slot during its read and resets the sram side 14 sram clocks later saw 8 reports before the reset, 3 while it was asserted (which the channel drops) and 31 for the whole slot read again after it. The log takes ten core clocks a report, so with errors in bursts a report is usually in the log when an sram reset starts. That report is written and counted, and the counter clear at the rising edge of the synchronized reset then zeroes the count, while the entry carries the microsecond of the reset.
+
+### Unit test
+
+`tb_nic_buf` gained two checks. A port flush holds one port's ready low for two clocks in the gap of a header build inside an open record and empties the port model, four times in the traffic, and the records that lose words must be aborted, the others arrive whole. The time base counts microseconds, every SEND carries an arrival time 3n (or 3n + 200 for a resend) microseconds before its push, every port is down for 40 us at slot 130, and the age of every DATA record must be the time from its arrival to the clock in which its last header word enters the port, or a microsecond less, with check bits that match.
+
+Before the fix, on run 13 with the flush check:
+
+    ERROR record lost to a flush was not expected: 6100005700008d0d01
+    ERROR record head on port 2 is not a good head: 0b0000000028006302
+    ERROR 6 DATA records never arrived
+    FAIL tb_nic_buf with 6 errors
+
+After the fix (run 14):
+
+    records 197 DATA, 32 control, 4 aborted; sram words written 1050904, read 3097
+    port flushes 4, records lost to them 4
+    ages checked 197, 50 of them after a wait of 20 us or more
+    PASS tb_nic_buf
+
+Lint is clean in Verilator, Icarus and slang, and `tb/unit/tag/run.sh` passes with the send word change (35 and 11 checks).
+
+### Planted bugs
+
+Four rows were added to `tb/unit/buf/plant.sh`. They were run on their own, two at a time, and each failed:
+
+| Fault | Caught by |
+|---|---|
+| `flush_unseen`: a record is broken only by a refused word | record head on port 0 is not a good head |
+| `age_early`: the age goes into header word 2 | record of tag 2 has age 0 us, 4 us after its arrival |
+| `age_unchecked`: the age changes the data bits only | age word of tag 2 has bad check bits |
+| `age_region`: the arrival time of the region being built is used | record of tag 1 has age 557 us, 0 us after its arrival |
+
+Four rows that concern the records were run again on run 14 and still fail: `header_order` (record of tag 1, word 2), `region_offset` (record of tag 1 has age 823 us, because payload word 0 lands on the last header word), `restart_position` (record of tag 71, word 4) and `no_correction` (record of tag 51, word 9). The other rows were not run again, and the script still holds the four outdated expressions named in the timing round.
+
+### Timing and area
+
+Same commands as in the timing section, seeds 1 and 2. The starting commit was synthesized again and gave the cell counts of run 13.
+
+| Run | LUT4 | CCU2C | FF | DP16KD | clk_core (107) | clk_sram (160) |
+|---|---|---|---|---|---|---|
+| 13 | 5,927 | 330 | 3,283 | 10 | 122.41 / 122.85 | 167.79 / 175.41 |
+| 14 | 5,840 | 336 | 3,471 | 10 | 119.60 / 123.55 | 170.24 / 172.27 |
+
+The 188 flip-flops are the time base synchronizers (72), the arrival codewords of the four regions (72), the selected codeword (18), the age with its check bits (20) and two delay bits in each copy. The header encoder no longer takes the send word's age field, which saved more LUT4 than the age path costs. The worst core paths are not on the age path: seed 1 runs from a copy's state through the header word selection into `buffer_write_data` (8.36 ns, 1.85 ns logic), seed 2 from the state vote through a copy's record decision into its state (8.09 ns). `scripts/tmr_check.py` passes with 664 protected bits (662 in run 13). `runs/buf/take_check.ys` still proves both properties, since the sram side did not change.
+
+### Top-level runs
+
+`make -f tb/top/Makefile build JOBS=4` on run 14, then `top_age_field` and `top_reset_tx` (seed 1, `+limit_us=14000`). `top_age_field` checks the age of every DATA frame against the time since its oldest fragment arrived:
+
+    DATA frames: 635 first sends, 0 resends; age checked on 635, skipped on 0, worst gap 5 us
+    fragments accepted 818, delivered once 818, lost and counted 0, missing 0, duplicates 0, payload errors 0, model errors 0
+    FAIL 6195.010 us: 256 fragments over the latency bound
+
+The worst gap was 7 us before (`top_smoke`, `runs/tb/README.md`), and the latency failure is the known one, with the same figures. `top_reset_tx` delivers all 836 fragments once and fails, as before, on the five first sends lost to the tx reset, which its scoreboard reports as resent without a first send. Whether its tx reset fell between two words of a record was not traced, so the flush fix is shown by the unit test only.
+
+Seeds 3 to 6, hold and an upset campaign of the new registers were not run.

@@ -230,15 +230,15 @@ Unit testbenches
    * - ``filter_unit`` (``tb/unit/filter``)
      - the testbench of the duplicate filter section (Verification)
      - filter
-     - written (no run record)
+     - passing (``runs/filter/README.md``, run 10)
    * - ``filter_window``
      - fresh, duplicate, beyond and unknown-incarnation requests, and a full acknowledgment queue
      - filter
      - written, a step of ``filter_unit`` (no run record)
    * - ``eth_port`` (``tb/unit/eth``)
-     - transmit records, receive checks and record commits
+     - transmit records, receive checks and record commits, a NAK with no body taken and with 4, 8 and 12 bytes rejected, an ACK and a CREDIT record cut by a tag or core reset between two words, and a core reset under a DATA frame
      - Ethernet port
-     - passing (``runs/eth/README.md``, run 12)
+     - passing (``runs/eth/README.md``, run 16)
    * - ``tb_eth_inband_status`` (``tb/unit/eth``)
      - the PHY link rises after 16 idle clocks of link up at 1000 Mb/s full duplex and not after 15, falls after 16 of any other status, frames neither count nor break a run, it is low after an rx reset, and no new record is sent while it is low
      - requirements
@@ -250,7 +250,7 @@ Unit testbenches
    * - ``common_secded``, ``common_dc_fifo``, ``common_ebr``, ``common_crc32``, ``common_pulse_sync`` (``tb/unit/common``)
      - the shared library
      - common
-     - passing, 19 steps (``runs/fifo/README.md``, ``runs/tmr_check/README.md``)
+     - passing, 25 steps, with the flush flags of both sides checked in every FIFO run (``runs/fifo/README.md``, ``runs/tmr_check/README.md``, ``runs/eth/README.md`` run 16)
 
 Model runs
 ----------

@@ -249,7 +249,7 @@ The register port, the upset log and the core clock counter bank run on the core
      - Kept
      - Delivery
    * - core and tag
-     - open slots, descriptors, destination table, assignment table, filter windows, slot bitmap, tag tables, every FIFO with a side in the core or tag domain (the unread fragments, ACKs and requests among them), the fragment being received on every link, records being built or queued, the sram side's rings
+     - open slots, descriptors, destination table, assignment table, filter windows, slot bitmap, tag tables, every FIFO with a side in the core or tag domain (the unread fragments, ACKs and requests among them), the fragment being received on every link, the ACK or request being received on every port, records being built or queued, the frame each port is sending from a record it has not read whole, the sram side's rings
      - configuration, each link's count of committed words and expected sequence number, the port counters, SRAM contents (no longer referenced)
      - transport restart: fragments held in the NIC are lost and counted as a restart, the NIC stays silent for QUIET_TIME, then every pair starts at INCARNATION + 1 and resynchronises as the transport section states. The unread fragments are returned to the boards as freed credit, and the fragment cut on each link is replayed
    * - sram

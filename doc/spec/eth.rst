@@ -31,14 +31,18 @@ Every stream carries three copies of valid and ready (or commit and abort), one 
      - out
      - core, three copies
      - words in the transmit FIFO, all ones while the transmitter flushes
-   * - ``ack_valid``, ``ack_ready``, ``ack_data``
-     - out, in
+   * - ``record_flushed``
+     - out
+     - core, three copies
+     - the transmit FIFO was emptied by a reset (``write_flushed`` of the FIFO)
+   * - ``ack_valid``, ``ack_ready``, ``ack_data``, ``ack_flushed``
+     - out, in, out, out
      - tag
-     - ACK records to the tag engine
-   * - ``request_valid``, ``request_ready``, ``request_data``
-     - out, in
+     - ACK records to the tag engine, and ``read_flushed`` of the ACK FIFO (three copies)
+   * - ``request_valid``, ``request_ready``, ``request_data``, ``request_flushed``
+     - out, in, out, out
      - core
-     - request records to the duplicate filter
+     - request records to the duplicate filter, and ``read_flushed`` of the request FIFO (three copies)
    * - ``rx_data``, ``rx_ctl``
      - in
      - rx
@@ -113,7 +117,7 @@ Each increment is asserted for exactly one clock for each event, so a counter ba
      - a frame had a bad version, message type, length, frame size or node id
    * - ``rx_increment[5]``
      - RECEIVE_OVERFLOWS
-     - a good frame was dropped because its FIFO was full
+     - a good frame was dropped because its FIFO was full or was emptied by a reset of its reader
    * - ``rx_increment[6]``
      - ACK_RECORDS
      - an ACK record was committed
@@ -165,10 +169,17 @@ A head with a double error, a wrong mark or a word count above 32 gives no trust
 
 The rule holds because the FIFO publishes committed words one a core clock, and a published word is visible to the reader within about 60 ns. A quiet time of 32 tx clocks (256 ns, about 20 core clocks) can only pass once the published pointer has reached the committed one, which is the end of a whole record. A payload word that looks like a good head is never read as one, because no word is taken as a head during the flush. While the transmitter flushes, each core copy reports ``record_level`` as all ones, so the buffer manager starts no new record on the port and the quiet time comes as soon as the records already written have been dropped.
 
+Emptied FIFO
+~~~~~~~~~~~~
+
+A core reset empties the transmit FIFO on both sides, while the transmitter, which takes only the tx reset, keeps running. Each transmit copy reads the flush flag of its copy of the read side. While the flag is high, a frame that still needs words from the FIFO ends with TX_ER and an inverted FCS and counts in FRAMES_ABORTED, a frame whose words have all been taken is sent whole, a head already read is dropped with its record, and a flush after a bad head ends. A frame that would start in a clock in which the flag is high goes out as a short aborted frame. The next word the transmitter reads is taken as a record head.
+
 Receive
 -------
 
-The receiver takes any number of preamble bytes before the SFD, none included, and checks the destination MAC, the EtherType, the version, the source node id range, the destination node id, the message length for its type, the FCS, the transport CRC, the frame size (64 to 1,518 bytes) and RX_ER. It writes the frame data of an ACK into the ACK FIFO (two record words) and of a CREDIT, ASSIGN or HELLO into the request FIFO (four record words) as the frame arrives, and commits the record only when every check passes. Every other frame is aborted in its FIFO and counted.
+The receiver takes any number of preamble bytes before the SFD, none included, and checks the destination MAC, the EtherType, the version, the source node id range, the destination node id, the message length for its type, the FCS, the transport CRC, the frame size (64 to 1,518 bytes) and RX_ER. It writes the frame data of an ACK into the ACK FIFO (two record words) and of a CREDIT, ASSIGN, NAK or HELLO into the request FIFO (four record words) as the frame arrives, and commits the record only when every check passes. Every other frame is aborted in its FIFO and counted.
+
+A reset of the tag or core domain empties the ACK or request FIFO under a record that is being written, and can end before the next word of the record. Each receive copy therefore treats the write side's flush flag like a full FIFO. While the flag is high, the frame routed to that FIFO is marked as an overflow, aborted at its end and counted in RECEIVE_OVERFLOWS, so no record is committed without its first words. The next frame starts a record at its head.
 
 Each receive copy registers the pins itself and keeps the last six bytes in a history register of its own. A header field is compared whole, from the history, in the clock after its last byte arrived: the destination MAC at frame byte 5, the EtherType at frame byte 13, the version, message type, source node id range and destination node id at transport byte 5, and the body length at transport byte 19. The compares are registered in each copy and recomputed on every clock, so only their results at the field's position are kept in the voted state. The byte count of a frame stops at 1,519, one above the longest frame, so a frame that reaches that count is too long.
 

@@ -10,6 +10,8 @@ Request records
 
 The filter takes a whole record (four words) from one port before it looks at the next port, and serves the ports round-robin, starting after the port it served last. The ready of each port is a register, so the FIFO's clock enable sees one vote. A word is taken into the record word register at most every second clock and checked in the next clock. A copy takes the fields of a word in every check but goes on to the next word only after a check in which its own syndrome of the word is zero, so the fields it keeps are those of a clean word. The data path adds the word to the stream words and the ACK header words in that clock, on its own check of the word. A word with a single error is corrected in place with the voted syndromes of the copies and checked again. The HELLO request stream is taken the same way. A record is dropped when a word has a double error, when its version is not 1, when its source id is above 1,023, or when its type is not CREDIT, ASSIGN, HELLO or NAK. A NAK is counted and dropped.
 
+A reset of a port's receive side empties its request FIFO, possibly after the filter has taken the first words of a record, and the rest of that record never comes. Each copy votes the three flush flags of the port it is taking from (``request_flushed``). While the vote is high, the intake drops a record of which it still needs words and goes back to the round-robin, so the next word it takes from that port is a record head and the other ports are served meanwhile. A record whose four words are all taken is kept.
+
 A CREDIT or ASSIGN starts its window operation only when the acknowledgment queue has a free entry, its consumer (the scheduler for CREDIT, the packetizer for ASSIGN) shows ready and the pair event stream shows ready. With the queue full the request is counted and dropped before the window is read, so it is neither delivered nor acknowledged and the farm sends it again. While a consumer is not ready the record waits, and HELLO requests of the scheduler are served in the meantime.
 
 The window operation reads the entry of the source, takes the steps of the transport section (Receiving) and writes the entry back. A pair that has not yet left SYNC after a transport restart drops every sequenced message before its SYN is looked at. The window test uses the offset d = sequence - base (24 bits, modulo 2^24):
@@ -225,6 +227,9 @@ Ports
    * - ``request_valid``, ``request_ready``, ``request_data``
      - in, out, in
      - the read side of each port's request FIFO (72-bit record words)
+   * - ``request_flushed``
+     - in, [2:0] a port
+     - the flush flags of each port's request FIFO read side
    * - ``credit_valid``, ``credit_ready``, ``credit_data``
      - out, in, out
      - credit update to the scheduler
@@ -322,4 +327,4 @@ Triplicated in ``copy_a`` to ``copy_c``, each with its own core reset: the recor
 Verification
 ------------
 
-``tb/unit/filter/run.sh`` lints the unit in Verilator, Icarus and yosys read_slang and runs the testbench ``tb_nic_filter`` in Verilator. The testbench checks every credit, assignment, pair event and frame against a reference model of the windows, in the order in which the filter takes the records, and checks the counters. It releases the three copies from reset one clock apart, and covers the initialisation walk, the quiet time, the drop while a pair resynchronises, fresh, duplicate, reordered and beyond-window requests, stale and unknown incarnations with the 5 us probe spacing, a SYN of a later incarnation and a stale SYN, a HELLO and its answer, a NAK, single and double errors in record words, a flipped window table bit found on use and by the scrub walk, a flipped bit of the working entry during the base advance, a flipped header bit and single and double errors in the port word of queued entries, a flipped register of one copy, a full acknowledgment queue, and 3,000 random requests with stalls on every output. ``tb/unit/filter/planted.sh`` plants bugs one at a time and requires the run to fail on each. Area and timing runs are recorded in ``runs/filter``.
+``tb/unit/filter/run.sh`` lints the unit in Verilator, Icarus and yosys read_slang and runs the testbench ``tb_nic_filter`` in Verilator. The testbench checks every credit, assignment, pair event and frame against a reference model of the windows, in the order in which the filter takes the records, and checks the counters. It releases the three copies from reset one clock apart, and covers the initialisation walk, the quiet time, the drop while a pair resynchronises, fresh, duplicate, reordered and beyond-window requests, stale and unknown incarnations with the 5 us probe spacing, a SYN of a later incarnation and a stale SYN, a HELLO and its answer, a NAK, a port flushed after two words of a record, single and double errors in record words, a flipped window table bit found on use and by the scrub walk, a flipped bit of the working entry during the base advance, a flipped header bit and single and double errors in the port word of queued entries, a flipped register of one copy, a full acknowledgment queue, and 3,000 random requests with stalls on every output. ``tb/unit/filter/planted.sh`` plants bugs one at a time and requires the run to fail on each. Area and timing runs are recorded in ``runs/filter``.

@@ -225,7 +225,7 @@ Node ids are 16 bits on the wire. The NIC serves node ids 0 to 1,023 and drops a
      - either
      - none
 
-DATA, CREDIT and ASSIGN are sequenced per pair and acknowledged. ACK, HELLO and NAK are not sequenced. The rules that use these fields are given in the transport section.
+A message whose body length is not the one of its type is dropped by the port and counted in FRAMES_REJECTED, so a NAK with a body of 4, 8 or 12 bytes never reaches the filter. DATA, CREDIT and ASSIGN are sequenced per pair and acknowledged. ACK, HELLO and NAK are not sequenced. The rules that use these fields are given in the transport section.
 
 Transmit record
 ---------------

@@ -325,7 +325,7 @@ Each counter address reads one 32-bit counter. Counter addresses ignore writes, 
      - frames with a bad version, type, length or node id
    * - 9
      - RECEIVE_OVERFLOWS
-     - frames dropped because the ACK or request FIFO was full
+     - frames dropped because the ACK or request FIFO was full or was emptied by a reset of its reader
    * - 10
      - ACK_RECORDS
      - ACK records committed

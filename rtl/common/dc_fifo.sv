@@ -18,6 +18,7 @@ module dc_fifo #(
   input  logic [2:0]            write_abort,
   output logic [2:0][PTR_W-1:0] write_level,
   output logic [2:0]            write_upset,
+  output logic [2:0]            write_flushed,
 
   input  logic                  clk_read,
   input  logic [2:0]            rst_read,
@@ -25,7 +26,8 @@ module dc_fifo #(
   input  logic [2:0]            read_ready,
   output logic [WIDTH-1:0]      read_data,
   output logic [2:0][PTR_W-1:0] read_level,
-  output logic [2:0]            read_upset
+  output logic [2:0]            read_upset,
+  output logic [2:0]            read_flushed
 );
 
   localparam int WRITE_STATE_W = (COMMIT ? 2 * PTR_W + 1 : PTR_W) + 1;
@@ -54,7 +56,8 @@ module dc_fifo #(
       .publish_seen(publish_seen[0]), .seen_sync(seen_sync[0]), .seen_sync_all(seen_sync),
       .read_gray(read_gray[0]), .read_gray_sync(read_gray_sync[0]), .read_gray_sync_all(read_gray_sync),
       .valid(write_valid[0]), .commit(write_commit[0]), .abort(write_abort[0]),
-      .ready(write_ready[0]), .push(push[0]), .level(write_level[0]), .upset(write_upset[0])
+      .ready(write_ready[0]), .push(push[0]), .level(write_level[0]), .upset(write_upset[0]),
+      .flushed(write_flushed[0])
     );
     (* keep_hierarchy *)
     dc_fifo_write_copy #(.ADDR_W(ADDR_W), .COMMIT(COMMIT), .LEVEL(LEVEL), .SYNC_STAGES(SYNC_STAGES), .COPY(1)) copy_b (
@@ -64,7 +67,8 @@ module dc_fifo #(
       .publish_seen(publish_seen[1]), .seen_sync(seen_sync[1]), .seen_sync_all(seen_sync),
       .read_gray(read_gray[1]), .read_gray_sync(read_gray_sync[1]), .read_gray_sync_all(read_gray_sync),
       .valid(write_valid[1]), .commit(write_commit[1]), .abort(write_abort[1]),
-      .ready(write_ready[1]), .push(push[1]), .level(write_level[1]), .upset(write_upset[1])
+      .ready(write_ready[1]), .push(push[1]), .level(write_level[1]), .upset(write_upset[1]),
+      .flushed(write_flushed[1])
     );
     (* keep_hierarchy *)
     dc_fifo_write_copy #(.ADDR_W(ADDR_W), .COMMIT(COMMIT), .LEVEL(LEVEL), .SYNC_STAGES(SYNC_STAGES), .COPY(2)) copy_c (
@@ -74,7 +78,8 @@ module dc_fifo #(
       .publish_seen(publish_seen[2]), .seen_sync(seen_sync[2]), .seen_sync_all(seen_sync),
       .read_gray(read_gray[2]), .read_gray_sync(read_gray_sync[2]), .read_gray_sync_all(read_gray_sync),
       .valid(write_valid[2]), .commit(write_commit[2]), .abort(write_abort[2]),
-      .ready(write_ready[2]), .push(push[2]), .level(write_level[2]), .upset(write_upset[2])
+      .ready(write_ready[2]), .push(push[2]), .level(write_level[2]), .upset(write_upset[2]),
+      .flushed(write_flushed[2])
     );
   end
 
@@ -87,7 +92,7 @@ module dc_fifo #(
       .pointer_sync(pointer_sync[0]), .pointer_sync_all(pointer_sync),
       .request_sync(request_sync[0]), .request_sync_all(request_sync), .gray(read_gray[0]),
       .valid(read_valid[0]), .ready(read_ready[0]), .fetch(fetch[0]), .load(load[0]),
-      .level(read_level[0]), .upset(read_upset[0])
+      .level(read_level[0]), .upset(read_upset[0]), .flushed(read_flushed[0])
     );
     (* keep_hierarchy *)
     dc_fifo_read_copy #(.ADDR_W(ADDR_W), .COMMIT(COMMIT), .OUTPUT_REG(OUTPUT_REG), .LEVEL(LEVEL), .SYNC_STAGES(SYNC_STAGES), .COPY(1)) copy_b (
@@ -97,7 +102,7 @@ module dc_fifo #(
       .pointer_sync(pointer_sync[1]), .pointer_sync_all(pointer_sync),
       .request_sync(request_sync[1]), .request_sync_all(request_sync), .gray(read_gray[1]),
       .valid(read_valid[1]), .ready(read_ready[1]), .fetch(fetch[1]), .load(load[1]),
-      .level(read_level[1]), .upset(read_upset[1])
+      .level(read_level[1]), .upset(read_upset[1]), .flushed(read_flushed[1])
     );
     (* keep_hierarchy *)
     dc_fifo_read_copy #(.ADDR_W(ADDR_W), .COMMIT(COMMIT), .OUTPUT_REG(OUTPUT_REG), .LEVEL(LEVEL), .SYNC_STAGES(SYNC_STAGES), .COPY(2)) copy_c (
@@ -107,7 +112,7 @@ module dc_fifo #(
       .pointer_sync(pointer_sync[2]), .pointer_sync_all(pointer_sync),
       .request_sync(request_sync[2]), .request_sync_all(request_sync), .gray(read_gray[2]),
       .valid(read_valid[2]), .ready(read_ready[2]), .fetch(fetch[2]), .load(load[2]),
-      .level(read_level[2]), .upset(read_upset[2])
+      .level(read_level[2]), .upset(read_upset[2]), .flushed(read_flushed[2])
     );
   end
 

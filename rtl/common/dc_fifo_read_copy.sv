@@ -34,7 +34,8 @@ module dc_fifo_read_copy #(
   output logic                    fetch,
   output logic                    load,
   output logic [PTR_W-1:0]        level,
-  output logic                    upset
+  output logic                    upset,
+  output logic                    flushed
 );
 
   // A reset of either side holds this copy in reset until two clocks after both are released.
@@ -49,6 +50,15 @@ module dc_fifo_read_copy #(
   end
   assign in_reset = hold[1];
   assign settling = hold[7];
+
+  // The flush flag follows the hold through two stages, so a reset of the other side reaches the reader in step
+  // with its clock. It falls three clocks after the hold, before the read side can show a word again.
+  logic [1:0] flush_stage;
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) flush_stage <= '1;
+    else flush_stage <= {flush_stage[0], hold[2]};
+  end
+  assign flushed = flush_stage[1];
 
   // own state, voted over the three copies
   logic [STATE_W-1:0] voted;

@@ -34,7 +34,8 @@ module dc_fifo_write_copy #(
   output logic                    ready,
   output logic                    push,
   output logic [PTR_W-1:0]        level,
-  output logic                    upset
+  output logic                    upset,
+  output logic                    flushed
 );
 
   function automatic logic [PTR_W-1:0] from_gray(logic [PTR_W-1:0] value);
@@ -56,6 +57,16 @@ module dc_fifo_write_copy #(
   end
   assign in_reset = hold[1];
   assign settling = hold[7];
+
+  // The flush flag follows the hold through two stages, so a reset of the other side reaches the writer in step
+  // with its clock. It falls three clocks after the hold, when ready can already be high, so a writer that drops
+  // its record on the flag may drop one record more.
+  logic [1:0] flush_stage;
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) flush_stage <= '1;
+    else flush_stage <= {flush_stage[0], hold[2]};
+  end
+  assign flushed = flush_stage[1];
 
   // read pointer, one synchronizer per copy, the three voted in every copy
   sync_bits #(.WIDTH(PTR_W), .STAGES(SYNC_STAGES)) read_sync (

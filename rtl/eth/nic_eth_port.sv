@@ -17,16 +17,19 @@ module nic_eth_port
   input  logic [2:0]             record_commit,
   input  logic [2:0]             record_abort,
   output logic [2:0][FILL_W-1:0] record_level,
+  output logic [2:0]             record_flushed,
 
   // ack records to the tag engine, tag clock
   output logic [2:0]             ack_valid,
   input  logic [2:0]             ack_ready,
   output logic [71:0]            ack_data,
+  output logic [2:0]             ack_flushed,
 
   // request records to the duplicate filter, core clock
   output logic [2:0]             request_valid,
   input  logic [2:0]             request_ready,
   output logic [71:0]            request_data,
+  output logic [2:0]             request_flushed,
 
   // rgmii i/o layer
   input  logic [7:0]             rx_data,
@@ -58,7 +61,7 @@ module nic_eth_port
 
   // transmit record fifo
   /* verilator lint_off PINCONNECTEMPTY */
-  logic [2:0]             tx_fifo_valid, tx_fifo_pop;
+  logic [2:0]             tx_fifo_valid, tx_fifo_pop, tx_fifo_flushed;
   logic [71:0]            tx_fifo_data;
   logic [2:0][FILL_W-1:0] write_level;
   logic [2:0]             record_upset, level_hold;
@@ -67,10 +70,10 @@ module nic_eth_port
     .clk_write(clk_core), .rst_write(rst_core),
     .write_valid(record_valid), .write_ready(record_ready), .write_data(record_data),
     .write_commit(record_commit), .write_abort(record_abort),
-    .write_level(write_level), .write_upset(record_upset),
+    .write_level(write_level), .write_upset(record_upset), .write_flushed(record_flushed),
     .clk_read(clk_tx), .rst_read(rst_tx),
     .read_valid(tx_fifo_valid), .read_ready(tx_fifo_pop), .read_data(tx_fifo_data),
-    .read_level(), .read_upset()
+    .read_level(), .read_upset(), .read_flushed(tx_fifo_flushed)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -79,7 +82,7 @@ module nic_eth_port
 
   nic_eth_tx tx (
     .clk_tx, .rst_tx,
-    .fifo_valid(tx_fifo_valid), .fifo_pop(tx_fifo_pop), .fifo_data(tx_fifo_data),
+    .fifo_valid(tx_fifo_valid), .fifo_pop(tx_fifo_pop), .fifo_data(tx_fifo_data), .fifo_flushed(tx_fifo_flushed),
     .mac_prefix, .mac_source(mac_address),
     .tx_data, .tx_ctl,
     .flushing(tx_flushing), .count_increment(tx_increment),
@@ -90,6 +93,7 @@ module nic_eth_port
   logic [71:0]     record_word;
   logic [2:0]      rx_ack_valid, rx_ack_ready, rx_ack_commit, rx_ack_abort;
   logic [2:0]      rx_request_valid, rx_request_ready, rx_request_commit, rx_request_abort;
+  logic [2:0]      rx_ack_flushed, rx_request_flushed;
   logic [2:0]      heartbeat, phy_link;
 
   nic_eth_rx rx (
@@ -98,8 +102,9 @@ module nic_eth_port
     .mac_address, .node_id,
     .record_word,
     .ack_valid(rx_ack_valid), .ack_ready(rx_ack_ready), .ack_commit(rx_ack_commit), .ack_abort(rx_ack_abort),
+    .ack_flushed(rx_ack_flushed),
     .request_valid(rx_request_valid), .request_ready(rx_request_ready),
-    .request_commit(rx_request_commit), .request_abort(rx_request_abort),
+    .request_commit(rx_request_commit), .request_abort(rx_request_abort), .request_flushed(rx_request_flushed),
     .heartbeat, .phy_link, .count_increment(rx_increment)
   );
 
@@ -111,20 +116,20 @@ module nic_eth_port
     .clk_write(clk_rx), .rst_write(rst_rx),
     .write_valid(rx_ack_valid), .write_ready(rx_ack_ready), .write_data(record_word),
     .write_commit(rx_ack_commit), .write_abort(rx_ack_abort),
-    .write_level(), .write_upset(),
+    .write_level(), .write_upset(), .write_flushed(rx_ack_flushed),
     .clk_read(clk_tag), .rst_read(rst_tag),
     .read_valid(ack_valid), .read_ready(ack_ready), .read_data(ack_data),
-    .read_level(), .read_upset()
+    .read_level(), .read_upset(), .read_flushed(ack_flushed)
   );
 
   dc_fifo #(.WIDTH(72), .DEPTH(REQ_FIFO_WORDS), .EBR(1'b1), .COMMIT(1'b1), .LEVEL(1'b0)) request_fifo (
     .clk_write(clk_rx), .rst_write(rst_rx),
     .write_valid(rx_request_valid), .write_ready(rx_request_ready), .write_data(record_word),
     .write_commit(rx_request_commit), .write_abort(rx_request_abort),
-    .write_level(), .write_upset(),
+    .write_level(), .write_upset(), .write_flushed(rx_request_flushed),
     .clk_read(clk_core), .rst_read(rst_core),
     .read_valid(request_valid), .read_ready(request_ready), .read_data(request_data),
-    .read_level(), .read_upset(request_upset)
+    .read_level(), .read_upset(request_upset), .read_flushed(request_flushed)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 

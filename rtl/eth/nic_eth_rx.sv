@@ -17,10 +17,12 @@ module nic_eth_rx
   input  logic [2:0]       ack_ready,
   output logic [2:0]       ack_commit,
   output logic [2:0]       ack_abort,
+  input  logic [2:0]       ack_flushed,
   output logic [2:0]       request_valid,
   input  logic [2:0]       request_ready,
   output logic [2:0]       request_commit,
   output logic [2:0]       request_abort,
+  input  logic [2:0]       request_flushed,
 
   output logic [2:0]       heartbeat,
   output logic [2:0]       phy_link,
@@ -77,8 +79,9 @@ module nic_eth_rx
     .mac_address(mac_address[0]), .node_id(node_id[0]), .raw_data(rx_data), .raw_ctl(rx_ctl),
     .heartbeat_tick, .fcs_match(fcs_match[0]), .crc_match(crc_match[0]),
     .ack_valid(ack_valid[0]), .ack_ready(ack_ready[0]), .ack_commit(ack_commit[0]), .ack_abort(ack_abort[0]),
+    .ack_flushed(ack_flushed[0]),
     .request_valid(request_valid[0]), .request_ready(request_ready[0]),
-    .request_commit(request_commit[0]), .request_abort(request_abort[0]),
+    .request_commit(request_commit[0]), .request_abort(request_abort[0]), .request_flushed(request_flushed[0]),
     .ctrl(ctrl_a), .heartbeat(heartbeat[0]), .phy_link(phy_link[0]),
     .count_increment(count_increment[0])
   );
@@ -90,8 +93,9 @@ module nic_eth_rx
     .mac_address(mac_address[1]), .node_id(node_id[1]), .raw_data(rx_data), .raw_ctl(rx_ctl),
     .heartbeat_tick, .fcs_match(fcs_match[1]), .crc_match(crc_match[1]),
     .ack_valid(ack_valid[1]), .ack_ready(ack_ready[1]), .ack_commit(ack_commit[1]), .ack_abort(ack_abort[1]),
+    .ack_flushed(ack_flushed[1]),
     .request_valid(request_valid[1]), .request_ready(request_ready[1]),
-    .request_commit(request_commit[1]), .request_abort(request_abort[1]),
+    .request_commit(request_commit[1]), .request_abort(request_abort[1]), .request_flushed(request_flushed[1]),
     .ctrl(ctrl_b), .heartbeat(heartbeat[1]), .phy_link(phy_link[1]),
     .count_increment(count_increment[1])
   );
@@ -103,8 +107,9 @@ module nic_eth_rx
     .mac_address(mac_address[2]), .node_id(node_id[2]), .raw_data(rx_data), .raw_ctl(rx_ctl),
     .heartbeat_tick, .fcs_match(fcs_match[2]), .crc_match(crc_match[2]),
     .ack_valid(ack_valid[2]), .ack_ready(ack_ready[2]), .ack_commit(ack_commit[2]), .ack_abort(ack_abort[2]),
+    .ack_flushed(ack_flushed[2]),
     .request_valid(request_valid[2]), .request_ready(request_ready[2]),
-    .request_commit(request_commit[2]), .request_abort(request_abort[2]),
+    .request_commit(request_commit[2]), .request_abort(request_abort[2]), .request_flushed(request_flushed[2]),
     .ctrl(ctrl_c), .heartbeat(heartbeat[2]), .phy_link(phy_link[2]),
     .count_increment(count_increment[2])
   );

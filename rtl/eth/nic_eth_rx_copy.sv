@@ -30,10 +30,12 @@ module nic_eth_rx_copy
   input  logic                   ack_ready,
   output logic                   ack_commit,
   output logic                   ack_abort,
+  input  logic                   ack_flushed,
   output logic                   request_valid,
   input  logic                   request_ready,
   output logic                   request_commit,
   output logic                   request_abort,
+  input  logic                   request_flushed,
 
   output rx_ctrl_t               ctrl,
   output logic                   heartbeat,
@@ -94,10 +96,10 @@ module nic_eth_rx_copy
       dest_match <= bytes[15:0] == {6'd0, node_id};
       ack_type <= bytes[43:40] == nic_pkg::MSG_ACK;
       request_type <= bytes[43:40] == nic_pkg::MSG_CREDIT || bytes[43:40] == nic_pkg::MSG_ASSIGN
-                      || bytes[43:40] == nic_pkg::MSG_HELLO;
+                      || bytes[43:40] == nic_pkg::MSG_NAK || bytes[43:40] == nic_pkg::MSG_HELLO;
       // body length of the message type: none, 4 or 8 bytes, or no message the port takes
       case (bytes[43:40])
-        nic_pkg::MSG_ACK, nic_pkg::MSG_HELLO: body_type <= 2'd0;
+        nic_pkg::MSG_ACK, nic_pkg::MSG_NAK, nic_pkg::MSG_HELLO: body_type <= 2'd0;
         nic_pkg::MSG_CREDIT: body_type <= 2'd1;
         nic_pkg::MSG_ASSIGN: body_type <= 2'd2;
         default: body_type <= 2'd3;
@@ -240,6 +242,10 @@ module nic_eth_rx_copy
     ack_valid = ack_write;
     request_valid = request_write;
     if ((ack_valid && !ack_ready) || (request_valid && !request_ready)) n.overflow = 1'b1;
+
+    // a reset of the reader empties the fifo under a record being written, so the frame is dropped as if the fifo
+    // had been full and the next record starts at its head
+    if ((ack_flushed && n.to_ack) || (request_flushed && n.to_request)) n.overflow = 1'b1;
 
     // end of frame, decided one clock after the last byte and closed in the fifos one clock later
     ack_commit = closing && ack_close;

@@ -8,6 +8,7 @@ module nic_eth_tx
   input  logic [2:0]                  fifo_valid,
   output logic [2:0]                  fifo_pop,
   input  logic [71:0]                 fifo_data,
+  input  logic [2:0]                  fifo_flushed,
 
   // addresses, voted and resampled here
   input  logic [2:0][31:0]            mac_prefix,
@@ -36,6 +37,7 @@ module nic_eth_tx
     .clk_tx, .rst_tx(rst_tx[0]),
     .state(state_a), .peer_1(state_b), .peer_2(state_c),
     .fifo_valid(fifo_valid[0]), .fifo_ready(fifo_pop[0]), .fifo_take(take[0]), .word(word[63:12]), .syndrome, .low_hot, .high_hot,
+    .fifo_flushed(fifo_flushed[0]),
     .ctrl(ctrl_a), .flushing(flushing[0]), .count_increment(count_increment[0]),
     .upset_valid(upset_valid[0]), .upset_double(upset_double[0])
   );
@@ -45,6 +47,7 @@ module nic_eth_tx
     .clk_tx, .rst_tx(rst_tx[1]),
     .state(state_b), .peer_1(state_c), .peer_2(state_a),
     .fifo_valid(fifo_valid[1]), .fifo_ready(fifo_pop[1]), .fifo_take(take[1]), .word(word[63:12]), .syndrome, .low_hot, .high_hot,
+    .fifo_flushed(fifo_flushed[1]),
     .ctrl(ctrl_b), .flushing(flushing[1]), .count_increment(count_increment[1]),
     .upset_valid(upset_valid[1]), .upset_double(upset_double[1])
   );
@@ -54,6 +57,7 @@ module nic_eth_tx
     .clk_tx, .rst_tx(rst_tx[2]),
     .state(state_c), .peer_1(state_a), .peer_2(state_b),
     .fifo_valid(fifo_valid[2]), .fifo_ready(fifo_pop[2]), .fifo_take(take[2]), .word(word[63:12]), .syndrome, .low_hot, .high_hot,
+    .fifo_flushed(fifo_flushed[2]),
     .ctrl(ctrl_c), .flushing(flushing[2]), .count_increment(count_increment[2]),
     .upset_valid(upset_valid[2]), .upset_double(upset_double[2])
   );

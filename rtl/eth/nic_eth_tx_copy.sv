@@ -15,6 +15,7 @@ module nic_eth_tx_copy
   input  logic                   fifo_valid,
   output logic                   fifo_ready,
   output logic                   fifo_take,
+  input  logic                   fifo_flushed,
 
   // checker register, its syndrome and the syndrome's decoded nibbles, read by every copy for the head decision
   input  logic [63:12]           word,
@@ -270,6 +271,15 @@ module nic_eth_tx_copy
         n.counter = '0;
       end
     endcase
+
+    // a reset of either side empties the fifo, so the next word is a head. a frame that still needs words, or starts
+    // in this clock, ends aborted, and one whose words are all taken is sent whole. the idle mode reads neither the
+    // word count nor the word flags, so they are left as they are
+    if (fifo_flushed && (v.mode != TX_SEND || v.counter != 6'd0)) begin
+      if (v.mode == TX_SEND || (v.mode == TX_LOAD && v.phase == PH_IDLE)) n.aborting = 1'b1;
+      n.mode = TX_IDLE;
+      n.flushing = 1'b0;
+    end
 
     // the pop decision is prepared a clock ahead to keep it off the fifo pointer path. it is written from the
     // present mode, so that the late valid of the fifo only selects at the end. the checker register holds still

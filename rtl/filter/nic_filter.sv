@@ -14,6 +14,7 @@ module nic_filter
   input  logic [PORTS-1:0][2:0]                 request_valid,
   output logic [PORTS-1:0][2:0]                 request_ready,
   input  logic [PORTS-1:0][RECORD_CODE_W-1:0]   request_data,
+  input  logic [PORTS-1:0][2:0]                 request_flushed,
 
   // scheduler
   output logic [2:0]                            credit_valid,
@@ -61,6 +62,7 @@ module nic_filter
     .state_all(state), .state(state[0]),
     .quiet_time(quiet_time), .time_gray(time_gray),
     .request_valid(request_valid), .request_ready(ready_by_copy[0]), .record_word(record_word),
+    .request_flushed(request_flushed),
     .hello_valid(hello_valid), .hello_ready(hello_ready[0]), .hello_word(hello_word),
     .credit_ready(credit_ready), .credit_valid(credit_valid[0]),
     .pair_ready(pair_ready), .pair_valid(pair_valid[0]),
@@ -77,6 +79,7 @@ module nic_filter
     .state_all(state), .state(state[1]),
     .quiet_time(quiet_time), .time_gray(time_gray),
     .request_valid(request_valid), .request_ready(ready_by_copy[1]), .record_word(record_word),
+    .request_flushed(request_flushed),
     .hello_valid(hello_valid), .hello_ready(hello_ready[1]), .hello_word(hello_word),
     .credit_ready(credit_ready), .credit_valid(credit_valid[1]),
     .pair_ready(pair_ready), .pair_valid(pair_valid[1]),
@@ -93,6 +96,7 @@ module nic_filter
     .state_all(state), .state(state[2]),
     .quiet_time(quiet_time), .time_gray(time_gray),
     .request_valid(request_valid), .request_ready(ready_by_copy[2]), .record_word(record_word),
+    .request_flushed(request_flushed),
     .hello_valid(hello_valid), .hello_ready(hello_ready[2]), .hello_word(hello_word),
     .credit_ready(credit_ready), .credit_valid(credit_valid[2]),
     .pair_ready(pair_ready), .pair_valid(pair_valid[2]),

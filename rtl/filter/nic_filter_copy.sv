@@ -16,6 +16,7 @@ module nic_filter_copy
   input  logic [PORTS-1:0][2:0]          request_valid,
   output logic [PORTS-1:0]               request_ready,
   input  logic [RECORD_CODE_W-1:0]       record_word,
+  input  logic [PORTS-1:0][2:0]          request_flushed,
   input  logic [2:0]                     hello_valid,
   output logic                           hello_ready,
   input  logic [HELLO_CODE_W-1:0]        hello_word,
@@ -365,6 +366,11 @@ module nic_filter_copy
       INTAKE_FIX: next.intake = INTAKE_CHECK;
       default: ;
     endcase
+
+    // a reset of the port's receive side empties its fifo, so a record still short of words is dropped
+    if (majority(request_flushed[voted.take_port]) && (voted.intake == INTAKE_TAKE ||
+        ((voted.intake == INTAKE_CHECK || voted.intake == INTAKE_FIX) && voted.word_index != 2'd3)))
+      next.intake = INTAKE_IDLE;
     port_ready = '0;
     port_ready[next.take_port] = next.intake == INTAKE_TAKE && !transfer;
 

@@ -467,7 +467,7 @@ module nic_link
       .request_sync(request_sync[0]), .request_sync_all(request_sync),
       .gray(read_gray[0]),
       .valid(fragment_valid[0]), .ready(fragment_ready[0]), .fetch(fetch[0]), .load(load[0]),
-      .level(fragment_level[0]), .upset(fragment_upset[0])
+      .level(fragment_level[0]), .upset(fragment_upset[0]), .flushed()
     );
     /* verilator lint_on PINCONNECTEMPTY */
     /* verilator lint_off PINCONNECTEMPTY */
@@ -481,7 +481,7 @@ module nic_link
       .request_sync(request_sync[1]), .request_sync_all(request_sync),
       .gray(read_gray[1]),
       .valid(fragment_valid[1]), .ready(fragment_ready[1]), .fetch(fetch[1]), .load(load[1]),
-      .level(fragment_level[1]), .upset(fragment_upset[1])
+      .level(fragment_level[1]), .upset(fragment_upset[1]), .flushed()
     );
     /* verilator lint_on PINCONNECTEMPTY */
     /* verilator lint_off PINCONNECTEMPTY */
@@ -495,7 +495,7 @@ module nic_link
       .request_sync(request_sync[2]), .request_sync_all(request_sync),
       .gray(read_gray[2]),
       .valid(fragment_valid[2]), .ready(fragment_ready[2]), .fetch(fetch[2]), .load(load[2]),
-      .level(fragment_level[2]), .upset(fragment_upset[2])
+      .level(fragment_level[2]), .upset(fragment_upset[2]), .flushed()
     );
     /* verilator lint_on PINCONNECTEMPTY */
   end

@@ -75,7 +75,7 @@ module tag_unit
     .write_commit(3'b000), .write_abort(3'b000), .write_level(), .write_upset(request_upset_core),
     .clk_read(clk_tag), .rst_read(rst_tag),
     .read_valid(engine_request_valid), .read_ready(engine_request_ready), .read_data(engine_request_word),
-    .read_level(), .read_upset(request_upset_tag)
+    .read_level(), .read_upset(request_upset_tag), .write_flushed(), .read_flushed()
   );
 
   // send and free, tag to core
@@ -85,7 +85,7 @@ module tag_unit
     .write_commit(3'b000), .write_abort(3'b000), .write_level(command_level), .write_upset(command_upset_tag),
     .clk_read(clk_core), .rst_read(rst_core),
     .read_valid(command_valid), .read_ready(command_ready), .read_data(command_word),
-    .read_level(), .read_upset(command_upset_core)
+    .read_level(), .read_upset(command_upset_core), .write_flushed(), .read_flushed()
   );
 
   // destination events, tag to core
@@ -95,7 +95,7 @@ module tag_unit
     .write_commit(3'b000), .write_abort(3'b000), .write_level(event_level), .write_upset(event_upset_tag),
     .clk_read(clk_core), .rst_read(rst_core),
     .read_valid(event_valid), .read_ready(event_ready), .read_data(event_word),
-    .read_level(), .read_upset(event_upset_core)
+    .read_level(), .read_upset(event_upset_core), .write_flushed(), .read_flushed()
   );
   /* verilator lint_on PINCONNECTEMPTY */
 

@@ -319,6 +319,7 @@ module nic_core
   // duplicate filter
   logic [NUM_PORTS-1:0][2:0]              port_request_valid, port_request_ready;
   logic [NUM_PORTS-1:0][71:0]             port_request_data;
+  logic [NUM_PORTS-1:0][2:0]              port_request_flushed;
   logic [2:0]                             frame_valid, frame_ready;
   logic [2:0][1:0]                        frame_port;
   logic [2:0][71:0]                       frame_words;
@@ -331,6 +332,7 @@ module nic_core
     .clk_core(clk_core), .rst_core(rst_core),
     .node_id(node_id), .incarnation(incarnation), .quiet_time(quiet_time), .time_gray(time_gray),
     .request_valid(port_request_valid), .request_ready(port_request_ready), .request_data(port_request_data),
+    .request_flushed(port_request_flushed),
     .credit_valid(credit_valid), .credit_ready(credit_ready), .credit_data(credit_data),
     .pair_valid(pair_valid), .pair_ready(pair_ready), .pair_data(pair_data),
     .hello_valid(hello_valid), .hello_ready(hello_ready), .hello_data(hello_data),
@@ -388,15 +390,17 @@ module nic_core
   logic [NUM_PORTS-1:0][7:0]                             port_upset_syndrome;
 
   for (genvar port = 0; port < NUM_PORTS; port++) begin : ports
+    /* verilator lint_off PINCONNECTEMPTY */
     (* keep_hierarchy *)
     nic_eth_port port_unit (
       .clk_core(clk_core), .rst_core(rst_core), .clk_tag(clk_tag), .rst_tag(rst_tag),
       .clk_tx(clk_tx), .rst_tx(rst_tx), .clk_rx(clk_rx[port]), .rst_rx(rst_rx[port]),
       .record_valid(record_valid[port]), .record_ready(record_ready[port]), .record_data(record_data),
       .record_commit(record_commit[port]), .record_abort(record_abort[port]), .record_level(record_level[port]),
-      .ack_valid(ack_valid[port]), .ack_ready(ack_ready[port]), .ack_data(ack_data[port]),
+      .record_flushed(),
+      .ack_valid(ack_valid[port]), .ack_ready(ack_ready[port]), .ack_data(ack_data[port]), .ack_flushed(),
       .request_valid(port_request_valid[port]), .request_ready(port_request_ready[port]),
-      .request_data(port_request_data[port]),
+      .request_data(port_request_data[port]), .request_flushed(port_request_flushed[port]),
       .rx_data(eth_rx_data[port]), .rx_ctl(eth_rx_ctl[port]), .tx_data(eth_tx_data[port]),
       .tx_ctl(eth_tx_ctl[port]),
       .mac_prefix(mac_prefix), .mac_address(source_mac), .node_id(node_id),
@@ -405,6 +409,7 @@ module nic_core
       .upset_double(port_upset_double[port]), .upset_syndrome(port_upset_syndrome[port]),
       .rx_increment(rx_count[port]), .fifo_upset(port_fifo_upset[port])
     );
+    /* verilator lint_on PINCONNECTEMPTY */
 
     // receive counts cross to the core clock bank; a frame raises them at most once in 80 rx clocks
     nic_event_sync #(.EVENTS(nic_eth_pkg::RX_COUNTERS)) rx_counts (

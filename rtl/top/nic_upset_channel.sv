@@ -85,7 +85,7 @@ module nic_upset_channel
       .write_commit(3'b000), .write_abort(3'b000), .write_level(), .write_upset(),
       .clk_read(clk_core), .rst_read(rst_core),
       .read_valid(report_valid), .read_ready(report_ready), .read_data(report_data),
-      .read_level(), .read_upset()
+      .read_level(), .read_upset(), .write_flushed(), .read_flushed()
     );
     /* verilator lint_on PINCONNECTEMPTY */
 

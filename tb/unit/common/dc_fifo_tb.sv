@@ -27,7 +27,7 @@ module dc_fifo_tb;
   logic                  write_valid = 1'b0, write_commit = 1'b0, write_abort = 1'b0;
   logic [WIDTH-1:0]      write_data = '0;
   logic                  read_ready = 1'b0;
-  logic [2:0]            write_ready, read_valid, write_upset, read_upset;
+  logic [2:0]            write_ready, read_valid, write_upset, read_upset, write_flushed, read_flushed;
   logic [WIDTH-1:0]      read_data;
   logic [2:0][PTR_W-1:0] write_level, read_level;
 
@@ -37,10 +37,10 @@ module dc_fifo_tb;
     .clk_write(clk_write), .rst_write(rst_write),
     .write_valid({3{write_valid}}), .write_ready(write_ready), .write_data(write_data),
     .write_commit({3{write_commit}}), .write_abort({3{write_abort}}),
-    .write_level(write_level), .write_upset(write_upset),
+    .write_level(write_level), .write_upset(write_upset), .write_flushed(write_flushed),
     .clk_read(clk_read), .rst_read(rst_read),
     .read_valid(read_valid), .read_ready({3{read_ready}}), .read_data(read_data),
-    .read_level(read_level), .read_upset(read_upset)
+    .read_level(read_level), .read_upset(read_upset), .read_flushed(read_flushed)
   );
 
   // scoreboard: committed words in order, and the words of the open fragment
@@ -55,6 +55,8 @@ module dc_fifo_tb;
   int fragment_left = 0;
   int write_upset_clocks = 0;
   int read_upset_clocks = 0;
+  int flush_quiet_write = 0;
+  int flush_quiet_read = 0;
   bit writing_enabled = 1'b0;
   bit reading_enabled = 1'b0;
   int random_state;
@@ -98,6 +100,8 @@ module dc_fifo_tb;
     // with upsets one copy's level may be wrong for a clock, so the vote of the three is checked
     if ((UPSETS ? majority(write_level) : write_level[0]) > PTR_W'(DEPTH)) fail("write level above depth");
     if (!LEVEL && write_level !== '0) fail("write level without the level option");
+    flush_quiet_write = rst_write != 3'b000 || rst_read != 3'b000 ? 0 : flush_quiet_write + 1;
+    if (flush_quiet_write > 6 && write_flushed !== 3'b000) fail("write_flushed high without a reset");
 
     write_commit <= 1'b0;
     write_abort <= 1'b0;
@@ -135,6 +139,10 @@ module dc_fifo_tb;
     if (read_valid[0] != read_valid[1] || read_valid[0] != read_valid[2]) fail("read_valid copies differ");
     if ((UPSETS ? majority(read_level) : read_level[0]) > PTR_W'(DEPTH + 2)) fail("read level above depth");
     if (!LEVEL && read_level !== '0) fail("read level without the level option");
+    flush_quiet_read = rst_write != 3'b000 || rst_read != 3'b000 ? 0 : flush_quiet_read + 1;
+    if (flush_quiet_read > 6 && read_flushed !== 3'b000) fail("read_flushed high without a reset");
+    // a reader that restarts its record on the flag must not lose the first word after the reset
+    if (read_valid != 3'b000 && read_flushed != 3'b000) fail("read_valid high while read_flushed is high");
     read_ready <= reading_enabled && next_random(3) != 0;
   end
 
@@ -304,6 +312,8 @@ module dc_fifo_tb;
     expected.delete();
     pending.delete();
     #(length_ns);
+    if (write_flushed !== 3'b111 || read_flushed !== 3'b111)
+      fail($sformatf("flushed %b on the write side and %b on the read side in a reset", write_flushed, read_flushed));
     if (staggered) staggered_release(write_side);
     else begin
       if (write_side) @(posedge clk_write);

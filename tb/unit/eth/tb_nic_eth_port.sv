@@ -23,7 +23,7 @@ module tb_nic_eth_port;
   logic [2:0]             record_ready;
   logic [71:0]            record_data = '0;
   logic [2:0][FILL_W-1:0] record_level;
-  logic [2:0]             ack_valid, request_valid;
+  logic [2:0]             ack_valid, request_valid, record_flushed, ack_flushed, request_flushed;
   logic [2:0]             ack_ready = '1, request_ready = '1;
   logic [71:0]            ack_data, request_data;
   // idle bytes carry the in-band status of a link up at 1000 Mb/s, full duplex
@@ -36,9 +36,9 @@ module tb_nic_eth_port;
 
   nic_eth_port dut (
     .clk_core, .rst_core, .clk_tag, .rst_tag, .clk_tx, .rst_tx, .clk_rx, .rst_rx,
-    .record_valid, .record_ready, .record_data, .record_commit, .record_abort, .record_level,
-    .ack_valid, .ack_ready, .ack_data,
-    .request_valid, .request_ready, .request_data,
+    .record_valid, .record_ready, .record_data, .record_commit, .record_abort, .record_level, .record_flushed,
+    .ack_valid, .ack_ready, .ack_data, .ack_flushed,
+    .request_valid, .request_ready, .request_data, .request_flushed,
     .rx_data, .rx_ctl, .tx_data, .tx_ctl,
     .mac_prefix({3{PREFIX}}), .mac_address({3{OWN_MAC}}), .node_id({3{OWN_NODE}}),
     .link_up, .rx_clock_ok, .tx_increment, .upset_valid, .upset_double, .upset_syndrome, .rx_increment, .fifo_upset
@@ -433,6 +433,80 @@ module tb_nic_eth_port;
     repeat (40) @(posedge clk_core);
     check_words("longest ack", ack_words, want);
 
+    // a NAK has no body and goes to the request fifo; a NAK with a body is rejected like any wrong length
+    transport_header(transport, nic_pkg::MSG_NAK, 16'd7, 16'd42, 24'h000009, 12'h0, 16'd0);
+    build_frame(f, OWN_MAC, FARM_MAC, transport, 0, 0);
+    send_rx(f, -1);
+    want = {word_of(transport, 0), word_of(transport, 8), word_of(transport, 16), 64'd0};
+    repeat (40) @(posedge clk_core);
+    check_words("nak", request_words, want);
+    for (int length = 4; length <= 12; length += 4) begin
+      transport_header(transport, nic_pkg::MSG_NAK, 16'd7, 16'd42, 24'h00000a, 12'h0, 16'(length));
+      for (int i = 0; i < length; i++) transport.push_back(8'(i));
+      build_frame(f, OWN_MAC, FARM_MAC, transport, 0, 0);
+      send_rx(f, -1);
+    end
+    repeat (40) @(posedge clk_core);
+    want = {};
+    check_words("nak with a body", request_words, want);
+
+    // a tag reset between the two words of an ack record empties the fifo and ends before the second word, which
+    // must not be committed alone; the next ack is whole
+    transport_header(transport, nic_pkg::MSG_ACK, 16'd7, 16'd42, 24'h00010b, 12'h460, 16'd0);
+    build_frame(f, OWN_MAC, FARM_MAC, transport, 0, 0);
+    fork
+      send_rx(f, -1);
+      begin
+        @(posedge clk_rx iff dut.rx_ack_valid[0]);
+        #1 rst_tag = '1;
+        #12 rst_tag = '0;
+      end
+    join
+    transport_header(transport, nic_pkg::MSG_ACK, 16'd7, 16'd42, 24'h00010c, 12'h461, 16'd0);
+    build_frame(f, OWN_MAC, FARM_MAC, transport, 0, 0);
+    send_rx(f, -1);
+    want = {word_of(transport, 0), word_of(transport, 8)};
+    repeat (40) @(posedge clk_core);
+    check_words("ack after a tag reset", ack_words, want);
+
+    // the same for a request record and a core reset
+    transport_header(transport, nic_pkg::MSG_CREDIT, 16'd7, 16'd42, 24'h00000b, 12'h0, 16'd4);
+    transport.push_back(8'h00); transport.push_back(8'h00); transport.push_back(8'h03); transport.push_back(8'h00);
+    build_frame(f, OWN_MAC, FARM_MAC, transport, 0, 0);
+    fork
+      send_rx(f, -1);
+      begin
+        @(posedge clk_rx iff dut.rx_request_valid[0]);
+        #1 rst_core = '1;
+        #12 rst_core = '0;
+      end
+    join
+    transport_header(transport, nic_pkg::MSG_CREDIT, 16'd7, 16'd42, 24'h00000c, 12'h0, 16'd4);
+    transport.push_back(8'h00); transport.push_back(8'h00); transport.push_back(8'h04); transport.push_back(8'h00);
+    build_frame(f, OWN_MAC, FARM_MAC, transport, 0, 0);
+    send_rx(f, -1);
+    want = {word_of(transport, 0), word_of(transport, 8), word_of(transport, 16), 64'd0};
+    repeat (40) @(posedge clk_core);
+    check_words("credit after a core reset", request_words, want);
+
+    // a core reset empties the transmit fifo under a frame; the frame ends aborted and the next record is sent
+    transport_header(header, nic_pkg::MSG_DATA, 16'd42, 16'd11, 24'h3, 12'h3, 16'd256);
+    payload = {};
+    for (int i = 0; i < 32; i++) payload.push_back({$urandom, $urandom});
+    expect_tx(header, payload, 1);
+    write_record(2'd0, header, payload, -1, '0);
+    @(posedge tx_ctl[0]);
+    #1000;
+    rst_core = '1;
+    #100;
+    for (int i = 0; i < 3; i++) @(posedge clk_core) rst_core[i] <= 1'b0;
+    wait (record_ready == 3'b111);
+    @(posedge clk_core);
+    transport_header(header, nic_pkg::MSG_HELLO, 16'd42, 16'd12, 24'h0, 12'h0, 16'd0);
+    payload = {};
+    expect_tx(header, payload, 0);
+    write_record(2'd1, header, payload, -1, '0);
+
     // let the transmit side finish and the counters settle
     repeat (3000) @(posedge clk_tx);
     if (expected_tx.size() != 0) begin
@@ -440,19 +514,19 @@ module tb_nic_eth_port;
       errors++;
     end
     check_count("data frames sent", tx_counts[TX_DATA_SENT], 2);
-    check_count("control frames sent", tx_counts[TX_CONTROL_SENT], 2);
-    check_count("frames aborted", tx_counts[TX_ABORTED], 1);
+    check_count("control frames sent", tx_counts[TX_CONTROL_SENT], 3);
+    check_count("frames aborted", tx_counts[TX_ABORTED], 2);
     check_count("record flushes", tx_counts[TX_FLUSHES], 1);
     check_count("ecc corrected", ecc_corrected, 1);
     check_count("ecc uncorrectable", ecc_uncorrectable, 2);
     check_count("corrected syndrome", int'(corrected_syndrome), int'(secded_pkg::secded64_encode(64'd1 << 37)));
-    check_count("frames received", rx_counts[RX_RECEIVED], 5);
-    check_count("ack records", rx_counts[RX_ACK_RECORDS], 2);
+    check_count("frames received", rx_counts[RX_RECEIVED], 8);
+    check_count("ack records", rx_counts[RX_ACK_RECORDS], 3);
     check_count("fcs errors", rx_counts[RX_FCS_ERRORS], 2);
     check_count("transport crc errors", rx_counts[RX_CRC_ERRORS], 1);
     check_count("frames ignored", rx_counts[RX_IGNORED], 3);
-    check_count("frames rejected", rx_counts[RX_REJECTED], 6);
-    check_count("receive overflows", rx_counts[RX_OVERFLOWS], 0);
+    check_count("frames rejected", rx_counts[RX_REJECTED], 9);
+    check_count("receive overflows", rx_counts[RX_OVERFLOWS], 2);
     // a stopped receive clock is reported lost by every copy after 7 to 8 ticks of 16 core clocks, and found
     // again when it runs
     if (rx_clock_ok !== 3'b111) begin

@@ -77,4 +77,9 @@ plant port_double nic_filter_copy.sv "if (!port_clean && !port_single) begin" "i
 # a copy that differs from the others is not reported
 plant voter nic_filter_copy.sv "found_disagree <= disagree;" "found_disagree <= 1'b0;"
 
+# the intake keeps waiting for the rest of a record whose fifo a receive reset emptied
+plant flushed nic_filter_copy.sv "      next.intake = INTAKE_IDLE;
+    port_ready = '0;" "      next.intake = voted.intake;
+    port_ready = '0;"
+
 [ $missed -eq 0 ] && echo "PASS planted bugs" || { echo "FAIL planted bugs"; exit 1; }

@@ -21,6 +21,7 @@ module tb_nic_filter;
   // dut ports
   logic [PORTS-1:0][2:0]          request_valid, request_ready;
   logic [PORTS-1:0][71:0]         request_data;
+  logic [PORTS-1:0][2:0]          request_flushed = '0;
   logic [2:0]                     credit_valid, credit_ready;
   logic [CREDIT_CODE_W-1:0]       credit_data;
   logic [2:0]                     pair_valid, pair_ready;
@@ -42,6 +43,7 @@ module tb_nic_filter;
     .node_id({3{OWN_NODE}}), .incarnation({3{OWN_INCARNATION}}), .quiet_time({3{16'(QUIET_US)}}),
     .time_gray({3{gray}}),
     .request_valid(request_valid), .request_ready(request_ready), .request_data(request_data),
+    .request_flushed(request_flushed),
     .credit_valid(credit_valid), .credit_ready(credit_ready), .credit_data(credit_data),
     .pair_valid(pair_valid), .pair_ready(pair_ready), .pair_data(pair_data),
     .hello_valid(hello_valid), .hello_ready(hello_ready), .hello_data(hello_data),
@@ -532,6 +534,25 @@ module tb_nic_filter;
     send_request(3, 5, 12, 8'd44, 0, 24'd0);
     settle();
     expect_counts("nak");
+
+    // a reset of a port's receive side empties its fifo under a half-taken record. The intake drops the two words
+    // it has, serves another port, and takes the next record of the port from its head
+    previous = credits_seen;
+    send_credit(1, 5, 8'd9, 0, 24'd3, 24'd103, 8'd33);
+    repeat (2) void'(port_queue[1].pop_back());
+    wait (port_queue[1].size() == 0);
+    repeat (4) @(posedge clk_core);
+    @(negedge clk_core) request_flushed[1] = 3'b111;
+    repeat (3) @(negedge clk_core);
+    request_flushed[1] = 3'b000;
+    words_taken[1] = 0;
+    send_credit(2, 5, 8'd9, 0, 24'd4, 24'd104, 8'd33);
+    settle(2000);
+    expect_counts("flushed port, other port");
+    send_credit(1, 5, 8'd9, 0, 24'd2, 24'd105, 8'd33);
+    settle();
+    expect_counts("flushed port");
+    if (credits_seen != previous + 2) fail($sformatf("%0d credits delivered around the flushed port, expected 2", credits_seen - previous));
 
     // a double error in a record word drops the record, a single error is corrected
     previous = upsets_double;

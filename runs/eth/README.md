@@ -1,5 +1,57 @@
 # Ethernet port: area, timing and smoke test
 
+## Records after a reset of the other side, and NAK (run 16)
+
+Each of the port's three FIFOs empties on both sides when either side is reset, but the units at its ends are reset only by their own domain. The transmitter, reset by tx alone, kept the word count of the record it was sending when a core reset emptied the transmit FIFO. A frame cut in TX_SEND went to TX_SKIP with the rest of that count, and the skip swallowed the first words written after the reset. On the receive side, a tag or core reset short enough to fall between two record words emptied the ACK or request FIFO under the first word, and the receive copies then wrote and committed the rest of the record, so the reader took a later word as a head. Separately, the receive copies routed only CREDIT, ASSIGN and HELLO to the request FIFO and gave type 5 no body length, so every NAK was rejected.
+
+**Fix.** `dc_fifo` gives every copy of both sides a flush flag (`write_flushed`, `read_flushed`), the copy's hold taken through two flip-flops of its own clock (common library section, Dual-clock FIFO, Resets). While the transmit FIFO's read flag is high, each transmit copy ends a frame that still needs words as an aborted one, sends a frame whose words are all taken, drops a head it has read and ends a flush, and then takes the next word as a head. While the write flag of the ACK or request FIFO is high, the receive copies mark the frame routed to it as an overflow, so it is aborted and counted in RECEIVE_OVERFLOWS. A NAK has no body and goes to the request FIFO, and a NAK with a body is rejected like any other wrong length. The port passes the read flags of the ACK and request FIFOs (`ack_flushed`, `request_flushed`) and the write flag of the transmit FIFO (`record_flushed`) to its readers and writer. `nic_core` connects `request_flushed` to the filter and leaves the other two open, because the tag engine and the buffer manager have no input for them yet (`rtl/top/INTEGRATION.md`).
+
+The first version also cleared the word count, the word flags and the load strobe in the flag's clock, and stopped a frame start. Both put a multiplexer on the byte count and pop paths of the transmit copies, and clk_tx missed. The final version changes only the mode, the abort flag and the flush flag. A frame that starts in the flag's clock goes out as a short aborted frame.
+
+`runs/eth/ooc.sh build/eth/ooc18 1 2`:
+
+| clock | target MHz | run 15, seed 1 / 2 | first version | second version | run 16, seed 1 / 2 |
+|---|---|---|---|---|---|
+| clk_tx | 167 | 175.7 / 179.7 | 158.0 / 165.4 | 165.1 / 171.6 | 179.2 / 178.3 |
+| clk_rx | 167 | 179.5 / 179.7 | 177.4 / 182.8 | 179.3 / 183.3 | 173.2 / 170.6 |
+| clk_core | 107 | 209.4 / 212.2 | 201.6 / 191.7 | 191.0 / 192.2 | 217.2 / 213.1 |
+| clk_tag | 120 | 213.5 / 222.7 | 226.8 / 229.7 | 219.2 / 222.1 | 231.2 / 226.0 |
+
+```
+run build/eth/ooc18/seed2
+  clk_rx                       167.00    170.56     0.125     0.359     3520
+  clk_tx                       167.00    178.32     0.380     0.359     2190
+  result: every clock meets setup and hold
+tmr_check: PASS (554 protected bits, 0 failures)
+```
+
+The receive copies were the same in the last three builds, so their spread of 170.6 to 183.3 MHz is placement. The port takes 4,515 logic cells (4,017 LUT4, 249 CCU2C, 2,314 FF, 6 DP16KD) against 4,517 in run 15. The 36 flip-flops more are the flag stages of the six FIFO sides. In the whole design the stages of the two open flags are removed by synthesis until they are connected.
+
+`tb/unit/eth/run.sh` passes with four new steps. Each fails on the unmended RTL, planted through `ETH_RTL`:
+
+| Step | Unmended RTL |
+|---|---|
+| a NAK with no body leaves four request words and counts in FRAMES_RECEIVED, NAKs with 4, 8 and 12 bytes are rejected | "nak records differ, got 0 words, want 4", FRAMES_RECEIVED 7 of 8, FRAMES_REJECTED 10 of 9 |
+| a 12 ns tag reset after the first word of an ACK, then a good ACK | "ack after a tag reset records differ, got 3 words, want 2" |
+| a 12 ns core reset after the first word of a CREDIT, then a good CREDIT | "credit after a core reset records differ, got 7 words, want 4" |
+| a core reset 1 us into a DATA frame of 32 payload words, then a HELLO record | "1 frames never sent", CONTROL_FRAMES_SENT 2 of 3 |
+
+`tb/unit/common/run.sh` passes all 25 steps. Every FIFO run now checks that both flags of every copy are high during each reset, low from seven clocks after it, and that `read_valid` never rises while a read flag is high. With the read flag tied low the run fails ("flushed 111 on the write side and 000 on the read side in a reset"), and with the flag taken from the last hold stage it fails ("read_flushed high without a reset"). Verilator lint of `nic_top` passes with the new ports, and `make tmr-check` on the synthesized `nic_top` passes 10,825 of 10,825 protected bits (38 paired by source line).
+
+Five top-level cases were run on this version (`make -f tb/top/Makefile build JOBS=4`, arguments from `tests/cases/tb/cases.txt`):
+
+| Case | Result | Accepted, delivered once, lost and counted |
+|---|---|---|
+| top_reset_rx1 | PASS, 693 checks | 843, 843, 0 |
+| top_reset_core | FAIL, 309 passed, 3 failed | 600, 347, 253 |
+| top_reset_tag | FAIL, 309 passed, 3 failed | 600, 347, 253 |
+| top_reset_tx | FAIL, 685 passed, 1 failed | 836, 836, 0 |
+| top_smoke | FAIL, 704 passed, 1 failed | 818, 818, 0 |
+
+`top_smoke` fails only on latency (256 fragments over 50 us, worst 96.03 us, as listed in the README), and `top_reset_tx` only on the 5 first sends that the reset flushed, which the transport model's scoreboard does not allow. The three failures of `top_reset_core`, and the same three of `top_reset_tag`, are FRAMES_RECEIVED one below the frames that the models saw on ports 0, 1 and 2 ("port 2 FRAMES_RECEIVED (0224) rose by 129 during the case, the models saw 130"). Before this change the case reported the same on ports 0 and 1. A good frame that arrives while a core reset holds its FIFO is aborted and counts in RECEIVE_OVERFLOWS, because nothing was committed, and the flag now also drops a frame whose record was cut and would have been committed without its first words. The harness counts every such frame as received. This was reasoned from the counters, not traced in the waveforms, and RECEIVE_OVERFLOWS is not read by the harness.
+
+Not checked: the unit testbench does not reach a frame whose words are all taken when the flag rises, nor a frame start in the flag's clock. A record whose end falls in the clock in which the hold begins is counted in FRAMES_RECEIVED although the FIFO lost it. The resets of rx0, rx2 and rx3 were not run, and no top-level case places a receive reset inside a record on purpose.
+
 ## In-band status decoder (run 15)
 
 `nic_core` tied the `phy_link` input of every port high, because the port had no decoder of the RGMII in-band status. A port whose PHY reported no link therefore stayed up, and `top_phy_link_down` sent 95 DATA frames on port 2 without link (run record of the top-level testbench).

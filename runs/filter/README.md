@@ -90,3 +90,24 @@ The last row first passed, because the planted expression left the other terms o
 ## Not checked or not met
 
 The 4,500 logic cell budget is not met. The rest sits mainly in the copies: each checks two 72-bit words for itself (about 200 LUT4 for the syndromes and their error tables), votes 194 bits, and forms its own upset report and counter increments. A further step would move the window test itself into the data path and hand the copies a short decision codeword, which needs the test pipelined over more clocks. No region constraints were used. The unit testbench does not check for voter disagreements while the copies leave reset one clock apart, and it checks the number of upset reports but not their memory, address and syndrome fields. The top-level testbench was not run with this version of the unit.
+
+## Records of a flushed port (run 10)
+
+The single intake counts the words of a record (INTAKE_TAKE and INTAKE_CHECK, `word_index` 0 to 3) and stays on one port until it has all four. A reset of that port's receive domain empties the request FIFO under the record, because each side of the FIFO holds itself in reset while the other side's reset is asserted, but the filter is reset only by the core reset and was not told. It waited on the port for the rest of the record, which never came, and the other ports waited with it. The next record of the port then filled words 2 and 3, and because records are always four words the offset stayed until a core reset: every later record of the port failed its version check and was dropped.
+
+**Fix.** The filter takes the flush flags of every port's request FIFO read side (`request_flushed`, three copies a port, the read flag of `dc_fifo`). Each copy votes the three flags of the port it is taking from, and while the vote is high it drops a record of which it still needs words and goes back to the round-robin. A record whose four words are all taken is kept. The flag falls before the FIFO can show a word again, so the next word taken from the port is a head.
+
+Out of context, as in run 9 (`make ooc OOC_TOP=nic_filter OOC_CLOCK=clk_core OOC_MHZ=107 SEED=<n> RTL_LIST=tb/unit/filter/files.f FLOW_BUILD=build/filter_area/v19_seed<n>`):
+
+| Seed | Run 9 | Run 10 | Setup slack, run 10 |
+|---|---|---|---|
+| 1 | 121.80 MHz | 123.95 MHz | 1.277 ns |
+| 2 | 118.18 MHz | 121.58 MHz | 1.120 ns |
+| 3 | 118.69 MHz | 126.81 MHz | 1.459 ns |
+| 4 | 115.77 MHz | 122.40 MHz | 1.175 ns |
+
+The unit takes 5,554 LUT4, 212 CCU2C, 2,134 FF and 10 DP16KD (5,978 logic cells, against 5,996 in run 9), and `scripts/tmr_check.py` passes 513 of 513 protected bits on the seed 1 netlist.
+
+`tb_nic_filter` gained a step: two words of a CREDIT on port 1, the three flags of port 1 raised for three clocks once the intake has taken them, then a CREDIT on port 2 that must be served within 2,000 clocks, then a whole CREDIT on port 1 that must be delivered as sent. With the drop removed (the plant `flushed` of `tb/unit/filter/planted.sh`) the run fails with "outputs did not drain" and "flushed port: counter 0 is 10, expected 11". `QUICK=1 tb/unit/filter/run.sh` passes (Verilator, Icarus and read_slang lint clean, 841 deliveries in the random traffic).
+
+Not checked: the flags come from a testbench signal here, not from a FIFO. In the top-level testbench `top_reset_rx1` passes on this version (693 checks, `runs/eth/README.md` run 16), but no case places the receive reset inside a record on purpose.

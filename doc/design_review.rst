@@ -62,7 +62,7 @@ Plan review
    * - DR-08
      - A farm node stops answering, its credit runs out, and its descriptor at the head of the single queue blocks every other destination. The link FIFOs fill and all eight boards stop.
      - high
-     - Descriptors are kept per destination, and only destinations with credit are served. A destination with 16 resends and no ACK is declared down, and its packets are dropped and counted.
+     - Descriptors are kept per destination, and only destinations with credit are served. A destination is declared down when one of its packets times out after 16 resends, and its packets are dropped and counted.
      - ``top_silent_node``, ``model_credit_stop``
      - passing: ``model_credit_stop``. Written: ``top_silent_node``
    * - DR-09
@@ -118,7 +118,7 @@ Second review of the plan
    * - DR-15
      - The slot threshold counted every waiting slot. A destination without credit piles up slots until the count passes the threshold, credit is withheld from every link, and the other destinations stop too, so the fix of DR-08 did not hold.
      - high
-     - The threshold counts only slots whose destination has credit and is up. Each destination's wait list is capped at 256 descriptors, with reserves that keep the pool open to the others. A destination that holds queued slots without credit for the credit wait time is declared down like one with 16 resends.
+     - The threshold counts only slots whose destination has credit and is up. Each destination's wait list is capped at 256 descriptors, with reserves that keep the pool open to the others. A destination that holds queued slots without credit for the credit wait time is declared down like one whose packet reached the resend limit.
      - ``top_silent_credit``, ``pkt_wait_list_cap``, ``model_credit_stop``
      - passing: ``model_credit_stop``. Written: ``top_silent_credit``. Not built yet: ``pkt_wait_list_cap``
    * - DR-16

@@ -99,6 +99,8 @@ The table gives the outcome wherever two requests can meet on one address or res
      - The functional value wins. If the functional write came after the scrub read, the write-back is cancelled. If it came before, the scrub read already saw the new value. A write in the same clock as the write-back cancels it.
    * - tag scanner read and pipeline write on one address in the same clock
      - The scanner discards its read, proposes nothing and logs no upset, and reads the same address again two clocks later.
+   * - stale decision of an ACK and an unusable ACK record in the same tag clock
+     - Both are counted in ACKS_STALE, the second one tag clock later.
    * - credit update and send on one destination
      - The scheduler's table path serializes them. Order free. The limit never decreases (the larger in serial order is kept), and a send uses the limit in force when it is served. If the send is first and finds no credit, the destination leaves the ready ring with its slots queued, and the credit update puts it back at the tail of the ring.
    * - two credit updates for one destination, in any order or repeated

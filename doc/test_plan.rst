@@ -96,7 +96,7 @@ Each case runs short frames with stalls, errors and drifting clocks unless it sa
      - DR-07, DR-20
      - passing, 184 fragments lost and counted (``runs/tb/README.md``, arrival time from the link)
    * - ``top_silent_node``
-     - one farm node stops answering, is declared down after 16 resends, and the others keep their rate and latency
+     - one farm node stops answering, is declared down when one of its packets times out after 16 resends, and the others keep their rate and latency
      - DR-08
      - passing, 1,909 fragments lost and counted; the latency of the other nodes is not checked (``runs/tb/README.md``, arrival time from the link)
    * - ``top_silent_credit``
@@ -216,9 +216,9 @@ Unit testbenches
      - interface
      - not built yet
    * - ``tag_unit`` (``tb/unit/tag``)
-     - ``tb_tag_engine`` and ``tb_tag_unit``: ACKs, stale ACKs, a resend, a retire sweep with an upset, the FIFOs to the core clock
+     - ``tb_tag_engine`` and ``tb_tag_unit``: the walk and its ``walk_done``, ACKs, stale ACKs, a resend, a retire sweep with an upset, a burst of resends to one destination with no event, a drop at the resend limit, stale ACKs counted when two meet in one clock, an ACK FIFO emptied by a receive reset between the words of a record, the FIFOs to the core clock
      - tag engine
-     - written (no run record)
+     - passing in Icarus and Verilator (``runs/tag/README.md``)
    * - ``tag_ack_after_resend``
      - ACK and EXPIRE on one tag in both orders, and a late ACK after a resend
      - DR-01

@@ -406,6 +406,7 @@ void Nic::allocate(int slot) {
   entry.syn = session.syn;
   entry.incarnation = session.transmit;
   entry.stamp = sim_.now();
+  entry.retries = 0;
   ++entry.version;
   target.next_seq = seq_add(target.next_seq, 1);
   session.used = true;
@@ -436,19 +437,18 @@ void Nic::expire(int tag, uint32_t version) {
   TagEntry &entry = tags_[tag];
   if (!entry.outstanding || entry.version != version) return;
   int destination = entry.destination;
-  Destination &target = destinations_[destination];
-  if (target.resends >= world_.config.resend_limit) {
+  if (entry.retries >= world_.config.resend_limit) {
     counters.add("destinations down after resends");
     declare_down(destination);
     return;
   }
-  ++target.resends;
   counters.add("resends");
 
   int fresh = free_tags_.front();
   free_tags_.pop_front();
   tags_[fresh] = entry;
   tags_[fresh].stamp = sim_.now();
+  ++tags_[fresh].retries;
   ++tags_[fresh].version;
   entry.outstanding = false;
   entry.slot = -1;
@@ -504,7 +504,6 @@ void Nic::drop_traffic(int destination, const char *reason) {
 void Nic::declare_down(int destination) {
   counters.add("destinations declared down");
   sessions_[destination].link = LinkState::down;
-  destinations_[destination].resends = 0;
   drop_traffic(destination, "destination down");
   send_hello(destination, true);
 }
@@ -520,7 +519,6 @@ void Nic::restart_pair(int destination, uint8_t floor) {
   drop_traffic(destination, "pair restart");
   target.next_seq = 0;
   target.credit_limit = farm_window;
-  target.resends = 0;
 }
 
 void Nic::destination_up(int destination) {
@@ -740,7 +738,6 @@ void Nic::ack_received(const ParsedFrame &frame) {
   }
   counters.add("ACKs accepted");
   if (header.peer_incarnation == session.transmit) session.syn = false;
-  destinations_[header.source].resends = 0;
   free_slot(entry.slot);
   free_tag(tag);
   schedule();

@@ -230,7 +230,6 @@ class Nic {
     uint32_t credit_limit = 0;
     uint32_t epoch = 0;
     std::deque<int> wait;
-    int resends = 0;
     bool waiting = false;
     uint32_t wait_generation = 0;
   };
@@ -242,6 +241,7 @@ class Nic {
     bool syn = false;
     uint8_t incarnation = 0;
     Time stamp = 0;
+    int retries = 0;
     uint32_t version = 0;
   };
   struct Send {

@@ -77,7 +77,42 @@ static void ack_rule_tests(const Expect &expect) {
          "ack rule: a second ACK for a freed tag is stale");
 }
 
+// A path lost for one or two timeouts expires every packet outstanding to its node in one scan
+// pass, many more than the resend limit, and the node must stay up.
+static void down_rule_tests(const Expect &expect) {
+  Config config = short_config(0);
+  config.resend_limit = 4;
+  World world(config);
+  world.start();
+  world.sim.run_until(millisecond);
+  world.fabric.set_path(3, false);
+  world.sim.run_until(millisecond + 200 * microsecond);
+  auto outstanding = world.nic.outstanding_for(3);
+  world.fabric.set_path(3, true);
+  world.sim.run_until(config.duration + config.drain);
+  auto summary = world.scoreboard.summarize(50 * microsecond);
+  expect(outstanding > config.resend_limit && world.nic.counters.get("resends") > uint64_t(config.resend_limit) &&
+             world.nic.counters.get("destinations declared down") == 0 && world.passed() &&
+             summary.delivered == summary.accepted,
+         "down rule: a path lost for 200 us leaves its node up and every fragment delivered once (" +
+             std::to_string(outstanding) + " outstanding, " + std::to_string(world.nic.counters.get("resends")) +
+             " resends, " + std::to_string(world.nic.counters.get("destinations declared down")) + " down)\n" +
+             world.report(0));
+
+  // a path that stays lost declares its node down after the resend limit of one packet
+  Config lost = short_config(0);
+  lost.resend_limit = 4;
+  World cut(lost);
+  cut.start();
+  cut.sim.run_until(millisecond);
+  cut.fabric.set_path(3, false);
+  cut.sim.run_until(millisecond + 10 * lost.timeout);
+  expect(cut.nic.counters.get("destinations declared down") == 1,
+         "down rule: a lost path declares its node down within ten timeouts at a resend limit of 4");
+}
+
 void run_transport_tests(const Expect &expect) {
+  down_rule_tests(expect);
   ack_rule_tests(expect);
   window_tests(expect);
   run_tests(expect);

@@ -313,4 +313,4 @@ The scheduler sends ALLOC requests as a descriptor codeword with ``outstanding``
      - reserved
      - zero
 
-SEND and FREE commands travel as one word, the send word codeword followed by the descriptor codeword. A FREE is the descriptor with ``outstanding`` clear and a zero send word. A RETIRE travels on the alloc stream as a descriptor codeword with ``outstanding`` clear, naming the destination, the incarnation and SYN of the pair that restarts. Destination events to the scheduler carry a destination and an event type (1 acknowledged, 2 resent, 3 dropped while down or at the resend limit, 4 retired by a pair restart).
+SEND and FREE commands travel as one word, the send word codeword followed by the descriptor codeword. A FREE is the descriptor with ``outstanding`` clear and a zero send word. A RETIRE travels on the alloc stream as a descriptor codeword with ``outstanding`` clear, naming the destination, the incarnation and SYN of the pair that restarts. Destination events to the scheduler carry a destination and an event type (1 acknowledged, 3 dropped while down or at the resend limit, 4 retired by a pair restart). Type 2 is not used.

@@ -108,7 +108,7 @@ Every change to the destination table goes through one read-modify-write path, o
      - reads DEST, COUNT, SLOT and TIME of the link on port B of the link table, then links the closed slot to its destination's list. A slot for a destination that is down is released to the buffer manager (SLOTS_DROPPED_DOWN, FRAGMENTS_DROPPED_DOWN)
    * - EVENT
      - tag engine
-     - acknowledged: SYN and the resend count cleared. Resent: resend count + 1, down at RESEND_LIMIT. Dropped: counted, and the destination is declared down if it is UP
+     - acknowledged: SYN and the resend count cleared. Dropped: counted, and the destination is declared down if it is UP
    * - CREDIT
      - filter
      - the larger limit in serial order is kept, only when the update names the current session

@@ -191,7 +191,7 @@ Writing 1 to a reset request bit resets that domain once. The register port hold
      - RW
      - 0x00000010
      - tag
-     - [4:0] resends without an ACK after which a destination is declared down, 1 to 31 (default 16)
+     - [4:0] resends of one packet after which its next timeout declares the destination down, 1 to 31 (default 16)
    * - 0x0023
      - CREDIT_WAIT
      - RW

@@ -98,7 +98,7 @@ EXPIRE decides, in this order, on an entry without errors:
 2. If a retire sweep is active and the entry's ``dest`` and ``incarnation`` equal the sweep's, the entry is freed, its slot is sent on FREE and event 3 (down) or 4 (pair restart) is reported.
 3. If the entry is not timed out, nothing is done.
 4. If ``retries`` equals RESEND_LIMIT, the entry is freed, its slot is sent on FREE and event 3 is reported. The scheduler then declares the destination down and sends RETIRE.
-5. Otherwise the packet is resent under a fresh tag. The old entry is freed, the fresh tag gets the carried descriptor codeword and a timer word with ``stamp`` set to now and ``retries`` raised by one, SEND is sent for the fresh tag with the retry flag, and event 2 is reported.
+5. Otherwise the packet is resent under a fresh tag. The old entry is freed, the fresh tag gets the carried descriptor codeword and a timer word with ``stamp`` set to now and ``retries`` raised by one, and SEND is sent for the fresh tag with the retry flag. A resend reports no event.
 
 The scanner's view is never trusted. An ACK and an EXPIRE for the same tag are serialized by the pipeline, and the second of them finds the entry changed and does nothing.
 
@@ -139,7 +139,7 @@ The arbiter grants at a clock edge where the pipeline is idle or ends the last c
    * - 6
      - MOVE
      - descriptor A and timer A write at the fresh tag
-     - resend only: SEND and event 2 are written
+     - resend only: SEND is written
    
 .. list-table:: ALLOC and RETIRE, cycle by cycle
    :header-rows: 1
@@ -176,7 +176,9 @@ Arbitration
 
 Four requesters are served round-robin: the ACK holder, the scanner proposal, the request stage and the scrub port. A requester is granted only when it is ready.
 
-The ACK holder takes the two words of one ACK record at a time from the four ports in turn into the data path. Once it holds both words, each copy decodes the record's tag, source, sequence and acknowledged incarnation into its own registers, and the holder is refilled at once. The decode waits while an ACK operation is in its cycles 1 and 2, because CHECK compares against the decoded fields in cycle 3. A decode at the end of cycle 3 lets ACKs follow each other every five cycles. A record with a double error in either word or a source outside 0 to 1,023 is dropped at the decode and counted as stale. The request stage takes one word from the head of the request stream, and each copy decodes the word's kind, destination, incarnation and ``syn`` into its own registers, so the arbiter decides on registered values. An ALLOC encodes from the stage in its cycle 1, and the stage is refilled at the end of that cycle at the earliest, so ALLOCs can follow each other every three cycles. Both keep the order of their streams.
+The ACK holder takes the two words of one ACK record at a time from the four ports in turn into the data path. Once it holds both words, each copy decodes the record's tag, source, sequence and acknowledged incarnation into its own registers, and the holder is refilled at once. The decode waits while an ACK operation is in its cycles 1 and 2, because CHECK compares against the decoded fields in cycle 3. A decode at the end of cycle 3 lets ACKs follow each other every five cycles. A record with a double error in either word or a source outside 0 to 1,023 is dropped at the decode and counted as stale. When that count and the stale decision of an ACK operation fall in one clock, the second is counted in the next clock, which has neither, because ACK decisions are at least five clocks apart and decodes three.
+
+A reset of either side of a port's ACK FIFO empties it, and the FIFO's ``read_flushed`` output, a register of the tag clock in each read copy, tells the holder. Each copy votes the three copies' flags of every port. While the voted flag of the holder's port is set, a first word that the holder took alone is dropped, so the next word taken from that port is the head of a record. A word pair already complete is decoded as usual, because the FIFO shows no word before the flag has fallen. The request stage takes one word from the head of the request stream, and each copy decodes the word's kind, destination, incarnation and ``syn`` into its own registers, so the arbiter decides on registered values. An ALLOC encodes from the stage in its cycle 1, and the stage is refilled at the end of that cycle at the earliest, so ALLOCs can follow each other every three cycles. Both keep the order of their streams.
 
 .. list-table:: Grant conditions
    :header-rows: 1
@@ -242,7 +244,7 @@ The engine's scrub walker requests one SCRUB every 128 tag clocks, walking the a
 Reset
 -----
 
-While ``rst_tag`` is asserted and during the initialization walk after it, no input stream is ready and no output is written. The walk takes 4,096 cycles. It writes every descriptor and timer word with the all-zero codeword (a free entry) and free-list word i with the codeword of tag i, and sets the head to 0, the count to 4,096 and the tail to 0. The scanner starts at address 0 when the walk ends. A reset of the tag domain is a transport restart.
+While ``rst_tag`` is asserted and during the initialization walk after it, no input stream is ready, no output is written and ``walk_done`` is low. The walk takes 4,096 cycles. It writes every descriptor and timer word with the all-zero codeword (a free entry) and free-list word i with the codeword of tag i, and sets the head to 0, the count to 4,096 and the tail to 0. The scanner starts at address 0 when the walk ends. A reset of the tag domain is a transport restart.
 
 Interfaces
 ----------
@@ -268,6 +270,10 @@ The engine's top, ``tag_unit``, holds the engine (``tag_engine``) and the three 
      - in
      - tag
      - first two words of each ACK record, as read from each port's ACK FIFO
+   * - ``ack_flushed`` (4)
+     - in
+     - tag, asynchronous rise
+     - the ``flushed`` output of each port's ACK FIFO, zero when not connected
    * - ``command_valid``, ``command_ready``, ``command_word``
      - out
      - core
@@ -292,6 +298,10 @@ The engine's top, ``tag_unit``, holds the engine (``tag_engine``) and the three 
      - out
      - tag, three copies
      - increments of the transport counters owned by the tag domain, TAGS_IN_USE
+   * - ``walk_done``
+     - out
+     - tag registers, three copies
+     - the initialization walk has ended (RESET_STATUS bit 1)
    * - ``upset_valid``, ``upset_address``, ``upset_*_syndrome``, ``voter_upset``
      - out
      - tag

@@ -74,13 +74,15 @@ Each side keeps a link state for every peer.
      - sequenced messages of the current session
      - when the peer is declared down, or at a transport restart
    * - DOWN
-     - after RESEND_LIMIT resends without an ACK, or after holding queued slots without credit for CREDIT_WAIT
+     - when a packet that has been resent RESEND_LIMIT times times out again, or after holding queued slots without credit for CREDIT_WAIT
      - HELLO probes every HELLO_PERIOD
      - when an answer arrives
    * - SYNC
      - at a transport restart
      - HELLO probes every HELLO_PERIOD, nothing sequenced
      - when an answer shows that the peer holds the current incarnation
+
+The resend limit counts the transmissions of one packet, and each of them waits at least TIMEOUT for its ACK, so a destination is declared down only after RESEND_LIMIT + 1 timeouts of one packet. A round trip that is late once expires every packet sent during it, often many more than RESEND_LIMIT in one scan pass, but resends each of them once, and the destination stays up. An ACK that comes later than TIMEOUT and one scan pass finds its packet already resent under another tag and is stale. A destination whose ACKs all come that late is therefore declared down.
 
 When a destination is declared down, its queued slots are freed and its outstanding packets are retired (the tag engine's retire sweep). Both are counted. Fragments for a down destination are dropped and counted. This and a transport restart are the only losses that the transport allows.
 

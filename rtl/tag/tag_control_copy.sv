@@ -26,6 +26,7 @@ module tag_control_copy
 
   input  logic [PORTS-1:0]                   ack_valid,
   output logic [PORTS-1:0]                   ack_ready,
+  input  logic [2:0][PORTS-1:0]              ack_flushed_all,
 
   input  logic                               command_room,
   input  logic                               event_room,
@@ -70,6 +71,17 @@ module tag_control_copy
     .b(configuration_sync[1]),
     .c(configuration_sync[2]),
     .y({resend_limit, timeout})
+  );
+
+  // A port's ACK FIFO is emptied when either side is reset. Its read copies flag that with
+  // registers of the tag clock, which are voted here.
+  logic [PORTS-1:0] ack_flushed;
+
+  tmr_vote #(.WIDTH(PORTS)) ack_flushed_vote (
+    .a(ack_flushed_all[0]),
+    .b(ack_flushed_all[1]),
+    .c(ack_flushed_all[2]),
+    .y(ack_flushed)
   );
 
   // own decoders of the words that the decisions read
@@ -167,6 +179,7 @@ module tag_control_copy
   logic scan_proposes, proposal_after, use_next;
   action_t decision;
   logic [2:0] decided_event;
+  logic pipeline_stale, decode_stale;
 
   always_comb begin
     next = voted;
@@ -223,6 +236,8 @@ module tag_control_copy
 
     decision = ACTION_KEEP;
     decided_event = '0;
+    pipeline_stale = 1'b0;
+    decode_stale = 1'b0;
     sweep_restart = 1'b0;
     scan_proposes = 1'b0;
     use_next = 1'b0;
@@ -313,7 +328,7 @@ module tag_control_copy
 
               next.stage = 3'd5;
               next.action = decision;
-              next.event_type = decision == ACTION_RESEND ? 3'd2 : decided_event;
+              next.event_type = decided_event;
               next.descriptor_write = decision != ACTION_KEEP || descriptor_single;
               next.timer_write = decision != ACTION_KEEP || timer_single;
               if (decision != ACTION_KEEP) begin
@@ -329,7 +344,7 @@ module tag_control_copy
               next.command_free = decision == ACTION_FREE;
               next.event_send = decision == ACTION_FREE;
               next.counters[COUNT_ACCEPTED] = voted.op == OP_ACK && decision == ACTION_FREE;
-              next.counters[COUNT_STALE] = voted.op == OP_ACK && decision == ACTION_KEEP;
+              pipeline_stale = voted.op == OP_ACK && decision == ACTION_KEEP;
               next.counters[COUNT_EXPIRED] = voted.op == OP_EXPIRE && voted.outstanding
                                           && timed_out && !voted.sweep_match && !error_any;
               next.counters[COUNT_RETIRED] = voted.op == OP_EXPIRE && decision == ACTION_FREE
@@ -347,7 +362,6 @@ module tag_control_copy
                 next.descriptor_write = 1'b1;
                 next.timer_write = 1'b1;
                 next.command_send = 1'b1;
-                next.event_send = 1'b1;
                 next.counters[COUNT_RESENT] = 1'b1;
               end
               next.scrub_answer = voted.op == OP_SCRUB && voted.scrub_external;
@@ -370,10 +384,10 @@ module tag_control_copy
           // stored bits are enough, because a word with an error is proposed anyway
           scan_proposes = scan_syndrome != '0
                        || (scan_out[0] && (scan_elapsed >= {1'b0, timeout} || voted.scan_in_sweep));
-          if (scan_proposes) begin
-            next.proposal_valid = 1'b1;
-            next.proposal_tag = voted.scan_result_address;
-          end
+          // a used read finds the proposal register empty, so its tag is loaded without the
+          // time-out test, which keeps the test off the twelve tag bits
+          if (scan_proposes) next.proposal_valid = 1'b1;
+          next.proposal_tag = voted.scan_result_address;
           if (voted.scan_in_sweep && voted.sweep_left != '0)
             next.sweep_left = voted.sweep_left - COUNT_W'(1);
         end
@@ -407,7 +421,11 @@ module tag_control_copy
       end
 
       // ack holder, two record words from one port at a time
-      if (voted.ack_words != 2'd2) begin
+      // a lone first word belongs to a record that a reset emptied from the port's FIFO, so it is
+      // dropped and the next word taken is a record head
+      if (voted.ack_words == 2'd1 && ack_flushed[voted.ack_port]) begin
+        next.ack_words = '0;
+      end else if (voted.ack_words != 2'd2) begin
         if (ack_valid[voted.ack_port]) begin
           ack_ready[voted.ack_port] = 1'b1;
           next.ack_words = voted.ack_words + 2'd1;
@@ -425,8 +443,15 @@ module tag_control_copy
         next.ack_destination = ack_source[9:0];
         next.ack_sequence = ack_sequence;
         next.ack_incarnation = ack_incarnation;
-        next.counters[COUNT_STALE] = !ack_usable;
+        decode_stale = !ack_usable;
       end
+
+      // A stale decision and an unusable record can meet in one clock. The second count is
+      // carried to the next clock, which has neither, because ACK decisions are five clocks
+      // apart and decodes three.
+      next.counters[COUNT_STALE] = pipeline_stale || decode_stale || voted.stale_carry;
+      next.stale_carry = (pipeline_stale && decode_stale) || (pipeline_stale && voted.stale_carry)
+                      || (decode_stale && voted.stale_carry);
 
       // Room is registered to keep the FIFO level logic off the grant path. Two words
       // of room are enough, because writes are at least two cycles apart.
@@ -501,7 +526,10 @@ module tag_control_copy
           end
         endcase
       end
-      proposal_after = next.proposal_valid;
+
+      // Only a grant changes the proposal in an odd cycle, so the scanner's test of the even
+      // cycle is left out here, which keeps it off the path to the scan address.
+      proposal_after = voted.proposal_valid && !(grant_point && voted.pick == TURN_SCAN);
 
       // request stage, taken from the stream head and decoded here
       if (request_stage_open(voted) && request_valid) begin

@@ -13,6 +13,7 @@ module tag_engine
   input  logic [PORTS-1:0][2:0]              ack_valid,
   output logic [PORTS-1:0][2:0]              ack_ready,
   input  logic [PORTS-1:0][DESCRIPTOR_W-1:0] ack_word,
+  input  logic [PORTS-1:0][2:0]              ack_flushed,
 
   // SEND and FREE
   output logic [2:0]                         command_valid,
@@ -37,6 +38,7 @@ module tag_engine
 
   output logic [2:0][COUNTERS-1:0]           counter_increment,
   output logic [2:0][COUNT_W-1:0]            tags_in_use,
+  output logic [2:0]                         walk_done,
 
   // upset report
   output logic [2:0][2:0]                    upset_valid,
@@ -59,12 +61,13 @@ module tag_engine
   logic [1:0][FREE_W-1:0] prefetch;
   logic [FREE_W-1:0] free_word;
 
-  logic [2:0][PORTS-1:0] ack_valid_copy, ack_ready_copy;
+  logic [2:0][PORTS-1:0] ack_valid_copy, ack_ready_copy, ack_flushed_copy;
 
   for (genvar i = 0; i < 3; i++) begin : split
     for (genvar p = 0; p < PORTS; p++) begin : port
       assign ack_valid_copy[i][p] = ack_valid[p][i];
       assign ack_ready[p][i] = ack_ready_copy[i][p];
+      assign ack_flushed_copy[i][p] = ack_flushed[p][i];
     end
     assign state_bits[i] = state[i];
   end
@@ -78,7 +81,7 @@ module tag_engine
     .prefetch(prefetch), .free_word(free_word), .ack_words(ack_words),
     .request_valid(request_valid[0]), .request_ready(request_ready[0]),
     .request_descriptor(request_word[DESCRIPTOR_W-1:0]),
-    .ack_valid(ack_valid_copy[0]), .ack_ready(ack_ready_copy[0]),
+    .ack_valid(ack_valid_copy[0]), .ack_ready(ack_ready_copy[0]), .ack_flushed_all(ack_flushed_copy),
     .command_room(command_ready[0]), .event_room(event_ready[0]),
     .scrub_valid(scrub_valid[0]), .scrub_ready(scrub_ready[0]), .scrub_word(scrub_word),
     .timeout_all(timeout_us), .resend_limit_all(resend_limit)
@@ -92,7 +95,7 @@ module tag_engine
     .prefetch(prefetch), .free_word(free_word), .ack_words(ack_words),
     .request_valid(request_valid[1]), .request_ready(request_ready[1]),
     .request_descriptor(request_word[DESCRIPTOR_W-1:0]),
-    .ack_valid(ack_valid_copy[1]), .ack_ready(ack_ready_copy[1]),
+    .ack_valid(ack_valid_copy[1]), .ack_ready(ack_ready_copy[1]), .ack_flushed_all(ack_flushed_copy),
     .command_room(command_ready[1]), .event_room(event_ready[1]),
     .scrub_valid(scrub_valid[1]), .scrub_ready(scrub_ready[1]), .scrub_word(scrub_word),
     .timeout_all(timeout_us), .resend_limit_all(resend_limit)
@@ -106,7 +109,7 @@ module tag_engine
     .prefetch(prefetch), .free_word(free_word), .ack_words(ack_words),
     .request_valid(request_valid[2]), .request_ready(request_ready[2]),
     .request_descriptor(request_word[DESCRIPTOR_W-1:0]),
-    .ack_valid(ack_valid_copy[2]), .ack_ready(ack_ready_copy[2]),
+    .ack_valid(ack_valid_copy[2]), .ack_ready(ack_ready_copy[2]), .ack_flushed_all(ack_flushed_copy),
     .command_room(command_ready[2]), .event_room(event_ready[2]),
     .scrub_valid(scrub_valid[2]), .scrub_ready(scrub_ready[2]), .scrub_word(scrub_word),
     .timeout_all(timeout_us), .resend_limit_all(resend_limit)
@@ -128,6 +131,7 @@ module tag_engine
     assign scrub_done[i] = state[i].scrub_answer;
     assign counter_increment[i] = state[i].counters;
     assign tags_in_use[i] = COUNT_W'(TAGS) - state[i].free_tags;
+    assign walk_done[i] = !state[i].walking;
     assign upset_valid[i] = state[i].upset_report;
   end
 

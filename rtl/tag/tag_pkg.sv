@@ -142,6 +142,7 @@ package tag_pkg;
     turn_t                pick;
     logic [1:0]           ack_port;
     logic [1:0]           ack_words;
+    logic                 stale_carry;
 
     // ack fields decoded by each copy when the holder fills
     logic                 ack_decoded;

@@ -15,6 +15,7 @@ module tag_unit
   input  logic [PORTS-1:0][2:0]              ack_valid,
   output logic [PORTS-1:0][2:0]              ack_ready,
   input  logic [PORTS-1:0][DESCRIPTOR_W-1:0] ack_data,
+  input  logic [PORTS-1:0][2:0]              ack_flushed,
 
   // SEND and FREE to the buffer manager, core clock
   output logic [2:0]                         command_valid,
@@ -42,6 +43,7 @@ module tag_unit
   // counters and upsets, tag clock unless named
   output logic [2:0][COUNTERS-1:0]           counter_increment,
   output logic [2:0][COUNT_W-1:0]            tags_in_use,
+  output logic [2:0]                         walk_done,
   output logic [2:0][2:0]                    upset_valid,
   output logic [2:0]                         voter_upset,
   output logic [11:0]                        upset_address,
@@ -113,13 +115,13 @@ module tag_unit
     .clk_tag(clk_tag), .rst_tag(rst_tag),
     .request_valid(engine_request_valid), .request_ready(engine_request_ready),
     .request_word(engine_request_word),
-    .ack_valid(ack_valid), .ack_ready(ack_ready), .ack_word(ack_data),
+    .ack_valid(ack_valid), .ack_ready(ack_ready), .ack_word(ack_data), .ack_flushed(ack_flushed),
     .command_valid(engine_command_valid), .command_ready(command_room), .command_word(engine_command_word),
     .event_valid(engine_event_valid), .event_ready(event_room), .event_word(engine_event_word),
     .time_gray(time_gray),
     .scrub_valid(scrub_valid), .scrub_ready(scrub_ready), .scrub_word(scrub_word), .scrub_done(scrub_done),
     .timeout_us(timeout_us), .resend_limit(resend_limit),
-    .counter_increment(counter_increment), .tags_in_use(tags_in_use),
+    .counter_increment(counter_increment), .tags_in_use(tags_in_use), .walk_done(walk_done),
     .upset_valid(upset_valid), .voter_upset(voter_upset), .upset_address(upset_address),
     .upset_descriptor_syndrome(upset_descriptor_syndrome),
     .upset_timer_syndrome(upset_timer_syndrome), .upset_free_syndrome(upset_free_syndrome)

@@ -285,10 +285,11 @@ module nic_core
   // tag engine with its fifos
   logic [2:0]                           command_valid, command_ready;
   logic [tag_pkg::COMMAND_W-1:0]        command_word;
-  logic [NUM_PORTS-1:0][2:0]            ack_valid, ack_ready;
+  logic [NUM_PORTS-1:0][2:0]            ack_valid, ack_ready, ack_flushed;
   logic [NUM_PORTS-1:0][71:0]           ack_data;
   logic [2:0][tag_pkg::COUNTERS-1:0]    tag_count;
   logic [2:0][tag_pkg::COUNT_W-1:0]     tags_in_use;
+  logic [2:0]                           tag_walk_done;
   logic [2:0][2:0]                      tag_upset_valid;
   logic [2:0]                           tag_voter_upset, tag_fifo_upset_tag, tag_fifo_upset_core;
   logic [11:0]                          tag_upset_address;
@@ -302,13 +303,13 @@ module nic_core
     .clk_core(clk_core), .rst_core(rst_core), .clk_tag(clk_tag), .rst_tag(rst_tag),
     .request_valid(request_valid), .request_ready(request_ready),
     .request_word({request_time, request_descriptor}),
-    .ack_valid(ack_valid), .ack_ready(ack_ready), .ack_data(ack_data),
+    .ack_valid(ack_valid), .ack_ready(ack_ready), .ack_data(ack_data), .ack_flushed(ack_flushed),
     .command_valid(command_valid), .command_ready(command_ready), .command_word(command_word),
     .event_valid(event_valid), .event_ready(event_ready), .event_word(event_word),
     .time_gray(time_gray),
     .scrub_valid(3'b000), .scrub_ready(), .scrub_word('0), .scrub_done(),
     .timeout_us(timeout), .resend_limit(resend_limit),
-    .counter_increment(tag_count), .tags_in_use(tags_in_use),
+    .counter_increment(tag_count), .tags_in_use(tags_in_use), .walk_done(tag_walk_done),
     .upset_valid(tag_upset_valid), .voter_upset(tag_voter_upset), .upset_address(tag_upset_address),
     .upset_descriptor_syndrome(tag_descriptor_syndrome), .upset_timer_syndrome(tag_timer_syndrome),
     .upset_free_syndrome(tag_free_syndrome),
@@ -398,7 +399,7 @@ module nic_core
       .record_valid(record_valid[port]), .record_ready(record_ready[port]), .record_data(record_data),
       .record_commit(record_commit[port]), .record_abort(record_abort[port]), .record_level(record_level[port]),
       .record_flushed(),
-      .ack_valid(ack_valid[port]), .ack_ready(ack_ready[port]), .ack_data(ack_data[port]), .ack_flushed(),
+      .ack_valid(ack_valid[port]), .ack_ready(ack_ready[port]), .ack_data(ack_data[port]), .ack_flushed(ack_flushed[port]),
       .request_valid(port_request_valid[port]), .request_ready(port_request_ready[port]),
       .request_data(port_request_data[port]), .request_flushed(port_request_flushed[port]),
       .rx_data(eth_rx_data[port]), .rx_ctl(eth_rx_ctl[port]), .tx_data(eth_tx_data[port]),
@@ -465,8 +466,8 @@ module nic_core
     logic core_walk_done;
     assign core_walk_done = !packetizer_busy[copy] && !filter_busy[copy] && buffer_ready[copy];
 
-    // the tag engine has no walk output, its walk shows only as stalled requests
-    assign status[copy].walk_done = {{NUM_PORTS{1'b1}}, 3'b111, sram_initialised[copy], 1'b1, core_walk_done};
+    assign status[copy].walk_done = {{NUM_PORTS{1'b1}}, 3'b111, sram_initialised[copy], tag_walk_done[copy],
+                                     core_walk_done};
     assign status[copy].sram_ready = sram_initialised[copy];
     for (genvar port = 0; port < NUM_PORTS; port++) begin : ports
       assign status[copy].port_up[port] = port_link_up[port][copy];

@@ -831,7 +831,12 @@ module tb_top;
     from = $realtime;
     case (what)
       "restart": tb_set($sformatf("farm_restart %0d", node), 1);
-      "silent": tb_set($sformatf("farm_path %0d", node), 0);
+      "silent": begin
+        // a packet's seventeenth timeout (TIMEOUT 100 us) must come before the credit wait (2,000 us)
+        spi_write(16'h0021, 32'd100);
+        spi_write(16'h0023, 32'd2000);
+        tb_set($sformatf("farm_path %0d", node), 0);
+      end
       default: tb_set($sformatf("farm_grant %0d", node), 0);
     endcase
     wait_us(tb_get("traffic_us"));

@@ -58,4 +58,16 @@ plant sweep_restart tb_tag_engine rtl/tag/tag_control_copy.sv \
   's/sweep_restart = voted.op == OP_EXPIRE/sweep_restart = 1'"'"'b0 \&\& voted.op == OP_EXPIRE/' || status=1
 plant fifo_room tb_tag_unit rtl/tag/tag_unit.sv \
   's/command_level\[i\] <= LEVEL_W.(FIFO_DEPTH - 3)/command_level[i] <= LEVEL_W'"'"'(FIFO_DEPTH - 1)/' || status=1
+plant resend_event tb_tag_engine rtl/tag/tag_control_copy.sv \
+  's/next.counters\[COUNT_RESENT\] = 1.b1;/next.counters[COUNT_RESENT] = 1'"'"'b1; next.event_send = 1'"'"'b1;/' || status=1
+plant stale_carry tb_tag_engine rtl/tag/tag_control_copy.sv \
+  's/next.stale_carry = (pipeline_stale/next.stale_carry = 1'"'"'b0 \&\& (pipeline_stale/' || status=1
+plant flushed_word tb_tag_engine rtl/tag/tag_control_copy.sv \
+  's/voted.ack_words == 2.d1 \&\& ack_flushed\[voted.ack_port\]/1'"'"'b0/' || status=1
+plant proposal_full tb_tag_engine rtl/tag/tag_control_copy.sv \
+  's/use_next = !voted.scan_discard \&\& !proposal_after;/use_next = !voted.scan_discard;/' || status=1
+plant proposal_level tb_tag_engine rtl/tag/tag_control_copy.sv \
+  's/proposal_after = voted.proposal_valid \&\& !(grant_point/proposal_after = !(grant_point/' || status=1
+plant walk_done tb_tag_unit rtl/tag/tag_engine.sv \
+  's/assign walk_done\[i\] = !state\[i\].walking;/assign walk_done[i] = 1'"'"'b1;/' || status=1
 exit $status

@@ -40,11 +40,9 @@ The core bank is reset by the supervisor reset, so a core reset clears only the 
 
 | What | Files | Resolution |
 |---|---|---|
-| Tag engine has no walk-done output | `tag_unit.sv` | RESET_STATUS bit 1 follows the tag reset only |
 | Packetizer `incarnation_used` has no input in the register port | `nic_packetizer.sv`, `nic_regs.sv` | left open, so INCARNATION does not follow raises |
 | SLOTS_DROPPED_RESTART (packetizer), STALE and RESYNC_DROPPED (filter) are not counted | `pkt_pkg.sv`, `filter_pkg.sv` | the register port answers 0x031A to 0x031C from the core bank with zero |
 | Ethernet port and tag engine take configuration copies without the change toggle | `nic_eth_port.sv`, `tag_unit.sv` | connected directly, the fields are quasi-static |
 | Tag engine scrub port | `tag_unit.sv` | tied idle, the engine's own walker scrubs |
 | MDIO controller does not exist | `nic_core.sv` | MDC, MDIO and its output enable are held low, MDIO_COMMAND has no effect |
-| Ethernet port `ack_flushed` (ACK FIFO read side) has no input in the tag engine | `nic_eth_port.sv`, `tag_unit.sv` | left open, so the ACK holder is not told that an rx reset emptied the FIFO |
 | Ethernet port `record_flushed` (transmit FIFO write side) has no input in the buffer manager | `nic_eth_port.sv`, `nic_buf.sv` | left open: the buffer manager aborts a record whose port was not ready in any clock of its read, which a flush of the transmit FIFO causes |

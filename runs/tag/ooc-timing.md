@@ -1,6 +1,6 @@
 # Tag engine out-of-context timing
 
-The tag engine alone (`tag_engine`, 4,096 tags, all three tables at full size) was synthesized with yosys and placed and routed with nextpnr-ecp5 0.11.1 out of context, with the tag clock constrained to 120 MHz (the 90 MHz tag clock with a third of margin). The target is not met after five attempts beyond the first engineer's four. The current RTL reaches 102.62 MHz and 102.41 MHz on seeds 1 and 2 (run 10), the best result so far. Run 6 reached 102.54 MHz on seed 1. That clears the 90 MHz functional clock by 14 %, not the third of margin that the target asks for.
+The tag engine alone (`tag_engine`, 4,096 tags, all three tables at full size) was synthesized with yosys and placed and routed with nextpnr-ecp5 0.11.1 out of context, with the tag clock constrained to 120 MHz (the 90 MHz tag clock with a third of margin). The target is not met after five attempts beyond the first engineer's four. Run 10 reached 102.62 MHz and 102.41 MHz on seeds 1 and 2, the best result so far, and the current RTL reaches 101.67 MHz and 101.87 MHz (run 11, `README.md` in this folder). Run 6 reached 102.54 MHz on seed 1. That clears the 90 MHz functional clock by 14 %, not the third of margin that the target asks for.
 
 Runs 1 to 4 used the `ooc` target of the flow, seed 1, static placer, no region constraints:
 
@@ -29,6 +29,7 @@ where `clock.py` holds `ctx.addClock("clk_tag", 120)`. Runs marked "none" leave 
 | 8 | pick registered a cycle ahead of the grant, EBR tiles placed by the script | blocks | not routed | not routed | 10,460 | 2,123 | 32 |
 | 9 | as run 8 | strips | 102.09 MHz | 100.24 MHz | 10,460 | 2,123 | 32 |
 | 10 | three reset wires, the data path resets from their vote | strips | 102.62 MHz | 102.41 MHz | 10,511 | 2,123 | 32 |
+| 11 | ACK FIFO flush input, stale carry, no resend event, scanner time-out test off the proposal tag and the scan address | strips | 101.67 MHz | 101.87 MHz | 10,762 | 2,195 | 32 |
 
 "Strips" are the rectangles now in `flow/floorplan/tag_engine.py`, all spanning columns 22 to 111: copy C on rows 29 to 35, copy A on rows 38 to 44, the EBR tiles on row 46, the data path on rows 47 to 50 and copy B on rows 51 to 57. From run 8 on the script places the 32 EBR tiles itself, the descriptor table nearest the centre spine, then the timer table and the free list. "Blocks" were compact rectangles of 36 by 20 tiles: copy A at columns 28 to 63 and rows 25 to 44, copy B at columns 66 to 101 on the same rows, copy C at columns 47 to 82 and rows 48 to 67, and the data path at columns 22 to 44 and rows 47 to 62.
 

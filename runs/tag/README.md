@@ -1,0 +1,75 @@
+# Tag engine: resend limit, cut ACK records, walk done and stale count
+
+Four faults of the tag engine were mended on top of commit 61014f8. The unit testbenches, the transport model's unit tests and the out-of-context timing were run on the result. The top-level cases were not part of this run.
+
+## Resend limit
+
+A healthy node whose ACKs were held 250 us (`top_late_ack_burst`) was declared down. Every packet sent during the late round trip expired in one scan pass, each resend reported event 2, and the scheduler counted those events since the destination's last ACK and declared it down at RESEND_LIMIT. A resend now reports no event. The only resend limit is the tag engine's own count of the resends of one packet (decision 4 of EXPIRE), which frees the entry and reports event 3 when that packet times out after RESEND_LIMIT resends. Every transmission waits at least TIMEOUT, so a destination is declared down only after RESEND_LIMIT + 1 timeouts of one packet, however many packets one late round trip expires. The transport model counted resends per destination in the same way as the old RTL, and now counts them per packet.
+
+A new model test cuts the path to node 3 for 200 us at a resend limit of 4, then restores it. It was run on the model of 61014f8 and on the changed model:
+
+| Model | Packets outstanding at the cut | Resends | Nodes declared down | Fragments delivered of accepted |
+|---|---|---|---|---|
+| 61014f8, per-destination count | 139 | 4 | 1 | 1,424 of 1,456 |
+| per-packet count | 139 | 135 | 0 | 1,392 of 1,392 |
+
+    FAIL down rule: a path lost for 200 us leaves its node up and every fragment delivered once (139 outstanding, 4 resends, 1 down)
+    515 passed, 1 failed            (61014f8 model)
+    516 passed, 0 failed            (changed model)
+
+## ACK record cut by a receive reset
+
+A reset of either side of a port's ACK FIFO empties it, but the ACK holder kept the first word of a record that it had taken alone and took the next record's head as its second word. From then on every record of that port was decoded from the halves of two records and counted stale. `dc_fifo` now has an output `flushed` (three bits, one a read copy), which is the read copy's reset hold: it rises at once with either side's reset and falls two read clocks after both are released. Each engine copy synchronizes the three copies' flags of every port in two stages and votes them, and while the flag of the holder's port is set a lone first word is dropped. The tag unit has the input `ack_flushed`, which defaults to zero, because the Ethernet ports do not yet bring the flag of their ACK FIFOs out to `nic_core`.
+
+`tb_tag_unit` now sends the last port's records through a receive-clock `dc_fifo` and resets its receive side in the clock in which the holder has taken a record's first word alone. `tb_tag_engine` raises the flag directly in the same state.
+
+## Walk done and stale count
+
+`tag_unit` has a `walk_done` output, one bit a copy from the copy's own registered walk flag, and `nic_core` puts it into RESET_STATUS bit 1 in place of the constant one. ACKS_STALE lost a count when the pipeline's stale decision and an unusable record at the holder fell in one clock, because the second assignment of the increment overwrote the first. A carry bit in the voted state now counts the second one a clock later, which holds neither event because ACK decisions are at least five clocks apart and decodes three.
+
+## Unit checks
+
+Each new check was seen to fail on a planted copy that puts the old behaviour back (`tb/unit/tag/run.sh`):
+
+| Planted fault | Old behaviour restored | Checks failed with it | Without it |
+|---|---|---|---|
+| `resend_event` | a resend reports an event | 7, among them "a burst of resends reports no destination event (6)" | pass |
+| `stale_carry` | no carry of the second stale count | 1, "ACKS_STALE counts every stale record (599 of 600)" | pass |
+| `flushed_word` | the lone first word is kept | 2 in `tb_tag_engine`, 2 in `tb_tag_unit` (run by hand) | pass |
+| `walk_done` | walk done tied to one | 2 | pass |
+| `proposal_full`, `proposal_level` | see timing below | 28 and 87,966 | pass |
+
+`tb_tag_engine` passes 52 checks and `tb_tag_unit` 19 in Icarus 13 and in the Verilator 5.046 builds of `scripts/coverage.py --only tag_engine,tag_unit`, and every planted fault of the run script is caught. The stale check saw the two stale events meet in one clock once in 600 records.
+
+## Out-of-context timing
+
+Synthesis and placement as in `ooc-timing.md` (strips, static placer, 120 MHz). The first version of the mends lost about 12 % on four seeds. Its critical path ran from the timer table's port B through the scanner's time-out test to the twelve `proposal_tag` bits, and on another build to the scan address through the proposal level of the odd cycle. Two changes take the test off those paths without changing what the scanner does. The tag of a used read is loaded whatever the test says, because a used read always finds the proposal register empty, and the odd cycle computes the proposal level from the voted register and the grant alone, because only a grant changes it in that cycle. `tb_tag_engine` asserts both in every clock.
+
+| Build | Seed 1 | Seed 2 | Seed 3 | Seed 4 | LUT4 | FF |
+|---|---|---|---|---|---|---|
+| 61014f8 | 102.62 MHz | 102.41 MHz | 99.89 MHz | 101.39 MHz | 10,511 | 2,123 |
+| mends, first version | 86.74 MHz | 91.20 MHz | 86.78 MHz | 90.28 MHz | 10,939 | 2,195 |
+| mends with the scanner paths split | 101.67 MHz | 101.87 MHz | 99.64 MHz | 100.17 MHz | 10,762 | 2,195 |
+
+The final build is 0.7 % below 61014f8 on the mean of four seeds, within the 2.7 MHz spread between seeds. Its critical paths run between copies through the voters (seed 1, 2.32 ns logic and 7.51 ns routing). The 120 MHz target is still missed.
+
+## Top-level cases
+
+The top-level testbench was built from this worktree (Verilator, `make -f tb/top/Makefile build JOBS=4`) and four cases were run with their default seed.
+
+| Case | 61014f8 (README) | This change |
+|---|---|---|
+| `top_late_ack_burst` | fails, node 2 declared down, 117 fragments dropped and counted | passes, 771 checks, 862 fragments delivered once, 34 resends, DOWN_BY_RESENDS 0 |
+| `top_late_ack` | passes | passes, 759 checks |
+| `top_smoke` | fails, 256 fragments over the latency bound | fails on the same 256 fragments only |
+| `top_silent_node` | passes | fails one check, "DOWN_BY_RESENDS reads 0" |
+
+`top_silent_node` still delivers every fragment once or counts it lost (4,192 delivered, 1,366 lost and counted, none missing), but the silent node is now declared down by the credit wait (DOWN_BY_CREDIT_WAIT 1) before any of its packets times out after 16 resends, which takes about 17 x 195 us. Until then its outstanding packets are resent every timeout (2,839 resends against 3,875 first sends). The case's check of DOWN_BY_RESENDS belongs to the former rule and stays as a failing check.
+
+    note 9722.519 us: transport counters: DATA_ALLOCATED 3875 DATA_RESENT 2839 ACKS_ACCEPTED 3376 EXPIRIES 2839 DOWN_BY_CREDIT_WAIT 1 SLOTS_DROPPED_DOWN 1110 PACKETS_RETIRED 499 FRAGMENTS_DROPPED_DOWN 282 ...
+    FAIL 9729.149 us: DOWN_BY_RESENDS reads 0
+    CASE top_silent_node: FAIL (6762 checks passed, 1 failed)
+
+## Not run or not checked
+
+The other top-level cases and the Murphi models were not run. The receive-reset cases cannot show the ACK holder's mend yet, because `ack_flushed` is not connected in `nic_core`. The message protocol model still counts resends since the destination's last ACK (Murphi models README). The packetizer still increments its resend count on event 2 and compares it with RESEND_LIMIT, and no event 2 arrives any more. A destination whose every ACK comes later than TIMEOUT and one scan pass is declared down after RESEND_LIMIT + 1 timeouts of one packet, and until then all of its outstanding packets are resent every timeout.

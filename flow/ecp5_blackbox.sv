@@ -100,6 +100,16 @@ module DELAYF #(
 endmodule
 
 (* blackbox *)
+module DELAYG #(
+  parameter string DEL_MODE = "USER_DEFINED",
+  parameter int    DEL_VALUE = 0
+) (
+  input  logic A,
+  output logic Z
+);
+endmodule
+
+(* blackbox *)
 module IDDRX2F #(
   parameter string GSR = "ENABLED"
 ) (

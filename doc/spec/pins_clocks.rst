@@ -399,7 +399,7 @@ The 1:4 gearing needs its CLKDIVF to start on a known edge clock edge. ``nic_ddr
 Resets
 ------
 
-Every domain has its own reset synchronizer ``nic_reset_sync``. It is three copies of a 4-stage chain (``copy_a``, ``copy_b``, ``copy_c``, kept through synthesis), and each stage loads the vote of the previous stage of all three copies, so a flipped stage is repaired on the next edge. The chains are never voted at their output. The domain reset is three wires, the last stage of each chain, and copy k of every unit in the domain takes wire k. A single data path takes the majority of the three wires, and so does every single I/O cell: the link gearing, the RGMII DDR registers and the SRAM DQ registers take one vote per domain in ``nic_top`` and ``nic_io_sram``, while the three SRAM pin registers take one wire each.
+Every domain has its own reset synchronizer ``nic_reset_sync``. It is three copies of a 4-stage chain (``copy_a``, ``copy_b``, ``copy_c``, kept through synthesis), and each stage loads the vote of the previous stage of all three copies, so a flipped stage is repaired on the next edge. The chains are never voted at their output. The domain reset is three wires, the last stage of each chain, and copy k of every unit in the domain takes wire k. A single data path takes the majority of the three wires. No pin is reset asynchronously by a requested reset while its clock runs. The SRAM pin registers take the sram reset synchronously and the link gearing takes only the edge clock start-up, both through resets of their own (table below). The RGMII transmit registers are reset only while PLL C is unlocked, the SRAM DQ registers have no reset, and the RGMII receive registers, which drive no pin, take the vote of their domain reset. A request therefore reaches the pins through the logic behind them, at a clock edge.
 
 Each chain copy is set asynchronously and cleared on the clock. The reset pin and the lock of the domain's PLL enter every copy as active-low sources, so each copy makes its own set and no single cell resets all three copies. A copy's chain is also set by the request bit of its own copy and, for link_l and link_r, by the done flag of its own copy of the edge clock start-up sequencer. The reset is released on the fourth edge of the domain clock after every cause has gone, and because every stage is voted the three wires are released on the same edge. A transient on the set of one copy asserts only that copy's wire, until the next edge, and the voted feedback of every unit restores the state of the copies that it reset.
 
@@ -439,7 +439,7 @@ Each chain copy is set asynchronously and cleared on the clock. The reset pin an
      - ``clk_rx[0]`` to ``clk_rx[3]``
      - nothing else, a missing PHY clock holds the reset because it cannot be released
 
-``reset_request`` carries three copies of the 10 request bits from the core, one for each chain copy. The oscillator domain has its own synchronizer, set by the reset pin only. ``vote_disagree`` reports, for each synchronizer, that one chain differs from the other two (bits 0 to 9 in the clock of their domain, bit 10 the oscillator synchronizer, bit 11 the two start-up sequencers), registered in its own clock, so the upset log can count repaired upsets.
+``reset_request`` carries three copies of the 10 request bits from the core, one for each chain copy. The oscillator domain has its own synchronizer, set by the reset pin only. ``vote_disagree`` reports, for each synchronizer, that one chain differs from the other two (bits 0 to 9 in the clock of their domain, bit 10 the oscillator synchronizer, bit 11 the two start-up sequencers), registered in its own clock, so the upset log can count repaired upsets. Bit 2 also carries the SRAM pin power-on synchronizer, and bits 3 and 4 the gearing synchronizers of their side.
 
 ``nic_core`` and the SRAM controller make further resets with the same module, each released on the fourth edge of its clock:
 
@@ -474,6 +474,14 @@ Each chain copy is set asynchronously and cleared on the clock. The reset pin an
      - ``clk_sram``
      - ``rst_core``
      - ring pointers and data path of the SRAM controller
+   * - ``rst_sram_power``
+     - ``clk_sram``
+     - ``rst_n`` low or PLL A unlocked
+     - asynchronous reset of the SRAM pin registers, which take ``rst_sram`` through a register of their own otherwise
+   * - ``rst_gearing_l``, ``rst_gearing_r``
+     - link clock of the side
+     - the side's edge clock start-up not at step 7
+     - the IDDRX2F and ODDRX2F of every lane of the side
 
 I/O layers
 ----------
@@ -482,6 +490,8 @@ Links
 ~~~~~
 
 Each data lane passes a DELAYF and an IDDRX2F. Each credit lane and each forwarded clock leave through an ODDRX2F, and the forwarded clock sends the pattern 1100 so that it takes the same output path as the credit lane. The link logic exchanges 4 bits per ``clk_link`` cycle with the gearing.
+
+The gearing is reset only by the edge clock start-up (``rst_gearing_l`` and ``rst_gearing_r``), which holds it while the divider starts. A reset or a disabled link leaves its gearing running, so the forwarded clock runs whenever PLL B is locked and the start-up has finished. A link in reset sends K28.5 of both disparities in turn on its credit lane. The 20 bits of that pair fall into five 4-bit groups that are all different, so the link's credit register steps through them from its own value and needs no other state. The character in flight when the reset begins is cut, so the board sees at most one invalid character before it realigns on the next comma. When the reset ends, the lane goes on with three commas and a whole credit word, because the encoder's pipeline restarts holding those characters.
 
 .. list-table:: Link I/O ports of ``nic_core``, per link
    :header-rows: 1
@@ -511,7 +521,7 @@ Each data lane passes a DELAYF and an IDDRX2F. Each credit lane and each forward
 RGMII
 ~~~~~
 
-RXD and RX_CTL pass an IDDRX1F clocked by the port's RXC, and TXD and TX_CTL an ODDRX1F clocked by ``clk_tx``. TXC comes from ``clk_tx_90`` through an ODDRX1F (1 then 0), so its rising edge is 2 ns after the data changes. The PHYs are assumed to delay RXC internally and to send TXD without an internal delay. Both are assumed figures of the I/O budget.
+RXD and RX_CTL pass a DELAYG of 49 taps and an IDDRX1F clocked by the port's RXC, which reaches the IOLOGIC through the primary clock network. TXD and TX_CTL leave through an ODDRX1F clocked by ``clk_tx``, and TXC comes from ``clk_tx_90`` through an ODDRX1F (1 then 0), so each TXC edge comes 2 ns after the data changes. The PHYs delay RXC internally (RGMII-ID) and add no delay to TXC. The transmit registers are reset only while PLL C is unlocked, and the port's own synchronous reset idles TX_CTL at a ``clk_tx`` edge. TXC runs through every reset.
 
 .. list-table:: RGMII ports of ``nic_core``, per port
    :header-rows: 1
@@ -532,10 +542,80 @@ RXD and RX_CTL pass an IDDRX1F clocked by the port's RXC, and TXD and TX_CTL an 
      - to the pins
      - bit 0 TX_EN, bit 1 TX_EN xor TX_ER
 
+The budget below takes the PHY figures of RGMII v2.0 as assumed, the cell delays from the Trellis timing database of speed grade 8 (``cells.json``) and the routing delays from nextpnr-ecp5 0.11.1. Neither database gives the delay of the primary clock network, which nextpnr models as zero. It is taken from the device's own compensation instead: nextpnr packs a DELAYG with ``DEL_MODE`` ``SCLK_ZEROHOLD`` as 59 taps, the data delay that makes the hold time at the pin zero for an input captured by a primary clock. That delay equals the insertion of RXC relative to RXD at the IOLOGIC (Δ) plus the IDDRX1F hold time, so Δ = 59 taps − 0.197 ns. A tap is assumed to be 25 ps, as for the link's DELAYF.
+
+.. list-table:: RGMII receive budget (ns), at the IOLOGIC, relative to an RXC edge at the pin
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - RXC period, data sampled on both edges
+     - 8.0
+     - 125 MHz
+   * - data valid before and after each RXC edge at the pins, t_s and t_h
+     - 1.0 and 1.0
+     - assumed, PHY with internal RXC delay, board skew included
+   * - pad to PIO output, LVCMOS25, RXC and RXD alike
+     - 0.826 to 0.876
+     - Trellis, ``PIO:IOTYPE=LVCMOS25``, PAD to PADDI
+   * - RXD, PIO to IOLOGIC
+     - 0.05
+     - nextpnr, routed
+   * - RXC, PIO to the primary clock buffer (DCCA)
+     - 0.25
+     - nextpnr, routed
+   * - primary clock network to the IOLOGIC
+     - not modelled
+     - nextpnr gives 0
+   * - Δ, RXC insertion less the RXD path
+     - 59 taps − 0.197 = 1.278
+     - ``SCLK_ZEROHOLD`` of nextpnr
+   * - IDDRX1F setup and hold
+     - 0.305 and 0.197
+     - Trellis, ``IOLOGIC:MODE=IDDRX1F``
+   * - DELAYG on RXD and RX_CTL, D
+     - 49 taps = 1.225
+     - this design
+
+Setup needs t_s + Δ − D − 0.305 ≥ 0 and hold needs t_h − Δ + D − 0.197 ≥ 0. With Δ and D both counted in taps, the setup margin is 1.0 + 10 taps − 0.502 = 0.75 ns and the hold margin 1.0 − 10 taps = 0.75 ns. The spread of the input buffer delays between two pins (0.05 ns) leaves 0.70 ns on each side, and a tap of 20 to 30 ps instead of 25 ps moves each margin by at most 0.05 ns. D is the balance point Δ − (0.305 − 0.197) / 2 = 1.224 ns, rounded to whole taps. Without the delay the hold margin would be 1.0 − 1.278 − 0.197 = −0.48 ns, so RXD and RX_CTL must not be captured directly.
+
+.. list-table:: RGMII transmit budget (ns), at the PHY pins
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - TXC after the data change, CLKOS of PLL C
+     - 2.0
+     - PLL setting
+   * - ODDRX1F clock to output, data and TXC alike
+     - 0.739 to 0.743
+     - Trellis, ``IOLOGIC:MODE=ODDRX1F``, CLK to IOLDO
+   * - PIO output, LVCMOS25, data and TXC alike
+     - 1.736 to 1.766
+     - Trellis, ``PIO:IOTYPE=LVCMOS25``, PADDO to PAD
+   * - skew of ``clk_tx`` and ``clk_tx_90`` at the IOLOGIC
+     - ±0.2
+     - assumed, nextpnr gives 0
+   * - half period of ``clk_tx``
+     - 4.0 ± 0.1
+     - assumed
+   * - board skew of TXC against TXD
+     - ±0.1
+     - assumed
+   * - PHY setup and hold, no internal delay
+     - 1.0 and 1.0
+     - assumed
+
+Data and TXC pass the same cells, so their spread adds 0.034 ns of skew. The PHY sees a setup time of 2.0 − 0.034 − 0.2 − 0.1 = 1.67 ns and a hold time of 3.9 − 2.0 − 0.034 − 0.2 − 0.1 = 1.57 ns, a margin of 0.67 and 0.57 ns. nextpnr-ecp5 accepts the ``INPUT_SETUP`` and ``CLOCK_TO_OUT`` preferences of an LPF without a message and ignores them, so the LPF gives RXC its frequency and no I/O timing, and these budgets are checked here only.
+
 SRAM
 ~~~~
 
 DQ has one input and one output register in its PIO, and a PIO holds exactly one output register. Fabric logic cannot sit between that register and the pad, so three copies of an I/O register voted after it are impossible. A vote placed before the single I/O register would leave one storage element whose upset puts a wrong address or a wrong write enable on the pins for a cycle, and the SRAM would store a valid codeword at the wrong address. Address and control (CEN, CE, WE, ADV/LD, OE) and the DQ output enable are therefore held in three fabric registers (``nic_sram_pin_copy``, instances ``copy_a``, ``copy_b`` and ``copy_c``), each loaded from its own copy of the controller, and their majority LUT drives the pad with the PIO register bypassed. The three registers are the only state between the controller copies and the pin. An upset changes one of them, the vote is unchanged, and the register is reloaded on the next edge, so one upset cannot emit a wrong address or command. DQ data is protected by its check bits instead.
+
+The sram reset is set asynchronously by a request from the core clock, so each pin register copy registers its wire of ``rst_sram`` once more and loads the idle values (deselected, clock enabled, DQ released) in the clock after that. The pins therefore change only at ``clk_sram`` edges, and they go idle on the same edge as the values that the controller drives after taking the reset. Only ``rst_sram_power`` sets the copies asynchronously. It is asserted while the reset pin is low or PLL A is unlocked, when ``clk_sram`` may not run, and the power-on walk rewrites every SRAM word after either, so a command cut by it cannot leave a wrong word behind. The DQ registers have no reset, because the voted output enable alone decides when DQ is driven and a reset net shared by all 72 bits could turn write data into the zero codeword.
 
 The price is a longer clock-to-pad time for address and control than for DQ, which sets the phase of the SRAM clock. ``check_io_cells.py`` confirms in the packed netlist that every DQ pin has an ``IREG_OREG`` SIOLOGIC and that no address or control pin has an I/O register.
 

@@ -9,7 +9,10 @@ module dc_fifo_write_copy #(
   localparam int STATE_W = (COMMIT ? 2 * PTR_W + 1 : PTR_W) + 1
 ) (
   input  logic                    clk,
+  // the sram domain reset also reaches the sram pin registers, which sample it as data
+  /* verilator lint_off SYNCASYNCNET */
   input  logic                    rst,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic                    rst_other,
 
   input  logic [2:0][STATE_W-1:0] state_all,

@@ -598,19 +598,27 @@ module nic_link
 
   always_ff @(posedge clk_link) begin
     if (rst_data) begin
+      // the characters in the pipeline restart as three commas and the K28.2 of a whole credit word, so the
+      // lane leaves reset without an invalid or headless character
       tx_fill <= '0;
       tx_load <= 1'b1;
       tx_index <= '0;
       tx_buffer <= '0;
-      tx_char <= '0;
-      tx_value <= '0;
-      tx_k <= 1'b0;
-      tx_disparity <= 1'b0;
-      tx_chosen <= '0;
-      tx_chosen_k <= 1'b0;
-      tx_table <= '0;
+      {tx_disparity, tx_char} <= encode_8b10b(nic_pkg::K28_5_COMMA, 1'b1, 1'b0);
+      tx_value <= nic_pkg::K28_5_COMMA;
+      tx_k <= 1'b1;
+      tx_chosen <= nic_pkg::K28_2_CREDIT;
+      tx_chosen_k <= 1'b1;
+      tx_table <= encode_tables(nic_pkg::K28_5_COMMA, 1'b1);
       tx_crc <= '0;
-      credit_bits <= '0;
+      // in reset the lane repeats K28.5 of both disparities, 20 bits whose five groups each name the next
+      case (credit_bits)
+        4'b1100: credit_bits <= 4'b0111;
+        4'b0111: credit_bits <= 4'b1101;
+        4'b1101: credit_bits <= 4'b0000;
+        4'b0000: credit_bits <= 4'b1010;
+        default: credit_bits <= 4'b1100;
+      endcase
     end else begin
       tx_chosen <= tx_select;
       tx_chosen_k <= tx_select_k;

@@ -126,17 +126,21 @@ module nic_regs
   assign spi_miso = miso_voted;
   assign phy_rst_n = ~phy_reset_voted;
 
-  // a register written into the log memory is taken from the voted shift register, less the start bit
+  // MDIO_COMMAND, the one register written into the log memory, is taken from the voted shift register with
+  // the start bit and the unused bits cleared
   logic [30:0] shift_voted;
+  logic [31:0] mdio_command;
 
   tmr_vote #(.WIDTH(31)) shift_vote (
     .a(state[0].shift[30:0]), .b(state[1].shift[30:0]), .c(state[2].shift[30:0]), .y(shift_voted)
   );
 
+  assign mdio_command = {1'b0, shift_voted} & MDIO_COMMAND_FIELDS;
+
   // upset log and counters
   nic_upset_log #(.CHANNELS(CHANNELS)) upset_log (
     .clk_core(clk_core), .rst_supervisor(rst_supervisor), .command(command),
-    .write_data({1'b0, shift_voted}),
+    .write_data(mdio_command),
     .report_valid(report_valid), .report_ready(report_ready), .report_data(report_data),
     .log_done(log_done), .log_value(log_value)
   );

@@ -116,25 +116,20 @@ module nic_upset_log
   logic [6:0]               detail_syndrome;
   logic                     key_double, detail_double, stamp_double;
 
-  // every column of these codes has odd weight, so a syndrome of even weight is a double error
-  assign key_double = key_syndrome != '0 && !(^key_syndrome);
-  assign detail_double = detail_syndrome != '0 && !(^detail_syndrome);
-  assign stamp_double = stamp_syndrome != '0 && !(^stamp_syndrome);
-
   /* verilator lint_off PINCONNECTEMPTY */
   secded_dec #(.DATA_W(12)) key_check (
     .codeword(checked[KEY_CODE_W-1:0]), .data(), .corrected(key_fixed), .single_error(),
-    .double_error(), .syndrome(key_syndrome)
+    .double_error(key_double), .syndrome(key_syndrome)
   );
 
   secded_dec #(.DATA_W(30)) detail_check (
     .codeword(checked[REPORT_CODE_W-1:KEY_CODE_W]), .data(), .corrected(detail_fixed), .single_error(),
-    .double_error(), .syndrome(detail_syndrome)
+    .double_error(detail_double), .syndrome(detail_syndrome)
   );
 
   secded_dec #(.DATA_W(16)) stamp_check (
     .codeword(checked[ENTRY_W-1:REPORT_CODE_W]), .data(), .corrected(stamp_fixed), .single_error(),
-    .double_error(), .syndrome(stamp_syndrome)
+    .double_error(stamp_double), .syndrome(stamp_syndrome)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -169,11 +164,9 @@ module nic_upset_log
   /* verilator lint_off PINCONNECTEMPTY */
   secded_dec #(.DATA_W(32)) counter_check (
     .codeword(counter_word), .data(), .corrected(counter_corrected), .single_error(),
-    .double_error(), .syndrome(counter_syndrome_now)
+    .double_error(counter_double_now), .syndrome(counter_syndrome_now)
   );
   /* verilator lint_on PINCONNECTEMPTY */
-
-  assign counter_double_now = counter_syndrome_now != '0 && !(^counter_syndrome_now);
 
   // a word with a double error is set to zero
   always_ff @(posedge clk_core) begin

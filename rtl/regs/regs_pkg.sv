@@ -12,6 +12,9 @@ package regs_pkg;
   localparam logic [6:0] WORD_MDIO     = 7'(COUNTER_ENTRIES + 1);
   localparam int         MEMORY_WORDS  = COUNTER_ENTRIES + 2;
 
+  // fields of MDIO_COMMAND that are stored: read, bus, PHY address, PHY register and write data
+  localparam logic [31:0] MDIO_COMMAND_FIELDS = 32'h63FF_FFFF;
+
   // domain numbers of the register map
   localparam logic [3:0] DOMAIN_CORE   = 4'd0;
   localparam logic [3:0] DOMAIN_TAG    = 4'd1;

@@ -12,14 +12,17 @@ module nic_clocks #(
   output logic [2:0]                          rst_tag,
   output logic                                clk_sram,
   output logic [2:0]                          rst_sram,
+  output logic [2:0]                          rst_sram_power,
   output logic                                clk_sram_out,
   output logic                                eclk_bank7,
   output logic                                eclk_bank6,
   output logic                                eclk_right,
   output logic                                clk_link_l,
   output logic [2:0]                          rst_link_l,
+  output logic [2:0]                          rst_gearing_l,
   output logic                                clk_link_r,
   output logic [2:0]                          rst_link_r,
+  output logic [2:0]                          rst_gearing_r,
   output logic                                clk_tx,
   output logic                                clk_tx_90,
   output logic [2:0]                          rst_tx,
@@ -244,6 +247,7 @@ module nic_clocks #(
   // domain resets
   logic [NUM_PORTS+5:0] domain_clock;
   logic [NUM_PORTS+5:0][2:0] domain_reset;
+  logic [NUM_PORTS+5:0] domain_disagree;
   logic [2:0][NUM_PORTS+5:0] source_down;
 
   assign domain_clock = {clk_rx, clk_tx, clk_link_r, clk_link_l, clk_sram, clk_tag, clk_core};
@@ -266,9 +270,41 @@ module nic_clocks #(
                       source_down[1][domain] | reset_request[1][domain],
                       source_down[0][domain] | reset_request[0][domain]}),
       .rst          (domain_reset[domain]),
-      .disagree     (vote_disagree[domain])
+      .disagree     (domain_disagree[domain])
     );
   end
+
+  // the sram pins take a request synchronously; their own asynchronous reset is the reset pin or a stopped sram
+  // clock, after either of which the power-on walk rewrites every sram word
+  logic sram_power_disagree;
+
+  nic_reset_sync #(.LOW(2)) sram_power (
+    .clk          (clk_sram),
+    .assert_low   ({rst_n, lock_a}),
+    .assert_reset (3'b000),
+    .rst          (rst_sram_power),
+    .disagree     (sram_power_disagree)
+  );
+
+  // the link gearing is reset only by the edge clock start-up, so the forwarded clock and the credit lane's
+  // commas run through a link reset
+  logic gearing_l_disagree, gearing_r_disagree;
+
+  nic_reset_sync gearing_l (
+    .clk          (clk_link_l),
+    .assert_low   (1'b1),
+    .assert_reset (~done_l),
+    .rst          (rst_gearing_l),
+    .disagree     (gearing_l_disagree)
+  );
+
+  nic_reset_sync gearing_r (
+    .clk          (clk_link_r),
+    .assert_low   (1'b1),
+    .assert_reset (~done_r),
+    .rst          (rst_gearing_r),
+    .disagree     (gearing_r_disagree)
+  );
 
   assign rst_core = domain_reset[DOMAIN_CORE];
   assign rst_tag = domain_reset[DOMAIN_TAG];
@@ -278,6 +314,23 @@ module nic_clocks #(
   assign rst_tx = domain_reset[DOMAIN_TX];
   assign rst_rx = domain_reset[DOMAIN_RX +: NUM_PORTS];
 
+  // the extra synchronizers share the flag of the domain whose clock they run on, merged in a register so
+  // that the copies reading the flags start their cones at flip-flops
+  logic                 sram_disagree, link_l_disagree, link_r_disagree;
+  logic [NUM_PORTS+5:0] domain_flags;
+
+  always_ff @(posedge clk_sram) sram_disagree <= domain_disagree[DOMAIN_SRAM] | sram_power_disagree;
+  always_ff @(posedge clk_link_l) link_l_disagree <= domain_disagree[DOMAIN_LINK_L] | gearing_l_disagree;
+  always_ff @(posedge clk_link_r) link_r_disagree <= domain_disagree[DOMAIN_LINK_R] | gearing_r_disagree;
+
+  always_comb begin
+    domain_flags = domain_disagree;
+    domain_flags[DOMAIN_SRAM] = sram_disagree;
+    domain_flags[DOMAIN_LINK_L] = link_l_disagree;
+    domain_flags[DOMAIN_LINK_R] = link_r_disagree;
+  end
+
+  assign vote_disagree[NUM_PORTS+5:0] = domain_flags;
   assign vote_disagree[NUM_PORTS+6] = osc_disagree;
   // both edge clock synchronizers run on the oscillator, their flags are merged in one register
   logic edge_disagree;

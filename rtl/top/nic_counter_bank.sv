@@ -128,15 +128,20 @@ module nic_counter_bank
     stage_word <= {stage_word[3:1], read_address};
   end
 
-  // stage 3: the syndrome split in two nibbles that select the flipped column; every column has odd
-  // weight, so an even syndrome is a double error
-  logic [15:0] syndrome_high, syndrome_low;
-  logic        double;
+  // stage 3: the syndrome split in two nibbles that select the flipped column; a nonzero syndrome that names
+  // no column is a double error, whatever its weight
+  logic [15:0]  syndrome_high, syndrome_low;
+  logic         double;
+  logic [255:0] column_syndrome;
+
+  for (genvar value = 0; value < 256; value++) begin : syndromes
+    assign column_syndrome[value] = |secded_pkg::secded64_error(8'(value));
+  end
 
   always_ff @(posedge clk) begin
     raw_late <= raw;
     syndrome_late <= syndrome;
-    double <= syndrome != '0 && !(^syndrome);
+    double <= syndrome != '0 && !column_syndrome[syndrome];
     for (int value = 0; value < 16; value++) begin
       syndrome_high[value] <= syndrome[7:4] == 4'(value);
       syndrome_low[value] <= syndrome[3:0] == 4'(value);

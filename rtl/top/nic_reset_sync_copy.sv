@@ -20,8 +20,11 @@ module nic_reset_sync_copy #(
     .y        (voted)
   );
 
-  // the active-low sources are shared nets, so each copy makes its own assert from them
+  // the active-low sources are shared nets, so each copy makes its own assert from them; a domain reset
+  // that sets a further synchronizer is also sampled as data by the sram pin registers
+  /* verilator lint_off SYNCASYNCNET */
   logic assert_any;
+  /* verilator lint_on SYNCASYNCNET */
   assign assert_any = assert_reset || !(&assert_low);
 
   // each stage shifts the voted value of the stage before it, so a flipped copy is repaired on the next edge

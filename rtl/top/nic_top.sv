@@ -39,6 +39,7 @@ module nic_top #(
   logic clk_link_l, clk_link_r, clk_tx, clk_tx_90;
   logic [NUM_PORTS-1:0] clk_rx;
   logic [2:0] rst_core, rst_tag, rst_sram, rst_link_l, rst_link_r, rst_tx;
+  logic [2:0] rst_sram_power, rst_gearing_l, rst_gearing_r;
   logic [NUM_PORTS-1:0][2:0] rst_rx;
   logic [2:0][NUM_PORTS+5:0] reset_request;
   logic [2:0] pll_locked;
@@ -55,14 +56,17 @@ module nic_top #(
     .rst_tag       (rst_tag),
     .clk_sram      (clk_sram),
     .rst_sram      (rst_sram),
+    .rst_sram_power(rst_sram_power),
     .clk_sram_out  (clk_sram_out),
     .eclk_bank7    (eclk_bank7),
     .eclk_bank6    (eclk_bank6),
     .eclk_right    (eclk_right),
     .clk_link_l    (clk_link_l),
     .rst_link_l    (rst_link_l),
+    .rst_gearing_l (rst_gearing_l),
     .clk_link_r    (clk_link_r),
     .rst_link_r    (rst_link_r),
+    .rst_gearing_r (rst_gearing_r),
     .clk_tx        (clk_tx),
     .clk_tx_90     (clk_tx_90),
     .rst_tx        (rst_tx),
@@ -71,15 +75,16 @@ module nic_top #(
     .vote_disagree (clock_vote_disagree)
   );
 
-  // the i/o cells are single, so each takes the vote of its domain's three resets
-  logic rst_io_link_l, rst_io_link_r, rst_io_tx;
+  // the i/o cells are single, so each takes the vote of its reset's three wires; the link gearing is reset
+  // only by the edge clock start-up, so a link reset leaves the forwarded clock and the credit lane running
+  logic rst_io_gearing_l, rst_io_gearing_r;
   logic [NUM_PORTS-1:0] rst_io_rx;
 
-  tmr_vote #(.WIDTH(3)) io_reset_vote (
-    .a ({rst_tx[0], rst_link_r[0], rst_link_l[0]}),
-    .b ({rst_tx[1], rst_link_r[1], rst_link_l[1]}),
-    .c ({rst_tx[2], rst_link_r[2], rst_link_l[2]}),
-    .y ({rst_io_tx, rst_io_link_r, rst_io_link_l})
+  tmr_vote #(.WIDTH(2)) io_reset_vote (
+    .a ({rst_gearing_r[0], rst_gearing_l[0]}),
+    .b ({rst_gearing_r[1], rst_gearing_l[1]}),
+    .c ({rst_gearing_r[2], rst_gearing_l[2]}),
+    .y ({rst_io_gearing_r, rst_io_gearing_l})
   );
 
   for (genvar port = 0; port < NUM_PORTS; port++) begin : rx_io_resets
@@ -91,16 +96,16 @@ module nic_top #(
   logic [NUM_LINKS-1:0] link_delay_move, link_delay_direction, link_delay_loadn, link_delay_cflag;
 
   for (genvar index = 0; index < NUM_LINKS; index++) begin : links
-    logic eclk, clk_link, rst_link;
+    logic eclk, clk_link, rst_gearing;
 
     assign eclk = index < 2 ? eclk_bank7 : index < NUM_LINKS / 2 ? eclk_bank6 : eclk_right;
     assign clk_link = index < NUM_LINKS / 2 ? clk_link_l : clk_link_r;
-    assign rst_link = index < NUM_LINKS / 2 ? rst_io_link_l : rst_io_link_r;
+    assign rst_gearing = index < NUM_LINKS / 2 ? rst_io_gearing_l : rst_io_gearing_r;
 
     nic_io_link io (
       .eclk            (eclk),
       .clk_link        (clk_link),
-      .rst_link        (rst_link),
+      .rst_link        (rst_gearing),
       .lvds_data_p     (lvds_data_p[index]),
       .lvds_credit_p   (lvds_credit_p[index]),
       .lvds_clk_p      (lvds_clk_p[index]),
@@ -129,7 +134,7 @@ module nic_top #(
       .rst_rx       (rst_io_rx[port]),
       .clk_tx       (clk_tx),
       .clk_tx_90    (clk_tx_90),
-      .rst_tx       (rst_io_tx),
+      .tx_unlocked  (!pll_locked[2]),
       .rx_data      (eth_rx_data[port]),
       .rx_ctl       (eth_rx_ctl[port]),
       .tx_data      (eth_tx_data[port]),
@@ -146,6 +151,7 @@ module nic_top #(
   nic_io_sram sram (
     .clk_sram      (clk_sram),
     .rst_sram      (rst_sram),
+    .rst_power     (rst_sram_power),
     .clk_sram_out  (clk_sram_out),
     .sram_dq       (sram_dq),
     .sram_addr     (sram_addr),

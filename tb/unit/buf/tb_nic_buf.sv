@@ -96,7 +96,7 @@ module tb_nic_buf;
   logic        fpga_drives = 1'b0;
 
   nic_io_sram io (
-    .clk_sram, .rst_sram, .clk_sram_out,
+    .clk_sram, .rst_sram, .rst_power(rst_por), .clk_sram_out,
     .sram_dq(pin_dq), .sram_addr(pin_addr), .sram_clk(pin_clk), .sram_cen_n(pin_cen_n),
     .sram_ce_n(pin_ce_n), .sram_we_n(pin_we_n), .sram_adv_ld(pin_adv_ld), .sram_oe_n(pin_oe_n),
     .addr(sram_addr), .cen_n(sram_cen_n), .ce_n(sram_ce_n), .we_n(sram_we_n), .adv_ld(sram_adv_ld),

@@ -167,6 +167,42 @@ module tb_counter_bank;
     else link_bank.counts.column[1].tile.tile.array[index] = !link_bank.counts.column[1].tile.tile.array[index];
   endtask
 
+  // flips three stored bits of word 3 of the link bank in the same clock
+  int triple [3];
+
+  task automatic flip_three();
+    int tile, bit_in_tile, index;
+    do @(posedge clk); while (!(link_bank.write && link_bank.write_address == 3));
+    #1;
+    for (int k = 0; k < 3; k++) begin
+      tile = triple[k] / 36;
+      bit_in_tile = triple[k] % 36;
+      index = 9 * (4 * 3 + bit_in_tile / 9) + bit_in_tile % 9;
+      if (tile == 0) link_bank.counts.column[0].tile.tile.array[index] = !link_bank.counts.column[0].tile.tile.array[index];
+      else link_bank.counts.column[1].tile.tile.array[index] = !link_bank.counts.column[1].tile.tile.array[index];
+    end
+  endtask
+
+  // three columns whose syndromes add up to 8'hCE, an odd syndrome that names no column
+  logic [7:0] column_code [72];
+  bit         triple_found = 0, ce_names_column = 0;
+
+  initial begin
+    for (int column = 0; column < 72; column++) begin
+      column_code[column] = secded_pkg::secded64_syndrome(72'(1) << column);
+      if (column_code[column] == 8'hCE) ce_names_column = 1;
+    end
+    for (int a = 0; a < 72; a++)
+      for (int b = a + 1; b < 72; b++)
+        for (int c = b + 1; c < 72; c++)
+          if (!triple_found && (column_code[a] ^ column_code[b] ^ column_code[c]) == 8'hCE) begin
+            triple[0] = a;
+            triple[1] = b;
+            triple[2] = c;
+            triple_found = 1;
+          end
+  end
+
 `ifdef QUICK
   localparam int LONG = 600;
 `else
@@ -253,6 +289,23 @@ module tb_counter_bank;
     check(value == 0, $sformatf("counter 6 restarts after a double error, reads %0d", value));
     link_read(7, value);
     check(value == 0, $sformatf("counter 7 restarts after a double error, reads %0d", value));
+
+    // three flipped bits with an odd syndrome that names no column are a double error as well, reported once,
+    // and the word restarts instead of being corrected on every sweep
+    begin
+      check(triple_found && !ce_names_column, "syndrome CE is odd and names no column");
+      flip_three();
+      link_count[6] = 0;
+      link_count[7] = 0;
+      repeat (400) @(posedge clk);
+      check(link_reports == 3 && link_double == 2,
+            $sformatf("an odd syndrome of no column is one uncorrectable report (%0d reports, %0d double)",
+                      link_reports, link_double));
+      link_read(6, value);
+      check(value == 0, $sformatf("counter 6 restarts after the odd syndrome, reads %0d", value));
+      link_read(7, value);
+      check(value == 0, $sformatf("counter 7 restarts after the odd syndrome, reads %0d", value));
+    end
 
     // upsets in one copy: a pending count and the sweep pointer
     running = 1;

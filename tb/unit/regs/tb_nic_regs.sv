@@ -255,6 +255,57 @@ module tb_nic_regs;
     spi_read(ADDR_LOG_ENTRY_LOW, value);
     check("second entry uncorrectable", value & 32'h0000FFFF, 32'h00005A03);
 
+    // three flipped detail bits whose syndrome is odd and names no column are counted as uncorrectable
+    // errors of the log's own ring, not as corrected ones
+    begin
+      logic [6:0] code [DETAIL_CODE_W];
+      int         flips [3];
+      bit         found, named;
+      logic [6:0] sum;
+      found = 0;
+      for (int column = 0; column < DETAIL_CODE_W; column++)
+        code[column] = secded_pkg::secded30_syndrome(DETAIL_CODE_W'(1) << column);
+      for (int a = 0; a < DETAIL_CODE_W; a++)
+        for (int b = a + 1; b < DETAIL_CODE_W; b++)
+          for (int c = b + 1; c < DETAIL_CODE_W; c++) begin
+            sum = code[a] ^ code[b] ^ code[c];
+            named = 0;
+            for (int column = 0; column < DETAIL_CODE_W; column++) if (code[column] == sum) named = 1;
+            if (!found && !named) begin
+              flips[0] = a;
+              flips[1] = b;
+              flips[2] = c;
+              found = 1;
+            end
+          end
+      check("an odd syndrome of no column exists", 32'(found), 32'd1);
+      report.uncorrectable = 1'b0;
+      send_report(report, (REPORT_CODE_W'(1) << (KEY_CODE_W + flips[0])) |
+                          (REPORT_CODE_W'(1) << (KEY_CODE_W + flips[1])) |
+                          (REPORT_CODE_W'(1) << (KEY_CODE_W + flips[2])));
+      #(500);
+
+      // the ring word is checked at each of the two reads of its entry
+      spi_read(ADDR_LOG_ENTRY_HIGH, value);
+      spi_read(ADDR_LOG_ENTRY_LOW, value);
+      #(500);
+      spi_read(16'h0444, value);
+      check("log ring corrected count after an odd syndrome of no column", value, 32'd0);
+      spi_read(16'h0445, value);
+      check("log ring uncorrectable count after an odd syndrome of no column", value, 32'd2);
+
+      // the log's own reports are read out, so the later checks find an empty log
+      for (int entry = 0; entry < 8; entry++) begin
+        spi_read(ADDR_LOG_STATUS, value);
+        if (value[15:0] != 16'd0) begin
+          spi_read(ADDR_LOG_ENTRY_HIGH, value);
+          spi_read(ADDR_LOG_ENTRY_LOW, value);
+        end
+      end
+      spi_read(ADDR_LOG_STATUS, value);
+      check("log empty after the odd syndrome entries", value, 32'd0);
+    end
+
     // reset request of the sram domain alone
     resets_seen = '0;
     spi_write(ADDR_CONTROL, 32'h0004_0001);
@@ -273,6 +324,14 @@ module tb_nic_regs;
     check("INCARNATION after a core reset", value, 32'd2);
     spi_read(ADDR_TRANSPORT_RESTARTS, value);
     check("TRANSPORT_RESTARTS", value, 32'd1);
+
+    // MDIO_COMMAND keeps its fields and reads zero in the unused bits
+    spi_write(ADDR_MDIO_COMMAND, 32'h1C00_0000);
+    spi_read(ADDR_MDIO_COMMAND, value);
+    check("MDIO_COMMAND unused bits", value, 32'd0);
+    spi_write(ADDR_MDIO_COMMAND, 32'hFFFF_FFFF);
+    spi_read(ADDR_MDIO_COMMAND, value);
+    check("MDIO_COMMAND fields", value, 32'h63FF_FFFF);
 
     // access to a domain held in reset
     hold[0] = 1'b1;

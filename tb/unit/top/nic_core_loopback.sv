@@ -207,6 +207,9 @@ module nic_core #(
   assign mdio_out = '0;
   assign mdio_oe = '0;
   assign phy_rst_n = {NUM_PORTS{!rst_core[0]}};
-  assign reset_request = '0;
+  // the testbench sets reset requests here, as the register port would
+  logic [2:0][NUM_PORTS+5:0] request = '0;
+
+  assign reset_request = request;
 
 endmodule

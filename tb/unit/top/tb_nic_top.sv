@@ -107,6 +107,41 @@ module tb_nic_top;
     end
   end
 
+  // pin monitors: the sram pins change only at clk_sram edges, the rgmii transmit pins only at clk_tx edges
+  realtime sram_edge_time = -1.0, tx_edge_time = -1.0;
+  bit      monitor_pins = 0;
+  integer  sram_pin_changes = 0, sram_pin_misses = 0, tx_pin_changes = 0, tx_pin_misses = 0;
+
+  always @(posedge dut.clk_sram) sram_edge_time = $realtime;
+  always @(posedge dut.clk_tx or negedge dut.clk_tx) tx_edge_time = $realtime;
+
+  always @(sram_addr or sram_cen_n or sram_ce_n or sram_we_n or sram_adv_ld or sram_oe_n or sram_dq) begin
+    if (monitor_pins) begin
+      sram_pin_changes++;
+      if ($realtime != sram_edge_time) begin
+        sram_pin_misses++;
+        if (sram_pin_misses <= 3) $display("sram pins change at %0t, last clk_sram edge at %0t", $realtime, sram_edge_time);
+      end
+    end
+  end
+
+  always @(rgmii_txd[3:0] or rgmii_tx_ctl[0]) begin
+    if (monitor_pins) begin
+      tx_pin_changes++;
+      if ($realtime != tx_edge_time) begin
+        tx_pin_misses++;
+        if (tx_pin_misses <= 3) $display("rgmii tx pins change at %0t, last clk_tx edge at %0t", $realtime, tx_edge_time);
+      end
+    end
+  end
+
+  // a reset request of one domain in all three copies, as the register port makes it
+  task automatic request_reset(input int domain, input realtime hold);
+    dut.core.request = {3{10'(1) << domain}};
+    #(hold);
+    dut.core.request = '0;
+  endtask
+
   real    edge_time;
   integer lag;
   integer matched;
@@ -193,6 +228,53 @@ module tb_nic_top;
     @(posedge dut.clk_sram);
     #1000;
     check(dut.sram_vote_disagree === 1'b0, "the copy is repaired on the next edge");
+
+    // sram and tx reset requests at 24 phases of their clocks; no pin may change between clock edges
+    monitor_pins = 1;
+    for (int phase = 0; phase < 24; phase++) begin
+      @(posedge dut.clk_sram);
+      #(8333.3 * phase / 24.0);
+      request_reset(2, 200000.0);
+      wait (dut.rst_sram == 3'b000);
+      repeat (8) @(posedge dut.clk_sram);
+    end
+    for (int phase = 0; phase < 24; phase++) begin
+      @(posedge dut.clk_tx);
+      #(8000.0 * phase / 24.0);
+      request_reset(5, 200000.0);
+      wait (dut.rst_tx == 3'b000);
+      repeat (8) @(posedge dut.clk_tx);
+    end
+    monitor_pins = 0;
+    check(sram_pin_changes > 100 && sram_pin_misses == 0,
+          $sformatf("sram pins change only at clk_sram edges under sram resets (%0d changes, %0d between edges)",
+                    sram_pin_changes, sram_pin_misses));
+    check(tx_pin_changes > 100 && tx_pin_misses == 0,
+          $sformatf("rgmii tx pins change only at clk_tx edges under tx resets (%0d changes, %0d between edges)",
+                    tx_pin_changes, tx_pin_misses));
+
+    // the forwarded clocks of a side run on through a reset of that side
+    begin
+      realtime last_edge, longest;
+      bit      requested;
+      requested = 0;
+      @(posedge lvds_clk_p[0]);
+      last_edge = $realtime;
+      longest = 0.0;
+      fork
+        begin
+          request_reset(3, 1000000.0);
+          requested = 1;
+        end
+        while (!requested) begin
+          @(posedge lvds_clk_p[0] or posedge requested);
+          if ($realtime - last_edge > longest) longest = $realtime - last_edge;
+          last_edge = $realtime;
+        end
+      join
+      check(longest < 6700.0, $sformatf("forwarded clock through a link_l reset, longest period %.1f ps", longest));
+      wait (dut.rst_link_l == 3'b000);
+    end
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

@@ -205,3 +205,17 @@ this measure), and no file of the unit changed in this pass. The largest items a
 register port copies (1,826 logic cells each, of which the parity of the copy's state is about 200 and
 the write of the 196 configuration bits about 290), the pending counts of the core clock bank (441 bits
 in each copy, about 270 CCU2C) and the dual-clock FIFOs of five channels (about 150 LUT4 each).
+
+## MDIO_COMMAND bits and double errors in the log and the banks
+
+MDIO_COMMAND stored the whole written word except the start bit, so bits 28 to 26 read back what was written (0x1C000000 read 0x1C000000). The word written into the log's counter memory is now masked to the named fields (`MDIO_COMMAND_FIELDS`, 0x63FFFFFF). Icarus gave an unknown read-back when the mask was applied in the port expression of `nic_upset_log`, so the masked word is a net of its own.
+
+The counter banks and the upset log called a syndrome a double error only when its weight was even. A nonzero syndrome of odd weight that names no column (three or more flipped bits) was then neither corrected nor reported as uncorrectable: a bank reported the word as corrected on every sweep and never repaired it. `nic_counter_bank` now takes a table of the 72 column syndromes, and `nic_upset_log` takes the `double_error` of `secded_dec`, which already follows the rule.
+
+| Check | Before | After |
+|---|---|---|
+| `tb_counter_bank`, syndrome 0xCE planted by three flips in a link bank word | 27 reports, 1 uncorrectable, counters 6 and 7 read 3 and 8 | one uncorrectable report, both counters 0 |
+| `tb_nic_regs`, detail code of a report with three flips of an odd syndrome, log ring counts | corrected 2, uncorrectable 0 | corrected 0, uncorrectable 2 (one for each read of the entry) |
+| `tb_nic_regs`, MDIO_COMMAND written 0x1C000000 and 0xFFFFFFFF | 0x1C000000, 0x7FFFFFFF | 0, 0x63FFFFFF |
+
+`tb/unit/glue/run.sh` gives 551 passed, 0 failed (QUICK), and `tb/unit/regs/run.sh` passes all five steps. The same parity rule remains in decoders outside this unit: the buffer manager, the SRAM controller, the Ethernet port and the packetizer.

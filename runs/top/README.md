@@ -60,6 +60,53 @@ The slowest paths are the domain resets, from the voter near the die centre to t
 
 - Hold comes from the SDF with nextpnr's delay model, which gives global clock nets no delay, so clock skew is not in the hold figures.
 - nextpnr does not time the edge clock to divided clock transfer inside the IOLOGIC, nor the bank 7 gearing clocked by the divider of bank 6.
-- The SRAM and RGMII budgets use assumed figures (the specification's Pins, clocks and resets).
+- The SRAM and RGMII budgets of the specification's Pins, clocks and resets mix assumed PHY, SRAM and board figures with cell and routing delays from the Trellis database and nextpnr. The delay of the primary clock network to an IOLOGIC is in neither, so the RGMII receive budget takes it from nextpnr's `SCLK_ZEROHOLD` tap count, and the tap size (25 ps) is assumed. No budget is checked by a tool, because nextpnr ignores the LPF's I/O timing preferences.
 - The triplicated copies are not yet in separate regions. The picture shows the reset copies mixed near the centre.
 - The models of the primitives are project-written and were not compared with silicon or a vendor model.
+
+## Output registers under requested resets
+
+A reset requested through CONTROL sets the domain's three synchronizer chains asynchronously from a core clock register. Several output registers took that reset as an asynchronous set or clear while their clock ran, so their pins changed at a moment fixed by the routed delay of the reset net, not at a clock edge:
+
+| Pins | Register and reset before | Now |
+|---|---|---|
+| SRAM address, CEN, CE, WE, ADV/LD, OE, DQ enable | `nic_sram_pin_copy`, each copy cleared by its wire of `rst_sram` | each copy registers its wire once and loads the idle values at the next `clk_sram` edge, set asynchronously only by `rst_sram_power` (reset pin or PLL A unlocked, after which the power-on walk rewrites the SRAM) |
+| SRAM DQ | `nic_io_sram` output register, cleared by the vote of `rst_sram` | no reset, the voted enable decides when DQ is driven |
+| RGMII TXD, TX_CTL | ODDRX1F `RST` from the vote of `rst_tx` | `RST` only while PLL C is unlocked, the port's synchronous reset idles TX_CTL at a `clk_tx` edge |
+| LVDS credit lanes and forwarded clocks | ODDRX2F `RST` from the vote of the side's link reset | `RST` from the gearing reset of the side, asserted only by the edge clock start-up |
+
+The IDDRX2F of the data lanes moved to the gearing reset with them. RGMII TXC and the SRAM clock pin had no reset. MDC and MDIO are held low by `nic_core`, and MISO and the PHY resets come from register port state reset only by the supervisor reset (reset pin or PLL A unlocked), so no requested reset reaches them. The link's credit register reset to zeros, so a link in reset or disabled sent a constant 0. It now steps through K28.5 of both disparities in reset (`rtl/link/nic_link.sv`). That exposed the end of the reset to the board: the encoder's pipeline restarted with a zero character, a table of zeros and a chosen D0.0 in place of the K28.2, so the first credit word went out headless. With zeros in reset the board was not aligned at that point and never saw it. The pipeline registers now reset to three commas and the K28.2, so the lane leaves reset with a whole credit word.
+
+New checks, each seen to fail on the RTL before the change:
+
+| Check | Before | After |
+|---|---|---|
+| `tb_nic_top`, sram requests at 24 phases of `clk_sram`, SRAM pins change only at its edges | 69 of 2,785 changes between edges | none between edges, Icarus and Verilator |
+| `tb_nic_top`, tx requests at 24 phases of `clk_tx`, TXD and TX_CTL change only at its edges | 11 of 2,065 between edges | none between edges |
+| `tb_nic_top`, forwarded clock of link 0 through a 1 us link_l request | longest period 1,000,000 ps | 6,666.7 ps |
+| `tb/unit/top/run.sh`, `tb_link_commas`, credit lane in reset from power-on and after running | 0 commas in 40 characters, twice | 40 alternating commas, twice |
+| `tb_link_commas`, the lane as a board decodes it for 150 clocks from 20 clocks before the end of a reset | 11 characters misplaced (with commas in reset but the old pipeline reset) | 0 misplaced, 4 whole credit words |
+
+`make top-tb` now gives 23 passed, 0 failed in Icarus and in Verilator.
+
+    sram pins change at 2567847396, last clk_sram edge at 2567500175
+    FAIL sram pins change only at clk_sram edges under sram resets (2785 changes, 69 between edges)
+    FAIL forwarded clock through a link_l reset, longest period 1000000.0 ps
+
+Synthesis and `make pack` of the whole design pass with the change (`check_io_cells: 170 of 184 pins checked, 0 problems`), and `tmr_check.py` passes on 10,742 protected bits (46,726 flip-flops). The first netlist of the change failed `tmr_check.py`: the two new synchronizers' disagreement flags were merged into the flags of their domain by an OR outside any copy, and each register port copy synchronizes the OR of all twelve flags, so the three copies shared that LUT (`core.registers.copy_*.disagree_sync.stage[0]: copies a and b share 3 cells, such as core.clock_vote_disagree_LUT4_Z`). The merged flags are now registered in their own clock.
+
+Top-level cases on the integrated design (`make -f tb/top/Makefile build JOBS=4`, seed 1) after the change: `top_spi_registers` 42 checks passed, `top_reset_sram` 704, `top_reset_link_l` 3,492 (5,308 fragments delivered once), `top_reset_link_r` 3,493 and `top_reset_rx1` 693, none failed. `top_smoke` delivers its 818 fragments once and fails only the latency check (256 over the bound, worst 96.03 us), as before. Two intermediate builds failed there and were mended before these runs. With commas in reset but the old encoder reset, each of the three cases run failed `link n credit lane characters out of place` on all eight links (9 protocol errors each, one headless credit word). With `rst_sram_power` set by PLL A alone, each of them also failed `sram write data for 00000 not driven` at 0.408 us: the lock of the PLL model is low from time 0, so that chain saw no rising edge and the pin registers kept the random values of `--x-initial unique` until the first `clk_sram` edge, which the SRAM model took as a write. In the device the configuration sets them. Adding the reset pin to that chain, which the power-on walk follows anyway, gives the edge.
+
+Not done: the SRAM write that the SRAM has taken when an sram reset arrives still finds DQ released at its data phase, because the enable goes idle one edge after the command (the controller replays the write after the reset). The checks run with the placeholder core, so the controller and the Ethernet port were not in them, and a request that lands within the setup window of the registers that sample it is not simulated.
+
+## RGMII input delay
+
+The receive budget of the specification needs the data delayed by about the primary clock insertion of RXC, which neither timing database gives: nextpnr's SDF has 250 ps from the RXC PIO to its DCCA and 0 for the global network. A probe design with one port on the pins of port 0 showed what nextpnr-ecp5 0.11.1 packs for each named DELAYG mode (`DELAY.DEL_VALUE` in the text configuration):
+
+| `DEL_MODE` | taps |
+|---|---|
+| `SCLK_CENTERED` | 39 |
+| `SCLK_ALIGNED` | 50 |
+| `SCLK_ZEROHOLD` | 59 |
+
+The budget takes `SCLK_ZEROHOLD` as the insertion plus the IDDRX1F hold (0.197 ns, Trellis `cells.json`) and balances setup and hold at 49 taps, 0.75 ns each way. `nic_io_rgmii` now has a `DELAYG` of 49 taps on RXD and RX_CTL, and `sim/prim/DELAYG.v` models it. The packed netlist of the whole design carries `DELAY.DEL_VALUE` 49 on every RXD and RX_CTL IOLOGIC, and `check_io_cells.py` still reports `170 of 184 pins checked, 0 problems`. The same probe showed that nextpnr accepts `INPUT_SETUP` and `CLOCK_TO_OUT` in an LPF without a message and does nothing with them, so none was added. The delay was not measured on a board, and the 25 ps tap is assumed.

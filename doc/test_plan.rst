@@ -147,6 +147,46 @@ Each case runs short frames with stalls, errors and drifting clocks unless it sa
      - the testbench covers at least 90 % of the RTL's lines (Line coverage, below)
      - release
      - failing: 90.8 % of 4,459 lines by the passing runs and 92.8 % by all runs, with ``top_smoke`` failing and ``tb_tag_engine`` and ``nic_link_tb`` failing under Verilator (``runs/coverage/README.md``)
+   * - ``top_rated_point``
+     - the rated point of the sizing section after the SRAM walk: 2.4 Gb/s over eight links, fragments of 60 to 180 bytes with exponential gaps, boards that send whenever their credit allows, FLUSH_TIME 10, SLOT_THRESHOLD 24, ASSIGN_BLOCK 1 to 3 and two to four farm nodes by seed, no loss, 1.5 ms of traffic; every first transmission within 50 us of its fragment's last word
+     - sizing, interface (Delivery), DR-29
+     - fails on the present RTL: 176 of 3,155, 71 of 3,236 and 139 of 3,113 fragments over 50 us on seeds 1 to 3, worst 76.04 us, every other check passes (``runs/tb/README.md``)
+   * - ``top_credit_return``
+     - node 1 of two gets no credit until about 200 slots wait for it at 1.2 Gb/s, then its credit returns; every first transmission to node 0 stays within 50 us
+     - interface (Delivery), DR-29
+     - fails on the present RTL: 4 of 197 fragments to node 0 over 50 us after the credit returned with about 195 slots waiting, worst 57.25 us, none before (``runs/tb/README.md``)
+   * - ``top_reset_status_walk``
+     - RESET_STATUS bit 1 is set 6.5 us after a tag and after a core reset request, during the tag engine's walk, and clear once the walks end
+     - registers (RESET_STATUS), clocks and resets
+     - fails on the present RTL: RESET_STATUS reads 0x00000001 6.5 us after either request (``runs/tb/README.md``)
+   * - ``top_nak_received``
+     - a NAK without a body is taken and counted (FRAMES_RECEIVED and NAK_RECEIVED +1), and NAKs with 4, 8 and 12-byte bodies have the wrong length for their type and are rejected (FRAMES_REJECTED +1)
+     - formats, Ethernet port, duplicate filter
+     - fails on the present RTL: the NAK without a body is rejected (``runs/tb/README.md``)
+   * - ``top_mdio_unused_bits``
+     - bits [28:26] of MDIO_COMMAND read zero after a write of 0x1C000000, and the named fields read back
+     - registers
+     - fails on the present RTL: reads 0x1C000000 (``runs/tb/README.md``)
+   * - ``top_assign_partial``
+     - an ASSIGN of one event inside a block raises ASSIGN_PARTIAL by one, with blocks of 1,024 and of 16 events
+     - packetizer, registers
+     - fails on the present RTL: ASSIGN_PARTIAL +2 with either block size (``runs/tb/README.md``)
+   * - ``top_acks_stale``
+     - minimum ACK frames for no tag in use at line rate on all four ports, a third replaced by runts, four rounds of 150 frames a port; ACKS_STALE rises by exactly the ACK records of each round
+     - registers (transport counters), interface (Where requests meet)
+     - fails on the present RTL: ACKS_STALE one short in rounds 0 and 2 (``runs/tb/README.md``)
+   * - ``top_link_outputs_in_reset``
+     - across a reset request of link_l and of link_r, the side's forwarded clocks run on with no gap of more than one period and its credit lanes carry only K28.5 while in reset, and a link disabled in LINK_ENABLE sends only K28.5 on its credit lane
+     - interface (pins), clocks and resets
+     - fails on the present RTL: the forwarded clocks stop for 233 to 240 ns and the credit lanes carry no comma in reset, the disabled link's lane no character (``runs/tb/README.md``)
+   * - ``top_age_port_disable``
+     - traffic at 1 Gb/s with PORT_ENABLE 0 for 200 us; the age of every DATA frame counts from the arrival of its oldest fragment, within the harness's 12 us allowance for the frames ahead in the port's transmit FIFO
+     - formats (age), interface (Delivery)
+     - fails on the present RTL: 21 DATA frames with ages up to 208 us short (``runs/tb/README.md``)
+   * - ``top_sram_error_count``
+     - at 0.6 Gb/s after sram, tx and receive resets, single and double errors on the SRAM read bus, single errors in stored words and errors planted in the burst after the last read, then a transport restart; the corrected and uncorrectable counters of unit 10 equal its log entries since its reset, with no entry lost
+     - protection (upset log)
+     - passes on the present RTL on seeds 1 and 3 to 8, the fault it was written for was not reproduced; seed 2 fails on the SRAM model's check of write data at the sram reset (``runs/tb/README.md``)
 
 Unit testbenches
 ----------------
@@ -251,6 +291,10 @@ Unit testbenches
      - the shared library
      - common
      - passing, 25 steps, with the flush flags of both sides checked in every FIFO run (``runs/fifo/README.md``, ``runs/tmr_check/README.md``, ``runs/eth/README.md`` run 16)
+   * - ``counter_bank_syndrome`` (``tb/unit/counter_bank``)
+     - a link bank word holding three flipped bits with syndrome 0xCE, which names no column, is reported once as uncorrectable and both its counters restart from zero
+     - common (SECDED), registers (counter banks)
+     - fails on the present RTL: 187 corrected reports in 3,000 clocks, counters not restarted (``runs/tb/README.md``)
 
 Model runs
 ----------

@@ -238,6 +238,232 @@ void advance(double time_ps) {
   if (harness->model) nic_model_advance(harness->model, uint64_t(harness->now_ps));
 }
 
+// latency by destination, credit lane characters, frames made for the nic and sram bit errors
+
+struct NodeLatency {
+  uint64_t first_sends = 0, fragments = 0, over = 0;
+  double worst_us = 0;
+};
+
+struct LaneCharacters {
+  uint64_t commas = 0, others = 0, invalid = 0, realigned = 0, commas_in_reset = 0, others_in_reset = 0;
+};
+
+struct RequestSeen {
+  bool seen = false;
+  uint8_t flags = 0, incarnation = 0;
+  uint32_t sequence = 0;
+};
+
+std::map<int, NodeLatency> node_latency;
+std::array<LaneCharacters, num_links> lane_characters;
+std::map<int, RequestSeen> requests_seen;
+uint64_t acks_made = 0, runts_made = 0, stored_flips = 0, read_flips[3] = {};
+uint32_t last_read_address = 0;
+
+// idle characters after a fragment, exponential with the mean of +gap_mean_chars
+int exponential_gap() {
+  double mean = harness->setting("gap_mean_chars");
+  if (mean <= 0) return 0;
+  return int(std::lround(std::exponential_distribution<double>(1.0 / mean)(harness->random)));
+}
+
+// the first-send latency of every fragment, kept for each destination
+void watch_first_send(const nic_model_header &header, const uint8_t *body, int body_length, double start_ps) {
+  if (header.flags & 0x40) return;
+  NodeLatency &node = node_latency[header.destination];
+  ++node.first_sends;
+  for (int word = 0; word + 8 <= body_length;) {
+    uint64_t value = 0;
+    for (int i = 0; i < 8; ++i) value |= uint64_t(body[word + i]) << (8 * i);
+    int chunk_length = int(value >> 48) & 0xFF;
+    auto found = harness->arrivals.find((value >> 56 & 7) << 32 | uint32_t(value));
+    if ((value >> 59 & 1) && found != harness->arrivals.end() && found->second.time_ps >= 0) {
+      double latency_us = (start_ps - found->second.time_ps) / 1e6;
+      ++node.fragments;
+      if (latency_us > harness->setting("latency_bound_us", 50)) ++node.over;
+      node.worst_us = std::max(node.worst_us, latency_us);
+    }
+    if (chunk_length == 0) break;
+    word += 8 * (1 + (chunk_length + 7) / 8);
+  }
+}
+
+// characters of the credit lane: -1 an invalid character, -2 a comma off the character boundary
+void watch_lane(const Board &board, int symbol) {
+  LaneCharacters &lane = lane_characters[board.link];
+  bool in_reset = symbol >= 0 && harness->setting(format("lane_in_reset %d", board.link)) != 0;
+  if (symbol == -2) {
+    ++lane.realigned;
+  } else if (symbol == -1) {
+    ++lane.invalid;
+  } else if (symbol == k28_5) {
+    ++lane.commas;
+    if (in_reset) ++lane.commas_in_reset;
+  } else {
+    ++lane.others;
+    if (in_reset) ++lane.others_in_reset;
+  }
+}
+
+// the session of the last CREDIT or ASSIGN of each farm node, for an ASSIGN made in its name
+void watch_request(const std::vector<uint8_t> &frame) {
+  if (frame.size() < 34 || ((frame[14] & 0xF) != 3 && (frame[14] & 0xF) != 4)) return;
+  RequestSeen &request = requests_seen[frame[16] << 8 | frame[17]];
+  request.seen = true;
+  request.flags = frame[15];
+  request.incarnation = frame[20];
+  request.sequence = uint32_t(frame[22]) << 16 | uint32_t(frame[23]) << 8 | frame[24];
+}
+
+std::vector<uint8_t> frame_to_nic(const nic_model_header &header, const std::vector<uint8_t> &body) {
+  uint32_t prefix = uint32_t(harness->setting("mac_prefix"));
+  std::vector<uint8_t> frame(2048);
+  size_t length = nic_model_encode_frame(&header, prefix, uint64_t(prefix) << 16 | header.source, body.data(),
+                                         body.size(), frame.data(), frame.size());
+  frame.resize(length);
+  return frame;
+}
+
+nic_model_header header_to_nic(uint8_t type, uint16_t source) {
+  nic_model_header header{};
+  header.type = type;
+  header.source = source;
+  header.destination = harness->config.nic_node;
+  header.incarnation = 1;
+  return header;
+}
+
+void flip_bits(uint32_t address, int count) {
+  int first = harness->range(0, 71), second = first;
+  while (count == 2 && second == first) second = harness->range(0, 71);
+  for (int bit : {first, second}) {
+    if (bit < 64) harness->sram_data[address] ^= uint64_t(1) << bit;
+    else harness->sram_check[address] ^= uint8_t(1u << (bit - 64));
+    if (count == 1) break;
+  }
+}
+
+// one or two flipped bits on the read bus, the stored word unchanged
+void read_bus_error(uint32_t address, svBitVecVal *data) {
+  last_read_address = address;
+  double single = harness->setting("read_flip_single"), both = harness->setting("read_flip_double");
+  if (single <= 0 && both <= 0) return;
+  double draw = harness->uniform();
+  int count = draw < both ? 2 : draw < both + single ? 1 : 0;
+  if (count == 0) return;
+  int first = harness->range(0, 71), second = first;
+  while (count == 2 && second == first) second = harness->range(0, 71);
+  data[first / 32] ^= 1u << (first % 32);
+  if (count == 2) data[second / 32] ^= 1u << (second % 32);
+  ++read_flips[count];
+}
+
+// a single flipped bit in a word just written
+void stored_error(uint32_t address) {
+  double share = harness->setting("write_flip_share");
+  if (share <= 0 || harness->uniform() >= share) return;
+  flip_bits(address, 1);
+  ++stored_flips;
+}
+
+void split_key(const std::string &key, std::string &name, int &index) {
+  size_t space = key.rfind(' ');
+  name = space == std::string::npos ? key : key.substr(0, space);
+  index = space == std::string::npos ? 0 : atoi(key.c_str() + space + 1);
+}
+
+bool small_fault_set(const std::string &key, double value) {
+  std::string name;
+  int index = 0;
+  split_key(key, name, index);
+  if (name == "inject_nak") {
+    // ahead of every frame held for the port, so that it is the next one to leave
+    harness->phys[index & 3].frames.push_front(frame_to_nic(header_to_nic(5, 5), std::vector<uint8_t>(size_t(value))));
+  } else if (name == "inject_acks") {
+    // minimum ACK frames for no tag in use, a third of them replaced by runts of 20 to 63 bytes
+    for (int i = 0; i < int(value); ++i) {
+      if (harness->uniform() < 1.0 / 3.0) {
+        std::vector<uint8_t> runt(size_t(harness->range(20, 63)));
+        for (auto &byte : runt) byte = uint8_t(harness->range(0, 255));
+        harness->phys[index & 3].frames.push_back(runt);
+        ++runts_made;
+        continue;
+      }
+      nic_model_header header = header_to_nic(2, uint16_t(harness->range(0, 3)));
+      header.incarnation = uint8_t(harness->range(1, 255));
+      header.peer_incarnation = uint8_t(harness->range(1, 255));
+      header.sequence = uint32_t(harness->range(0, 0xFFFFFF));
+      header.tag = uint16_t(harness->range(0, 4095));
+      harness->phys[index & 3].frames.push_back(frame_to_nic(header, {}));
+      ++acks_made;
+    }
+  } else if (name == "inject_assign") {
+    // the next request of farm node value in its own session, sent on port index
+    RequestSeen &request = requests_seen[int(value)];
+    check(request.seen, format("a request of node %d was seen before the ASSIGN made in its name", int(value)));
+    nic_model_header header = header_to_nic(4, uint16_t(value));
+    request.sequence = (request.sequence + 1) & 0xFFFFFF;
+    header.flags = request.flags & 0x80;
+    header.incarnation = request.incarnation;
+    header.sequence = request.sequence;
+    std::vector<uint8_t> body(8);
+    uint32_t first = uint32_t(harness->setting("assign_first")), last = uint32_t(harness->setting("assign_last"));
+    for (int i = 0; i < 4; ++i) {
+      body[i] = uint8_t(first >> (24 - 8 * i));
+      body[4 + i] = uint8_t(last >> (24 - 8 * i));
+    }
+    harness->phys[index & 3].frames.push_back(frame_to_nic(header, body));
+  } else if (name == "plant_ahead") {
+    // one or two flipped bits in a word of the burst after the last one read, where the scrub goes next
+    uint32_t address = ((last_read_address | 31) + 1 + uint32_t(harness->range(0, 31))) & 0xFFFFF;
+    flip_bits(address, int(value));
+    note(format("%d bits flipped in sram word %05x", int(value), address));
+  } else if (name == "lane_clear") {
+    lane_characters[index & 7] = LaneCharacters();
+  } else if (name == "node_latency_clear") {
+    node_latency.clear();
+  } else {
+    return false;
+  }
+  return true;
+}
+
+// the phys read their settings every clock, so other keys are turned away at once
+bool small_fault_get(const std::string &key, double &value) {
+  bool known = false;
+  for (const char *prefix : {"lane_", "node_", "rx_pending", "acks_made", "runts_made", "stored_flips", "read_flips",
+                             "nic_hellos"})
+    if (key.compare(0, strlen(prefix), prefix) == 0) known = true;
+  if (!known) return false;
+  std::string name;
+  int index = 0;
+  split_key(key, name, index);
+  const LaneCharacters &lane = lane_characters[index & 7];
+  auto found = node_latency.find(index);
+  const NodeLatency node = found == node_latency.end() ? NodeLatency() : found->second;
+  const Phy &phy = harness->phys[index & 3];
+  if (name == "lane_commas") value = double(lane.commas);
+  else if (name == "lane_others") value = double(lane.others);
+  else if (name == "lane_invalid") value = double(lane.invalid);
+  else if (name == "lane_realigned") value = double(lane.realigned);
+  else if (name == "lane_others_in_reset") value = double(lane.others_in_reset);
+  else if (name == "lane_commas_in_reset") value = double(lane.commas_in_reset);
+  else if (name == "node_first_sends") value = double(node.first_sends);
+  else if (name == "node_fragments") value = double(node.fragments);
+  else if (name == "node_over") value = double(node.over);
+  else if (name == "node_worst_us") value = node.worst_us;
+  else if (name == "node_synced") value = double(harness->synced_nodes.count(index));
+  else if (name == "nic_hellos") value = double(harness->frames_by_type[0][6]);
+  else if (name == "rx_pending") value = double(phy.frames.size() + (phy.position < phy.current.size() ? 1 : 0));
+  else if (name == "acks_made") value = double(acks_made);
+  else if (name == "runts_made") value = double(runts_made);
+  else if (name == "stored_flips") value = double(stored_flips);
+  else if (name == "read_flips") value = double(read_flips[index == 2 ? 2 : 1]);
+  else return false;
+  return true;
+}
+
 // boards
 
 uint32_t fragment_words(uint16_t length) { return 1 + (length + 7) / 8; }
@@ -346,6 +572,7 @@ uint16_t next_symbol(Board &board) {
       board.idle_left = 1;
       double stall = harness->setting("stall_share");
       if (stall > 0 && harness->uniform() < stall) board.idle_left += harness->range(1, int(harness->setting("stall_max", 64)));
+      board.idle_left += exponential_gap();
     }
     return symbol;
   }
@@ -562,6 +789,7 @@ void credit_bit(Board &board, int value) {
   ++board.bits_seen;
   bool boundary = board.bit_phase >= 0 && board.bits_seen >= 10;
   if (comma && !boundary) {
+    watch_lane(board, -2);
     // a comma off the current character boundary realigns the receiver
     board.bit_phase = 0;
     ++board.alignments;
@@ -576,12 +804,14 @@ void credit_bit(Board &board, int value) {
   bool disparity_error = false;
   int symbol = line_code::decode(board.window, board.rx_disparity, disparity_error);
   if (symbol < 0 || disparity_error) {
+    watch_lane(board, -1);
     if (++board.code_errors >= 4) {
       board.bit_phase = -1;
       board.in_word = false;
     }
     return;
   }
+  watch_lane(board, symbol);
   credit_symbol(board, symbol);
 }
 
@@ -611,6 +841,7 @@ void data_frame_checks(Phy &phy, const uint8_t *frame, size_t length) {
   int body_length = nic_model_parse_frame(frame, length, uint32_t(harness->setting("mac_prefix")), &header,
                                           body.data(), body.size());
   if (body_length < 0) return;
+  watch_first_send(header, body.data(), body_length, phy.start_ps);
   if (header.flags & 0x40) ++harness->data_resent;
   else ++harness->data_first;
   double oldest = 1e30;
@@ -952,6 +1183,7 @@ extern "C" {
 
 void tb_set(const char *key_text, double value) {
   std::string key = key_text;
+  if (small_fault_set(key, value)) return;
   int index = 0;
   auto indexed = [&](const char *prefix) {
     size_t length = strlen(prefix);
@@ -1009,6 +1241,8 @@ void tb_set(const char *key_text, double value) {
 
 double tb_get(const char *key_text) {
   std::string key = key_text;
+  double found = 0;
+  if (small_fault_get(key, found)) return found;
   int index = 0;
   auto indexed = [&](const char *prefix) {
     size_t length = strlen(prefix);
@@ -1182,6 +1416,7 @@ void phy_rx_cycle(int port, double now_ps, char *data, svBit *valid, svBit *erro
     phy.position = 0;
     ++phy.injected;
     trace_frame("to nic", port & 3, frame.data(), frame.size());
+    watch_request(frame);
     double share = harness->setting("rx_corrupt_share");
     bool damaged = share > 0 && harness->uniform() < share;
     if (damaged) {
@@ -1242,6 +1477,7 @@ void sram_write(int address, const svBitVecVal *data) {
   harness->sram_data[index] = uint64_t(data[0]) | uint64_t(data[1]) << 32;
   harness->sram_check[index] = uint8_t(data[2]);
   ++harness->sram_writes;
+  stored_error(index);
 }
 
 void sram_read(int address, svBitVecVal *data) {
@@ -1250,6 +1486,7 @@ void sram_read(int address, svBitVecVal *data) {
   data[1] = uint32_t(harness->sram_data[index] >> 32);
   data[2] = harness->sram_check[index];
   ++harness->sram_reads;
+  read_bus_error(index, data);
 }
 
 }  // extern "C"

@@ -936,6 +936,449 @@ module tb_top;
     tb_set("check_delivery", 0);
   endtask
 
+  // latency bound and small fault cases
+
+  // the forwarded clocks, watched for a gap longer than one period
+  bit  clock_watch;
+  real clock_last [8];
+  real clock_gap_worst [8];
+
+  for (genvar link = 0; link < 8; link++) begin : clock_gaps
+    always @(posedge lvds_clk_p[link]) begin
+      if (clock_watch && clock_last[link] >= 0.0 && $realtime - clock_last[link] > clock_gap_worst[link])
+        clock_gap_worst[link] = $realtime - clock_last[link];
+      clock_last[link] = $realtime;
+    end
+  end
+
+  // A credit word already on its way out when the reset rises may still end, so the lane counts as in
+  // reset from 100 ns after the rise.
+  bit lane_reset_watch;
+
+  always @(posedge rst_link_l) begin
+    #(100000.0);
+    if (lane_reset_watch && rst_link_l) for (int link = 0; link < 4; link++) tb_set($sformatf("lane_in_reset %0d", link), 1);
+  end
+
+  always @(posedge rst_link_r) begin
+    #(100000.0);
+    if (lane_reset_watch && rst_link_r) for (int link = 4; link < 8; link++) tb_set($sformatf("lane_in_reset %0d", link), 1);
+  end
+
+  always @(negedge rst_link_l) for (int link = 0; link < 4; link++) tb_set($sformatf("lane_in_reset %0d", link), 0);
+  always @(negedge rst_link_r) for (int link = 4; link < 8; link++) tb_set($sformatf("lane_in_reset %0d", link), 0);
+
+  // power-on without word lock of the links, for the cases that need no fragments
+  task automatic power_on(input logic [31:0] mask);
+    tb_set("check_delivery", 0);
+    configure(1023);
+    wait_ready(3000, mask, ready);
+    tb_check(ready, $sformatf("STATUS shows %08x after power-on", mask));
+  endtask
+
+  task automatic read_port(input int port, input int offset, output logic [31:0] counted);
+    spi_read(PORT_COUNTERS + 16'(16 * port + offset), counted);
+  endtask
+
+  // the rated point with the 50 us bound on every first transmission
+  task automatic case_rated_point();
+    start_traffic();
+    wait_us(tb_get("traffic_us"));
+    finish_traffic(1, 1, 1);
+    for (int node = 0; node < int'(tb_get("farm_nodes")); node++)
+      tb_note($sformatf("node %0d: %0.0f fragments first sent, %0.0f over 50 us, worst %0.2f us", node,
+                        tb_get($sformatf("node_fragments %0d", node)), tb_get($sformatf("node_over %0d", node)),
+                        tb_get($sformatf("node_worst_us %0d", node))));
+  endtask
+
+  // node 1 gets no credit until about 200 slots wait for it, and node 0 must not wait behind them
+  task automatic case_credit_return();
+    real start;
+    tb_set("farm_grant 1", 0);
+    start_traffic();
+    start = $realtime;
+    while (tb_get("node_first_sends 1") < 512.0 && $realtime - start < 4000.0 * US) wait_us(20);
+    tb_check(tb_get("node_first_sends 1") >= 512.0, $sformatf("node 1 used its first 512 credits (%0.0f first sends)",
+                                                             tb_get("node_first_sends 1")));
+    start = $realtime;
+    value = 0;
+    while (value < 32'(tb_get("withheld_slots")) && $realtime - start < 1500.0 * US) begin
+      wait_us(20);
+      spi_read(SLOTS_IN_USE, value);
+    end
+    tb_note($sformatf("credit of node 1 returned with SLOTS_IN_USE %0d", value));
+    tb_check(value >= 32'(tb_get("withheld_slots")), $sformatf("slots waited for the credit of node 1, SLOTS_IN_USE %0d",
+                                                               value));
+    tb_check(tb_get("node_fragments 0") > 0 && tb_get("node_over 0") == 0,
+             $sformatf("before the credit returned: %0.0f of %0.0f fragments to node 0 over 50 us, worst %0.2f us",
+                       tb_get("node_over 0"), tb_get("node_fragments 0"), tb_get("node_worst_us 0")));
+
+    // from here on the latency of node 0 is counted afresh
+    tb_set("node_latency_clear", 1);
+    tb_set("farm_grant 1", 1);
+    wait_us(tb_get("traffic_us"));
+    finish_traffic(1, 1, 1);
+    tb_check(tb_get("node_fragments 0") > 0 && tb_get("node_over 0") == 0,
+             $sformatf("after the credit returned: %0.0f of %0.0f fragments to node 0 over 50 us, worst %0.2f us",
+                       tb_get("node_over 0"), tb_get("node_fragments 0"), tb_get("node_worst_us 0")));
+    tb_note($sformatf("node 1 after the credit returned: %0.0f fragments, %0.0f over 50 us, worst %0.2f us",
+                      tb_get("node_fragments 1"), tb_get("node_over 1"), tb_get("node_worst_us 1")));
+  endtask
+
+  task automatic case_reset_status_walk();
+    string names [2] = '{"core", "tag"};
+    power_on(32'h0000_001F);
+    for (int domain = 1; domain >= 0; domain--) begin
+      reset_domains(10'(1 << domain));
+      wait_us(2.5);
+      spi_read(RESET_STATUS, value);
+      tb_check(value[1] == 1'b1, $sformatf("RESET_STATUS reads %08x 6.5 us after a %s reset request, bit 1 clear",
+                                          value, names[domain]));
+      wait_us(80);
+      spi_read(RESET_STATUS, value);
+      tb_check(value[1:0] == 2'b00, $sformatf("RESET_STATUS reads %08x 90 us after a %s reset request", value,
+                                             names[domain]));
+    end
+  endtask
+
+  // Every port is held, and each NAK is put ahead of the frames held for port 3 and let through alone, so
+  // that the counters see no other frame.
+  task automatic case_nak_received();
+    logic [31:0] received, rejected, naks, received_after, rejected_after, naks_after;
+    real frames, start;
+    power_on(32'h000F_001F);
+    while (tb_get("nic_hellos") == 0 && $realtime < 3000.0 * US) wait_us(10);
+    tb_check(tb_get("nic_hellos") > 0, "the nic probes its peers, so its quiet time is over");
+    hold_network(1);
+    for (int body = 0; body <= 12; body += 4) begin
+      read_port(3, 4, received);
+      read_port(3, 8, rejected);
+      spi_read(16'h0315, naks);
+      frames = tb_get("injected 3");
+      tb_set("inject_nak 3", body);
+      tb_set("rx_hold 3", 0);
+      start = $realtime;
+      while (tb_get("injected 3") == frames && $realtime - start < 10.0 * US) #(20000);
+      tb_set("rx_hold 3", 1);
+      wait_us(20);
+      read_port(3, 4, received_after);
+      read_port(3, 8, rejected_after);
+      spi_read(16'h0315, naks_after);
+      tb_check(tb_get("injected 3") == frames + 1.0, $sformatf("one frame sent to port 3 with the %0d-byte NAK", body));
+      if (body == 0)
+        tb_check(received_after == received + 1 && naks_after == naks + 1 && rejected_after == rejected,
+                 $sformatf("NAK without a body: FRAMES_RECEIVED +%0d, NAK_RECEIVED +%0d, FRAMES_REJECTED +%0d",
+                           received_after - received, naks_after - naks, rejected_after - rejected));
+      else
+        tb_check(received_after == received && naks_after == naks && rejected_after == rejected + 1,
+                 $sformatf("NAK with a %0d-byte body: FRAMES_RECEIVED +%0d, NAK_RECEIVED +%0d, FRAMES_REJECTED +%0d",
+                           body, received_after - received, naks_after - naks, rejected_after - rejected));
+    end
+    hold_network(0);
+  endtask
+
+  task automatic case_mdio_unused_bits();
+    power_on(32'h0000_001F);
+    spi_write(16'h0030, 32'h1C00_0000);
+    spi_read(16'h0030, value);
+    tb_check(value == 32'h0, $sformatf("MDIO_COMMAND reads %08x after writing 1c000000", value));
+    spi_write(16'h0030, 32'h7EA5_1234);
+    spi_read(16'h0030, value);
+    tb_check(value == 32'h62A5_1234, $sformatf("MDIO_COMMAND reads %08x after writing 7ea51234", value));
+    spi_write(16'h0030, 32'h0);
+  endtask
+
+  // an ASSIGN of one event inside a block of 1,024 events, then inside a block of 16
+  task automatic case_assign_partial();
+    logic [31:0] partial, delivered, partial_after, delivered_after;
+    power_on(32'h000F_001F);
+    while (tb_get("node_synced 0") == 0 && $realtime < 6000.0 * US) wait_us(20);
+    tb_check(tb_get("node_synced 0") != 0, "node 0 resynchronised");
+
+    // node 0 sends its own ASSIGNs first
+    delivered = 32'hFFFF_FFFF;
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      wait_us(20);
+      spi_read(16'h030D, delivered_after);
+      if (delivered_after == delivered) break;
+      delivered = delivered_after;
+    end
+    tb_set("assign_first", 32'h6643_4F34);
+    tb_set("assign_last", 32'h6643_4F34);
+    for (int block = 10; block >= 4; block -= 6) begin
+      spi_write(16'h0025, 32'(block));
+      wait_us(5);
+      spi_read(16'h030B, partial);
+      spi_read(16'h030D, delivered);
+      tb_set("inject_assign 0", 0);
+      wait_us(30);
+      spi_read(16'h030B, partial_after);
+      spi_read(16'h030D, delivered_after);
+      tb_check(delivered_after == delivered + 1, $sformatf("REQUESTS_DELIVERED +%0d for the ASSIGN with blocks of 2^%0d",
+                                                           delivered_after - delivered, block));
+      tb_check(partial_after == partial + 1, $sformatf("ASSIGN_PARTIAL +%0d for one event inside a block of 2^%0d events",
+                                                       partial_after - partial, block));
+    end
+  endtask
+
+  task automatic case_acks_stale();
+    logic [31:0] stale, accepted, stale_after, accepted_after, records [4], records_after [4];
+    longint counted;
+    real start, pending;
+    power_on(32'h000F_001F);
+    wait_us(50);
+    for (int round = 0; round < 4; round++) begin
+      spi_read(ACKS_STALE, stale);
+      spi_read(ACKS_ACCEPTED, accepted);
+      for (int port = 0; port < 4; port++) read_port(port, 10, records[port]);
+      for (int port = 0; port < 4; port++) tb_set($sformatf("inject_acks %0d", port), 150);
+      start = $realtime;
+      do begin
+        wait_us(5);
+        pending = 0.0;
+        for (int port = 0; port < 4; port++) pending += tb_get($sformatf("rx_pending %0d", port));
+      end while (pending > 0.0 && $realtime - start < 1000.0 * US);
+      wait_us(20);
+      spi_read(ACKS_STALE, stale_after);
+      spi_read(ACKS_ACCEPTED, accepted_after);
+      counted = 0;
+      for (int port = 0; port < 4; port++) begin
+        read_port(port, 10, records_after[port]);
+        counted += longint'(records_after[port] - records[port]);
+      end
+      tb_note($sformatf("round %0d: %0.0f ACK frames and %0.0f runts made so far, %0d ACK records", round,
+                        tb_get("acks_made"), tb_get("runts_made"), counted));
+      tb_check(counted > 0, $sformatf("round %0d: ACK records counted", round));
+      tb_check(longint'(stale_after - stale) == counted, $sformatf("round %0d: ACKS_STALE rose by %0d for %0d ACK records",
+                                                                    round, stale_after - stale, counted));
+      tb_check(accepted_after == accepted, $sformatf("round %0d: ACKS_ACCEPTED rose by %0d", round,
+                                                     accepted_after - accepted));
+    end
+  endtask
+
+  task automatic lane_window_start(input int first, input int count);
+    for (int link = first; link < first + count; link++) begin
+      tb_set($sformatf("lane_clear %0d", link), 1);
+      clock_last[link] = -1.0;
+      clock_gap_worst[link] = 0.0;
+    end
+    clock_watch = 1'b1;
+  endtask
+
+  task automatic lane_window_end(input int first, input int count);
+    clock_watch = 1'b0;
+    for (int link = first; link < first + count; link++)
+      if (clock_last[link] < 0.0 || $realtime - clock_last[link] > clock_gap_worst[link])
+        clock_gap_worst[link] = clock_last[link] < 0.0 ? 1.0e12 : $realtime - clock_last[link];
+  endtask
+
+  // (b) a reset request of each side, then (a) link 2 disabled
+  task automatic case_link_outputs_in_reset();
+    string names [2] = '{"link_l", "link_r"};
+    real started;
+    power_on(32'h0300_0007);
+    wait_us(20);
+    lane_reset_watch = 1'b1;
+    for (int side = 0; side < 2; side++) begin
+      lane_window_start(4 * side, 4);
+      wait_us(2);
+      started = $realtime;
+      reset_domains(10'(1 << (3 + side)));
+      while (reset_released[3 + side] < started && $realtime - started < 50.0 * US) wait_us(0.05);
+      wait_us(5);
+      lane_window_end(4 * side, 4);
+      for (int link = 4 * side; link < 4 * side + 4; link++) begin
+        tb_check(clock_gap_worst[link] < 1.5 * 6666.7,
+                 $sformatf("%s reset: forwarded clock of link %0d stopped for %0.1f ns", names[side], link,
+                           clock_gap_worst[link] / 1000.0));
+        tb_check(tb_get($sformatf("lane_commas_in_reset %0d", link)) >= 3 &&
+                 tb_get($sformatf("lane_others_in_reset %0d", link)) == 0,
+                 $sformatf("%s reset: credit lane of link %0d carried %0.0f commas and %0.0f other characters in reset (%0.0f invalid characters and %0.0f realignments around it)",
+                           names[side], link, tb_get($sformatf("lane_commas_in_reset %0d", link)),
+                           tb_get($sformatf("lane_others_in_reset %0d", link)), tb_get($sformatf("lane_invalid %0d", link)),
+                           tb_get($sformatf("lane_realigned %0d", link))));
+      end
+    end
+    lane_reset_watch = 1'b0;
+
+    spi_write(16'h0028, 32'h0000_00FB);
+    wait_us(2);
+    lane_window_start(2, 1);
+    wait_us(20);
+    lane_window_end(2, 1);
+    tb_check(tb_get("lane_commas 2") >= 1100.0 && tb_get("lane_others 2") == 0 && tb_get("lane_invalid 2") == 0 &&
+             tb_get("lane_realigned 2") == 0,
+             $sformatf("disabled link 2: credit lane carried %0.0f commas, %0.0f other and %0.0f invalid characters, %0.0f realignments in 20 us",
+                       tb_get("lane_commas 2"), tb_get("lane_others 2"), tb_get("lane_invalid 2"),
+                       tb_get("lane_realigned 2")));
+    tb_check(clock_gap_worst[2] < 1.5 * 6666.7, $sformatf("disabled link 2: forwarded clock stopped for %0.1f ns",
+                                                         clock_gap_worst[2] / 1000.0));
+    spi_write(16'h0028, 32'h0000_00FF);
+  endtask
+
+  // the ports are disabled for 200 us, and every DATA age must still count from the arrival
+  task automatic case_age_port_disable();
+    start_traffic();
+    wait_us(60);
+    spi_write(16'h0027, 32'h0);
+    wait_us(200);
+    spi_write(16'h0027, 32'hF);
+    wait_us(tb_get("traffic_us"));
+    finish_traffic(1, 1, 1);
+    tb_check(tb_get("age_checked") > 0, "DATA ages checked");
+  endtask
+
+  // Drains up to 64 entries of the upset log and counts the corrected and uncorrectable entries of the sram
+  // controller. A reading of two registers takes 13 us, so a log that holds more is not read out whole.
+  task automatic drain_log(inout longint corrected, inout longint uncorrectable, inout longint lost,
+                           inout longint entries, output bit emptied);
+    logic [31:0] status, high, low;
+    int units [32];
+    string line;
+    units = '{default: 0};
+    emptied = 1'b0;
+    spi_read(16'h0500, status);
+    lost += longint'(status[31:16]);
+    line = $sformatf("upset log holds %0d entries:", status[9:0]);
+    for (int i = 0; i < 64 && !emptied; i++) begin
+      spi_read(16'h0501, high);
+      spi_read(16'h0502, low);
+      emptied = !low[0];
+      if (emptied) break;
+      entries++;
+      units[high[31:27]]++;
+      if (high[31:27] == 5'd10 && !low[2]) begin
+        if (low[1]) uncorrectable++;
+        else corrected++;
+      end
+    end
+    foreach (units[unit]) if (units[unit] != 0) line = {line, $sformatf(" unit %0d %0d", unit, units[unit])};
+    tb_note(line);
+    spi_read(16'h0500, status);
+    lost += longint'(status[31:16]);
+  endtask
+
+  task automatic case_sram_error_count();
+    longint corrected, uncorrectable, lost, entries, ignored [3];
+    int domains [6] = '{2, 5, 6, 7, 8, 9};
+    bit emptied;
+    logic [31:0] base_corrected, base_uncorrectable, corrected_now, uncorrectable_now, corrected_again,
+                 uncorrectable_again;
+    start_traffic();
+    tb_set("check_delivery", 0);
+
+    // resets may cut frames, and double errors abort them
+    tb_set("cut_from_ps", $realtime);
+    tb_set("cut_until_ps", 1.0e15);
+    wait_us(40);
+    foreach (domains[i]) begin
+      reset_domains(10'(1 << domains[i]));
+      wait_us(30);
+    end
+
+    // the count starts after the sram reset, with an empty log
+    ignored = '{0, 0, 0};
+    entries = 0;
+    drain_log(ignored[0], ignored[1], ignored[2], entries, emptied);
+    tb_check(emptied, "upset log emptied before the count starts");
+    if (!emptied) return;
+    spi_read(16'h0428, base_corrected);
+    spi_read(16'h0429, base_uncorrectable);
+    corrected = 0;
+    uncorrectable = 0;
+    lost = 0;
+    entries = 0;
+
+    tb_set("read_flip_single", 4.0e-3);
+    tb_set("read_flip_double", 1.0e-3);
+    tb_set("write_flip_share", 1.0e-3);
+    for (int step = 0; step < 8; step++) begin
+      wait_us(40);
+      tb_set("plant_ahead", 1 + step % 2);
+      if (step == 4) drain_log(corrected, uncorrectable, lost, entries, emptied);
+    end
+    reset_domains(10'(1 << 1));
+    wait_us(150);
+    tb_set("read_flip_single", 0);
+    tb_set("read_flip_double", 0);
+    tb_set("write_flip_share", 0);
+    tb_set("traffic", 0);
+    wait_us(200);
+
+    // the counters are read on both sides of a drain, until no report came in between
+    for (int attempt = 0; attempt < 5; attempt++) begin
+      spi_read(16'h0428, corrected_now);
+      spi_read(16'h0429, uncorrectable_now);
+      drain_log(corrected, uncorrectable, lost, entries, emptied);
+      spi_read(16'h0428, corrected_again);
+      spi_read(16'h0429, uncorrectable_again);
+      if (emptied && corrected_again == corrected_now && uncorrectable_again == uncorrectable_now) break;
+    end
+    tb_note($sformatf("sram errors made: %0.0f single and %0.0f double on the read bus, %0.0f stored; %0d log entries read",
+                      tb_get("read_flips 1"), tb_get("read_flips 2"), tb_get("stored_flips"), entries));
+    tb_check(emptied && corrected_again == corrected_now && uncorrectable_again == uncorrectable_now,
+             "upset log emptied and sram controller counters steady across the last drain");
+    tb_check(lost == 0, $sformatf("no log entry lost (%0d lost), so the count can be compared", lost));
+    tb_check(corrected > 0 && uncorrectable > 0, $sformatf("%0d corrected and %0d uncorrectable sram controller entries logged",
+                                                          corrected, uncorrectable));
+    tb_check(longint'(corrected_again - base_corrected) == corrected,
+             $sformatf("sram controller corrected count rose by %0d, %0d entries logged", corrected_again - base_corrected,
+                       corrected));
+    tb_check(longint'(uncorrectable_again - base_uncorrectable) == uncorrectable,
+             $sformatf("sram controller uncorrectable count rose by %0d, %0d entries logged",
+                       uncorrectable_again - base_uncorrectable, uncorrectable));
+  endtask
+
+  // settings of these cases that the models need before they start
+  task automatic small_fault_settings();
+    case (case_name)
+      "top_rated_point": begin
+        // 120 bytes on average take 134 characters, and 58 idle ones after each give 2.4 Gb/s over eight links
+        tb_set("fragment_min", 60);
+        tb_set("fragment_max", 180);
+        tb_set("stall_share", 0);
+        tb_set("gap_mean_chars", 57);
+        tb_set("farm_nodes", 4 - seed % 3);
+        tb_set("assign_events", 1 << (1 + seed % 3));
+        tb_configure($sformatf("25:%0x", 1 + seed % 3));
+        tb_set("traffic_us", 1500);
+        tb_set("check_latency", 1);
+      end
+      "top_credit_return": begin
+        // 1.2 Gb/s
+        tb_set("fragment_min", 60);
+        tb_set("fragment_max", 180);
+        tb_set("stall_share", 0);
+        tb_set("gap_mean_chars", 249);
+        tb_set("farm_nodes", 2);
+        tb_set("withheld_slots", 200);
+        tb_configure("23:7d0");
+      end
+      "top_age_port_disable": begin
+        // 1 Gb/s
+        tb_set("fragment_min", 60);
+        tb_set("fragment_max", 180);
+        tb_set("stall_share", 0);
+        tb_set("gap_mean_chars", 326);
+      end
+      "top_sram_error_count": begin
+        // 0.6 Gb/s
+        tb_set("fragment_min", 60);
+        tb_set("fragment_max", 180);
+        tb_set("stall_share", 0);
+        tb_set("gap_mean_chars", 633);
+      end
+      "top_assign_partial": begin
+        tb_set("farm_nodes", 2);
+        tb_set("assign_events", 1024);
+        tb_configure("25:a");
+      end
+      "top_nak_received", "top_acks_stale": tb_set("farm_nodes", 2);
+      "top_link_outputs_in_reset": tb_set("check_credit_lanes", 0);
+      default: ;
+    endcase
+  endtask
+
   initial begin
     if (!$value$plusargs("case=%s", case_name)) case_name = "top_smoke";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -1002,6 +1445,7 @@ module tb_top;
       "top_silent_node", "top_silent_credit": tb_set("traffic_us", 3000);
       default: ;
     endcase
+    small_fault_settings();
     tb_begin(case_name, seed);
     if ($value$plusargs("plant=%s", plant_name)) tb_plant(plant_name);
     if ($value$plusargs("config=%s", plant_name)) tb_configure(plant_name);
@@ -1043,6 +1487,16 @@ module tb_top;
       "top_silent_node": case_farm_node("silent", 3);
       "top_silent_credit": case_farm_node("credit", 1);
       "top_spi_registers": case_spi_registers();
+      "top_rated_point": case_rated_point();
+      "top_credit_return": case_credit_return();
+      "top_reset_status_walk": case_reset_status_walk();
+      "top_nak_received": case_nak_received();
+      "top_mdio_unused_bits": case_mdio_unused_bits();
+      "top_assign_partial": case_assign_partial();
+      "top_acks_stale": case_acks_stale();
+      "top_link_outputs_in_reset": case_link_outputs_in_reset();
+      "top_age_port_disable": case_age_port_disable();
+      "top_sram_error_count": case_sram_error_count();
       default: tb_check(0, $sformatf("case %s is not built", case_name));
     endcase
 

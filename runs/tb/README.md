@@ -397,3 +397,43 @@ Fourteen more cases ran on the same build, fourteen at a time (810 to 1,321 s ea
 | top_silent_credit | PASS (5,047 checks) | 7,451 | 6,242 | 1,209 | 120.95 us | 1,797 |
 
 `top_reset_core` and `top_reset_tag` fail on the same two checks: FRAMES_RECEIVED of ports 0 and 1 rose by one less than the PHY models saw (70 for 71, 86 for 87), which suggests a frame counted by the rx side while the core-clock bank was in its reset walk; the cause was not traced. `top_reset_tx` fails on five scoreboard errors "resent without a first send": first sends flushed from the transmit FIFOs by the tx reset, which the specification allows and the transport model's scoreboard does not. The silent-node cases do not check that the other nodes keep their latency, and `top_short_frames` (fragments of 1 to 24 bytes, far below the rated size) shows how far the bound is from holding for short fragments. `top_power_on_walk`, `top_lane_jitter`, `top_age_field` and `top_reset_rx0`, `top_reset_rx2` and `top_reset_rx3` were not run on this commit.
+
+# Latency bound at the rated point and small faults
+
+Ten top-level cases and one unit testbench were added for the latency bound at the rated point and for nine small faults of the status, receive, link, register and error-counting paths. They ran on the present RTL (that of commit 61014f8) in this worktree's own build of the testbench (`build/tbtop/top/Vtb_top`), four at a time beside other work, at 12.6 to 15.8 us of simulated time a second. Every case but `top_sram_error_count` fails on its stated check. A case that needs fragments waits for word lock (2.1 ms) and for every farm node to answer the NIC's probe (4.8 ms) before traffic starts, so its simulated time is 5 ms longer than its traffic. The other cases take only the power-on and run in well under 1 ms, except the two that wait for a farm node.
+
+| Case | Result | Simulated | Failing checks |
+|---|---|---|---|
+| top_rated_point, seed 1 | FAIL (2,825 passed, 1 failed) | 7.4 ms | 176 fragments over the latency bound |
+| top_rated_point, seed 2 | FAIL (2,829 passed, 1 failed) | 7.4 ms | 71 fragments over the latency bound |
+| top_rated_point, seed 3 | FAIL (2,828 passed, 1 failed) | 7.4 ms | 139 fragments over the latency bound |
+| top_credit_return | FAIL (1,796 passed, 1 failed) | 7.6 ms | after the credit returned: 4 of 197 fragments to node 0 over 50 us, worst 57.25 us |
+| top_reset_status_walk | FAIL (19 passed, 2 failed) | 0.31 ms | RESET_STATUS reads 00000001 6.5 us after a tag and after a core reset request, bit 1 clear |
+| top_nak_received | FAIL (25 passed, 1 failed) | 1.2 ms | NAK without a body: FRAMES_RECEIVED +0, NAK_RECEIVED +0, FRAMES_REJECTED +1 |
+| top_mdio_unused_bits | FAIL (17 passed, 2 failed) | 0.13 ms | MDIO_COMMAND reads 1c000000 after writing 1c000000, and 7ea51234 after writing 7ea51234 |
+| top_assign_partial | FAIL (22 passed, 2 failed) | 5.1 ms | ASSIGN_PARTIAL +2 for one event inside a block of 2^10 events, and of 2^4 |
+| top_acks_stale | FAIL (27 passed, 2 failed) | 0.98 ms | round 0: ACKS_STALE rose by 401 for 402 ACK records; round 2: 410 for 411 |
+| top_link_outputs_in_reset | FAIL (2 passed, 17 failed) | 0.18 ms | every forwarded clock of the side stopped for 233.3 ns (link_l) and 240.0 ns (link_r), every credit lane of the side carried 0 commas in reset (4 invalid characters and a realignment around it), and the disabled link 2 carried no character at all in 20 us |
+| top_age_port_disable | FAIL (508 passed, 21 failed) | 6.4 ms | 21 DATA frames with an age 14 to 208 us short, the first after the ports return with ages of 5 to 11 us for fragments that arrived 207 to 219 us before |
+| top_sram_error_count, seeds 1 to 8 | PASS on seeds 1 and 3 to 8, FAIL on seed 2 (812 passed, 2 failed) | 7.3 to 8.0 ms | seed 2: sram write data for 0010f and 00110 not driven, during the sram reset; the count check passes on every seed |
+| counter_bank_syndrome (`tb/unit/counter_bank`) | FAIL (7 passed, 4 failed) | 21 us | the word with syndrome ce reported 187 times, as 187 corrected errors, and counters 6 and 7 not restarted |
+
+At the rated point the boards offer 2.4 Gb/s when their credit allows, with exponential gaps of 58 characters on average after each fragment, and they committed 3,113 to 3,236 fragments in the 1.5 ms against about 3,750 offered, which is 2.0 Gb/s, the rest waiting for credit. The seed sets the farm and the assignment block:
+
+| Seed | Farm nodes | ASSIGN_BLOCK | Fragments | Over 50 us | Share | Worst first-send latency |
+|---|---|---|---|---|---|---|
+| 1 | 3 | 2 | 3,155 | 176 | 5.6 % | 76.04 us |
+| 2 | 2 | 3 | 3,236 | 71 | 2.2 % | 63.26 us |
+| 3 | 4 | 1 | 3,113 | 139 | 4.5 % | 64.88 us |
+
+Every fragment was delivered once, the DATA age was within 11 us of the time since arrival on every frame, and every counter matched the models, so the latency bound is the only failure. The late fragments are spread over every node in each run.
+
+`top_credit_return` offers 1.2 Gb/s to two farm nodes and withholds the credit of node 1. Once node 1 had used its first 512 credits, the credit was returned at 6,587 us, when SLOTS_IN_USE read 200 (about 195 slots waiting for node 1, below the wait list cap of 256, and CAP_WAITS stayed 0). Before the return every first transmission to node 0 was within 50 us. In the 300 us after it, 4 of 197 fragments to node 0 left after 50 us, worst 57.25 us, while node 1's queued slots (312 of its 440 fragments over 50 us, worst 407.30 us) are exempt from the bound.
+
+The small-fault cases check only what the interface and the register map state. `top_nak_received` holds every port and lets each NAK through alone, so the port counters see no other frame. A NAK with a body of 4, 8 or 12 bytes has the wrong length for a message type without a body, and the case expects it to be rejected (FRAMES_REJECTED +1), which the present RTL already does. `top_acks_stale` sent 402, 378, 411 and 403 good ACK frames in its four rounds, and every one was counted as an ACK record. `top_link_outputs_in_reset` counts the lane as in reset from 100 ns after the reset rises, because the characters already in the gearing may still leave, and it needs three commas in the 8 characters that follow; the invalid characters and realignments around the reset are printed and not judged, because the character boundary may move at a reset. `top_age_port_disable` uses the testbench's allowance of 12 us for the frames ahead of a record in its port's transmit FIFO, which holds one frame in progress and one waiting record.
+
+`top_sram_error_count` did not reproduce the fault it was written for. After the sram, tx and four receive resets it empties the upset log, reads the sram controller's counters as the base, and then makes errors for 470 us at 0.6 Gb/s: one or two flipped bits on the read bus (0.4 % and 0.1 % of reads), a flipped bit in 0.1 % of the words written, and every 40 us one or two flipped bits in the burst after the last one read, through a transport restart. It drains the log twice more, reading at most 64 entries each time, and compares. On all eight seeds the controller's corrected and uncorrectable counts rose by exactly the entries it logged, with no entry lost: 82 to 131 entries were read a run, 70 to 106 of them of unit 10, from 45 to 75 single and 7 to 20 double errors on the read bus and 10 to 17 stored ones. Seed 2 fails only on the SRAM model's check that write data is driven, at the sram reset, which is the reset weakness of the README's known issues (the DQ output enable cleared while a taken write still needs its data). The case stays in as a written check of the rule. An earlier form that drained the whole log in one go timed out at 12 ms in its middle drain, so each drain is now bounded.
+
+The counter bank's syndrome rule is checked in a unit testbench, because a word with three flipped bits can only be planted in the EBR model. It finds three columns (0, 1 and 35) whose syndromes add up to 0xCE, flips them in word 3 of a link bank after its write, and runs 3,000 clocks. The same testbench with a copy of the bank whose double-error flag is raised for every nonzero syndrome that names no column passes (11 passed, 0 failed).
+
+Not checked: the NAK checks for bodies of 4 to 12 bytes, the RESET_STATUS read after the walks, REQUESTS_DELIVERED and ACKS_ACCEPTED pass on the present RTL and were not seen to fail on a planted fault. `top_link_outputs_in_reset` does not wait for word lock, because the credit lane carries credit words before it, so it shows the links in training and not in traffic. No case was run on mended RTL.

@@ -73,7 +73,7 @@ An ACK is sent for every request that is delivered and for every duplicate. It i
 Registers
 ---------
 
-Register reads and writes behave as the registers section states. A configuration write takes effect within 4 clocks of the domain that uses it and applies to the next decision that reads it. A counter read returns a value that the counter held at one instant during the dummy byte, never a mix of two values. A counter owned by a domain that is in reset reads 0xBAD000nn and sets ACCESS_STATUS bit 0, and so does a link counter while its side's clock is absent. The port counters are kept in the core clock bank and keep their values while a receive clock is stopped. After a domain reset its counters read zero.
+Register reads and writes behave as the registers section states. A configuration write takes effect within 4 clocks of the domain that uses it and applies to the next decision that reads it. A counter read returns a value that the counter held at one instant during the dummy byte, never a mix of two values. A counter owned by a domain that is in reset reads 0xBAD000nn and sets ACCESS_STATUS bit 0, and so does a link counter while its side's clock is absent. The port counters are kept in the core clock bank and keep their values while a receive clock is stopped. After a domain reset its counters read zero. INCARNATION takes the highest incarnation that the pairs use in the clock after a raise, whenever that one is later in serial order, so the order of a raise and an SPI write of INCARNATION is free and the register ends at the later of the two values.
 
 Where requests meet
 -------------------
@@ -131,4 +131,4 @@ The table gives the outcome wherever two requests can meet on one address or res
 First clock after a reset
 -------------------------
 
-For at least two clocks after a domain's reset is released, every stream input of that domain and of the FIFOs it shares with other domains holds ready low. A unit with tables holds ready low until its initialisation walk ends (45.5 us for the tag engine, 25.6 us for the packetizer). A transfer offered in the first clock after the release stays valid and is taken exactly once when ready rises. On the pins, the first credit word after a link reset reports word lock 0, and the link accepts the first fragment that starts after word lock.
+For at least two clocks after a domain's reset is released, every stream input of that domain and of the FIFOs it shares with other domains holds ready low. A unit with tables holds ready low until its initialisation walk ends (45.5 us for the tag engine, and for the packetizer its 25.6 us walk, then QUIET_TIME and 12.8 us more for the pass that starts the pairs). A transfer offered in the first clock after the release stays valid and is taken exactly once when ready rises. On the pins, the first credit word after a link reset reports word lock 0, and the link accepts the first fragment that starts after word lock.

@@ -126,7 +126,7 @@ The path alternates SEND with the other operations when both wait. Pair events, 
 
 Declaring a destination down sets its link state to DOWN, walks its list and releases every queued slot to the buffer manager (SLOTS_DROPPED_DOWN), and sends RETIRE. A pair restart (HELLO step 1) drops the queued slots in the same way (SLOTS_DROPPED_RESTART), retires the old session if the pair was UP, raises the incarnation if the session was used, and restarts at sequence number 0 with SYN and a credit limit of 512. A HELLO answer to a pair in DOWN restarts it in the same way and brings it UP (step 5). An answer in SYNC that holds the current incarnation brings the pair UP and tells the filter with command 1 (step 4). A probe is answered with the incarnation and SYN as they are after the operation (step 3). Every raise of an incarnation is passed on as ``incarnation_used``, which the INCARNATION register follows.
 
-The destination walk reads one entry on port B every 8 clocks, a pass in 102 us. A read of the entry that port A writes in the same clock is discarded and read again. The data path registers whether either word of the read has a nonzero syndrome, and the walk takes that flag a clock after the word, together with its own tests of the word, which it registers in the clock that the word arrives. An upset of the flag can only ask for a needless CHECK or leave an error for the next pass. The walk asks the path for CHECK when a word is not clean, when the entry has waited for credit for CREDIT_WAIT with slots queued, or when a pair in DOWN or SYNC is due for a probe. Probes run on a 64 us clock (the time base bit 5), every HELLO_PERIOD, doubling after every probe up to 64 x HELLO_PERIOD, and at most one every 320 clocks (4 us). After a core reset every pair is in SYNC with the incarnation INCARNATION + 1 and is probed at once, except the NIC's own node id.
+The destination walk reads one entry on port B every 8 clocks, a pass in 102 us. A read of the entry that port A writes in the same clock is discarded and read again. The data path registers whether either word of the read has a nonzero syndrome, and the walk takes that flag a clock after the word, together with its own tests of the word, which it registers in the clock that the word arrives. An upset of the flag can only ask for a needless CHECK or leave an error for the next pass. The walk asks the path for CHECK when a word is not clean, when the entry has waited for credit for CREDIT_WAIT with slots queued, or when a pair in DOWN or SYNC is due for a probe. Probes run on a 64 us clock (the time base bit 5), every HELLO_PERIOD, doubling after every probe up to 64 x HELLO_PERIOD, and at most one every 320 clocks (4 us). After a core reset the packetizer counts QUIET_TIME on the time base, as the filter does, and sends no probe and holds every stream ready low meanwhile. When the quiet time ends, each copy takes INCARNATION + 1 (skipping 0), and a pass rewrites every destination entry in SYNC under that incarnation, one a clock (12.8 us). Every pair is then due for a probe, except the NIC's own node id. The incarnation of the pass is the first value of ``incarnation_used``, which is 0 before it.
 
 Stream inputs
 -------------
@@ -153,7 +153,7 @@ Ports
    * - ``rst_core[2:0]``
      - in
      - core reset, one wire per copy (``copy_a`` takes bit 0), the data path takes the majority
-   * - ``traffic_enable``, ``incarnation``, ``flush_time``, ``slot_threshold``, ``credit_wait``, ``assign_block``, ``resend_limit``, ``node_id``, ``hello_period``
+   * - ``traffic_enable``, ``incarnation``, ``flush_time``, ``slot_threshold``, ``credit_wait``, ``assign_block``, ``resend_limit``, ``node_id``, ``hello_period``, ``quiet_time``
      - in, three copies
      - configuration registers
    * - ``time_gray``
@@ -292,4 +292,4 @@ The data path holds, once: the head register, the codewords of its event number 
 Verification
 ------------
 
-``tb/unit/pkt/run.sh`` lints the unit in Verilator (``-Wall``), Icarus and yosys read_slang and runs the smoke test ``tb_nic_packetizer`` in Verilator. The three copies leave reset one clock apart. The test checks the initialisation walk, the probes of SYNC pairs and their spacing, answers that bring pairs up, packing of 320 fragments with one corrected header and a stalled write stream, the round-robin order over four destinations, a destination that runs out of credit and its credit updates, the resend limit with queued slots, a fragment for a down destination, the revival of a down pair, an unassigned fragment, the credit wait time, a peer restart, a probe event, single errors planted in the destination and assignment tables, a single error planted in the link table, which must be reported and written back corrected by the scan, and at the end that every slot taken from the free slot stream was allocated or released, except the one held for the next slot. Every slot is parsed at its ALLOC against the fragments sent, and sequence numbers, credit limits, incarnations and SYN are checked. ``tb/unit/pkt/planted.sh`` plants bugs one at a time and requires the run to fail on each. Synthesis and timing runs are recorded in ``runs/pkt``.
+``tb/unit/pkt/run.sh`` lints the unit in Verilator (``-Wall``), Icarus and yosys read_slang and runs the smoke test ``tb_nic_packetizer`` in Verilator. The three copies leave reset one clock apart. The test checks the initialisation walk, the quiet time with INCARNATION written during it and the incarnation that the pairs take at its end, the probes of SYNC pairs and their spacing, answers that bring pairs up, packing of 320 fragments with one corrected header and a stalled write stream, the round-robin order over four destinations, a destination that runs out of credit and its credit updates, the resend limit with queued slots, a fragment for a down destination, the revival of a down pair, an unassigned fragment, the credit wait time, a peer restart, an ASSIGN inside one block (ASSIGN_PARTIAL + 1), a probe event, single errors planted in the destination and assignment tables, a single error planted in the link table, which must be reported and written back corrected by the scan, and at the end that every slot taken from the free slot stream was allocated or released, except the one held for the next slot. Every slot is parsed at its ALLOC against the fragments sent, and sequence numbers, credit limits, incarnations and SYN are checked. ``tb/unit/pkt/planted.sh`` plants bugs one at a time and requires the run to fail on each. Synthesis and timing runs are recorded in ``runs/pkt``.

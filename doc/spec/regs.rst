@@ -127,7 +127,7 @@ The owner synchronizes the request toggle in each of its copies, places the valu
 Clock and reset supervision
 ---------------------------
 
-Writing 1 to a reset request bit of CONTROL sets the matching bits of ``reset_request`` in all three copies for 16 core clocks. A request for the core or the tag domain sets both bits, raises INCARNATION by one and asks the log to add one to TRANSPORT_RESTARTS. The resets themselves are made by the synchronizers of ``nic_clocks``, which assert a domain's reset at once and release it on the fourth edge of its clock, so a domain whose clock has stopped stays in reset until the clock returns.
+Writing 1 to a reset request bit of CONTROL sets the matching bits of ``reset_request`` in all three copies for 16 core clocks. A request for the core or the tag domain sets both bits, raises INCARNATION by one (255 gives 1) and asks the log to add one to TRANSPORT_RESTARTS. Each copy also votes the packetizer's three copies of ``incarnation_used`` and takes the value into INCARNATION when it is nonzero and later in serial order. This needs no change toggle, because every user of INCARNATION runs on the core clock. The resets themselves are made by the synchronizers of ``nic_clocks``, which assert a domain's reset at once and release it on the fourth edge of its clock, so a domain whose clock has stopped stays in reset until the clock returns.
 
 Each copy synchronizes its own copy of ``domain_reset`` and ``status`` by two stages and votes the three results. RESET_STATUS bit d is the synchronized reset of domain d or, while it is out of reset, the inverse of the walk done bit of that domain. An access to a register whose owner domain has its synchronized reset asserted is refused as the register map states. A domain in its initialisation walk is not refused by the register port. Its owner answers the read or lets it time out. The twelve disagreement flags of ``nic_clocks`` are taken as one, so a disagreement of any synchronizer gives one report.
 

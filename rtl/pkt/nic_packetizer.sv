@@ -14,6 +14,7 @@ module nic_packetizer
   input  logic [2:0][4:0]                    resend_limit,
   input  logic [2:0][NODE_W-1:0]             node_id,
   input  logic [2:0][15:0]                   hello_period,
+  input  logic [2:0][15:0]                   quiet_time,
   input  logic [2:0][TIME_W-1:0]             time_gray,
 
   // fragment FIFOs of the links
@@ -108,7 +109,7 @@ module nic_packetizer
     .state_all(state), .state(state[0]),
     .traffic_enable(traffic_enable), .incarnation(incarnation), .flush_time(flush_time),
     .slot_threshold(slot_threshold), .credit_wait(credit_wait), .resend_limit(resend_limit),
-    .node_id(node_id), .hello_period(hello_period), .time_gray(time_gray),
+    .node_id(node_id), .hello_period(hello_period), .quiet_time(quiet_time), .time_gray(time_gray),
     .fragment_valid(fragment_valid), .fragment_level(fragment_level),
     .free_slot_valid(free_slot_valid), .event_valid(event_valid), .credit_valid(credit_valid),
     .pair_valid(pair_valid), .assign_valid(assign_valid),
@@ -135,7 +136,7 @@ module nic_packetizer
     .state_all(state), .state(state[1]),
     .traffic_enable(traffic_enable), .incarnation(incarnation), .flush_time(flush_time),
     .slot_threshold(slot_threshold), .credit_wait(credit_wait), .resend_limit(resend_limit),
-    .node_id(node_id), .hello_period(hello_period), .time_gray(time_gray),
+    .node_id(node_id), .hello_period(hello_period), .quiet_time(quiet_time), .time_gray(time_gray),
     .fragment_valid(fragment_valid), .fragment_level(fragment_level),
     .free_slot_valid(free_slot_valid), .event_valid(event_valid), .credit_valid(credit_valid),
     .pair_valid(pair_valid), .assign_valid(assign_valid),
@@ -162,7 +163,7 @@ module nic_packetizer
     .state_all(state), .state(state[2]),
     .traffic_enable(traffic_enable), .incarnation(incarnation), .flush_time(flush_time),
     .slot_threshold(slot_threshold), .credit_wait(credit_wait), .resend_limit(resend_limit),
-    .node_id(node_id), .hello_period(hello_period), .time_gray(time_gray),
+    .node_id(node_id), .hello_period(hello_period), .quiet_time(quiet_time), .time_gray(time_gray),
     .fragment_valid(fragment_valid), .fragment_level(fragment_level),
     .free_slot_valid(free_slot_valid), .event_valid(event_valid), .credit_valid(credit_valid),
     .pair_valid(pair_valid), .assign_valid(assign_valid),
@@ -326,7 +327,7 @@ module nic_packetizer
 
   // an ASSIGN range reduced to the blocks it covers entirely, from the range word that the copies checked
   logic [31:0]   range_first, range_last, block_mask;
-  logic          first_partial, last_partial;
+  logic          first_partial, last_partial, same_block;
   logic [32:0]   range_begin, range_end;
   logic [33:0]   range_difference;
   range_blocks_t reduced;
@@ -342,7 +343,9 @@ module nic_packetizer
     range_difference = {1'b0, range_end} - {1'b0, range_begin};
     reduced = '0;
     reduced.tag = range_begin[31:10];
-    reduced.partial = 2'(first_partial) + 2'(last_partial);
+    // a range inside one block covers that block in part once
+    same_block = ((range_first ^ range_last) >> block_shift) == '0;
+    reduced.partial = first_partial && last_partial && same_block ? 2'd1 : 2'(first_partial) + 2'(last_partial);
     // the count and the test for a covered block come from the one difference, without comparators
     reduced.valid = !range_difference[33] && range_difference != '0 && range_last >= range_first;
     reduced.count = range_difference[32:11] != '0 || (range_difference[10] && range_difference[9:0] != '0) ?

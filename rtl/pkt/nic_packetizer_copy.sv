@@ -17,6 +17,7 @@ module nic_packetizer_copy
   input  logic [2:0][4:0]               resend_limit,
   input  logic [2:0][NODE_W-1:0]        node_id,
   input  logic [2:0][15:0]              hello_period,
+  input  logic [2:0][15:0]              quiet_time,
   input  logic [2:0][TIME_W-1:0]        time_gray,
 
   // stream valids and readies of the other side
@@ -79,6 +80,21 @@ module nic_packetizer_copy
     return (value[0] & value[1]) | (value[0] & value[2]) | (value[1] & value[2]);
   endfunction
 
+  // a pair in SYNC under a new session, with nothing sent and one window of credit
+  function automatic word0_update_t sync_pair(logic [7:0] session);
+    word0_update_t update;
+    update = '0;
+    update.clear = 1'b1;
+    update.link_set = 1'b1;
+    update.link = LINK_SYNC;
+    update.syn_set = 1'b1;
+    update.syn = 1'b1;
+    update.incarnation_set = 1'b1;
+    update.incarnation = session;
+    update.credit_window = 1'b1;
+    return update;
+  endfunction
+
   // free descriptor thresholds, kept as flags so that no decision waits for a comparison of the count
   function automatic pool_flags_t pool_flags(logic [COUNT_W-1:0] count);
     pool_flags_t flags;
@@ -124,6 +140,15 @@ module nic_packetizer_copy
 
   assign {enable, own_incarnation, flush, threshold, wait_limit, resends_limit, own_node,
           probe_period} = config_voted;
+
+  logic [15:0] quiet_limit;
+
+  tmr_vote #(.WIDTH(16)) quiet_vote (
+    .a(quiet_time[0]),
+    .b(quiet_time[1]),
+    .c(quiet_time[2]),
+    .y(quiet_limit)
+  );
 
   // time base, each copy synchronizes all three gray counts
   logic [2:0][TIME_W-1:0] time_sync;
@@ -374,6 +399,19 @@ module nic_packetizer_copy
     changes_next.now = now;
     changes_next.probe_tick = voted.probe_tick;
 
+    // Quiet time after a reset, counted as the filter counts it. Its end fixes the incarnation of every pair
+    // at one past INCARNATION as it is then, so a value written during the quiet time is the one used.
+    next.quiet_phase = now[0];
+    if (voted.quiet) begin
+      if (now[0] != voted.quiet_phase) next.quiet_count = voted.quiet_count + 1'b1;
+      if (voted.quiet_count > {1'b0, quiet_limit}) begin
+        next.quiet = 1'b0;
+        next.taking = 1'b1;
+        next.take_pointer = '0;
+        next.highest_incarnation = raise_past(own_incarnation, own_incarnation);
+      end
+    end
+
     // outputs taken by their consumers
     drain = voted.buffer_count != 2'd0 && majority(write_ready);
     request_taken = voted.request_valid && majority(request_ready);
@@ -431,17 +469,9 @@ module nic_packetizer_copy
         memory_next.link_a_source = LINK_A_VALUE;
         memory_next.link_a_address = voted.scrub_pointer[5:0];
       end
-      // every pair starts in SYNC under the next incarnation, with probes due at once
-      changes_next.word0.clear = 1'b1;
-      changes_next.word0.link_set = 1'b1;
-      changes_next.word0.link = LINK_SYNC;
-      changes_next.word0.syn_set = 1'b1;
-      changes_next.word0.syn = 1'b1;
-      changes_next.word0.incarnation_set = 1'b1;
-      changes_next.word0.incarnation = raise_past(own_incarnation, own_incarnation);
-      changes_next.word0.credit_window = 1'b1;
+      // every pair starts in SYNC, and takes its incarnation when the quiet time ends
+      changes_next.word0 = sync_pair('0);
       changes_next.word1.clear = 1'b1;
-      next.highest_incarnation = raise_past(own_incarnation, own_incarnation);
       next.probe_tick = {TIME_W{1'b1}};
       next.scrub_pointer = voted.scrub_pointer + 1'b1;
       next.fetch = 3'd7;
@@ -867,7 +897,8 @@ module nic_packetizer_copy
       next.time_bit = now[5];
       if (voted.time_bit && !now[5]) next.probe_tick = voted.probe_tick + 1'b1;
       if (voted.probe_pace != '0) next.probe_pace = voted.probe_pace - 1'b1;
-      probe_due = word0.link != LINK_UP && voted.op_dest != own_node && voted.probe_pace == '0 && voted.word_probe;
+      probe_due = word0.link != LINK_UP && voted.op_dest != own_node && voted.probe_pace == '0 && voted.word_probe &&
+                  !voted.quiet && !voted.taking;
 
       // fields of the request and HELLO words come straight from the voted state, only the loads are decided
       datapath.dest = voted.op_dest;
@@ -909,7 +940,21 @@ module nic_packetizer_copy
           next.delay = 3'd2;
           next.op_retire = 1'b0;
           next.op_hello = 1'b0;
-          if (send_ok && (!voted.last_send || !(table_request || voted.scrub_due))) begin
+          if (voted.taking) begin
+            // Every pair is written again in SYNC under the incarnation taken at the end of the quiet time. Its
+            // probe time is set 1,024 ticks back, beyond any first interval, so it stays due until it is probed.
+            changes_next.word0 = sync_pair(voted.highest_incarnation);
+            changes_next.word1.clear = 1'b1;
+            changes_next.word1.probe_set = 1'b1;
+            changes_next.probe_tick = voted.probe_tick - TIME_W'(1024);
+            next.take_pointer = voted.take_pointer + 1'b1;
+            if (voted.take_pointer >= (NODE_W+1)'(2)) begin
+              memory_next.dest_enable = 1'b1;
+              memory_next.dest_write = 1'b1;
+              memory_next.dest_address = NODE_W'(voted.take_pointer - (NODE_W+1)'(2));
+            end
+            if (voted.take_pointer == (NODE_W+1)'(nic_pkg::NUM_NODES + 1)) next.taking = 1'b0;
+          end else if (send_ok && (!voted.last_send || !(table_request || voted.scrub_due))) begin
             next.op = OP_SEND;
             next.last_send = 1'b1;
             memory_next.ring_enable = 1'b1;
@@ -1477,6 +1522,7 @@ module nic_packetizer_copy
           expired = TIME_W'(now - walk1.wait_start) >= TIME_W'(wait_limit);
           walk_interval = (probe_period[15:6] == '0 ? 17'd1 : 17'(probe_period[15:6])) << walk1.backoff;
           walk_probe_due = walk0.link != LINK_UP && voted.walk_pointer != own_node && voted.probe_pace == '0 &&
+                           !voted.quiet && !voted.taking &&
                            17'(TIME_W'(voted.probe_tick - walk1.probe_time)) >= (walk_interval > 17'd4095 ? 17'd4095 : walk_interval);
           next.walk_due = (walk1.waiting && walk1.length != '0 && expired) || walk_probe_due;
         end else begin
@@ -1625,6 +1671,13 @@ module nic_packetizer_copy
     next.credit_ready = !voted.initialising && !next.credit_full;
     next.pair_ready = !voted.initialising && !next.pair_full;
     next.range_ready = !voted.initialising && next.range_stage == 3'd0;
+    // the table streams wait until every pair has its incarnation
+    if (voted.quiet || voted.taking) begin
+      next.event_ready = 1'b0;
+      next.credit_ready = 1'b0;
+      next.pair_ready = 1'b0;
+      next.range_ready = 1'b0;
+    end
 
     // link credit hold
     // the fragment FIFO levels are summed one link a clock, a new total every 8 clocks
@@ -1693,6 +1746,7 @@ module nic_packetizer_copy
     if (rst_core) begin
       state <= '0;
       state.initialising <= 1'b1;
+      state.quiet <= 1'b1;
       state.fetch <= 3'd7;
       now <= '0;
       memory <= '0;

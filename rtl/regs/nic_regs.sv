@@ -32,6 +32,7 @@ module nic_regs
   // configuration and status, three copies
   output regs_config_t [2:0]                     settings,
   input  regs_status_t [2:0]                     status,
+  input  logic [2:0][7:0]                        incarnation_used,
 
   // register bus to the other domains, request and acknowledge toggles, one answer for each counter bank
   output logic [2:0][15:0]                       bus_address,
@@ -77,7 +78,7 @@ module nic_regs
     .synced_all(synced), .synced(synced[0]),
     .spi_sck(spi_sck), .spi_cs_n(spi_cs_n), .spi_mosi(spi_mosi), .pll_locked(pll_locked),
     .domain_reset(domain_reset[0]), .status(status[0]), .monitor(monitor[0]), .bus_ack(bus_ack[0]),
-    .bus_data(bus_data[0]), .clock_disagree(clock_vote_disagree),
+    .bus_data(bus_data[0]), .clock_disagree(clock_vote_disagree), .incarnation_used(incarnation_used),
     .command(command[0]), .log_done(log_done), .log_value(log_value)
   );
 
@@ -88,7 +89,7 @@ module nic_regs
     .synced_all(synced), .synced(synced[1]),
     .spi_sck(spi_sck), .spi_cs_n(spi_cs_n), .spi_mosi(spi_mosi), .pll_locked(pll_locked),
     .domain_reset(domain_reset[1]), .status(status[1]), .monitor(monitor[1]), .bus_ack(bus_ack[1]),
-    .bus_data(bus_data[1]), .clock_disagree(clock_vote_disagree),
+    .bus_data(bus_data[1]), .clock_disagree(clock_vote_disagree), .incarnation_used(incarnation_used),
     .command(command[1]), .log_done(log_done), .log_value(log_value)
   );
 
@@ -99,7 +100,7 @@ module nic_regs
     .synced_all(synced), .synced(synced[2]),
     .spi_sck(spi_sck), .spi_cs_n(spi_cs_n), .spi_mosi(spi_mosi), .pll_locked(pll_locked),
     .domain_reset(domain_reset[2]), .status(status[2]), .monitor(monitor[2]), .bus_ack(bus_ack[2]),
-    .bus_data(bus_data[2]), .clock_disagree(clock_vote_disagree),
+    .bus_data(bus_data[2]), .clock_disagree(clock_vote_disagree), .incarnation_used(incarnation_used),
     .command(command[2]), .log_done(log_done), .log_value(log_value)
   );
 

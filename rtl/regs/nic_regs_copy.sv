@@ -28,6 +28,7 @@ module nic_regs_copy
   input  logic [NUM_DOMAINS-1:0]          bus_ack,
   input  logic [BUS_SOURCES-1:0][31:0]    bus_data,
   input  logic [11:0]                     clock_disagree,
+  input  logic [2:0][7:0]                 incarnation_used,
 
   // upset log
   output log_command_t                    command,
@@ -82,6 +83,15 @@ module nic_regs_copy
   logic answer_done;
 
   tmr_vote #(.WIDTH(1)) log_vote (.a(log_done[0]), .b(log_done[1]), .c(log_done[2]), .y(answer_done));
+
+  // the packetizer's highest incarnation, in the core clock, zero while the core domain has none in use
+  logic [7:0] used, used_ahead;
+
+  tmr_vote #(.WIDTH(8)) used_vote (
+    .a(incarnation_used[0]), .b(incarnation_used[1]), .c(incarnation_used[2]), .y(used)
+  );
+
+  assign used_ahead = used - voted.settings.incarnation;
 
   // local register values, the toggle and the fields of other registers are left out
   /* verilator lint_off UNUSEDSIGNAL */
@@ -286,6 +296,9 @@ module nic_regs_copy
     if (voted.request_timer != '0) next.request_timer = voted.request_timer - 5'd1;
     else next.reset_request = '0;
 
+    // INCARNATION follows every raise, a write in the same clock replaces it for that clock only
+    if (used != 8'd0 && used_ahead != 8'd0 && !used_ahead[7]) next.settings.incarnation = used;
+
     // write, in the clock after the 56th rising edge
     if (voted.write_pending && voted.target != TARGET_LOCAL) next.write_pending = 1'b0;
     if (voted.write_pending && (voted.target == TARGET_LOCAL || voted.address == ADDR_MDIO_COMMAND)) begin
@@ -304,7 +317,7 @@ module nic_regs_copy
             // the core and tag domains share the transport state, so one request resets both
             if (requests[0] || requests[1]) begin
               requests[1:0] = 2'b11;
-              next.settings.incarnation = voted.settings.incarnation + 8'd1;
+              next.settings.incarnation = next.settings.incarnation == 8'hFF ? 8'd1 : next.settings.incarnation + 8'd1;
               next.restart_request = 1'b1;
             end
             if (requests != '0) begin

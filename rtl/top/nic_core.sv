@@ -266,7 +266,8 @@ module nic_core
     .clk_core(clk_core), .rst_core(rst_core),
     .traffic_enable(traffic_enable), .incarnation(incarnation), .flush_time(flush_time),
     .slot_threshold(slot_threshold), .credit_wait(credit_wait), .assign_block(assign_block),
-    .resend_limit(resend_limit), .node_id(node_id), .hello_period(hello_period), .time_gray(time_gray),
+    .resend_limit(resend_limit), .node_id(node_id), .hello_period(hello_period), .quiet_time(quiet_time),
+    .time_gray(time_gray),
     .fragment_valid(fragment_valid), .fragment_ready(fragment_ready), .fragment_data(fragment_data),
     .fragment_level(fragment_level), .credit_hold(credit_hold),
     .free_slot_valid(free_slot_valid), .free_slot_ready(free_slot_ready), .free_slot_data(free_slot_data),
@@ -456,7 +457,7 @@ module nic_core
     .clk_rx(clk_rx), .rst_rx(rst_rx), .clock_vote_disagree(clock_vote_disagree),
     .reset_request(reset_request),
     .spi_sck(spi_sck), .spi_cs_n(spi_cs_n), .spi_mosi(spi_mosi), .spi_miso(spi_miso), .phy_rst_n(phy_rst_n),
-    .settings(settings), .status(status),
+    .settings(settings), .status(status), .incarnation_used(incarnation_used),
     .bus_address(bus_address), .bus_request(bus_request), .bus_ack(bus_ack), .bus_data(bank_data),
     .report_valid(report_valid), .report_ready(report_ready), .report_data(report_data)
   );
@@ -839,7 +840,7 @@ module nic_core
 
   // outputs that no register reads yet
   logic unused;
-  assign unused = ^{mdio_in, supervisor_disagree, incarnation_used, rx_clock_ok,
+  assign unused = ^{mdio_in, supervisor_disagree, rx_clock_ok,
                     settings[0].toggle, settings[1].toggle, settings[2].toggle,
                     settings[0].phy_reset, settings[1].phy_reset, settings[2].phy_reset,
                     packetizer_count[0][pkt_pkg::COUNTERS-1:CORE_WIDE],

@@ -73,4 +73,12 @@ plant scrub $unit ".write_data_b(memory.link_b_correct ? link_b_fixed : link_b_v
 plant leak $copy "next.slot_ready = !voted.initialising && !next.slot_full;" \
                  "next.slot_ready = !voted.initialising && (!next.slot_full || (next.pack == PACK_OPEN && next.step == 2'd0));"
 
+# the pairs keep the incarnation of the initialisation walk instead of taking it when the quiet time ends
+plant quiet $copy "next.taking = 1'b1;" \
+                  "next.taking = 1'b0;"
+
+# an ASSIGN range inside one block counts that block twice
+plant partial $unit "reduced.partial = first_partial && last_partial && same_block ? 2'd1 : 2'(first_partial) + 2'(last_partial);" \
+                    "reduced.partial = 2'(first_partial) + 2'(last_partial);"
+
 [ $missed -eq 0 ] && echo "PASS planted bugs" || { echo "FAIL planted bugs"; exit 1; }

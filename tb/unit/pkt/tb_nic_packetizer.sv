@@ -15,6 +15,9 @@ module tb_nic_packetizer;
   // configuration
   logic        enable = 1'b1;
   logic [10:0] wait_time = 11'd1000;
+  logic [7:0]  incarnation = 8'd200;
+  // the pass after the quiet time ends about 10 us before a tick of the 64 us probe clock
+  localparam int QUIET_US = 40;
   logic [11:0] micro, gray;
   assign micro = 12'(cycle / 80);
   assign gray = micro ^ (micro >> 1);
@@ -54,9 +57,10 @@ module tb_nic_packetizer;
 
   nic_packetizer dut (
     .clk_core(clk_core), .rst_core(rst_core),
-    .traffic_enable({3{enable}}), .incarnation({3{8'd5}}), .flush_time({3{8'd10}}),
+    .traffic_enable({3{enable}}), .incarnation({3{incarnation}}), .flush_time({3{8'd10}}),
     .slot_threshold({3{8'd24}}), .credit_wait({3{wait_time}}), .assign_block({3{4'd2}}),
-    .resend_limit({3{5'd16}}), .node_id({3{10'd1000}}), .hello_period({3{16'd1000}}), .time_gray({3{gray}}),
+    .resend_limit({3{5'd16}}), .node_id({3{10'd1000}}), .hello_period({3{16'd1000}}),
+    .quiet_time({3{16'(QUIET_US)}}), .time_gray({3{gray}}),
     .fragment_valid(fragment_valid), .fragment_ready(fragment_ready), .fragment_data(fragment_data),
     .fragment_level(fragment_level), .credit_hold(credit_hold),
     .free_slot_valid(free_slot_valid), .free_slot_ready(free_slot_ready), .free_slot_data(free_slot_data),
@@ -417,7 +421,7 @@ module tb_nic_packetizer;
     value = counter[number];
   endtask
 
-  int start_index, value, queued;
+  int start_index, value, queued, taken_at;
   int phase_count [int];
 
   initial begin
@@ -431,7 +435,23 @@ module tb_nic_packetizer;
     rst_core = 3'b000;
     wait (busy == 3'b000);
     if (cycle > 2100 + 20) fail($sformatf("initialisation took %0d clocks", cycle));
-    if (incarnation_used[0] != 8'd6) fail($sformatf("incarnation after restart %0d, expected 6", incarnation_used[0]));
+
+    // INCARNATION written during the quiet time is the one the pairs take when it ends
+    settle(80 * 2);
+    incarnation = 8'd5;
+    while (incarnation_used[0] == 8'd0 && cycle < 80 * (QUIET_US + 20)) begin
+      if (hello_node.size() != 0) fail($sformatf("HELLO request to node %0d in the quiet time", hello_node[0]));
+      if (pair_ready != 3'b000 || credit_ready != 3'b000 || event_ready != 3'b000 || assign_ready != 3'b000)
+        fail("table stream ready in the quiet time");
+      settle(1);
+    end
+    if (cycle < 80 * QUIET_US) fail($sformatf("pairs took their incarnation at clock %0d, in the quiet time", cycle));
+    if (incarnation_used[0] != 8'd6) fail($sformatf("incarnation after the quiet time %0d, expected 6", incarnation_used[0]));
+    taken_at = cycle;
+    wait (pair_ready == 3'b111);
+    if (hello_node.size() != 0) fail("HELLO request before every pair had its incarnation");
+    $display("phase quiet time: incarnation %0d taken at clock %0d, streams ready at clock %0d", incarnation_used[0],
+             taken_at, cycle);
 
     // every pair starts in SYNC and is probed, at most one probe every 4 us
     settle(80 * 60);
@@ -466,6 +486,24 @@ module tb_nic_packetizer;
     // blocks of 4 events, events 0 to 1,023 go to nodes 0 to 3 in turn
     for (int block = 0; block < 256; block++) assign_events(block * 4, block * 4 + 3, block % 4);
     settle(600);
+
+    // ASSIGN_PARTIAL counts every block that a range covers in part once
+    while (range_queue.size() != 0) settle(8);
+    settle(20);
+    read_counter(CNT_ASSIGN_PARTIAL, value);
+    if (value != 0) fail($sformatf("ASSIGN_PARTIAL reads %0d after whole blocks", value));
+    assign_events(8001, 8002, 2);
+    settle(40);
+    read_counter(CNT_ASSIGN_PARTIAL, value);
+    if (value != 1) fail($sformatf("ASSIGN_PARTIAL reads %0d after a range inside one block, expected 1", value));
+    assign_events(8005, 8010, 2);
+    assign_events(8013, 8015, 2);
+    assign_events(8016, 8027, 2);
+    while (range_queue.size() != 0) settle(8);
+    settle(40);
+    read_counter(CNT_ASSIGN_PARTIAL, value);
+    if (value != 4) fail($sformatf("ASSIGN_PARTIAL reads %0d, expected 4", value));
+    $display("phase partial blocks: ASSIGN_PARTIAL %0d", value);
 
     // phase 1: packing, with a corrected header and a stalled write stream
     stall_write = 20;

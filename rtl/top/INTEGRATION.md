@@ -40,7 +40,6 @@ The core bank is reset by the supervisor reset, so a core reset clears only the 
 
 | What | Files | Resolution |
 |---|---|---|
-| Packetizer `incarnation_used` has no input in the register port | `nic_packetizer.sv`, `nic_regs.sv` | left open, so INCARNATION does not follow raises |
 | SLOTS_DROPPED_RESTART (packetizer), STALE and RESYNC_DROPPED (filter) are not counted | `pkt_pkg.sv`, `filter_pkg.sv` | the register port answers 0x031A to 0x031C from the core bank with zero |
 | Ethernet port and tag engine take configuration copies without the change toggle | `nic_eth_port.sv`, `tag_unit.sv` | connected directly, the fields are quasi-static |
 | Tag engine scrub port | `tag_unit.sv` | tied idle, the engine's own walker scrubs |

@@ -227,3 +227,45 @@ The smoke test does not check the arrival time. The rate probe compares the firs
 ### Arrival check
 
 `tb_pkt_arrival`, written from the specification apart from the RTL, runs in `tb/unit/pkt/run.sh` after the smoke test. On the committed RTL (commit 0ad9081) it passes: 179 allocations with `request_time` equal to the arrival field of the slot's first fragment (139 before and 40 after a wrap of the time base), and 24 flushed slots whose ALLOC came 32 to 79 core clocks after arrival plus FLUSH_TIME, against 124 allowed. On the RTL before the change it failed with 197 errors (175 `request_time` mismatches and 22 flushes up to 557 clocks late), and on stand-ins with the flush a microsecond early or late, or the stamp one off, it failed with 18 to 194 errors.
+
+## Incarnation at the end of the quiet time, and ASSIGN_PARTIAL
+
+The initialisation walk right after a core reset wrote every pair's incarnation, and the unit's highest incarnation, as one past INCARNATION at that moment. A value written over SPI during the quiet time that follows was never used, so after a power cycle of the NIC alone its probes carried incarnation 2 whatever had been written. The unit's `incarnation_used` had no input in the register port, so INCARNATION kept its value when a pair was raised, and a transport restart could start the pairs at an incarnation that a peer already held. Separately, the reduced ASSIGN range added the partial flags of its first and last block, which count one block twice when the range lies inside a single block.
+
+The unit now takes QUIET_TIME and counts it as the filter does, in microsecond ticks of the time base from the reset. The walk leaves every pair in SYNC without an incarnation. When the quiet time ends, each copy takes one past INCARNATION as its highest incarnation, and the path, which starts no other operation meanwhile, writes every destination entry again in SYNC under it, one a clock (1,026 clocks, 12.8 us). Probes and the event, credit, pair and assignment streams wait until that pass is over, and `incarnation_used` reads zero until then. The walk had made every pair due at once with the probe clock at its last value and a probe time of zero, which holds only until the next tick of the 64 us clock, so a pass that ended 10 us before a tick let three pairs be probed and left the rest for a HELLO_PERIOD. The pass sets each probe time 1,024 ticks back instead, beyond the first interval of any HELLO_PERIOD, so every pair stays due until the walk reaches it. The register port votes the three `incarnation_used` words, which are registers of the packetizer copies in the same core clock, and takes the result whenever it is nonzero and later than INCARNATION in serial order. INCARNATION therefore reads the pairs' start value after the quiet time and follows every later raise. A core or tag reset request adds one to the value after that step and gives 1 after 255. The range reduction counts one block when both flags are set and the first and last event lie in the same block.
+
+| Check | Before | After |
+|---|---|---|
+| `tb_nic_packetizer`, INCARNATION 200 during the walk, 5 written after it, QUIET_TIME 40 | incarnation 201 taken at clock 2,218, every probe carries 201 | incarnation 6 taken at clock 3,285, streams ready at clock 4,312, 15 probes in 60 us, all with 6 |
+| the same, probes in the first 60 us after the pass (before: a first version of the pass with the walk's probe times) | 3 ("only 3 probes in 60 us after the restart") | 15 |
+| `tb_nic_packetizer`, ASSIGN 8001 to 8002, blocks of 4 events | ASSIGN_PARTIAL 2 | 1 |
+| `tb_nic_packetizer`, four ranges with 4 blocks in part | ASSIGN_PARTIAL 5 | 4 |
+| register port with a driven `incarnation_used` (copy of `tb_nic_regs`, not kept) | 5 of 48 checks fail: no follow, 255 + 1 gives 0 | 48 of 48 pass |
+| Fmax, seeds 1 and 2 | 68.74, 74.58 MHz | 71.72, 72.04 MHz |
+| LUT4, CCU2C, logic cells, TRELLIS_FF (synthesis) | 16,934, 1,062, 19,058, 4,173 | 17,172, 1,141, 19,454, 4,269 |
+
+The "before" column of the unit checks is the committed RTL under the new testbench with its `quiet_time` connection removed, since that unit has no such port:
+
+    ERROR 27725000 incarnation after the quiet time 201, expected 6
+    ERROR 87725000 probe 0: node 0 probe 1 syn 1 incarnation 201
+    ERROR 109475000 ASSIGN_PARTIAL reads 2 after a range inside one block, expected 1
+
+`tb/unit/pkt/run.sh` passes on the new RTL (`PASS tb_nic_packetizer` after 936 fragments, 916 delivered and 20 dropped, and 2,327 allocations in 165,703 core clocks, then `PASS tb_pkt_arrival`), and so does `tb/unit/regs/run.sh`. `tb/unit/pkt/planted.sh` has two more bugs, the pass left out at the end of the quiet time (caught: "probe 0: node 353 probe 1 syn 1 incarnation 0") and the old partial sum (caught: "ASSIGN_PARTIAL reads 2 after a range inside one block, expected 1"). One pass of the whole script on the new RTL caught all eleven (`PASS planted bugs`). The timing runs use the commands at the top of this file with `--seed 1` and `--seed 2` (`Info: 2.75 ns logic, 11.20 ns routing` on seed 1). The worst paths run from a working destination word into the release register (seed 1) and from the credit stream word into the enable of the HELLO register (seed 2), through a copy's path decision and the voter, and both seeds are within the spread of run 13, so the unit stays a listed miss against 107 MHz. The 396 logic cells added include the 31 new state bits of each copy (quiet time counter, pass pointer and flags) with their voters, and the 79 carry cells added are about those of the counters and their comparisons. `scripts/tmr_check.py` on the synthesized unit: 963 protected bits, 0 failures.
+
+`scripts/tmr_check.py` on the whole design (`make tmr-check`): 10,761 protected bits, 0 failures. Four top-level cases were run on the new RTL (`make -f tb/top/Makefile build JOBS=4`), first with the pass taking the walk's probe times and then with the final RTL:
+
+| Case | Result, first version | Result, final | Accepted | Delivered once | Lost and counted |
+|---|---|---|---|---|---|
+| top_spi_registers | PASS, 42 checks | PASS, 42 checks | | | |
+| top_smoke | FAIL, 1 check (238 fragments over the latency bound, a listed miss) | FAIL, 1 check (274 fragments over the latency bound) | 821 | 821 | 0 |
+| top_reset_core | PASS, 313 checks | FAIL, 313 passed, 2 failed | 610 | 343 | 267 |
+| top_farm_restart | PASS, 732 checks | PASS, 737 checks | 903 | 711 | 192 |
+
+With the first version the farm resynchronised at 4,305.6 us, and after the transport restart of `top_reset_core` the NIC sent one probe before the case ended. With the final RTL the farm resynchronised at 2,965.6 us, and after the restart the NIC sent 151 probes, every one with incarnation 4 (804 probes before it carried 2, so INCARNATION had followed to 2 and the request raised it to 3), and the farm delivered 56 requests again. The two new failures of `top_reset_core` are on counters that the packetizer and the register port do not touch:
+
+    FAIL 3843.839 us: port 1 FRAMES_RECEIVED (0214) rose by 157 during the case, the models saw 158
+    FAIL 3876.989 us: port 2 FRAMES_RECEIVED (0224) rose by 72 during the case, the models saw 73
+
+The farm now sends frames to the NIC again after the restart, so these reads are the first of this case made with requests in flight. Their cause was not traced. Either a frame that arrived during the read (the testbench holds only the frames from the NIC while it reads) or a frame dropped as a receive overflow while the table streams were held for the pass would give this count.
+
+Not checked here: the two faults in their own top-level cases, the follow rule of the register port in `tb/unit/regs` (that testbench leaves `incarnation_used` unconnected), seed 3, hold and the floorplan regions.

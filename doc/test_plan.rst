@@ -187,6 +187,34 @@ Each case runs short frames with stalls, errors and drifting clocks unless it sa
      - at 0.6 Gb/s after sram, tx and receive resets, single and double errors on the SRAM read bus, single errors in stored words and errors planted in the burst after the last read, then a transport restart; the corrected and uncorrectable counters of unit 10 equal its log entries since its reset, with no entry lost
      - protection (upset log)
      - passes on the present RTL on seeds 1 and 3 to 8, the fault it was written for was not reproduced; seed 2 fails on the SRAM model's check of write data at the sram reset (``runs/tb/README.md``)
+   * - ``top_late_ack_hold``
+     - three nodes at about 1.5 Gb/s for 500 us, every ACK of node 2 returned 250 us late with TIMEOUT 150 us: node 2 is never declared down (DOWN_BY_RESENDS, SLOTS_DROPPED_DOWN and FRAGMENTS_DROPPED_DOWN stay 0) and every fragment is delivered once
+     - transport, Link states
+     - fails on the present RTL: node 2 is declared down and 127 fragments are dropped and counted (``runs/tb/README.md``, sessions, record framing after resets, SRAM pins and held ACKs)
+   * - ``top_incarnation_write``
+     - INCARNATION written as 93 during the power-on quiet time, before any HELLO: every probe after the quiet time carries incarnation 94
+     - transport, Transport restart; registers, INCARNATION
+     - fails on the present RTL: every probe carries incarnation 2 (``runs/tb/README.md``, sessions, record framing after resets, SRAM pins and held ACKs)
+   * - ``top_incarnation_raise``
+     - a farm node restarts and the NIC raises its pair to 3: INCARNATION reads 3, and after a core reset every probe is later than every incarnation sent before it, the node's requests are acknowledged, REQUESTS_UNKNOWN stops rising and every fragment committed after the resynchronisation is delivered
+     - transport, Sessions and Transport restart
+     - fails on the present RTL: INCARNATION reads 1 after the raise, and the probes after the core reset carry 3 (``runs/tb/README.md``, sessions, record framing after resets, SRAM pins and held ACKs)
+   * - ``top_rx_reset_requests``
+     - 40 resets of rx1 at random points of bursts of 48 back-to-back CREDIT requests from two nodes that the testbench plays: every request is acknowledged in the end, no node is declared down and every fragment is delivered once
+     - clocks and resets, Effect of a reset of one domain
+     - fails on the present RTL: after some reset no request on port 1 is acknowledged again (``runs/tb/README.md``, sessions, record framing after resets, SRAM pins and held ACKs)
+   * - ``top_rx_reset_acks``
+     - 96 resets of rx2, stepped by 7 ns across one frame time of back-to-back ACKs, with every ACK of the farm sent to port 2: no DATA is resent later than 300 us after the last reset, no node is declared down and every fragment is delivered once
+     - clocks and resets, Effect of a reset of one domain
+     - fails on the present RTL: all four nodes are declared down, also in a run without receive resets, so the cause is not shown to be the reset (``runs/tb/README.md``, sessions, record framing after resets, SRAM pins and held ACKs)
+   * - ``top_core_reset_tx``
+     - a core reset while DATA leaves all four ports at about 2.2 Gb/s to three nodes, QUIET_TIME 30: every port carries a HELLO within 64 us of the first probe, HELLO_SENT equals the HELLOs on the wire and RECORD_FLUSHES does not rise
+     - clocks and resets, Effect of a reset of one domain; transport, Transport restart
+     - fails on the present RTL: ports 0 and 3 carry no HELLO for 960 us, HELLO_SENT leads the wire by 10, three ports flush (``runs/tb/README.md``, sessions, record framing after resets, SRAM pins and held ACKs)
+   * - ``top_sram_reset_phase``
+     - 24 sram resets requested at points stepped across one sram_clk period while bursts run: no SRAM pin (address, CEN, CE, WE, ADV/LD, OE, DQ and its output enable) changes except in the time step of a rising ``clk_sram`` edge, and every fragment is delivered once
+     - pins and clocks, SRAM
+     - fails on the present RTL: 24 pin changes 3.75 or 7.92 ns after a ``clk_sram`` edge in 24 resets (``runs/tb/README.md``, sessions, record framing after resets, SRAM pins and held ACKs)
 
 Unit testbenches
 ----------------

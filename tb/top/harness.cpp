@@ -884,6 +884,267 @@ void data_frame_checks(Phy &phy, const uint8_t *frame, size_t length) {
                header.age, since));
 }
 
+// harness nodes that stream requests, ACKs routed to one port, and the sessions seen on the wire
+
+bool serial_later(uint8_t candidate, uint8_t held) {
+  uint8_t difference = uint8_t(candidate - held);
+  return difference >= 1 && difference <= 127;
+}
+
+struct StreamNode {
+  int id = 0;
+  uint8_t incarnation = 0;
+  uint8_t held = 0;
+  bool up = false;
+  bool used = false;
+  bool acknowledged = false;
+  uint32_t next_seq = 0;
+  std::map<uint32_t, double> outstanding;
+};
+
+struct Watch {
+  std::vector<StreamNode> nodes;
+  size_t turn = 0;
+  int burst_left = 0;
+  uint64_t sent = 0, resent = 0, acked = 0, stale = 0, fillers = 0;
+  uint64_t probes_checked = 0, probes_wrong = 0, probes_not_above = 0;
+  uint64_t late_resends = 0, acks_counted = 0;
+  uint64_t hellos = 0;
+  std::array<uint64_t, num_ports> port_hellos{};
+  std::array<double, num_ports> first_hello_ps{{-1, -1, -1, -1}};
+  uint8_t highest = 0;
+  std::set<int> resynced;
+} watch;
+
+std::vector<uint8_t> watch_frame(int source, int type, int flags, uint8_t incarnation, uint8_t peer, uint32_t sequence,
+                                 const uint8_t *body, size_t body_length) {
+  nic_model_header header{};
+  header.type = uint8_t(type);
+  header.flags = uint8_t(flags);
+  header.source = uint16_t(source);
+  header.destination = uint16_t(harness->config.nic_node);
+  header.incarnation = incarnation;
+  header.peer_incarnation = peer;
+  header.sequence = sequence;
+  header.tag = uint16_t(sequence & 0xFFF);
+  header.length = uint16_t(body_length);
+  uint32_t prefix = uint32_t(harness->setting("mac_prefix"));
+  std::vector<uint8_t> frame(2048);
+  size_t length = nic_model_encode_frame(&header, prefix, uint64_t(prefix) << 16 | uint16_t(source), body, body_length,
+                                         frame.data(), frame.size());
+  frame.resize(length);
+  return frame;
+}
+
+int stream_port() { return int(harness->setting("stream_port")) & 3; }
+
+void stream_request(StreamNode &node, uint32_t sequence) {
+  uint8_t body[4] = {0, 0, 0x02, 0x00};
+  int flags = node.acknowledged ? 0 : 0x80;
+  harness->phys[stream_port()].frames.push_back(watch_frame(node.id, 3, flags, node.incarnation, node.held, sequence, body, 4));
+  node.outstanding[sequence] = harness->now_ps;
+  node.used = true;
+}
+
+bool stream_may_send(const StreamNode &node) {
+  if (!node.up) return false;
+  uint32_t lowest = node.outstanding.empty() ? node.next_seq : node.outstanding.begin()->first;
+  return node.next_seq - lowest < 32;
+}
+
+// a probe of the nic reaches a harness node, which answers on the stream port
+void stream_hello(StreamNode &node, int flags, uint8_t incarnation) {
+  if (!(flags & 0x10)) return;
+  bool syn = flags & 0x80, known = flags & 0x20;
+  bool fresh = node.held == 0 || serial_later(incarnation, node.held);
+  if (syn && !known && fresh && node.held != 0) {
+    if (node.used) node.incarnation = uint8_t(node.incarnation + 1);
+    node.used = false;
+    node.acknowledged = false;
+    node.outstanding.clear();
+    node.next_seq = 0;
+  }
+  if (syn && fresh) node.held = incarnation;
+  int answer = 0x20 | (node.used ? 0 : 0x80);
+  harness->phys[stream_port()].frames.push_back(watch_frame(node.id, 6, answer, node.incarnation, node.held, 0, nullptr, 0));
+  node.up = true;
+}
+
+void watch_from_nic(Phy &phy, const uint8_t *frame, size_t length) {
+  if (length < 34) return;
+  const uint8_t *h = frame + 14;
+  int type = h[0] & 0xF, flags = h[1];
+  int destination = h[4] << 8 | h[5];
+  uint8_t incarnation = h[6], peer = h[7];
+  uint32_t sequence = uint32_t(h[8]) << 16 | uint32_t(h[9]) << 8 | h[10];
+  if (watch.highest == 0 || serial_later(incarnation, watch.highest)) watch.highest = incarnation;
+
+  if (type == 6 && phy.start_ps >= harness->setting("hello_count_from_ps")) {
+    ++watch.hellos;
+    ++watch.port_hellos[phy.port];
+    if (watch.first_hello_ps[phy.port] < 0) watch.first_hello_ps[phy.port] = phy.start_ps;
+  }
+  if (type == 6 && (flags & 0x10) && phy.start_ps >= harness->setting("probe_check_from_ps", 1e30)) {
+    ++watch.probes_checked;
+    int expected = int(harness->setting("probe_incarnation", -1));
+    if (expected >= 0 && incarnation != expected) {
+      if (watch.probes_wrong++ < 3)
+        note(format("HELLO probe to node %d on port %d carries incarnation %d, %d expected", destination, phy.port,
+                    incarnation, expected));
+    }
+    int above = int(harness->setting("probe_above", -1));
+    if (above >= 0 && !serial_later(incarnation, uint8_t(above))) {
+      if (watch.probes_not_above++ < 3)
+        note(format("HELLO probe to node %d on port %d carries incarnation %d, not later than %d", destination,
+                    phy.port, incarnation, above));
+    }
+  }
+  if (type == 1 && (flags & 0x40) && phy.start_ps >= harness->setting("resend_window_from_ps", 1e30)) {
+    if (watch.late_resends++ < 3)
+      note(format("DATA to node %d sequence %u resent on port %d after every ACK should have been applied",
+                  destination, sequence, phy.port));
+  }
+  if (type == 2 && destination == int(harness->setting("ack_count_node", -1)) &&
+      phy.start_ps >= harness->setting("ack_count_from_ps"))
+    ++watch.acks_counted;
+
+  for (auto &node : watch.nodes) {
+    if (node.id != destination) continue;
+    if (type == 6) stream_hello(node, flags, incarnation);
+    if (type == 2) {
+      auto found = node.outstanding.find(sequence);
+      if (found != node.outstanding.end() && peer == node.incarnation) {
+        node.outstanding.erase(found);
+        node.acknowledged = true;
+        ++watch.acked;
+      } else {
+        ++watch.stale;
+      }
+    }
+  }
+}
+
+// ACKs of the farm can be sent to one port, and that port kept busy with stale ACKs of a node that has no traffic;
+// farm answers that hold an incarnation of the nic are counted from resync_from_ps on
+void watch_route(int &port, const std::vector<uint8_t> &frame) {
+  if (frame.size() < 34) return;
+  int type = frame[14] & 0xF, flags = frame[15], source = frame[16] << 8 | frame[17];
+  int ack_port = int(harness->setting("ack_port", -1));
+  if (ack_port >= 0 && type == 2) port = ack_port & 3;
+  if (type == 6 && !(flags & 0x10) && (flags & 0x20) && harness->now_ps >= harness->setting("resync_from_ps", 1e30))
+    watch.resynced.insert(source);
+}
+
+void watch_tick() {
+  int ack_port = int(harness->setting("ack_port", -1));
+  if (ack_port >= 0 && harness->setting("ack_filler") != 0)
+    while (harness->phys[ack_port & 3].frames.size() < 2) {
+      harness->phys[ack_port & 3].frames.push_back(watch_frame(1000, 2, 0, 1, 1, 0, nullptr, 0));
+      ++watch.fillers;
+    }
+
+  if (harness->setting("stream_nodes") != 0 && watch.nodes.empty())
+    for (int index = 0; index < 2; ++index) {
+      StreamNode node;
+      node.id = harness->config.farm_nodes + index;
+      node.incarnation = uint8_t(40 + 10 * index);
+      watch.nodes.push_back(node);
+    }
+  if (watch.nodes.empty()) return;
+
+  // requests back to back while a burst lasts, each resent after 30 us without an ACK
+  auto &queue = harness->phys[stream_port()].frames;
+  while (watch.burst_left > 0 && queue.size() < 2) {
+    bool sent = false;
+    for (size_t tries = 0; tries < watch.nodes.size() && !sent; ++tries) {
+      StreamNode &node = watch.nodes[watch.turn++ % watch.nodes.size()];
+      if (!stream_may_send(node)) continue;
+      stream_request(node, node.next_seq++);
+      ++watch.sent;
+      --watch.burst_left;
+      sent = true;
+    }
+    if (!sent) break;
+  }
+  for (auto &node : watch.nodes)
+    for (auto &entry : node.outstanding)
+      if (harness->now_ps - entry.second >= 30e6) {
+        stream_request(node, entry.first);
+        ++watch.resent;
+      }
+}
+
+bool watch_get(const std::string &key, double &value) {
+  if (key == "farm_synced") {
+    // answers of the harness nodes do not count as farm nodes
+    value = 0;
+    for (auto &entry : harness->synced_nodes)
+      if (entry.first < harness->config.farm_nodes) ++value;
+    return true;
+  }
+  int port = 0;
+  if (sscanf(key.c_str(), "port_hellos %d", &port) == 1) {
+    value = double(watch.port_hellos[port & 3]);
+    return true;
+  }
+  if (sscanf(key.c_str(), "first_hello_ps %d", &port) == 1) {
+    value = watch.first_hello_ps[port & 3];
+    return true;
+  }
+  if (key == "farm_resynced") {
+    value = 0;
+    for (int node : watch.resynced)
+      if (node < harness->config.farm_nodes) ++value;
+    return true;
+  }
+  if (key == "stream_outstanding" || key == "stream_up") {
+    uint64_t outstanding = uint64_t(watch.burst_left), up = 0;
+    for (auto &node : watch.nodes) {
+      outstanding += node.outstanding.size();
+      up += node.up ? 1 : 0;
+    }
+    value = double(key == "stream_up" ? up : outstanding);
+    return true;
+  }
+  static const std::map<std::string, const uint64_t *> counts{
+      {"stream_sent", &watch.sent},           {"stream_resent", &watch.resent},
+      {"stream_acked", &watch.acked},         {"stream_stale", &watch.stale},
+      {"ack_fillers", &watch.fillers},        {"probes_checked", &watch.probes_checked},
+      {"probes_wrong", &watch.probes_wrong},  {"probes_not_above", &watch.probes_not_above},
+      {"late_resends", &watch.late_resends},  {"acks_counted", &watch.acks_counted},
+      {"hellos_seen", &watch.hellos}};
+  auto found = counts.find(key);
+  if (found != counts.end()) {
+    value = double(*found->second);
+    return true;
+  }
+  if (key == "nic_highest_incarnation") {
+    value = double(watch.highest);
+    return true;
+  }
+  return false;
+}
+
+bool watch_set(const std::string &key, double value) {
+  if (key == "stream_burst") {
+    watch.burst_left += int(value);
+    return true;
+  }
+  if (key == "resync_from_ps") {
+    harness->settings[key] = value;
+    watch.resynced.clear();
+    return true;
+  }
+  if (key == "hello_count_from_ps") {
+    harness->settings[key] = value;
+    watch.hellos = 0;
+    watch.port_hellos.fill(0);
+    watch.first_hello_ps.fill(-1);
+    return true;
+  }
+  return false;
+}
+
 void phy_frame_done(Phy &phy) {
   auto &bytes = phy.bytes;
   size_t preamble = 0;
@@ -919,6 +1180,7 @@ void phy_frame_done(Phy &phy) {
     if (!phy.looped.empty()) phy.looped.pop_front();
     return;
   }
+  watch_from_nic(phy, frame, length);
   int type = length > 14 ? frame[14] & 0xF : 0;
   if (type == 1) ++phy.data_frames;
   else ++phy.control_frames;
@@ -1112,6 +1374,7 @@ void tb_tick(double now_ps) {
   while (size_t length = nic_model_rx_frame(harness->model, &port, buffer.data(), buffer.size())) {
     if (port < 0 || port >= num_ports) continue;
     std::vector<uint8_t> frame(buffer.begin(), buffer.begin() + length);
+    watch_route(port, frame);
 
     // acks of one node held back past the resend of their packets
     int source = length > 17 ? frame[16] << 8 | frame[17] : -1;
@@ -1132,6 +1395,7 @@ void tb_tick(double now_ps) {
       ++i;
     }
   }
+  watch_tick();
 }
 
 void tb_check(int ok, const char *what) { check(ok != 0, what); }
@@ -1184,6 +1448,7 @@ extern "C" {
 void tb_set(const char *key_text, double value) {
   std::string key = key_text;
   if (small_fault_set(key, value)) return;
+  if (watch_set(key, value)) return;
   int index = 0;
   auto indexed = [&](const char *prefix) {
     size_t length = strlen(prefix);
@@ -1243,6 +1508,7 @@ double tb_get(const char *key_text) {
   std::string key = key_text;
   double found = 0;
   if (small_fault_get(key, found)) return found;
+  if (double watched = 0; watch_get(key, watched)) return watched;
   int index = 0;
   auto indexed = [&](const char *prefix) {
     size_t length = strlen(prefix);

@@ -1379,6 +1379,379 @@ module tb_top;
     endcase
   endtask
 
+  // sessions, record framing after domain resets, sram pin timing and held ACKs
+
+  int unsigned session_random_state = 1;
+
+  // +session_plant=NAME weakens the input of one case so that a check of its own is seen to fail or pass:
+  // late_write (INCARNATION written after the first HELLO), no_resets (no receive reset in the request stream),
+  // held_acks (no receive reset, then 12 ACKs of node 1 held 250 us after the ACK rounds)
+  string session_plant = "";
+
+  function automatic int session_random(input int range);
+    session_random_state = session_random_state * 32'd1103515245 + 32'd12345;
+    return int'((session_random_state >> 8) % range);
+  endfunction
+
+  task automatic session_case_settings();
+    session_random_state = 32'(seed) * 32'd2654435761 + 32'd1;
+    if (!$value$plusargs("session_plant=%s", session_plant)) session_plant = "";
+    if (session_plant != "") tb_note($sformatf("planted input %s", session_plant));
+    case (case_name)
+      // 120-byte fragments with 171 idle characters after each on average, about 1.5 Gb/s over the eight links
+      "top_late_ack_hold": begin
+        tb_set("farm_nodes", 3);
+        tb_set("fragment_min", 60);
+        tb_set("fragment_max", 180);
+        tb_set("stall_share", 0.8);
+        tb_set("stall_max", 427);
+        tb_set("traffic_us", 500);
+      end
+      // 74 idle characters after each fragment, about 2.2 Gb/s
+      "top_core_reset_tx": begin
+        tb_set("farm_nodes", 3);
+        tb_set("fragment_min", 60);
+        tb_set("fragment_max", 180);
+        tb_set("stall_share", 0.5);
+        tb_set("stall_max", 293);
+      end
+      "top_rx_reset_requests": begin
+        tb_set("stream_nodes", 1);
+        tb_set("stream_port", 1);
+      end
+      "top_rx_reset_acks": tb_set("ack_port", 2);
+      default: ;
+    endcase
+  endtask
+
+  // a transport restart probes the pairs in the order of its walk, so the farm can take milliseconds to answer
+  task automatic wait_resync(input real released);
+    real limit;
+    tb_set("resync_from_ps", released);
+    limit = released + 8000.0 * US;
+    while (tb_get("farm_resynced") < tb_get("farm_nodes") && $realtime < limit) wait_us(20);
+    tb_check(tb_get("farm_resynced") == tb_get("farm_nodes"),
+             $sformatf("%0.0f of %0.0f farm nodes answered a probe within %0.0f us of the core reset",
+                       tb_get("farm_resynced"), tb_get("farm_nodes"), ($realtime - released) / US));
+    tb_note("farm resynchronised after the core reset");
+  endtask
+
+  // every ACK of node 2 comes back 250 us late, longer than TIMEOUT, for the whole 500 us of traffic
+  task automatic case_late_ack_hold();
+    start_traffic();
+    wait_us(20);
+    tb_set("hold_acks_node", 2);
+    tb_set("hold_acks_ps", 250.0 * US);
+    tb_set("hold_acks_max", 1.0e9);
+    tb_set("hold_acks_until_ps", $realtime + tb_get("traffic_us") * US);
+    wait_us(tb_get("traffic_us"));
+    tb_set("traffic", 0);
+    wait_us(300);
+    finish_traffic(1, 1, 1);
+    tb_check(tb_get("acks_held") > 0 && tb_get("data_resent") > 0,
+             $sformatf("%0.0f ACKs of node 2 held 250 us, %0.0f resends", tb_get("acks_held"), tb_get("data_resent")));
+    spi_read(16'h0305, value);
+    tb_check(value == 0, $sformatf("DOWN_BY_RESENDS reads %0d with every ACK of node 2 held 250 us", value));
+    spi_read(16'h0307, value);
+    tb_check(value == 0, $sformatf("SLOTS_DROPPED_DOWN reads %0d", value));
+    spi_read(16'h0309, value);
+    tb_check(value == 0, $sformatf("FRAGMENTS_DROPPED_DOWN reads %0d", value));
+  endtask
+
+  // INCARNATION written during the power-on quiet time, before any HELLO
+  task automatic case_incarnation_write();
+    logic [31:0] domains;
+    real         limit;
+    tb_set("check_delivery", 0);
+    tb_configure("29:-");
+    domains = '1;
+    while (domains[1:0] != 2'b00 && $realtime < 3000.0 * US) begin
+      spi_read(RESET_STATUS, domains);
+      if (domains[1:0] != 2'b00) wait_us(5);
+    end
+    tb_check(domains[1:0] == 2'b00, $sformatf("core and tag out of reset, RESET_STATUS %08x", domains));
+    if (session_plant == "late_write")
+      while (tb_get("hellos_seen") == 0 && $realtime < 3000.0 * US) wait_us(5);
+    spi_write(16'h0011, 32'd93);
+    spi_read(16'h0011, value);
+    tb_check(value == 32'd93, $sformatf("INCARNATION reads %0d after writing 93", value));
+    tb_check(tb_get("hellos_seen") == 0, $sformatf("INCARNATION written at %0.1f us, after %0.0f HELLOs had left",
+                                                   $realtime / US, tb_get("hellos_seen")));
+    tb_set("probe_incarnation", 94);
+    tb_set("probe_check_from_ps", $realtime);
+    configure(1023);
+
+    limit = $realtime + 2500.0 * US;
+    while (tb_get("probes_checked") < 40 && $realtime < limit) wait_us(20);
+    tb_check(tb_get("probes_checked") >= 40, $sformatf("%0.0f HELLO probes after the quiet time",
+                                                       tb_get("probes_checked")));
+    tb_check(tb_get("probes_wrong") == 0, $sformatf("%0.0f of %0.0f HELLO probes carry an incarnation other than 94",
+                                                    tb_get("probes_wrong"), tb_get("probes_checked")));
+    spi_read(16'h0011, value);
+    tb_check(value == 32'd93 || value == 32'd94, $sformatf("INCARNATION reads %0d after the quiet time", value));
+  endtask
+
+  // a farm restart raises one pair, then a core reset must start every pair above it
+  task automatic case_incarnation_raise();
+    real         from, released;
+    logic [31:0] unknown;
+    logic [7:0]  step, above;
+    start_traffic();
+    wait_us(60);
+    from = $realtime;
+    tb_set("farm_restart 2", 1);
+    wait_us(100);
+    spi_read(16'h0011, value);
+    tb_check(value == 32'd3, $sformatf("INCARNATION reads %0d after node 2 restarted, 3 expected (highest on the wire %0.0f)",
+                                       value, tb_get("nic_highest_incarnation")));
+    tb_set("lost_from", from - 100.0 * US);
+    tb_set("lost_node", 2);
+    tb_set("mark_lost", 1);
+    tb_set("lost_node", -1);
+
+    // power-on starts the pairs at 2, and the restart raised node 2's pair once
+    above = 8'(int'(tb_get("nic_highest_incarnation")));
+    if (above == 8'd2 || above == 8'd0) above = 8'd3;
+    tb_set("probe_above", above);
+    from = $realtime;
+    tb_set("cut_from_ps", from);
+    tb_set("cut_until_ps", from + 100.0 * US);
+    reset_domains(10'b1);
+    while (reset_released[0] < from) wait_us(0.05);
+    released = $realtime;
+    tb_set("cut_until_ps", released + 20.0 * US);
+    tb_set("probe_check_from_ps", released);
+    tb_set("ack_count_node", 2);
+    tb_set("ack_count_from_ps", released);
+    wait_resync(released);
+    wait_us(50);
+
+    // what the restart held is lost and counted, and every fragment committed from here on must arrive
+    tb_set("lost_from", from - 500.0 * US);
+    tb_set("mark_lost", 1);
+    spi_read(16'h0311, unknown);
+    wait_us(300);
+    finish_traffic(0, 0, 0);
+    tb_check(tb_get("probes_checked") > 0 && tb_get("probes_not_above") == 0,
+             $sformatf("%0.0f of %0.0f HELLO probes after the core reset not later than incarnation %0.0f",
+                       tb_get("probes_not_above"), tb_get("probes_checked"), tb_get("probe_above")));
+    spi_read(16'h0011, value);
+    step = value[7:0] - 8'(int'(tb_get("probe_above")));
+    tb_check(step >= 8'd1 && step <= 8'd127, $sformatf("INCARNATION reads %0d after the core reset, not later than %0.0f",
+                                                       value, tb_get("probe_above")));
+    tb_check(tb_get("acks_counted") > 0, $sformatf("%0.0f ACKs to node 2 after the core reset", tb_get("acks_counted")));
+    spi_read(16'h0311, value);
+    tb_check(value == unknown, $sformatf("REQUESTS_UNKNOWN rose from %0d to %0d after the resynchronisation",
+                                         unknown, value));
+  endtask
+
+  // receive resets of one port inside a back-to-back stream of CREDIT requests from two harness nodes
+  task automatic case_rx_reset_requests();
+    int  port;
+    real start, limit;
+    port = int'(tb_get("stream_port"));
+    start_traffic();
+    tb_check(tb_get("stream_up") == 2, $sformatf("%0.0f of 2 harness nodes answered a probe", tb_get("stream_up")));
+    for (int round = 0; round < 40; round++) begin
+      tb_set("stream_burst", 48);
+      wait_us(0.5 + 0.001 * real'(session_random(24000)));
+      start = $realtime;
+      if (session_plant != "no_resets") begin
+        reset_domains(10'(1 << (6 + port)));
+        while (reset_released[6 + port] < start) wait_us(0.05);
+      end
+      wait_us(30);
+    end
+    wait_us(30);
+    limit = $realtime + 400.0 * US;
+    while (tb_get("stream_outstanding") > 0 && $realtime < limit) wait_us(10);
+    tb_note($sformatf("harness nodes: %0.0f requests, %0.0f resends, %0.0f acknowledged, %0.0f stale ACKs",
+                      tb_get("stream_sent"), tb_get("stream_resent"), tb_get("stream_acked"), tb_get("stream_stale")));
+    tb_check(tb_get("stream_outstanding") == 0,
+             $sformatf("%0.0f requests on port %0d never acknowledged after 40 receive resets",
+                       tb_get("stream_outstanding"), port));
+    finish_traffic(1, 0, 1);
+    spi_read(16'h0305, value);
+    tb_check(value == 0, $sformatf("DOWN_BY_RESENDS reads %0d", value));
+  endtask
+
+  // receive resets of one port stepped across one frame time of back-to-back ACKs
+  task automatic case_rx_reset_acks();
+    int  port;
+    real start, released;
+    port = int'(tb_get("ack_port"));
+    start_traffic();
+    wait_us(40);
+    for (int round = 0; round < 96; round++) begin
+      wait_us(real'($ceil($realtime / US)) - $realtime / US);
+      wait_us(0.007 * round);
+      start = $realtime;
+
+      // the stale ACKs start about 1.5 us before the request takes effect, so that few real ACKs queue behind them
+      fork
+        begin
+          wait_us(4.0);
+          tb_set("ack_filler", 1);
+        end
+      join_none
+      if (session_plant != "held_acks") begin
+        reset_domains(10'(1 << (6 + port)));
+        while (reset_released[6 + port] < start) wait_us(0.05);
+      end else begin
+        wait_us(6.6);
+      end
+      released = session_plant == "held_acks" ? $realtime : reset_released[6 + port];
+      tb_set("ack_filler", 0);
+      wait_us(4);
+    end
+
+    // an ACK lost by the last reset costs a resend within TIMEOUT and one scan pass
+    tb_set("resend_window_from_ps", released + 300.0 * US);
+    if (session_plant == "held_acks") begin
+      wait_us(300);
+      tb_set("hold_acks_node", 1);
+      tb_set("hold_acks_ps", 250.0 * US);
+      tb_set("hold_acks_max", 12);
+      tb_set("hold_acks_until_ps", $realtime + 60.0 * US);
+    end
+    wait_us(450);
+    finish_traffic(1, 0, 1);
+    spi_read(PORT_COUNTERS + 16'(16 * port + 9), value);
+    tb_note($sformatf("port %0d RECEIVE_OVERFLOWS %0d since the last receive reset, %0.0f stale ACKs sent", port, value,
+                      tb_get("ack_fillers")));
+    tb_check(tb_get("late_resends") == 0, $sformatf("%0.0f DATA resends more than 300 us after the last receive reset",
+                                                    tb_get("late_resends")));
+    spi_read(16'h0305, value);
+    tb_check(value == 0, $sformatf("DOWN_BY_RESENDS reads %0d", value));
+    spi_read(16'h0309, value);
+    tb_check(value == 0, $sformatf("FRAGMENTS_DROPPED_DOWN reads %0d", value));
+  endtask
+
+  // a core reset while DATA leaves every port, with a short quiet time
+  task automatic case_core_reset_tx();
+    real         traffic_from, from, released, first, limit, seen_before, seen_after;
+    logic [31:0] flushes [4];
+    tb_configure("29:1E");
+    start_traffic();
+    traffic_from = $realtime;
+    for (int port = 0; port < 4; port++) spi_read(PORT_COUNTERS + 16'(16 * port + 3), flushes[port]);
+    wait_us(120.0 + real'(session_random(41)));
+    from = $realtime;
+    tb_set("cut_from_ps", from);
+    tb_set("cut_until_ps", from + 100.0 * US);
+    reset_domains(10'b1);
+    while (reset_released[0] < from) wait_us(0.05);
+    released = $realtime;
+    tb_set("cut_until_ps", released + 20.0 * US);
+    tb_set("hello_count_from_ps", released);
+
+    limit = released + 500.0 * US;
+    while (tb_get("hellos_seen") == 0 && $realtime < limit) wait_us(2);
+    tb_check(tb_get("hellos_seen") > 0, "HELLO probes after the quiet time");
+    first = limit * 2.0;
+    for (int port = 0; port < 4; port++)
+      if (tb_get($sformatf("first_hello_ps %0d", port)) >= 0.0 && tb_get($sformatf("first_hello_ps %0d", port)) < first)
+        first = tb_get($sformatf("first_hello_ps %0d", port));
+    wait_us(100);
+    for (int port = 0; port < 4; port++)
+      tb_check(tb_get($sformatf("first_hello_ps %0d", port)) >= 0.0 &&
+               tb_get($sformatf("first_hello_ps %0d", port)) <= first + 64.0 * US,
+               $sformatf("port %0d carries its first HELLO %0.1f us after the first probe (%0.0f HELLOs on it)", port,
+                         (tb_get($sformatf("first_hello_ps %0d", port)) - first) / US,
+                         tb_get($sformatf("port_hellos %0d", port))));
+
+    wait_resync(released);
+    wait_us(50);
+    tb_set("lost_from", traffic_from);
+    tb_set("mark_lost", 1);
+    wait_us(150);
+    finish_traffic(0, 0, 0);
+
+    // after the drain only the probes of the nodes that never answer leave, one every 4 us
+    seen_before = tb_get("hellos_seen");
+    spi_read(16'h0313, value);
+    seen_after = tb_get("hellos_seen");
+    tb_check(real'(value) >= seen_before && real'(value) <= seen_after + 1.0,
+             $sformatf("HELLO_SENT reads %0d, %0.0f HELLOs on the wire since the core reset", value, seen_after));
+    for (int port = 0; port < 4; port++) begin
+      spi_read(PORT_COUNTERS + 16'(16 * port + 3), value);
+      tb_check(value == flushes[port], $sformatf("port %0d RECORD_FLUSHES rose from %0d to %0d across the core reset",
+                                                 port, flushes[port], value));
+      spi_read(PORT_COUNTERS + 16'(16 * port + 2), value);
+      tb_note($sformatf("port %0d FRAMES_ABORTED %0d", port, value));
+    end
+  endtask
+
+  // every sram pin moves in the time step of a rising clk_sram edge, or for DQ when the sram model changes its
+  // own drive; changes are collected and judged at the next edge, so the order of events in one step is free
+  bit  sram_watch = 1'b0;
+  int  sram_pin_moves = 0, sram_pin_faults = 0;
+  real sram_pin_changes [$], sram_dq_changes [$], sram_model_changes [$];
+  real sram_edge_before = -1.0;
+
+  always @(sram_addr, sram_cen_n, sram_ce_n, sram_we_n, sram_adv_ld, sram_oe_n, sram.fpga_drives)
+    if (sram_watch) sram_pin_changes.push_back($realtime);
+
+  always @(sram_dq)
+    if (sram_watch && sram.fpga_drives === 1'b1) sram_dq_changes.push_back($realtime);
+
+  always @(sram.driving, sram.driven)
+    if (sram_watch) sram_model_changes.push_back($realtime);
+
+  always @(posedge dut.clk_sram) begin
+    foreach (sram_pin_changes[i]) begin
+      sram_pin_moves++;
+      if (sram_pin_changes[i] != sram_edge_before && sram_pin_changes[i] != $realtime) begin
+        if (sram_pin_faults < 5)
+          tb_note($sformatf("sram pins changed at %0.3f ns, %0.3f ns after a clk_sram edge",
+                            sram_pin_changes[i] / 1000.0, (sram_pin_changes[i] - sram_edge_before) / 1000.0));
+        sram_pin_faults++;
+      end
+    end
+    foreach (sram_dq_changes[i]) begin
+      bit by_model;
+      by_model = 1'b0;
+      foreach (sram_model_changes[j]) if (sram_model_changes[j] == sram_dq_changes[i]) by_model = 1'b1;
+      sram_pin_moves++;
+      if (sram_dq_changes[i] != sram_edge_before && sram_dq_changes[i] != $realtime && !by_model) begin
+        if (sram_pin_faults < 5)
+          tb_note($sformatf("sram DQ driven value changed at %0.3f ns, %0.3f ns after a clk_sram edge",
+                            sram_dq_changes[i] / 1000.0, (sram_dq_changes[i] - sram_edge_before) / 1000.0));
+        sram_pin_faults++;
+      end
+    end
+    sram_pin_changes.delete();
+    sram_dq_changes.delete();
+    sram_model_changes.delete();
+    sram_edge_before = $realtime;
+  end
+
+  // sram resets requested at 24 points of one sram_clk period while bursts run
+  task automatic case_sram_reset_phase();
+    real start;
+    start_traffic();
+    wait_us(30);
+    sram_watch = 1'b1;
+    for (int round = 0; round < 24; round++) begin
+      @(posedge dut.clk_sram);
+      #(real'(round) * 8333.333 / 24.0);
+      start = $realtime;
+
+      // a write that the sram took before the reset finds DQ undriven and is replayed after it
+      tb_set("sram_quiet_until_ps", 1.0e18);
+      reset_domains(10'b100);
+      while (reset_released[2] < start) wait_us(0.05);
+      tb_set("sram_quiet_until_ps", $realtime + 30000.0);
+      wait_us(6);
+    end
+    wait_us(10);
+    sram_watch = 1'b0;
+    tb_check(sram_pin_moves > 0 && sram_pin_faults == 0,
+             $sformatf("%0d of %0d SRAM pin changes away from a rising clk_sram edge in 24 sram resets",
+                       sram_pin_faults, sram_pin_moves));
+    finish_traffic(1, 1, 1);
+  endtask
+
   initial begin
     if (!$value$plusargs("case=%s", case_name)) case_name = "top_smoke";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -1443,6 +1816,8 @@ module tb_top;
         tb_set("check_latency", 1);
       end
       "top_silent_node", "top_silent_credit": tb_set("traffic_us", 3000);
+      "top_late_ack_hold", "top_core_reset_tx", "top_rx_reset_requests", "top_rx_reset_acks",
+        "top_incarnation_write", "top_incarnation_raise", "top_sram_reset_phase": session_case_settings();
       default: ;
     endcase
     small_fault_settings();
@@ -1497,6 +1872,13 @@ module tb_top;
       "top_link_outputs_in_reset": case_link_outputs_in_reset();
       "top_age_port_disable": case_age_port_disable();
       "top_sram_error_count": case_sram_error_count();
+      "top_late_ack_hold": case_late_ack_hold();
+      "top_incarnation_write": case_incarnation_write();
+      "top_incarnation_raise": case_incarnation_raise();
+      "top_rx_reset_requests": case_rx_reset_requests();
+      "top_rx_reset_acks": case_rx_reset_acks();
+      "top_core_reset_tx": case_core_reset_tx();
+      "top_sram_reset_phase": case_sram_reset_phase();
       default: tb_check(0, $sformatf("case %s is not built", case_name));
     endcase
 

@@ -437,3 +437,98 @@ The small-fault cases check only what the interface and the register map state. 
 The counter bank's syndrome rule is checked in a unit testbench, because a word with three flipped bits can only be planted in the EBR model. It finds three columns (0, 1 and 35) whose syndromes add up to 0xCE, flips them in word 3 of a link bank after its write, and runs 3,000 clocks. The same testbench with a copy of the bank whose double-error flag is raised for every nonzero syndrome that names no column passes (11 passed, 0 failed).
 
 Not checked: the NAK checks for bodies of 4 to 12 bytes, the RESET_STATUS read after the walks, REQUESTS_DELIVERED and ACKS_ACCEPTED pass on the present RTL and were not seen to fail on a planted fault. `top_link_outputs_in_reset` does not wait for word lock, because the credit lane carries credit words before it, so it shows the links in training and not in traffic. No case was run on mended RTL.
+# Sessions, record framing after resets, SRAM pins and held ACKs
+
+Seven cases were added for four faults of the present RTL: INCARNATION is not the incarnation that the pairs take after a restart, a FIFO side emptied by the reset of its other side leaves its reader inside a record, a requested sram reset moves the SRAM pins between `clk_sram` edges, and a burst of late ACKs declares a healthy node down. They ran on the RTL of commit 61014f8 with the testbench of this change (`build/tbtop/top/Vtb_top`, four at a time at 13 to 16 us of simulated time a second). Each case was run on the final testbench, or, for `top_rx_reset_requests`, on a build whose only difference is the planted inputs below. Every case fails on this RTL, six of them for the reason they were written for, and `top_rx_reset_acks` also fails without any receive reset (below). No mended RTL was run, so no case has been seen to pass except with a planted input.
+
+| Case | Result on commit 61014f8 | Simulated | Wall |
+|---|---|---|---|
+| top_late_ack_hold | FAIL (619 passed, 5 failed) | 7.7 ms | 471 s |
+| top_incarnation_write | FAIL (21 passed, 1 failed) | 1.2 ms | 73 s |
+| top_incarnation_raise | FAIL (333 passed, 3 failed) | 10.9 ms | 738 s |
+| top_rx_reset_requests | FAIL (4,372 passed, 1 failed), seed 2 FAIL (4,235 passed, 1 failed) | 8.2 ms | 542 s |
+| top_rx_reset_acks | FAIL (1,345 passed, 6 failed) | 8.3 ms | 552 s |
+| top_core_reset_tx | FAIL (328 passed, 6 failed) | 10.8 ms | 740 s |
+| top_sram_reset_phase | FAIL (753 passed, 1 failed) | 6.2 ms | 386 s |
+
+## Held ACKs
+
+`top_late_ack_hold` runs three nodes at about 1.5 Gb/s (805 fragments in 500 us) and holds every ACK of node 2 for 250 us for the whole traffic, with TIMEOUT 150 us and RESEND_LIMIT 16. The expiries of one scan pass resend node 2's packets with no ACK between them, and the node is declared down:
+
+    transport counters: DATA_ALLOCATED 525 DATA_RESENT 26 ACKS_ACCEPTED 417 ACKS_STALE 134 EXPIRIES 26 DOWN_BY_RESENDS 1
+      SLOTS_DROPPED_DOWN 202 PACKETS_RETIRED 108 FRAGMENTS_DROPPED_DOWN 127 ...
+    FAIL 7641.640 us: DOWN_BY_RESENDS reads 1 with every ACK of node 2 held 250 us
+    FAIL 7654.900 us: FRAGMENTS_DROPPED_DOWN reads 127
+    FAIL 7654.900 us: 127 fragments neither delivered nor counted lost
+
+The hold lasts 500 us, so no packet is resent more than four times before its ACKs return in time, far below RESEND_LIMIT, and every packet reaches the node. A design that declares a destination down only when its path has failed therefore keeps node 2 up, delivers every fragment once and frees every tag by an ACK, so ACKS_ACCEPTED equals DATA_ALLOCATED. `top_late_ack_burst` is unchanged.
+
+## Incarnation
+
+`top_incarnation_write` keeps QUIET_TIME at its reset value, waits until the core and tag domains are out of reset, writes INCARNATION = 93 before any HELLO has left and checks the first 40 probes after the quiet time:
+
+    note 1026.226 us: HELLO probe to node 760 on port 2 carries incarnation 2, 94 expected
+    FAIL 1190.179 us: 41 of 41 HELLO probes carry an incarnation other than 94
+
+The transport section (Transport restart) has every pair take INCARNATION + 1 when the quiet time ends, and the write was made while traffic was disabled, so a correct design sends 94. The case fails without deciding if a HELLO left before the write. INCARNATION may read 93 or 94 afterwards.
+
+`top_incarnation_raise` restarts node 2 60 us into traffic, reads INCARNATION 100 us later, requests a core reset, waits until every farm node has answered a probe, and runs 300 us more before the drain. Every HELLO probe after the reset must be later than 3, the pair's session after power-on (2) and one raise. On this RTL INCARNATION does not follow the raise and the restart reuses 3:
+
+    FAIL 5300.799 us: INCARNATION reads 1 after node 2 restarted, 3 expected (highest on the wire 2)
+    FAIL 10926.329 us: 1113 of 1113 HELLO probes after the core reset not later than incarnation 3
+    FAIL 10932.959 us: INCARNATION reads 2 after the core reset, not later than 3
+
+The further checks of this case (ACKs to node 2 after the reset, REQUESTS_UNKNOWN not rising after the resynchronisation, delivery of the fragments committed after it) pass on this RTL, because no frame of the NIC carried incarnation 3 before the reset, so node 2 took the probes of 3 as a restart. The farm answered only 4.8 ms after the reset, because the restarted NIC sent two probes after the quiet time and the next ones about 970 us later, and no fragment was committed after the restart, so the delivery check covers nothing on this RTL.
+
+## Receive resets inside records
+
+`top_rx_reset_requests` adds two nodes that the harness plays (node ids 4 and 5, on port 1). They answer the NIC's probes, and in each of 40 rounds they send a burst of 48 CREDIT requests back to back (one frame every 672 ns), with a window of 32 and a resend after 30 us without an ACK. A reset of rx1 is requested at a random point of each burst. On this RTL both nodes stop being acknowledged for good:
+
+    note 7589.053 us: harness nodes: 1169 requests, 1572 resends, 1137 acknowledged, 0 stale ACKs
+    FAIL 7589.053 us: 783 requests on port 1 never acknowledged after 40 receive resets
+
+The 783 are the 32 requests of the full windows and the 751 that they kept from being sent. The specification (Effect of a reset of one domain) loses only the records in the FIFO and the frame being received, and the farm resends them, so a correct design acknowledges every request within two resend times after the last reset.
+
+`top_rx_reset_acks` sends every ACK of the farm to port 2 and requests 96 resets of rx2. For each reset the harness keeps port 2 busy with back-to-back stale ACKs of node 1000, which has no traffic, from about 1.5 us before the request takes effect, and the request moves by 7 ns a round across one 672 ns frame time, so the resets meet the two-word ACK records at every phase. The port is left idle after each release so that its PHY link rises again. On this RTL the ACKs stop being applied, every node is resent to and declared down, and 408 tags are still in use after the drain:
+
+    transport counters: DATA_ALLOCATED 1137 DATA_RESENT 158 ACKS_ACCEPTED 724 ACKS_STALE 221 EXPIRIES 158 DOWN_BY_RESENDS 4
+      SLOTS_DROPPED_DOWN 36 PACKETS_RETIRED 5 FRAGMENTS_DROPPED_DOWN 36 ... TAGS_IN_USE 408 SLOTS_IN_USE 437
+    FAIL 8085.895 us: TAGS_IN_USE after the drain (0317) reads 408, the models saw 0
+    FAIL 8298.055 us: DOWN_BY_RESENDS reads 4
+    FAIL 8304.685 us: 207 fragments neither delivered nor counted lost
+
+The case does not show that the resets cause this. With the planted input `held_acks` (the same rounds without a receive reset, then 12 ACKs of node 1 held 250 us) it also fails with all four nodes declared down (DATA_RESENT 456, ACKS_STALE 817, FRAGMENTS_DROPPED_DOWN 3,581), and the port read RECEIVE_OVERFLOWS 0. Sending every ACK of the farm to one port is therefore enough to lose ACKs on this RTL, or the 12 held ACKs start a chain of downs through the resend limit of `top_late_ack_hold`. Neither was traced in the time of this change. A correct design loses at most the ACKs that a reset catches, and each costs one resend within TIMEOUT and a scan pass, so the case also fails on any DATA resend later than 300 us after the last reset. That check was seen to fail with `held_acks` on the build before the stale-ACK window was shortened to 1.5 us (184 resends), and it passed in the unplanted run only because every node was already down.
+
+`top_core_reset_tx` requests a core reset 120 to 160 us into DATA at about 2.2 Gb/s to three nodes on all four ports, with QUIET_TIME 30 us. The first probes after the quiet time left on ports 2 and 1 only (5,359 us and 5,371 us), and the next ones 960 us later. HELLOs were queued and never sent, and three ports flushed their FIFO:
+
+    FAIL 5460.319 us: port 0 carries its first HELLO -5358.4 us after the first probe (0 HELLOs on it)
+    FAIL 5460.319 us: port 3 carries its first HELLO -5358.4 us after the first probe (0 HELLOs on it)
+    FAIL 10769.219 us: HELLO_SENT reads 1093, 1083 HELLOs on the wire since the core reset
+    FAIL 10789.109 us: port 1 RECORD_FLUSHES rose from 0 to 1 across the core reset
+
+FRAMES_ABORTED read 1 on every port and is only printed, because the specification does not say whether a frame cut by the emptied FIFO counts as aborted. A correct design drops the cut record and sends every HELLO that it queues. HELLO_SENT is compared after the drain, when only the probes of node ids that never answer leave (one every 4 us), so it may lead the wire by one. A port takes the rotation of the probes, one every 4 us, so every port carries one within 64 us of the first.
+
+## SRAM pins
+
+`top_sram_reset_phase` requests 24 sram resets while bursts run, the SPI transfer starting 347 ps later in each round relative to a rising `clk_sram` edge, so the requests cover one whole sram_clk period. A monitor collects every change of the address, CEN, CE, WE, ADV/LD and OE pins and of the DQ output enable, and every change of DQ while the NIC drives it, and judges them at the next rising edge of `clk_sram`. A change is allowed only in the time step of a rising `clk_sram` edge, which clocks the pin registers, and a DQ change also in the step in which the SRAM model changes its own drive. On this RTL the pins move with the core clock edge that asserts the reset:
+
+    note 5169.834 us: sram pins changed at 5169830.000 ns, 3.753 ns after a clk_sram edge
+    note 5182.468 us: sram pins changed at 5182467.500 ns, 7.919 ns after a clk_sram edge
+    FAIL 5477.488 us: 24 of 34898 SRAM pin changes away from a rising clk_sram edge in 24 sram resets
+
+Every fragment is delivered once (864). The SRAM model's check of undriven write data is waived from each request to 30 ns after the release, because a write that the SRAM took before the reset finds DQ undriven and is replayed after it (Effect of a reset of one domain). Without the waiver the first run also failed on "sram write data for 00d08 not driven" and four more.
+
+## Planted inputs
+
+`+session_plant=NAME` weakens the input of one case, so that the checks that the present RTL does not trip are seen to fail, or the case is seen to pass without the fault. `+config=21:3E8` is the existing configuration override.
+
+| Input | Case | Result |
+|---|---|---|
+| `+config=21:3E8` (TIMEOUT 1,000 us, longer than the hold) | top_late_ack_hold | FAIL (691 passed, 1 failed) on "190 ACKs of node 2 held 250 us, 0 resends" only, DOWN_BY_RESENDS 0, all 805 fragments delivered once |
+| `late_write` (INCARNATION written after the first HELLO) | top_incarnation_write | FAIL on "INCARNATION written at 1044.0 us, after 5 HELLOs had left" and the 41 probes |
+| `no_resets` (the same request bursts without a receive reset) | top_rx_reset_requests | PASS (3,024 checks), 1,920 requests all acknowledged without a resend |
+| `held_acks` (no receive reset, then 12 ACKs of node 1 held 250 us) | top_rx_reset_acks | FAIL (1,833 passed, 4 failed) with all four nodes declared down; with the earlier stale-ACK window also on "184 DATA resends more than 300 us after the last receive reset" |
+
+## Not run and weaknesses
+
+No case was run on mended RTL, and each was run on seed 1 only (`top_rx_reset_requests` also on seed 2). The rules that a correct design meets are argued from the specification above. `top_rx_reset_acks` needs the held-ACK fault mended as well as the receive reset fault to pass, and its failure without resets is not explained. In `top_incarnation_raise` the checks of node 2's ACKs and REQUESTS_UNKNOWN were not seen to fail, and on this RTL no fragment is committed after the core reset, so its delivery check covers only the fragments before it. The checks that every farm node answers after a core reset and that HELLOs follow the quiet time in `top_core_reset_tx` were never seen to fail. The port that a probe of the restart walk takes is not specified, so the 64 us check of `top_core_reset_tx` follows the rotation seen on this RTL. The held-ACK case assumes that a fix keeps a node up through 500 us of late ACKs; a rule that counts scan passes without an ACK could reach 16 in about 700 us.

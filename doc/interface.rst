@@ -52,7 +52,7 @@ External ports
    * - ``lvds_clk_p[n]``
      - the link clock (150 MHz) whenever PLL B is locked. While ``rst_n`` is low the pin is free: it may run, stop or hold either level.
    * - ``rgmii_tx*[p]``
-     - DATA, ACK and HELLO frames with a gap of at least 12 bytes, and nothing while the tx domain is in reset. A port that is disabled or whose PHY link is down is given no new frame, but the frames already queued for it still leave.
+     - DATA, ACK and HELLO frames with a gap of at least 12 bytes, and nothing while the tx domain is in reset from the third tx clock after the reset is asserted, because the pins change only at tx clock edges. A port that is disabled or whose PHY link is down is given no new frame, but the frames already queued for it still leave.
    * - ``rgmii_rx*[p]``
      - frames to the source MAC with EtherType 0x88B5, good FCS and transport CRC, version 1, destination NODE_ID and a source of at most 1,023 are taken, and all others are counted and dropped. The in-band status between frames raises and lowers the port's PHY link as the Ethernet port section states, and STATUS shows the port up only while its PHY link is up and its receive clock runs.
    * - ``sram_*``

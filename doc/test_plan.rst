@@ -22,11 +22,11 @@ Each case runs short frames with stalls, errors and drifting clocks unless it sa
    * - ``top_smoke``
      - all links and ports carry traffic, every fragment is delivered once, counters match the scoreboard
      - CI
-     - failing: 256 fragments over 50 us, worst 96.03 us (design review DR-29), every other check passes (``runs/tb/README.md``, arrival time from the link)
+     - passing: worst first-send latency 30.16 us (``runs/pkt/README.md``)
    * - ``top_rated_load``
-     - ``top_smoke`` at the rated point, fragments of 120 bytes mean at 2.39 Gb/s offered
+     - ``top_smoke`` at the rated point, fragments of 60 to 180 bytes (mean 120) with exponential gaps, 2.42 Gb/s offered for 1.5 ms
      - DR-13, DR-29
-     - failing: 22 of 676 fragments over 50 us, worst 57.39 us (``runs/tb/README.md``, arrival time from the link)
+     - passing on five seeds, worst 38.33 us, and with ASSIGN_BLOCK 1 and two nodes on three of four seeds (worst 40.67 us, one DATA age check failing on seed 10), with 2.1 to 2.2 Gb/s carried, because the destination table path sets the throughput (``runs/pkt/README.md``)
    * - ``top_io`` (``tb/unit/top``)
      - with the placeholder core: PLL periods and phases, reset release order, edge clock start-up, forwarded clock, link bit order through the gearing, RGMII nibble order and the SRAM pin vote
      - pins and clocks

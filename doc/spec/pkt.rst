@@ -39,6 +39,8 @@ Each link has one open slot. Its open flag is triplicated, and its fields are ke
 
 The word address is the field number times 8 plus the link. While the header is decoded, the packer reads DEST, COUNT, RESTRICT and SLOT of its link on port A, and the current slot register of the data path takes the SLOT codeword. A field read with a single error is written back corrected and the fragment is picked again later.
 
+The next fragment is looked up while the current one is written. Once the last chunk of a fragment is under way with at least five payload words to go, the packer picks the next link, loads and reduces its header, looks up its block and reads its four fields. SLOT goes to a second slot register of the data path, COUNT to a second fill and fragment count of the copies, because the current slot still uses both. When the current fragment ends, the looked-up one becomes current and is decided in the next clock, or as soon as its lookup is done. The five words make sure that the four reads are issued before the packer writes COUNT of the current link at the end of its fragment. The scan does not flush the looked-up link, a lookup is dropped when a flush of its link is already pending, and a field with a single error drops it as above.
+
 The open slot is closed before the fragment is written when the fragment goes to another destination, or when it has at most 31 payload words and they do not fit with a chunk header in the words left. A chunk is a chunk header word and up to 31 payload words. The copies plan the length and offset of the next chunk from the header length and the payload words still to be packed. The data path encodes the event number of the corrected head register into a (72,64) codeword every clock and builds the chunk header by adding the codeword of the planned fields, which is possible because the code is linear. Payload words are passed from the fragment FIFO to the slot write stream with the check bits that the link made. A fragment longer than the room left fills the slot and continues in new slots. A slot with fewer than two words left is closed at once. The packer writes COUNT back when a fragment ends and before it asks for a close.
 
 A new slot is taken from the buffer manager's free slot stream. Opening it writes TIME, SLOT and DEST. The TIME codeword is encoded in the data path from the arrival field of the corrected head register, so an upset of the head register is corrected before the field is encoded, and the time reaches the descriptor and the ALLOC request without being decoded again. The slot write stream carries the SRAM word address {slot, word} with (24,6) check bits, encoded from the corrected current slot register, and the word. Its output holds two words, so the packer moves one word a clock while the buffer manager takes them.
@@ -54,31 +56,29 @@ A scan read becomes stale, and its decision and write-back are dropped, when por
 Packing rate
 ------------
 
-Apart from its payload words, the packer spends 10 clocks on a fragment. The link is picked in the last clock of the previous fragment. The header takes a clock to load and one to reduce. The four link table reads and the assignment lookup then run side by side for six clocks, the lookup starting as soon as the reduced header is clean. The chunk header takes one clock, in which the header word also leaves the FIFO. Payload words move one a clock. A fragment that opens a slot adds three clocks for the TIME, SLOT and DEST writes, and the chunk header is written in the third of them. A close waits for the path to read the fields of the closed slot. A slot costs the path a close and a SEND, 32 clocks together, so slots of a few short fragments are limited by the path and not by the packer.
+Apart from its payload words, a fragment that was looked up ahead costs the packer three clocks: the end of the previous fragment, the decision and the chunk header, in which the header word also leaves the FIFO. A fragment that opens a slot spends three clocks on the TIME, SLOT and DEST writes instead of the chunk header clock, and the chunk header is written in the third of them. A fragment that was not looked up ahead (after an idle packer, or after a last chunk of fewer than five words) costs seven clocks more, ten in all: the end of the previous fragment, a clock to load the header and one to reduce it, six for the link table reads and the lookup, which run side by side and end with the decision, and the chunk header. A full slot is closed at the end of its last fragment, and a fragment for another destination closes the open slot first. A close waits for the path to read the fields of the closed slot, behind the operation in progress and the table operations that come before closes. A slot costs the path a close and a SEND, 32 clocks together, and every acknowledgment of a DATA frame another table operation, so slots of one or two short fragments are limited by the path and not by the packer.
 
-.. list-table:: Packing cost with all eight links busy and four destinations (rate probe of ``runs/pkt``)
+.. list-table:: Packing 192 fragments of 120 bytes from eight links (rate phase of ``tb_nic_packetizer``)
    :header-rows: 1
 
-   * - Payload words per fragment
+   * - Packer state
      - Clocks per fragment
-     - Clocks per slot
-   * - 1
-     - 15.4
-     - 61.8
-   * - 8
-     - 23.9
-     - 48.1
-   * - 15
-     - 27.8
-     - 55.5
-   * - 31
-     - 43.0
-     - 43.0
-   * - 255
-     - 399.0
-     - 44.3
+   * - payload
+     - 15.0
+   * - end of fragment (waiting for the previous close included)
+     - 2.6
+   * - open
+     - 2.0
+   * - decision
+     - 1.1
+   * - close and close wait
+     - 1.6
+   * - chunk header and idle
+     - 0.4
+   * - total
+     - 22.8
 
-The rated point is a mean fragment of 120 bytes (15 payload words) from eight links at 2.4 Gb/s, 2.5 M fragments a second, which leaves 32 core clocks a fragment. The packer takes 27.8, slot closes included.
+The rated point is a mean fragment of 120 bytes (15 payload words) from eight links at 2.4 Gb/s, 2.5 M fragments a second, which leaves 32 core clocks a fragment, and the links' peak leaves 22.7.
 
 Descriptors and lists
 ---------------------
@@ -285,11 +285,11 @@ Every memory has its output register on (two-clock reads). The copies decide on 
 Protected state
 ---------------
 
-Triplicated with voted feedback in ``copy_a``, ``copy_b`` and ``copy_c`` of ``nic_packetizer_copy``: the open, unassigned, late, restriction and cap-wait flags of each link and its fragment ready, the packer state with the fill, fragment count, destination and restriction of the current link, the chunk in progress and the plan of the next chunk, the slot write buffer pointers, the link table scan and its stale flags, the stream holding flags and readies, the assignment port and ASSIGN writer, the path state with the registered comparisons of the working words, the free descriptor head and count with its threshold flags, the ring head and tail, READY_SLOTS, the pending slot closes, the destination walk, the scrub pointers, the probe clock and spacing, the highest incarnation and the output valid flags. The memory port controls, the changes of the working words, the credit hold, the counter increments and the upset report are registers of each copy that are recomputed every clock from the voted state, so they have no voter of their own. The sum of the FIFO levels is voted state.
+Triplicated with voted feedback in ``copy_a``, ``copy_b`` and ``copy_c`` of ``nic_packetizer_copy``: the open, unassigned, late, restriction and cap-wait flags of each link and its fragment ready, the packer state with the fill, fragment count, destination and restriction of the current link, the lookahead stage with the link, fill and fragment count of the next one, the chunk in progress and the plan of the next chunk, the slot write buffer pointers, the link table scan and its stale flags, the stream holding flags and readies, the assignment port and ASSIGN writer, the path state with the registered comparisons of the working words, the free descriptor head and count with its threshold flags, the ring head and tail, READY_SLOTS, the pending slot closes, the destination walk, the scrub pointers, the probe clock and spacing, the highest incarnation and the output valid flags. The memory port controls, the changes of the working words, the credit hold, the counter increments and the upset report are registers of each copy that are recomputed every clock from the voted state, so they have no voter of their own. The sum of the FIFO levels is voted state.
 
-The data path holds, once: the head register, the codewords of its event number and its arrival field, the reduced header, the working destination words, the current slot, the stream holding registers, the reduced ASSIGN range and the next assignment entry, the slot write buffer and the request, release and HELLO output registers. Every one of them holds codewords. The data path also registers the syndromes of the words that the copies check by parity and the memory, address and syndrome fields of the upset report, which are diagnostic data and not triplicated. The memory ports, the data path controls and the changes of the working words take the vote of the three copies. Voter disagreements are reported for the packer and path states, the free descriptor head and count, the ring pointers, READY_SLOTS and the open slot flags.
+The data path holds, once: the head register, the codewords of its event number and its arrival field, the reduced header, the working destination words, the current slot and the slot of the looked-up link, the stream holding registers, the reduced ASSIGN range and the next assignment entry, the slot write buffer and the request, release and HELLO output registers. Every one of them holds codewords. The data path also registers the syndromes of the words that the copies check by parity and the memory, address and syndrome fields of the upset report, which are diagnostic data and not triplicated. The memory ports, the data path controls and the changes of the working words take the vote of the three copies. Voter disagreements are reported for the packer and path states, the free descriptor head and count, the ring pointers, READY_SLOTS and the open slot flags.
 
 Verification
 ------------
 
-``tb/unit/pkt/run.sh`` lints the unit in Verilator (``-Wall``), Icarus and yosys read_slang and runs the smoke test ``tb_nic_packetizer`` in Verilator. The three copies leave reset one clock apart. The test checks the initialisation walk, the quiet time with INCARNATION written during it and the incarnation that the pairs take at its end, the probes of SYNC pairs and their spacing, answers that bring pairs up, packing of 320 fragments with one corrected header and a stalled write stream, the round-robin order over four destinations, a destination that runs out of credit and its credit updates, the resend limit with queued slots, a fragment for a down destination, the revival of a down pair, an unassigned fragment, the credit wait time, a peer restart, an ASSIGN inside one block (ASSIGN_PARTIAL + 1), a probe event, single errors planted in the destination and assignment tables, a single error planted in the link table, which must be reported and written back corrected by the scan, and at the end that every slot taken from the free slot stream was allocated or released, except the one held for the next slot. Every slot is parsed at its ALLOC against the fragments sent, and sequence numbers, credit limits, incarnations and SYN are checked. ``tb/unit/pkt/planted.sh`` plants bugs one at a time and requires the run to fail on each. Synthesis and timing runs are recorded in ``runs/pkt``.
+``tb/unit/pkt/run.sh`` lints the unit in Verilator (``-Wall``), Icarus and yosys read_slang and runs the smoke test ``tb_nic_packetizer`` in Verilator. The three copies leave reset one clock apart. The test checks the initialisation walk, the quiet time with INCARNATION written during it and the incarnation that the pairs take at its end, the probes of SYNC pairs and their spacing, answers that bring pairs up, packing of 320 fragments with one corrected header and a stalled write stream, the round-robin order over four destinations, the packing rate of 192 fragments of 120 bytes from all links at once (at most 24 clocks a fragment), a destination that runs out of credit and its credit updates, the resend limit with queued slots, a fragment for a down destination, the revival of a down pair, an unassigned fragment, the credit wait time, a peer restart, an ASSIGN inside one block (ASSIGN_PARTIAL + 1), a probe event, single errors planted in the destination and assignment tables, a single error planted in the link table, which must be reported and written back corrected by the scan, and at the end that every slot taken from the free slot stream was allocated or released, except the one held for the next slot. Every slot is parsed at its ALLOC against the fragments sent, and sequence numbers, credit limits, incarnations and SYN are checked. ``tb/unit/pkt/planted.sh`` plants bugs one at a time and requires the run to fail on each. Synthesis and timing runs are recorded in ``runs/pkt``.

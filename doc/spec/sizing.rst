@@ -188,9 +188,47 @@ The NIC's window for farm requests is 32. At one request for every 16 DATA frame
 Latency
 -------
 
-Each fragment must leave within 50 us after its last word arrives, resends excepted. The derivation below assumes that the scheduler sends the slots of destinations with credit in the order they closed, and that link credit is withheld while the count N exceeds the slot threshold T. N counts the ready slots, the first transmissions between the ready list and the port FIFOs, the open slots holding data and the committed fragment FIFO words (in units of 32 words), so every slot that can be sent ahead of a new one is counted.
+Each fragment must leave within 50 us after its last word arrives, resends excepted. The derivation below assumes that the scheduler sends the slots of destinations with credit in the order they closed, and that link credit is withheld while the count N exceeds the slot threshold T. N counts the ready slots, the first transmissions between the ready list and the port FIFOs, the open slots holding data and the committed fragment FIFO words (in units of 32 words), so every slot that can be sent ahead of a new one is counted. Counting FIFO words as slots is right only while the packer turns them into slots faster than the ports send slots, so the front end is sized first.
 
-When the hold rises, the boards may still send what their credit allows, which is at most the whole FIFO of each link (8 x 512 words). Packed into slots that is 132 full slots, and it arrives at the links' rate of 7.5 M words/s each, so over at least 68.3 us. In that time the four ports send 68.3 / 0.636 = 107 slots, so N can exceed T by at most 132 - 107 = 25 slots. The resends (1 %) and the acknowledgment frames that the ports send between first transmissions stretch the time of each slot by (3.18 + 5.25) / 318, to 0.653 us.
+.. list-table:: Front end at the rated point (2.4 Gb/s, fragments of 60 to 180 bytes, mean 120)
+   :header-rows: 1
+
+   * - Quantity
+     - Arithmetic
+     - Value
+   * - fragments
+     - 2.4 Gb/s / (120 x 8 bits)
+     - 2.5 M/s, 312.5 k/s a link
+   * - FIFO words a fragment
+     - header word + mean of ceil(length / 8)
+     - 16.5
+   * - packer budget at the mean rate
+     - 80 M clocks/s / 2.5 M/s
+     - 32 clocks a fragment
+   * - links' peak, 120-byte fragment
+     - 135 characters + 1 gap at 60 M characters/s, eight links
+     - 2.27 us a link, 3.53 M/s
+   * - packer budget at the links' peak
+     - 80 M clocks/s / 3.53 M/s
+     - 22.7 clocks a fragment
+   * - packer cost, fragment looked up ahead
+     - payload words + 3 (end, decision, chunk header), + 2 when it opens a slot
+     - 18 to 20 clocks
+   * - path cost a slot
+     - SEND 18 + close 14 + acknowledgment event 9
+     - 41 clocks
+   * - fragments a slot, ASSIGN block of 4 events
+     - measured in ``top_rated_load``
+     - 1.23
+   * - path load
+     - 2.5 M/s / 1.23 x 41 clocks
+     - 83 M clocks/s
+
+The packer keeps up with the links' peak at the rated sizes, so a burst of the boards becomes slots at the links' rate and N counts it correctly. The destination table path does not keep up with the rated point: at 1.23 fragments a slot it needs 83 M of its 80 M clocks a second, and it sets the throughput (about 2.2 Gb/s in ``top_rated_load``) rather than the packer. The fragment window of the boards (below) then holds them back, which keeps the latency within the bound but leaves part of the offered load at the boards.
+
+Each board may have at most 6 fragments beyond what ``freed_blocks`` covers (LVDS link), and ``freed_blocks`` stands still while credit is held. When the hold rises, the boards may therefore still send at most 6 fragments and at most 512 words each. For fragments up to 2,040 bytes the word window is the tighter one, 132 full slots over eight links, which arrive at the links' rate of 7.5 M words/s each, so over at least 68.3 us. In that time the four ports send 68.3 / 0.636 = 107 slots, so N can exceed T by at most 132 - 107 = 25 slots. For rated fragments of at most 180 bytes the fragment window is the tighter one, 48 fragments of at most 23 payload words, 36 full slots over at least 6 x 3.27 us = 19.6 us, in which the ports send 30, so the overshoot is 6 slots. The resends (1 %) and the acknowledgment frames that the ports send between first transmissions stretch the time of each slot by (3.18 + 5.25) / 318, to 0.653 us.
+
+The fragment window matters where the packer is slower than the links, which is for fragments of fewer than about 8 payload words (64 bytes). A link then holds at most 6 fragments, so the eight FIFOs hold at most 48, which the packer takes in at most 48 x (4 + 12) clocks = 9.6 us for fragments of 4 payload words, which are too short to be looked up ahead (12 clocks of overhead). N counts those words as 7.5 slots (4.9 us), so short fragments can add up to 4.7 us beyond the table below.
 
 .. list-table:: Latency from the last word of a fragment to its frame on the wire
    :header-rows: 1
@@ -220,15 +258,15 @@ When the hold rises, the boards may still send what their credit allows, which i
      -
      - 46.3 us
 
-The bound is 46.3 us with the default slot threshold of 24, a margin of 3.7 us. A threshold of 29 still gives 49.6 us, so the bound holds for every threshold up to 29. Fragments shorter than a slot may each make their own slot, so 32 FIFO words can become more than one frame. At the smallest rated fragment size the slots average 21.6 words, which adds about 9 % to the overshoot term (2.3 slots, 1.5 us), still within the margin.
+The bound is 46.3 us with the default slot threshold of 24, a margin of 3.7 us. A threshold of 29 still gives 49.6 us, so the bound holds for every threshold up to 29. Fragments shorter than a slot may each make their own slot, so 32 FIFO words can become more than one frame. At the smallest rated fragment size the slots average 21.6 words, which adds about 9 % to the overshoot term (2.3 slots, 1.5 us), still within the margin. At the rated sizes the overshoot is 6 slots rather than 25, so the slot term is 19.6 us and the bound 33.9 us.
 
 The resend term holds for resends at their rated 1 %. A burst of resends, such as the expiry of every outstanding packet of a node whose path has failed (up to 150 at full rate within one scan pass), delays the first transmissions behind it by up to 0.65 us a resend, and the bound does not cover that case.
 
 The bound does not cover the slots of a destination that has slots on its wait list or on the late list, because that destination has run out of credit. Such slots wait for the farm's own flow control and are sent when no ready slot waits.
 
-The packetizer as its own section specifies it differs from these assumptions in two ways. It serves the destinations that can send round-robin, one slot a round, so a slot of a destination that holds many of the queued slots waits for a round of every other ready destination for each of its own slots ahead of it. Its count N leaves out the first transmissions between the scheduler and the port FIFOs (up to 16 in the tag engine's FIFOs and four in the regions of the buffer manager's read buffer), which matter to the bound. In the transport model, whose count also leaves them out, the worst latency was 57 us with 32 SENDs on that path and 48.8 us with 16 (``runs/model/rate-runs.md``, earlier attempts). The 46.3 us bound is therefore not shown for the packetizer as specified, and ``rate_peak_latency`` is the check.
+The packetizer as its own section specifies it differs from these assumptions in two ways. It serves the destinations that can send round-robin, one slot a round, so a slot of a destination that holds many of the queued slots waits for a round of every other ready destination for each of its own slots ahead of it. Its count N leaves out the first transmissions between the scheduler and the port FIFOs (up to 16 in the tag engine's FIFOs and four in the regions of the buffer manager's read buffer), 13 us at 0.653 us a slot. In the transport model, whose count also leaves them out, the worst latency was 57 us with 32 SENDs on that path and 48.8 us with 16 (``runs/model/rate-runs.md``, earlier attempts). The 46.3 us bound is therefore not shown for the packetizer as specified, and ``rate_peak_latency`` is the check. At the rated point, where the overshoot is 6 slots, the first transmissions on their way add at most 13 us to 33.9 us, which is within 50 us, and ``top_rated_load`` measures the latency there (``runs/pkt/README.md``).
 
-The derivation also assumes that the packer empties the fragment FIFOs faster than the links fill them, so that the overshoot sits in slots. At the rated point the packer needs 27.8 core clocks a 120-byte fragment (``runs/pkt/README.md``), within the 32 clocks of 2.5 M fragments a second but far from the links' peak, and the credit hold only freezes ``freed_blocks``, so each board can still fill its whole FIFO. A FIFO wait within 32 us needs a window of at most 32 us x packer rate / 8 links, which is 320 words at one word a clock and less at the measured rate. The bound is therefore not met while the window is the whole FIFO (design review DR-29).
+A destination whose credit returns with many queued slots raises N far above T, and the hold then stays set for as long as those slots take to send (0.653 us each). The boards stop after their 6 fragments, and the round-robin gives every other ready destination at least one slot in each round, so the fragments of a destination that kept its credit are not held behind the backlog in the FIFOs.
 
 Other sizes
 -----------

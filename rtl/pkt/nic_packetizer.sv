@@ -84,7 +84,7 @@ module nic_packetizer
   logic [4:0]                   pool_errors;
   logic                         slot_error;
   logic [71:0]                  word0_code, word1_code;
-  logic [LINK_CODE_W-1:0]       current_slot, slot_hold, enqueue_slot, link_a_fixed, link_b_fixed;
+  logic [LINK_CODE_W-1:0]       current_slot, slot_hold, enqueue_slot, link_a_fixed, link_b_fixed, ahead_slot;
   logic [EVENT_CODE_W-1:0]      event_word;
   logic [CREDIT_CODE_W-1:0]     credit_word;
   logic [PAIR_CODE_W-1:0]       pair_word;
@@ -418,6 +418,7 @@ module nic_packetizer
       word0_code <= '0;
       word1_code <= '0;
       current_slot <= '0;
+      ahead_slot <= '0;
       slot_hold <= '0;
       enqueue_slot <= '0;
       link_a_fixed <= '0;
@@ -443,13 +444,15 @@ module nic_packetizer
       hello_data <= '0;
       release_data <= '0;
     end else begin
-      head_word <= control.head_load ? fragment_data[control.link] : head_fixed;
+      head_word <= control.head_load ? fragment_data[control.head_link] : head_fixed;
       arrival_code <= {secded_pkg::secded15_encode(arrival), arrival};
       event_code <= {secded_pkg::secded64_encode({32'd0, head_fixed[31:0]}), head_fixed[31:0]};
       if (control.block_load) block_word <= {secded_pkg::secded46_encode(fragment), fragment};
       word0_code <= control.word_load ? dest_read[71:0] : {check0, new0};
       word1_code <= control.word_load ? dest_read[143:72] : {check1, new1};
-      current_slot <= control.slot_open ? slot_hold : control.slot_fetch ? link_a_read : slot_fixed;
+      current_slot <= control.slot_open ? slot_hold : control.slot_fetch ? link_a_read :
+                      control.slot_from_ahead ? ahead_slot : slot_fixed;
+      if (control.slot_fetch_ahead) ahead_slot <= link_a_read;
       if (control.slot_take) slot_hold <= free_slot_data;
       if (control.enqueue_slot) enqueue_slot <= link_b_read;
       link_a_fixed <= link_a_correct;

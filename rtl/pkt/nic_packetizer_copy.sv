@@ -336,8 +336,9 @@ module nic_packetizer_copy
   hello_choice_t          hello_choice;
   logic                   port_b_path, scan_current;
   logic [2:0]             scan_field, scan_link;
-  logic [2:0]             fetch_field;
+  logic [2:0]             fetch_field, fetch_link;
   logic [5:0]             scan_next;
+  logic                   ahead_done, take_ahead;
 
   always @* begin
     next = voted;
@@ -394,7 +395,10 @@ module nic_packetizer_copy
     scan_field = '0;
     scan_link = '0;
     fetch_field = '0;
+    fetch_link = '0;
     scan_next = '0;
+    ahead_done = 1'b0;
+    take_ahead = 1'b0;
 
     changes_next.now = now;
     changes_next.probe_tick = voted.probe_tick;
@@ -575,7 +579,8 @@ module nic_packetizer_copy
         next.range_left = voted.range_left - 1'b1;
         if (voted.range_left == 11'd1) next.range_stage = 3'd0;
         if (voted.assign_reading && voted.assign_read_address == voted.range_index) next.assign_cancel = 1'b1;
-      end else if (voted.pack == PACK_LOOKUP && !block_dirty && !voted.assign_reading && !voted.lookup_done) begin
+      end else if ((voted.pack == PACK_LOOKUP || voted.ahead == AHEAD_LOOKUP) && !block_dirty && !voted.assign_reading &&
+                   !voted.lookup_done) begin
         memory_next.assign_enable = 1'b1;
         memory_next.assign_address = fragment.block[NODE_W-1:0];
         next.assign_reading = 1'b1;
@@ -597,8 +602,9 @@ module nic_packetizer_copy
 
       // fields of the picked link, read on port A of the link table while the header is decoded
       if (voted.fetch != 3'd7) next.fetch = voted.fetch + 1'b1;
-      if ((voted.pack == PACK_LOAD || voted.pack == PACK_DECODE || voted.pack == PACK_LOOKUP) &&
-          voted.fetch < 3'd4) begin
+      fetch_link = voted.ahead != AHEAD_NONE ? voted.ahead_link : voted.link;
+      if ((voted.pack == PACK_LOAD || voted.pack == PACK_DECODE || voted.pack == PACK_LOOKUP ||
+           voted.ahead != AHEAD_NONE) && voted.fetch < 3'd4) begin
         case (voted.fetch)
           3'd0: fetch_field = FIELD_DEST;
           3'd1: fetch_field = FIELD_COUNT;
@@ -606,9 +612,9 @@ module nic_packetizer_copy
           default: fetch_field = FIELD_SLOT;
         endcase
         memory_next.link_a_enable = 1'b1;
-        memory_next.link_a_address = {fetch_field, voted.link};
+        memory_next.link_a_address = {fetch_field, fetch_link};
       end
-      if (voted.pack == PACK_LOOKUP && voted.fetch >= 3'd3 && voted.fetch != 3'd7) begin
+      if ((voted.pack == PACK_LOOKUP || voted.ahead != AHEAD_NONE) && voted.fetch >= 3'd3 && voted.fetch != 3'd7) begin
         source_single[13] = link_a_single;
         source_use[13] = 1'b1;
         if (link_a_single) begin
@@ -617,14 +623,23 @@ module nic_packetizer_copy
           memory_next.link_a_write = 1'b1;
           memory_next.link_a_source = LINK_A_CORRECT;
           case (voted.fetch)
-            3'd3: memory_next.link_a_address = {FIELD_DEST, voted.link};
-            3'd4: memory_next.link_a_address = {FIELD_COUNT, voted.link};
-            3'd5: memory_next.link_a_address = {FIELD_RESTRICT, voted.link};
-            default: memory_next.link_a_address = {FIELD_SLOT, voted.link};
+            3'd3: memory_next.link_a_address = {FIELD_DEST, fetch_link};
+            3'd4: memory_next.link_a_address = {FIELD_COUNT, fetch_link};
+            3'd5: memory_next.link_a_address = {FIELD_RESTRICT, fetch_link};
+            default: memory_next.link_a_address = {FIELD_SLOT, fetch_link};
           endcase
           next.fetch = 3'd7;
-          next.pack = PACK_IDLE;
+          if (voted.ahead != AHEAD_NONE) next.ahead = AHEAD_NONE;
+          else next.pack = PACK_IDLE;
           if (voted.assign_reading) next.assign_scrubbing = 1'b1;
+        end else if (voted.ahead != AHEAD_NONE) begin
+          // the fill and count of the current slot are still in use, the other fields are not
+          case (voted.fetch)
+            3'd3: next.open_dest = link_a_data[NODE_W-1:0];
+            3'd4: {next.ahead_fragments, next.ahead_fill} = link_a_data[10:0];
+            3'd5: next.restricted_dest = link_a_data[NODE_W-1:0];
+            default: datapath.slot_fetch_ahead = 1'b1;
+          endcase
         end else begin
           case (voted.fetch)
             3'd3: next.open_dest = link_a_data[NODE_W-1:0];
@@ -645,7 +660,7 @@ module nic_packetizer_copy
         eligible[link] = link_valid[link] &&
                          !(voted.enqueue_pending && voted.enqueue_link == 3'(link)) &&
                          !(voted.flush_pending && voted.flush_target == 3'(link)) &&
-                         !(voted.pack == PACK_END && voted.link == 3'(link));
+                         !((voted.pack == PACK_END || voted.pack == PACK_PAYLOAD) && voted.link == 3'(link));
       for (int step = 1; step <= LINKS; step++) begin
         if (!picked && eligible[3'(voted.link + 3'(step))]) begin
           picked = 1'b1;
@@ -656,6 +671,38 @@ module nic_packetizer_copy
       // the header word leaves the fragment FIFO while the chunk header is built
       if (take && voted.header_pending && (voted.pack == PACK_CLOSE || voted.pack == PACK_CHUNK || voted.pack == PACK_OPEN))
         next.header_pending = 1'b0;
+
+      // Lookahead. Once the last chunk of a fragment is under way, the next link's header is loaded and
+      // reduced, its block looked up and its link fields read. The fetch must issue its four reads before
+      // PACK_END writes port A, so it starts only with five or more words of the chunk to go.
+      case (voted.ahead)
+        AHEAD_NONE: begin
+          if (voted.pack == PACK_PAYLOAD && voted.chunk_last && !voted.header_pending && voted.chunk_left >= 5'd5 &&
+              picked) begin
+            next.ahead = AHEAD_LOAD;
+            next.ahead_link = pick;
+            next.fetch = '0;
+          end
+        end
+        AHEAD_LOAD: begin
+          datapath.head_load = 1'b1;
+          if (voted.flush_pending && voted.flush_target == voted.ahead_link) begin
+            next.ahead = AHEAD_NONE;
+            next.fetch = 3'd7;
+          end else begin
+            next.ahead = AHEAD_DECODE;
+          end
+        end
+        AHEAD_DECODE: begin
+          datapath.block_load = 1'b1;
+          next.lookup_done = 1'b0;
+          next.ahead = AHEAD_LOOKUP;
+        end
+        default: begin
+          if (block_dirty) datapath.block_load = 1'b1;
+          ahead_done = voted.lookup_done && voted.fetch == 3'd7 && !block_dirty;
+        end
+      endcase
 
       case (voted.pack)
         PACK_IDLE: begin
@@ -844,6 +891,9 @@ module nic_packetizer_copy
             end
             if (voted.words_left != 9'd0) begin
               next.pack = PACK_CLOSE_WAIT;
+            end else if (voted.ahead != AHEAD_NONE) begin
+              take_ahead = ahead_done;
+              if (!ahead_done) next.pack = PACK_AHEAD;
             end else if (picked) begin
               next.link = pick;
               next.fetch = '0;
@@ -852,6 +902,11 @@ module nic_packetizer_copy
               next.pack = PACK_IDLE;
             end
           end
+        end
+
+        PACK_AHEAD: begin
+          take_ahead = ahead_done;
+          if (voted.ahead == AHEAD_NONE) next.pack = PACK_IDLE;
         end
 
         PACK_DISCARD: begin
@@ -870,6 +925,23 @@ module nic_packetizer_copy
 
         default: next.pack = PACK_IDLE;
       endcase
+
+      // the looked-up fragment becomes current and is decided in the next clock
+      if (take_ahead) begin
+        source_single[4] = fragment.single_error;
+        source_double[4] = fragment.double_error;
+        next.link = voted.ahead_link;
+        next.fill = voted.ahead_fill;
+        next.fragments = voted.ahead_fragments;
+        next.words_left = 9'((fragment.length + 11'd7) >> 3);
+        next.tail = fragment.length[2:0];
+        next.chunk_offset = '0;
+        next.header_pending = 1'b1;
+        next.step = 2'd1;
+        next.ahead = AHEAD_NONE;
+        next.pack = PACK_LOOKUP;
+        datapath.slot_from_ahead = 1'b1;
+      end
 
       // chunk header into the slot write buffer
       if (chunk_start && voted.buffer_count - 2'(drain) < 2'd2) begin
@@ -1571,7 +1643,8 @@ module nic_packetizer_copy
               // a link that the packer picks in the same clock gives way in PACK_LOAD
               if (open_valid_voted[scan_link] && age >= TIME_W'(flush) && !voted.flush_pending &&
                   !(voted.enqueue_pending && voted.enqueue_link == scan_link) &&
-                  !(voted.pack != PACK_IDLE && voted.link == scan_link)) begin
+                  !(voted.pack != PACK_IDLE && voted.link == scan_link) &&
+                  !(voted.ahead != AHEAD_NONE && voted.ahead_link == scan_link)) begin
                 next.flush_pending = 1'b1;
                 next.flush_target = scan_link;
               end
@@ -1659,6 +1732,7 @@ module nic_packetizer_copy
     datapath.buffer_index = voted.buffer_write;
     datapath.buffer_read = voted.buffer_read;
     datapath.link = voted.link;
+    datapath.head_link = voted.ahead != AHEAD_NONE ? voted.ahead_link : voted.link;
     datapath.word = voted.fill;
     datapath.chunk_last = chunk_last;
     datapath.chunk_length = voted.plan_length;

@@ -238,10 +238,13 @@ package pkt_pkg;
   // data path controls of one copy, voted in the unit
   typedef struct packed {
     logic              head_load;
+    logic [2:0]        head_link;
     logic              block_load;
     logic              slot_take;
     logic              slot_open;
     logic              slot_fetch;
+    logic              slot_fetch_ahead;
+    logic              slot_from_ahead;
     logic              buffer_load;
     logic              buffer_index;
     logic              buffer_header;
@@ -285,8 +288,13 @@ package pkt_pkg;
 
   typedef enum logic [3:0] {
     PACK_IDLE, PACK_LOAD, PACK_DECODE, PACK_LOOKUP, PACK_CLOSE,
-    PACK_CLOSE_WAIT, PACK_CHUNK, PACK_OPEN, PACK_PAYLOAD, PACK_END, PACK_DISCARD
+    PACK_CLOSE_WAIT, PACK_CHUNK, PACK_OPEN, PACK_PAYLOAD, PACK_END, PACK_DISCARD, PACK_AHEAD
   } pack_state_t;
+
+  // lookahead of the next fragment while the last chunk of the current one is written
+  typedef enum logic [1:0] {
+    AHEAD_NONE, AHEAD_LOAD, AHEAD_DECODE, AHEAD_LOOKUP
+  } ahead_state_t;
 
   typedef enum logic [4:0] {
     PATH_IDLE, PATH_LINK_DATA, PATH_RING_DATA, PATH_DEST_DATA, PATH_LOAD, PATH_DECIDE, PATH_POOL_DATA,
@@ -338,6 +346,10 @@ package pkt_pkg;
     logic [4:0]                         plan_words;
     logic [7:0]                         plan_length;
     logic                               header_pending;
+    ahead_state_t                       ahead;
+    logic [2:0]                         ahead_link;
+    logic [5:0]                         ahead_fill;
+    logic [4:0]                         ahead_fragments;
 
     // slot write buffer
     logic [1:0]                         buffer_count;

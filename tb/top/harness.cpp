@@ -67,6 +67,8 @@ struct Board {
   std::deque<Fragment> history;
   uint16_t next_seq = 0;
   uint32_t words_total = 0;
+  // link_seq and end word of every fragment that 8 x freed_blocks does not yet cover, oldest first
+  std::deque<std::pair<uint16_t, uint32_t>> unfreed;
   uint32_t next_event = 0;
   uint64_t generated = 0;
   uint64_t committed = 0;
@@ -496,6 +498,7 @@ void generate(Board &board) {
   fragment.words = fragment_words(fragment.length);
   fragment.words_before = board.words_total;
   board.words_total += fragment.words;
+  board.unfreed.push_back({fragment.seq, board.words_total & 0x7FFFF});
   std::vector<uint8_t> payload(fragment.length);
   nic_model_fragment_payload(board.link, fragment.event, payload.data(), payload.size());
   fragment.symbols.resize(fragment.length + 16);
@@ -514,14 +517,20 @@ Fragment *find_fragment(Board &board, uint16_t seq) {
   return &board.history[offset];
 }
 
-// the board may start w words only within 8 x freed_blocks + 512 words of everything before; a smaller
-// window (+credit_window=) is only for measuring the latency against it
+// the board may start w words only within 8 x freed_blocks + 512 words of everything before, and only
+// while fewer than 6 fragments that it started end beyond 8 x freed_blocks; a smaller window
+// (+credit_window=) is only for measuring the latency against it, and +credit_fragments=0 drops the
+// fragment rule
 bool credit_allows(const Board &board, const Fragment &fragment) {
   if (harness->setting("loopback") != 0) return true;
   uint32_t window = uint32_t(harness->setting("credit_window", 512));
   uint32_t limit = (8u * board.latest.freed_blocks + window) & 0x7FFFF;
   uint32_t need = (fragment.words_before + fragment.words) & 0x7FFFF;
   uint32_t margin = (limit - need) & 0x7FFFF;
+  uint32_t fragments = uint32_t(harness->setting("credit_fragments", 6));
+  if (fragments != 0 && !board.unfreed.empty() &&
+      uint16_t(fragment.seq - board.unfreed.front().first) >= fragments)
+    return false;
   return margin < 0x40000;
 }
 
@@ -709,6 +718,9 @@ void credit_word(Board &board, const CreditWord &word) {
 
   board.latest = word;
   board.have_credit = true;
+  uint32_t freed = (8u * word.freed_blocks) & 0x7FFFF;
+  while (!board.unfreed.empty() && ((freed - board.unfreed.front().second) & 0x7FFFF) < 0x40000)
+    board.unfreed.pop_front();
   board.last_credit_ps = harness->now_ps;
 }
 

@@ -386,9 +386,14 @@ module tb_top;
   // the model keeps pace with the simulation
   always #(US / 4.0) tb_tick($realtime);
 
-  // nothing on the rgmii transmit pins while the tx domain is in reset
+  // nothing on the rgmii transmit pins while the tx domain is in reset, from the third clock on, because the
+  // port takes its reset at a clock edge and the output register needs one more
+  int tx_reset_clocks = 0;
+
   always @(posedge dut.clk_tx) begin
-    if (rst_tx && rgmii_tx_ctl !== 4'b0000) tb_check(0, "rgmii transmit active while the tx domain is in reset");
+    if (rst_tx && tx_reset_clocks >= 2 && rgmii_tx_ctl !== 4'b0000)
+      tb_check(0, "rgmii transmit active while the tx domain is in reset");
+    tx_reset_clocks <= !rst_tx ? 0 : tx_reset_clocks < 3 ? tx_reset_clocks + 1 : tx_reset_clocks;
   end
 
   // spi master, mode 0, MISO seen through the assumed 7 ns pin delay
@@ -832,8 +837,9 @@ module tb_top;
     case (what)
       "restart": tb_set($sformatf("farm_restart %0d", node), 1);
       "silent": begin
-        // a packet's seventeenth timeout (TIMEOUT 100 us) must come before the credit wait (2,000 us)
-        spi_write(16'h0021, 32'd100);
+        // a packet's seventeenth timeout (TIMEOUT 50 us, plus up to a scan pass each) must come before the
+        // credit wait (2,000 us)
+        spi_write(16'h0021, 32'd50);
         spi_write(16'h0023, 32'd2000);
         tb_set($sformatf("farm_path %0d", node), 0);
       end
@@ -1770,6 +1776,9 @@ module tb_top;
     if ($test$plusargs("trace_latency")) tb_set("trace_latency", 1);
     if ($test$plusargs("latency_apart")) tb_set("latency_apart", 1);
     if ($value$plusargs("credit_window=%f", setting)) tb_set("credit_window", setting);
+    if ($value$plusargs("credit_fragments=%f", setting)) tb_set("credit_fragments", setting);
+    if ($value$plusargs("farm_nodes=%f", setting)) tb_set("farm_nodes", setting);
+    if ($value$plusargs("assign_events=%f", setting)) tb_set("assign_events", setting);
     if ($value$plusargs("trace_credit=%f", setting)) tb_set("trace_credit", setting);
     if ($value$plusargs("lane_phase_ps=%f", setting))
       for (int link = 0; link < 8; link++) tb_set($sformatf("lane_phase_ps %0d", link), setting);
@@ -1808,11 +1817,12 @@ module tb_top;
       "top_rated_load": begin
         // the rated point: 120-byte fragments on average and 2.4 Gb/s over the eight links, that is
         // 192 characters a fragment at 600 Mb/s, of which 135 carry it and one is the gap after it,
-        // so stalls add 56 characters on average
+        // so exponential gaps add 56 characters on average, for 1.5 ms
         tb_set("fragment_min", 60);
         tb_set("fragment_max", 180);
-        tb_set("stall_share", 0.5);
-        tb_set("stall_max", 223);
+        tb_set("stall_share", 0);
+        tb_set("gap_mean_chars", 56);
+        tb_set("traffic_us", 1500);
         tb_set("check_latency", 1);
       end
       "top_silent_node", "top_silent_credit": tb_set("traffic_us", 3000);

@@ -81,4 +81,12 @@ plant quiet $copy "next.taking = 1'b1;" \
 plant partial $unit "reduced.partial = first_partial && last_partial && same_block ? 2'd1 : 2'(first_partial) + 2'(last_partial);" \
                     "reduced.partial = 2'(first_partial) + 2'(last_partial);"
 
+# a looked-up fragment keeps the fill of the fragment before it
+plant ahead_fill $copy "next.fill = voted.ahead_fill;" \
+                      "next.fill = voted.fill;"
+
+# the lookahead reads the link table fields of the current link instead of the next one
+plant ahead_link $copy "fetch_link = voted.ahead != AHEAD_NONE ? voted.ahead_link : voted.link;" \
+                       "fetch_link = voted.link;"
+
 [ $missed -eq 0 ] && echo "PASS planted bugs" || { echo "FAIL planted bugs"; exit 1; }

@@ -4,6 +4,8 @@ module tb_nic_packetizer;
   import pkt_pkg::*;
 
   localparam int CREDIT_START = nic_pkg::FARM_WINDOW;
+  // the rated point allows 32 core clocks a 120-byte fragment, this keeps a third of margin
+  localparam int PACK_CLOCKS_MAX = 24;
 
   logic clk_core = 1'b0;
   logic [2:0] rst_core = 3'b111;
@@ -344,6 +346,11 @@ module tb_nic_packetizer;
     end
   end
 
+  // packer states during the rate phase
+  bit rate_active = 1'b0;
+  int rate_clocks [16];
+  always @(posedge clk_core) if (rate_active) rate_clocks[int'(dut.copy_a.voted.pack)]++;
+
   // test bench actions, all at the falling edge
   task automatic send_fragment(int link, int event_number, int length, int flip = -1);
     logic [71:0] word;
@@ -549,6 +556,33 @@ module tb_nic_packetizer;
         end
       end
       $display("phase round-robin: %0d allocations over %0d destinations", alloc_dest.size() - start_index, total.num());
+    end
+
+    // phase 2b: packing rate at the rated fragment size, 120 bytes from every link at once
+    begin
+      int start, clocks;
+      string line;
+      start = cycle;
+      rate_active = 1'b1;
+      for (int event_number = 600; event_number < 624; event_number++)
+        for (int link = 0; link < LINKS; link++)
+          send_fragment(link, event_number, 120);
+      while (links_pending() != 0) settle(1);
+      rate_active = 1'b0;
+      clocks = cycle - start;
+      $display("phase rate: 192 fragments of 120 bytes packed in %0d clocks, %0.1f a fragment", clocks,
+               real'(clocks) / 192.0);
+      line = "phase rate: clocks a fragment by packer state:";
+      for (int state = 0; state < 16; state++) begin
+        pkt_pkg::pack_state_t pack;
+        pack = pkt_pkg::pack_state_t'(state);
+        if (rate_clocks[state] != 0) line = {line, $sformatf(" %s %0.1f", pack.name(), real'(rate_clocks[state]) / 192.0)};
+      end
+      $display("%s", line);
+      if (clocks > 192 * PACK_CLOCKS_MAX)
+        fail($sformatf("packing rate: %0.1f clocks a 120-byte fragment, at most %0d allowed", real'(clocks) / 192.0,
+                       PACK_CLOCKS_MAX));
+      wait_delivered(3000, "rate");
     end
 
     // phase 3: a destination runs out of credit and gets it back

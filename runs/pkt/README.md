@@ -269,3 +269,90 @@ With the first version the farm resynchronised at 4,305.6 us, and after the tran
 The farm now sends frames to the NIC again after the restart, so these reads are the first of this case made with requests in flight. Their cause was not traced. Either a frame that arrived during the read (the testbench holds only the frames from the NIC while it reads) or a frame dropped as a receive overflow while the table streams were held for the pass would give this count.
 
 Not checked here: the two faults in their own top-level cases, the follow rule of the register port in `tb/unit/regs` (that testbench leaves `incarnation_used` unconnected), seed 3, hold and the floorplan regions.
+
+## Latency at the rated point (runs 15 to 17)
+
+`top_rated_load` now offers the rated point: fragments of 60 to 180 bytes (mean 120) on all eight links with exponential gaps of 56 characters on average after each, 2.42 Gb/s, FLUSH_TIME 10, SLOT_THRESHOLD 24, ASSIGN_BLOCK 2, four farm nodes with credit, no loss and 1.5 ms of traffic. Every run below used the latency trace build (`make -f tb/top/Makefile build TRACE=1 JOBS=4`, `+trace_latency`), one case a seed. "Before" is the committed RTL with the same testbench, and `+credit_fragments=0` gives the boards the old credit rule (words only).
+
+### Cause
+
+Before, the fragments over 50 us spent 45 us on average between their commit and the head of their FIFO, and at most 58.5 us. The hold froze `freed_blocks`, but the board's window was still the whole 512-word FIFO, so the boards kept filling their FIFOs while credit was held (88 % of the time, 858 FIFO words on average). The packer drained them at 38.5 core clocks a fragment: 21 % of its clocks went to loading, reducing and looking up the next header, and 26 % to waiting for the path to take a slot close.
+
+### Fix
+
+The board may start a fragment only while fewer than 6 of its fragments end beyond word 8 x `freed_blocks` (specification, LVDS link), so a held board stops after 6 fragments and a link holds at most 6 for the packer. Runs 15 and 16 used a window of 8 fragments, run 17 the committed 6. The rule needs nothing new from the link, since the board derives it from `freed_blocks`, and the harness's board model (`credit_allows`) keeps it. The packer looks up the next fragment while the last chunk of the current one is written (packetizer section, Packing), which takes the header load, the reduction, the lookup and the link table reads out of the time between fragments.
+
+| Run | RTL, board rule | Seeds | Accepted, delivered once | Worst latency | Over 50 us | FIFO wait mean / worst | Credit held | Carried (offered) |
+|---|---|---|---|---|---|---|---|---|
+| before | committed, words | 1 | 3,181, 3,181 | 70.26 us | 129 | 21.28 / 58.53 us | 89.8 % | 2.05 (2.43) Gb/s |
+| before | committed, words | 2 | 3,172, 3,172 | 66.87 us | 107 | 21.59 / 54.35 us | 87.4 % | 2.03 (2.43) Gb/s |
+| window only | committed, 8 fragments | 1 | 3,183, 3,183 | 38.55 us | 0 | 14.38 / 29.04 us | 67.0 % | 2.02 (2.39) Gb/s |
+| lookahead only | lookahead, words | 1 | 3,384, 3,384 | 98.30 us | 268 | 16.15 / 90.87 us | 85.4 % | 2.18 (2.42) Gb/s |
+| 15, after | lookahead, 8 fragments | 1 | 3,392, 3,392 | 42.14 us | 0 | 11.10 / 33.28 us | 34.4 % | 2.17 (2.42) Gb/s |
+| 15, after | lookahead, 8 fragments | 2 | 3,411, 3,411 | 43.06 us | 0 | 11.89 / 36.56 us | 47.4 % | 2.18 (2.42) Gb/s |
+| 15, after | lookahead, 8 fragments | 3 | 3,353, 3,353 | 42.78 us | 0 | 10.52 / 34.97 us | 36.4 % | 2.16 (2.44) Gb/s |
+| 15, after | lookahead, 8 fragments | 4 | 3,379, 3,379 | 41.79 us | 0 | 10.58 / 31.84 us | 37.4 % | 2.17 (2.42) Gb/s |
+| 15, after | lookahead, 8 fragments | 5 | 3,371, 3,371 | 45.38 us | 0 | 10.38 / 34.43 us | 36.2 % | 2.17 (2.43) Gb/s |
+| 15, after | lookahead, 8 fragments | 8 | 3,414, 3,414 | 46.64 us | 0 | 10.82 / 34.28 us | 35.2 % | 2.17 (2.40) Gb/s |
+| 15, after | lookahead, 8 fragments | 9 | 3,364, 3,364 | 44.68 us | 0 | 9.06 / 33.46 us | 26.0 % | 2.16 (2.42) Gb/s |
+| 15, ASSIGN_BLOCK 1, two nodes | lookahead, 8 fragments | 6 | 3,317, 3,317 | 49.86 us | 0 | 10.75 / 39.32 us | 37.9 % | 2.11 (2.40) Gb/s |
+| 15, ASSIGN_BLOCK 1, two nodes | lookahead, 8 fragments | 10 | 3,332, 3,332 | 47.63 us | 0 | 10.51 / 40.20 us | 38.9 % | 2.13 (2.40) Gb/s |
+| 15, ASSIGN_BLOCK 1, two nodes | lookahead, 8 fragments | 11 | 3,310, 3,310 | 43.75 us | 0 | 9.91 / 36.16 us | 34.3 % | 2.12 (2.39) Gb/s |
+| 15, ASSIGN_BLOCK 1, two nodes | lookahead, 8 fragments | 12 | 3,331, 3,331 | 41.54 us | 0 | 11.89 / 31.52 us | 49.5 % | 2.13 (2.40) Gb/s |
+| 15, ASSIGN_BLOCK 3, three nodes | lookahead, 8 fragments | 7 | 3,425, 3,425 | 39.91 us | 0 | 11.08 / 31.15 us | 37.0 % | 2.20 (2.42) Gb/s |
+| 16, close first | lookahead and close priority, 8 fragments | 1 | 3,042, 3,042 | 86.34 us | 684 | 2.64 / 42.54 us | 36.3 % | 1.97 (2.44) Gb/s |
+| before, ASSIGN_BLOCK 1, two nodes | committed, words | 10 | 3,138, 3,138 | 92.86 us | 157 | 22.50 / 84.50 us | 90.6 % | 2.01 (2.41) Gb/s |
+| window only, ASSIGN_BLOCK 1, two nodes | committed, 8 fragments | 10 | 3,070, 3,070 | 38.45 us | 0 | 14.74 / 27.26 us | 70.3 % | 1.98 (2.40) Gb/s |
+| 17, after | lookahead, 6 fragments | 1 | 3,411, 3,411 | 33.83 us | 0 | 7.29 / 25.12 us | 0.5 % | 2.18 (2.41) Gb/s |
+| 17, after | lookahead, 6 fragments | 2 | 3,401, 3,401 | 38.33 us | 0 | 8.08 / 26.74 us | 0.5 % | 2.17 (2.42) Gb/s |
+| 17, after | lookahead, 6 fragments | 3 | 3,383, 3,383 | 36.41 us | 0 | 6.75 / 26.07 us | 0.1 % | 2.16 (2.42) Gb/s |
+| 17, after | lookahead, 6 fragments | 4 | 3,379, 3,379 | 36.01 us | 0 | 7.48 / 25.54 us | 0.5 % | 2.16 (2.42) Gb/s |
+| 17, after | lookahead, 6 fragments | 5 | 3,372, 3,372 | 32.21 us | 0 | 7.12 / 23.11 us | 0.3 % | 2.17 (2.43) Gb/s |
+| 17, ASSIGN_BLOCK 1, two nodes | lookahead, 6 fragments | 6 | 3,325, 3,325 | 39.82 us | 0 | 7.74 / 27.63 us | 0.8 % | 2.11 (2.41) Gb/s |
+| 17, ASSIGN_BLOCK 1, two nodes | lookahead, 6 fragments | 10 | 3,324, 3,324 | 37.88 us | 0 | 7.50 / 26.16 us | 0.2 % | 2.12 (2.39) Gb/s |
+| 17, ASSIGN_BLOCK 1, two nodes | lookahead, 6 fragments | 11 | 3,300, 3,300 | 38.66 us | 0 | 7.29 / 28.60 us | 0.8 % | 2.11 (2.40) Gb/s |
+| 17, ASSIGN_BLOCK 1, two nodes | lookahead, 6 fragments | 12 | 3,301, 3,301 | 40.67 us | 0 | 8.80 / 27.52 us | 0.8 % | 2.12 (2.41) Gb/s |
+
+The runs with ASSIGN_BLOCK 1 and 3 set the register with `+config=25:1` or `+config=25:3` and the farm's blocks with `+assign_events=2` or `8`, and the number of nodes with `+farm_nodes=`. With a window of 8 fragments, ASSIGN_BLOCK 1 and two nodes left a small margin: the worst first transmission of seed 6 left after 49.86 us, 0.14 us within the bound. In these runs SEND follows ALLOC after up to 12.2 us instead of 3.4 us before the change, so more first transmissions wait between the scheduler and the ports, the term that the count N leaves out. Run 17 narrows the window to 6 fragments, which still covers the 4 fragments that a board can see uncovered with an empty FIFO. It keeps the throughput (2.11 to 2.18 Gb/s), the boards then hardly see the hold (0.1 to 0.8 % of the clocks), and the worst first transmission falls to 38.33 us at the rated point and 40.67 us with ASSIGN_BLOCK 1 and two nodes. Seed 10 with ASSIGN_BLOCK 1 and two nodes fails one DATA age check in run 17 and two in run 15 ("port 0 DATA tag 114 age 7 us, 21 us after the oldest fragment arrived"): the testbench allows 12 us between the building of the header and the frame on the wire, and these frames waited 14 us (9 us at most before the change, when less traffic passed). The age itself is taken as before, so this is the longer wait behind the ports, but it was not traced further and stays a failing check.
+
+The window removes the FIFO term (worst FIFO wait 58.5 us before, 23 to 28.6 us after), and the lookahead removes the header and lookup clocks (PACK_LOAD, PACK_DECODE and PACK_LOOKUP 20.9 % of the clocks before, 2.9 % after), which raises what the NIC carries by about 7 %. Neither alone is enough at full throughput: with the old rule the faster packer only lets the FIFOs fill sooner. The other stages did not change (slot closed after the last word 2.8 us on average before and 3.0 us after, ALLOC 0.34 us, SEND 0.27 us, on the wire 1.1 to 1.2 us). `top_smoke`, which offers 3.2 Gb/s of fragments of 1 to 200 bytes, now passes on seed 1 with a worst latency of 30.16 us with the window of 6 fragments and 34.57 us with 8 (96.03 us and 256 over 50 us before). The ordinary build gives the same figures as the trace build, and `make -f tb/top/Makefile smoke` ends with `2 passed, 0 failed` on the committed window of 6 (`top_smoke` 645 checks in 385 s, `top_spi_registers` 42 checks), so `top-smoke` is no longer a listed miss.
+
+Run 15, seed 5:
+
+    worst first-send latency 45.38 us, 0 over the bound
+    trace: fifo head     after commit        mean   10.38 us, worst   34.43 us, mean of those over 50 us    0.00 us
+    trace: packer clocks by state: PACK_IDLE 0.2 % PACK_LOAD 0.0 % PACK_DECODE 0.0 % PACK_LOOKUP 2.9 % PACK_CLOSE 4.1 % PACK_CLOSE_WAIT 37.9 % PACK_CHUNK 0.5 % PACK_OPEN 6.8 % PACK_PAYLOAD 44.6 % PACK_END 3.0 % PACK_DISCARD 0.0 % PACK_AHEAD 0.0 %
+    trace: path busy clocks by operation: OP_EVENT 20.3 % OP_CREDIT 0.5 % OP_PAIR 0.0 % OP_CHECK 2.9 % OP_ENQUEUE 29.5 % OP_SCRUB 0.3 % OP_SEND 38.6 %
+
+The rated throughput is not reached, before or after. The destination table path is busy 92 % of the clocks at 2.17 Gb/s (SEND 38.6 %, slot closes 29.5 %, acknowledgment events 20.3 %), about 39 clocks for each slot, so the 2.42 Gb/s offered would need 103 % of it (2.03 M slots a second at 1.23 fragments a slot). The packer now waits for slot closes in 38 % of its clocks, and the boards wait for credit in 8 % of their characters, so the NIC carries 2.17 Gb/s of the 2.42 offered (run 15; run 17 holds the boards by the fragment window instead of the hold).
+
+Run 16 added a priority for the packer's own slot close in the path, ahead of events, credit updates and walk checks. It shortened the mean FIFO wait to 2.6 us but starved the acknowledgment events: ALLOC waited up to 49.6 us after the close, and after the drain 92 tags and 62 slots were still in use and ACKS_ACCEPTED was 246 short of the models' count. It was dropped.
+
+### Unit testbench and planted bugs
+
+`tb_nic_packetizer` has a rate phase: 24 fragments of 120 bytes on each of the eight links at once, with the write and request streams ready, which must take at most 24 core clocks a fragment (a third of margin on the 32 of the rated point). The committed RTL fails it with "packing rate: 28.5 clocks a 120-byte fragment, at most 24 allowed" (PACK_LOOKUP 6.0, PACK_LOAD 1.0 and PACK_DECODE 1.0 clocks a fragment), and the changed RTL takes 22.8 (15.0 in PACK_PAYLOAD, 2.6 in PACK_END, mostly waiting for the previous close, 2.0 in PACK_OPEN and 1.1 in PACK_LOOKUP, the decision clock). `tb/unit/pkt/run.sh` passes: lint clean in Verilator, Icarus and slang, `PASS tb_nic_packetizer` after 1,128 fragments and 2,458 allocations in 161,528 clocks, and `PASS tb_pkt_arrival`.
+
+Two bugs were added to `tb/unit/pkt/planted.sh`, and the whole script passes on the changed RTL (`PASS planted bugs`, all eleven caught):
+
+| Bug | First error |
+|---|---|
+| a looked-up fragment keeps the fill of the fragment before it | link 1 event 0 byte 344 differs |
+| the lookahead reads the link table fields of the current link | chunk length 0 |
+
+A first choice for the second, a looked-up fragment that takes its slot from the port A read data instead of the slot register of the lookahead, was not caught by the simulation (only by the Verilator lint, for the unused register), because the port's output still held the SLOT word at the hand-over in every case of the test. It was replaced.
+
+### Timing and area
+
+Synthesis and nextpnr as in runs 8 to 14, 107 MHz, seeds 1 and 2 (seed 3 not run):
+
+| Run | LUT4 | CCU2C | Logic cells | TRELLIS_FF | DP16KD | Fmax seeds 1, 2 (MHz) |
+|---|---|---|---|---|---|---|
+| 13 (before) | 16,934 | 1,062 | 19,058 | 4,173 | 23 | 68.74, 74.58 |
+| 15 | 17,660 | 1,069 | 19,798 | 4,242 | 23 | 73.62, 70.87 |
+| 16 (dropped) | 17,695 | 1,077 | 19,849 | 4,242 | 23 | 74.09, 69.15 |
+
+The lookahead costs 740 logic cells (4 %) and 69 flip-flops (16 state bits in each copy and the 21-bit slot register of the data path). Fmax stays within the spread of run 13 (64.96 to 74.58 MHz over its three seeds), and 80 MHz is still missed. The worst path of seed 1 (13.58 ns, 10.85 ns routing) runs from a copy's state through the data path vote into the slot write buffer, and that of seed 2 (14.11 ns) from a working destination word through a copy's next-state logic, as before. The netlist triplication check passes on the unit (`scripts/tmr_check.py`, 947 protected bits, 12 paired by source line).
+
+### Not run
+
+The case with a destination whose credit returns with a long list (a destination that kept its credit waited 97 us behind 266 such slots) was not built. The reasoning in the sizing section (the hold stops the boards after 6 fragments, and the round-robin gives every ready destination a slot each round) is not checked by a run. ASSIGN_BLOCK 3 and three nodes with the window of 6, fragments below 60 bytes, the ordinary build of `top_rated_load`, and the other cases of the full list were not run on the change. The timing and area figures above are those of the RTL of runs 15 and 17, which differ only in the board model.

@@ -272,7 +272,7 @@ Unit testbenches
      - packetizer
      - written, a step of ``pkt_unit`` (no run record)
    * - ``buf_unit`` (``tb/unit/buf``)
-     - the smoke test of the buffer manager section (Verification): 160 slots, four sram resets, SRAM and bitmap upsets, a double FREE
+     - the smoke test of the buffer manager section (Verification): 160 slots, four sram resets, SRAM and bitmap upsets, three-bit upsets whose odd syndrome names no column, a double FREE
      - buffer manager
      - passing (``runs/buf/README.md``, run 3)
    * - ``buf_send_free_order``
@@ -304,7 +304,7 @@ Unit testbenches
      - filter
      - written, a step of ``filter_unit`` (no run record)
    * - ``eth_port`` (``tb/unit/eth``)
-     - transmit records, receive checks and record commits, a NAK with no body taken and with 4, 8 and 12 bytes rejected, an ACK and a CREDIT record cut by a tag or core reset between two words, and a core reset under a DATA frame
+     - transmit records, receive checks and record commits, a NAK with no body taken and with 4, 8 and 12 bytes rejected, an ACK and a CREDIT record cut by a tag or core reset between two words, a core reset under a DATA frame, and a payload word with three flipped bits whose odd syndrome names no column, which aborts its frame
      - Ethernet port
      - passing (``runs/eth/README.md``, run 16)
    * - ``tb_eth_inband_status`` (``tb/unit/eth``)
@@ -312,7 +312,7 @@ Unit testbenches
      - requirements
      - passing, 6 rises and 5 falls (``runs/eth/README.md``)
    * - ``regs_unit`` (``tb/unit/regs``)
-     - the smoke test of the register port and supervision section
+     - the smoke test of the register port and supervision section, with a report in the upset log when its domain's clear arrives and a clear during another domain's clearing walk
      - register port
      - written (``runs/regs/README.md`` records only the planted bugs that it catches)
    * - ``common_secded``, ``common_dc_fifo``, ``common_ebr``, ``common_crc32``, ``common_pulse_sync`` (``tb/unit/common``)

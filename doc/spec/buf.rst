@@ -220,4 +220,4 @@ Read buffer words are not checked in the unit. They keep the check bits of the S
 Verification
 ------------
 
-``tb/unit/buf/run.sh`` lints the unit in Verilator (``-Wall``), Icarus and slang and runs the smoke test ``tb_nic_buf`` in Verilator, which drives ``nic_buf`` through ``nic_io_sram`` and a cycle model of the SRAM (``tb/unit/buf/zbt_sram.sv``). The three copies of the core reset are released a clock apart at the start, and those of one sram reset later on. The test waits for the power-on walk, flips one bit of bitmap word 0 so that an offered slot shows free, holds 70 slots at once so that the allocator moves past full words, releases them, and flips one bit of the slot count in ``copy_b``. It then sends 160 slots of 1 to 32 words written in one to three runs, 40 of them twice, with control frames, releases and FREEs, one write address with a single error and one with a double error, four sram resets (three at fixed points of the traffic, one in a write burst), one SRAM word with a single error before its send, a flip of the decoded slot of a FREE while the copies could take it, one scrub correction and one double FREE, four two-clock flushes of a port FIFO inside the gaps of header builds, whose records must be aborted, and 40 us with every port down, after which the age of every DATA record must be its time since arrival. It ends with a core reset in a write burst and one slot sent through the restarted unit. It checks every record word against a reference built from the formats section, every command entry taken by the sram side against the entry written, the SRAM model's timing and bus rules (including a driven bus under every write outside an sram reset), the upset reports, the voter disagreements (exactly one, in ``copy_b``) and SLOTS_IN_USE. ``tb/unit/buf/plant.sh`` plants twenty-one faults in copies of the RTL and requires the run to fail on each. ``runs/buf/take_check.ys`` proves by induction, for one sram copy without upsets and with every input free, that a registered take never meets an earlier choice of the idle clock and that the registered end of a burst matches its length. The results are in ``runs/buf``.
+``tb/unit/buf/run.sh`` lints the unit in Verilator (``-Wall``), Icarus and slang and runs the smoke test ``tb_nic_buf`` in Verilator, which drives ``nic_buf`` through ``nic_io_sram`` and a cycle model of the SRAM (``tb/unit/buf/zbt_sram.sv``). The three copies of the core reset are released a clock apart at the start, and those of one sram reset later on. The test waits for the power-on walk, flips one bit of bitmap word 0 so that an offered slot shows free, holds 70 slots at once so that the allocator moves past full words, releases them, and flips one bit of the slot count in ``copy_b``. It then sends 160 slots of 1 to 32 words written in one to three runs, 40 of them twice, with control frames, releases and FREEs, one write address with a single error, one with a double error and one with three flipped bits whose odd syndrome names no column, which must be reported as uncorrectable, four sram resets (three at fixed points of the traffic, one in a write burst), one SRAM word with a single error before its send, a flip of the decoded slot of a FREE while the copies could take it, one scrub correction with three flipped bits of the same form in another word of that burst, which the scrub must report as uncorrectable, one double FREE, four two-clock flushes of a port FIFO inside the gaps of header builds, whose records must be aborted, and 40 us with every port down, after which the age of every DATA record must be its time since arrival. It ends with a core reset in a write burst and one slot sent through the restarted unit. It checks every record word against a reference built from the formats section, every command entry taken by the sram side against the entry written, the SRAM model's timing and bus rules (including a driven bus under every write outside an sram reset), the upset reports, the voter disagreements (exactly one, in ``copy_b``) and SLOTS_IN_USE. ``tb/unit/buf/plant.sh`` plants twenty-one faults in copies of the RTL and requires the run to fail on each. ``runs/buf/take_check.ys`` proves by induction, for one sram copy without upsets and with every input free, that a registered take never meets an earlier choice of the idle clock and that the registered end of a burst matches its length. The results are in ``runs/buf``.

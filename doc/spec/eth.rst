@@ -154,7 +154,7 @@ Transmit
 
 The transmitter reads a record head and checks it in its three copies. A head whose check bits are good or corrected, whose mark is 0xA5, whose kind is 0 or 1, whose reserved bits are zero and whose payload word count is at most 32 starts a frame. The frame is sent as the preamble, the MAC header, the header and payload words, the transport CRC, padding to the 60-byte minimum and the FCS, followed by a 12-byte gap. The destination MAC address is the configured prefix followed by transport header bytes 4 and 5 (the destination node id).
 
-Every word is popped into the checker register. The syndrome of the checker register, its parity and its two decoded nibbles are registered on every clock. A word is corrected from these registers on its way into two word registers: the CRC word register takes it first and the serializer word register one clock later. Each of the two is read a byte a clock by index. The transport CRC and the serializer handle the same byte in the same clock, the CRC through a byte register of its own. An upset of the checker register in the clock before the registered syndrome has seen it therefore reaches only one of the two word registers, and an upset in either word register reaches only one of the two paths. In every case the transport CRC disagrees with the bytes sent and the farm drops the frame. A payload word with a double error is sent as it is, and the frame ends with TX_ER and an inverted FCS.
+Every word is popped into the checker register. The syndrome of the checker register, its parity and its two decoded nibbles are registered on every clock. A word is corrected from these registers on its way into two word registers: the CRC word register takes it first and the serializer word register one clock later. Each of the two is read a byte a clock by index. The transport CRC and the serializer handle the same byte in the same clock, the CRC through a byte register of its own. An upset of the checker register in the clock before the registered syndrome has seen it therefore reaches only one of the two word registers, and an upset in either word register reaches only one of the two paths. In every case the transport CRC disagrees with the bytes sent and the farm drops the frame. The error class of the syndrome register is registered a clock after it: a single error when the syndrome names a column, a double error when it is nonzero and names none, whatever its weight. The copies read the class of a payload word in the clock after the CRC side takes it, at least eight clocks before the frame ends. A payload word with a double error is sent as it is, and the frame ends with TX_ER and an inverted FCS.
 
 The next record head is read and checked while the current frame sends its last words, its CRC and its FCS, and its first header word waits in the checker register. The frame starts as soon as the previous gap is over. The transmitter does not wait for the whole record to be visible. The writer commits a record before any of it is published, and the FIFO then publishes one word every core clock (12.5 ns), while the serializer takes one word every eight tx clocks (64 ns), so the words of a record reach the reader well ahead of their turn once its head is visible. A word that is still missing two tx clocks before its turn ends the frame with TX_ER and an inverted FCS, and the rest of the record is skipped by its word count.
 

@@ -457,7 +457,7 @@ Each counter address reads one 32-bit counter. Counter addresses ignore writes, 
 Upset counters and log
 ----------------------
 
-Each unit has three upset counters at 0x0400 + 4 u: corrected errors (offset 0), uncorrectable errors (offset 1) and voter disagreements (offset 2). They are kept in the counter memory of the upset log, and a reset of the unit's domain clears them. The owner is the unit's domain.
+Each unit has three upset counters at 0x0400 + 4 u: corrected errors (offset 0), uncorrectable errors (offset 1) and voter disagreements (offset 2). They are kept in the counter memory of the upset log, and a reset of the unit's domain clears them. A report that is still in the log when the clear of its unit's domain reaches the log is counted after the clear, so while the ring has never been full each upset counter equals the number of entries of its unit and kind written since the domain's last reset. The owner is the unit's domain.
 
 .. list-table:: Unit numbers
    :header-rows: 1

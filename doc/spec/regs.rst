@@ -189,7 +189,7 @@ The key is small so that every log copy can check it for itself: it names the co
      - (39,32)
      - 2, 512 x 36, output register
 
-Both memories have one port in use at a time, and the log copies run one operation at a time on them. Only the operation state, the memory port registers, the ring pointers, the lost count, the clear and scrub pointers and the time stamp are triplicated. Words read from the memories are checked and corrected once in the data path, and the answer to the register port is one register there. A count is raised by reading it, correcting it, adding one and updating the check bits from the change. The word is never encoded again.
+Both memories have one port in use at a time, and the log copies run one operation at a time on them. Only the operation state, the memory port registers, the ring pointers, the lost count, the clear and scrub pointers, the recount flag and the time stamp are triplicated. Words read from the memories are checked and corrected once in the data path, and the answer to the register port is one register there. A count is raised by reading it, correcting it, adding one and updating the check bits from the change. The word is never encoded again.
 
 .. list-table:: Log operations
    :header-rows: 1
@@ -212,12 +212,17 @@ Both memories have one port in use at a time, and the log copies run one operati
    * - counter clearing walk after a domain reset or power-on, interrupted by register port accesses
      - 79
      - 4
+   * - counter of a report raised again after a clearing walk
+     - 6
+     - 5
    * - report of a channel, then its counter
      - 3 + 6
-     - 5
+     - 6
    * - scrub of one ring word and one counter memory word, every 16 us
      - 6
-     - 6
+     - 7
+
+A domain reset makes the log clear the upset counters of the domain's units with a walk over the counter memory, which zeroes the words of every domain whose clear is pending. A clear that arrives during a walk starts the walk again from the first word, because the words already passed have not been cleared for the new domain. A report whose count is not finished when the clear of its unit's domain arrives is marked, and its counter is raised once more after the walk. The walk zeroes the first count, so the report is counted after the clear, like every report that reaches the log later.
 
 The scrub walks the ring in 8.2 ms and the counter memory in 2.0 ms. Each word read by a scrub is written back corrected. A counter memory word with a double error is set to zero. Every error found in either memory is reported by the log itself through its own channel, which the log takes in turn with the others.
 
@@ -346,4 +351,4 @@ The figures below come from the standalone synthesis of each top with ``flow/syn
 
 The netlist check of the triplication passes on ``nic_regs`` and on the three banks.
 
-``tb/unit/regs/run.sh`` lints the unit in Verilator, Icarus and slang and runs the smoke test ``tb_nic_regs`` in Icarus and Verilator. The test writes and reads configuration registers over the SPI model, reads two registers over the register bus, sends upset reports (one with a flipped codeword bit) and reads them back from the log and the counters, requests resets of the sram, core and rx1 domains, reads and writes a domain held in reset, stops a receive clock and flips one bit of one register copy. ``tb/unit/glue/run.sh`` runs ``tb_glue`` on both kinds of upset channel and ``tb_counter_bank`` on a link bank and a core clock bank with three owners. ``tb/unit/regs/planted.sh`` and ``tb/unit/glue/planted.sh`` show that each of these checks and the netlist check fail on a planted bug.
+``tb/unit/regs/run.sh`` lints the unit in Verilator, Icarus and slang and runs the smoke test ``tb_nic_regs`` in Icarus and Verilator. The test writes and reads configuration registers over the SPI model, reads two registers over the register bus, sends upset reports (one with a flipped codeword bit) and reads them back from the log and the counters, resets the sram domain from 4 core clocks before an SRAM controller report is offered to 15 after the log takes it and checks that the report is counted exactly when it was still waiting or in the log at the clear, resets link_l while the sram clear walks past the link counters and checks that they are cleared, requests resets of the sram, core and rx1 domains, reads and writes a domain held in reset, stops a receive clock and flips one bit of one register copy. ``tb/unit/glue/run.sh`` runs ``tb_glue`` on both kinds of upset channel and ``tb_counter_bank`` on a link bank and a core clock bank with three owners. ``tb/unit/regs/planted.sh`` and ``tb/unit/glue/planted.sh`` show that each of these checks and the netlist check fail on a planted bug.

@@ -215,6 +215,20 @@ module nic_buffer_manager
     return {half, low16[half]};
   endfunction
 
+  // a nonzero syndrome that names no column is a double error whatever its weight, because three flipped bits
+  // can give an odd syndrome that no single bit has
+  function automatic logic uncorrectable(int data_width, logic [7:0] syndrome);
+    logic column;
+    case (data_width)
+      15: column = |secded_pkg::secded15_error(syndrome[5:0]);
+      24: column = |secded_pkg::secded24_error(syndrome[5:0]);
+      30: column = |secded_pkg::secded30_error(syndrome[6:0]);
+      32: column = |secded_pkg::secded32_error(syndrome[6:0]);
+      default: column = |secded_pkg::secded64_error(syndrome);
+    endcase
+    return syndrome != '0 && !column;
+  endfunction
+
   // slot bitmap, a set bit is an allocated slot
   // the word read is corrected every clock and waits here for its write, the read port holds it meanwhile
   logic [BITMAP_CODE_W-1:0] bitmap_corrected, bitmap_kept, bitmap_write_data;
@@ -235,8 +249,8 @@ module nic_buffer_manager
 
   always @* begin
     bitmap_check = '0;
-    bitmap_check.single_error = ^bitmap_syndrome;
-    bitmap_check.double_error = bitmap_syndrome != '0 && !(^bitmap_syndrome);
+    bitmap_check.double_error = uncorrectable(32, 8'(bitmap_syndrome));
+    bitmap_check.single_error = bitmap_syndrome != '0 && !bitmap_check.double_error;
     bitmap_check.full = &bitmap_bits;
     bitmap_check.bit_set = bitmap_bits[op_bit];
     bitmap_check.free_bit = first_clear32(bitmap_bits);
@@ -297,7 +311,7 @@ module nic_buffer_manager
   logic                      write_double;
 
   assign write_syndrome = secded_pkg::secded24_syndrome(write_address);
-  assign write_double = write_syndrome != '0 && !(^write_syndrome);
+  assign write_double = uncorrectable(24, 8'(write_syndrome));
   buf_correct #(.DATA_W(24), .MASK(30'h000F_FFFF)) write_correct (
     .codeword(write_address), .syndrome(write_syndrome), .corrected(write_corrected)
   );
@@ -322,7 +336,7 @@ module nic_buffer_manager
 
   always @* begin
     closing_entry = '0;
-    closing_entry.discard = start_syndrome != '0 && !(^start_syndrome);
+    closing_entry.discard = uncorrectable(24, 8'(start_syndrome));
     closing_entry.address = start_corrected[ADDR_W-1:0];
   end
 
@@ -409,14 +423,14 @@ module nic_buffer_manager
   assign descriptor_fields = nic_pkg::tag_desc_t'(descriptor_corrected[63:0]);
 
   always @* begin
-    command_decoded.double_error = descriptor_syndrome != '0 && !(^descriptor_syndrome);
+    command_decoded.double_error = uncorrectable(64, descriptor_syndrome);
     command_decoded.outstanding = descriptor_fields.outstanding;
     command_decoded.words_minus_one = descriptor_fields.words_minus_one;
     command_decoded.slot = descriptor_fields.slot;
     command_decoded.parity = 1'b0;
     command_decoded.parity = ^command_decoded;
 
-    release_decoded.double_error = release_syndrome != '0 && !(^release_syndrome);
+    release_decoded.double_error = uncorrectable(15, 8'(release_syndrome));
     release_decoded.slot = release_corrected[SLOT_W-1:0];
     release_decoded.parity = 1'b0;
     release_decoded.parity = ^release_decoded;
@@ -531,6 +545,8 @@ module nic_buffer_manager
   logic [6:0] bitmap_event_syndrome, send_event_syndrome;
   logic [7:0] command_event_syndrome;
   logic [5:0] release_event_syndrome, write_event_syndrome;
+  logic       bitmap_event_double, command_event_double, release_event_double, write_event_double;
+  logic       send_event_double;
 
   always_ff @(posedge clk_core or posedge rst) begin
     if (rst) begin
@@ -538,6 +554,8 @@ module nic_buffer_manager
       event_slot <= '0;
       {bitmap_event_syndrome, send_event_syndrome, command_event_syndrome} <= '0;
       {release_event_syndrome, write_event_syndrome} <= '0;
+      {bitmap_event_double, command_event_double, release_event_double, write_event_double} <= '0;
+      send_event_double <= 1'b0;
     end else begin
       slot_event <= slot_error_voted;
       bitmap_event <= op_state_t'(op_state_bits) == OP_CHECK && bitmap_syndrome != '0;
@@ -551,6 +569,11 @@ module nic_buffer_manager
       release_event_syndrome <= release_syndrome;
       write_event_syndrome <= write_syndrome;
       send_event_syndrome <= send_syndrome;
+      bitmap_event_double <= bitmap_check.double_error;
+      command_event_double <= command_decoded.double_error;
+      release_event_double <= release_decoded.double_error;
+      write_event_double <= write_double;
+      send_event_double <= uncorrectable(30, 8'(send_syndrome));
     end
   end
 
@@ -564,24 +587,24 @@ module nic_buffer_manager
         upset.memory <= MEMORY_SLOT_STATE;
         upset.address <= ADDR_W'(event_slot);
       end else if (bitmap_event) begin
-        upset.double_error <= !(^bitmap_event_syndrome);
+        upset.double_error <= bitmap_event_double;
         upset.memory <= MEMORY_BITMAP;
         upset.address <= ADDR_W'(event_slot[SLOT_W-1:BIT_W]);
         upset.syndrome <= 8'(bitmap_event_syndrome);
       end else if (command_event) begin
-        upset.double_error <= !(^command_event_syndrome);
+        upset.double_error <= command_event_double;
         upset.memory <= MEMORY_STREAM;
         upset.syndrome <= command_event_syndrome;
       end else if (release_event) begin
-        upset.double_error <= !(^release_event_syndrome);
+        upset.double_error <= release_event_double;
         upset.memory <= MEMORY_STREAM;
         upset.syndrome <= 8'(release_event_syndrome);
       end else if (write_event) begin
-        upset.double_error <= !(^write_event_syndrome);
+        upset.double_error <= write_event_double;
         upset.memory <= MEMORY_STREAM;
         upset.syndrome <= 8'(write_event_syndrome);
       end else if (send_event) begin
-        upset.double_error <= !(^send_event_syndrome);
+        upset.double_error <= send_event_double;
         upset.memory <= MEMORY_STREAM;
         upset.syndrome <= 8'(send_event_syndrome);
       end

@@ -131,6 +131,7 @@ module nic_sram_ctrl
   // command ring entry, checked in one clock and decoded for the copies in the next
   logic [ENTRY_CODE_W-1:0] entry_raw, entry_corrected;
   logic [6:0]              entry_syndrome, entry_held_syndrome, entry_report_syndrome;
+  logic                    entry_report_double;
 
   always_ff @(posedge clk_sram) begin
     if (rst) begin
@@ -147,7 +148,9 @@ module nic_sram_ctrl
   );
 
   always @* begin
-    entry_decoded.double_error = entry_syndrome != '0 && !(^entry_syndrome);
+    // a nonzero syndrome that names no column is a double error whatever its weight, because three flipped bits
+    // can give an odd syndrome that no single bit has
+    entry_decoded.double_error = entry_syndrome != '0 && !(|secded_pkg::secded30_error(entry_syndrome));
     {entry_decoded.discard, entry_decoded.region, entry_decoded.read, entry_decoded.words_minus_one,
      entry_decoded.address} = entry_corrected[28:0];
     entry_decoded.parity = 1'b0;
@@ -159,10 +162,12 @@ module nic_sram_ctrl
       entry_held <= '0;
       entry_held_syndrome <= '0;
       entry_report_syndrome <= '0;
+      entry_report_double <= 1'b0;
     end else begin
       entry_held <= entry_decoded;
       entry_held_syndrome <= entry_syndrome;
       entry_report_syndrome <= entry_held_syndrome;
+      entry_report_double <= entry_held.double_error;
     end
   end
 
@@ -224,6 +229,7 @@ module nic_sram_ctrl
   logic              read_event, ring_event, entry_event;
   logic [7:0]        read_event_syndrome, ring_event_syndrome;
   logic [6:0]        entry_event_syndrome;
+  logic              read_event_double, ring_event_double, entry_event_double;
   logic [ADDR_W-1:0] read_event_address;
   logic [8:0]        ring_event_position;
   logic [4:0]        entry_event_index;
@@ -232,6 +238,7 @@ module nic_sram_ctrl
     if (rst) begin
       {read_event, ring_event, entry_event} <= '0;
       {read_event_syndrome, ring_event_syndrome, entry_event_syndrome} <= '0;
+      {read_event_double, ring_event_double, entry_event_double} <= '0;
       read_event_address <= '0;
       ring_event_position <= '0;
       entry_event_index <= '0;
@@ -242,6 +249,9 @@ module nic_sram_ctrl
       read_event_syndrome <= read_syndrome;
       ring_event_syndrome <= ring_syndrome;
       entry_event_syndrome <= entry_report_syndrome;
+      read_event_double <= read_syndrome != '0 && !(|secded_pkg::secded64_error(read_syndrome));
+      ring_event_double <= ring_syndrome != '0 && !(|secded_pkg::secded64_error(ring_syndrome));
+      entry_event_double <= entry_report_double;
       read_event_address <= address_pipe[RETURN_STAGES-3];
       ring_event_position <= ring_positions[2];
       entry_event_index <= entry_read_address;
@@ -258,20 +268,20 @@ module nic_sram_ctrl
       upset_controller <= 1'b0;
       if (read_event) begin
         upset.valid <= 1'b1;
-        upset.double_error <= !(^read_event_syndrome);
+        upset.double_error <= read_event_double;
         upset.memory <= MEMORY_SRAM;
         upset.address <= read_event_address;
         upset.syndrome <= read_event_syndrome;
         upset_controller <= 1'b1;
       end else if (ring_event) begin
         upset.valid <= 1'b1;
-        upset.double_error <= !(^ring_event_syndrome);
+        upset.double_error <= ring_event_double;
         upset.memory <= MEMORY_WRITE_BUFFER;
         upset.address <= ADDR_W'(ring_event_position);
         upset.syndrome <= ring_event_syndrome;
       end else if (entry_event) begin
         upset.valid <= 1'b1;
-        upset.double_error <= !(^entry_event_syndrome);
+        upset.double_error <= entry_event_double;
         upset.memory <= MEMORY_COMMAND_RING;
         upset.address <= ADDR_W'(entry_event_index);
         upset.syndrome <= 8'(entry_event_syndrome);

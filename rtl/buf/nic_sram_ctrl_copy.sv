@@ -125,7 +125,7 @@ module nic_sram_ctrl_copy
     pipe_next.buffer_address = {pipe.return_region[LAST-1], 6'(pipe.return_index[LAST-1]) + 6'(HEADER_WORDS)};
 
     // a scrub word with a single error waits for its write-back, one a burst
-    pipe_next.scrub_correctable = ^read_syndrome;
+    pipe_next.scrub_correctable = |secded_pkg::secded64_error(read_syndrome);
     if (pipe.return_valid[LAST] && pipe.return_scrub[LAST] && pipe.scrub_correctable && !voted.writeback_valid) begin
       next.writeback_valid = 1'b1;
       next.writeback_index = pipe.return_index[LAST];

@@ -51,6 +51,7 @@ package nic_eth_pkg;
     logic [4:0] count;
     logic [1:0] header_word;
     logic       c_load;
+    logic       c_loaded;
     logic       aborting;
     logic       frame_kind;
     logic [1:0] frame_short;
@@ -123,13 +124,15 @@ package nic_eth_pkg;
     logic                 rx_clock_ok;
   } core_state_t;
 
-  // (72,64) error classes from a syndrome, odd weight is a single error in the hsiao code
-  function automatic logic syndrome_single(logic [7:0] syndrome);
-    return ^syndrome;
+  // (72,64) error classes, from a syndrome and whether it names a column
+  // a nonzero syndrome that names no column is a double error whatever its weight, because three flipped bits
+  // can give an odd syndrome that no single bit has
+  function automatic logic syndrome_column(logic [7:0] syndrome);
+    return |secded_pkg::secded64_error(syndrome);
   endfunction
 
-  function automatic logic syndrome_double(logic [7:0] syndrome);
-    return |syndrome && !(^syndrome);
+  function automatic logic syndrome_double(logic [7:0] syndrome, logic column_named);
+    return |syndrome && !column_named;
   endfunction
 
 endpackage

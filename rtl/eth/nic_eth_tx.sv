@@ -30,14 +30,15 @@ module nic_eth_tx
   tx_ctrl_t    ctrl_a, ctrl_b, ctrl_c, ctrl;
   logic [71:0] word;
   logic [7:0]  syndrome;
+  logic        single_late, double_late;
   logic [15:0] low_hot, high_hot;
 
   (* keep_hierarchy *)
   nic_eth_tx_copy copy_a (
     .clk_tx, .rst_tx(rst_tx[0]),
     .state(state_a), .peer_1(state_b), .peer_2(state_c),
-    .fifo_valid(fifo_valid[0]), .fifo_ready(fifo_pop[0]), .fifo_take(take[0]), .word(word[63:12]), .syndrome, .low_hot, .high_hot,
-    .fifo_flushed(fifo_flushed[0]),
+    .fifo_valid(fifo_valid[0]), .fifo_ready(fifo_pop[0]), .fifo_take(take[0]), .word(word[63:12]), .syndrome, .single_late,
+    .double_late, .low_hot, .high_hot, .fifo_flushed(fifo_flushed[0]),
     .ctrl(ctrl_a), .flushing(flushing[0]), .count_increment(count_increment[0]),
     .upset_valid(upset_valid[0]), .upset_double(upset_double[0])
   );
@@ -46,8 +47,8 @@ module nic_eth_tx
   nic_eth_tx_copy copy_b (
     .clk_tx, .rst_tx(rst_tx[1]),
     .state(state_b), .peer_1(state_c), .peer_2(state_a),
-    .fifo_valid(fifo_valid[1]), .fifo_ready(fifo_pop[1]), .fifo_take(take[1]), .word(word[63:12]), .syndrome, .low_hot, .high_hot,
-    .fifo_flushed(fifo_flushed[1]),
+    .fifo_valid(fifo_valid[1]), .fifo_ready(fifo_pop[1]), .fifo_take(take[1]), .word(word[63:12]), .syndrome, .single_late,
+    .double_late, .low_hot, .high_hot, .fifo_flushed(fifo_flushed[1]),
     .ctrl(ctrl_b), .flushing(flushing[1]), .count_increment(count_increment[1]),
     .upset_valid(upset_valid[1]), .upset_double(upset_double[1])
   );
@@ -56,8 +57,8 @@ module nic_eth_tx
   nic_eth_tx_copy copy_c (
     .clk_tx, .rst_tx(rst_tx[2]),
     .state(state_c), .peer_1(state_a), .peer_2(state_b),
-    .fifo_valid(fifo_valid[2]), .fifo_ready(fifo_pop[2]), .fifo_take(take[2]), .word(word[63:12]), .syndrome, .low_hot, .high_hot,
-    .fifo_flushed(fifo_flushed[2]),
+    .fifo_valid(fifo_valid[2]), .fifo_ready(fifo_pop[2]), .fifo_take(take[2]), .word(word[63:12]), .syndrome, .single_late,
+    .double_late, .low_hot, .high_hot, .fifo_flushed(fifo_flushed[2]),
     .ctrl(ctrl_c), .flushing(flushing[2]), .count_increment(count_increment[2]),
     .upset_valid(upset_valid[2]), .upset_double(upset_double[2])
   );
@@ -126,6 +127,18 @@ module nic_eth_tx
       single <= ^next_syndrome;
       low_hot <= low_next;
       high_hot <= high_next;
+    end
+  end
+
+  // error class of the syndrome register, a clock later, because the column table does not fit behind the syndrome
+  // tree in one clock
+  always_ff @(posedge clk_tx) begin
+    if (reset) begin
+      single_late <= 1'b0;
+      double_late <= 1'b0;
+    end else begin
+      single_late <= syndrome_column(syndrome);
+      double_late <= syndrome_double(syndrome, syndrome_column(syndrome));
     end
   end
 

@@ -17,9 +17,12 @@ module nic_eth_tx_copy
   output logic                   fifo_take,
   input  logic                   fifo_flushed,
 
-  // checker register, its syndrome and the syndrome's decoded nibbles, read by every copy for the head decision
+  // checker register, its syndrome and the syndrome's decoded nibbles, read by every copy for the head decision,
+  // and the error class of the syndrome a clock later
   input  logic [63:12]           word,
   input  logic [7:0]             syndrome,
+  input  logic                   single_late,
+  input  logic                   double_late,
   input  logic [15:0]            low_hot,
   input  logic [15:0]            high_hot,
 
@@ -38,7 +41,7 @@ module nic_eth_tx_copy
 
   // head decode, recomputed every clock from the checker register
   logic [7:0]  fixed_mark, fixed_low;
-  logic        head_double, head_single, head_mark_ok, head_reserved_ok;
+  logic        head_mark_ok, head_reserved_ok;
   logic [1:0]  head_kind;
   logic [5:0]  head_words;
 
@@ -60,15 +63,11 @@ module nic_eth_tx_copy
 
   always_ff @(posedge clk_tx or posedge rst_tx) begin
     if (rst_tx) begin
-      head_double <= 1'b0;
-      head_single <= 1'b0;
       head_mark_ok <= 1'b0;
       head_reserved_ok <= 1'b0;
       head_kind <= '0;
       head_words <= '0;
     end else begin
-      head_double <= syndrome_double(syndrome);
-      head_single <= syndrome_single(syndrome);
       head_mark_ok <= fixed_mark == nic_pkg::RECORD_MARK;
       head_reserved_ok <= word[55:20] == '0;
       head_kind <= fixed_low[7:6];
@@ -77,9 +76,9 @@ module nic_eth_tx_copy
   end
 
   logic head_good, head_skip;
-  assign head_good = !head_double && head_mark_ok && head_reserved_ok && !head_kind[1]
+  assign head_good = !double_late && head_mark_ok && head_reserved_ok && !head_kind[1]
                      && head_words <= 6'(MAX_PAYLOAD_WORDS);
-  assign head_skip = !head_double && head_mark_ok && head_words <= 6'(MAX_PAYLOAD_WORDS) && !head_good;
+  assign head_skip = !double_late && head_mark_ok && head_words <= 6'(MAX_PAYLOAD_WORDS) && !head_good;
 
   // byte positions inside a header or payload word, the third header word has four bytes
   logic short_word, last_byte, next_last;
@@ -183,11 +182,12 @@ module nic_eth_tx_copy
       default: ;
     endcase
 
-    // a word taken by the crc side is checked in the same clock
-    if (v.c_load) begin
-      ev_single = syndrome_single(syndrome);
-      ev_double = syndrome_double(syndrome);
-      if (syndrome_double(syndrome)) n.aborting = 1'b1;
+    // a word taken by the crc side is checked in the next clock, which is still eight clocks ahead of the frame's end
+    n.c_loaded = v.c_load;
+    if (v.c_loaded) begin
+      ev_single = single_late;
+      ev_double = double_late;
+      if (double_late) n.aborting = 1'b1;
     end
 
     // records
@@ -204,8 +204,8 @@ module nic_eth_tx_copy
         n.counter = v.counter + 6'd1;
         if (v.counter == 6'd2) begin
           n.word_full = 1'b0;
-          ev_single = head_single;
-          ev_double = head_double;
+          ev_single = single_late;
+          ev_double = double_late;
           n.counter = head_words + 6'd3;
           n.head_kind = head_kind[0];
           case (head_words)

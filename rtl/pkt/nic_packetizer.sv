@@ -383,8 +383,9 @@ module nic_packetizer
        control.dest, 1'b1};
   // arrival time of the fragment at its link, taken from the corrected header for the TIME field of a new slot
   assign arrival = 15'(head_fixed[48 +: TIME_W]);
-  assign fragment = {1'b0, head_syndrome != '0 && !(^head_syndrome), ^head_syndrome, head_fixed[42:32],
-                     head_fixed[31:0] >> block_shift};
+  // a nonzero syndrome that names no column is a double error, whatever its weight
+  assign fragment = {1'b0, head_syndrome != '0 && secded_pkg::secded64_error(head_syndrome) == '0,
+                     |secded_pkg::secded64_error(head_syndrome), head_fixed[42:32], head_fixed[31:0] >> block_shift};
   assign blocks_held = range_blocks_t'(range_blocks[63:0]);
   assign block_tag = blocks_held.tag + 22'(control.entry_wrapped);
   assign assign_value = {3'd0, block_tag, node_fixed[NODE_W-1:0], 1'b1};
@@ -464,9 +465,11 @@ module nic_packetizer
       node_word <= control.range_take ? assign_node : node_fixed;
       if (control.range_reduce) range_blocks <= {secded_pkg::secded64_encode(reduced), reduced};
       if (control.entry_load) assign_entry <= {secded_pkg::secded36_encode(assign_value), assign_value};
-      pool_errors <= {pool_syndrome[0] != '0 && !(^pool_syndrome[0]) || pool_syndrome[1] != '0 && !(^pool_syndrome[1]) ||
-                        pool_syndrome[2] != '0 && !(^pool_syndrome[2]),
-                      ^pool_syndrome[0] || ^pool_syndrome[1] || ^pool_syndrome[2],
+      pool_errors <= {pool_syndrome[0] != '0 && secded_pkg::secded15_error(pool_syndrome[0]) == '0 ||
+                        pool_syndrome[1] != '0 && secded_pkg::secded15_error(pool_syndrome[1]) == '0 ||
+                        pool_syndrome[2] != '0 && secded_pkg::secded15_error(pool_syndrome[2]) == '0,
+                      |secded_pkg::secded15_error(pool_syndrome[0]) || |secded_pkg::secded15_error(pool_syndrome[1]) ||
+                        |secded_pkg::secded15_error(pool_syndrome[2]),
                       pool_syndrome[2] != '0, pool_syndrome[1] != '0, pool_syndrome[0] != '0};
       slot_error <= slot_syndrome != '0;
       // syndromes of the words that the copies check by parity, by upset source number

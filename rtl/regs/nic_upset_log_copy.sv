@@ -115,10 +115,7 @@ module nic_upset_log_copy
     end
     if (command.log_write) next.write_pending = 1'b1;
     if (command.restart_request) next.restart_pending = 1'b1;
-    if (command.counter_clear != '0) begin
-      next.clear_pending = voted.clear_pending | command.counter_clear;
-      next.clear_pointer = '0;
-    end
+    if (command.counter_clear != '0) next.clear_pending = voted.clear_pending | command.counter_clear;
 
     case (voted.operation)
       OP_IDLE: begin
@@ -146,6 +143,10 @@ module nic_upset_log_copy
         end else if (voted.clear_all || voted.clear_pending != '0) begin
           next.operation = OP_CLEAR;
           next.counter_mode = MODE_ZERO;
+        end else if (voted.recount) begin
+          next.recount = 1'b0;
+          next.operation = OP_COUNT;
+          next.counter_address = {voted.report_unit, voted.report_kind};
         end else if (any_valid) begin
           next.operation = OP_REPORT;
           next.channel = pick;
@@ -291,6 +292,17 @@ module nic_upset_log_copy
 
       default: next.operation = OP_IDLE;
     endcase
+
+    // a report whose count is not finished when a clear of its domain arrives is counted again after the walk,
+    // so that every entry written after the clear request is counted. a clear that came during the report itself
+    // is pending when the count starts
+    if (voted.operation == OP_COUNT && clear_word(1'b0, voted.clear_pending | command.counter_clear,
+                                                  voted.counter_address))
+      next.recount = 1'b1;
+
+    // a clear that arrives during a walk starts it again, because the words already passed are not yet cleared
+    // for the new domain
+    if (command.counter_clear != '0) next.clear_pointer = '0;
 
     // entries lost, saturating, cleared when read, counted a clock after the loss
     next.lose_count = 2'(lose) + 2'(lose_extra);

@@ -147,6 +147,7 @@ package regs_state_pkg;
     logic [NUM_DOMAINS-1:0]      clear_pending;
     logic                        clear_all;
     logic [6:0]                  clear_pointer;
+    logic                        recount;
     logic                        scrub_due;
     logic [8:0]                  scrub_pointer;
 

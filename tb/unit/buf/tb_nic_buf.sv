@@ -49,6 +49,39 @@ module tb_nic_buf;
     return {secded_pkg::secded15_encode(data), data};
   endfunction
 
+  // three flipped bits from the given ones whose syndrome is odd and names no column, a double error under the
+  // common rule that a parity-only decoder takes for a single one
+  function automatic logic [29:0] triple24(int low, int high);
+    logic [29:0] pattern;
+    logic [5:0]  syndrome;
+    for (int a = low; a <= high; a++)
+      for (int b = a + 1; b <= high; b++)
+        for (int c = b + 1; c <= high; c++) begin
+          pattern = (30'd1 << a) | (30'd1 << b) | (30'd1 << c);
+          syndrome = secded_pkg::secded24_syndrome(pattern);
+          if (^syndrome && secded_pkg::secded24_error(syndrome) == '0) return pattern;
+        end
+    return '0;
+  endfunction
+
+  function automatic logic [71:0] triple64(int low, int high);
+    logic [71:0] pattern;
+    logic [7:0]  syndrome;
+    for (int a = low; a <= high; a++)
+      for (int b = a + 1; b <= high; b++)
+        for (int c = b + 1; c <= high; c++) begin
+          pattern = (72'd1 << a) | (72'd1 << b) | (72'd1 << c);
+          syndrome = secded_pkg::secded64_syndrome(pattern);
+          if (^syndrome && secded_pkg::secded64_error(syndrome) == '0) return pattern;
+        end
+    return '0;
+  endfunction
+
+  // the address triple stays in the reserved and check bits, so that a decoder that takes it for a single error
+  // still writes the word to its own slot
+  localparam logic [29:0] ADDRESS_TRIPLE = triple24(20, 29);
+  localparam logic [71:0] SCRUB_TRIPLE = triple64(0, 71);
+
   // dut
   logic [2:0][PORTS-1:0]              port_up;
   logic [2:0]                         free_slot_valid, free_slot_ready;
@@ -478,8 +511,9 @@ module tb_nic_buf;
   // upset reports seen
   int sram_reports = 0, scrub_reports = 0, double_free_reports = 0, other_reports = 0, voter_reports = 0;
   int bitmap_reports = 0;
-  int address_reports [2] = '{0, 0};
-  logic [19:0] flipped_read_address, flipped_scrub_address;
+  int address_reports [3] = '{0, 0, 0};
+  int scrub_triple_reports = 0;
+  logic [19:0] flipped_read_address, flipped_scrub_address, triple_scrub_address;
 
   always @(posedge clk_sram) begin
     if (sram_upset.valid) begin
@@ -487,6 +521,9 @@ module tb_nic_buf;
           sram_upset.address == flipped_read_address) sram_reports++;
       else if (sram_upset_controller && sram_upset.memory == MEMORY_SRAM && !sram_upset.double_error &&
                sram_upset.address == flipped_scrub_address) scrub_reports++;
+      else if (sram_upset_controller && sram_upset.memory == MEMORY_SRAM && sram_upset.double_error &&
+               sram_upset.address == triple_scrub_address &&
+               sram_upset.syndrome == secded_pkg::secded64_syndrome(SCRUB_TRIPLE)) scrub_triple_reports++;
       else begin
         $display("ERROR unexpected sram upset report: memory %0d address %05x double %0d", sram_upset.memory,
                  sram_upset.address, sram_upset.double_error);
@@ -506,6 +543,8 @@ module tb_nic_buf;
                upset.syndrome == 8'(secded_pkg::secded24_encode(24'h3))) address_reports[1]++;
       else if (upset.memory == MEMORY_STREAM && !upset.double_error &&
                upset.syndrome == 8'(secded_pkg::secded24_encode(24'h80))) address_reports[0]++;
+      else if (upset.memory == MEMORY_STREAM && upset.double_error &&
+               upset.syndrome == 8'(secded_pkg::secded24_syndrome(ADDRESS_TRIPLE))) address_reports[2]++;
       else if (upset.memory == MEMORY_BITMAP && !upset.double_error && upset.address == 20'd0) bitmap_reports++;
       else begin
         $display("ERROR unexpected upset report: memory %0d address %05x double %0d", upset.memory,
@@ -574,6 +613,11 @@ module tb_nic_buf;
     free_slot_ready = 3'b000;
     flipped_read_address = 20'hFFFFF;
     flipped_scrub_address = 20'hFFFFF;
+    triple_scrub_address = 20'hFFFFF;
+    if (ADDRESS_TRIPLE == '0 || SCRUB_TRIPLE == '0) begin
+      $display("ERROR no three-bit pattern with an odd syndrome that names no column");
+      errors++;
+    end
     foreach (slot_in_use[i]) slot_in_use[i] = 1'b0;
 
     #100000;
@@ -640,6 +684,12 @@ module tb_nic_buf;
       // a word whose address has a double error is discarded, and its slot is then written as usual
       if (n == 20) begin
         write_address_queue.push_back(code24({4'd0, slot, 5'd0}) ^ 30'h3);
+        write_data_queue.push_back(code64({$urandom, $urandom}));
+      end
+
+      // three flipped bits with an odd syndrome that names no column are a double error too
+      if (n == 30) begin
+        write_address_queue.push_back(code24({4'd0, slot, 5'd0}) ^ ADDRESS_TRIPLE);
         write_data_queue.push_back(code64({$urandom, $urandom}));
       end
 
@@ -796,6 +846,9 @@ module tb_nic_buf;
     flipped_scrub_address = {scrub_slot, 5'd9};
     scrub_word = sram.memory[flipped_scrub_address];
     sram.flip(flipped_scrub_address, 17);
+    // three bits of another word of that burst, which the scrub must report as uncorrectable
+    triple_scrub_address = {scrub_slot, 5'd11};
+    for (int i = 0; i < 72; i++) if (SCRUB_TRIPLE[i]) sram.flip(triple_scrub_address, i);
     repeat (9600) @(posedge clk_core);
 
     // a core reset in the middle of a write burst, which must complete the writes already at the pins,
@@ -888,6 +941,15 @@ module tb_nic_buf;
                address_reports[0], address_reports[1]);
       errors++;
     end
+    if (address_reports[2] != 1) begin
+      $display("ERROR the three-bit write address upset was reported %0d times as uncorrectable, expected once",
+               address_reports[2]);
+      errors++;
+    end
+    if (scrub_triple_reports == 0) begin
+      $display("ERROR the three-bit scrub upset at %05x was not reported as uncorrectable", triple_scrub_address);
+      errors++;
+    end
     if (double_free_reports != 1) begin
       $display("ERROR double free reported %0d times", double_free_reports);
       errors++;
@@ -914,6 +976,8 @@ module tb_nic_buf;
     $display("ages checked %0d, %0d of them after a wait of 20 us or more", ages_checked, ages_after_wait);
     $display("upset reports: sram read %0d, scrub %0d, bitmap %0d, double free %0d", sram_reports, scrub_reports,
              bitmap_reports, double_free_reports);
+    $display("three-bit upsets reported uncorrectable: write address %0d, scrub %0d", address_reports[2],
+             scrub_triple_reports);
     $display("command entries checked %0d", entries_checked);
     if (errors == 0) $display("PASS tb_nic_buf");
     else $display("FAIL tb_nic_buf with %0d errors", errors);

@@ -91,6 +91,20 @@ module tb_nic_eth_port;
     for (int i = 0; i < 4; i++) q.push_back(value[8*i +: 8]);
   endfunction
 
+  // three flipped data bits whose syndrome is odd and names no column
+  function automatic logic [71:0] triple64();
+    logic [71:0] pattern;
+    logic [7:0]  syndrome;
+    for (int a = 0; a < 64; a++)
+      for (int b = a + 1; b < 64; b++)
+        for (int c = b + 1; c < 64; c++) begin
+          pattern = (72'd1 << a) | (72'd1 << b) | (72'd1 << c);
+          syndrome = secded_pkg::secded64_syndrome(pattern);
+          if (^syndrome && secded_pkg::secded64_error(syndrome) == '0) return pattern;
+        end
+    return '0;
+  endfunction
+
   function automatic logic [63:0] word_of(byte unsigned q[$], int first);
     logic [63:0] w = '0;
     for (int i = 0; i < 8; i++) if (first + i < q.size()) w[8*i +: 8] = q[first + i];
@@ -340,6 +354,16 @@ module tb_nic_eth_port;
     expect_tx(header, payload, 1);
     write_record(2'd0, header, payload, 5, 72'h5 << 3);
 
+    // so does a three-bit upset whose odd syndrome names no column
+    if (triple64() == '0) begin
+      $display("FAIL tx: no three-bit pattern with an odd syndrome that names no column");
+      errors++;
+    end
+    transport_header(header, nic_pkg::MSG_DATA, 16'd42, 16'd7, 24'h3, 12'h3, 16'd24);
+    payload = {64'h4, 64'h5, 64'h6};
+    expect_tx(header, payload, 1);
+    write_record(2'd0, header, payload, 6, triple64());
+
     // and the next record is sent normally
     transport_header(header, nic_pkg::MSG_HELLO, 16'd42, 16'd9, 24'h0, 12'h0, 16'd0);
     payload = {};
@@ -515,10 +539,10 @@ module tb_nic_eth_port;
     end
     check_count("data frames sent", tx_counts[TX_DATA_SENT], 2);
     check_count("control frames sent", tx_counts[TX_CONTROL_SENT], 3);
-    check_count("frames aborted", tx_counts[TX_ABORTED], 2);
+    check_count("frames aborted", tx_counts[TX_ABORTED], 3);
     check_count("record flushes", tx_counts[TX_FLUSHES], 1);
     check_count("ecc corrected", ecc_corrected, 1);
-    check_count("ecc uncorrectable", ecc_uncorrectable, 2);
+    check_count("ecc uncorrectable", ecc_uncorrectable, 3);
     check_count("corrected syndrome", int'(corrected_syndrome), int'(secded_pkg::secded64_encode(64'd1 << 37)));
     check_count("frames received", rx_counts[RX_RECEIVED], 8);
     check_count("ack records", rx_counts[RX_ACK_RECORDS], 3);

@@ -178,6 +178,36 @@ module tb_nic_regs;
     report_valid[CHANNEL] <= 3'b000;
   endtask
 
+  // every entry is read out, and the entries of one unit are counted
+  task automatic drain_log(input logic [4:0] unit, output int entries);
+    logic [31:0] status, high, low;
+    entries = 0;
+    spi_read(ADDR_LOG_STATUS, status);
+    for (int entry = 0; entry < int'(status[9:0]); entry++) begin
+      spi_read(ADDR_LOG_ENTRY_HIGH, high);
+      spi_read(ADDR_LOG_ENTRY_LOW, low);
+      if (high[31:27] == unit && low[0]) entries++;
+    end
+  endtask
+
+  // the log operation in the clock in which a domain's clear reaches the log
+  task automatic wait_clear(input int domain, output log_operation_t operation);
+    int                     waited;
+    logic [NUM_DOMAINS-1:0] clears;
+    waited = 0;
+    do begin
+      @(posedge clk_core);
+      #1;
+      waited++;
+      clears = dut.upset_log.copy_a.command.counter_clear;
+    end while (!clears[domain] && waited < 200);
+    operation = dut.upset_log.copy_a.voted.operation;
+    if (waited == 200) begin
+      errors++;
+      $display("ERROR %0t the clear of domain %0d never reached the log", $time, domain);
+    end
+  endtask
+
   logic [31:0] value;
   logic [6:0]  unknown;
   upset_report_t report;
@@ -306,6 +336,95 @@ module tb_nic_regs;
       check("log empty after the odd syndrome entries", value, 32'd0);
     end
 
+    // a report of the sram controller that the log has not finished counting when the sram clear arrives is
+    // counted after the clear, one already counted is cleared; the sram reset starts from 4 clocks before the
+    // report is offered to 15 clocks after the log takes it, so the clear finds the report waiting, in the log
+    // and counted
+    begin
+      log_operation_t operation;
+      int             entries, in_pipeline, counted_before;
+      logic           pending, taken;
+      in_pipeline = 0;
+      counted_before = 0;
+      for (int delay = -4; delay < 16; delay++) begin
+        report = '0;
+        report.unit = 5'd10;
+        report.address = 20'(delay + 4);
+        report.syndrome = 8'h0B;
+        taken = 1'b0;
+        if (delay < 0) begin
+          fork
+            begin
+              repeat (-delay) @(posedge clk_core);
+              send_report(report, '0);
+              taken = 1'b1;
+            end
+            begin
+              hold[2] = 1'b1;
+              wait_clear(2, operation);
+              pending = !taken || operation == OP_REPORT || operation == OP_COUNT;
+            end
+          join
+        end else begin
+          send_report(report, '0);
+          taken = 1'b1;
+          repeat (delay) @(posedge clk_core);
+          hold[2] = 1'b1;
+          wait_clear(2, operation);
+          pending = operation == OP_REPORT || operation == OP_COUNT;
+        end
+        $display("- sram clear %0d clocks after the report, in log operation %0d, still to count %0d", delay, operation,
+                 pending);
+        if (pending) in_pipeline++;
+        else counted_before++;
+        #(200);
+        hold[2] = 1'b0;
+        #(3000);
+        spi_read(16'h0428, value);
+        check($sformatf("sram corrected count, reset %0d clocks after the report", delay), value, 32'(pending));
+        drain_log(5'd10, entries);
+        check($sformatf("sram entries, reset %0d clocks after the report", delay), 32'(entries), 32'd1);
+      end
+      check("reports in the log's pipeline at the sram clear", 32'(in_pipeline != 0), 32'd1);
+      check("reports counted before the sram clear", 32'(counted_before != 0), 32'd1);
+    end
+
+    // a link_l clear that arrives while the sram clear walks past the counters of links 0 to 3 clears them too
+    begin
+      log_operation_t operation;
+      int             entries, waited;
+      report = '0;
+      report.unit = 5'd0;
+      report.syndrome = 8'h0D;
+      send_report(report, '0);
+      report.unit = 5'd10;
+      send_report(report, '0);
+      #(500);
+      spi_read(16'h0400, value);
+      check("link 0 corrected count before the clears", value, 32'd1);
+      hold[2] = 1'b1;
+      wait_clear(2, operation);
+      waited = 0;
+      while (!(dut.upset_log.copy_a.voted.operation == OP_CLEAR && dut.upset_log.copy_a.voted.clear_pointer > 7'd16)
+             && waited < 200) begin
+        @(posedge clk_core);
+        #1;
+        waited++;
+      end
+      check("sram clear walk past the link counters", 32'(waited < 200), 32'd1);
+      hold[3] = 1'b1;
+      wait_clear(3, operation);
+      check("link_l clear arrives during the walk", 32'(operation == OP_CLEAR), 32'd1);
+      #(200);
+      hold[3:2] = 2'b00;
+      #(3000);
+      spi_read(16'h0400, value);
+      check("link 0 corrected count after a clear during another walk", value, 32'd0);
+      spi_read(16'h0428, value);
+      check("sram corrected count after the clears", value, 32'd0);
+      drain_log(5'd10, entries);
+    end
+
     // reset request of the sram domain alone
     resets_seen = '0;
     spi_write(ADDR_CONTROL, 32'h0004_0001);
@@ -386,7 +505,7 @@ module tb_nic_regs;
   end
 
   initial begin
-    #(2ms);
+    #(4ms);
     $display("FAIL tb_nic_regs timeout");
     $finish;
   end

@@ -242,3 +242,24 @@ The 188 flip-flops are the time base synchronizers (72), the arrival codewords o
 The worst gap was 7 us before (`top_smoke`, `runs/tb/README.md`), and the latency failure is the known one, with the same figures. `top_reset_tx` delivers all 836 fragments once and fails, as before, on the five first sends lost to the tx reset, which its scoreboard reports as resent without a first send. Whether its tx reset fell between two words of a record was not traced, so the flush fix is shown by the unit test only.
 
 Seeds 3 to 6, hold and an upset campaign of the new registers were not run.
+
+## Double errors of odd weight
+
+Every decoder of the unit called a nonzero syndrome a single error when its weight was odd. Three flipped bits can give an odd syndrome that names no column, and such a word was taken as corrected although the corrector changed nothing: a write address went to a wrong word instead of being discarded, a bitmap word was written back unchanged, a descriptor or release was acted on, and a scrub read reported a correction and queued the unchanged word for write-back on every pass. The rule of the common library applies now: a nonzero syndrome that names no column of the code is a double error. The buffer manager decides it with the column tables of `secded_pkg` for the bitmap, write address, start address, descriptor and release checks, and registers the flag with each upset event, so the report takes the decision that the copies saw. The SRAM controller does the same for the command ring entry and the read and write ring words, and each `nic_sram_ctrl_copy` queues a scrub write-back only for a syndrome that names a column.
+
+The smoke test now sends a write address whose reserved and check bits have three flips with an odd syndrome of no column, and flips three such bits of an SRAM word in the burst of the scrub correction. Both must be reported as uncorrectable. On the unmended RTL (`BUF_RTL` pointing at a copy of the previous `rtl/buf`):
+
+| Check | Before | After |
+|---|---|---|
+| three-bit write address, reports with the double flag | 0, reported as corrected ("unexpected upset report: memory 4 address 00000 double 0") | 1 |
+| three-bit SRAM word in a scrub burst, reports with the double flag | 0, reported as corrected at 0006b | 1 |
+| `tb/unit/buf/run.sh` | FAIL, 4 errors | PASS, all other figures as before |
+
+Same commands as in the timing section, seeds 1 to 3, on the previous RTL and on this one:
+
+| RTL | LUT4 | CCU2C | FF | DP16KD | clk_core (107) | clk_sram (160) |
+|---|---|---|---|---|---|---|
+| previous | 5,840 | 336 | 3,471 | 10 | 119.60 / 123.55 / 117.23 | 170.24 / 172.27 / 174.89 |
+| column tables | 6,130 | 336 | 3,477 | 10 | 126.94 / 124.10 / 127.11 | 170.47 / 178.86 / 174.49 |
+
+A first version chose between the read and the write ring syndrome at the report register and looked the class up there. It reached only 160.21 and 159.69 MHz on seeds 2 and 3 (read event through the choice and the table into the report). The classes of the two words are now registered with their events. The worst sram paths of the final version run from a copy's state into the pipe of another copy (seed 1, 5.87 ns) and from the command ring entry syndrome through the table and the field parity into the held entry (seeds 2 and 3, 5.59 and 5.73 ns). `scripts/tmr_check.py` passes with 664 protected bits. The tables cost 290 LUT4 (5.0 %). Seeds 4 to 6, hold and the planted-bug script were not run on this version.

@@ -1,5 +1,29 @@
 # Ethernet port: area, timing and smoke test
 
+## Double errors of odd weight (run 17)
+
+The transmit copies classed the syndrome of the checker register by its weight, so a payload word with three flipped bits and an odd syndrome that names no column counted as corrected. The corrector changed nothing, the transport CRC was computed over the wrong word and the frame went out as good. Such a syndrome is now a double error, as in the common library. The column table behind the syndrome register in each copy cost too much: with the table in the copies, or with the class registered beside the syndrome from the syndrome tree, clk_tx reached 154.2 / 148.1 and 142.4 / 143.0 MHz. The data path now registers the class from the syndrome register a clock later (`single_late`, `double_late`), the head decision takes it where each copy had its own register of the class, and a copy reads the class of a payload word in the clock after the CRC side takes it, through a new state bit `c_loaded`. The frame still ends at least eight clocks later, so the abort is not late.
+
+`tb_nic_eth_port` sends a payload word with three such flips after the double upset case. On the unmended RTL (`ETH_RTL` pointing at a copy of the previous `rtl/eth`):
+
+| Check | Before | After |
+|---|---|---|
+| frame with the three-bit word | sent without TX_ER | aborted with TX_ER |
+| DATA_FRAMES_SENT, FRAMES_ABORTED | 3, 2 | 2, 3 |
+| corrected and uncorrectable reports | 2 and 2, corrected syndrome 47 instead of 44 | 1 and 3 |
+| `tb/unit/eth/run.sh` | FAIL, 6 errors | PASS, both testbenches |
+
+`runs/eth/ooc.sh build/eth/ooc_secded 1 2`:
+
+| clock | target MHz | run 16, seed 1 / 2 | run 17, seed 1 / 2 |
+|---|---|---|---|
+| clk_tx | 167 | 179.2 / 178.3 | 171.9 / 172.2 |
+| clk_rx | 167 | 173.2 / 170.6 | 175.3 / 180.8 |
+| clk_core | 107 | 217.2 / 213.1 | 207.6 / 210.4 |
+| clk_tag | 120 | 231.2 / 226.0 | 232.7 / 234.1 |
+
+Every clock meets setup and hold on both seeds. The worst tx paths run between copy states through the vote (seed 1 from the transmit FIFO's read side, seed 2 from another transmit copy), not through the class. The port takes 4,554 logic cells (4,056 LUT4, 249 CCU2C, 2,313 FF, 6 DP16KD) against 4,515, and `scripts/tmr_check.py` passes 553 protected bits (the two class registers of each copy left the copies, `c_loaded` came in). The top-level cases were not run on this version.
+
 ## Records after a reset of the other side, and NAK (run 16)
 
 Each of the port's three FIFOs empties on both sides when either side is reset, but the units at its ends are reset only by their own domain. The transmitter, reset by tx alone, kept the word count of the record it was sending when a core reset emptied the transmit FIFO. A frame cut in TX_SEND went to TX_SKIP with the rest of that count, and the skip swallowed the first words written after the reset. On the receive side, a tag or core reset short enough to fall between two record words emptied the ACK or request FIFO under the first word, and the receive copies then wrote and committed the rest of the record, so the reader took a later word as a head. Separately, the receive copies routed only CREDIT, ASSIGN and HELLO to the request FIFO and gave type 5 no body length, so every NAK was rejected.

@@ -219,3 +219,21 @@ The counter banks and the upset log called a syndrome a double error only when i
 | `tb_nic_regs`, MDIO_COMMAND written 0x1C000000 and 0xFFFFFFFF | 0x1C000000, 0x7FFFFFFF | 0, 0x63FFFFFF |
 
 `tb/unit/glue/run.sh` gives 551 passed, 0 failed (QUICK), and `tb/unit/regs/run.sh` passes all five steps. The same parity rule remains in decoders outside this unit: the buffer manager, the SRAM controller, the Ethernet port and the packetizer.
+
+## Upset counters against the log entries at a domain reset
+
+An SRAM controller counter once read one less than the corrected entries of its unit since the last sram reset. A report takes about 10 core clocks in the log (hand-over, key check, ring write, then the six clocks of its count). A domain reset that reaches the log in that time sets the clear of the domain pending, the log finishes the report and its count, and the clearing walk that follows sets the count to zero. The entry stays in the ring with a time stamp at the reset. A second fault was found by reading the walk: a clear that arrived during another domain's walk was meant to start it again, but the walk's own step overwrote the restarted pointer, and at its end the walk replaced the pending domains by the clears of that clock only. The new domain's words below the walk's position were never cleared.
+
+The rule is that a report still in the log when the clear of its domain arrives is counted after the clear. Each log copy sets a recount flag when the clear of the report's domain is pending or arrives while the report's count runs. A clear that came during the report itself is still pending when the count starts. After the walk the log raises that counter once more, ahead of further reports. A clear that arrives during a walk now starts the walk again from word 0 for every pending domain. The recount flag is one more bit of the voted log state.
+
+`tb_nic_regs` has two new steps. The first sends an SRAM controller report and starts the sram reset from 4 core clocks before the report is offered to 15 after the log takes it. It notes whether the report is still waiting, in the log or in its count when the clear arrives, and requires the corrected count of unit 10 to be 1 in that case and 0 otherwise, with one entry in the ring each time. Both cases must occur. The second raises the link 0 and SRAM controller counters, resets sram, and resets link_l once the walk has passed word 16. Both counters must read 0. On the unmended RTL (`REGS_RTL` pointing at a copy of the previous `rtl/regs`), with the same errors in Icarus and in Verilator:
+
+| Check | Before | After |
+|---|---|---|
+| unit 10 corrected count, sram reset 2 clocks before to 4 clocks after the report (in the log at the clear) | 0, expected 1 (seven errors) | 1 |
+| unit 10 corrected count, sram reset 4 and 3 clocks before the report (waiting) | 1 | 1 |
+| unit 10 corrected count, sram reset 5 to 15 clocks after the report | 0 | 0 |
+| link 0 corrected count after a link_l clear during the sram walk | 1 | 0 |
+| `tb_nic_regs` | FAIL, 8 errors of 94 checks | PASS, 94 checks |
+
+`tb/unit/regs/ooc.sh` on seed 1 gave 112.74 MHz (111.51 on the previous RTL) and the netlist check passes 760 protected bits, on a version that also tested the report in its decision clock. The final version was only synthesized (netlist check passing), not placed. The recount and the restarted walk cost about 95 LUT4 in each log copy (694 to 789). Not checked: clears of more than two domains in one walk, and the top-level case with the mix of SRAM errors and resets was not run again.

@@ -48,7 +48,7 @@ External ports
    * - ``lvds_data_p[n]``
      - accepted: K28.5 as idle and between fragments, fragments framed by K27.7 and K29.7 with no other character inside, K28.0 replay markers followed by one data byte
    * - ``lvds_credit_p[n]``
-     - a credit word every 10 characters (K28.2, the 8 bytes of the credit word, K28.5), and only K28.5 while the link is in reset or disabled
+     - a credit word every 10 characters (K28.2, the 8 bytes of the credit word, K28.5), and only K28.5 while the link is in reset or disabled. A credit word on its way out when the reset starts is cut short by K28.5
    * - ``lvds_clk_p[n]``
      - the link clock (150 MHz) whenever PLL B is locked. While ``rst_n`` is low the pin is free: it may run, stop or hold either level.
    * - ``rgmii_tx*[p]``

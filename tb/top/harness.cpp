@@ -757,7 +757,14 @@ void credit_symbol(Board &board, int symbol) {
   if (board.in_word) {
     if (board.word_bytes.size() < 8) {
       if (symbol & line_code::symbol_k) {
-        ++board.credit_protocol_errors;
+        // the start of a link reset may cut the credit word on its way out, once for each reset
+        std::string cut_key = format("credit_cut_allowed %d", board.link);
+        if (symbol == k28_5 && harness->setting(cut_key) != 0) {
+          harness->settings[cut_key] = 0;
+          note(format("link %d credit word cut by a link reset", board.link));
+        } else {
+          ++board.credit_protocol_errors;
+        }
         board.in_word = false;
         return;
       }
@@ -776,6 +783,7 @@ void credit_symbol(Board &board, int symbol) {
       ++board.credit_crc_errors;
       return;
     }
+    harness->settings[format("credit_cut_allowed %d", board.link)] = 0;
     CreditWord word;
     word.expected_seq = uint16_t(bytes[0] | bytes[1] << 8);
     word.replay_count = bytes[2];

@@ -972,6 +972,10 @@ module tb_top;
   end
 
   always @(negedge rst_link_l) for (int link = 0; link < 4; link++) tb_set($sformatf("lane_in_reset %0d", link), 0);
+
+  // a link reset may cut the credit word that is on its way out
+  always @(posedge rst_link_l) for (int link = 0; link < 4; link++) tb_set($sformatf("credit_cut_allowed %0d", link), 1);
+  always @(posedge rst_link_r) for (int link = 4; link < 8; link++) tb_set($sformatf("credit_cut_allowed %0d", link), 1);
   always @(negedge rst_link_r) for (int link = 4; link < 8; link++) tb_set($sformatf("lane_in_reset %0d", link), 0);
 
   // power-on without word lock of the links, for the cases that need no fragments
@@ -1499,14 +1503,25 @@ module tb_top;
 
   // a farm restart raises one pair, then a core reset must start every pair above it
   task automatic case_incarnation_raise();
-    real         from, released;
-    logic [31:0] unknown;
+    real         from, released, limit;
+    logic [31:0] unknown, restarts;
     logic [7:0]  step, above;
     start_traffic();
     wait_us(60);
     from = $realtime;
+    spi_read(16'h0312, restarts);
     tb_set("farm_restart 2", 1);
-    wait_us(100);
+
+    // the node stays quiet for its own quiet time, then its SYN restarts the NIC's window (PAIR_RESTARTS) and
+    // its probe the NIC's direction of the pair
+    limit = $realtime + 3000.0 * US;
+    value = restarts;
+    while (value == restarts && $realtime < limit) begin
+      wait_us(20);
+      spi_read(16'h0312, value);
+    end
+    tb_check(value != restarts, "PAIR_RESTARTS rose after node 2 restarted");
+    wait_us(20);
     spi_read(16'h0011, value);
     tb_check(value == 32'd3, $sformatf("INCARNATION reads %0d after node 2 restarted, 3 expected (highest on the wire %0.0f)",
                                        value, tb_get("nic_highest_incarnation")));
@@ -1557,6 +1572,10 @@ module tb_top;
     real start, limit;
     port = int'(tb_get("stream_port"));
     start_traffic();
+
+    // the order of the first probes is free within the pacing, one every 4 us over 1,023 node ids
+    limit = $realtime + 5000.0 * US;
+    while (tb_get("stream_up") < 2 && $realtime < limit) wait_us(20);
     tb_check(tb_get("stream_up") == 2, $sformatf("%0.0f of 2 harness nodes answered a probe", tb_get("stream_up")));
     for (int round = 0; round < 40; round++) begin
       tb_set("stream_burst", 48);

@@ -43,20 +43,24 @@ Outside CI:
 
 ## Status
 
-The figures below come from the run records named. Unit figures were made on each unit alone as committed; the whole-design figures come from the synthesis of commit 0398cb6 in the CI run from a fresh clone, and the top-level figures from the runs of commit 0398cb6 recorded in `runs/tb/README.md`.
+The figures below come from the run records named. Unit figures were made on each unit alone as committed; the whole-design figures come from the CI run of commit 2a14f4e from a fresh clone, and the top-level figures from the runs of commit 2a14f4e (with the testbench of the commit that records them) in `runs/tb/README.md`.
 
 Met:
 
-- Both Murphi models pass within five minutes per configuration, and every planted bug is caught: 16 in the transport model, 9 in the pipeline model (`runs/murphi/`).
-- The transport model delivers every fragment exactly once with no tag, slot or descriptor leaked in all three one-second runs at 2.4 Gb/s with 1 % loss, reordering and duplication (worst first-send latency 47.31 us), to one node (47.55 us) and with 120-byte fragments (34.98 us) (`runs/model/rate-runs.md`). The restart, credit-stop and lost-path runs resume traffic (`runs/model/recovery-runs.md`).
-- Every unit exists at full size (4,096 tags, 1,024 nodes, 32,768 slots, eight links, four ports, 64-bit core) and passes its own testbench, with the three copies of every reset released on different clocks and planted bugs caught (`runs/<unit>/`). The tag and link testbenches pass under Verilator as under Icarus (`runs/tag/verilator.md`, `runs/link/README.md`).
-- Each link writes the arrival time of a fragment into its header word at the commit, and the packetizer takes a slot's time from it, so the DATA age and the flush count from the link (design review DR-26; `nic_link_arrival_tb`, `tb_pkt_arrival`).
-- Each port decodes the RGMII in-band status into its PHY link, and a port whose PHY reports link down, or a speed or duplex other than 1000 Mb/s full, takes no new frame (`tb_eth_inband_status`, `runs/eth/README.md`).
-- Out of context, at a third above the working clock: link 200 MHz on four seeds (200.32 to 214.64), Ethernet port 167 MHz on tx (175.7, 179.7) and rx (179.5, 179.7), buffer manager 107 MHz on the core clock (118.76 to 126.20) and 160 MHz on the sram clock (162.63 to 175.41) on six seeds, duplicate filter 107 MHz on four seeds (115.77 to 121.80), register port 107 MHz on three seeds (111.0 to 117.0), commit FIFO 200 MHz on both clocks, tag and core-clock counter banks (`runs/link`, `runs/eth`, `runs/buf`, `runs/filter`, `runs/regs`, `runs/fifo`).
+- Both Murphi models pass within five minutes per configuration, and every planted bug is caught: 16 in the transport model, 9 in the pipeline model (`runs/murphi/`). They were not rerun on this commit.
+- The transport model delivers every fragment exactly once with no tag, slot or descriptor leaked in all three one-second runs at 2.4 Gb/s with 1 % loss, reordering and duplication (worst first-send latency 47.31 us), to one node (47.55 us) and with 120-byte fragments (34.98 us) (`runs/model/rate-runs.md`). The restart, credit-stop and lost-path runs resume traffic (`runs/model/recovery-runs.md`). The model now declares a node down by one packet's timeouts, as the design does; its unit tests pass (516), and the rate runs were not repeated.
+- Every unit exists at full size (4,096 tags, 1,024 nodes, 32,768 slots, eight links, four ports, 64-bit core) and passes its own testbench, with the three copies of every reset released on different clocks and planted bugs caught (`runs/<unit>/`).
+- The 50 us latency bound at the rated point: `top_rated_point` (exponential gaps, 60 to 180-byte fragments, FLUSH_TIME 10, SLOT_THRESHOLD 24) and `top_rated_load` have no first transmission over 50 us, worst 32.98 and 32.41 us, and `top_smoke` 35.31 us (was 96.03 us). The boards start a fragment only while fewer than six of theirs lie beyond the freed count, and the packer looks up the next fragment while it writes the last chunk of the one before, 3 fixed clocks a fragment instead of 10 (design review DR-29, `runs/pkt/README.md`). The load carried at that point is below 2.4 Gb/s (known issue 2).
+- A node is declared down only when one of its packets has timed out RESEND_LIMIT + 1 times, so one late round trip no longer takes a healthy node down (`top_late_ack_burst`, `top_late_ack_hold`, `runs/tag/README.md`).
+- INCARNATION is the incarnation that the NIC uses: the pairs take INCARNATION + 1 when the quiet time ends, and every raise of a pair raises INCARNATION (`top_incarnation_write`, `runs/pkt/README.md`).
+- Record-framed FIFOs tell their reader and writer when a reset of the other side emptied them: the filter intake, the tag engine's ACK holder and the transmitter drop a partial record, and the receive writers abort the frame they were writing (`top_reset_rx0` to `top_reset_rx3`, `runs/eth/README.md`, `runs/filter/README.md`, `runs/tag/README.md`).
+- Output registers change only at edges of their own clock under a requested reset: SRAM pins, RGMII transmit pins, link credit lanes and forwarded clocks (`top_sram_reset_phase`, `make top-tb`, `runs/top/README.md`). The RGMII interface has a timing budget in the pins and clocks section, with a 49-tap input delay on RXD and RX_CTL that it calls for.
+- The DATA age is taken when the record enters its port's transmit FIFO (`top_age_port_disable`); NAKs are counted; RESET_STATUS shows the tag engine's walk; MDIO_COMMAND keeps only its fields; ACKS_STALE counts every stale ACK; ASSIGN_PARTIAL counts a block once; every decoder calls a syndrome that names no column a double error; the upset log's counters agree with its entries across a domain reset (`runs/tb/README.md`, `runs/regs/README.md`, `runs/buf/README.md`).
+- Out of context, at a third above the working clock: link 200 MHz on four seeds (200.32 to 214.64), Ethernet port 167 MHz on tx (171.9, 172.2) and rx (170.6, 173.2), buffer manager 107 MHz on the core clock (124.10 to 127.11) and 160 MHz on the sram clock (170.47 to 178.86) on three seeds, duplicate filter 107 MHz on four seeds (121.58 to 126.81), register port 107 MHz on three seeds (111.0 to 117.0), commit FIFO 200 MHz on both clocks, tag and core-clock counter banks (`runs/link`, `runs/eth`, `runs/buf`, `runs/filter`, `runs/regs`, `runs/fifo`).
 - Pins: 58 left, 52 right and 98 top, every LVDS output on a true-LVDS pair, every RXC on a PCLK pin, and packing with every pin's I/O cell checked (`runs/top/README.md`, `make pack`).
-- Top-level testbench: every fragment of the cases run on commit 0398cb6 is delivered exactly once or lost and counted by the NIC; `top_spi_registers`, `top_network_faults`, `top_late_ack` (12 ACKs held past their resends), `top_reset_sram`, `top_reset_link_l`, `top_reset_link_r`, `top_reset_rx1`, `top_link_crc`, `top_link_crc_busy`, `top_link_recovery`, `top_short_frames`, `top_stalls`, `top_farm_restart`, `top_lost_phy_clock`, `top_silent_node`, `top_silent_credit` and `top_phy_link_down` pass, none of which checks latency; the DATA age matches the time since the oldest fragment's commit on every frame; the four-state Icarus run of commit 7614e30 (`bash tb/icarus/run.sh`) shows no unknown in 1,000 samples of 98 control outputs after reset (`runs/tb/README.md`).
+- CI: a run of `.ci/run` from a fresh clone of commit 2a14f4e with an empty HOME took 18 minutes 18 seconds and ended with `22 passed, 0 failed` and one listed miss (`fit-check`). A listed miss covers one exit status, and the latency of `top_smoke` is judged apart from its other checks (`runs/ci/README.md`).
 - The planted-bug check catches every active row of `tests/cases/plants.tsv` (two RTL, two LPF, one flow setting; `runs/plant/README.md`).
-- The netlist triplication check passes on the whole design: all 10,729 protected bits have three flip-flops whose input cones share no cell, 51 of them paired by source line because synthesis mapped the copies of one unit differently; its self-test rejects a flattened build, a shared decode, copies that read a single leg of a producer and a renamed copy that lost a flip-flop (`runs/tmr_check/full-design.md`).
+- The netlist triplication check passes on the whole design: all 10,885 protected bits have three flip-flops whose input cones share no cell, 63 of them paired by source line because synthesis mapped the copies of one unit differently (CI run of commit 2a14f4e, `runs/tmr_check/full-design.md`).
 
 ## Known issues
 

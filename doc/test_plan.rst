@@ -22,7 +22,7 @@ Each case runs short frames with stalls, errors and drifting clocks unless it sa
    * - ``top_smoke``
      - all links and ports carry traffic, every fragment is delivered once, counters match the scoreboard
      - CI
-     - passing: worst first-send latency 30.16 us (``runs/pkt/README.md``)
+     - passing on commit 2a14f4e, worst first-send latency 35.31 us, judged apart from the other checks (``runs/tb/README.md``, ``runs/ci/README.md``)
    * - ``top_rated_load``
      - ``top_smoke`` at the rated point, fragments of 60 to 180 bytes (mean 120) with exponential gaps, 2.42 Gb/s offered for 1.5 ms
      - DR-13, DR-29
@@ -150,71 +150,71 @@ Each case runs short frames with stalls, errors and drifting clocks unless it sa
    * - ``top_rated_point``
      - the rated point of the sizing section after the SRAM walk: 2.4 Gb/s over eight links, fragments of 60 to 180 bytes with exponential gaps, boards that send whenever their credit allows, FLUSH_TIME 10, SLOT_THRESHOLD 24, ASSIGN_BLOCK 1 to 3 and two to four farm nodes by seed, no loss, 1.5 ms of traffic; every first transmission within 50 us of its fragment's last word
      - sizing, interface (Delivery), DR-29
-     - fails on the present RTL: 176 of 3,155, 71 of 3,236 and 139 of 3,113 fragments over 50 us on seeds 1 to 3, worst 76.04 us, every other check passes (``runs/tb/README.md``)
+     - passing on commit 2a14f4e: worst first transmission 32.98, 35.13, 34.66 and 33.00 us on seeds 1 to 4; failed on commit 61014f8 with 176, 71 and 139 fragments over 50 us on seeds 1 to 3, worst 76.04 us (``runs/tb/README.md``)
    * - ``top_credit_return``
      - node 1 of two gets no credit until about 200 slots wait for it at 1.2 Gb/s, then its credit returns; every first transmission to node 0 stays within 50 us
      - interface (Delivery), DR-29
-     - fails on the present RTL: 4 of 197 fragments to node 0 over 50 us after the credit returned with about 195 slots waiting, worst 57.25 us, none before (``runs/tb/README.md``)
+     - passing on commit 2a14f4e; failed on commit 61014f8 with 4 of 197 fragments to node 0 over 50 us after the credit returned, worst 57.25 us (``runs/tb/README.md``)
    * - ``top_reset_status_walk``
      - RESET_STATUS bit 1 is set 6.5 us after a tag and after a core reset request, during the tag engine's walk, and clear once the walks end
      - registers (RESET_STATUS), clocks and resets
-     - fails on the present RTL: RESET_STATUS reads 0x00000001 6.5 us after either request (``runs/tb/README.md``)
+     - passing on commit 2a14f4e; failed on commit 61014f8, RESET_STATUS read 0x00000001 6.5 us after either request (``runs/tb/README.md``)
    * - ``top_nak_received``
      - a NAK without a body is taken and counted (FRAMES_RECEIVED and NAK_RECEIVED +1), and NAKs with 4, 8 and 12-byte bodies have the wrong length for their type and are rejected (FRAMES_REJECTED +1)
      - formats, Ethernet port, duplicate filter
-     - fails on the present RTL: the NAK without a body is rejected (``runs/tb/README.md``)
+     - passing on commit 2a14f4e; failed on commit 61014f8, the NAK without a body was rejected (``runs/tb/README.md``)
    * - ``top_mdio_unused_bits``
      - bits [28:26] of MDIO_COMMAND read zero after a write of 0x1C000000, and the named fields read back
      - registers
-     - fails on the present RTL: reads 0x1C000000 (``runs/tb/README.md``)
+     - passing on commit 2a14f4e; failed on commit 61014f8, read 0x1C000000 (``runs/tb/README.md``)
    * - ``top_assign_partial``
      - an ASSIGN of one event inside a block raises ASSIGN_PARTIAL by one, with blocks of 1,024 and of 16 events
      - packetizer, registers
-     - fails on the present RTL: ASSIGN_PARTIAL +2 with either block size (``runs/tb/README.md``)
+     - passing on commit 2a14f4e; failed on commit 61014f8, ASSIGN_PARTIAL +2 with either block size (``runs/tb/README.md``)
    * - ``top_acks_stale``
      - minimum ACK frames for no tag in use at line rate on all four ports, a third replaced by runts, four rounds of 150 frames a port; ACKS_STALE rises by exactly the ACK records of each round
      - registers (transport counters), interface (Where requests meet)
-     - fails on the present RTL: ACKS_STALE one short in rounds 0 and 2 (``runs/tb/README.md``)
+     - passing on commit 2a14f4e; failed on commit 61014f8, ACKS_STALE one short in rounds 0 and 2 (``runs/tb/README.md``)
    * - ``top_link_outputs_in_reset``
      - across a reset request of link_l and of link_r, the side's forwarded clocks run on with no gap of more than one period and its credit lanes carry only K28.5 while in reset, and a link disabled in LINK_ENABLE sends only K28.5 on its credit lane
      - interface (pins), clocks and resets
-     - fails on the present RTL: the forwarded clocks stop for 233 to 240 ns and the credit lanes carry no comma in reset, the disabled link's lane no character (``runs/tb/README.md``)
+     - passing on commit 2a14f4e; failed on commit 61014f8, the forwarded clocks stopped for 233 to 240 ns and the credit lanes carried no comma in reset (``runs/tb/README.md``)
    * - ``top_age_port_disable``
      - traffic at 1 Gb/s with PORT_ENABLE 0 for 200 us; the age of every DATA frame counts from the arrival of its oldest fragment, within the harness's 12 us allowance for the frames ahead in the port's transmit FIFO
      - formats (age), interface (Delivery)
-     - fails on the present RTL: 21 DATA frames with ages up to 208 us short (``runs/tb/README.md``)
+     - passing on commit 2a14f4e; failed on commit 61014f8 with 21 DATA frames whose ages were up to 208 us short (``runs/tb/README.md``)
    * - ``top_sram_error_count``
      - at 0.6 Gb/s after sram, tx and receive resets, single and double errors on the SRAM read bus, single errors in stored words and errors planted in the burst after the last read, then a transport restart; the corrected and uncorrectable counters of unit 10 equal its log entries since its reset, with no entry lost
      - protection (upset log)
-     - passes on the present RTL on seeds 1 and 3 to 8, the fault it was written for was not reproduced; seed 2 fails on the SRAM model's check of write data at the sram reset (``runs/tb/README.md``)
+     - passing on commit 2a14f4e on seeds 1 to 4; on commit 61014f8 it passed on seeds 1 and 3 to 8 and failed on seed 2 on the SRAM model's check of write data at the sram reset, so the fault it was written for was not reproduced and the mend of the upset log's count is shown by the register port testbench (``runs/tb/README.md``, ``runs/regs/README.md``)
    * - ``top_late_ack_hold``
      - three nodes at about 1.5 Gb/s for 500 us, every ACK of node 2 returned 250 us late with TIMEOUT 150 us: node 2 is never declared down (DOWN_BY_RESENDS, SLOTS_DROPPED_DOWN and FRAGMENTS_DROPPED_DOWN stay 0) and every fragment is delivered once
      - transport, Link states
-     - fails on the present RTL: node 2 is declared down and 127 fragments are dropped and counted (``runs/tb/README.md``, sessions, record framing after resets, SRAM pins and held ACKs)
+     - passing on commit 2a14f4e; failed on commit 61014f8, node 2 was declared down and 127 fragments were dropped and counted (``runs/tb/README.md``)
    * - ``top_incarnation_write``
      - INCARNATION written as 93 during the power-on quiet time, before any HELLO: every probe after the quiet time carries incarnation 94
      - transport, Transport restart; registers, INCARNATION
-     - fails on the present RTL: every probe carries incarnation 2 (``runs/tb/README.md``, sessions, record framing after resets, SRAM pins and held ACKs)
+     - passing on commit 2a14f4e; failed on commit 61014f8, every probe carried incarnation 2 (``runs/tb/README.md``)
    * - ``top_incarnation_raise``
      - a farm node restarts and the NIC raises its pair to 3: INCARNATION reads 3, and after a core reset every probe is later than every incarnation sent before it, the node's requests are acknowledged, REQUESTS_UNKNOWN stops rising and every fragment committed after the resynchronisation is delivered
      - transport, Sessions and Transport restart
-     - fails on the present RTL: INCARNATION reads 1 after the raise, and the probes after the core reset carry 3 (``runs/tb/README.md``, sessions, record framing after resets, SRAM pins and held ACKs)
+     - fails on commit 2a14f4e with the testbench of commit 1cd9667: PAIR_RESTARTS does not rise within 3 ms of node 2's restart and INCARNATION reads 2, so the pair raise that the case needs is not made; failed on commit 61014f8 with INCARNATION 1 after the restart (``runs/tb/README.md``)
    * - ``top_rx_reset_requests``
      - 40 resets of rx1 at random points of bursts of 48 back-to-back CREDIT requests from two nodes that the testbench plays: every request is acknowledged in the end, no node is declared down and every fragment is delivered once
      - clocks and resets, Effect of a reset of one domain
-     - fails on the present RTL: after some reset no request on port 1 is acknowledged again (``runs/tb/README.md``, sessions, record framing after resets, SRAM pins and held ACKs)
+     - passing on commit 2a14f4e with the testbench of commit 1cd9667 (40 receive resets, every request acknowledged); failed on commit 61014f8, no request on port 1 was acknowledged after some reset (``runs/tb/README.md``)
    * - ``top_rx_reset_acks``
      - 96 resets of rx2, stepped by 7 ns across one frame time of back-to-back ACKs, with every ACK of the farm sent to port 2: no DATA is resent later than 300 us after the last reset, no node is declared down and every fragment is delivered once
      - clocks and resets, Effect of a reset of one domain
-     - fails on the present RTL: all four nodes are declared down, also in a run without receive resets, so the cause is not shown to be the reset (``runs/tb/README.md``, sessions, record framing after resets, SRAM pins and held ACKs)
+     - fails on commit 2a14f4e, also without receive resets (1,548 of 3,451 ACKs counted stale with every ACK sent to port 2), cause not traced; failed on commit 61014f8 in the same way (``runs/tb/README.md``)
    * - ``top_core_reset_tx``
      - a core reset while DATA leaves all four ports at about 2.2 Gb/s to three nodes, QUIET_TIME 30: every port carries a HELLO within 64 us of the first probe, HELLO_SENT equals the HELLOs on the wire and RECORD_FLUSHES does not rise
      - clocks and resets, Effect of a reset of one domain; transport, Transport restart
-     - fails on the present RTL: ports 0 and 3 carry no HELLO for 960 us, HELLO_SENT leads the wire by 10, three ports flush (``runs/tb/README.md``, sessions, record framing after resets, SRAM pins and held ACKs)
+     - fails on commit 2a14f4e only on the resynchronisation of one farm node, about 8 ms after the core reset against the case's 8 ms; the port and HELLO checks pass. Failed on commit 61014f8 with ports 0 and 3 silent for 960 us and HELLO_SENT leading the wire by 10 (``runs/tb/README.md``)
    * - ``top_sram_reset_phase``
      - 24 sram resets requested at points stepped across one sram_clk period while bursts run: no SRAM pin (address, CEN, CE, WE, ADV/LD, OE, DQ and its output enable) changes except in the time step of a rising ``clk_sram`` edge, and every fragment is delivered once
      - pins and clocks, SRAM
-     - fails on the present RTL: 24 pin changes 3.75 or 7.92 ns after a ``clk_sram`` edge in 24 resets (``runs/tb/README.md``, sessions, record framing after resets, SRAM pins and held ACKs)
+     - passing on commit 2a14f4e; failed on commit 61014f8 with 24 pin changes 3.75 or 7.92 ns after a ``clk_sram`` edge in 24 resets (``runs/tb/README.md``)
 
 Unit testbenches
 ----------------
@@ -322,7 +322,7 @@ Unit testbenches
    * - ``counter_bank_syndrome`` (``tb/unit/counter_bank``)
      - a link bank word holding three flipped bits with syndrome 0xCE, which names no column, is reported once as uncorrectable and both its counters restart from zero
      - common (SECDED), registers (counter banks)
-     - fails on the present RTL: 187 corrected reports in 3,000 clocks, counters not restarted (``runs/tb/README.md``)
+     - passing on commit 2a14f4e; failed on commit 61014f8 with 187 corrected reports in 3,000 clocks (``runs/tb/README.md``)
 
 Model runs
 ----------

@@ -59,6 +59,7 @@ Met:
 - Out of context, at a third above the working clock: link 200 MHz on four seeds (200.32 to 214.64), Ethernet port 167 MHz on tx (171.9, 172.2) and rx (170.6, 173.2), buffer manager 107 MHz on the core clock (124.10 to 127.11) and 160 MHz on the sram clock (170.47 to 178.86) on three seeds, duplicate filter 107 MHz on four seeds (121.58 to 126.81), register port 107 MHz on three seeds (111.0 to 117.0), commit FIFO 200 MHz on both clocks, tag and core-clock counter banks (`runs/link`, `runs/eth`, `runs/buf`, `runs/filter`, `runs/regs`, `runs/fifo`).
 - Pins: 58 left, 52 right and 98 top, every LVDS output on a true-LVDS pair, every RXC on a PCLK pin, and packing with every pin's I/O cell checked (`runs/top/README.md`, `make pack`).
 - CI: a run of `.ci/run` from a fresh clone of commit 2a14f4e with an empty HOME took 18 minutes 18 seconds and ended with `22 passed, 0 failed` and one listed miss (`fit-check`). A listed miss covers one exit status, and the latency of `top_smoke` is judged apart from its other checks (`runs/ci/README.md`).
+- Top-level testbench: 40 of the 46 cases of the `full` list pass on commit 2a14f4e, with every fragment delivered exactly once or lost and counted by the NIC (`runs/tb/README.md`); the six failures are known issue 5.
 - The planted-bug check catches every active row of `tests/cases/plants.tsv` (two RTL, two LPF, one flow setting; `runs/plant/README.md`).
 - The netlist triplication check passes on the whole design: all 10,885 protected bits have three flip-flops whose input cones share no cell, 63 of them paired by source line because synthesis mapped the copies of one unit differently (CI run of commit 2a14f4e, `runs/tmr_check/full-design.md`).
 
@@ -66,22 +67,27 @@ Met:
 
 Each is a listed miss, a failing or missing check, or a weakness found by a run or by reasoning.
 
-1. **The design does not fit the device.** The integrated design needs 111,022 logic cells (LUT4 plus two per CCU2C), 132.7 % of the device's 83,640, with 46,680 flip-flops and 128 of 208 DP16KD (CI run of commit 0398cb6). Three well-founded attempts missed the fit: the first integration (303 %), the rebuild of every unit (131 to 134 % over its integration runs) and a second pass on the link, the Ethernet port and the register port (132.2 %). Every unit is two to six times its estimate, mostly the price of voted feedback on 145 to 450 bits a copy; the packetizer alone needs about 19,000 logic cells against 3,500 (`runs/fullsize-2/README.md`). The arrival time, the PHY link decoder and the link's word checks added about 600 cells since. `fit-check` is a listed miss.
-2. **No full-size place and route exists,** so no Fmax or hold of any clock at full size, no placement picture and no region check of the placed copies. `make fullsize` stops at the resource check. `scripts/region_check.py` is ready (it fails on unconstrained tag engine runs and passes on floorplanned ones), but no floorplan of the whole chip is written.
-3. **Out-of-context timing misses:** packetizer 68.74, 74.58 and 64.96 MHz on three seeds against 107, below its 80 MHz working clock; the worst paths start at the two working destination words, whose parity every copy checks before it decides, and a replica of the words for each copy lost 2 to 9 MHz (`runs/pkt/README.md`); tag engine 102.62 of 120 MHz after three attempts (`runs/tag/ooc-timing.md`); link counter banks miss 200 MHz on two of three seeds by at most 0.15 ns (`runs/regs/README.md`).
-4. **The 50 us latency bound is not met** (design review DR-29): `top_smoke` has 256 of 818 fragments over 50 us (worst first-send latency 96.03 us) and `top_rated_load`, at the rated 120-byte mean, 22 of 676 (57.39 us). The packer is now fast enough for the rated point (27.8 core clocks a 120-byte fragment against 32), but the credit hold only freezes the freed count of boards whose window is the whole 512-word FIFO, so a FIFO can still hold more than the packer drains within the bound. A fix needs a window bounded in fragments as well as words, and a packer near one word a clock. `top-smoke` is a listed miss for this alone; the other failures it had (DATA age, CONTROL_FRAMES_SENT, SLOTS_IN_USE) are fixed or were wrong checks (`runs/tb/README.md`).
-5. **A burst of late ACKs declares a healthy node down** (`top_late_ack_burst`): with every ACK of node 2 held 250 us, the expiries of one scan pass resend 16 of its packets with no ACK between them, the node is declared down and 117 fragments are dropped and counted (FRAGMENTS_DROPPED_DOWN). The resend limit counts resends, not scan passes without an ACK. The model showed the same at 5 % loss.
-6. **Other top-level failures on commit 0398cb6** (`runs/tb/README.md`): `top_reset_core` and `top_reset_tag` count one frame too few in FRAMES_RECEIVED of ports 0 and 1, cause not traced; `top_reset_tx` fails on five first sends flushed by the reset, which the specification allows and the transport model's scoreboard does not. Eleven further cases pass, with every fragment delivered once or lost and counted, but they do not check latency, which is over 50 us for part of their fragments as in `top_smoke`. `top_power_on_walk`, `top_lane_jitter`, `top_age_field` and the resets of rx0, rx2 and rx3 were not run on this commit. Link training takes 2.1 ms in the testbench (3.0 ms before), still above the 1.5 ms before the area rework.
-7. **Line coverage is not shown:** `make coverage` gave 92.8 % of 4,459 lines over all runs and 90.8 % over the passing runs on commit 7d9c7c6, and fails because runs fail. Of its three failing runs, `tb_tag_engine` and `nic_link_tb` under Verilator are fixed (testbench races and a link reset fault), and `top_smoke` still fails on latency. The new unit checks of this change are not in its set, and continuous assignments carry no coverage point (`runs/coverage/README.md`).
+1. **The design does not fit the device.** The integrated design needs 113,350 logic cells (LUT4 plus two per CCU2C), 135.5 % of the device's 83,640, with 47,372 flip-flops and 128 of 208 DP16KD (CI run of commit 2a14f4e). Three well-founded attempts missed the fit: the first integration (303 %), the rebuild of every unit (131 to 134 % over its integration runs) and a second pass on the link, the Ethernet port and the register port (132.2 %). Every unit is two to six times its estimate, mostly the price of voted feedback on 145 to 450 bits a copy; the packetizer alone needs about 20,000 logic cells against 3,500 (`runs/fullsize-2/README.md`). The mends of this commit added about 2,300 cells (the packer's lookahead, the incarnation pass, the flush flags, the column tables of the decoders, the upset log's recount). `fit-check` is a listed miss.
+2. **2.4 Gb/s is not carried at the rated point.** In `top_rated_load` the design carries 2.11 to 2.18 Gb/s of the 2.42 Gb/s that the boards offer, before and after the latency mend, and the boards hold the rest back under the credit rule (`runs/pkt/README.md`, runs 15 to 17). The scheduler's destination-table path is 92 % busy with a SEND, a slot close and an acknowledgment event for every DATA frame, about 39 core clocks a slot, and this mix fills a slot with 1.23 fragments on average, so the rated point needs 103 % of the path. No attempt at this limit has been made yet. The latency figures of the status above are those of the load carried.
+3. **No full-size place and route exists,** so no Fmax or hold of any clock at full size, no placement picture and no region check of the placed copies. `make fullsize` stops at the resource check. `scripts/region_check.py` is ready, but no floorplan of the whole chip is written.
+4. **Out-of-context timing misses:** packetizer 70.87 and 73.62 MHz with the packer's lookahead and 71.72 and 72.04 MHz with the incarnation pass, each measured on its own, against 107 and below its 80 MHz working clock (the merged unit was not timed; `runs/pkt/README.md`); tag engine 99.64 to 101.87 MHz on four seeds against 120 after three attempts (`runs/tag/ooc-timing.md`); link counter banks miss 200 MHz on two of three seeds by at most 0.15 ns (`runs/regs/README.md`). The counter bank and upset log decoders of this commit were not timed.
+5. **Top-level failures on commit 2a14f4e** (`runs/tb/README.md`):
+   - `top_rx_reset_acks` fails also without any receive reset (`+session_plant=held_acks`): with every ACK of the farm sent to port 2, 1,548 of 3,451 ACKs are counted stale, about a thousand tags stay in use after the drain and DATA is resent long after the last hold. The cause is not traced, so the ACK-record half of the receive reset mend is shown only by the tag unit testbench, which sends one port's ACKs through a real FIFO with a receive reset.
+   - `top_core_reset_tx` passes its port and HELLO checks, but one of three farm nodes answers a probe only about 8 ms after the core reset, beyond the case's limit of 8 ms (two seeds); not traced. The requirements' recovery bound is 100 ms.
+   - `top_reset_core` and `top_reset_tag` count one frame too few in FRAMES_RECEIVED of one port. A frame whose request FIFO is emptied under it is counted in RECEIVE_OVERFLOWS, which the case does not read; not confirmed.
+   - `top_reset_tx` fails on four first sends flushed by the reset, which the specification allows and the transport model's scoreboard does not.
+   - `top_incarnation_raise` shows no pair raise: PAIR_RESTARTS does not rise within 3 ms of node 2's restart and no frame of the NIC carries incarnation 3, so the rule that INCARNATION follows every raise is shown by the packetizer's unit testbench and a run of the register port testbench that is not kept, not at the top level.
+6. **A node whose ACKs always come later than TIMEOUT is still declared down,** after RESEND_LIMIT + 1 timeouts of one packet, because a late ACK names the tag of a transmission that has been resent under a new tag. A silent node's packets are resent at every timeout until then. The scheduler keeps its per-destination resend count and the handling of resend events, which the tag engine no longer sends.
+7. **Line coverage is not shown:** `make coverage` gave 92.8 % of 4,459 lines over all runs and 90.8 % over the passing runs on commit 7d9c7c6 and was not rerun; the new unit and top-level checks are not in its set, and continuous assignments carry no coverage point (`runs/coverage/README.md`). The four-state Icarus run was last made on commit 7614e30.
 8. **Not built yet:** MDIO, the central scrub scheduler (each unit scrubs its own memories), the upset campaign, the floorplan of the whole chip, the netlist smoke test, full-length rate runs in Verilator.
-9. **The scheduler serves destinations round-robin,** one slot a round, so the latency bound of the sizing section is not shown for it, and the slot threshold does not count first transmissions on their way to a port (design review DR-21 and DR-22).
-10. **Model findings:** slots that waited for credit were delayed up to 2.95 ms at full rate to one node; at 5 % loss a healthy node was declared down after 16 resends; a node that withholds credit still receives traffic after each probe revival (`doc/model.rst`).
-11. **CI time:** a run of `.ci/run` from a fresh clone of commit 0398cb6 with an empty HOME took 22 minutes on this machine and ended with `19 passed, 0 failed` and two listed misses (`fit-check`, `top-smoke`), so CI is about at its aim of twenty minutes, not below it. Synthesis and its checks run beside the top-level smoke test (750 s of simulation after its build).
-12. **Resets:** a core-side reset of a dual-clock FIFO also clears its write side; a double error in a buffer-manager command-ring entry stops the sram side until a core reset; an sram reset clears the DQ output enable in the I/O layer while a write the SRAM has taken may still need its data (the write is replayed after the reset); a link reset resets the side's counter bank, so WORDS can miss the words of a fragment committed just before it; when the three link reset wires are released on different clocks the link raises a voter disagreement for a clock or two.
-13. **Integration mismatches** between units are listed in `rtl/top/INTEGRATION.md`.
-14. **DATA age** is carried modulo 4,096 us, because the tag engine keeps a 12-bit first-send time and the link stamps a 12-bit arrival time.
-15. **nextpnr-ecp5 0.11.1 prints no hold analysis;** `scripts/pnr_summary.py` computes hold from the SDF, where clock nets have zero delay, so clock skew is not in the hold figures.
-16. **Accepted weaknesses of the rework:** the published pointer of a commit FIFO is not revoted during a handshake turn, so two upsets in different copies within one turn are not masked (DR-27); two events of one port counter within one turn of the count crossing would merge, argued not to happen but not tested (DR-28); the counter banks' pending counts are voted at each sweep visit rather than every clock; the configuration change toggle is not used, the units read the three configuration copies directly; several FIFO sides, the supervisor reset synchronizers and the per-link reset synchronizers report no voter disagreement; the netlist check pairs the bits that synthesis named differently in each copy by source line as a group, not bit by bit.
-17. **The transport CRC of the Ethernet port is byte-serial,** one byte a clock at the line rate, not word-parallel as the plan states, because the 64-bit form cost about 750 LUT4 a side (`runs/eth/README.md`).
-18. **PACKETS_RETIRED also counts packets retired because their node went down,** which SLOTS_DROPPED_DOWN already counts, although the register map keeps it for pair restarts (the tag engine does not test the restart flag of the sweep).
-19. **The DELAYF model of `sim/prim` drops pulses shorter than its delay under Verilator** (an intra-assignment delay is inertial there), so Verilator builds of the link use the testbench's model `tb/top/tb_delayf.sv`.
+9. **The scheduler serves destinations round-robin,** one slot a round, and the in-flight SENDs are outside the count that holds credit, so the general latency bound of the sizing section is not shown, only its figure at the rated sizes (design review DR-21, DR-22 and DR-29).
+10. **Model findings:** slots that waited for credit were delayed up to 2.95 ms at full rate to one node; a node that withholds credit still receives traffic after each probe revival (`doc/model.rst`). The transport model's NIC starts its pairs at the INCARNATION value and does not follow pair raises, unlike the design; the scoreboard does not depend on it. The rate runs were not repeated with the new resend rule.
+11. **Resets:** a core-side reset of a dual-clock FIFO also clears its write side; a double error in a buffer-manager command-ring entry stops the sram side until a core reset; an sram reset releases the DQ output enable at the data phase of a write that the SRAM has taken (the write is replayed after the reset); a link reset resets the side's counter bank, so WORDS can miss the words of a fragment committed just before it; when the three link reset wires are released on different clocks the link raises a voter disagreement for a clock or two; a link reset cuts the credit word on its way out, and a frame cut by a flush that starts in the flag's first clock leaves as a short aborted frame.
+12. **Integration mismatches** between units are listed in `rtl/top/INTEGRATION.md`.
+13. **DATA age** is carried modulo 4,096 us, because the arrival time is a 12-bit microsecond time. With ASSIGN_BLOCK 1 and two nodes (seed 10 of the trace build) a frame waited 14 us between its header and the wire against the testbench's allowance of 12 us, one failing age check.
+14. **nextpnr-ecp5 0.11.1 prints no hold analysis;** `scripts/pnr_summary.py` computes hold from the SDF, where clock nets have zero delay, so clock skew is not in the hold figures. The RGMII budget takes the primary clock insertion from nextpnr's SCLK_ZEROHOLD setting and a 25 ps DELAYG tap, both assumed, and nothing of it is measured.
+15. **Accepted weaknesses:** the published pointer of a commit FIFO is not revoted during a handshake turn (DR-27); two events of one port counter within one turn of the count crossing would merge, argued not to happen but not tested (DR-28); the counter banks' pending counts are voted at each sweep visit rather than every clock; the configuration change toggle is not used; several FIFO sides, the supervisor reset synchronizers and the per-link reset synchronizers report no voter disagreement; the netlist check pairs the bits that synthesis named differently in each copy by source line as a group; the buffer manager and SRAM controller flag a voter disagreement in the odd copy only, so the voted upset channel drops it; events of one clock that meet in a report register are dropped without the lost flag, and the sram channel's lost flag is cleared by an sram reset; the Ethernet transmitter's head check takes one registered syndrome class from the data path, so one upset there can drop a good head (the record is resent); the tag engine's upset flags in `nic_core.sv` and the packetizer's copies still decide on the parity of a whole word, so a three-bit error there looks like a single error that never clears; the ACK holder relies on its FIFO showing no word before the flush flag falls, shown by testbench and not proved.
+16. **The transport CRC of the Ethernet port is byte-serial,** one byte a clock at the line rate, not word-parallel as the plan states, because the 64-bit form cost about 750 LUT4 a side (`runs/eth/README.md`).
+17. **PACKETS_RETIRED also counts packets retired because their node went down,** which SLOTS_DROPPED_DOWN already counts, although the register map keeps it for pair restarts.
+18. **The DELAYF model of `sim/prim` drops pulses shorter than its delay under Verilator** (an intra-assignment delay is inertial there), so Verilator builds of the link use the testbench's model `tb/top/tb_delayf.sv`.
+19. **Session corner cases:** the filter's 16-bit quiet count never ends when QUIET_TIME is 0xFFFF; a raise in the few clocks between a reset request and the reset replaces the request's increment instead of adding to it, which still starts the pairs above every incarnation used.

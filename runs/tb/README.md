@@ -532,3 +532,67 @@ Every fragment is delivered once (864). The SRAM model's check of undriven write
 ## Not run and weaknesses
 
 No case was run on mended RTL, and each was run on seed 1 only (`top_rx_reset_requests` also on seed 2). The rules that a correct design meets are argued from the specification above. `top_rx_reset_acks` needs the held-ACK fault mended as well as the receive reset fault to pass, and its failure without resets is not explained. In `top_incarnation_raise` the checks of node 2's ACKs and REQUESTS_UNKNOWN were not seen to fail, and on this RTL no fragment is committed after the core reset, so its delivery check covers only the fragments before it. The checks that every farm node answers after a core reset and that HELLOs follow the quiet time in `top_core_reset_tx` were never seen to fail. The port that a probe of the restart walk takes is not specified, so the 64 us check of `top_core_reset_tx` follows the rotation seen on this RTL. The held-ACK case assumes that a fix keeps a node up through 500 us of late ACKs; a rule that counts scan passes without an ACK could reach 16 in about 700 us.
+
+## Every case on commit 2a14f4e
+
+The whole `full` list ran on the build of commit 2a14f4e, which holds the mends of the latency bound, the resend rule, the incarnation, the record framing after resets, the output registers under requested resets, the DATA age, the decoders and the upset log. Five cases were run again with the testbench of commit 1cd9667, which changes no RTL: the boards' model now takes one credit word cut by each link reset (the lane's gearing keeps running through a link reset), the check of the RGMII pins in a tx reset starts at the third clock, `top_rx_reset_requests` waits up to 5 ms for its harness nodes, and `top_incarnation_raise` waits for node 2's restart to reach the NIC. Seeds other than 1 were given on the command line, because a `+seed` in `cases.txt` comes first.
+
+| Case | Result | Checks passed, failed | Latency | Note |
+|---|---|---|---|---|
+| `top_acks_stale` | PASS | 29, 0 |  |  |
+| `top_age_field` | PASS | 646, 0 | 0 fragments over 50 us, worst 35.31 us |  |
+| `top_age_port_disable` | PASS | 430, 0 |  |  |
+| `top_assign_partial` | PASS | 24, 0 |  |  |
+| `top_core_reset_tx` | FAIL | 975, 1 |  |  |
+| `top_credit_return` | PASS | 1744, 0 |  |  |
+| `top_farm_restart` | PASS | 1731, 0 |  |  |
+| `top_incarnation_raise` | FAIL | 6282, 3 |  | testbench of 1cd9667 |
+| `top_incarnation_write` | PASS | 22, 0 |  |  |
+| `top_lane_jitter` | PASS | 644, 0 |  |  |
+| `top_late_ack` | PASS | 725, 0 |  |  |
+| `top_late_ack_burst` | PASS | 761, 0 |  |  |
+| `top_late_ack_hold` | PASS | 1030, 0 |  |  |
+| `top_link_crc` | PASS | 606, 0 |  |  |
+| `top_link_crc_busy` | PASS | 751, 0 |  |  |
+| `top_link_outputs_in_reset` | PASS | 19, 0 |  |  |
+| `top_link_recovery` | PASS | 2511, 0 |  |  |
+| `top_lost_phy_clock` | PASS | 911, 0 |  |  |
+| `top_mdio_unused_bits` | PASS | 19, 0 |  |  |
+| `top_nak_received` | PASS | 26, 0 |  |  |
+| `top_network_faults` | PASS | 1245, 0 |  |  |
+| `top_phy_link_down` | PASS | 766, 0 |  |  |
+| `top_power_on_walk` | PASS | 643, 0 |  |  |
+| `top_rated_load` | PASS | 2815, 0 | 0 fragments over 50 us, worst 32.41 us |  |
+| `top_rated_point` | PASS | 2816, 0 | 0 fragments over 50 us, worst 32.98 us |  |
+| `top_reset_core` | FAIL | 317, 1 |  |  |
+| `top_reset_link_l` | PASS | 3283, 0 |  | credit-cut and tx-reset checks of 1cd9667 |
+| `top_reset_link_r` | PASS | 3285, 0 |  | credit-cut and tx-reset checks of 1cd9667 |
+| `top_reset_rx0` | PASS | 621, 0 |  |  |
+| `top_reset_rx1` | PASS | 625, 0 |  |  |
+| `top_reset_rx2` | PASS | 621, 0 |  |  |
+| `top_reset_rx3` | PASS | 621, 0 |  |  |
+| `top_reset_sram` | PASS | 640, 0 |  |  |
+| `top_reset_status_walk` | PASS | 21, 0 |  |  |
+| `top_reset_tag` | FAIL | 317, 1 |  |  |
+| `top_reset_tx` | FAIL | 618, 1 |  | credit-cut and tx-reset checks of 1cd9667 |
+| `top_rx_reset_acks` | FAIL | 4634, 6 |  |  |
+| `top_rx_reset_requests` | PASS | 3916, 0 |  | testbench of 1cd9667 |
+| `top_short_frames` | PASS | 619, 0 |  |  |
+| `top_silent_credit` | PASS | 4986, 0 |  |  |
+| `top_silent_node` | PASS | 7610, 0 |  |  |
+| `top_smoke` | PASS | 645, 0 | 0 fragments over 50 us, worst 35.31 us |  |
+| `top_spi_registers` | PASS | 42, 0 |  |  |
+| `top_sram_error_count` | PASS | 806, 0 |  |  |
+| `top_sram_reset_phase` | PASS | 724, 0 |  |  |
+| `top_stalls` | PASS | 341, 0 |  |  |
+| `top_rated_point seed 2` | PASS | 2812, 0 | 0 fragments over 50 us, worst 35.13 us | credit-cut and tx-reset checks of 1cd9667 |
+| `top_rated_point seed 3` | PASS | 2812, 0 | 0 fragments over 50 us, worst 34.66 us | credit-cut and tx-reset checks of 1cd9667 |
+| `top_rated_point seed 4` | PASS | 2804, 0 | 0 fragments over 50 us, worst 33.00 us | credit-cut and tx-reset checks of 1cd9667 |
+| `top_sram_error_count seed 2` | PASS | 809, 0 |  | credit-cut and tx-reset checks of 1cd9667 |
+| `top_rx_reset_acks +session_plant=held_acks` | FAIL | 5152, 6 |  | credit-cut and tx-reset checks of 1cd9667, no receive reset |
+| `top_core_reset_tx seed 2` | FAIL | 487, 1 |  | credit-cut and tx-reset checks of 1cd9667 |
+| `top_rx_reset_requests +session_plant=no_resets` | FAIL | 2967, 1 |  | credit-cut and tx-reset checks of 1cd9667, before its wait |
+
+Of the failing cases, `top_reset_core`, `top_reset_tag` (FRAMES_RECEIVED of one port one short) and `top_reset_tx` (four first sends flushed by the reset, rejected by the scoreboard) failed before in the same way. `top_rx_reset_acks` fails with and without receive resets: 1,548 of 3,451 ACKs are counted stale while every ACK of the farm is sent to port 2, and about a thousand tags are still in use after the drain; the cause was not traced. `top_core_reset_tx` passes its checks of the ports and of HELLO_SENT, and fails because one of three nodes answered a probe only about 8 ms after the core reset, on two seeds. `top_incarnation_raise` shows no pair raise to check: PAIR_RESTARTS does not rise within 3 ms of node 2's restart and no frame of the NIC carries incarnation 3, so the rule that INCARNATION follows a raise is not exercised at the top level.
+
+`top_credit_return`, `top_rated_point` and `top_rated_load` show the latency bound met at the load that the design carries, which is below the 2.42 Gb/s offered (`runs/pkt/README.md`). `top_power_on_walk` and `top_lane_jitter` take about 16 minutes each, the other cases 1 to 10 minutes.

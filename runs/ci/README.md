@@ -18,3 +18,10 @@ The latency bound of `top_smoke` is now judged apart. With `+latency_apart` the 
 The first try of the smoke chain went through `make top-smoke-latency` and was reported as a failure with exit 2 although the bound was the only miss, which is why CI calls the two scripts directly.
 
 The planted loss shows more than one missing fragment, because the planted fragment takes a place in the scoreboard's order of its link and the age checks of the frames around it fail too. The run was not repeated inside a whole `.ci/run`.
+
+## Fresh-clone runs of `.ci/run` with an empty HOME
+
+| Commit | Time | Result |
+|---|---|---|
+| 2a14f4e | 18 min 18 s | 22 passed, 0 failed, one listed miss (`fit-check`, 113,350 logic cells, 135.5 %); `top-smoke-latency` passes (worst 35.31 us) |
+| 495fff7 | 13 min 25 s | 22 passed, 0 failed, the same listed miss; the top-level runs of the full list ran beside the first run and not beside this one |

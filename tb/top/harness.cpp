@@ -928,7 +928,7 @@ struct Watch {
   int burst_left = 0;
   uint64_t sent = 0, resent = 0, acked = 0, stale = 0, fillers = 0;
   uint64_t probes_checked = 0, probes_wrong = 0, probes_not_above = 0;
-  uint64_t late_resends = 0, acks_counted = 0;
+  uint64_t late_resends = 0, acks_counted = 0, ack_queue_peak = 0;
   uint64_t hellos = 0;
   std::array<uint64_t, num_ports> port_hellos{};
   std::array<double, num_ports> first_hello_ps{{-1, -1, -1, -1}};
@@ -1062,6 +1062,8 @@ void watch_tick() {
       harness->phys[ack_port & 3].frames.push_back(watch_frame(1000, 2, 0, 1, 1, 0, nullptr, 0));
       ++watch.fillers;
     }
+  if (ack_port >= 0)
+    watch.ack_queue_peak = std::max<uint64_t>(watch.ack_queue_peak, harness->phys[ack_port & 3].frames.size());
 
   if (harness->setting("stream_nodes") != 0 && watch.nodes.empty())
     for (int index = 0; index < 2; ++index) {
@@ -1132,7 +1134,7 @@ bool watch_get(const std::string &key, double &value) {
       {"ack_fillers", &watch.fillers},        {"probes_checked", &watch.probes_checked},
       {"probes_wrong", &watch.probes_wrong},  {"probes_not_above", &watch.probes_not_above},
       {"late_resends", &watch.late_resends},  {"acks_counted", &watch.acks_counted},
-      {"hellos_seen", &watch.hellos}};
+      {"hellos_seen", &watch.hellos},         {"ack_queue_peak", &watch.ack_queue_peak}};
   auto found = counts.find(key);
   if (found != counts.end()) {
     value = double(*found->second);

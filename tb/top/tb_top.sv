@@ -1429,7 +1429,16 @@ module tb_top;
         tb_set("stream_nodes", 1);
         tb_set("stream_port", 1);
       end
-      "top_rx_reset_acks": tb_set("ack_port", 2);
+      // Every ACK of the farm enters port 2, whose wire takes at most 1.488 M minimum frames a second, and the
+      // default load makes about 2 M DATA frames a second. About 1 Gb/s (0.8 M frames a second) leaves room for
+      // the stale ACKs of the rounds.
+      "top_rx_reset_acks": begin
+        tb_set("ack_port", 2);
+        tb_set("fragment_min", 60);
+        tb_set("fragment_max", 180);
+        tb_set("stall_share", 0.8);
+        tb_set("stall_max", 900);
+      end
       default: ;
     endcase
   endtask
@@ -1642,10 +1651,14 @@ module tb_top;
     wait_us(450);
     finish_traffic(1, 0, 1);
     spi_read(PORT_COUNTERS + 16'(16 * port + 9), value);
-    tb_note($sformatf("port %0d RECEIVE_OVERFLOWS %0d since the last receive reset, %0.0f stale ACKs sent", port, value,
-                      tb_get("ack_fillers")));
+    tb_note($sformatf("port %0d RECEIVE_OVERFLOWS %0d since the last receive reset, %0.0f stale ACKs sent, %0.0f %s",
+                      port, value, tb_get("ack_fillers"), tb_get("ack_queue_peak"), "frames queued at most"));
     tb_check(tb_get("late_resends") == 0, $sformatf("%0.0f DATA resends more than 300 us after the last receive reset",
                                                     tb_get("late_resends")));
+
+    // an ACK queued behind more than 32 frames waits over 21 us for the wire, a fifth of the round trip
+    tb_check(tb_get("ack_queue_peak") <= 32, $sformatf("up to %0.0f frames waited for port %0d, which carries every ACK",
+                                                       tb_get("ack_queue_peak"), port));
     spi_read(16'h0305, value);
     tb_check(value == 0, $sformatf("DOWN_BY_RESENDS reads %0d", value));
     spi_read(16'h0309, value);

@@ -596,3 +596,29 @@ The whole `full` list ran on the build of commit 2a14f4e, which holds the mends 
 Of the failing cases, `top_reset_core`, `top_reset_tag` (FRAMES_RECEIVED of one port one short) and `top_reset_tx` (four first sends flushed by the reset, rejected by the scoreboard) failed before in the same way. `top_rx_reset_acks` fails with and without receive resets: 1,548 of 3,451 ACKs are counted stale while every ACK of the farm is sent to port 2, and about a thousand tags are still in use after the drain; the cause was not traced. `top_core_reset_tx` passes its checks of the ports and of HELLO_SENT, and fails because one of three nodes answered a probe only about 8 ms after the core reset, on two seeds. `top_incarnation_raise` shows no pair raise to check: PAIR_RESTARTS does not rise within 3 ms of node 2's restart and no frame of the NIC carries incarnation 3, so the rule that INCARNATION follows a raise is not exercised at the top level.
 
 `top_credit_return`, `top_rated_point` and `top_rated_load` show the latency bound met at the load that the design carries, which is below the 2.42 Gb/s offered (`runs/pkt/README.md`). `top_power_on_walk` and `top_lane_jitter` take about 16 minutes each, the other cases 1 to 10 minutes.
+
+# top_rx_reset_acks
+
+The case sends every ACK of the farm to port 2. At the testbench's default load (fragments of 1 to 200 bytes, 30 % of them followed by up to 40 idle characters) the NIC sends about 2 M DATA frames a second over its four ports, and the farm answers every one with a minimum frame. One port takes at most 1.488 M minimum frames a second (sizing, Network), so the ACKs queued in the PHY model of port 2 and waited longer with every round. A print of the PHY queues every 50 us, in a build of this testbench that was not kept, gave for `+session_plant=held_acks`:
+
+    3350 us: queues 0 0 38 0, ACKs injected 123
+    3950 us: queues 0 0 342 0, ACKs injected 1004
+    5350 us: queues 0 0 1078 0, ACKs injected 3048
+    7950 us: queues 0 0 2702 0, ACKs injected 6585
+
+Once an ACK waited more than TIMEOUT behind about 225 frames, its packet was resent and the ACK was stale when it arrived, as the transport section states for an ACK later than TIMEOUT and one scan pass. Every resend queued one more ACK behind the backlog, so the queue never drained (3,675 frames at 9.9 ms) and about a thousand tags stayed in use after the drain. The stale ACKs that the rounds were meant to send back to back during each reset were never sent (0), because the port never had fewer than two frames waiting, so the resets met only the farm's own ACKs.
+
+The RTL lost no ACK at this rate. In the same run port 2 read ACK_RECORDS 9,463 against 9,470 ACK frames injected, and ACKS_ACCEPTED + ACKS_STALE read 9,452, the three registers read over 13 us while ACKs still arrived at 1.488 M a second, with RECEIVE_OVERFLOWS 0. Record framing in the ACK FIFO, the ACK holder's two words, the port choice and an ACK that meets the resend of its tag are therefore not the cause. At the lower load below, without receive resets, the counts agree exactly: 1,886 ACK frames injected, ACK_RECORDS 1,886, ACKS_ACCEPTED 1,525 and ACKS_STALE 361 (350 stale ACKs of node 1000 and the 11 held ACKs of node 1 that came after their resend).
+
+The testbench was mended. The case now offers about 1 Gb/s (fragments of 60 to 180 bytes, 80 % of them followed by up to 900 idle characters), 0.8 M DATA frames a second, so the farm's ACKs take about half of port 2 and the stale ACKs fill the rest while each reset lands. A new check fails the case when more than 32 frames wait for port 2, which is 21.5 us of wire, so an input that one port cannot carry shows as such and not as lost ACKs. The other checks are unchanged. With the old load and the new check the case failed with "up to 1537 frames waited for port 2, which carries every ACK" besides its six earlier failures.
+
+| Run | Before (build of commit d4b9fb0) | After |
+|---|---|---|
+| `top_rx_reset_acks`, seed 1 | FAIL (4,634 passed, 6 failed), DATA_RESENT 1,955, ACKS_STALE 1,287, TAGS_IN_USE 924 | PASS (1,369 checks), DATA_RESENT 27, ACKS_ACCEPTED = DATA_ALLOCATED = 1,285, 344 stale ACKs sent, at most 7 frames waiting, 1,558 fragments delivered once |
+| `top_rx_reset_acks`, seed 2 | FAIL (4,620 passed, 6 failed) | PASS (1,342 checks), DATA_RESENT 16, ACKS_ACCEPTED = DATA_ALLOCATED = 1,269, at most 6 frames waiting |
+| `+session_plant=held_acks`, seed 1 | FAIL (5,152 passed, 6 failed), ACKS_STALE 1,548, TAGS_IN_USE 1,017 | FAIL (1,592 passed, 1 failed) only on "11 DATA resends more than 300 us after the last receive reset", the resends that the 12 held ACKs cause |
+| `top_smoke` |  | PASS (645 checks), worst first send 35.31 us |
+| `top_late_ack_hold` |  | PASS (1,030 checks) |
+| `top_late_ack_burst` |  | PASS (761 checks) |
+
+The tag unit testbenches pass (`tb_tag_engine` 52 checks, `tb_tag_unit` 19, all 11 planted faults caught) and so does the filter's (`tb/unit/filter/run.sh`, three lints and the smoke test). No RTL was changed, so no timing or netlist check was run for this section. The case now shows receive resets inside ACK records at about 1 Gb/s. At the rated load the ACKs of the farm need more than one port, which `top_reset_rx2` covers with one reset and the farm's own choice of ports. The queue check samples the PHY queue every 0.25 us and bounds the wait in the testbench's switch, not the round trip.

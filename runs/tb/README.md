@@ -597,7 +597,7 @@ Of the failing cases, `top_reset_core`, `top_reset_tag` (FRAMES_RECEIVED of one 
 
 `top_credit_return`, `top_rated_point` and `top_rated_load` show the latency bound met at the load that the design carries, which is below the 2.42 Gb/s offered (`runs/pkt/README.md`). `top_power_on_walk` and `top_lane_jitter` take about 16 minutes each, the other cases 1 to 10 minutes.
 
-# top_rx_reset_acks
+# Load of the ACK port in the receive reset case
 
 The case sends every ACK of the farm to port 2. At the testbench's default load (fragments of 1 to 200 bytes, 30 % of them followed by up to 40 idle characters) the NIC sends about 2 M DATA frames a second over its four ports, and the farm answers every one with a minimum frame. One port takes at most 1.488 M minimum frames a second (sizing, Network), so the ACKs queued in the PHY model of port 2 and waited longer with every round. A print of the PHY queues every 50 us, in a build of this testbench that was not kept, gave for `+session_plant=held_acks`:
 
@@ -622,3 +622,10 @@ The testbench was mended. The case now offers about 1 Gb/s (fragments of 60 to 1
 | `top_late_ack_burst` |  | PASS (761 checks) |
 
 The tag unit testbenches pass (`tb_tag_engine` 52 checks, `tb_tag_unit` 19, all 11 planted faults caught) and so does the filter's (`tb/unit/filter/run.sh`, three lints and the smoke test). No RTL was changed, so no timing or netlist check was run for this section. The case now shows receive resets inside ACK records at about 1 Gb/s. At the rated load the ACKs of the farm need more than one port, which `top_reset_rx2` covers with one reset and the farm's own choice of ports. The queue check samples the PHY queue every 0.25 us and bounds the wait in the testbench's switch, not the round trip.
+
+The mended case was run once more on a build of commit 6fb0382 whose ACK holder ignores the flush flag of its FIFO (the holder keeps a lone first word across a receive reset, as before the record framing mend). Seed 1 fails, through the resends that the misaligned ACKs cause ("up to 106 frames waited for port 2", DATA_RESENT 485, ACKS_STALE 526). Seed 2 passes with DATA_RESENT 99 against 16 on the mended RTL, because the last of the 96 resets left the holder aligned, so the check of resends after the last reset does not see it. The case therefore shows the ACK holder's fault on one seed of two. It has no bound on DATA_RESENT over the rounds, since the resends that a reset may cause at this load are not derived.
+
+| Plant run | Result | DATA_RESENT | ACKS_STALE |
+|---|---|---|---|
+| seed 1 | FAIL (1,826 passed, 1 failed) | 485 | 526 |
+| seed 2 | PASS (1,425 checks) | 99 | 287 |

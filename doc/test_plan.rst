@@ -68,21 +68,21 @@ Each case runs short frames with stalls, errors and drifting clocks unless it sa
      - DR-05
      - failing: DATA age short by up to 97 us, latency over 50 us, CONTROL_FRAMES_SENT, SLOTS_IN_USE (``runs/tb/README.md``, reworked core)
    * - ``top_reset_core``
-     - a core reset is a transport restart: the incarnation rises, peers resynchronise, losses are counted, no port takes a transfer during the walks
+     - a core reset is a transport restart: the incarnation rises, peers resynchronise, losses are counted, no port takes a transfer during the walks, and FRAMES_RECEIVED plus RECEIVE_OVERFLOWS of every port equal the frames it received, with no more overflows than frames that arrived while its FIFOs were emptied
      - DR-07
-     - failing: FRAMES_RECEIVED of ports 0 and 1 one short, 253 fragments lost and counted as a transport restart (``runs/tb/README.md``, arrival time from the link)
+     - passing on seeds 1 and 2 (``runs/tb/README.md``, frames received across a core reset)
    * - ``top_reset_tag``
      - a tag reset has the same effect as a core reset
      - DR-07
-     - failing: as ``top_reset_core`` (``runs/tb/README.md``, arrival time from the link)
+     - passing on seeds 1 and 2 (``runs/tb/README.md``, frames received across a core reset)
    * - ``top_reset_sram``
      - an sram reset loses nothing: unconfirmed bursts are written again, reads are issued again, payload matches sequence on every port
      - DR-06, DR-17
      - passing, nothing lost (``runs/tb/README.md``, arrival time from the link)
    * - ``top_reset_tx``
-     - a tx reset loses only frames that are resent, and no frame carries another packet's payload
+     - a tx reset loses only frames that are resent, and no frame carries another packet's payload. A resend without a first send is allowed only for a record committed within 20 us before the reset or aborted while it ran, and FRAMES_ABORTED and RECORD_FLUSHES read zero afterwards
      - DR-06
-     - failing: the scoreboard rejects five first sends flushed by the reset, which the specification allows (``runs/tb/README.md``, arrival time from the link)
+     - passing on seeds 1 and 2 (``runs/tb/README.md``, frames received across a core reset)
    * - ``top_reset_rx``
      - a reset of each rx domain alone loses only ACKs and requests that are resent
      - reset plan

@@ -213,6 +213,12 @@ struct Harness {
   std::map<int, std::vector<uint64_t>> slot_members;
   double traffic_from_ps = -1, traffic_until_ps = -1;
 
+  // DATA first sends as the buffer manager closed their records in a transmit FIFO, by message, and the tx resets
+  std::map<uint64_t, double> first_committed, first_aborted;
+  std::vector<std::pair<double, double>> tx_resets;
+  std::set<uint64_t> first_on_wire;
+  std::set<std::string> lost_first_sends;
+
   double setting(const std::string &key, double fallback = 0) const {
     auto found = settings.find(key);
     return found == settings.end() ? fallback : found->second;
@@ -854,6 +860,37 @@ void trace_frame(const char *direction, int port, const uint8_t *frame, size_t l
          h[8] << 16 | h[9] << 8 | h[10], h[12] << 8 | h[13], h[18] << 8 | h[19]);
 }
 
+// A tx reset loses the records in every transmit FIFO, so a resend may come without its first send only when
+// that first send's record was committed to a FIFO shortly before a tx reset began, or was being written into
+// one while it ran and was aborted. A record is started only on a port holding at most 36 words, which leave
+// within 11 us at the line rate (nine 64-byte control frames and two 32-word DATA frames), so a record committed
+// 20 us before the reset has left. A record read across the release is aborted at its last word, 40 core
+// clocks at most after its start.
+bool first_send_lost_to_tx_reset(uint64_t message) {
+  auto committed = harness->first_committed.find(message);
+  auto aborted = harness->first_aborted.find(message);
+  for (auto &[from, until] : harness->tx_resets) {
+    if (committed != harness->first_committed.end() && committed->second <= from &&
+        committed->second >= from - 20e6)
+      return true;
+    if (aborted != harness->first_aborted.end() && aborted->second >= from && aborted->second <= until + 1e6)
+      return true;
+  }
+  return false;
+}
+
+void resend_checks(const nic_model_header &header) {
+  uint64_t message = uint64_t(header.destination) << 32 | uint64_t(header.incarnation) << 24 | header.sequence;
+  if (!(header.flags & 0x40)) {
+    harness->first_on_wire.insert(message);
+    return;
+  }
+  if (harness->first_on_wire.count(message) || !first_send_lost_to_tx_reset(message)) return;
+  std::string name = format("DATA to node %d incarnation %d sequence %u", header.destination, header.incarnation,
+                            header.sequence);
+  if (harness->lost_first_sends.insert(name).second) note(name + " resent, its first send lost to a tx reset");
+}
+
 // the age of a DATA frame counts from the arrival of its oldest fragment to the building of its header
 void data_frame_checks(Phy &phy, const uint8_t *frame, size_t length) {
   nic_model_header header{};
@@ -862,6 +899,7 @@ void data_frame_checks(Phy &phy, const uint8_t *frame, size_t length) {
                                           body.data(), body.size());
   if (body_length < 0) return;
   watch_first_send(header, body.data(), body_length, phy.start_ps);
+  resend_checks(header);
   if (header.flags & 0x40) ++harness->data_resent;
   else ++harness->data_first;
   double oldest = 1e30;
@@ -1459,6 +1497,8 @@ void tb_plant(const char *name) {
   else if (plant == "no_relock_wait") harness->settings["plant_no_relock_wait"] = 1;
   else if (plant == "hold_all_acks") harness->settings["plant_hold_all_acks"] = 1;
   else if (plant == "relock_limit") harness->settings["relock_limit_us"] = 500;
+  else if (plant == "first_send_lost") harness->settings["plant_first_send_lost"] = 1;
+  else if (plant == "overflow_window") harness->settings["plant_overflow_window"] = 1;
   else check(false, "unknown planted fault " + plant);
 }
 void tb_note(const char *what) { note(what); }
@@ -1509,6 +1549,12 @@ void tb_set(const char *key_text, double value) {
   } else if (key == "sram_zero_fill") {
     std::fill(harness->sram_data.begin(), harness->sram_data.end(), 0);
     std::fill(harness->sram_check.begin(), harness->sram_check.end(), 0);
+  } else if (key == "first_committed" || key == "first_aborted") {
+    auto &closed = key == "first_committed" ? harness->first_committed : harness->first_aborted;
+    closed.emplace(uint64_t(value), harness->now_ps);
+  } else if (key == "tx_reset") {
+    if (value != 0) harness->tx_resets.push_back({harness->now_ps, 1e30});
+    else if (!harness->tx_resets.empty()) harness->tx_resets.back().second = harness->now_ps;
   } else if (key == "mark_lost") {
     // fragments that arrived in [lost_from, now] may be lost by a counted cause
     double from = harness->setting("lost_from");
@@ -1617,12 +1663,20 @@ int tb_finish() {
       check(summary.duplicates == 0, format("%llu fragments delivered twice", (unsigned long long)summary.duplicates));
       check(summary.payload_errors == 0,
             format("%llu fragments with a payload error", (unsigned long long)summary.payload_errors));
-      for (size_t index = 0; index < summary.errors && index < 10; ++index) {
+      uint64_t errors = 0;
+      for (size_t index = 0; index < summary.errors; ++index) {
         char text[256];
         nic_model_error(harness->model, index, text, sizeof text);
-        printf("scoreboard: %s\n", text);
+        std::string error = text;
+        const std::string resent = ": resent without a first send";
+        if (error.size() > resent.size() && error.compare(error.size() - resent.size(), resent.size(), resent) == 0 &&
+            harness->lost_first_sends.count(error.substr(0, error.size() - resent.size())))
+          continue;
+        if (errors++ < 10) printf("scoreboard: %s\n", text);
       }
-      check(summary.errors == 0, format("%llu scoreboard errors", (unsigned long long)summary.errors));
+      printf("scoreboard: %llu resends without a first send that a tx reset lost\n",
+             (unsigned long long)(summary.errors - errors));
+      check(errors == 0, format("%llu scoreboard errors", (unsigned long long)errors));
     }
     // every fragment that a board sent whole must be committed by the end, after the replays of its link
     if (harness->setting("check_delivery", 1) != 0)

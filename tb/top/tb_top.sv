@@ -594,9 +594,17 @@ module tb_top;
     hold_network(0);
   endtask
 
+  // A core or tag reset empties the ACK and request fifos, and a frame written into one of them at that time is
+  // counted in RECEIVE_OVERFLOWS instead of FRAMES_RECEIVED. Such a case sets the overflows that it allows on
+  // each port, which stays at -1 otherwise.
+  int          overflows_allowed [4] = '{default: -1};
+  logic [31:0] overflows_before [4];
+
   task automatic check_counters(input bit links, input bit ports, input bit transport);
-    longint counted, seen;
-    real    seen_now;
+    longint      counted, seen, overflows;
+    real         seen_now;
+    int          port;
+    logic [31:0] overflows_now;
     hold_network(1);
     for (int i = 0; i < SNAPSHOTS; i++) begin
       if (i < 16 && !links || i >= 16 && i < 32 && !ports || i >= 32 && !transport) continue;
@@ -606,6 +614,20 @@ module tb_top;
       if (i < 16 && i % 2 == 1) begin
         seen = (seen % 256 + 256) % 256;
         counted = counted % 256;
+      end
+      port = (i - 16) / 4;
+      if (i >= 16 && i < 32 && i % 4 == 2 && overflows_allowed[port] >= 0) begin
+        spi_read(PORT_COUNTERS + 16'(16 * port + 9), overflows_now);
+        overflows = longint'(overflows_now - overflows_before[port]);
+        tb_note($sformatf("port %0d RECEIVE_OVERFLOWS rose by %0d, %0d frames were received while its fifos emptied",
+                          port, overflows, overflows_allowed[port]));
+        tb_check(overflows <= overflows_allowed[port],
+                 $sformatf("port %0d RECEIVE_OVERFLOWS rose by more than the frames received while its fifos emptied",
+                           port));
+        tb_check(counted + overflows == seen,
+                 $sformatf("%s (%04x) rose by %0d and RECEIVE_OVERFLOWS by %0d during the case, the models saw %0d",
+                           snapshot_name[i], snapshot_address[i], counted, overflows, seen));
+        continue;
       end
       tb_check(counted == seen, $sformatf("%s (%04x) rose by %0d during the case, the models saw %0d",
                                           snapshot_name[i], snapshot_address[i], counted, seen));
@@ -689,6 +711,58 @@ module tb_top;
       end
     end
   end
+
+`ifndef PLACEHOLDER_CORE
+  // a resend without a first send is excused only for a record that a tx reset emptied from its transmit fifo,
+  // so the harness is told the tx resets and the DATA first sends that each fifo took or aborted
+  int          record_word [4] = '{default: 0};
+  logic [63:0] record_head [4], record_first [4], record_second [4];
+
+  always @(posedge rst_tx) tb_set("tx_reset", 1);
+  always @(negedge rst_tx) tb_set("tx_reset", 0);
+
+  for (genvar port = 0; port < 4; port++) begin : first_sends
+    always @(posedge dut.clk_core) begin
+      if (majority(dut.core.record_commit[port]) || majority(dut.core.record_abort[port])) begin
+        if (record_word[port] >= 3 && record_head[port][19:18] == 2'd0 && !record_first[port][14])
+          tb_set(majority(dut.core.record_commit[port]) ? "first_committed" : "first_aborted",
+                 real'({record_first[port][39:32], record_first[port][47:40]}) * 4294967296.0 +
+                 real'({record_first[port][55:48], record_second[port][7:0], record_second[port][15:8],
+                        record_second[port][23:16]}));
+        record_word[port] = 0;
+      end
+      if (majority(dut.core.record_valid[port])) begin
+        case (record_word[port])
+          0: record_head[port] = dut.core.record_data[63:0];
+          1: record_first[port] = dut.core.record_data[63:0];
+          2: record_second[port] = dut.core.record_data[63:0];
+          default: ;
+        endcase
+        record_word[port]++;
+      end
+    end
+  end
+
+  // planted fault: a port drops its ready for two clocks under a DATA first send outside any reset, so the
+  // buffer manager aborts the record and the frame is first seen as a resend
+  task automatic plant_first_send_lost();
+    int              port;
+    logic [3:0][2:0] ready_planted;
+    wait_us(20);
+    port = -1;
+    while (port < 0) begin
+      @(posedge dut.clk_core);
+      for (int index = 0; index < 4; index++)
+        if (record_word[index] == 3 && record_head[index][19:18] == 2'd0 && !record_first[index][14]) port = index;
+    end
+    tb_note($sformatf("planted: port %0d not ready under a DATA first send", port));
+    ready_planted = dut.core.record_ready;
+    ready_planted[port] = '0;
+    force dut.core.record_ready = ready_planted;
+    repeat (2) @(posedge dut.clk_core);
+    release dut.core.record_ready;
+  endtask
+`endif
 
   // a domain reset in mid-traffic; the pin-level access of the domain is offered in its first clock after
   // the release (a received frame for rx, an SPI access for core and tag)
@@ -791,9 +865,29 @@ module tb_top;
                                                                      value, tb_get("data_first")));
   endtask
 
+  // the frames that a phy started while a core or tag reset emptied the fifos, and the one in reception when it
+  // came (planted fault: that one left out)
+  task automatic reader_reset_frames();
+    real started [4];
+    @(posedge rst_core or posedge rst_tag);
+    for (int port = 0; port < 4; port++) started[port] = tb_get($sformatf("injected %0d", port));
+    wait (!rst_core && !rst_tag);
+    wait_us(0.2);
+    for (int port = 0; port < 4; port++)
+      overflows_allowed[port] = int'(tb_get($sformatf("injected %0d", port)) - started[port]) +
+                                (tb_get("plant_overflow_window") != 0 ? 0 : 1);
+  endtask
+
   task automatic case_reset(input int domain);
     real from;
     start_traffic();
+`ifndef PLACEHOLDER_CORE
+    if (tb_get("plant_first_send_lost") != 0) fork plant_first_send_lost(); join_none
+`endif
+    if (domain <= 1) begin
+      for (int port = 0; port < 4; port++) read_port(port, 9, overflows_before[port]);
+      fork reader_reset_frames(); join_none
+    end
     from = $realtime;
     reset_in_traffic(domain);
 
@@ -812,6 +906,16 @@ module tb_top;
     end
     // lost records are resent, so first sends seen on the wire can be fewer than DATA_ALLOCATED
     finish_traffic(0, domain < 5, domain > 1 && domain != 5);
+
+    // the tx reset zeroed the transmit counts, and a record cut by it is dropped whole, so every later record
+    // starts at its head
+    if (domain == 5)
+      for (int port = 0; port < 4; port++) begin
+        read_port(port, 2, value);
+        tb_check(value == 0, $sformatf("port %0d FRAMES_ABORTED reads %0d after the tx reset", port, value));
+        read_port(port, 3, value);
+        tb_check(value == 0, $sformatf("port %0d RECORD_FLUSHES reads %0d after the tx reset", port, value));
+      end
   endtask
 
   task automatic case_lost_phy_clock();

@@ -629,3 +629,37 @@ The mended case was run once more on a build of commit 6fb0382 whose ACK holder 
 |---|---|---|---|
 | seed 1 | FAIL (1,826 passed, 1 failed) | 485 | 526 |
 | seed 2 | PASS (1,425 checks) | 99 | 287 |
+
+# Frames received across a core reset, and first sends lost to a tx reset
+
+`top_reset_core` and `top_reset_tag` failed because FRAMES_RECEIVED of one port rose by one less than the frames its PHY model sent. A build with prints of the receive events at both ends of each port's `nic_event_sync` and of every frame start in the PHY models showed that no count is lost. On seed 1 the missing frame is an ACK on port 3 that started at 3,403.001 us and ended at 3,403.619 us, across the core and tag reset, and the receive side counted it in RECEIVE_OVERFLOWS. On seed 2 ports 0, 1 and 2 were one short, each with one overflow at the reset. On every port and both seeds the events taken by the core clock bank equal those raised in the rx clock. The RTL does what the specification states: the receive section of the Ethernet port says that while the flush flag is high "the frame routed to that FIFO is marked as an overflow, aborted at its end and counted in RECEIVE_OVERFLOWS", the register map counts in FRAMES_RECEIVED only frames committed to the ACK or request FIFO, and the table of domain resets lists "the ACK or request being received on every port" as lost by a core or tag reset. The case asked for more, so its check of FRAMES_RECEIVED now adds the rise of RECEIVE_OVERFLOWS, which must not exceed the frames that the port's PHY model started between the assertion of the reset and 0.2 us after the release of both resets, plus the one in reception when it came. Every other counter check of the case is unchanged.
+
+`top_reset_tx` failed on four scoreboard errors "resent without a first send" on both seeds. The lost first sends are the frames cut on each port by the reset at 3,403.218 us and, on seed 2, one DATA record that the buffer manager was writing into port 0 and aborted at 3,403.543 us. The tx row of the table of domain resets allows both losses. The testbench now tells the harness every tx reset and every DATA first send that the buffer manager commits to or aborts in a transmit FIFO, and the harness excuses a resend without a first send only when that first send never left whole and its record was committed within 20 us before a tx reset began or aborted between its start and 1 us after its release. A port takes a record only while it holds at most 36 words, which leave within 11 us at the line rate, so a record committed earlier has left. Every other scoreboard error, and every resend without a first send outside that rule, still fails the case. The planted input `first_send_lost` holds one port's ready low for two clocks under a DATA first send 20 us into the traffic, so the buffer manager aborts it, and the case then fails on exactly that message while it excuses the five lost to the reset.
+
+The buffer manager already drops a record that a reset of either side cuts: each copy marks the open record broken in every clock in which its port is not ready, and the record is aborted (`runs/buf/README.md`, run 14). Seed 2 shows this at the top level, where the record aborted at 3,403.543 us was followed by whole records on port 0. `top_reset_tx` now also requires FRAMES_ABORTED and RECORD_FLUSHES to read zero on every port after the reset, because a tail committed without its head would be refused by the transmitter. With a copy of the buffer manager that commits a broken record, and a copy of the receive side that counts an overflow nowhere, both new checks fail (table below).
+
+The four reads of RECEIVE_OVERFLOWS before the reset delay it by about 26 us, so the core and tag reset now comes at 3,429.9 us. It still meets a frame in reception: RECEIVE_OVERFLOWS rose by one on port 0 with seed 1 and on ports 1 and 3 with seed 2, each time within the frames allowed, and FRAMES_RECEIVED with it matched the models on every port.
+
+| Case | Seed | Before (d4b9fb0) | After | Note |
+|---|---|---|---|---|
+| `top_reset_core` | 1 | FAIL (317, 1) | PASS (369, 0) | port 3 one short before |
+| `top_reset_core` | 2 | FAIL (313, 3) | PASS (369, 0) | ports 0 to 2 one short before, run on the print build |
+| `top_reset_tag` | 1 | FAIL (317, 1) | PASS (369, 0) | as `top_reset_core` |
+| `top_reset_tag` | 2 | FAIL (313, 3) | PASS (369, 0) | as `top_reset_core` |
+| `top_reset_tx` | 1 | FAIL (618, 1) | PASS (627, 0) | 4 resends excused after |
+| `top_reset_tx` | 2 | FAIL (612, 1) | PASS (621, 0) | 4 resends excused after, before on the print build |
+| `top_reset_rx0` | 1 | | PASS (621, 0) | |
+| `top_reset_rx0` | 2 | | PASS (617, 0) | |
+| `top_smoke` | 1 | | PASS (645, 0) | worst first send 35.31 us |
+| `top_smoke` | 2 | | PASS (644, 0) | worst first send 32.26 us |
+
+Planted faults of the new checks, each seen to fail:
+
+| Fault | Run | Failure |
+|---|---|---|
+| `+plant=first_send_lost` | `top_reset_tx` seed 1 | 1 scoreboard error, DATA to node 1 incarnation 2 sequence 7, while 5 resends were excused |
+| `+plant=overflow_window` (the frame in reception left out of the allowance) | `top_reset_core` seed 1 | port 0 RECEIVE_OVERFLOWS rose by more than the frames received while its fifos emptied |
+| copy of `nic_eth_rx_copy.sv` that counts an overflow nowhere | `top_reset_core` seed 1 | port 0 FRAMES_RECEIVED rose by 96 and RECEIVE_OVERFLOWS by 0, the models saw 97 |
+| copy of `nic_buffer_manager_copy.sv` that commits a broken record | `top_reset_tx` seed 2 | port 0 RECORD_FLUSHES reads 1 after the tx reset, and the record's message is reported as resent without a first send |
+
+The two copies of the RTL were built together into a build of their own (`RTL_LIST` pointing at a list with the copies). Each fault acts only on a path that one of the two cases takes: an overflow frame needs an emptied ACK or request FIFO, and a broken record needs a transmit FIFO emptied under the buffer manager while the core domain runs. The check of FRAMES_ABORTED after the tx reset was not seen to fail. The window of 20 us for a committed record comes from the record rule and the line rate and was not measured. A resend whose first send is excused is not compared with any earlier body. Seeds 3 and above, the other cases of the `full` list and `top_reset_rx0` before the change were not run.

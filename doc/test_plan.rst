@@ -210,7 +210,7 @@ Each case runs short frames with stalls, errors and drifting clocks unless it sa
    * - ``top_core_reset_tx``
      - a core reset while DATA leaves all four ports at about 2.2 Gb/s to three nodes, QUIET_TIME 30: every port carries a HELLO within 64 us of the first probe, HELLO_SENT equals the HELLOs on the wire and RECORD_FLUSHES does not rise
      - clocks and resets, Effect of a reset of one domain; transport, Transport restart
-     - fails on commit 2a14f4e only on the resynchronisation of one farm node, about 8 ms after the core reset against the case's 8 ms; the port and HELLO checks pass. Failed on commit 61014f8 with ports 0 and 3 silent for 960 us and HELLO_SENT leading the wire by 10 (``runs/tb/README.md``)
+     - passing on seeds 1 to 4, with the farm's answers counted from the release of the reset (``runs/tb/README.md``, farm answers after a core reset in traffic)
    * - ``top_sram_reset_phase``
      - 24 sram resets requested at points stepped across one sram_clk period while bursts run: no SRAM pin (address, CEN, CE, WE, ADV/LD, OE, DQ and its output enable) changes except in the time step of a rising ``clk_sram`` edge, and every fragment is delivered once
      - pins and clocks, SRAM

@@ -1499,7 +1499,8 @@ module tb_top;
 
   // +session_plant=NAME weakens the input of one case so that a check of its own is seen to fail or pass:
   // late_write (INCARNATION written after the first HELLO), no_resets (no receive reset in the request stream),
-  // held_acks (no receive reset, then 12 ACKs of node 1 held 250 us after the ACK rounds)
+  // held_acks (no receive reset, then 12 ACKs of node 1 held 250 us after the ACK rounds), silent_node (the path
+  // to node 2 cut when the core reset of top_core_reset_tx is released)
   string session_plant = "";
 
   function automatic int session_random(input int range);
@@ -1787,6 +1788,9 @@ module tb_top;
     tb_set("cut_until_ps", released + 20.0 * US);
     tb_set("hello_count_from_ps", released);
 
+    // the farm's answers are counted from the release, because the first can come before the port checks end
+    tb_set("resync_from_ps", released);
+    if (session_plant == "silent_node") tb_set("farm_path 2", 0);
     limit = released + 500.0 * US;
     while (tb_get("hellos_seen") == 0 && $realtime < limit) wait_us(2);
     tb_check(tb_get("hellos_seen") > 0, "HELLO probes after the quiet time");
@@ -1802,7 +1806,11 @@ module tb_top;
                          (tb_get($sformatf("first_hello_ps %0d", port)) - first) / US,
                          tb_get($sformatf("port_hellos %0d", port))));
 
-    wait_resync(released);
+    limit = released + 8000.0 * US;
+    while (tb_get("farm_resynced") < tb_get("farm_nodes") && $realtime < limit) wait_us(20);
+    tb_check(tb_get("farm_resynced") == tb_get("farm_nodes"),
+             $sformatf("%0.0f of %0.0f farm nodes answered a probe within %0.0f us of the core reset",
+                       tb_get("farm_resynced"), tb_get("farm_nodes"), ($realtime - released) / US));
     wait_us(50);
     tb_set("lost_from", traffic_from);
     tb_set("mark_lost", 1);

@@ -663,3 +663,26 @@ Planted faults of the new checks, each seen to fail:
 | copy of `nic_buffer_manager_copy.sv` that commits a broken record | `top_reset_tx` seed 2 | port 0 RECORD_FLUSHES reads 1 after the tx reset, and the record's message is reported as resent without a first send |
 
 The two copies of the RTL were built together into a build of their own (`RTL_LIST` pointing at a list with the copies). Each fault acts only on a path that one of the two cases takes: an overflow frame needs an emptied ACK or request FIFO, and a broken record needs a transmit FIFO emptied under the buffer manager while the core domain runs. The check of FRAMES_ABORTED after the tx reset was not seen to fail. The window of 20 us for a committed record comes from the record rule and the line rate and was not measured. A resend whose first send is excused is not compared with any earlier body. Seeds 3 and above, the other cases of the `full` list and `top_reset_rx0` before the change were not run.
+
+# Farm answers after a core reset in traffic
+
+`top_core_reset_tx` failed on commit d4b9fb0 only on its resynchronisation check, "2 of 3 farm nodes answered a probe within 8006 us of the core reset", on seeds 1 and 2. A trace build with temporary prints of the HELLO requests of the packetizer, the HELLO frames of the filter, the HELLOs on the wire, the farm's answers and the pair events of nodes 0 to 2 showed that no node answers late. The pass that starts the pairs ends 43 us after the release (30 us of quiet time and the 12.8 us pass). The walk of the destination table then probes node 0, 1 and 2 once each, 87, 610 and 1,134 us later, each node answers 6 us after its probe, the filter passes the answer on as a pair event, and the packetizer brings the pair UP. The three answers came 136, 659 and 1,183 us after the release, on both seeds.
+
+The case counted the answers from the call of the shared resynchronisation wait, which it made after its port checks, about 100 us after the first HELLO on the wire. Setting the start of the count also clears the answers counted so far, and node 0 had answered about 8 us before the call. A pair that has answered is UP and is not probed again, so node 0 never answered a second time, the count stayed at two and the check failed at its limit. The testbench was wrong. The transport section (HELLO) has every probe answered once ("Every probe is answered at once and an answer is never answered, so one probe causes at most one answer"), and the answer of step 4 ends the pair's SYNC, so a node answers once after a restart.
+
+The case now counts the farm's answers from the release, before its port checks, and waits for them with the same 8 ms limit and message as before. The shared wait is unchanged, because `top_incarnation_raise` calls it at the release.
+
+By the transport section (Transport restart) a node is probed after the quiet time, and the probes of all pairs are paced to at most one every 4 us in a free order. The 1,023 first probes therefore take at least 4.09 ms, and a node whose probe comes last answers about 4.14 ms after the release if the first probes go ahead of the repeats, which are due HELLO_PERIOD after a pair's first probe. The specification does not order first probes against repeats, so it gives no bound closer than the requirements' 100 ms recovery. The case's 8 ms limit is therefore not stricter than the specification, and it stays.
+
+| Run | Before (build of d4b9fb0) | After |
+|---|---|---|
+| seed 1 | FAIL (975 passed, 1 failed), 2 of 3 farm nodes answered within 8,006 us | PASS (422 passed, 0 failed) |
+| seed 2 | FAIL (487 passed, 1 failed), 2 of 3 farm nodes answered within 8,006 us | PASS (338 passed, 0 failed) |
+| seed 3 | not run | PASS (349 passed, 0 failed) |
+| seed 4 | not run | PASS (493 passed, 0 failed) |
+| seed 1, `+session_plant=silent_node` | | FAIL (413 passed, 2 failed), 2 of 3 farm nodes answered within 8,006 us, 22 fragments neither delivered nor counted lost |
+| `top_smoke` | | PASS (645 passed, 0 failed), 0 fragments over 50 us, worst 35.31 us |
+
+The case now ends about 6 ms earlier, so fewer fragments are checked in it. The planted input `silent_node` cuts the fabric path to node 2 at the release, so that node never answers, and shows that the check still fails when an answer is missing. No RTL was changed, so no unit testbench, lint, netlist check or out-of-context run was repeated. `top_reset_core` and `top_reset_tag` were run on this testbench without the change of the section before this one and failed as before (port 3 FRAMES_RECEIVED rose by 75, the models saw 76, and RECEIVE_OVERFLOWS read 1 on port 3).
+
+The prints also showed that the design waits 30 ticks of 64 us (1.92 ms) after a pair's first probe, because it doubles the period when the probe is sent, and that it counts HELLO_PERIOD in whole ticks of 64 us, so the default of 1,000 us acts as 960 us. The register map gives the period in microseconds, doubled after each unanswered probe. Neither point was pursued.

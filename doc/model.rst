@@ -53,7 +53,7 @@ The first-send latency of a fragment runs from its arrival to the first bit of t
 Transport rules
 ---------------
 
-The resynchronisation follows the message protocol model in ``murphi/transport.m``. Every session starts at sequence 0 with SYN and an implicit credit of one window. A HELLO carries the sender's incarnation, the incarnation it holds for the receiver (KNOWN set), SYN while the session has carried nothing, and a probe flag that asks for an answer. A receiver that gets a sequenced message from an unknown incarnation answers with a probe, at most once in 5 us for each peer. The model encodes these fields as follows, and the encoding must be confirmed against the Formats section.
+The resynchronisation follows the message protocol model in ``murphi/transport.m``. Every session starts at sequence 0 with SYN and an implicit credit of one window. A HELLO carries the sender's incarnation, the incarnation it holds for the receiver (KNOWN set), SYN while the session has carried nothing, and a probe flag that asks for an answer. A receiver that gets a sequenced message from an unknown incarnation answers with a probe, at most once in 5 us for each peer. Each side keeps an INCARNATION register that holds the highest incarnation it has used for any pair and follows every raise. At power-on and at every restart the pairs take INCARNATION + 1 at once, since the model has no quiet time. A farm node that learns of a NIC restart repeats its ASSIGNs from two blocks below the oldest event still held, which in the top-level testbench is each link's oldest fragment neither delivered nor lost, or one past its newest. The model's NIC starts its pairs UP at power-on, unlike the design. The model encodes these fields as follows, and the encoding must be confirmed against the Formats section.
 
 .. list-table:: Field use that the Formats section does not yet state
    :header-rows: 1

@@ -196,9 +196,9 @@ Each case runs short frames with stalls, errors and drifting clocks unless it sa
      - transport, Transport restart; registers, INCARNATION
      - passing on commit 2a14f4e; failed on commit 61014f8, every probe carried incarnation 2 (``runs/tb/README.md``)
    * - ``top_incarnation_raise``
-     - a farm node restarts and the NIC raises its pair to 3: INCARNATION reads 3, and after a core reset every probe is later than every incarnation sent before it, the node's requests are acknowledged, REQUESTS_UNKNOWN stops rising and every fragment committed after the resynchronisation is delivered
+     - a farm node restarts and the NIC raises its pair to 3: INCARNATION reads 3, and after a core reset every probe is later than every incarnation sent before it, the node's requests are acknowledged, REQUESTS_UNKNOWN stops rising and every fragment committed after the resynchronisation is delivered, and node 2 receives DATA after the core reset
      - transport, Sessions and Transport restart
-     - fails on commit 2a14f4e with the testbench of commit 1cd9667: PAIR_RESTARTS does not rise within 3 ms of node 2's restart and INCARNATION reads 2, so the pair raise that the case needs is not made; failed on commit 61014f8 with INCARNATION 1 after the restart (``runs/tb/README.md``)
+     - passing on seeds 1 and 2 since the farm model's register follows its raises. Fails on a register port that does not follow the packetizer (``runs/tb/README.md``, a farm restart that raises a pair)
    * - ``top_rx_reset_requests``
      - 40 resets of rx1 at random points of bursts of 48 back-to-back CREDIT requests from two nodes that the testbench plays: every request is acknowledged in the end, no node is declared down and every fragment is delivered once
      - clocks and resets, Effect of a reset of one domain
@@ -312,9 +312,9 @@ Unit testbenches
      - requirements
      - passing, 6 rises and 5 falls (``runs/eth/README.md``)
    * - ``regs_unit`` (``tb/unit/regs``)
-     - the smoke test of the register port and supervision section, with a report in the upset log when its domain's clear arrives and a clear during another domain's clearing walk
+     - the smoke test of the register port and supervision section, with a report in the upset log when its domain's clear arrives and a clear during another domain's clearing walk, and INCARNATION following the incarnation in use in every copy (a raise past 255, writes below and above it, 255 to 1 on a core request)
      - register port
-     - written (``runs/regs/README.md`` records only the planted bugs that it catches)
+     - passing (``runs/regs/README.md``)
    * - ``common_secded``, ``common_dc_fifo``, ``common_ebr``, ``common_crc32``, ``common_pulse_sync`` (``tb/unit/common``)
      - the shared library
      - common
@@ -459,7 +459,7 @@ Each counterexample that a Murphi run finds, or that a planted fault of a model 
    * - ``transport_inc_collide``
      - INCARNATION follows every raise, so a restart never reuses an incarnation that a peer holds
      - CE-INC-COLLIDE
-     - not built yet
+     - passing in the transport model's unit tests, six tests that failed on the old rules (``runs/model/unit-tests.md``)
    * - ``transport_hello_storm``
      - a HELLO answer is never answered
      - CE-HELLO-STORM

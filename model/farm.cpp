@@ -143,9 +143,14 @@ void FarmNode::ack_received(const ParsedFrame &frame) {
 
 // restarts
 
+// the node's register holds the highest incarnation that it has used, so that a reboot starts above it
+void FarmNode::raise_transmit(uint8_t floor) {
+  session.transmit = raise_incarnation(session.transmit, floor);
+  if (incarnation_later(session.transmit, register_incarnation_)) register_incarnation_ = session.transmit;
+}
+
 void FarmNode::restart_transmit(uint8_t floor) {
-  if (session.used || (floor != 0 && incarnation_later(floor, session.transmit)))
-    session.transmit = raise_incarnation(session.transmit, floor);
+  if (session.used || (floor != 0 && incarnation_later(floor, session.transmit))) raise_transmit(floor);
   session.used = false;
   session.syn = true;
   counters.add("requests dropped by a pair restart", outstanding_.size() + pending_.size());
@@ -356,7 +361,7 @@ void FarmNode::hello_received(int, const ParsedFrame &frame) {
       queue_assigns();
       maybe_request();
     } else if (peer != 0 && incarnation_later(peer, session.transmit)) {
-      session.transmit = raise_incarnation(peer, 0);
+      raise_transmit(peer);
     }
   } else if (session.link == LinkState::down) {
     restart_transmit(peer);

@@ -20,10 +20,8 @@ Nic::Nic(World &world) : world_(world), sim_(world.sim), slots_(num_slots) {
   destinations_.resize(num_nodes);
   for (int slot = 0; slot < num_slots; ++slot) free_slots_.push_back(slot);
   for (int tag = 0; tag < num_tags; ++tag) free_tags_.push_back(uint16_t(tag));
-  for (int node = 0; node < num_nodes; ++node) {
-    sessions_[node].transmit = incarnation_register_;
-    destinations_[node].credit_limit = farm_window;
-  }
+  for (int node = 0; node < num_nodes; ++node) destinations_[node].credit_limit = farm_window;
+  start_sessions();
   open_.fill(-1);
   unassigned_since_.fill(-1);
   assignments_.assign(1024, {0, -1});
@@ -508,10 +506,23 @@ void Nic::declare_down(int destination) {
   send_hello(destination, true);
 }
 
+// INCARNATION holds the highest incarnation of any pair
+void Nic::raise_session(int destination, uint8_t floor) {
+  Session &session = sessions_[destination];
+  session.transmit = raise_incarnation(session.transmit, floor);
+  if (incarnation_later(session.transmit, incarnation_register_)) incarnation_register_ = session.transmit;
+}
+
+// every pair takes INCARNATION + 1 at once, because the model has no quiet time
+void Nic::start_sessions() {
+  uint8_t first = raise_incarnation(incarnation_register_, 0);
+  for (Session &session : sessions_) session.transmit = first;
+  incarnation_register_ = first;
+}
+
 void Nic::restart_pair(int destination, uint8_t floor) {
   Session &session = sessions_[destination];
-  if (session.used || (floor != 0 && incarnation_later(floor, session.transmit)))
-    session.transmit = raise_incarnation(session.transmit, floor);
+  if (session.used || (floor != 0 && incarnation_later(floor, session.transmit))) raise_session(destination, floor);
   session.used = false;
   session.syn = true;
   counters.add("pair restarts");
@@ -556,12 +567,12 @@ void Nic::restart() {
     target.wait_generation = generation;
     target.credit_limit = farm_window;
     Session &session = sessions_[node];
-    session.transmit = incarnation_register_;
     session.used = false;
     session.syn = true;
     session.link = LinkState::sync;
     session.receive.clear();
   }
+  start_sessions();
   descriptors_used_ = 0;
   unassigned_since_.fill(-1);
   assignments_.assign(1024, {0, -1});
@@ -850,7 +861,7 @@ void Nic::hello_received(int port, const ParsedFrame &frame) {
       counters.add("destinations resynchronised");
       destination_up(source);
     } else if (peer != 0 && incarnation_later(peer, session.transmit)) {
-      session.transmit = raise_incarnation(peer, 0);
+      raise_session(source, peer);
     }
   } else if (session.link == LinkState::down) {
     restart_pair(source, peer);

@@ -52,5 +52,13 @@ plant ack_sequence nic.cpp 'entry.sequence != header.sequence ||' ''
 plant ack_state nic.cpp 'if (!entry.outstanding || entry.destination' 'if (entry.destination'
 # receive window marks without checking for duplicates
 plant window_duplicate world.cpp 'return marks_\[sequence % size_\] ? duplicate : fresh;' 'return fresh;'
+# pairs start at INCARNATION rather than one above it
+plant pairs_at_register nic.cpp 'uint8_t first = raise_incarnation(incarnation_register_, 0);' 'uint8_t first = incarnation_register_;'
+# INCARNATION does not follow a raise of a pair
+plant register_follow nic.cpp 'if (incarnation_later(session.transmit, incarnation_register_)) incarnation_register_ = session.transmit;' ''
+# a farm node reboots above its register only, not above the sessions that its pair was raised to
+plant farm_register_follow farm.cpp 'if (incarnation_later(session.transmit, register_incarnation_)) register_incarnation_ = session.transmit;' ''
+# after a restart the farm repeats its ASSIGNs from the newest event only, not from the oldest one a link holds
+plant oldest_held world.cpp 'int64_t open = config.external_nic ? scoreboard.oldest_held(link) : -1;' 'int64_t open = -1;'
 
 exit $status

@@ -149,6 +149,7 @@ class Scoreboard {
     uint64_t latency_samples = 0;
   };
   Summary summarize(Time latency_bound) const;
+  int64_t oldest_held(int link) const;
   std::vector<std::string> errors;
 
  private:
@@ -203,6 +204,7 @@ class Nic {
   Totals totals() const;
   Counters counters;
   Session &session(int node) { return sessions_[node]; }
+  uint8_t incarnation() const { return incarnation_register_; }
 
  private:
   const Config &world_config() const;
@@ -295,6 +297,8 @@ class Nic {
   void drop_traffic(int destination, const char *reason);
   void declare_down(int destination);
   void restart_pair(int destination, uint8_t floor);
+  void raise_session(int destination, uint8_t floor);
+  void start_sessions();
 
   // buffer manager and sram
   void buffer_manager();
@@ -386,6 +390,7 @@ class FarmNode {
   void send(int port, Header header, const Bytes &body = Bytes());
   void send_hello(bool probe);
   void restart_transmit(uint8_t floor);
+  void raise_transmit(uint8_t floor);
   void maybe_request();
   void queue_assigns();
   void transmit_request(Request &request);

@@ -111,7 +111,65 @@ static void down_rule_tests(const Expect &expect) {
          "down rule: a lost path declares its node down within ten timeouts at a resend limit of 4");
 }
 
+static void incarnation_rule_tests(const Expect &expect) {
+  Config config = short_config(0);
+  config.nic_incarnation = 93;
+  World world(config);
+  int pairs_at_94 = 0;
+  for (int node = 0; node < config.farm_nodes; ++node) pairs_at_94 += world.nic.session(node).transmit == 94;
+  expect(pairs_at_94 == config.farm_nodes && world.nic.incarnation() == 94,
+         "incarnation rule: with INCARNATION 93 every pair starts at 94 and INCARNATION reads 94 (" +
+             std::to_string(pairs_at_94) + " pairs at 94, INCARNATION " + std::to_string(world.nic.incarnation()) +
+             ")");
+
+  // a farm restart raises the pair of node 3, which INCARNATION must follow
+  world.start();
+  world.sim.run_until(millisecond);
+  world.farm[3]->restart();
+  world.sim.run_until(millisecond + 100 * microsecond);
+  uint8_t raised = world.nic.session(3).transmit;
+  expect(world.nic.counters.get("pair restarts") == 1 && raised == 95 && world.nic.incarnation() == 95,
+         "incarnation rule: a pair raised to 95 by a farm restart raises INCARNATION to 95 (pair " +
+             std::to_string(raised) + ", INCARNATION " + std::to_string(world.nic.incarnation()) + ")");
+
+  // the request adds one and the pairs take one more, above every session that a node still holds
+  world.nic.restart();
+  int pairs_at_97 = 0;
+  for (int node = 0; node < config.farm_nodes; ++node) pairs_at_97 += world.nic.session(node).transmit == 97;
+  expect(pairs_at_97 == config.farm_nodes && world.nic.incarnation() == 97,
+         "incarnation rule: a transport restart after the raise starts every pair at 97 (" +
+             std::to_string(pairs_at_97) + " pairs at 97, INCARNATION " + std::to_string(world.nic.incarnation()) +
+             ")");
+  world.sim.run_until(config.duration + config.drain);
+  expect(world.passed() && world.nic.counters.get("destinations resynchronised") == uint64_t(config.farm_nodes),
+         "incarnation rule: every node resynchronises after the restart and every fragment is delivered or counted "
+         "lost\n" + world.report(0));
+}
+
+// A farm node whose pair a NIC restart has raised must reboot above that session, or the NIC takes its probe
+// for the session that it holds and never restarts its direction.
+static void farm_reboot_tests(const Expect &expect) {
+  Config config = short_config(0);
+  World world(config);
+  world.start();
+  world.sim.run_until(millisecond);
+  world.nic.restart();
+  world.sim.run_until(millisecond + 200 * microsecond);
+  uint8_t held = world.nic.session(3).receive.incarnation;
+  uint64_t restarts = world.nic.counters.get("pair restarts");
+  world.farm[3]->restart();
+  world.sim.run_until(millisecond + 300 * microsecond);
+  uint8_t probed = world.nic.session(3).receive.incarnation;
+  expect(world.nic.counters.get("pair restarts") == restarts + 1 && incarnation_later(probed, held),
+         "farm reboot: node 3 reboots above its raised session " + std::to_string(held) + " and the NIC restarts "
+         "the pair (now holds " + std::to_string(probed) + ")");
+  world.sim.run_until(config.duration + config.drain);
+  expect(world.passed(), "farm reboot: every fragment delivered or counted lost after the reboot\n" + world.report(0));
+}
+
 void run_transport_tests(const Expect &expect) {
+  incarnation_rule_tests(expect);
+  farm_reboot_tests(expect);
   down_rule_tests(expect);
   ack_rule_tests(expect);
   window_tests(expect);
@@ -139,7 +197,61 @@ static size_t frames_of_type(nic_model *model, uint8_t type, std::vector<nic_mod
   return count;
 }
 
+// After a restart of the NIC a farm node repeats its ASSIGNs from the oldest event that a link of the testbench
+// still holds, although another link has run ahead.
+static void api_reassign_tests(const Expect &expect) {
+  nic_model_config config;
+  nic_model_default_config(&config);
+  config.farm_nodes = 2;
+  config.assign_block = 4;
+  nic_model *model = nic_model_create(&config);
+  uint8_t payload[64];
+  nic_model_fragment_payload(0, 5, payload, sizeof payload);
+  nic_model_fragment(model, 0, 5, payload, sizeof payload, 10 * microsecond);
+  nic_model_fragment_payload(1, 400, payload, sizeof payload);
+  nic_model_fragment(model, 1, 400, payload, sizeof payload, 11 * microsecond);
+  nic_model_advance(model, 20 * microsecond);
+  std::vector<nic_model_header> seen;
+  std::vector<Bytes> bodies;
+  frames_of_type(model, message_assign, seen, bodies);
+  uint8_t before = 0;
+  for (auto &item : seen)
+    if (item.type == message_assign && item.source == 1) before = item.incarnation;
+
+  // the probe of a restarted NIC: SYN, KNOWN clear, a later incarnation
+  nic_model_header header{};
+  header.type = message_hello;
+  header.flags = flag_syn | flag_probe;
+  header.source = config.nic_node;
+  header.destination = 1;
+  header.incarnation = 9;
+  uint8_t frame[128];
+  size_t length = nic_model_encode_frame(&header, config.mac_prefix, uint64_t(config.mac_prefix) << 16 | config.nic_node,
+                                         nullptr, 0, frame, sizeof frame);
+  nic_model_tx_frame(model, 0, frame, length, 30 * microsecond);
+  nic_model_advance(model, 100 * microsecond);
+  seen.clear();
+  bodies.clear();
+  frames_of_type(model, message_assign, seen, bodies);
+  bool covered = false;
+  for (size_t index = 0; index < seen.size(); ++index) {
+    if (seen[index].type != message_assign || seen[index].source != 1 || seen[index].incarnation == before ||
+        bodies[index].size() < 8)
+      continue;
+    uint32_t first = 0, last = 0;
+    for (int i = 0; i < 4; ++i) {
+      first = first << 8 | bodies[index][i];
+      last = last << 8 | bodies[index][4 + i];
+    }
+    covered = covered || (first <= 5 && last >= 5);
+  }
+  expect(covered, "api: after the NIC's restart node 1 assigns event 5 again, which link 0 still holds while link 1 "
+                  "is at event 400");
+  nic_model_destroy(model);
+}
+
 void nic::run_api_tests(const Expect &expect) {
+  api_reassign_tests(expect);
   nic_model_config config;
   nic_model_default_config(&config);
   config.farm_nodes = 2;

@@ -53,6 +53,18 @@ void Scoreboard::accepted(int link, uint32_t event_number, uint16_t length, Time
   record.arrival = arrival;
 }
 
+int64_t Scoreboard::oldest_held(int link) const {
+  const auto &records = records_[link];
+  int64_t newest = -1;
+  for (size_t event = 0; event < records.size(); ++event) {
+    const Record &record = records[event];
+    if (!record.exists) continue;
+    if (record.deliveries == 0 && !record.lost) return int64_t(event);
+    newest = int64_t(event);
+  }
+  return newest < 0 ? -1 : newest + 1;
+}
+
 void Scoreboard::lost(int link, uint32_t event_number, const char *) {
   Record *record = find(link, event_number);
   if (!record) {
@@ -298,6 +310,11 @@ int64_t World::oldest_event() const {
     int64_t held = nic.oldest_in_fifo(link);
     if (queued >= 0) oldest = std::min(oldest, queued);
     if (held >= 0) oldest = std::min(oldest, held);
+
+    // The boards and the NIC of a testbench are outside the model. Their links advance apart, so a link still
+    // holds every event from its oldest fragment that is neither delivered nor lost, or from one past its newest.
+    int64_t open = config.external_nic ? scoreboard.oldest_held(link) : -1;
+    if (open >= 0) oldest = std::min(oldest, open);
   }
   return oldest;
 }

@@ -966,7 +966,7 @@ struct Watch {
   int burst_left = 0;
   uint64_t sent = 0, resent = 0, acked = 0, stale = 0, fillers = 0;
   uint64_t probes_checked = 0, probes_wrong = 0, probes_not_above = 0;
-  uint64_t late_resends = 0, acks_counted = 0, ack_queue_peak = 0;
+  uint64_t late_resends = 0, acks_counted = 0, data_counted = 0, ack_queue_peak = 0;
   uint64_t hellos = 0;
   std::array<uint64_t, num_ports> port_hellos{};
   std::array<double, num_ports> first_hello_ps{{-1, -1, -1, -1}};
@@ -1065,6 +1065,9 @@ void watch_from_nic(Phy &phy, const uint8_t *frame, size_t length) {
   if (type == 2 && destination == int(harness->setting("ack_count_node", -1)) &&
       phy.start_ps >= harness->setting("ack_count_from_ps"))
     ++watch.acks_counted;
+  if (type == 1 && !(flags & 0x40) && destination == int(harness->setting("data_count_node", -1)) &&
+      phy.start_ps >= harness->setting("data_count_from_ps"))
+    ++watch.data_counted;
 
   for (auto &node : watch.nodes) {
     if (node.id != destination) continue;
@@ -1172,7 +1175,8 @@ bool watch_get(const std::string &key, double &value) {
       {"ack_fillers", &watch.fillers},        {"probes_checked", &watch.probes_checked},
       {"probes_wrong", &watch.probes_wrong},  {"probes_not_above", &watch.probes_not_above},
       {"late_resends", &watch.late_resends},  {"acks_counted", &watch.acks_counted},
-      {"hellos_seen", &watch.hellos},         {"ack_queue_peak", &watch.ack_queue_peak}};
+      {"data_counted", &watch.data_counted},  {"hellos_seen", &watch.hellos},
+      {"ack_queue_peak", &watch.ack_queue_peak}};
   auto found = counts.find(key);
   if (found != counts.end()) {
     value = double(*found->second);

@@ -1626,8 +1626,8 @@ module tb_top;
     spi_read(16'h0312, restarts);
     tb_set("farm_restart 2", 1);
 
-    // the node stays quiet for its own quiet time, then its SYN restarts the NIC's window (PAIR_RESTARTS) and
-    // its probe the NIC's direction of the pair
+    // the node's probe of its new session restarts the NIC's window (PAIR_RESTARTS) and the NIC's direction of
+    // the pair. The farm model sends it at once, without a quiet time of its own
     limit = $realtime + 3000.0 * US;
     value = restarts;
     while (value == restarts && $realtime < limit) begin
@@ -1658,6 +1658,8 @@ module tb_top;
     tb_set("probe_check_from_ps", released);
     tb_set("ack_count_node", 2);
     tb_set("ack_count_from_ps", released);
+    tb_set("data_count_node", 2);
+    tb_set("data_count_from_ps", released);
     wait_resync(released);
     wait_us(50);
 
@@ -1675,6 +1677,10 @@ module tb_top;
     tb_check(step >= 8'd1 && step <= 8'd127, $sformatf("INCARNATION reads %0d after the core reset, not later than %0.0f",
                                                        value, tb_get("probe_above")));
     tb_check(tb_get("acks_counted") > 0, $sformatf("%0.0f ACKs to node 2 after the core reset", tb_get("acks_counted")));
+
+    // the reset emptied the assignment table, so DATA to node 2 needs an ASSIGN of node 2 delivered after it
+    tb_check(tb_get("data_counted") > 0, $sformatf("%0.0f first sends of DATA to node 2 after the core reset",
+                                                   tb_get("data_counted")));
     spi_read(16'h0311, value);
     tb_check(value == unknown, $sformatf("REQUESTS_UNKNOWN rose from %0d to %0d after the resynchronisation",
                                          unknown, value));

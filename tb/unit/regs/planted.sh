@@ -41,6 +41,7 @@ plant counter_increment nic_upset_log.sv "counter_fixed[31:0] + 32'd1;" "counter
 plant monitor_present nic_regs_copy.sv "window_end ? voted.monitor_seen | change : voted.clock_present" "'1" smoke
 plant unknown_output nic_regs.sv "assign spi_miso = miso_voted;" "assign spi_miso = 1'bx;" smoke
 plant count_step nic_upset_log_copy.sv "next.step = 3'd0;" "next.step = voted.step;" smoke
+plant incarnation_follow nic_regs_copy.sv "!used_ahead[7]) next.settings.incarnation = used;" "!used_ahead[7]) next.settings.incarnation = voted.settings.incarnation;" smoke
 plant shared_monitor_cone nic_regs.sv "assign monitor[k][m] = beacon[m][k];" "assign monitor[k][m] = beacon[m][0] ^ beacon[m][1];" netlist
 
 if [ -n "$missed" ]; then

@@ -88,6 +88,11 @@ module tb_nic_regs;
   logic [3:0] phy_rst_n;
   logic [2:0] rst_supervisor;
 
+  // the packetizer's highest incarnation in use, one value a copy, zero while the core domain is in reset
+  logic [2:0][7:0] used_copies = '0;
+  logic [2:0][7:0] incarnation_used;
+  assign incarnation_used = domain_reset[0] ? '0 : used_copies;
+
   // every walk done, ports 0 and 2 up, links 0, 1, 5 and 7 locked, sram ready
   assign status_value = {10'h3FF, 4'h5, 8'hA3, 1'b1};
 
@@ -110,7 +115,8 @@ module tb_nic_regs;
     .spi_sck(spi_sck), .spi_cs_n(spi_cs_n), .spi_mosi(spi_mosi), .spi_miso(spi_miso), .phy_rst_n(phy_rst_n),
     .settings(settings), .status({3{status_value}}),
     .bus_address(bus_address), .bus_request(bus_request), .bus_ack({3{bus_ack}}), .bus_data({3{source_data}}),
-    .report_valid(report_valid), .report_ready(report_ready), .report_data(report_data)
+    .report_valid(report_valid), .report_ready(report_ready), .report_data(report_data),
+    .incarnation_used(incarnation_used)
   );
 
   // checks
@@ -165,6 +171,20 @@ module tb_nic_regs;
       $display("ERROR %0t MISO not zero before the data: 0x%08h", $time, in[63:32]);
     end
     data = in[31:0];
+  endtask
+
+  // a raise of the packetizer's incarnation, seen by every register copy in the next clock
+  task automatic raise_used(input logic [7:0] incarnation, input logic [7:0] expected, input string what);
+    logic [31:0] register;
+    @(posedge clk_core);
+    used_copies <= {3{incarnation}};
+    @(posedge clk_core);
+    #1;
+    check({what, ", copy a in the next clock"}, 32'(settings[0].incarnation), 32'(expected));
+    check({what, ", copy b in the next clock"}, 32'(settings[1].incarnation), 32'(expected));
+    check({what, ", copy c in the next clock"}, 32'(settings[2].incarnation), 32'(expected));
+    spi_read(ADDR_INCARNATION, register);
+    check({what, ", INCARNATION"}, register, 32'(expected));
   endtask
 
   // reports come in on the channel of the core clock
@@ -443,6 +463,46 @@ module tb_nic_regs;
     check("INCARNATION after a core reset", value, 32'd2);
     spi_read(ADDR_TRANSPORT_RESTARTS, value);
     check("TRANSPORT_RESTARTS", value, 32'd1);
+
+    // INCARNATION follows the highest incarnation in use whenever that one is later in serial order
+    spi_write(ADDR_INCARNATION, 32'hF0);
+    spi_read(ADDR_INCARNATION, value);
+    check("INCARNATION written while no incarnation is in use", value, 32'hF0);
+    raise_used(8'hF1, 8'hF1, "pairs take INCARNATION + 1");
+    raise_used(8'hF8, 8'hF8, "a pair raised to 0xF8");
+    raise_used(8'h05, 8'h05, "a raise past 0xFF");
+    spi_write(ADDR_INCARNATION, 32'h03);
+    spi_read(ADDR_INCARNATION, value);
+    check("INCARNATION written earlier than the incarnation in use", value, 32'h05);
+    spi_write(ADDR_INCARNATION, 32'h40);
+    spi_read(ADDR_INCARNATION, value);
+    check("INCARNATION written later than the incarnation in use", value, 32'h40);
+    @(posedge clk_core);
+    used_copies <= {8'h90, 8'h41, 8'h41};
+    #(500);
+    spi_read(ADDR_INCARNATION, value);
+    check("INCARNATION follows the vote of the copies in use", value, 32'h41);
+
+    // a request adds one to the highest incarnation used, and 0xFF goes to 1
+    raise_used(8'hA0, 8'hA0, "a pair raised to 0xA0");
+    raise_used(8'hFF, 8'hFF, "a pair raised to 0xFF");
+    resets_seen = '0;
+    spi_write(ADDR_CONTROL, 32'h0001_0000);
+    used_copies = '0;
+    #(1000);
+    check("domains reset by a core request at incarnation 0xFF", 32'(resets_seen), 32'h003);
+    spi_read(ADDR_INCARNATION, value);
+    check("INCARNATION after a core reset at 0xFF", value, 32'd1);
+    raise_used(8'h02, 8'h02, "pairs take INCARNATION + 1 after the core reset");
+    raise_used(8'h03, 8'h03, "a pair raised after the core reset");
+    resets_seen = '0;
+    spi_write(ADDR_CONTROL, 32'h0001_0000);
+    used_copies = '0;
+    #(1000);
+    spi_read(ADDR_INCARNATION, value);
+    check("INCARNATION after a core reset that follows a raise", value, 32'd4);
+    spi_read(ADDR_TRANSPORT_RESTARTS, value);
+    check("TRANSPORT_RESTARTS after three requests", value, 32'd3);
 
     // MDIO_COMMAND keeps its fields and reads zero in the unused bits
     spi_write(ADDR_MDIO_COMMAND, 32'h1C00_0000);

@@ -237,3 +237,23 @@ The rule is that a report still in the log when the clear of its domain arrives 
 | `tb_nic_regs` | FAIL, 8 errors of 94 checks | PASS, 94 checks |
 
 `tb/unit/regs/ooc.sh` on seed 1 gave 112.74 MHz (111.51 on the previous RTL) and the netlist check passes 760 protected bits, on a version that also tested the report in its decision clock. The final version was only synthesized (netlist check passing), not placed. The recount and the restarted walk cost about 95 LUT4 in each log copy (694 to 789). Not checked: clears of more than two domains in one walk, and the top-level case with the mix of SRAM errors and resets was not run again.
+
+## INCARNATION against the packetizer's incarnation in use
+
+The register port takes the packetizer's highest incarnation in use (`incarnation_used`, three copies, voted) and moves INCARNATION to it in the next core clock whenever it is later in serial order. The unit testbench left that input unconnected until now, so the rule was shown only by a run that was not kept. `tb_nic_regs` now drives the three copies, holds them at zero while the core domain is in reset, as the packetizer does, and checks:
+
+| Step | Expected |
+|---|---|
+| INCARNATION written 0xF0 while no incarnation is in use | 0xF0 |
+| incarnation in use 0xF1, then 0xF8, then 0x05 (past 0xFF) | each in all three copies in the next clock and over SPI |
+| INCARNATION written 0x03 while 0x05 is in use | 0x05, the later of the two |
+| INCARNATION written 0x40 while 0x05 is in use | 0x40 |
+| copies in use 0x41, 0x41 and 0x90 | 0x41, the voted value |
+| incarnation in use 0xA0, then 0xFF, then a core reset request | 0xFF, then 1 |
+| incarnation in use 2, then 3, then a core reset request | 4, TRANSPORT_RESTARTS 3 |
+
+`tb/unit/regs/run.sh` passes all five steps with 130 checks in Icarus and Verilator. The new row `incarnation_follow` of `tb/unit/regs/planted.sh` keeps INCARNATION at its own value where it should take the one in use. It was run alone in the same way as the script runs it: lint passed, and both smoke runs failed with 32 errors, the first of them
+
+    ERROR 956895000 pairs take INCARNATION + 1, copy a in the next clock: read 0x000000f0, expected 0x000000f1
+
+The whole of `planted.sh` was not run again, so the other seven rows were last seen caught in the runs above.

@@ -686,3 +686,44 @@ By the transport section (Transport restart) a node is probed after the quiet ti
 The case now ends about 6 ms earlier, so fewer fragments are checked in it. The planted input `silent_node` cuts the fabric path to node 2 at the release, so that node never answers, and shows that the check still fails when an answer is missing. No RTL was changed, so no unit testbench, lint, netlist check or out-of-context run was repeated. `top_reset_core` and `top_reset_tag` were run on this testbench without the change of the section before this one and failed as before (port 3 FRAMES_RECEIVED rose by 75, the models saw 76, and RECEIVE_OVERFLOWS read 1 on port 3).
 
 The prints also showed that the design waits 30 ticks of 64 us (1.92 ms) after a pair's first probe, because it doubles the period when the probe is sent, and that it counts HELLO_PERIOD in whole ticks of 64 us, so the default of 1,000 us acts as 960 us. The register map gives the period in microseconds, doubled after each unanswered probe. Neither point was pursued.
+
+# A farm restart that raises a pair
+
+The case restarts farm node 2 60 us into traffic and expects the NIC to restart its direction of the pair (PAIR_RESTARTS rises) and raise it from 2 to 3, with INCARNATION following to 3. On commit d4b9fb0 PAIR_RESTARTS did not rise within 3 ms. The RTL was right, and the fault was in the transport model's farm node, which the harness plays.
+
+Node 2 is created with incarnation 3. The NIC's first probe after the power-on quiet time (SYN, KNOWN clear) makes it restart its own direction, and because its session had carried ASSIGNs before, it raises to 4. The model's reboot then took one above the incarnation that the node was created with, 3 + 1 = 4, which the NIC already held. The probe was not later than the held incarnation, so the NIC rightly took it as no restart (HELLO, step 1) and answered holding 4, which the node took as the end of its own resynchronisation. Lines from temporary prints of the harness, the filter and the packetizer:
+
+    frame 3317.257 us to nic port 0: type 6 flags 90 source 2 destination 1023 incarnation 4 peer 0
+    filter classify HELLO syn 1 incarnation 4 | known 1 held 4 sync 0
+    pkt pair probe 1 syn 1 known 0 fresh 0 incarnation 4 | link UP, incarnation 2, next_seq 26, restart 0
+    frame 3323.778 us from nic port 1: type 6 flags 20 source 1023 destination 2 incarnation 2 peer 4
+
+The transport section states that both ends run the same rules, that the INCARNATION register follows every raise so that a restart starts above every session that a peer may still hold (Sessions), and that a reboot of a farm node is a transport restart that takes INCARNATION + 1 (Transport restart). This is CE-INC-COLLIDE with the roles exchanged. The farm node's register now follows every raise of its pair, so node 2 reboots at 5 and the NIC restarts the pair, raises it to 3 and sets INCARNATION to 3.
+
+With the pair raised, the case failed on 5 fragments (3 on seed 2) neither delivered nor counted lost. They were committed about 630 us after the core reset's resynchronisation on links 0, 2, 4, 5 and 6 for events 49 to 54, whose block belongs to node 3, and waited unassigned at the heads of their FIFOs until the end. The core reset empties the assignment table, and a farm node that learns of the restart repeats its ASSIGNs from two blocks below the oldest event still held. The model took that event from its own boards, which the harness does not use, so it started from the newest event committed on any link, and link 3 had run 64 events ahead of the others (the boards' event horizon). The model now also takes, for each link, its oldest fragment that is neither delivered nor lost, or one past its newest (`runs/model/unit-tests.md`). The four missing fragments of commit d4b9fb0 were probably lost the same way, which was not traced.
+
+The case now also checks that node 2 gets DATA after the core reset. The reset emptied the assignment table, so that DATA needs an ASSIGN of node 2 delivered after the reset, besides the ACKs to node 2 that were checked before. To show that the case catches a register port that does not follow the packetizer, it was run on a build whose INCARNATION keeps its own value where it should take the incarnation in use (`incarnation_follow` of `tb/unit/regs/planted.sh`). The restart after the core reset then reuses 3, node 2's requests carry no SYN and are dropped as unknown:
+
+    FAIL 3367.429 us: INCARNATION reads 1 after node 2 restarted, 3 expected (highest on the wire 3)
+    FAIL 7552.960 us: 1029 of 1029 HELLO probes after the core reset not later than incarnation 3
+    FAIL 7559.590 us: 0 ACKs to node 2 after the core reset
+    FAIL 7559.590 us: 0 first sends of DATA to node 2 after the core reset
+    FAIL 7566.220 us: REQUESTS_UNKNOWN rose from 17 to 68 after the resynchronisation
+
+| Run | Result | Checks passed, failed | Simulated | Wall |
+|---|---|---|---|---|
+| commit d4b9fb0, seed 1 | FAIL: PAIR_RESTARTS, INCARNATION reads 2, 4 fragments missing | 6282, 3 | 10.9 ms | 790 s |
+| farm node register mended, seed 1 | FAIL: 5 fragments missing | 279, 1 | 7.6 ms | 634 s |
+| farm node register mended, seed 2 | FAIL: 3 fragments missing | 345, 1 | 7.6 ms | 644 s |
+| both model mends, seed 1 | PASS | 989, 0 | 7.6 ms | 531 s |
+| both model mends, seed 2 | PASS | 1013, 0 | 7.6 ms | 538 s |
+| both model mends, register port planted, seed 1 | FAIL, as above | 295, 7 | 7.6 ms | 511 s |
+
+The other cases that run the farm model through a restart were run on the final build of this change, which holds none of the testbench changes of the sections above, seed 1: `top_smoke` PASS (645, latency 35.31 us), `top_incarnation_write` PASS (22), `top_reset_core` and `top_reset_tag` FAIL (317, 1) on FRAMES_RECEIVED of port 3 one short, and `top_core_reset_tx` FAIL (12,717, 1) on one farm node that answered only after 8 ms, each failing as before. `top_farm_restart` passed before and after, but with the old farm model its node 2 never resynchronised. It passes on delivery alone, because the case counts every fragment of the restarted node as possibly lost:
+
+| top_farm_restart, seed 1 | Checks passed | DATA_RESENT | TAGS_IN_USE after the drain | SLOTS_IN_USE |
+|---|---|---|---|---|
+| commit d4b9fb0 | 1731 | 949 | 146 | 151 |
+| this change | 736 | 0 | 0 | 5 (idle) |
+
+No RTL changed, so no unit testbench of the RTL, no netlist check and no timing run was repeated. The rest of the `full` list was not run on this build.

@@ -56,7 +56,7 @@ A scan read becomes stale, and its decision and write-back are dropped, when por
 Packing rate
 ------------
 
-Apart from its payload words, a fragment that was looked up ahead costs the packer three clocks: the end of the previous fragment, the decision and the chunk header, in which the header word also leaves the FIFO. A fragment that opens a slot spends three clocks on the TIME, SLOT and DEST writes instead of the chunk header clock, and the chunk header is written in the third of them. A fragment that was not looked up ahead (after an idle packer, or after a last chunk of fewer than five words) costs seven clocks more, ten in all: the end of the previous fragment, a clock to load the header and one to reduce it, six for the link table reads and the lookup, which run side by side and end with the decision, and the chunk header. A full slot is closed at the end of its last fragment, and a fragment for another destination closes the open slot first. A close waits for the path to read the fields of the closed slot, behind the operation in progress and the table operations that come before closes. A slot costs the path a close and a SEND, 32 clocks together, and every acknowledgment of a DATA frame another table operation, so slots of one or two short fragments are limited by the path and not by the packer.
+Apart from its payload words, a fragment that was looked up ahead costs the packer three clocks: the end of the previous fragment, the decision and the chunk header, in which the header word also leaves the FIFO. A fragment that opens a slot spends three clocks on the TIME, SLOT and DEST writes instead of the chunk header clock, and the chunk header is written in the third of them. A fragment that was not looked up ahead (after an idle packer, or after a last chunk of fewer than five words) costs seven clocks more, ten in all: the end of the previous fragment, a clock to load the header and one to reduce it, six for the link table reads and the lookup, which run side by side and end with the decision, and the chunk header. A full slot is closed at the end of its last fragment, and a fragment for another destination closes the open slot first. The fields of the closed slot are read on port B of the link table while the path serves other operations, and the close then waits for the path behind the operation in progress and the table operations that come before closes. A slot costs the path a close and a SEND, 23 clocks together, and every acknowledgment of a DATA frame another table operation, so slots of one or two short fragments are limited by the path and not by the packer.
 
 .. list-table:: Packing 192 fragments of 120 bytes from eight links (rate phase of ``tb_nic_packetizer``)
    :header-rows: 1
@@ -66,17 +66,17 @@ Apart from its payload words, a fragment that was looked up ahead costs the pack
    * - payload
      - 15.0
    * - end of fragment (waiting for the previous close included)
-     - 2.6
+     - 1.8
    * - open
-     - 2.0
+     - 2.1
    * - decision
      - 1.1
    * - close and close wait
      - 1.6
    * - chunk header and idle
-     - 0.4
+     - 0.3
    * - total
-     - 22.8
+     - 21.9
 
 The rated point is a mean fragment of 120 bytes (15 payload words) from eight links at 2.4 Gb/s, 2.5 M fragments a second, which leaves 32 core clocks a fragment, and the links' peak leaves 22.7.
 
@@ -122,7 +122,7 @@ Every change to the destination table goes through one read-modify-write path, o
      - every 256 clocks
      - corrects one pool word, link word and ring word
 
-The path alternates SEND with the other operations when both wait. Pair events, destination events, credit updates, walk checks, slot closes and scrubs are served in that order. A SEND takes 18 core clocks, a table operation 9 to 11 without its HELLO or RETIRE, and a slot close 14.
+The path alternates SEND with the other operations when both wait. Pair events, destination events, credit updates, walk checks, slot closes and scrubs are served in that order. A SEND takes 13 core clocks (16 when the ring head is not held), a table operation 8 to 10 without its HELLO or RETIRE, and a slot close 10. Three reads run ahead of the operation that needs them. The ring head is read whenever the path leaves the ring port alone and is held once it is clean, and a destination put into an empty ring is held at once. Only a write into an empty ring reaches the head entry, so a held head stays valid until a SEND takes it. The DEST, COUNT, SLOT and TIME fields of a closed slot are read on port B of the link table as soon as the close is pending, and a close is taken only once its destination is known. The packer picks no link with a close pending, so the fields cannot change before the close is taken. A SEND reads its head descriptor while the decision waits for its registered comparisons, and the read counts only if the second word was clean. ALLOC follows in the clock in which the descriptor is found clean, and FINISH waits only for changes of the link state, sequence number, credit limit, list length and the ring, wait and restriction flags. A read word with an error is written back corrected and read again, as in every other read of the path.
 
 Declaring a destination down sets its link state to DOWN, walks its list and releases every queued slot to the buffer manager (SLOTS_DROPPED_DOWN), and sends RETIRE. A pair restart (HELLO step 1) drops the queued slots in the same way (SLOTS_DROPPED_RESTART), retires the old session if the pair was UP, raises the incarnation if the session was used, and restarts at sequence number 0 with SYN and a credit limit of 512. A HELLO answer to a pair in DOWN restarts it in the same way and brings it UP (step 5). An answer in SYNC that holds the current incarnation brings the pair UP and tells the filter with command 1 (step 4). A probe is answered with the incarnation and SYN as they are after the operation (step 3). Every raise of an incarnation is passed on as ``incarnation_used``, which the INCARNATION register follows.
 
@@ -285,11 +285,11 @@ Every memory has its output register on (two-clock reads). The copies decide on 
 Protected state
 ---------------
 
-Triplicated with voted feedback in ``copy_a``, ``copy_b`` and ``copy_c`` of ``nic_packetizer_copy``: the open, unassigned, late, restriction and cap-wait flags of each link and its fragment ready, the packer state with the fill, fragment count, destination and restriction of the current link, the lookahead stage with the link, fill and fragment count of the next one, the chunk in progress and the plan of the next chunk, the slot write buffer pointers, the link table scan and its stale flags, the stream holding flags and readies, the assignment port and ASSIGN writer, the path state with the registered comparisons of the working words, the free descriptor head and count with its threshold flags, the ring head and tail, READY_SLOTS, the pending slot closes, the destination walk, the scrub pointers, the probe clock and spacing, the highest incarnation and the output valid flags. The memory port controls, the changes of the working words, the credit hold, the counter increments and the upset report are registers of each copy that are recomputed every clock from the voted state, so they have no voter of their own. The sum of the FIFO levels is voted state.
+Triplicated with voted feedback in ``copy_a``, ``copy_b`` and ``copy_c`` of ``nic_packetizer_copy``: the open, unassigned, late, restriction and cap-wait flags of each link and its fragment ready, the packer state with the fill, fragment count, destination and restriction of the current link, the lookahead stage with the link, fill and fragment count of the next one, the chunk in progress and the plan of the next chunk, the slot write buffer pointers, the link table scan and its stale flags, the stream holding flags and readies, the assignment port and ASSIGN writer, the path state with the registered comparisons of the working words, the free descriptor head and count with its threshold flags, the ring head and tail, READY_SLOTS, the pending slot closes, the destination walk, the scrub pointers, the probe clock and spacing, the highest incarnation, the held ring head, the close read ahead with its destination and step, the early descriptor read flag and the output valid flags. The memory port controls, the changes of the working words, the credit hold, the counter increments and the upset report are registers of each copy that are recomputed every clock from the voted state, so they have no voter of their own. The sum of the FIFO levels is voted state.
 
-The data path holds, once: the head register, the codewords of its event number and its arrival field, the reduced header, the working destination words, the current slot and the slot of the looked-up link, the stream holding registers, the reduced ASSIGN range and the next assignment entry, the slot write buffer and the request, release and HELLO output registers. Every one of them holds codewords. The data path also registers the syndromes of the words that the copies check by parity and the memory, address and syndrome fields of the upset report, which are diagnostic data and not triplicated. The memory ports, the data path controls and the changes of the working words take the vote of the three copies. Voter disagreements are reported for the packer and path states, the free descriptor head and count, the ring pointers, READY_SLOTS and the open slot flags.
+The data path holds, once: the head register, the codewords of its event number and its arrival field, the reduced header, the working destination words, the current slot and the slot of the looked-up link, the SLOT and TIME codewords of a closed slot, the stream holding registers, the reduced ASSIGN range and the next assignment entry, the slot write buffer and the request, release and HELLO output registers. Every one of them holds codewords. The data path also registers the syndromes of the words that the copies check by parity and the memory, address and syndrome fields of the upset report, which are diagnostic data and not triplicated. The memory ports, the data path controls and the changes of the working words take the vote of the three copies. Voter disagreements are reported for the packer and path states, the free descriptor head and count, the ring pointers, READY_SLOTS and the open slot flags.
 
 Verification
 ------------
 
-``tb/unit/pkt/run.sh`` lints the unit in Verilator (``-Wall``), Icarus and yosys read_slang and runs the smoke test ``tb_nic_packetizer`` in Verilator. The three copies leave reset one clock apart. The test checks the initialisation walk, the quiet time with INCARNATION written during it and the incarnation that the pairs take at its end, the probes of SYNC pairs and their spacing, answers that bring pairs up, packing of 320 fragments with one corrected header and a stalled write stream, the round-robin order over four destinations, the packing rate of 192 fragments of 120 bytes from all links at once (at most 24 clocks a fragment), a destination that runs out of credit and its credit updates, the resend limit with queued slots, a fragment for a down destination, the revival of a down pair, an unassigned fragment, the credit wait time, a peer restart, an ASSIGN inside one block (ASSIGN_PARTIAL + 1), a probe event, single errors planted in the destination and assignment tables, a single error planted in the link table, which must be reported and written back corrected by the scan, and at the end that every slot taken from the free slot stream was allocated or released, except the one held for the next slot. Every slot is parsed at its ALLOC against the fragments sent, and sequence numbers, credit limits, incarnations and SYN are checked. ``tb/unit/pkt/planted.sh`` plants bugs one at a time and requires the run to fail on each. Synthesis and timing runs are recorded in ``runs/pkt``.
+``tb/unit/pkt/run.sh`` lints the unit in Verilator (``-Wall``), Icarus and yosys read_slang and runs the smoke test ``tb_nic_packetizer`` in Verilator. The three copies leave reset one clock apart. The test checks the initialisation walk, the quiet time with INCARNATION written during it and the incarnation that the pairs take at its end, the probes of SYNC pairs and their spacing, answers that bring pairs up, packing of 320 fragments with one corrected header and a stalled write stream, the round-robin order over four destinations, the packing rate of 192 fragments of 120 bytes from all links at once (at most 24 clocks a fragment), the path rate of 192 more with an acknowledgment event for every ALLOC (at most 31 busy clocks a slot), a destination that runs out of credit and its credit updates, the resend limit with queued slots, a fragment for a down destination, the revival of a down pair, an unassigned fragment, the credit wait time, a peer restart, an ASSIGN inside one block (ASSIGN_PARTIAL + 1), a probe event, single errors planted in the destination and assignment tables, a single error planted in the link table, which must be reported and written back corrected by the scan, and at the end that every slot taken from the free slot stream was allocated or released, except the one held for the next slot. Every slot is parsed at its ALLOC against the fragments sent, and sequence numbers, credit limits, incarnations and SYN are checked. ``tb/unit/pkt/planted.sh`` plants bugs one at a time and requires the run to fail on each. Synthesis and timing runs are recorded in ``runs/pkt``.

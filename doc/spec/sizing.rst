@@ -215,16 +215,16 @@ Each fragment must leave within 50 us after its last word arrives, resends excep
      - payload words + 3 (end, decision, chunk header), + 2 when it opens a slot
      - 18 to 20 clocks
    * - path cost a slot
-     - SEND 18 + close 14 + acknowledgment event 9
-     - 41 clocks
+     - SEND 13 + close 10 + acknowledgment event 8
+     - 31 clocks
    * - fragments a slot, ASSIGN block of 4 events
      - measured in ``top_rated_load``
      - 1.23
    * - path load
-     - 2.5 M/s / 1.23 x 41 clocks
-     - 83 M clocks/s
+     - 2.5 M/s / 1.23 x 31 clocks
+     - 63 M clocks/s
 
-The packer keeps up with the links' peak at the rated sizes, so a burst of the boards becomes slots at the links' rate and N counts it correctly. The destination table path does not keep up with the rated point: at 1.23 fragments a slot it needs 83 M of its 80 M clocks a second, and it sets the throughput (about 2.2 Gb/s in ``top_rated_load``) rather than the packer. The fragment window of the boards (below) then holds them back, which keeps the latency within the bound but leaves part of the offered load at the boards.
+The packer keeps up with the links' peak at the rated sizes, so a burst of the boards becomes slots at the links' rate and N counts it correctly. The destination table path keeps up with the rated point too: at 1.23 fragments a slot it needs 63 M of its 80 M clocks a second (79 %).
 
 Each board may have at most 6 fragments beyond what ``freed_blocks`` covers (LVDS link), and ``freed_blocks`` stands still while credit is held. When the hold rises, the boards may therefore still send at most 6 fragments and at most 512 words each. For fragments up to 2,040 bytes the word window is the tighter one, 132 full slots over eight links, which arrive at the links' rate of 7.5 M words/s each, so over at least 68.3 us. In that time the four ports send 68.3 / 0.636 = 107 slots, so N can exceed T by at most 132 - 107 = 25 slots. For rated fragments of at most 180 bytes the fragment window is the tighter one, 48 fragments of at most 23 payload words, 36 full slots over at least 6 x 3.27 us = 19.6 us, in which the ports send 30, so the overshoot is 6 slots. The resends (1 %) and the acknowledgment frames that the ports send between first transmissions stretch the time of each slot by (3.18 + 5.25) / 318, to 0.653 us.
 

@@ -84,7 +84,7 @@ module nic_packetizer
   logic [4:0]                   pool_errors;
   logic                         slot_error;
   logic [71:0]                  word0_code, word1_code;
-  logic [LINK_CODE_W-1:0]       current_slot, slot_hold, enqueue_slot, link_a_fixed, link_b_fixed, ahead_slot;
+  logic [LINK_CODE_W-1:0]       current_slot, slot_hold, enqueue_slot, enqueue_time, link_a_fixed, link_b_fixed, ahead_slot;
   logic [EVENT_CODE_W-1:0]      event_word;
   logic [CREDIT_CODE_W-1:0]     credit_word;
   logic [PAIR_CODE_W-1:0]       pair_word;
@@ -422,6 +422,7 @@ module nic_packetizer
       ahead_slot <= '0;
       slot_hold <= '0;
       enqueue_slot <= '0;
+      enqueue_time <= '0;
       link_a_fixed <= '0;
       link_b_fixed <= '0;
       event_word <= '0;
@@ -456,6 +457,7 @@ module nic_packetizer
       if (control.slot_fetch_ahead) ahead_slot <= link_a_read;
       if (control.slot_take) slot_hold <= free_slot_data;
       if (control.enqueue_slot) enqueue_slot <= link_b_read;
+      if (control.enqueue_time) enqueue_time <= link_b_read;
       link_a_fixed <= link_a_correct;
       link_b_fixed <= link_b_correct;
       event_word <= control.event_take ? event_data : event_fixed;
@@ -656,7 +658,7 @@ module nic_packetizer
     .enable_a(memory.pool_enable),
     .write_a(memory.pool_write),
     .address_a(memory.pool_address),
-    .write_data_a(memory.pool_clear ? '0 : memory.pool_correct ? pool_fixed : {pool_words, link_b_read, enqueue_slot}),
+    .write_data_a(memory.pool_clear ? '0 : memory.pool_correct ? pool_fixed : {pool_words, enqueue_time, enqueue_slot}),
     .read_data_a(pool_read),
     .clk_b(clk_core),
     .enable_b(1'b0),

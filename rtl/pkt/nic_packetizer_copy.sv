@@ -282,7 +282,7 @@ module nic_packetizer_copy
   // registered outputs, recomputed every clock from the voted state
   memory_ports_t                       memory_next;
   word_changes_t                       changes_next;
-  logic                                changes_pending;
+  logic                                changes_pending, finish_pending;
   logic                                fragment_ready_next;
   logic                                hold_next;
   upset_report_t                       upset_next;
@@ -959,9 +959,10 @@ module nic_packetizer_copy
       // destination table path
       ready_now = word0.link == LINK_UP && voted.word_ready;
       send_ok = voted.ring_some && !voted.request_valid && enable;
+      // a close is taken once its destination is read and decided once its other fields are
       table_request = (voted.pair_full && voted.pair_settled) || (voted.event_full && voted.event_settled) ||
                       (voted.credit_full && voted.credit_settled) || voted.check_pending ||
-                      ((voted.enqueue_pending || voted.flush_pending) && voted.pool.some);
+                      (voted.close_known && voted.pool.some);
       if (voted.scrub_timer == 8'hFF) next.scrub_due = 1'b1;
       next.scrub_timer = voted.scrub_timer + 1'b1;
 
@@ -987,13 +988,41 @@ module nic_packetizer_copy
       // a decision waits one clock while a word it reads is corrected in its register
       case (voted.path)
         PATH_DECIDE: stall = word_single || !voted.word_flags || (voted.op == OP_EVENT && event_single) ||
-                             (voted.op == OP_CREDIT && credit_single) || (voted.op == OP_PAIR && pair_single);
-        PATH_FINISH: stall = word_single || changes_pending || !voted.word_flags;
+                             (voted.op == OP_CREDIT && credit_single) || (voted.op == OP_PAIR && pair_single) ||
+                             (voted.op == OP_ENQUEUE && !voted.close_ready);
+        PATH_FINISH: stall = word_single || finish_pending || !voted.word_flags;
         PATH_HELLO: stall = changes_pending || !voted.word_flags;
         // the head of the list is taken from the second word
-        PATH_POOL_DATA, PATH_ALLOC, PATH_REREAD: stall = word_single;
+        PATH_POOL_DATA, PATH_REREAD: stall = word_single;
         default: stall = 1'b0;
       endcase
+
+      // The ring head is read ahead in the states in which the path leaves the ring port alone and held once it is
+      // clean, and a word with an error is left for the SEND to read again and correct. Only a write into an empty
+      // ring reaches the head entry, so a held head stays valid until a SEND takes it.
+      if (voted.ring_wait != 2'd0) begin
+        next.ring_wait = voted.ring_wait - 1'b1;
+        if (voted.ring_wait == 2'd1 && !ring_single) begin
+          source_use[5] = 1'b1;
+          next.ring_held = 1'b1;
+          next.ring_head_dest = ring_read[NODE_W-1:0];
+        end
+      end else if (voted.ring_some && !voted.ring_held && voted.path != PATH_IDLE && voted.path != PATH_RING_DATA &&
+                   voted.path != PATH_FINISH && voted.path != PATH_SCRUB_DATA) begin
+        memory_next.ring_enable = 1'b1;
+        memory_next.ring_address = voted.ring_head[NODE_W-1:0];
+        next.ring_wait = 2'd3;
+      end
+
+      // A SEND reads its head descriptor while the decision waits for the registered comparisons. The read counts
+      // only when the second word was clean, because only then was its address the head that the decision takes.
+      if (voted.path == PATH_DECIDE && voted.op == OP_SEND && !voted.word_flags) begin
+        memory_next.pool_enable = 1'b1;
+        memory_next.pool_address = word1.head;
+        memory_next.next_enable = 1'b1;
+        memory_next.next_address = word1.head;
+        next.pool_early = !word1_single;
+      end
 
       // The path decides as if it did not stall, and a stall puts back what the path changed. This keeps the
       // parity checks, which come late, out of the decision logic and leaves them only a final choice.
@@ -1029,9 +1058,19 @@ module nic_packetizer_copy
           end else if (send_ok && (!voted.last_send || !(table_request || voted.scrub_due))) begin
             next.op = OP_SEND;
             next.last_send = 1'b1;
-            memory_next.ring_enable = 1'b1;
-            memory_next.ring_address = voted.ring_head[NODE_W-1:0];
-            next.path = PATH_RING_DATA;
+            next.ring_held = 1'b0;
+            next.ring_wait = '0;
+            if (voted.ring_held) begin
+              next.ring_head = voted.ring_head + 1'b1;
+              next.op_dest = voted.ring_head_dest;
+              memory_next.dest_enable = 1'b1;
+              memory_next.dest_address = voted.ring_head_dest;
+              next.path = PATH_DEST_DATA;
+            end else begin
+              memory_next.ring_enable = 1'b1;
+              memory_next.ring_address = voted.ring_head[NODE_W-1:0];
+              next.path = PATH_RING_DATA;
+            end
           end else if (table_request) begin
             next.last_send = 1'b0;
             next.path = PATH_DEST_DATA;
@@ -1070,17 +1109,14 @@ module nic_packetizer_copy
               next.op = OP_CHECK;
               next.op_dest = voted.check_dest;
             end else begin
-              // a slot close reads its link's fields on port B of the link table first
+              // a slot close, with the fields of its link read ahead on port B
               next.op = OP_ENQUEUE;
-              next.op_link = voted.enqueue_pending ? voted.enqueue_link : voted.flush_target;
-              next.op_from_flush = !voted.enqueue_pending;
-              port_b_path = 1'b1;
-              memory_next.link_b_enable = 1'b1;
-              memory_next.link_b_address = {FIELD_DEST, next.op_link};
-              next.delay = '0;
+              next.op_dest = voted.close_dest;
+              memory_next.next_enable = 1'b1;
+              memory_next.next_address = voted.free_head;
               next.path = PATH_LINK_DATA;
             end
-            if (next.path == PATH_DEST_DATA) begin
+            if (next.path == PATH_DEST_DATA || next.path == PATH_LINK_DATA) begin
               memory_next.dest_enable = 1'b1;
               memory_next.dest_address = next.op_dest;
             end
@@ -1095,54 +1131,26 @@ module nic_packetizer_copy
             memory_next.next_address = voted.scrub_pointer;
             memory_next.ring_enable = 1'b1;
             memory_next.ring_address = voted.scrub_pointer[NODE_W-1:0];
+            next.ring_wait = '0;
             next.path = PATH_SCRUB_DATA;
           end
         end
 
-        // destination, fill, slot and time of the closed slot, one read a clock
+        // the destination entry of a closed slot and the link word of the free descriptor that takes it
         PATH_LINK_DATA: begin
-          port_b_path = 1'b1;
-          next.delay = voted.delay + 1'b1;
-          if (voted.delay < 3'd3) begin
-            memory_next.link_b_enable = 1'b1;
-            case (voted.delay)
-              3'd0: memory_next.link_b_address = {FIELD_COUNT, voted.op_link};
-              3'd1: memory_next.link_b_address = {FIELD_SLOT, voted.op_link};
-              default: memory_next.link_b_address = {FIELD_TIME, voted.op_link};
-            endcase
-          end
-          if (voted.delay >= 3'd2) begin
-            source_single[14] = link_b_single;
-            source_use[14] = 1'b1;
-            if (voted.delay == 3'd2) begin
-              next.op_dest = link_b_data[NODE_W-1:0];
-              memory_next.dest_enable = 1'b1;
-              memory_next.dest_address = link_b_data[NODE_W-1:0];
+          if (voted.delay != '0) begin
+            next.delay = voted.delay - 1'b1;
+          end else begin
+            datapath.word_load = 1'b1;
+            next.path = PATH_DECIDE;
+            source_single[8] = next_single;
+            source_use[8] = 1'b1;
+            next.entry_next = next_read[DESC_W-1:0];
+            if (next_single) begin
               memory_next.next_enable = 1'b1;
+              memory_next.next_write = 1'b1;
+              memory_next.next_correct = 1'b1;
               memory_next.next_address = voted.free_head;
-            end
-            if (voted.delay == 3'd3) begin
-              next.op_words = 5'(link_b_data[5:0] - 6'd1);
-              next.op_fragments = link_b_data[10:6];
-            end
-            if (voted.delay == 3'd4) datapath.enqueue_slot = 1'b1;
-            if (voted.delay == 3'd5) begin
-              next.delay = '0;
-              next.path = PATH_DEST_DATA;
-            end
-            // the closed slot's field is written back corrected and the close starts again
-            if (link_b_single) begin
-              memory_next.link_b_enable = 1'b1;
-              memory_next.link_b_write = 1'b1;
-              memory_next.link_b_correct = 1'b1;
-              case (voted.delay)
-                3'd2: memory_next.link_b_address = {FIELD_DEST, voted.op_link};
-                3'd3: memory_next.link_b_address = {FIELD_COUNT, voted.op_link};
-                3'd4: memory_next.link_b_address = {FIELD_SLOT, voted.op_link};
-                default: memory_next.link_b_address = {FIELD_TIME, voted.op_link};
-              endcase
-              memory_next.dest_enable = 1'b0;
-              memory_next.next_enable = 1'b0;
               next.path = PATH_IDLE;
             end
           end
@@ -1171,26 +1179,13 @@ module nic_packetizer_copy
           end
         end
 
-        // both words of the entry go into the working registers, a free link word is checked here
+        // both words of the entry go into the working registers
         PATH_DEST_DATA: begin
-          port_b_path = voted.op == OP_ENQUEUE;
           if (voted.delay != '0) begin
             next.delay = voted.delay - 1'b1;
           end else begin
             datapath.word_load = 1'b1;
             next.path = PATH_DECIDE;
-            if (voted.op == OP_ENQUEUE) begin
-              source_single[8] = next_single;
-              source_use[8] = 1'b1;
-              next.entry_next = next_read[DESC_W-1:0];
-              if (next_single) begin
-                memory_next.next_enable = 1'b1;
-                memory_next.next_write = 1'b1;
-                memory_next.next_correct = 1'b1;
-                memory_next.next_address = voted.free_head;
-                next.path = PATH_IDLE;
-              end
-            end
           end
         end
 
@@ -1306,6 +1301,8 @@ module nic_packetizer_copy
                   open_valid_next[voted.op_link] = 1'b0;
                   if (voted.op_from_flush) next.flush_pending = 1'b0;
                   else next.enqueue_pending = 1'b0;
+                  next.close_known = 1'b0;
+                  next.close_ready = 1'b0;
                 end
               end else begin
                 memory_next.pool_enable = 1'b1;
@@ -1341,6 +1338,8 @@ module nic_packetizer_copy
                 open_valid_next[voted.op_link] = 1'b0;
                 if (voted.op_from_flush) next.flush_pending = 1'b0;
                 else next.enqueue_pending = 1'b0;
+                next.close_known = 1'b0;
+                next.close_ready = 1'b0;
               end
             end
 
@@ -1352,7 +1351,7 @@ module nic_packetizer_copy
                 memory_next.pool_address = word1.head;
                 memory_next.next_enable = 1'b1;
                 memory_next.next_address = word1.head;
-                next.delay = 3'd3;
+                next.delay = voted.pool_early ? 3'd2 : 3'd3;
                 next.path = PATH_POOL_DATA;
               end
             end
@@ -1401,26 +1400,23 @@ module nic_packetizer_copy
             end else if (voted.path == PATH_DROP_DATA) begin
               next.path = PATH_DROP_RELEASE;
             end else begin
-              next.path = PATH_ALLOC;
+              // ALLOC, and the descriptor goes back to the free chain
+              datapath.request_load = 1'b1;
+              next.request_valid = 1'b1;
+              changes_next.word0.seq_increment = 1'b1;
+              memory_next.next_enable = 1'b1;
+              memory_next.next_write = 1'b1;
+              memory_next.next_address = word1.head;
+              memory_next.next_value = voted.free_head;
+              next.free_head = word1.head;
+              next.free_count = voted.free_count + 1'b1;
+              next.pool = pool_more;
+              changes_next.word1.head_set = 1'b1;
+              changes_next.word1.head = next_read[DESC_W-1:0];
+              changes_next.word1.length_decrement = 1'b1;
+              next.path = PATH_FINISH;
             end
           end
-        end
-
-        PATH_ALLOC: begin
-          datapath.request_load = 1'b1;
-          next.request_valid = 1'b1;
-          changes_next.word0.seq_increment = 1'b1;
-          memory_next.next_enable = 1'b1;
-          memory_next.next_write = 1'b1;
-          memory_next.next_address = word1.head;
-          memory_next.next_value = voted.free_head;
-          next.free_head = word1.head;
-          next.free_count = voted.free_count + 1'b1;
-          next.pool = pool_more;
-          changes_next.word1.head_set = 1'b1;
-          changes_next.word1.head = voted.entry_next;
-          changes_next.word1.length_decrement = 1'b1;
-          next.path = PATH_FINISH;
         end
 
         PATH_DROP: begin
@@ -1497,6 +1493,11 @@ module nic_packetizer_copy
             memory_next.ring_address = voted.ring_tail[NODE_W-1:0];
             memory_next.ring_value = voted.op_dest;
             next.ring_tail = voted.ring_tail + 1'b1;
+            // a destination put into an empty ring is its head
+            if (!voted.ring_some) begin
+              next.ring_held = 1'b1;
+              next.ring_head_dest = voted.op_dest;
+            end
             changes_next.word1.in_ring_set = 1'b1;
             changes_next.word1.in_ring = 1'b1;
           end
@@ -1583,6 +1584,64 @@ module nic_packetizer_copy
         restricted_next = held_restricted;
         restricted_cap_next = held_restricted_cap;
         clear_seen_next = held_clear_seen;
+      end
+
+      // Fields of a closed slot, read on port B while the path serves other operations. The packer picks no link
+      // with a close pending, so none of these fields is written before the close is taken.
+      if (voted.close_fetch) begin
+        port_b_path = 1'b1;
+        next.close_step = voted.close_step + 1'b1;
+        if (voted.close_step < 3'd3 || voted.close_step == 3'd7) begin
+          memory_next.link_b_enable = 1'b1;
+          case (voted.close_step)
+            3'd0: memory_next.link_b_address = {FIELD_COUNT, voted.op_link};
+            3'd1: memory_next.link_b_address = {FIELD_SLOT, voted.op_link};
+            3'd2: memory_next.link_b_address = {FIELD_TIME, voted.op_link};
+            default: memory_next.link_b_address = {FIELD_DEST, voted.op_link};
+          endcase
+        end
+        if (voted.close_step >= 3'd2 && voted.close_step != 3'd7) begin
+          source_single[14] = link_b_single;
+          source_use[14] = 1'b1;
+          if (link_b_single) begin
+            // the field is written back corrected and the same link is read again from DEST
+            memory_next.link_b_enable = 1'b1;
+            memory_next.link_b_write = 1'b1;
+            memory_next.link_b_correct = 1'b1;
+            case (voted.close_step)
+              3'd2: memory_next.link_b_address = {FIELD_DEST, voted.op_link};
+              3'd3: memory_next.link_b_address = {FIELD_COUNT, voted.op_link};
+              3'd4: memory_next.link_b_address = {FIELD_SLOT, voted.op_link};
+              default: memory_next.link_b_address = {FIELD_TIME, voted.op_link};
+            endcase
+            next.close_step = 3'd7;
+          end else begin
+            case (voted.close_step)
+              3'd2: begin
+                next.close_dest = link_b_data[NODE_W-1:0];
+                next.close_known = 1'b1;
+              end
+              3'd3: begin
+                next.op_words = 5'(link_b_data[5:0] - 6'd1);
+                next.op_fragments = link_b_data[10:6];
+              end
+              3'd4: datapath.enqueue_slot = 1'b1;
+              default: begin
+                datapath.enqueue_time = 1'b1;
+                next.close_fetch = 1'b0;
+                next.close_ready = 1'b1;
+              end
+            endcase
+          end
+        end
+      end else if (!voted.close_ready && (voted.enqueue_pending || voted.flush_pending)) begin
+        port_b_path = 1'b1;
+        next.close_fetch = 1'b1;
+        next.close_step = '0;
+        next.op_link = voted.enqueue_pending ? voted.enqueue_link : voted.flush_target;
+        next.op_from_flush = !voted.enqueue_pending;
+        memory_next.link_b_enable = 1'b1;
+        memory_next.link_b_address = {FIELD_DEST, next.op_link};
       end
 
       // destination walk on the second port, the path re-reads what it finds
@@ -1843,6 +1902,13 @@ module nic_packetizer_copy
 
   // a change still to be applied holds the readers of the working words for a clock
   assign changes_pending = changes.word0 != '0 || changes.word1 != '0;
+  // FINISH waits only for a change of what it reads: the link state, the credit comparison, the list length and
+  // the ring, wait and restriction flags
+  assign finish_pending = changes.word0.clear || changes.word0.seq_increment || changes.word0.seq_zero ||
+                          changes.word0.credit_take || changes.word0.credit_window || changes.word0.link_set ||
+                          changes.word1.clear || changes.word1.length_increment || changes.word1.length_decrement ||
+                          changes.word1.length_zero || changes.word1.in_ring_set || changes.word1.waiting_set ||
+                          changes.word1.restricting_set;
 
   // own registers out
   assign fragment_ready = state.fragment_ready ? LINKS'(1) << state.link : '0;

@@ -262,6 +262,7 @@ package pkt_pkg;
     logic              entry_load;
     logic              entry_wrapped;
     logic              enqueue_slot;
+    logic              enqueue_time;
     logic              word_load;
     logic              request_load;
     logic              request_retire;
@@ -298,7 +299,7 @@ package pkt_pkg;
 
   typedef enum logic [4:0] {
     PATH_IDLE, PATH_LINK_DATA, PATH_RING_DATA, PATH_DEST_DATA, PATH_LOAD, PATH_DECIDE, PATH_POOL_DATA,
-    PATH_ALLOC, PATH_DROP, PATH_DROP_DATA, PATH_DROP_RELEASE, PATH_RETIRE, PATH_HELLO, PATH_FINISH, PATH_WRITE,
+    PATH_DROP, PATH_DROP_DATA, PATH_DROP_RELEASE, PATH_RETIRE, PATH_HELLO, PATH_FINISH, PATH_WRITE,
     PATH_UNRESTRICT, PATH_SCRUB_DATA, PATH_REREAD
   } path_state_t;
 
@@ -420,6 +421,10 @@ package pkt_pkg;
     logic [NODE_W:0]                    ring_head;
     logic [NODE_W:0]                    ring_tail;
     logic                               ring_some;
+    logic                               ring_held;
+    logic [NODE_W-1:0]                  ring_head_dest;
+    logic [1:0]                         ring_wait;
+    logic                               pool_early;
     logic [COUNT_W-1:0]                 ready_count;
     logic                               drop_restart;
     logic                               reread_drop;
@@ -445,6 +450,11 @@ package pkt_pkg;
     logic                               flush_pending;
     logic [2:0]                         flush_target;
     logic                               op_from_flush;
+    logic                               close_fetch;
+    logic [2:0]                         close_step;
+    logic                               close_known;
+    logic                               close_ready;
+    logic [NODE_W-1:0]                  close_dest;
 
     // destination walk on the second port
     logic [2:0]                         walk_timer;

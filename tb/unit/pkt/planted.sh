@@ -89,4 +89,16 @@ plant ahead_fill $copy "next.fill = voted.ahead_fill;" \
 plant ahead_link $copy "fetch_link = voted.ahead != AHEAD_NONE ? voted.ahead_link : voted.link;" \
                        "fetch_link = voted.link;"
 
+# a slot close's FINISH does not wait for the length that its decision raised
+plant finish_length $copy "changes.word1.clear || changes.word1.length_increment || changes.word1.length_decrement ||" \
+                          "changes.word1.clear || changes.word1.length_decrement ||"
+
+# an ALLOC takes the new list head from the link word of an earlier read
+plant alloc_head $copy "changes_next.word1.head = next_read[DESC_W-1:0];" \
+                       "changes_next.word1.head = voted.entry_next;"
+
+# a closed slot's descriptor takes its first-send time from port B of the link table at the pool write
+plant close_time $unit "{pool_words, enqueue_time, enqueue_slot}" \
+                       "{pool_words, link_b_read, enqueue_slot}"
+
 [ $missed -eq 0 ] && echo "PASS planted bugs" || { echo "FAIL planted bugs"; exit 1; }

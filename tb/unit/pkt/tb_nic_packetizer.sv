@@ -6,6 +6,9 @@ module tb_nic_packetizer;
   localparam int CREDIT_START = nic_pkg::FARM_WINDOW;
   // the rated point allows 32 core clocks a 120-byte fragment, this keeps a third of margin
   localparam int PACK_CLOCKS_MAX = 24;
+  // at 1.23 fragments a slot the rated point leaves the path 39 clocks for the SEND, the close and the
+  // acknowledgment of a slot, and these may take 80 % of it
+  localparam int PATH_CLOCKS_MAX = 31;
 
   logic clk_core = 1'b0;
   logic [2:0] rst_core = 3'b111;
@@ -153,6 +156,9 @@ module tb_nic_packetizer;
   logic alloc_hold = 1'b0;
   int alloc_percent = 75;
   int fragments_sent = 0;
+  bit path_active = 1'b0;
+  int path_clocks [8];
+  int path_allocs = 0;
 
   task automatic fail(string message);
     $display("ERROR %0t %s", $time, message);
@@ -274,6 +280,10 @@ module tb_nic_packetizer;
         if (session.exists(dest) && int'(descriptor.incarnation) != session[dest])
           fail($sformatf("destination %0d sent with incarnation %0d, expected %0d", dest, descriptor.incarnation, session[dest]));
         alloc_dest.push_back(dest);
+        if (path_active) begin
+          path_allocs++;
+          destination_event(dest, nic_pkg::DEST_EVENT_ACKED);
+        end
         parse_slot(int'(descriptor.slot), int'(descriptor.words_minus_one) + 1, 1'b1);
         end
       end
@@ -350,6 +360,9 @@ module tb_nic_packetizer;
   bit rate_active = 1'b0;
   int rate_clocks [16];
   always @(posedge clk_core) if (rate_active) rate_clocks[int'(dut.copy_a.voted.pack)]++;
+
+  // path clocks by operation during the path rate phase, where every ALLOC is acknowledged
+  always @(posedge clk_core) if (path_active && dut.copy_a.voted.path != PATH_IDLE) path_clocks[int'(dut.copy_a.voted.op)]++;
 
   // test bench actions, all at the falling edge
   task automatic send_fragment(int link, int event_number, int length, int flip = -1);
@@ -583,6 +596,28 @@ module tb_nic_packetizer;
         fail($sformatf("packing rate: %0.1f clocks a 120-byte fragment, at most %0d allowed", real'(clocks) / 192.0,
                        PACK_CLOCKS_MAX));
       wait_delivered(3000, "rate");
+    end
+
+    // phase 2c: path clocks a slot at the rated fragment size, with every ALLOC acknowledged
+    begin
+      path_active = 1'b1;
+      for (int event_number = 624; event_number < 648; event_number++)
+        for (int link = 0; link < LINKS; link++)
+          send_fragment(link, event_number, 120);
+      wait_delivered(3000, "path rate");
+      while (event_queue.size() != 0 || dut.copy_a.voted.event_full) settle(1);
+      settle(40);
+      path_active = 1'b0;
+      begin
+        real send, close, ack;
+        send = real'(path_clocks[OP_SEND]) / real'(path_allocs);
+        close = real'(path_clocks[OP_ENQUEUE]) / real'(path_allocs);
+        ack = real'(path_clocks[OP_EVENT]) / real'(path_allocs);
+        $display("phase path rate: %0d slots, path clocks a slot: SEND %0.1f, close %0.1f, acknowledgment %0.1f", path_allocs,
+                 send, close, ack);
+        if (path_allocs == 0 || send + close + ack > real'(PATH_CLOCKS_MAX))
+          fail($sformatf("path rate: %0.1f clocks a slot, at most %0d allowed", send + close + ack, PATH_CLOCKS_MAX));
+      end
     end
 
     // phase 3: a destination runs out of credit and gets it back

@@ -356,3 +356,87 @@ The lookahead costs 740 logic cells (4 %) and 69 flip-flops (16 state bits in ea
 ### Not run
 
 The case with a destination whose credit returns with a long list (a destination that kept its credit waited 97 us behind 266 such slots) was not built. The reasoning in the sizing section (the hold stops the boards after 6 fragments, and the round-robin gives every ready destination a slot each round) is not checked by a run. ASSIGN_BLOCK 3 and three nodes with the window of 6, fragments below 60 bytes, the ordinary build of `top_rated_load`, and the other cases of the full list were not run on the change. The timing and area figures above are those of the RTL of runs 15 and 17, which differ only in the board model.
+
+## Destination table path at the rated point (run 18)
+
+At the rated point of `top_rated_load` the boards offered 2.42 Gb/s and the NIC carried 2.15 to 2.17, because the destination table path was busy in 92 % of the core clocks. Counted from the RTL, a SEND took 18 clocks (PATH_IDLE 1, RING_DATA 3, DEST_DATA 3, DECIDE 2, POOL_DATA 4, ALLOC 1, FINISH 3, WRITE 1), a slot close 14 (PATH_IDLE 1, LINK_DATA 6 for the port B reads of DEST, COUNT, SLOT and TIME, DEST_DATA 1, DECIDE 2, FINISH 3, WRITE 1) and an acknowledgment event 10 (PATH_IDLE 1, DEST_DATA 3, DECIDE 2, FINISH 3, WRITE 1). The trace counts the clocks outside PATH_IDLE, 17, 13 and 9, so a slot of 1.23 fragments cost 39 busy clocks and the rated point needed 103 % of the path. Eleven of these clocks only waited: 3 for the ring head, 4 for the closed slot's link table fields beyond the read of its destination entry, 1 for the descriptor read that the decision issued, 1 for ALLOC after the descriptor was found clean, and 2 in an acknowledgment's FINISH for a change to SYN and the resend count, which FINISH does not read.
+
+### Change
+
+The path now reads ahead what it will need and no longer waits for data that is already registered:
+
+- The ring head is read in the states in which the path leaves the ring port alone and is held in the copies once its parity is even (`ring_held`, `ring_head_dest`). A destination that FINISH puts into an empty ring is held at once. A SEND with a held head reads the destination entry in its PATH_IDLE clock. A head read with an error is not held, and the SEND then reads and corrects it in RING_DATA as before. Only a write into an empty ring reaches the head entry, so a held head stays valid until a SEND takes it.
+- The fields of a closed slot are read on port B of the link table as soon as its close is pending, while the path serves other operations (`close_fetch`, `close_step`). DEST is held in the copies (`close_dest`), COUNT in `op_words` and `op_fragments`, and the SLOT and TIME codewords in the data path (`enqueue_slot` and the new `enqueue_time`, which the pool write now takes instead of the port B output). The path takes the close once DEST is read and reads the destination entry and the free descriptor's link word in its PATH_IDLE clock, so PATH_LINK_DATA now waits for those two reads. DECIDE waits until all four fields are read. A field with a single error is written back corrected and the fields are read again from DEST. The packer picks no link with a close pending, so none of these fields is written between the reads and the decision.
+- A SEND reads its head descriptor in the first clock of DECIDE, which waits for the registered comparisons in any case. The read counts when the second word was clean in that clock (`pool_early`), and POOL_DATA then waits 2 clocks instead of 3.
+- ALLOC is made in the clock in which POOL_DATA finds the descriptor and its link word clean, with the new list head taken from the link word itself. PATH_ALLOC is gone.
+- FINISH waits for a change still to be applied only when the change touches what FINISH reads (link state, sequence number, credit limit, list length and the ring, wait and restriction flags). An acknowledgment or a resend event changes only SYN and the resend count, so its FINISH takes one clock.
+
+Every read word is still checked by parity before a decision uses it and written back from its corrector after a single error, and PATH_IDLE takes the operations in the same order as before.
+
+| Operation | Clocks before | Clocks after | Busy clocks a slot in `tb_nic_packetizer`, before / after |
+|---|---|---|---|
+| SEND | 18 | 13 | 17.0 / 12.0 |
+| slot close | 14 | 10 | 13.0 / 9.0 |
+| acknowledgment | 10 | 8 | 9.0 / 7.0 |
+| one slot | 42 | 31 | 39.0 / 28.0 |
+
+A SEND without a held head (its read still in flight, or cancelled by a scrub) takes 3 clocks more, and one whose early descriptor read met an error 1 more.
+
+### Runs
+
+Every run used the latency trace build (`make -f tb/top/Makefile build TRACE=1 JOBS=4`, `+trace_latency`) of `top_rated_load` with the arguments of its row in `tests/cases/tb/cases.txt` (`+limit_us=9000`). "Before" is the committed RTL. The path figures are the trace's busy clocks by operation in per cent of the 120,000 core clocks with traffic, "other" being CREDIT, CHECK and SCRUB.
+
+| Run | Seed | Accepted, delivered once | SEND | Close | Event | Other | Path busy | Carried (offered) | Worst latency | FIFO wait mean / worst |
+|---|---|---|---|---|---|---|---|---|---|---|
+| before | 1 | 3,382, 3,382 | 38.4 % | 29.4 % | 20.2 % | 3.8 % | 91.8 % | 2.17 (2.42) Gb/s | 32.41 us | 7.82 / 24.33 us |
+| before | 2 | 3,395, 3,395 | 38.5 % | 29.4 % | 20.2 % | 3.8 % | 91.9 % | 2.17 (2.42) Gb/s | 36.75 us | 7.95 / 27.03 us |
+| before | 3 | 3,381, 3,381 | 38.4 % | 29.3 % | 20.2 % | 3.8 % | 91.7 % | 2.15 (2.42) Gb/s | 33.67 us | 7.84 / 25.17 us |
+| before, ASSIGN_BLOCK 1, two nodes | 10 | 3,294, 3,294 | 38.5 % | 29.4 % | 20.2 % | 3.5 % | 91.6 % | 2.12 (2.42) Gb/s | 42.10 us | 8.08 / 29.71 us |
+| 18 | 1 | 3,772, 3,772 | 29.0 % | 21.8 % | 16.8 % | 5.1 % | 72.7 % | 2.42 (2.43) Gb/s | 24.57 us | 1.28 / 12.06 us |
+| 18 | 2 | 3,783, 3,783 | 29.0 % | 21.8 % | 16.8 % | 5.1 % | 72.7 % | 2.41 (2.42) Gb/s | 20.42 us | 1.23 / 12.91 us |
+| 18 | 3 | 3,781, 3,781 | 28.9 % | 21.6 % | 16.7 % | 5.1 % | 72.3 % | 2.40 (2.41) Gb/s | 22.50 us | 1.27 / 14.44 us |
+| 18, ASSIGN_BLOCK 1, two nodes | 10 | 3,725, 3,725 | 30.3 % | 22.8 % | 17.6 % | 5.0 % | 75.7 % | 2.40 (2.41) Gb/s | 32.02 us | 2.44 / 13.03 us |
+| 18, ASSIGN_BLOCK 1, two nodes | 6 | 3,730, 3,730 | 31.5 % | 23.6 % | 18.2 % | 4.9 % | 78.2 % | 2.38 (2.42) Gb/s | 41.09 us | 4.20 / 16.68 us |
+| 18, ASSIGN_BLOCK 3, three nodes | 7 | 3,760, 3,760 | 27.5 % | 20.6 % | 15.9 % | 4.9 % | 68.9 % | 2.41 (2.41) Gb/s | 21.31 us | 0.39 / 12.24 us |
+
+Every run passed its case with no check failed. The NIC now carries what the boards offer at the rated point, with the path busy in 72 to 73 % of the clocks, and the link credit hold is no longer set with ASSIGN_BLOCK 2 or 3 (0.0 % of the clocks, 0.2 to 1.0 % before). SCRUB rose from 0.4 % to 1.6 %. Its request is a flag that a busy path used to let several 256-clock periods fold into, so before most pool, link and ring scrubs were skipped at this load, and now each runs. With ASSIGN_BLOCK 1 every fragment makes its own frame, and the ports become the limit that the sizing section gives for 120-byte fragments. SEND follows ALLOC after 4.5 and 7.6 us on average and up to 20.9 us (seeds 10 and 6), against 0.6 to 0.9 us with ASSIGN_BLOCK 2, the hold is set in 1.9 % of the clocks of seed 6, and seed 6 carries 2.38 of 2.42 Gb/s with a worst latency of 41.09 us. The trace's "slot closed" stage is now the clock in which the path takes the close, after its destination was read.
+
+The ordinary build (`make -f tb/top/Makefile build JOBS=4`) gives the same figures for `top_rated_load` on seed 1 (3,772 fragments, 2,994 checks, worst 24.57 us). On it `make -f tb/top/Makefile smoke` ends with `2 passed, 0 failed` (`top_smoke` 772 checks, worst 36.22 us, and `make top-smoke-latency` passes, `top_spi_registers` 42 checks), and `top_rated_point` passes with 2,922 checks, 3,740 fragments delivered once and a worst first transmission of 24.46 us (32.98 us before).
+
+Run 18, seed 1:
+
+    worst first-send latency 24.57 us, 0 over the bound
+    trace: payload carried 2.42 Gb/s, offered without credit waits 2.43 Gb/s over eight links
+    trace: path busy clocks by operation: OP_EVENT 16.8 % OP_CREDIT 0.5 % OP_PAIR 0.0 % OP_CHECK 3.0 % OP_ENQUEUE 21.8 % OP_SCRUB 1.6 % OP_SEND 29.0 %
+
+### Unit testbench and planted bugs
+
+`tb_nic_packetizer` has a new phase after the packing rate: 192 more fragments of 120 bytes from all links, with an acknowledgment event for every ALLOC, in which the busy clocks of the path are counted by operation until the last event is served. SEND, close and acknowledgment together may take at most 31 clocks a slot, 80 % of the 39 clocks that a slot of 1.23 fragments leaves at 32 clocks a fragment. The committed RTL fails it (`path rate: 39.0 clocks a slot, at most 31 allowed`, with SEND 17.0, close 13.0 and acknowledgment 9.0 over 113 slots), and run 18 takes 28.0 (12.0, 9.0 and 7.0 over 132 slots). The acknowledgments were first sent during the packing rate phase, which then failed on both RTLs (26.0 and 26.2 clocks a fragment), because events come before closes at PATH_IDLE, so the path has a phase of its own. The packing rate phase now takes 21.9 clocks a fragment against 23.1, because a close waits less for the path (PACK_END 1.8 clocks a fragment against 2.8). `tb/unit/pkt/run.sh` passes: lint clean in Verilator, Icarus and slang, `PASS tb_nic_packetizer` after 1,320 fragments (1,300 delivered, 20 dropped with their destinations) and 2,580 allocations in 165,146 clocks, and `PASS tb_pkt_arrival`.
+
+Three bugs were added to `tb/unit/pkt/planted.sh`, and one pass of the whole script on run 18's RTL caught all sixteen (`PASS planted bugs`, 90 minutes). The new ones failed with:
+
+| Bug | First error |
+|---|---|
+| a slot close's FINISH does not wait for the length that its decision raised | packing: 2 fragments not delivered after 3000 us |
+| an ALLOC takes the new list head from the link word of an earlier read | link 1 event 0 chunk offset 0, expected 209 |
+| a closed slot's descriptor takes its first-send time from port B at the pool write | slot 0: request_time 0, arrival of its first fragment (link 6 event 16) 3989 |
+
+A fourth candidate, a scrub of the ring that does not cancel a ring head read in flight, passed the test, also with ALLOC taken in only 20 % of the clocks of the path phase. It is not a bug: every ring read has the same latency, so a read issued after the head read shows its word only after the head was taken, and the cancel only costs a read again. No bug was planted for the early descriptor read after a second word with an error, nor for a close decided before its fields are read, because the test plants no destination table error into a SEND's second word and no link table error into a close.
+
+### Timing and area
+
+Synthesis and nextpnr as in runs 8 to 14, 107 MHz, seeds 1 and 2 (seed 3 not run). "Before" is the committed RTL, the lookahead and the incarnation pass together, which had not been timed.
+
+| Run | LUT4 | CCU2C | Logic cells | TRELLIS_FF | DP16KD | Fmax seeds 1, 2 (MHz) | Worst path seeds 1, 2 |
+|---|---|---|---|---|---|---|---|
+| before | 18,236 | 1,158 | 20,552 | 4,338 | 23 | 69.85, 70.00 | working word to a copy's changes register (14.32 ns), a copy's changes register to its state (14.28 ns) |
+| 18 | 19,119 | 1,158 | 21,435 | 4,449 | 23 | 69.97, 70.81 | credit word to the request register (14.29 ns), second working word to the request register enable (14.12 ns) |
+
+The change costs 883 logic cells (4.3 %) and 111 flip-flops: 30 state bits in each copy (the held ring head with its read, the early read flag and the close fetch with its destination) and the 21-bit TIME register of the data path. Fmax is within the spread of the earlier runs, and 80 MHz is still missed. The worst paths of both seeds now end at the request register, whose load is decided in the clock in which the descriptor is found clean, through a copy's parity stall and the data path vote, and are no longer than the worst paths before. `scripts/tmr_check.py` passes on the unit: 1,009 protected bits (979 before), 25 paired by source line, 0 failures.
+
+    Info: 3.54 ns logic, 10.75 ns routing
+    ERROR: Max frequency for clock 'clk_core': 69.97 MHz (FAIL at 107.01 MHz)
+
+### Not run
+
+The case with a destination whose credit returns with a long list, fragments below 60 bytes, the cases of the full list other than `top_smoke`, `top_spi_registers`, `top_rated_load` and `top_rated_point`, seed 3 of the timing runs, hold and the floorplan regions were not run on the change. After a last edit of comments in `nic_packetizer_copy.sv` both top-level builds and the synthesis were made again, and `top_smoke`, `top_spi_registers`, `top_rated_point`, seeds 1 and 10 of the trace runs and both timing runs gave the same figures. The other seeds of the table were run on the RTL before that edit. Three cases rest on reasoning, because no test is known to reach them: the early descriptor read after an error in the second word, DECIDE waiting for the fields of a close whose fetch met a link table error, and a SEND after a ring head read with an error.

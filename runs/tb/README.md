@@ -727,3 +727,71 @@ The other cases that run the farm model through a restart were run on the final 
 | this change | 736 | 0 | 0 | 5 (idle) |
 
 No RTL changed, so no unit testbench of the RTL, no netlist check and no timing run was repeated. The rest of the `full` list was not run on this build.
+
+# Every case on commit 539a723
+
+The whole `full` list ran on the build of commit 539a723, which holds the packetizer's reads ahead and every testbench and model change of the sections above, twelve cases at a time. Every built case passes, and the six cases that the test plan names but that are not built yet (`top_credit_and_send`, `top_credit_burst`, `top_hello_resync`, `top_reset_link_enable`, `top_scan_collision`, `top_sram_upsets`) fail as such ("case ... is not built"). `top_rated_point` and `top_rated_load` were also run on seeds 2 to 4, given on the command line without the row's `+seed`.
+
+| Case | Result | Checks passed, failed | Latency | Wall |
+|---|---|---|---|---|
+| `top_acks_stale` | PASS | 29, 0 |  | 118 s |
+| `top_age_field` | PASS | 773, 0 | 0 fragments over 50 us, worst 36.22 us | 393 s |
+| `top_age_port_disable` | PASS | 430, 0 |  | 454 s |
+| `top_assign_partial` | PASS | 24, 0 |  | 257 s |
+| `top_core_reset_tx` | PASS | 766, 0 |  | 512 s |
+| `top_credit_and_send` | FAIL | 28, 2 |  | 0 s |
+| `top_credit_burst` | FAIL | 28, 2 |  | 0 s |
+| `top_credit_return` | PASS | 1,742, 0 |  | 548 s |
+| `top_farm_restart` | PASS | 861, 0 |  | 484 s |
+| `top_hello_resync` | FAIL | 28, 2 |  | 0 s |
+| `top_incarnation_raise` | PASS | 1,172, 0 |  | 742 s |
+| `top_incarnation_write` | PASS | 22, 0 |  | 108 s |
+| `top_lane_jitter` | PASS | 784, 0 |  | 1052 s |
+| `top_late_ack` | PASS | 870, 0 |  | 428 s |
+| `top_late_ack_burst` | PASS | 873, 0 |  | 421 s |
+| `top_late_ack_hold` | PASS | 1,032, 0 |  | 393 s |
+| `top_link_crc` | PASS | 736, 0 |  | 409 s |
+| `top_link_crc_busy` | PASS | 909, 0 |  | 421 s |
+| `top_link_outputs_in_reset` | PASS | 19, 0 |  | 18 s |
+| `top_link_recovery` | PASS | 3,088, 0 |  | 537 s |
+| `top_lost_phy_clock` | PASS | 1,060, 0 |  | 417 s |
+| `top_mdio_unused_bits` | PASS | 19, 0 |  | 11 s |
+| `top_nak_received` | PASS | 26, 0 |  | 31 s |
+| `top_network_faults` | PASS | 1,516, 0 |  | 472 s |
+| `top_phy_link_down` | PASS | 746, 0 |  | 413 s |
+| `top_power_on_walk` | PASS | 774, 0 |  | 983 s |
+| `top_rated_load` | PASS | 2,994, 0 | 0 fragments over 50 us, worst 24.57 us | 539 s |
+| `top_rated_point` | PASS | 2,922, 0 | 0 fragments over 50 us, worst 24.46 us | 562 s |
+| `top_reset_core` | PASS | 413, 0 |  | 398 s |
+| `top_reset_link_enable` | FAIL | 28, 2 |  | 0 s |
+| `top_reset_link_l` | PASS | 3,317, 0 |  | 635 s |
+| `top_reset_link_r` | PASS | 3,337, 0 |  | 634 s |
+| `top_reset_rx0` | PASS | 755, 0 |  | 380 s |
+| `top_reset_rx1` | PASS | 763, 0 |  | 397 s |
+| `top_reset_rx2` | PASS | 752, 0 |  | 397 s |
+| `top_reset_rx3` | PASS | 754, 0 |  | 384 s |
+| `top_reset_sram` | PASS | 771, 0 |  | 379 s |
+| `top_reset_status_walk` | PASS | 21, 0 |  | 28 s |
+| `top_reset_tag` | PASS | 413, 0 |  | 380 s |
+| `top_reset_tx` | PASS | 762, 0 |  | 405 s |
+| `top_rx_reset_acks` | PASS | 1,363, 0 |  | 604 s |
+| `top_rx_reset_requests` | PASS | 4,651, 0 |  | 649 s |
+| `top_scan_collision` | FAIL | 28, 2 |  | 0 s |
+| `top_short_frames` | PASS | 687, 0 |  | 406 s |
+| `top_silent_credit` | PASS | 6,050, 0 |  | 841 s |
+| `top_silent_node` | PASS | 8,137, 0 |  | 815 s |
+| `top_smoke` | PASS | 772, 0 | 0 fragments over 50 us, worst 36.22 us | 411 s |
+| `top_spi_registers` | PASS | 42, 0 |  | 20 s |
+| `top_sram_error_count` | PASS | 782, 0 |  | 587 s |
+| `top_sram_reset_phase` | PASS | 879, 0 |  | 466 s |
+| `top_sram_upsets` | FAIL | 28, 2 |  | 0 s |
+| `top_stalls` | PASS | 341, 0 |  | 517 s |
+
+| Seed | `top_rated_point` worst first send | `top_rated_load` worst first send |
+|---|---|---|
+| 1 | 24.46 us | 24.57 us |
+| 2 | 32.31 us | 20.42 us |
+| 3 | 23.34 us | 22.50 us |
+| 4 | 27.43 us | 20.97 us |
+
+Every rated run passed every check with no fragment over 50 us. The ordinary build does not print the load carried; the latency trace build of runs/pkt/README.md (run 18) gives 2.40 to 2.42 Gb/s on seeds 1 to 3 of `top_rated_load`. The four-state Icarus run (`bash tb/icarus/run.sh`) on the same commit sampled 1,000 times 98 control outputs, none unknown, `1 passed, 0 failed` in 1 min 13 s. The model cases, the placeholder case and the plants of `tb/top/plant.sh` were not run on this commit.

@@ -92,9 +92,9 @@ Each case runs short frames with stalls, errors and drifting clocks unless it sa
      - DR-17
      - passing for link_l and link_r, 5,302 and 5,313 fragments delivered once (``runs/tb/README.md``, arrival time from the link); not built yet for LINK_ENABLE
    * - ``top_farm_restart``
-     - a farm node restarts with a new incarnation and reordered first packets, and its traffic resumes from sequence 0 without loss
+     - a farm node restarts in traffic, PAIR_RESTARTS rises, the node gets DATA of a later NIC session from sequence number 0 with SYN and ACKs of its own later session, only its own fragments are lost and counted, and TAGS_IN_USE reads 0 and SLOTS_IN_USE 5 after the drain
      - DR-07, DR-20
-     - passing, 184 fragments lost and counted (``runs/tb/README.md``, arrival time from the link)
+     - passing on seeds 1 and 2 (``runs/tb/README.md``, resynchronisation after a farm restart)
    * - ``top_silent_node``
      - one farm node stops answering, is declared down when one of its packets times out after 16 resends, and the others keep their rate and latency
      - DR-08

@@ -1209,6 +1209,63 @@ bool watch_set(const std::string &key, double value) {
   return false;
 }
 
+// sessions of one restarted farm node: what each direction used before the restart, and what the nic sends and
+// acknowledges under a later incarnation after it
+struct RestartWatch {
+  uint8_t data_before = 0, requests_before = 0;
+  uint64_t data_new = 0, data_zero = 0, acks_new = 0;
+  double first_data_ps = -1, first_ack_ps = -1;
+} restart_watch;
+
+void restart_watch_from_nic(Phy &phy, const uint8_t *frame, size_t length) {
+  if (length < 34) return;
+  const uint8_t *h = frame + 14;
+  int type = h[0] & 0xF, flags = h[1];
+  int destination = h[4] << 8 | h[5];
+  uint8_t incarnation = h[6], peer = h[7];
+  uint32_t sequence = uint32_t(h[8]) << 16 | uint32_t(h[9]) << 8 | h[10];
+  if (destination != int(harness->setting("restart_node", -1))) return;
+  bool after = phy.start_ps >= harness->setting("restart_from_ps", 1e30);
+  if (type == 1 && !after) restart_watch.data_before = incarnation;
+  if (type == 1 && after && !(flags & 0x40) && serial_later(incarnation, restart_watch.data_before)) {
+    if (restart_watch.data_new++ == 0) restart_watch.first_data_ps = phy.start_ps;
+    if (sequence == 0 && (flags & 0x80)) ++restart_watch.data_zero;
+  }
+  if (type == 2 && after && serial_later(peer, restart_watch.requests_before)) {
+    if (restart_watch.acks_new++ == 0) restart_watch.first_ack_ps = phy.start_ps;
+  }
+}
+
+void restart_watch_to_nic(const std::vector<uint8_t> &frame) {
+  if (frame.size() < 34) return;
+  int type = frame[14] & 0xF, source = frame[16] << 8 | frame[17];
+  if (source != int(harness->setting("restart_node", -1))) return;
+  if ((type == 3 || type == 4) && harness->now_ps < harness->setting("restart_from_ps", 1e30))
+    restart_watch.requests_before = frame[20];
+}
+
+bool restart_watch_get(const std::string &key, double &value) {
+  static const std::map<std::string, double RestartWatch::*> times{
+      {"restart_first_data_ps", &RestartWatch::first_data_ps}, {"restart_first_ack_ps", &RestartWatch::first_ack_ps}};
+  static const std::map<std::string, uint64_t RestartWatch::*> counts{
+      {"restart_data_new", &RestartWatch::data_new},
+      {"restart_data_zero", &RestartWatch::data_zero},
+      {"restart_acks_new", &RestartWatch::acks_new}};
+  if (key == "restart_data_before" || key == "restart_requests_before") {
+    value = key == "restart_data_before" ? restart_watch.data_before : restart_watch.requests_before;
+    return true;
+  }
+  if (auto found = times.find(key); found != times.end()) {
+    value = restart_watch.*found->second;
+    return true;
+  }
+  if (auto found = counts.find(key); found != counts.end()) {
+    value = double(restart_watch.*found->second);
+    return true;
+  }
+  return false;
+}
+
 void phy_frame_done(Phy &phy) {
   auto &bytes = phy.bytes;
   size_t preamble = 0;
@@ -1245,6 +1302,7 @@ void phy_frame_done(Phy &phy) {
     return;
   }
   watch_from_nic(phy, frame, length);
+  restart_watch_from_nic(phy, frame, length);
   int type = length > 14 ? frame[14] & 0xF : 0;
   if (type == 1) ++phy.data_frames;
   else ++phy.control_frames;
@@ -1439,6 +1497,7 @@ void tb_tick(double now_ps) {
     if (port < 0 || port >= num_ports) continue;
     std::vector<uint8_t> frame(buffer.begin(), buffer.begin() + length);
     watch_route(port, frame);
+    restart_watch_to_nic(frame);
 
     // acks of one node held back past the resend of their packets
     int source = length > 17 ? frame[16] << 8 | frame[17] : -1;
@@ -1581,6 +1640,7 @@ double tb_get(const char *key_text) {
   double found = 0;
   if (small_fault_get(key, found)) return found;
   if (double watched = 0; watch_get(key, watched)) return watched;
+  if (double watched = 0; restart_watch_get(key, watched)) return watched;
   int index = 0;
   auto indexed = [&](const char *prefix) {
     size_t length = strlen(prefix);

@@ -934,12 +934,20 @@ module tb_top;
 
   // a farm node that restarts, goes silent or stops granting credit loses only its own counted packets
   task automatic case_farm_node(input string what, input int node);
-    real from;
+    real         from;
+    logic [31:0] restarts;
+    string       firsts [2] = '{"restart_first_data_ps", "restart_first_ack_ps"};
+    string       first [2];
+    if (what == "restart") tb_set("restart_node", node);
     start_traffic();
     wait_us(60);
+    if (what == "restart") spi_read(16'h0312, restarts);
     from = $realtime;
     case (what)
-      "restart": tb_set($sformatf("farm_restart %0d", node), 1);
+      "restart": begin
+        tb_set("restart_from_ps", from);
+        tb_set($sformatf("farm_restart %0d", node), 1);
+      end
       "silent": begin
         // a packet's seventeenth timeout (TIMEOUT 50 us, plus up to a scan pass each) must come before the
         // credit wait (2,000 us)
@@ -957,6 +965,26 @@ module tb_top;
     tb_set("mark_lost", 1);
     finish_traffic(1, 0, 0);
     case (what)
+      "restart": begin
+        // the node's new session restarts the nic's window, and the nic restarts and raises its own direction
+        spi_read(16'h0312, value);
+        tb_check(value != restarts, $sformatf("PAIR_RESTARTS reads %0d after node %0d restarted at %0.1f us, %0d before",
+                                              value, node, from / US, restarts));
+        foreach (first[i]) first[i] = tb_get(firsts[i]) < 0 ? "never" : $sformatf("%0.1f us", tb_get(firsts[i]) / US);
+        tb_note($sformatf("node %0d restarted at %0.1f us, first DATA of a later session %s, first ACK of its later session %s",
+                          node, from / US, first[0], first[1]));
+        tb_check(tb_get("restart_data_before") != 0 && tb_get("restart_data_new") > 0,
+                 $sformatf("%0.0f first sends of DATA to node %0d after its restart under an incarnation later than %0.0f",
+                           tb_get("restart_data_new"), node, tb_get("restart_data_before")));
+        tb_check(tb_get("restart_data_zero") == 1,
+                 $sformatf("%0.0f first sends of DATA to node %0d under the new session with sequence number 0 and SYN",
+                           tb_get("restart_data_zero"), node));
+        tb_check(tb_get("restart_requests_before") != 0 && tb_get("restart_acks_new") > 0,
+                 $sformatf("%0.0f ACKs to node %0d after its restart for requests under an incarnation later than %0.0f",
+                           tb_get("restart_acks_new"), node, tb_get("restart_requests_before")));
+        expect_register(TAGS_IN_USE, 0, "TAGS_IN_USE after the drain");
+        expect_register(SLOTS_IN_USE, SLOTS_IDLE, "SLOTS_IN_USE after the drain");
+      end
       "silent": begin
         spi_read(16'h0305, value);
         tb_check(value >= 1, $sformatf("DOWN_BY_RESENDS reads %0d", value));

@@ -795,3 +795,34 @@ The whole `full` list ran on the build of commit 539a723, which holds the packet
 | 4 | 27.43 us | 20.97 us |
 
 Every rated run passed every check with no fragment over 50 us. The ordinary build does not print the load carried; the latency trace build of runs/pkt/README.md (run 18) gives 2.40 to 2.42 Gb/s on seeds 1 to 3 of `top_rated_load`. The four-state Icarus run (`bash tb/icarus/run.sh`) on the same commit sampled 1,000 times 98 control outputs, none unknown, `1 passed, 0 failed` in 1 min 13 s. The model cases, the placeholder case and the plants of `tb/top/plant.sh` were not run on this commit.
+
+# Resynchronisation after a farm restart
+
+`top_farm_restart` restarts farm node 2 60 us into traffic. It checked delivery only, and it counts every fragment of node 2 from 100 us before the restart as possibly lost, so it also passed on the farm model of commit d4b9fb0, whose node 2 rebooted at an incarnation that the NIC still held and never resynchronised. The case now also checks what the transport section requires of a farm restart, after the drain:
+
+- PAIR_RESTARTS has risen, because the node's probe of its new session restarts the NIC's window (HELLO, step 1).
+- Node 2 gets first sends of DATA under an incarnation later than that of its DATA before the restart, and exactly one of them has sequence number 0 and SYN, because the NIC restarts its used direction under a raised incarnation at sequence number 0 with SYN.
+- Node 2 gets ACKs whose `peer_incarnation` is later than that of its CREDITs and ASSIGNs before the restart, because a reboot takes INCARNATION + 1, which is later than every session that the node has used (Sessions, Transport restart).
+- TAGS_IN_USE reads 0 and SLOTS_IN_USE reads 5, as `check_counters` requires of the cases that check the transport counters, because the NIC retires the node's outstanding packets.
+
+The harness keeps the incarnations of node 2's last DATA and last request before the restart and counts the later ones from the restart on. The other checks of the case are unchanged. On the final build node 2 restarts at 3314.2 us, and its first DATA of the NIC's new session leaves about 20 us later (3334.1 us on seed 1, 3335.5 us on seed 2).
+
+To see the checks fail, the case was run with the old raise of the farm model put back (in `FarmNode::restart_transmit` and `hello_received` the raise does not update the node's register), so that node 2 reboots at the incarnation that the NIC already holds for it. The delivery checks still pass, and the new ones fail:
+
+    FAIL 5149.149 us: PAIR_RESTARTS reads 4 after node 2 restarted at 3314.2 us, 4 before
+    note 5149.149 us: node 2 restarted at 3314.2 us, first DATA of a later session never, first ACK of its later session never
+    FAIL 5149.149 us: 0 first sends of DATA to node 2 after its restart under an incarnation later than 2
+    FAIL 5149.149 us: 0 first sends of DATA to node 2 under the new session with sequence number 0 and SYN
+    FAIL 5149.149 us: 0 ACKs to node 2 after its restart for requests under an incarnation later than 4
+    FAIL 5155.780 us: TAGS_IN_USE after the drain (0317) reads 175, the models saw 0
+    FAIL 5162.409 us: SLOTS_IN_USE after the drain (0318) reads 180, the models saw 5
+
+| top_farm_restart | Result | Checks passed, failed | PAIR_RESTARTS | DATA_RESENT | TAGS_IN_USE | SLOTS_IN_USE | Wall |
+|---|---|---|---|---|---|---|---|
+| old farm model raise, seed 1 | FAIL, as above | 2525, 6 | 4 | 1529 | 175 | 180 | 423 s |
+| this change, seed 1 | PASS | 884, 0 | 5 | 0 | 0 | 5 | 423 s |
+| this change, seed 2 | PASS | 890, 0 | 5 | 0 | 0 | 5 | 419 s |
+
+The counters were read after the drain. Power-on leaves PAIR_RESTARTS at 4, one for each farm node, as in `top_smoke`.
+
+`top_smoke` passed on the same build (772 checks, worst first-send latency 36.22 us). `top_silent_node` and `top_silent_credit` share the case task, but their branches are unchanged, and they were not run. No RTL changed, so no unit testbench, netlist check or timing run was repeated.

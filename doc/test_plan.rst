@@ -204,9 +204,9 @@ Each case runs short frames with stalls, errors and drifting clocks unless it sa
      - clocks and resets, Effect of a reset of one domain
      - passing on commit 2a14f4e with the testbench of commit 1cd9667 (40 receive resets, every request acknowledged); failed on commit 61014f8, no request on port 1 was acknowledged after some reset (``runs/tb/README.md``)
    * - ``top_rx_reset_acks``
-     - 96 resets of rx2, stepped by 7 ns across one frame time of back-to-back ACKs, with every ACK of the farm sent to port 2 at about 1 Gb/s of DATA: no more than 32 frames wait for port 2, no DATA is resent later than 300 us after the last reset, no node is declared down and every fragment is delivered once
-     - clocks and resets, Effect of a reset of one domain
-     - passes on seeds 1 and 2 since the case offers about 1 Gb/s. At the default load the farm's ACKs exceeded the 1.488 M minimum frames a second of one port, so they were stale by the time they arrived (``runs/tb/README.md``)
+     - 96 resets of rx2, stepped by 7 ns across one frame time of back-to-back ACKs, with every ACK of the farm sent to port 2 at about 1 Gb/s of DATA: in a window of at least 10 us after each release, once port 2 is up, ACKS_ACCEPTED rises by exactly the farm's ACKs of outstanding tags that enter the port, no more than 32 frames wait for port 2, no DATA is resent later than 300 us after the last reset, no node is declared down and every fragment is delivered once
+     - clocks and resets, Effect of a reset of one domain; transport, Sending
+     - passing on seeds 1 and 2 on the RTL of commit 31d5fce. An ACK holder that keeps a lone first word across a receive reset fails it on both seeds, on seed 2 only by the window check (``runs/tb/README.md``)
    * - ``top_core_reset_tx``
      - a core reset while DATA leaves all four ports at about 2.2 Gb/s to three nodes, QUIET_TIME 30: every port carries a HELLO within 64 us of the first probe, HELLO_SENT equals the HELLOs on the wire and RECORD_FLUSHES does not rise
      - clocks and resets, Effect of a reset of one domain; transport, Transport restart

@@ -1028,6 +1028,97 @@ void stream_hello(StreamNode &node, int flags, uint8_t incarnation) {
   node.up = true;
 }
 
+// the tags that the nic has on the wire, and the ACKs of the ack port counted in windows: an ACK is expected to
+// be applied when its tag is outstanding with the ACK's source, sequence and incarnation
+struct AckTag {
+  int destination = -1;
+  uint32_t sequence = 0;
+  uint8_t incarnation = 0;
+  bool outstanding = false;
+};
+
+struct AckApplied {
+  int source;
+  uint32_t sequence;
+  double time_ps;
+};
+
+struct AckWindow {
+  uint64_t injected = 0;
+  std::vector<AckApplied> applied;
+};
+
+struct AckWatch {
+  std::array<AckTag, 4096> tags;
+  std::map<std::pair<int, uint32_t>, std::vector<double>> resends;
+  std::vector<AckWindow> windows;
+  bool open = false;
+} ack_watch;
+
+void ack_watch_data(const uint8_t *h) {
+  int flags = h[1], destination = h[4] << 8 | h[5];
+  uint32_t sequence = uint32_t(h[8]) << 16 | uint32_t(h[9]) << 8 | h[10];
+  int tag = (h[12] << 8 | h[13]) & 0xFFF;
+
+  // the expiry freed the earlier tag of a resent packet before the resend left
+  if (flags & 0x40) {
+    for (auto &entry : ack_watch.tags)
+      if (entry.destination == destination && entry.sequence == sequence) entry.outstanding = false;
+    ack_watch.resends[{destination, sequence}].push_back(harness->now_ps);
+  }
+  ack_watch.tags[tag] = {destination, sequence, h[6], true};
+}
+
+void ack_watch_injected(int port, const std::vector<uint8_t> &frame) {
+  if (port != int(harness->setting("ack_port", -1)) || frame.size() < 34 || (frame[14] & 0xF) != 2) return;
+  const uint8_t *h = frame.data() + 14;
+  int source = h[2] << 8 | h[3];
+  uint32_t sequence = uint32_t(h[8]) << 16 | uint32_t(h[9]) << 8 | h[10];
+  AckTag &entry = ack_watch.tags[(h[12] << 8 | h[13]) & 0xFFF];
+  bool applies = entry.outstanding && entry.destination == source && entry.sequence == sequence &&
+                 entry.incarnation == h[7];
+  if (applies) entry.outstanding = false;
+  if (!ack_watch.open) return;
+  ++ack_watch.windows.back().injected;
+  if (applies) ack_watch.windows.back().applied.push_back({source, sequence, harness->now_ps});
+}
+
+// An ACK may meet the expiry of its tag, whose resend then leaves a few microseconds later, so an expected ACK
+// whose packet is resent within 30 us after it may be counted stale.
+bool ack_watch_get(const std::string &key, double &value) {
+  size_t index = 0;
+  if (sscanf(key.c_str(), "ack_window_injected %zu", &index) == 1) {
+    value = index < ack_watch.windows.size() ? double(ack_watch.windows[index].injected) : -1;
+    return true;
+  }
+  if (sscanf(key.c_str(), "ack_window_expected %zu", &index) == 1) {
+    value = index < ack_watch.windows.size() ? double(ack_watch.windows[index].applied.size()) : -1;
+    return true;
+  }
+  if (sscanf(key.c_str(), "ack_window_uncertain %zu", &index) == 1) {
+    value = 0;
+    if (index < ack_watch.windows.size())
+      for (auto &ack : ack_watch.windows[index].applied) {
+        auto found = ack_watch.resends.find({ack.source, ack.sequence});
+        if (found == ack_watch.resends.end()) continue;
+        for (double time : found->second)
+          if (time > ack.time_ps && time <= ack.time_ps + 30e6) {
+            ++value;
+            break;
+          }
+      }
+    return true;
+  }
+  return false;
+}
+
+bool ack_watch_set(const std::string &key, double value) {
+  if (key != "ack_window") return false;
+  ack_watch.open = value != 0;
+  if (ack_watch.open) ack_watch.windows.emplace_back();
+  return true;
+}
+
 void watch_from_nic(Phy &phy, const uint8_t *frame, size_t length) {
   if (length < 34) return;
   const uint8_t *h = frame + 14;
@@ -1062,6 +1153,7 @@ void watch_from_nic(Phy &phy, const uint8_t *frame, size_t length) {
       note(format("DATA to node %d sequence %u resent on port %d after every ACK should have been applied",
                   destination, sequence, phy.port));
   }
+  if (type == 1 && harness->setting("ack_port", -1) >= 0) ack_watch_data(h);
   if (type == 2 && destination == int(harness->setting("ack_count_node", -1)) &&
       phy.start_ps >= harness->setting("ack_count_from_ps"))
     ++watch.acks_counted;
@@ -1138,6 +1230,7 @@ void watch_tick() {
 }
 
 bool watch_get(const std::string &key, double &value) {
+  if (ack_watch_get(key, value)) return true;
   if (key == "farm_synced") {
     // answers of the harness nodes do not count as farm nodes
     value = 0;
@@ -1190,6 +1283,7 @@ bool watch_get(const std::string &key, double &value) {
 }
 
 bool watch_set(const std::string &key, double value) {
+  if (ack_watch_set(key, value)) return true;
   if (key == "stream_burst") {
     watch.burst_left += int(value);
     return true;
@@ -1823,6 +1917,7 @@ void phy_rx_cycle(int port, double now_ps, char *data, svBit *valid, svBit *erro
     ++phy.injected;
     trace_frame("to nic", port & 3, frame.data(), frame.size());
     watch_request(frame);
+    ack_watch_injected(port & 3, frame);
     double share = harness->setting("rx_corrupt_share");
     bool damaged = share > 0 && harness->uniform() < share;
     if (damaged) {

@@ -1750,8 +1750,12 @@ module tb_top;
 
   // receive resets of one port stepped across one frame time of back-to-back ACKs
   task automatic case_rx_reset_acks();
-    int  port;
-    real start, released;
+    int          port, missed;
+    real         start, released, opened, expected, uncertain, injected, expected_sum, uncertain_sum;
+    logic [31:0] status, accepted_before, accepted_after;
+    bit          port_up [96];
+    longint      accepted [96];
+    string       state;
     port = int'(tb_get("ack_port"));
     start_traffic();
     wait_us(40);
@@ -1776,6 +1780,38 @@ module tb_top;
       released = session_plant == "held_acks" ? $realtime : reset_released[6 + port];
       tb_set("ack_filler", 0);
       wait_us(4);
+
+      // A window of the farm's ACKs once the port is up again, its tags judged at the end of the case.
+      // The port's frames are held from 1.5 us before a read of ACKS_ACCEPTED to the end of its dummy byte
+      // (3.26 us into the transfer), so the register and the window count the same ACKs. A longer hold
+      // leaves port 2 too little time for the farm's ACKs.
+      status = 0;
+      while (!status[16 + port] && $realtime - released < 100.0 * US) spi_read(STATUS, status);
+      port_up[round] = status[16 + port];
+      tb_set($sformatf("rx_hold %0d", port), 1);
+      wait_us(1.5);
+      fork
+        begin
+          wait_us(3.4);
+          tb_set("ack_window", 1);
+          tb_set($sformatf("rx_hold %0d", port), 0);
+        end
+      join_none
+      spi_read(ACKS_ACCEPTED, accepted_before);
+      opened = $realtime;
+      wait_us(7);
+      while (tb_get($sformatf("ack_window_injected %0d", round)) < 8 && $realtime - opened < 40.0 * US) wait_us(1);
+      tb_set($sformatf("rx_hold %0d", port), 1);
+      tb_set("ack_window", 0);
+      wait_us(1.5);
+      fork
+        begin
+          wait_us(3.4);
+          tb_set($sformatf("rx_hold %0d", port), 0);
+        end
+      join_none
+      spi_read(ACKS_ACCEPTED, accepted_after);
+      accepted[round] = longint'(accepted_after) - longint'(accepted_before);
     end
 
     // an ACK lost by the last reset costs a resend within TIMEOUT and one scan pass
@@ -1802,6 +1838,33 @@ module tb_top;
     tb_check(value == 0, $sformatf("DOWN_BY_RESENDS reads %0d", value));
     spi_read(16'h0309, value);
     tb_check(value == 0, $sformatf("FRAGMENTS_DROPPED_DOWN reads %0d", value));
+
+    // every ACK of an outstanding tag that enters the port after a release is applied
+    missed = 0;
+    injected = 0.0;
+    expected_sum = 0.0;
+    uncertain_sum = 0.0;
+    for (int round = 0; round < 96; round++) begin
+      expected = tb_get($sformatf("ack_window_expected %0d", round));
+      uncertain = tb_get($sformatf("ack_window_uncertain %0d", round));
+      injected += tb_get($sformatf("ack_window_injected %0d", round));
+      expected_sum += expected;
+      uncertain_sum += uncertain;
+      if (!port_up[round] || expected < 1.0 || real'(accepted[round]) > expected ||
+          real'(accepted[round]) < expected - uncertain) begin
+        state = "";
+        if (!port_up[round]) state = ", port down";
+        if (missed < 4)
+          tb_note($sformatf("round %0d: ACKS_ACCEPTED rose by %0d, %0.0f ACKs injected, %0.0f of them for %s (%0.0f %s)%s",
+                            round, accepted[round], tb_get($sformatf("ack_window_injected %0d", round)), expected,
+                            "outstanding tags", uncertain, "met a resend", state));
+        missed++;
+      end
+    end
+    tb_note($sformatf("ACK windows: %0.0f ACKs entered port %0d, %0.0f of them for outstanding tags, %0.0f met a resend",
+                      injected, port, expected_sum, uncertain_sum));
+    tb_check(missed == 0, $sformatf("%0d of 96 rounds applied other than the ACKs of outstanding tags after the %s",
+                                    missed, "receive reset"));
   endtask
 
   // a core reset while DATA leaves every port, with a short quiet time

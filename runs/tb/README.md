@@ -630,6 +630,19 @@ The mended case was run once more on a build of commit 6fb0382 whose ACK holder 
 | seed 1 | FAIL (1,826 passed, 1 failed) | 485 | 526 |
 | seed 2 | PASS (1,425 checks) | 99 | 287 |
 
+A window in every round now checks that the ACKs themselves are applied, so a misaligned ACK holder is seen in the round that misaligns it. Once STATUS shows port 2 up after the release, ACKS_ACCEPTED is read, the farm's ACKs enter the port without stale ACKs of node 1000 for at least 10 us, until 8 have entered or 40 us have passed, and ACKS_ACCEPTED is read again. The port holds its frames from 1.5 us before each read to the end of the read's dummy byte, so the register and the harness count the same ACKs. The harness follows every DATA tag on the wire and expects an ACK to be applied when its tag is outstanding with the ACK's source, sequence number and incarnation (transport, Sending). ACKs of a packet already seen resent, second ACKs of one tag and the ACKs of node 1000 are therefore not expected. ACKS_ACCEPTED must rise by exactly the expected count, less at most the ACKs whose packet was resent within 30 us after them, because such an ACK may have met the expiry of its tag first (Where requests meet). A round with no expected ACK or with port 2 down fails.
+
+A first form held port 2 through the STATUS read and both counter reads, about 23 us a round. The farm's ACKs then needed more of the port than was left, up to 5,349 frames waited, and the case failed on the unplanted RTL in 67 of 96 rounds on seed 1, with the ACKs stale by the time they arrived. The hold was shortened to 4.9 us a read. The windows add about 30 us to a round, and the case ends at 8.3 ms of simulated time, within its limit of 12,000 us. The runs below are of the final testbench, on the RTL of commit 31d5fce and on a build whose ACK holder ignores the flush flag (`voted.ack_words == 2'd1 && 1'b0`).
+
+| Run | Result | ACKs in the windows (expected) | DATA_RESENT | Rounds failed |
+|---|---|---|---|---|
+| seed 1 | PASS (3,682 checks), at most 10 frames waiting | 1,155 (1,155), none met a resend | 25 | 0 |
+| seed 2 | PASS (3,681 checks), at most 9 frames waiting | 1,194 (1,194), none met a resend | 35 | 0 |
+| holder plant, seed 1 | FAIL (10,362 passed, 8 failed), the window check and seven other checks | 1,489 (742) | 6,307 | 88 |
+| holder plant, seed 2 | FAIL (3,724 passed, 1 failed), only on the window check, at most 28 frames waiting | 1,211 (1,211) | 74 | 1 (round 39, 12 expected, 0 applied) |
+
+On seed 2 with the plant the reset of round 39 misaligned the holder and the next reset aligned it again, so only the window of that round sees the fault and every other check passes. `top_smoke` passes on the build of this testbench (645 checks, worst first send 35.31 us). With `+session_plant=held_acks` (no receive reset) every window passes (1,160 ACKs, all expected and applied) and the case fails as before only on "12 DATA resends more than 300 us after the last receive reset", the resends that the 12 held ACKs cause. The 30 us allowed for an ACK that meets an expiry is an estimate of the time from an expiry to its resend on the wire, not derived. No expected ACK met a resend in the passing runs, so that allowance was never used there.
+
 # Frames received across a core reset, and first sends lost to a tx reset
 
 `top_reset_core` and `top_reset_tag` failed because FRAMES_RECEIVED of one port rose by one less than the frames its PHY model sent. A build with prints of the receive events at both ends of each port's `nic_event_sync` and of every frame start in the PHY models showed that no count is lost. On seed 1 the missing frame is an ACK on port 3 that started at 3,403.001 us and ended at 3,403.619 us, across the core and tag reset, and the receive side counted it in RECEIVE_OVERFLOWS. On seed 2 ports 0, 1 and 2 were one short, each with one overflow at the reset. On every port and both seeds the events taken by the core clock bank equal those raised in the rx clock. The RTL does what the specification states: the receive section of the Ethernet port says that while the flush flag is high "the frame routed to that FIFO is marked as an overflow, aborted at its end and counted in RECEIVE_OVERFLOWS", the register map counts in FRAMES_RECEIVED only frames committed to the ACK or request FIFO, and the table of domain resets lists "the ACK or request being received on every port" as lost by a core or tag reset. The case asked for more, so its check of FRAMES_RECEIVED now adds the rise of RECEIVE_OVERFLOWS, which must not exceed the frames that the port's PHY model started between the assertion of the reset and 0.2 us after the release of both resets, plus the one in reception when it came. Every other counter check of the case is unchanged.

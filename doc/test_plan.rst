@@ -22,11 +22,11 @@ Each case runs short frames with stalls, errors and drifting clocks unless it sa
    * - ``top_smoke``
      - all links and ports carry traffic, every fragment is delivered once, counters match the scoreboard
      - CI
-     - passing on commit 2a14f4e, worst first-send latency 35.31 us, judged apart from the other checks (``runs/tb/README.md``, ``runs/ci/README.md``)
+     - passing on commit 539a723, worst first-send latency 36.22 us, judged apart from the other checks (``runs/tb/README.md``, ``runs/ci/README.md``)
    * - ``top_rated_load``
      - ``top_smoke`` at the rated point, fragments of 60 to 180 bytes (mean 120) with exponential gaps, 2.42 Gb/s offered for 1.5 ms
      - DR-13, DR-29
-     - passing on five seeds, worst 38.33 us, and with ASSIGN_BLOCK 1 and two nodes on three of four seeds (worst 40.67 us, one DATA age check failing on seed 10), with 2.1 to 2.2 Gb/s carried, because the destination table path sets the throughput (``runs/pkt/README.md``)
+     - passing on seeds 1 to 4 of commit 539a723, worst 24.57 us, with 2.40 to 2.42 Gb/s carried on seeds 1 to 3 of the trace build, and with ASSIGN_BLOCK 1 and two nodes on seeds 6 and 10 (worst 41.09 us, 2.38 and 2.40 Gb/s) (``runs/pkt/README.md``, run 18, ``runs/tb/README.md``)
    * - ``top_io`` (``tb/unit/top``)
      - with the placeholder core: PLL periods and phases, reset release order, edge clock start-up, forwarded clock, link bit order through the gearing, RGMII nibble order and the SRAM pin vote
      - pins and clocks
@@ -150,7 +150,7 @@ Each case runs short frames with stalls, errors and drifting clocks unless it sa
    * - ``top_rated_point``
      - the rated point of the sizing section after the SRAM walk: 2.4 Gb/s over eight links, fragments of 60 to 180 bytes with exponential gaps, boards that send whenever their credit allows, FLUSH_TIME 10, SLOT_THRESHOLD 24, ASSIGN_BLOCK 1 to 3 and two to four farm nodes by seed, no loss, 1.5 ms of traffic; every first transmission within 50 us of its fragment's last word
      - sizing, interface (Delivery), DR-29
-     - passing on commit 2a14f4e: worst first transmission 32.98, 35.13, 34.66 and 33.00 us on seeds 1 to 4; failed on commit 61014f8 with 176, 71 and 139 fragments over 50 us on seeds 1 to 3, worst 76.04 us (``runs/tb/README.md``)
+     - passing on commit 539a723: worst first transmission 24.46, 32.31, 23.34 and 27.43 us on seeds 1 to 4 (``runs/tb/README.md``)
    * - ``top_credit_return``
      - node 1 of two gets no credit until about 200 slots wait for it at 1.2 Gb/s, then its credit returns; every first transmission to node 0 stays within 50 us
      - interface (Delivery), DR-29
@@ -527,7 +527,7 @@ Netlist and place-and-route checks
    * - ``tmr_check``
      - three flip-flops for every protected bit with disjoint input cones, voted legs of another triplicated instance accepted (``scripts/tmr_check.py``)
      - requirements, DR-25
-     - passing on the whole design, 10,642 of 10,642 protected bits (``runs/tmr_check/full-design.md``). Passing on the units alone: ``nic_filter`` (``runs/filter``), ``nic_buf`` (``runs/buf``), ``nic_regs`` and its counter banks (``runs/regs``), ``nic_eth_port`` (``runs/eth``), ``nic_link`` (``runs/link``), ``tag_engine`` (the unchanged copy of ``plant-check``, ``runs/plant``), ``dc_fifo`` and ``pulse_sync`` (``runs/tmr_check``). Not run on ``nic_packetizer`` alone (``runs/pkt``)
+     - passing on the whole design, 10,915 of 10,915 protected bits, 47 paired by source line (CI run of commit 723d103, ``runs/ci/README.md``). Passing on the units alone: ``nic_filter`` (``runs/filter``), ``nic_buf`` (``runs/buf``), ``nic_regs`` and its counter banks (``runs/regs``), ``nic_eth_port`` (``runs/eth``), ``nic_link`` (``runs/link``), ``tag_engine`` (the unchanged copy of ``plant-check``, ``runs/plant``), ``dc_fifo`` and ``pulse_sync`` (``runs/tmr_check``). ``nic_packetizer``, 1,009 protected bits (``runs/pkt``, run 18)
    * - ``tmr_check_selftest``
      - the netlist check passes the kept counter design and consumer copies that vote a producer's three legs, and rejects a flattened build, a shared decode, consumer copies that read one leg, a design without copies and a broken or missing netlist (``tests/cases/tmr_check/selftest.sh``)
      - DR-25

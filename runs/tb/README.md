@@ -839,3 +839,26 @@ To see the checks fail, the case was run with the old raise of the farm model pu
 The counters were read after the drain. Power-on leaves PAIR_RESTARTS at 4, one for each farm node, as in `top_smoke`.
 
 `top_smoke` passed on the same build (772 checks, worst first-send latency 36.22 us). `top_silent_node` and `top_silent_credit` share the case task, but their branches are unchanged, and they were not run. No RTL changed, so no unit testbench, netlist check or timing run was repeated.
+
+# Cases rerun on commit ddd6c11
+
+Commits 9cc720a and ddd6c11 change the checks of `top_farm_restart` and `top_rx_reset_acks` and add hooks to shared harness functions, so those two cases and the cases that share their task or those functions were run again on the build of commit ddd6c11, fourteen at a time. The RTL is that of commit 539a723.
+
+| Case | Seed | Result | Checks passed, failed |
+|---|---|---|---|
+| `top_rx_reset_acks` | 1 | PASS | 3,683, 0 |
+| `top_rx_reset_acks` | 2 | PASS | 3,678, 0 |
+| `top_farm_restart` | 1 | PASS | 884, 0 |
+| `top_farm_restart` | 2 | PASS | 890, 0 |
+| `top_silent_node` | 1 | PASS | 8,137, 0 |
+| `top_silent_credit` | 1 | PASS | 6,050, 0 |
+| `top_smoke` | 1 | PASS, worst first send 36.22 us | 772, 0 |
+| `top_rx_reset_requests` | 1 | PASS | 4,651, 0 |
+| `top_late_ack_hold` | 1 | PASS | 1,032, 0 |
+| `top_reset_rx2` | 1 | PASS | 752, 0 |
+| `top_reset_tx` | 1 | PASS | 762, 0 |
+| `top_reset_core` | 1 | PASS | 413, 0 |
+| `top_incarnation_raise` | 1 | PASS | 1,172, 0 |
+| `top_core_reset_tx` | 1 | PASS | 766, 0 |
+
+The other cases of the `full` list were not run again on this commit.

@@ -491,7 +491,7 @@ Links
 
 Each data lane passes a DELAYF and an IDDRX2F. Each credit lane and each forwarded clock leave through an ODDRX2F, and the forwarded clock sends the pattern 1100 so that it takes the same output path as the credit lane. The link logic exchanges 4 bits per ``clk_link`` cycle with the gearing.
 
-The gearing is reset only by the edge clock start-up (``rst_gearing_l`` and ``rst_gearing_r``), which holds it while the divider starts. A reset or a disabled link leaves its gearing running, so the forwarded clock runs whenever PLL B is locked and the start-up has finished. A link in reset sends K28.5 of both disparities in turn on its credit lane. The 20 bits of that pair fall into five 4-bit groups that are all different, so the link's credit register steps through them from its own value and needs no other state. The character in flight when the reset begins is cut, so the board sees at most one invalid character before it realigns on the next comma. When the reset ends, the lane goes on with three commas and a whole credit word, because the encoder's pipeline restarts holding those characters.
+The gearing is reset only by the edge clock start-up (``rst_gearing_l`` and ``rst_gearing_r``), which holds it while the divider starts. A reset or a disabled link leaves its gearing running, so the forwarded clock runs whenever PLL B is locked and the start-up has finished. A link in reset sends K28.5 of both disparities in turn on its credit lane. The 20 bits of that pair fall into five 4-bit groups that are all different, so the link's credit register steps through them from its own value and needs no other state. The character in flight when the reset begins is cut, so the board sees at most one invalid character, and a disparity error on the comma after it, before it realigns on the next comma. The lane leaves the pattern at the end of a K28.5 of positive disparity, up to four clocks after the reset ends. It then goes on with three commas and a whole credit word at the same character boundary and with no disparity error, because the encoder's pipeline restarts holding those characters.
 
 .. list-table:: Link I/O ports of ``nic_core``, per link
    :header-rows: 1

@@ -596,8 +596,16 @@ module nic_link
     tx_fill_next = (tx_load ? tx_fill + 4'd10 : tx_fill) - 4'd4;
   end
 
+  // The lane leaves the reset pattern only after its last group, the end of the K28.5 of positive disparity, so
+  // the first comma of the pipeline follows on the pattern's character boundary with the disparity it needs.
+  logic tx_reset, tx_held;
+
+  assign tx_reset = rst_data || (tx_held && credit_bits != 4'b1010);
+
+  always_ff @(posedge clk_link) tx_held <= tx_reset;
+
   always_ff @(posedge clk_link) begin
-    if (rst_data) begin
+    if (tx_reset) begin
       // the characters in the pipeline restart as three commas and the K28.2 of a whole credit word, so the
       // lane leaves reset without an invalid or headless character
       tx_fill <= '0;

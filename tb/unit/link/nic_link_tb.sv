@@ -383,13 +383,14 @@ module nic_link_tb;
       if ((dut.fast_tick || dut.slow_tick || dut.word_event || dut.header_event) && !dut.character.valid) begin
         fail("data path event without a character");
       end
-      if (dut.tx_load && credit_load_before) fail("credit lane loads on two clocks in a row");
+      // the lane loads only once the pipeline has left its reset pattern
+      if (dut.tx_load && !dut.tx_reset && credit_load_before) fail("credit lane loads on two clocks in a row");
       if (state_before && dut.copies.copy_a.decision.apply &&
           (held_part(dut.copies.copy_a.voted) != held_part(event_state) || dut.copies.copy_a.kept_voted != event_kept)) begin
         fail("state changed between a decision and its application");
       end
       character_before = dut.character.valid;
-      credit_load_before = dut.tx_load;
+      credit_load_before = dut.tx_load && !dut.tx_reset;
       event_state = dut.copies.copy_a.voted;
       event_kept = dut.copies.copy_a.kept_voted;
       state_before = 1'b1;

@@ -336,3 +336,57 @@ Under Verilator the link still trains to tap 14 instead of 72 and needs about tw
 ## Arrival check
 
 `nic_link_arrival_tb`, written from the specification apart from the RTL, runs in `tb/unit/link/run.sh` after the smoke test. On commit 6dd0d07 it passes: 40 fragments, 21 committed before and 19 after a wrap of the time base, one of 2,040 bytes, with four planted discards (a CRC error, a lost K29.7, length 0 and a fragment out of sequence) that leave no word visible. The arrival field must hold a value that the time base held between 6 link clocks before and 20 after the end of the character that follows K29.7. On the RTL before the change it failed on all 40 headers (the field held `link_seq`), and on stand-ins that stamped at the header, used a time 64 clocks stale or set bits 63:60, it failed on 39 or 40 headers.
+
+## Credit lane at the end of a reset
+
+In reset the credit lane repeats K28.5 of negative and then positive disparity as five 4-bit groups, numbered here 0 to 4 from the first group of the negative comma, so group 4 ends the positive one. The encoder's pipeline started on the first clock after the reset, wherever the pattern stood. A release after group 4 was clean by chance, and every other release cut a comma, put the pipeline's first comma at a new character boundary and often gave it the wrong disparity. The fix holds the lane's own reset after the link reset ends until group 4 has been sent, so the pipeline's first comma follows on the pattern's boundary at negative disparity. This takes up to four clocks (specification, Pins, clocks and resets, Links).
+
+`tb_link_commas` (`tb/unit/top/run.sh`) now decodes the lane as a board does. The board locks on a comma, realigns on any comma off its boundary and checks every character against the encoder's codes at both running disparities. From a running lane it ends five LINK_ENABLE clears of 300 to 304 clocks (2.0 us, the first about 410) and five CONTROL requests of 16 clocks on each group, and then runs four CONTROL requests 50 to 59 clocks apart. From the last comma before the release, the end of a reset must show no invalid character, no disparity error and no phase change, and the first other character must be the K28.2 of a whole credit word. At least four whole credit words must follow, or one between two resets in a row. Across the start of a reset at most one invalid character, one disparity error on a comma and one phase change are allowed, and only commas may follow the first comma of the pattern.
+
+| Release at group | RTL before the fix: invalid, disparity errors, phase changes, first character | After the fix |
+|---|---|---|
+| 0 | 1, 0, 1, invalid 0x3CC | 0, 0, 0, K28.2 |
+| 1 | 0, 0, 1, K28.7 | 0, 0, 0, K28.2 |
+| 2 | 1, 1, 1, invalid 0x1F3 | 0, 0, 0, K28.2 |
+| 3 | 1, 1, 1, invalid 0x303 | 0, 0, 0, K28.2 |
+| 4 | 0, 0, 0, K28.2 | 0, 0, 0, K28.2 |
+| whole testbench | 41 passed, 24 failed | 65 passed, 0 failed |
+
+The LINK_ENABLE and CONTROL cases gave the same counts on each group. Codes are printed with the first bit on the wire as bit 0. Before the fix:
+
+```
+case enable 1, release at group 1: start 0 invalid, 0 disparity, 0 phase; end 0 invalid, 0 disparity, 1 phase, first K fc, 7 credit words, 1 misplaced
+case control 2, release at group 2: start 1 invalid, 0 disparity, 1 phase; end 1 invalid, 1 disparity, 1 phase, first invalid 1f3, 7 credit words, 0 misplaced
+case control 4, release at group 4: start 0 invalid, 0 disparity, 0 phase; end 0 invalid, 0 disparity, 0 phase, first K28.2, 7 credit words, 0 misplaced
+case in a row 2, release at group 1: start 0 invalid, 0 disparity, 0 phase; end 0 invalid, 0 disparity, 1 phase, first K fc, 2 credit words, 1 misplaced
+41 passed, 24 failed
+```
+
+After the fix:
+
+```
+case control 2, release at group 2: start 1 invalid, 0 disparity, 1 phase; end 0 invalid, 0 disparity, 0 phase, first K28.2, 7 credit words, 0 misplaced
+case in a row 1, release at group 3: start 1 invalid, 1 disparity, 1 phase; end 0 invalid, 0 disparity, 0 phase, first K28.2, 2 credit words, 0 misplaced
+65 passed, 0 failed
+PASS link credit lane in reset
+```
+
+The older check after the power-on reset passed on the RTL before the fix, because that release falls on group 4.
+
+Planted faults, each in a copy of the fixed RTL or testbench:
+
+| Fault planted | Result |
+|---|---|
+| lane leaves the pattern after group 3 | every end fails with 1 invalid (0x303), 1 disparity error and 1 phase change, 36 passed, 29 failed |
+| pipeline's first comma encoded at positive disparity | every end fails with 1 disparity error, 51 passed, 14 failed, and the older check after power-on still passes |
+| a group 1111 ahead of the pattern at the start of a reset | `enable 2: start of the reset, 2 invalid`, and control 0 ends on another group |
+| pattern skips group 3 | start checks fail with other characters in reset |
+| lane held at 0000 in reset | `no comma in reset` in every case |
+| CONTROL cases end on groups 0 to 3 only | `release groups reached: enable 11111, control 01111` |
+| CONTROL case aimed at a group that does not exist | `no start found` |
+| time-out at 20 us | `FAIL time-out at 3000 link clocks`, runner exit 1 |
+| syntax error in the testbench | `FAIL: link comma testbench does not build`, runner exit 2 |
+
+With the fix, `tb/unit/link/run.sh` fails in `nic_link_tb` with seven `credit lane loads on two clocks in a row`, four at 148 to 168 ns and three at 204.04 us. The monitor stops checking only while `rst_link` is asserted, and the fixed lane keeps `tx_load` at its reset value for up to four clocks after that, when no load takes place. The same run passed on the RTL before the fix. The monitor now counts a load only outside `tx_reset`, and with it `tb/unit/link/run.sh` passes on the fixed RTL (`PASS nic_link_tb`, `PASS nic_link_arrival_tb`, `PASS link unit checks`), lint and the 8b/10b table check included.
+
+Not checked: the delay of up to four clocks and the three commas ahead of the first credit word, link reset wires released on different clocks, and the top-level testbench. The board's code table is built from the encoder of `link_pkg`, which only the table check of `tb/unit/link/run.sh` compares with `encdec8b10b`.

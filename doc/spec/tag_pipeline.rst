@@ -237,7 +237,7 @@ ALLOCs of other sessions, including the next session of the same pair, go on dur
 Upsets
 ------
 
-The pipeline reports every nonzero syndrome of a word it reads in cycle 3 on the upset report: one flag for each memory (0 descriptor, 1 timer, 2 free list) in each copy, and the address and the three syndromes from the data path, held until the next operation's CHECK. A double error is a nonzero syndrome that names no bit. The free-list word in the prefetch queue is corrected when it is popped, and an error there is not reported.
+The pipeline reports every nonzero syndrome of a word it reads in cycle 3 on the upset report: one flag for each memory (0 descriptor, 1 timer, 2 free list) in each copy, and the address, the three syndromes and three double error flags from the data path, held until the next operation's CHECK. A double error is a nonzero syndrome that names no bit, whatever its weight, and the data path takes its flag from the decoder of the word. The free-list word in the prefetch queue is corrected when it is popped, and an error there is not reported.
 
 The engine's scrub walker requests one SCRUB every 128 tag clocks, walking the addresses in order, so each table is scrubbed every 4,096 x 128 / 90 MHz = 5.83 ms, once every 64 scanner passes. The scanner also scrubs the timer table every pass through its proposals. A SCRUB write-back needs no cancel check, because no other operation runs between its read and its write.
 
@@ -302,7 +302,7 @@ The engine's top, ``tag_unit``, holds the engine (``tag_engine``) and the three 
      - out
      - tag registers, three copies
      - the initialization walk has ended (RESET_STATUS bit 1)
-   * - ``upset_valid``, ``upset_address``, ``upset_*_syndrome``, ``voter_upset``
+   * - ``upset_valid``, ``upset_address``, ``upset_*_syndrome``, ``upset_double``, ``voter_upset``
      - out
      - tag
      - table upsets and voter disagreements

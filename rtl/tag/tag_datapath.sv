@@ -30,7 +30,8 @@ module tag_datapath
   output logic [11:0]                   upset_address,
   output logic [7:0]                    upset_descriptor_syndrome,
   output logic [6:0]                    upset_timer_syndrome,
-  output logic [5:0]                    upset_free_syndrome
+  output logic [5:0]                    upset_free_syndrome,
+  output logic [2:0]                    upset_double
 );
 
   // constant check-bit changes of the outstanding bit
@@ -83,21 +84,22 @@ module tag_datapath
   logic [7:0] descriptor_syndrome;
   logic [6:0] timer_syndrome;
   logic [5:0] free_syndrome;
+  logic descriptor_double, timer_double, free_double;
 
   /* verilator lint_off PINCONNECTEMPTY */
   secded_dec #(.DATA_W(64)) descriptor_check (
     .codeword(descriptor_out), .data(), .corrected(descriptor_fixed),
-    .single_error(), .double_error(), .syndrome(descriptor_syndrome)
+    .single_error(), .double_error(descriptor_double), .syndrome(descriptor_syndrome)
   );
 
   secded_dec #(.DATA_W(30)) timer_check (
     .codeword(timer_out), .data(), .corrected(timer_fixed),
-    .single_error(), .double_error(), .syndrome(timer_syndrome)
+    .single_error(), .double_error(timer_double), .syndrome(timer_syndrome)
   );
 
   secded_dec #(.DATA_W(12)) free_check (
     .codeword(free_word), .data(), .corrected(free_fixed),
-    .single_error(), .double_error(), .syndrome(free_syndrome)
+    .single_error(), .double_error(free_double), .syndrome(free_syndrome)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -117,6 +119,7 @@ module tag_datapath
       upset_descriptor_syndrome <= descriptor_syndrome;
       upset_timer_syndrome <= timer_syndrome;
       upset_free_syndrome <= free_syndrome;
+      upset_double <= {free_double, timer_double, descriptor_double};
       upset_address <= control.tag;
     end
   end

@@ -46,7 +46,8 @@ module tag_engine
   output logic [11:0]                        upset_address,
   output logic [7:0]                         upset_descriptor_syndrome,
   output logic [6:0]                         upset_timer_syndrome,
-  output logic [5:0]                         upset_free_syndrome
+  output logic [5:0]                         upset_free_syndrome,
+  output logic [2:0]                         upset_double
 );
 
   control_t [2:0] state;
@@ -154,7 +155,8 @@ module tag_engine
     .upset_address(upset_address),
     .upset_descriptor_syndrome(upset_descriptor_syndrome),
     .upset_timer_syndrome(upset_timer_syndrome),
-    .upset_free_syndrome(upset_free_syndrome)
+    .upset_free_syndrome(upset_free_syndrome),
+    .upset_double(upset_double)
   );
 
   // descriptor table, port B unused

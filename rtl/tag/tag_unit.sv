@@ -50,6 +50,7 @@ module tag_unit
   output logic [7:0]                         upset_descriptor_syndrome,
   output logic [6:0]                         upset_timer_syndrome,
   output logic [5:0]                         upset_free_syndrome,
+  output logic [2:0]                         upset_double,
   output logic [2:0]                         fifo_upset_tag,
   output logic [2:0]                         fifo_upset_core
 );
@@ -124,7 +125,8 @@ module tag_unit
     .counter_increment(counter_increment), .tags_in_use(tags_in_use), .walk_done(walk_done),
     .upset_valid(upset_valid), .voter_upset(voter_upset), .upset_address(upset_address),
     .upset_descriptor_syndrome(upset_descriptor_syndrome),
-    .upset_timer_syndrome(upset_timer_syndrome), .upset_free_syndrome(upset_free_syndrome)
+    .upset_timer_syndrome(upset_timer_syndrome), .upset_free_syndrome(upset_free_syndrome),
+    .upset_double(upset_double)
   );
 
 endmodule

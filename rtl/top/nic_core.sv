@@ -297,6 +297,7 @@ module nic_core
   logic [7:0]                           tag_descriptor_syndrome;
   logic [6:0]                           tag_timer_syndrome;
   logic [5:0]                           tag_free_syndrome;
+  logic [2:0]                           tag_upset_double;
 
   /* verilator lint_off PINCONNECTEMPTY */
   (* keep_hierarchy *)
@@ -313,7 +314,7 @@ module nic_core
     .counter_increment(tag_count), .tags_in_use(tags_in_use), .walk_done(tag_walk_done),
     .upset_valid(tag_upset_valid), .voter_upset(tag_voter_upset), .upset_address(tag_upset_address),
     .upset_descriptor_syndrome(tag_descriptor_syndrome), .upset_timer_syndrome(tag_timer_syndrome),
-    .upset_free_syndrome(tag_free_syndrome),
+    .upset_free_syndrome(tag_free_syndrome), .upset_double(tag_upset_double),
     .fifo_upset_tag(tag_fifo_upset_tag), .fifo_upset_core(tag_fifo_upset_core)
   );
   /* verilator lint_on PINCONNECTEMPTY */
@@ -737,7 +738,6 @@ module nic_core
                                        tag_upset_valid[0][memory]};
   end
 
-  // a hsiao syndrome of even weight is a double error
   nic_upset_channel #(.EVENTS(6)) tag_reports (
     .clk_source(clk_tag), .rst_source(rst_tag),
     .event_valid({tag_bank_upset, tag_fifo_upset_tag | tag_fifo_upset_crossed, tag_voter_upset, tag_memory_valid}),
@@ -745,11 +745,11 @@ module nic_core
                    make_report(UNIT_TAG, 3'd3, 20'd0, 8'd0, 1'b0, 1'b1),
                    make_report(UNIT_TAG, 3'd0, 20'd0, 8'd0, 1'b0, 1'b1),
                    make_report(UNIT_TAG, 3'd2, 20'(tag_upset_address), 8'(tag_free_syndrome),
-                               !(^tag_free_syndrome), 1'b0),
+                               tag_upset_double[2], 1'b0),
                    make_report(UNIT_TAG, 3'd1, 20'(tag_upset_address), 8'(tag_timer_syndrome),
-                               !(^tag_timer_syndrome), 1'b0),
+                               tag_upset_double[1], 1'b0),
                    make_report(UNIT_TAG, 3'd0, 20'(tag_upset_address), tag_descriptor_syndrome,
-                               !(^tag_descriptor_syndrome), 1'b0)}),
+                               tag_upset_double[0], 1'b0)}),
     .clk_core(clk_core), .rst_core(rst_core),
     .report_valid(report_valid[CHANNEL_TAG]), .report_ready(report_ready[CHANNEL_TAG]),
     .report_data(report_data[CHANNEL_TAG])

@@ -1471,6 +1471,316 @@ module tb_top;
                        uncorrectable_again - base_uncorrectable, uncorrectable));
   endtask
 
+`ifndef PLACEHOLDER_CORE
+  // tag table words in the EBR models: column c of a 4K x 4 table holds bits 4c to 4c + 3 of a word, and the
+  // free list is four 1K x 18 blocks in depth, chosen by address bits 11:10
+  event        table_access;
+  int          access_table;
+  logic [11:0] access_address;
+  logic [71:0] access_flips;
+  logic [3:0]  descriptor_nibbles [18];
+  logic [3:0]  timer_nibbles [10];
+  logic [17:0] free_words [4];
+
+  function automatic int nibble_bit(input logic [11:0] address, input int k);
+    int position;
+    position = 4 * int'(address) + k;
+    return 9 * (position / 8) + position % 8;
+  endfunction
+
+  for (genvar column = 0; column < 18; column++) begin : descriptor_columns
+    always @(table_access)
+      if (access_table == 0)
+        for (int k = 0; k < 4; k++) begin
+          dut.core.tags.engine.descriptor_table.column[column].tile.tile.array[nibble_bit(access_address, k)] =
+            dut.core.tags.engine.descriptor_table.column[column].tile.tile.array[nibble_bit(access_address, k)] ^
+            access_flips[4 * column + k];
+          descriptor_nibbles[column][k] =
+            dut.core.tags.engine.descriptor_table.column[column].tile.tile.array[nibble_bit(access_address, k)];
+        end
+  end
+
+  for (genvar column = 0; column < 10; column++) begin : timer_columns
+    always @(table_access)
+      if (access_table == 1)
+        for (int k = 0; k < 4; k++) begin
+          dut.core.tags.engine.timer_table.column[column].tile.tile.array[nibble_bit(access_address, k)] =
+            dut.core.tags.engine.timer_table.column[column].tile.tile.array[nibble_bit(access_address, k)] ^
+            access_flips[4 * column + k];
+          timer_nibbles[column][k] =
+            dut.core.tags.engine.timer_table.column[column].tile.tile.array[nibble_bit(access_address, k)];
+        end
+  end
+
+  for (genvar block = 0; block < 4; block++) begin : free_blocks
+    always @(table_access)
+      if (access_table == 2 && access_address[11:10] == 2'(block))
+        for (int k = 0; k < 18; k++) begin
+          dut.core.tags.engine.free_list[block].block.column[0].tile.tile.array[18 * int'(access_address[9:0]) + k] =
+            dut.core.tags.engine.free_list[block].block.column[0].tile.tile.array[18 * int'(access_address[9:0]) + k] ^
+            access_flips[k];
+          free_words[block][k] =
+            dut.core.tags.engine.free_list[block].block.column[0].tile.tile.array[18 * int'(access_address[9:0]) + k];
+        end
+  end
+
+  // flips bits of one word (table 0 descriptor, 1 timer, 2 free list) and returns the word as stored after it
+  task automatic table_word(input int table_number, input logic [11:0] address, input logic [71:0] flips,
+                            output logic [71:0] word);
+    access_table = table_number;
+    access_address = address;
+    access_flips = flips;
+    -> table_access;
+    #1;
+    word = '0;
+    case (table_number)
+      0: for (int column = 0; column < 18; column++) word[4 * column +: 4] = descriptor_nibbles[column];
+      1: begin
+        for (int column = 0; column < 10; column++) word[4 * column +: 4] = timer_nibbles[column];
+        word[71:37] = '0;
+      end
+      default: word[17:0] = free_words[address[11:10]];
+    endcase
+  endtask
+
+  function automatic logic [7:0] table_syndrome(input int table_number, input logic [71:0] word);
+    case (table_number)
+      0: return secded_pkg::secded64_syndrome(word);
+      1: return 8'(secded_pkg::secded30_syndrome(word[36:0]));
+      default: return 8'(secded_pkg::secded12_syndrome(word[17:0]));
+    endcase
+  endfunction
+
+  // the bit that a syndrome names, zero for a syndrome that names no column
+  function automatic logic [71:0] table_error(input int table_number, input logic [7:0] syndrome);
+    case (table_number)
+      0: return secded_pkg::secded64_error(syndrome);
+      1: return 72'(secded_pkg::secded30_error(syndrome[6:0]));
+      default: return 72'(secded_pkg::secded12_error(syndrome[5:0]));
+    endcase
+  endfunction
+
+  // planted words: a timer word with one flipped bit, then timer, descriptor and free-list words with three
+  int          planted_table [4] = '{1, 1, 0, 2};
+  string       planted_name [4] = '{"single-bit timer word", "three-bit timer word", "three-bit descriptor word",
+                                   "three-bit free-list word"};
+  logic [11:0] planted_tag [4];
+  logic [7:0]  planted_syndrome [4];
+  bit          planted = 1'b0;
+
+  // the pipeline's reports and table writes at the planted words
+  int  engine_reports [4] = '{default: 0};
+  real first_report [4];
+  int  timer_corrections = 0;
+  int  planted_writes [4] = '{default: 0};
+
+  always @(posedge dut.clk_tag) begin
+    if (planted) begin
+      for (int word = 0; word < 4; word++)
+        if (dut.core.tags.engine.upset_valid[0][planted_table[word]] &&
+            dut.core.tags.engine.upset_address == planted_tag[word]) begin
+          if (engine_reports[word] == 0) first_report[word] = $realtime;
+          engine_reports[word]++;
+        end
+      for (int word = 0; word < 3; word++) begin
+        if (dut.core.tags.engine.control.descriptor_write && dut.core.tags.engine.control.tag == planted_tag[word])
+          planted_writes[word]++;
+        if (dut.core.tags.engine.control.timer_write && dut.core.tags.engine.control.tag == planted_tag[word]) begin
+          if (word == 0) timer_corrections++;
+          else planted_writes[word]++;
+        end
+      end
+      if (dut.core.tags.engine.control.free_write && dut.core.tags.engine.control.free_write_address == planted_tag[3])
+        planted_writes[3]++;
+      if (dut.core.tags.engine.control.free_read && !dut.core.tags.engine.control.free_read_scrub &&
+          dut.core.tags.engine.control.free_read_address == planted_tag[3])
+        planted_writes[3]++;
+    end
+  end
+
+  // log entries of the tag unit (unit 11), by the planted word they name; index 4 is any other entry
+  int     tag_entries [5] = '{default: 0};
+  int     tag_uncorrectable [5] = '{default: 0};
+  int     tag_syndrome_wrong [5] = '{default: 0};
+  longint tag_corrected_total = 0, tag_uncorrectable_total = 0, other_units = 0, log_lost = 0;
+
+  task automatic drain_tag_log(input int limit, output bit emptied);
+    logic [31:0] status, high, low;
+    int word;
+    emptied = 1'b0;
+    spi_read(16'h0500, status);
+    log_lost += longint'(status[31:16]);
+    for (int i = 0; i < limit && !emptied; i++) begin
+      spi_read(16'h0501, high);
+      spi_read(16'h0502, low);
+      emptied = !low[0];
+      if (emptied) break;
+      if (high[31:27] != 5'd11) begin
+        other_units++;
+        continue;
+      end
+      if (low[1]) tag_uncorrectable_total++;
+      else if (!low[2]) tag_corrected_total++;
+      word = 4;
+      if (planted && !low[2])
+        for (int candidate = 0; candidate < 4; candidate++)
+          if (int'(high[26:24]) == planted_table[candidate] && high[19:0] == 20'(planted_tag[candidate]))
+            word = candidate;
+      tag_entries[word]++;
+      if (low[1]) tag_uncorrectable[word]++;
+      if (word < 4 && low[15:8] != planted_syndrome[word]) tag_syndrome_wrong[word]++;
+      if (word == 4 && tag_entries[4] <= 3)
+        tb_note($sformatf("tag unit log entry %08x %08x names no planted word", high, low));
+    end
+    spi_read(16'h0500, status);
+    log_lost += longint'(status[31:16]);
+  endtask
+
+  task automatic case_tag_upsets();
+    logic [71:0] flips [4], original [4], stored [4], word;
+    logic [11:0] walker, head, base;
+    logic [12:0] free_count;
+    logic [31:0] corrected_now, uncorrectable_now, corrected_again, uncorrectable_again;
+    int          three_bit_corrected;
+    real         planted_at;
+    bit          emptied;
+    start_traffic();
+    wait_us(50);
+
+    // the log is read from power-on on, so the tag unit's counters can be compared with all its entries
+    drain_tag_log(200, emptied);
+    tb_check(emptied, "upset log emptied before the words are planted");
+
+    // The words are placed ahead of the scrub walker, so that it reads the descriptor and free-list words within
+    // 300 us, and far ahead of the free-list head, so that their tags stay free. The free-list word is flipped
+    // in its check bits only, so a pop of it would still take the right tag.
+    flips[0] = 72'(1) << 7;
+    flips[1] = 72'(1) << 5 | 72'(1) << 18 | 72'(1) << 33;
+    flips[2] = 72'(1) << 11 | 72'(1) << 38 | 72'(1) << 69;
+    flips[3] = 72'(1) << 12 | 72'(1) << 14 | 72'(1) << 17;
+    @(negedge dut.clk_tag);
+    walker = dut.core.tags.engine.control.scrub_walk;
+    head = dut.core.tags.engine.control.head;
+    free_count = dut.core.tags.engine.control.count;
+    base = walker + 12'd160;
+    if (12'(base - head) < 12'd1072 || 12'(base - head) > 12'd3536) base = head + 12'd2048;
+    planted_tag = '{base - 12'd48, base - 12'd24, base, base + 12'd24};
+
+    // every tag free and every word a clean codeword before the flips
+    for (int i = 0; i < 3; i++) begin
+      table_word(0, planted_tag[i], '0, word);
+      tb_check(!word[0] && table_syndrome(0, word) == '0,
+               $sformatf("descriptor of tag %0d is free and clean before the plant (%018x)", planted_tag[i], word));
+    end
+    tb_check({1'b0, 12'(planted_tag[3] - head)} < free_count,
+             $sformatf("free-list position %0d lies between the head %0d and the %0d free tags after it",
+                       planted_tag[3], head, free_count));
+    for (int i = 0; i < 4; i++) begin
+      table_word(planted_table[i], planted_tag[i], '0, original[i]);
+      tb_check(table_syndrome(planted_table[i], original[i]) == '0,
+               $sformatf("%s at %0d is a clean codeword before the plant (%018x)", planted_name[i], planted_tag[i],
+                         original[i]));
+    end
+    for (int i = 0; i < 4; i++) begin
+      table_word(planted_table[i], planted_tag[i], flips[i], stored[i]);
+      planted_syndrome[i] = table_syndrome(planted_table[i], stored[i]);
+    end
+    planted = 1'b1;
+    planted_at = $realtime;
+
+    // the patterns, judged by the generated code
+    tb_check(table_error(1, planted_syndrome[0]) == flips[0],
+             $sformatf("syndrome %02x of the single-bit timer word names its flipped bit", planted_syndrome[0]));
+    for (int i = 1; i < 4; i++)
+      tb_check(planted_syndrome[i] != '0 && ^planted_syndrome[i] && table_error(planted_table[i], planted_syndrome[i]) == '0,
+               $sformatf("syndrome %02x of the %s is odd and names no column", planted_syndrome[i], planted_name[i]));
+    tb_note($sformatf("planted with the scrub walker at %0d, the free-list head at %0d and %0d tags free", walker,
+                      head, free_count));
+    for (int i = 0; i < 4; i++)
+      tb_note($sformatf("planted: %s at %0d, flips %018x, syndrome %02x", planted_name[i], planted_tag[i], flips[i],
+                        planted_syndrome[i]));
+
+    // the scanner reads the timer words every pass, the walker the other two once
+    while ((engine_reports[0] == 0 || engine_reports[1] < 4 || engine_reports[2] == 0 || engine_reports[3] == 0) &&
+           $realtime - planted_at < 6000.0 * US)
+      wait_us(10);
+    for (int i = 0; i < 4; i++)
+      tb_note($sformatf("%s first reported %0.1f us after the plant", planted_name[i],
+                        engine_reports[i] == 0 ? -1.0 : (first_report[i] - planted_at) / US));
+    tb_check(engine_reports[0] > 0 && engine_reports[1] >= 4 && engine_reports[2] > 0 && engine_reports[3] > 0,
+             $sformatf("within 6,000 us the pipeline reported the planted words %0d, %0d, %0d and %0d times",
+                       engine_reports[0], engine_reports[1], engine_reports[2], engine_reports[3]));
+    wait_us(100);
+    finish_traffic(1, 1, 1);
+
+    // the single error written back once, the three-bit words never written and their tags never taken
+    table_word(1, planted_tag[0], '0, word);
+    tb_check(word == original[0] && timer_corrections == 1,
+             $sformatf("single-bit timer word at %0d written back %0d times, now %010x", planted_tag[0],
+                       timer_corrections, word));
+    tb_check(planted_writes[0] == 0, $sformatf("descriptor of tag %0d written %0d times while planted", planted_tag[0],
+                                              planted_writes[0]));
+    for (int i = 1; i < 4; i++) begin
+      table_word(planted_table[i], planted_tag[i], '0, word);
+      tb_check(word == stored[i] && planted_writes[i] == 0,
+               $sformatf("%s at %0d left as planted, %0d writes or pops there", planted_name[i], planted_tag[i],
+                         planted_writes[i]));
+    end
+
+    // the scanner would report the three-bit timer word every pass while the log is read, so the words are put back
+    @(negedge dut.clk_tag);
+    for (int i = 1; i < 4; i++) table_word(planted_table[i], planted_tag[i], flips[i], word);
+    wait_us(50);
+
+    // counters on both sides of a drain, until no report came in between
+    for (int attempt = 0; attempt < 5; attempt++) begin
+      spi_read(16'h042C, corrected_now);
+      spi_read(16'h042D, uncorrectable_now);
+      drain_tag_log(400, emptied);
+      spi_read(16'h042C, corrected_again);
+      spi_read(16'h042D, uncorrectable_again);
+      if (emptied && corrected_again == corrected_now && uncorrectable_again == uncorrectable_now) break;
+    end
+    for (int i = 0; i < 5; i++)
+      tb_note($sformatf("%s: %0d pipeline reports, %0d log entries, %0d of them uncorrectable, %0d with another syndrome",
+                        i < 4 ? planted_name[i] : "other tag unit words", i < 4 ? engine_reports[i] : 0,
+                        tag_entries[i], tag_uncorrectable[i], tag_syndrome_wrong[i]));
+    tb_note($sformatf("tag unit counters: corrected %0d, uncorrectable %0d; entries of other units %0d, entries lost %0d",
+                      corrected_again, uncorrectable_again, other_units, log_lost));
+    tb_check(emptied && corrected_again == corrected_now && uncorrectable_again == uncorrectable_now,
+             "upset log emptied and tag unit counters steady across the last drain");
+    tb_check(log_lost == 0, $sformatf("no log entry lost (%0d lost), so the ring was never full", log_lost));
+
+    // what the log shows of each planted word
+    tb_check(tag_entries[0] == 1 && tag_uncorrectable[0] == 0 && tag_syndrome_wrong[0] == 0,
+             $sformatf("single-bit timer word at %0d logged once as corrected with its syndrome (%0d entries, %0d uncorrectable)",
+                       planted_tag[0], tag_entries[0], tag_uncorrectable[0]));
+    three_bit_corrected = 0;
+    for (int i = 1; i < 4; i++) begin
+      three_bit_corrected += tag_entries[i] - tag_uncorrectable[i];
+      tb_check(tag_entries[i] > 0 && tag_uncorrectable[i] == tag_entries[i] && tag_syndrome_wrong[i] == 0,
+               $sformatf("%s at %0d: %0d of %0d entries of unit 11, memory %0d uncorrectable, %0d with another syndrome",
+                         planted_name[i], planted_tag[i], tag_uncorrectable[i], tag_entries[i], planted_table[i],
+                         tag_syndrome_wrong[i]));
+    end
+    tb_check(three_bit_corrected == 0, $sformatf("%0d entries of the three-bit words logged as corrected",
+                                                 three_bit_corrected));
+    for (int i = 0; i < 4; i++)
+      tb_check(tag_entries[i] == engine_reports[i],
+               $sformatf("%s: %0d log entries for %0d reports of the pipeline", planted_name[i], tag_entries[i],
+                         engine_reports[i]));
+    tb_check(tag_entries[4] == 0, $sformatf("%0d tag unit entries name no planted word", tag_entries[4]));
+
+    // counters against the entries since power-on
+    tb_check(uncorrectable_again >= 1 && longint'(uncorrectable_again) == tag_uncorrectable_total,
+             $sformatf("tag unit uncorrectable counter reads %0d, %0d uncorrectable entries logged", uncorrectable_again,
+                       tag_uncorrectable_total));
+    tb_check(longint'(corrected_again) == tag_corrected_total,
+             $sformatf("tag unit corrected counter reads %0d, %0d corrected entries logged", corrected_again,
+                       tag_corrected_total));
+  endtask
+`endif
+
   // settings of these cases that the models need before they start
   task automatic small_fault_settings();
     case (case_name)
@@ -1503,7 +1813,7 @@ module tb_top;
         tb_set("stall_share", 0);
         tb_set("gap_mean_chars", 326);
       end
-      "top_sram_error_count": begin
+      "top_sram_error_count", "top_tag_upsets": begin
         // 0.6 Gb/s
         tb_set("fragment_min", 60);
         tb_set("fragment_max", 180);
@@ -2123,6 +2433,9 @@ module tb_top;
       "top_link_outputs_in_reset": case_link_outputs_in_reset();
       "top_age_port_disable": case_age_port_disable();
       "top_sram_error_count": case_sram_error_count();
+`ifndef PLACEHOLDER_CORE
+      "top_tag_upsets": case_tag_upsets();
+`endif
       "top_late_ack_hold": case_late_ack_hold();
       "top_incarnation_write": case_incarnation_write();
       "top_incarnation_raise": case_incarnation_raise();

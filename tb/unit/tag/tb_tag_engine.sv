@@ -26,6 +26,7 @@ module tb_tag_engine;
   logic [7:0] upset_descriptor_syndrome;
   logic [6:0] upset_timer_syndrome;
   logic [5:0] upset_free_syndrome;
+  logic [2:0] upset_double;
 
   logic [10:0] timeout = 11'd20;
   logic [4:0] resend_limit = 5'd2;
@@ -42,7 +43,7 @@ module tb_tag_engine;
     .counter_increment(counter_increment), .tags_in_use(tags_in_use), .walk_done(walk_done),
     .upset_valid(upset_valid), .voter_upset(voter_upset), .upset_address(upset_address),
     .upset_descriptor_syndrome(upset_descriptor_syndrome),
-    .upset_timer_syndrome(upset_timer_syndrome), .upset_free_syndrome(upset_free_syndrome)
+    .upset_timer_syndrome(upset_timer_syndrome), .upset_free_syndrome(upset_free_syndrome), .upset_double(upset_double)
   );
 
   int passed = 0;

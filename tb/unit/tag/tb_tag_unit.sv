@@ -33,6 +33,7 @@ module tb_tag_unit;
   logic [7:0] upset_descriptor_syndrome;
   logic [6:0] upset_timer_syndrome;
   logic [5:0] upset_free_syndrome;
+  logic [2:0] upset_double;
 
   tag_unit dut (
     .clk_core(clk_core), .rst_core(rst_core), .clk_tag(clk_tag), .rst_tag(rst_tag),
@@ -46,7 +47,7 @@ module tb_tag_unit;
     .counter_increment(counter_increment), .tags_in_use(tags_in_use), .walk_done(walk_done),
     .upset_valid(upset_valid), .voter_upset(voter_upset), .upset_address(upset_address),
     .upset_descriptor_syndrome(upset_descriptor_syndrome),
-    .upset_timer_syndrome(upset_timer_syndrome), .upset_free_syndrome(upset_free_syndrome),
+    .upset_timer_syndrome(upset_timer_syndrome), .upset_free_syndrome(upset_free_syndrome), .upset_double(upset_double),
     .fifo_upset_tag(fifo_upset_tag), .fifo_upset_core(fifo_upset_core)
   );
 

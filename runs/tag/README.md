@@ -73,3 +73,16 @@ The top-level testbench was built from this worktree (Verilator, `make -f tb/top
 ## Not run or not checked
 
 The other top-level cases and the Murphi models were not run. The receive-reset cases cannot show the ACK holder's mend yet, because `ack_flushed` is not connected in `nic_core`. The message protocol model still counts resends since the destination's last ACK (Murphi models README). The packetizer still increments its resend count on event 2 and compares it with RESEND_LIMIT, and no event 2 arrives any more. A destination whose every ACK comes later than TIMEOUT and one scan pass is declared down after RESEND_LIMIT + 1 timeouts of one packet, and until then all of its outstanding packets are resent every timeout.
+
+## Double error flags of the upset report
+
+The core classified the upset reports of the three tag memories by the parity of the syndrome, so a word with three flipped bits whose syndrome names no column was logged and counted as a corrected error on every read. The data path now registers the double error output of each table decoder with the syndromes in cycle 3 (`upset_double`, one bit a memory), and the core takes the uncorrectable flag from it. `top_tag_upsets` shows the change at the top level (`runs/tb/README.md`); `tb_tag_engine` (52 checks) and `tb_tag_unit` (19) pass with it.
+
+Out of context as in `ooc-timing.md` (strips, static placer, 120 MHz), seeds 1 to 4, with "before" the RTL of commit 61ddd92 synthesized and routed on the same machine the same day:
+
+| Build | Seed 1 | Seed 2 | Seed 3 | Seed 4 | LUT4 | FF |
+|---|---|---|---|---|---|---|
+| before (61ddd92) | 98.28 MHz | 92.09 MHz | 92.58 MHz | 93.92 MHz | 10,981 | 2,123 |
+| double error flags | 86.84 MHz | 94.62 MHz | 94.60 MHz | 91.46 MHz | 10,853 | 2,126 |
+
+The mean of four seeds falls from 94.22 to 91.88 MHz. The worst path of seed 1 runs from a voted state register of `copy_c` through the ACK ready logic of `copy_b` (2.21 ns logic, 9.31 ns routing) and does not touch the new flags, so the loss is placement, within the 6 MHz spread of the seeds. The before figures are 3 to 10 MHz below the 99.64 to 101.87 MHz recorded for the same engine above, so those figures are not reproduced here. The 120 MHz target stays missed.

@@ -862,3 +862,43 @@ Commits 9cc720a and ddd6c11 change the checks of `top_farm_restart` and `top_rx_
 | `top_core_reset_tx` | 1 | PASS | 766, 0 |
 
 The other cases of the `full` list were not run again on this commit.
+
+# Three-bit errors in the tag engine's tables
+
+The upset reports of the descriptor table, the timer table and the free list were classified in `nic_core` by the parity of their syndromes, so a word with three flipped bits, whose syndrome has odd weight and names no column, was logged as a corrected error and counted under corrected errors. Each report now carries a double error flag from the data path's decoder of its word (`upset_double` of `tag_unit`), and the channel takes the uncorrectable bit from it, as the Upsets section of the tag engine and the SECDED section of the common library require.
+
+`top_tag_upsets` plants words by writing the EBR models of the tag engine's tables during traffic at 0.6 Gb/s: a timer word with one flipped bit, and a timer, a descriptor and a free-list word with three flipped bits each. Every word sits at a free tag between 112 and 184 addresses ahead of the scrub walker and about 2,400 positions ahead of the free-list head, so the scanner reads the timer words within one pass and the walker reads the other two within 300 us. The testbench computes each syndrome with `secded_pkg` and checks that the single flip names its own bit and that each three-bit pattern gives an odd syndrome that names no column. The free-list word is read and reported only by SCRUB, and a pop of a word with a double error is not specified, so its three flips are placed in the check bits, where a pop would still yield the right tag. Before the final count the testbench restores the three-bit words, because the scanner would otherwise report the timer word again every pass while the log is read. The log is read over SPI from power-on on, and the tag unit's counters are compared with every entry of unit 11.
+
+| Word | Tag or position | Flipped bits | Syndrome | Pipeline reports | Log entries (seed 1) |
+|---|---|---|---|---|---|
+| timer, one bit | 2416 | 7 | 0x0b | 1 | 1 |
+| timer, three bits | 2440 | 5, 18, 33 | 0x57 | 13 | 13 |
+| descriptor, three bits | 2464 | 11, 38, 69 | 0x75 | 1 | 1 |
+| free list, three bits | 2488 | 12, 14, 17 | 0x25 | 1 | 1 |
+
+Both builds were made with `make -f tb/top/Makefile build JOBS=4`, first on the RTL of commit 61ddd92 with the new case, then with the double error flags added to the tag engine, its unit and `nic_core`. The case ran with `+case=top_tag_upsets +limit_us=16000`, by `tb/top/run.py` with a one-line case list for seed 1 of the build with the flags and by the binary for the other runs.
+
+| Build | Seed | Result | Checks passed, failed | Corrected, uncorrectable counter | Wall |
+|---|---|---|---|---|---|
+| parity classification | 1 | FAIL | 323, 5 | 16, 0 | 308 s |
+| parity classification | 2 | FAIL | 333, 5 | 16, 0 | 402 s |
+| decoder double error flag | 1 | PASS | 328, 0 | 1, 15 | 386 s |
+| decoder double error flag | 2 | PASS | 338, 0 | 1, 15 | 384 s |
+
+The five failures of seed 1 on the parity classification (seed 2 fails on the same five):
+
+    FAIL 4710.106 us: three-bit timer word at 2440: 0 of 13 entries of unit 11, memory 1 uncorrectable, 0 with another syndrome
+    FAIL 4710.106 us: three-bit descriptor word at 2464: 0 of 1 entries of unit 11, memory 0 uncorrectable, 0 with another syndrome
+    FAIL 4710.106 us: three-bit free-list word at 2488: 0 of 1 entries of unit 11, memory 2 uncorrectable, 0 with another syndrome
+    FAIL 4710.106 us: 15 entries of the three-bit words logged as corrected
+    FAIL 4710.106 us: tag unit uncorrectable counter reads 0, 0 uncorrectable entries logged
+
+With the flags, seed 1 gives:
+
+    note 4710.106 us: tag unit counters: corrected 1, uncorrectable 15; entries of other units 0, entries lost 0
+    CASE top_tag_upsets: PASS (328 checks passed, 0 failed)
+    PASS top_tag_upsets: 328 checks passed, 0 failed, 5ms simulated, 386 s
+
+On both builds the single error was logged once as corrected at its tag and written back once, the three-bit words were never written, every pipeline report reached the log with no entry lost, and all 264 (seed 1) and 278 (seed 2) fragments were delivered exactly once. The scrub walker and the free-list head stood at the same positions on both seeds (2304 and 42 or 43), so the branch that places the words 2,048 tags after the head when the walker is close to it has not run.
+
+With the flags applied, `QUICK=1 TAG_BUILD=build/tag bash tb/unit/tag/run.sh` passed (`tb_tag_engine: 52 passed, 0 failed`, `tb_tag_unit: 19 passed, 0 failed`), and the smoke list passed on the same build (`top_smoke` 772 checks with a worst first send of 36.22 us, `top_spi_registers` 42 checks). The unit runner's planted faults, the rest of the `full` list, the four-state run and the synthesis and netlist checks were not run on this change.

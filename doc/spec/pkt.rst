@@ -3,7 +3,7 @@ Packetizer and destination scheduler
 
 The unit ``nic_packetizer`` runs on the core clock. It packs the committed fragments of the eight links into SRAM slots, queues each closed slot on the list of its destination, and hands the slots to the tag engine as ALLOC requests, serving the destinations that can send in round-robin order. It keeps the sending half of every pair (session, sequence number, credit limit, link state and probe timing) in the destination table.
 
-The unit is built from three copies of ``nic_packetizer_copy``, which hold the state machines, pointers, counters and per-link flags, and one data path, which holds every data word as a codeword. Every column of the project's codes has odd weight, so a single error makes the parity of the whole codeword odd. Each copy computes that parity for itself and decides on the stored bits of a word only when it is even. A data path register that holds a word reloads it through a corrector every clock, so a single error in it lasts one clock, and a decision that reads the word waits for that clock. A double error leaves the parity even, so it is named by the syndrome, which the data path registers and the copies take a clock later to report it and, for the stream and assignment words, to drop the word. A codeword that the data path builds takes its fields from corrector outputs or from voted copy registers, so an upset on the way is corrected before the word is encoded.
+The unit is built from three copies of ``nic_packetizer_copy``, which hold the state machines, pointers, counters and per-link flags, and one data path, which holds every data word as a codeword. Every column of the project's codes has odd weight, so a single error makes the parity of the whole codeword odd. Each copy computes that parity for itself and decides on the stored bits of a word only when it is even. A data path register that holds a word reloads it through a corrector every clock, so a single error in it lasts one clock, and a decision that reads the word waits for that clock. A syndrome that is nonzero and names no column is a double error, whatever its weight. The data path registers the syndromes, and the copies take them a clock later to report a double error and, for the stream and assignment words, to drop the word. A corrector that finds an odd syndrome naming no column (three or more flipped bits) also flips the first check bit, so the word is even from the next clock on and is handled as a double error, and a register word of that kind is reported once, in its first clock. A codeword that the data path builds takes its fields from corrector outputs or from voted copy registers, so an upset on the way is corrected before the word is encoded.
 
 Packing
 -------
@@ -280,7 +280,7 @@ Memories
      - 23
      -
 
-Every memory has its output register on (two-clock reads). The copies decide on the stored bits of a word whose parity is even. A pool, link, ring or assignment word with a single error is written back from the data path's corrector and read again, so no copy carries a decoder of a table word. The pool word is checked once in the data path, a clock after the read, and the copies take the registered flags. Each copy chooses the upset to report and counts the errors, and the data path adds the memory, the address of the word as it was read, and the registered syndrome, two clocks after the word was checked. The stream inputs and the head register report as memory 4, the link table and the current slot register as memory 7. The assignment table is scrubbed by its own walker, one word every 512 clocks (6.55 ms a pass), and a write-back of a scrub or lookup read is cancelled when an ASSIGN wrote the word after the read. The pool, link and ring words are scrubbed by SCRUB, one address every 256 clocks (6.55 ms). The destination table is scrubbed through the walk and CHECK (102 us), and the link table by its scan (0.6 us).
+Every memory has its output register on (two-clock reads). The copies decide on the stored bits of a word whose parity is even. A pool, link, ring or assignment word with a single error is written back from the data path's corrector and read again, so no copy carries a decoder of a table word. A word of the link table, a link word of the pool, a ring word or an assignment word with three or more flipped bits is written back in the same way with its first check bit flipped, and it is read again as a double error. A word with a double error is reported and not written back. An assignment word with a double error matches no block, and the other words are used as stored. The pool word is checked once in the data path, a clock after the read, and the copies take the registered flags. Each copy chooses the upset to report and counts the errors, and the data path adds the memory, the address of the word as it was read, and the registered syndrome, two clocks after the word was checked. A report of words that were used names the first of them whose registered syndrome shows an error, and the working words of the destination path are used one at a time in the first clocks of a decision. The stream inputs and the head register report as memory 4, the link table and the current slot register as memory 7. The assignment table is scrubbed by its own walker, one word every 512 clocks (6.55 ms a pass), and a write-back of a scrub or lookup read is cancelled when an ASSIGN wrote the word after the read. The pool, link and ring words are scrubbed by SCRUB, one address every 256 clocks (6.55 ms). The destination table is scrubbed through the walk and CHECK (102 us), and the link table by its scan (0.6 us).
 
 Protected state
 ---------------
@@ -292,4 +292,4 @@ The data path holds, once: the head register, the codewords of its event number 
 Verification
 ------------
 
-``tb/unit/pkt/run.sh`` lints the unit in Verilator (``-Wall``), Icarus and yosys read_slang and runs the smoke test ``tb_nic_packetizer`` in Verilator. The three copies leave reset one clock apart. The test checks the initialisation walk, the quiet time with INCARNATION written during it and the incarnation that the pairs take at its end, the probes of SYNC pairs and their spacing, answers that bring pairs up, packing of 320 fragments with one corrected header and a stalled write stream, the round-robin order over four destinations, the packing rate of 192 fragments of 120 bytes from all links at once (at most 24 clocks a fragment), the path rate of 192 more with an acknowledgment event for every ALLOC (at most 31 busy clocks a slot), a destination that runs out of credit and its credit updates, the resend limit with queued slots, a fragment for a down destination, the revival of a down pair, an unassigned fragment, the credit wait time, a peer restart, an ASSIGN inside one block (ASSIGN_PARTIAL + 1), a probe event, single errors planted in the destination and assignment tables, a single error planted in the link table, which must be reported and written back corrected by the scan, and at the end that every slot taken from the free slot stream was allocated or released, except the one held for the next slot. Every slot is parsed at its ALLOC against the fragments sent, and sequence numbers, credit limits, incarnations and SYN are checked. ``tb/unit/pkt/planted.sh`` plants bugs one at a time and requires the run to fail on each. Synthesis and timing runs are recorded in ``runs/pkt``.
+``tb/unit/pkt/run.sh`` lints the unit in Verilator (``-Wall``), Icarus and yosys read_slang and runs the smoke test ``tb_nic_packetizer`` in Verilator. The three copies leave reset one clock apart. The test checks the initialisation walk, the quiet time with INCARNATION written during it and the incarnation that the pairs take at its end, the probes of SYNC pairs and their spacing, answers that bring pairs up, packing of 320 fragments with one corrected header and a stalled write stream, the round-robin order over four destinations, the packing rate of 192 fragments of 120 bytes from all links at once (at most 24 clocks a fragment), the path rate of 192 more with an acknowledgment event for every ALLOC (at most 31 busy clocks a slot), a destination that runs out of credit and its credit updates, the resend limit with queued slots, a fragment for a down destination, the revival of a down pair, an unassigned fragment, the credit wait time, a peer restart, an ASSIGN inside one block (ASSIGN_PARTIAL + 1), a probe event, single errors planted in the destination and assignment tables, a single error planted in the link table, which must be reported and written back corrected by the scan, three flipped bits whose syndrome names no column in an assignment entry, in COUNT of a link with an open slot, in the second word of a destination entry and in an event, credit, pair and ASSIGN range word, each of which must be reported as a double error and never as a corrected one, a stream word once and a table word at most once a read, with the stream words dropped, the fragment of the bad assignment entry dropped as unassigned and the traffic that follows sent within 50 us, and at the end that every slot taken from the free slot stream was allocated or released, except the one held for the next slot. Every slot is parsed at its ALLOC against the fragments sent, and sequence numbers, credit limits, incarnations and SYN are checked. ``tb/unit/pkt/planted.sh`` plants bugs one at a time and requires the run to fail on each. Synthesis and timing runs are recorded in ``runs/pkt``.

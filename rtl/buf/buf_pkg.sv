@@ -319,10 +319,5 @@ package buf_pkg;
     return result;
   endfunction
 
-  // a single error gives an odd syndrome in these codes, a double error an even one
-  function automatic logic [1:0] classify8(logic [7:0] syndrome);
-    return {|syndrome && !(^syndrome), ^syndrome};
-  endfunction
-
 endpackage
 /* verilator lint_on UNUSEDPARAM */

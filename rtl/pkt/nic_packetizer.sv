@@ -82,7 +82,8 @@ module nic_packetizer
   logic [BLOCKS_CODE_W-1:0]     range_blocks;
   logic [ASSIGN_CODE_W-1:0]     assign_entry;
   logic [4:0]                   pool_errors;
-  logic                         slot_error;
+  logic [1:0]                   slot_errors;
+  logic                         slot_was_double;
   logic [71:0]                  word0_code, word1_code;
   logic [LINK_CODE_W-1:0]       current_slot, slot_hold, enqueue_slot, enqueue_time, link_a_fixed, link_b_fixed, ahead_slot;
   logic [EVENT_CODE_W-1:0]      event_word;
@@ -92,7 +93,7 @@ module nic_packetizer
   logic [NODE_CODE_W-1:0]       node_word;
   logic                         walk_dirty;
   logic [15:0][7:0]             syndromes;
-  logic [15:0]                  syndrome_nonzero, syndrome_odd;
+  logic [15:0]                  syndrome_nonzero, syndrome_column, double_repaired;
   upset_report_t [2:0]          upset_by_copy;
 
   // memory read data
@@ -117,10 +118,10 @@ module nic_packetizer
     .release_ready(release_ready),
     .block_word(block_word), .word0_code(word0_code), .word1_code(word1_code),
     .event_word(event_word), .credit_word(credit_word), .pair_word(pair_word),
-    .range_word(range_blocks), .assign_range_word(range_word), .assign_node_word(node_word), .pool_errors(pool_errors[4:3]), .slot_error(slot_error), .next_read(next_read), .ring_read(ring_read),
+    .range_word(range_blocks), .assign_range_word(range_word), .assign_node_word(node_word), .pool_errors(pool_errors[4:3]), .slot_errors(slot_errors), .next_read(next_read), .ring_read(ring_read),
     .assign_read(assign_read), .link_a_read(link_a_read), .link_b_read(link_b_read),
     .walk_read(walk_read), .walk_dirty(walk_dirty), .syndrome_nonzero(syndrome_nonzero),
-    .syndrome_odd(syndrome_odd),
+    .syndrome_column(syndrome_column), .double_repaired(double_repaired),
     .datapath(datapath[0]), .changes(changes_by_copy[0]), .memory(ports[0]), .fragment_ready(ready_by_copy[0]),
     .free_slot_ready(free_slot_ready[0]), .event_ready(event_ready[0]),
     .credit_ready(credit_ready[0]), .pair_ready(pair_ready[0]), .assign_ready(assign_ready[0]),
@@ -144,10 +145,10 @@ module nic_packetizer
     .release_ready(release_ready),
     .block_word(block_word), .word0_code(word0_code), .word1_code(word1_code),
     .event_word(event_word), .credit_word(credit_word), .pair_word(pair_word),
-    .range_word(range_blocks), .assign_range_word(range_word), .assign_node_word(node_word), .pool_errors(pool_errors[4:3]), .slot_error(slot_error), .next_read(next_read), .ring_read(ring_read),
+    .range_word(range_blocks), .assign_range_word(range_word), .assign_node_word(node_word), .pool_errors(pool_errors[4:3]), .slot_errors(slot_errors), .next_read(next_read), .ring_read(ring_read),
     .assign_read(assign_read), .link_a_read(link_a_read), .link_b_read(link_b_read),
     .walk_read(walk_read), .walk_dirty(walk_dirty), .syndrome_nonzero(syndrome_nonzero),
-    .syndrome_odd(syndrome_odd),
+    .syndrome_column(syndrome_column), .double_repaired(double_repaired),
     .datapath(datapath[1]), .changes(changes_by_copy[1]), .memory(ports[1]), .fragment_ready(ready_by_copy[1]),
     .free_slot_ready(free_slot_ready[1]), .event_ready(event_ready[1]),
     .credit_ready(credit_ready[1]), .pair_ready(pair_ready[1]), .assign_ready(assign_ready[1]),
@@ -171,10 +172,10 @@ module nic_packetizer
     .release_ready(release_ready),
     .block_word(block_word), .word0_code(word0_code), .word1_code(word1_code),
     .event_word(event_word), .credit_word(credit_word), .pair_word(pair_word),
-    .range_word(range_blocks), .assign_range_word(range_word), .assign_node_word(node_word), .pool_errors(pool_errors[4:3]), .slot_error(slot_error), .next_read(next_read), .ring_read(ring_read),
+    .range_word(range_blocks), .assign_range_word(range_word), .assign_node_word(node_word), .pool_errors(pool_errors[4:3]), .slot_errors(slot_errors), .next_read(next_read), .ring_read(ring_read),
     .assign_read(assign_read), .link_a_read(link_a_read), .link_b_read(link_b_read),
     .walk_read(walk_read), .walk_dirty(walk_dirty), .syndrome_nonzero(syndrome_nonzero),
-    .syndrome_odd(syndrome_odd),
+    .syndrome_column(syndrome_column), .double_repaired(double_repaired),
     .datapath(datapath[2]), .changes(changes_by_copy[2]), .memory(ports[2]), .fragment_ready(ready_by_copy[2]),
     .free_slot_ready(free_slot_ready[2]), .event_ready(event_ready[2]),
     .credit_ready(credit_ready[2]), .pair_ready(pair_ready[2]), .assign_ready(assign_ready[2]),
@@ -287,6 +288,45 @@ module nic_packetizer
     syndrome_of[13] = 8'(link_a_syndrome);
     syndrome_of[14] = 8'(link_b_syndrome);
   end
+
+  // a nonzero syndrome that names no column is a double error, whatever its weight
+  logic [15:0] column_of, self_correcting, reload_of;
+  logic        slot_double;
+
+  always @* begin
+    column_of = '0;
+    column_of[0] = secded_pkg::secded16_error(event_syndrome) != '0;
+    column_of[1] = secded_pkg::secded46_error(credit_syndrome) != '0;
+    column_of[2] = secded_pkg::secded36_error(pair_syndrome) != '0;
+    column_of[3] = secded_pkg::secded64_error(range_syndrome) != '0;
+    column_of[11] = secded_pkg::secded12_error(node_syndrome) != '0;
+    column_of[5] = secded_pkg::secded12_error(ring_syndrome) != '0;
+    column_of[6] = secded_pkg::secded64_error(word0_syndrome) != '0;
+    column_of[7] = secded_pkg::secded64_error(word1_syndrome) != '0;
+    column_of[8] = secded_pkg::secded12_error(next_syndrome) != '0;
+    column_of[12] = secded_pkg::secded36_error(assign_syndrome) != '0;
+    column_of[13] = secded_pkg::secded15_error(link_a_syndrome) != '0;
+    column_of[14] = secded_pkg::secded15_error(link_b_syndrome) != '0;
+    // self-correcting registers that take a new word at this edge
+    self_correcting = '0;
+    self_correcting[0] = 1'b1;
+    self_correcting[1] = 1'b1;
+    self_correcting[2] = 1'b1;
+    self_correcting[3] = 1'b1;
+    self_correcting[6] = 1'b1;
+    self_correcting[7] = 1'b1;
+    self_correcting[11] = 1'b1;
+    reload_of = '0;
+    reload_of[0] = control.event_take;
+    reload_of[1] = control.credit_take;
+    reload_of[2] = control.pair_take;
+    reload_of[3] = control.range_take;
+    reload_of[11] = control.range_take;
+    reload_of[6] = control.word_load;
+    reload_of[7] = control.word_load;
+  end
+
+  assign slot_double = slot_syndrome != '0 && secded_pkg::secded15_error(slot_syndrome) == '0;
 
   // working destination words, every change updates the check bits from the change
   dest_word0_t old0, new0;
@@ -433,10 +473,12 @@ module nic_packetizer
       range_blocks <= '0;
       assign_entry <= '0;
       pool_errors <= '0;
-      slot_error <= 1'b0;
+      slot_errors <= '0;
+      slot_was_double <= 1'b0;
       syndromes <= '0;
       syndrome_nonzero <= '0;
-      syndrome_odd <= '0;
+      syndrome_column <= '0;
+      double_repaired <= '0;
       walk_dirty <= 1'b0;
       buffer_data <= '0;
       buffer_address <= '0;
@@ -473,12 +515,17 @@ module nic_packetizer
                       |secded_pkg::secded15_error(pool_syndrome[0]) || |secded_pkg::secded15_error(pool_syndrome[1]) ||
                         |secded_pkg::secded15_error(pool_syndrome[2]),
                       pool_syndrome[2] != '0, pool_syndrome[1] != '0, pool_syndrome[0] != '0};
-      slot_error <= slot_syndrome != '0;
-      // syndromes of the words that the copies check by parity, by upset source number
+      // a double error of the current slot register is reported in the first clock of its word only
+      slot_errors <= {slot_double && !slot_was_double, secded_pkg::secded15_error(slot_syndrome) != '0};
+      slot_was_double <= slot_double && !control.slot_open && !control.slot_fetch && !control.slot_from_ahead;
+      // syndromes of the words that the copies check by parity, by upset source number, and the registers that
+      // hold a word whose parity their corrector repaired
       syndromes <= syndrome_of;
       for (int source = 0; source < 16; source++) begin
         syndrome_nonzero[source] <= syndrome_of[source] != '0;
-        syndrome_odd[source] <= ^syndrome_of[source];
+        syndrome_column[source] <= column_of[source];
+        double_repaired[source] <= self_correcting[source] && !reload_of[source] && syndrome_of[source] != '0 &&
+                                   !column_of[source] && (^syndrome_of[source] || double_repaired[source]);
       end
       walk_dirty <= secded_pkg::secded64_syndrome(walk_read[71:0]) != '0 ||
                     secded_pkg::secded64_syndrome(walk_read[143:72]) != '0;

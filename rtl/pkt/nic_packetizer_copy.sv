@@ -44,7 +44,7 @@ module nic_packetizer_copy
   input  logic [71:0]                   assign_range_word,
   input  logic [NODE_CODE_W-1:0]        assign_node_word,
   input  logic [1:0]                    pool_errors,
-  input  logic                          slot_error,
+  input  logic [1:0]                    slot_errors,
   input  logic [NEXT_CODE_W-1:0]        next_read,
   input  logic [RING_CODE_W-1:0]        ring_read,
   input  logic [ASSIGN_CODE_W-1:0]      assign_read,
@@ -53,7 +53,8 @@ module nic_packetizer_copy
   input  logic [143:0]                  walk_read,
   input  logic                          walk_dirty,
   input  logic [15:0]                   syndrome_nonzero,
-  input  logic [15:0]                   syndrome_odd,
+  input  logic [15:0]                   syndrome_column,
+  input  logic [15:0]                   double_repaired,
 
   output datapath_t                     datapath,
   output word_changes_t                 changes,
@@ -187,8 +188,8 @@ module nic_packetizer_copy
   // Every column of the codes has odd weight, so a single error makes the parity of the whole word odd,
   // and a copy decides on the stored bits of a word only when its parity is even. The syndromes are
   // registered once in the data path and name double errors a clock later.
-
-
+  logic [15:0] double_error;
+  assign double_error = syndrome_nonzero & ~syndrome_column;
 
   logic word0_single, word1_single, block_dirty, range_single, credit_single, credit_double;
   logic request_single, request_double;
@@ -201,7 +202,7 @@ module nic_packetizer_copy
   assign block_dirty = ^block_word;
   assign range_single = ^range_word;
   assign request_single = ^assign_range_word || ^assign_node_word;
-  assign request_double = (syndrome_nonzero[3] && !syndrome_odd[3]) || (syndrome_nonzero[11] && !syndrome_odd[11]);
+  assign request_double = double_error[3] || double_error[11];
   assign credit_single = ^credit_word;
   assign pair_single = ^pair_word;
   assign event_single = ^event_word;
@@ -210,10 +211,10 @@ module nic_packetizer_copy
   assign ring_single = ^ring_read;
   assign link_a_single = ^link_a_read;
   assign link_b_single = ^link_b_read;
-  assign event_double = syndrome_nonzero[0] && !syndrome_odd[0];
-  assign credit_double = syndrome_nonzero[1] && !syndrome_odd[1];
-  assign pair_double = syndrome_nonzero[2] && !syndrome_odd[2];
-  assign assign_double = syndrome_nonzero[12] && !syndrome_odd[12];
+  assign event_double = double_error[0];
+  assign credit_double = double_error[1];
+  assign pair_double = double_error[2];
+  assign assign_double = double_error[12];
   // the pool word is checked once in the data path, a clock after the read data
   assign pool_single = pool_errors[0];
   assign pool_double = pool_errors[1];
@@ -253,13 +254,14 @@ module nic_packetizer_copy
                            walk_read[143:136], walk_read[71:64],
                            link_a_data[14:11], link_b_data[14:12], probe_period[5:0], block_word[52:46],
                            word0_code[71:64], word1_code[71:64], assign_read[42:36], range_word[38:32],
-                           credit_word[52:46], pair_word[42:36], event_word[21:16]};
+                           credit_word[52:46], pair_word[42:36], event_word[21:16],
+                           double_repaired[15:12], double_repaired[10:8], double_repaired[5:4]};
   /* verilator lint_on UNUSEDSIGNAL */
 
   // upset sources of this clock
   localparam int SOURCES = 16;
   logic [SOURCES-1:0]             source_single, source_double, source_use;
-  logic [SOURCES-1:0]             registered_odd, registered_even;
+  logic [SOURCES-1:0]             registered_single, registered_double;
 
   typedef struct packed {
     logic              valid;
@@ -274,9 +276,8 @@ module nic_packetizer_copy
 
   report_t report, report_next;
   logic [SOURCES-1:0] report_used;
-  logic [3:0]         report_source;
+  logic [3:0]         completed_source;
   assign report_used = report.used;
-  assign report_source = report.source;
   logic [DESC_W-1:0]              descriptor_pointer;
 
   // registered outputs, recomputed every clock from the voted state
@@ -358,8 +359,8 @@ module nic_packetizer_copy
     source_single = '0;
     source_double = '0;
     source_use = '0;
-    registered_odd = '0;
-    registered_even = '0;
+    registered_single = '0;
+    registered_double = '0;
     descriptor_pointer = '0;
     chunk_start = 1'b0;
     loaded = 1'b0;
@@ -440,7 +441,8 @@ module nic_packetizer_copy
     source_use[3] = ^assign_range_word;
     source_single[11] = ^assign_node_word;
     source_use[11] = ^assign_node_word;
-    source_single[15] = slot_error;
+    source_single[15] = slot_errors[0];
+    source_double[15] = slot_errors[1];
 
     // table initialisation walk
     if (voted.initialising) begin
@@ -517,8 +519,9 @@ module nic_packetizer_copy
       // blocks in the data path from the checked words, and is then written one block a clock.
       if (voted.range_stage == 3'd1) next.range_stage = 3'd2;
       if (voted.range_stage == 3'd2) begin
-        source_use[3] = request_double;
-        source_use[11] = request_double;
+        // a word whose parity the data path repaired was reported in its first clock
+        source_use[3] = request_double && !double_repaired[3];
+        source_use[11] = request_double && !double_repaired[11];
         if (request_double) begin
           next.range_stage = 3'd0;
         end else if (!request_single) begin
@@ -1077,7 +1080,7 @@ module nic_packetizer_copy
             if (voted.pair_full && voted.pair_settled) begin
               next.op = OP_PAIR;
               next.op_dest = pair_fields[9:0];
-              source_use[2] = 1'b1;
+              if (!double_repaired[2]) source_use[2] = 1'b1;
               if (pair_single) next.path = PATH_IDLE;
               // only HELLO and probe events reach the table
               if (pair_double || (pair_fields[33:32] != PAIR_HELLO && pair_fields[33:32] != PAIR_PROBE)) begin
@@ -1087,7 +1090,7 @@ module nic_packetizer_copy
             end else if (voted.event_full && voted.event_settled) begin
               next.op = OP_EVENT;
               next.op_dest = event_fields[9:0];
-              source_use[0] = 1'b1;
+              if (!double_repaired[0]) source_use[0] = 1'b1;
               if (event_single) next.path = PATH_IDLE;
               // a retire sweep's report needs no table operation
               if (event_double || !(nic_pkg::dest_event_t'(event_fields[12:10]) == nic_pkg::DEST_EVENT_ACKED ||
@@ -1099,7 +1102,7 @@ module nic_packetizer_copy
             end else if (voted.credit_full && voted.credit_settled) begin
               next.op = OP_CREDIT;
               next.op_dest = credit_fields[9:0];
-              source_use[1] = 1'b1;
+              if (!double_repaired[1]) source_use[1] = 1'b1;
               if (credit_single) next.path = PATH_IDLE;
               if (credit_double) begin
                 next.credit_full = 1'b0;
@@ -1191,8 +1194,6 @@ module nic_packetizer_copy
 
         PATH_DECIDE: begin
           port_b_path = voted.op == OP_ENQUEUE;
-          source_use[6] = 1'b1;
-          source_use[7] = 1'b1;
           next.ready_base = voted.ready_count - (ready_now ? word1.length : '0);
           next.path = PATH_FINISH;
           case (voted.op)
@@ -1586,6 +1587,20 @@ module nic_packetizer_copy
         clear_seen_next = held_clear_seen;
       end
 
+      // The working words are reported one at a time in the first clocks of a decision that show even parity,
+      // because a report names only one source a clock. A word whose parity its corrector repaired was reported
+      // in its first clock.
+      if (voted.path == PATH_DECIDE && !word_single) begin
+        if (!voted.words_reported[0]) begin
+          if (!double_repaired[6]) source_use[6] = 1'b1;
+          next.words_reported[0] = 1'b1;
+        end else if (!voted.words_reported[1]) begin
+          if (!double_repaired[7]) source_use[7] = 1'b1;
+          next.words_reported[1] = 1'b1;
+        end
+      end
+      if (datapath.word_load) next.words_reported = '0;
+
       // Fields of a closed slot, read on port B while the path serves other operations. The packer picks no link
       // with a close pending, so none of these fields is written before the close is taken.
       if (voted.close_fetch) begin
@@ -1850,28 +1865,33 @@ module nic_packetizer_copy
       end
     end
     report_next.disagree = disagree;
-    datapath.report_source = report.source;
+    // a report of used words names the first of them whose registered syndrome shows an error
+    completed_source = report.source;
+    if (!report.direct)
+      for (int source = SOURCES - 1; source >= 0; source--)
+        if (report_used[source] && syndrome_nonzero[source]) completed_source = 4'(source);
+    datapath.report_source = completed_source;
     report_next.used = source_use;
     report_next.singles = source_single & ~source_use & ~source_double;
     report_next.doubles = source_double & ~source_use;
 
     // second clock of the report
     for (int source = 0; source < SOURCES; source++) begin
-      registered_odd[source] = report_used[source] && syndrome_odd[source];
-      registered_even[source] = report_used[source] && syndrome_nonzero[source] && !syndrome_odd[source];
+      registered_single[source] = report_used[source] && syndrome_nonzero[source] && syndrome_column[source];
+      registered_double[source] = report_used[source] && double_error[source];
     end
     if (report.valid && report.direct) begin
       upset_next.valid = 1'b1;
       upset_next.double_error = report.double_error;
-    end else if (report.valid && syndrome_nonzero[report_source]) begin
+    end else if (report.valid && (report_used & syndrome_nonzero) != '0) begin
       upset_next.valid = 1'b1;
-      upset_next.double_error = !syndrome_odd[report_source];
+      upset_next.double_error = !syndrome_column[completed_source];
     end else if (report.disagree) begin
       upset_next.valid = 1'b1;
       upset_next.voter = 1'b1;
     end
-    add[CNT_CORRECTED] = INCREMENT_W'($countones(report.singles) + $countones(registered_odd));
-    add[CNT_UNCORRECTABLE] = INCREMENT_W'($countones(report.doubles) + $countones(registered_even));
+    add[CNT_CORRECTED] = INCREMENT_W'($countones(report.singles) + $countones(registered_single));
+    add[CNT_UNCORRECTABLE] = INCREMENT_W'($countones(report.doubles) + $countones(registered_double));
     add[CNT_VOTER] = INCREMENT_W'(report.disagree);
   end
 

@@ -45,10 +45,18 @@ module pkt_corrector #(
     assign high_hot[value] = syndrome[CHECK_W-1:4] == HIGH_W'(value);
   end
 
+  logic [CODE_W-1:0] flips;
+  logic              repair;
+
   for (genvar index = 0; index < CODE_W; index++) begin : flip
     localparam logic [CHECK_W-1:0] COLUMN = column(index);
-    assign corrected[index] = codeword[index] ^ (low_hot[COLUMN[3:0]] & high_hot[COLUMN[CHECK_W-1:4]]);
+    assign flips[index] = low_hot[COLUMN[3:0]] & high_hot[COLUMN[CHECK_W-1:4]];
   end
+
+  // An odd syndrome that names no column (three or more flipped bits) has the first check bit flipped as well,
+  // so the word is even again and is read as the double error it is, instead of waiting for a correction.
+  assign repair = ^syndrome && flips == '0;
+  assign corrected = codeword ^ flips ^ (CODE_W'(repair) << DATA_W);
 
   if (DATA_W != 12 && DATA_W != 15 && DATA_W != 16 && DATA_W != 24 && DATA_W != 32 && DATA_W != 36 &&
       DATA_W != 46 && DATA_W != 64) begin : width_check

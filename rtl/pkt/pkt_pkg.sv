@@ -406,6 +406,7 @@ package pkt_pkg;
     logic [4:0]                         op_fragments;
     logic [COUNT_W-1:0]                 ready_base;
     logic                               word_flags;
+    logic [1:0]                         words_reported;
     logic                               word_ready;
     logic                               word_probe;
     logic                               word_expired;

@@ -101,4 +101,8 @@ plant alloc_head $copy "changes_next.word1.head = next_read[DESC_W-1:0];" \
 plant close_time $unit "{pool_words, enqueue_time, enqueue_slot}" \
                        "{pool_words, link_b_read, enqueue_slot}"
 
+# a word with three flipped bits keeps its odd parity and waits for a correction that never comes
+plant triple_wait pkt_corrector.sv "assign repair = ^syndrome && flips == '0;" \
+                                   "assign repair = 1'b0;"
+
 [ $missed -eq 0 ] && echo "PASS planted bugs" || { echo "FAIL planted bugs"; exit 1; }

@@ -9,6 +9,8 @@ module tb_nic_packetizer;
   // at 1.23 fragments a slot the rated point leaves the path 39 clocks for the SEND, the close and the
   // acknowledgment of a slot, and these may take 80 % of it
   localparam int PATH_CLOCKS_MAX = 31;
+  // fragments sent after the planted errors leave within the farm's bound from their arrival
+  localparam int TRIPLE_DELIVERY_US = 50;
 
   logic clk_core = 1'b0;
   logic [2:0] rst_core = 3'b111;
@@ -159,6 +161,10 @@ module tb_nic_packetizer;
   bit path_active = 1'b0;
   int path_clocks [8];
   int path_allocs = 0;
+  // reports while a word with three flipped bits is planted, doubles by memory * 4096 + address
+  bit plant_active = 1'b0;
+  int plant_doubles [int];
+  int plant_singles = 0;
 
   task automatic fail(string message);
     $display("ERROR %0t %s", $time, message);
@@ -305,6 +311,12 @@ module tb_nic_packetizer;
           else if (!upset[copy].double_error) begin
             upsets_single++;
             upset_memory[int'(upset[copy].memory)] = 1'b1;
+            if (plant_active) plant_singles++;
+          end
+          else if (plant_active) begin
+            int key;
+            key = 4096 * int'(upset[copy].memory) + int'(upset[copy].address);
+            plant_doubles[key] = plant_doubles.exists(key) ? plant_doubles[key] + 1 : 1;
           end
           else fail($sformatf("uncorrectable error reported, memory %0d address %0d", upset[copy].memory, upset[copy].address));
         end
@@ -443,6 +455,191 @@ module tb_nic_packetizer;
 
   int start_index, value, queued, taken_at;
   int phase_count [int];
+
+  // syndrome of one flipped bit in a codeword of the given data width
+  function automatic logic [7:0] bit_syndrome(int data_width, int index);
+    case (data_width)
+      15: return 8'(secded_pkg::secded15_syndrome(21'(1) << index));
+      16: return 8'(secded_pkg::secded16_syndrome(22'(1) << index));
+      36: return 8'(secded_pkg::secded36_syndrome(43'(1) << index));
+      46: return 8'(secded_pkg::secded46_syndrome(53'(1) << index));
+      default: return secded_pkg::secded64_syndrome(72'(1) << index);
+    endcase
+  endfunction
+
+  function automatic bit names_column(int data_width, logic [7:0] syndrome);
+    for (int index = 0; index < data_width + secded_pkg::check_width(data_width); index++)
+      if (bit_syndrome(data_width, index) == syndrome) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit decoder_corrects(int data_width, logic [7:0] syndrome);
+    case (data_width)
+      15: return |secded_pkg::secded15_error(6'(syndrome));
+      16: return |secded_pkg::secded16_error(6'(syndrome));
+      36: return |secded_pkg::secded36_error(7'(syndrome));
+      46: return |secded_pkg::secded46_error(7'(syndrome));
+      default: return |secded_pkg::secded64_error(syndrome);
+    endcase
+  endfunction
+
+  // first three candidates whose syndrome names no column
+  // every weight-3 syndrome is a data column of the (72,64) code, so three check bits alone would be miscorrected
+  function automatic logic [71:0] triple_mask(int data_width, int low, int high, int second_low = 1, int second_high = 0);
+    int candidates [$];
+    for (int index = low; index <= high; index++) candidates.push_back(index);
+    for (int index = second_low; index <= second_high; index++) candidates.push_back(index);
+    for (int first = 0; first < candidates.size(); first++)
+      for (int second = first + 1; second < candidates.size(); second++)
+        for (int third = second + 1; third < candidates.size(); third++) begin
+          logic [7:0] syndrome;
+          syndrome = bit_syndrome(data_width, candidates[first]) ^ bit_syndrome(data_width, candidates[second]) ^
+                     bit_syndrome(data_width, candidates[third]);
+          if (syndrome != '0 && !names_column(data_width, syndrome))
+            return (72'(1) << candidates[first]) | (72'(1) << candidates[second]) | (72'(1) << candidates[third]);
+        end
+    return '0;
+  endfunction
+
+  function automatic string bit_list(logic [71:0] mask);
+    string text;
+    text = "";
+    for (int index = 0; index < 72; index++)
+      if (mask[index]) text = text == "" ? $sformatf("%0d", index) : $sformatf("%s %0d", text, index);
+    return text;
+  endfunction
+
+  task automatic check_triple(string name, int data_width, logic [71:0] mask);
+    logic [7:0] syndrome;
+    syndrome = '0;
+    for (int index = 0; index < 72; index++) if (mask[index]) syndrome = syndrome ^ bit_syndrome(data_width, index);
+    if ($countones(mask) != 3 || syndrome == '0 || $countones(syndrome) % 2 != 1 || names_column(data_width, syndrome) ||
+        decoder_corrects(data_width, syndrome))
+      fail($sformatf("%s: bits %s do not give an odd syndrome that names no column (%h)", name, bit_list(mask), syndrome));
+  endtask
+
+  // table words as the EBR tiles hold them, 18 bits a tile
+  task automatic read_destination(int address, output logic [143:0] word);
+    for (int index = 0; index < 18; index++) begin
+      word[index] = dut.destination_table.column[0].tile.tile.array[18 * address + index];
+      word[18 + index] = dut.destination_table.column[1].tile.tile.array[18 * address + index];
+      word[36 + index] = dut.destination_table.column[2].tile.tile.array[18 * address + index];
+      word[54 + index] = dut.destination_table.column[3].tile.tile.array[18 * address + index];
+      word[72 + index] = dut.destination_table.column[4].tile.tile.array[18 * address + index];
+      word[90 + index] = dut.destination_table.column[5].tile.tile.array[18 * address + index];
+      word[108 + index] = dut.destination_table.column[6].tile.tile.array[18 * address + index];
+      word[126 + index] = dut.destination_table.column[7].tile.tile.array[18 * address + index];
+    end
+  endtask
+
+  task automatic write_destination(int address, logic [143:0] word);
+    for (int index = 0; index < 18; index++) begin
+      dut.destination_table.column[0].tile.tile.array[18 * address + index] = word[index];
+      dut.destination_table.column[1].tile.tile.array[18 * address + index] = word[18 + index];
+      dut.destination_table.column[2].tile.tile.array[18 * address + index] = word[36 + index];
+      dut.destination_table.column[3].tile.tile.array[18 * address + index] = word[54 + index];
+      dut.destination_table.column[4].tile.tile.array[18 * address + index] = word[72 + index];
+      dut.destination_table.column[5].tile.tile.array[18 * address + index] = word[90 + index];
+      dut.destination_table.column[6].tile.tile.array[18 * address + index] = word[108 + index];
+      dut.destination_table.column[7].tile.tile.array[18 * address + index] = word[126 + index];
+    end
+  endtask
+
+  task automatic read_assignment(int address, output logic [42:0] word);
+    for (int index = 0; index < 18; index++) begin
+      word[index] = dut.assignment_table.column[0].tile.tile.array[18 * address + index];
+      word[18 + index] = dut.assignment_table.column[1].tile.tile.array[18 * address + index];
+      if (index < 7) word[36 + index] = dut.assignment_table.column[2].tile.tile.array[18 * address + index];
+    end
+  endtask
+
+  task automatic write_assignment(int address, logic [42:0] word);
+    for (int index = 0; index < 18; index++) begin
+      dut.assignment_table.column[0].tile.tile.array[18 * address + index] = word[index];
+      dut.assignment_table.column[1].tile.tile.array[18 * address + index] = word[18 + index];
+      if (index < 7) dut.assignment_table.column[2].tile.tile.array[18 * address + index] = word[36 + index];
+    end
+  endtask
+
+  task automatic read_link(int address, output logic [20:0] word);
+    for (int index = 0; index < 18; index++) word[index] = dut.link_table.column[0].tile.tile.array[18 * address + index];
+    for (int index = 0; index < 3; index++) word[18 + index] = dut.link_table.column[1].tile.tile.array[18 * address + index];
+  endtask
+
+  task automatic write_link(int address, logic [20:0] word);
+    for (int index = 0; index < 18; index++) dut.link_table.column[0].tile.tile.array[18 * address + index] = word[index];
+    for (int index = 0; index < 3; index++) dut.link_table.column[1].tile.tile.array[18 * address + index] = word[18 + index];
+  endtask
+
+  // reads of the planted word, each of which may be reported once
+  int watch_memory = -1;
+  int watch_address = 0;
+  int watch_reads = 0;
+  int plant_uncorrectable, plant_corrected;
+
+  always @(posedge clk_core) begin
+    if (!rst_core) begin
+      case (watch_memory)
+        int'(MEMORY_DEST1): if (dut.control.word_load && int'(dut.dest_shown) == watch_address) watch_reads++;
+        int'(MEMORY_ASSIGN):
+          if (dut.memory.assign_enable && !dut.memory.assign_write && int'(dut.memory.assign_address) == watch_address)
+            watch_reads++;
+        int'(MEMORY_LINK): begin
+          if (dut.memory.link_a_enable && !dut.memory.link_a_write && int'(dut.memory.link_a_address) == watch_address)
+            watch_reads++;
+          if (dut.memory.link_b_enable && !dut.memory.link_b_write && int'(dut.memory.link_b_address) == watch_address)
+            watch_reads++;
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  task automatic plant_begin(int memory, int address);
+    plant_doubles.delete();
+    plant_singles = 0;
+    watch_memory = memory;
+    watch_address = address;
+    watch_reads = 0;
+    plant_uncorrectable = counter[CNT_UNCORRECTABLE];
+    plant_corrected = counter[CNT_CORRECTED];
+  endtask
+
+  // a stream word is reported once, a table word at most once a read, and nothing counts as corrected
+  task automatic plant_end(string name, logic [71:0] mask, int least, int most);
+    int reports, others, uncorrectable, corrected;
+    reports = 0;
+    others = 0;
+    foreach (plant_doubles[key])
+      if (key / 4096 == watch_memory && (watch_memory == int'(MEMORY_STREAM) || key % 4096 == watch_address))
+        reports += plant_doubles[key];
+      else
+        others += plant_doubles[key];
+    uncorrectable = counter[CNT_UNCORRECTABLE] - plant_uncorrectable;
+    corrected = counter[CNT_CORRECTED] - plant_corrected;
+    $display("phase triple errors: %s, bits %s: %0d double error reports of memory %0d%s, %0d corrected reports, %0d reports of other words, uncorrectable +%0d, corrected +%0d",
+             name, bit_list(mask), reports, watch_memory,
+             watch_memory == int'(MEMORY_STREAM) ? "" : $sformatf(" in %0d reads", watch_reads),
+             plant_singles, others, uncorrectable, corrected);
+    if (reports < least) fail($sformatf("%s: %0d double error reports, at least %0d expected", name, reports, least));
+    if (reports > most) fail($sformatf("%s: %0d double error reports, at most %0d expected", name, reports, most));
+    if (plant_singles != 0 || corrected != 0)
+      fail($sformatf("%s: reported as a corrected error (%0d reports, count +%0d)", name, plant_singles, corrected));
+    if (others != 0) fail($sformatf("%s: %0d double error reports of other words", name, others));
+    if (uncorrectable < reports || uncorrectable > most || uncorrectable == 0)
+      fail($sformatf("%s: uncorrectable count +%0d for %0d reports", name, uncorrectable, reports));
+    watch_memory = -1;
+  endtask
+
+  // waits for a fragment that stays at the head of its link until it is sent or dropped as unassigned
+  task automatic wait_unassigned(int link, int unassigned_before, int limit_us);
+    int start;
+    start = cycle;
+    while ((counter[CNT_FRAGMENTS_UNASSIGNED] == unassigned_before || link_fifo[link].size() != 0) &&
+           cycle - start < limit_us * 80)
+      settle(16);
+    settle(40);
+  endtask
 
   initial begin
     for (int slot = 0; slot < nic_pkg::NUM_SLOTS; slot++) free_queue.push_back(code15(15'(slot)));
@@ -763,6 +960,203 @@ module tb_nic_packetizer;
         if (!upset_memory.exists(7)) fail("link table upset not reported");
         if (link_word != original) fail($sformatf("link table word %h not written back corrected to %h", link_word, original));
       end
+    end
+
+    // phase 9: words with three flipped bits whose syndrome names no column are uncorrectable errors
+    plant_active = 1'b1;
+    for (int node = 0; node < 4; node++) give_credit(node, (next_seq.exists(node) ? next_seq[node] : 0) + 1000);
+    settle(400);
+
+    // an assignment entry matches no block, so the fragment that looks it up waits and is dropped as unassigned
+    begin
+      logic [42:0] entry;
+      logic [71:0] mask;
+      int address, unassigned;
+      address = (7000 >> 2) % 1024;
+      assign_events(7000, 7003, 1);
+      while (range_queue.size() != 0) settle(8);
+      settle(40);
+      read_assignment(address, entry);
+      if (secded_pkg::secded36_syndrome(entry) != '0 || !entry[0]) fail("assignment entry of block 1750 not written");
+      // spare and check bits, so that the entry as stored still names the block and its node
+      mask = triple_mask(36, 33, 42);
+      check_triple("assignment entry", 36, mask);
+      plant_begin(int'(MEMORY_ASSIGN), address);
+      write_assignment(address, entry ^ 43'(mask));
+      unassigned = counter[CNT_FRAGMENTS_UNASSIGNED];
+      send_fragment(5, 7000, 100);
+      wait_unassigned(5, unassigned, 200);
+      if (fragment_delivered.exists(key_of(5, 7000))) fail("fragment sent on an assignment entry with an uncorrectable error");
+      else if (counter[CNT_FRAGMENTS_UNASSIGNED] != unassigned + 1 || link_fifo[5].size() != 0)
+        fail("fragment on an assignment entry with an uncorrectable error neither sent nor dropped after 200 us");
+      else fragment_dropped[key_of(5, 7000)] = 1;
+
+      // an ASSIGN writes the entry again
+      assign_events(7000, 7003, 1);
+      while (range_queue.size() != 0) settle(8);
+      settle(40);
+      read_assignment(address, entry);
+      if (secded_pkg::secded36_syndrome(entry) != '0) fail("assignment entry of block 1750 not written again");
+      send_fragment(5, 7001, 100);
+      wait_delivered(50, "assignment entry written again");
+      plant_end("assignment entry of block 1750", mask, 2, watch_reads);
+    end
+
+    // an ASSIGN range of blocks 300 and 301, which no range has written
+    begin
+      logic [71:0] mask;
+      logic [42:0] low_entry, high_entry;
+      mask = triple_mask(64, 0, 1, 64, 71);
+      check_triple("ASSIGN range word", 64, mask);
+      plant_begin(int'(MEMORY_STREAM), 0);
+      assign_events(1200, 1207, 1);
+      range_queue[range_queue.size() - 1] = range_queue[range_queue.size() - 1] ^ mask;
+      settle(400);
+      read_assignment(300, low_entry);
+      read_assignment(301, high_entry);
+      if (range_queue.size() != 0 || dut.copy_a.voted.range_stage != 3'd0) fail("ASSIGN range with three flipped bits not taken and dropped");
+      if (low_entry != '0 || high_entry != '0) fail("ASSIGN range with three flipped bits was written");
+      plant_end("ASSIGN range word", mask, 1, 1);
+      assign_events(1200, 1207, 1);
+      settle(400);
+      read_assignment(300, low_entry);
+      read_assignment(301, high_entry);
+      if (low_entry != code36({3'd0, 22'd0, 10'd1, 1'b1}) || high_entry != code36({3'd0, 22'd0, 10'd1, 1'b1}))
+        fail("ASSIGN range after a dropped range word not written");
+    end
+
+    // COUNT of a link with an open slot, read by the scan and then by the next fragment into that slot
+    begin
+      logic [20:0] word;
+      logic [71:0] mask;
+      int address;
+      address = 8 * int'(FIELD_COUNT) + 3;
+      send_fragment(3, 908, 100);
+      while (link_fifo[3].size() != 0) settle(1);
+      settle(20);
+      read_link(address, word);
+      if (secded_pkg::secded15_syndrome(word) != '0 || !dut.copy_a.voted.open_valid[3])
+        fail("link 3 has no open slot to plant an error in its COUNT");
+      // unused and check bits, so that the count as stored is the right one
+      mask = triple_mask(15, 11, 20);
+      check_triple("link table word", 15, mask);
+      plant_begin(int'(MEMORY_LINK), address);
+      write_link(address, word ^ 21'(mask));
+      settle(200);
+      send_fragment(3, 909, 60);
+      wait_delivered(50, "link table triple error");
+      read_link(address, word);
+      if (secded_pkg::secded15_syndrome(word) != '0) fail("COUNT of link 3 not written again at the end of its fragment");
+      plant_end("COUNT of link 3", mask, 2, watch_reads);
+    end
+
+    // a credit update above the limit of destination 3
+    begin
+      logic [71:0] mask;
+      logic [143:0] entry;
+      int limit_before;
+      mask = triple_mask(46, 42, 52);
+      check_triple("credit word", 46, mask);
+      read_destination(3, entry);
+      limit_before = int'(entry[47:24]);
+      plant_begin(int'(MEMORY_STREAM), 0);
+      credit_queue.push_back(code46({4'd0, 8'(session[3]), 24'(credit_limit[3] + 3000), 10'd3}) ^ 53'(mask));
+      settle(400);
+      read_destination(3, entry);
+      if (credit_queue.size() != 0 || dut.copy_a.voted.credit_full) fail("credit word with three flipped bits not taken and dropped");
+      if (int'(entry[47:24]) != limit_before) fail("credit word with three flipped bits was used");
+      plant_end("credit word", mask, 1, 1);
+      give_credit(3, credit_limit[3] + 3000);
+      settle(400);
+      read_destination(3, entry);
+      if (int'(entry[47:24]) != credit_limit[3])
+        fail($sformatf("credit limit of destination 3 is %0d after an update to %0d", entry[47:24], credit_limit[3]));
+    end
+
+    // a drop event for a destination that is up would declare it down if it were used
+    begin
+      logic [71:0] mask;
+      int retires, dropped_down;
+      mask = triple_mask(16, 13, 21);
+      check_triple("event word", 16, mask);
+      retires = retired.size();
+      dropped_down = counter[CNT_SLOTS_DROPPED_DOWN];
+      plant_begin(int'(MEMORY_STREAM), 0);
+      destination_event(2, nic_pkg::DEST_EVENT_DROPPED);
+      event_queue[event_queue.size() - 1] = event_queue[event_queue.size() - 1] ^ 22'(mask);
+      settle(400);
+      if (event_queue.size() != 0 || dut.copy_a.voted.event_full) fail("event word with three flipped bits not taken and dropped");
+      if (retired.size() != retires || counter[CNT_SLOTS_DROPPED_DOWN] != dropped_down)
+        fail("event word with three flipped bits was used");
+      plant_end("event word", mask, 1, 1);
+      destination_event(2, nic_pkg::DEST_EVENT_ACKED);
+      settle(200);
+      if (event_queue.size() != 0 || dut.copy_a.voted.event_full) fail("event after a dropped event word not taken");
+    end
+
+    // a probe event for node 4 would be answered with a probe
+    begin
+      logic [71:0] mask;
+      int hellos, answers;
+      mask = triple_mask(36, 10, 17, 34, 42);
+      check_triple("pair word", 36, mask);
+      hellos = hello_node.size();
+      plant_begin(int'(MEMORY_STREAM), 0);
+      pair_event(4, 2, 0, 0, 0, 0, 0, 1);
+      pair_queue[pair_queue.size() - 1] = pair_queue[pair_queue.size() - 1] ^ 43'(mask);
+      settle(400);
+      if (pair_queue.size() != 0 || dut.copy_a.voted.pair_full) fail("pair word with three flipped bits not taken and dropped");
+      for (int index = hellos; index < hello_node.size(); index++)
+        if (hello_node[index] == 4) fail("pair word with three flipped bits was answered");
+      plant_end("pair word", mask, 1, 1);
+      hellos = hello_node.size();
+      pair_event(4, 2, 0, 0, 0, 0, 0, 1);
+      settle(400);
+      answers = 0;
+      for (int index = hellos; index < hello_node.size(); index++) if (hello_node[index] == 4) answers++;
+      if (answers != 1) fail($sformatf("%0d answers to a probe event after a dropped pair word", answers));
+    end
+
+    // second word of a destination entry, read by a close, a SEND and the walk
+    // the path updates the check bits from each change, so the error stays in the entry through every write-back
+    begin
+      logic [143:0] entry;
+      logic [71:0] mask;
+      int clocks;
+      read_destination(1, entry);
+      if (secded_pkg::secded64_syndrome(entry[71:0]) != '0 || secded_pkg::secded64_syndrome(entry[143:72]) != '0)
+        fail("entry of destination 1 not clean before the plant");
+      // probe time and back-off, which a destination that is up does not use, and check bits
+      mask = triple_mask(64, 48, 62, 64, 71);
+      check_triple("destination table word", 64, mask);
+      plant_begin(int'(MEMORY_DEST1), 1);
+      write_destination(1, entry ^ {mask, 72'd0});
+      send_fragment(0, 900, 200);
+      wait_delivered(50, "destination table triple error");
+      settle(80 * 110);
+      plant_end("word 1 of destination 1", mask, 3, watch_reads);
+
+      // the entry is written clean with its planted bits put back, while the path holds no copy of it
+      clocks = 0;
+      while (dut.copy_a.voted.path != PATH_IDLE && clocks < 1000) begin
+        settle(1);
+        clocks++;
+      end
+      read_destination(1, entry);
+      entry[143:72] = code64(entry[135:72] ^ mask[63:0]);
+      write_destination(1, entry);
+    end
+
+    // traffic after the plants, on every link to every destination, with no error left in the unit
+    plant_active = 1'b0;
+    begin
+      int delivered;
+      delivered = fragment_delivered.num();
+      for (int link = 0; link < LINKS; link++) send_fragment(link, 920 + 4 * (link % 4), 150 + 40 * link);
+      send_fragment(0, 1200, 300);
+      send_fragment(5, 7002, 80);
+      wait_delivered(TRIPLE_DELIVERY_US, "after the triple errors");
+      $display("phase triple errors: %0d of 10 fragments sent after the plants delivered", fragment_delivered.num() - delivered);
     end
 
     // every fragment was delivered or dropped, never both

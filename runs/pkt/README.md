@@ -440,3 +440,94 @@ The change costs 883 logic cells (4.3 %) and 111 flip-flops: 30 state bits in ea
 ### Not run
 
 The case with a destination whose credit returns with a long list, fragments below 60 bytes, the cases of the full list other than `top_smoke`, `top_spi_registers`, `top_rated_load` and `top_rated_point`, seed 3 of the timing runs, hold and the floorplan regions were not run on the change. After a last edit of comments in `nic_packetizer_copy.sv` both top-level builds and the synthesis were made again, and `top_smoke`, `top_spi_registers`, `top_rated_point`, seeds 1 and 10 of the trace runs and both timing runs gave the same figures. The other seeds of the table were run on the RTL before that edit. Three cases rest on reasoning, because no test is known to reach them: the early descriptor read after an error in the second word, DECIDE waiting for the fields of a close whose fetch met a link table error, and a SEND after a ring head read with an error.
+
+## Three flipped bits in a word
+
+The copies told a single error from a double error by the parity of the whole codeword. Three flipped bits also leave the parity odd, and when their syndrome names no column the corrector leaves the word as it is. A self-correcting register of the data path then showed a single error in every clock, so a decision that waited for the correction waited for good, and the word was counted as corrected in every clock. A table word with a single error is written back from the corrector and read again, so such a word was written back unchanged and read again without end. The packer hung on the lookup of a bad assignment entry and on the fetch of a bad link table field, the destination table path on a bad working word, and each stream on its holding register.
+
+Every corrector of the data path now flips the first check bit as well when the syndrome is odd and names no column. A self-correcting register holding such a word is even from the next clock, and a table word that the copies write back as a single error is written back that way and read again as a double error, so the copies keep their parity checks and no decision waits for good. The data path registers with every syndrome whether it names a column, so the copies report and drop on the column test, and it flags the registers whose word it repaired (`double_repaired`), so that such a word is reported once, in its first clock. The current slot register reports its double error in the first clock of its word only. Two faults of the report that the phase below found were mended as well. The copies used both working words in every clock of DECIDE, so the first word, with the lower source number, was always the one named, and a double error of the second word was counted but never logged. A report of used words named the lowest used source, so a clean ring word read ahead could hide the assignment entry (two of 269 counted errors had no entry). The working words are now used one at a time in the first clocks of a decision, and the report names the first used word whose registered syndrome shows an error.
+
+A first form of the fix, with a column test of the memory words in each copy and the double error flag in every parity decision, passed the same testbench but lost 2.9 to 6.1 MHz out of context (table below), because the flag lengthened the parity path into the copies' decisions.
+
+### Unit testbench
+
+Phase 9 of `tb_nic_packetizer` plants seven words with three flipped bits. Each pattern is found by the testbench with `secded_pkg` as the first three candidate bits whose syndrome is nonzero and names no column, and is checked against the package's error decoder as well. The (72,64) code uses every weight-3 column, so no pattern of three check bits alone qualifies there. Table words are changed by hierarchical writes into the EBR tile arrays, and stream words on their way into the unit.
+
+| Word | Bits | The unit must |
+|---|---|---|
+| assignment entry of block 1750 (spare and check bits) | 33, 35, 36 | match no block, drop the fragment as unassigned after CREDIT_WAIT, report every lookup read |
+| ASSIGN range of events 1200 to 1207 | 0, 67, 69 | drop it, so blocks 300 and 301 stay unwritten |
+| COUNT of link 3 with an open slot (unused and check bits) | 11, 12, 14 | pack the next fragment into the slot from the stored count and write COUNT clean at its end |
+| credit update above the limit of destination 3 | 42, 44, 49 | drop it, the credit limit in the table unchanged |
+| drop event of destination 2, which is up (unused and check bits) | 13, 15, 16 | drop it, with no retire and no SLOTS_DROPPED_DOWN |
+| probe event of node 4 | 10, 11, 15 | drop it, with no HELLO |
+| word 1 of destination 1 (probe time) | 48, 49, 56 | go on with the stored bits in the close, the SEND and the walk's CHECK |
+
+Every plant must be reported with the double error flag and counted as uncorrectable, never as corrected. A stream word is reported once. A table word is reported at least twice (three times for the destination entry) and at most once a read, and the uncorrectable count lies between the reports and the reads. A good word sent after each stream plant must be taken and applied, and 10 fragments sent on all links after the last plant must be allocated within 50 us. Outside the phase any uncorrectable report still fails the test. The destination entry keeps its error through every write-back, because the path updates the check bits from each change, so the testbench writes it clean before the last traffic.
+
+### Runs
+
+    tb/unit/pkt/run.sh
+    PKT_RTL=build/dev/unmended_rtl BUILD=$PWD/build/pkt_unmended tb/unit/pkt/run.sh
+
+The first command was run on the RTL before the change, with the testbench before a last edit of its comments, print format and report bookkeeping, and again on the changed RTL with the final testbench. The second gives the final testbench a copy of `rtl/pkt` from before the change. Both runs on the old RTL fail the smoke test with 48 errors, and every other part of `run.sh` passes. The lines are from the second run:
+
+    ERROR 2250425000 fragment on an assignment entry with an uncorrectable error neither sent nor dropped after 200 us
+    phase triple errors: assignment entry of block 1750, bits 33 35 36: 0 double error reports of memory 3 in 2676 reads, 2674 corrected reports, 0 reports of other words, uncorrectable +0, corrected +2674
+    ERROR 2267225000 ASSIGN range with three flipped bits not taken and dropped
+    ERROR 2325700000 link table triple error: 2 fragments not delivered after 50 us
+    ERROR 2330700000 credit word with three flipped bits not taken and dropped
+    ERROR 2340700000 event word with three flipped bits not taken and dropped
+    ERROR 2348200000 pair word with three flipped bits not taken and dropped
+    ERROR 2403600000 destination table triple error: 3 fragments not delivered after 50 us
+    FAIL tb_nic_packetizer with 48 errors
+
+With the final change `run.sh` passes (lint clean in Verilator, Icarus and slang, `PASS tb_nic_packetizer` after 1,335 fragments, 1,314 delivered and 21 dropped, 2,599 allocations in 183,632 clocks, and `PASS tb_pkt_arrival`). With the repair alone, before the two report faults were mended, the destination word was logged once in 4 reads against 7 counted errors, and the assignment entry 264 times against 269:
+
+    phase triple errors: word 1 of destination 1, bits 48 49 56: 1 double error reports of memory 1 in 4 reads, 0 corrected reports, 0 reports of other words, uncorrectable +7, corrected +0
+    ERROR 2261000000 word 1 of destination 1: 1 double error reports, at least 3 expected
+
+After:
+
+    phase triple errors: assignment entry of block 1750, bits 33 35 36: 269 double error reports of memory 3 in 270 reads, 0 corrected reports, 0 reports of other words, uncorrectable +269, corrected +0
+    phase triple errors: word 1 of destination 1, bits 48 49 56: 4 double error reports of memory 1 in 4 reads, 0 corrected reports, 0 reports of other words, uncorrectable +4, corrected +0
+    phase triple errors: 10 of 10 fragments sent after the plants delivered
+    PASS packetizer unit
+
+| Word | Before: corrected reports, double reports | After: double reports, reads, uncorrectable count |
+|---|---|---|
+| assignment entry | 2,674, 0 (lookup repeated, fragment held) | 269, 270, 269 |
+| ASSIGN range | 396, 0 (stream held) | 1, -, 1 |
+| COUNT of link 3 | 4,232, 0 (link 3 held) | 5, 19, 5 |
+| credit word | 400, 0 (stream held) | 1, -, 1 |
+| event word | 400, 0 (stream held) | 1, -, 1 |
+| pair word | 400, 0 (stream held) | 1, -, 1 |
+| word 1 of destination 1 | 12,832, 0 (path held) | 4, 4, 4 |
+
+The reads count every read of the planted address, after its rewrite and stale scan reads included. On the old RTL the destination entry was never loaded, because the stream words that stuck before it already held the path, so its own failure is shown by the planted bug below. The seven plants add 18,486 clocks to the run.
+
+### Planted bug
+
+`tb/unit/pkt/planted.sh` has a new bug, `triple_wait`, in which the corrector no longer repairs the parity (`assign repair = 1'b0;`). Only phase 9 catches it. It was run alone, with the script's plant function and this one call:
+
+    pass triple_wait: caught (ERROR 2250425000 fragment on an assignment entry with an uncorrectable error neither sent nor dropped after 200 us)
+
+Every phase before phase 9 passes. The whole script was not run.
+
+### Not run
+
+The fragment header in the head register, the current slot register (whose double error report is new), the pool, next and ring words, the first destination word and the ASSIGN node word get no pattern of three flipped bits, and neither do a link table field that the scan decides on (TIME, WAIT, RESTRICT) or a SLOT or TIME codeword that a close moves into the pool. A double error that stays in a table is reported every time it is read, as the specification states, so a link table field of an idle link with one is reported on every scan pass (0.6 us) and a destination entry on every walk pass (102 us) until the word is written again.
+
+### Timing and area
+
+Synthesis and nextpnr as in runs 8 to 14, 107 MHz, seeds 1 and 2. "Before" is run 18 (commit 61ddd92), routed again on the same machine the same day with the same figures.
+
+| Build | LUT4 | CCU2C | TRELLIS_FF | Fmax seeds 1, 2 (MHz) | Worst path seeds 1, 2 |
+|---|---|---|---|---|---|
+| before (run 18) | 19,119 | 1,158 | 4,449 | 69.97, 70.81 | credit word to the request register, second working word to the request register enable |
+| first form: column tests in the copies, flag in the parity decisions | | | | 67.11, 65.41 | working word through a copy's parity and wait |
+| the same with the working words reported after the wait | | | | 63.89, 67.92 | working word to a copy's state and changes registers |
+| parity repaired in the correctors | 19,587 | 1,158 | 4,461 | 68.41, 69.21 | a copy's state to the write data, working word to the release register |
+| run 19: the same with the report mends (committed) | 19,769 | 1,155 | 4,467 | 67.33, 67.70 | working word to a copy's state (14.85 ns), working word to the request register enable (14.77 ns) |
+
+Run 19 costs 650 LUT4 (3.4 %) and 18 flip-flops, and 2.6 and 3.1 MHz on the two seeds. Its worst paths are of the same kinds as before the change, from a working word through a copy's parity and decision, with routing 80 % of them (`Info: 2.97 ns logic, 11.89 ns routing` on seed 1), and none passes through the new report logic or the repair. The unit stays a listed miss against 107 MHz and below its 80 MHz working clock. Hold, seeds 3 and 4, the floorplan regions and the netlist triplication check of the unit alone were not run.

@@ -8,7 +8,7 @@ The unit is built from three copies of ``nic_packetizer_copy``, which hold the s
 Packing
 -------
 
-The packer serves the links that show a fragment in round-robin order and handles one fragment at a time. The header word of a fragment holds the event number in bits [31:0], the payload length in bytes in [47:32] and the arrival time in [59:48]. The arrival time is the tag engine's 12-bit microsecond time base as the link saw it when it committed the fragment, so it counts the fragment's wait in the link FIFO. The packer loads the fragment header word into the head register, and the data path reduces the corrected header to a (53,46) word that holds its length, its event's block (event number >> ASSIGN_BLOCK) and the error flags of the header. The block selects the assignment entry, and the entry names the destination when it is valid and its block tag (block >> 10) matches. A fragment without a matching entry stays at the head of its FIFO and the packer moves on to the next link. Once it has waited for CREDIT_WAIT it is read and dropped (FRAGMENTS_UNASSIGNED). No fragment is read from a link FIFO before the SRAM walk ends, so the credit wait of an unassigned fragment starts after it.
+The packer serves the links that show a fragment in round-robin order and handles one fragment at a time. The header word of a fragment holds the event number in bits [31:0], the payload length in bytes in [47:32] and the arrival time in [59:48]. The arrival time is the tag engine's 12-bit microsecond time base as the link saw it when it committed the fragment, so it counts the fragment's wait in the link FIFO. The packer loads the fragment header word into the head register, and the data path reduces the corrected header to a (53,46) word that holds its length, its event's block (event number >> ASSIGN_BLOCK) and the error flags of the header. The block selects the assignment entry, and the entry names the destination when it is valid and its block tag (block >> 10) matches. A fragment without a matching entry stays at the head of its FIFO and the packer moves on to the next link. Once it has waited for CREDIT_WAIT it is read and dropped (FRAGMENTS_UNASSIGNED). Before the SRAM walk ends, a fragment of an assigned block waits for a slot, and an unassigned one is dropped after CREDIT_WAIT as at any other time.
 
 Each link has one open slot. Its open flag is triplicated, and its fields are kept in the link table, one (21,15) codeword per field and link:
 

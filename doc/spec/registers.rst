@@ -215,7 +215,7 @@ Writing 1 to a reset request bit resets that domain once. The register port hold
      - RW
      - 0x000003E8
      - core
-     - [15:0] probe period of a pair in DOWN or SYNC in microseconds, doubled after each unanswered probe up to 64 times (default 1,000)
+     - [15:0] probe period of a pair in DOWN or SYNC in microseconds, taken in steps of 64 us (rounded down, at least 64 us), doubled after each unanswered probe up to 64 times (default 1,000)
    * - 0x0027
      - PORT_ENABLE
      - RW
@@ -233,7 +233,7 @@ Writing 1 to a reset request bit resets that domain once. The register port hold
      - RW
      - 0x000003E8
      - core
-     - [15:0] time in microseconds that the NIC stays silent after a transport restart, longer than any frame can spend in the fabric (default 1,000). A quiet time reads QUIET_TIME when it starts
+     - [15:0] time in microseconds that the NIC stays silent after a transport restart, longer than any frame can spend in the fabric (default 1,000). A write during a quiet time applies to it, counted from its start
    * - 0x0030
      - MDIO_COMMAND
      - RW

@@ -187,6 +187,10 @@ Each case runs short frames with stalls, errors and drifting clocks unless it sa
      - at 0.6 Gb/s after sram, tx and receive resets, single and double errors on the SRAM read bus, single errors in stored words and errors planted in the burst after the last read, then a transport restart; the corrected and uncorrectable counters of unit 10 equal its log entries since its reset, with no entry lost
      - protection (upset log)
      - passing on commit 2a14f4e on seeds 1 to 4; on commit 61014f8 it passed on seeds 1 and 3 to 8 and failed on seed 2 on the SRAM model's check of write data at the sram reset, so the fault it was written for was not reproduced and the mend of the upset log's count is shown by the register port testbench (``runs/tb/README.md``, ``runs/regs/README.md``)
+   * - ``top_tag_upsets``
+     - at 0.6 Gb/s, one timer word with a single flipped bit and a timer, a descriptor and a free-list word with three flipped bits whose odd syndrome names no column, each at a free tag ahead of the scrub walker (the free-list word in its check bits); the single error is logged once as corrected with its address, every entry of a three-bit word is uncorrectable and names unit 11, its memory, its address and its syndrome, every pipeline report reaches the log, and the tag unit's corrected and uncorrectable counters equal its entries since power-on with no entry lost
+     - common library (SECDED), tag engine (Upsets), protection (upset log)
+     - passing on commit 696c76e (seeds 1 and 2 on the change before it was committed); failed on commit 61ddd92 on seeds 1 and 2, 5 checks, every three-bit entry logged as corrected (``runs/tb/README.md``)
    * - ``top_late_ack_hold``
      - three nodes at about 1.5 Gb/s for 500 us, every ACK of node 2 returned 250 us late with TIMEOUT 150 us: node 2 is never declared down (DOWN_BY_RESENDS, SLOTS_DROPPED_DOWN and FRAGMENTS_DROPPED_DOWN stay 0) and every fragment is delivered once
      - transport, Link states
@@ -231,6 +235,10 @@ Unit testbenches
      - 8b/10b, training, word lock, fragment checks, credit words
      - LVDS link
      - passing (``runs/link/README.md``)
+   * - ``link_credit_lane`` (``tb/unit/top``, ``tb_link_commas``)
+     - the credit lane in reset and across the start and end of 16-clock and 2 us resets ending on each of the five groups of the reset pattern: no invalid character, disparity error or phase change at the end, whole credit words after it
+     - pins and clocks (Links)
+     - passing, 65 checks; on commit 61ddd92 24 of 65 checks failed, at four of the five groups (``runs/link/README.md``, credit lane at the end of a reset)
    * - ``nic_link_arrival_tb`` (``tb/unit/link``)
      - the arrival field of every committed header word holds the time base at its commit, discarded fragments leave no word
      - DR-26
@@ -252,9 +260,9 @@ Unit testbenches
      - DR-19
      - not built yet
    * - ``pkt_unit`` (``tb/unit/pkt``)
-     - the smoke test of the packetizer section (Verification)
-     - packetizer
-     - passing (``runs/pkt/README.md``)
+     - the smoke test of the packetizer section (Verification), with three flipped bits whose odd syndrome names no column in seven words
+     - packetizer, common library (SECDED)
+     - passing; the three-bit phase failed on commit 61ddd92 with 48 errors (``runs/pkt/README.md``, three flipped bits in a word)
    * - ``tb_pkt_arrival`` (``tb/unit/pkt``)
      - the first-send time of every ALLOC is the arrival of its slot's first fragment, and a slot is flushed within 124 core clocks after arrival plus FLUSH_TIME, also after its fragment waited in the FIFO
      - DR-05, DR-26

@@ -43,51 +43,50 @@ Outside CI:
 
 ## Status
 
-The figures below come from the run records named. Unit figures were made on each unit alone as committed; the whole-design figures come from the CI run of commit 723d103 from a fresh clone, and the top-level figures from the runs of commit 539a723 and, for the cases whose testbench changed after it, of commit ddd6c11 in `runs/tb/README.md`. Commits 539a723 to ddd6c11 change no RTL.
+The figures below come from the run records named. Unit figures were made on each unit alone as committed; the whole-design figures come from the CI run of commit 696c76e from a fresh clone, and the top-level figures from the run of every case of the `full` list on commit 696c76e in `runs/tb/README.md`, where earlier commits are not named.
 
 Met:
 
 - Both Murphi models pass within five minutes per configuration, and every planted bug is caught: 16 in the transport model, 9 in the pipeline model (`runs/murphi/`). They were not rerun on this commit.
 - The transport model delivers every fragment exactly once with no tag, slot or descriptor leaked in all three one-second runs at 2.4 Gb/s with 1 % loss, reordering and duplication (worst first-send latency 47.31 us), to one node (47.55 us) and with 120-byte fragments (34.98 us) (`runs/model/rate-runs.md`). The restart, credit-stop and lost-path runs resume traffic (`runs/model/recovery-runs.md`). The model now declares a node down by one packet's timeouts, as the design does; its unit tests pass (523). The model's NIC and farm nodes keep INCARNATION as the design does, and the rate and recovery runs were repeated on commit 25ae5f3 with the same figures (`runs/model/unit-tests.md`).
 - Every unit exists at full size (4,096 tags, 1,024 nodes, 32,768 slots, eight links, four ports, 64-bit core) and passes its own testbench, with the three copies of every reset released on different clocks and planted bugs caught (`runs/<unit>/`).
-- 2.4 Gb/s at the rated point in simulation: `top_rated_load` carries 2.40 to 2.42 Gb/s of the 2.41 to 2.43 Gb/s that the boards offer on seeds 1 to 3 (was 2.15 to 2.17), every fragment delivered exactly once. The destination table path reads the ring head, the closed slot's fields and the SEND's descriptor ahead, so a slot costs it 28 busy clocks instead of 39 and the path is 72 to 73 % busy (was 92 %) (`runs/pkt/README.md`, run 18). The figure assumes the 80 MHz core clock, which the packetizer does not meet (known issue 3).
-- The 50 us latency bound at the rated point: `top_rated_point` (exponential gaps, 60 to 180-byte fragments, FLUSH_TIME 10, SLOT_THRESHOLD 24) and `top_rated_load` have no first transmission over 50 us on seeds 1 to 4, worst 32.31 and 24.57 us, and `top_smoke` 36.22 us. The boards start a fragment only while fewer than six of theirs lie beyond the freed count, and the packer looks up the next fragment while it writes the last chunk of the one before (design review DR-29, `runs/pkt/README.md`).
+- 2.4 Gb/s at the rated point in simulation: `top_rated_load` carries 2.40 to 2.42 Gb/s of the 2.41 to 2.43 Gb/s that the boards offer on seeds 1 to 3 (was 2.15 to 2.17), every fragment delivered exactly once. The destination table path reads the ring head, the closed slot's fields and the SEND's descriptor ahead, so a slot costs it 28 busy clocks instead of 39 and the path is 72 to 73 % busy (was 92 %) (`runs/pkt/README.md`, run 18, trace build of commit 539a723). The rate carried was not measured again after the packetizer's three-bit mend (commit 696c76e), on which `top_rated_load` passes with the same worst latency. The figure assumes the 80 MHz core clock, which the packetizer does not meet (known issue 3).
+- The 50 us latency bound at the rated point: `top_rated_point` (exponential gaps, 60 to 180-byte fragments, FLUSH_TIME 10, SLOT_THRESHOLD 24) and `top_rated_load` have no first transmission over 50 us on seeds 1 to 4 of commit 539a723, worst 32.31 and 24.57 us; on commit 696c76e seed 1 gives 24.46 and 24.57 us and `top_smoke` 36.22 us (seeds 2 to 4 not run again). The boards start a fragment only while fewer than six of theirs lie beyond the freed count, and the packer looks up the next fragment while it writes the last chunk of the one before (design review DR-29, `runs/pkt/README.md`).
 - A node is declared down only when one of its packets has timed out RESEND_LIMIT + 1 times, so one late round trip no longer takes a healthy node down (`top_late_ack_burst`, `top_late_ack_hold`, `runs/tag/README.md`).
 - INCARNATION is the incarnation that the NIC uses: the pairs take INCARNATION + 1 when the quiet time ends, and every raise of a pair raises INCARNATION (`top_incarnation_write`, `top_incarnation_raise`, `runs/pkt/README.md`, `runs/regs/README.md`).
 - Record-framed FIFOs tell their reader and writer when a reset of the other side emptied them: the filter intake, the tag engine's ACK holder and the transmitter drop a partial record, and the receive writers abort the frame they were writing (`top_reset_rx0` to `top_reset_rx3`, `top_rx_reset_requests`, `top_rx_reset_acks`, `top_core_reset_tx`, `runs/eth/README.md`, `runs/filter/README.md`, `runs/tag/README.md`).
 - Output registers change only at edges of their own clock under a requested reset: SRAM pins, RGMII transmit pins, link credit lanes and forwarded clocks (`top_sram_reset_phase`, `make top-tb`, `runs/top/README.md`). The RGMII interface has a timing budget in the pins and clocks section, with a 49-tap input delay on RXD and RX_CTL that it calls for.
 - The DATA age is taken when the record enters its port's transmit FIFO (`top_age_port_disable`); NAKs are counted; RESET_STATUS shows the tag engine's walk; MDIO_COMMAND keeps only its fields; ACKS_STALE counts every stale ACK; ASSIGN_PARTIAL counts a block once; every decoder calls a syndrome that names no column a double error; the upset log's counters agree with its entries across a domain reset (`runs/tb/README.md`, `runs/regs/README.md`, `runs/buf/README.md`).
-- Out of context, at a third above the working clock: link 200 MHz on four seeds (200.32 to 214.64), Ethernet port 167 MHz on tx (171.9, 172.2) and rx (170.6, 173.2), buffer manager 107 MHz on the core clock (124.10 to 127.11) and 160 MHz on the sram clock (170.47 to 178.86) on three seeds, duplicate filter 107 MHz on four seeds (121.58 to 126.81), register port 107 MHz on three seeds (111.0 to 117.0), commit FIFO 200 MHz on both clocks, tag and core-clock counter banks (`runs/link`, `runs/eth`, `runs/buf`, `runs/filter`, `runs/regs`, `runs/fifo`).
+- Out of context, at a third above the working clock: link 200 MHz on four seeds (200.32 to 214.64) in the strips layout, on the RTL before the credit lane hold (known issue 3), Ethernet port 167 MHz on tx (171.9, 172.2) and rx (170.6, 173.2), buffer manager 107 MHz on the core clock (124.10 to 127.11) and 160 MHz on the sram clock (170.47 to 178.86) on three seeds, duplicate filter 107 MHz on four seeds (121.58 to 126.81), register port 107 MHz on three seeds (111.0 to 117.0), commit FIFO 200 MHz on both clocks, tag and core-clock counter banks (`runs/link`, `runs/eth`, `runs/buf`, `runs/filter`, `runs/regs`, `runs/fifo`).
 - Pins: 58 left, 52 right and 98 top, every LVDS output on a true-LVDS pair, every RXC on a PCLK pin, and packing with every pin's I/O cell checked (`runs/top/README.md`, `make pack`).
-- CI: a run of `.ci/run` from a fresh clone of commit 0e0ef38 with an empty HOME took 15 minutes 55 seconds and ended with `22 passed, 0 failed` and one listed miss (`fit-check`), with the same figures as the run of commit 723d103 (14 minutes 29 seconds). A listed miss covers one exit status, and the latency of `top_smoke` is judged apart from its other checks (`runs/ci/README.md`).
-- Top-level testbench: all 46 built cases of the `full` list pass on commit 539a723, with every fragment delivered exactly once or lost and counted by the NIC, and the cases whose checks changed afterwards pass on commit ddd6c11 (`runs/tb/README.md`). Six cases of the list are not built yet (known issue 4). The four-state Icarus run passes on commit 539a723.
+- CI: a run of `.ci/run` from a fresh clone of commit 696c76e with an empty HOME took 19 minutes 6 seconds, beside a run of the top-level cases on the same machine, and ended with `22 passed, 0 failed` and one listed miss (`fit-check`). A listed miss covers one exit status, and the latency of `top_smoke` is judged apart from its other checks (`runs/ci/README.md`).
+- Top-level testbench: all 47 built cases of the `full` list pass on commit 696c76e, with every fragment delivered exactly once or lost and counted by the NIC, `top_tag_upsets` among them (`runs/tb/README.md`). Six cases of the list are not built yet (known issue 4). The four-state Icarus run passes on commit 696c76e.
 - The planted-bug check catches every active row of `tests/cases/plants.tsv` (two RTL, two LPF, one flow setting; `runs/plant/README.md`).
-- The netlist triplication check passes on the whole design: all 10,915 protected bits have three flip-flops whose input cones share no cell, 47 of them paired by source line because synthesis mapped the copies of one unit differently (CI run of commit 723d103, `runs/ci/README.md`; the pairing by source line is described in `runs/tmr_check/full-design.md`).
+- The netlist triplication check passes on the whole design: all 10,918 protected bits have three flip-flops whose input cones share no cell, 69 of them paired by source line because synthesis mapped the copies of one unit differently (CI run of commit 696c76e, `runs/ci/README.md`; the pairing by source line is described in `runs/tmr_check/full-design.md`).
 
 ## Known issues
 
 Each is a listed miss, a failing or missing check, or a weakness found by a run or by reasoning.
 
-1. **The design does not fit the device.** The integrated design needs 114,186 logic cells (LUT4 plus two per CCU2C), 136.5 % of the device's 83,640, with 47,483 flip-flops and 128 of 208 DP16KD (CI run of commit 723d103). Three well-founded attempts missed the fit: the first integration (303 %), the rebuild of every unit (131 to 134 % over its integration runs) and a second pass on the link, the Ethernet port and the register port (132.2 %). Every unit is two to six times its estimate, mostly the price of voted feedback on 145 to 450 bits a copy; the packetizer alone needs about 21,000 logic cells against 3,500 (`runs/fullsize-2/README.md`, `runs/pkt/README.md`). The reads ahead of the destination table path added 883 LUT4 and 111 flip-flops. `fit-check` is a listed miss.
+1. **The design does not fit the device.** The integrated design needs 114,881 logic cells (LUT4 plus two per CCU2C), 137.4 % of the device's 83,640, with 47,512 flip-flops and 128 of 208 DP16KD (CI run of commit 696c76e). Three well-founded attempts missed the fit: the first integration (303 %), the rebuild of every unit (131 to 134 % over its integration runs) and a second pass on the link, the Ethernet port and the register port (132.2 %). Every unit is two to six times its estimate, mostly the price of voted feedback on 145 to 450 bits a copy; the packetizer alone needs about 21,000 logic cells against 3,500 (`runs/fullsize-2/README.md`, `runs/pkt/README.md`). The reads ahead of the destination table path added 883 LUT4 and 111 flip-flops, and the mends of three-bit errors in the packetizer, the tag engine and the link 695 logic cells against commit 723d103's figure. `fit-check` is a listed miss.
 2. **No full-size place and route exists,** so no Fmax or hold of any clock at full size, no placement picture and no region check of the placed copies. `make fullsize` stops at the resource check. `scripts/region_check.py` is ready, but no floorplan of the whole chip is written.
-3. **Out-of-context timing misses:** the packetizer reaches 69.97 and 70.81 MHz on two seeds (69.85 and 70.00 MHz before the reads ahead, the first timing of the merged unit) against 107 and below its 80 MHz working clock, with its worst paths ending at the request register (`runs/pkt/README.md`, run 18), so the 2.4 Gb/s of the status holds only at a clock that the unit does not meet; tag engine 99.64 to 101.87 MHz on four seeds against 120 after three attempts (`runs/tag/ooc-timing.md`); link counter banks miss 200 MHz on two of three seeds by at most 0.15 ns (`runs/regs/README.md`). The counter bank and upset log decoders were not timed after their last change.
+3. **Out-of-context timing misses:** the packetizer reaches 67.33 and 67.70 MHz on two seeds (69.97 and 70.81 MHz before the mend of three-bit errors, which cost 650 LUT4) against 107 and below its 80 MHz working clock, with its worst paths running from a working destination word through a copy's parity and decision (`runs/pkt/README.md`, run 19), so the 2.4 Gb/s of the status holds only at a clock that the unit does not meet. The tag engine reaches 86.84 to 94.62 MHz on four seeds against 120 after three attempts, and its RTL before the double error flags gives 92.09 to 98.28 MHz on the same machine, so the 99.64 to 101.87 MHz recorded earlier are not reproduced (`runs/tag/README.md`, `runs/tag/ooc-timing.md`). One link without floorplan regions gives 198.77 and 196.89 MHz against 200 after the credit lane hold (200.92 and 197.47 MHz before it), and the hold was not timed in the strips layout of the figures under Met (`runs/link/README.md`). The link counter banks miss 200 MHz on two of three seeds by at most 0.15 ns (`runs/regs/README.md`). The counter bank and upset log decoders were not timed after their last change.
 4. **Top-level testbench gaps** (`runs/tb/README.md`):
    - Six cases of the test plan are not built (`top_credit_and_send`, `top_credit_burst`, `top_hello_resync`, `top_reset_link_enable`, `top_scan_collision`, `top_sram_upsets`) and fail as such in the `full` list.
    - `top_rx_reset_acks` runs at about 1 Gb/s, because at the rated load the farm's ACKs need more than one port's 1.488 M minimum frames a second. Its per-round window check rests on two estimates that were not derived (30 us for an ACK that meets an expiry, and an ACK applied within about 4 us of its frame).
    - A resend without a first send is excused in `top_reset_tx` by filtering the transport model's error text, and an excused resend is not compared with any earlier body. The check of FRAMES_ABORTED after the tx reset was never seen to fail, and the 20 us window for a record committed before a tx reset comes from the record rule and was not measured.
    - `top_farm_restart` checks the resynchronisation only by the end of the drain, with no time limit, and `top_core_reset_tx`'s 8 ms limit for the farm's answers is a choice: the specification orders first probes freely within the pacing, so it gives no bound closer than the requirements' 100 ms.
-5. **Probe period:** the packetizer counts HELLO_PERIOD in ticks of 64 us, so the default of 1,000 us acts as 960 us, and it doubles the period when a probe is sent, so the second probe of a pair comes 1.92 ms after the first. The register map gives the period in microseconds, doubled after each unanswered probe. Not pursued.
-6. **A node whose ACKs always come later than TIMEOUT is still declared down,** after RESEND_LIMIT + 1 timeouts of one packet, because a late ACK names the tag of a transmission that has been resent under a new tag. A silent node's packets are resent at every timeout until then. The scheduler keeps its per-destination resend count and the handling of resend events, which the tag engine no longer sends.
-7. **Line coverage is not shown:** `make coverage` gave 92.8 % of 4,459 lines over all runs and 90.8 % over the passing runs on commit 7d9c7c6 and was not rerun; the new unit and top-level checks are not in its set, and continuous assignments carry no coverage point (`runs/coverage/README.md`). The four-state Icarus run passes on commit 539a723.
-8. **Not built yet:** MDIO, the central scrub scheduler (each unit scrubs its own memories), the upset campaign, the floorplan of the whole chip, the netlist smoke test, full-length rate runs in Verilator.
-9. **The scheduler serves destinations round-robin,** one slot a round, and the in-flight SENDs are outside the count that holds credit, so the general latency bound of the sizing section is not shown, only its figure at the rated sizes (design review DR-21, DR-22 and DR-29).
-10. **Model findings:** slots that waited for credit were delayed up to 2.95 ms at full rate to one node; a node that withholds credit still receives traffic after each probe revival (`doc/model.rst`). The model has no quiet time after a restart, its NIC starts its pairs UP at power-on, unlike the design, and its ACK carries the session's incarnation where the specification names INCARNATION.
-11. **Resets:** a core-side reset of a dual-clock FIFO also clears its write side; a double error in a buffer-manager command-ring entry stops the sram side until a core reset; an sram reset releases the DQ output enable at the data phase of a write that the SRAM has taken (the write is replayed after the reset); a link reset resets the side's counter bank, so WORDS can miss the words of a fragment committed just before it; when the three link reset wires are released on different clocks the link raises a voter disagreement for a clock or two; a link reset cuts the credit word on its way out, and a frame cut by a flush that starts in the flag's first clock leaves as a short aborted frame.
-12. **Integration mismatches** between units are listed in `rtl/top/INTEGRATION.md`.
-13. **DATA age** is carried modulo 4,096 us, because the arrival time is a 12-bit microsecond time. With ASSIGN_BLOCK 1 and two nodes (seed 10 of the trace build) a frame waited 14 us between its header and the wire against the testbench's allowance of 12 us, one failing age check on commit 2a14f4e. The same run passes every age check on commit 539a723 (`runs/pkt/README.md`, run 18); the earlier wait was not traced.
-14. **nextpnr-ecp5 0.11.1 prints no hold analysis;** `scripts/pnr_summary.py` computes hold from the SDF, where clock nets have zero delay, so clock skew is not in the hold figures. The RGMII budget takes the primary clock insertion from nextpnr's SCLK_ZEROHOLD setting and a 25 ps DELAYG tap, both assumed, and nothing of it is measured.
-15. **Accepted weaknesses:** the published pointer of a commit FIFO is not revoted during a handshake turn (DR-27); two events of one port counter within one turn of the count crossing would merge, argued not to happen but not tested (DR-28); the counter banks' pending counts are voted at each sweep visit rather than every clock; the configuration change toggle is not used; several FIFO sides, the supervisor reset synchronizers and the per-link reset synchronizers report no voter disagreement; the netlist check pairs the bits that synthesis named differently in each copy by source line as a group; the buffer manager and SRAM controller flag a voter disagreement in the odd copy only, so the voted upset channel drops it; events of one clock that meet in a report register are dropped without the lost flag, and the sram channel's lost flag is cleared by an sram reset; the Ethernet transmitter's head check takes one registered syndrome class from the data path, so one upset there can drop a good head (the record is resent); the tag engine's upset flags in `nic_core.sv` and the packetizer's copies still decide on the parity of a whole word, so a three-bit error there looks like a single error that never clears; the packetizer's registers of a closed slot's SLOT and TIME codewords do not correct themselves and now hold their words longer, so an upset there is corrected only when a SEND reads the pool word; three error cases of the path's reads ahead (an early descriptor read after an error in the second word, a decision that waits for a close whose field read restarted, a ring head read with an error) are argued and not exercised; the ACK holder relies on its FIFO showing no word before the flush flag falls, shown by testbench and not proved.
-16. **The transport CRC of the Ethernet port is byte-serial,** one byte a clock at the line rate, not word-parallel as the plan states, because the 64-bit form cost about 750 LUT4 a side (`runs/eth/README.md`).
-17. **PACKETS_RETIRED also counts packets retired because their node went down,** which SLOTS_DROPPED_DOWN already counts, although the register map keeps it for pair restarts.
-18. **The DELAYF model of `sim/prim` drops pulses shorter than its delay under Verilator** (an intra-assignment delay is inertial there), so Verilator builds of the link use the testbench's model `tb/top/tb_delayf.sv`.
-19. **Session corner cases:** the filter's 16-bit quiet count never ends when QUIET_TIME is 0xFFFF; a raise in the few clocks between a reset request and the reset replaces the request's increment instead of adding to it, which still starts the pairs above every incarnation used.
+5. **A node whose ACKs always come later than TIMEOUT is still declared down,** after RESEND_LIMIT + 1 timeouts of one packet, because a late ACK names the tag of a transmission that has been resent under a new tag. A silent node's packets are resent at every timeout until then. The scheduler keeps its per-destination resend count and the handling of resend events, which the tag engine no longer sends.
+6. **Line coverage is not shown:** `make coverage` gave 92.8 % of 4,459 lines over all runs and 90.8 % over the passing runs on commit 7d9c7c6 and was not rerun; the new unit and top-level checks are not in its set, and continuous assignments carry no coverage point (`runs/coverage/README.md`). The four-state Icarus run passes on commit 539a723.
+7. **Not built yet:** MDIO, the central scrub scheduler (each unit scrubs its own memories), the upset campaign, the floorplan of the whole chip, the netlist smoke test, full-length rate runs in Verilator.
+8. **The scheduler serves destinations round-robin,** one slot a round, and the in-flight SENDs are outside the count that holds credit, so the general latency bound of the sizing section is not shown, only its figure at the rated sizes (design review DR-21, DR-22 and DR-29).
+9. **Model findings:** slots that waited for credit were delayed up to 2.95 ms at full rate to one node; a node that withholds credit still receives traffic after each probe revival (`doc/model.rst`). The model has no quiet time after a restart, its NIC starts its pairs UP at power-on, unlike the design, and its ACK carries the session's incarnation where the specification names INCARNATION.
+10. **Resets:** a core-side reset of a dual-clock FIFO also clears its write side; a double error in a buffer-manager command-ring entry stops the sram side until a core reset; an sram reset releases the DQ output enable at the data phase of a write that the SRAM has taken (the write is replayed after the reset); a link reset resets the side's counter bank, so WORDS can miss the words of a fragment committed just before it; when the three link reset wires are released on different clocks the link raises a voter disagreement for a clock or two; a link reset cuts the credit word on its way out, and a frame cut by a flush that starts in the flag's first clock leaves as a short aborted frame.
+11. **Integration mismatches** between units are listed in `rtl/top/INTEGRATION.md`.
+12. **DATA age** is carried modulo 4,096 us, because the arrival time is a 12-bit microsecond time. With ASSIGN_BLOCK 1 and two nodes (seed 10 of the trace build) a frame waited 14 us between its header and the wire against the testbench's allowance of 12 us, one failing age check on commit 2a14f4e. The same run passes every age check on commit 539a723 (`runs/pkt/README.md`, run 18); the earlier wait was not traced.
+13. **nextpnr-ecp5 0.11.1 prints no hold analysis;** `scripts/pnr_summary.py` computes hold from the SDF, where clock nets have zero delay, so clock skew is not in the hold figures. The RGMII budget takes the primary clock insertion from nextpnr's SCLK_ZEROHOLD setting and a 25 ps DELAYG tap, both assumed, and nothing of it is measured.
+14. **Accepted weaknesses:** the published pointer of a commit FIFO is not revoted during a handshake turn (DR-27); two events of one port counter within one turn of the count crossing would merge, argued not to happen but not tested (DR-28); the counter banks' pending counts are voted at each sweep visit rather than every clock; the configuration change toggle is not used; several FIFO sides, the supervisor reset synchronizers and the per-link reset synchronizers report no voter disagreement; the netlist check pairs the bits that synthesis named differently in each copy by source line as a group; the buffer manager and SRAM controller flag a voter disagreement in the odd copy only, so the voted upset channel drops it; events of one clock that meet in a report register are dropped without the lost flag, and the sram channel's lost flag is cleared by an sram reset; the Ethernet transmitter's head check takes one registered syndrome class from the data path, so one upset there can drop a good head (the record is resent); the packetizer's registers of a closed slot's SLOT and TIME codewords do not correct themselves and now hold their words longer, so an upset there is corrected only when a SEND reads the pool word; three error cases of the path's reads ahead (an early descriptor read after an error in the second word, a decision that waits for a close whose field read restarted, a ring head read with an error) are argued and not exercised; the ACK holder relies on its FIFO showing no word before the flush flag falls, shown by testbench and not proved. A double error that stays in a table is reported at every read until the word is written again: a link table field of an idle link on every scan pass (0.6 us), a packetizer destination entry on every walk pass (102 us) and a tag timer entry on every scanner pass (91 us, which fills the 512-entry log in about 45 ms), after which reports are counted as lost. A free-list word of the tag engine with a double error is used as stored when the prefetch pops it, which the specification does not cover. The packetizer reports one source a clock, so two words with errors in one clock are both counted and only one is logged.
+15. **The transport CRC of the Ethernet port is byte-serial,** one byte a clock at the line rate, not word-parallel as the plan states, because the 64-bit form cost about 750 LUT4 a side (`runs/eth/README.md`).
+16. **PACKETS_RETIRED also counts packets retired because their node went down,** which SLOTS_DROPPED_DOWN already counts, although the register map keeps it for pair restarts.
+17. **The DELAYF model of `sim/prim` drops pulses shorter than its delay under Verilator** (an intra-assignment delay is inertial there), so Verilator builds of the link use the testbench's model `tb/top/tb_delayf.sv`.
+18. **Session corner cases:** the filter's 16-bit quiet count never ends when QUIET_TIME is 0xFFFF; a raise in the few clocks between a reset request and the reset replaces the request's increment instead of adding to it, which still starts the pairs above every incarnation used.

@@ -390,3 +390,14 @@ Planted faults, each in a copy of the fixed RTL or testbench:
 With the fix, `tb/unit/link/run.sh` fails in `nic_link_tb` with seven `credit lane loads on two clocks in a row`, four at 148 to 168 ns and three at 204.04 us. The monitor stops checking only while `rst_link` is asserted, and the fixed lane keeps `tx_load` at its reset value for up to four clocks after that, when no load takes place. The same run passed on the RTL before the fix. The monitor now counts a load only outside `tx_reset`, and with it `tb/unit/link/run.sh` passes on the fixed RTL (`PASS nic_link_tb`, `PASS nic_link_arrival_tb`, `PASS link unit checks`), lint and the 8b/10b table check included.
 
 Not checked: the delay of up to four clocks and the three commas ahead of the first credit word, link reset wires released on different clocks, and the top-level testbench. The board's code table is built from the encoder of `link_pkg`, which only the table check of `tb/unit/link/run.sh` compares with `encdec8b10b`.
+
+### Timing of the credit lane hold
+
+One `nic_link` out of context with the commands and SDC of the first section, seeds 1 and 2, without floorplan regions (the strips script of the sections above was kept in a build folder and is not in the repository). "Before" is the link of commit 61ddd92, built the same way on the same machine the same day.
+
+| Build | clk_link seed 1 | clk_link seed 2 | clk_core seed 1 | clk_core seed 2 | TRELLIS_COMB | TRELLIS_FF |
+|---|---|---|---|---|---|---|
+| before (61ddd92) | 200.92 MHz | 197.47 MHz | 229.31 MHz | 217.53 MHz | 3,318 | 1,689 |
+| credit lane hold | 198.77 MHz | 196.89 MHz | 219.73 MHz | 219.30 MHz | 3,287 | 1,690 |
+
+The hold adds one flip-flop and a compare of the credit register to the lane's reset. Without regions the link misses 200 MHz on seed 2 before the change and on both seeds after it, by at most 1.6 %. The change was not timed with the strips, so the strips figures above belong to the RTL before it.

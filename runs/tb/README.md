@@ -902,3 +902,65 @@ With the flags, seed 1 gives:
 On both builds the single error was logged once as corrected at its tag and written back once, the three-bit words were never written, every pipeline report reached the log with no entry lost, and all 264 (seed 1) and 278 (seed 2) fragments were delivered exactly once. The scrub walker and the free-list head stood at the same positions on both seeds (2304 and 42 or 43), so the branch that places the words 2,048 tags after the head when the walker is close to it has not run.
 
 With the flags applied, `QUICK=1 TAG_BUILD=build/tag bash tb/unit/tag/run.sh` passed (`tb_tag_engine: 52 passed, 0 failed`, `tb_tag_unit: 19 passed, 0 failed`), and the smoke list passed on the same build (`top_smoke` 772 checks with a worst first send of 36.22 us, `top_spi_registers` 42 checks). The unit runner's planted faults, the rest of the `full` list, the four-state run and the synthesis and netlist checks were not run on this change.
+
+## Every case on commit 696c76e
+
+The top-level testbench was built from commit 696c76e (`make -f tb/top/Makefile build JOBS=8`, 11 min 50 s) and every case of the `full` list was run with its row's arguments, 14 at a time (`python3 tb/top/run.py --binary <copy of Vtb_top> --list full --jobs 14`). The commit holds the credit lane hold of the link, the double error flags of the tag engine and the packetizer's three-bit mend. All 47 built cases pass, `top_tag_upsets` included, and the six cases that are not built fail as such. The result line was `47 passed, 6 failed`.
+
+| Case | Result | Checks and figures | Wall time (s) |
+|---|---|---|---|
+| `top_smoke` | pass | 772 checks passed, 0 failed, 4ms simulated; latency PASS: 0 fragments over 50 us, worst 36.22 us | 329 |
+| `top_spi_registers` | pass | 42 checks passed, 0 failed, 236us simulated | 17 |
+| `top_rated_load` | pass | 2994 checks passed, 0 failed, 5ms simulated; latency PASS: 0 fragments over 50 us, worst 24.57 us | 417 |
+| `top_power_on_walk` | pass | 774 checks passed, 0 failed, 10ms simulated | 812 |
+| `top_lane_jitter` | pass | 784 checks passed, 0 failed, 6ms simulated | 758 |
+| `top_short_frames` | pass | 687 checks passed, 0 failed, 4ms simulated | 328 |
+| `top_stalls` | pass | 341 checks passed, 0 failed, 4ms simulated | 381 |
+| `top_link_crc` | pass | 736 checks passed, 0 failed, 4ms simulated | 330 |
+| `top_link_crc_busy` | pass | 909 checks passed, 0 failed, 4ms simulated | 330 |
+| `top_link_recovery` | pass | 3088 checks passed, 0 failed, 5ms simulated | 417 |
+| `top_network_faults` | pass | 1516 checks passed, 0 failed, 5ms simulated | 364 |
+| `top_late_ack` | pass | 870 checks passed, 0 failed, 4ms simulated | 338 |
+| `top_late_ack_burst` | pass | 873 checks passed, 0 failed, 4ms simulated | 332 |
+| `top_age_field` | pass | 773 checks passed, 0 failed, 4ms simulated; latency PASS: 0 fragments over 50 us, worst 36.22 us | 340 |
+| `top_reset_core` | pass | 413 checks passed, 0 failed, 4ms simulated | 329 |
+| `top_reset_tag` | pass | 413 checks passed, 0 failed, 4ms simulated | 294 |
+| `top_reset_sram` | pass | 771 checks passed, 0 failed, 4ms simulated | 298 |
+| `top_reset_link_l` | pass | 3317 checks passed, 0 failed, 6ms simulated | 570 |
+| `top_reset_link_r` | pass | 3333 checks passed, 0 failed, 6ms simulated | 563 |
+| `top_reset_tx` | pass | 762 checks passed, 0 failed, 4ms simulated | 288 |
+| `top_reset_rx0` | pass | 755 checks passed, 0 failed, 4ms simulated | 286 |
+| `top_reset_rx1` | pass | 763 checks passed, 0 failed, 4ms simulated | 284 |
+| `top_reset_rx2` | pass | 752 checks passed, 0 failed, 4ms simulated | 286 |
+| `top_reset_rx3` | pass | 754 checks passed, 0 failed, 4ms simulated | 288 |
+| `top_lost_phy_clock` | pass | 1060 checks passed, 0 failed, 4ms simulated | 349 |
+| `top_phy_link_down` | pass | 746 checks passed, 0 failed, 4ms simulated | 360 |
+| `top_farm_restart` | pass | 884 checks passed, 0 failed, 5ms simulated | 433 |
+| `top_silent_node` | pass | 8137 checks passed, 0 failed, 8ms simulated | 745 |
+| `top_silent_credit` | pass | 6050 checks passed, 0 failed, 8ms simulated | 759 |
+| `top_late_ack_hold` | pass | 1032 checks passed, 0 failed, 4ms simulated | 458 |
+| `top_incarnation_write` | pass | 22 checks passed, 0 failed, 1ms simulated | 127 |
+| `top_incarnation_raise` | pass | 1172 checks passed, 0 failed, 8ms simulated | 702 |
+| `top_rx_reset_requests` | pass | 4651 checks passed, 0 failed, 6ms simulated | 624 |
+| `top_rx_reset_acks` | pass | 3683 checks passed, 0 failed, 8ms simulated | 771 |
+| `top_core_reset_tx` | pass | 766 checks passed, 0 failed, 5ms simulated | 488 |
+| `top_sram_reset_phase` | pass | 879 checks passed, 0 failed, 4ms simulated | 436 |
+| `top_reset_link_enable` | fail | 28 checks passed, 2 failed, 840ns simulated | 0 |
+| `top_credit_and_send` | fail | 28 checks passed, 2 failed, 840ns simulated | 0 |
+| `top_credit_burst` | fail | 28 checks passed, 2 failed, 840ns simulated | 0 |
+| `top_hello_resync` | fail | 28 checks passed, 2 failed, 840ns simulated | 0 |
+| `top_scan_collision` | fail | 28 checks passed, 2 failed, 840ns simulated | 0 |
+| `top_sram_upsets` | fail | 28 checks passed, 2 failed, 840ns simulated | 0 |
+| `top_rated_point` | pass | 2922 checks passed, 0 failed, 5ms simulated; latency PASS: 0 fragments over 50 us, worst 24.46 us | 521 |
+| `top_credit_return` | pass | 1742 checks passed, 0 failed, 5ms simulated | 490 |
+| `top_reset_status_walk` | pass | 21 checks passed, 0 failed, 305us simulated | 35 |
+| `top_nak_received` | pass | 26 checks passed, 0 failed, 379us simulated | 43 |
+| `top_mdio_unused_bits` | pass | 19 checks passed, 0 failed, 133us simulated | 13 |
+| `top_assign_partial` | pass | 24 checks passed, 0 failed, 2ms simulated | 218 |
+| `top_acks_stale` | pass | 29 checks passed, 0 failed, 979us simulated | 115 |
+| `top_link_outputs_in_reset` | pass | 19 checks passed, 0 failed, 183us simulated | 14 |
+| `top_age_port_disable` | pass | 430 checks passed, 0 failed, 5ms simulated | 390 |
+| `top_sram_error_count` | pass | 782 checks passed, 0 failed, 6ms simulated | 501 |
+| `top_tag_upsets` | pass | 328 checks passed, 0 failed, 5ms simulated | 373 |
+
+The link reset cases (`top_reset_link_l`, `top_reset_link_r`, `top_link_recovery`, `top_link_outputs_in_reset`) pass with the lane's hold after each reset. The four-state Icarus run (`bash tb/icarus/run.sh`) on the same commit sampled 98 control outputs 1,000 times with none unknown (`1 passed, 0 failed`, 1 min 26 s). Seeds other than each row's own, the model cases, the placeholder case and the plants of `tb/top/plant.sh` were not run on this commit, and the rate carried at the rated point was not measured (the ordinary build does not print it).

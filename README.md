@@ -59,7 +59,7 @@ Met:
 - The DATA age is taken when the record enters its port's transmit FIFO (`top_age_port_disable`); NAKs are counted; RESET_STATUS shows the tag engine's walk; MDIO_COMMAND keeps only its fields; ACKS_STALE counts every stale ACK; ASSIGN_PARTIAL counts a block once; every decoder calls a syndrome that names no column a double error; the upset log's counters agree with its entries across a domain reset (`runs/tb/README.md`, `runs/regs/README.md`, `runs/buf/README.md`).
 - Out of context, at a third above the working clock: link 200 MHz on four seeds (200.32 to 214.64) in the strips layout, on the RTL before the credit lane hold (known issue 3), Ethernet port 167 MHz on tx (171.9, 172.2) and rx (170.6, 173.2), buffer manager 107 MHz on the core clock (124.10 to 127.11) and 160 MHz on the sram clock (170.47 to 178.86) on three seeds, duplicate filter 107 MHz on four seeds (121.58 to 126.81), register port 107 MHz on three seeds (111.0 to 117.0), commit FIFO 200 MHz on both clocks, tag and core-clock counter banks (`runs/link`, `runs/eth`, `runs/buf`, `runs/filter`, `runs/regs`, `runs/fifo`).
 - Pins: 58 left, 52 right and 98 top, every LVDS output on a true-LVDS pair, every RXC on a PCLK pin, and packing with every pin's I/O cell checked (`runs/top/README.md`, `make pack`).
-- CI: a run of `.ci/run` from a fresh clone of commit 696c76e with an empty HOME took 19 minutes 6 seconds, beside a run of the top-level cases on the same machine, and ended with `22 passed, 0 failed` and one listed miss (`fit-check`). A listed miss covers one exit status, and the latency of `top_smoke` is judged apart from its other checks (`runs/ci/README.md`).
+- CI: a run of `.ci/run` from a fresh clone of commit 19955e3 with an empty HOME took 17 minutes 57 seconds and ended with `22 passed, 0 failed` and one listed miss (`fit-check`), with the same figures as the run of commit 696c76e (19 minutes 6 seconds, beside a run of the top-level cases). A listed miss covers one exit status, and the latency of `top_smoke` is judged apart from its other checks (`runs/ci/README.md`).
 - Top-level testbench: all 47 built cases of the `full` list pass on commit 696c76e, with every fragment delivered exactly once or lost and counted by the NIC, `top_tag_upsets` among them (`runs/tb/README.md`). Six cases of the list are not built yet (known issue 4). The four-state Icarus run passes on commit 696c76e.
 - The planted-bug check catches every active row of `tests/cases/plants.tsv` (two RTL, two LPF, one flow setting; `runs/plant/README.md`).
 - The netlist triplication check passes on the whole design: all 10,918 protected bits have three flip-flops whose input cones share no cell, 69 of them paired by source line because synthesis mapped the copies of one unit differently (CI run of commit 696c76e, `runs/ci/README.md`; the pairing by source line is described in `runs/tmr_check/full-design.md`).

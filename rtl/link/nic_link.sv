@@ -532,8 +532,10 @@ module nic_link
   /* verilator lint_off UNUSEDSIGNAL */
   logic [18:0] freed_words;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [18:0] committed_words;
   logic [POINTER_W-1:0] unread;
-  assign freed_words = kept_voted.committed_words - 19'(unread);
+  // both counts are registered from the same clock's state, so a commit raises them together
+  assign freed_words = committed_words - 19'(unread);
 
   // the freed count is rebuilt over two clocks after a link reset, and the snapshot keeps the value
   // last sent until then, so the board never sees a count that goes back or runs ahead
@@ -541,10 +543,12 @@ module nic_link
 
   always_ff @(posedge clk_link) begin
     if (rst_data) begin
+      committed_words <= '0;
       unread <= '0;
       freed_blocks <= '0;
       freed_settle <= '0;
     end else begin
+      committed_words <= kept_voted.committed_words;
       unread <= fifo_voted.committed - read_pointer_voted;
       freed_blocks <= freed_words[18:3];
       freed_settle <= {freed_settle[0], 1'b1};

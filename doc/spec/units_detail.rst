@@ -138,7 +138,7 @@ The data path is single. It holds the gearbox window, the decoder, the character
 
 At the commit the link writes the header word's arrival field, bits 63:45 and the check bits, at the committed pointer, which still addresses the header (Fragment FIFO word in the formats section). The write port votes the push and commit decisions and the write and committed pointers of the three copies, and takes the committed pointer as the address on a commit. A push and a commit never fall on the same clock, because the data path reports the CRC as done only when no word is waiting for the copies. The time and its check bits come from ``link_time``, one a side in the core, which synchronizes the tag engine's three ``time_gray`` copies on their own chains, votes and converts them, and registers the time and its check bits side by side. An upset of one of those registers leaves a single correctable error in the header words committed on that clock.
 
-Each copy works in two steps. On a character clock it takes its decisions from the voted state, from its own register of the character classes and from the events of the data path, and registers them. The copy's class register is loaded straight from the class register of the data path, so the input cones of the three copies share no cell. On the next clock it applies them. Characters come at least two link clocks apart, because the gearbox keeps at most three bits after a character, and the data path hands ticks, loaded words and header checks to the copies only together with a character, so the state that a decision reads holds until the decision is applied. The CRC and sequence number comparisons of each copy are registered in two steps, and the data path reports the CRC as done, and hands over the header, two clocks after their last byte. A fragment is therefore committed on the character that follows K29.7, and a fragment whose CRC is not done by then is discarded.
+Each copy works in two steps. On a character clock it takes its decisions from the voted state, from registers of the lock, frame and training states and the window error that it loads every clock from its next state, from its own register of the character classes and from the events of the data path, and registers them. The copy's class register is loaded from the class register of the data path, and its valid bit drops a character that comes on the clock that applies a decision, so it marks the character clock. The input cones of the three copies share no cell. On the next clock it applies them. Characters come at least two link clocks apart, because the gearbox keeps at most three bits after a character, and the data path hands ticks, loaded words and header checks to the copies only together with a character, so the state that a decision reads holds until the decision is applied. The CRC and sequence number comparisons of each copy are registered in two steps, and the data path reports the CRC as done, and hands over the header, two clocks after their last byte. A fragment is therefore committed on the character that follows K29.7, and a fragment whose CRC is not done by then is discarded.
 
 Units with their own sections
 -----------------------------

@@ -108,8 +108,8 @@ module nic_link
   logic [2:0]                         push, commit, hold_sync, parity;
   logic [2:0][POINTER_W-1:0]          write_gray, read_gray, read_gray_sync, read_pointer;
 
+  // section == SECTION_DONE in a register of its own
   logic body_complete;
-  assign body_complete = section == SECTION_DONE;
 
   // copy names are what the netlist check looks for
   if (1) begin : copies
@@ -279,7 +279,7 @@ module nic_link
       accept <= 1'b0;
       restart <= 1'b1;
     end else begin
-      accept <= voted.frame == FRAME_BODY && character.valid && character.data && section != SECTION_DONE;
+      accept <= voted.frame == FRAME_BODY && character.valid && character.data && !body_complete;
       restart <= !(voted.frame == FRAME_BODY || voted.frame == FRAME_CHECK) || (character.valid && character.start);
     end
   end
@@ -287,6 +287,7 @@ module nic_link
   always_ff @(posedge clk_link) begin
     if (rst_data || restart) begin
       section <= SECTION_HEADER;
+      body_complete <= 1'b0;
       byte_pos <= '0;
       crc_pos <= '0;
       remaining <= '0;
@@ -327,7 +328,10 @@ module nic_link
           end
           default: begin
             crc_pos <= crc_pos + 2'd1;
-            if (crc_pos == 2'd3) section <= SECTION_DONE;
+            if (crc_pos == 2'd3) begin
+              section <= SECTION_DONE;
+              body_complete <= 1'b1;
+            end
           end
         endcase
       end

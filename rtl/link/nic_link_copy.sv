@@ -132,24 +132,28 @@ module nic_link_copy
     end
   end
 
-  // decisions of a character clock, taken and registered below, and the next state
+  // decisions of a character clock, taken and registered below, and the next state; the apply bit
+  // only marks the clock that applies a decision
+  /* verilator lint_off UNUSEDSIGNAL */
   link_decision_t decide, decision;
+  /* verilator lint_on UNUSEDSIGNAL */
   link_state_t    next;
   link_kept_t     kept_next;
   link_fifo_t     fifo_next;
 
-  // one-hot forms of the next lock, training and frame states and the limits of the small
-  // counters, registered every clock, so a character clock reads them without a vote; each limit
-  // is compared with the value that its counter will have
-  logic hunting, training, word_locked, phase_down, phase_up, phase_decide, phase_jump, phase_centre, phase_rise;
-  logic frame_idle, frame_marker, frame_body, frame_check;
+  // one-hot forms of the next lock, training and frame states, the window error and the limits of
+  // the small counters, registered every clock, so a character clock reads them without a vote;
+  // each limit is compared with the value that its counter will have
+  logic hunting, training, phase_down, phase_up, phase_decide, phase_jump, phase_centre, phase_rise;
+  logic frame_idle, frame_marker, frame_body, frame_check, window_error;
   logic blank_zero, comma_last, error_last, error_any, good_full;
   always_ff @(posedge clk_link or posedge rst_link) begin
     if (rst_link) begin
       {blank_zero, comma_last, error_last, error_any, good_full} <= 5'b10000;
-      {hunting, training, word_locked} <= 3'b100;
-      {phase_down, phase_up, phase_decide, phase_jump, phase_centre, phase_rise} <= 6'b100000;
+      {hunting, training} <= 2'b10;
+      {phase_down, phase_up, phase_decide, phase_jump, phase_centre, phase_rise} <= '0;
       {frame_idle, frame_marker, frame_body, frame_check} <= 4'b1000;
+      window_error <= 1'b0;
     end else begin
       blank_zero <= decision.blank_clear || (!decision.blank_set &&
                     (decision.blank_step ? voted.blank == 2'd1 : voted.blank == '0));
@@ -166,18 +170,19 @@ module nic_link_copy
                    (decision.good_step ? voted.good_run == 6'h3E : voted.good_run == '1);
       hunting <= next.lock == LOCK_HUNT;
       training <= next.lock == LOCK_TRAIN;
-      word_locked <= next.lock == LOCK_LOCKED;
-      phase_down <= next.train_phase == TRAIN_DOWN;
-      // the first window upwards is a phase of its own, and phase_up covers it as well
-      phase_up <= next.train_phase[1:0] == TRAIN_UP[1:0];
-      phase_decide <= next.train_phase == TRAIN_DECIDE;
-      phase_jump <= next.train_phase == TRAIN_JUMP;
-      phase_centre <= next.train_phase == TRAIN_CENTRE;
-      phase_rise <= next.train_phase == TRAIN_RISE;
+      // a training phase is set only while training; the first window upwards is a phase of its own,
+      // and phase_up covers it as well
+      phase_down <= next.lock == LOCK_TRAIN && next.train_phase == TRAIN_DOWN;
+      phase_up <= next.lock == LOCK_TRAIN && next.train_phase[1:0] == TRAIN_UP[1:0];
+      phase_decide <= next.lock == LOCK_TRAIN && next.train_phase == TRAIN_DECIDE;
+      phase_jump <= next.lock == LOCK_TRAIN && next.train_phase == TRAIN_JUMP;
+      phase_centre <= next.lock == LOCK_TRAIN && next.train_phase == TRAIN_CENTRE;
+      phase_rise <= next.lock == LOCK_TRAIN && next.train_phase == TRAIN_RISE;
       frame_idle <= next.frame == FRAME_IDLE;
       frame_marker <= next.frame == FRAME_MARKER;
       frame_body <= next.frame == FRAME_BODY;
       frame_check <= next.frame == FRAME_CHECK;
+      window_error <= next.window_error;
     end
   end
 
@@ -241,62 +246,86 @@ module nic_link_copy
   end
 
   // each copy takes the character classes into its own register, on the same clock as the data
-  // path and its events
+  // path and its events; a character on the clock that applies a decision is dropped, so the valid
+  // bit is the character clock
   link_char_t character;
+  logic       event_next;
+  assign event_next = classes.valid && !character.valid;
   always_ff @(posedge clk_link or posedge rst_link) begin
-    if (rst_link) character <= '0;
-    else character <= classes;
+    if (rst_link) begin
+      character <= '0;
+    end else begin
+      character <= classes;
+      character.valid <= event_next;
+    end
   end
 
   // character classes as plain signals
-  logic       char_valid, char_comma, char_start, char_stop, char_marker, char_data, char_bad, char_code_error;
+  logic       event_clock, char_comma, char_start, char_stop, char_marker, char_data, char_bad, char_code_error;
   logic [7:0] char_value;
-  assign {char_valid, char_comma, char_start, char_stop, char_marker, char_data, char_bad, char_code_error,
+  assign {event_clock, char_comma, char_start, char_stop, char_marker, char_data, char_bad, char_code_error,
           char_value} = character;
+
+  // the character clock with the lock and frame states, registered from the next state like the
+  // one-hot forms above
+  logic event_hunting, event_training, event_locked, event_body, event_check, event_locked_body, event_locked_check;
+  always_ff @(posedge clk_link or posedge rst_link) begin
+    if (rst_link) begin
+      {event_hunting, event_training, event_locked, event_body, event_check, event_locked_body, event_locked_check} <= '0;
+    end else begin
+      event_hunting <= event_next && next.lock == LOCK_HUNT;
+      event_training <= event_next && next.lock == LOCK_TRAIN;
+      event_locked <= event_next && next.lock == LOCK_LOCKED;
+      event_body <= event_next && next.frame == FRAME_BODY;
+      event_check <= event_next && next.frame == FRAME_CHECK;
+      event_locked_body <= event_next && next.lock == LOCK_LOCKED && next.frame == FRAME_BODY;
+      event_locked_check <= event_next && next.lock == LOCK_LOCKED && next.frame == FRAME_CHECK;
+    end
+  end
 
   // decisions are taken on a character clock from the voted state and applied on the next clock;
   // characters come at least two clocks apart and the data path issues ticks, words and header
   // checks only with a character, so the state that a decision reads holds until it is applied.
   // values are worked out without the event conditions, which only enable the writes
-  logic           event_clock, measuring, count_tick, at_limit, gap_limit;
+  logic           measuring, count_tick, at_limit, gap_limit, hunt_end;
   logic           comma_hit, locking, window_bad, train_end, take_decision, take_jump;
   logic           edge_found, top_found, edge_rise, jump_up, jump_down, in_body, end_char, unframe, passing, fail;
 
   always @* begin
     decide = '0;
-    event_clock = char_valid && !decision.apply;
     measuring = settled;
     decide.apply = event_clock;
 
     // one counter times the hunt, the training window and the comma gap
-    count_tick = event_clock && (training ? fast_tick && measuring : slow_tick);
+    count_tick = (event_training && fast_tick && measuring) || (event_clock && !event_training && slow_tick);
     at_limit = count_tick && limit_ready;
     gap_limit = slow_tick && limit_ready;
+    hunt_end = event_hunting && slow_tick && limit_ready;
     decide.tick = count_tick;
 
     // word lock
-    comma_hit = event_clock && hunting && blank_zero && !char_code_error && char_comma && measuring;
+    comma_hit = event_hunting && blank_zero && !char_code_error && char_comma && measuring;
     locking = comma_hit && comma_last;
-    decide.lose = event_clock && ((word_locked && (gap_limit || (char_bad && error_last))) ||
-                                  !(hunting || training || word_locked));
-    unframe = event_clock && (!word_locked || gap_limit || (char_bad && error_last));
+    decide.lose = (event_locked && (gap_limit || (char_bad && error_last))) ||
+                  (event_clock && !(event_hunting || event_training || event_locked));
+    unframe = event_clock && (!event_locked || gap_limit || (char_bad && error_last));
 
-    decide.blank_clear = event_clock && !hunting;
-    decide.blank_set = event_clock && hunting && blank_zero && char_code_error;
-    decide.blank_step = event_clock && hunting && !blank_zero;
-    decide.comma_clear = (event_clock && !hunting) || locking || decide.blank_set;
+    decide.blank_clear = event_clock && !event_hunting;
+    decide.blank_set = event_hunting && blank_zero && char_code_error;
+    decide.blank_step = event_hunting && !blank_zero;
+    decide.comma_clear = (event_clock && !event_hunting) || locking || decide.blank_set;
     decide.comma_step = comma_hit;
-    decide.error_clear = event_clock && !word_locked;
-    decide.error_up = event_clock && word_locked && char_bad;
-    decide.error_down = event_clock && word_locked && !char_bad && good_full && error_any;
-    decide.good_clear = event_clock && (!word_locked || char_bad);
-    decide.good_step = event_clock && word_locked && !char_bad;
+    decide.error_clear = event_clock && !event_locked;
+    decide.error_up = event_locked && char_bad;
+    decide.error_down = event_locked && !char_bad && good_full && error_any;
+    decide.good_clear = event_clock && (!event_locked || char_bad);
+    decide.good_step = event_locked && !char_bad;
 
     // training, the target equals the tap whenever a window ends
-    window_bad = voted.window_error || char_bad;
-    train_end = training && at_limit;
-    take_decision = event_clock && training && phase_decide && !target_wait;
-    take_jump = event_clock && training && phase_jump && !target_wait;
+    window_bad = window_error || char_bad;
+    train_end = event_training && fast_tick && measuring && limit_ready;
+    take_decision = event_training && phase_decide && !target_wait;
+    take_jump = event_training && phase_jump && !target_wait;
     edge_found = window_bad || tap_zero;
     top_found = window_bad || tap_top;
     // the lane phase can wander by a tap in a window, so errors at the low edge on the way up
@@ -312,76 +341,74 @@ module nic_link_copy
     decide.edge_zero = !window_bad;
     decide.jumped_value = phase_jump;
     decide.window_value = training && measuring && window_bad && !at_limit && !phase_decide;
-    decide.target_halve = training && phase_decide && !below_edge;
+    decide.target_halve = phase_decide && !below_edge;
     decide.phase_value = TRAIN_DOWN;
     decide.step = 8'd32;
     // the eye is measured downwards to its low edge and then upwards through it, the high edge
     // waits in the target for the decision, and no tap without errors up to tap 127 means a new
     // start half a bit away
-    if (training && phase_down) begin
+    if (phase_down) begin
       decide.phase_value = TRAIN_RISE;
       decide.step = window_bad ? 8'd1 : tap_zero ? 8'd0 : 8'hFF;
-    end else if (training && phase_up) begin
+    end else if (phase_up) begin
       decide.phase_value = top_found ? TRAIN_DECIDE : TRAIN_UP;
       decide.step = window_bad && !edge_rise ? 8'hFF : 8'd1;
-    end else if (training && phase_decide) begin
+    end else if (phase_decide) begin
       decide.phase_value = !below_edge && (jump_up || jump_down) ? TRAIN_JUMP : TRAIN_CENTRE;
       decide.step = below_edge ? 8'd32 : 8'(voted.edge_low);
-    end else if (training && phase_jump) begin
+    end else if (phase_jump) begin
       // a jump is taken up only from an eye open at tap 0, and down only from one open at tap 127
       decide.step = low_open ? 8'(UI_TAPS) : 8'(-UI_TAPS);
     end
 
     decide.lock_write = locking || decide.lose ||
                         (train_end && phase_centre) || (take_decision && below_edge) || take_jump;
-    decide.trained_write = (hunting && at_limit && !locking) || (train_end && phase_centre) ||
+    decide.trained_write = (hunt_end && !locking) || (train_end && phase_centre) ||
                            decide.lose;
     decide.phase_write = (locking && !voted.trained) || take_decision ||
                          (train_end && phase_down && edge_found) ||
                          (train_end && phase_up && (top_found || phase_rise) && !edge_rise);
-    decide.window_write = (event_clock && training) || locking;
+    decide.window_write = event_training || locking;
     decide.edge_write = train_end && ((phase_down && edge_found) || edge_rise);
     decide.jumped_write = (train_end && phase_centre) || (take_decision && below_edge) || take_jump;
-    decide.target_load = (hunting && at_limit && !locking) || take_decision || take_jump ||
+    decide.target_load = (hunt_end && !locking) || take_decision || take_jump ||
                          (train_end && phase_down) ||
                          (train_end && phase_up && (window_bad || !tap_top));
 
     // the window restarts on every character clock of training until the tap has settled
-    decide.count_clear = locking || (hunting && at_limit) || train_end || take_decision || take_jump || decide.lose ||
-                         (event_clock && word_locked && char_comma) || (event_clock && training && !measuring);
+    decide.count_clear = locking || hunt_end || train_end || take_decision || take_jump || decide.lose ||
+                         (event_locked && char_comma) || (event_training && !measuring);
 
     // framing, a fragment whose check passes is committed even when the character that follows
     // its late check loses the lock
     in_body = frame_body || frame_check;
     end_char = char_stop && body_complete;
-    passing = event_clock && word_locked && crc_done && crc_good &&
-              ((frame_body && end_char && !gap_limit) || frame_check) &&
+    passing = crc_done && crc_good && ((event_locked_body && end_char && !gap_limit) || event_locked_check) &&
               !in_reset && !(header_event && header_bad) && !(word_event && full);
-    decide.crc_fail = event_clock && word_locked && crc_done && !crc_good &&
-                      ((frame_body && end_char) || frame_check);
+    decide.crc_fail = crc_done && !crc_good && ((event_locked_body && end_char) || event_locked_check);
     fail = decide.crc_fail ||
-           (event_clock && frame_body && !end_char && (!char_data || body_complete)) ||
-           (event_clock && frame_check && !crc_done) ||
-           (event_clock && in_body && ((header_event && header_bad) || (word_event && full) || in_reset));
+           (event_body && !end_char && (!char_data || body_complete)) ||
+           (event_check && !crc_done) ||
+           ((event_body || event_check) && ((header_event && header_bad) || (word_event && full) || in_reset));
     decide.discard = fail || (unframe && in_body && !passing);
     decide.commit = passing;
-    decide.push = event_clock && in_body && word_event && !full && !in_reset;
+    decide.push = (event_body || event_check) && word_event && !full && !in_reset;
     decide.pending = passing ? fifo_voted.pointer - fifo_voted.committed : '0;
 
     // the frame after a character, a start delimiter directly after a passed late check opens
     // the next fragment
     decide.frame_clear = unframe || decide.discard;
-    decide.frame_set = event_clock && word_locked;
+    decide.frame_set = event_locked;
     if (frame_body) decide.frame_value = !end_char ? FRAME_BODY : crc_done ? FRAME_IDLE : FRAME_CHECK;
     else if (frame_marker) decide.frame_value = FRAME_IDLE;
     else if (frame_check && !crc_done) decide.frame_value = FRAME_CHECK;
     else if (char_start && !voted.replay_wait) decide.frame_value = FRAME_BODY;
     else if (char_marker) decide.frame_value = FRAME_MARKER;
     else decide.frame_value = FRAME_IDLE;
-    decide.drop = event_clock && word_locked && frame_idle && char_start && voted.replay_wait;
+    decide.drop = event_locked && frame_idle && char_start && voted.replay_wait;
 
     // replay marker and timer
-    decide.wait_clear = event_clock && word_locked && frame_marker && char_data &&
+    decide.wait_clear = event_locked && frame_marker && char_data &&
                         char_value == voted.replay_count;
     decide.timer_tick = event_clock && slow_tick && voted.replay_wait;
     decide.timer_last = voted.replay_timer == REPLAY_TIMER_W'(REPLAY_TICKS - 1);

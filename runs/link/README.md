@@ -401,3 +401,41 @@ One `nic_link` out of context with the commands and SDC of the first section, se
 | credit lane hold | 198.77 MHz | 196.89 MHz | 219.73 MHz | 219.30 MHz | 3,287 | 1,690 |
 
 The hold adds one flip-flop and a compare of the credit register to the lane's reset. Without regions the link misses 200 MHz on seed 2 before the change and on both seeds after it, by at most 1.6 %. The change was not timed with the strips, so the strips figures above belong to the RTL before it.
+
+## Link clock after the freed count mend
+
+The credit lane hold and the freed count registered with the unread count did not put their own logic on the critical paths. On seeds 1 and 2 of commits 61ddd92, 4f99563 and 07e60a5 every worst path of the link clock lies in a copy's decision logic, from the copy's character register, a registered flag or a state field voted from another copy, through five LUT levels to a decision register, with 73 to 75 % routing. The decisions that ended worst were the discard (through `passing`), the step of the target adder and the target and phase writes, with the FIFO's pending words and the data path's word check bits a few tens of picoseconds behind. The change of the netlist moved placement, and with a margin of a few percent the link fell below 200 MHz on seed 2 (194.78 MHz on 07e60a5, 199.96 and 194.51 MHz on seeds 3 and 4).
+
+```
+ERROR: Max frequency for clock 'clk_link': 194.78 MHz (FAIL at 200.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source copies.copy_a.state_TRELLIS_FF_Q_68.Q
+Info:      setup  0.00  5.13 Source copies.copy_c.next_LUT4_Z_33_D_CCU2C_S0_COUT_CCU2C_CIN_COUT_CCU2C_CIN_COUT_CCU2C_CIN_B0_TRELLIS_FF_Q.DI
+Info: 1.29 ns logic, 3.84 ns routing
+```
+
+The fix takes a level off those decisions without changing what any register holds. The valid bit of each copy's class register is now the character clock itself, loaded as the data path's valid bit without the character of the clock that applies a decision, which is what `char_valid && !decision.apply` gave. The character clock with the hunting, training and locked states and with the body and check frames, alone and combined, is registered in each copy from the next state, like the one-hot forms that were there already. The six training phase flags now include the training state, which every use of them required, and the window error is read from such a register instead of its vote. In the data path, the end of the CRC section (`body_complete`) is a register instead of a comparison of `section`. Each copy gains six flip-flops (seven flags, less the apply bit of the decision register, which no logic reads now and synthesis removes), and the unit 19 flip-flops and 25 LUT4.
+
+```
+Info: Max frequency for clock 'clk_link': 210.93 MHz (PASS at 200.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source copies.copy_a.limit_ready_next_TRELLIS_FF_DI_Q_TRELLIS_FF_Q_1.Q
+Info:      setup  0.00  4.74 Source copies.copy_a.next_LUT4_Z_3_D_CCU2C_S0_COUT_CCU2C_CIN_COUT_CCU2C_CIN_B0_TRELLIS_FF_Q.DI
+Info: 1.29 ns logic, 3.45 ns routing
+```
+
+One `nic_link` out of context with the commands and SDC of the first section, without floorplan regions, same machine and day for every row.
+
+| Build | clk_link seed 1 | seed 2 | seed 3 | seed 4 | clk_core seed 1 | seed 2 | TRELLIS_COMB | TRELLIS_FF |
+|---|---|---|---|---|---|---|---|---|
+| before the hold (61ddd92) | 200.92 | 197.47 | | | 229.31 | 217.53 | 3,318 | 1,689 |
+| credit lane hold (4f99563) | 198.77 | 196.89 | | | 219.73 | 219.30 | 3,287 | 1,690 |
+| freed count mend (07e60a5) | 211.01 | 194.78 | 199.96 | 194.51 | 235.07 | 221.29 | 3,301 | 1,709 |
+| character clock and lock and frame products registered | 210.08 | 210.79 | 207.73 | 205.13 | 236.85 | 227.69 | 3,329 | 1,728 |
+| after, training phases with the training state, window error registered | 218.39 | 210.93 | 207.51 | 216.64 | 238.27 | 230.15 | 3,326 | 1,728 |
+
+On seeds 5 to 8 the link clock gives 202.80, 209.34, 209.03 and 209.91 MHz after the change, and 199.12, 202.68, 189.00 and 181.49 MHz on 07e60a5. The core clock meets 107 MHz on every run (219.49 MHz at the least). `flow/synth.tcl` with `TOP=nic_link` gives 2,604 LUT4, 256 CCU2C and 1,728 TRELLIS_FF against 2,579, 256 and 1,709, and `scripts/tmr_check.py` passes with 399 protected bits (393 before, the six added flip-flops of each copy), 0 failures.
+
+The worst paths now end at the step of the target (seed 2), the voted FIFO pointer's adder (seed 3, 181 ps of slack at 200 MHz) and the check bits of the word being assembled in the data path (seeds 1 and 3), none in the credit lane.
+
+The freed count and the credit lane are untouched. `tb/unit/link/run.sh` (full and `QUICK=1`) and `tb/unit/top/run.sh` (65 passed, 0 failed) pass, and `make lint` passes. A comparison run, whose scripts were kept in a build folder and are not in the repository, placed the RTL of 07e60a5, with its modules renamed, beside the changed link in copies of the three link testbenches with the same inputs, and compared every output, the state, kept and FIFO registers of all copies, the decision registers (the jumped value only with its write, because a phase flag is now clear outside training) and the freed count and snapshot on every link clock: 0 differences in 57,361 clocks of `nic_link_tb`, 31,020 of `nic_link_arrival_tb` and 4,551 of `tb_link_commas`. The comparison found 934 differences with the RTL of 4f99563 in place of the changed link (the freed count, the snapshot and the credit lane, while `nic_link_tb` passes), 27,395 with the comma gap's ticks taken only while hunting, and 144,569 with a phase flag that ignores the training state (both planted in copies of the changed RTL, and `nic_link_tb` passes on both).
+
+Not checked: the strips layout and the full chip, hold times, and behaviour under upsets. A flipped window error register or lock and frame product now misleads its own copy's decision, as a flipped one-hot form did before, and the vote repairs the copy after the decision is applied. A planted hunt limit fault (the hunt end on the fast tick) and the frame check product without the lock term gave no difference, because the testbenches never reach the hunt limit and a frame is open only while locked.

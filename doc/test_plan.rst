@@ -243,6 +243,10 @@ Unit testbenches
      - the arrival field of every committed header word holds the time base at its commit, discarded fragments leave no word
      - DR-26
      - passing, 40 fragments across a wrap of the time base (``runs/link/README.md``)
+   * - ``nic_link_credit_tb`` (``tb/unit/link``)
+     - commits on every one of the 25 link clocks of a credit word, under random credit hold, with the credit words decoded from the lane pin: ``freed_blocks`` never covers a word that was not read or held in the memory output stage at its K28.2, never goes back, holds the value last sent while credit is held and ends at every word read / 8
+     - LVDS link (credit words)
+     - passing, 3,710 credit words with 5 to 10 commits a phase (``QUICK=1``) and 21,397 with 32 (full); on commit 4f99563 6 and 85 checks failed, after commits on one phase and in the held words that followed (``runs/link/README.md``, freed count at every phase of the credit word)
    * - ``link_lane_drop``
      - a lane lost in mid-fragment raises the replay count and the board's replay is accepted
      - DR-10

@@ -54,7 +54,7 @@ Eight links, each with one data lane in, one credit lane out and a forwarded clo
 
 The link trains the DELAYF to the middle of the eye, slips the gearbox until K28.5 decodes and then declares word lock. Training measures the character errors over a window at each tap, first downwards from the tap where commas were found until a window has errors or tap 0 is reached, then upwards from the lowest clean tap until a window has errors or tap 127 is reached. The lane phase can wander by about a tap within a window, so errors in the first window upwards, at the lowest clean tap itself, raise the low edge by one tap and the measurement goes on upwards from there. The link then moves to the middle of the clean taps. Only when no tap up to 127 is clean does training start again half a bit away. An eye that ends at one end of the delay line while its other edge lies more than one bit (67 taps) from the far end has a whole neighbour one bit away, so the link moves there once and trains again. Word lock is lost after four character errors, where each run of 64 good characters cancels one, or when about 4,096 characters pass without a comma. The link checks each fragment in this order: K27.7, 8 header bytes, a length of 1 to 2,040 bytes, a link sequence number equal to the expected one, the payload, the CRC-32 and K29.7. A fragment whose K29.7 is not where its length puts it is a delimiter discard and counts no CRC error. A fragment is sent without idle characters. Any character other than a data character inside a fragment discards it. The fragment is committed to the FIFO only when every check passes, and the expected sequence number is then raised by one.
 
-The credit lane repeats a credit word (K28.2 and 8 bytes, then one comma) every 10 characters, so the board sees a new credit state every 167 ns. ``freed_blocks`` counts the FIFO words that the packetizer has read, divided by 8. While credit hold is high the link keeps sending the value it last sent, and when hold falls it sends the current count. The board may start a fragment of w words (header word and payload words) only if two conditions hold. The words of all fragments before it, counted from power-on, plus w must not exceed 8 x ``freed_blocks`` + 512. Fewer than 6 of the fragments that it has started must end beyond word 8 x ``freed_blocks`` of that count, where a fragment ends at the count of all words up to and including its own. The board derives both from the credit word alone, so after a replay or a lost credit word its account is correct again with the next credit word. The word window is the whole FIFO, so two maximal fragments can be in flight. The fragment window bounds how many short fragments a link holds for the packer, and because ``freed_blocks`` stands still while credit is held, the hold stops every board after at most 6 fragments. A board whose fragments have all been read sees at most 4 of them uncovered (the words of the last partial block, 2 words a fragment at least), so the window of 6 never stops a board for good.
+The credit lane repeats a credit word (K28.2 and 8 bytes, then one comma) every 10 characters, so the board sees a new credit state every 167 ns. ``freed_blocks`` counts the words read out of the fragment FIFO's memory, divided by 8, which can include one word that waits in the memory output stage for the packetizer. While credit hold is high the link keeps sending the value it last sent, and when hold falls it sends the current count. The board may start a fragment of w words (header word and payload words) only if two conditions hold. The words of all fragments before it, counted from power-on, plus w must not exceed 8 x ``freed_blocks`` + 512. Fewer than 6 of the fragments that it has started must end beyond word 8 x ``freed_blocks`` of that count, where a fragment ends at the count of all words up to and including its own. The board derives both from the credit word alone, so after a replay or a lost credit word its account is correct again with the next credit word. The word window is the whole FIFO, so two maximal fragments can be in flight. The fragment window bounds how many short fragments a link holds for the packer, and because ``freed_blocks`` stands still while credit is held, the hold stops every board after at most 6 fragments. A board whose fragments have all been read sees at most 4 of them uncovered (the words of the last partial block, 2 words a fragment at least), so the window of 6 never stops a board for good.
 
 A discard (CRC error, bad delimiter, bad length, sequence out of order, a character error inside a fragment, a word that finds the FIFO full) raises the replay count by one. After a discard the link drops every fragment without raising the count again, until a replay marker (K28.0 followed by the current replay count) arrives. The board sends the marker ahead of the replay that answers a count change and then replays from the expected sequence number. If no matching marker arrives within 59 ticks of 256 link clocks (15,104 link clocks, 101 us) the count is raised again. The timeout covers a 2,040-byte fragment that is already in flight when the count changes (2,055 characters, 34.3 us), one credit word period (0.17 us), a board reaction time of up to 10 us (assumed figure for the board) and the cable, 45 us in all, with a margin of more than two. One CRC error therefore costs one replay. The board also replays from the expected sequence number whenever it regains lock.
 

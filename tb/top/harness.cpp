@@ -696,6 +696,10 @@ void credit_word(Board &board, const CreditWord &word) {
   if ((word.status & 0xFC) != 0) check(false, format("link %d credit word status %02x", board.link, word.status));
   if (board.have_credit && held && (board.latest.status & 2) && word.freed_blocks != board.latest.freed_blocks)
     check(false, format("link %d freed_blocks changed while credit is held", board.link));
+  // the count is modulo 65,536 and never goes back
+  if (board.have_credit && uint16_t(word.freed_blocks - board.latest.freed_blocks) >= 0x8000)
+    check(false, format("link %d freed_blocks went back from %u to %u", board.link, board.latest.freed_blocks,
+                        word.freed_blocks));
 
   // +trace_credit=N prints the credit words of links 0 to N-1 that differ from the one before
   if (board.link < int(harness->setting("trace_credit")) &&

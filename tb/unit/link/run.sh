@@ -53,4 +53,16 @@ if ! grep -q "^PASS nic_link_arrival_tb" "$build/nic_link_arrival_tb.log" || gre
   exit 1
 fi
 
+echo "== credit word testbench"
+# QUICK=1 moves the lane to three alignments instead of ten
+quick=""
+if [ "${QUICK:-0}" = 1 ]; then quick=-DQUICK; fi
+iverilog -g2012 $quick -o "$build/nic_link_credit_tb.vvp" -s nic_link_credit_tb -c $files $models rtl/top/nic_io_link.sv \
+  tb/unit/link/nic_link_credit_tb.sv
+(cd "$build" && vvp -n nic_link_credit_tb.vvp) | tee "$build/nic_link_credit_tb.log"
+if ! grep -q "^PASS nic_link_credit_tb" "$build/nic_link_credit_tb.log" || grep -q "FAIL" "$build/nic_link_credit_tb.log"; then
+  echo "FAIL: nic_link_credit_tb"
+  exit 1
+fi
+
 echo "PASS link unit checks"

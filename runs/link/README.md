@@ -402,6 +402,88 @@ One `nic_link` out of context with the commands and SDC of the first section, se
 
 The hold adds one flip-flop and a compare of the credit register to the lane's reset. Without regions the link misses 200 MHz on seed 2 before the change and on both seeds after it, by at most 1.6 %. The change was not timed with the strips, so the strips figures above belong to the RTL before it.
 
+## Freed count at every phase of the credit word
+
+In the clock after a commit the link's freed word count ran ahead of the words read by the words of the fragment just committed, because the committed word count already held the new fragment while the unread count was still the one before the commit. A credit word whose K28.2 took the snapshot in that clock sent a `freed_blocks` too high by the fragment's words / 8, and the next word went back. Commit 07e60a5 builds the count from a committed word count registered in the same clock as the unread count.
+
+`nic_link_credit_tb` (`tb/unit/link/run.sh`, after the arrival check) was written from the specification without the link's RTL. Its board is clocked with the link, so its characters keep one phase against the link clock and commits can fall on only 10 of the 25 clocks of a credit word. The board therefore picks each gap so that the commit lands on the least used character of the credit word, and between groups of fragments it moves its lane by whole bits, after which the link trains again. The phase of a commit is counted in link clocks from the last K28.2 that the board decoded to the commit's FRAGMENTS increment, modulo 25. The reader leaves every header at the head of the FIFO for a random wait before it reads the fragment, and credit hold is raised for 0.2 to 2.5 us at random times and within 30 link clocks after commits.
+
+Every credit word is decoded from the lane pin and checked as follows:
+
+- `freed_blocks` covers no word beyond those read when the first bit of its K28.2 left the pin, with one word more for the word that the memory output stage holds, and no word that was not committed by then.
+- `freed_blocks` is never below that of the word before, modulo 65,536.
+- With credit held it equals the value of the word before.
+- After the last read the count equals every word read / 8.
+
+Further checks cover a K28.2 every 100 bits, CRC-16, misplaced characters, status bits 7:2, a held word within every hold of 1 us or more, no held word 1 us after the hold falls, the FIFO words, one sending of every fragment, and at least 4 commits at every phase.
+
+| Setting | Lane alignments | Fragments | Reads wait | vvp |
+|---|---|---|---|---|
+| `QUICK=1` | 3, moved 4 bits each | 150, 30 % of 1 to 48 bytes, others 1 to 400 | 0.5 to 2 us | 93 s idle, 115 to 200 s loaded |
+| full | 10, moved 2 bits each | 800 of 1 to 400 bytes | 1 to 3 us | 629 to 657 s |
+
+A move of 4 bits shifts the commit clocks by one link clock, so three alignments reach every phase. With 2-bit moves the ten alignments reach five different sets twice, because a move of one character gives the same set.
+
+| RTL | Setting | Passed | Failed | Credit words (held) | Commits a phase | Most ahead, step back |
+|---|---|---|---|---|---|---|
+| 4f99563 | `QUICK=1` | 15,909 | 6 | 3,710 (609) | 5 or 10 | 5 blocks, 5 blocks |
+| 07e60a5 | `QUICK=1` | 15,915 | 0 | 3,710 (609) | 5 or 10 | none |
+| 4f99563 | full | 92,062 | 85 | 21,397 (4,058) | 32 | 6 blocks, 6 blocks |
+| 07e60a5 | full | 92,147 | 0 | 21,397 (4,058) | 32 | none |
+
+On 4f99563 every failed word follows a commit at phase 15, seen 10 link clocks before the K28.2, and the next word goes back:
+
+```
+109.548 us FAIL: freed_blocks 22 ahead of 161 words / 8 = 20, word 656, status 01, 180 words committed and 159 read at its K28.2, 165 read now, commits 10 link clocks before it
+109.714 us FAIL: freed_blocks 20 after 22, word 657, status 01, 180 words committed and 165 read at its K28.2, 174 read now, commits 35 link clocks before it
+phases 15 to 19: commits 5 5 10 5 5, 60 credit words after them, failed checks 6 0 0 0 0
+```
+
+In the full run 50 of the 85 failed checks follow a commit at phase 15 within two credit words. The others are held words that carry the high count until the hold falls:
+
+```
+505.714 us FAIL: freed_blocks 325 ahead of 2590 words / 8 = 323, word 3033, status 01, 2606 words committed and 2588 read at its K28.2, 2588 read now, commits 10 link clocks before it
+505.881 us FAIL: freed_blocks 325 ahead of 2590 words / 8 = 323, word 3034, status 03, 2606 words committed and 2588 read at its K28.2, 2588 read now, commits 35 link clocks before it
+```
+
+On 07e60a5:
+
+```
+3710 credit words checked, 609 with credit held, 0 failed; most ahead 0 blocks, largest step back 0, at most 1 words freed beyond those read
+15915 passed, 0 failed
+PASS nic_link_credit_tb
+```
+
+The count covers up to one word more than the reader has taken, the word that the read stages have fetched from the memory and show at the head. In a first version of the testbench without the allowance for the read stages, the mended link failed 225 checks, each one block ahead with the reader waiting at a header.
+
+Planted faults, each in a copy of commit 07e60a5, `QUICK=1`:
+
+| Fault planted | Result |
+|---|---|
+| snapshot takes the freed count while credit is held | 134 failed, first `freed_blocks 1 with credit held, 0 sent last` |
+| freed count raised by one block | 3,154 failed, from the first credit word (`freed_blocks 1 ahead of 0 words`) |
+| freed count one block low | 1 failed, `freed_blocks 366 after every word is read, expected 367` |
+| status bit 1 never set | 49 failed, `no credit word with credit held in a hold of 1.82 us` |
+| status bit 1 always set | 294 failed, `credit held 1 us after the hold fell` and held words that change |
+| status bit 2 set | 3,710 failed, `status bits 7:2 set` |
+| credit word of 11 characters | 3,392 failed, `K28.2 110 bits after the one before`, 19 of 25 phases |
+| CRC-16 preset 0xFFFE while `expected_seq` is 7 | 2 failed, `19 credit words failed CRC-16` |
+| data byte instead of the comma while `expected_seq` is 7 | 2 failed, `40 misplaced` |
+| lane moved by 10 bits (testbench) | 17 failed, `word lock kept after a lane shift of 10 bits`, 10 of 25 phases |
+| payload expected one byte later (testbench) | 2,792 failed |
+| CRC-32 error in the first sending of fragment 20 (testbench) | 2 failed, fragments 20 and 21 sent twice |
+| no credit hold (testbench) | 1 failed, `credit hold not exercised` |
+| syntax error in the testbench | `run.sh` exits 2 at the build |
+| testbench ending before its summary | `FAIL: nic_link_credit_tb`, `run.sh` exits 1 |
+
+A CRC-16 or comma fault on every word leaves the board without lock, and the run ends with `word lock in alignment 0` and `timed out in alignment 0, 0 commits`.
+
+`tb/unit/link/run.sh` passes on 07e60a5 with the new step, in 3 minutes 45 seconds with `QUICK=1` and 12 minutes 25 seconds without it. On 4f99563 it stops at the new step with `FAIL: nic_link_credit_tb`. The allowance is one word, the memory output stage of the link's FIFO, which the unit details now name; the link after the timing change of the next section passes both settings with the same figures as 07e60a5.
+
+Not checked: a wrap of `freed_blocks` modulo 65,536 (the count ends at 2,646), link and core resets, credit words lost on the lane, more than one random seed, and Verilator. The three copies of credit hold set on different clocks pass and report no voter disagreement, so the testbench does not check `upset`. The board's code table is built from the encoder of `link_pkg`, which only the table check of `tb/unit/link/run.sh` compares with `encdec8b10b`.
+
+The top-level board model (`tb/top/harness.cpp`) now also fails a credit word whose `freed_blocks` is below that of the word before, modulo 65,536. With it, `top_smoke`, `top_rated_load`, `top_link_crc` and `top_reset_link_l` pass on both 4f99563 and 07e60a5, so the top-level cases do not reach the failing phase with a fragment long enough to show it. A link planted to send one block less while the low four bits of its freed word count are 12 to 15 (a copy of 4f99563) fails `top_smoke` with 166 and `top_rated_load` with 845 such checks (`FAIL 3250.276 us: link 0 freed_blocks went back from 1 to 0`).
+
 ## Link clock after the freed count mend
 
 The credit lane hold and the freed count registered with the unread count did not put their own logic on the critical paths. On seeds 1 and 2 of commits 61ddd92, 4f99563 and 07e60a5 every worst path of the link clock lies in a copy's decision logic, from the copy's character register, a registered flag or a state field voted from another copy, through five LUT levels to a decision register, with 73 to 75 % routing. The decisions that ended worst were the discard (through `passing`), the step of the target adder and the target and phase writes, with the FIFO's pending words and the data path's word check bits a few tens of picoseconds behind. The change of the netlist moved placement, and with a margin of a few percent the link fell below 200 MHz on seed 2 (194.78 MHz on 07e60a5, 199.96 and 194.51 MHz on seeds 3 and 4).

@@ -127,7 +127,7 @@ The arbiter grants at a clock edge where the pipeline is idle or ends the last c
    * - 3
      - CHECK
      - none
-     - each copy registers the syndromes of the stored codewords and the compares of their stored fields (state, ACK and sweep matches, elapsed time, resend limit). The data path registers the corrected codewords. Upsets are reported
+     - each copy registers the syndromes of the stored codewords, whether each syndrome is nonzero, and the compares of their stored fields (state, ACK and sweep matches, time-out, resend limit). The data path registers the corrected codewords. Upsets are reported
    * - 4
      - DECIDE
      - none
@@ -237,7 +237,7 @@ ALLOCs of other sessions, including the next session of the same pair, go on dur
 Upsets
 ------
 
-The pipeline reports every nonzero syndrome of a word it reads in cycle 3 on the upset report: one flag for each memory (0 descriptor, 1 timer, 2 free list) in each copy, and the address, the three syndromes and three double error flags from the data path, held until the next operation's CHECK. A double error is a nonzero syndrome that names no bit, whatever its weight, and the data path takes its flag from the decoder of the word. The free-list word in the prefetch queue is corrected when it is popped, and an error there is not reported.
+The pipeline reports every nonzero syndrome of a word it reads in cycle 3 on the upset report: one flag for each memory (0 descriptor, 1 timer, 2 free list) in each copy, and the address, the three syndromes and three double error flags from the data path, held until the next operation's CHECK. A double error is a nonzero syndrome that names no bit, whatever its weight, and the data path applies that test to the syndrome of the word's decoder. The free-list word in the prefetch queue is corrected when it is popped, and an error there is not reported.
 
 The engine's scrub walker requests one SCRUB every 128 tag clocks, walking the addresses in order, so each table is scrubbed every 4,096 x 128 / 90 MHz = 5.83 ms, once every 64 scanner passes. The scanner also scrubs the timer table every pass through its proposals. A SCRUB write-back needs no cancel check, because no other operation runs between its read and its write.
 

@@ -87,6 +87,7 @@ module tag_control_copy
   // own decoders of the words that the decisions read
   logic [63:0] request, ack0, ack1;
   logic [11:0] prefetch_tag, scrub_tag;
+  logic [7:0]  ack0_syndrome, ack1_syndrome;
   logic        ack0_double, ack1_double;
 
   /* verilator lint_off PINCONNECTEMPTY */
@@ -107,12 +108,12 @@ module tag_control_copy
 
   secded_dec #(.DATA_W(64)) ack0_check (
     .codeword(ack_words[0]), .data(ack0), .corrected(),
-    .single_error(), .double_error(ack0_double), .syndrome()
+    .single_error(), .double_error(), .syndrome(ack0_syndrome)
   );
 
   secded_dec #(.DATA_W(64)) ack1_check (
     .codeword(ack_words[1]), .data(ack1), .corrected(),
-    .single_error(), .double_error(ack1_double), .syndrome()
+    .single_error(), .double_error(), .syndrome(ack1_syndrome)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -140,6 +141,8 @@ module tag_control_copy
   assign ack_incarnation = ack0[63:56];
   assign ack_sequence = {ack1[7:0], ack1[15:8], ack1[23:16]};
   assign ack_tag = {ack1[35:32], ack1[47:40]};
+  assign ack0_double = DOUBLE64[ack0_syndrome];
+  assign ack1_double = DOUBLE64[ack1_syndrome];
   assign ack_usable = !ack0_double && !ack1_double && ack_source[15:10] == '0;
 
   // each copy ignores the fields of the words it does not decide on
@@ -156,19 +159,24 @@ module tag_control_copy
   logic descriptor_single, timer_single, free_single;
   logic error_any, double_any, sweep_restart;
 
-  assign descriptor_error = voted.descriptor_syndrome != '0;
-  assign timer_error = voted.timer_syndrome != '0;
-  assign descriptor_single = secded_pkg::secded64_error(voted.descriptor_syndrome) != '0;
-  assign timer_single = secded_pkg::secded30_error(voted.timer_syndrome) != '0;
-  assign free_single = secded_pkg::secded12_error(voted.free_syndrome) != '0;
+  assign descriptor_error = voted.descriptor_error;
+  assign timer_error = voted.timer_error;
+  assign descriptor_single = SINGLE64[voted.descriptor_syndrome];
+  assign timer_single = SINGLE30[voted.timer_syndrome];
+  assign free_single = SINGLE12[voted.free_syndrome];
   assign error_any = descriptor_error || timer_error;
   assign double_any = (descriptor_error && !descriptor_single) || (timer_error && !timer_single);
 
-  logic [11:0] scan_elapsed;
-  logic timed_out;
-
-  assign scan_elapsed = voted.now - scan_out[12:1];
-  assign timed_out = voted.elapsed >= {1'b0, timeout};
+  // The time-out test checks a stamp against the window of the TIMEOUT most recent times, whose
+  // low end is registered with the time base. A stamp read from a table then goes through two
+  // compares side by side instead of a subtract and then a compare.
+  function automatic logic expired(logic [11:0] stamp, logic [12:0] low, logic [11:0] now,
+                                   logic zero);
+    logic above, below;
+    above = stamp >= low[11:0];
+    below = stamp <= now;
+    return zero || !(low[12] ? above || below : above && below);
+  endfunction
 
   logic grant_point;
   logic [3:0] ready;
@@ -176,10 +184,17 @@ module tag_control_copy
   logic picked;
   logic [1:0] queue_after;
   logic pushed, popped, fetch, scrub_read, scrub_write, pop_pending, queue_ready;
+  logic [1:0] queue_level;
   logic scan_proposes, proposal_after, use_next;
   action_t decision;
   logic [2:0] decided_event;
   logic pipeline_stale, decode_stale;
+
+  // both neighbours of the free list count are formed ahead of the late fetch decision
+  logic [COUNT_W-1:0] count_up, count_down;
+
+  assign count_up = voted.count + COUNT_W'(1);
+  assign count_down = voted.count - COUNT_W'(1);
 
   always_comb begin
     next = voted;
@@ -211,11 +226,13 @@ module tag_control_copy
                   && stored.incarnation == voted.ack_incarnation;
     next.sweep_match = voted.sweep_active && stored.dest == voted.sweep_destination
                     && stored.incarnation == voted.sweep_incarnation;
-    next.elapsed = voted.now - timer_out[12:1];
+    next.timed_out = expired(timer_out[12:1], voted.window_low, voted.now, voted.no_timeout);
     next.at_limit = timer_out[29:25] >= resend_limit;
     next.descriptor_syndrome = descriptor_syndrome;
     next.timer_syndrome = timer_syndrome;
     next.free_syndrome = free_syndrome;
+    next.descriptor_error = descriptor_syndrome != '0;
+    next.timer_error = timer_syndrome != '0;
 
     // time base
     if (voted.prescale == 7'(PRESCALE - 1)) begin
@@ -225,6 +242,8 @@ module tag_control_copy
       next.prescale = voted.prescale + 7'd1;
     end
     next.now_gray = gray(next.now);
+    next.window_low = {1'b0, next.now} - 13'(timeout) + 13'd1;
+    next.no_timeout = timeout == '0;
 
     // free list pushes complete at the end of their write cycle
     pushed = voted.free_write && !voted.free_write_scrub && !voted.walking;
@@ -249,6 +268,7 @@ module tag_control_copy
     scrub_read = 1'b0;
     scrub_write = 1'b0;
     fetch = 1'b0;
+    queue_level = '0;
     pop_pending = 1'b0;
     queue_ready = 1'b0;
 
@@ -309,7 +329,7 @@ module tag_control_copy
                       if (voted.sweep_match) begin
                         decision = ACTION_FREE;
                         decided_event = voted.sweep_restart ? 3'd4 : 3'd3;
-                      end else if (timed_out) begin
+                      end else if (voted.timed_out) begin
                         if (voted.at_limit) begin
                           decision = ACTION_FREE;
                           decided_event = 3'd3;
@@ -344,9 +364,10 @@ module tag_control_copy
               next.command_free = decision == ACTION_FREE;
               next.event_send = decision == ACTION_FREE;
               next.counters[COUNT_ACCEPTED] = voted.op == OP_ACK && decision == ACTION_FREE;
-              pipeline_stale = voted.op == OP_ACK && decision == ACTION_KEEP;
+              pipeline_stale = voted.op == OP_ACK
+                            && (error_any || !(voted.outstanding && voted.ack_match));
               next.counters[COUNT_EXPIRED] = voted.op == OP_EXPIRE && voted.outstanding
-                                          && timed_out && !voted.sweep_match && !error_any;
+                                          && voted.timed_out && !voted.sweep_match && !error_any;
               next.counters[COUNT_RETIRED] = voted.op == OP_EXPIRE && decision == ACTION_FREE
                                           && voted.sweep_match;
             end
@@ -383,7 +404,9 @@ module tag_control_copy
         if (voted.scan_pending && voted.scan_use) begin
           // stored bits are enough, because a word with an error is proposed anyway
           scan_proposes = scan_syndrome != '0
-                       || (scan_out[0] && (scan_elapsed >= {1'b0, timeout} || voted.scan_in_sweep));
+                       || (scan_out[0] && (expired(scan_out[12:1], voted.window_low, voted.now,
+                                                   voted.no_timeout)
+                                           || voted.scan_in_sweep));
           // a used read finds the proposal register empty, so its tag is loaded without the
           // time-out test, which keeps the test off the twelve tag bits
           if (scan_proposes) next.proposal_valid = 1'b1;
@@ -566,16 +589,18 @@ module tag_control_copy
       if (voted.free_read && !voted.free_read_scrub)
         next.queue_load = 1'b1;
       scrub_write = voted.op == OP_SCRUB && voted.stage == 3'd4;
+      // the level after this cycle is tested for both pop cases, so the grant selects last
+      queue_level = voted.queue_count + 2'(voted.queue_load) + 2'(next.queue_load);
       fetch = !scrub_read && !scrub_write
-           && 2'(next.queue_count) + 2'(next.queue_load) < 2'd2
+           && (popped ? queue_level == 2'd1 || queue_level == 2'd2 : queue_level < 2'd2)
            && (voted.count != '0 || pushed);
       if (fetch) begin
         next.free_read = 1'b1;
         next.free_read_address = voted.head;
         next.head = voted.head + TAG_W'(1);
       end
-      if (pushed && !fetch) next.count = voted.count + COUNT_W'(1);
-      if (fetch && !pushed) next.count = voted.count - COUNT_W'(1);
+      if (pushed && !fetch) next.count = count_up;
+      if (fetch && !pushed) next.count = count_down;
     end
   end
 

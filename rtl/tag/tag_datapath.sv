@@ -84,22 +84,21 @@ module tag_datapath
   logic [7:0] descriptor_syndrome;
   logic [6:0] timer_syndrome;
   logic [5:0] free_syndrome;
-  logic descriptor_double, timer_double, free_double;
 
   /* verilator lint_off PINCONNECTEMPTY */
   secded_dec #(.DATA_W(64)) descriptor_check (
     .codeword(descriptor_out), .data(), .corrected(descriptor_fixed),
-    .single_error(), .double_error(descriptor_double), .syndrome(descriptor_syndrome)
+    .single_error(), .double_error(), .syndrome(descriptor_syndrome)
   );
 
   secded_dec #(.DATA_W(30)) timer_check (
     .codeword(timer_out), .data(), .corrected(timer_fixed),
-    .single_error(), .double_error(timer_double), .syndrome(timer_syndrome)
+    .single_error(), .double_error(), .syndrome(timer_syndrome)
   );
 
   secded_dec #(.DATA_W(12)) free_check (
     .codeword(free_word), .data(), .corrected(free_fixed),
-    .single_error(), .double_error(free_double), .syndrome(free_syndrome)
+    .single_error(), .double_error(), .syndrome(free_syndrome)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -119,7 +118,7 @@ module tag_datapath
       upset_descriptor_syndrome <= descriptor_syndrome;
       upset_timer_syndrome <= timer_syndrome;
       upset_free_syndrome <= free_syndrome;
-      upset_double <= {free_double, timer_double, descriptor_double};
+      upset_double <= {DOUBLE12[free_syndrome], DOUBLE30[timer_syndrome], DOUBLE64[descriptor_syndrome]};
       upset_address <= control.tag;
     end
   end

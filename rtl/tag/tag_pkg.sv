@@ -59,6 +59,8 @@ package tag_pkg;
     logic [6:0]           prescale;
     logic [11:0]          now;
     logic [11:0]          now_gray;
+    logic [12:0]          window_low;
+    logic                 no_timeout;
 
     // operation
     op_t                  op;
@@ -71,11 +73,13 @@ package tag_pkg;
     logic                 outstanding;
     logic                 ack_match;
     logic                 sweep_match;
-    logic [11:0]          elapsed;
+    logic                 timed_out;
     logic                 at_limit;
     logic [7:0]           descriptor_syndrome;
     logic [6:0]           timer_syndrome;
     logic [5:0]           free_syndrome;
+    logic                 descriptor_error;
+    logic                 timer_error;
 
     // port registers for the current cycle
     logic                 table_read;
@@ -158,6 +162,32 @@ package tag_pkg;
   } control_t;
 
   localparam int CONTROL_W = $bits(control_t);
+
+  // Single and double errors by syndrome value, as the decoders define them: a single error
+  // names a column, a double error is any other nonzero syndrome. Each test is then one
+  // function of the syndrome bits, which maps to fewer LUT levels than a compare with every
+  // column followed by an OR of the compares.
+  function automatic logic [255:0] singles64();
+    for (int value = 0; value < 256; value++)
+      singles64[value] = secded_pkg::secded64_error(8'(value)) != '0;
+  endfunction
+
+  function automatic logic [127:0] singles30();
+    for (int value = 0; value < 128; value++)
+      singles30[value] = secded_pkg::secded30_error(7'(value)) != '0;
+  endfunction
+
+  function automatic logic [63:0] singles12();
+    for (int value = 0; value < 64; value++)
+      singles12[value] = secded_pkg::secded12_error(6'(value)) != '0;
+  endfunction
+
+  localparam logic [255:0] SINGLE64 = singles64();
+  localparam logic [127:0] SINGLE30 = singles30();
+  localparam logic [63:0] SINGLE12 = singles12();
+  localparam logic [255:0] DOUBLE64 = ~SINGLE64 & ~256'd1;
+  localparam logic [127:0] DOUBLE30 = ~SINGLE30 & ~128'd1;
+  localparam logic [63:0] DOUBLE12 = ~SINGLE12 & ~64'd1;
 
   function automatic logic [11:0] gray(logic [11:0] value);
     return value ^ (value >> 1);

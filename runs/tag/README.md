@@ -86,3 +86,57 @@ Out of context as in `ooc-timing.md` (strips, static placer, 120 MHz), seeds 1 t
 | double error flags | 86.84 MHz | 94.62 MHz | 94.60 MHz | 91.46 MHz | 10,853 | 2,126 |
 
 The mean of four seeds falls from 94.22 to 91.88 MHz. The worst path of seed 1 runs from a voted state register of `copy_c` through the ACK ready logic of `copy_b` (2.21 ns logic, 9.31 ns routing) and does not touch the new flags, so the loss is placement, within the 6 MHz spread of the seeds. The before figures are 3 to 10 MHz below the 99.64 to 101.87 MHz recorded for the same engine above, so those figures are not reproduced here. The 120 MHz target stays missed.
+
+## Speed after the double error flags
+
+The double error flags left seed 1 at 86.84 MHz, below the 90 MHz tag clock. The RTL of run 11 (commit b502015), recorded at 99.64 to 101.87 MHz, synthesizes with the present yosys and nextpnr to the same netlist as commit 61ddd92 (byte-identical JSON), and that netlist places at 98.28 and 92.09 MHz on seeds 1 and 2. The step from run 11 to the figures before the flags therefore comes from the tools, not from the RTL. Placement is repeatable: the same JSON and seed gave the same figure in every repeat.
+
+Every endpoint of the four routed designs was timed from nextpnr's SDF, not only the worst path. On every seed the same groups led: the stale count and its carry, the sweep count, and the free list tail, count and write address, all fed in DECIDE from the voted syndromes and the elapsed time through the decision multiplexer (10.5 to 11.5 ns worst per seed), the copies' ACK decode with the decoders' double error test (9.7 to 10.6 ns), the scanner's subtract and compare (9.8 to 10.6 ns), and the new `upset_double` registers (9.9 to 10.3 ns). The registers of CHECK ended at 5.2 to 7.3 ns, so decode could move there.
+
+    before, seed 1 (stale_carry)
+    clk-to-q  0.40  0.40 Source copy_c.state_TRELLIS_FF_Q_338.Q       (descriptor_syndrome)
+    routing   1.45  1.84 Net state[1154] (77,35) -> (77,51)
+    ...       vote, decision, ACK stale decision, stale carry (copy_b, 8 LUT levels)
+    setup     0.00 11.52 Source copy_b.state_TRELLIS_FF_Q_251.M       (stale_carry)
+    2.21 ns logic, 9.31 ns routing
+
+The changes keep the cycle behaviour of the engine and its ports:
+
+- CHECK registers the time-out test and a nonzero flag for the descriptor and timer syndromes in place of the elapsed time, so DECIDE reads single voted bits.
+- The time-out test checks the stamp against the window of the TIMEOUT most recent times. The window's low end (now - TIMEOUT + 1) is registered with the time base, so a stamp from either table port goes through two compares side by side instead of a subtract and a compare.
+- Single and double errors are looked up by syndrome value in tables of `tag_pkg` built from the decoder functions (a double error is a nonzero syndrome that names no column). DECIDE's single tests, the copies' ACK double tests and the data path's `upset_double` use them. The tables equal the decoders' `single_error` and `double_error` for every syndrome value of the 64, 30 and 12 bit codes.
+- The stale decision of an ACK is written from its own condition, off the decision multiplexer.
+- The prefetch test evaluates the queue level for both pop cases, so the grant selects last, and the free list count's two neighbours are formed ahead of the fetch decision.
+
+    after, seed 1 (proposal_valid)
+    clk-to-q  0.72  0.72 Source timer_table.column[7].tile.tile.DOB0
+    routing   3.22  3.94 Net scan_out[28] (96,46) -> (32,51)
+    ...       scanner syndrome and window test (copy_b)
+    setup     0.00  9.78 Source copy_b.state_TRELLIS_FF_Q_195.M       (proposal_valid)
+    1.99 ns logic, 7.79 ns routing
+
+Out of context as in `ooc-timing.md` (strips, static placer, 120 MHz), file list `runs/tag/tag_engine_ooc.f`, on one machine:
+
+| Build | Seed 1 | Seed 2 | Seed 3 | Seed 4 | LUT4 | FF |
+|---|---|---|---|---|---|---|
+| 61ddd92 (and b502015, same netlist) | 98.28 MHz | 92.09 MHz | 92.58 MHz | 93.92 MHz | 10,981 | 2,123 |
+| double error flags (07e60a5) | 86.84 MHz | 94.62 MHz | 94.60 MHz | 91.46 MHz | 10,853 | 2,126 |
+| decode moved to CHECK, window test, stale decision (step 1) | 99.37 MHz | 97.34 MHz | 98.38 MHz | 96.77 MHz | 10,928 | 2,102 |
+| syndrome tables in the copies, prefetch test (step 2) | 102.15 MHz | 99.23 MHz | 101.70 MHz | 97.89 MHz | 10,739 | 2,102 |
+| window registered, tables in the data path, count neighbours (final) | 102.27 MHz | 106.32 MHz | 104.89 MHz | 103.92 MHz | 10,234 | 2,141 |
+
+Every seed now clears the 90 MHz tag clock by 13 % or more and the figures of run 11. The worst paths of all four seeds run from timer port B through the scanner's syndrome and window test to `proposal_valid` (9.41 to 9.78 ns, 7.6 to 7.8 ns of it routing, from EBR columns 91 to 96 to copy logic at columns 31 to 35), followed by the ACK decode (9.17 to 9.36 ns) and the sweep count (9.09 to 9.23 ns). The 120 MHz target stays missed.
+
+### Checks
+
+`tb_tag_engine` passes 52 checks and `tb_tag_unit` 19, in the full run of `tb/unit/tag/run.sh` with every planted fault caught and with `QUICK=1`. A lockstep build, whose scripts were kept in a build folder and are not in the repository, ran both testbenches with the engine of 07e60a5 inside the new one on the same inputs and compared every output and every voted control field common to both in every clock: no difference in either testbench. It found 592,372 differences on a planted prefetch test (level below 3 instead of 2) and 324,172 on a sweep that does not restart. The window test equals (now - stamp) modulo 4,096 >= TIMEOUT for every time and stamp at 14 values of TIMEOUT from 0 to 2,047, and differs at 4,096 points a value with the window's low end one lower. `tmr_check.py` passes on the out-of-context netlist (512 protected bits; each copy maps to 2,925 LUT4).
+
+### Failed and unchecked
+
+The time-out test now sees a new TIMEOUT up to two tag clocks later than before (one in the scanner), because the test is made in CHECK and its window is registered. This shows only in the clocks after a write of TIMEOUT, which reaches the tag clock through a two-stage synchronizer at no defined clock.
+
+A variant that applied the sweep restart in WRITE from a registered flag reached 107.42, 106.13, 106.38 and 107.91 MHz, but the branch that counts a scanner read in that WRITE cycle was not reached by either testbench (a planted wrong count there was not found, also with the scanner phase inverted and with eight timings of an extra ACK), and its sweep count is not among the worst paths of the final build. It was left out.
+
+The Murphi model was not run, because the pipeline's cycle behaviour is unchanged. The top-level cases, the full-chip flow and hold times were not run. The paths from the Ethernet ports' ACK FIFOs into the ACK holder remain outside the out-of-context run.
+
+A time-out test planted one time unit off in DECIDE was found neither by the unit testbenches nor by the lockstep comparison. Why neither tells the two apart was not traced.

@@ -205,7 +205,7 @@ Ports
      - out, three copies
      - upset report: valid, double error, voter, memory, address, syndrome
 
-Every stream has three valid and three ready bits, one for each copy, and one codeword. Each copy votes the other side's three bits. A ready is a register, and a stream input is taken into a holding register of the data path, so a ready stays high until a word is taken.
+Every stream has three valid and three ready bits, one for each copy, and one codeword. Each copy votes the other side's three bits. A ready is a register, and a stream input is taken into a holding register of the data path, so a ready stays high until a word is taken. The codeword of an output stream is defined only while its valid is high, because the release, request and HELLO registers follow their sources until their valid rises.
 
 .. list-table:: Counter increments
    :header-rows: 1

@@ -305,9 +305,48 @@ module nic_packetizer_copy
   pkt_state_t             held_next;
   memory_ports_t          held_memory;
   word_changes_t          held_changes;
-  datapath_t              held_datapath;
   logic [COUNTERS-1:0][INCREMENT_W-1:0] held_add;
   logic [LINKS-1:0]       held_open_valid, held_restricted, held_restricted_cap, held_clear_seen;
+
+  // Addresses and values that count only with their enable or flag. A stall puts back the enables and flags of the
+  // pool, next and ring ports and of the word changes, and leaves these as the path set them.
+  function automatic memory_ports_t port_value_mask();
+    memory_ports_t mask;
+    mask = '0;
+    mask.pool_address = '1;
+    mask.pool_words = '1;
+    mask.pool_dest = '1;
+    mask.next_address = '1;
+    mask.next_value = '1;
+    mask.ring_address = '1;
+    mask.ring_value = '1;
+    return mask;
+  endfunction
+
+  function automatic word0_update_t word0_value_mask();
+    word0_update_t mask;
+    mask = '0;
+    mask.incarnation = '1;
+    mask.syn = 1'b1;
+    mask.link = '1;
+    return mask;
+  endfunction
+
+  function automatic word1_update_t word1_value_mask();
+    word1_update_t mask;
+    mask = '0;
+    mask.head = '1;
+    mask.tail = '1;
+    mask.in_ring = 1'b1;
+    mask.waiting = 1'b1;
+    mask.restricting = 1'b1;
+    return mask;
+  endfunction
+
+  localparam memory_ports_t PORT_VALUES = port_value_mask();
+  localparam word0_update_t WORD0_VALUES = word0_value_mask();
+  localparam word1_update_t WORD1_VALUES = word1_value_mask();
+  localparam word_changes_t CHANGE_VALUES = {WORD0_VALUES, WORD1_VALUES, {2 * TIME_W{1'b1}}};
 
   // thresholds of the count after a descriptor is taken or returned
   pool_flags_t            pool_less, pool_more;
@@ -322,7 +361,10 @@ module nic_packetizer_copy
   logic [5:0]             room;
   logic [4:0]             chunk_words;
   logic                   chunk_last;
-  logic                   chunk_start, loaded, send_ok, table_request, ready_now, ready_after, stall;
+  logic                   chunk_start, loaded, send_ok, table_request, ready_now, ready_after;
+  // The stall is kept as a net of its own, so that synthesis leaves it the last choice of every bit that a waiting
+  // decision changes and does not fold the parity checks into the decisions.
+  (* keep *) logic        stall;
   logic [COUNT_W-1:0]     length_now;
   logic [3:0]             open_count;
   logic [12:0]            level_sum;
@@ -340,6 +382,7 @@ module nic_packetizer_copy
   logic [2:0]             fetch_field, fetch_link;
   logic [5:0]             scan_next;
   logic                   ahead_done, take_ahead;
+  logic                   ring_some_path, ring_some_held, walk_hit_path, walk_hit_held, scan_read;
 
   always @* begin
     next = voted;
@@ -400,6 +443,11 @@ module nic_packetizer_copy
     scan_next = '0;
     ahead_done = 1'b0;
     take_ahead = 1'b0;
+    ring_some_path = voted.ring_head != voted.ring_tail;
+    ring_some_held = ring_some_path;
+    walk_hit_path = 1'b0;
+    walk_hit_held = 1'b0;
+    scan_read = 1'b0;
 
     changes_next.now = now;
     changes_next.probe_tick = voted.probe_tick;
@@ -976,15 +1024,19 @@ module nic_packetizer_copy
       probe_due = word0.link != LINK_UP && voted.op_dest != own_node && voted.probe_pace == '0 && voted.word_probe &&
                   !voted.quiet && !voted.taking;
 
-      // fields of the request and HELLO words come straight from the voted state, only the loads are decided
+      // fields of the request and HELLO words come straight from the voted state
       datapath.dest = voted.op_dest;
       datapath.request_retire = voted.path == PATH_RETIRE;
       datapath.request_incarnation = voted.op_retire_incarnation;
       datapath.request_syn = voted.op_retire_syn;
       datapath.hello = voted.op_hello_choice;
       datapath.release_from_pool = voted.path == PATH_DROP_RELEASE;
-      // the release register follows its source until the release is taken, so only the valid is decided
+      // The request, HELLO and release registers follow their sources until the word is taken, so only the valids
+      // are decided, and the working words load in the last clock of their read. No load waits behind a stall.
+      datapath.request_load = !voted.request_valid;
+      datapath.hello_load = !voted.hello_valid;
       datapath.release_load = !voted.release_valid;
+      datapath.word_load = (voted.path == PATH_LINK_DATA || voted.path == PATH_DEST_DATA) && voted.delay == '0;
       datapath.hello_unused = voted.word_unused;
       datapath.entry_wrapped = voted.range_wrapped;
 
@@ -1027,12 +1079,171 @@ module nic_packetizer_copy
         next.pool_early = !word1_single;
       end
 
+      // The blocks up to the snapshot below are kept by a stall. None of them changes what the path changes in a
+      // clock in which the path waits.
+
+      // The working words are reported one at a time in the first clocks of a decision that show even parity,
+      // because a report names only one source a clock. A word whose parity its corrector repaired was reported
+      // in its first clock.
+      if (voted.path == PATH_DECIDE && !word_single) begin
+        if (!voted.words_reported[0]) begin
+          if (!double_repaired[6]) source_use[6] = 1'b1;
+          next.words_reported[0] = 1'b1;
+        end else if (!voted.words_reported[1]) begin
+          if (!double_repaired[7]) source_use[7] = 1'b1;
+          next.words_reported[1] = 1'b1;
+        end
+      end
+      if (datapath.word_load) next.words_reported = '0;
+
+      // the decision of a slot close writes port B
+      port_b_path = voted.path == PATH_DECIDE && voted.op == OP_ENQUEUE;
+
+      // Fields of a closed slot, read on port B while the path serves other operations. The packer picks no link
+      // with a close pending, so none of these fields is written before the close is taken.
+      if (voted.close_fetch) begin
+        port_b_path = 1'b1;
+        next.close_step = voted.close_step + 1'b1;
+        if (voted.close_step < 3'd3 || voted.close_step == 3'd7) begin
+          memory_next.link_b_enable = 1'b1;
+          case (voted.close_step)
+            3'd0: memory_next.link_b_address = {FIELD_COUNT, voted.op_link};
+            3'd1: memory_next.link_b_address = {FIELD_SLOT, voted.op_link};
+            3'd2: memory_next.link_b_address = {FIELD_TIME, voted.op_link};
+            default: memory_next.link_b_address = {FIELD_DEST, voted.op_link};
+          endcase
+        end
+        if (voted.close_step >= 3'd2 && voted.close_step != 3'd7) begin
+          source_single[14] = link_b_single;
+          source_use[14] = 1'b1;
+          if (link_b_single) begin
+            // the field is written back corrected and the same link is read again from DEST
+            memory_next.link_b_enable = 1'b1;
+            memory_next.link_b_write = 1'b1;
+            memory_next.link_b_correct = 1'b1;
+            case (voted.close_step)
+              3'd2: memory_next.link_b_address = {FIELD_DEST, voted.op_link};
+              3'd3: memory_next.link_b_address = {FIELD_COUNT, voted.op_link};
+              3'd4: memory_next.link_b_address = {FIELD_SLOT, voted.op_link};
+              default: memory_next.link_b_address = {FIELD_TIME, voted.op_link};
+            endcase
+            next.close_step = 3'd7;
+          end else begin
+            case (voted.close_step)
+              3'd2: begin
+                next.close_dest = link_b_data[NODE_W-1:0];
+                next.close_known = 1'b1;
+              end
+              3'd3: begin
+                next.op_words = 5'(link_b_data[5:0] - 6'd1);
+                next.op_fragments = link_b_data[10:6];
+              end
+              3'd4: datapath.enqueue_slot = 1'b1;
+              default: begin
+                datapath.enqueue_time = 1'b1;
+                next.close_fetch = 1'b0;
+                next.close_ready = 1'b1;
+              end
+            endcase
+          end
+        end
+      end else if (!voted.close_ready && (voted.enqueue_pending || voted.flush_pending)) begin
+        port_b_path = 1'b1;
+        next.close_fetch = 1'b1;
+        next.close_step = '0;
+        next.op_link = voted.enqueue_pending ? voted.enqueue_link : voted.flush_target;
+        next.op_from_flush = !voted.enqueue_pending;
+        memory_next.link_b_enable = 1'b1;
+        memory_next.link_b_address = {FIELD_DEST, next.op_link};
+      end
+
+      // destination walk on the second port, the path re-reads what it finds
+      if (voted.walk_timer != '0) next.walk_timer = voted.walk_timer - 1'b1;
+      if (voted.walk_busy) begin
+        if (voted.walk_delay != 2'd0) begin
+          next.walk_delay = voted.walk_delay - 1'b1;
+          // the read data is there a clock before the syndrome flag, which is when the walk's own tests are made
+          expired = TIME_W'(now - walk1.wait_start) >= TIME_W'(wait_limit);
+          walk_interval = (probe_period[15:6] == '0 ? 17'd1 : 17'(probe_period[15:6])) << walk1.backoff;
+          walk_probe_due = walk0.link != LINK_UP && voted.walk_pointer != own_node && voted.probe_pace == '0 &&
+                           !voted.quiet && !voted.taking &&
+                           17'(TIME_W'(voted.probe_tick - walk1.probe_time)) >= (walk_interval > 17'd4095 ? 17'd4095 : walk_interval);
+          next.walk_due = (walk1.waiting && walk1.length != '0 && expired) || walk_probe_due;
+        end else begin
+          next.walk_busy = 1'b0;
+          if (!voted.walk_collide) begin
+            if (voted.walk_due || walk_dirty) begin
+              next.check_pending = 1'b1;
+              next.check_dest = voted.walk_pointer;
+            end
+            next.walk_pointer = voted.walk_pointer + 1'b1;
+          end
+        end
+      end else if (voted.walk_timer == '0 && !voted.check_pending) begin
+        memory_next.walk_enable = 1'b1;
+        memory_next.walk_address = voted.walk_pointer;
+        next.walk_busy = 1'b1;
+        // the syndrome flag of the read is registered once in the data path, a clock after the word
+        next.walk_delay = 2'd3;
+        next.walk_timer = 3'(WALK_INTERVAL - 1);
+      end
+
+      // The scan on port B reads every field of every link, writes a corrected field back, and decides
+      // the flush, the unassigned wait and the release of restrictions on the way.
+      scan_field = voted.scan_address[2][5:3];
+      scan_link = voted.scan_address[2][2:0];
+      scan_current = voted.scan_valid[2] && !voted.scan_stale[2] &&
+                     !(memory.link_a_enable && memory.link_a_write && memory.link_a_address == voted.scan_address[2]);
+      if (scan_current) begin
+        if (link_b_single) begin
+          source_single[14] = 1'b1;
+          source_use[14] = 1'b1;
+          if (!port_b_path) begin
+            memory_next.link_b_enable = 1'b1;
+            memory_next.link_b_write = 1'b1;
+            memory_next.link_b_correct = 1'b1;
+            memory_next.link_b_address = voted.scan_address[2];
+          end
+        end else begin
+          source_use[14] = 1'b1;
+          age = now - link_b_data[TIME_W-1:0];
+          case (scan_field)
+            FIELD_TIME: begin
+              // a link that the packer picks in the same clock gives way in PACK_LOAD
+              if (open_valid_voted[scan_link] && age >= TIME_W'(flush) && !voted.flush_pending &&
+                  !(voted.enqueue_pending && voted.enqueue_link == scan_link) &&
+                  !(voted.pack != PACK_IDLE && voted.link == scan_link) &&
+                  !(voted.ahead != AHEAD_NONE && voted.ahead_link == scan_link)) begin
+                next.flush_pending = 1'b1;
+                next.flush_target = scan_link;
+              end
+            end
+            FIELD_WAIT: unassigned_late_next[scan_link] = unassigned_voted[scan_link] && age >= TIME_W'(wait_limit);
+            FIELD_RESTRICT: begin
+              if (voted.clear_active) begin
+                clear_seen_next[scan_link] = 1'b1;
+                if (link_b_data[NODE_W-1:0] == voted.op_dest) restricted_next[scan_link] = 1'b0;
+              end
+            end
+            default: ;
+          endcase
+        end
+      end
+
+      // next scan read when port B is free
+      scan_read = !port_b_path && !(scan_current && link_b_single);
+      if (scan_read) begin
+        memory_next.link_b_enable = 1'b1;
+        memory_next.link_b_address = voted.scan_pointer;
+        scan_next = voted.scan_pointer + 1'b1;
+        next.scan_pointer = scan_next[5:3] == 3'(FIELDS) ? 6'd0 : scan_next;
+      end
+
       // The path decides as if it did not stall, and a stall puts back what the path changed. This keeps the
       // parity checks, which come late, out of the decision logic and leaves them only a final choice.
       held_next = next;
       held_memory = memory_next;
       held_changes = changes_next;
-      held_datapath = datapath;
       held_add = add;
       held_open_valid = open_valid_next;
       held_restricted = restricted_next;
@@ -1144,7 +1355,6 @@ module nic_packetizer_copy
           if (voted.delay != '0) begin
             next.delay = voted.delay - 1'b1;
           end else begin
-            datapath.word_load = 1'b1;
             next.path = PATH_DECIDE;
             source_single[8] = next_single;
             source_use[8] = 1'b1;
@@ -1187,13 +1397,11 @@ module nic_packetizer_copy
           if (voted.delay != '0) begin
             next.delay = voted.delay - 1'b1;
           end else begin
-            datapath.word_load = 1'b1;
             next.path = PATH_DECIDE;
           end
         end
 
         PATH_DECIDE: begin
-          port_b_path = voted.op == OP_ENQUEUE;
           next.ready_base = voted.ready_count - (ready_now ? word1.length : '0);
           next.path = PATH_FINISH;
           case (voted.op)
@@ -1402,7 +1610,6 @@ module nic_packetizer_copy
               next.path = PATH_DROP_RELEASE;
             end else begin
               // ALLOC, and the descriptor goes back to the free chain
-              datapath.request_load = 1'b1;
               next.request_valid = 1'b1;
               changes_next.word0.seq_increment = 1'b1;
               memory_next.next_enable = 1'b1;
@@ -1459,7 +1666,6 @@ module nic_packetizer_copy
         // the retire follows every alloc of the session on the same request stream
         PATH_RETIRE: begin
           if (!voted.request_valid) begin
-            datapath.request_load = 1'b1;
             next.request_valid = 1'b1;
             if (voted.op_hello) next.path = PATH_HELLO;
             else next.path = PATH_FINISH;
@@ -1469,7 +1675,6 @@ module nic_packetizer_copy
         // a hello answer carries the session as it is after this operation
         PATH_HELLO: begin
           if (!voted.hello_valid) begin
-            datapath.hello_load = 1'b1;
             next.hello_valid = 1'b1;
             next.path = PATH_FINISH;
           end
@@ -1575,11 +1780,19 @@ module nic_packetizer_copy
         default: next.path = PATH_IDLE;
       endcase
 
+      // Whatever depends on the path's outcome is worked out for both outcomes, so that the stall remains the last
+      // choice and the parity checks stay off the comparators.
+      ring_some_path = next.ring_head != next.ring_tail;
+      ring_some_held = held_next.ring_head != held_next.ring_tail;
+      walk_hit_path = memory_next.dest_write && memory_next.dest_address == voted.walk_pointer;
+      walk_hit_held = held_memory.dest_write && held_memory.dest_address == voted.walk_pointer;
+
+      // In a state that waits, the blocks before the path use the pool, next and ring ports at most for the read that
+      // the path makes itself, so a stall puts back only their enables.
       if (stall) begin
         next = held_next;
-        memory_next = held_memory;
-        changes_next = held_changes;
-        datapath = held_datapath;
+        memory_next = (held_memory & ~PORT_VALUES) | (memory_next & PORT_VALUES);
+        changes_next = (held_changes & ~CHANGE_VALUES) | (changes_next & CHANGE_VALUES);
         add = held_add;
         open_valid_next = held_open_valid;
         restricted_next = held_restricted;
@@ -1587,161 +1800,8 @@ module nic_packetizer_copy
         clear_seen_next = held_clear_seen;
       end
 
-      // The working words are reported one at a time in the first clocks of a decision that show even parity,
-      // because a report names only one source a clock. A word whose parity its corrector repaired was reported
-      // in its first clock.
-      if (voted.path == PATH_DECIDE && !word_single) begin
-        if (!voted.words_reported[0]) begin
-          if (!double_repaired[6]) source_use[6] = 1'b1;
-          next.words_reported[0] = 1'b1;
-        end else if (!voted.words_reported[1]) begin
-          if (!double_repaired[7]) source_use[7] = 1'b1;
-          next.words_reported[1] = 1'b1;
-        end
-      end
-      if (datapath.word_load) next.words_reported = '0;
-
-      // Fields of a closed slot, read on port B while the path serves other operations. The packer picks no link
-      // with a close pending, so none of these fields is written before the close is taken.
-      if (voted.close_fetch) begin
-        port_b_path = 1'b1;
-        next.close_step = voted.close_step + 1'b1;
-        if (voted.close_step < 3'd3 || voted.close_step == 3'd7) begin
-          memory_next.link_b_enable = 1'b1;
-          case (voted.close_step)
-            3'd0: memory_next.link_b_address = {FIELD_COUNT, voted.op_link};
-            3'd1: memory_next.link_b_address = {FIELD_SLOT, voted.op_link};
-            3'd2: memory_next.link_b_address = {FIELD_TIME, voted.op_link};
-            default: memory_next.link_b_address = {FIELD_DEST, voted.op_link};
-          endcase
-        end
-        if (voted.close_step >= 3'd2 && voted.close_step != 3'd7) begin
-          source_single[14] = link_b_single;
-          source_use[14] = 1'b1;
-          if (link_b_single) begin
-            // the field is written back corrected and the same link is read again from DEST
-            memory_next.link_b_enable = 1'b1;
-            memory_next.link_b_write = 1'b1;
-            memory_next.link_b_correct = 1'b1;
-            case (voted.close_step)
-              3'd2: memory_next.link_b_address = {FIELD_DEST, voted.op_link};
-              3'd3: memory_next.link_b_address = {FIELD_COUNT, voted.op_link};
-              3'd4: memory_next.link_b_address = {FIELD_SLOT, voted.op_link};
-              default: memory_next.link_b_address = {FIELD_TIME, voted.op_link};
-            endcase
-            next.close_step = 3'd7;
-          end else begin
-            case (voted.close_step)
-              3'd2: begin
-                next.close_dest = link_b_data[NODE_W-1:0];
-                next.close_known = 1'b1;
-              end
-              3'd3: begin
-                next.op_words = 5'(link_b_data[5:0] - 6'd1);
-                next.op_fragments = link_b_data[10:6];
-              end
-              3'd4: datapath.enqueue_slot = 1'b1;
-              default: begin
-                datapath.enqueue_time = 1'b1;
-                next.close_fetch = 1'b0;
-                next.close_ready = 1'b1;
-              end
-            endcase
-          end
-        end
-      end else if (!voted.close_ready && (voted.enqueue_pending || voted.flush_pending)) begin
-        port_b_path = 1'b1;
-        next.close_fetch = 1'b1;
-        next.close_step = '0;
-        next.op_link = voted.enqueue_pending ? voted.enqueue_link : voted.flush_target;
-        next.op_from_flush = !voted.enqueue_pending;
-        memory_next.link_b_enable = 1'b1;
-        memory_next.link_b_address = {FIELD_DEST, next.op_link};
-      end
-
-      // destination walk on the second port, the path re-reads what it finds
-      if (voted.walk_timer != '0) next.walk_timer = voted.walk_timer - 1'b1;
-      if (voted.walk_busy) begin
-        if (voted.walk_delay != 2'd0) begin
-          next.walk_delay = voted.walk_delay - 1'b1;
-          // the read data is there a clock before the syndrome flag, which is when the walk's own tests are made
-          expired = TIME_W'(now - walk1.wait_start) >= TIME_W'(wait_limit);
-          walk_interval = (probe_period[15:6] == '0 ? 17'd1 : 17'(probe_period[15:6])) << walk1.backoff;
-          walk_probe_due = walk0.link != LINK_UP && voted.walk_pointer != own_node && voted.probe_pace == '0 &&
-                           !voted.quiet && !voted.taking &&
-                           17'(TIME_W'(voted.probe_tick - walk1.probe_time)) >= (walk_interval > 17'd4095 ? 17'd4095 : walk_interval);
-          next.walk_due = (walk1.waiting && walk1.length != '0 && expired) || walk_probe_due;
-        end else begin
-          next.walk_busy = 1'b0;
-          if (!voted.walk_collide) begin
-            if (voted.walk_due || walk_dirty) begin
-              next.check_pending = 1'b1;
-              next.check_dest = voted.walk_pointer;
-            end
-            next.walk_pointer = voted.walk_pointer + 1'b1;
-          end
-        end
-      end else if (voted.walk_timer == '0 && !voted.check_pending) begin
-        memory_next.walk_enable = 1'b1;
-        memory_next.walk_address = voted.walk_pointer;
-        next.walk_busy = 1'b1;
-        // the syndrome flag of the read is registered once in the data path, a clock after the word
-        next.walk_delay = 2'd3;
-        next.walk_timer = 3'(WALK_INTERVAL - 1);
-      end
       // a second-port read of the word that the path writes in the same clock is undefined
-      if (memory_next.walk_enable)
-        next.walk_collide = memory_next.dest_write && memory_next.dest_address == memory_next.walk_address;
-
-      // The scan on port B reads every field of every link, writes a corrected field back, and decides
-      // the flush, the unassigned wait and the release of restrictions on the way.
-      scan_field = voted.scan_address[2][5:3];
-      scan_link = voted.scan_address[2][2:0];
-      scan_current = voted.scan_valid[2] && !voted.scan_stale[2] &&
-                     !(memory.link_a_enable && memory.link_a_write && memory.link_a_address == voted.scan_address[2]);
-      if (scan_current) begin
-        if (link_b_single) begin
-          source_single[14] = 1'b1;
-          source_use[14] = 1'b1;
-          if (!port_b_path) begin
-            memory_next.link_b_enable = 1'b1;
-            memory_next.link_b_write = 1'b1;
-            memory_next.link_b_correct = 1'b1;
-            memory_next.link_b_address = voted.scan_address[2];
-          end
-        end else begin
-          source_use[14] = 1'b1;
-          age = now - link_b_data[TIME_W-1:0];
-          case (scan_field)
-            FIELD_TIME: begin
-              // a link that the packer picks in the same clock gives way in PACK_LOAD
-              if (open_valid_voted[scan_link] && age >= TIME_W'(flush) && !voted.flush_pending &&
-                  !(voted.enqueue_pending && voted.enqueue_link == scan_link) &&
-                  !(voted.pack != PACK_IDLE && voted.link == scan_link) &&
-                  !(voted.ahead != AHEAD_NONE && voted.ahead_link == scan_link)) begin
-                next.flush_pending = 1'b1;
-                next.flush_target = scan_link;
-              end
-            end
-            FIELD_WAIT: unassigned_late_next[scan_link] = unassigned_voted[scan_link] && age >= TIME_W'(wait_limit);
-            FIELD_RESTRICT: begin
-              if (voted.clear_active) begin
-                clear_seen_next[scan_link] = 1'b1;
-                if (link_b_data[NODE_W-1:0] == voted.op_dest) restricted_next[scan_link] = 1'b0;
-              end
-            end
-            default: ;
-          endcase
-        end
-      end
-
-      // next scan read when port B is free
-      if (!port_b_path && !memory_next.link_b_enable) begin
-        memory_next.link_b_enable = 1'b1;
-        memory_next.link_b_address = voted.scan_pointer;
-        scan_next = voted.scan_pointer + 1'b1;
-        next.scan_pointer = scan_next[5:3] == 3'(FIELDS) ? 6'd0 : scan_next;
-      end
+      if (memory_next.walk_enable) next.walk_collide = stall ? walk_hit_held : walk_hit_path;
     end
 
     // per-link fields back into the state
@@ -1756,13 +1816,13 @@ module nic_packetizer_copy
     // Scan pipeline. A read becomes stale when port A writes its word in the clock of the read or before the
     // data is seen. The port A writes are taken from this copy's registered port controls, a clock behind the
     // scan addresses, to keep the packer's port logic out of the scan.
-    next.scan_valid = {voted.scan_valid[1:0], memory_next.link_b_enable && !memory_next.link_b_write && !port_b_path};
-    next.scan_address = {voted.scan_address[1:0], memory_next.link_b_address};
+    next.scan_valid = {voted.scan_valid[1:0], scan_read};
+    next.scan_address = {voted.scan_address[1:0], voted.scan_pointer};
     next.scan_stale[1] = memory.link_a_enable && memory.link_a_write && memory.link_a_address == voted.scan_address[0];
     next.scan_stale[2] = voted.scan_stale[1] ||
         (memory.link_a_enable && memory.link_a_write && memory.link_a_address == voted.scan_address[1]);
 
-    next.ring_some = next.ring_head != next.ring_tail;
+    next.ring_some = stall ? ring_some_held : ring_some_path;
 
     // The comparisons that the path makes on the working words, the credit word and the pair word are taken
     // from the stored bits while all four parities are even and registered. They are valid from the clock
@@ -1921,7 +1981,7 @@ module nic_packetizer_copy
   end
 
   // a change still to be applied holds the readers of the working words for a clock
-  assign changes_pending = changes.word0 != '0 || changes.word1 != '0;
+  assign changes_pending = (changes.word0 & ~WORD0_VALUES) != '0 || (changes.word1 & ~WORD1_VALUES) != '0;
   // FINISH waits only for a change of what it reads: the link state, the credit comparison, the list length and
   // the ring, wait and restriction flags
   assign finish_pending = changes.word0.clear || changes.word0.seq_increment || changes.word0.seq_zero ||

@@ -531,3 +531,55 @@ Synthesis and nextpnr as in runs 8 to 14, 107 MHz, seeds 1 and 2. "Before" is ru
 | run 19: the same with the report mends (committed) | 19,769 | 1,155 | 4,467 | 67.33, 67.70 | working word to a copy's state (14.85 ns), working word to the request register enable (14.77 ns) |
 
 Run 19 costs 650 LUT4 (3.4 %) and 18 flip-flops, and 2.6 and 3.1 MHz on the two seeds. Its worst paths are of the same kinds as before the change, from a working word through a copy's parity and decision, with routing 80 % of them (`Info: 2.97 ns logic, 11.89 ns routing` on seed 1), and none passes through the new report logic or the repair. The unit stays a listed miss against 107 MHz and below its 80 MHz working clock. Hold, seeds 3 and 4, the floorplan regions and the netlist triplication check of the unit alone were not run.
+
+## Parity checks as the last choice (run 20)
+
+After the three-bit mends (run 19) the worst paths of both seeds ran from a working destination word through a copy's
+parity check into its state and into the enable of the request register, 14.85 and 14.77 ns with 80 % routing. The
+decision logic itself was not longer. Three things put the parity of a working word (and of the credit, pair and
+event words) behind more logic than the final choice between the held and the decided state. First, some logic came
+after the stall: the ring occupancy compare of the next ring pointers, the walk's collision compare of the
+destination port address, the scan's test for a free port B, and the new report of the working words one at a time
+with its reset on a word load. Second, the loads of the request, HELLO and working word registers were decided in the
+path and put back by the stall, so the data path enables carried the parities. Third, synthesis builds the stall from
+shared nodes and folds them into the decisions, and it also derives one stalled output from another (a change flag
+from another change flag, a restriction flag from a change), so a parity reached a register through several muxes. A
+diagnostic build with the working-word parity tied off (not kept) gave 64.67 and 74.31 MHz, with the credit word's
+parity then worst through the ring compare, which showed that the structure and not the working words alone was the
+cause.
+
+The fix keeps every function and every cycle. The request and HELLO registers follow their sources while their valid
+is low, as the release register already did, and the working words load in the last clock of their read by the path
+state alone. The report of the working words, the close fetch, the walk and the scan are worked out before the
+snapshot that a stall restores, which is safe because none of them meets the path's own changes in a clock in which
+the path waits; DECIDE's use of port B is set before them. The ring occupancy and the walk collision are computed for
+both outcomes and chosen by the stall. The stall is kept as a net of its own (`(* keep *)`), and a stall puts back
+only the enables of the pool, next and ring ports and the flags of the word changes, since their addresses and values
+count only with them. The unit testbench gives the same run to the clock (1,335 fragments, 1,314 delivered, 21
+dropped, 2,599 allocations in 183,632 clocks, and the same phase figures), so no port changes its timing. Only the
+request and HELLO words change while their valid is low.
+
+    Info: 2.58 ns logic, 11.18 ns routing
+    ERROR: Max frequency for clock 'clk_core': 72.66 MHz (FAIL at 107.01 MHz)
+    Info: 2.93 ns logic, 10.86 ns routing
+    ERROR: Max frequency for clock 'clk_core': 72.54 MHz (FAIL at 107.01 MHz)
+
+| Build | LUT4 | CCU2C | TRELLIS_FF | Fmax seeds 1, 2 (MHz) | Endpoints over 12.5 ns | Worst path seeds 1, 2 |
+|---|---|---|---|---|---|---|
+| before (run 19, commit 07e60a5) | 19,769 | 1,155 | 4,467 | 67.33, 67.70 | 688, 640 | working word to a copy's state (14.85 ns), working word to the request register enable (14.77 ns) |
+| loads from registers, ring and walk compares for both outcomes | | | | 60.56, 63.55 | 754, 566 | working word through the path state into the descriptor encoder (16.51 ns) |
+| the same, report, fetch, walk and scan before the snapshot | | | | 69.05, 75.70 | 740, 174 | working word through chained stalled outputs to a restriction flag (14.48 ns) |
+| the same, stall kept as a net | | | | 74.37, 71.76 | 292, 310 | working word through chained change flags (13.94 ns on seed 2) |
+| run 20: the same, a stall puts back only enables and flags (kept) | 19,735 | 1,158 | 4,485 | 72.66, 72.54 (seeds 3, 4: 73.75, 74.55) | 170, 182 | second working word to a copy's check flag (13.76 ns), a copy's packer state through the lookahead to the report register (13.79 ns) |
+| run 20 with the parities kept as nets as well (dropped) | 19,743 | 1,161 | 4,485 | 68.40, 71.09 | 522, 286 | working word to a copy's probe spacing (14.62 ns), working word to a copy's drop pointer (14.07 ns) |
+| run 20 with the column tests from a table in the correctors (dropped) | 19,312 | 1,161 | 4,485 | 67.24, 66.99 | 402, 408 | working word through chained change flags (14.87 ns) |
+
+The unit is 2.7 and 1.7 MHz above its figures before the mends (69.97 and 70.81 MHz) and stays below its 80 MHz working
+clock and the 107 MHz target. The last build shows the spread of placement: the copies' netlist is the same as in run
+20, the data path is 423 LUT4 smaller, and the copy paths came out up to 2.7 ns longer in routing, so it was not kept.
+The remaining worst paths are spread over the copies' decisions on the working words and the data path (working word
+update, range reduction, descriptor encoder, fragment word multiplexer), all between 13.0 and 13.8 ns.
+`scripts/tmr_check.py` passes on the unit: 1,018 protected bits (1,012 before, the six more a copy are the scan
+address that no longer duplicates the port B address register), 0 failures.
+
+Not run: hold, the floorplan regions, the top-level cases and the whole-design netlist check.

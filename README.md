@@ -43,24 +43,25 @@ Outside CI:
 
 ## Status
 
-The figures below come from the run records named. Unit figures were made on each unit alone as committed; the whole-design figures come from the CI run of commit 696c76e from a fresh clone, and the top-level figures from the run of every case of the `full` list on commit 696c76e in `runs/tb/README.md`, where earlier commits are not named.
+The figures below come from the run records named. Unit figures were made on each unit alone as committed; the whole-design figures come from the CI run of commit 696c76e from a fresh clone, and the top-level figures from the run of every case of the `full` list on commit 915a4fc in `runs/tb/README.md`, where earlier commits are not named.
 
 Met:
 
 - Both Murphi models pass within five minutes per configuration, and every planted bug is caught: 16 in the transport model, 9 in the pipeline model (`runs/murphi/`). They were not rerun on this commit.
 - The transport model delivers every fragment exactly once with no tag, slot or descriptor leaked in all three one-second runs at 2.4 Gb/s with 1 % loss, reordering and duplication (worst first-send latency 47.31 us), to one node (47.55 us) and with 120-byte fragments (34.98 us) (`runs/model/rate-runs.md`). The restart, credit-stop and lost-path runs resume traffic (`runs/model/recovery-runs.md`). The model now declares a node down by one packet's timeouts, as the design does; its unit tests pass (523). The model's NIC and farm nodes keep INCARNATION as the design does, and the rate and recovery runs were repeated on commit 25ae5f3 with the same figures (`runs/model/unit-tests.md`).
 - Every unit exists at full size (4,096 tags, 1,024 nodes, 32,768 slots, eight links, four ports, 64-bit core) and passes its own testbench, with the three copies of every reset released on different clocks and planted bugs caught (`runs/<unit>/`).
-- 2.4 Gb/s at the rated point in simulation: `top_rated_load` carries 2.40 to 2.42 Gb/s of the 2.41 to 2.43 Gb/s that the boards offer on seeds 1 to 3 (was 2.15 to 2.17), every fragment delivered exactly once. The destination table path reads the ring head, the closed slot's fields and the SEND's descriptor ahead, so a slot costs it 28 busy clocks instead of 39 and the path is 72 to 73 % busy (was 92 %) (`runs/pkt/README.md`, run 18, trace build of commit 539a723). The rate carried was not measured again after the packetizer's three-bit mend (commit 696c76e), on which `top_rated_load` passes with the same worst latency. The figure assumes the 80 MHz core clock, which the packetizer does not meet (known issue 3).
-- The 50 us latency bound at the rated point: `top_rated_point` (exponential gaps, 60 to 180-byte fragments, FLUSH_TIME 10, SLOT_THRESHOLD 24) and `top_rated_load` have no first transmission over 50 us on seeds 1 to 4 of commit 539a723, worst 32.31 and 24.57 us; on commit 696c76e seed 1 gives 24.46 and 24.57 us and `top_smoke` 36.22 us (seeds 2 to 4 not run again). The boards start a fragment only while fewer than six of theirs lie beyond the freed count, and the packer looks up the next fragment while it writes the last chunk of the one before (design review DR-29, `runs/pkt/README.md`).
+- 2.4 Gb/s at the rated point in simulation: `top_rated_load` carries 2.40 to 2.42 Gb/s of the 2.41 to 2.43 Gb/s that the boards offer on seeds 1 to 3 (was 2.15 to 2.17), every fragment delivered exactly once. The destination table path reads the ring head, the closed slot's fields and the SEND's descriptor ahead, so a slot costs it 28 busy clocks instead of 39 and the path is 72 to 73 % busy (was 92 %) (`runs/pkt/README.md`, run 18, trace build of commit 539a723). The rate carried was not measured again after the packetizer's three-bit mend (commit 696c76e) and its timing change (commit 915a4fc), on which `top_rated_load` passes with the same checks and worst latency. The figure assumes the 80 MHz core clock, which the packetizer does not meet (known issue 3).
+- The 50 us latency bound at the rated point: `top_rated_point` (exponential gaps, 60 to 180-byte fragments, FLUSH_TIME 10, SLOT_THRESHOLD 24) and `top_rated_load` have no first transmission over 50 us on seeds 1 to 4 of commit 539a723, worst 32.31 and 24.57 us; on commits 696c76e and 915a4fc seed 1 gives 24.46 and 24.57 us and `top_smoke` 36.22 us (seeds 2 to 4 not run again). The boards start a fragment only while fewer than six of theirs lie beyond the freed count, and the packer looks up the next fragment while it writes the last chunk of the one before (design review DR-29, `runs/pkt/README.md`).
 - A node is declared down only when one of its packets has timed out RESEND_LIMIT + 1 times, so one late round trip no longer takes a healthy node down (`top_late_ack_burst`, `top_late_ack_hold`, `runs/tag/README.md`).
 - INCARNATION is the incarnation that the NIC uses: the pairs take INCARNATION + 1 when the quiet time ends, and every raise of a pair raises INCARNATION (`top_incarnation_write`, `top_incarnation_raise`, `runs/pkt/README.md`, `runs/regs/README.md`).
 - Record-framed FIFOs tell their reader and writer when a reset of the other side emptied them: the filter intake, the tag engine's ACK holder and the transmitter drop a partial record, and the receive writers abort the frame they were writing (`top_reset_rx0` to `top_reset_rx3`, `top_rx_reset_requests`, `top_rx_reset_acks`, `top_core_reset_tx`, `runs/eth/README.md`, `runs/filter/README.md`, `runs/tag/README.md`).
 - Output registers change only at edges of their own clock under a requested reset: SRAM pins, RGMII transmit pins, link credit lanes and forwarded clocks (`top_sram_reset_phase`, `make top-tb`, `runs/top/README.md`). The RGMII interface has a timing budget in the pins and clocks section, with a 49-tap input delay on RXD and RX_CTL that it calls for.
 - The DATA age is taken when the record enters its port's transmit FIFO (`top_age_port_disable`); NAKs are counted; RESET_STATUS shows the tag engine's walk; MDIO_COMMAND keeps only its fields; ACKS_STALE counts every stale ACK; ASSIGN_PARTIAL counts a block once; every decoder calls a syndrome that names no column a double error; the upset log's counters agree with its entries across a domain reset (`runs/tb/README.md`, `runs/regs/README.md`, `runs/buf/README.md`).
-- Out of context, at a third above the working clock: link 200 MHz on four seeds (200.32 to 214.64) in the strips layout, on the RTL before the credit lane hold (known issue 3), Ethernet port 167 MHz on tx (171.9, 172.2) and rx (170.6, 173.2), buffer manager 107 MHz on the core clock (124.10 to 127.11) and 160 MHz on the sram clock (170.47 to 178.86) on three seeds, duplicate filter 107 MHz on four seeds (121.58 to 126.81), register port 107 MHz on three seeds (111.0 to 117.0), commit FIFO 200 MHz on both clocks, tag and core-clock counter banks (`runs/link`, `runs/eth`, `runs/buf`, `runs/filter`, `runs/regs`, `runs/fifo`).
+- Out of context, at a third above the working clock: link 200 MHz on seeds 1 to 4 without floorplan regions (207.51 to 218.39, commit 71f9172, `runs/link/README.md`), Ethernet port 167 MHz on tx (171.9, 172.2) and rx (170.6, 173.2), buffer manager 107 MHz on the core clock (124.10 to 127.11) and 160 MHz on the sram clock (170.47 to 178.86) on three seeds, duplicate filter 107 MHz on four seeds (121.58 to 126.81), register port 107 MHz on three seeds (111.0 to 117.0), commit FIFO 200 MHz on both clocks, tag and core-clock counter banks (`runs/link`, `runs/eth`, `runs/buf`, `runs/filter`, `runs/regs`, `runs/fifo`).
+- Credit words: `freed_blocks` covers no word beyond those read out of the FIFO memory at its K28.2 and never goes back, with commits on every one of the 25 link clocks of a credit word and under credit hold (`nic_link_credit_tb`, 15,915 checks with `QUICK=1` and 92,147 in the full setting on commit 71f9172; 6 and 85 failed on commit 4f99563, `runs/link/README.md`).
 - Pins: 58 left, 52 right and 98 top, every LVDS output on a true-LVDS pair, every RXC on a PCLK pin, and packing with every pin's I/O cell checked (`runs/top/README.md`, `make pack`).
 - CI: a run of `.ci/run` from a fresh clone of commit 19955e3 with an empty HOME took 17 minutes 57 seconds and ended with `22 passed, 0 failed` and one listed miss (`fit-check`), with the same figures as the run of commit 696c76e (19 minutes 6 seconds, beside a run of the top-level cases). A listed miss covers one exit status, and the latency of `top_smoke` is judged apart from its other checks (`runs/ci/README.md`).
-- Top-level testbench: all 47 built cases of the `full` list pass on commit 696c76e, with every fragment delivered exactly once or lost and counted by the NIC, `top_tag_upsets` among them (`runs/tb/README.md`). Six cases of the list are not built yet (known issue 4). The four-state Icarus run passes on commit 696c76e.
+- Top-level testbench: all 47 built cases of the `full` list pass on commit 915a4fc, with every fragment delivered exactly once or lost and counted by the NIC, and with the same checks and figures as on commit 696c76e (`runs/tb/README.md`). The board model fails a credit word whose `freed_blocks` goes back. Six cases of the list are not built yet (known issue 4). The four-state Icarus run passes on commit 915a4fc.
 - The planted-bug check catches every active row of `tests/cases/plants.tsv` (two RTL, two LPF, one flow setting; `runs/plant/README.md`).
 - The netlist triplication check passes on the whole design: all 10,918 protected bits have three flip-flops whose input cones share no cell, 69 of them paired by source line because synthesis mapped the copies of one unit differently (CI run of commit 696c76e, `runs/ci/README.md`; the pairing by source line is described in `runs/tmr_check/full-design.md`).
 
@@ -70,7 +71,7 @@ Each is a listed miss, a failing or missing check, or a weakness found by a run 
 
 1. **The design does not fit the device.** The integrated design needs 114,881 logic cells (LUT4 plus two per CCU2C), 137.4 % of the device's 83,640, with 47,512 flip-flops and 128 of 208 DP16KD (CI run of commit 696c76e). Three well-founded attempts missed the fit: the first integration (303 %), the rebuild of every unit (131 to 134 % over its integration runs) and a second pass on the link, the Ethernet port and the register port (132.2 %). Every unit is two to six times its estimate, mostly the price of voted feedback on 145 to 450 bits a copy; the packetizer alone needs about 21,000 logic cells against 3,500 (`runs/fullsize-2/README.md`, `runs/pkt/README.md`). The reads ahead of the destination table path added 883 LUT4 and 111 flip-flops, and the mends of three-bit errors in the packetizer, the tag engine and the link 695 logic cells against commit 723d103's figure. `fit-check` is a listed miss.
 2. **No full-size place and route exists,** so no Fmax or hold of any clock at full size, no placement picture and no region check of the placed copies. `make fullsize` stops at the resource check. `scripts/region_check.py` is ready, but no floorplan of the whole chip is written.
-3. **Out-of-context timing misses:** the packetizer reaches 67.33 and 67.70 MHz on two seeds (69.97 and 70.81 MHz before the mend of three-bit errors, which cost 650 LUT4) against 107 and below its 80 MHz working clock, with its worst paths running from a working destination word through a copy's parity and decision (`runs/pkt/README.md`, run 19), so the 2.4 Gb/s of the status holds only at a clock that the unit does not meet. The tag engine reaches 86.84 to 94.62 MHz on four seeds against 120 after three attempts, and its RTL before the double error flags gives 92.09 to 98.28 MHz on the same machine, so the 99.64 to 101.87 MHz recorded earlier are not reproduced (`runs/tag/README.md`, `runs/tag/ooc-timing.md`). One link without floorplan regions gives 198.77 and 196.89 MHz against 200 after the credit lane hold (200.92 and 197.47 MHz before it), and the hold was not timed in the strips layout of the figures under Met (`runs/link/README.md`). The link counter banks miss 200 MHz on two of three seeds by at most 0.15 ns (`runs/regs/README.md`). The counter bank and upset log decoders were not timed after their last change.
+3. **Out-of-context timing misses:** the packetizer reaches 72.66 and 72.54 MHz on seeds 1 and 2 (73.75 and 74.55 MHz on seeds 3 and 4, commit 915a4fc) against 107, and it misses its 80 MHz working clock, so the 2.4 Gb/s of the status holds only at a clock that the unit does not meet. Its worst paths run through the copies' decisions on the working words and the data path's word updates, between 13.0 and 13.8 ns with about 80 % routing (`runs/pkt/README.md`, run 20). The tag engine reaches 102.27 to 106.32 MHz on seeds 1 to 4 (commit 777947e) against 120 after three attempts, so it clears its 90 MHz working clock but not the third of margin. Its worst paths run from timer port B across the 90-column strips to the scanner's proposal (`runs/tag/README.md`). The link counter banks miss 200 MHz on two of three seeds by at most 0.15 ns (`runs/regs/README.md`). The counter bank and upset log decoders were not timed after their last change, and the link was not timed in the strips layout after its last change.
 4. **Top-level testbench gaps** (`runs/tb/README.md`):
    - Six cases of the test plan are not built (`top_credit_and_send`, `top_credit_burst`, `top_hello_resync`, `top_reset_link_enable`, `top_scan_collision`, `top_sram_upsets`) and fail as such in the `full` list.
    - `top_rx_reset_acks` runs at about 1 Gb/s, because at the rated load the farm's ACKs need more than one port's 1.488 M minimum frames a second. Its per-round window check rests on two estimates that were not derived (30 us for an ACK that meets an expiry, and an ACK applied within about 4 us of its frame).
@@ -90,3 +91,4 @@ Each is a listed miss, a failing or missing check, or a weakness found by a run 
 16. **PACKETS_RETIRED also counts packets retired because their node went down,** which SLOTS_DROPPED_DOWN already counts, although the register map keeps it for pair restarts.
 17. **The DELAYF model of `sim/prim` drops pulses shorter than its delay under Verilator** (an intra-assignment delay is inertial there), so Verilator builds of the link use the testbench's model `tb/top/tb_delayf.sv`.
 18. **Session corner cases:** the filter's 16-bit quiet count never ends when QUIET_TIME is 0xFFFF; a raise in the few clocks between a reset request and the reset replaces the request's increment instead of adding to it, which still starts the pairs above every incarnation used.
+19. **Unit testbench gaps found by comparison runs:** `nic_link_tb` passes with the freed count of commit 4f99563, with comma gap ticks taken only while hunting and with a training phase flag that ignores the training state, and no link testbench reaches the hunt limit (a lockstep comparison against the previous RTL caught the first three, `runs/link/README.md`). The tag engine testbenches pass with DECIDE's time-out test planted one unit off, and they never count a scanner read in the cycle of a sweep restart (`runs/tag/README.md`). `nic_link_credit_tb` runs one random seed, no wrap of `freed_blocks` and no reset, and the top-level cases never reached the commit phase at which the freed count ran ahead before its mend.

@@ -964,3 +964,63 @@ The top-level testbench was built from commit 696c76e (`make -f tb/top/Makefile 
 | `top_tag_upsets` | pass | 328 checks passed, 0 failed, 5ms simulated | 373 |
 
 The link reset cases (`top_reset_link_l`, `top_reset_link_r`, `top_link_recovery`, `top_link_outputs_in_reset`) pass with the lane's hold after each reset. The four-state Icarus run (`bash tb/icarus/run.sh`) on the same commit sampled 98 control outputs 1,000 times with none unknown (`1 passed, 0 failed`, 1 min 26 s). Seeds other than each row's own, the model cases, the placeholder case and the plants of `tb/top/plant.sh` were not run on this commit, and the rate carried at the rated point was not measured (the ordinary build does not print it).
+
+## Every case on commit 915a4fc
+
+The top-level testbench was built from commit 915a4fc (`make -f tb/top/Makefile build JOBS=10`) and every case of the `full` list was run with its row's arguments, 12 at a time (`python3 tb/top/run.py --binary <copy of Vtb_top> --list full --jobs 12`, 34 minutes). The commit holds the link's freed count mend and its registered decisions, the tag engine's syndrome tables and registered time-out test, the packetizer's change that leaves the parity checks as the last choice, and the board model's check that `freed_blocks` never goes back. All 47 built cases pass and the six cases that are not built fail as such; the result line was `47 passed, 6 failed`. Every case gives the same checks, latency figures and simulated time as on commit 696c76e. The four-state Icarus run (`bash tb/icarus/run.sh`) passes on the same commit.
+
+| Case | Result | Checks and figures | Wall time (s) |
+|---|---|---|---|
+| `top_smoke` | pass | 772 checks passed, 0 failed, 4ms simulated; latency PASS: 0 fragments over 50 us, worst 36.22 us | 344 |
+| `top_spi_registers` | pass | 42 checks passed, 0 failed, 236us simulated | 19 |
+| `top_rated_load` | pass | 2994 checks passed, 0 failed, 5ms simulated; latency PASS: 0 fragments over 50 us, worst 24.57 us | 477 |
+| `top_power_on_walk` | pass | 774 checks passed, 0 failed, 10ms simulated | 836 |
+| `top_lane_jitter` | pass | 784 checks passed, 0 failed, 6ms simulated | 805 |
+| `top_short_frames` | pass | 687 checks passed, 0 failed, 4ms simulated | 338 |
+| `top_stalls` | pass | 341 checks passed, 0 failed, 4ms simulated | 420 |
+| `top_link_crc` | pass | 736 checks passed, 0 failed, 4ms simulated | 332 |
+| `top_link_crc_busy` | pass | 909 checks passed, 0 failed, 4ms simulated | 349 |
+| `top_link_recovery` | pass | 3088 checks passed, 0 failed, 5ms simulated | 469 |
+| `top_network_faults` | pass | 1516 checks passed, 0 failed, 5ms simulated | 397 |
+| `top_late_ack` | pass | 870 checks passed, 0 failed, 4ms simulated | 351 |
+| `top_late_ack_burst` | pass | 873 checks passed, 0 failed, 4ms simulated | 347 |
+| `top_age_field` | pass | 773 checks passed, 0 failed, 4ms simulated; latency PASS: 0 fragments over 50 us, worst 36.22 us | 359 |
+| `top_reset_core` | pass | 413 checks passed, 0 failed, 4ms simulated | 349 |
+| `top_reset_tag` | pass | 413 checks passed, 0 failed, 4ms simulated | 359 |
+| `top_reset_sram` | pass | 771 checks passed, 0 failed, 4ms simulated | 364 |
+| `top_reset_link_l` | pass | 3317 checks passed, 0 failed, 6ms simulated | 548 |
+| `top_reset_link_r` | pass | 3333 checks passed, 0 failed, 6ms simulated | 533 |
+| `top_reset_tx` | pass | 762 checks passed, 0 failed, 4ms simulated | 351 |
+| `top_reset_rx0` | pass | 755 checks passed, 0 failed, 4ms simulated | 346 |
+| `top_reset_rx1` | pass | 763 checks passed, 0 failed, 4ms simulated | 325 |
+| `top_reset_rx2` | pass | 752 checks passed, 0 failed, 4ms simulated | 348 |
+| `top_reset_rx3` | pass | 754 checks passed, 0 failed, 4ms simulated | 309 |
+| `top_lost_phy_clock` | pass | 1060 checks passed, 0 failed, 4ms simulated | 348 |
+| `top_phy_link_down` | pass | 746 checks passed, 0 failed, 4ms simulated | 337 |
+| `top_farm_restart` | pass | 884 checks passed, 0 failed, 5ms simulated | 399 |
+| `top_silent_node` | pass | 8137 checks passed, 0 failed, 8ms simulated | 598 |
+| `top_silent_credit` | pass | 6050 checks passed, 0 failed, 8ms simulated | 634 |
+| `top_late_ack_hold` | pass | 1032 checks passed, 0 failed, 4ms simulated | 339 |
+| `top_incarnation_write` | pass | 22 checks passed, 0 failed, 1ms simulated | 83 |
+| `top_incarnation_raise` | pass | 1172 checks passed, 0 failed, 8ms simulated | 579 |
+| `top_rx_reset_requests` | pass | 4651 checks passed, 0 failed, 6ms simulated | 494 |
+| `top_rx_reset_acks` | pass | 3683 checks passed, 0 failed, 8ms simulated | 647 |
+| `top_core_reset_tx` | pass | 766 checks passed, 0 failed, 5ms simulated | 354 |
+| `top_sram_reset_phase` | pass | 879 checks passed, 0 failed, 4ms simulated | 316 |
+| `top_reset_link_enable` | fail | 28 checks passed, 2 failed, 840ns simulated | 0 |
+| `top_credit_and_send` | fail | 28 checks passed, 2 failed, 840ns simulated | 0 |
+| `top_credit_burst` | fail | 28 checks passed, 2 failed, 840ns simulated | 0 |
+| `top_hello_resync` | fail | 28 checks passed, 2 failed, 840ns simulated | 0 |
+| `top_scan_collision` | fail | 28 checks passed, 2 failed, 840ns simulated | 0 |
+| `top_sram_upsets` | fail | 28 checks passed, 2 failed, 840ns simulated | 0 |
+| `top_rated_point` | pass | 2922 checks passed, 0 failed, 5ms simulated; latency PASS: 0 fragments over 50 us, worst 24.46 us | 424 |
+| `top_credit_return` | pass | 1742 checks passed, 0 failed, 5ms simulated | 402 |
+| `top_reset_status_walk` | pass | 21 checks passed, 0 failed, 305us simulated | 25 |
+| `top_nak_received` | pass | 26 checks passed, 0 failed, 379us simulated | 29 |
+| `top_mdio_unused_bits` | pass | 19 checks passed, 0 failed, 133us simulated | 10 |
+| `top_assign_partial` | pass | 24 checks passed, 0 failed, 2ms simulated | 155 |
+| `top_acks_stale` | pass | 29 checks passed, 0 failed, 979us simulated | 70 |
+| `top_link_outputs_in_reset` | pass | 19 checks passed, 0 failed, 183us simulated | 13 |
+| `top_age_port_disable` | pass | 430 checks passed, 0 failed, 5ms simulated | 337 |
+| `top_sram_error_count` | pass | 782 checks passed, 0 failed, 6ms simulated | 444 |
+| `top_tag_upsets` | pass | 328 checks passed, 0 failed, 5ms simulated | 365 |

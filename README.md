@@ -43,7 +43,7 @@ Outside CI:
 
 ## Status
 
-The figures below come from the run records named. Unit figures were made on each unit alone as committed; the whole-design figures come from the CI run of commit 696c76e from a fresh clone, and the top-level figures from the run of every case of the `full` list on commit 915a4fc in `runs/tb/README.md`, where earlier commits are not named.
+The figures below come from the run records named. Unit figures were made on each unit alone as committed; the whole-design figures come from the CI run of commit 1b17a19 from a fresh clone, and the top-level figures from the run of every case of the `full` list on commit 915a4fc in `runs/tb/README.md`, where earlier commits are not named.
 
 Met:
 
@@ -60,16 +60,16 @@ Met:
 - Out of context, at a third above the working clock: link 200 MHz on seeds 1 to 4 without floorplan regions (207.51 to 218.39, commit 71f9172, `runs/link/README.md`), Ethernet port 167 MHz on tx (171.9, 172.2) and rx (170.6, 173.2), buffer manager 107 MHz on the core clock (124.10 to 127.11) and 160 MHz on the sram clock (170.47 to 178.86) on three seeds, duplicate filter 107 MHz on four seeds (121.58 to 126.81), register port 107 MHz on three seeds (111.0 to 117.0), commit FIFO 200 MHz on both clocks, tag and core-clock counter banks (`runs/link`, `runs/eth`, `runs/buf`, `runs/filter`, `runs/regs`, `runs/fifo`).
 - Credit words: `freed_blocks` covers no word beyond those read out of the FIFO memory at its K28.2 and never goes back, with commits on every one of the 25 link clocks of a credit word and under credit hold (`nic_link_credit_tb`, 15,915 checks with `QUICK=1` and 92,147 in the full setting on commit 71f9172; 6 and 85 failed on commit 4f99563, `runs/link/README.md`).
 - Pins: 58 left, 52 right and 98 top, every LVDS output on a true-LVDS pair, every RXC on a PCLK pin, and packing with every pin's I/O cell checked (`runs/top/README.md`, `make pack`).
-- CI: a run of `.ci/run` from a fresh clone of commit 19955e3 with an empty HOME took 17 minutes 57 seconds and ended with `22 passed, 0 failed` and one listed miss (`fit-check`), with the same figures as the run of commit 696c76e (19 minutes 6 seconds, beside a run of the top-level cases). A listed miss covers one exit status, and the latency of `top_smoke` is judged apart from its other checks (`runs/ci/README.md`).
+- CI: a run of `.ci/run` from a fresh clone of commit 1b17a19 with an empty HOME took 17 minutes 35 seconds and ended with `22 passed, 0 failed` and one listed miss (`fit-check`). A listed miss covers one exit status, and the latency of `top_smoke` is judged apart from its other checks (`runs/ci/README.md`).
 - Top-level testbench: all 47 built cases of the `full` list pass on commit 915a4fc, with every fragment delivered exactly once or lost and counted by the NIC, and with the same checks and figures as on commit 696c76e (`runs/tb/README.md`). The board model fails a credit word whose `freed_blocks` goes back. Six cases of the list are not built yet (known issue 4). The four-state Icarus run passes on commit 915a4fc.
 - The planted-bug check catches every active row of `tests/cases/plants.tsv` (two RTL, two LPF, one flow setting; `runs/plant/README.md`).
-- The netlist triplication check passes on the whole design: all 10,918 protected bits have three flip-flops whose input cones share no cell, 69 of them paired by source line because synthesis mapped the copies of one unit differently (CI run of commit 696c76e, `runs/ci/README.md`; the pairing by source line is described in `runs/tmr_check/full-design.md`).
+- The netlist triplication check passes on the whole design: all 10,977 protected bits have three flip-flops whose input cones share no cell, 52 of them paired by source line because synthesis mapped the copies of one unit differently (CI run of commit 1b17a19, `runs/ci/README.md`; the pairing by source line is described in `runs/tmr_check/full-design.md`).
 
 ## Known issues
 
 Each is a listed miss, a failing or missing check, or a weakness found by a run or by reasoning.
 
-1. **The design does not fit the device.** The integrated design needs 114,881 logic cells (LUT4 plus two per CCU2C), 137.4 % of the device's 83,640, with 47,512 flip-flops and 128 of 208 DP16KD (CI run of commit 696c76e). Three well-founded attempts missed the fit: the first integration (303 %), the rebuild of every unit (131 to 134 % over its integration runs) and a second pass on the link, the Ethernet port and the register port (132.2 %). Every unit is two to six times its estimate, mostly the price of voted feedback on 145 to 450 bits a copy; the packetizer alone needs about 21,000 logic cells against 3,500 (`runs/fullsize-2/README.md`, `runs/pkt/README.md`). The reads ahead of the destination table path added 883 LUT4 and 111 flip-flops, and the mends of three-bit errors in the packetizer, the tag engine and the link 695 logic cells against commit 723d103's figure. `fit-check` is a listed miss.
+1. **The design does not fit the device.** The integrated design needs 114,304 logic cells (LUT4 plus two per CCU2C), 136.7 % of the device's 83,640, with 47,849 flip-flops and 128 of 208 DP16KD (CI run of commit 1b17a19). Three well-founded attempts missed the fit: the first integration (303 %), the rebuild of every unit (131 to 134 % over its integration runs) and a second pass on the link, the Ethernet port and the register port (132.2 %). Every unit is two to six times its estimate, mostly the price of voted feedback on 145 to 450 bits a copy; the packetizer alone needs about 21,000 logic cells against 3,500 (`runs/fullsize-2/README.md`, `runs/pkt/README.md`). The reads ahead of the destination table path added 883 LUT4 and 111 flip-flops, the mends of three-bit errors in the packetizer, the tag engine and the link 695 logic cells against commit 723d103's figure, and the link's freed count mend with the timing changes of the packetizer, the tag engine and the link then saved 577 logic cells and added 337 flip-flops. `fit-check` is a listed miss.
 2. **No full-size place and route exists,** so no Fmax or hold of any clock at full size, no placement picture and no region check of the placed copies. `make fullsize` stops at the resource check. `scripts/region_check.py` is ready, but no floorplan of the whole chip is written.
 3. **Out-of-context timing misses:** the packetizer reaches 72.66 and 72.54 MHz on seeds 1 and 2 (73.75 and 74.55 MHz on seeds 3 and 4, commit 915a4fc) against 107, and it misses its 80 MHz working clock, so the 2.4 Gb/s of the status holds only at a clock that the unit does not meet. Its worst paths run through the copies' decisions on the working words and the data path's word updates, between 13.0 and 13.8 ns with about 80 % routing (`runs/pkt/README.md`, run 20). The tag engine reaches 102.27 to 106.32 MHz on seeds 1 to 4 (commit 777947e) against 120 after three attempts, so it clears its 90 MHz working clock but not the third of margin. Its worst paths run from timer port B across the 90-column strips to the scanner's proposal (`runs/tag/README.md`). The link counter banks miss 200 MHz on two of three seeds by at most 0.15 ns (`runs/regs/README.md`). The counter bank and upset log decoders were not timed after their last change, and the link was not timed in the strips layout after its last change.
 4. **Top-level testbench gaps** (`runs/tb/README.md`):

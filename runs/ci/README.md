@@ -23,6 +23,7 @@ The planted loss shows more than one missing fragment, because the planted fragm
 
 | Commit | Time | Result |
 |---|---|---|
+| 1b17a19 | 17 min 35 s | 22 passed, 0 failed, one listed miss (`fit-check`, 114,304 logic cells, 136.7 %, 47,849 flip-flops, 128 DP16KD); `tmr-check` 10,977 protected bits, 52 paired by source line; `top-smoke-latency` passes (worst 36.22 us); the listed miss's reason still gave the 137.4 % of commit 696c76e, corrected in the next commit |
 | 19955e3 | 17 min 57 s | 22 passed, 0 failed, the same listed miss and figures as 696c76e (the commits between change only documents, records and the listed miss's reason, which now reads 137.4 %) |
 | 696c76e | 19 min 6 s, beside the top-level full list on the same machine | 22 passed, 0 failed, one listed miss (`fit-check`, 114,881 logic cells, 137.4 %, 47,512 flip-flops, 128 DP16KD); `tmr-check` 10,918 protected bits, 69 paired by source line; `top-smoke-latency` passes (worst 36.22 us); the listed miss's reason still gave the 135.5 % of an older commit, corrected in the next commit |
 | 0e0ef38 | 15 min 55 s | 22 passed, 0 failed, the same listed miss and figures as 723d103 (the commits between change only the testbench of cases outside CI and the records) |

@@ -86,7 +86,7 @@ Each is a listed miss, a failing or missing check, or a weakness found by a run 
 11. **Integration mismatches** between units are listed in `rtl/top/INTEGRATION.md`.
 12. **DATA age** is carried modulo 4,096 us, because the arrival time is a 12-bit microsecond time. With ASSIGN_BLOCK 1 and two nodes (seed 10 of the trace build) a frame waited 14 us between its header and the wire against the testbench's allowance of 12 us, one failing age check on commit 2a14f4e. The same run passes every age check on commit 539a723 (`runs/pkt/README.md`, run 18); the earlier wait was not traced.
 13. **nextpnr-ecp5 0.11.1 prints no hold analysis;** `scripts/pnr_summary.py` computes hold from the SDF, where clock nets have zero delay, so clock skew is not in the hold figures. The RGMII budget takes the primary clock insertion from nextpnr's SCLK_ZEROHOLD setting and a 25 ps DELAYG tap, both assumed, and nothing of it is measured.
-14. **Accepted weaknesses:** the published pointer of a commit FIFO is not revoted during a handshake turn (DR-27); two events of one port counter within one turn of the count crossing would merge, argued not to happen but not tested (DR-28); the counter banks' pending counts are voted at each sweep visit rather than every clock; the configuration change toggle is not used; several FIFO sides, the supervisor reset synchronizers and the per-link reset synchronizers report no voter disagreement; the netlist check pairs the bits that synthesis named differently in each copy by source line as a group; the buffer manager and SRAM controller flag a voter disagreement in the odd copy only, so the voted upset channel drops it; events of one clock that meet in a report register are dropped without the lost flag, and the sram channel's lost flag is cleared by an sram reset; the Ethernet transmitter's head check takes one registered syndrome class from the data path, so one upset there can drop a good head (the record is resent); the packetizer's registers of a closed slot's SLOT and TIME codewords do not correct themselves and now hold their words longer, so an upset there is corrected only when a SEND reads the pool word; three error cases of the path's reads ahead (an early descriptor read after an error in the second word, a decision that waits for a close whose field read restarted, a ring head read with an error) are argued and not exercised; the ACK holder relies on its FIFO showing no word before the flush flag falls, shown by testbench and not proved. A double error that stays in a table is reported at every read until the word is written again: a link table field of an idle link on every scan pass (0.6 us), a packetizer destination entry on every walk pass (102 us) and a tag timer entry on every scanner pass (91 us, which fills the 512-entry log in about 45 ms), after which reports are counted as lost. A free-list word of the tag engine with a double error is used as stored when the prefetch pops it, which the specification does not cover. The packetizer reports one source a clock, so two words with errors in one clock are both counted and only one is logged.
+14. **Accepted weaknesses:** the published pointer of a commit FIFO is not revoted during a handshake turn (DR-27); two events of one port counter within one turn of the count crossing would merge, argued not to happen but not tested (DR-28); the counter banks' pending counts are voted at each sweep visit rather than every clock; the configuration change toggle is not used; several FIFO sides, the supervisor reset synchronizers and the per-link reset synchronizers report no voter disagreement; the netlist check pairs the bits that synthesis named differently in each copy by source line as a group; the buffer manager and SRAM controller flag a voter disagreement in the odd copy only, so the voted upset channel drops it; events of one clock that meet in a report register are dropped without the lost flag, and the sram channel's lost flag is cleared by an sram reset; the Ethernet transmitter's head check takes one registered syndrome class from the data path, so one upset there can drop a good head (the record is resent); the packetizer's registers of a closed slot's SLOT and TIME codewords do not correct themselves and now hold their words longer, so an upset there is corrected only when a SEND reads the pool word; three error cases of the path's reads ahead (an early descriptor read after an error in the second word, a decision that waits for a close whose field read restarted, a ring head read with an error) are argued and not exercised; the ACK holder relies on its FIFO showing no word before the flush flag falls, shown by testbench and not proved. A double error that stays in a table is reported at every read until the word is written again: a link table field of an idle link on every scan pass (0.6 us), a packetizer destination entry on every walk pass (102 us) and a tag timer entry on every scanner pass (91 us, which fills the 512-entry log in about 45 ms), after which reports are counted as lost. A free-list word of the tag engine with a double error is used as stored when the prefetch pops it, which the specification does not cover. The packetizer reports one source a clock, so two words with errors in one clock are both counted and only one is logged. A stall of the packetizer's path puts back only the port enables and change flags, which rests on two argued invariants that no assertion checks (`runs/pkt/README.md`, run 20).
 15. **The transport CRC of the Ethernet port is byte-serial,** one byte a clock at the line rate, not word-parallel as the plan states, because the 64-bit form cost about 750 LUT4 a side (`runs/eth/README.md`).
 16. **PACKETS_RETIRED also counts packets retired because their node went down,** which SLOTS_DROPPED_DOWN already counts, although the register map keeps it for pair restarts.
 17. **The DELAYF model of `sim/prim` drops pulses shorter than its delay under Verilator** (an intra-assignment delay is inertial there), so Verilator builds of the link use the testbench's model `tb/top/tb_delayf.sv`.

@@ -582,4 +582,4 @@ update, range reduction, descriptor encoder, fragment word multiplexer), all bet
 `scripts/tmr_check.py` passes on the unit: 1,018 protected bits (1,012 before, the six more a copy are the scan
 address that no longer duplicates the port B address register), 0 failures.
 
-Not run: hold, the floorplan regions, the top-level cases and the whole-design netlist check.
+`tb/unit/pkt/run.sh` passes and `tb/unit/pkt/planted.sh` catches all 17 planted bugs on the final RTL. The partial restore rests on two invariants that were argued and are not asserted: in a clock in which the path waits, the blocks before the snapshot use the pool, next and ring ports only for the path's own read, and the path never sets a change value without its flag. The top-level cases pass on commit 915a4fc (`runs/tb/README.md`). Not run: hold, the floorplan regions and the rate carried at the rated point.
